@@ -10,4 +10,96 @@ module clock_reset (
   output logic rst_core,
   output logic rst_tx
 );
+
+  // pll: 25 MHz in, vco 750 MHz, 125 MHz on clkop, 93.75 MHz on clkos
+  logic clk_op;
+  logic clk_os;
+  logic lock;
+
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "125" *)
+  (* FREQUENCY_PIN_CLKOS = "93.75" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (5),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (6),
+    .CLKOP_CPHASE    (5),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (8),
+    .CLKOS_CPHASE    (7),
+    .CLKOS_FPHASE    (0)
+  ) pll (
+    .CLKI         (clk_ref),
+    .CLKFB        (clk_op),
+    .CLKINTFB     (),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (clk_op),
+    .CLKOS        (clk_os),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (lock),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  assign clk_tx   = clk_op;
+  assign clk_core = clk_os;
+  assign pll_lock = lock;
+  assign rst_board = ~rst_board_n;
+
+  // board and pll resets
+  logic rst_core_base;
+  logic rst_tx_base;
+
+  reset_bridge core_bridge (
+    .clk     (clk_core),
+    .rst_in  (rst_board | ~lock),
+    .rst_out (rst_core_base)
+  );
+
+  reset_bridge tx_bridge (
+    .clk     (clk_tx),
+    .rst_in  (rst_board | ~lock),
+    .rst_out (rst_tx_base)
+  );
+
+  // soft core reset stretch
+  // the stretch counter is outside the core reset, since the request comes from
+  // a register that the core reset itself clears
+  logic [4:0] stretch;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_base)       stretch <= '0;
+    else if (core_reset_req) stretch <= 5'd31;
+    else if (stretch != 0)   stretch <= stretch - 5'd1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    rst_core <= rst_core_base | core_reset_req | (stretch != 0);
+  end
+
+  assign rst_tx = rst_tx_base;
+
 endmodule

@@ -1,0 +1,76 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+export TMPDIR ?= /tmp
+
+BUILD    := build
+YOSYS    ?= yosys
+NEXTPNR  ?= nextpnr-ecp5
+ECPPACK  ?= ecppack
+DATDIR   := $(shell yosys-config --datdir 2>/dev/null || echo /usr/local/share/yosys)
+DEVICE   := --85k --package CABGA381 --speed 8
+SEED     ?= $(shell cat flow/seed)
+SEEDS    ?= $(shell cat flow/seed) 11 23 37
+
+PACKAGE  := rtl/common/dedup_pkg.sv
+RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
+MODELS   := $(wildcard sim/models/*.v)
+LPF      := constraints/jolof.lpf
+
+.PHONY: all ci lint pins model-test unit top-sim synth pack pnr seeds bitstream full model mutate clean
+
+all: ci
+
+# checks run by continuous integration
+ci: pins lint model-test unit top-sim synth pack mutate
+
+pins:
+	python3 scripts/pinplan.py --check
+	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/rxc_off_clock_pin.csv
+	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
+
+lint:
+	verilator --lint-only -Wall -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
+	@echo "lint: 1 passed, 0 failed"
+
+model-test:
+	$(MAKE) -C model test
+
+unit:
+	@for run in tb/unit/*/run; do echo "== $$run"; $$run; done
+
+top-sim:
+	tb/top/run --short
+
+# synthesis and packing
+$(BUILD)/synth/jolof.json: $(RTL) flow/synth.sh
+	flow/synth.sh $(BUILD)/synth $(RTL)
+
+synth: $(BUILD)/synth/jolof.json
+
+pack: $(BUILD)/synth/jolof.json $(LPF)
+	$(NEXTPNR) $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
+	python3 scripts/check_pack.py $(BUILD)/synth/pack.log $(BUILD)/synth/synth.log
+
+# full-size place and route, outside ci
+pnr: $(BUILD)/synth/jolof.json $(LPF)
+	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $< $(LPF)
+
+seeds: $(BUILD)/synth/jolof.json $(LPF)
+	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $< $(LPF) & done; wait
+	python3 scripts/timing_report.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) --committed $(SEED)
+
+bitstream: pnr
+	$(ECPPACK) --compress $(BUILD)/pnr/seed$(SEED)/jolof.config $(BUILD)/pnr/seed$(SEED)/jolof.bit
+
+full: synth seeds
+	$(ECPPACK) --compress $(BUILD)/pnr/seed$(SEED)/jolof.config $(BUILD)/pnr/seed$(SEED)/jolof.bit
+
+# protocol models, outside ci
+model:
+	$(MAKE) -C formal/murphi model
+
+mutate:
+	python3 scripts/mutate.py run
+
+clean:
+	rm -rf $(BUILD)/*

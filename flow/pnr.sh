@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+out=$1
+seed=$2
+json=$3
+lpf=$4
+mkdir -p "$out"
+
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$json" --lpf "$lpf" --seed "$seed" \
+  --placer static --router router2 \
+  --textcfg "$out/jolof.config" \
+  --report "$out/report.json" --detailed-timing-report \
+  --placed-svg "$out/placed.svg" \
+  --log "$out/pnr.log" > /dev/null 2>&1
+status=$?
+echo "exit $status seconds $(( $(date +%s) - start ))" > "$out/status"
+exit 0
