@@ -36,7 +36,8 @@ $(TOOLS): $(BUILD)/%: $(MODEL)/tools/%.cpp $(LIBRARY) $(HEADERS)
 selfcheck: $(BUILD)/selfcheck
 	$(BUILD)/selfcheck
 
-# every test file has its own main and prints its own pass and fail line
+# A test file passes only when it exits with 0 and its last line reads
+# 'name: N passed, 0 failed'.
 test: $(LIBRARY)
 	@if [ -z "$(TESTS)" ]; then echo "model tests: no tests found in $(MODEL)/tests"; exit 0; fi; \
 	mkdir -p $(BUILD)/tests; \
@@ -46,8 +47,13 @@ test: $(LIBRARY)
 	  if ! $(CXX) $(CPPFLAGS) $(CXXFLAGS) $$source $(LIBRARY) -o $(BUILD)/tests/$$name; then \
 	    echo "$$name: build failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  status=0; $(BUILD)/tests/$$name || status=$$?; \
-	  if [ $$status -ne 0 ]; then echo "$$name: exited with status $$status"; failed=$$((failed + 1)); fi; \
+	  status=0; $(BUILD)/tests/$$name > $(BUILD)/tests/$$name.out 2>&1 || status=$$?; \
+	  cat $(BUILD)/tests/$$name.out; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "$$name: exited with status $$status"; failed=$$((failed + 1)); \
+	  elif ! tail -n 1 $(BUILD)/tests/$$name.out | grep -Eq '^[^ ]+: [0-9]+ passed, 0 failed$$'; then \
+	    echo "$$name: no closing line of the form 'name: N passed, 0 failed'"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "model tests: $$failed of $(words $(TESTS)) test files failed"; exit 1; fi; \
 	echo "model tests: $(words $(TESTS)) test files passed"
