@@ -16,17 +16,22 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
 
-.PHONY: all ci lint pins model-test unit top-sim synth pack pnr seeds bitstream full model mutate clean
+.PHONY: all ci timing-selftest lint pins model-test unit top-sim synth pack pnr seeds bitstream full model mutate clean
 
 all: ci
 
 # checks run by continuous integration
-ci: pins lint model-test unit top-sim synth pack mutate
+ci: pins timing-selftest lint model-test unit top-sim synth pack mutate
 
 pins:
 	python3 scripts/pinplan.py --check
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/rxc_off_clock_pin.csv
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
+
+timing-selftest:
+	python3 scripts/timing_report.py tests/cases/timing/met --committed 2
+	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met --committed 1
+	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met --committed 1
 
 lint:
 	verilator --lint-only -Wall -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top

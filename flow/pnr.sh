@@ -16,5 +16,5 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --placed-svg "$out/placed.svg" \
   --log "$out/pnr.log" > /dev/null 2>&1
 status=$?
-echo "exit $status seconds $(( $(date +%s) - start ))" > "$out/status"
+echo "exit $status seconds $(( $(date +%s) - start )) seed $seed" > "$out/status"
 exit 0
