@@ -29,9 +29,9 @@ pins:
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
 
 timing-selftest:
-	python3 scripts/timing_report.py tests/cases/timing/met --committed 2
-	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met --committed 1
-	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met --committed 1
+	python3 scripts/timing_report.py tests/cases/timing/met tests/cases/timing/met_other --committed 2
+	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met_other --committed 1
+	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
 
 lint:
 	verilator --lint-only -Wall -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
