@@ -13,7 +13,7 @@ LIBRARY := $(BUILD)/libjolofmodel.a
 TOOLS := $(BUILD)/selfcheck $(BUILD)/missrate
 TESTS := $(wildcard $(MODEL)/tests/*.cpp)
 
-.PHONY: all lib tools selfcheck test clean
+.PHONY: all lib tools selfcheck test missrate clean
 
 all: lib tools
 
@@ -36,10 +36,10 @@ $(TOOLS): $(BUILD)/%: $(MODEL)/tools/%.cpp $(LIBRARY) $(HEADERS)
 selfcheck: $(BUILD)/selfcheck
 	$(BUILD)/selfcheck
 
-# A test file passes only when it exits with 0 and its last line reads
+# a test file passes only when it exits with 0 and its last line reads
 # 'name: N passed, 0 failed'.
 test: $(LIBRARY)
-	@if [ -z "$(TESTS)" ]; then echo "model tests: no tests found in $(MODEL)/tests"; exit 0; fi; \
+	@if [ -z "$(TESTS)" ]; then echo "model tests: no tests found in $(MODEL)/tests"; exit 1; fi; \
 	mkdir -p $(BUILD)/tests; \
 	failed=0; \
 	for source in $(TESTS); do \
@@ -57,6 +57,21 @@ test: $(LIBRARY)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "model tests: $$failed of $(words $(TESTS)) test files failed"; exit 1; fi; \
 	echo "model tests: $(words $(TESTS)) test files passed"
+
+# miss-rate cases at full 64-byte load, about 4 minutes each for the longest
+MISSRATE_CASES := near-window-one-percent uniform-one-percent near-window-half uniform-half
+near-window-one-percent := --delay 240:249 --uniques-per-copy 99 --seconds 10 --seed 1
+uniform-one-percent := --delay 0:250 --uniques-per-copy 99 --seconds 10 --seed 2
+near-window-half := --delay 240:249 --uniques-per-copy 1 --seconds 2 --seed 3
+uniform-half := --delay 0:250 --uniques-per-copy 1 --seconds 2 --seed 4
+
+missrate: $(patsubst %,$(BUILD)/missrate-runs/%.txt,$(MISSRATE_CASES))
+
+$(BUILD)/missrate-runs/%.txt: $(BUILD)/missrate
+	@mkdir -p $(dir $@)
+	$(BUILD)/missrate $($*) --signatures crc > $@.part
+	mv $@.part $@
+	cat $@
 
 clean:
 	rm -rf $(BUILD)

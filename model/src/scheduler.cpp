@@ -8,9 +8,11 @@ void Scheduler::reset() {
   last_lane_ = kTaps - 1;
   for (auto &queue : queue_)
     queue.clear();
+  waiting_ = 0;
   sweep_timer_ = 0;
   sweep_bucket_ = 0;
   sweep_.fill(SweepOp{});
+  sweep_pending_ = false;
   start_clear();
 }
 
@@ -22,6 +24,7 @@ void Scheduler::start_clear() {
 
 void Scheduler::push(int lane, uint64_t signature, uint64_t id) {
   queue_.at(lane).push_back(Waiting{signature, id});
+  ++waiting_;
 }
 
 Scheduler::Issue Scheduler::cycle() {
@@ -37,11 +40,12 @@ Scheduler::Issue Scheduler::cycle() {
       for (auto &op : sweep_)
         op = SweepOp{true, sweep_bucket_, 0};
       sweep_bucket_ = (sweep_bucket_ + 1) % kBuckets;
+      sweep_pending_ = true;
     }
 
-    // round robin from the lane after the last one served; a probe whose
-    // bank owes an overdue sweep op waits this cycle
-    for (int step = 1; step <= kTaps; ++step) {
+    // Round robin from the lane after the last one served. A probe whose
+    // bank owes an overdue sweep op waits this cycle.
+    for (int step = 1; step <= kTaps && waiting_ > 0; ++step) {
       int lane = (last_lane_ + step) % kTaps;
       if (queue_[lane].empty())
         continue;
@@ -50,6 +54,7 @@ Scheduler::Issue Scheduler::cycle() {
         continue;
       Waiting probe = queue_[lane].front();
       queue_[lane].pop_front();
+      --waiting_;
       last_lane_ = lane;
       issue.valid = true;
       issue.lane = lane;
@@ -61,17 +66,20 @@ Scheduler::Issue Scheduler::cycle() {
     }
 
     // sweep ops take every bank the probe left free
-    for (int bank = 0; bank < kBanks; ++bank) {
+    bool still_pending = false;
+    for (int bank = 0; bank < kBanks && sweep_pending_; ++bank) {
       SweepOp &op = sweep_[bank];
       if (!op.pending)
         continue;
       if (issue.valid && sig_bank(issue.signature) == bank) {
         ++op.waited;
+        still_pending = true;
         continue;
       }
       table_.sweep(bank, op.bucket, now);
       op.pending = false;
     }
+    sweep_pending_ = still_pending;
   }
 
   time_.cycle();

@@ -256,7 +256,7 @@ void field_pairs(const std::vector<Case> &cases) {
       }
     }
 
-    if (c.size != Size::kFull) {
+    if (c.content_end < int(c.frame.size())) {
       std::vector<std::pair<int, uint8_t>> padding;
       for (int i = c.content_end; i < int(c.frame.size()); i++) padding.push_back({i, 0xA5});
       bool skipped = c.hashed_end < int(c.frame.size());
@@ -532,6 +532,33 @@ void mask_edges() {
   expect_equal(jolof::hashed_bytes(runt, kAll), runt_expected, "32-byte double-tagged runt, every mask");
 }
 
+// lengths above one byte reach every byte of the closing word
+void long_frames() {
+  for (const auto &tpids : std::vector<std::vector<uint16_t>>{{}, {0x88A8, 0x8100}}) {
+    int l = 14 + 4 * int(tpids.size());
+    for (int size : {255, 256, 257, 500, 1514, 1996}) {
+      frames::Ipv4Fields fields;
+      fields.total_length = uint16_t(size - l);
+      auto frame = ipv4_frame(tpids, fields, size, 0x00);
+      std::string name = std::to_string(tpids.size()) + " tags, " + std::to_string(size) + "-byte ipv4";
+
+      expect_equal(jolof::hashed_bytes(frame, 0), frame, name + ", no mask");
+      expect_equal(jolof::signature(frame, 0), check::reference_signature(frame), name + " signature, no mask");
+
+      std::vector<uint8_t> expected = frame;
+      for (int i = 0; i < 12; i++) expected[i] = 0;
+      expected[l + 1] = 0;
+      expected[l + 8] = 0;
+      expected[l + 10] = 0;
+      expected[l + 11] = 0;
+      expected.erase(expected.begin() + 12, expected.begin() + l - 2);
+      expect_equal(jolof::hashed_bytes(frame, kAll), expected, name + ", every mask");
+      expect_equal(jolof::signature(frame, kAll), check::reference_signature(expected),
+                   name + " signature, every mask");
+    }
+  }
+}
+
 }  // namespace
 
 int main() {
@@ -542,5 +569,6 @@ int main() {
   padding_rules();
   malformed_lengths();
   mask_edges();
+  long_frames();
   return check::finish("signature_test");
 }

@@ -104,7 +104,7 @@ class FrameModel {
   LaneDecision intake(int lane, const RxFrame &frame);
   void complete(int lane, LaneDecision &decision, const ProbeResult &result, bool buffered = true);
 
-  // clk_ok fell: counts once; an open frame is given to intake() as partial
+  // clk_ok fell, counted once (an open frame goes to intake() as partial)
   void clock_loss(int lane);
   // frames still buffered or waiting for a result at a lane soft reset
   void reset_drop(int lane, int frames = 1);

@@ -14,8 +14,8 @@ constexpr int kClearCycles = 512;
 
 // Cycle model of the probe scheduler, the sweeper, the clear and the time
 // base around one Table. Probes go to the table in issue order and take
-// effect at once, which is what the bank forwarding makes of the pipeline;
-// the fixed result latency is left to the caller.
+// effect at once, which is what the bank forwarding makes of the pipeline.
+// The fixed result latency is left to the caller.
 class Scheduler {
  public:
   struct Issue {
@@ -29,7 +29,8 @@ class Scheduler {
 
   explicit Scheduler(Table &table) : table_(table) { reset(); }
 
-  // core reset: time base to zero, queues emptied, then a clear
+  // Core reset: time base to zero, queues emptied, then a clear. The
+  // table's window and counters are reset by the caller (table = Table()).
   void reset();
   // clear bit of the RESET register
   void start_clear();
@@ -64,9 +65,11 @@ class Scheduler {
   int clear_left_ = 0;
   int last_lane_ = kTaps - 1;
   std::array<std::deque<Waiting>, kTaps> queue_;
+  size_t waiting_ = 0;
   int sweep_timer_ = 0;
   int sweep_bucket_ = 0;
   std::array<SweepOp, kBanks> sweep_{};
+  bool sweep_pending_ = false;
 };
 
 }  // namespace jolof
