@@ -96,9 +96,14 @@ module clock_reset (
     else if (stretch != 0)   stretch <= stretch - 5'd1;
   end
 
+  // board and pll resets assert without a clock, so a stopped pll still shows reset
+  logic rst_soft;
+
   always_ff @(posedge clk_core) begin
-    rst_core <= rst_core_base | core_reset_req | (stretch != 0);
+    rst_soft <= core_reset_req | (stretch != 0);
   end
+
+  assign rst_core = rst_core_base | rst_soft;
 
   assign rst_tx = rst_tx_base;
 

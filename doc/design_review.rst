@@ -1,0 +1,181 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the document Duplicate-removal image
+architecture. They worked concrete cases through it step by step, recomputed its
+budgets and reported only faults that they could show with a failing case (DR-1 to
+DR-12). A second review, of the design as fixed after the first, found four more cases
+(SR-1 to SR-4). Each row gives the failing case, its severity, the fix in the design as
+it now stands and the test or run that covers it. A test not yet written is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run
+   * - DR-1
+     - A 1,518-byte frame mirrored to two idle tool ports was burst into one queue and
+       then the other, so the second copy started about 4 µs after the first, 4.5 µs
+       after the last byte in. Every mirrored frame above about 190 bytes broke the
+       1 µs bound, and a lane waiting behind up to 15 bursts (61 µs) overran its 8 KB
+       buffer.
+     - high
+     - Each port has its own arbiter and each lane one reader per port. On two idle
+       ports both grants come in one cycle and the bursts run in lock step, so both
+       copies start together (see SR-1). A buffer can still fill when one port is
+       offered eight times its rate, and the loss is counted CNT_BUFFER_FULL after the
+       duplicate check.
+     - Open. Top-level test of mirrored maximum-length frames on idle ports, checking
+       the bound and the equal start. Open. Lane buffer test with eight lanes sending
+       2,000-byte frames to one port.
+   * - DR-2
+     - A tap clock stopped 13 words into a frame with both FIFO pointers at 1,005.
+       Resetting only the write pointer showed the core 19 words, and it read a frame
+       written 16 µs earlier, which was sent again out of order or counted as a
+       duplicate that never arrived. A transmit reset alone failed the same way from the
+       other side.
+     - high
+     - Clock loss and lane holds reset only the MAC and packer and keep the pointers,
+       and the lane skips words until the next START. A FIFO is reset only with both
+       pointers and both synchronizers together, released after both clocks have run.
+     - Open. Top-level test that stops a tap clock mid-frame at several word offsets
+       and restarts it, and a transmit reset mid-frame, checked against the model.
+   * - DR-3
+     - After an odd number of register accesses, a core reset cleared the core's copy
+       of the request toggle while the slave's stayed at 1. The core then replayed the
+       last request, which could repeat a core-reset write forever and swallow the next
+       request.
+     - high
+     - On every reset each side loads its seen flop from its synchronized copy of the
+       other side's toggle, and the acknowledge toggle is reset only by the board
+       reset. A request without acknowledge answers ST_TIMEOUT.
+     - Open. Top-level test of a core reset after an odd and an even number of
+       accesses, with an access in the first cycle after the reset ends.
+   * - DR-4
+     - A lane soft reset cut a 1,518-byte burst at word 100 after the port had started
+       sending it. The port then either stalled for every tap or sent a 400-byte
+       fragment that no counter recorded.
+     - high
+     - A lane reset waits for every granted burst to end. A transmit reset ends the
+       frame on the wire with TX_ER, discards the rest and counts CNT_TX_CUT.
+     - Open. Top-level test of a lane reset during a burst and a transmit reset during
+       a frame, in mid-traffic.
+   * - DR-5
+     - A tap PHY that downshifted to 100 Mb/s brought RXC back at 25 MHz. The monitor
+       saw toggles and released the lane, but the DDR capture turned the SFD into
+       0x55 0xDD, so no frame started and nothing was counted. A PHY running RXC at
+       2.5 MHz while down never tripped the loss test.
+     - medium
+     - The monitor counts flips in 256 ns windows and accepts only 6 to 10, so 25 MHz
+       and 2.5 MHz keep the lane held and count CNT_CLOCK_LOSS. The board controller
+       advertises 1000BASE-T only.
+     - Open. Top-level test with a receive clock that returns at 25 MHz and at 2.5 MHz,
+       then at 125 MHz.
+   * - DR-6
+     - Op A's write landed on the edge that took op B's read of the same bucket three
+       cycles later. The EBR has no write-through, so B read the bucket without A's
+       insert. Two copies 32 ns apart both left, and two different signatures could
+       share one way.
+     - high
+     - The written bucket is held one cycle past its write (H1, H2) and forwarded, so
+       distances 1, 2 and 3, including the read on the writing edge, take the newest
+       source.
+     - Open. Bank pipeline model in Protocol models, with a read on the writing edge
+       returning undefined data. Open. Bank testbench and top-level test of same-bucket
+       probes at distances 1 to 6.
+   * - DR-7
+     - A way retired at age 2^15 was rewritten rather than cleared, so it was retired
+       and counted again on every 8.192 ms pass and an idle table's retirement count
+       never stopped growing.
+     - medium
+     - S[11:0] is fixed by the way's position, so the tag field holds S[63:12] and a
+       valid flag. The sweeper clears the flag and counts the way once.
+     - Open. Model and top-level test that an idle table's CNT_RETIRED stops after one
+       pass.
+   * - DR-8
+     - Banks in different EBR rows had different numbers of distance registers and
+       returned two results in one cycle on the single return path, so one decision
+       was lost and its lane stalled.
+     - medium
+     - Every bank path, out and back, carries the farthest bank's number of register
+       stages.
+     - Open. Assertion in the top-level testbench that two results never meet, and a
+       check that every bank's latency parameter is equal.
+   * - DR-9
+     - The receive DELAYG value was to be read from the routed report, which has
+       neither the clock-tree insertion nor the DELAYG delay. A real insertion above
+       about 1.0 ns would break hold on all eight taps.
+     - medium
+     - DELAYG runs in SCLK_CENTERED mode, and the receive budget uses the data sheet's
+       figures for centered DDR inputs clocked from a PCLK pin, at both corners, marked
+       as assumed.
+     - The receive budget in the specification's I/O timing section. Open. DELAYG
+       settings read back from the packed bitstream in the flow.
+   * - DR-10
+     - The eight banks need about 9,800 LUTs for forwarding muxes, way replacement, tag
+       compares, age tests and the oldest-way choice, against 5,200 estimated.
+     - medium
+     - The table budget is about 10,000 LUTs, 1,250 beside each bank's EBRs, and the
+       image about 55,000. The estimate is not a target, so nothing is cut to meet it.
+     - Open. Per-bank out-of-context synthesis and place and route, and the full-size
+       utilization report.
+   * - DR-11
+     - A FIFO word of 32 data bits, a 2-bit byte count and three flags is 37 bits, one
+       more than a 512-deep EBR holds.
+     - medium
+     - The word carries a 3-bit type code, 35 bits in all.
+     - Open. Receive MAC testbench over every end-byte count, and the EBR count of the
+       synthesized design.
+   * - DR-12
+     - The miss rate was taken as the share of buckets with five or more live entries,
+       0.09 %. An entry is evicted by the fourth later insert in its bucket, so a copy
+       250 µs later is missed with P(N >= 4) = 0.65 % at full unique load, and 1 % is
+       reached at a load only 13 % higher.
+     - medium
+     - The budget uses P(N >= 4). The bar is run in the bit-exact model with copies
+       delayed close to 250 µs and the smallest share of duplicates.
+     - Open. The model's miss-rate run at full 64-byte load with a 250 µs window,
+       recorded in runs/.
+   * - SR-1
+     - A mirrored frame waited for a busy tool port while its other port stood idle.
+       The one arbiter that granted both ports together held back every other lane
+       meanwhile, so the idle port's copy and other lanes' frames broke the 1 µs bound.
+     - high
+     - Each port has its own round-robin arbiter, and each lane two readers that take
+       turns on 64-bit buffer lines, one word per cycle each. A copy for an idle port
+       goes at once, whatever the other port does.
+     - Open. Top-level test of a mirrored frame with one port busy and the other idle,
+       checking the idle port's latency and other lanes' progress.
+   * - SR-2
+     - The packer reset was asserted asynchronously in ``rx_clk``. It could catch the
+       FIFO write enable mid-edge and leave the gray write pointer, which that reset
+       does not touch, half-incremented, so the core read hundreds of stale words.
+     - high
+     - The MAC and packer reset is synchronized into ``rx_clk`` on assertion and
+       release and applied synchronously, and the write enable is gated the same way.
+       A stopped clock writes nothing, so nothing needs an asynchronous assertion.
+     - Open. Receive MAC testbench asserting the MAC reset at every phase of a word
+       write, and the top-level clock-stop test.
+   * - SR-3
+     - Bytes after the IP length were never hashed, so two different packets whose
+       stated IP length was shorter than their data, and which differed only after it,
+       had one signature and the second was dropped.
+     - high
+     - Bytes after ip_end are skipped only in a frame of minimum size
+       (N <= 60 + 4 x tags) with a valid length field, so only Ethernet padding is
+       skipped.
+     - Open. Model signature test on the specification's worked examples, and a lane
+       test with short length fields in long frames.
+   * - SR-4
+     - A QSPI write that met a core reset had no status phase, so it was lost and the
+       controller could not tell.
+     - medium
+     - A write ends with eight dummy clocks and a status byte and is done only when the
+       status is ST_OK. A write during a core reset answers ST_IN_RESET.
+     - Open. Top-level test of a write during a core reset and in the first cycle after
+       it ends.

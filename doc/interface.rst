@@ -1,0 +1,613 @@
+jolof-dedup interface
+=====================
+
+This document gives what is seen at the pins and registers of ``jolof_top``. The design
+behind it, with the derivations of its figures, is in jolof-dedup specification. The
+ball of every port is in the Pin table.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 8 12 53
+
+   * - Port
+     - Dir
+     - Bank
+     - Standard
+     - Function
+   * - ``clk_ref``
+     - in
+     - 0
+     - LVCMOS33
+     - 25 MHz reference into the PLL, on A6
+   * - ``rst_board_n``
+     - in
+     - 0
+     - LVCMOS33
+     - board reset, active low, asynchronous
+   * - ``tap_rxc[7:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - RGMII receive clock of tap i, 125 MHz, on a PCLKT pin
+   * - ``tap_rx_ctl[7:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - RGMII RX_CTL of tap i
+   * - ``tap_rxd[7:0][3:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - RGMII RXD of tap i (bits 4i+3 to 4i when flattened)
+   * - ``tool_txc[1:0]``
+     - out
+     - 7, 2
+     - LVCMOS25
+     - RGMII transmit clock of tool port p, 125 MHz, edge-aligned with TXD
+   * - ``tool_tx_ctl[1:0]``
+     - out
+     - 7, 2
+     - LVCMOS25
+     - RGMII TX_CTL of tool port p
+   * - ``tool_txd[1:0][3:0]``
+     - out
+     - 7, 2
+     - LVCMOS25
+     - RGMII TXD of tool port p
+   * - ``tool_rxc[1:0]``
+     - in
+     - 7, 2
+     - LVCMOS25
+     - receive clock of tool port p, watched for link only
+   * - ``tool_rx_ctl[1:0]``
+     - in
+     - 7, 2
+     - LVCMOS25
+     - RX_CTL of tool port p, watched for link only
+   * - ``tool_rxd[1:0][3:0]``
+     - in
+     - 7, 2
+     - LVCMOS25
+     - RXD of tool port p, watched for link only
+   * - ``qspi_sck``
+     - in
+     - 0
+     - LVCMOS33
+     - QSPI clock up to 25 MHz, running only while ``qspi_cs_n`` is low, on B11
+   * - ``qspi_cs_n``
+     - in
+     - 0
+     - LVCMOS33
+     - QSPI chip select, active low
+   * - ``qspi_io[3:0]``
+     - inout
+     - 0
+     - LVCMOS33
+     - QSPI data
+   * - ``irq_n``
+     - out
+     - 0
+     - LVCMOS33
+     - interrupt, active low, push-pull
+   * - ``mdc``
+     - out
+     - 0
+     - LVCMOS33
+     - MDIO clock, 1.953 MHz
+   * - ``mdio``
+     - inout
+     - 0
+     - LVCMOS33
+     - MDIO data, one bus to all ten PHYs
+   * - ``phy_rst_n[1:0]``
+     - out
+     - 7, 2
+     - LVCMOS25
+     - reset of the left (bank 7) and right (bank 2) PHYs, active low
+   * - ``led[3:0]``
+     - out
+     - 1
+     - LVCMOS33
+     - status, high when lit
+
+Taps 0 and 1 are in bank 7, taps 2 and 3 in bank 6, taps 4 and 5 in bank 2 and taps 6
+and 7 in bank 3. Tool port 0 is in bank 7 and tool port 1 in bank 2.
+
+.. list-table:: LEDs
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Lit while
+   * - 0
+     - the PLL is locked
+   * - 1
+     - any tap clock is good
+   * - 2
+     - tool port 0 link is up
+   * - 3
+     - tool port 1 link is up
+
+``phy_rst_n[i]`` is low while the board reset is asserted or PHY_RESET[i] is set.
+``irq_n`` is low while EVENTS and IRQ_ENABLE have a set bit in common.
+
+RGMII
+-----
+
+The taps receive RGMII at 1000 Mb/s with the clock delay added by the PHY, so RXC is
+centered in the data eye at the pins. The rising edge carries RXD bits 3:0 of a byte and
+RX_DV on RX_CTL, and the falling edge bits 7:4 and RX_DV xor RX_ER. A frame is any number
+of 0x55 bytes, 0xD5, then the frame with its FCS. The receive budget is in the
+specification's I/O timing section.
+
+The tool ports transmit RGMII at 1000 Mb/s with TXC edge-aligned to TXD and TX_CTL, and
+the PHY adds the clock delay. A frame is seven 0x55 bytes, 0xD5 and the frame as it was
+received, FCS included. At least 12 bytes of IFG separate frames. A frame cut by a
+transmit reset ends with one cycle of TX_ER (TX_CTL high on the rising edge and low on
+the falling edge) and then TX_CTL low. TX_CTL is low while the transmit side is in reset.
+
+A tool port's link is up when its receive pins show RXC running and RGMII in-band status
+of link up at 1000 Mb/s, for 16 consecutive windows of 256 ns, and down after two
+consecutive failing windows.
+
+QSPI
+----
+
+Transactions
+~~~~~~~~~~~~
+
+The board controller is the master, in SPI mode 0. SCK idles low and runs only while
+CS_N is low. The slave samples IO[3:0] on the rising edge of SCK and changes its outputs
+on the falling edge. Every phase carries 4 bits per clock, most significant nibble
+first. Clocks are counted by rising edges from 1 after CS_N falls.
+
+.. list-table:: Read, command 0x0B
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Clocks
+     - Phase
+     - Driven by
+     - Contents
+   * - 1, 2
+     - command
+     - master
+     - 0x0B
+   * - 3 to 6
+     - address
+     - master
+     - 16-bit register address
+   * - 7 to 14
+     - dummy
+     - none
+     - turnaround and core round trip
+   * - 15, 16
+     - status
+     - slave
+     - status byte
+   * - 17 to 24
+     - data
+     - slave
+     - 32-bit register value, zero unless the status is ST_OK
+
+.. list-table:: Write, command 0x02
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Clocks
+     - Phase
+     - Driven by
+     - Contents
+   * - 1, 2
+     - command
+     - master
+     - 0x02
+   * - 3 to 6
+     - address
+     - master
+     - 16-bit register address
+   * - 7 to 14
+     - data
+     - master
+     - 32-bit value
+   * - 15 to 22
+     - dummy
+     - none
+     - core round trip
+   * - 23, 24
+     - status
+     - slave
+     - status byte
+
+A write is done only when its status is ST_OK, and the master must read the status of
+every write.
+
+The slave makes its request to the core on the rising edge that samples the last
+address nibble of a read (clock 6) or the last data nibble of a write (clock 14). The
+status is chosen at the falling edge after clock 14 of a read or clock 22 of a write,
+eight clocks later.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0x5A
+     - ST_OK
+     - done
+   * - 0xE1
+     - ST_IN_RESET
+     - no acknowledge came and the core was in reset, nothing was done
+   * - 0xE2
+     - ST_TIMEOUT
+     - no acknowledge came within the dummy clocks. The request may or may not have
+       been done, and a read returns no data.
+   * - 0xE3
+     - ST_RANGE
+     - value outside the register's range, or MDIO_CMD written while busy, nothing
+       written
+   * - 0xE4
+     - ST_COMMAND
+     - unknown command, no request made
+   * - 0xE5
+     - ST_ADDRESS
+     - unmapped address, or a write to a read-only register, nothing done
+
+An acknowledge seen by the status point gives ST_OK, ST_RANGE or ST_ADDRESS as the core
+reports it. Without one, the status is ST_IN_RESET when the slave sees the core in reset
+and ST_TIMEOUT otherwise. For an unknown command the slave drives ST_COMMAND in every
+byte from the falling edge after clock 14 until CS_N rises, so a master that framed it
+as either a read or a write reads ST_COMMAND.
+
+Turnaround
+~~~~~~~~~~
+
+The master drives IO up to clock 6 of a read or clock 14 of a write and must release it
+before the falling edge after clock 14 of a read or clock 22 of a write. The slave drives
+IO from that falling edge until the falling edge after clock 24, and releases it at once
+when CS_N rises. It never drives IO outside the status and read-data phases. CS_N falls
+and rises while SCK is low, and stays high for at least one SCK period between
+transactions.
+
+Dummy clocks
+~~~~~~~~~~~~
+
+The acknowledge crosses into SCK through a two-flop synchronizer, so it must reach the
+slave within seven of the eight dummy clocks, 280 ns at 25 MHz. The core takes the
+request through its own two-flop synchronizer, executes it and raises the acknowledge in
+about ten core cycles (107 ns), which leaves about 170 ns. A slower SCK only adds
+margin.
+
+Pin timing
+~~~~~~~~~~
+
+.. list-table:: QSPI budget at 25 MHz, half period 20 ns
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Value
+     - Status
+   * - Slave output, SCK pin falling to IO pin (clock insertion, flop, output buffer)
+     - 10 ns
+     - assumed
+   * - Board flight time
+     - 1 ns
+     - assumed
+   * - Left for the master's setup before the next rising edge
+     - 9 ns
+     -
+
+The master's data changes on the falling edge and is sampled by the slave half a period
+later, on a clock delayed by the clock-tree insertion, which leaves setup and hold of
+several nanoseconds on the slave's inputs.
+
+Registers
+---------
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits at 16-bit addresses. Bits outside a register's fields read as 0
+and are ignored on write, except in WINDOW and MAX_FRAME, whose whole 32-bit value is
+range-checked. Every register returns to its reset value on a core or board reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 13 47
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4A440100
+     -
+   * - 0x0001
+     - STATUS
+     - RO
+     -
+     - see STATUS fields
+   * - 0x0002
+     - RESET
+     - RW
+     - 0
+     - see RESET fields
+   * - 0x0003
+     - WINDOW
+     - RW
+     - 250
+     - [15:0] window in µs, 10 to 30,000
+   * - 0x0004
+     - MAX_FRAME
+     - RW
+     - 1522
+     - [10:0] bytes including FCS, 64 to 2,000
+   * - 0x0005
+     - LANE_ENABLE
+     - RW
+     - 0xFF
+     - [7:0] lane enabled, 0 holds the lane as a lane soft reset does
+   * - 0x0006
+     - TIME
+     - RO
+     -
+     - [15:0] microsecond time base
+   * - 0x0008
+     - MDIO_CMD
+     - RW
+     - 0
+     - see MDIO
+   * - 0x0009
+     - MDIO_STATUS
+     - RO
+     - 0
+     - [31] busy, [15:0] data of the last read
+   * - 0x000A
+     - PHY_RESET
+     - RW
+     - 0
+     - [0] hold the left PHYs (bank 7) in reset, [1] the right PHYs (bank 2)
+   * - 0x000B
+     - EVENTS
+     - RW1C
+     - 0
+     - [7:0] tap i clock lost, [9:8] tool port link changed
+   * - 0x000C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [9:0] events that drive ``irq_n``
+   * - 0x000F
+     - SCRATCH
+     - RW
+     - 0
+     - [31:0] free
+   * - 0x0100 + 16 l
+     - LANE_MASK
+     - RW
+     - 0x1F
+     - [4:0] mask bits of lane l
+   * - 0x0100 + 16 l + 1
+     - LANE_EGRESS
+     - RW
+     - 0x3
+     - [1:0] tool ports of lane l
+   * - 0x1000 + 2 i
+     - COUNTER_LOW
+     - RO
+     - 0
+     - counter i bits [31:0], latches bits [47:32] into the snapshot
+   * - 0x1000 + 2 i + 1
+     - COUNTER_HIGH
+     - RO
+     - 0
+     - [15:0] snapshot, bits [47:32] of the counter last read low
+
+Every other address is unmapped and answers ST_ADDRESS. That includes 0x0007, 0x000D,
+0x000E, the other offsets of each lane block and counter addresses beyond index 175.
+A write to a read-only register answers ST_ADDRESS. A write to WINDOW or MAX_FRAME whose
+value is outside the range answers ST_RANGE and keeps the old value.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Contents
+   * - [0]
+     - PLL locked. A read can only succeed with the PLL locked, so it reads 1.
+   * - [1]
+     - table clear in progress
+   * - [15:8]
+     - tap i clock good (``clk_ok``)
+   * - [17:16]
+     - tool port p link up
+   * - [31:24]
+     - lane l in reset
+
+.. list-table:: RESET fields
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Contents
+   * - [7:0]
+     - lane soft reset of lane l, held while set
+   * - [9:8]
+     - transmit reset of tool port p, held while set
+   * - [16]
+     - write 1 to clear the table. Reads 1 until the clear has ended.
+   * - [31]
+     - write 1 to reset the core domain. The write is acknowledged with ST_OK and the
+       core is then reset, which clears the whole register. Reads 0.
+
+Lane l's registers start at 0x0100 + 16 l, for l = 0 to 7. The mask bits are MASK_MAC (0),
+MASK_VLAN (1), MASK_TTL (2), MASK_TOS (3) and MASK_CSUM (4), as defined in the
+specification's Masks section.
+
+Counters
+~~~~~~~~
+
+Counter i is a 48-bit count that wraps and is cleared only by a core or board reset. The
+lane, port and table causes and their indices are listed in the specification's
+Counters section (lane l cause c at 16 l + c, port p cause c at 128 + 16 p + c, table
+cause c at 160 + c). At 11.9 M events per second a counter wraps after 274 days.
+
+A COUNTER_LOW read returns bits [31:0] and latches bits [47:32] into a single snapshot
+register shared by all counters. A COUNTER_HIGH read at any counter address returns the
+snapshot, so the master reads the low word and then the high word of one counter with
+no other counter read between. A COUNTER_LOW read of an unused index returns 0 with
+ST_OK and latches 0. The value read includes every event before the core cycle in which
+the read executes. An event in that same cycle is counted and appears in the next read.
+
+MDIO
+----
+
+``mdc`` is the core clock divided by 48, 1.953 MHz (512 ns), high for the first half of
+each period. It runs whenever the core is out of reset. A write to MDIO_CMD that is
+accepted starts one clause 22 operation and sets MDIO_STATUS[31].
+
+.. list-table:: MDIO_CMD fields
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Contents
+   * - [4:0]
+     - register address
+   * - [9:5]
+     - PHY address
+   * - [10]
+     - 1 for a read, 0 for a write
+   * - [31:16]
+     - write data
+
+The frame is 32 preamble ones, start 01, opcode 01 (write) or 10 (read), PHY address,
+register address, turnaround and 16 data bits, 64 MDC periods (32.8 µs) in all. The
+master changes ``mdio`` on the falling edge of ``mdc``, 256 ns before the rising edge on
+which the PHY samples it. For a read it releases ``mdio`` from the turnaround on, and it
+samples the PHY's data through a two-flop synchronizer at each rising edge, about 490 ns
+after the PHY launched it on the previous rising edge, against the 300 ns that clause 22
+allows the PHY. When the operation ends, MDIO_STATUS[31] falls and a read's data is in
+MDIO_STATUS[15:0]. ``mdio`` is released between operations and during a core reset,
+which abandons a running operation. The ten PHYs sit at distinct addresses set by the
+board.
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Reset
+     - Seen at the ports
+   * - board reset
+     - ``phy_rst_n`` low. No frame is received or sent. ``irq_n`` high and ``mdio``
+       released. The QSPI slave is reset, and its reset is released on the first two
+       SCK edges of the next transaction, which is served normally.
+   * - PLL lock lost
+     - as a core reset, held until the lock returns. ``led[0]`` goes out.
+   * - core reset (RESET[31])
+     - the write ends with ST_OK. The core is then in reset for at least 32 core cycles
+       (0.34 µs), when accesses answer ST_IN_RESET, and the table is then cleared for
+       about 5.5 µs, when STATUS[1] reads 1 and no frame is forwarded. A frame on a tool
+       port's wire ends with TX_ER. Registers read their reset values afterwards.
+   * - lane soft reset
+     - the lane's tap is not received while the reset is held. STATUS[24 + l] is 1 from
+       the write until the lane is back in service.
+   * - transmit reset
+     - a frame on the port's wire ends with TX_ER and is counted CNT_TX_CUT. The port
+       sends nothing while the reset is held and then sends its queued frames.
+   * - table clear
+     - STATUS[1] and RESET[16] read 1 for about 5.5 µs, and no frame is forwarded or
+       dropped as a duplicate meanwhile. Frames wait in the lanes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two probes to one bucket, issued 1, 2, 3 or more cycles apart
+     - The same as if the second ran after the first had finished. Two copies of one
+       packet on any taps, probed within the window however close together, give one
+       forwarded and one dropped frame. Two different packets in one bucket are both inserted, and the second
+       never overwrites the first.
+   * - Two lanes probe in the same cycle
+     - One is accepted, by round robin, and the other waits up to seven cycles. When
+       they are copies of one packet, which copy is forwarded is free.
+   * - A probe and a sweep op on one bucket
+     - Issue order. A sweep op ahead of the probe may retire ways the probe would have
+       evicted as expired, so the probe writes an invalid way (EV_NONE) and CNT_RETIRED
+       counts instead of CNT_EXPIRED_EVICT. Hits are the same either way, because a
+       retirable way is never live.
+   * - A probe waiting while a sweep op is overdue
+     - The sweep op takes the bank's slot and that probe waits one more cycle.
+   * - A single and a mirrored request at one port
+     - Each port's arbiter serves lanes round robin on its own, so the order between
+       lanes on a port is free. Each lane's frames reach each port in arrival order. On
+       two idle ports a mirrored frame starts on both in the same cycle, and when one
+       port is busy the other sends its copy without waiting.
+   * - A counter read and its increment in one cycle
+     - The read excludes that event, and the next read includes it.
+   * - EVENTS written 1 to clear in the cycle a new event sets the bit
+     - The bit stays set.
+   * - An access during a core reset
+     - ST_IN_RESET, or ST_TIMEOUT when the reset ended before the status point, and in
+       both cases nothing is done, because the core drops every request it sees while in
+       reset. A request that reaches the core just as the reset ends is carried out
+       after it and answers ST_OK.
+   * - An access just after a core reset
+     - The slave sees the end of the reset through a two-flop synchronizer, so for about
+       two SCK clocks an access can still answer ST_IN_RESET with nothing done. An
+       access that answers ST_OK was done on the reset values.
+   * - A write refused during a reset
+     - ST_IN_RESET means the write was not done. The master writes again after the
+       reset.
+   * - A request without acknowledge
+     - ST_TIMEOUT. The request may or may not have been done, so the master reads back
+       before it repeats a write with side effects (RESET, EVENTS, MDIO_CMD). A late
+       acknowledge is ignored, because the slave reloads its seen flop from the
+       synchronized acknowledge at each new request.
+   * - CS_N raised before the request edge (clock 6 of a read, 14 of a write)
+     - No request, nothing done.
+   * - CS_N raised at or after the request edge
+     - The request is carried out. Its status and data are lost. The next transaction
+       starts clean.
+   * - MDIO_CMD written while an operation runs
+     - ST_RANGE, and the running operation goes on.
+   * - RESET[16] written while a clear runs
+     - No effect, the running clear completes.
+   * - WINDOW written while frames are probed
+     - Each probe uses either the old or the new window, and probes compared after the
+       write took effect use the new one. The order against a probe in flight is free.
+   * - LANE_MASK or MAX_FRAME written while a frame arrives
+     - The frame uses the values read at its START.
+   * - LANE_EGRESS written while frames wait
+     - A frame uses the map read when its result returned.
+   * - Lane soft reset while the lane receives, probes or bursts
+     - The open frame and every held frame count CNT_RESET_DROP. Bursts already
+       granted finish, so no queue sees a cut frame. Results of earlier probes are
+       discarded. Frames on the tap during the hold are not received or counted.
+   * - Transmit reset while a frame is sent
+     - The frame ends with TX_ER and counts CNT_TX_CUT, and its remaining words are
+       discarded. The queue keeps admitting frames while it has room.
+   * - Table clear while probes are in flight
+     - Probes accepted before the request complete and are counted, and their entries
+       are then erased. No probe is accepted until the clear ends.
+   * - A tap clock lost mid-frame
+     - The partial frame counts CNT_PARTIAL and the loss CNT_CLOCK_LOSS. EVENTS[i] is
+       set. No other lane or the table is affected.

@@ -1,0 +1,1327 @@
+jolof-dedup specification
+=========================
+
+Design
+------
+
+jolof-dedup is the duplicate-removal image of a ten-port gigabit packet broker. It runs
+on an LFE5U-85F, speed grade 8, in the CABGA381 package (83,640 LUT4, 208 DP16KD, four
+PLLs) and uses no multipliers. Eight RGMII tap ports receive SPAN and tap copies of
+traffic. The image drops every packet whose masked signature matches an entry younger
+than the window, from any tap, and sends the rest unchanged to two RGMII tool ports. A
+board controller sets registers and reads counters over QSPI, and the image reaches the
+ten PHYs over one MDIO bus.
+
+Each tap feeds one lane. The lane stores the raw frame, hashes its masked bytes into a
+64-bit signature while the frame arrives, and sends one probe to the duplicate table when
+the frame ends with a good FCS. A hit drops the frame. A miss inserts the signature, and
+the frame is offered to each tool port in the lane's egress map. Nothing ahead of the
+probe pushes back on the receive path, so a frame is lost before its duplicate check only
+for a counted cause that cannot occur at the rated load.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 6 18 8 54
+
+   * - Module
+     - Count
+     - Clocks
+     - EBRs
+     - Contents
+   * - ``tap_rx_port``
+     - 8
+     - ``rx_clk[i]``, ``clk_core``
+     - 1 each
+     - DELAYG and IDDRX1F on RXD and RX_CTL, receive MAC, packer, 512 x 36 crossing FIFO,
+       clock-rate monitor, reset synchronizers
+   * - ``tap_lane``
+     - 8
+     - ``clk_core``
+     - 4 each
+     - word intake, parser, field mask, CRC-64 signature, 8 KB frame buffer, decision
+       FIFO, two per-port readers, probe issue, result matching
+   * - ``dedup_table``
+     - 1
+     - ``clk_core``
+     - 64
+     - probe scheduler, distance registers, eight table banks with forwarding, age
+       sweeper, time base, table clear
+   * - ``egress``
+     - 1
+     - ``clk_core``
+     - 16
+     - two per-port round-robin arbiters, two 16 KB tool queues, queue readers
+   * - ``tool_tx_port``
+     - 2
+     - ``clk_core``, ``clk_tx``
+     - 1 each
+     - 512 x 36 crossing FIFO, transmit MAC, ODDRX1F on TXD, TX_CTL and TXC, link monitor
+   * - ``control``
+     - 1
+     - ``clk_core``, ``qspi_sck``
+     - 4
+     - QSPI slave, register file, statistics counters, MDIO master, interrupt
+   * - ``clock_reset``
+     - 1
+     - all
+     - 0
+     - EHXPLLL, reset synchronizers
+   * - ``jolof_top``
+     - 1
+     -
+     - 0
+     - pins, I/O buffers for QSPI and MDIO, instances
+
+The image uses 126 of the 208 EBRs. The requirements estimate 50,500 LUTs with 5,200 for
+the table, but the eight banks need about 10,000 (1,250 each for the forwarding muxes,
+way replacement, tag compares, age tests and oldest-way choice), so the image is about
+55,000 of 83,640 LUTs (66 %). The byte-range blanking to be added later grows the lanes'
+20,000 LUTs by at most 2,000, to about 57,000 (68 %).
+
+The EBRs of the 85F lie in rows R22, R46, R70 and R82. Two table banks take the middle of
+each row, with each bank's compare loop in the slices beside its eight EBRs. Lane buffers
+and receive FIFOs take the row ends nearest their pins, and the queues and statistics take
+what remains near the middle. Register stages sit on the lane-to-scheduler and
+scheduler-to-bank paths where placement needs them.
+
+Frame path
+----------
+
+Receive
+~~~~~~~
+
+The receive MAC runs in the tap's own ``rx_clk`` at one byte per cycle. It strips any
+number of 0x55 bytes and the 0xD5 SFD and nothing else, so the stored frame keeps its
+four FCS bytes. It checks the FCS and packs four bytes into a word, which goes into the
+crossing FIFO with its type code. The packer holds each word until it knows whether the
+word is the last, so a good frame is always START, MID..., ENDn, and a good frame of 5
+to 8 bytes is START, ENDn. After its reset ends, the MAC waits for RX_CTL low before it
+accepts a start of frame.
+
+The lane reads one word per core cycle whenever the FIFO presents one and never stalls
+it. A tap fills the FIFO at 31.25 M words/s and the lane drains it at 93.75 M words/s.
+
+Lane
+~~~~
+
+A WT_START begins a frame. A frame is written into the 8 KB buffer only if, at its
+START, the buffer has room for ``max_frame`` bytes. Whether or not it was stored, the
+frame is parsed and hashed with the mask value taken at its START.
+
+A good frame (ENDn) is checked for length. Below 64 bytes including the FCS it counts
+CNT_RUNT and never probes. Above ``max_frame`` (taken at its START) it has been
+truncated in the buffer, counts CNT_OVERSIZE and never probes. A good frame in range
+counts CNT_RX_GOOD and probes exactly once, in arrival order. A WT_ERR always ends a
+frame and counts by its cause, whether or not a frame was open. A WT_START while a frame
+is open ends the open frame as CNT_PARTIAL. WT_MID and WT_ENDn words with no open frame
+are the tail of a frame already counted and are skipped without a count.
+
+The probe carries the signature and a 4-bit sequence number that increments per
+accepted probe. A lane has at most 15 probes outstanding. Results return in issue order,
+and the lane takes those with its own lane number.
+
+A hit counts CNT_DUPLICATE and frees the frame. A miss of a stored frame counts
+CNT_FORWARDED and offers the frame to the ports in the egress map read at that moment
+(a map of 0 frees it). A miss of a frame that found no room counts CNT_BUFFER_FULL
+instead.
+
+Egress
+~~~~~~
+
+Each lane has one reader per tool port. A reader asks its port for the lane's oldest
+frame that has the port in its map and that the port has not yet taken or refused. Each
+port has its own round-robin arbiter over the eight lanes. When the port's queue write side is free, the arbiter
+grants one lane and, in the same cycle, either reserves the frame's words in the queue
+or refuses it. A refused frame is dropped for that port only and counted CNT_QUEUE_FULL,
+or CNT_PORT_DOWN when the port's link is down (link down takes precedence). After an
+accepted grant the reader streams the frame into the queue at one word per cycle. A
+frame's buffer space is freed when every port in its map has taken or refused it.
+
+When both arbiters grant one lane in the same cycle, the two bursts run in lock step, so
+a mirrored frame starts on two idle ports together. When one port is busy, the other
+port's reader proceeds alone.
+
+Each queue's reader starts a frame into the transmit FIFO as soon as its first word is
+stored, because the burst fills the queue three times faster than the port sends.
+Frames already queued when the link goes down are still sent.
+
+Transmit
+~~~~~~~~
+
+The transmit MAC reads its crossing FIFO in ``clk_tx``. A frame starts when a START word
+is present. It sends seven 0x55 bytes, 0xD5, the frame bytes as stored (the FCS is not
+recomputed) and at least 12 bytes of IFG. A WT_ERR word, or an empty FIFO in mid-frame,
+ends the frame with TX_ER for one cycle.
+
+The link monitor samples the tool port's RXC, RX_CTL and RXD as data through two-flop
+synchronizers in the core, in windows of 24 core cycles. A window fails when RXC did not
+toggle in it, or when most of its samples taken with RX_CTL low fail to show the RGMII
+in-band status RXD[0] = 1 (link) and RXD[2:1] = 10 (1000 Mb/s). It passes when most of
+those samples show it. A window with no sample at RX_CTL low, inside a long frame,
+neither passes nor fails. ``link_up`` rises after 16 consecutive passing windows
+(4.1 µs) and falls after two consecutive failing windows (512 ns).
+
+Internal formats
+----------------
+
+Crossing FIFO word
+~~~~~~~~~~~~~~~~~~
+
+The word (``fifo_word_t``) is ``{kind[2:0], data[31:0]}``, 35 bits, so a 512-deep FIFO
+fits one DP16KD in 512 x 36 mode. Frame byte 0, the first byte after the SFD, is
+``data[7:0]``, byte 1 is ``data[15:8]``, and so on. The same word is used in the
+crossing FIFOs, the lane bursts, the tool queues and the transmit FIFOs.
+
+.. list-table:: Word types
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - kind
+     - Name
+     - Meaning
+   * - 0
+     - WT_START
+     - first 4 bytes of a frame, more follow
+   * - 1
+     - WT_MID
+     - 4 bytes, more follow
+   * - 2
+     - WT_ERR
+     - the frame ended badly and is discarded, ``data[2:0]`` gives the cause. In a queue
+       or transmit FIFO it aborts the frame with TX_ER.
+   * - 3
+     - WT_RSVD
+     - never written
+   * - 4 to 7
+     - WT_END1 to WT_END4
+     - last word with 1 to 4 valid bytes (low bytes first), frame good (FCS good, no
+       RX_ER)
+
+.. list-table:: Error causes of a WT_ERR word
+   :header-rows: 1
+   :widths: 10 18 52 20
+
+   * - data[2:0]
+     - Name
+     - Cause
+     - Lane counter
+   * - 0
+     - ERR_FCS
+     - FCS error
+     - CNT_FCS_ERROR
+   * - 1
+     - ERR_RX
+     - RX_ER during the frame, or a first non-0x55 byte other than 0xD5
+     - CNT_RX_ERROR
+   * - 2
+     - ERR_OVERFLOW
+     - the FIFO was full when a word had to be written. The rest of the frame is
+       dropped and the ERR word is written as soon as there is room.
+     - CNT_FIFO_OVERRUN
+   * - 3
+     - ERR_SHORT
+     - the frame had 4 bytes or fewer, so no START was written and the ERR word stands
+       alone
+     - CNT_RUNT
+
+ERR_OVERFLOW cannot occur at any legal load, because the lane drains three times faster
+than the tap fills and never stalls. It is kept as a check.
+
+Probe and result
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Field
+     - Bits
+     - Contents
+   * - ``probe_t.sig``
+     - [67:4]
+     - the 64-bit signature S
+   * - ``probe_t.seq``
+     - [3:0]
+     - sequence number, one more for each accepted probe of the lane
+   * - ``result_t.lane``
+     - [9:7]
+     - lane that issued the probe
+   * - ``result_t.seq``
+     - [6:3]
+     - the probe's sequence number
+   * - ``result_t.hit``
+     - [2]
+     - 1 when a live way held the tag
+   * - ``result_t.evict``
+     - [1:0]
+     - EV_NONE (0) no valid way overwritten, EV_EXPIRED (1) a valid way that was not
+       live, EV_LIVE (2) a live way. Always EV_NONE on a hit.
+
+A probe transfers when ``probe_valid`` and ``probe_ready`` are both high. The lane keeps
+the probe stable while it waits and withdraws it only when its own reset begins. The
+lane is given by the port index. ``result_valid`` is a broadcast to all lanes, at most
+one result per cycle.
+
+Egress request, grant and accept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``req[l][p]``
+     - lane
+     - lane l asks port p for the head frame of its port-p reader
+   * - ``req_bytes[l]``
+     - lane
+     - length of the requested frame in bytes, FCS included, 64 to 2,000
+   * - ``grant[l][p]``
+     - egress
+     - one-cycle pulse, port p serves lane l
+   * - ``accept[l][p]``
+     - egress
+     - in the grant cycle, 1 when the queue reserved ceil(bytes / 4) words, 0 when it
+       refused
+
+One ``req_bytes`` serves both ports of a lane. When both request bits are high they name
+the same frame. When the two readers wait on different frames, the lane raises one
+request bit at a time and switches between the ports every few cycles, so neither port
+waits on the other.
+
+A reader's head frame changes only when that port grants it, so a grant always refers to
+the head frame of the lane's reader for that port. The arbiter works from a registered
+copy of the requests, so a grant can arrive after the lane has lowered the request. The
+lane takes every grant all the same, including one that arrives while its own reset is
+waiting for bursts to end. The arbiter grants a lane on a port only while it sees that
+request, and not again until the lane's request can reflect the previous grant.
+
+Burst into the queues
+~~~~~~~~~~~~~~~~~~~~~
+
+After a grant with accept, the reader drives ``burst_valid[p]`` and ``burst_word[p]``
+with the frame from START to ENDn, one word per cycle with no gaps, starting no later
+than two cycles after the grant. The queue's write side is busy until the END word. A
+burst never carries WT_ERR, because only good frames are forwarded and a lane reset waits
+for every burst to end.
+
+The buffer is 1,024 lines of 64 bits in four EBRs used as two pairs. The intake writes
+one 32-bit word per cycle into one half of a line. The two readers read a whole line on
+alternate cycles, so each gets two words every two cycles, enough for one word per cycle
+without a second copy of the buffer.
+
+Transmit FIFO word
+~~~~~~~~~~~~~~~~~~
+
+The queue reader hands ``fifo_word_t`` words to ``tool_tx_port`` with valid and ready.
+``word_ready`` is low while the transmit side is in reset or held. The transmit MAC reads
+TXD bytes from ``data[7:0]`` upwards and takes the valid byte count from WT_ENDn.
+``CNT_TX_FRAMES`` counts each END word handed to the transmit FIFO.
+
+Signature
+---------
+
+CRC
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Parameter
+     - Value
+   * - Catalogue name
+     - CRC-64/ECMA-182
+   * - Polynomial
+     - 0x42F0E1EBA9EA3693
+   * - Initial value
+     - 0
+   * - Reflected in, reflected out
+     - no, no
+   * - Final XOR
+     - none
+   * - Check (ASCII "123456789")
+     - 0x6C40DF5F0B497347
+   * - Bit order
+     - each byte most significant bit first
+   * - Word order
+     - ``data[7:0]``, ``data[15:8]``, ``data[23:16]``, ``data[31:24]``
+
+The lane updates the CRC 32 bits per core cycle. The signature S is the CRC register
+after the closing word.
+
+Hashed stream
+~~~~~~~~~~~~~
+
+The hashed stream is the frame from byte 0 to ``hashed_end - 1``, never the FCS, in
+order, with masked fields set to zero and removed VLAN tags left out. It is followed by
+zero bytes up to a multiple of four bytes and then by the closing word, which is the
+number of hashed bytes before the zero padding as a 32-bit value fed most significant
+byte first. Tags sit at whole words 3 and 4 of the frame, so removing them keeps the rest
+word-aligned.
+
+Parser
+~~~~~~
+
+The parser works on the received frame without its FCS, N bytes.
+
+- If bytes 12 and 13 are 0x8100, 0x88A8 or 0x9100, a tag sits at bytes 12 to 15. If so
+  and bytes 16 and 17 are also one of these, a second tag sits at bytes 16 to 19. At most
+  two tags are recognised, and a third TPID is an unknown ethertype.
+- The ethertype is at byte 12 + 4 x tags, and layer 3 starts at L = 14 + 4 x tags.
+- Ethertype 0x0800 is IPv4, 0x86DD is IPv6, and anything else is other.
+- For IPv4 the length field is valid when IHL (low nibble of byte L) is at least 5 and
+  the total length (bytes L+2 and L+3) is at least 4 x IHL. Then ip_end = L + total
+  length.
+- For IPv6 the length field is always valid, and ip_end = L + 40 + payload length
+  (bytes L+4 and L+5).
+
+hashed_end is ip_end when the length field is valid, ip_end < N and N <= 60 + 4 x tags.
+Otherwise hashed_end is N. Only Ethernet minimum-frame padding is therefore skipped, so
+copies that differ only in padding match. In a frame longer than the minimum, a short
+length field leaves every byte hashed, and so does a length field shorter than the IP
+header, so packets that differ after their stated length are not merged.
+
+Masks
+~~~~~
+
+.. list-table:: LANE_MASK bits
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Bit
+     - Name
+     - Effect on the hashed stream
+   * - 0
+     - MASK_MAC
+     - bytes 0 to 11 set to zero
+   * - 1
+     - MASK_VLAN
+     - the received tags (bytes 12 to 15 and 16 to 19) left out. Without it they are
+       hashed as received.
+   * - 2
+     - MASK_TTL
+     - IPv4 byte L+8 (TTL) or IPv6 byte L+7 (hop limit) set to zero
+   * - 3
+     - MASK_TOS
+     - IPv4 byte L+1 set to zero. IPv6 traffic class (low nibble of L+0, high nibble of
+       L+1) set to zero.
+   * - 4
+     - MASK_CSUM
+     - IPv4 bytes L+10 and L+11 set to zero
+
+The parser locates fields from the received tag count whether or not tags are masked. A
+mask applies only to bytes before hashed_end. IPv4 masks apply to every frame with
+ethertype 0x0800, whatever its version nibble says.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+Frame A is an untagged IPv4 UDP packet of 28 bytes (20-byte header, 8-byte UDP header,
+no payload) padded to the 60-byte minimum. Bytes 0 to 59, in hexadecimal:
+
+.. code-block:: text
+
+   02 00 00 00 00 02 02 00 00 00 00 01 08 00 45 00 00 1C 12 34
+   00 00 40 11 54 9B 0A 00 00 01 0A 00 00 02 04 D2 16 2E 00 08
+   00 00 00 00 00 00 00 00 00 00 00 00 00 00 00 00 00 00 00 00
+
+With the default mask 0x1F the parser finds no tag, L = 14, IPv4 with IHL 5 and total
+length 28, so ip_end = 42. N = 60 is at most 60, so hashed_end = 42. The stream fed to
+the CRC is 42 hashed bytes, two zero bytes and the closing word 0x0000002A:
+
+.. code-block:: text
+
+   00 00 00 00 00 00 00 00 00 00 00 00 08 00 45 00 00 1C 12 34
+   00 00 00 11 00 00 0A 00 00 01 0A 00 00 02 04 D2 16 2E 00 08
+   00 00 00 00 00 00 00 2A
+
+Frame B is the same packet after a router and a switch: other MAC addresses, TTL 63 with
+its new checksum, and one tag (8100 0064) inserted, so N = 64. Frame C carries two tags
+(88A8 00C8, 8100 0064), TTL 62, TOS 0x04 and its checksum, with N = 68. Frame D is an
+IPv6 packet with traffic class 0xB8, hop limit 64, next header 59 and payload length 0,
+padded to 60 bytes. Frame E is an ARP request padded to 60 bytes. Frame F is frame A's
+packet in a 100-byte frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 6 6 8 8 10 8 21 21
+
+   * - Frame
+     - N
+     - Tags
+     - L
+     - Type
+     - ip_end
+     - hashed_end
+     - Hashed bytes (0x1F)
+     - S with mask 0x1F
+     - S with mask 0
+   * - A
+     - 60
+     - 0
+     - 14
+     - IPv4
+     - 42
+     - 42
+     - 42
+     - 0xC8B0DC4B5AF2330A
+     - 0x431DD7D334F78CED
+   * - B
+     - 64
+     - 1
+     - 18
+     - IPv4
+     - 46
+     - 46
+     - 42
+     - 0xC8B0DC4B5AF2330A
+     - 0xFE22E54E6F013E83
+   * - C
+     - 68
+     - 2
+     - 22
+     - IPv4
+     - 50
+     - 50
+     - 42
+     - 0xC8B0DC4B5AF2330A
+     - 0xF4D674CE76F6321C
+   * - D
+     - 60
+     - 0
+     - 14
+     - IPv6
+     - 54
+     - 54
+     - 54
+     - 0x64211D39018F31FA
+     - 0xC8F6BBC515C2B5EC
+   * - E
+     - 60
+     - 0
+     - 14
+     - other
+     -
+     - 60
+     - 60
+     - 0x73D08CA271523A24
+     - 0xE14281926DCA248F
+   * - F
+     - 100
+     - 0
+     - 14
+     - IPv4
+     - 42
+     - 100
+     - 100
+     - 0x443BAB3A72B977A4
+     - 0xD55A849981E7A74A
+
+With the default mask, A, B and C give one signature, which selects bank 2, bucket 97 and
+tag 0xC8B0DC4B5AF23. In frame D the mask turns bytes L+0 and L+1 from 6B 80 into 60 00
+and the hop limit at L+7 into 00. Frame F is hashed to its end because N > 60.
+
+Duplicate table
+---------------
+
+Geometry
+~~~~~~~~
+
+A signature S selects bank S[2:0] and bucket S[11:3]. A bank holds 512 buckets of four
+72-bit ways in eight DP16KD used as 512 x 36 (PDPW16KD), one port reading and the other
+writing. A read on the edge that writes the same address returns undefined data.
+
+.. list-table:: Way format (``way_t``), way 0 in the low 72 bits of a bucket
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Field
+     - Bits
+     - Contents
+   * - ``valid``
+     - [71]
+     - way holds an entry
+   * - ``zero``
+     - [70:68]
+     - always 0
+   * - ``tag``
+     - [67:16]
+     - S[63:12]
+   * - ``stamp``
+     - [15:0]
+     - time base value when the entry was written
+
+S[11:0] is fixed by the way's position, so all 64 bits are matched, 52 by the tag
+compare and 12 by position.
+
+Time base and window
+~~~~~~~~~~~~~~~~~~~~
+
+The time base ``now`` is a 16-bit microsecond counter. An accumulator adds 4 each core
+cycle, and when it reaches 375 or more the counter ticks and 375 is subtracted, so 375
+core cycles make exactly four ticks (93.75 cycles per microsecond). ``now`` is 0 after a
+core reset.
+
+The window W is a register in microseconds from 10 to 30,000, default 250. A write
+outside that range is refused with status ST_RANGE and the register keeps its value.
+
+Age is counted in whole ticks at the compare stage, so a copy whose probe reaches the
+table less than W - 1 µs after the first copy's is always within the window, and one
+that comes W µs or more after it never is (to within one core cycle).
+
+Probe
+~~~~~
+
+For each way, age = (now - stamp) mod 2^16, and the way is live when it is valid and its
+age is below W. A probe hits when a live way's tag equals S[63:12]. A hit leaves the
+bucket unchanged, so the entry is not refreshed and the window runs from the first copy.
+
+A miss writes ``{1, 0, S[63:12], now}`` into the lowest invalid way, or, when every way
+is valid, into the way of greatest age, the lowest way winning a tie.
+
+.. list-table:: Eviction cause of a miss
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Way written
+     - ``evict``
+     - Counter
+   * - invalid
+     - EV_NONE
+     -
+   * - valid, not live
+     - EV_EXPIRED
+     - CNT_EXPIRED_EVICT
+   * - live
+     - EV_LIVE
+     - CNT_LIVE_EVICT
+
+Sweeper and the wrap
+~~~~~~~~~~~~~~~~~~~~
+
+Every 1,500 core cycles (16 µs) the sweeper issues one sweep op to every bank, all on the
+same bucket index, which then advances by one. A full pass takes 512 x 16 µs = 8,192 µs.
+A sweep op clears the valid flag of every valid way aged 2^15 or more and counts each
+such way once as CNT_RETIRED. A cleared way is not valid, so it is never counted again.
+The table raises at most one event pulse per counter per cycle and keeps a pending count
+for retirements.
+
+A way becomes retirable at age 2^15. The sweeper reaches its bucket at most 8,192 ticks
+later, and a sweep op waits less than one more tick for its slot, so a valid way is
+retired by age 2^15 + 8,192 = 40,960 ticks (40,961 with that wait). That is more than
+24,000 ticks short of 2^16 = 65,536, and between ages 2^15 and 2^16 the sweeper passes
+the bucket four times. Every valid way's true age therefore stays below 2^16, so its
+mod-2^16 age is its true age.
+
+A way is live only when its true age is below W, and W <= 30,000 < 2^15 = 32,768, so a
+way old enough to be retired is never live, whatever W is set to. An older entry
+therefore never causes a drop, even after its timestamp value wraps. The oldest-way
+choice also works on true ages.
+
+Clear
+~~~~~
+
+After a core reset, and when RESET[16] is written with 1, every way of every bank is
+written invalid, all banks in parallel, one bucket per cycle, in 512 cycles. The clear
+writes go through the bank pipelines behind any op already issued, so the table is empty
+when ``clear_busy`` falls. ``clear_busy`` is high from the request until the last write
+has landed. During the clear ``probe_ready`` is low for every lane and the sweeper is
+paused. A clear request while a clear runs has no effect. The clear after the first
+reset also covers the EBR contents left by configuration.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A bank is a fixed pipeline that never stalls. Probe, sweep and clear ops all use it, and
+every op writes its bucket back, unchanged on a hit.
+
+.. list-table:: Op A loaded into the bank input register at edge 0
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - 0
+     - A enters the bank input register
+   * - 1
+     - the EBR samples A's read address
+   * - 2
+     - the EBR output register holds A's bucket
+   * - 2 to 3
+     - compare and select, the loop: four tag compares, four age tests, oldest-way
+       choice
+   * - 3
+     - result register R loads A's new bucket and decision
+   * - 4
+     - the EBR write port samples R (A's write lands), H1 loads R
+   * - 5
+     - H2 loads H1
+
+An op B to the same bucket loaded d cycles after A takes its bucket as follows. The
+newest matching source wins, and no other stall or bypass exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - d
+     - B's read address sampled
+     - B's compare
+     - Source
+   * - 1
+     - edge 2
+     - edge 3 to 4
+     - R
+   * - 2
+     - edge 3
+     - edge 4 to 5
+     - H1
+   * - 3
+     - edge 4, the writing edge, undefined data
+     - edge 5 to 6
+     - H2
+   * - 4 or more
+     - edge 5 or later
+     - edge 6 or later
+     - EBR
+
+The hazard unit compares bucket addresses over the three distances. The bank therefore
+behaves as if its ops ran one after another in issue order.
+
+Scheduling
+~~~~~~~~~~
+
+The scheduler accepts at most one probe per cycle, round-robin over the eight lanes, so a
+waiting lane is served within seven cycles. A bank takes a waiting sweep op in any cycle
+in which no probe is issued to it. A sweep op that has waited 64 cycles takes its bank's
+slot in the next cycle that a probe for that bank would take, and that probe waits one
+cycle with ``probe_ready`` low. 64 cycles (0.68 µs) is well under one tick, and at most
+eight probes per 1,500 cycles are delayed this way.
+
+Every bank path, out and back, carries the farthest bank's number of register stages, so
+every probe returns at the same fixed latency. Results therefore return in issue order
+on one return path, at most one per cycle. Sweep and clear ops return no result.
+
+The table counts CNT_PROBES per accepted probe, CNT_LIVE_EVICT or CNT_EXPIRED_EVICT per
+miss by its eviction cause, and CNT_RETIRED per retired way.
+
+The bank pipeline and the lane, scheduler, arbiter and queue messages are model-checked
+before their RTL. What the models cover and leave out is given in Protocol models.
+
+Rates, depths and latency
+-------------------------
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Minimum frame time
+     - (64 + 8 + 12) bytes x 8 ns
+     - 672 ns
+   * - Frames per tap
+     - 1 / 672 ns
+     - 1.488 Mpps
+   * - All taps
+     - 8 x 1.488 Mpps
+     - 11.90 Mpps
+   * - Lane load
+     - 16 words per 672 ns, which is 63 core cycles
+     - 25.4 %
+   * - Table load
+     - 11.90 M probes over 93.75 M issue slots
+     - 12.7 %
+   * - Load of one bank
+     - 12.7 % over 8 banks
+     - 1.6 %
+   * - Sweep load
+     - one op per 1,500 cycles per bank
+     - 0.067 %
+   * - Inserts per bucket in 250 µs
+     - 11.90 Mpps x 250 µs, all unique, over 4,096 buckets
+     - mean 0.727
+   * - Copy 250 µs later missed
+     - P(N >= 4), N Poisson with mean 0.727
+     - 0.654 %
+   * - Copy delay uniform over 0 to 250 µs
+     - mean of P(N >= 4) with mean 0.727 t / 250 µs
+     - 0.144 %
+   * - Load at which P(N >= 4) = 1 %
+     - mean 0.823
+     - 13 % above full
+
+An entry is the youngest in its bucket when written. Each later miss in the bucket
+writes an invalid way or the oldest way, so the entry is evicted by the fourth later
+insert at the latest. At full load a bucket sees about 95 inserts per 2^15 µs and is
+always full, so the fourth later insert evicts it exactly. With mean 0.727,
+P(0) = 0.4835, P(1) = 0.3514, P(2) = 0.1276 and P(3) = 0.0309, which leave
+P(N >= 4) = 0.0065. The figure is an upper bound for a copy 250 µs later, against the
+1 % bar. Hits do not insert, so any share of duplicates lowers it. The bar is checked in
+the bit-exact model at full 64-byte load with copies delayed close to 250 µs and the
+smallest share of duplicates.
+
+Lane buffer depth
+~~~~~~~~~~~~~~~~~
+
+The buffer holds 1,024 lines of 8 bytes, and a stored frame starts on a line. Admission
+needs room for ``max_frame`` bytes, 250 lines at 2,000 bytes, so at a START the frames
+ahead may hold at most 774 lines. That is three 2,000-byte frames and not four.
+
+A queue refusal takes a few cycles, so a lane waits long only while its port's queue is
+accepting other lanes' bursts. The worst case is every tap sending 2,000-byte frames at
+line rate, all to one tool port whose queue starts empty.
+
+- A 2,000-byte frame is 500 words and arrives every (2,000 + 20) x 8 ns = 16.16 µs, so
+  each tap brings 30.9 words/µs.
+- The port's write side takes one burst of 500 words plus about two cycles of grant, so
+  93.4 words/µs. The port sends 30.9 words/µs.
+- The queue and the transmit FIFO hold about 4,096 + 512 words. The queue accepts a
+  frame while 500 words are free, so it takes bursts without refusal for
+  (4,608 - 500) / (93.4 - 30.9) = 66 µs after the first frames end at 16.2 µs.
+- In those 66 µs the write side carries 12.3 bursts, so each lane gets one or two. The
+  last lane of the first round is granted at 16.2 + 7 x 5.36 = 53.7 µs and not again
+  before refusals begin at about 82 µs.
+- That lane's sixth frame starts at 5 x 16.16 = 80.8 µs, when frames 2 to 5 still hold
+  1,000 lines. Only 24 lines are free, so the sixth frame is not stored.
+
+8 KB can therefore overflow under a legal load. The frame is still hashed and probed, so
+nothing is lost before the duplicate check. A miss is counted CNT_BUFFER_FULL. A buffer
+of 10 KB (1,250 lines) would cover this case. The port is offered eight times what it
+can send, so most of these frames would be refused as CNT_QUEUE_FULL soon after
+anyway. A lane that mirrors to both ports loses such a frame on both, because its
+space is freed only when both readers are done with it. The case recurs whenever the
+port's queue has drained empty and the overload resumes.
+
+At the rated load of back-to-back 64-byte frames on every tap, all to one port, a lane's
+backlog stays well inside the buffer. The write side takes a 16-word burst per 18
+cycles, 83.3 words/µs, against 23.8 words/µs sent, so the queue fills in
+4,608 / (83.3 - 23.8) = 77 µs. Each lane gets 93.75 / 18 / 8 = 0.65 grants/µs against
+1.49 frames/µs arriving, so its backlog peaks near 0.84 x 77 = 65 frames (520 lines)
+plus the few in flight. A limit on the number of frames that a lane buffer holds must
+therefore leave room for about 80, or this load counts CNT_BUFFER_FULL.
+
+Tool queue depth
+~~~~~~~~~~~~~~~~
+
+A queue of 16 KB (4,096 words in eight EBRs) holds 16,384 x 8 ns = 131 µs of line rate,
+and the 512-word transmit FIFO another 16 µs. A port offered more than line rate for
+longer refuses frames, counted CNT_QUEUE_FULL.
+
+Added latency
+~~~~~~~~~~~~~
+
+Added latency runs from the last byte of a frame on a tap to the first preamble byte on
+an idle tool port (queue empty, write side free, transmitter idle). On two idle ports
+both readers of the lane wait on the same frame, both arbiters grant it in the same
+cycle and the bursts run in lock step, so the figure holds for both ports of a mirrored
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Step
+     - Basis
+     - Time
+   * - Receive MAC
+     - FCS check, packer hold, FIFO write, about 4 rx cycles
+     - 30 ns
+   * - Crossing FIFO
+     - gray pointer through two flops, EBR read
+     - 50 ns
+   * - Close the signature
+     - last word, padding and closing word
+     - 45 ns
+   * - Probe arbitration and distance registers
+     - up to 7 cycles of round robin, 1 for a sweep op, distance stages
+     - 110 ns
+   * - Bank and return
+     - edges 0 to 3 and the return stages
+     - 85 ns
+   * - Admission
+     - result match, request, grant with accept, first burst word
+     - 45 ns
+   * - Queue and transmit FIFO
+     - queue write and read, gray pointer into ``clk_tx``
+     - 70 ns
+   * - Transmit MAC and pins
+     - preamble start, ODDRX1F
+     - 25 ns
+   * - Total
+     -
+     - 460 ns
+
+The bound is 1 µs, which leaves 540 ns for the routed register stages and for the
+lane's alternation between port requests when its two readers wait on different frames.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - Clock
+     - Source
+     - Frequency
+     - Users
+   * - ``clk_ref``
+     - oscillator on A6 (ULC_GPLL1T_IN), bank 0
+     - 25 MHz
+     - PLL input only
+   * - ``clk_tx``
+     - EHXPLLL CLKOP
+     - 125 MHz
+     - transmit MACs, TXC
+   * - ``clk_core``
+     - EHXPLLL CLKOS
+     - 93.75 MHz
+     - lanes, table, egress, control
+   * - ``rx_clk[0..7]``
+     - tap PHY RXC on a PCLKT pin
+     - 125 MHz +-100 ppm each
+     - tap receive MACs
+   * - ``qspi_sck``
+     - board controller, B11 (PCLKT0_0)
+     - up to 25 MHz, gated
+     - QSPI slave
+
+The PLL runs CLKI_DIV 1, CLKFB_DIV 5 and CLKOP_DIV 6 with CLKOP feedback. The phase
+detector runs at 25 MHz, CLKOP at 5 x 25 = 125 MHz and the VCO at 6 x 125 = 750 MHz.
+CLKOS_DIV 8 gives 750 / 8 = 93.75 MHz. The eight receive clocks, ``clk_tx``,
+``clk_core`` and ``qspi_sck`` use 11 of the 16 primary clocks. The tool ports' RXC are
+sampled as data and use none.
+
+nextpnr does not constrain a path between two clocks of different frequency, even two
+from one PLL, so every crossing is asynchronous by construction. The routed delay of
+every crossing path is read from the nextpnr report and must stay under one period of
+the destination clock (10.67 ns into ``clk_core``, 8 ns into ``clk_tx`` or an
+``rx_clk``, 40 ns into ``qspi_sck``). That bound also keeps the skew between gray
+pointer bits and between bundled data bits under one period.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Crossing
+     - Method
+   * - ``rx_clk[i]`` to core, frame words
+     - gray-pointer FIFO in one DP16KD, each pointer through a two-flop synchronizer
+   * - ``rx_clk[i]`` to core, clock rate
+     - toggle flipping every 4 ``rx_clk`` cycles, two-flop synchronizer, flips counted
+       in fixed windows
+   * - core to ``rx_clk[i]``, MAC reset
+     - ``rst_core | lane_hold | !clk_ok`` through a two-flop synchronizer on assertion and
+       release, applied synchronously
+   * - core and ``rx_clk[i]``, FIFO reset
+     - both pointers and both synchronizers held together by the core reset and released
+       only after both clocks have run
+   * - core to ``clk_tx``, frame words
+     - gray-pointer FIFO in one DP16KD
+   * - core to ``clk_tx``, transmit reset
+     - ``rst_core | tx_hold`` through a reset synchronizer, both FIFO pointers and both
+       synchronizers reset together
+   * - ``qspi_sck`` to core, register request
+     - toggle through a two-flop synchronizer, with command, address and data bundled
+       and held stable until the next request
+   * - core to ``qspi_sck``, response
+     - toggle through a two-flop synchronizer, with status and read data held stable
+       until the next request
+   * - core to ``qspi_sck``, core in reset
+     - level through a two-flop synchronizer
+   * - tool-port receive pins to core
+     - two-flop synchronizers, sampled as data by the link monitor
+   * - ``mdio`` to core
+     - two-flop synchronizer
+   * - board reset and PLL lock to core and ``clk_tx``
+     - asynchronous assertion, release through a two-flop synchronizer
+
+Resets
+------
+
+Sources
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Source
+     - Domains reset
+   * - ``rst_board_n`` low
+     - everything, including the QSPI toggles, and ``phy_rst_n`` held low
+   * - PLL lock lost
+     - core and transmit domains, and through the core reset every tap receive domain
+   * - RESET[31]
+     - core domain, acknowledged with ST_OK first, then at least 32 core cycles
+   * - ``lane_hold`` or ``clk_ok`` low
+     - one tap receive domain (MAC and packer)
+   * - RESET[9:8]
+     - one port's transmit domain, held while set
+
+All core logic uses the synchronous active-high reset ``rst``, asserted asynchronously by
+the reset controller and released synchronously. Each other domain has its own
+synchronized reset.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+**Tap receive domain.** The MAC and packer reset is synchronized into ``rx_clk`` on
+both assertion and release and applied synchronously, and the FIFO write enable is gated
+the same way. An asynchronous assertion could catch the write enable mid-edge and leave
+the gray write pointer half-incremented, so it is not used. A stopped clock writes
+nothing, so nothing needs it. The FIFO pointers keep their values. The lane discards its
+open frame, counted CNT_PARTIAL on clock loss or CNT_RESET_DROP under its own reset, and
+skips words until the next WT_START, so no stale word is read. On release the MAC waits for RX_CTL low before it accepts a start of frame. Other
+lanes and the table see nothing.
+
+**Core domain.** Every register returns to its default, the counters to 0 and the time
+base to 0. Lanes, queues and the decision FIFOs empty, and frames they held are not
+counted. Each tap MAC is held, and each receive crossing FIFO has both pointers and both
+synchronizers reset together. Each transmit FIFO is reset on both sides and a frame on
+the wire ends with TX_ER. After release the table is cleared in 512 cycles, during which
+no probe is accepted. PHY_RESET returns to 0, which releases the PHYs. A running MDIO
+operation is abandoned. The QSPI slave is not reset and answers ST_IN_RESET while it
+sees the core in reset. The acknowledge toggle and its response registers are reset only
+by the board reset, so a core reset never makes an acknowledge edge. On every reset
+cycle the core loads its seen flop from its synchronized copy of the request toggle, so
+the end of a reset never looks like a new request.
+
+**Transmit domain.** ``clk_tx`` is reset only with the core, by the board reset or a
+lost PLL lock. The transmit reset of one port (RESET[9:8]) resets that port's FIFO
+pointers and synchronizers together and ends a frame on the wire with TX_ER. While it is
+held, ``word_ready`` is low. If a frame was partly handed over when it rose, the queue
+discards the rest of that frame and counts CNT_TX_CUT. Other queued frames wait and are
+sent after the reset ends, and the queue keeps admitting frames while it has room.
+
+**QSPI domain.** Only the board reset resets it. CS_N high clears the slave's
+transaction state asynchronously but not its toggles.
+
+Soft resets
+~~~~~~~~~~~
+
+**Lane soft reset** (RESET[l] set, or LANE_ENABLE[l] = 0). ``lane_hold`` rises at once,
+so the MAC is held and no new frame starts. The lane withdraws its probe and its
+requests, and any burst granted before or during this drain runs to its end. The buffer,
+decision FIFO and parser are then reset. Every frame the lane still holds, open,
+waiting for a result or waiting for a port, is counted CNT_RESET_DROP once. Results of
+probes issued before the reset are discarded, because the lane counts its outstanding
+probes and drops that many results. While in reset the lane drives ``probe_valid`` = 0,
+``req`` = 0 and ``in_reset`` = 1. Frames that arrive on the tap while the lane is held
+are not received and not counted.
+
+**Table clear** (RESET[16]). As described under Clear. Probes accepted before the
+request complete normally, and their entries are then erased.
+
+**Core reset** (RESET[31]). As described under Core domain.
+
+Clock loss and return
+~~~~~~~~~~~~~~~~~~~~~
+
+The toggle in ``rx_clk`` flips every 4 cycles, 31.25 M flips/s at 125 MHz. In the core
+its flips are counted over fixed windows of 24 cycles (256 ns), in which 125 MHz gives
+8 flips. A window with 6 to 10 flips is good. One bad window, including one with no
+flip, clears ``clk_ok`` at once. ``clk_ok`` is set again after one complete good window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Tap clock
+     - Flips per window
+     - Result
+   * - 125 MHz +-100 ppm
+     - 7 to 9
+     - good
+   * - stopped
+     - 0
+     - ``clk_ok`` falls within two windows, 512 ns
+   * - 25 MHz (100 Mb/s)
+     - 1 or 2
+     - never good
+   * - 2.5 MHz (10 Mb/s or link down)
+     - 0 or 1
+     - never good
+   * - 109 to 141 MHz
+     - 7 to 9 nominal, one more or less at a window edge
+     - always good
+   * - below 78 MHz or above 172 MHz
+     - under 5 or over 11 nominal
+     - never good
+
+When ``clk_ok`` falls, the MAC is held in reset, the lane counts CNT_CLOCK_LOSS once and
+discards its open frame as CNT_PARTIAL, and EVENTS[i] is set. When the clock returns at
+125 MHz, the first complete good window ends at most 512 ns later, and the MAC reset is
+released through its synchronizer within about 0.6 µs. That is inside the 672 ns of one
+minimum frame, and the MAC then waits for RX_CTL low, so the first frame whose preamble
+starts 0.6 µs or more after the clock returns is received. A clock that returns at
+25 MHz or 2.5 MHz keeps the lane held until it returns at 125 MHz. The board controller
+is expected to advertise 1000BASE-T only, with downshift off.
+
+Ports during reset
+~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Port
+     - Held by
+   * - tap RGMII input
+     - MAC reset, ignores RX_CTL and then waits for it to go low
+   * - crossing FIFO write
+     - write enable gated synchronously by the MAC reset
+   * - crossing FIFO read
+     - ``word_valid`` low during the core reset
+   * - lane probe and requests
+     - ``probe_valid`` and ``req`` low during the lane reset
+   * - table probe input
+     - ``probe_ready`` low during the core reset and the clear
+   * - queue write
+     - no grant during the core reset
+   * - queue to transmit FIFO
+     - ``word_ready`` low during the transmit reset or the core reset
+   * - QSPI register access
+     - status ST_IN_RESET, nothing done, while the core is in reset
+   * - MDIO
+     - ``mdio`` released during the core reset
+
+Pins and banks
+--------------
+
+The PHYs use 2.5 V I/O and the controller 3.3 V. The ports take the left and right
+sides, each port within one bank, and the controller and MDIO the top.
+
+A full RGMII port takes 12 pins (TXC, TX_CTL, TXD[3:0], RXC, RX_CTL, RXD[3:0]). The side
+banks hold 32 to 34 user pins, and three full ports would need 36, so four side banks
+carry at most eight full ports against the ten needed. Each side bank also has exactly
+two PCLKT pins, and each tap's RXC must sit on one, so the four side banks take two taps
+each. The taps therefore bring out only their receive half (RXC, RX_CTL, RXD[3:0], six
+pins), and the board holds each tap PHY's TX_CTL low. The tool ports bring out all 12
+pins, and their receive pins serve only the link monitor, so their RXC needs no clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 52 20
+
+   * - Bank
+     - VCCIO
+     - Side
+     - Contents
+     - Pins used
+   * - 7
+     - 2.5 V
+     - left
+     - taps 0 and 1 (RXC on F2, G3), tool port 0, ``phy_rst_n[0]``
+     - 25 of 32
+   * - 6
+     - 2.5 V
+     - left
+     - taps 2 and 3 (RXC on H2, G2)
+     - 12 of 33
+   * - 2
+     - 2.5 V
+     - right
+     - taps 4 and 5 (RXC on J20, J19), tool port 1, ``phy_rst_n[1]``
+     - 25 of 34
+   * - 3
+     - 2.5 V
+     - right
+     - taps 6 and 7 (RXC on L19, L20)
+     - 12 of 33
+   * - 0
+     - 3.3 V
+     - top
+     - ``clk_ref`` on A6, ``qspi_sck`` on B11, ``qspi_cs_n``, ``qspi_io[3:0]``, ``mdc``,
+       ``mdio``, ``rst_board_n``, ``irq_n``
+     - 11 of 27
+   * - 1
+     - 3.3 V
+     - top
+     - ``led[3:0]``
+     - 4 of 33
+   * - 8
+     - 3.3 V
+     - bottom
+     - configuration
+     - 0
+
+Bank 7 carries 2 x 6 + 12 + 1 = 25 pins, and bank 2 the same. The image uses 89 user
+pins. Banks 2, 3, 6 and 7 use LVCMOS25 and banks 0 and 1 LVCMOS33. F2 and G3 are
+PCLKT7_0 and PCLKT7_1, H2 and G2 are PCLKT6_0 and PCLKT6_1, J20 and J19 are PCLKT2_0
+and PCLKT2_1, and L19 and L20 are PCLKT3_0 and PCLKT3_1. A6 is the dedicated input of
+the upper-left PLL. Every pin is listed in the Pin table.
+
+I/O timing
+----------
+
+Receive
+~~~~~~~
+
+The PHYs add the RGMII clock delay, so RXC arrives centered in the data eye. RXC reaches
+the IDDRX1F through the primary clock network, and a DELAYG on each data and RX_CTL
+input offsets that insertion delay. The Trellis timing data has neither the clock-tree
+insertion nor the DELAYG delay, so the routed report cannot give them. DELAYG therefore
+runs in SCLK_CENTERED mode, and the budget uses the data sheet's figures for centered
+generic DDR inputs clocked from a PCLK pin at both corners. IDDRX1F Q0 holds the
+rising-edge nibble (byte bits 3:0 and RX_DV) and Q1 the falling-edge nibble (bits 7:4
+and RX_DV xor RX_ER).
+
+.. list-table:: Receive budget per edge, half period 4 ns
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - Figure
+     - Setup
+     - Hold
+     - Status
+   * - PHY data valid around RXC at the pin (RGMII with internal delay, receiver side)
+     - 1.0 ns
+     - 1.0 ns
+     - assumed
+   * - ECP5 GDDRX1 centered input from a PCLK pin, DELAYG in SCLK_CENTERED
+     - 0.52 ns
+     - 0.52 ns
+     - assumed
+   * - Margin
+     - 0.48 ns
+     - 0.48 ns
+     -
+
+Both data sheet figures are marked as assumed and must be checked against the PHY chosen
+for the board and the current ECP5 data sheet. If the tools cannot set SCLK_CENTERED, a
+fixed DEL_VALUE is derived from the same figures.
+
+Transmit
+~~~~~~~~
+
+TXD[3:0], TX_CTL and TXC each leave through an ODDRX1F clocked by ``clk_tx``. TXD
+carries the low nibble on the rising edge and the high nibble on the falling edge.
+TX_CTL carries TX_EN on the rising edge and TX_EN xor TX_ER on the falling edge. TXC has
+D0 = 1 and D1 = 0. The three leave edge-aligned and the PHY adds the clock delay.
+
+.. list-table:: Transmit budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Value
+     - Status
+   * - Data-to-clock skew allowed at the PHY input (RGMII TskewT)
+     - +-0.5 ns
+     - assumed
+   * - ECP5 GDDRX1 aligned output skew, data to clock
+     - +-0.3 ns
+     - assumed
+   * - Board trace mismatch within a port
+     - +-0.1 ns
+     - assumed
+   * - Margin
+     - 0.1 ns
+     -
+
+The QSPI and MDIO budgets are given in the interface document, jolof-dedup interface.
+
+Counters
+--------
+
+Every counter is 48 bits. Counter i is read at address 0x1000 + 2 i as described in
+jolof-dedup interface. Unused indices read 0.
+
+.. list-table:: Lane counters, index 16 l + c for lane l
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - c
+     - Name
+     - Counted when
+   * - 0
+     - CNT_RX_GOOD
+     - a good frame in range ends, once per probe
+   * - 1
+     - CNT_FCS_ERROR
+     - a WT_ERR with ERR_FCS
+   * - 2
+     - CNT_RX_ERROR
+     - a WT_ERR with ERR_RX
+   * - 3
+     - CNT_RUNT
+     - a WT_ERR with ERR_SHORT, or a good frame under 64 bytes
+   * - 4
+     - CNT_OVERSIZE
+     - a good frame longer than ``max_frame``
+   * - 5
+     - CNT_PARTIAL
+     - an open frame ended by a new WT_START or by clock loss
+   * - 6
+     - CNT_CLOCK_LOSS
+     - ``clk_ok`` falls (stopped clock or rate out of range), once per loss
+   * - 7
+     - CNT_FIFO_OVERRUN
+     - a WT_ERR with ERR_OVERFLOW
+   * - 8
+     - CNT_BUFFER_FULL
+     - a frame that found no room in the buffer misses
+   * - 9
+     - CNT_DUPLICATE
+     - a probe hits
+   * - 10
+     - CNT_FORWARDED
+     - a probe of a stored frame misses
+   * - 11
+     - CNT_RESET_DROP
+     - a frame is held when a lane reset takes effect
+
+.. list-table:: Port counters, index 128 + 16 p + c for tool port p
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - c
+     - Name
+     - Counted when
+   * - 0
+     - CNT_TX_FRAMES
+     - an END word is handed to the transmit FIFO
+   * - 1
+     - CNT_QUEUE_FULL
+     - a grant is refused because the queue has no room for the frame
+   * - 2
+     - CNT_PORT_DOWN
+     - a grant is refused because the link is down
+   * - 3
+     - CNT_TX_CUT
+     - a frame is cut by a transmit reset
+
+.. list-table:: Table counters, index 160 + c
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - c
+     - Name
+     - Counted when
+   * - 0
+     - CNT_LIVE_EVICT
+     - a miss overwrites a live way
+   * - 1
+     - CNT_EXPIRED_EVICT
+     - a miss overwrites a valid way that is not live
+   * - 2
+     - CNT_RETIRED
+     - the sweeper retires a way, once per way
+   * - 3
+     - CNT_PROBES
+     - a probe is accepted
+
+A frame that a lane forwards and that is still waiting for a port when the lane is reset
+counts both CNT_FORWARDED and CNT_RESET_DROP.
