@@ -6,7 +6,10 @@ it and who were given only the requirements and the document Duplicate-removal i
 architecture. They worked concrete cases through it step by step, recomputed its
 budgets and reported only faults that they could show with a failing case (DR-1 to
 DR-12). A second review, of the design as fixed after the first, found four more cases
-(SR-1 to SR-4). Each row gives the failing case, its severity, the fix in the design as
+(SR-1 to SR-4). The changes that the second review brought about (per-port egress, the
+padding rule, the synchronous receive reset and the write status byte) were reviewed
+once more by one reviewer who had no part in them and read only the requirements and
+the changed architecture, which gave CR-1 to CR-8. Each row gives the failing case, its severity, the fix in the design as
 it now stands and the test or run that covers it. A test not yet written is marked open.
 
 .. list-table::
@@ -179,3 +182,43 @@ it now stands and the test or run that covers it. A test not yet written is mark
        status is ST_OK. A write during a core reset answers ST_IN_RESET.
      - Open. Top-level test of a write during a core reset and in the first cycle after
        it ends.
+   * - CR-1
+     - A lane raised a request, then a lane disable started its reset before any burst. The arbiter, which sees requests through registers, granted and reserved in the same cycle, and the queue's write side waited for a burst that never came, so the port stopped taking frames from every lane until a core reset.
+     - high
+     - A raised request stays up until its grant, the lane sends every accepted burst, and a lane reset waits until every raised request is granted and every accepted burst has ended.
+     - Open. Top-level test of a lane disable while a request waits on a busy port.
+   * - CR-2
+     - The core reset written through RESET[31] also reset the core's acknowledge toggle, so the acknowledge pulse lasted one or two core cycles and the slave missed it and answered ST_IN_RESET for a reset that was done. After a lock-loss reset with the acknowledge high, the next request matched it at once and read stale data with ST_OK.
+     - medium
+     - The core's acknowledge toggle and held response are reset only by the board reset. The status is the operation's when the acknowledge arrived, else ST_IN_RESET when the core is in reset, else ST_TIMEOUT.
+     - Open. Top-level test of a core reset through RESET[31], then a read in the first cycle after.
+   * - CR-3
+     - If the receive-clock divider of the rate monitor sat under the MAC reset, a disabled lane stopped its own flips, looked like a lost clock, and never came back because clk_ok held the MAC reset.
+     - medium
+     - The divider runs freely and no reset touches it.
+     - Open. Receive MAC testbench with the lane held, and the top-level lane disable test.
+   * - CR-4
+     - With one tap's clock stopped, a core reset could not reset that tap's FIFO write pointer. Either the whole core waited for the tap's link, or the lane read stale words when the clock came back.
+     - medium
+     - The core is released on its own. Each FIFO's read side, and its lane's intake, stays held until its write side has been reset, then both are released together.
+     - Open. Top-level test of a core reset with one tap clock stopped.
+   * - CR-5
+     - Readers that take strict turns on the buffer's read port could not give a frame starting in the upper half of a line its first two words on consecutive cycles within two cycles of the grant.
+     - low
+     - The first burst word may come up to four cycles after the grant, with no gaps after it. The queue's write side counts as busy from the grant.
+     - Open. Lane testbench of bursts from every word alignment.
+   * - CR-6
+     - A MAX_FRAME or LANE_EGRESS write during a frame changed the frame's truncation point or freeing rule mid-flight, which could overwrite a frame that a port was still reading.
+     - low
+     - The mask and maximum length are latched at a frame's START and the egress map when its result returns.
+     - Open. Lane testbench with register writes in mid-frame.
+   * - CR-7
+     - A mirrored frame sent on one port and still owed to the other was counted as forwarded and, at a lane reset, again as a reset drop.
+     - low
+     - A lane reset counts frames without a result as reset drops and forwarded frames still owed to a port as reset-unsent, each frame once.
+     - Open. Lane testbench of a reset with a frame owed to one port.
+   * - CR-8
+     - After a clock loss, the lane skipped words until the next START, so an error word written by the MAC after the clock returned was never counted, while stale words of the interrupted frame could still arrive.
+     - low
+     - While clk_ok is low every word is discarded uncounted. Once it is high again, an error word is always counted.
+     - Open. Top-level clock-stop test with a bad SFD as the first event after the return.
