@@ -39,4 +39,117 @@ module control
   input  logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]  port_events,
   input  logic [TABLE_EVENTS-1:0]                table_events
 );
+
+  // qspi clock domain
+  logic        request_toggle;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic        response_toggle;
+  bus_status_t response_status;
+  logic [31:0] response_data;
+  logic        in_reset;
+
+  qspi_slave slave (
+    .qspi_sck        (qspi_sck),
+    .qspi_cs_n       (qspi_cs_n),
+    .rst_board       (rst_board),
+    .io_in           (qspi_io_in),
+    .io_out          (qspi_io_out),
+    .io_oe           (qspi_io_oe),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .response_toggle (response_toggle),
+    .response_status (response_status),
+    .response_data   (response_data),
+    .core_in_reset   (in_reset)
+  );
+
+  // registers
+  logic        counter_read;
+  logic [7:0]  counter_index;
+  logic        counter_done;
+  logic [47:0] counter_value;
+  logic        mdio_start;
+  logic        mdio_read;
+  logic [4:0]  mdio_phy;
+  logic [4:0]  mdio_register;
+  logic [15:0] mdio_data;
+  logic        mdio_busy;
+  logic [15:0] mdio_read_data;
+
+  reg_file registers (
+    .clk             (clk),
+    .rst             (rst),
+    .rst_board       (rst_board),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .response_toggle (response_toggle),
+    .response_status (response_status),
+    .response_data   (response_data),
+    .in_reset        (in_reset),
+    .counter_read    (counter_read),
+    .counter_index   (counter_index),
+    .counter_done    (counter_done),
+    .counter_value   (counter_value),
+    .mdio_start      (mdio_start),
+    .mdio_read       (mdio_read),
+    .mdio_phy        (mdio_phy),
+    .mdio_register   (mdio_register),
+    .mdio_data       (mdio_data),
+    .mdio_busy       (mdio_busy),
+    .mdio_read_data  (mdio_read_data),
+    .phy_reset       (phy_reset),
+    .irq             (irq),
+    .core_reset_req  (core_reset_req),
+    .lane_enable     (lane_enable),
+    .lane_reset      (lane_reset),
+    .lane_mask       (lane_mask),
+    .lane_egress     (lane_egress),
+    .max_frame       (max_frame),
+    .window          (window),
+    .clear_req       (clear_req),
+    .tx_hold         (tx_hold),
+    .pll_lock        (pll_lock),
+    .tap_clk_ok      (tap_clk_ok),
+    .lane_in_reset   (lane_in_reset),
+    .link_up         (link_up),
+    .clear_busy      (clear_busy),
+    .now_us          (now_us)
+  );
+
+  // statistics
+  stats_counters statistics (
+    .clk          (clk),
+    .rst          (rst),
+    .lane_events  (lane_events),
+    .port_events  (port_events),
+    .table_events (table_events),
+    .read_start   (counter_read),
+    .read_index   (counter_index),
+    .read_done    (counter_done),
+    .read_value   (counter_value)
+  );
+
+  // mdio
+  mdio_master management (
+    .clk        (clk),
+    .rst        (rst),
+    .start      (mdio_start),
+    .read       (mdio_read),
+    .phy        (mdio_phy),
+    .register   (mdio_register),
+    .write_data (mdio_data),
+    .busy       (mdio_busy),
+    .read_data  (mdio_read_data),
+    .mdc        (mdc),
+    .mdio_in    (mdio_in),
+    .mdio_out   (mdio_out),
+    .mdio_oe    (mdio_oe)
+  );
+
 endmodule
