@@ -34,7 +34,7 @@ timing-selftest:
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
 
 lint:
-	verilator --lint-only -Wall -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
+	verilator --lint-only -Wall --timescale 1ns/1ps -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
 	@echo "lint: 1 passed, 0 failed"
 
 model-test:

@@ -16,6 +16,15 @@ module clock_reset (
   logic clk_os;
   logic lock;
 
+  // pll outputs that the image does not use
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic clk_os2;
+  logic clk_os3;
+  logic lock_internal;
+  logic clk_refout;
+  logic clk_feedback_internal;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "125" *)
   (* FREQUENCY_PIN_CLKOS = "93.75" *)
@@ -42,7 +51,6 @@ module clock_reset (
   ) pll (
     .CLKI         (clk_ref),
     .CLKFB        (clk_op),
-    .CLKINTFB     (),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -57,11 +65,12 @@ module clock_reset (
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_op),
     .CLKOS        (clk_os),
-    .CLKOS2       (),
-    .CLKOS3       (),
+    .CLKOS2       (clk_os2),
+    .CLKOS3       (clk_os3),
     .LOCK         (lock),
-    .INTLOCK      (),
-    .REFCLK       ()
+    .INTLOCK      (lock_internal),
+    .REFCLK       (clk_refout),
+    .CLKINTFB     (clk_feedback_internal)
   );
 
   assign clk_tx   = clk_op;
