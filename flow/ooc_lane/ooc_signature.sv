@@ -2,8 +2,8 @@ module ooc_signature (
   input  logic        clk,
   input  logic        rst,
 
+  input  logic        restart,
   input  logic        feed,
-  input  logic        first,
   input  logic [31:0] data,
   input  logic [31:0] side,
   input  logic        alt_here,
@@ -20,8 +20,8 @@ module ooc_signature (
 );
 
   // stand-ins for the parser's output registers and the probe register
+  logic        restart_q;
   logic        feed_q;
-  logic        first_q;
   logic [31:0] data_q;
   logic [31:0] side_q;
   logic        alt_here_q;
@@ -37,8 +37,8 @@ module ooc_signature (
   logic        stored_d;
 
   always_ff @(posedge clk) begin
+    restart_q  <= restart;
     feed_q     <= feed;
-    first_q    <= first;
     data_q     <= data;
     side_q     <= side;
     alt_here_q <= alt_here;
@@ -57,8 +57,8 @@ module ooc_signature (
   lane_signature signature (
     .clk        (clk),
     .rst        (rst),
+    .restart    (restart_q),
     .feed       (feed_q),
-    .first      (first_q),
     .data       (data_q),
     .side       (side_q),
     .alt_here   (alt_here_q),

@@ -33,4 +33,505 @@ module tap_lane
 
   output logic [LANE_EVENTS-1:0] events
 );
+
+  localparam int BUFFER_LINES  = 1024;
+  localparam int FRAME_ENTRIES = 128;
+  localparam int PENDING_MAX   = 16;
+  localparam int SHARE_CYCLES  = 8;
+  localparam int DRAIN_CYCLES  = 4;
+
+  typedef enum logic [1:0] {
+    RUN,
+    DRAIN,
+    CLEAR,
+    HOLD
+  } control_t;
+
+  control_t control;
+
+  logic [LANE_EVENTS-1:0] event_pulse;
+
+  // input register
+  logic       in_valid;
+  fifo_word_t in_word;
+  logic       in_clk_ok;
+  logic       clk_ok_before;
+  logic       clock_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid      <= 1'b0;
+      in_clk_ok     <= 1'b0;
+      clk_ok_before <= 1'b0;
+    end else begin
+      in_valid      <= word_valid;
+      in_clk_ok     <= clk_ok;
+      clk_ok_before <= in_clk_ok;
+    end
+    in_word <= word;
+  end
+
+  assign clock_lost = clk_ok_before && !in_clk_ok;
+
+  // lane reset sequence
+  logic hold_request;
+  logic enter_clear;
+  logic leave_clear;
+  logic readers_busy;
+  logic walk_done;
+  logic unlisted_left;
+
+  // A grant can follow a fallen request by a cycle, so the drain lasts a
+  // few cycles even with no burst running.
+  logic [2:0] drain_count;
+
+  assign hold_request = soft_reset || !enable;
+  assign enter_clear  = control == DRAIN && drain_count == 3'(DRAIN_CYCLES - 1) && !readers_busy;
+  assign leave_clear  = control == CLEAR && walk_done && !unlisted_left;
+
+  control_t control_next;
+
+  always_comb begin
+    control_next = control;
+    case (control)
+      RUN:     if (hold_request) control_next = DRAIN;
+      DRAIN:   if (enter_clear) control_next = CLEAR;
+      CLEAR:   if (leave_clear) control_next = HOLD;
+      default: if (!hold_request) control_next = RUN;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control     <= HOLD;
+      lane_hold   <= 1'b1;
+      drain_count <= 3'd0;
+    end else begin
+      control     <= control_next;
+      lane_hold   <= control_next != RUN;
+      if (control != DRAIN) drain_count <= 3'd0;
+      else if (drain_count != 3'(DRAIN_CYCLES - 1)) drain_count <= drain_count + 3'd1;
+    end
+  end
+
+  assign in_reset = control != RUN;
+
+  // Each frame list memory has one read port. The readers take turns on it in
+  // their buffer slots, and the walker has it while the lane clears.
+  logic [7:0]          list_write;
+  logic [7:0]          list_result;
+  logic [10:0]         next_line;
+  logic [7:0]          reader_entry [NUM_PORTS];
+  logic [10:0]         reader_line [NUM_PORTS];
+  logic [7:0]          reader_distance [NUM_PORTS];
+  logic [7:0]          walker;
+  logic                slot;
+  logic [6:0]          list_read;
+  logic [LEN_BITS-1:0] list_bytes;
+  logic [1:0]          list_owed;
+
+  (* ram_style = "distributed" *)
+  logic [LEN_BITS-1:0] frame_bytes [FRAME_ENTRIES];
+  (* ram_style = "distributed" *)
+  logic [1:0]          frame_owed [FRAME_ENTRIES];
+
+  assign list_read  = control == CLEAR ? walker[6:0] : (slot ? reader_entry[1][6:0] : reader_entry[0][6:0]);
+  assign list_bytes = frame_bytes[list_read];
+  assign list_owed  = frame_owed[list_read];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_distance
+    assign reader_distance[p] = list_write - reader_entry[p];
+  end
+
+  // buffer admission
+  logic [7:0]          live_entries;
+  logic [10:0]         tail_line;
+  logic                frame_open;
+  logic                frame_stored;
+  logic [10:0]         frame_line;
+  logic [10:0]         frame_reach;
+  logic [10:0]         reach_line;
+  logic [10:0]         used_lines;
+  logic                open_stored;
+  logic [10:0]         free_lines;
+  logic                entries_free;
+  logic                room;
+
+  function automatic logic [7:0] line_count(logic [LEN_BITS-1:0] byte_count);
+    return 8'((12'(byte_count) + 12'd7) >> 3);
+  endfunction
+
+  // Frames lie back to back from the oldest one the slower reader still
+  // holds. The free space is worked out from registered copies two cycles
+  // ahead of the start word. The open frame counts at its largest size in
+  // case it ends and the next one starts at once, and one spare list entry
+  // covers a frame that ended while the copies were taken.
+  assign open_stored = frame_open && frame_stored;
+  assign reach_line  = open_stored ? frame_reach : next_line;
+  assign used_lines  = reach_line - tail_line;
+  assign room        = entries_free && {free_lines, 3'b000} >= 14'(max_frame);
+
+  always_ff @(posedge clk) begin
+    live_entries <= (reader_distance[1] > reader_distance[0]) ? reader_distance[1] : reader_distance[0];
+    tail_line    <= (reader_distance[1] > reader_distance[0]) ? reader_line[1] : reader_line[0];
+    free_lines   <= 11'(BUFFER_LINES) - used_lines;
+    entries_free <= live_entries + 8'(open_stored) < 8'(FRAME_ENTRIES - 1);
+  end
+
+  // word intake
+  logic [MASK_BITS-1:0] frame_mask;
+  logic [10:0]          word_index;
+  logic [10:0]          word_count;
+  logic [31:0]          held_data;
+  logic [4:0]           short_words;
+  logic [10:0]          spare_words;
+  logic [1:0]           spare_bytes;
+
+  logic       intake;
+  logic       open_now;
+  logic       take_start;
+  logic       take_mid;
+  logic       take_end;
+  logic       take_error;
+  logic [2:0] end_count;
+  logic       word_fits;
+  logic [LEN_BITS-1:0] end_bytes_total;
+  logic       runt;
+  logic       oversize;
+  logic       good;
+  logic       probe_room;
+  logic       will_probe;
+  logic       commit;
+  logic [4:0] pending;
+  logic [4:0] unlisted;
+  logic       probe_accepted;
+
+  assign intake     = (control == RUN || control == DRAIN) && !enter_clear && in_valid;
+  assign open_now   = frame_open && !clock_lost;
+  assign take_start = intake && in_word.kind == WT_START;
+  assign take_mid   = intake && in_word.kind == WT_MID && open_now;
+  assign take_end   = intake && is_end(in_word.kind) && open_now;
+  assign take_error = intake && in_word.kind == WT_ERR;
+
+  // Length checks run on counters kept one word ahead, so the verdict at
+  // the end word needs no adder. spare_words is max_frame / 4 less the
+  // words taken so far, as a signed count.
+  assign end_count       = end_bytes(in_word.kind);
+  assign end_bytes_total = {word_count[8:0], 2'b00} + 11'(end_count);
+  assign runt            = short_words < 5'(MIN_FRAME / 4 - 1)
+                        || (short_words == 5'(MIN_FRAME / 4 - 1) && end_count != 3'd4);
+  assign oversize        = spare_words[10]
+                        || (spare_words == 11'd0 && end_count[1:0] > spare_bytes)
+                        || (spare_words == 11'd0 && end_count == 3'd4);
+  assign word_fits       = !spare_words[10] && (spare_words != 11'd0 || spare_bytes != 2'd0);
+  assign good            = !runt && !oversize;
+  assign probe_room      = pending < 5'(PENDING_MAX);
+  assign will_probe      = take_end && good && probe_room;
+  assign commit          = will_probe && frame_stored;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_open <= 1'b0;
+    end else if (take_start) begin
+      frame_open <= 1'b1;
+    end else if (enter_clear || clock_lost || take_error || take_end) begin
+      frame_open <= 1'b0;
+    end
+
+    if (take_start) begin
+      frame_stored <= room;
+      frame_line   <= next_line;
+      frame_reach  <= next_line + 11'(line_count(max_frame));
+      frame_mask   <= mask;
+      word_index   <= 11'd0;
+      word_count   <= 11'd1;
+      short_words  <= 5'd1;
+      spare_words  <= 11'(max_frame >> 2) - 11'd1;
+      spare_bytes  <= max_frame[1:0];
+      held_data    <= in_word.data;
+    end else if (take_mid) begin
+      word_index <= word_count;
+      held_data  <= in_word.data;
+      if (word_count != 11'h7FF) word_count <= word_count + 11'd1;
+      if (short_words != 5'd16) short_words <= short_words + 5'd1;
+      if (!spare_words[10]) spare_words <= spare_words - 11'd1;
+    end
+  end
+
+  // frame buffer
+  logic        buffer_write;
+  logic [10:0] buffer_address;
+  logic [9:0]  buffer_read_line;
+  logic [63:0] buffer_read_data;
+
+  assign buffer_write   = (take_start && room) || ((take_mid || take_end) && frame_stored && word_fits);
+  assign buffer_address = take_start ? {next_line[9:0], 1'b0} : {frame_line[9:0], 1'b0} + word_count;
+
+  lane_buffer buffer (
+    .clk           (clk),
+    .write_enable  (buffer_write),
+    .write_address (buffer_address),
+    .write_data    (in_word.data),
+    .read_line     (buffer_read_line),
+    .read_data     (buffer_read_data)
+  );
+
+  // parser and signature
+  logic        restart;
+  logic        feed;
+  logic [31:0] masked;
+  logic [31:0] side;
+  logic        alt_here;
+  logic        alt_zero;
+  logic        last_word;
+  logic        use_alt;
+  logic        close;
+  logic        close_probe;
+  logic        close_stored;
+  logic        sig_valid;
+  logic [63:0] sig;
+  logic        sig_stored;
+
+  lane_parser parser (
+    .clk           (clk),
+    .rst           (rst),
+    .frame_start   (take_start),
+    .release_valid (take_mid || take_end),
+    .index         (word_index),
+    .data          (held_data),
+    .bytes         (take_end ? end_bytes(in_word.kind) : 3'd4),
+    .last          (take_end),
+    .probe         (will_probe),
+    .stored        (frame_stored),
+    .mask          (frame_mask),
+    .restart       (restart),
+    .feed          (feed),
+    .masked        (masked),
+    .side          (side),
+    .alt_here      (alt_here),
+    .alt_zero      (alt_zero),
+    .last_out      (last_word),
+    .use_alt       (use_alt),
+    .close         (close),
+    .close_probe   (close_probe),
+    .close_stored  (close_stored)
+  );
+
+  lane_signature signature (
+    .clk        (clk),
+    .rst        (rst),
+    .restart    (restart),
+    .feed       (feed),
+    .data       (masked),
+    .side       (side),
+    .alt_here   (alt_here),
+    .alt_zero   (alt_zero),
+    .last       (last_word),
+    .use_alt    (use_alt),
+    .close      (close),
+    .probe      (close_probe),
+    .stored     (close_stored),
+    .sig_valid  (sig_valid),
+    .sig        (sig),
+    .sig_stored (sig_stored)
+  );
+
+  // probe issue and result matching
+  logic matched;
+  logic matched_hit;
+  logic matched_stored;
+
+  lane_probe #(.LANE(LANE)) prober (
+    .clk            (clk),
+    .rst            (rst),
+    .issue_enable   (control == RUN),
+    .take_enable    ((control == RUN || control == DRAIN) && !enter_clear),
+    .flush          (enter_clear),
+    .sig_valid      (sig_valid),
+    .sig            (sig),
+    .sig_stored     (sig_stored),
+    .probe_valid    (probe_valid),
+    .probe          (probe),
+    .probe_ready    (probe_ready),
+    .accepted       (probe_accepted),
+    .result_valid   (result_valid),
+    .result         (result),
+    .matched        (matched),
+    .matched_hit    (matched_hit),
+    .matched_stored (matched_stored)
+  );
+
+  // unlisted counts the frames held outside the list: those not stored
+  // that wait for a result, and the open frame once the lane clears.
+  logic       walker_drop;
+  logic [7:0] walker_distance;
+
+  assign walk_done     = walker == list_write;
+  assign unlisted_left = unlisted != 5'd0;
+
+  // A listed frame counts a drop when it has no result yet or a port in its
+  // map has neither taken nor refused it.
+  assign walker_distance = list_write - walker;
+  assign walker_drop = !walk_done
+                    && (walker_distance <= list_write - list_result
+                        || (list_owed[0] && walker_distance <= reader_distance[0])
+                        || (list_owed[1] && walker_distance <= reader_distance[1]));
+
+  always_ff @(posedge clk) begin
+    if (commit) frame_bytes[list_write[6:0]] <= end_bytes_total;
+    if (matched && matched_stored) begin
+      frame_owed[list_result[6:0]] <= matched_hit ? 2'b00 : egress_map;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || leave_clear) begin
+      list_write  <= 8'd0;
+      list_result <= 8'd0;
+      next_line   <= 11'd0;
+      pending     <= 5'd0;
+      unlisted    <= 5'd0;
+      walker      <= 8'd0;
+    end else begin
+      if (commit) begin
+        list_write <= list_write + 8'd1;
+        next_line  <= frame_line + 11'(line_count(end_bytes_total));
+      end
+      if (matched && matched_stored) list_result <= list_result + 8'd1;
+
+      if (enter_clear) begin
+        pending <= 5'd0;
+      end else begin
+        pending <= pending + 5'(will_probe) - 5'(probe_accepted);
+      end
+
+      if (control == CLEAR) begin
+        if (!walk_done) begin
+          walker <= walker + 8'd1;
+        end else if (unlisted_left) begin
+          unlisted <= unlisted - 5'd1;
+        end
+      end else begin
+        unlisted <= unlisted + 5'(will_probe && !frame_stored) + 5'(enter_clear && open_now)
+                  - 5'(matched && !matched_stored);
+        walker   <= (reader_distance[1] > reader_distance[0]) ? reader_entry[1] : reader_entry[0];
+      end
+    end
+  end
+
+  // readers
+  logic [NUM_PORTS-1:0] reader_fetching;
+  logic [NUM_PORTS-1:0] reader_requesting;
+  logic [NUM_PORTS-1:0] reader_busy;
+  logic [9:0]           reader_read_line [NUM_PORTS];
+  logic [LEN_BITS-1:0]  reader_bytes [NUM_PORTS];
+  logic [NUM_PORTS-1:0] grant_taken;
+
+  assign readers_busy = |reader_busy;
+
+  // the two readers share the read port on alternate cycles
+  always_ff @(posedge clk) begin
+    if (rst) slot <= 1'b0;
+    else     slot <= !slot;
+  end
+
+  assign buffer_read_line = slot ? reader_read_line[1] : reader_read_line[0];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_reader
+    lane_reader reader (
+      .clk         (clk),
+      .rst         (rst),
+      .flush       (leave_clear),
+      .hold        (control == CLEAR),
+      .entry       (reader_entry[p]),
+      .entry_line  (reader_line[p]),
+      .entry_present (reader_entry[p] != list_write),
+      .entry_ready (reader_entry[p] != list_result),
+      .entry_owed  (list_owed[p]),
+      .entry_bytes (list_bytes),
+      .result_here (matched && matched_stored && reader_entry[p] == list_result),
+      .result_owed (!matched_hit && egress_map[p]),
+      .slot        (slot == 1'(p)),
+      .read_line   (reader_read_line[p]),
+      .read_data   (buffer_read_data),
+      .fetching    (reader_fetching[p]),
+      .requesting  (reader_requesting[p]),
+      .busy        (reader_busy[p]),
+      .bytes       (reader_bytes[p]),
+      .grant       (grant_taken[p]),
+      .accept      (accept[p]),
+      .burst_valid (burst_valid[p]),
+      .burst_word  (burst_word[p])
+    );
+  end
+
+  // shared request length
+  logic       same_entry;
+  logic [1:0] wanting;
+  logic       contest;
+  logic       owner;
+  logic [2:0] share_count;
+
+  assign same_entry = reader_entry[0] == reader_entry[1];
+  assign wanting[0] = reader_requesting[0] && !(same_entry && reader_fetching[1]);
+  assign wanting[1] = reader_requesting[1] && !(same_entry && reader_fetching[0]);
+  assign contest    = &wanting && !same_entry;
+
+  assign req[0]      = control == RUN && wanting[0] && (!contest || !owner);
+  assign req[1]      = control == RUN && wanting[1] && (!contest || owner);
+  assign req_bytes   = req[0] ? reader_bytes[0] : reader_bytes[1];
+  assign grant_taken = (control == RUN || control == DRAIN) ? grant : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner       <= 1'b0;
+      share_count <= 3'd0;
+    end else if (!contest) begin
+      share_count <= 3'd0;
+      if (wanting == 2'b01) owner <= 1'b0;
+      if (wanting == 2'b10) owner <= 1'b1;
+    end else if (share_count == 3'(SHARE_CYCLES - 1)) begin
+      share_count <= 3'd0;
+      owner       <= !owner;
+    end else begin
+      share_count <= share_count + 3'd1;
+    end
+  end
+
+  // counter events
+  logic [2:0] full_backlog;
+  logic       full_source;
+  logic       full_extra;
+
+  assign full_source = matched && !matched_stored && !matched_hit;
+  assign full_extra  = take_end && good && !probe_room;
+
+  always_comb begin
+    event_pulse = '0;
+    event_pulse[CNT_RX_GOOD]      = take_end && good;
+    event_pulse[CNT_FCS_ERROR]    = take_error && in_word.data[2:0] == ERR_FCS;
+    event_pulse[CNT_RX_ERROR]     = take_error && in_word.data[2:0] == ERR_RX;
+    event_pulse[CNT_FIFO_OVERRUN] = take_error && in_word.data[2:0] == ERR_OVERFLOW;
+    event_pulse[CNT_RUNT]         = (take_error && in_word.data[2:0] == ERR_SHORT)
+                                 || (take_end && runt);
+    event_pulse[CNT_OVERSIZE]     = take_end && !runt && oversize;
+    event_pulse[CNT_PARTIAL]      = frame_open && (clock_lost || take_start);
+    event_pulse[CNT_CLOCK_LOSS]   = clock_lost;
+    event_pulse[CNT_BUFFER_FULL]  = full_source || full_extra || full_backlog != 3'd0;
+    event_pulse[CNT_DUPLICATE]    = matched && matched_hit;
+    event_pulse[CNT_FORWARDED]    = matched && matched_stored && !matched_hit;
+    event_pulse[CNT_RESET_DROP]   = control == CLEAR && (walker_drop || (walk_done && unlisted_left));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events       <= '0;
+      full_backlog <= 3'd0;
+    end else begin
+      events       <= event_pulse;
+      full_backlog <= full_backlog + 3'(full_source) + 3'(full_extra)
+                    - 3'(event_pulse[CNT_BUFFER_FULL]);
+    end
+  end
+
 endmodule

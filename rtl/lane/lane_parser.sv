@@ -1,0 +1,208 @@
+module lane_parser
+  import dedup_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic                 frame_start,
+  input  logic                 release_valid,
+  input  logic [10:0]          index,
+  input  logic [31:0]          data,
+  input  logic [2:0]           bytes,
+  input  logic                 last,
+  input  logic                 probe,
+  input  logic                 stored,
+  input  logic [MASK_BITS-1:0] mask,
+
+  output logic                 restart,
+  output logic                 feed,
+  output logic [31:0]          masked,
+  output logic [31:0]          side,
+  output logic                 alt_here,
+  output logic                 alt_zero,
+  output logic                 last_out,
+  output logic                 use_alt,
+  output logic                 close,
+  output logic                 close_probe,
+  output logic                 close_stored
+);
+
+  // frame state, rebuilt from word 0 of every frame
+  logic        tag1;
+  logic        tag2;
+  logic [2:0]  position;
+  logic        ipv4;
+  logic        ipv6;
+  logic [3:0]  header_words;
+  logic        ip_valid;
+  logic        ip_small;
+  logic [6:0]  ip_end_low;
+
+  logic        close_pending;
+  logic [10:0] close_length;
+  logic        pending_probe;
+  logic        pending_stored;
+
+  function automatic logic is_tpid(logic [15:0] value);
+    return value == 16'h8100 || value == 16'h88A8 || value == 16'h9100;
+  endfunction
+
+  // word role
+  logic        word0;
+  logic        low_words;
+  logic        tpid_here;
+  logic        tag_word;
+  logic        type_word;
+  logic [15:0] ethertype;
+  logic        now_ipv4;
+  logic        now_ipv6;
+  logic [2:0]  now_position;
+  logic [1:0]  tags;
+
+  assign word0     = index == 11'd0;
+  assign low_words = index <= 11'd2;
+  assign ethertype = {data[7:0], data[15:8]};
+  assign tpid_here = is_tpid(ethertype);
+  assign tag_word  = (index == 11'd3 && tpid_here) || (index == 11'd4 && tag1 && tpid_here);
+  assign type_word = (index == 11'd3 && !tpid_here) || (index == 11'd4 && tag1 && !tpid_here)
+                  || (index == 11'd5 && tag2);
+  assign now_ipv4  = type_word ? ethertype == 16'h0800 : ipv4;
+  assign now_ipv6  = type_word ? ethertype == 16'h86DD : ipv6;
+  assign now_position = (type_word || word0) ? 3'd0 : position;
+  assign tags      = {1'b0, tag1} + {1'b0, tag2};
+
+  // field mask
+  logic [31:0] clear_bits;
+  logic [31:0] kept;
+
+  always_comb begin
+    clear_bits = 32'd0;
+    if (mask[MASK_MAC] && low_words) clear_bits = '1;
+    if (mask[MASK_TOS] && type_word && now_ipv4) clear_bits[31:24] = 8'hFF;
+    if (mask[MASK_TOS] && type_word && now_ipv6) begin
+      clear_bits[19:16] = 4'hF;
+      clear_bits[31:28] = 4'hF;
+    end
+    if (mask[MASK_TTL] && now_position == 3'd2 && now_ipv4) clear_bits[23:16] = 8'hFF;
+    if (mask[MASK_TTL] && now_position == 3'd2 && now_ipv6) clear_bits[15:8] = 8'hFF;
+    if (mask[MASK_CSUM] && now_position == 3'd3 && now_ipv4) clear_bits[15:0] = 16'hFFFF;
+
+    // fcs bytes of the last word
+    for (int i = 0; i < 4; i++) begin
+      if (i >= int'(bytes)) clear_bits[8*i +: 8] = 8'hFF;
+    end
+  end
+
+  assign kept = data & ~clear_bits;
+
+  // Padding can only be skipped in a frame of at most 68 bytes, so ip_end
+  // is kept only when it falls below 68, as seven bits.
+  logic [15:0] length_field;
+  logic [5:0]  length_base;
+  logic [6:0]  ip_end_sum;
+  logic        length_valid;
+
+  assign length_field = ipv6 ? {data[23:16], data[31:24]} : {data[7:0], data[15:8]};
+  assign length_base  = ipv6 ? 6'd54 + {2'd0, tags, 2'b00} : 6'd14 + {2'd0, tags, 2'b00};
+  assign ip_end_sum   = {1'b0, length_base} + {1'b0, length_field[5:0]};
+  assign length_valid = ipv6 || (ipv4 && header_words >= 4'd5
+                                 && (length_field[15:6] != 10'd0
+                                     || length_field[5:0] >= {header_words, 2'b00}));
+
+  // padding skip and hashed length
+  logic [6:0]  short_bytes;
+  logic        short_frame;
+  logic        skip_padding;
+  logic [8:0]  length_words;
+  logic [6:0]  short_hashed;
+  logic [10:0] hashed_bytes;
+  logic [31:0] alt_kept;
+
+  assign short_bytes  = {index[4:0], 2'b00} + 7'(bytes);
+  assign short_frame  = index[10:5] == 6'd0 && index[4:0] <= 5'd14 + {3'd0, tags};
+  assign skip_padding = ip_valid && ip_small && short_frame && ip_end_low < short_bytes;
+  assign length_words = index[8:0] + 9'(bytes == 3'd4) - (mask[MASK_VLAN] ? {7'd0, tags} : 9'd0);
+  assign short_hashed = ip_end_low - (mask[MASK_VLAN] ? {3'd0, tags, 2'b00} : 7'd0);
+  assign hashed_bytes = skip_padding ? {4'd0, short_hashed} : {length_words, bytes[1:0]};
+
+  always_comb begin
+    alt_kept = kept;
+    for (int i = 0; i < 4; i++) begin
+      if (i >= int'(ip_end_low[1:0])) alt_kept[8*i +: 8] = 8'd0;
+    end
+  end
+
+  // frame state
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      if (word0) begin
+        tag1     <= 1'b0;
+        tag2     <= 1'b0;
+        ipv4     <= 1'b0;
+        ipv6     <= 1'b0;
+        ip_valid <= 1'b0;
+      end
+      if (index == 11'd3) tag1 <= tpid_here;
+      if (index == 11'd4) tag2 <= tag1 && tpid_here;
+
+      if (type_word) begin
+        ipv4         <= now_ipv4;
+        ipv6         <= now_ipv6;
+        header_words <= data[19:16];
+        position     <= 3'd1;
+      end else if (now_position != 3'd0 && now_position != 3'd7) begin
+        position <= now_position + 3'd1;
+      end else if (word0) begin
+        position <= 3'd0;
+      end
+
+      if (now_position == 3'd1) begin
+        ip_valid   <= length_valid;
+        ip_small   <= length_field[15:6] == 10'd0 && ip_end_sum < 7'd68;
+        ip_end_low <= ip_end_sum;
+      end
+    end
+  end
+
+  // hash feed
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart       <= 1'b0;
+      feed          <= 1'b0;
+      last_out      <= 1'b0;
+      alt_here      <= 1'b0;
+      close         <= 1'b0;
+      close_pending <= 1'b0;
+    end else begin
+      restart       <= frame_start;
+      feed          <= release_valid && !(tag_word && mask[MASK_VLAN]);
+      last_out      <= release_valid && last;
+      alt_here      <= release_valid && ip_valid && ip_small && index == {6'd0, ip_end_low[6:2]};
+      close         <= close_pending;
+      close_pending <= release_valid && last;
+    end
+
+    masked   <= kept;
+    alt_zero <= ip_end_low[1:0] == 2'd0;
+    use_alt  <= skip_padding;
+
+    // the word after the last one is always free, so the length word follows
+    if (close_pending) begin
+      side <= {close_length[7:0], 5'd0, close_length[10:8], 16'd0};
+    end else begin
+      side <= alt_kept;
+    end
+
+    if (release_valid && last) begin
+      close_length   <= hashed_bytes;
+      pending_probe  <= probe;
+      pending_stored <= stored;
+    end
+
+    if (close_pending) begin
+      close_probe  <= pending_probe;
+      close_stored <= pending_stored;
+    end
+  end
+
+endmodule

@@ -1,0 +1,139 @@
+module lane_probe
+  import dedup_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        issue_enable,
+  input  logic        take_enable,
+  input  logic        flush,
+
+  input  logic        sig_valid,
+  input  logic [63:0] sig,
+  input  logic        sig_stored,
+
+  output logic        probe_valid,
+  output probe_t      probe,
+  input  logic        probe_ready,
+  output logic        accepted,
+
+  input  logic        result_valid,
+  // the eviction field is the table's business
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  result_t     result,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        matched,
+  output logic        matched_hit,
+  output logic        matched_stored
+);
+
+  localparam int MAX_OUTSTANDING = 15;
+
+  // signatures waiting for the table
+  logic [64:0] waiting [16];
+  logic [4:0]  waiting_write;
+  logic [4:0]  waiting_read;
+  logic        waiting_empty;
+
+  // probe register
+  logic        held;
+  logic [63:0] held_sig;
+  logic        held_stored;
+
+  // outstanding probes, oldest first
+  logic [SEQ_BITS-1:0] seq;
+  logic [3:0]          outstanding;
+  logic [3:0]          stale;
+  logic [15:0]         outstanding_stored;
+  logic [3:0]          stored_write;
+  logic [3:0]          stored_read;
+
+  logic push;
+  logic load;
+  logic taken;
+
+  assign waiting_empty = waiting_write == waiting_read;
+  assign push          = sig_valid && take_enable;
+
+  assign probe_valid = held && issue_enable && outstanding < 4'(MAX_OUTSTANDING);
+  assign probe       = '{sig: held_sig, seq: seq};
+  assign accepted    = probe_valid && probe_ready;
+  assign load        = !held || accepted;
+
+  always_ff @(posedge clk) begin
+    if (push && !(load && waiting_empty)) begin
+      waiting[waiting_write[3:0]] <= {sig_stored, sig};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      held          <= 1'b0;
+      waiting_write <= 5'd0;
+      waiting_read  <= 5'd0;
+    end else begin
+      if (push && !(load && waiting_empty)) waiting_write <= waiting_write + 5'd1;
+
+      if (load) begin
+        if (!waiting_empty) begin
+          held         <= 1'b1;
+          waiting_read <= waiting_read + 5'd1;
+        end else begin
+          held <= push;
+        end
+      end
+    end
+
+    if (load) begin
+      if (!waiting_empty) begin
+        {held_stored, held_sig} <= waiting[waiting_read[3:0]];
+      end else begin
+        {held_stored, held_sig} <= {sig_stored, sig};
+      end
+    end
+  end
+
+  // results return in issue order
+  logic [SEQ_BITS-1:0] oldest_seq;
+
+  assign oldest_seq = seq - outstanding;
+  assign taken = result_valid && result.lane == LANE_BITS'(LANE) && outstanding != 4'd0
+              && result.seq == oldest_seq;
+
+  assign matched        = taken && stale == 4'd0;
+  assign matched_hit    = result.hit;
+  assign matched_stored = outstanding_stored[stored_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq          <= '0;
+      outstanding  <= 4'd0;
+      stale        <= 4'd0;
+      stored_write <= 4'd0;
+      stored_read  <= 4'd0;
+    end else begin
+      if (accepted) begin
+        seq          <= seq + 1'b1;
+        stored_write <= stored_write + 4'd1;
+      end
+      outstanding <= outstanding + 4'(accepted) - 4'(taken);
+
+      if (flush) begin
+        // every probe still out belongs to frames the reset discards
+        stale       <= outstanding - 4'(taken);
+        stored_read <= stored_write;
+      end else if (taken) begin
+        if (stale != 4'd0) begin
+          stale <= stale - 4'd1;
+        end else begin
+          stored_read <= stored_read + 4'd1;
+        end
+      end
+    end
+
+    if (accepted) outstanding_stored[stored_write] <= held_stored;
+  end
+
+endmodule

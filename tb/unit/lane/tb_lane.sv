@@ -1,0 +1,1398 @@
+module tb_lane;
+  import dedup_pkg::*;
+
+  localparam int      LANE   = 5;
+  localparam realtime PERIOD = 10.667ns;
+
+  typedef byte unsigned bytes_t[$];
+
+  // clock, reset and dut
+  logic clk = 1'b0;
+  logic rst;
+
+  always #(PERIOD / 2) clk = !clk;
+
+  logic                   enable;
+  logic                   soft_reset;
+  logic [MASK_BITS-1:0]   mask;
+  logic [NUM_PORTS-1:0]   egress_map;
+  logic [LEN_BITS-1:0]    max_frame;
+  logic                   in_reset;
+  logic                   word_valid;
+  fifo_word_t             word;
+  logic                   clk_ok;
+  logic                   lane_hold;
+  logic                   probe_valid;
+  probe_t                 probe;
+  logic                   probe_ready;
+  logic                   result_valid;
+  result_t                result;
+  logic [NUM_PORTS-1:0]   req;
+  logic [LEN_BITS-1:0]    req_bytes;
+  logic [NUM_PORTS-1:0]   grant;
+  logic [NUM_PORTS-1:0]   accept;
+  logic [NUM_PORTS-1:0]   burst_valid;
+  fifo_word_t [NUM_PORTS-1:0] burst_word;
+  logic [LANE_EVENTS-1:0] events;
+
+  tap_lane #(.LANE(LANE)) dut (
+    .clk          (clk),
+    .rst          (rst),
+    .enable       (enable),
+    .soft_reset   (soft_reset),
+    .mask         (mask),
+    .egress_map   (egress_map),
+    .max_frame    (max_frame),
+    .in_reset     (in_reset),
+    .word_valid   (word_valid),
+    .word         (word),
+    .clk_ok       (clk_ok),
+    .lane_hold    (lane_hold),
+    .probe_valid  (probe_valid),
+    .probe        (probe),
+    .probe_ready  (probe_ready),
+    .result_valid (result_valid),
+    .result       (result),
+    .req          (req),
+    .req_bytes    (req_bytes),
+    .grant        (grant),
+    .accept       (accept),
+    .burst_valid  (burst_valid),
+    .burst_word   (burst_word),
+    .events       (events)
+  );
+
+  // results
+  int passed = 0;
+  int failed = 0;
+  string test_name = "";
+
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL [%s] %s", test_name, what);
+    end
+  endfunction
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // reference signature, written from the signature rules alone
+  function automatic logic [63:0] crc64(bytes_t data);
+    logic [63:0] crc = 64'd0;
+    foreach (data[i]) begin
+      for (int b = 7; b >= 0; b--) begin
+        if (crc[63] ^ data[i][b]) crc = {crc[62:0], 1'b0} ^ 64'h42F0_E1EB_A9EA_3693;
+        else                      crc = {crc[62:0], 1'b0};
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic bit tpid(byte unsigned high, byte unsigned low);
+    int value = int'({high, low});
+    return value == 'h8100 || value == 'h88A8 || value == 'h9100;
+  endfunction
+
+  function automatic bytes_t hashed_stream(bytes_t frame, logic [4:0] bits);
+    bytes_t out;
+    int n = frame.size() - 4;
+    int tags = 0;
+    int l3;
+    int ethertype = -1;
+    int version = 0;
+    bit valid = 0;
+    int ip_end = 0;
+    int hashed_end;
+    int length;
+
+    if (n >= 14 && tpid(frame[12], frame[13])) begin
+      tags = 1;
+      if (n >= 18 && tpid(frame[16], frame[17])) tags = 2;
+    end
+    l3 = 14 + 4 * tags;
+    if (n >= l3) ethertype = int'({frame[l3 - 2], frame[l3 - 1]});
+    if (ethertype == 'h0800) version = 4;
+    if (ethertype == 'h86DD) version = 6;
+
+    if (version == 4 && n >= l3 + 4) begin
+      int ihl = int'(frame[l3] & 8'h0F);
+      int total = int'({frame[l3 + 2], frame[l3 + 3]});
+      valid  = ihl >= 5 && total >= 4 * ihl;
+      ip_end = l3 + total;
+    end
+    if (version == 6 && n >= l3 + 6) begin
+      valid  = 1;
+      ip_end = l3 + 40 + int'({frame[l3 + 4], frame[l3 + 5]});
+    end
+    hashed_end = (valid && ip_end < n && n <= 60 + 4 * tags) ? ip_end : n;
+
+    for (int i = 0; i < hashed_end; i++) begin
+      byte unsigned value = frame[i];
+      if (bits[MASK_VLAN] && i >= 12 && i < 12 + 4 * tags) continue;
+      if (bits[MASK_MAC] && i < 12) value = 0;
+      if (version == 4) begin
+        if (bits[MASK_TOS] && i == l3 + 1) value = 0;
+        if (bits[MASK_TTL] && i == l3 + 8) value = 0;
+        if (bits[MASK_CSUM] && (i == l3 + 10 || i == l3 + 11)) value = 0;
+      end
+      if (version == 6) begin
+        if (bits[MASK_TOS] && i == l3) value = value & 8'hF0;
+        if (bits[MASK_TOS] && i == l3 + 1) value = value & 8'h0F;
+        if (bits[MASK_TTL] && i == l3 + 7) value = 0;
+      end
+      out.push_back(value);
+    end
+
+    length = out.size();
+    while (out.size() % 4 != 0) out.push_back(0);
+    for (int i = 3; i >= 0; i--) out.push_back(8'(length >> (8 * i)));
+    return out;
+  endfunction
+
+  function automatic logic [63:0] reference_signature(bytes_t frame, logic [4:0] bits);
+    return crc64(hashed_stream(frame, bits));
+  endfunction
+
+  // frame building
+  function automatic byte unsigned random_byte();
+    return 8'($urandom);
+  endfunction
+
+  // kind: 0 other, 4 IPv4, 6 IPv6; ip_bytes is the ip packet length written
+  // in the header; frame_bytes includes the fcs
+  function automatic bytes_t make_frame(int tags, int kind, int frame_bytes, int ip_bytes);
+    bytes_t frame;
+    int tpids[3] = '{'h8100, 'h88A8, 'h9100};
+
+    for (int i = 0; i < 12; i++) frame.push_back(random_byte());
+    for (int t = 0; t < tags; t++) begin
+      int value = tpids[$urandom_range(2)];
+      frame.push_back(8'(value >> 8));
+      frame.push_back(8'(value));
+      frame.push_back(random_byte());
+      frame.push_back(random_byte());
+    end
+
+    if (kind == 4) begin
+      frame.push_back(8'h08);
+      frame.push_back(8'h00);
+      frame.push_back(8'h45);
+      frame.push_back(random_byte());
+      frame.push_back(8'(ip_bytes >> 8));
+      frame.push_back(8'(ip_bytes));
+    end else if (kind == 6) begin
+      frame.push_back(8'h86);
+      frame.push_back(8'hDD);
+      frame.push_back(8'h60 | (random_byte() & 8'h0F));
+      frame.push_back(random_byte());
+      frame.push_back(random_byte());
+      frame.push_back(random_byte());
+      frame.push_back(8'((ip_bytes - 40) >> 8));
+      frame.push_back(8'(ip_bytes - 40));
+    end else begin
+      frame.push_back(8'h88);
+      frame.push_back(8'hB5);
+    end
+
+    while (frame.size() < frame_bytes) frame.push_back(random_byte());
+    while (frame.size() > frame_bytes) void'(frame.pop_back());
+    return frame;
+  endfunction
+
+  function automatic logic [31:0] word_data(bytes_t frame, int index);
+    logic [31:0] data = 32'd0;
+    for (int b = 0; b < 4; b++) begin
+      if (4 * index + b < frame.size()) data[8 * b +: 8] = frame[4 * index + b];
+    end
+    return data;
+  endfunction
+
+  // table model
+  typedef struct {
+    int          id;
+    logic [63:0] sig;
+    bit          stored;
+  } expected_probe_t;
+
+  typedef struct {
+    logic [3:0] seq;
+    int         id;
+    bit         hit;
+    bit         stored;
+    bit         stale;
+    longint     due;
+  } table_item_t;
+
+  bytes_t          frames [int];
+  expected_probe_t expected_probes [$];
+  table_item_t     table_queue [$];
+  logic [63:0]     probe_sig [int];
+  longint          result_at [int];
+  bit              seen_sig [logic [63:0]];
+  int              force_hit [int];
+  int              table_latency;
+  int              ready_percent;
+  bit              table_hold;
+  int              foreign_percent;
+  int              accepted_probes;
+  int              most_outstanding;
+  logic [3:0]      next_seq;
+  int              next_id;
+
+  int expect_event [LANE_EVENTS];
+  int seen_event [LANE_EVENTS];
+
+  // egress model: by default an arbiter that grants from a registered copy
+  // of the requests, so a grant can follow a request that has fallen; the
+  // combinational arbiter grants only a raised request
+  int     port_expect [NUM_PORTS][$];
+  int     port_delivered [NUM_PORTS][$];
+  longint port_first_word [NUM_PORTS][$];
+  longint port_grant_log [NUM_PORTS][$];
+  bit     port_enable [NUM_PORTS];
+  longint port_hold_until [NUM_PORTS];
+  int     port_refuse [NUM_PORTS];
+  int     port_grant_percent [NUM_PORTS];
+  bit     port_busy [NUM_PORTS];
+  int     port_id [NUM_PORTS];
+  int     port_word [NUM_PORTS];
+  longint port_grant_at [NUM_PORTS];
+  bit     port_started [NUM_PORTS];
+  int     burst_words_seen;
+  bit     registered_arbiter;
+  int     port_cooldown [NUM_PORTS];
+  logic [LEN_BITS-1:0] bytes_seen [NUM_PORTS];
+
+  logic [NUM_PORTS-1:0] grant_open;
+  logic [NUM_PORTS-1:0] refuse_now;
+  logic [NUM_PORTS-1:0] grant_registered;
+  logic [NUM_PORTS-1:0] accept_registered;
+
+  assign grant  = registered_arbiter ? grant_registered : grant_open & req;
+  assign accept = registered_arbiter ? accept_registered : ~refuse_now;
+
+  function automatic void account_result(table_item_t item);
+    result_at[item.id] = cycle;
+    if (item.hit) begin
+      expect_event[CNT_DUPLICATE]++;
+    end else if (item.stored) begin
+      expect_event[CNT_FORWARDED]++;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (egress_map[p]) port_expect[p].push_back(item.id);
+      end
+    end else begin
+      expect_event[CNT_BUFFER_FULL]++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      probe_ready  <= 1'b0;
+    end else begin
+      if (probe_valid && probe_ready) begin
+        accepted_probes++;
+        check(probe.seq == next_seq, $sformatf("probe seq %0d, expected %0d", probe.seq, next_seq));
+        next_seq = next_seq + 1;
+        if (expected_probes.size() == 0) begin
+          check(0, $sformatf("unexpected probe %h", probe.sig));
+        end else begin
+          automatic expected_probe_t expected = expected_probes.pop_front();
+          bit hit;
+          check(probe.sig == expected.sig,
+                $sformatf("frame %0d signature %h, expected %h", expected.id, probe.sig, expected.sig));
+          probe_sig[expected.id] = probe.sig;
+          if (force_hit.exists(expected.id)) hit = force_hit[expected.id] != 0;
+          else hit = seen_sig.exists(probe.sig);
+          seen_sig[probe.sig] = 1;
+          table_queue.push_back('{seq: probe.seq, id: expected.id, hit: hit, stored: expected.stored,
+                                  stale: 1'b0, due: cycle + longint'(table_latency)});
+        end
+        if (table_queue.size() > most_outstanding) most_outstanding = table_queue.size();
+      end
+
+      result_valid <= 1'b0;
+      if (!table_hold && table_queue.size() != 0 && table_queue[0].due <= cycle) begin
+        automatic table_item_t item = table_queue.pop_front();
+        result_valid <= 1'b1;
+        result       <= '{lane: LANE_BITS'(LANE), seq: item.seq, hit: item.hit, evict: EV_NONE};
+        if (!item.stale) account_result(item);
+      end else if ($urandom_range(99) < foreign_percent) begin
+        result_valid <= 1'b1;
+        result       <= '{lane: LANE_BITS'(LANE + 1 + $urandom_range(6)), seq: 4'($urandom),
+                         hit: 1'($urandom), evict: EV_NONE};
+      end
+
+      probe_ready <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // events
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < LANE_EVENTS; i++) seen_event[i] += int'(events[i]);
+    end
+  end
+
+  // egress checks
+  always @(posedge clk) begin
+    if (rst) begin
+      grant_open        <= '0;
+      refuse_now        <= '0;
+      grant_registered  <= '0;
+      accept_registered <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (grant[p]) begin
+          automatic logic [LEN_BITS-1:0] asked = registered_arbiter ? bytes_seen[p] : req_bytes;
+          port_grant_log[p].push_back(cycle);
+          if (port_expect[p].size() == 0) begin
+            check(0, $sformatf("port %0d granted a frame that was not expected", p));
+          end else begin
+            automatic int id = port_expect[p].pop_front();
+            check(int'(asked) == frames[id].size(),
+                  $sformatf("port %0d req_bytes %0d for frame %0d of %0d bytes", p, asked, id,
+                            frames[id].size()));
+            if (accept[p]) begin
+              port_busy[p]     = 1;
+              port_id[p]       = id;
+              port_word[p]     = 0;
+              port_grant_at[p] = cycle;
+              port_started[p]  = 0;
+            end else begin
+              port_refuse[p]--;
+            end
+          end
+        end
+
+        if (burst_valid[p]) begin
+          burst_words_seen++;
+          if (!port_busy[p] || (grant[p] && accept[p])) begin
+            check(0, $sformatf("port %0d burst word without a grant", p));
+          end else begin
+            automatic bytes_t frame = frames[port_id[p]];
+            automatic int words = (frame.size() + 3) / 4;
+            word_type_t kind;
+            automatic logic [31:0] data = word_data(frame, port_word[p]);
+            automatic logic [31:0] keep = '1;
+            if (!port_started[p]) begin
+              check(cycle - port_grant_at[p] >= 1 && cycle - port_grant_at[p] <= 2,
+                    $sformatf("port %0d burst started %0d cycles after the grant", p,
+                              cycle - port_grant_at[p]));
+              port_first_word[p].push_back(cycle);
+              port_started[p] = 1;
+            end
+            if (port_word[p] == 0) kind = WT_START;
+            else if (port_word[p] == words - 1) kind = word_type_t'(4 + (frame.size() - 4 * port_word[p]) - 1);
+            else kind = WT_MID;
+            if (port_word[p] == words - 1) begin
+              for (int b = 0; b < 4; b++) if (4 * port_word[p] + b >= frame.size()) keep[8 * b +: 8] = 8'd0;
+            end
+            if (burst_word[p].kind != kind || (burst_word[p].data & keep) != data) begin
+              check(0, $sformatf("port %0d frame %0d word %0d is %s %h, expected %s %h", p, port_id[p],
+                                 port_word[p], burst_word[p].kind.name(), burst_word[p].data,
+                                 kind.name(), data));
+            end
+            port_word[p]++;
+            if (port_word[p] == words) begin
+              passed++;
+              port_delivered[p].push_back(port_id[p]);
+              port_busy[p] = 0;
+            end
+          end
+        end else if (port_busy[p] && (port_started[p] || cycle - port_grant_at[p] > 2)) begin
+          check(0, $sformatf("port %0d burst of frame %0d broke off at word %0d", p, port_id[p],
+                             port_word[p]));
+          port_busy[p] = 0;
+        end
+
+        grant_open[p] <= port_enable[p] && !port_busy[p] && !(grant[p] && accept[p])
+                      && cycle + 1 >= port_hold_until[p]
+                      && $urandom_range(99) < port_grant_percent[p];
+        refuse_now[p] <= port_refuse[p] > 0;
+
+        // registered arbiter: grants the request it saw, then waits until the
+        // request can reflect that grant
+        grant_registered[p]  <= 1'b0;
+        accept_registered[p] <= port_refuse[p] == 0 || (grant[p] && port_refuse[p] == 1);
+        bytes_seen[p]        <= req_bytes;
+        if (port_cooldown[p] > 0) begin
+          port_cooldown[p]--;
+        end else if (req[p] && port_enable[p] && !port_busy[p] && cycle + 1 >= port_hold_until[p]
+                     && $urandom_range(99) < port_grant_percent[p]) begin
+          grant_registered[p] <= 1'b1;
+          port_cooldown[p]    = 2;
+        end
+      end
+
+      if (!registered_arbiter && grant != '0) check((grant & ~req) == '0, "grant without request");
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (grant[p] && !(p == 0 ? dut.g_reader[0].reader.requesting : dut.g_reader[1].reader.requesting)) begin
+          check(0, $sformatf("port %0d granted a reader that was not waiting", p));
+        end
+      end
+    end
+  end
+
+  // stimulus
+  int gap_min;
+  int gap_max;
+
+  // design invariants the rtl relies on without a stall
+  int invariant_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.parser.close_pending && (dut.take_mid || dut.take_end)) begin
+        invariant_errors++;
+        check(0, "a word released in the cycle the length word is due");
+      end
+      if (dut.close && dut.feed && dut.alt_here) begin
+        invariant_errors++;
+        check(0, "closer wanted for the ip_end word and the length word at once");
+      end
+      if (dut.restart && dut.feed) begin
+        invariant_errors++;
+        check(0, "crc cleared in a cycle that feeds it");
+      end
+      if (dut.reader_distance[0] > 8'd128 || dut.reader_distance[1] > 8'd128) begin
+        invariant_errors++;
+        check(0, "frame list over 128 entries");
+      end
+      if (5'(dut.prober.waiting_write - dut.prober.waiting_read) > 5'd16) begin
+        invariant_errors++;
+        check(0, "signature queue over 16 entries");
+      end
+      if ((dut.control == 2'd2 || dut.control == 2'd3) && grant != '0) begin
+        invariant_errors++;
+        check(0, "grant while the lane clears");
+      end
+      if (dut.prober.accepted && dut.prober.outstanding == 4'd15) begin
+        invariant_errors++;
+        check(0, "a sixteenth probe accepted");
+      end
+    end
+  end
+
+  // stimulus changes on the falling edge, clear of the sampling edge
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic drive(word_type_t kind, logic [31:0] data);
+    word_valid = 1'b1;
+    word       = '{kind: kind, data: data};
+    tick(1);
+    word_valid = 1'b0;
+    tick($urandom_range(gap_max, gap_min));
+  endtask
+
+  task automatic send_words(bytes_t frame, int count);
+    automatic int words = (frame.size() + 3) / 4;
+    for (int w = 0; w < count && w < words; w++) begin
+      word_type_t kind;
+      if (w == 0) kind = WT_START;
+      else if (w == words - 1) kind = word_type_t'(4 + (frame.size() - 4 * w) - 1);
+      else kind = WT_MID;
+      drive(kind, word_data(frame, w));
+    end
+  endtask
+
+  task automatic send_error(logic [2:0] cause);
+    drive(WT_ERR, {29'd0, cause});
+  endtask
+
+  // a good frame in range that probes
+  function automatic int expect_frame(bytes_t frame, bit stored = 1);
+    int id = next_id++;
+    frames[id] = frame;
+    expected_probes.push_back('{id: id, sig: reference_signature(frame, mask), stored: stored});
+    expect_event[CNT_RX_GOOD]++;
+    return id;
+  endfunction
+
+  task automatic send_good(bytes_t frame, output int id, input bit stored = 1);
+    id = expect_frame(frame, stored);
+    send_words(frame, frame.size());
+  endtask
+
+  task automatic send_good_quiet(bytes_t frame, bit stored = 1);
+    int id;
+    send_good(frame, id, stored);
+  endtask
+
+  int test_passed_before;
+  int test_failed_before;
+
+  function automatic void report_test();
+    if (test_name != "") begin
+      $display("%s: %0d checks passed, %0d failed", test_name, passed - test_passed_before,
+               failed - test_failed_before);
+    end
+    test_passed_before = passed;
+    test_failed_before = failed;
+  endfunction
+
+  task automatic start_test(string name);
+    report_test();
+    test_name = name;
+    rst        <= 1'b1;
+    word_valid <= 1'b0;
+    word       <= '0;
+    enable     <= 1'b1;
+    soft_reset <= 1'b0;
+    mask       <= 5'h1F;
+    egress_map <= 2'b11;
+    max_frame  <= 11'(MAX_FRAME_DEF);
+    clk_ok     <= 1'b1;
+    tick(4);
+
+    frames.delete();
+    expected_probes.delete();
+    table_queue.delete();
+    probe_sig.delete();
+    result_at.delete();
+    seen_sig.delete();
+    force_hit.delete();
+    table_latency    = 12;
+    ready_percent    = 100;
+    table_hold       = 0;
+    foreign_percent  = 0;
+    accepted_probes  = 0;
+    most_outstanding = 0;
+    next_seq         = 4'd0;
+    next_id          = 0;
+    gap_min          = 0;
+    gap_max          = 2;
+    for (int i = 0; i < LANE_EVENTS; i++) begin
+      expect_event[i] = 0;
+      seen_event[i]   = 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_expect[p].delete();
+      port_delivered[p].delete();
+      port_first_word[p].delete();
+      port_grant_log[p].delete();
+      port_enable[p]        = 1;
+      port_hold_until[p]    = 0;
+      port_refuse[p]        = 0;
+      port_grant_percent[p] = 100;
+      port_busy[p]          = 0;
+      port_cooldown[p]      = 0;
+    end
+    registered_arbiter = 1;
+
+    rst <= 1'b0;
+    tick(2);
+    wait (!in_reset);
+    tick(2);
+  endtask
+
+  function automatic bit quiet();
+    return expected_probes.size() == 0 && table_queue.size() == 0
+        && port_expect[0].size() == 0 && port_expect[1].size() == 0
+        && !port_busy[0] && !port_busy[1];
+  endfunction
+
+  task automatic settle(int limit = 20000);
+    int waited = 0;
+    while (!quiet() && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    check(quiet(), $sformatf("traffic settled (probes %0d, results %0d, port queues %0d %0d)",
+                             expected_probes.size(), table_queue.size(), port_expect[0].size(),
+                             port_expect[1].size()));
+    tick(30);
+  endtask
+
+  task automatic check_events();
+    string names [LANE_EVENTS] = '{"rx_good", "fcs_error", "rx_error", "runt", "oversize", "partial",
+                                   "clock_loss", "fifo_overrun", "buffer_full", "duplicate",
+                                   "forwarded", "reset_drop"};
+    for (int i = 0; i < LANE_EVENTS; i++) begin
+      check(seen_event[i] == expect_event[i],
+            $sformatf("event %s counted %0d, expected %0d", names[i], seen_event[i], expect_event[i]));
+    end
+  endtask
+
+  task automatic finish_test();
+    settle();
+    check_events();
+  endtask
+
+  // crc unit against the bitwise reference
+  logic [63:0] unit_state;
+  logic [31:0] unit_data;
+  logic [63:0] unit_next;
+
+  lane_crc64 unit (.state(unit_state), .data(unit_data), .next(unit_next));
+
+  task automatic test_crc();
+    bytes_t text;
+    logic [63:0] state;
+    report_test();
+    test_name = "crc";
+    for (int i = 1; i <= 9; i++) text.push_back(8'h30 + 8'(i));
+    check(crc64(text) == 64'h6C40_DF5F_0B49_7347, $sformatf("check value %h", crc64(text)));
+
+    for (int k = 0; k < 200; k++) begin
+      bytes_t bytes;
+      logic [63:0] expected;
+      state = {$urandom, $urandom};
+      unit_state = state;
+      unit_data  = $urandom;
+      #1;
+      expected = state;
+      for (int b = 31; b >= 0; b--) begin
+        if (expected[63] ^ unit_data[b]) expected = {expected[62:0], 1'b0} ^ 64'h42F0_E1EB_A9EA_3693;
+        else                             expected = {expected[62:0], 1'b0};
+      end
+      if (unit_next != expected) check(0, $sformatf("crc unit step %h %h", state, unit_data));
+    end
+    passed++;
+
+    text = {};
+    for (int i = 1; i <= 8; i++) text.push_back(8'h30 + 8'(i));
+    unit_state = 64'd0;
+    unit_data  = "1234";
+    #1;
+    unit_state = unit_next;
+    unit_data  = "5678";
+    #1;
+    check(unit_next == crc64(text), "crc unit on 12345678");
+  endtask
+
+  // masks over 0, 1 and 2 tags and ipv4, ipv6 and other
+  task automatic test_masks();
+    int kinds[3] = '{0, 4, 6};
+    start_test("masks");
+    for (int tags = 0; tags <= 2; tags++) begin
+      foreach (kinds[k]) begin
+        for (int m = 0; m < 9; m++) begin
+          int sizes[3] = '{64 + 4 * tags, 100 + $urandom_range(3), 300 + $urandom_range(200)};
+          case (m)
+            0: mask <= 5'h00;
+            6: mask <= 5'h1F;
+            7, 8: mask <= 5'($urandom);
+            default: mask <= 5'(1 << (m - 1));
+          endcase
+          tick(1);
+          foreach (sizes[s]) begin
+            int ip_bytes = sizes[s] - 18 - 4 * tags;
+            send_good_quiet(make_frame(tags, kinds[k], sizes[s], ip_bytes));
+          end
+        end
+      end
+    end
+    finish_test();
+  endtask
+
+  // a field change must move the signature only when its mask is off
+  task automatic pair(string what, bytes_t first, bytes_t second, logic [4:0] bits, bit same);
+    int a;
+    int b;
+    mask <= bits;
+    tick(1);
+    send_good(first, a);
+    send_good(second, b);
+    settle();
+    if (probe_sig.exists(a) && probe_sig.exists(b)) begin
+      check((probe_sig[a] == probe_sig[b]) == same,
+            $sformatf("%s with mask %b: signatures %h %h should %s", what, bits, probe_sig[a],
+                      probe_sig[b], same ? "match" : "differ"));
+    end else begin
+      check(0, $sformatf("%s: no probes", what));
+    end
+  endtask
+
+  task automatic test_mask_pairs();
+    bytes_t base;
+    bytes_t other;
+    start_test("mask pairs");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      int l3 = 14 + 4 * tags;
+
+      base = make_frame(tags, 4, 200, 182 - 4 * tags);
+      other = base;
+      other[3] = other[3] ^ 8'h01;
+      pair("mac address", base, other, 5'h01, 1);
+      pair("mac address", base, other, 5'h00, 0);
+
+      other = base;
+      other[l3 + 1] = other[l3 + 1] ^ 8'hFC;
+      pair("ipv4 dscp", base, other, 5'h08, 1);
+      pair("ipv4 dscp", base, other, 5'h17, 0);
+
+      other = base;
+      other[l3 + 8] = other[l3 + 8] - 1;
+      pair("ipv4 ttl", base, other, 5'h04, 1);
+      pair("ipv4 ttl", base, other, 5'h1B, 0);
+
+      other = base;
+      other[l3 + 10] = other[l3 + 10] ^ 8'h5A;
+      other[l3 + 11] = other[l3 + 11] ^ 8'hA5;
+      pair("ipv4 checksum", base, other, 5'h10, 1);
+      pair("ipv4 checksum", base, other, 5'h0F, 0);
+
+      base = make_frame(tags, 6, 200, 182 - 4 * tags);
+      other = base;
+      other[l3] = other[l3] ^ 8'h0F;
+      other[l3 + 1] = other[l3 + 1] ^ 8'hF0;
+      pair("ipv6 traffic class", base, other, 5'h08, 1);
+      pair("ipv6 traffic class", base, other, 5'h17, 0);
+
+      other = base;
+      other[l3 + 1] = other[l3 + 1] ^ 8'h01;
+      pair("ipv6 flow label", base, other, 5'h1F, 0);
+
+      other = base;
+      other[l3 + 7] = other[l3 + 7] - 1;
+      pair("ipv6 hop limit", base, other, 5'h04, 1);
+      pair("ipv6 hop limit", base, other, 5'h1B, 0);
+
+      if (tags != 0) begin
+        other = base;
+        other[14] = other[14] ^ 8'h0F;
+        pair("vlan id", base, other, 5'h02, 1);
+        pair("vlan id", base, other, 5'h1D, 0);
+
+        // the same packet with and without its tags
+        other = base;
+        for (int t = 0; t < 4 * tags; t++) other.delete(12);
+        pair("tags removed", base, other, 5'h02, 1);
+        pair("tags removed", base, other, 5'h00, 0);
+      end
+
+      base = make_frame(tags, 0, 120, 0);
+      other = base;
+      other[l3 + 8] = other[l3 + 8] ^ 8'h11;
+      pair("ttl offset in a non-ip frame", base, other, 5'h1F, 0);
+    end
+    check_events();
+  endtask
+
+  // minimum frames with ethernet padding
+  task automatic test_padding();
+    bytes_t base;
+    bytes_t other;
+    start_test("padding");
+    for (int tags = 0; tags <= 2; tags++) begin
+      int n = 60 + 4 * tags;
+      int l3 = 14 + 4 * tags;
+      for (int ip_bytes = 20; ip_bytes < n - l3; ip_bytes++) begin
+        base = make_frame(tags, 4, n + 4, ip_bytes);
+        other = base;
+        for (int i = l3 + ip_bytes; i < n; i++) other[i] = ~other[i];
+        pair($sformatf("ipv4 padding, %0d tags, ip length %0d", tags, ip_bytes), base, other, 5'h00,
+             1);
+      end
+      for (int ip_bytes = 40; ip_bytes < n - l3; ip_bytes++) begin
+        base = make_frame(tags, 6, n + 4, ip_bytes);
+        other = base;
+        for (int i = l3 + ip_bytes; i < n; i++) other[i] = ~other[i];
+        pair($sformatf("ipv6 padding, %0d tags, ip length %0d", tags, ip_bytes), base, other, 5'h1F, 1);
+      end
+
+      // one byte over the minimum: padding is hashed
+      base = make_frame(tags, 4, n + 5, 28);
+      other = base;
+      other[l3 + 30] = ~other[l3 + 30];
+      pair($sformatf("padding of a longer frame, %0d tags", tags), base, other, 5'h1F, 0);
+    end
+
+    // tags cut from the hashed stream keep the padding rule
+    base = make_frame(1, 4, 68, 30);
+    other = base;
+    for (int i = 0; i < 4; i++) other.delete(12);
+    pair("padded frame with and without a tag", base, other, 5'h02, 1);
+    check_events();
+  endtask
+
+  // length fields that do not describe the frame
+  task automatic test_malformed();
+    bytes_t base;
+    bytes_t other;
+    start_test("malformed length");
+    for (int tags = 0; tags <= 2; tags++) begin
+      int l3 = 14 + 4 * tags;
+      int totals[4] = '{20, 0, 19, 65535};
+      foreach (totals[t]) begin
+        base = make_frame(tags, 4, 500, totals[t]);
+        base[l3 + 2] = 8'(totals[t] >> 8);
+        base[l3 + 3] = 8'(totals[t]);
+        other = base;
+        other[400] = ~other[400];
+        pair($sformatf("ipv4 total length %0d in 500 bytes, %0d tags", totals[t], tags), base, other,
+             5'h1F, 0);
+      end
+
+      // header length below five words
+      base = make_frame(tags, 4, 64 + 4 * tags, 28);
+      base[l3] = 8'h44;
+      other = base;
+      other[l3 + 40] = ~other[l3 + 40];
+      pair($sformatf("ipv4 header length 4, %0d tags", tags), base, other, 5'h1F, 0);
+
+      // length longer than the frame
+      base = make_frame(tags, 6, 64 + 4 * tags, 100);
+      other = base;
+      other[58 + 4 * tags] = ~other[58 + 4 * tags];
+      pair($sformatf("ipv6 payload past the frame, %0d tags", tags), base, other, 5'h1F, 0);
+    end
+    check_events();
+  endtask
+
+  // fcs never reaches the signature
+  task automatic test_fcs();
+    bytes_t base;
+    bytes_t other;
+    start_test("fcs excluded");
+    for (int size = 64; size <= 72; size++) begin
+      base = make_frame($urandom_range(2), 4, size, 400);
+      other = base;
+      for (int i = 1; i <= 4; i++) other[size - i] = ~other[size - i];
+      pair($sformatf("fcs of a %0d byte frame", size), base, other, 5'h1F, 1);
+      other = base;
+      other[size - 5] = ~other[size - 5];
+      pair($sformatf("last data byte of a %0d byte frame", size), base, other, 5'h1F, 0);
+    end
+    check_events();
+  endtask
+
+  // frame boundaries and error words
+  task automatic test_boundaries();
+    bytes_t frame;
+    start_test("boundaries");
+    force_hit[0] = 0;
+
+    // runts and the smallest good frame
+    for (int size = 5; size <= 64; size++) begin
+      frame = make_frame(0, 4, size, 46);
+      if (size < 64) begin
+        send_words(frame, frame.size());
+        expect_event[CNT_RUNT]++;
+      end else begin
+        send_good_quiet(frame);
+      end
+    end
+    send_error(ERR_SHORT);
+    expect_event[CNT_RUNT]++;
+
+    // each error cause, with and without an open frame
+    for (int cause = 0; cause < 4; cause++) begin
+      frame = make_frame(1, 6, 200, 150);
+      send_words(frame, 20);
+      send_error(3'(cause));
+      send_error(3'(cause));
+      case (cause)
+        0: expect_event[CNT_FCS_ERROR] += 2;
+        1: expect_event[CNT_RX_ERROR] += 2;
+        2: expect_event[CNT_FIFO_OVERRUN] += 2;
+        default: expect_event[CNT_RUNT] += 2;
+      endcase
+      send_good_quiet(make_frame(0, 4, 90, 60));
+    end
+
+    // start inside a frame, then the tail of the cut frame
+    frame = make_frame(2, 4, 300, 200);
+    send_words(frame, 30);
+    expect_event[CNT_PARTIAL]++;
+    send_good_quiet(make_frame(0, 6, 128, 100));
+    for (int w = 30; w < 75; w++) drive(w == 74 ? WT_END4 : WT_MID, word_data(frame, w));
+
+    // stray words with no open frame are skipped
+    drive(WT_MID, 32'h1234_5678);
+    drive(WT_END2, 32'h0000_ABCD);
+    drive(WT_RSVD, 32'h0);
+    send_good_quiet(make_frame(0, 0, 70, 0));
+    finish_test();
+  endtask
+
+  task automatic test_oversize();
+    bytes_t frame;
+    start_test("oversize");
+    max_frame <= 11'd100;
+    tick(4);
+    for (int size = 96; size <= 108; size++) begin
+      frame = make_frame(0, 4, size, 80);
+      if (size <= 100) begin
+        send_good_quiet(frame);
+      end else begin
+        send_words(frame, frame.size());
+        expect_event[CNT_OVERSIZE]++;
+      end
+    end
+    settle();
+
+    max_frame <= 11'(MAX_FRAME_DEF);
+    tick(4);
+    send_good_quiet(make_frame(1, 4, 1522, 1500));
+    frame = make_frame(1, 4, 1523, 1500);
+    send_words(frame, frame.size());
+    expect_event[CNT_OVERSIZE]++;
+    frame = make_frame(0, 4, 9000, 1500);
+    send_words(frame, frame.size());
+    expect_event[CNT_OVERSIZE]++;
+    for (int k = 0; k < 6; k++) send_good_quiet(make_frame(0, 4, 64 + 200 * k, 40 + 200 * k));
+
+    max_frame <= 11'(MAX_FRAME_MAX);
+    tick(4);
+    send_good_quiet(make_frame(2, 6, 2000, 1900));
+    frame = make_frame(2, 6, 2001, 1900);
+    send_words(frame, frame.size());
+    expect_event[CNT_OVERSIZE]++;
+    send_good_quiet(make_frame(0, 4, 64, 46));
+    finish_test();
+  endtask
+
+  // clock loss cuts the open frame, and its tail is skipped
+  task automatic test_clock_loss();
+    bytes_t frame;
+    start_test("clock loss");
+    force_hit[0] = 0;
+    frame = make_frame(0, 4, 400, 300);
+    send_words(frame, 40);
+    clk_ok <= 1'b0;
+    tick(3);
+    for (int w = 40; w < 60; w++) drive(WT_MID, word_data(frame, w));
+    drive(WT_END3, word_data(frame, 60));
+    expect_event[CNT_CLOCK_LOSS]++;
+    expect_event[CNT_PARTIAL]++;
+    tick(40);
+    clk_ok <= 1'b1;
+    tick(10);
+    send_good_quiet(make_frame(1, 4, 120, 100));
+
+    // loss between frames counts no partial frame
+    clk_ok <= 1'b0;
+    tick(5);
+    clk_ok <= 1'b1;
+    expect_event[CNT_CLOCK_LOSS]++;
+    tick(5);
+    send_good_quiet(make_frame(0, 6, 150, 120));
+
+    // loss in the same cycle as a start: the new frame is kept
+    frame = make_frame(0, 4, 200, 150);
+    send_words(frame, 10);
+    clk_ok <= 1'b0;
+    frame = make_frame(0, 4, 66, 48);
+    send_good_quiet(frame);
+    clk_ok <= 1'b1;
+    expect_event[CNT_CLOCK_LOSS]++;
+    expect_event[CNT_PARTIAL]++;
+    finish_test();
+  endtask
+
+  // back to back words and frames, no gaps at all
+  task automatic test_back_to_back();
+    start_test("back to back");
+    gap_min = 0;
+    gap_max = 0;
+    for (int k = 0; k < 40; k++) begin
+      int kind = (k % 3 == 0) ? 0 : (k % 3 == 1) ? 4 : 6;
+      int size = (k % 4 == 0) ? 64 + 4 * (k % 3) : 64 + $urandom_range(100);
+      int tags = k % 3;
+      mask <= 5'($urandom);
+      send_good_quiet(make_frame(tags, kind, size + 4 * tags, size - 18 - (k % 5)));
+    end
+    finish_test();
+  endtask
+
+  // end word to probe, and result to first burst word on idle ports
+  task automatic test_latency();
+    bytes_t frame;
+    int id;
+    longint end_at;
+    longint probe_at;
+    start_test("latency");
+    force_hit[0] = 0;
+    for (int k = 0; k < 8; k++) begin
+      frame = make_frame(k % 3, (k % 2 == 0) ? 4 : 6, 64 + 4 * (k % 3) + k, 30 + k);
+      id = expect_frame(frame);
+      send_words(frame, (frame.size() + 3) / 4 - 1);
+      word_valid = 1'b1;
+      word       = '{kind: word_type_t'(4 + (frame.size() - 4 * ((frame.size() + 3) / 4 - 1)) - 1),
+                     data: word_data(frame, (frame.size() + 3) / 4 - 1)};
+      tick(1);
+      word_valid = 1'b0;
+      end_at = cycle;
+      while (!probe_valid) tick(1);
+      probe_at = cycle;
+      check(probe_at - end_at <= 5, $sformatf("probe %0d cycles after the end word", probe_at - end_at));
+      settle();
+      if (k == 0) begin
+        $display("latency: end word to probe_valid %0d cycles, result to first burst word %0d cycles",
+                 probe_at - end_at, port_first_word[0][k] - result_at[id]);
+      end
+      check(port_first_word[0][k] - result_at[id] <= 6 && port_first_word[1][k] == port_first_word[0][k],
+            $sformatf("first burst word %0d cycles after the result", port_first_word[0][k] - result_at[id]));
+    end
+    check_events();
+  endtask
+
+  // at most 15 probes outstanding
+  task automatic test_outstanding();
+    start_test("outstanding probes");
+    table_hold = 1;
+    for (int k = 0; k < 20; k++) send_good_quiet(make_frame(0, 4, 80, 60));
+    tick(200);
+    check(accepted_probes == 15, $sformatf("%0d probes accepted with no result back", accepted_probes));
+    table_hold = 0;
+    finish_test();
+    check(most_outstanding == 15, $sformatf("most outstanding %0d", most_outstanding));
+  endtask
+
+  // duplicates and results for other lanes
+  task automatic test_duplicates();
+    bytes_t frame;
+    start_test("duplicates");
+    foreign_percent = 30;
+    ready_percent   = 60;
+    for (int k = 0; k < 30; k++) begin
+      frame = make_frame($urandom_range(2), 4, 64 + $urandom_range(200), 46);
+      send_good_quiet(frame);
+      if (k % 3 != 0) begin
+        frame[5] = ~frame[5];
+        frame[frame.size() - 1] = ~frame[frame.size() - 1];
+        send_good_quiet(frame);
+      end
+    end
+    finish_test();
+  endtask
+
+  // refusals, an empty map and bursts in lock step
+  task automatic test_egress();
+    int id;
+    start_test("egress");
+    registered_arbiter = 0;
+    force_hit[0] = 0;
+
+    for (int k = 0; k < 6; k++) begin
+      send_good(make_frame(0, 4, 200, 150), id);
+      settle();
+      check(port_first_word[0].size() == k + 1 && port_first_word[1].size() == k + 1
+            && port_first_word[0][k] == port_first_word[1][k],
+            "mirrored frame on idle ports starts on both together");
+    end
+
+    port_refuse[0] = 2;
+    for (int k = 0; k < 4; k++) send_good_quiet(make_frame(0, 6, 300, 200));
+    settle();
+    check(port_delivered[0].size() == 8 && port_delivered[1].size() == 10,
+          $sformatf("refused frames dropped for port 0 alone (%0d %0d)", port_delivered[0].size(),
+                    port_delivered[1].size()));
+
+    egress_map <= 2'b00;
+    tick(2);
+    for (int k = 0; k < 3; k++) send_good_quiet(make_frame(1, 4, 90, 70));
+    settle();
+    egress_map <= 2'b10;
+    tick(2);
+    for (int k = 0; k < 3; k++) send_good_quiet(make_frame(0, 4, 90, 70));
+    settle();
+    egress_map <= 2'b01;
+    tick(2);
+    for (int k = 0; k < 3; k++) send_good_quiet(make_frame(0, 4, 90, 70));
+    settle();
+    check(port_delivered[0].size() == 11 && port_delivered[1].size() == 13,
+          $sformatf("egress map honoured (%0d %0d)", port_delivered[0].size(), port_delivered[1].size()));
+
+    // slow, random grants
+    egress_map <= 2'b11;
+    port_grant_percent[0] = 5;
+    port_grant_percent[1] = 20;
+    for (int k = 0; k < 30; k++) send_good_quiet(make_frame($urandom_range(2), 4, 64 + $urandom_range(400), 46));
+    finish_test();
+  endtask
+
+  // a port held 3 us must not hold up the other
+  task automatic test_port_independence();
+    int ids[6];
+    longint released;
+    start_test("port independence");
+    force_hit[0] = 0;
+    port_hold_until[0] = 1 << 30;
+    for (int k = 0; k < 6; k++) begin
+      send_good(make_frame(0, 4, 64 + 100 * k, 46), ids[k]);
+      tick(40);
+    end
+    for (int k = 0; k < 2000 && port_delivered[1].size() < 6; k++) tick(1);
+    check(port_delivered[1].size() == 6, $sformatf("port 1 got %0d of 6 frames while port 0 waited",
+                                                  port_delivered[1].size()));
+    for (int k = 0; k < 6 && k < port_first_word[1].size(); k++) begin
+      check(port_first_word[1][k] - result_at[ids[k]] < 40,
+            $sformatf("frame %0d reached port 1 %0d cycles after its result", k,
+                      port_first_word[1][k] - result_at[ids[k]]));
+    end
+    check(port_delivered[0].size() == 0, "port 0 held");
+    port_hold_until[0] = 0;
+    settle();
+    check(port_delivered[0].size() == 6, "port 0 got every frame afterwards");
+    for (int k = 0; k < port_delivered[0].size(); k++) check(port_delivered[0][k] == ids[k], "port 0 order");
+
+    // port 0 grants 3 us after the result of a mirrored frame, port 1 at once
+    gap_max = 0;
+    port_hold_until[0] = 1 << 30;
+    send_good(make_frame(0, 4, 300, 200), ids[0]);
+    for (int k = 1; k < 5; k++) send_good(make_frame(1, 6, 68, 40), ids[k]);
+    wait (result_at.exists(ids[0]));
+    tick(1);
+    released = result_at[ids[0]] + 282;
+    port_hold_until[0] = released;
+    finish_test();
+    check(port_delivered[0].size() == 11 && port_delivered[1].size() == 11, "both ports caught up");
+    check(port_grant_log[0].size() > 6 && port_grant_log[0][6] >= released - 1, "port 0 granted 3 us late");
+    for (int k = 7; k < 11 && k < port_first_word[1].size(); k++) begin
+      check(port_first_word[1][k] < port_grant_log[0][6],
+            $sformatf("frame %0d left on port 1 before port 0 took the mirrored frame", k));
+    end
+  endtask
+
+  // the buffer admits a frame only with room for max_frame bytes
+  task automatic test_buffer_full();
+    int used_lines = 0;
+    int live = 0;
+    int stored_count = 0;
+    int unstored_misses = 0;
+    bytes_t frame;
+    start_test("buffer full");
+    port_enable[0] = 0;
+    port_enable[1] = 0;
+    table_latency = 2;
+    for (int k = 0; k < 90; k++) begin
+      bit stored;
+      int size = (k < 40) ? 300 : 64;
+      int id;
+      stored = used_lines + (MAX_FRAME_DEF + 7) / 8 <= 1024 && live < 127;
+      frame = make_frame(0, 4, size, size - 18);
+      if (k % 7 == 3) force_hit[next_id] = 1;
+      else force_hit[next_id] = 0;
+      id = next_id;
+      send_good_quiet(frame, stored);
+      if (stored) begin
+        used_lines += (size + 7) / 8;
+        live++;
+        stored_count++;
+      end else if (k % 7 != 3) begin
+        unstored_misses++;
+      end
+      tick(20);
+    end
+    tick(100);
+    check(unstored_misses > 0 && stored_count < 90, "buffer filled");
+    check(seen_event[CNT_BUFFER_FULL] == unstored_misses,
+          $sformatf("buffer full counted %0d, expected %0d", seen_event[CNT_BUFFER_FULL], unstored_misses));
+    port_enable[0] = 1;
+    port_enable[1] = 1;
+    settle();
+
+    // with the buffer drained, frames are stored again
+    for (int k = 0; k < 5; k++) send_good_quiet(make_frame(0, 4, 400, 300));
+    settle();
+
+    // minimum frames fill the frame list before the buffer
+    max_frame <= 11'd64;
+    port_enable[0] = 0;
+    port_enable[1] = 0;
+    used_lines = 0;
+    live = 0;
+    unstored_misses = 0;
+    tick(4);
+    for (int k = 0; k < 140; k++) begin
+      bit stored = used_lines + 8 <= 1024 && live < 127;
+      force_hit[next_id] = 0;
+      send_good_quiet(make_frame(k % 3, 6, 64 + 4 * (k % 3) - 4 * (k % 3), 46), stored);
+      if (stored) begin
+        used_lines += 8;
+        live++;
+      end else begin
+        unstored_misses++;
+      end
+      tick(12);
+    end
+    tick(100);
+    check(live == 127 && unstored_misses == 13, $sformatf("frame list held %0d frames", live));
+    port_enable[0] = 1;
+    port_enable[1] = 1;
+    finish_test();
+  endtask
+
+  // lane reset in the middle of a burst
+  task automatic test_lane_reset();
+    int ids[8];
+    int drops;
+    bytes_t frame;
+    start_test("lane reset");
+    force_hit[0] = 0;
+    egress_map <= 2'b01;
+    port_enable[0] = 0;
+    for (int k = 0; k < 3; k++) send_good(make_frame(0, 4, 1000, 900), ids[k]);
+    tick(60);
+    table_hold = 1;
+    force_hit[next_id] = 1;
+    send_good(make_frame(0, 4, 200, 150), ids[3]);
+    tick(40);
+    check(table_queue.size() == 1, "one probe left outstanding");
+
+    port_enable[0] = 1;
+    wait (port_busy[0] && port_word[0] == 100);
+    tick(1);
+    soft_reset <= 1'b1;
+    tick(1);
+    check(lane_hold == 1'b1, "lane hold rises at once");
+    // frames 1 and 2 wait for port 0, frame 3 for its result
+    drops = 3;
+    wait (in_reset);
+    tick(1);
+    for (int k = 0; k < 300; k++) begin
+      if (req != '0 || probe_valid) begin
+        check(0, "request or probe during reset");
+        break;
+      end
+      tick(1);
+    end
+    check(port_delivered[0].size() == 1 && port_delivered[0][0] == ids[0], "burst in progress finished");
+    port_expect[0].delete();
+    expected_probes.delete();
+    foreach (table_queue[i]) table_queue[i].stale = 1;
+    expect_event[CNT_RESET_DROP] += drops;
+
+    // the stale result comes back after the reset, saying hit
+    soft_reset <= 1'b0;
+    wait (!in_reset);
+    tick(1);
+    check(lane_hold == 1'b0, "lane hold released");
+    force_hit[next_id] = 0;
+    force_hit[next_id + 1] = 0;
+    send_good(make_frame(0, 4, 120, 100), ids[4]);
+    send_good(make_frame(0, 6, 130, 100), ids[5]);
+    tick(10);
+    table_hold = 0;
+    finish_test();
+    check(port_delivered[0].size() == 3 && port_delivered[0][1] == ids[4] && port_delivered[0][2] == ids[5],
+          "frames after the reset forwarded with their own results");
+
+    // enable low acts as a reset too, with a frame cut open
+    frame = make_frame(0, 4, 300, 200);
+    send_words(frame, 20);
+    enable <= 1'b0;
+    tick(2);
+    check(lane_hold == 1'b1, "lane hold with enable low");
+    expect_event[CNT_RESET_DROP]++;
+    wait (in_reset);
+    tick(1);
+    for (int w = 20; w < 75; w++) drive(w == 74 ? WT_END4 : WT_MID, word_data(frame, w));
+    send_words(make_frame(0, 4, 100, 80), 25);
+    tick(20);
+    check(!probe_valid && req == '0, "nothing leaves while disabled");
+    enable <= 1'b1;
+    wait (!in_reset);
+    tick(1);
+    send_good_quiet(make_frame(0, 4, 100, 80));
+    settle();
+
+    // a grant that follows the request into the drain is still served
+    port_enable[0] = 0;
+    send_good(make_frame(0, 4, 400, 300), ids[6]);
+    for (int k = 0; k < 400 && !req[0]; k++) tick(1);
+    check(req[0] == 1'b1, "request up before the reset");
+    port_enable[0] = 1;
+    soft_reset <= 1'b1;
+    drops = port_grant_log[0].size();
+    tick(4);
+    soft_reset <= 1'b0;
+    check(port_grant_log[0].size() == drops + 1 && in_reset, "grant taken after the request fell");
+    finish_test();
+    check(port_delivered[0].size() == 5 && port_delivered[0][4] == ids[6], "late granted burst delivered");
+  endtask
+
+  // mixed traffic against every model
+  task automatic test_random();
+    start_test("random");
+    foreign_percent       = 10;
+    ready_percent         = 70;
+    port_grant_percent[0] = 30;
+    port_grant_percent[1] = 60;
+    gap_min               = 0;
+    gap_max               = 3;
+    for (int k = 0; k < 400; k++) begin
+      int choice = $urandom_range(99);
+      int tags = $urandom_range(2);
+      int kind = (choice % 3 == 0) ? 0 : (choice % 3 == 1) ? 4 : 6;
+      int size = ($urandom_range(3) == 0) ? 64 + 4 * tags : 64 + $urandom_range(300);
+      bytes_t frame = make_frame(tags, kind, size, size - 18 - 4 * tags - $urandom_range(20));
+      if (k % 50 == 0) begin
+        settle();
+        mask <= 5'($urandom);
+        egress_map <= 2'($urandom);
+        tick(2);
+      end
+      if (choice < 5) begin
+        int cause = $urandom_range(3);
+        send_words(frame, 3 + $urandom_range(10));
+        send_error(3'(cause));
+        case (cause)
+          0: expect_event[CNT_FCS_ERROR]++;
+          1: expect_event[CNT_RX_ERROR]++;
+          2: expect_event[CNT_FIFO_OVERRUN]++;
+          default: expect_event[CNT_RUNT]++;
+        endcase
+      end else if (choice < 8) begin
+        send_words(frame, 3 + $urandom_range(10));
+        expect_event[CNT_PARTIAL]++;
+        send_good_quiet(make_frame(0, 4, 64, 46));
+      end else begin
+        send_good_quiet(frame);
+        if (choice > 80) send_good_quiet(frame);
+      end
+    end
+    finish_test();
+  endtask
+
+  string only;
+
+
+  initial begin
+    rst        = 1'b1;
+    word_valid = 1'b0;
+    if (!$value$plusargs("test=%s", only)) only = "";
+    if (only == "" || only == "crc") test_crc();
+    if (only == "" || only == "masks") test_masks();
+    if (only == "" || only == "pairs") test_mask_pairs();
+    if (only == "" || only == "padding") test_padding();
+    if (only == "" || only == "malformed") test_malformed();
+    if (only == "" || only == "fcs") test_fcs();
+    if (only == "" || only == "boundaries") test_boundaries();
+    if (only == "" || only == "oversize") test_oversize();
+    if (only == "" || only == "clock") test_clock_loss();
+    if (only == "" || only == "back") test_back_to_back();
+    if (only == "" || only == "latency") test_latency();
+    if (only == "" || only == "outstanding") test_outstanding();
+    if (only == "" || only == "duplicates") test_duplicates();
+    if (only == "" || only == "egress") test_egress();
+    if (only == "" || only == "ports") test_port_independence();
+    if (only == "" || only == "full") test_buffer_full();
+    if (only == "" || only == "reset") test_lane_reset();
+    if (only == "" || only == "random") test_random();
+    report_test();
+    test_name = "all";
+    check(invariant_errors == 0, "design invariants held in every cycle");
+    $display("lane: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1);
+    $finish(0);
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL timeout in %s", test_name);
+    $display("lane: %0d passed, %0d failed", passed, failed + 1);
+    $fatal(1);
+  end
+
+endmodule
