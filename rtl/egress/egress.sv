@@ -19,4 +19,233 @@ module egress
 
   output logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]  events
 );
+
+  localparam int QUEUE_BITS = 12;
+  localparam int NEED_BITS  = LEN_BITS - 1;
+  localparam int OUT_DEPTH  = 4;
+
+  function automatic logic ends_frame(word_type_t kind);
+    return is_end(kind) || kind == WT_ERR;
+  endfunction
+
+  // lane buses, registered on arrival because the lanes sit at the die's sides
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req_in;
+  logic [NUM_TAPS-1:0][NEED_BITS-1:0]       need_in;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       burst_valid_in;
+  fifo_word_t [NUM_TAPS-1:0][NUM_PORTS-1:0] burst_word_in;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      need_in[lane] <= NEED_BITS'(({1'b0, req_bytes[lane]} + (LEN_BITS+1)'(3)) >> 2);
+    end
+    burst_word_in <= burst_word;
+
+    if (rst) begin
+      req_in         <= '0;
+      burst_valid_in <= '0;
+    end else begin
+      req_in         <= req;
+      burst_valid_in <= burst_valid;
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
+
+    // round-robin arbiter
+    // a lane granted in either of the last two cycles is skipped, because its
+    // registered request has not yet shown the lane's answer to the grant
+    logic [NUM_TAPS-1:0]  requesting;
+    logic [NUM_TAPS-1:0]  recent_first;
+    logic [NUM_TAPS-1:0]  recent_second;
+    logic [NUM_TAPS-1:0]  priority_mask;
+    logic [NUM_TAPS-1:0]  upper;
+    logic [NUM_TAPS-1:0]  chosen_mask;
+    logic [NUM_TAPS-1:0]  fits;
+    logic [NEED_BITS-1:0] chosen_need;
+    logic                 decide;
+    logic                 refuse_down;
+    logic                 refuse_full;
+    logic                 reserve;
+    logic                 busy;
+    logic [NUM_TAPS-1:0]  owner;
+    logic [QUEUE_BITS:0]  free_words;
+    logic [NEED_BITS-1:0] reserved_words;
+    logic [NUM_TAPS-1:0]  grant_lane;
+    logic [NUM_TAPS-1:0]  accept_lane;
+
+    for (genvar lane = 0; lane < NUM_TAPS; lane++) begin : lanes
+      assign requesting[lane]   = req_in[lane][port] && !recent_first[lane] && !recent_second[lane];
+      assign fits[lane]         = (QUEUE_BITS+1)'(need_in[lane]) <= free_words;
+      assign grant[lane][port]  = grant_lane[lane];
+      assign accept[lane][port] = accept_lane[lane];
+    end
+
+    // lowest requesting lane at or above the pointer, else the lowest at all
+    assign upper = requesting & priority_mask;
+
+    always_comb begin
+      logic [NUM_TAPS-1:0] lower_upper;
+      logic [NUM_TAPS-1:0] lower_any;
+      lower_upper = '0;
+      lower_any   = '0;
+      for (int lane = 1; lane < NUM_TAPS; lane++) begin
+        lower_upper[lane] = lower_upper[lane-1] | upper[lane-1];
+        lower_any[lane]   = lower_any[lane-1] | requesting[lane-1];
+      end
+      chosen_mask = upper != 0 ? upper & ~lower_upper : requesting & ~lower_any;
+    end
+
+    always_comb begin
+      chosen_need = '0;
+      for (int lane = 0; lane < NUM_TAPS; lane++) begin
+        if (chosen_mask[lane]) chosen_need = chosen_need | need_in[lane];
+      end
+    end
+
+    assign decide      = requesting != 0 && !busy;
+    assign refuse_down = !link_up[port];
+    assign refuse_full = (chosen_mask & fits) == 0;
+    assign reserve     = decide && !refuse_down && !refuse_full;
+
+    // burst of the owning lane
+    logic       select_valid;
+    fifo_word_t select_word;
+    logic       write_valid;
+    fifo_word_t write_word;
+
+    always_comb begin
+      select_valid = 1'b0;
+      select_word  = '0;
+      for (int lane = 0; lane < NUM_TAPS; lane++) begin
+        if (owner[lane]) begin
+          select_valid = select_valid | burst_valid_in[lane][port];
+          select_word  = select_word | burst_word_in[lane][port];
+        end
+      end
+      select_valid = select_valid && busy;
+    end
+
+    always_ff @(posedge clk) begin
+      grant_lane  <= decide ? chosen_mask : '0;
+      accept_lane <= reserve ? chosen_mask : '0;
+      write_word  <= select_word;
+
+      if (rst) begin
+        recent_first  <= '0;
+        recent_second <= '0;
+        priority_mask <= '1;
+        busy          <= 1'b0;
+        owner         <= '0;
+        write_valid   <= 1'b0;
+        grant_lane    <= '0;
+        accept_lane   <= '0;
+      end else begin
+        recent_first  <= decide ? chosen_mask : '0;
+        recent_second <= recent_first;
+        write_valid   <= select_valid;
+
+        if (decide) priority_mask <= ~(chosen_mask | (chosen_mask - 1'b1));
+
+        if (reserve) begin
+          busy  <= 1'b1;
+          owner <= chosen_mask;
+        end else if (select_valid && ends_frame(select_word.kind)) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+
+    // queue, 4,096 words
+    logic [WORD_BITS-1:0]  queue [2**QUEUE_BITS];
+    logic [QUEUE_BITS:0]   write_pointer;
+    logic [QUEUE_BITS:0]   read_pointer;
+    logic                  read_issue;
+    logic                  in_flight;
+    logic [WORD_BITS-1:0]  read_data;
+
+    always_ff @(posedge clk) begin
+      if (write_valid) queue[write_pointer[QUEUE_BITS-1:0]] <= write_word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_issue) read_data <= queue[read_pointer[QUEUE_BITS-1:0]];
+    end
+
+    // a reservation leaves free_words a cycle after its grant, which is safe
+    // because the port then stays busy for at least two more cycles
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer  <= '0;
+        read_pointer   <= '0;
+        in_flight      <= 1'b0;
+        reserved_words <= '0;
+        free_words     <= (QUEUE_BITS+1)'(2**QUEUE_BITS);
+      end else begin
+        write_pointer  <= write_pointer + (QUEUE_BITS+1)'(write_valid);
+        read_pointer   <= read_pointer + (QUEUE_BITS+1)'(read_issue);
+        in_flight      <= read_issue;
+        reserved_words <= reserve ? chosen_need : '0;
+        free_words     <= free_words - (QUEUE_BITS+1)'(reserved_words) + (QUEUE_BITS+1)'(read_issue);
+      end
+    end
+
+    // output buffer into the transmit port, entry 0 drives tx_word
+    fifo_word_t           out_word [OUT_DEPTH];
+    logic [2:0]           out_count;
+    logic [2:0]           kept;
+    logic                 handover;
+    logic                 drop;
+    logic                 pop;
+    logic                 in_frame;
+    logic                 discard;
+
+    assign read_issue    = write_pointer != read_pointer
+                           && 32'(out_count) + 32'(in_flight) < OUT_DEPTH;
+    assign tx_valid[port] = out_count != 0 && !discard && !tx_hold[port];
+    assign tx_word[port]  = out_word[0];
+    assign handover       = tx_valid[port] && tx_ready[port];
+    assign drop           = discard && out_count != 0;
+    assign pop            = handover || drop;
+    assign kept           = out_count - 3'(pop);
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < OUT_DEPTH; i++) begin
+        if (pop && i < OUT_DEPTH - 1) out_word[i] <= out_word[i+1];
+        if (in_flight && i == int'(kept)) out_word[i] <= fifo_word_t'(read_data);
+      end
+
+      if (rst) out_count <= '0;
+      else     out_count <= kept + 3'(in_flight);
+    end
+
+    // a frame cut by a transmit reset loses its rest, and later frames wait
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_frame <= 1'b0;
+        discard  <= 1'b0;
+      end else begin
+        if (handover && out_word[0].kind == WT_START) in_frame <= 1'b1;
+        if (handover && ends_frame(out_word[0].kind)) in_frame <= 1'b0;
+        if (drop && ends_frame(out_word[0].kind)) discard <= 1'b0;
+        if (tx_hold[port] && in_frame) begin
+          in_frame <= 1'b0;
+          discard  <= 1'b1;
+        end
+      end
+    end
+
+    // counter events
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        events[port] <= '0;
+      end else begin
+        events[port][CNT_TX_FRAMES]  <= handover && is_end(out_word[0].kind);
+        events[port][CNT_QUEUE_FULL] <= decide && !refuse_down && refuse_full;
+        events[port][CNT_PORT_DOWN]  <= decide && refuse_down;
+        events[port][CNT_TX_CUT]     <= tx_hold[port] && in_frame;
+      end
+    end
+
+  end
+
 endmodule

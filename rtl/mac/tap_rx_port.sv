@@ -12,4 +12,318 @@ module tap_rx_port
   output fifo_word_t word,
   output logic       clk_ok
 );
+
+  localparam logic [7:0]  PREAMBLE_BYTE = 8'h55;
+  localparam logic [7:0]  SFD_BYTE      = 8'hD5;
+  localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB_20E3;
+
+  // ethernet crc-32, reflected, one byte
+  function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] data);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 8; i++)
+      next = (next >> 1) ^ ((next[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+    return next;
+  endfunction
+
+  function automatic fifo_word_t error_word(logic [2:0] cause);
+    fifo_word_t result;
+    result.kind = WT_ERR;
+    result.data = {29'd0, cause};
+    return result;
+  endfunction
+
+  function automatic logic ends_frame(word_type_t kind);
+    return is_end(kind) || kind == WT_ERR;
+  endfunction
+
+  // input delay and ddr capture
+  logic [4:0] pins;
+  logic [4:0] delayed;
+  logic [4:0] rise;
+  logic [4:0] fall;
+
+  assign pins = {rx_ctl, rxd};
+
+  // nextpnr applies the mode's tap count only when DEL_VALUE is absent or a
+  // string beginning with DELAY, and the cell library's default of 0 would
+  // otherwise override the mode
+  for (genvar i = 0; i < 5; i++) begin : capture
+    DELAYG #(
+      .DEL_MODE  ("SCLK_CENTERED"),
+      .DEL_VALUE ("DELAY0")
+    ) delay (
+      .A (pins[i]),
+      .Z (delayed[i])
+    );
+
+    IDDRX1F ddr (
+      .D    (delayed[i]),
+      .SCLK (rxc),
+      .RST  (1'b0),
+      .Q0   (rise[i]),
+      .Q1   (fall[i])
+    );
+  end
+
+  // fifo pointer reset, core reset only
+  logic core_fifo_reset;
+  logic rx_fifo_reset;
+
+  crossing_reset fifo_reset (
+    .clk_main      (clk_core),
+    .request       (rst_core),
+    .main_reset    (core_fifo_reset),
+    .clk_other     (rxc),
+    .other_reset   (rx_fifo_reset)
+  );
+
+  // mac and packer reset
+  // assertion is synchronous as well, because an asynchronous one could land
+  // on a write edge and leave the gray write pointer half updated
+  logic hold_request;
+  logic mac_reset;
+
+  always_ff @(posedge clk_core) hold_request <= rst_core | lane_hold | ~clk_ok;
+
+  cdc_synchronizer hold_sync (
+    .clk   (rxc),
+    .reset (1'b0),
+    .in    (hold_request),
+    .out   (mac_reset)
+  );
+
+  // rgmii byte, straight from the ddr registers
+  logic [7:0] rx_byte;
+  logic       rx_dv;
+  logic       rx_er;
+
+  assign rx_byte = {fall[3:0], rise[3:0]};
+  assign rx_dv   = rise[4];
+  assign rx_er   = rise[4] ^ fall[4];
+
+  // receive mac and packer
+  typedef enum logic [2:0] {
+    RX_WAIT_IDLE,
+    RX_IDLE,
+    RX_PREAMBLE,
+    RX_DATA,
+    RX_DISCARD
+  } rx_state_t;
+
+  rx_state_t   state;
+  logic [31:0] crc;
+  logic [23:0] partial;
+  logic [1:0]  fill;
+  logic [31:0] held;
+  logic        held_valid;
+  logic        started;
+  logic        rx_error;
+  logic        put;
+  fifo_word_t  put_word;
+
+  always_ff @(posedge rxc) begin
+    put <= 1'b0;
+
+    if (mac_reset) begin
+      state      <= RX_WAIT_IDLE;
+      held_valid <= 1'b0;
+    end else begin
+      case (state)
+        RX_WAIT_IDLE: begin
+          if (!rx_dv) state <= RX_IDLE;
+        end
+
+        RX_IDLE, RX_PREAMBLE: begin
+          if (rx_dv && !rx_er && rx_byte == SFD_BYTE) begin
+            state      <= RX_DATA;
+            crc        <= '1;
+            partial    <= '0;
+            fill       <= '0;
+            held_valid <= 1'b0;
+            started    <= 1'b0;
+            rx_error   <= 1'b0;
+          end else if (rx_dv && !rx_er && rx_byte == PREAMBLE_BYTE) begin
+            state <= RX_PREAMBLE;
+          end else if (rx_dv) begin
+            state    <= RX_DISCARD;
+            put      <= 1'b1;
+            put_word <= error_word(ERR_RX);
+          end else if (state == RX_PREAMBLE) begin
+            state    <= RX_IDLE;
+            put      <= 1'b1;
+            put_word <= error_word(ERR_RX);
+          end
+        end
+
+        RX_DATA: begin
+          if (rx_dv) begin
+            crc <= crc32_byte(crc, rx_byte);
+            if (rx_er) rx_error <= 1'b1;
+
+            // the held word is written once a byte proves it is not the last
+            if (held_valid) begin
+              put           <= 1'b1;
+              put_word.kind <= started ? WT_MID : WT_START;
+              put_word.data <= held;
+              started       <= 1'b1;
+              held_valid    <= 1'b0;
+            end
+
+            if (fill == 2'd3) begin
+              held       <= {rx_byte, partial};
+              held_valid <= 1'b1;
+              partial    <= '0;
+            end else begin
+              partial[8*fill +: 8] <= rx_byte;
+            end
+            fill <= fill + 2'd1;
+          end else begin
+            state <= RX_IDLE;
+            put   <= 1'b1;
+            if (rx_error) begin
+              put_word <= error_word(ERR_RX);
+            end else if (!started) begin
+              put_word <= error_word(ERR_SHORT);
+            end else if (crc != CRC_RESIDUE) begin
+              put_word <= error_word(ERR_FCS);
+            end else if (fill == 2'd0) begin
+              put_word.kind <= WT_END4;
+              put_word.data <= held;
+            end else begin
+              put_word.kind <= word_type_t'({1'b1, fill - 2'd1});
+              put_word.data <= {8'd0, partial};
+            end
+          end
+        end
+
+        default: begin
+          if (!rx_dv) state <= RX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // fifo write and overflow
+  // once a word is lost the rest of its frame is dropped and its error word
+  // waits for room, and frames that start while it waits are dropped and
+  // each adds an overflow word
+  logic       rx_full;
+  logic       fifo_write;
+  fifo_word_t fifo_word;
+  logic       dropping;
+  logic       pending;
+  logic [2:0] pending_cause;
+  logic [7:0] pending_extra;
+
+  always_comb begin
+    fifo_write = 1'b0;
+    fifo_word  = put_word;
+    if (put) begin
+      fifo_write = !dropping && !pending && !rx_full;
+    end else if (pending && !rx_full) begin
+      fifo_write = 1'b1;
+      fifo_word  = error_word(pending_cause);
+    end
+  end
+
+  always_ff @(posedge rxc) begin
+    if (mac_reset) begin
+      dropping      <= 1'b0;
+      pending       <= 1'b0;
+      pending_extra <= '0;
+    end else if (put) begin
+      if (dropping || pending || rx_full) begin
+        if (!ends_frame(put_word.kind)) begin
+          dropping <= 1'b1;
+        end else begin
+          dropping <= 1'b0;
+          if (pending) begin
+            if (pending_extra != '1) pending_extra <= pending_extra + 8'd1;
+          end else begin
+            pending       <= 1'b1;
+            pending_cause <= (dropping || put_word.kind != WT_ERR) ? ERR_OVERFLOW : put_word.data[2:0];
+          end
+        end
+      end
+    end else if (pending && !rx_full) begin
+      if (pending_extra != 0) begin
+        pending_extra <= pending_extra - 8'd1;
+        pending_cause <= ERR_OVERFLOW;
+      end else begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // crossing fifo
+  logic                 core_empty;
+  logic [WORD_BITS-1:0] core_data;
+  logic                 read_valid;
+
+  crossing_fifo #(
+    .WIDTH     (WORD_BITS),
+    .ADDR_BITS (9)
+  ) fifo (
+    .wr_clk   (rxc),
+    .wr_reset (rx_fifo_reset),
+    .wr_en    (fifo_write),
+    .wr_data  (fifo_word),
+    .wr_full  (rx_full),
+    .rd_clk   (clk_core),
+    .rd_reset (core_fifo_reset),
+    .rd_en    (1'b1),
+    .rd_empty (core_empty),
+    .rd_data  (core_data)
+  );
+
+  // the word comes straight from the block ram's read register
+  // words read while clk_ok is low are dropped, because a clock that returns
+  // runs the mac for two edges before the hold reaches it and can write a
+  // stale word
+  always_ff @(posedge clk_core) begin
+    read_valid <= !core_empty && !core_fifo_reset;
+  end
+
+  assign word_valid = read_valid && clk_ok;
+  assign word       = fifo_word_t'(core_data);
+
+  // clock-rate monitor, a toggle every 4 rxc cycles counted over 24 core cycles
+  logic [2:0] rate_count;
+  logic       toggle_core;
+  logic       toggle_last;
+  logic [4:0] window_cycle;
+  logic [4:0] flips;
+  logic [4:0] window_flips;
+
+  always_ff @(posedge rxc) begin
+    if (rx_fifo_reset) rate_count <= '0;
+    else               rate_count <= rate_count + 3'd1;
+  end
+
+  cdc_synchronizer toggle_sync (
+    .clk   (clk_core),
+    .reset (rst_core),
+    .in    (rate_count[2]),
+    .out   (toggle_core)
+  );
+
+  assign window_flips = flips + 5'(toggle_core != toggle_last);
+
+  always_ff @(posedge clk_core) begin
+    toggle_last <= toggle_core;
+    if (rst_core) begin
+      window_cycle <= '0;
+      flips        <= '0;
+      clk_ok       <= 1'b0;
+    end else if (window_cycle == 5'd23) begin
+      window_cycle <= '0;
+      flips        <= '0;
+      clk_ok       <= window_flips >= 5'd6 && window_flips <= 5'd10;
+    end else begin
+      window_cycle <= window_cycle + 5'd1;
+      flips        <= window_flips;
+    end
+  end
+
 endmodule

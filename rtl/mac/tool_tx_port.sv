@@ -17,6 +17,280 @@ module tool_tx_port
   output logic [3:0] txd,
   input  logic       rxc,
   input  logic       rx_ctl,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // rxd[3] carries duplex in the in-band status, which the monitor ignores
   input  logic [3:0] rxd
+  /* verilator lint_on UNUSEDSIGNAL */
 );
+
+  localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
+  localparam logic [7:0] SFD_BYTE      = 8'hD5;
+  localparam int         IFG_BYTES     = 12;
+
+  // fifo reset, both sides together
+  // rst_tx is raised only with rst_core, which resets the pointers, so it
+  // resets the transmit mac alone and never moves the read pointer by itself
+  logic core_fifo_reset;
+  logic tx_fifo_reset;
+
+  crossing_reset fifo_reset (
+    .clk_main      (clk_core),
+    .request       (rst_core | tx_hold),
+    .main_reset    (core_fifo_reset),
+    .clk_other     (clk_tx),
+    .other_reset   (tx_fifo_reset)
+  );
+
+  // crossing fifo
+  logic                 core_full;
+  logic                 fetch;
+  logic                 tx_empty;
+  logic [WORD_BITS-1:0] tx_data;
+
+  crossing_fifo #(
+    .WIDTH     (WORD_BITS),
+    .ADDR_BITS (9)
+  ) fifo (
+    .wr_clk   (clk_core),
+    .wr_reset (core_fifo_reset),
+    .wr_en    (word_valid && word_ready),
+    .wr_data  (word),
+    .wr_full  (core_full),
+    .rd_clk   (clk_tx),
+    .rd_reset (tx_fifo_reset),
+    .rd_en    (fetch),
+    .rd_empty (tx_empty),
+    .rd_data  (tx_data)
+  );
+
+  // the reset inputs gate word_ready at once, because the fifo's own reset
+  // follows them a cycle later
+  assign word_ready = !core_full && !core_fifo_reset && !rst_core && !tx_hold;
+
+  // next word, fetched ahead of the byte that needs it
+  logic       fetch_pending;
+  logic       head_valid;
+  fifo_word_t head;
+  logic       take;
+
+  assign fetch = !head_valid && !fetch_pending && !tx_empty && !tx_fifo_reset;
+
+  always_ff @(posedge clk_tx) begin
+    if (tx_fifo_reset) begin
+      fetch_pending <= 1'b0;
+      head_valid    <= 1'b0;
+    end else begin
+      fetch_pending <= fetch;
+      if (fetch_pending) begin
+        head_valid <= 1'b1;
+        head       <= fifo_word_t'(tx_data);
+      end else if (take) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // transmit mac
+  typedef enum logic [2:0] {
+    TX_IDLE,
+    TX_PREAMBLE,
+    TX_DATA,
+    TX_ABORT,
+    TX_GAP
+  } tx_state_t;
+
+  tx_state_t   state;
+  logic [3:0]  count;
+  logic [31:0] shift;
+  logic [1:0]  byte_index;
+  logic [1:0]  last_index;
+  logic        last_word;
+  logic        tx_en;
+  logic        tx_er;
+  logic [7:0]  tx_byte;
+  logic        next_ok;
+  logic        starting;
+  logic        on_wire;
+
+  assign next_ok = head_valid && (head.kind == WT_MID || is_end(head.kind));
+
+  always_comb begin
+    take = 1'b0;
+    case (state)
+      TX_IDLE:     take = head_valid && head.kind != WT_START;
+      TX_PREAMBLE: take = count == 4'd7 && !tx_fifo_reset;
+      TX_DATA:     take = byte_index == last_index && !last_word && next_ok && !tx_fifo_reset;
+      default:     take = 1'b0;
+    endcase
+  end
+
+  assign starting = head_valid && head.kind == WT_START && !tx_fifo_reset;
+  assign on_wire  = tx_en && (state == TX_PREAMBLE || state == TX_DATA || state == TX_ABORT);
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      state <= TX_GAP;
+      count <= '0;
+      tx_en <= on_wire;
+      tx_er <= on_wire;
+    end else begin
+      tx_er <= 1'b0;
+
+      case (state)
+        TX_IDLE: begin
+          tx_en <= 1'b0;
+          count <= '0;
+          if (starting) state <= TX_PREAMBLE;
+        end
+
+        TX_PREAMBLE: begin
+          if (tx_fifo_reset) begin
+            state <= TX_GAP;
+            count <= '0;
+            tx_er <= on_wire;
+          end else begin
+            tx_en   <= 1'b1;
+            tx_byte <= count == 4'd7 ? SFD_BYTE : PREAMBLE_BYTE;
+            count   <= count + 4'd1;
+            if (count == 4'd7) begin
+              state      <= TX_DATA;
+              shift      <= head.data;
+              byte_index <= '0;
+              last_index <= 2'd3;
+              last_word  <= 1'b0;
+            end
+          end
+        end
+
+        TX_DATA: begin
+          if (tx_fifo_reset) begin
+            state <= TX_GAP;
+            count <= '0;
+            tx_er <= 1'b1;
+          end else begin
+            tx_byte    <= shift[7:0];
+            shift      <= shift >> 8;
+            byte_index <= byte_index + 2'd1;
+            if (byte_index == last_index) begin
+              byte_index <= '0;
+              if (last_word) begin
+                state <= TX_GAP;
+                count <= '0;
+              end else if (next_ok) begin
+                shift      <= head.data;
+                last_word  <= is_end(head.kind);
+                last_index <= is_end(head.kind) ? head.kind[1:0] : 2'd3;
+              end else begin
+                // empty fifo, an error word or a stray start
+                state <= TX_ABORT;
+              end
+            end
+          end
+        end
+
+        TX_ABORT: begin
+          tx_en <= 1'b1;
+          tx_er <= 1'b1;
+          state <= TX_GAP;
+          count <= '0;
+        end
+
+        default: begin
+          tx_en <= 1'b0;
+          count <= count + 4'd1;
+          if (count == 4'(IFG_BYTES - 1)) begin
+            state <= starting ? TX_PREAMBLE : TX_IDLE;
+            count <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // rgmii transmit, clock and data leave edge aligned
+  logic [5:0] rise;
+  logic [5:0] fall;
+  logic [5:0] pins;
+
+  assign rise = {1'b1, tx_en, tx_byte[3:0]};
+  assign fall = {1'b0, tx_en ^ tx_er, tx_byte[7:4]};
+
+  for (genvar i = 0; i < 6; i++) begin : output_ddr
+    ODDRX1F ddr (
+      .SCLK (clk_tx),
+      .RST  (1'b0),
+      .D0   (rise[i]),
+      .D1   (fall[i]),
+      .Q    (pins[i])
+    );
+  end
+
+  assign txc    = pins[5];
+  assign tx_ctl = pins[4];
+  assign txd    = pins[3:0];
+
+  // link monitor on the receive pins, sampled as data
+  logic [4:0] rx_sampled;
+  logic       rxc_last;
+  logic [4:0] window_cycle;
+  logic       toggled;
+  logic [4:0] status_good;
+  logic [4:0] status_bad;
+  logic [4:0] good_windows;
+  logic       bad_window_seen;
+  logic       sample_toggle;
+  logic       sample_good;
+  logic       sample_bad;
+  logic       window_toggled;
+  logic [4:0] window_good;
+  logic [4:0] window_bad;
+
+  cdc_synchronizer #(.WIDTH(5)) rx_sync (
+    .clk   (clk_core),
+    .reset (rst_core),
+    .in    ({rxc, rx_ctl, rxd[2:0]}),
+    .out   (rx_sampled)
+  );
+
+  // in-band status while rx_ctl is low: rxd[0] link, rxd[2:1] speed, 2'b10 is 1000 Mb/s
+  assign sample_toggle  = rx_sampled[4] != rxc_last;
+  assign sample_good    = !rx_sampled[3] && rx_sampled[2:0] == 3'b101;
+  assign sample_bad     = !rx_sampled[3] && rx_sampled[2:0] != 3'b101;
+  assign window_toggled = toggled || sample_toggle;
+  assign window_good    = status_good + 5'(sample_good);
+  assign window_bad     = status_bad + 5'(sample_bad);
+
+  // a window with no idle samples (a long frame) neither passes nor fails
+  always_ff @(posedge clk_core) begin
+    rxc_last <= rx_sampled[4];
+    if (rst_core) begin
+      window_cycle    <= '0;
+      toggled         <= 1'b0;
+      status_good     <= '0;
+      status_bad      <= '0;
+      good_windows    <= '0;
+      bad_window_seen <= 1'b0;
+      link_up         <= 1'b0;
+    end else if (window_cycle == 5'd23) begin
+      window_cycle <= '0;
+      toggled      <= 1'b0;
+      status_good  <= '0;
+      status_bad   <= '0;
+      if (!window_toggled || window_bad > window_good) begin
+        good_windows    <= '0;
+        bad_window_seen <= 1'b1;
+        if (bad_window_seen) link_up <= 1'b0;
+      end else if (window_good > window_bad) begin
+        bad_window_seen <= 1'b0;
+        if (good_windows != 5'd16) good_windows <= good_windows + 5'd1;
+        if (good_windows == 5'd15) link_up <= 1'b1;
+      end
+    end else begin
+      window_cycle <= window_cycle + 5'd1;
+      toggled      <= window_toggled;
+      status_good  <= window_good;
+      status_bad   <= window_bad;
+    end
+  end
+
 endmodule

@@ -1,0 +1,578 @@
+`timescale 1ps / 1ps
+
+// integer arguments index small arrays, so their upper bits go unread
+/* verilator lint_off UNUSEDSIGNAL */
+
+module tb_egress;
+  import dedup_pkg::*;
+
+  localparam real CORE_PERIOD = 1.0e6 / 93.75;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(bit condition, string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  logic clk = 1'b0;
+
+  initial begin
+    real next_edge;
+    next_edge = 0.0;
+    forever begin
+      next_edge = next_edge + CORE_PERIOD / 2.0;
+      #(next_edge - $realtime) clk = ~clk;
+    end
+  end
+
+  // device under test
+  logic                                     rst = 1'b1;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req;
+  logic [NUM_TAPS-1:0][LEN_BITS-1:0]        req_bytes;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       grant;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       accept;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       burst_valid;
+  fifo_word_t [NUM_TAPS-1:0][NUM_PORTS-1:0] burst_word;
+  logic [NUM_PORTS-1:0]                     link_up = '1;
+  logic [NUM_PORTS-1:0]                     tx_hold = '0;
+  logic [NUM_PORTS-1:0]                     tx_valid;
+  fifo_word_t [NUM_PORTS-1:0]               tx_word;
+  logic [NUM_PORTS-1:0]                     tx_ready;
+  logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]    events;
+
+  egress dut (
+    .clk         (clk),
+    .rst         (rst),
+    .req         (req),
+    .req_bytes   (req_bytes),
+    .grant       (grant),
+    .accept      (accept),
+    .burst_valid (burst_valid),
+    .burst_word  (burst_word),
+    .link_up     (link_up),
+    .tx_hold     (tx_hold),
+    .tx_valid    (tx_valid),
+    .tx_word     (tx_word),
+    .tx_ready    (tx_ready),
+    .events      (events)
+  );
+
+  // frames: word i of frame id carries {id, i}
+  typedef struct {
+    int         id;
+    int         bytes;
+    logic [1:0] map;
+  } frame_t;
+
+  function automatic int frame_words(int bytes);
+    return (bytes + 3) / 4;
+  endfunction
+
+  function automatic fifo_word_t frame_word(int id, int bytes, int index);
+    fifo_word_t word;
+    int         words;
+    words     = frame_words(bytes);
+    word.data = {16'(id), 16'(index)};
+    if (index == words - 1) word.kind = word_type_t'({1'b1, 2'(bytes - 4 * (words - 1) - 1)});
+    else if (index == 0)    word.kind = WT_START;
+    else                    word.kind = WT_MID;
+    return word;
+  endfunction
+
+  // lane models: one reader per port, each offering its oldest frame not yet
+  // taken; req_bytes is shared, so a port whose oldest frame differs from the
+  // older of the two waits
+  frame_t     lane_frames[NUM_TAPS][$];
+  int         next_frame[NUM_TAPS][NUM_PORTS];
+  int         burst_delay = 1;
+  bit         bursting[NUM_TAPS][NUM_PORTS];
+  int         burst_frame[NUM_TAPS][NUM_PORTS];
+  int         burst_index[NUM_TAPS][NUM_PORTS];
+  int         burst_wait[NUM_TAPS][NUM_PORTS];
+  int         next_id = 1;
+  int         accepted[NUM_PORTS][$];
+  int         refused[NUM_PORTS];
+  int         grant_log[NUM_PORTS][$];
+  int         protocol_errors = 0;
+  longint     cycle = 0;
+  longint     first_req_cycle[NUM_PORTS];
+
+  function automatic void add_frame(int lane, int bytes, logic [1:0] map);
+    lane_frames[lane].push_back('{id: next_id, bytes: bytes, map: map});
+    next_id++;
+  endfunction
+
+  function automatic int pending_frame(int lane, int port);
+    for (int i = next_frame[lane][port]; i < lane_frames[lane].size(); i++) begin
+      if (lane_frames[lane][i].map[port]) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void clear_lanes();
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      lane_frames[lane].delete();
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        next_frame[lane][port] = 0;
+        bursting[lane][port]   = 1'b0;
+      end
+    end
+  endfunction
+
+  initial begin
+    logic [NUM_TAPS-1:0][NUM_PORTS-1:0] seen_grant;
+    logic [NUM_TAPS-1:0][NUM_PORTS-1:0] seen_accept;
+    req         = '0;
+    req_bytes   = '0;
+    burst_valid = '0;
+    burst_word  = '0;
+    clear_lanes();
+    forever begin
+      @(negedge clk);
+      seen_grant  = grant;
+      seen_accept = accept;
+      @(posedge clk);
+      cycle++;
+      #1;
+      if (rst) begin
+        req         = '0;
+        burst_valid = '0;
+        continue;
+      end
+      for (int lane = 0; lane < NUM_TAPS; lane++) begin
+        int pick;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (seen_grant[lane][port]) begin
+            int index;
+            index = pending_frame(lane, port);
+            if (!req[lane][port] || index < 0) begin
+              protocol_errors++;
+              $display("  grant to lane %0d port %0d without a request", lane, port);
+            end else begin
+              grant_log[port].push_back(lane);
+              next_frame[lane][port] = index + 1;
+              if (seen_accept[lane][port]) begin
+                accepted[port].push_back(lane_frames[lane][index].id);
+                bursting[lane][port]    = 1'b1;
+                burst_frame[lane][port] = index;
+                burst_index[lane][port] = 0;
+                burst_wait[lane][port]  = burst_delay - 1;
+              end else begin
+                refused[port]++;
+              end
+            end
+          end else if (seen_accept[lane][port]) begin
+            protocol_errors++;
+            $display("  accept without a grant, lane %0d port %0d", lane, port);
+          end
+        end
+
+        // bursts, one word per cycle once started
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          burst_valid[lane][port] = 1'b0;
+          if (bursting[lane][port]) begin
+            if (burst_wait[lane][port] > 0) begin
+              burst_wait[lane][port]--;
+            end else begin
+              frame_t frame;
+              frame = lane_frames[lane][burst_frame[lane][port]];
+              burst_valid[lane][port] = 1'b1;
+              burst_word[lane][port]  = frame_word(frame.id, frame.bytes, burst_index[lane][port]);
+              burst_index[lane][port]++;
+              if (burst_index[lane][port] == frame_words(frame.bytes)) bursting[lane][port] = 1'b0;
+            end
+          end
+        end
+
+        // requests for the older of the two ports' pending frames
+        pick = -1;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          int index;
+          index = pending_frame(lane, port);
+          if (index >= 0 && (pick < 0 || index < pick)) pick = index;
+        end
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          req[lane][port] = pick >= 0 && pending_frame(lane, port) == pick;
+          if (req[lane][port] && first_req_cycle[port] < 0) first_req_cycle[port] = cycle;
+        end
+        if (pick >= 0) req_bytes[lane] = LEN_BITS'(lane_frames[lane][pick].bytes);
+      end
+    end
+  end
+
+  // transmit side: ready always, one cycle in three (1 Gb/s), or never
+  int ready_mode[NUM_PORTS];
+  int ready_phase;
+
+  initial begin
+    ready_phase = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      ready_phase = ready_phase == 2 ? 0 : ready_phase + 1;
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : ready_drive
+    assign tx_ready[port] = ready_mode[port] == 0 || (ready_mode[port] == 1 && ready_phase == port);
+  end
+
+  // handed-over words, rebuilt into frames
+  int         delivered[NUM_PORTS][$];
+  int         cut_frames[NUM_PORTS][$];
+  int         word_errors = 0;
+  longint     first_word_cycle[NUM_PORTS];
+  int         event_count[NUM_PORTS][PORT_EVENTS];
+  int         event_doubles = 0;
+  bit         valid_in_hold = 1'b0;
+
+  initial begin
+    int                             open_id[NUM_PORTS];
+    int                             open_index[NUM_PORTS];
+    int                             open_bytes[NUM_PORTS];
+    logic [NUM_PORTS-1:0][PORT_EVENTS-1:0] last_events;
+    for (int port = 0; port < NUM_PORTS; port++) open_id[port] = -1;
+    last_events = '0;
+    forever begin
+      @(negedge clk);
+      if (rst) begin
+        for (int port = 0; port < NUM_PORTS; port++) open_id[port] = -1;
+        continue;
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int cause = 0; cause < PORT_EVENTS; cause++) begin
+          if (events[port][cause]) event_count[port][cause]++;
+          if (events[port][cause] && last_events[port][cause] && cause == CNT_TX_CUT) event_doubles++;
+        end
+        if (tx_valid[port] && tx_hold[port]) valid_in_hold = 1'b1;
+        if (tx_valid[port] && tx_ready[port]) begin
+          fifo_word_t word;
+          int         id;
+          int         index;
+          word  = tx_word[port];
+          id    = int'(word.data[31:16]);
+          index = int'(word.data[15:0]);
+          if (first_word_cycle[port] < 0) first_word_cycle[port] = cycle;
+          if (word.kind == WT_START) begin
+            if (open_id[port] >= 0) cut_frames[port].push_back(open_id[port]);
+            open_id[port]    = id;
+            open_index[port] = 0;
+            open_bytes[port] = 0;
+            for (int lane = 0; lane < NUM_TAPS; lane++)
+              foreach (lane_frames[lane][i]) if (lane_frames[lane][i].id == id) open_bytes[port] = lane_frames[lane][i].bytes;
+          end
+          if (open_id[port] < 0 || id != open_id[port] || index != open_index[port]
+              || word !== frame_word(id, open_bytes[port], index)) begin
+            word_errors++;
+            if (word_errors < 5) $display("  port %0d: unexpected word %s %08h", port, word.kind.name(), word.data);
+          end
+          open_index[port]++;
+          if (is_end(word.kind)) begin
+            delivered[port].push_back(open_id[port]);
+            open_id[port] = -1;
+          end
+        end
+      end
+      last_events = events;
+    end
+  end
+
+  task automatic reset_records();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      accepted[port].delete();
+      delivered[port].delete();
+      cut_frames[port].delete();
+      grant_log[port].delete();
+      refused[port]          = 0;
+      first_req_cycle[port]  = -1;
+      first_word_cycle[port] = -1;
+      for (int cause = 0; cause < PORT_EVENTS; cause++) event_count[port][cause] = 0;
+    end
+    word_errors     = 0;
+    protocol_errors = 0;
+    event_doubles   = 0;
+    valid_in_hold   = 1'b0;
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < NUM_TAPS; lane++)
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (pending_frame(lane, port) >= 0 || bursting[lane][port]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // until every lane has offered its frames and both ports have been quiet for 300 cycles
+  task automatic settle(int limit_cycles);
+    int cycles;
+    int quiet;
+    cycles = 0;
+    quiet  = 0;
+    while ((!lanes_idle() || quiet < 300) && cycles < limit_cycles) begin
+      @(posedge clk);
+      cycles++;
+      quiet = tx_valid != 0 || burst_valid != 0 ? 0 : quiet + 1;
+    end
+    #1;
+  endtask
+
+  function automatic bit same_ids(int got[$], int want[$], string name);
+    if (got.size() != want.size()) begin
+      $display("  %s: %0d frames, expected %0d", name, got.size(), want.size());
+      return 1'b0;
+    end
+    foreach (want[i]) begin
+      if (got[i] != want[i]) begin
+        $display("  %s: frame %0d is %0d, expected %0d", name, i, got[i], want[i]);
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic common_checks(string name);
+    check(protocol_errors == 0, {name, ": grants only to requesting lanes"});
+    check(word_errors == 0, {name, ": words handed over intact"});
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      check(same_ids(delivered[port], accepted[port], $sformatf("%s port %0d", name, port)),
+            $sformatf("%s: port %0d sends every accepted frame once, in grant order", name, port));
+      check(event_count[port][CNT_TX_FRAMES] == delivered[port].size(),
+            $sformatf("%s: port %0d counts %0d of %0d frames", name, port,
+                      event_count[port][CNT_TX_FRAMES], delivered[port].size()));
+    end
+  endtask
+
+  task automatic start_test();
+    settle(100000);
+    clear_lanes();
+    reset_records();
+  endtask
+
+  // one frame to one port, then a mirrored one: latency on idle ports
+  int latency_single;
+  int latency_mirror[NUM_PORTS];
+
+  task automatic test_single(int delay);
+    start_test();
+    burst_delay = delay;
+    add_frame(3, 64, 2'b01);
+    settle(2000);
+    latency_single = int'(first_word_cycle[0] - first_req_cycle[0]);
+    common_checks($sformatf("single, burst %0d cycle after grant", delay));
+    check(delivered[0].size() == 1 && delivered[1].size() == 0, "single: one frame on port 0 alone");
+    $display("latency on an idle port, burst %0d cycle after grant: %0d cycles from req to the first word handed over",
+             delay, latency_single);
+    check(latency_single > 0 && latency_single <= 7 + delay,
+          $sformatf("single: %0d cycles from req to the transmit fifo", latency_single));
+  endtask
+
+  task automatic test_mirror();
+    int skew;
+    start_test();
+    burst_delay = 1;
+    add_frame(5, 1518, 2'b11);
+    settle(5000);
+    for (int port = 0; port < NUM_PORTS; port++)
+      latency_mirror[port] = int'(first_word_cycle[port] - first_req_cycle[port]);
+    skew = int'(first_word_cycle[1] - first_word_cycle[0]);
+    common_checks("mirror");
+    check(delivered[0].size() == 1 && delivered[1].size() == 1, "mirror: the frame on both ports");
+    check(skew == 0 && latency_mirror[0] == latency_single,
+          $sformatf("mirror: both ports start together, %0d and %0d cycles", latency_mirror[0], latency_mirror[1]));
+  endtask
+
+  // a mirrored frame reaches an idle port at once while its other port is busy
+  task automatic test_busy_other_port();
+    int latency;
+    start_test();
+    burst_delay = 1;
+    add_frame(0, 2000, 2'b01);
+    repeat (20) @(posedge clk);
+    #1;
+    add_frame(5, 64, 2'b11);
+    settle(10000);
+    latency = int'(first_word_cycle[1] - first_req_cycle[1]);
+    common_checks("busy other port");
+    check(latency == latency_single,
+          $sformatf("busy other port: the idle port starts %0d cycles after the request", latency));
+  endtask
+
+  // eight lanes asking for one port at once get it in turn
+  task automatic test_round_robin();
+    bit in_turn;
+    int per_lane[NUM_TAPS];
+    start_test();
+    ready_mode = '{0, 0};
+    for (int round = 0; round < 6; round++)
+      for (int lane = 0; lane < NUM_TAPS; lane++) add_frame(lane, 64 + 4 * lane, 2'b01);
+    settle(20000);
+    common_checks("round robin");
+    in_turn = grant_log[0].size() == 48;
+    foreach (grant_log[0][i]) begin
+      per_lane[grant_log[0][i]]++;
+      if (i > 0 && grant_log[0][i] != (grant_log[0][i-1] + 1) % NUM_TAPS) in_turn = 1'b0;
+    end
+    check(in_turn, "round robin: grants rotate over the eight lanes");
+    foreach (per_lane[lane]) check(per_lane[lane] == 6, $sformatf("round robin: lane %0d granted %0d times", lane, per_lane[lane]));
+  endtask
+
+  // mixed traffic on both ports at the line rate of the tool ports
+  task automatic test_mixed();
+    start_test();
+    ready_mode = '{1, 1};
+    for (int i = 0; i < 200; i++) begin
+      int lane;
+      lane = $urandom_range(NUM_TAPS - 1, 0);
+      add_frame(lane, $urandom_range(1518, 64), 2'($urandom_range(3, 1)));
+    end
+    settle(400000);
+    $display("mixed: accepted %0d and %0d, refused %0d and %0d", accepted[0].size(), accepted[1].size(),
+             refused[0], refused[1]);
+    common_checks("mixed");
+    check(refused[0] == event_count[0][CNT_QUEUE_FULL] && refused[1] == event_count[1][CNT_QUEUE_FULL],
+          $sformatf("mixed: refusals %0d and %0d counted as queue full", refused[0], refused[1]));
+    ready_mode = '{0, 0};
+  endtask
+
+  // queue full: a stalled port takes frames until 4,096 words are reserved
+  task automatic test_queue_full();
+    int want_accepted;
+    start_test();
+    ready_mode = '{2, 0};
+    for (int i = 0; i < 14; i++) add_frame(i % NUM_TAPS, 1518, 2'b01);
+    settle(20000);
+    want_accepted = 4096 / frame_words(1518);
+    check(accepted[0].size() == want_accepted,
+          $sformatf("queue full: %0d frames of 380 words reserved, expected %0d", accepted[0].size(), want_accepted));
+    check(refused[0] == 14 - want_accepted && event_count[0][CNT_QUEUE_FULL] == refused[0],
+          $sformatf("queue full: %0d refused, %0d counted", refused[0], event_count[0][CNT_QUEUE_FULL]));
+    check(event_count[0][CNT_PORT_DOWN] == 0, "queue full: nothing counted as port down");
+    // the four words waiting in the output buffer have left the queue, so the
+    // free space is 4,096 - 3,800 + 4 = 300 words: 301 are refused, 300 taken
+    add_frame(2, 4 * (4096 - want_accepted * frame_words(1518) + 4) + 1, 2'b01);
+    settle(5000);
+    check(accepted[0].size() == want_accepted, "queue full: a frame one word over the free space is refused");
+    add_frame(3, 4 * (4096 - want_accepted * frame_words(1518) + 4), 2'b01);
+    settle(5000);
+    check(accepted[0].size() == want_accepted + 1, "queue full: a frame of exactly the free words is taken");
+    ready_mode = '{0, 0};
+    settle(20000);
+    common_checks("queue full");
+  endtask
+
+  // port down refuses and counts, and wins over queue full
+  task automatic test_port_down();
+    start_test();
+    link_up = 2'b01;
+    for (int i = 0; i < 4; i++) add_frame(i, 100, 2'b11);
+    settle(5000);
+    check(accepted[1].size() == 0 && refused[1] == 4 && event_count[1][CNT_PORT_DOWN] == 4,
+          $sformatf("port down: %0d refused, %0d counted", refused[1], event_count[1][CNT_PORT_DOWN]));
+    check(delivered[0].size() == 4, "port down: the other port sends all four");
+    common_checks("port down");
+
+    start_test();
+    link_up    = 2'b11;
+    ready_mode = '{2, 0};
+    for (int i = 0; i < 12; i++) add_frame(i % NUM_TAPS, 1518, 2'b01);
+    settle(20000);
+    link_up = 2'b10;
+    add_frame(0, 1518, 2'b01);
+    settle(5000);
+    check(event_count[0][CNT_PORT_DOWN] == 1 && event_count[0][CNT_QUEUE_FULL] == 12 - 4096 / frame_words(1518),
+          $sformatf("port down over queue full: %0d down, %0d full",
+                    event_count[0][CNT_PORT_DOWN], event_count[0][CNT_QUEUE_FULL]));
+    // frames queued before the link went down are still sent
+    ready_mode = '{0, 0};
+    settle(20000);
+    check(delivered[0].size() == 4096 / frame_words(1518), "port down: queued frames still sent");
+    link_up = 2'b11;
+  endtask
+
+  // transmit reset in mid-frame: the rest of that frame is dropped and counted,
+  // later frames wait for the end of the reset
+  task automatic test_tx_hold();
+    int want[$];
+    start_test();
+    ready_mode = '{1, 1};
+    add_frame(1, 1518, 2'b01);
+    add_frame(2, 200, 2'b01);
+    add_frame(4, 300, 2'b01);
+    add_frame(6, 400, 2'b10);
+    repeat (300) @(posedge clk);
+    #1;
+    tx_hold[0] = 1'b1;
+    repeat (2000) @(posedge clk);
+    #1;
+    tx_hold[0] = 1'b0;
+    settle(10000);
+    if (accepted[0].size() > 1) want = accepted[0][1:$];
+    check(cut_frames[0].size() == 1 && accepted[0].size() != 0 && cut_frames[0][0] == accepted[0][0]
+          && word_errors == 0,
+          "tx hold: the cut frame stops without its end, and the next one starts with a start word");
+    check(event_count[0][CNT_TX_CUT] == 1 && event_doubles == 0,
+          $sformatf("tx hold: %0d frames counted as cut, in one pulse", event_count[0][CNT_TX_CUT]));
+    check(same_ids(delivered[0], want, "tx hold"), "tx hold: frames after the cut one are all sent");
+    check(event_count[0][CNT_TX_FRAMES] == want.size(), "tx hold: the cut frame is not counted as sent");
+    check(!valid_in_hold, "tx hold: tx_valid low while held");
+    check(delivered[1].size() == 1 && event_count[1][CNT_TX_CUT] == 0, "tx hold: the other port is untouched");
+    ready_mode = '{0, 0};
+  endtask
+
+  // core reset in mid-burst, and a request in the first cycle after it
+  task automatic test_reset();
+    start_test();
+    ready_mode = '{1, 1};
+    for (int i = 0; i < 8; i++) add_frame(i, 1000, 2'b11);
+    repeat (200) @(posedge clk);
+    #1;
+    rst = 1'b1;
+    clear_lanes();
+    reset_records();
+    repeat (5) @(posedge clk);
+    #1;
+    rst = 1'b0;
+    add_frame(7, 80, 2'b11);
+    add_frame(0, 90, 2'b01);
+    settle(5000);
+    common_checks("reset");
+    check(first_req_cycle[0] >= 0 && delivered[0].size() == 2 && delivered[1].size() == 1,
+          "reset: only frames after the reset are sent");
+  endtask
+
+  initial begin
+    #(64'd50_000_000_000);
+    $display("FAIL timeout");
+    failed++;
+    $display("egress: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    ready_mode = '{0, 0};
+    repeat (10) @(posedge clk);
+    #1;
+    rst = 1'b0;
+
+    test_single(1);
+    test_single(2);
+    test_single(1);
+    test_mirror();
+    test_busy_other_port();
+    test_round_robin();
+    test_mixed();
+    test_queue_full();
+    test_port_down();
+    test_tx_hold();
+    test_reset();
+
+    $display("egress: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

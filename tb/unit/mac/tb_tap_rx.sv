@@ -1,0 +1,671 @@
+`timescale 1ps / 1ps
+
+module tb_tap_rx;
+  import dedup_pkg::*;
+
+  `include "frames.svh"
+
+  localparam real CORE_PERIOD = 1.0e6 / 93.75;
+  localparam real RX_PERIOD   = 8000.0;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(bit condition, string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // core clock, can be stopped
+  real  core_period  = CORE_PERIOD;
+  bit   core_running = 1'b1;
+  logic clk_core     = 1'b0;
+
+  initial begin
+    real next_edge;
+    next_edge = 0.0;
+    forever begin
+      if (core_running) begin
+        next_edge = next_edge + core_period / 2.0;
+        #(next_edge - $realtime) clk_core = ~clk_core;
+      end else begin
+        #1000;
+        next_edge = $realtime;
+      end
+    end
+  end
+
+  // rgmii source: one symbol per rxc cycle, idle when the queue is empty
+  typedef struct {
+    bit         dv;
+    bit         er;
+    logic [7:0] data;
+    int         stop_ns;
+    bit         sfd;
+  } symbol_t;
+
+  symbol_t    symbols[$];
+  real        rx_period   = RX_PERIOD;
+  realtime    stop_time   = 0;
+  realtime    return_time = 0;
+  int         sfd_count   = 0;
+  logic       rxc         = 1'b0;
+  logic       rx_ctl      = 1'b0;
+  logic [3:0] rxd         = '0;
+
+  initial begin
+    real     edge_time;
+    symbol_t symbol;
+    edge_time = 0.0;
+    forever begin
+      if (symbols.size() != 0) symbol = symbols.pop_front();
+      else                     symbol = '{dv: 1'b0, er: 1'b0, data: 8'h00, stop_ns: 0, sfd: 1'b0};
+      if (symbol.sfd) sfd_count++;
+
+      if (symbol.stop_ns != 0) begin
+        stop_time = $realtime;
+        #(symbol.stop_ns * 1000);
+        return_time = $realtime;
+        edge_time   = $realtime;
+      end else begin
+        // data is centred on both clock edges, as a phy with the clock delay sends it
+        rxd    = symbol.data[3:0];
+        rx_ctl = symbol.dv;
+        edge_time = edge_time + rx_period / 4.0;
+        #(edge_time - $realtime) rxc = 1'b1;
+        edge_time = edge_time + rx_period / 4.0;
+        #(edge_time - $realtime);
+        rxd    = symbol.data[7:4];
+        rx_ctl = symbol.dv ^ symbol.er;
+        edge_time = edge_time + rx_period / 4.0;
+        #(edge_time - $realtime) rxc = 1'b0;
+        edge_time = edge_time + rx_period / 4.0;
+        #(edge_time - $realtime);
+      end
+    end
+  end
+
+  function automatic void push_idle(int count);
+    for (int i = 0; i < count; i++) symbols.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00, stop_ns: 0, sfd: 1'b0});
+  endfunction
+
+  function automatic void push_frame(frame_bytes_t bytes, int preamble = 7, int error_at = -1,
+                                     logic [7:0] sfd = 8'hD5, int gap = 12);
+    for (int i = 0; i < preamble; i++) symbols.push_back('{dv: 1'b1, er: 1'b0, data: 8'h55, stop_ns: 0, sfd: 1'b0});
+    symbols.push_back('{dv: 1'b1, er: 1'b0, data: sfd, stop_ns: 0, sfd: 1'b1});
+    foreach (bytes[i]) symbols.push_back('{dv: 1'b1, er: i == error_at, data: bytes[i], stop_ns: 0, sfd: 1'b0});
+    push_idle(gap);
+  endfunction
+
+  function automatic void push_stop(int nanoseconds);
+    symbols.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00, stop_ns: nanoseconds, sfd: 1'b0});
+  endfunction
+
+  // device under test
+  logic       rst_core  = 1'b1;
+  logic       lane_hold = 1'b0;
+  logic       word_valid;
+  fifo_word_t word;
+  logic       clk_ok;
+
+  tap_rx_port dut (
+    .rxc        (rxc),
+    .rx_ctl     (rx_ctl),
+    .rxd        (rxd),
+    .clk_core   (clk_core),
+    .rst_core   (rst_core),
+    .lane_hold  (lane_hold),
+    .word_valid (word_valid),
+    .word       (word),
+    .clk_ok     (clk_ok)
+  );
+
+  // words as the lane sees them
+  // a record without a word marks a cycle of hold or reset, where the lane
+  // drops its open frame
+  typedef struct {
+    bit         present;
+    fifo_word_t word;
+    bit         clock;
+    bit         held;
+  } record_t;
+
+  record_t records[$];
+  bit      end_seen[4];
+  bit      clk_ok_fell;
+  realtime clk_ok_fall_time;
+  realtime clk_ok_rise_time;
+  logic    clk_ok_last;
+
+  initial begin
+    clk_ok_last = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (word_valid) begin
+        records.push_back('{present: 1'b1, word: word, clock: clk_ok, held: lane_hold || rst_core});
+        if (is_end(word.kind)) end_seen[word.kind[1:0]] = 1'b1;
+      end else if (lane_hold || rst_core) begin
+        records.push_back('{present: 1'b0, word: '0, clock: clk_ok, held: 1'b1});
+      end
+      if (clk_ok_last && !clk_ok) begin
+        clk_ok_fell      = 1'b1;
+        clk_ok_fall_time = $realtime;
+      end
+      if (!clk_ok_last && clk_ok) clk_ok_rise_time = $realtime;
+      clk_ok_last = clk_ok;
+    end
+  end
+
+  function automatic word_list_t received_words();
+    word_list_t words;
+    foreach (records[i]) if (records[i].present) words.push_back(records[i].word);
+    return words;
+  endfunction
+
+  function automatic bit same_words(word_list_t got, word_list_t want, string name);
+    if (got.size() != want.size()) begin
+      $display("  %s: %0d words, expected %0d", name, got.size(), want.size());
+      return 1'b0;
+    end
+    foreach (want[i]) begin
+      if (got[i] !== want[i]) begin
+        $display("  %s: word %0d is %s, expected %s", name, i, word_text(got[i]), word_text(want[i]));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string frame_text(frame_bytes_t bytes);
+    string text;
+    text = "good";
+    foreach (bytes[i]) text = {text, $sformatf(" %02h", bytes[i])};
+    return text;
+  endfunction
+
+  // frame outcomes by the lane's rules: a start opens a frame, an error word
+  // always closes one, a lost clock drops the open frame and skips to the next
+  // start, and a hold or reset drops the open frame
+  typedef string outcome_list_t[$];
+
+  function automatic outcome_list_t lane_outcomes();
+    outcome_list_t outcomes;
+    frame_bytes_t  bytes;
+    bit            open;
+    bit            skipping;
+    open     = 1'b0;
+    skipping = 1'b0;
+    foreach (records[i]) begin
+      fifo_word_t w;
+      w = records[i].word;
+      if (records[i].held) begin
+        open = 1'b0;
+        continue;
+      end
+      if (!records[i].clock) begin
+        if (open) outcomes.push_back("partial");
+        open     = 1'b0;
+        skipping = 1'b1;
+        continue;
+      end
+      if (skipping && w.kind != WT_START) continue;
+      skipping = 1'b0;
+      if (w.kind == WT_START) begin
+        if (open) outcomes.push_back("partial");
+        open = 1'b1;
+        bytes.delete();
+        for (int b = 0; b < 4; b++) bytes.push_back(w.data[8*b +: 8]);
+      end else if (w.kind == WT_MID) begin
+        if (open) for (int b = 0; b < 4; b++) bytes.push_back(w.data[8*b +: 8]);
+      end else if (is_end(w.kind)) begin
+        if (open) begin
+          for (int b = 0; b < int'(end_bytes(w.kind)); b++) bytes.push_back(w.data[8*b +: 8]);
+          outcomes.push_back(frame_text(bytes));
+        end
+        open = 1'b0;
+      end else if (w.kind == WT_ERR) begin
+        outcomes.push_back($sformatf("error %0d", w.data[2:0]));
+        open = 1'b0;
+      end else begin
+        outcomes.push_back("reserved word");
+      end
+    end
+    if (open) outcomes.push_back("open");
+    return outcomes;
+  endfunction
+
+  function automatic bit same_outcomes(outcome_list_t got, outcome_list_t want, string name);
+    if (got.size() != want.size()) begin
+      $display("  %s: %0d outcomes, expected %0d", name, got.size(), want.size());
+      foreach (got[i]) $display("    got %0d: %.40s", i, got[i]);
+      return 1'b0;
+    end
+    foreach (want[i]) begin
+      if (got[i] != want[i]) begin
+        $display("  %s: outcome %0d is %.40s, expected %.40s", name, i, got[i], want[i]);
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain();
+    wait (symbols.size() == 0);
+    #(2 * 1000 * 1000);
+  endtask
+
+  task automatic start_capture();
+    drain();
+    records.delete();
+    clk_ok_fell = 1'b0;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_clk_ok(string name);
+    fork
+      begin
+        wait (clk_ok === 1'b1);
+      end
+      begin
+        #(5 * 1000 * 1000);
+      end
+    join_any
+    disable fork;
+    check(clk_ok === 1'b1, {name, ": clk_ok set"});
+  endtask
+
+  // single frames of one length
+  task automatic test_length(int length);
+    frame_bytes_t bytes;
+    word_list_t   want;
+    start_capture();
+    bytes = make_frame(length);
+    want  = expected_words(bytes, 1'b1, ERR_SHORT);
+    push_frame(bytes);
+    drain();
+    check(same_words(received_words(), want, $sformatf("length %0d", length)),
+          $sformatf("frame of %0d bytes", length));
+  endtask
+
+  task automatic test_bad_fcs(int length);
+    frame_bytes_t bytes;
+    start_capture();
+    bytes = make_frame(length, 1'b0);
+    push_frame(bytes);
+    drain();
+    check(same_words(received_words(), expected_words(bytes, 1'b0, ERR_FCS), "bad fcs"),
+          $sformatf("bad fcs, %0d bytes", length));
+  endtask
+
+  task automatic test_rx_error(int length, int error_at);
+    frame_bytes_t bytes;
+    start_capture();
+    bytes = make_frame(length);
+    push_frame(bytes, 7, error_at);
+    drain();
+    check(same_words(received_words(), expected_words(bytes, 1'b0, ERR_RX), "rx error"),
+          $sformatf("rx_er at byte %0d of %0d", error_at, length));
+  endtask
+
+  task automatic test_preamble(int preamble);
+    frame_bytes_t bytes;
+    start_capture();
+    bytes = make_frame(64);
+    push_frame(bytes, preamble);
+    drain();
+    check(same_words(received_words(), expected_words(bytes, 1'b1, 0), "preamble"),
+          $sformatf("preamble of %0d bytes", preamble));
+  endtask
+
+  task automatic test_bad_sfd(logic [7:0] sfd);
+    frame_bytes_t bytes;
+    frame_bytes_t after;
+    word_list_t   want;
+    start_capture();
+    bytes = make_frame(64);
+    after = make_frame(64);
+    push_frame(bytes, 7, -1, sfd);
+    push_frame(after);
+    drain();
+    want.push_back('{kind: WT_ERR, data: 32'(ERR_RX)});
+    want = {want, expected_words(after, 1'b1, 0)};
+    check(same_words(received_words(), want, "bad sfd"), $sformatf("sfd %02h, then a good frame", sfd));
+  endtask
+
+  task automatic test_preamble_only();
+    frame_bytes_t after;
+    word_list_t   want;
+    start_capture();
+    after = make_frame(64);
+    for (int i = 0; i < 7; i++) symbols.push_back('{dv: 1'b1, er: 1'b0, data: 8'h55, stop_ns: 0, sfd: 1'b0});
+    push_idle(12);
+    push_frame(after);
+    drain();
+    want.push_back('{kind: WT_ERR, data: 32'(ERR_RX)});
+    want = {want, expected_words(after, 1'b1, 0)};
+    check(same_words(received_words(), want, "preamble only"), "preamble without sfd");
+  endtask
+
+  task automatic test_false_carrier();
+    frame_bytes_t after;
+    start_capture();
+    after = make_frame(64);
+    for (int i = 0; i < 20; i++) symbols.push_back('{dv: 1'b0, er: 1'b1, data: 8'h0E, stop_ns: 0, sfd: 1'b0});
+    push_idle(12);
+    push_frame(after);
+    drain();
+    check(same_words(received_words(), expected_words(after, 1'b1, 0), "false carrier"),
+          "false carrier ignored");
+  endtask
+
+  // latency from the last fcs byte on the pins to the end word at the lane,
+  // which the plan budgets at 30 ns in the mac and 50 ns through the fifo;
+  // frames at every phase of rxc against the core clock give the worst case
+  task automatic test_latency();
+    realtime worst;
+    realtime best;
+    worst = 0;
+    best  = 1.0e9;
+    for (int i = 0; i < 48; i++) begin
+      frame_bytes_t bytes;
+      realtime      last_byte;
+      realtime      latency;
+      start_capture();
+      #(i * 223);
+      bytes = make_frame(64);
+      push_frame(bytes, 7, -1, 8'hD5, 0);
+      wait (symbols.size() == 0);
+      last_byte = $realtime;
+      wait (records.size() != 0 && records[records.size()-1].present
+            && is_end(records[records.size()-1].word.kind));
+      latency = $realtime - last_byte;
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+    end
+    $display("receive latency: %0.1f to %0.1f ns from the last byte's rxc cycle to the end word",
+             best / 1000.0, worst / 1000.0);
+    check(worst <= 80.0e3, $sformatf("receive latency %0.1f ns within 80 ns", worst / 1000.0));
+  endtask
+
+  // back-to-back minimum frames, optionally with both clocks off nominal
+  task automatic test_line_rate(int frames, real rx_ppm, real core_ppm, string name);
+    word_list_t want;
+    start_capture();
+    rx_period   = RX_PERIOD * (1.0 - rx_ppm * 1.0e-6);
+    core_period = CORE_PERIOD * (1.0 - core_ppm * 1.0e-6);
+    core_cycles(200);
+    for (int i = 0; i < frames; i++) begin
+      frame_bytes_t bytes;
+      bytes = make_frame(64);
+      push_frame(bytes);
+      want = {want, expected_words(bytes, 1'b1, 0)};
+    end
+    drain();
+    check(!clk_ok_fell, {name, ": clk_ok held"});
+    check(same_words(received_words(), want, name), {name, ": every frame"});
+    rx_period   = RX_PERIOD;
+    core_period = CORE_PERIOD;
+    core_cycles(200);
+  endtask
+
+  // core clock stopped while a tap sends: the fifo fills and every frame is
+  // still accounted for once, as a good frame or an overflow error word
+  task automatic test_overflow();
+    outcome_list_t want;
+    outcome_list_t got;
+    int            errors;
+    start_capture();
+    for (int i = 0; i < 10; i++) begin
+      frame_bytes_t bytes;
+      bytes = make_frame(1000);
+      push_frame(bytes);
+      want.push_back(frame_text(bytes));
+    end
+    #(1000 * 1000);
+    core_running = 1'b0;
+    #(45 * 1000 * 1000);
+    core_running = 1'b1;
+    drain();
+    got    = lane_outcomes();
+    errors = 0;
+    check(got.size() == want.size(), "overflow: one outcome per frame");
+    foreach (got[i]) begin
+      if (i >= want.size()) break;
+      if (got[i] == "error 2") errors++;
+      else check(got[i] == want[i], $sformatf("overflow: frame %0d good", i));
+    end
+    check(errors >= 2, $sformatf("overflow: %0d frames counted as fifo overflow", errors));
+    check(got.size() >= 2 && got[got.size()-1] == want[want.size()-1], "overflow: last frame good");
+    check(!clk_ok_fell, "overflow: clk_ok held");
+  endtask
+
+  // receive clock stopped after offset bytes of a frame, then returned
+  realtime worst_fall = 0;
+  realtime worst_rise = 0;
+  int      stale_words = 0;
+
+  task automatic test_clock_stop(int offset);
+    frame_bytes_t  earlier;
+    frame_bytes_t  cut;
+    frame_bytes_t  after;
+    outcome_list_t got;
+    outcome_list_t want;
+    realtime       fall_delay;
+    realtime       rise_delay;
+    int            partials;
+    start_capture();
+    earlier = make_frame(64);
+    cut    = make_frame(1500);
+    after  = make_frame(64);
+    push_frame(earlier);
+    for (int i = 0; i < 7; i++) symbols.push_back('{dv: 1'b1, er: 1'b0, data: 8'h55, stop_ns: 0, sfd: 1'b0});
+    symbols.push_back('{dv: 1'b1, er: 1'b0, data: 8'hD5, stop_ns: 0, sfd: 1'b0});
+    for (int i = 0; i < offset; i++) symbols.push_back('{dv: 1'b1, er: 1'b0, data: cut[i], stop_ns: 0, sfd: 1'b0});
+    push_stop(3000);
+    // next frame one minimum frame time after the clock returns
+    push_idle(84);
+    push_frame(after);
+    drain();
+    fall_delay = clk_ok_fall_time - stop_time;
+    rise_delay = clk_ok_rise_time - return_time;
+    if (fall_delay > worst_fall) worst_fall = fall_delay;
+    if (rise_delay > worst_rise) worst_rise = rise_delay;
+    check(clk_ok_fell && fall_delay > 0 && fall_delay <= 540.0e3,
+          $sformatf("clock stop at byte %0d: clk_ok cleared in %0.0f ns", offset, fall_delay / 1000.0));
+    check(clk_ok && rise_delay > 0 && rise_delay <= 600.0e3,
+          $sformatf("clock stop at byte %0d: clk_ok set in %0.0f ns", offset, rise_delay / 1000.0));
+    foreach (records[i]) if (records[i].present && !records[i].clock) stale_words++;
+    got      = lane_outcomes();
+    partials = 0;
+    foreach (got[i]) if (got[i] == "partial") partials++;
+    got = got.find(item) with (item != "partial");
+    want.push_back(frame_text(earlier));
+    want.push_back(frame_text(after));
+    check(partials <= 1 && same_outcomes(got, want, "clock stop"),
+          $sformatf("clock stop at byte %0d: frames around the cut one, which is dropped", offset));
+  endtask
+
+  // 25 and 2.5 MHz never pass the monitor, and the held mac writes nothing
+  // into the fifo once the hold has reached it
+  int slow_writes;
+
+  initial begin
+    slow_writes = 0;
+    forever begin
+      @(posedge rxc);
+      if (clk_ok_fell && !clk_ok && $realtime > clk_ok_fall_time + 3.0 * rx_period && dut.fifo_write)
+        slow_writes++;
+    end
+  end
+
+  task automatic test_slow_clock(real period, int microseconds, string name);
+    realtime switch_time;
+    bit      passed_monitor;
+    start_capture();
+    rx_period   = period;
+    switch_time = $realtime;
+    slow_writes = 0;
+    for (int i = 0; i < microseconds * 1000 / int'(period / 1000.0) / 80; i++) begin
+      push_frame(make_frame(64));
+    end
+    passed_monitor = 1'b0;
+    #(1000 * 1000);
+    while (symbols.size() != 0) begin
+      @(posedge clk_core);
+      if (clk_ok) passed_monitor = 1'b1;
+    end
+    check(clk_ok_fell && clk_ok_fall_time - switch_time <= 600.0e3, {name, ": clk_ok cleared"});
+    check(!passed_monitor, {name, ": clk_ok never set"});
+    check(slow_writes == 0, $sformatf("%s: %0d fifo writes while held", name, slow_writes));
+    rx_period = RX_PERIOD;
+    wait_clk_ok({name, ": back at 125 MHz"});
+    test_length(64);
+  endtask
+
+  // lane hold: frames during the hold are lost, and a hold released in
+  // mid-frame waits for rx_ctl low
+  task automatic test_lane_hold();
+    frame_bytes_t  first;
+    frame_bytes_t  held;
+    frame_bytes_t  after;
+    outcome_list_t got;
+    outcome_list_t want;
+    int            held_words;
+    start_capture();
+    first = make_frame(64);
+    held  = make_frame(1500);
+    after = make_frame(64);
+    push_frame(first);
+    push_frame(held);
+    push_frame(after);
+    // hold from the long frame's first half to its second half
+    #(2 * 1000 * 1000);
+    lane_hold = 1'b1;
+    #(200 * 1000);
+    held_words = 0;
+    repeat (350) begin
+      @(negedge clk_core);
+      if (word_valid) held_words++;
+    end
+    lane_hold = 1'b0;
+    drain();
+    got = lane_outcomes();
+    want.push_back(frame_text(first));
+    want.push_back(frame_text(after));
+    check(held_words == 0, $sformatf("lane hold: %0d words written while held", held_words));
+    check(same_outcomes(got, want, "lane hold"), "lane hold released in mid-frame");
+  endtask
+
+  // core reset in mid-traffic: nothing is read until clk_ok returns, and no
+  // frame that had started before the reset comes back
+  task automatic test_core_reset();
+    frame_bytes_t  batch[$];
+    frame_bytes_t  after;
+    outcome_list_t got;
+    outcome_list_t want;
+    int            release_index;
+    int            started;
+    bit            quiet;
+    start_capture();
+    started = sfd_count;
+    for (int i = 0; i < 6; i++) begin
+      batch.push_back(make_frame(300));
+      push_frame(batch[i]);
+    end
+    #(3 * 1000 * 1000);
+    @(posedge clk_core);
+    #1 rst_core = 1'b1;
+    core_cycles(8);
+    #1 rst_core = 1'b0;
+    started       = sfd_count - started;
+    release_index = records.size();
+    wait (clk_ok === 1'b1);
+    quiet = 1'b1;
+    for (int i = release_index; i < records.size(); i++) if (records[i].present) quiet = 1'b0;
+    drain();
+    // a frame cut by the reset and still running when the mac leaves it is
+    // lost without a trace
+    push_frame(make_frame(64));
+    #(200 * 1000);
+    @(posedge clk_core);
+    #1 rst_core = 1'b1;
+    core_cycles(8);
+    #1 rst_core = 1'b0;
+    drain();
+    after = make_frame(100);
+    push_frame(after);
+    drain();
+    records = records[release_index:$];
+    got     = lane_outcomes();
+    for (int i = started; i < batch.size(); i++) want.push_back(frame_text(batch[i]));
+    want.push_back(frame_text(after));
+    check(quiet, "core reset: nothing read before clk_ok returns");
+    check(same_outcomes(got, want, "core reset"), "core reset in mid-traffic, then frames");
+  endtask
+
+  int long_lengths[]    = '{71, 100, 255, 256, 257, 1000, 1514, 1518, 1522, 2000};
+  int bad_fcs_lengths[] = '{5, 6, 7, 8, 9, 64, 1518};
+  int preambles[]       = '{0, 1, 2, 7, 15};
+  int stop_offsets[]    = '{0, 3, 4, 5, 8, 13, 52, 1000};
+
+  initial begin
+    #(64'd100_000_000_000);
+    $display("FAIL timeout");
+    failed++;
+    $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    core_cycles(20);
+    #1 rst_core = 1'b0;
+    wait_clk_ok("start");
+
+    for (int length = 1; length <= 70; length++) test_length(length);
+    foreach (long_lengths[i]) test_length(long_lengths[i]);
+    check(end_seen[0] && end_seen[1] && end_seen[2] && end_seen[3], "every end byte count seen");
+
+    foreach (bad_fcs_lengths[i]) test_bad_fcs(bad_fcs_lengths[i]);
+    test_rx_error(64, 0);
+    test_rx_error(64, 1);
+    test_rx_error(64, 30);
+    test_rx_error(64, 63);
+    test_rx_error(5, 4);
+    test_rx_error(3, 1);
+    foreach (preambles[i]) test_preamble(preambles[i]);
+    test_bad_sfd(8'hD4);
+    test_bad_sfd(8'h5D);
+    test_bad_sfd(8'hF5);
+    test_preamble_only();
+    test_false_carrier();
+    test_latency();
+
+    test_line_rate(200, 0.0, 0.0, "line rate");
+    test_line_rate(300, 100.0, -100.0, "rx +100 ppm, core -100 ppm");
+    test_line_rate(300, -100.0, 100.0, "rx -100 ppm, core +100 ppm");
+
+    test_overflow();
+
+    foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
+    $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",
+             worst_fall / 1000.0, worst_rise / 1000.0, stale_words);
+    check(stale_words == 0, "clock stop: no word presented while clk_ok is low");
+
+    test_slow_clock(40000.0, 20, "25 MHz");
+    test_slow_clock(400000.0, 40, "2.5 MHz");
+
+    test_lane_hold();
+    test_core_reset();
+
+    $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
