@@ -42,7 +42,14 @@ def mutate_line(text, operator, rng):
                  if inside[m.start()]]
         swap = {"<": "<=", "<=": "<", ">": ">=", ">=": ">"}
     elif operator == "constant":
-        spots = [m for m in re.finditer(r"(?<![\w'.])(\d+)(?![\w'.])", code)]
+        # numbers inside brackets are widths and indices, which mostly do not build
+        depth, inside = 0, []
+        for char in code:
+            depth += char == "["
+            depth -= char == "]"
+            inside.append(depth > 0)
+        spots = [m for m in re.finditer(r"(?<![\w'.])(\d+)(?![\w'.])", code)
+                 if not inside[m.start()]]
         swap = None
     elif operator == "logic":
         spots = [m for m in re.finditer(r"(&&|\|\|)", code)]
@@ -116,9 +123,10 @@ def draw(args):
         faulty = mutate_line(original, operator, rng)
         if faulty is None or faulty == original:
             continue
+        check = args.check.format(unit=path.parts[1] if len(path.parts) > 1 else "")
         rows.append({"id": str(len(rows) + 1), "file": str(path), "line": str(index + 1),
                      "operator": operator, "original": original, "faulty": faulty,
-                     "check": args.check, "status": "active"})
+                     "check": check, "status": "active"})
         added += 1
         print(f"mutate: drew row {len(rows)}: {path}:{index + 1} {operator}")
     write_table(rows)
