@@ -7,6 +7,7 @@ are only ever appended. A row marked equivalent stays in the table and is not ru
 """
 
 import argparse
+import concurrent.futures
 import csv
 import random
 import re
@@ -148,44 +149,49 @@ def copy_tree(dest):
     (dest / "build").mkdir()
 
 
+def check_row(row):
+    """Apply one row to a copy of the tree and run its check; True when caught."""
+    dest = WORK / f"row{row['id']}"
+    copy_tree(dest)
+    path = dest / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    index = int(row["line"]) - 1
+    if index >= len(lines) or lines[index].rstrip("\n") != row["original"]:
+        return False, (f"row {row['id']}: line {row['file']}:{row['line']} has changed; "
+                       "update the table (a row leaves it only if its line is gone)")
+    lines[index] = row["faulty"] + "\n" if row["faulty"] else ""
+    path.write_text("".join(lines))
+    start = time.time()
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=dest, capture_output=True,
+                                text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        return False, f"row {row['id']}: '{row['check']}' timed out"
+    seconds = time.time() - start
+    (dest / "check.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        return True, f"row {row['id']} caught by '{row['check']}' in {seconds:.0f} s"
+    return False, (f"row {row['id']} NOT caught by '{row['check']}' "
+                   f"({row['file']}:{row['line']} {row['operator']})")
+
+
 def run(args):
     rows = read_table()
     active = [row for row in rows if row["status"] == "active"]
     if len(active) < 3:
         print(f"mutate: only {len(active)} active rows, at least 3 are needed")
-        print(f"mutate: 0 passed, 1 failed")
+        print("mutate: 0 passed, 1 failed")
         return 1
-    caught = missed = 0
     for row in rows:
         if row["status"] != "active":
             print(f"mutate: row {row['id']} not run: {row['status']}")
-            continue
-        if args.only and row["id"] not in args.only:
-            continue
-        dest = WORK / f"row{row['id']}"
-        copy_tree(dest)
-        path = dest / row["file"]
-        lines = path.read_text().splitlines(keepends=True)
-        index = int(row["line"]) - 1
-        if index >= len(lines) or lines[index].rstrip("\n") != row["original"]:
-            print(f"mutate: row {row['id']}: line {row['file']}:{row['line']} has changed; "
-                  "update the table (a row leaves it only if its line is gone)")
-            missed += 1
-            continue
-        lines[index] = row["faulty"] + "\n" if row["faulty"] else ""
-        path.write_text("".join(lines))
-        start = time.time()
-        result = subprocess.run(row["check"], shell=True, cwd=dest, capture_output=True,
-                                text=True, timeout=1800)
-        seconds = time.time() - start
-        (dest / "check.log").write_text(result.stdout + result.stderr)
-        if result.returncode != 0:
-            caught += 1
-            print(f"mutate: row {row['id']} caught by '{row['check']}' in {seconds:.0f} s")
-        else:
-            missed += 1
-            print(f"mutate: row {row['id']} NOT caught by '{row['check']}' "
-                  f"({row['file']}:{row['line']} {row['operator']})")
+    chosen = [row for row in active if not args.only or row["id"] in args.only]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(check_row, chosen))
+    for caught, message in results:
+        print(f"mutate: {message}")
+    caught = sum(1 for ok, _ in results if ok)
+    missed = len(results) - caught
     print(f"mutate: {caught} passed, {missed} failed")
     return 0 if missed == 0 else 1
 
@@ -201,6 +207,7 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 
