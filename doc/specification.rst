@@ -224,6 +224,10 @@ crossing FIFOs, the lane bursts, the tool queues and the transmit FIFOs.
        alone
      - CNT_RUNT
 
+A frame that ends badly for more than one reason carries one cause, chosen in the order
+ERR_OVERFLOW, ERR_RX, ERR_SHORT, ERR_FCS. A frame of 4 bytes or fewer with RX_ER, or a
+preamble without its SFD, is therefore counted as a receive error, not a runt.
+
 ERR_OVERFLOW cannot occur at any legal load, because the lane drains three times faster
 than the tap fills and never stalls. It is kept as a check.
 

@@ -22,12 +22,12 @@ LaneDecision lane_intake(const RxFrame &frame, const LaneConfig &config) {
       return decision;
     }
     cause = kPartial;
-  } else if (length <= 4) {
-    cause = kRunt;
   } else if (frame.overflow) {
     cause = kFifoOverrun;
   } else if (frame.rx_error) {
     cause = kRxError;
+  } else if (length <= 4) {
+    cause = kRunt;
   } else if (frame.fcs_error) {
     cause = kFcsError;
   }

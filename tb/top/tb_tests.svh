@@ -1,0 +1,1038 @@
+  // helpers
+
+  int workers   = 0;
+  int last_send = 0;
+
+  task automatic lane_config(int lane, int mask, int egress);
+    reg_write(REG_LANE_BASE + 16'(16 * lane + LANE_REG_MASK), 32'(mask));
+    reg_write(REG_LANE_BASE + 16'(16 * lane + LANE_REG_EGRESS), 32'(egress));
+  endtask
+
+  // queues a frame and returns once its last byte has left the tap pins
+  task automatic send_wait(int tap, int frame, output int send, input int flags = 0);
+    int sent_before;
+    sent_before = tap_sends[tap].size();
+    send_frame(tap, frame, flags);
+    while (tap_sends[tap].size() == sent_before) #(20 * NS);
+    send = tap_sends[tap][$];
+  endtask
+
+  // every frame queued so far has been answered and sent; a port that may
+  // refuse frames counts as done once it has been quiet for 5 us
+  task automatic settle(real limit_us = 300.0);
+    real start;
+    start = $realtime;
+    wait_taps_empty();
+    while (tb_pending() != 0 || monitor_frame[0] || monitor_frame[1]
+           || $realtime - monitor_activity < 5.0 * US) begin
+      if ($realtime - start > limit_us * US) begin
+        fail("settle: frames still pending");
+        break;
+      end
+      #(200 * NS);
+    end
+  endtask
+
+  function automatic real out_start(int port, int send);
+    if (port == 0) return out_start_0.exists(send) ? out_start_0[send] : -1.0;
+    return out_start_1.exists(send) ? out_start_1[send] : -1.0;
+  endfunction
+
+  // unmasked fields change too, so each pair is a new packet
+  function automatic int mixed_frame(int index, int length);
+    return make_frame(index % 3, (index / 3) % 3, length);
+  endfunction
+
+  // back-to-back 64-byte frames on all eight taps
+  // Taps 2k and 2k+1 carry the same packets, the second copy with another TTL,
+  // checksum and MAC, so half the frames are duplicates. Eight taps offer four
+  // times what a tool port can carry, so both queues overflow and refuse.
+  task automatic load_pairs(int count, int length);
+    for (int pair = 0; pair < 4; pair++) begin
+      workers++;
+      fork
+        automatic int first = 2 * pair;
+        begin
+          for (int i = 0; i < count; i++) begin
+            int frame;
+            int copy;
+            unique_next++;
+            frame = tb_frame_build(i % 3, (i / 3) % 3, length, unique_next * 7919, 0, -1);
+            copy  = tb_frame_build(i % 3, (i / 3) % 3, length, unique_next * 7919,
+                                   VAR_MAC | VAR_TTL | VAR_CHECKSUM, -1);
+            send_frame(first, frame);
+            send_frame(first + 1, copy);
+          end
+          workers--;
+        end
+      join_none
+    end
+    while (workers != 0) #(100 * NS);
+  endtask
+
+  task automatic test_line_rate();
+    int count;
+    count = 80;
+    if ($value$plusargs("frames=%d", count)) ;
+    tb_port_lossy(0, 1);
+    tb_port_lossy(1, 1);
+    bring_up();
+    load_pairs(count, 64);
+    finish_checks();
+    if (tb_stat(0) != longint'(8 * count))
+      fail($sformatf("%0d frames probed of %0d sent", tb_stat(0), 8 * count));
+    if (tb_stat(1) != longint'(4 * count))
+      fail($sformatf("%0d duplicates found of %0d sent", tb_stat(1), 4 * count));
+  endtask
+
+  // full-length mode: several milliseconds at full 64-byte load
+  task automatic test_full_load();
+    real duration_us;
+    real start;
+    real stop;
+    int  count;
+    duration_us = 2000.0;
+    if ($value$plusargs("duration_us=%f", duration_us)) ;
+    count = int'(duration_us * 1.488);
+    tb_port_lossy(0, 1);
+    tb_port_lossy(1, 1);
+    tb_allow_buffer_full(1);
+    bring_up();
+    start = $realtime;
+    load_pairs(count, 64);
+    wait_taps_empty();
+    stop = $realtime;
+    finish_checks();
+    $display("rate: %0d frames in over %.1f us on eight taps, %.3f Mframes/s (%.3f per tap)",
+             tb_stat(4), (stop - start) / US, real'(tb_stat(4)) / ((stop - start) / US),
+             real'(tb_stat(4)) / ((stop - start) / US) / 8.0);
+    $display("rate: %0d probed, lost before the duplicate check %0d, duplicates %0d",
+             tb_stat(0), tb_stat(4) - tb_stat(0), tb_stat(1));
+    $display("rate: out %0d on port 0 and %0d on port 1, %.3f and %.3f Mframes/s while sending",
+             tb_stat(2), tb_stat(3),
+             real'(out_count[0] - 1) / ((monitor_first_last[1] - monitor_first_last[0]) / US),
+             real'(out_count[1] - 1) / ((monitor_first_last[3] - monitor_first_last[2]) / US));
+    if (tb_stat(0) != tb_stat(4)) fail("frames lost before the duplicate check");
+  endtask
+
+  // copies on two taps at once, and probes 1 to 6 cycles apart in one bucket
+  task automatic test_copies();
+    int frame;
+    int other;
+    int trials;
+    int missing;
+    bring_up();
+    trials = 48;
+    for (int trial = 0; trial < 2 * trials; trial++) begin
+      int  first;
+      int  second;
+      real offset;
+      first  = (trial * 3) % 8;
+      second = (first + 1 + trial % 7) % 8;
+      if (second == first) second = (first + 4) % 8;
+      frame = make_frame(trial % 3, trial % 3, 64 + trial % 5);
+      if (trial < trials) other = frame;
+      else other = tb_frame_bucket_mate(frame, 32'h1F, trial);
+      offset = real'(trial % trials) * 2.5 * NS - 20.0 * NS;
+      fork
+        begin
+          if (offset < 0) #(-offset);
+          send_frame(first, frame);
+        end
+        begin
+          if (offset > 0) #(offset);
+          send_frame(second, other);
+        end
+      join
+      settle();
+    end
+
+    finish_checks();
+    missing = 0;
+    for (int distance = 1; distance <= 6; distance++) begin
+      note($sformatf("same bucket %0d cycles apart: %0d copies, %0d different tags",
+                     distance, tb_bucket_distance(1, distance), tb_bucket_distance(0, distance)));
+      if (tb_bucket_distance(1, distance) == 0 || tb_bucket_distance(0, distance) == 0)
+        missing++;
+    end
+    if (missing != 0) fail($sformatf("%0d probe distances from 1 to 6 cycles not reached", missing));
+  endtask
+
+  // every mask with 0, 1 and 2 tags over IPv4, IPv6 and other
+  // Each packet is followed on the same tap by a copy whose maskable fields all
+  // differ, so the model decides a hit or a miss for every mask.
+  task automatic test_masks();
+    bring_up();
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 8; lane++) lane_config(lane, 8 * round + lane, 3);
+      for (int lane = 0; lane < 8; lane++) begin
+        workers++;
+        fork
+          automatic int tap = lane;
+          automatic int phase = round;
+          begin
+            for (int l3 = 0; l3 < 3; l3++) begin
+              for (int tags = 0; tags < 3; tags++) begin
+                int length;
+                int serial;
+                length = 64 + 29 * ((l3 + tags + phase + tap) % 4) + tags;
+                unique_next++;
+                serial = unique_next * 7919;
+                send_frame(tap, tb_frame_build(l3, tags, length, serial, 0, -1));
+                send_frame(tap, tb_frame_build(l3, tags, length, serial,
+                                               VAR_MAC | VAR_VLAN | VAR_TTL | VAR_TOS | VAR_CHECKSUM, -1));
+                send_frame(tap, tb_frame_build(l3, tags, length, serial, VAR_TTL, -1));
+              end
+            end
+
+            // short ip packets in minimum frames, copies differing in the padding
+            for (int l3 = 1; l3 < 3; l3++) begin
+              int serial;
+              unique_next++;
+              serial = unique_next * 7919;
+              send_frame(tap, tb_frame_build(l3, phase % 3, 64, serial, 0, l3 == 1 ? 28 : 0));
+              send_frame(tap, tb_frame_build(l3, phase % 3, 64, serial, VAR_PAYLOAD, l3 == 1 ? 28 : 0));
+              send_frame(tap, tb_frame_build(l3, phase % 3, 64, serial, VAR_TOS, l3 == 1 ? 28 : 0));
+            end
+
+            // ihl under 5 leaves every byte hashed
+            send_frame(tap, make_frame(IPV4, tap % 3, 64, VAR_SHORT_IHL, 24));
+            workers--;
+          end
+        join_none
+      end
+      while (workers != 0) #(100 * NS);
+      settle();
+    end
+    finish_checks();
+  endtask
+
+  // bad fcs, runts, receive errors, oversize and bad preambles
+  task automatic test_errors();
+    bring_up();
+    for (int tap = 0; tap < 8; tap++) begin
+      workers++;
+      fork
+        automatic int index = tap;
+        begin
+          send_frame(index, make_frame(IPV4, 0, 80));
+          send_frame(index, tb_frame_bad_fcs(make_frame(IPV4, index % 3, 64 + 9 * index)));
+          send_frame(index, make_frame(IPV6, 1, 63));
+          send_frame(index, make_frame(OTHER, 0, 5 + index));
+          send_frame(index, make_frame(OTHER, 0, 1 + index % 4));
+          send_frame(index, make_frame(IPV4, 1, 200), 0, 12, index * 20);
+          send_frame(index, make_frame(IPV4, 1, 100), 0, 12, 99);
+          send_frame(index, make_frame(IPV6, 2, 1523 + 60 * index));
+          send_frame(index, make_frame(IPV6, 2, 1522));
+          send_frame(index, make_frame(OTHER, 1, 64));
+          send_frame(index, make_frame(IPV4, 0, 90), 0, 12, -1, -1, 0, 7, 1'b1);
+          send_frame(index, make_frame(IPV4, 0, 91), 0, 12, -1, -1, 0, 1 + index % 3);
+          send_frame(index, make_frame(IPV4, 0, 92), 0, 12, -1, -1, 0, 0);
+          send_frame(index, tb_frame_bad_fcs(make_frame(OTHER, 0, 6)));
+          workers--;
+        end
+      join_none
+    end
+    while (workers != 0) #(100 * NS);
+    settle();
+
+    // maximum frame register, both ends of its range
+    reg_write(REG_MAX_FRAME, 32'd100);
+    for (int tap = 0; tap < 8; tap++) begin
+      send_frame(tap, make_frame(IPV4, tap % 3, 100));
+      send_frame(tap, make_frame(IPV4, tap % 3, 101));
+    end
+    settle();
+    reg_write(REG_MAX_FRAME, 32'd64);
+    for (int tap = 0; tap < 8; tap += 3) begin
+      send_frame(tap, make_frame(OTHER, 0, 64));
+      send_frame(tap, make_frame(OTHER, 0, 65));
+    end
+    settle();
+    reg_write(REG_MAX_FRAME, 32'd2000);
+    for (int tap = 0; tap < 8; tap += 2) begin
+      send_frame(tap, make_frame(IPV4, 1, 2000));
+      send_frame(tap, make_frame(IPV4, 1, 2001));
+    end
+    settle();
+    reg_write(REG_MAX_FRAME, 32'd63, ST_RANGE);
+    reg_write(REG_MAX_FRAME, 32'd2001, ST_RANGE);
+    reg_check(REG_MAX_FRAME, 32'd2000);
+    finish_checks();
+  endtask
+
+  // which cause counts a frame that is bad in two ways
+  // The model takes the first of: four bytes or fewer, receive error, FCS
+  // error; the specification gives no order.
+  task automatic test_error_precedence();
+    bring_up();
+    for (int tap = 0; tap < 8; tap++) begin
+      send_frame(tap, make_frame(OTHER, 0, 4), 0, 12, 1 + tap % 3);
+      send_frame(tap, make_frame(OTHER, 0, 4), 0, 12, -1, -1, 0, 7, 1'b1);
+      send_frame(tap, tb_frame_empty(), BAD_PREAMBLE, 12, -1, -1, 0, 3 + tap);
+      send_frame(tap, tb_frame_bad_fcs(make_frame(IPV4, 0, 30 + tap)));
+      send_frame(tap, tb_frame_bad_fcs(make_frame(IPV4, 1, 200)), 0, 12, 50);
+      send_frame(tap, tb_frame_bad_fcs(make_frame(IPV6, 0, 1600)));
+      send_frame(tap, make_frame(IPV6, 2, 1700), 0, 12, 1650);
+      send_frame(tap, make_frame(IPV4, 0, 40), 0, 12, 39);
+      send_frame(tap, make_frame(IPV4, 0, 64));
+    end
+    settle();
+    finish_checks();
+  endtask
+
+  // a full tool queue: all eight taps into port 0 with long frames
+  task automatic test_queue_full();
+    int count;
+    count = 5;
+    if ($value$plusargs("frames=%d", count)) ;
+    tb_port_lossy(0, 1);
+    bring_up();
+    for (int lane = 0; lane < 8; lane++) lane_config(lane, 32'h1F, 1);
+    for (int tap = 0; tap < 8; tap++) begin
+      workers++;
+      fork
+        automatic int index = tap;
+        begin
+          for (int i = 0; i < count; i++) send_frame(index, make_frame(IPV4, 1, 1518 - 64 * (i % 3)));
+          workers--;
+        end
+      join_none
+    end
+    while (workers != 0) #(100 * NS);
+    settle(400);
+
+    // the queue drains and takes frames again
+    for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV6, 0, 200));
+    settle();
+    finish_checks();
+  endtask
+
+  // mirrored maximum-length frames on idle ports: both start within 1 us of
+  // the last byte in, on the same TXC edge
+  task automatic check_mirror_start(int send, string what);
+    real start_0;
+    real start_1;
+    real latency;
+    start_0 = out_start(0, send);
+    start_1 = out_start(1, send);
+    latency = start_0 - real'(tb_send_end(send));
+    note($sformatf("%s: port 0 start %.1f ns after the last byte in, port 1 %.1f ns", what,
+                   latency / NS, (start_1 - real'(tb_send_end(send))) / NS));
+    if (start_0 < 0 || start_1 < 0) fail($sformatf("%s: not sent on both ports", what));
+    else begin
+      if (latency > 1.0 * US || start_1 - real'(tb_send_end(send)) > 1.0 * US)
+        fail($sformatf("%s: added latency over 1 us", what));
+      if (start_0 != start_1)
+        fail($sformatf("%s: ports started %.1f ns apart", what, (start_1 - start_0) / NS));
+    end
+  endtask
+
+  task automatic test_latency_mirror();
+    int send;
+    bring_up();
+    for (int tap = 0; tap < 8; tap += 3) begin
+      send_wait(tap, make_frame(IPV4, 1, 1522), send);
+      settle();
+      check_mirror_start(send, $sformatf("tap %0d, 1522 bytes", tap));
+      send_wait(tap, make_frame(IPV6, 0, 64), send);
+      settle();
+      check_mirror_start(send, $sformatf("tap %0d, 64 bytes", tap));
+    end
+    finish_checks();
+  endtask
+
+  // port 0 busy with another lane's 1,522-byte burst: the mirrored frame starts
+  // on idle port 1 within 1 us, and a frame for port 1 alone is not held back
+  task automatic test_latency_busy();
+    int send_long;
+    int send_mirror;
+    int send_single;
+    bring_up();
+    lane_config(1, 32'h1F, 1);
+    lane_config(4, 32'h1F, 3);
+    lane_config(6, 32'h1F, 2);
+    for (int trial = 0; trial < 3; trial++) begin
+      send_wait(1, make_frame(IPV4, 1, 1522), send_long);
+      #(150.0 * NS * trial);
+      send_wait(4, make_frame(IPV4, 0, 64 + 40 * trial), send_mirror);
+      #(200 * NS);
+      send_wait(6, make_frame(IPV6, 0, 64), send_single);
+      settle();
+      note($sformatf("trial %0d: long frame %.1f ns on port 0, mirrored frame %.1f ns on port 0 and %.1f ns on port 1, single %.1f ns on port 1",
+                     trial, (out_start(0, send_long) - real'(tb_send_end(send_long))) / NS,
+                     (out_start(0, send_mirror) - real'(tb_send_end(send_mirror))) / NS,
+                     (out_start(1, send_mirror) - real'(tb_send_end(send_mirror))) / NS,
+                     (out_start(1, send_single) - real'(tb_send_end(send_single))) / NS));
+      if (out_start(1, send_mirror) < 0 || out_start(1, send_mirror) - real'(tb_send_end(send_mirror)) > US)
+        fail($sformatf("trial %0d: mirrored frame not on idle port 1 within 1 us", trial));
+      if (out_start(0, send_mirror) < out_start(0, send_long))
+        fail($sformatf("trial %0d: mirrored frame overtook the long frame on port 0", trial));
+      if (out_start(1, send_single) < 0
+          || out_start(1, send_single) > out_start(0, send_long) + 1542.0 * 8.0 * NS)
+        fail($sformatf("trial %0d: frame for port 1 alone held back behind port 0", trial));
+    end
+    finish_checks();
+  endtask
+
+  // a tap clock stopped mid-frame at several word offsets, then restarted
+  task automatic stop_clock(int tap, int word_offset, bit resume);
+    int frame;
+    frame = make_frame(IPV4, word_offset % 3, 300);
+    send_frame(tap, make_frame(IPV6, 0, 80));
+    if (resume)
+      send_frame(tap, frame, CUT | (word_offset == 2 ? UNCERTAIN : 0), 12, -1, 4 * word_offset,
+                 4 * word_offset);
+    else send_frame(tap, frame, 0, 12, -1, 4 * word_offset);
+    while (!tap_stopped[tap]) #(20 * NS);
+    if (!resume) flush_frame(tap, 4 * word_offset, word_offset == 2 ? UNCERTAIN : 0);
+    #(2 * US);
+    set_tap_clock(tap, MODE_RUN);
+    if (resume) begin
+      int sent_before;
+      sent_before = tap_sends[tap].size();
+      while (tap_sends[tap].size() == sent_before) #(20 * NS);
+    end
+    #(700 * NS);
+    send_frame(tap, make_frame(IPV4, 0, 64));
+    send_frame(tap, make_frame(OTHER, 2, 70));
+  endtask
+
+  task automatic background(int tap, int count);
+    for (int i = 0; i < count; i++) send_frame(tap, mixed_frame(i, 64 + (i * 37) % 400), 0, 40);
+  endtask
+
+  task automatic test_clock_stop();
+    int offsets [6] = '{0, 1, 2, 5, 13, 60};
+    bring_up();
+    for (int step = 0; step < 6; step++) begin
+      fork
+        automatic int tap = step % 8;
+        automatic int offset = offsets[step];
+        stop_clock(tap, offset, step % 2 == 1);
+        background((step + 3) % 8, 8);
+        background((step + 5) % 8, 8);
+      join
+      settle();
+      stop_clock(7 - step, offsets[5 - step], step % 2 == 0);
+      settle();
+    end
+    reg_check(REG_EVENTS, 32'h0000_00FF, 32'h0000_00FF);
+    finish_checks();
+  endtask
+
+  // a tap clock returning at 25 MHz and at 2.5 MHz, then at 125 MHz
+  task automatic test_clock_rate();
+    int          tap;
+    logic [31:0] status;
+    bring_up();
+    tap = 3;
+    background(tap, 3);
+    settle();
+    set_tap_clock(tap, MODE_25);
+    fork
+      background(2, 10);
+      begin
+        #(2 * US);
+        for (int i = 0; i < 3; i++) send_frame(tap, make_frame(IPV4, 0, 64), UNSEEN);
+      end
+    join
+    reg_read(REG_STATUS, status);
+    if (status[8 + tap]) fail("tap clock ok at 25 MHz");
+    while (!tap_idle(tap)) #(1 * US);
+    set_tap_clock(tap, MODE_2_5);
+    send_frame(tap, make_frame(IPV4, 0, 64), UNSEEN);
+    #(20 * US);
+    reg_read(REG_STATUS, status);
+    if (status[8 + tap]) fail("tap clock ok at 2.5 MHz");
+    while (!tap_idle(tap)) #(1 * US);
+    set_tap_clock(tap, MODE_RUN);
+
+    // the lane receives again within one minimum frame time
+    #(672 * NS);
+    send_frame(tap, make_frame(IPV4, 1, 64));
+    background(tap, 4);
+    settle();
+    reg_read(REG_STATUS, status);
+    if (!status[8 + tap]) fail("tap clock not ok again at 125 MHz");
+    reg_check(REG_EVENTS, 32'(1 << tap), 32'h0000_00FF);
+    finish_checks();
+  endtask
+
+  // a lane disabled mid-frame with RXC running, then enabled: no stale frame
+  task automatic test_lane_disable();
+    int tap;
+    bring_up();
+    for (int trial = 0; trial < 3; trial++) begin
+      tap = 2 + 2 * trial;
+      fork
+        background((tap + 1) % 8, 10);
+        begin
+          send_frame(tap, make_frame(IPV4, 0, 1000));
+          #((2.0 + 1.5 * trial) * US);
+          tb_lane_disturb(tap, 1, now_ps());
+          reg_write(REG_LANE_ENABLE, 32'hFF & ~(32'd1 << tap));
+          wait_status(32'(1 << (24 + tap)), 32'(1 << (24 + tap)));
+          while (!tap_idle(tap)) #(200 * NS);
+          for (int i = 0; i < 3; i++) send_frame(tap, make_frame(IPV6, i % 3, 100), UNSEEN);
+          while (!tap_idle(tap)) #(200 * NS);
+          reg_write(REG_LANE_ENABLE, 32'hFF);
+          wait_status(32'h0, 32'(1 << (24 + tap)));
+          tb_lane_disturb(tap, 0, now_ps());
+          #(3 * US);
+          background(tap, 4);
+        end
+      join
+      settle();
+    end
+    finish_checks();
+  endtask
+
+  // two 500-byte IPv4 frames with total length 20 and different data are both
+  // forwarded; two minimum frames that differ only in their padding are not
+  task automatic test_short_ip();
+    int serial;
+    bring_up();
+    for (int tap = 0; tap < 8; tap++) begin
+      unique_next++;
+      serial = unique_next * 7919;
+      send_frame(tap, tb_frame_build(IPV4, tap % 3, 500, serial, 0, 20));
+      send_frame((tap + 3) % 8, tb_frame_build(IPV4, tap % 3, 500, serial, VAR_PAYLOAD, 20));
+      settle();
+      unique_next++;
+      serial = unique_next * 7919;
+      send_frame(tap, tb_frame_build(IPV4, tap % 3, 64, serial, 0, 20));
+      send_frame((tap + 5) % 8, tb_frame_build(IPV4, tap % 3, 64, serial, VAR_PAYLOAD, 20));
+      settle();
+    end
+    finish_checks();
+    if (tb_stat(1) != 8) fail($sformatf("%0d duplicates, expected 8 padded copies", tb_stat(1)));
+  endtask
+
+  // a lane reset during a burst, in mid-traffic, then a register access
+  task automatic test_lane_reset();
+    int tap;
+    bring_up();
+    for (int trial = 0; trial < 4; trial++) begin
+      tap = (1 + 3 * trial) % 8;
+      fork
+        background((tap + 2) % 8, 12);
+        background((tap + 4) % 8, 12);
+        begin
+          send_frame(tap, make_frame(IPV4, 1, 400));
+          send_wait(tap, make_frame(IPV4, 1, 1518), last_send);
+          for (int i = 0; i < 3; i++) send_frame(tap, make_frame(OTHER, 0, 64 + i));
+          #(0.3 * US * trial);
+          tb_lane_disturb(tap, 1, now_ps());
+          reg_write(REG_RESET, 32'(1 << tap));
+          reg_check(REG_SCRATCH, 32'h0);
+          #(2 * US);
+          reg_write(REG_RESET, 32'h0);
+          reg_check(REG_ID, ID_VALUE);
+          wait_status(32'h0, 32'(1 << (24 + tap)));
+          tb_lane_disturb(tap, 0, now_ps());
+          #(2 * US);
+          background(tap, 5);
+        end
+      join
+      settle();
+      if (out_start(0, last_send) >= 0) note($sformatf("lane %0d reset: its 1518-byte frame was sent whole", tap));
+      else note($sformatf("lane %0d reset: its 1518-byte frame was dropped", tap));
+    end
+    if (!burst_seen_in_reset) fail("no lane reset landed during a burst");
+
+    // resets stepped across the time a frame's probe is in the table, so some
+    // results come back to a lane that has already flushed
+    for (int step = 0; step < 24; step++) begin
+      tap = step % 8;
+      send_frame(tap, make_frame(IPV4, 0, 64));
+      #(150 * NS + step * 12.0 * NS);
+      tb_lane_disturb(tap, 1, now_ps());
+      reg_write(REG_RESET, 32'(1 << tap));
+      reg_write(REG_RESET, 32'h0);
+      wait_status(32'h0, 32'(1 << (24 + tap)));
+      tb_lane_disturb(tap, 0, now_ps());
+      #(1 * US);
+      send_frame(tap, make_frame(IPV6, 1, 80));
+      settle();
+    end
+    if (!stale_seen) fail("no result came back to a flushed lane");
+    finish_checks();
+  endtask
+
+  // a transmit reset during a frame, in mid-traffic
+  // In the first two trials the port carries only long frames, so the reset
+  // cuts one on the wire; in the last two short frames from other lanes queue
+  // behind it as well.
+  task automatic test_tx_reset();
+    longint aborted_before;
+    bring_up();
+    for (int trial = 0; trial < 4; trial++) begin
+      int port;
+      port = trial % 2;
+      for (int lane = 0; lane < 8; lane += 2) lane_config(lane, 32'h1F, trial < 2 ? 2 - port : 3);
+      for (int lane = 1; lane < 8; lane += 2) lane_config(lane, 32'h1F, 3);
+      fork
+        background(0, 12);
+        background(2, 12);
+        background(4, 12);
+        begin
+          for (int i = 0; i < 4; i++) send_frame(2 * i + 1, make_frame(IPV4, 1, 1200));
+          while (!(monitor_frame[port] && monitor_bytes[port] > 200)) #(50 * NS);
+          tb_port_disturb(port, 1, now_ps());
+          aborted_before = tb_stat(9);
+          reg_write(REG_RESET, 32'(1 << (8 + port)));
+          #(200 * NS);
+          if (trial < 2 && tb_stat(9) == aborted_before)
+            fail("transmit reset did not cut the frame on the wire");
+          #(2 * US);
+          reg_write(REG_RESET, 32'h0);
+          reg_check(REG_ID, ID_VALUE);
+          if (tx_armed[port]) fail("no word handed to the transmit port after its reset");
+          else begin
+            note($sformatf("port %0d ready %0d cycles after the transmit reset, first word taken %0d cycles after that",
+                           port, tx_ready_cycle[port] - tx_release[port],
+                           tx_first_cycle[port] - tx_ready_cycle[port]));
+            if (tx_first_cycle[port] != tx_ready_cycle[port])
+              fail("a waiting word was not taken in the first cycle after the transmit reset");
+          end
+          #(20 * US);
+          tb_port_disturb(port, 0, now_ps());
+        end
+      join
+      for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV6, 1, 300));
+      settle();
+    end
+    finish_checks();
+  endtask
+
+  // board reset in mid-traffic: the first access after it is served
+  task automatic test_board_reset();
+    logic [7:0]  status;
+    logic [31:0] value;
+    bring_up();
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    fork
+      background(1, 10);
+      background(6, 10);
+      begin
+        for (int tap = 0; tap < 8; tap++)
+          if (tap != 1 && tap != 6) send_frame(tap, make_frame(IPV4, tap % 3, 700));
+        #(3 * US);
+        rst_board_n = 1'b0;
+        #(1 * US);
+        rst_board_n = 1'b1;
+        qspi_access(1'b0, REG_ID, '0, status, value);
+        if (status != ST_OK || value != ID_VALUE)
+          fail($sformatf("first access after board reset: status %02h, ID %08h", status, value));
+      end
+    join
+    wait_status(32'h0003_FF01, 32'hFF03_FF03);
+    reg_check(REG_SCRATCH, 32'h0);
+    for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV6, 0, 128));
+    settle();
+    finish_checks();
+  endtask
+
+  // core resets after odd and even numbers of accesses (DR-3), and writes
+  // during a core reset (SR-4)
+  // RESET[31] holds the core in reset for about 35 cycles, less than a QSPI
+  // access takes to issue its request, so the next access is the earliest one
+  // possible. For an access in the first cycle after the reset, and for writes
+  // inside it, the bench holds the PLL lock low, which resets the core and the
+  // transmit domains and leaves the QSPI domain running.
+  int distances_seen [int];
+
+  task automatic match_parity(int parity);
+    if ((qspi_accesses % 2) != parity) reg_check(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic check_scratch_write(logic [7:0] status, logic [31:0] written, longint distance,
+                                     int accepts_before);
+    logic [31:0] value;
+    reg_read(REG_SCRATCH, value);
+    note($sformatf("after %0d accesses: write request %0d cycles after the reset ended, status %02h, scratch %08h",
+                   qspi_accesses, distance, status, value));
+    if (distance >= 0 && status != ST_OK)
+      fail($sformatf("write in cycle %0d after the reset: status %02h", distance, status));
+    if (distance < 0 && status == ST_OK)
+      fail($sformatf("write %0d cycles before the reset ended: status ST_OK", -distance));
+    if (distance < 0 && status != ST_IN_RESET && status != ST_TIMEOUT)
+      fail($sformatf("write in the reset: status %02h", status));
+    if (status == ST_OK && value != written)
+      fail($sformatf("write acknowledged but scratch reads %08h", value));
+    if (status == ST_IN_RESET && value != 32'h0)
+      fail($sformatf("write refused in reset but scratch reads %08h", value));
+    if (status == ST_TIMEOUT && value != 32'h0 && value != written)
+      fail($sformatf("write timed out and scratch reads %08h", value));
+    if (register_accepts - accepts_before != (status == ST_OK ? 2 : 1))
+      fail($sformatf("core took %0d requests, expected %0d (replayed or lost request)",
+                     register_accepts - accepts_before, status == ST_OK ? 2 : 1));
+
+    // a refused write is repeated by the master and done once
+    if (status != ST_OK) begin
+      reg_write(REG_SCRATCH, written);
+      reg_check(REG_SCRATCH, written);
+    end
+  endtask
+
+  task automatic lock_loss(bit on);
+    if (on) begin
+      tb_port_disturb(0, 1, now_ps());
+      tb_port_disturb(1, 1, now_ps());
+      force dut.clocks.lock = 1'b0;
+    end else begin
+      release dut.clocks.lock;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [7:0]  status;
+    logic [31:0] unused;
+    logic [31:0] written;
+    int          accepts_before;
+    real         cycle_time;
+    real         release_after;
+    longint      distance;
+    bring_up();
+    cycle_time = 1.0e6 / 93.75;
+
+    // RESET[31] after an odd and an even number of accesses, in mid-traffic
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV4, trial % 3, 300));
+      #(1 * US);
+      match_parity(trial % 2);
+      reg_write(REG_SCRATCH, 32'h5555_0000);
+      reg_write(REG_RESET, 32'h8000_0000);
+      accepts_before = register_accepts;
+      written = 32'hC0DE_0000 | 32'(trial);
+      qspi_access(1'b1, REG_SCRATCH, written, status, unused);
+      if (status == ST_OK) tb_reg_written(int'(REG_SCRATCH), int'(written));
+      check_scratch_write(status, written, request_cycle - reset_end_cycle, accepts_before);
+      reg_check(REG_ID, ID_VALUE);
+      reg_check(REG_WINDOW, 32'd250);
+      wait_status(32'h0003_FF01, 32'hFF03_FF03);
+    end
+
+    // a write inside a held core reset is refused with ST_IN_RESET and not done
+    for (int trial = 0; trial < 2; trial++) begin
+      match_parity(trial);
+      reg_write(REG_SCRATCH, 32'h7777_0000);
+      lock_loss(1'b1);
+      #(1 * US);
+      accepts_before = register_accepts;
+      qspi_access(1'b1, REG_SCRATCH, 32'hDEAD_0000, status, unused);
+      if (status != ST_IN_RESET) fail($sformatf("write in core reset: status %02h", status));
+      qspi_access(1'b0, REG_ID, '0, status, unused);
+      if (status != ST_IN_RESET) fail($sformatf("read in core reset: status %02h", status));
+      if (register_accepts != accepts_before) fail("core took a request while in reset");
+      lock_loss(1'b0);
+      wait_status(32'h0003_FF01, 32'hFF03_FF03);
+      reg_check(REG_SCRATCH, 32'h0);
+      tb_port_disturb(0, 0, now_ps());
+      tb_port_disturb(1, 0, now_ps());
+    end
+
+    // the reset released so that the next write request reaches the core in
+    // the cycles around its end; the first trial measures the offset
+    release_after = 300.0 * NS;
+    for (int trial = 0; trial < 12; trial++) begin
+      real step;
+      match_parity(trial % 2);
+      for (int tap = 0; tap < 8; tap += 2) send_frame(tap, make_frame(IPV6, 0, 200));
+      lock_loss(1'b1);
+      #(1 * US);
+      accepts_before = register_accepts;
+      written = 32'hBEEF_0000 | 32'(trial);
+      step = trial == 0 ? 0.0 : release_after + (trial - 6) * 0.5 * cycle_time;
+      fork
+        qspi_access(1'b1, REG_SCRATCH, written, status, unused);
+        begin
+          #(trial == 0 ? release_after : step);
+          lock_loss(1'b0);
+        end
+      join
+      if (status == ST_OK) tb_reg_written(int'(REG_SCRATCH), int'(written));
+      distance = request_cycle - reset_end_cycle;
+      if (trial == 0) release_after = release_after + real'(distance) * cycle_time;
+      else distances_seen[int'(distance)] = 1;
+      check_scratch_write(status, written, distance, accepts_before);
+      wait_status(32'h0003_FF01, 32'hFF03_FF03);
+      tb_port_disturb(0, 0, now_ps());
+      tb_port_disturb(1, 0, now_ps());
+    end
+    if (!distances_seen.exists(0))
+      fail("no write request reached the core in the first cycle after the reset");
+    for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV6, 1, 90));
+    settle();
+    finish_checks();
+  endtask
+
+  // counters for every cause against the model
+  task automatic test_counters();
+    int frame;
+    int mate [5];
+    bring_up();
+
+    // receive causes on every tap
+    for (int tap = 0; tap < 8; tap++) begin
+      send_frame(tap, make_frame(IPV4, 0, 64 + tap));
+      send_frame(tap, tb_frame_bad_fcs(make_frame(IPV6, 1, 90)));
+      send_frame(tap, make_frame(OTHER, 0, 40));
+      send_frame(tap, make_frame(OTHER, 0, 3));
+      send_frame(tap, make_frame(IPV4, 2, 300), 0, 12, 120);
+      send_frame(tap, make_frame(IPV4, 0, 1600));
+    end
+    settle();
+
+    // live evictions: five signatures in one bucket inside the window
+    frame = make_frame(IPV4, 0, 70);
+    for (int i = 0; i < 5; i++) mate[i] = tb_frame_bucket_mate(frame, 32'h1F, 100 + i);
+    send_frame(0, frame);
+    for (int i = 0; i < 5; i++) send_frame(1 + i, mate[i]);
+    settle();
+    send_frame(7, frame);
+    settle();
+
+    // expired evictions with a 10 us window
+    reg_write(REG_WINDOW, 32'd10);
+    frame = make_frame(IPV6, 1, 80);
+    for (int i = 0; i < 4; i++) mate[i] = tb_frame_bucket_mate(frame, 32'h1F, 200 + i);
+    for (int i = 0; i < 4; i++) send_frame(i, mate[i]);
+    settle();
+    #(12 * US);
+    send_frame(5, frame);
+    send_frame(6, frame);
+    settle();
+    #(12 * US);
+    send_frame(6, frame);
+    settle();
+    reg_write(REG_WINDOW, 32'd9, ST_RANGE);
+    reg_write(REG_WINDOW, 32'd30001, ST_RANGE);
+    reg_check(REG_WINDOW, 32'd10);
+    reg_write(REG_WINDOW, 32'd30000);
+    reg_write(REG_WINDOW, 32'd250);
+
+    // port down on port 1 for a while
+    reg_write(REG_EVENTS, 32'h3FF);
+    tool_link[1] = 1'b0;
+    #(2 * US);
+    wait_status(32'h0001_0000, 32'h0003_0000);
+    tb_port_lossy(1, 1);
+    for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV4, 1, 100));
+    settle();
+    tool_link[1] = 1'b1;
+    wait_status(32'h0003_0000, 32'h0003_0000, 20);
+    reg_check(REG_EVENTS, 32'h0000_0200, 32'h0000_0300);
+    send_wait(2, make_frame(IPV6, 0, 100), last_send);
+    settle();
+    if (out_start(1, last_send) < 0) fail("port 1 takes no frame after its link returns");
+
+    // table clear in mid-traffic: the same frame misses again
+    workers++;
+    fork
+      begin
+        for (int i = 0; i < 40; i++) send_frame(i % 2, mixed_frame(i / 2, 64));
+        workers--;
+      end
+    join_none
+    #(8 * US);
+    reg_write(REG_RESET, 32'h0001_0000);
+    wait_status(32'h0, 32'h0000_0002);
+    while (workers != 0) #(100 * NS);
+    send_frame(7, frame);
+    settle();
+    finish_checks(1'b1);
+  endtask
+
+  // register map, ranges and status codes, pins behind registers
+  task automatic test_registers();
+    logic [7:0]  status;
+    logic [31:0] value;
+    logic [31:0] first;
+    bring_up();
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_STATUS, 32'h0003_FF01, 32'hFF03_FF03);
+    reg_check(REG_RESET, 32'h0);
+    reg_check(REG_WINDOW, 32'd250);
+    reg_check(REG_MAX_FRAME, 32'd1522);
+    reg_check(REG_LANE_ENABLE, 32'hFF);
+    reg_check(REG_MDIO_CMD, 32'h0);
+    reg_check(REG_PHY_RESET, 32'h0);
+    reg_check(REG_IRQ_ENABLE, 32'h0);
+    reg_check(REG_SCRATCH, 32'h0);
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_check(REG_LANE_BASE + 16'(16 * lane), 32'h1F);
+      reg_check(REG_LANE_BASE + 16'(16 * lane + 1), 32'h3);
+    end
+
+    // time base in microseconds
+    reg_read(REG_TIME, first);
+    #(20 * US);
+    reg_read(REG_TIME, value);
+    if (16'(value - first) < 16'd19 || 16'(value - first) > 16'd23)
+      fail($sformatf("TIME advanced by %0d in 21 us", 16'(value - first)));
+
+    // read and write back
+    reg_write(REG_SCRATCH, 32'hA5C3_0F96);
+    reg_check(REG_SCRATCH, 32'hA5C3_0F96);
+    reg_write(REG_WINDOW, 32'd10);
+    reg_check(REG_WINDOW, 32'd10);
+    reg_write(REG_WINDOW, 32'd0, ST_RANGE);
+    reg_write(REG_WINDOW, 32'h0001_0064, ST_RANGE);
+    reg_check(REG_WINDOW, 32'd10);
+    reg_write(REG_MAX_FRAME, 32'd0, ST_RANGE);
+    reg_write(REG_LANE_BASE + 16'h0071, 32'h2);
+    reg_check(REG_LANE_BASE + 16'h0071, 32'h2);
+    reg_write(REG_LANE_BASE + 16'h0070, 32'h15);
+    reg_check(REG_LANE_BASE + 16'h0070, 32'h15);
+
+    // unmapped, read only, unknown command
+    reg_read(16'h0007, value, ST_ADDRESS);
+    reg_read(16'h0010, value, ST_ADDRESS);
+    reg_read(16'h0102, value, ST_ADDRESS);
+    reg_read(16'h0180, value, ST_ADDRESS);
+    reg_write(REG_ID, 32'h1, ST_ADDRESS);
+    reg_write(REG_STATUS, 32'h1, ST_ADDRESS);
+    reg_write(REG_TIME, 32'h1, ST_ADDRESS);
+    reg_write(REG_MDIO_STATUS, 32'h1, ST_ADDRESS);
+    reg_write(REG_COUNTER_BASE, 32'h1, ST_ADDRESS);
+    reg_read(REG_COUNTER_BASE + 16'(2 * 176), value, ST_ADDRESS);
+    qspi_access(1'b0, REG_ID, '0, status, value, 8'h03);
+    if (status != ST_COMMAND) fail($sformatf("unknown command: status %02h", status));
+    reg_check(REG_SCRATCH, 32'hA5C3_0F96);
+
+    // unused counter indices read zero
+    reg_check(REG_COUNTER_BASE + 16'(2 * 12), 32'h0);
+    reg_check(REG_COUNTER_BASE + 16'(2 * 12 + 1), 32'h0);
+    reg_check(REG_COUNTER_BASE + 16'(2 * 150), 32'h0);
+    reg_check(REG_COUNTER_BASE + 16'(2 * 175), 32'h0);
+
+    // phy resets and the interrupt
+    if (phy_rst_n != 2'b11) fail("phy resets asserted after bring-up");
+    reg_write(REG_PHY_RESET, 32'h1);
+    if (phy_rst_n != 2'b10) fail("PHY_RESET[0] does not reach phy_rst_n[0]");
+    reg_write(REG_PHY_RESET, 32'h2);
+    if (phy_rst_n != 2'b01) fail("PHY_RESET[1] does not reach phy_rst_n[1]");
+    reg_write(REG_PHY_RESET, 32'h0);
+    reg_write(REG_EVENTS, 32'h3FF);
+    reg_check(REG_EVENTS, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h3FF);
+    if (!irq_n) fail("irq_n low with no event");
+    set_tap_clock(5, MODE_STOP);
+    #(2 * US);
+    if (irq_n) fail("irq_n high after a tap clock loss");
+    reg_check(REG_EVENTS, 32'h20);
+    reg_check(REG_STATUS, 32'h0003_DF01, 32'h0003_FF03);
+    if (led != 4'b1111) fail($sformatf("led %b with tap 5 lost", led));
+    set_tap_clock(5, MODE_RUN);
+    #(2 * US);
+    reg_write(REG_EVENTS, 32'h20);
+    if (!irq_n) fail("irq_n low after the event was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    for (int tap = 0; tap < 8; tap++) if (tap != 5) set_tap_clock(tap, MODE_STOP);
+    set_tap_clock(5, MODE_STOP);
+    #(2 * US);
+    if (led[1]) fail("led[1] on with every tap clock stopped");
+    for (int tap = 0; tap < 8; tap++) set_tap_clock(tap, MODE_RUN);
+    #(2 * US);
+    if (led != 4'b1111) fail($sformatf("led %b with every link up", led));
+    tool_link[0] = 1'b0;
+    #(3 * US);
+    if (led[2]) fail("led[2] on with tool port 0 down");
+    tool_link[0] = 1'b1;
+    wait_status(32'h0003_FF01, 32'h0003_FF03);
+    finish_checks();
+  endtask
+
+  // mdio: clause 22 read and write on the pins
+  task automatic test_mdio();
+    logic [31:0] value;
+    bring_up();
+    reg_write(REG_MDIO_CMD, {16'hBEEF, 5'd0, 1'b0, 5'd3, 5'd9});
+    reg_write(REG_MDIO_CMD, 32'h0, ST_RANGE);
+    reg_check(REG_MDIO_STATUS, 32'h8000_0000, 32'h8000_0000);
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_MDIO_STATUS, value);
+      if (!value[31]) break;
+      #(5 * US);
+    end
+    if (mdio_writes != 1) fail($sformatf("%0d mdio writes seen", mdio_writes));
+    if (mdio_last_write != {2'b01, 2'b01, 5'd3, 5'd9, 2'b10, 16'hBEEF})
+      fail($sformatf("mdio write frame %08h", mdio_last_write));
+    reg_write(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd17, 5'd22});
+    for (int i = 0; i < 100; i++) begin
+      #(5 * US);
+      reg_read(REG_MDIO_STATUS, value);
+      if (!value[31]) break;
+    end
+    if (mdio_reads != 1) fail($sformatf("%0d mdio reads seen", mdio_reads));
+    if (value[15:0] != {3'b101, 5'd17, 3'b010, 5'd22})
+      fail($sformatf("mdio read returned %04h", value[15:0]));
+    finish_checks();
+  endtask
+
+  // sweeper retirement: every way is retired once after 2^15 us, and an idle
+  // table's count then stops growing (DR-7)
+  // The tap clocks are stopped during the long waits, which counts one clock
+  // loss per lane and saves most of the simulation time.
+  task automatic test_retire();
+    logic [31:0] value;
+    int          ways;
+    bring_up();
+    for (int tap = 0; tap < 8; tap++)
+      for (int i = 0; i < 6; i++) send_frame(tap, mixed_frame(i + 6 * tap, 64 + 8 * i));
+    settle();
+    ways = int'(tb_model_valid_ways());
+    for (int tap = 0; tap < 8; tap++) set_tap_clock(tap, MODE_STOP);
+    #(42000 * US);
+    reg_read(REG_TIME, value);
+    tb_model_sweep_all(int'(value[15:0]));
+    tb_expect_retired(longint'(ways));
+    reg_check(REG_COUNTER_BASE + 16'(2 * (TABLE_COUNTER_BASE + CNT_RETIRED)), 32'(ways));
+    #(9000 * US);
+    reg_check(REG_COUNTER_BASE + 16'(2 * (TABLE_COUNTER_BASE + CNT_RETIRED)), 32'(ways));
+    for (int tap = 0; tap < 8; tap++) set_tap_clock(tap, MODE_RUN);
+    #(2 * US);
+    for (int tap = 0; tap < 8; tap++) send_frame(tap, mixed_frame(tap, 64));
+    finish_checks();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "smoke":          test_smoke();
+      "line_rate":      test_line_rate();
+      "full_load":      test_full_load();
+      "copies":         test_copies();
+      "masks":          test_masks();
+      "errors":         test_errors();
+      "error_precedence": test_error_precedence();
+      "queue_full":     test_queue_full();
+      "latency_mirror": test_latency_mirror();
+      "latency_busy":   test_latency_busy();
+      "clock_stop":     test_clock_stop();
+      "clock_rate":     test_clock_rate();
+      "lane_disable":   test_lane_disable();
+      "short_ip":       test_short_ip();
+      "lane_reset":     test_lane_reset();
+      "tx_reset":       test_tx_reset();
+      "board_reset":    test_board_reset();
+      "core_reset":     test_core_reset();
+      "counters":       test_counters();
+      "registers":      test_registers();
+      "mdio":           test_mdio();
+      "retire":         test_retire();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // smoke: a few frames of each kind on every tap, mirrored to both ports
+  task automatic test_smoke();
+    bring_up();
+    for (int tap = 0; tap < 8; tap++) begin
+      send_frame(tap, make_frame(IPV4, tap % 3, 64 + 13 * tap));
+      send_frame(tap, make_frame(IPV6, (tap + 1) % 3, 100 + 7 * tap));
+      send_frame(tap, make_frame(OTHER, (tap + 2) % 3, 65 + tap));
+    end
+    finish_checks();
+  endtask

@@ -1,0 +1,793 @@
+`timescale 1ps / 1ps
+
+module tb_top;
+  import dedup_pkg::*;
+
+  // model and checker
+  import "DPI-C" function int tb_frame_build(int l3, int tags, int length, int serial,
+                                             int variant, int ip_length);
+  import "DPI-C" function int tb_frame_bad_fcs(int id);
+  import "DPI-C" function int tb_frame_empty();
+  import "DPI-C" function int tb_frame_bucket_mate(int id, int mask, int seed);
+  import "DPI-C" function int tb_frame_size(int id);
+  import "DPI-C" function int tb_frame_byte(int id, int index);
+  import "DPI-C" function longint tb_frame_signature(int id, int mask);
+  import "DPI-C" function void tb_reg_written(int address, int data);
+  import "DPI-C" function void tb_inject(string kind);
+  import "DPI-C" function void tb_allow_buffer_full(int on);
+  import "DPI-C" function void tb_port_lossy(int port, int on);
+  import "DPI-C" function void tb_expect_retired(longint count);
+  import "DPI-C" function void tb_lane_disturb(int lane, int on, longint time_ps);
+  import "DPI-C" function void tb_port_disturb(int port, int on, longint time_ps);
+  import "DPI-C" function void tb_core_reset(int on, longint time_ps);
+  import "DPI-C" function void tb_table_clear();
+  import "DPI-C" function void tb_clock_lost(int lane);
+  import "DPI-C" function int tb_tap_frame(int tap, int frame, int flags, int cut_bytes,
+                                           longint start_ps, longint end_ps);
+  import "DPI-C" function void tb_probe(int lane, longint sig, int seq, int now, int window,
+                                        longint cycle, longint time_ps);
+  import "DPI-C" function void tb_result(int lane, int seq, int hit, int evict, longint cycle,
+                                         longint time_ps);
+  import "DPI-C" function void tb_port_byte(int port, int value);
+  import "DPI-C" function int tb_port_frame(int port, int aborted, longint start_ps,
+                                            longint end_ps);
+  import "DPI-C" function int tb_send_tap(int send);
+  import "DPI-C" function longint tb_send_end(int send);
+  import "DPI-C" function int tb_send_frame(int send);
+  import "DPI-C" function int tb_finish(longint time_ps);
+  import "DPI-C" function void tb_counter(int index, longint value);
+  import "DPI-C" function int tb_counter_verdict(longint time_ps);
+  import "DPI-C" function int tb_errors();
+  import "DPI-C" function int tb_pending();
+  import "DPI-C" function longint tb_stat(int which);
+  import "DPI-C" function longint tb_bucket_distance(int same, int distance);
+  import "DPI-C" function longint tb_model_valid_ways();
+  import "DPI-C" function void tb_model_sweep_all(int now);
+
+  // flags of tb_tap_frame
+  localparam int RX_ERROR     = 1;
+  localparam int CUT          = 2;
+  localparam int UNCERTAIN    = 4;
+  localparam int UNSEEN       = 8;
+  localparam int BAD_PREAMBLE = 16;
+
+  // frame kinds of tb_frame_build
+  localparam int OTHER = 0;
+  localparam int IPV4  = 1;
+  localparam int IPV6  = 2;
+
+  localparam int VAR_MAC      = 1;
+  localparam int VAR_VLAN     = 2;
+  localparam int VAR_TTL      = 4;
+  localparam int VAR_TOS      = 8;
+  localparam int VAR_CHECKSUM = 16;
+  localparam int VAR_PAYLOAD  = 32;
+  localparam int VAR_SHORT_IHL = 64;
+
+  localparam real NS = 1000.0;
+  localparam real US = 1000000.0;
+
+  // pins
+  logic            clk_ref     = 1'b0;
+  logic            rst_board_n = 1'b0;
+  logic [7:0]      tap_rxc;
+  logic [7:0]      tap_rx_ctl;
+  logic [7:0][3:0] tap_rxd;
+  wire  [1:0]      tool_txc;
+  wire  [1:0]      tool_tx_ctl;
+  wire  [1:0][3:0] tool_txd;
+  logic [1:0]      tool_rxc    = 2'b00;
+  logic [1:0]      tool_rx_ctl = 2'b00;
+  logic [1:0][3:0] tool_rxd;
+  logic            qspi_sck    = 1'b0;
+  logic            qspi_cs_n   = 1'b1;
+  wire  [3:0]      qspi_io;
+  wire             irq_n;
+  wire             mdc;
+  wire             mdio;
+  wire  [1:0]      phy_rst_n;
+  wire  [3:0]      led;
+
+  jolof_top dut (.*);
+
+  // test bookkeeping
+  string test_name = "smoke";
+  string inject    = "";
+  int    failures  = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime);
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 40) $display("ERROR %.3f us: %s", $realtime / US, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("note %.3f us: %s", $realtime / US, text);
+  endfunction
+
+  // 25 MHz reference
+  initial forever #20000 clk_ref = ~clk_ref;
+
+  // tap sources
+  // Each tap process makes its own RXC and drives RX_CTL and RXD a quarter
+  // period before every edge, as a PHY with the clock delay on does.
+  typedef struct packed {
+    logic       dv;
+    logic       er;
+    logic [7:0] data;
+    logic       stop;
+    logic       first;
+    logic       last;
+  } symbol_t;
+
+  typedef struct packed {
+    int frame;
+    int flags;
+    int cut;
+    int gap;
+    int error_byte;
+    int stop_byte;
+    int preamble;
+    bit bad_sfd;
+  } queued_t;
+
+  localparam int MODE_RUN  = 0;
+  localparam int MODE_STOP = 1;
+  localparam int MODE_25   = 2;
+  localparam int MODE_2_5  = 3;
+
+  localparam symbol_t IDLE = '0;
+
+  symbol_t tap_symbols [8][$];
+  queued_t tap_queued  [8][$];
+  queued_t tap_current [8];
+  int      tap_mode    [8];
+  bit      tap_stopped [8];
+  real     tap_ppm     [8];
+  real     tap_first   [8];
+  int      tap_sends   [8][$];
+  logic    rxc_drive   [8];
+  logic    ctl_drive   [8];
+  logic [3:0] rxd_drive [8];
+
+  for (genvar tap = 0; tap < 8; tap++) begin : tap_pins
+    assign tap_rxc[tap]    = rxc_drive[tap];
+    assign tap_rx_ctl[tap] = ctl_drive[tap];
+    assign tap_rxd[tap]    = rxd_drive[tap];
+  end
+
+  // offsets within +-100 ppm, with a slow wander so the taps drift
+  function automatic real tap_quarter(int tap);
+    real wander;
+    real base;
+    wander = 8.0 * $sin($realtime / (3.0 + 0.7 * tap) / US);
+    base = tap_mode[tap] == MODE_25 ? 10000.0 : tap_mode[tap] == MODE_2_5 ? 100000.0 : 2000.0;
+    return base * (1.0 + (tap_ppm[tap] + wander) * 1.0e-6);
+  endfunction
+
+  task automatic frame_done(int tap);
+    queued_t item;
+    int      send;
+    item = tap_current[tap];
+    send = tb_tap_frame(tap, item.frame, item.flags, item.cut, longint'(tap_first[tap]), now_ps());
+    tap_sends[tap].push_back(send);
+  endtask
+
+  task automatic push_symbol(int tap, bit dv, bit er, logic [7:0] data, bit stop = 0,
+                             bit first = 0, bit last = 0);
+    symbol_t symbol;
+    symbol.dv    = dv;
+    symbol.er    = er;
+    symbol.data  = data;
+    symbol.stop  = stop;
+    symbol.first = first;
+    symbol.last  = last;
+    tap_symbols[tap].push_back(symbol);
+  endtask
+
+  // the next queued frame as symbols: preamble, sfd, bytes, gap
+  task automatic expand_frame(int tap);
+    queued_t item;
+    int      size;
+    item = tap_queued[tap].pop_front();
+    tap_current[tap] = item;
+    size = tb_frame_size(item.frame);
+    for (int i = 0; i < item.preamble; i++)
+      push_symbol(tap, 1, 0, 8'h55, 0, i == 0, size == 0 && i == item.preamble - 1);
+    if (size != 0) push_symbol(tap, 1, 0, item.bad_sfd ? 8'h5D : 8'hD5, 0, item.preamble == 0);
+    for (int i = 0; i < size; i++)
+      push_symbol(tap, 1, i == item.error_byte, 8'(tb_frame_byte(item.frame, i)),
+                  i == item.stop_byte, 0, i == size - 1);
+    for (int i = 0; i < item.gap; i++) push_symbol(tap, 0, 0, 8'h00);
+  endtask
+
+  task automatic tap_source(int tap);
+    real     edge_time;
+    real     quarter;
+    symbol_t symbol;
+    edge_time = $realtime + 517.0 * tap;
+    forever begin
+      if (tap_mode[tap] == MODE_STOP) begin
+        // polled, because a wait on an automatic variable breaks forked tasks
+        // in this simulator
+        tap_stopped[tap] = 1'b1;
+        while (tap_mode[tap] == MODE_STOP) #(50 * NS);
+        tap_stopped[tap] = 1'b0;
+        edge_time = $realtime;
+      end
+      quarter = tap_quarter(tap);
+      symbol = IDLE;
+      if (tap_symbols[tap].size() == 0 && tap_queued[tap].size() != 0) expand_frame(tap);
+      if (tap_symbols[tap].size() != 0) begin
+        symbol = tap_symbols[tap].pop_front();
+        if (symbol.stop) begin
+          symbol.stop = 1'b0;
+          tap_symbols[tap].push_front(symbol);
+          set_tap_clock(tap, MODE_STOP);
+          continue;
+        end
+      end
+      if (symbol.first) tap_first[tap] = edge_time + quarter;
+
+      ctl_drive[tap] = symbol.dv;
+      rxd_drive[tap] = symbol.data[3:0];
+      edge_time += quarter;
+      #(edge_time - $realtime) rxc_drive[tap] = 1'b1;
+      edge_time += quarter;
+      #(edge_time - $realtime);
+      ctl_drive[tap] = symbol.dv ^ symbol.er;
+      rxd_drive[tap] = symbol.data[7:4];
+      edge_time += quarter;
+      #(edge_time - $realtime) rxc_drive[tap] = 1'b0;
+      if (symbol.last) frame_done(tap);
+      edge_time += quarter;
+      #(edge_time - $realtime);
+    end
+  endtask
+
+  initial begin
+    automatic real offsets [8] = '{-90.0, 80.0, -40.0, 15.0, 60.0, -70.0, 90.0, -10.0};
+    for (int tap = 0; tap < 8; tap++) begin
+      tap_mode[tap]    = MODE_RUN;
+      tap_ppm[tap]     = offsets[tap];
+      rxc_drive[tap]   = 1'b0;
+      ctl_drive[tap]   = 1'b0;
+      rxd_drive[tap]   = 4'd0;
+      tap_stopped[tap] = 1'b0;
+    end
+    for (int tap = 0; tap < 8; tap++) begin
+      fork
+        automatic int index = tap;
+        tap_source(index);
+      join_none
+    end
+  end
+
+  // a clock taken off 125 MHz counts one clock loss
+  task automatic set_tap_clock(int tap, int mode);
+    if (tap_mode[tap] == MODE_RUN && mode != MODE_RUN) tb_clock_lost(tap);
+    tap_mode[tap] = mode;
+  endtask
+
+  function automatic bit tap_idle(int tap);
+    return tap_symbols[tap].size() == 0 && tap_queued[tap].size() == 0;
+  endfunction
+
+  // queues one frame; the tap process turns it into symbols when it starts
+  task automatic send_frame(int tap, int frame, int flags = 0, int gap = 12,
+                            int error_byte = -1, int stop_byte = -1, int cut = 0,
+                            int preamble = 7, bit bad_sfd = 1'b0);
+    queued_t item;
+    while (tap_queued[tap].size() > 40) #(200 * NS);
+    item.frame      = frame;
+    item.flags      = flags | (error_byte >= 0 ? RX_ERROR : 0) | (bad_sfd ? BAD_PREAMBLE : 0);
+    item.cut        = cut;
+    item.gap        = gap;
+    item.error_byte = error_byte;
+    item.stop_byte  = stop_byte;
+    item.preamble   = preamble;
+    item.bad_sfd    = bad_sfd;
+    tap_queued[tap].push_back(item);
+  endtask
+
+  // drops the rest of a frame whose clock stopped, and reports it cut
+  task automatic flush_frame(int tap, int cut_bytes, int flags = 0);
+    symbol_t symbol;
+    queued_t item;
+    do begin
+      symbol = tap_symbols[tap].pop_front();
+    end while (!symbol.last && tap_symbols[tap].size() != 0);
+    tap_symbols[tap].delete();
+    item = tap_current[tap];
+    tap_sends[tap].push_back(tb_tap_frame(tap, item.frame, item.flags | flags | CUT, cut_bytes,
+                                          longint'(tap_first[tap]), now_ps()));
+  endtask
+
+  task automatic wait_taps_empty(real limit_us = 5000.0);
+    real start;
+    start = $realtime;
+    for (int tap = 0; tap < 8; tap++) begin
+      while (!tap_idle(tap)) begin
+        if (tap_mode[tap] != MODE_RUN || $realtime - start > limit_us * US) begin
+          fail($sformatf("tap %0d: frames still queued", tap));
+          break;
+        end
+        #(500 * NS);
+      end
+    end
+  endtask
+
+  // tool-port phy: in-band status while RX_CTL is low, link up at 1000 Mb/s full duplex
+  bit tool_link [2] = '{1'b1, 1'b1};
+
+  for (genvar port = 0; port < 2; port++) begin : tool_phy
+    initial begin
+      #(1300 * port);
+      forever #4000 tool_rxc[port] = ~tool_rxc[port];
+    end
+    assign tool_rxd[port] = tool_link[port] ? 4'b1101 : 4'b1100;
+  end
+
+  // tool-port monitors
+  // TXC, TX_CTL and TXD leave edge aligned, so each half is sampled 2 ns after
+  // its edge, where a phy with the clock delay on would take it.
+  logic       monitor_enable [2];
+  logic [3:0] monitor_low    [2];
+  bit         monitor_frame  [2];
+  bit         monitor_error  [2];
+  real        monitor_start  [2];
+  real        monitor_last   [2];
+  int         monitor_send   [2];
+  int         monitor_bytes  [2];
+  real        monitor_activity = 0.0;
+  real        out_start_0 [int];
+  real        out_start_1 [int];
+  int         out_count [2] = '{0, 0};
+  real        monitor_first_last [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar port = 0; port < 2; port++) begin : monitors
+    always @(posedge tool_txc[port]) begin
+      #2000;
+      monitor_enable[port] = tool_tx_ctl[port];
+      monitor_low[port]    = tool_txd[port];
+    end
+
+    always @(negedge tool_txc[port]) begin
+      logic [7:0] value;
+      logic       error_bit;
+      #2000;
+      value     = {tool_txd[port], monitor_low[port]};
+      error_bit = monitor_enable[port] ^ tool_tx_ctl[port];
+      if (monitor_enable[port]) begin
+        if (!monitor_frame[port]) begin
+          monitor_frame[port] = 1'b1;
+          monitor_error[port] = 1'b0;
+          monitor_start[port] = $realtime - 6000.0;
+          monitor_bytes[port] = 0;
+        end
+        tb_port_byte(port, int'(value));
+        monitor_bytes[port]++;
+        if (error_bit) monitor_error[port] = 1'b1;
+        monitor_last[port] = $realtime - 2000.0;
+        monitor_activity   = $realtime;
+      end else if (monitor_frame[port]) begin
+        monitor_frame[port] = 1'b0;
+        monitor_send[port]  = tb_port_frame(port, int'(monitor_error[port]),
+                                            longint'(monitor_start[port]),
+                                            longint'(monitor_last[port]));
+        if (monitor_send[port] >= 0) begin
+          if (port == 0) out_start_0[monitor_send[port]] = monitor_start[port];
+          else           out_start_1[monitor_send[port]] = monitor_start[port];
+        end
+        out_count[port]++;
+        if (out_count[port] == 1) monitor_first_last[2 * port] = monitor_start[port];
+        monitor_first_last[2 * port + 1] = monitor_start[port];
+      end else if (error_bit) begin
+        fail($sformatf("port %0d: TX_ER without TX_EN", port));
+      end
+    end
+  end
+
+  // core-domain observer
+  // Probes are taken at the table's inputs as they are accepted, so the model
+  // table sees them in the DUT's order and with the DUT's time base.
+  longint core_cycle = 0;
+  bit     core_reset_seen = 1'b0;
+  bit     clear_seen = 1'b0;
+
+  // register requests at the core, for the reset tests
+  longint reset_end_cycle    = 0;
+  longint request_cycle      = 0;
+  bit     request_visible    = 1'b0;
+  int     register_accepts   = 0;
+
+  always @(negedge dut.clk_core) begin
+    core_cycle++;
+    if (dut.rst_core != core_reset_seen) begin
+      core_reset_seen = dut.rst_core;
+      tb_core_reset(int'(dut.rst_core), now_ps());
+      if (!dut.rst_core) reset_end_cycle = core_cycle;
+    end
+    if ((dut.control_unit.registers.request_sync != dut.control_unit.registers.request_seen)
+        && !request_visible)
+      request_cycle = core_cycle;
+    request_visible = dut.control_unit.registers.request_sync != dut.control_unit.registers.request_seen;
+    if (dut.control_unit.registers.accept && !dut.rst_core) register_accepts++;
+    if (!dut.rst_core) begin
+      if (dut.clear_busy && !clear_seen) tb_table_clear();
+      for (int lane = 0; lane < 8; lane++) begin
+        if (dut.probe_valid[lane] && dut.probe_ready[lane])
+          tb_probe(lane, longint'(dut.probe[lane].sig), int'(dut.probe[lane].seq),
+                   int'(dut.now_us), int'(dut.window), core_cycle, now_ps());
+      end
+      if (dut.result_valid)
+        tb_result(int'(dut.result.lane), int'(dut.result.seq), int'(dut.result.hit),
+                  int'(dut.result.evict), core_cycle, now_ps());
+    end
+    clear_seen = dut.clear_busy;
+  end
+
+  // first transfer into a transmit port after its reset ends
+  bit     tx_armed   [2] = '{1'b0, 1'b0};
+  longint tx_release [2];
+  longint tx_ready_cycle [2];
+  longint tx_first_cycle [2];
+  bit     tx_hold_last [2] = '{1'b0, 1'b0};
+  bit     tx_ready_last [2] = '{1'b0, 1'b0};
+
+  always @(negedge dut.clk_core) begin
+    for (int port = 0; port < 2; port++) begin
+      if (tx_hold_last[port] && !dut.tx_hold[port]) begin
+        tx_armed[port]       = 1'b1;
+        tx_release[port]     = core_cycle;
+        tx_ready_cycle[port] = -1;
+      end
+      if (tx_armed[port] && dut.tx_ready[port] && !tx_ready_last[port] && tx_ready_cycle[port] < 0)
+        tx_ready_cycle[port] = core_cycle;
+      if (tx_armed[port] && dut.tx_valid[port] && dut.tx_ready[port]) begin
+        tx_first_cycle[port] = core_cycle;
+        tx_armed[port]       = 1'b0;
+      end
+      tx_hold_last[port]  = dut.tx_hold[port];
+      tx_ready_last[port] = dut.tx_ready[port];
+    end
+  end
+
+  // a lane reset that landed during a burst, and results dropped by a
+  // flushed lane, for the lane reset test
+  bit burst_seen_in_reset = 1'b0;
+  bit stale_seen          = 1'b0;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lane_watch
+    always @(negedge dut.clk_core) begin
+      if (dut.lane_in_reset[lane] && dut.burst_valid[lane] != 0) burst_seen_in_reset = 1'b1;
+      if (dut.taps[lane].lane.prober.stale != 0) stale_seen = 1'b1;
+    end
+  end
+
+  // optional trace of the egress side, for debugging
+  real trace_from = -1.0;
+  real trace_to   = -1.0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("trace_from_us=%f", value)) trace_from = value * US;
+    if ($value$plusargs("trace_to_us=%f", value)) trace_to = value * US;
+  end
+
+  always @(negedge dut.clk_core) begin
+    if ($realtime >= trace_from && $realtime <= trace_to && trace_from >= 0)
+      $display("trace %.4f us: burst %h grant %h accept %h tx_valid %b tx_ready %b tx0 %0d:%h tx1 %0d:%h hold %b",
+               $realtime / US, dut.burst_valid, dut.egress_grant, dut.egress_accept,
+               dut.tx_valid, dut.tx_ready, dut.tx_word[0].kind, dut.tx_word[0].data,
+               dut.tx_word[1].kind, dut.tx_word[1].data, dut.tx_hold);
+  end
+
+  // assertions on the core side
+  always @(negedge dut.clk_core) begin
+    if (!$onehot0(dut.table_unit.back_probe))
+      fail($sformatf("two results met on the table return path: %b", dut.table_unit.back_probe));
+    if (dut.rst_core && dut.result_valid)
+      fail("result while the core is in reset");
+    if (dut.clear_busy && !dut.rst_core && (dut.probe_valid & dut.probe_ready) != 0)
+      fail("probe accepted during the table clear");
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!dut.rst_core && dut.lane_in_reset[lane] && (dut.probe_valid[lane] || dut.egress_req[lane] != 0))
+        fail($sformatf("lane %0d offers a probe or a frame while in reset", lane));
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (!dut.rst_core && dut.tx_hold[port] && dut.tx_valid[port] && dut.tx_ready[port])
+        fail($sformatf("port %0d takes a word while its transmit reset is held", port));
+    end
+  end
+
+  // qspi master, mode 0, quad in every phase
+  localparam real SCK_HALF = 20000.0;
+
+  logic [3:0] master_out = 4'd0;
+  logic       master_oe  = 1'b0;
+  int         qspi_accesses = 0;
+
+  assign qspi_io = master_oe ? master_out : 4'bz;
+
+  always @(posedge qspi_sck) begin
+    if (master_oe && dut.qspi_io_oe != 4'd0) fail("qspi bus driven by both sides");
+  end
+
+  // one server process does every transaction, so the transaction code is
+  // built once and not into every register access of every test
+  bit          qspi_pending = 1'b0;
+  bit          qspi_busy    = 1'b0;
+  bit          qspi_write;
+  logic [15:0] qspi_address;
+  logic [31:0] qspi_data;
+  logic [7:0]  qspi_command;
+  logic [7:0]  qspi_status;
+  logic [31:0] qspi_result;
+  event        qspi_go;
+  event        qspi_finished;
+
+  initial begin
+    forever begin
+      logic [3:0]  nibbles [$];
+      logic [7:0]  code;
+      logic [39:0] received;
+      int          driven;
+      int          sample_from;
+      if (!qspi_pending) @(qspi_go);
+      code = qspi_command != 8'h00 ? qspi_command : qspi_write ? QSPI_CMD_WRITE : QSPI_CMD_READ;
+      nibbles = {code[7:4], code[3:0], qspi_address[15:12], qspi_address[11:8],
+                 qspi_address[7:4], qspi_address[3:0]};
+      if (qspi_write)
+        for (int i = 7; i >= 0; i--) nibbles.push_back(qspi_data[4*i +: 4]);
+      driven      = nibbles.size();
+      sample_from = qspi_write ? 22 : 14;
+      received    = '0;
+
+      qspi_cs_n  = 1'b0;
+      master_oe  = 1'b1;
+      master_out = nibbles[0];
+      #(SCK_HALF);
+      for (int clock = 0; clock < 24; clock++) begin
+        if (clock >= sample_from) received = {received[35:0], qspi_io};
+        qspi_sck = 1'b1;
+        #(SCK_HALF);
+        qspi_sck = 1'b0;
+        if (clock + 1 < driven) master_out = nibbles[clock + 1];
+        else master_oe = 1'b0;
+        #(SCK_HALF);
+      end
+      qspi_cs_n = 1'b1;
+      #(2 * SCK_HALF);
+      qspi_accesses++;
+      qspi_status  = qspi_write ? received[7:0] : received[39:32];
+      qspi_result  = qspi_write ? '0 : received[31:0];
+      qspi_pending = 1'b0;
+      -> qspi_finished;
+    end
+  end
+
+  task automatic qspi_access(input bit write, input logic [15:0] address,
+                             input logic [31:0] data, output logic [7:0] status,
+                             output logic [31:0] read_data, input logic [7:0] command = 8'h00);
+    while (qspi_busy) #(10 * NS);
+    qspi_busy    = 1'b1;
+    qspi_write   = write;
+    qspi_address = address;
+    qspi_data    = data;
+    qspi_command = command;
+    qspi_pending = 1'b1;
+    -> qspi_go;
+    @(qspi_finished);
+    status    = qspi_status;
+    read_data = qspi_result;
+    qspi_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data,
+                           logic [7:0] expected = ST_OK);
+    logic [7:0]  status;
+    logic [31:0] unused;
+    qspi_access(1'b1, address, data, status, unused);
+    if (status == ST_OK) tb_reg_written(int'(address), int'(data));
+    if (status != expected)
+      fail($sformatf("write %04h = %08h: status %02h, expected %02h", address, data, status,
+                     expected));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data,
+                          input logic [7:0] expected = ST_OK);
+    logic [7:0] status;
+    qspi_access(1'b0, address, '0, status, data);
+    if (status != expected)
+      fail($sformatf("read %04h: status %02h, expected %02h", address, status, expected));
+  endtask
+
+  task automatic reg_check(logic [15:0] address, logic [31:0] expected_value,
+                           logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (inject == "register" && address == REG_ID) expected_value = ~expected_value;
+    if ((value & mask) != (expected_value & mask))
+      fail($sformatf("read %04h = %08h, expected %08h under mask %08h", address, value,
+                     expected_value, mask));
+  endtask
+
+  // mdio phy: answers a read with a pattern of its phy and register address,
+  // and keeps the last write
+  logic        mdio_drive    = 1'b0;
+  logic        mdio_value    = 1'b1;
+  int          mdio_ones     = 0;
+  int          mdio_position = -1;
+  logic [31:0] mdio_frame    = '0;
+  logic [15:0] mdio_answer   = '0;
+  bit          mdio_reading  = 1'b0;
+  int          mdio_reads    = 0;
+  int          mdio_writes   = 0;
+  logic [31:0] mdio_last_write = '0;
+
+  assign mdio = mdio_drive ? mdio_value : 1'bz;
+  pullup (mdio);
+
+  task automatic mdio_phy_drive(int position);
+    #(100 * NS);
+    mdio_drive = position >= 15 && position <= 31;
+    mdio_value = position == 15 ? 1'b0 : mdio_answer[31 - position];
+  endtask
+
+  always @(posedge mdc) begin
+    logic sample;
+    sample = mdio;
+    if (mdio_position < 0) begin
+      if (!sample && mdio_ones >= 32) begin
+        mdio_position = 0;
+        mdio_frame    = '0;
+      end
+      mdio_ones = sample ? mdio_ones + 1 : 0;
+    end else begin
+      mdio_position++;
+    end
+
+    if (mdio_position >= 0) begin
+      mdio_frame = {mdio_frame[30:0], sample};
+      if (mdio_position == 13) begin
+        mdio_answer  = {3'b101, mdio_frame[9:5], 3'b010, mdio_frame[4:0]};
+        mdio_reading = mdio_frame[11:10] == 2'b10;
+      end
+      if (mdio_position >= 13 && mdio_position < 31 && mdio_reading) begin
+        fork
+          automatic int next = mdio_position + 1;
+          mdio_phy_drive(next);
+        join_none
+      end
+      if (mdio_position == 31) begin
+        if (mdio_frame[29:28] == 2'b10) begin
+          mdio_reads++;
+        end else begin
+          mdio_writes++;
+          mdio_last_write = mdio_frame;
+        end
+        fork
+          mdio_phy_drive(32);
+        join_none
+        mdio_position = -1;
+      end
+    end
+  end
+
+  // helpers for the tests
+  int unique_next = 1;
+
+  function automatic int make_frame(int l3, int tags, int length, int variant = 0,
+                                    int ip_length = -1);
+    unique_next++;
+    return tb_frame_build(l3, tags, length, unique_next * 7919, variant, ip_length);
+  endfunction
+
+  task automatic wait_ns(real value);
+    #(value * NS);
+  endtask
+
+  task automatic wait_us(real value);
+    #(value * US);
+  endtask
+
+  task automatic wait_status(logic [31:0] expected_value, logic [31:0] mask, int tries = 60);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      reg_read(REG_STATUS, value);
+      if ((value & mask) == (expected_value & mask)) return;
+      wait_us(1);
+    end
+    fail($sformatf("STATUS = %08h, waited for %08h under mask %08h", value, expected_value, mask));
+  endtask
+
+  // board reset, then wait for pll lock, tap clocks, tool links and the clear
+  task automatic bring_up();
+    rst_board_n = 1'b0;
+    wait_us(1);
+    rst_board_n = 1'b1;
+    while (!led[0]) wait_us(0.2);
+    wait_us(0.5);
+    wait_status(32'h0003_FF01, 32'hFF03_FF03);
+  endtask
+
+  // waits until every frame sent has come out and the ports are idle
+  task automatic drain(real quiet_us = 20.0, real limit_us = 2000.0);
+    real start;
+    start = $realtime;
+    wait_taps_empty();
+    forever begin
+      wait_us(1);
+      if (tb_pending() == 0 && !monitor_frame[0] && !monitor_frame[1]
+          && $realtime - monitor_activity > 2 * US)
+        break;
+      if ($realtime - monitor_activity > quiet_us * US && $realtime - start > quiet_us * US)
+        break;
+      if ($realtime - start > limit_us * US) begin
+        fail("drain: traffic did not settle");
+        break;
+      end
+    end
+  endtask
+
+  // every used counter; the high words only where a test asks, to save time
+  task automatic read_counters(bit with_high = 1'b0);
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      bit used;
+      if (index < PORT_COUNTER_BASE) used = index % 16 < LANE_EVENTS;
+      else if (index < TABLE_COUNTER_BASE) used = index % 16 < PORT_EVENTS && index < 160;
+      else used = index < TABLE_COUNTER_BASE + TABLE_EVENTS;
+      if (!used) continue;
+      reg_read(REG_COUNTER_BASE + 16'(2 * index), low);
+      high = '0;
+      if (with_high) reg_read(REG_COUNTER_BASE + 16'(2 * index + 1), high);
+      if (high[31:16] != 16'd0) fail($sformatf("counter %0d high word %08h", index, high));
+      tb_counter(index, longint'({high[15:0], low}));
+    end
+  endtask
+
+  task automatic finish_checks(bit with_high = 1'b0);
+    drain();
+    note("drained, reading counters");
+    void'(tb_finish(now_ps()));
+    read_counters(with_high);
+    void'(tb_counter_verdict(now_ps()));
+  endtask
+
+  `include "tb_tests.svh"
+
+  // test selection
+  initial begin
+    real limit_us;
+    limit_us = 20000.0;
+    if ($value$plusargs("limit_us=%f", limit_us)) ;
+    #(limit_us * US);
+    fail($sformatf("time limit of %.0f us reached", limit_us));
+    report();
+  end
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("inject=%s", inject)) tb_inject(inject);
+    run_test(test_name);
+    report();
+  end
+
+  function automatic void report();
+    int total;
+    total = failures + tb_errors();
+    $display("stats: probes %0d, hits %0d, frames in %0d, out %0d/%0d, max latency %.1f/%.1f ns, result latency %0d cycles",
+             tb_stat(0), tb_stat(1), tb_stat(4), tb_stat(2), tb_stat(3),
+             real'(tb_stat(5)) / NS, real'(tb_stat(6)) / NS, tb_stat(7));
+    if (total == 0) $display("test %s: passed at %.1f us", test_name, $realtime / US);
+    else $display("test %s: FAILED with %0d errors at %.1f us", test_name, total, $realtime / US);
+    $finish;
+  endfunction
+
+endmodule
