@@ -1,0 +1,35 @@
+module table_pipe #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  if (STAGES == 0) begin : g_wire
+    assign out_valid = in_valid;
+    assign out_data  = in_data;
+  end else begin : g_stages
+    logic             valid [STAGES];
+    logic [WIDTH-1:0] data  [STAGES];
+
+    always_ff @(posedge clk) begin
+      valid[0] <= in_valid;
+      data[0]  <= in_data;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        valid[stage] <= valid[stage-1];
+        data[stage]  <= data[stage-1];
+      end
+      if (rst) valid <= '{default: 1'b0};
+    end
+
+    assign out_valid = valid[STAGES-1];
+    assign out_data  = data[STAGES-1];
+  end
+
+endmodule
