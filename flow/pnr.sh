@@ -10,10 +10,10 @@ mkdir -p "$out"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" --lpf "$lpf" --seed "$seed" \
-  --placer static --router router2 \
+  --placer static --router router1 \
   --textcfg "$out/jolof.config" \
   --report "$out/report.json" --detailed-timing-report \
-  --placed-svg "$out/placed.svg" \
+  --write "$out/routed.json" \
   --log "$out/pnr.log" > /dev/null 2>&1
 status=$?
 echo "exit $status seconds $(( $(date +%s) - start )) seed $seed" > "$out/status"
