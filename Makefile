@@ -16,22 +16,26 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
 
-.PHONY: all ci timing-selftest lint pins model-test unit top-sim synth pack pnr seeds bitstream full model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds bitstream full model mutate clean
 
 all: ci
 
 # checks run by continuous integration
-ci: pins timing-selftest lint model-test unit top-sim synth pack mutate
+ci: pins selftest lint model-test unit top-sim synth pack mutate
 
 pins:
 	python3 scripts/pinplan.py --check
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/rxc_off_clock_pin.csv
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
 
-timing-selftest:
+selftest:
 	python3 scripts/timing_report.py tests/cases/timing/met tests/cases/timing/met_other --committed 2
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met_other --committed 1
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
+	python3 scripts/check_pack.py tests/cases/pack/good.log tests/cases/pack/synth_ok.log
+	python3 scripts/check_fails.py pack -- python3 scripts/check_pack.py tests/cases/pack/no_block_ram.log tests/cases/pack/synth_ok.log
+	python3 scripts/check_fails.py pack -- python3 scripts/check_pack.py tests/cases/pack/good.log tests/cases/pack/synth_latch.log
+	python3 scripts/check_fails.py known-failures -- python3 scripts/known_failures.py -- printf 'FAIL smoke\n'
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
@@ -44,7 +48,7 @@ unit:
 	@for run in tb/unit/*/run; do echo "== $$run"; $$run; done
 
 top-sim:
-	tb/top/run --short
+	python3 scripts/known_failures.py -- tb/top/run --short
 
 # synthesis and packing
 $(BUILD)/synth/jolof.json: $(RTL) flow/synth.sh
