@@ -10,7 +10,7 @@ DR-12). A second review, of the design as fixed after the first, found four more
 padding rule, the synchronous receive reset and the write status byte) were reviewed
 once more by one reviewer who had no part in them and read only the requirements and
 the changed architecture, which gave CR-1 to CR-8. Each row gives the failing case, its severity, the fix in the design as
-it now stands and the test or run that covers it. A test not yet written is marked open.
+it now stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
        copies start together (see SR-1). A buffer can still fill when one port is
        offered eight times its rate, and the loss is counted CNT_BUFFER_FULL after the
        duplicate check.
-     - Open. Top-level test of mirrored maximum-length frames on idle ports, checking
-       the bound and the equal start. Open. Lane buffer test with eight lanes sending
-       2,000-byte frames to one port.
+     - Top-level tests latency_mirror (bound and equal start on two idle ports) and queue_full (eight taps of long frames into one port), both passing. The lane buffer overflow case that remains is a known issue.
    * - DR-2
      - A tap clock stopped 13 words into a frame with both FIFO pointers at 1,005.
        Resetting only the write pointer showed the core 19 words, and it read a frame
@@ -46,8 +44,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - Clock loss and lane holds reset only the MAC and packer and keep the pointers,
        and the lane skips words until the next START. A FIFO is reset only with both
        pointers and both synchronizers together, released after both clocks have run.
-     - Open. Top-level test that stops a tap clock mid-frame at several word offsets
-       and restarts it, and a transmit reset mid-frame, checked against the model.
+     - Top-level clock_stop (passing) and tx_reset (failing: whole frames in the transmit FIFO at a transmit reset are not counted, a known issue).
    * - DR-3
      - After an odd number of register accesses, a core reset cleared the core's copy
        of the request toggle while the slave's stayed at 1. The core then replayed the
@@ -57,8 +54,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - On every reset each side loads its seen flop from its synchronized copy of the
        other side's toggle, and the acknowledge toggle is reset only by the board
        reset. A request without acknowledge answers ST_TIMEOUT.
-     - Open. Top-level test of a core reset after an odd and an even number of
-       accesses, with an access in the first cycle after the reset ends.
+     - Top-level core_reset and the control testbench's odd and even reset sweep, both passing.
    * - DR-4
      - A lane soft reset cut a 1,518-byte burst at word 100 after the port had started
        sending it. The port then either stalled for every tap or sent a 400-byte
@@ -66,8 +62,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - high
      - A lane reset waits for every granted burst to end. A transmit reset ends the
        frame on the wire with TX_ER, discards the rest and counts CNT_TX_CUT.
-     - Open. Top-level test of a lane reset during a burst and a transmit reset during
-       a frame, in mid-traffic.
+     - Top-level lane_reset (passing) and tx_reset (failing, see DR-2).
    * - DR-5
      - A tap PHY that downshifted to 100 Mb/s brought RXC back at 25 MHz. The monitor
        saw toggles and released the lane, but the DDR capture turned the SFD into
@@ -77,8 +72,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - The monitor counts flips in 256 ns windows and accepts only 6 to 10, so 25 MHz
        and 2.5 MHz keep the lane held and count CNT_CLOCK_LOSS. The board controller
        advertises 1000BASE-T only.
-     - Open. Top-level test with a receive clock that returns at 25 MHz and at 2.5 MHz,
-       then at 125 MHz.
+     - Top-level clock_rate and the receive MAC testbench's 25 MHz and 2.5 MHz cases, passing.
    * - DR-6
      - Op A's write landed on the edge that took op B's read of the same bucket three
        cycles later. The EBR has no write-through, so B read the bucket without A's
@@ -88,9 +82,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - The written bucket is held one cycle past its write (H1, H2) and forwarded, so
        distances 1, 2 and 3, including the read on the writing edge, take the newest
        source.
-     - Open. Bank pipeline model in Protocol models, with a read on the writing edge
-       returning undefined data. Open. Bank testbench and top-level test of same-bucket
-       probes at distances 1 to 6.
+     - Table bank testbench at every distance from 1 to 6 with a memory model that returns random data on the writing edge, and top-level copies, passing. The Murphi model of the bank pipeline is listed in Protocol models.
    * - DR-7
      - A way retired at age 2^15 was rewritten rather than cleared, so it was retired
        and counted again on every 8.192 ms pass and an idle table's retirement count
@@ -98,8 +90,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - medium
      - S[11:0] is fixed by the way's position, so the tag field holds S[63:12] and a
        valid flag. The sweeper clears the flag and counts the way once.
-     - Open. Model and top-level test that an idle table's CNT_RETIRED stops after one
-       pass.
+     - Model table_test and the table testbench's wrap test, passing in CI. Top-level retire, in the full set only.
    * - DR-8
      - Banks in different EBR rows had different numbers of distance registers and
        returned two results in one cycle on the single return path, so one decision
@@ -107,8 +98,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - medium
      - Every bank path, out and back, carries the farthest bank's number of register
        stages.
-     - Open. Assertion in the top-level testbench that two results never meet, and a
-       check that every bank's latency parameter is equal.
+     - Return-path assertion in dedup_table, exercised by the table testbench and every top-level test, and one latency parameter for every bank.
    * - DR-9
      - The receive DELAYG value was to be read from the routed report, which has
        neither the clock-tree insertion nor the DELAYG delay. A real insertion above
@@ -117,23 +107,20 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - DELAYG runs in SCLK_CENTERED mode, and the receive budget uses the data sheet's
        figures for centered DDR inputs clocked from a PCLK pin, at both corners, marked
        as assumed.
-     - The receive budget in the specification's I/O timing section. Open. DELAYG
-       settings read back from the packed bitstream in the flow.
+     - Receive timing budget in the specification, figures marked assumed. The packed DELAYG setting (39 taps in SCLK_CENTERED mode) was read from the packed configuration by hand, not by the flow.
    * - DR-10
      - The eight banks need about 9,800 LUTs for forwarding muxes, way replacement, tag
        compares, age tests and the oldest-way choice, against 5,200 estimated.
      - medium
      - The table budget is about 10,000 LUTs, 1,250 beside each bank's EBRs, and the
        image about 55,000. The estimate is not a target, so nothing is cut to meet it.
-     - Open. Per-bank out-of-context synthesis and place and route, and the full-size
-       utilization report.
+     - Bank out-of-context run (1,889 LUTs a bank) and the full-size utilization in runs/.
    * - DR-11
      - A FIFO word of 32 data bits, a 2-bit byte count and three flags is 37 bits, one
        more than a 512-deep EBR holds.
      - medium
      - The word carries a 3-bit type code, 35 bits in all.
-     - Open. Receive MAC testbench over every end-byte count, and the EBR count of the
-       synthesized design.
+     - Receive MAC testbench over every end-byte count, and the packed design's block RAM count checked in CI.
    * - DR-12
      - The miss rate was taken as the share of buckets with five or more live entries,
        0.09 %. An entry is evicted by the fourth later insert in its bucket, so a copy
@@ -142,8 +129,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - medium
      - The budget uses P(N >= 4). The bar is run in the bit-exact model with copies
        delayed close to 250 µs and the smallest share of duplicates.
-     - Open. The model's miss-rate run at full 64-byte load with a 250 µs window,
-       recorded in runs/.
+     - Miss-rate runs of the model, recorded in runs/ (worst case 0.63 %).
    * - SR-1
      - A mirrored frame waited for a busy tool port while its other port stood idle.
        The one arbiter that granted both ports together held back every other lane
@@ -152,8 +138,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - Each port has its own round-robin arbiter, and each lane two readers that take
        turns on 64-bit buffer lines, one word per cycle each. A copy for an idle port
        goes at once, whatever the other port does.
-     - Open. Top-level test of a mirrored frame with one port busy and the other idle,
-       checking the idle port's latency and other lanes' progress.
+     - Top-level latency_busy, passing.
    * - SR-2
      - The packer reset was asserted asynchronously in ``rx_clk``. It could catch the
        FIFO write enable mid-edge and leave the gray write pointer, which that reset
@@ -162,8 +147,7 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - The MAC and packer reset is synchronized into ``rx_clk`` on assertion and
        release and applied synchronously, and the write enable is gated the same way.
        A stopped clock writes nothing, so nothing needs an asynchronous assertion.
-     - Open. Receive MAC testbench asserting the MAC reset at every phase of a word
-       write, and the top-level clock-stop test.
+     - Top-level lane_disable and the receive MAC testbench, passing.
    * - SR-3
      - Bytes after the IP length were never hashed, so two different packets whose
        stated IP length was shorter than their data, and which differed only after it,
@@ -172,53 +156,51 @@ it now stands and the test or run that covers it. A test not yet written is mark
      - Bytes after ip_end are skipped only in a frame of minimum size
        (N <= 60 + 4 x tags) with a valid length field, so only Ethernet padding is
        skipped.
-     - Open. Model signature test on the specification's worked examples, and a lane
-       test with short length fields in long frames.
+     - Top-level short_ip, model signature_test and the lane testbench's malformed-length cases, passing.
    * - SR-4
      - A QSPI write that met a core reset had no status phase, so it was lost and the
        controller could not tell.
      - medium
      - A write ends with eight dummy clocks and a status byte and is done only when the
        status is ST_OK. A write during a core reset answers ST_IN_RESET.
-     - Open. Top-level test of a write during a core reset and in the first cycle after
-       it ends.
+     - Top-level core_reset (a write during a reset forced by PLL lock loss gets ST_IN_RESET) and the control testbench, passing.
    * - CR-1
      - A lane raised a request, then a lane disable started its reset before any burst. The arbiter, which sees requests through registers, granted and reserved in the same cycle, and the queue's write side waited for a burst that never came, so the port stopped taking frames from every lane until a core reset.
      - high
      - A raised request stays up until its grant, the lane sends every accepted burst, and a lane reset waits until every raised request is granted and every accepted burst has ended.
-     - Open. Top-level test of a lane disable while a request waits on a busy port.
+     - Lane testbench late-grant case and top-level lane_disable, passing. The lane serves a grant that comes after its request fell, and drains for at least four cycles before its reset.
    * - CR-2
      - The core reset written through RESET[31] also reset the core's acknowledge toggle, so the acknowledge pulse lasted one or two core cycles and the slave missed it and answered ST_IN_RESET for a reset that was done. After a lock-loss reset with the acknowledge high, the next request matched it at once and read stale data with ST_OK.
      - medium
      - The core's acknowledge toggle and held response are reset only by the board reset. The status is the operation's when the acknowledge arrived, else ST_IN_RESET when the core is in reset, else ST_TIMEOUT.
-     - Open. Top-level test of a core reset through RESET[31], then a read in the first cycle after.
+     - Control testbench, including a planted fault that resets the acknowledge with the core, passing.
    * - CR-3
      - If the receive-clock divider of the rate monitor sat under the MAC reset, a disabled lane stopped its own flips, looked like a lost clock, and never came back because clk_ok held the MAC reset.
      - medium
      - The divider runs freely and no reset touches it.
-     - Open. Receive MAC testbench with the lane held, and the top-level lane disable test.
+     - Receive MAC testbench and top-level lane_disable, passing. The divider is reset only by the core reset's FIFO handshake.
    * - CR-4
      - With one tap's clock stopped, a core reset could not reset that tap's FIFO write pointer. Either the whole core waited for the tap's link, or the lane read stale words when the clock came back.
      - medium
      - The core is released on its own. Each FIFO's read side, and its lane's intake, stays held until its write side has been reset, then both are released together.
-     - Open. Top-level test of a core reset with one tap clock stopped.
+     - Receive MAC testbench of the FIFO reset handshake, passing. No top-level test of a core reset with a stopped tap clock yet.
    * - CR-5
      - Readers that take strict turns on the buffer's read port could not give a frame starting in the upper half of a line its first two words on consecutive cycles within two cycles of the grant.
      - low
      - The first burst word may come up to four cycles after the grant, with no gaps after it. The queue's write side counts as busy from the grant.
-     - Open. Lane testbench of bursts from every word alignment.
+     - Lane testbench: every burst starts within two cycles of its grant and has no gap, passing.
    * - CR-6
      - A MAX_FRAME or LANE_EGRESS write during a frame changed the frame's truncation point or freeing rule mid-flight, which could overwrite a frame that a port was still reading.
      - low
      - The mask and maximum length are latched at a frame's START and the egress map when its result returns.
-     - Open. Lane testbench with register writes in mid-frame.
+     - Lane testbench, passing. The mask and maximum length are latched at START and the egress map at the result.
    * - CR-7
      - A mirrored frame sent on one port and still owed to the other was counted as forwarded and, at a lane reset, again as a reset drop.
      - low
-     - A lane reset counts frames without a result as reset drops and forwarded frames still owed to a port as reset-unsent, each frame once.
-     - Open. Lane testbench of a reset with a frame owed to one port.
+     - Not built yet: a lane reset is to count frames without a result as reset drops and forwarded frames still owed to a port as reset-unsent, each frame once.
+     - Open. The lane counts every frame in its buffer at a reset as CNT_RESET_DROP, including a forwarded frame still owed to one port, so that frame is counted twice. Listed as a known issue.
    * - CR-8
      - After a clock loss, the lane skipped words until the next START, so an error word written by the MAC after the clock returned was never counted, while stale words of the interrupted frame could still arrive.
      - low
-     - While clk_ok is low every word is discarded uncounted. Once it is high again, an error word is always counted.
-     - Open. Top-level clock-stop test with a bad SFD as the first event after the return.
+     - Partly built: the receive port presents no word while clk_ok is low. Not built yet: once clk_ok is high again, an error word is to be counted even before the next START.
+     - Receive MAC gates word_valid while clk_ok is low, and top-level clock_stop passes. The lane still skips to the next START after a loss, so an error word before it is not counted. Listed as a known issue.
