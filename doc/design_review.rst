@@ -90,7 +90,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - medium
      - S[11:0] is fixed by the way's position, so the tag field holds S[63:12] and a
        valid flag. The sweeper clears the flag and counts the way once.
-     - Model table_test and the table testbench's wrap test, passing in CI. Top-level retire, in the full set only.
+     - Model table_test and the table testbench's wrap test, passing in CI. Top-level retire (full set only), passing at e88d9db.
    * - DR-8
      - Banks in different EBR rows had different numbers of distance registers and
        returned two results in one cycle on the single return path, so one decision
