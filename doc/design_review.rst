@@ -44,7 +44,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - Clock loss and lane holds reset only the MAC and packer and keep the pointers,
        and the lane skips words until the next START. A FIFO is reset only with both
        pointers and both synchronizers together, released after both clocks have run.
-     - Top-level clock_stop (passing) and tx_reset (failing: whole frames in the transmit FIFO at a transmit reset are not counted, a known issue).
+     - Top-level clock_stop and tx_reset, passing. A transmit reset counts every frame written into the transmit FIFO and not yet sent as CNT_TX_CUT.
    * - DR-3
      - After an odd number of register accesses, a core reset cleared the core's copy
        of the request toggle while the slave's stayed at 1. The core then replayed the
@@ -62,7 +62,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - high
      - A lane reset waits for every granted burst to end. A transmit reset ends the
        frame on the wire with TX_ER, discards the rest and counts CNT_TX_CUT.
-     - Top-level lane_reset (passing) and tx_reset (failing, see DR-2).
+     - Top-level lane_reset and tx_reset, passing.
    * - DR-5
      - A tap PHY that downshifted to 100 Mb/s brought RXC back at 25 MHz. The monitor
        saw toggles and released the lane, but the DDR capture turned the SFD into

@@ -526,8 +526,10 @@ Resets at the ports
      - the lane's tap is not received while the reset is held. STATUS[24 + l] is 1 from
        the write until the lane is back in service.
    * - transmit reset
-     - a frame on the port's wire ends with TX_ER and is counted CNT_TX_CUT. The port
-       sends nothing while the reset is held and then sends its queued frames.
+     - a frame on the port's wire ends with TX_ER. It and every frame already in the
+       port's 512-word transmit FIFO are lost, and each counts CNT_TX_CUT once. The port
+       sends nothing while the reset is held and then sends the frames that waited in
+       its queue.
    * - table clear
      - STATUS[1] and RESET[16] read 1 for about 5.5 µs, and no frame is forwarded or
        dropped as a duplicate meanwhile. Frames wait in the lanes.
@@ -603,8 +605,11 @@ Requests that meet
        granted finish, so no queue sees a cut frame. Results of earlier probes are
        discarded. Frames on the tap during the hold are not received or counted.
    * - Transmit reset while a frame is sent
-     - The frame ends with TX_ER and counts CNT_TX_CUT, and its remaining words are
-       discarded. The queue keeps admitting frames while it has room.
+     - The frame ends with TX_ER and its remaining words are discarded. Frames waiting
+       whole in the transmit FIFO are discarded with it, and each lost frame counts
+       CNT_TX_CUT once, within about 0.5 µs. A frame whose last byte left before the
+       reset reached the transmit clock counts CNT_TX_FRAMES instead. The queue keeps
+       admitting frames while it has room.
    * - Table clear while probes are in flight
      - Probes accepted before the request complete and are counted, and their entries
        are then erased. No probe is accepted until the clear ends.

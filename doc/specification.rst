@@ -322,7 +322,10 @@ Transmit FIFO word
 The queue reader hands ``fifo_word_t`` words to ``tool_tx_port`` with valid and ready.
 ``word_ready`` is low while the transmit side is in reset or held. The transmit MAC reads
 TXD bytes from ``data[7:0]`` upwards and takes the valid byte count from WT_ENDn.
-``CNT_TX_FRAMES`` counts each END word handed to the transmit FIFO.
+``tool_tx_port`` reports the fate of each frame to the queue by a one-cycle pulse in the
+core, ``frame_sent`` when the frame's last byte has left the transmit MAC without TX_ER
+and ``frame_cut`` when a transmit reset has lost it. The queue counts them as
+CNT_TX_FRAMES and CNT_TX_CUT.
 
 Signature
 ---------
@@ -933,6 +936,9 @@ pointer bits and between bundled data bits under one period.
    * - core to ``clk_tx``, transmit reset
      - ``rst_core | tx_hold`` through a reset synchronizer, both FIFO pointers and both
        synchronizers reset together
+   * - ``clk_tx`` to core, frames sent and ended
+     - two toggles and the FIFO's transmit-side reset through a two-flop synchronizer,
+       flips at least 25 ``clk_tx`` cycles apart
    * - ``qspi_sck`` to core, register request
      - toggle through a two-flop synchronizer, with command, address and data bundled
        and held stable until the next request
@@ -1003,8 +1009,27 @@ the end of a reset never looks like a new request.
 lost PLL lock. The transmit reset of one port (RESET[9:8]) resets that port's FIFO
 pointers and synchronizers together and ends a frame on the wire with TX_ER. While it is
 held, ``word_ready`` is low. If a frame was partly handed over when it rose, the queue
-discards the rest of that frame and counts CNT_TX_CUT. Other queued frames wait and are
-sent after the reset ends, and the queue keeps admitting frames while it has room.
+discards the rest of that frame. Frames still in the queue wait and are sent after the
+reset ends, and the queue keeps admitting frames while it has room.
+
+A frame is lost to the transmit reset when its START word was written into the transmit
+FIFO and its last byte had not left the transmit MAC when the reset reached ``clk_tx``.
+Each lost frame counts CNT_TX_CUT once, whether it was cut on the wire, had only begun its
+preamble, waited whole in the FIFO or was partly handed over. A frame whose last byte
+left first counts CNT_TX_FRAMES, even when the reset had already risen in the core.
+
+The core side of ``tool_tx_port`` counts the START words it writes into the FIFO. The
+transmit MAC flips one toggle for each frame that leaves it whole and another for each
+frame that ends, whole or aborted, and both cross into the core through two-flop
+synchronizers. Frames end at least 25 ``clk_tx`` cycles apart (a 5-byte frame with its
+preamble and IFG), so every flip is seen. Once the core has seen the transmit side in
+reset for four cycles, the last flip from before the reset has arrived, and the frames
+written and not yet ended are counted as cut, one CNT_TX_CUT pulse per core cycle. The
+512-word FIFO, the MAC and a partly handed-over frame hold at most 34 frames of 64 bytes
+or more, so the count is complete about 0.5 µs after ``tx_hold`` rises. A frame that the transmit MAC aborts
+for a WT_ERR word or an empty FIFO counts neither CNT_TX_FRAMES nor CNT_TX_CUT. The queue
+never hands over such a frame. A core reset clears the counters, so the frames it loses
+are not counted.
 
 **QSPI domain.** Only the board reset resets it. CS_N high clears the slave's
 transaction state asynchronously but not its toggles.
@@ -1296,7 +1321,7 @@ jolof-dedup interface. Unused indices read 0.
      - Counted when
    * - 0
      - CNT_TX_FRAMES
-     - an END word is handed to the transmit FIFO
+     - a frame's last byte leaves the transmit MAC without TX_ER
    * - 1
      - CNT_QUEUE_FULL
      - a grant is refused because the queue has no room for the frame
@@ -1305,7 +1330,8 @@ jolof-dedup interface. Unused indices read 0.
      - a grant is refused because the link is down
    * - 3
      - CNT_TX_CUT
-     - a frame is cut by a transmit reset
+     - a frame written into the transmit FIFO is lost to a transmit reset, whether cut on
+       the wire, waiting whole or partly handed over (see Reset of one domain)
 
 .. list-table:: Table counters, index 160 + c
    :header-rows: 1

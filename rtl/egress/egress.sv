@@ -16,6 +16,8 @@ module egress
   output logic [NUM_PORTS-1:0]                   tx_valid,
   output fifo_word_t [NUM_PORTS-1:0]             tx_word,
   input  logic [NUM_PORTS-1:0]                   tx_ready,
+  input  logic [NUM_PORTS-1:0]                   tx_sent,
+  input  logic [NUM_PORTS-1:0]                   tx_cut,
 
   output logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]  events
 );
@@ -234,15 +236,15 @@ module egress
       end
     end
 
-    // counter events
+    // counter events, with sent and cut frames as the transmit port reports them
     always_ff @(posedge clk) begin
       if (rst) begin
         events[port] <= '0;
       end else begin
-        events[port][CNT_TX_FRAMES]  <= handover && is_end(out_word[0].kind);
+        events[port][CNT_TX_FRAMES]  <= tx_sent[port];
         events[port][CNT_QUEUE_FULL] <= decide && !refuse_down && refuse_full;
         events[port][CNT_PORT_DOWN]  <= decide && refuse_down;
-        events[port][CNT_TX_CUT]     <= tx_hold[port] && in_frame;
+        events[port][CNT_TX_CUT]     <= tx_cut[port];
       end
     end
 

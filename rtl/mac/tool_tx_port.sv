@@ -10,6 +10,8 @@ module tool_tx_port
   input  logic       word_valid,
   input  fifo_word_t word,
   output logic       word_ready,
+  output logic       frame_sent,
+  output logic       frame_cut,
   output logic       link_up,
 
   output logic       txc,
@@ -28,8 +30,7 @@ module tool_tx_port
   localparam int         IFG_BYTES     = 12;
 
   // fifo reset, both sides together
-  // rst_tx is raised only with rst_core, which resets the pointers, so it
-  // resets the transmit mac alone and never moves the read pointer by itself
+  // rst_tx comes only with rst_core, which resets the pointers, so rst_tx resets the mac alone
   logic core_fifo_reset;
   logic tx_fifo_reset;
 
@@ -63,8 +64,7 @@ module tool_tx_port
     .rd_data  (tx_data)
   );
 
-  // the reset inputs gate word_ready at once, because the fifo's own reset
-  // follows them a cycle later
+  // the reset inputs gate word_ready at once, because the fifo's reset follows a cycle later
   assign word_ready = !core_full && !core_fifo_reset && !rst_core && !tx_hold;
 
   // next word, fetched ahead of the byte that needs it
@@ -204,6 +204,86 @@ module tool_tx_port
           end
         end
       endcase
+    end
+  end
+
+  // frames leaving the mac, one toggle flip each
+  // frame ends are at least 25 clk_tx cycles apart, so the core sees every flip
+  logic sent_toggle;
+  logic ended_toggle;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      sent_toggle  <= 1'b0;
+      ended_toggle <= 1'b0;
+    end else if (state == TX_ABORT) begin
+      ended_toggle <= !ended_toggle;
+    end else if (state == TX_DATA && !tx_fifo_reset && byte_index == last_index && last_word) begin
+      sent_toggle  <= !sent_toggle;
+      ended_toggle <= !ended_toggle;
+    end
+  end
+
+  // frame accounting in the core
+  // a transmit reset loses every frame whose start was written and that has not
+  // ended. They are counted once the transmit side has shown its reset for four
+  // cycles, when its last flip has surely arrived, or else in the first cycle
+  // after the fifo reset.
+  logic [2:0] tx_flags;
+  logic [2:0] reset_history;
+  logic       sent_seen;
+  logic       ended_seen;
+  logic       fifo_reset_last;
+  logic       restart;
+  logic       tally_armed;
+  logic [8:0] outstanding;
+  logic [8:0] remaining;
+  logic [8:0] cut_pending;
+  logic       start_written;
+  logic       quiet;
+  logic       tally;
+
+  cdc_synchronizer #(.WIDTH(3)) frame_sync (
+    .clk   (clk_core),
+    .reset (1'b0),
+    .in    ({tx_fifo_reset, sent_toggle, ended_toggle}),
+    .out   (tx_flags)
+  );
+
+  // a core reset clears the counters, so frames lost to it are not counted,
+  // and the transmit side's own reset may flip the toggles meanwhile
+  assign quiet         = rst_core || restart;
+  assign start_written = word_valid && word_ready && word.kind == WT_START;
+  assign remaining     = outstanding - 9'(tx_flags[0] != ended_seen && outstanding != 0);
+  assign tally         = core_fifo_reset ? tally_armed && tx_flags[2] && reset_history == 3'b111
+                                         : fifo_reset_last;
+
+  always_ff @(posedge clk_core) begin
+    sent_seen       <= tx_flags[1];
+    ended_seen      <= tx_flags[0];
+    reset_history   <= {reset_history[1:0], tx_flags[2]};
+    fifo_reset_last <= core_fifo_reset;
+    restart         <= rst_core || (restart && core_fifo_reset);
+
+    // armed once the transmit side is seen out of reset, so the tail of an
+    // earlier reset never counts early
+    tally_armed <= core_fifo_reset && (tally_armed || !tx_flags[2]);
+
+    if (quiet) begin
+      outstanding <= '0;
+      cut_pending <= '0;
+      frame_sent  <= 1'b0;
+      frame_cut   <= 1'b0;
+    end else begin
+      frame_sent <= tx_flags[1] != sent_seen;
+      frame_cut  <= cut_pending != 0;
+      if (tally) begin
+        outstanding <= 9'(start_written);
+        cut_pending <= cut_pending + remaining - 9'(cut_pending != 0);
+      end else begin
+        outstanding <= remaining + 9'(start_written);
+        cut_pending <= cut_pending - 9'(cut_pending != 0);
+      end
     end
   end
 

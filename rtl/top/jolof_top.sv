@@ -86,6 +86,8 @@ module jolof_top
   logic [NUM_PORTS-1:0]                  tx_valid;
   fifo_word_t [NUM_PORTS-1:0]            tx_word;
   logic [NUM_PORTS-1:0]                  tx_ready;
+  logic [NUM_PORTS-1:0]                  tx_sent;
+  logic [NUM_PORTS-1:0]                  tx_cut;
 
   // taps
   for (genvar tap = 0; tap < NUM_TAPS; tap++) begin : taps
@@ -164,6 +166,8 @@ module jolof_top
     .tx_valid    (tx_valid),
     .tx_word     (tx_word),
     .tx_ready    (tx_ready),
+    .tx_sent     (tx_sent),
+    .tx_cut      (tx_cut),
     .events      (port_events)
   );
 
@@ -178,6 +182,8 @@ module jolof_top
       .word_valid (tx_valid[port]),
       .word       (tx_word[port]),
       .word_ready (tx_ready[port]),
+      .frame_sent (tx_sent[port]),
+      .frame_cut  (tx_cut[port]),
       .link_up    (link_up[port]),
       .txc        (tool_txc[port]),
       .tx_ctl     (tool_tx_ctl[port]),

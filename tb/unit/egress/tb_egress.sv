@@ -44,6 +44,8 @@ module tb_egress;
   logic [NUM_PORTS-1:0]                     tx_valid;
   fifo_word_t [NUM_PORTS-1:0]               tx_word;
   logic [NUM_PORTS-1:0]                     tx_ready;
+  logic [NUM_PORTS-1:0]                     tx_sent = '0;
+  logic [NUM_PORTS-1:0]                     tx_cut  = '0;
   logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]    events;
 
   egress dut (
@@ -60,6 +62,8 @@ module tb_egress;
     .tx_valid    (tx_valid),
     .tx_word     (tx_word),
     .tx_ready    (tx_ready),
+    .tx_sent     (tx_sent),
+    .tx_cut      (tx_cut),
     .events      (events)
   );
 
@@ -223,6 +227,54 @@ module tb_egress;
     assign tx_ready[port] = ready_mode[port] == 0 || (ready_mode[port] == 1 && ready_phase == port);
   end
 
+  // transmit port model: a frame leaves send_delay cycles after its end word,
+  // and a transmit reset loses every frame started and not yet left
+  int send_delay = 40;
+  int model_sent[NUM_PORTS];
+  int model_cut[NUM_PORTS];
+
+  initial begin
+    longint               leave_cycle[NUM_PORTS][$];
+    int                   cut_owed[NUM_PORTS];
+    logic [NUM_PORTS-1:0] held;
+    held = '0;
+    for (int port = 0; port < NUM_PORTS; port++) cut_owed[port] = 0;
+    forever begin
+      @(negedge clk);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (rst) begin
+          leave_cycle[port].delete();
+          cut_owed[port] = 0;
+        end
+        if (tx_hold[port] && !held[port]) begin
+          cut_owed[port] += leave_cycle[port].size();
+          leave_cycle[port].delete();
+        end
+        if (tx_valid[port] && tx_ready[port]) begin
+          if (tx_word[port].kind == WT_START) leave_cycle[port].push_back(-1);
+          if (is_end(tx_word[port].kind) && leave_cycle[port].size() != 0 && leave_cycle[port][$] < 0)
+            leave_cycle[port][$] = cycle + longint'(send_delay);
+        end
+      end
+      held = tx_hold;
+      @(posedge clk);
+      #1;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        tx_sent[port] = leave_cycle[port].size() != 0 && leave_cycle[port][0] >= 0
+                        && leave_cycle[port][0] <= cycle;
+        tx_cut[port]  = cut_owed[port] != 0;
+        if (tx_sent[port]) begin
+          void'(leave_cycle[port].pop_front());
+          model_sent[port]++;
+        end
+        if (tx_cut[port]) begin
+          cut_owed[port]--;
+          model_cut[port]++;
+        end
+      end
+    end
+  end
+
   // handed-over words, rebuilt into frames
   int         delivered[NUM_PORTS][$];
   int         cut_frames[NUM_PORTS][$];
@@ -293,6 +345,8 @@ module tb_egress;
       first_req_cycle[port]  = -1;
       first_word_cycle[port] = -1;
       for (int cause = 0; cause < PORT_EVENTS; cause++) event_count[port][cause] = 0;
+      model_sent[port] = 0;
+      model_cut[port]  = 0;
     end
     word_errors     = 0;
     protocol_errors = 0;
@@ -524,6 +578,30 @@ module tb_egress;
     ready_mode = '{0, 0};
   endtask
 
+  // transmit reset with whole frames still in the transmit fifo: the port's
+  // reports of sent and cut frames reach the counters one for one
+  task automatic test_tx_hold_queued();
+    start_test();
+    ready_mode = '{0, 0};
+    send_delay = 3000;
+    for (int i = 0; i < 6; i++) add_frame(i, 200 + 40 * i, 2'b01);
+    repeat (1000) @(posedge clk);
+    #1;
+    tx_hold[0] = 1'b1;
+    repeat (100) @(posedge clk);
+    #1;
+    tx_hold[0] = 1'b0;
+    send_delay = 40;
+    add_frame(7, 300, 2'b01);
+    settle(10000);
+    check(model_cut[0] == 6 && event_count[0][CNT_TX_CUT] == model_cut[0],
+          $sformatf("queued: %0d frames lost in the transmit fifo, %0d counted cut",
+                    model_cut[0], event_count[0][CNT_TX_CUT]));
+    check(model_sent[0] == 1 && event_count[0][CNT_TX_FRAMES] == model_sent[0],
+          $sformatf("queued: %0d frames left whole, %0d counted sent", model_sent[0], event_count[0][CNT_TX_FRAMES]));
+    check(delivered[0].size() == 7 && cut_frames[0].size() == 0, "queued: every frame handed over whole");
+  endtask
+
   // core reset in mid-burst, and a request in the first cycle after it
   task automatic test_reset();
     start_test();
@@ -569,6 +647,7 @@ module tb_egress;
     test_queue_full();
     test_port_down();
     test_tx_hold();
+    test_tx_hold_queued();
     test_reset();
 
     $display("egress: %0d passed, %0d failed", passed, failed);

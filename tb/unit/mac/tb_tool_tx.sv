@@ -51,6 +51,8 @@ module tb_tool_tx;
   logic       word_valid = 1'b0;
   fifo_word_t word       = '0;
   logic       word_ready;
+  logic       frame_sent;
+  logic       frame_cut;
   logic       link_up;
   logic       txc;
   logic       tx_ctl;
@@ -68,6 +70,8 @@ module tb_tool_tx;
     .word_valid (word_valid),
     .word       (word),
     .word_ready (word_ready),
+    .frame_sent (frame_sent),
+    .frame_cut  (frame_cut),
     .link_up    (link_up),
     .txc        (txc),
     .tx_ctl     (tx_ctl),
@@ -86,16 +90,21 @@ module tb_tool_tx;
   source_t source[$];
   int      ready_low_cycles;
   int      writes_while_held;
+  int      starts_written;
+  int      sent_events;
+  int      cut_events;
 
   // handshake sampled at the falling edge, where it is stable for the next rising edge
   initial begin
     bit transfer;
     ready_low_cycles  = 0;
     writes_while_held = 0;
+    starts_written    = 0;
     forever begin
       @(negedge clk_core);
       transfer = word_valid && word_ready;
       if (transfer && (tx_hold || rst_core)) writes_while_held++;
+      if (transfer && word.kind == WT_START) starts_written++;
       if (!word_ready && !rst_core && !tx_hold) ready_low_cycles++;
       @(posedge clk_core);
       if (transfer) void'(source.pop_front());
@@ -110,6 +119,17 @@ module tb_tool_tx;
       end
       word_valid = source.size() != 0;
       if (source.size() != 0) word = source[0].word;
+    end
+  end
+
+  // frame events, on their own because the source skips cycles in its pauses
+  initial begin
+    sent_events = 0;
+    cut_events  = 0;
+    forever begin
+      @(negedge clk_core);
+      if (frame_sent) sent_events++;
+      if (frame_cut) cut_events++;
     end
   end
 
@@ -243,7 +263,18 @@ module tb_tool_tx;
     line.delete();
     ready_low_cycles  = 0;
     writes_while_held = 0;
+    starts_written    = 0;
+    sent_events       = 0;
+    cut_events        = 0;
   endtask
+
+  // good frames on the line, and frames ended with tx_er
+  function automatic int count_outcomes(outcome_list_t outcomes, string prefix);
+    int count;
+    count = 0;
+    foreach (outcomes[i]) if (outcomes[i].substr(0, prefix.len() - 1) == prefix) count++;
+    return count;
+  endfunction
 
   // frames of one length each, then back to back
   task automatic test_lengths();
@@ -266,6 +297,8 @@ module tb_tool_tx;
     check(same_outcomes(wire_outcomes(), want, "lengths"), "frames of 5 to 70 bytes and long frames");
     check(shortest_gap >= 12, $sformatf("interframe gap at least 12 bytes, shortest %0d", shortest_gap));
     check(stray_errors == 0, "no tx_er outside a frame");
+    check(sent_events == want.size() && cut_events == 0,
+          $sformatf("lengths: %0d frames counted sent of %0d, %0d cut", sent_events, want.size(), cut_events));
   endtask
 
   // latency from the first word accepted to tx_en on the pins, which the plan
@@ -312,6 +345,8 @@ module tb_tool_tx;
     check(shortest_gap == 12 && longest_gap == 12,
           $sformatf("%s: gaps of %0d to %0d bytes", name, shortest_gap, longest_gap));
     check(ready_low_cycles > 0, {name, ": fifo filled"});
+    check(sent_events == 300 && cut_events == 0,
+          $sformatf("%s: %0d frames counted sent, %0d cut", name, sent_events, cut_events));
     tx_period   = TX_PERIOD;
     core_period = CORE_PERIOD;
   endtask
@@ -335,6 +370,7 @@ module tb_tool_tx;
     want.push_back(frame_text(after));
     check(same_outcomes(wire_outcomes(), want, "error word"), "error word ends the frame with tx_er");
     check(error_symbols == 1, $sformatf("error word: %0d tx_er cycles", error_symbols));
+    check(sent_events == 1 && cut_events == 0, "error word: the aborted frame is not counted sent or cut");
   endtask
 
   task automatic test_underrun();
@@ -358,6 +394,7 @@ module tb_tool_tx;
     want.push_back(frame_text(after));
     check(same_outcomes(wire_outcomes(), want, "underrun"), "empty fifo mid-frame ends it with tx_er");
     check(error_symbols == 1, $sformatf("underrun: %0d tx_er cycles", error_symbols));
+    check(sent_events == 1 && cut_events == 0, "underrun: the aborted frame is not counted sent or cut");
   endtask
 
   // transmit resets in mid-frame: tx_hold, the core reset alone, the transmit
@@ -405,6 +442,78 @@ module tb_tool_tx;
     check(ready_seen_low, {which, ": word_ready low while held"});
     check(ready_delay < 1000, $sformatf("%s: word_ready back %0d cycles after release", which, ready_delay));
     check(writes_while_held == 0, {which, ": nothing written while held"});
+    // a core reset clears the counters, so only a transmit reset counts its cut
+    // frame; rst_tx never comes alone outside this bench
+    if (which != "rst_tx")
+      check(sent_events == 1 && cut_events == (which == "tx_hold" ? 1 : 0),
+            $sformatf("%s: %0d frames counted sent, %0d cut", which, sent_events, cut_events));
+  endtask
+
+  // transmit reset with short frames whole in the fifo behind a long one: each
+  // is lost with the fifo and counted cut
+  task automatic test_reset_queued();
+    frame_bytes_t  after;
+    outcome_list_t got;
+    outcome_list_t want;
+    start_capture();
+    after = make_frame(80);
+    push_words(expected_words(make_frame(1200), 1'b1, 0));
+    for (int i = 0; i < 5; i++) push_words(expected_words(make_frame(64 + i), 1'b1, 0));
+    wait (source.size() == 0);
+    #(2 * 1000 * 1000);
+    @(posedge clk_core);
+    #1;
+    tx_hold = 1'b1;
+    push_words(expected_words(after, 1'b1, 0));
+    repeat (200) @(posedge clk_core);
+    check(cut_events == 6 && sent_events == 0,
+          $sformatf("queued frames: %0d counted cut while held, %0d sent", cut_events, sent_events));
+    #1;
+    tx_hold = 1'b0;
+    drain();
+    got = wire_outcomes();
+    want.push_back(got.size() != 0 && got[0].substr(0, 6) == "aborted" ? got[0] : "aborted");
+    want.push_back(frame_text(after));
+    check(same_outcomes(got, want, "queued frames"), "queued frames: the long one cut, the queued ones gone");
+    check(cut_events == 6 && sent_events == 1,
+          $sformatf("queued frames: %0d counted cut, %0d sent", cut_events, sent_events));
+  endtask
+
+  // transmit resets at each core cycle of a short frame's time on the line: each
+  // frame written is counted exactly once, sent when it left whole, else cut
+  task automatic test_reset_sweep();
+    int mismatches;
+    int lost_total;
+    mismatches = 0;
+    lost_total = 0;
+    for (int i = 0; i < 64; i++) begin
+      outcome_list_t got;
+      int            good;
+      int            aborted;
+      start_capture();
+      for (int frame = 0; frame < 12; frame++) push_words(expected_words(make_frame(64 + frame % 5), 1'b1, 0));
+      #(2 * 1000 * 1000);
+      repeat (i + 1) @(posedge clk_core);
+      #1;
+      tx_hold = 1'b1;
+      repeat (20 + i % 7) @(posedge clk_core);
+      #1;
+      tx_hold = 1'b0;
+      drain();
+      got     = wire_outcomes();
+      good    = count_outcomes(got, "good");
+      aborted = count_outcomes(got, "aborted");
+      lost_total += cut_events;
+      if (good != sent_events || starts_written != sent_events + cut_events || aborted > cut_events
+          || good + cut_events != 12) begin
+        mismatches++;
+        if (mismatches < 4)
+          $display("  sweep %0d: %0d written, %0d good and %0d aborted on the line, %0d counted sent, %0d cut",
+                   i, starts_written, good, aborted, sent_events, cut_events);
+      end
+    end
+    check(mismatches == 0, $sformatf("reset sweep: %0d of 64 resets miscounted", mismatches));
+    check(lost_total > 64, $sformatf("reset sweep: %0d frames lost in all, more than one per reset", lost_total));
   endtask
 
   // link monitor input: tool port receive pins with in-band status while idle
@@ -557,6 +666,8 @@ module tb_tool_tx;
     test_reset("rst_core");
     test_reset("rst_tx");
     test_reset("board reset");
+    test_reset_queued();
+    test_reset_sweep();
 
     $display("tool_tx_port: %0d passed, %0d failed", passed, failed);
     $finish;

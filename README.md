@@ -47,7 +47,7 @@ are not eased.
 | CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 9 of 9 stages, 10.5 min with four place-and-route runs beside it | acd3675 |
 | Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | acd3675 |
 | Unit testbenches | met | lane 9,335, MAC 214, egress 96, control 3,501, table 13 tests, 0 failed | acd3675 |
-| Top-level short set against the model | open | 19 of 20 pass; tx_reset fails (known issue 1) | acd3675 |
+| Top-level short set against the model | met | 20 of 20 pass | TXFIX |
 | Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | acd3675 |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
 | Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | 3 ms full-load run: 35,712 frames in, all probed, 0 lost, runs/full-load-sim.md | e88d9db |
@@ -58,8 +58,8 @@ are not eased.
 | Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | acd3675 |
 | Every clock crossing bounded in the routed delays | FULLRUN_CROSS | | 7f7988c |
 | Testbench line coverage at least 90 % | met | 94.5 % of 1,356 rtl/ lines over the short and full sets (`tb/top/run --coverage`) | e88d9db |
-| Smoke test on the synthesized netlist | open | not built at full size (known issue 12) | |
-| Four-state run after reset (Icarus) | open | not built (known issue 12) | |
+| Smoke test on the synthesized netlist | open | not built at full size (known issue 11) | |
+| Four-state run after reset (Icarus) | open | not built (known issue 11) | |
 | Bitstream packs | FULLRUN_BIT | | 7f7988c |
 | Murphi models (`make model`) | MURPHI_STATE | | |
 
@@ -69,53 +69,57 @@ are not eased.
 Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there.
 
-1. The top-level test tx_reset fails. Frames already whole in the transmit FIFO when a
-   transmit reset starts are discarded without a count. CNT_TX_CUT counts only the frame
-   on the wire and one being handed over, so "every drop is counted" is not met for that
-   case.
-2. A lane reset counts a forwarded frame still owed to one tool port as CNT_RESET_DROP,
+1. A lane reset counts a forwarded frame still owed to one tool port as CNT_RESET_DROP,
    so that frame is counted as forwarded and as a reset drop (review row CR-7).
-3. After a tap clock loss the lane skips words until the next START, so an error word
+2. After a tap clock loss the lane skips words until the next START, so an error word
    written before the first good frame after the clock's return is not counted (review
    row CR-8).
-4. Frames that arrive at a disabled or held lane are neither received nor counted.
-5. A lane has one req_bytes bus for both tool ports. When its two readers want
+3. Frames that arrive at a disabled or held lane are neither received nor counted.
+4. A lane has one req_bytes bus for both tool ports. When its two readers want
    different frames they take turns, so an idle port can wait about ten cycles, and with
    both ports busy no bound on the turn-taking has been proven.
-6. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
+5. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
    into one tool port). The loss comes after the duplicate check and is counted
    CNT_BUFFER_FULL, and a mirrored frame lost this way is lost on both ports.
-7. If the table accepts no probe for more than about 10.7 us (16 signatures waiting), a
+6. If the table accepts no probe for more than about 10.7 us (16 signatures waiting), a
    lane counts the next good frame CNT_RX_GOOD and CNT_BUFFER_FULL without probing it. A
    table clear takes 5.5 us, so this needs a stall that the design does not make.
-8. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
+7. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
    than one core cycle after the first, and one between W - 1 and W us can miss.
-9. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
+8. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
    SCLK_CENTERED mode, taken as 25 ps a tap), the data sheet's setup and hold for centered
    DDR inputs and the PHY's RGMII figures. None of them is in the Trellis timing data.
-10. Each table bank takes 1,889 LUTs against the estimate of about 1,250, and router2
+9. Each table bank takes 1,889 LUTs against the estimate of about 1,250, and router2
    misses the bank's out-of-context target on every seed.
-11. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
+10. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
    request window, so a write cannot see ST_IN_RESET from a soft reset. The top-level
    bench tests ST_IN_RESET with a reset forced by PLL lock loss. A request that lands in
    the last one to three cycles of a core reset answers ST_TIMEOUT.
-12. The gate-level smoke test and the four-state run are not built. Icarus does not
+11. The gate-level smoke test and the four-state run are not built. Icarus does not
    parse the RTL's assignment patterns, and it had not finished elaborating the full
    synthesized netlist after 21 minutes.
-13. The tool-port link monitor needs RGMII in-band status from the tool PHY. A PHY that
+12. The tool-port link monitor needs RGMII in-band status from the tool PHY. A PHY that
    does not send it leaves the port down, and every frame is refused as CNT_PORT_DOWN.
-14. The egress trusts each burst to be exactly as long as its request. A lane that sent
+13. The egress trusts each burst to be exactly as long as its request. A lane that sent
    a shorter or longer burst would block the port or corrupt its space count; nothing
    checks for it in the design.
-15. When a tap clock stops within about the last 8 bytes of a frame, the frame can
+14. When a tap clock stops within about the last 8 bytes of a frame, the frame can
    vanish without a count, because those bytes are still in the receive pipeline.
-16. CNT_FIFO_OVERRUN cannot be reached from the pins at any legal load; it is kept as a
+15. CNT_FIFO_OVERRUN cannot be reached from the pins at any legal load; it is kept as a
    check and tested only in the receive MAC testbench.
-17. The model's unit tests and the specification were written from the same text, so a
+16. The model's unit tests and the specification were written from the same text, so a
    misreading common to both would go unseen. The catalogue CRC check value and the
    literal frames limit this.
-18. The table's carry chains rely on the Yosys and Trellis CCU2C model; abc9 once
+17. The table's carry chains rely on the Yosys and Trellis CCU2C model; abc9 once
    mis-mapped a chain that ended in the lower half of a CCU2C, and the full-table
    synthesis prints an abc9 warning about internal fanout on one carry. The bank netlist
    is simulated out of context; the full-table netlist is not.
 
+18. A frame that the transmit MAC itself aborts (an error word or an empty FIFO in
+   mid-frame) counts neither CNT_TX_FRAMES nor CNT_TX_CUT. The queue never produces
+   such a frame, and the counter map has no cause for it.
+19. The transmit-reset cut count waits four core cycles for the synchronizers to
+   settle before counting. That margin is reasoned, not shown: simulation has no
+   metastability, and the unit bench passes without it. A tx_hold pulse of a single
+   core cycle could also be missed by the FIFO reset handshake; register writes cannot
+   make such a pulse.
