@@ -47,7 +47,7 @@ are not eased.
 | CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 9 of 9 stages, 10.5 min with four place-and-route runs beside it | acd3675 |
 | Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | acd3675 |
 | Unit testbenches | met | lane 9,335, MAC 214, egress 96, control 3,501, table 13 tests, 0 failed | acd3675 |
-| Top-level short set against the model | met | 20 of 20 pass | TXFIX |
+| Top-level short set against the model | met | 20 of 20 pass | 36123b7 |
 | Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | acd3675 |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
 | Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | 3 ms full-load run: 35,712 frames in, all probed, 0 lost, runs/full-load-sim.md | e88d9db |
