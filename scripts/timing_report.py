@@ -45,12 +45,8 @@ def read_run(folder):
     run["errors"] = [line for line in log.splitlines() if line.startswith("ERROR")]
 
     if not report_file.is_file():
-        # nextpnr failed before it could write the report
-        run["clocks"] = {}
-        run["utilization"] = {}
-        run["crossings"] = []
-        run["routed"] = False
-        return run
+        # nextpnr stops on failed timing before it writes the report, so read the log
+        return read_log(run, log)
     report = json.loads(report_file.read_text())
     for key in ("fmax", "utilization", "critical_paths"):
         if key not in report:
@@ -71,6 +67,35 @@ def read_run(folder):
             raise ReportError(f"{report_file}: crossing into unknown clock {end}")
         crossings.append((clock_name(start), clock_name(end), delay, 1000.0 / target[1]))
     run["crossings"] = crossings
+    return run
+
+
+def read_log(run, log):
+    run["routed"] = bool(re.search(r"Routing complete|Router1 time", log))
+    # the last report in the log is the routed one
+    clocks = {}
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz "
+                             r"\((?:PASS|FAIL) at ([\d.]+) MHz\)", log):
+        clocks[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(3)))
+    if not clocks:
+        raise ReportError(f"{run['folder']}: no report.json and no clock figures in the log")
+    run["clocks"] = clocks
+    run["utilization"] = {}
+    for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", log):
+        run["utilization"][match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    crossings = {}
+    pattern = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)':"
+                         r".*?Info: ([\d.]+) ns logic, ([\d.]+) ns routing", re.S)
+    for match in pattern.finditer(log):
+        start, end = match.group(1), match.group(2)
+        if "<async>" in (start, end):
+            continue
+        target = clocks.get(clock_name(end))
+        if target is None:
+            raise ReportError(f"{run['folder']}: crossing into unknown clock {end}")
+        delay = float(match.group(3)) + float(match.group(4))
+        crossings[(clock_name(start), clock_name(end))] = (delay, 1000.0 / target[1])
+    run["crossings"] = [(a, b, d, p) for (a, b), (d, p) in crossings.items()]
     return run
 
 
