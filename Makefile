@@ -16,7 +16,7 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
 
-.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds bitstream full model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full model mutate clean
 
 all: ci
 
@@ -35,6 +35,8 @@ selftest:
 	python3 scripts/check_pack.py tests/cases/pack/good.log tests/cases/pack/synth_ok.log
 	python3 scripts/check_fails.py pack -- python3 scripts/check_pack.py tests/cases/pack/no_block_ram.log tests/cases/pack/synth_ok.log
 	python3 scripts/check_fails.py pack -- python3 scripts/check_pack.py tests/cases/pack/good.log tests/cases/pack/synth_latch.log
+	python3 scripts/check_delays.py tests/cases/config/centered.config
+	python3 scripts/check_fails.py delays -- python3 scripts/check_delays.py tests/cases/config/no_delay.config
 	python3 scripts/check_fails.py known-failures -- python3 scripts/known_failures.py -- printf 'FAIL smoke\n'
 
 lint:
@@ -66,13 +68,18 @@ pnr: $(BUILD)/synth/jolof.json $(LPF)
 
 seeds: $(BUILD)/synth/jolof.json $(LPF)
 	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $< $(LPF) & done; wait
-	python3 scripts/timing_report.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) --committed $(SEED)
 
-bitstream: pnr
+timing:
+	python3 scripts/timing_report.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) --committed $(SEED) --out $(BUILD)/pnr/timing.txt
+
+bitstream:
+	python3 scripts/check_delays.py $(BUILD)/pnr/seed$(SEED)/jolof.config
 	$(ECPPACK) --compress $(BUILD)/pnr/seed$(SEED)/jolof.config $(BUILD)/pnr/seed$(SEED)/jolof.bit
 
+# the bitstream is packed whatever the timing, and the timing verdict comes last
 full: synth seeds
-	$(ECPPACK) --compress $(BUILD)/pnr/seed$(SEED)/jolof.config $(BUILD)/pnr/seed$(SEED)/jolof.bit
+	$(MAKE) bitstream
+	$(MAKE) timing
 
 # protocol models, outside ci
 model:

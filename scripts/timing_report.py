@@ -59,7 +59,7 @@ def read_run(folder):
     crossings = []
     for path in report["critical_paths"]:
         start, end = path["from"], path["to"]
-        if start == end or "<async>" in (start, end):
+        if clock_name(start) == clock_name(end) or "<async>" in (start, end):
             continue
         delay = sum(step["delay"] for step in path["path"])
         target = run["clocks"].get(clock_name(end))
