@@ -4,7 +4,7 @@ Commit 7f7988c, `make full` from the committed sources: Yosys 0.69 `synth_ecp5
 -nowidelut`, then nextpnr-ecp5 0.11.1 `--85k --package CABGA381 --speed 8 --placer static
 --router router1` against constraints/jolof.lpf on seeds 1 (the committed seed), 11, 23
 and 37 side by side, with no allow-fail or allow-unconstrained option. Synthesis took
-about 16 minutes with other jobs on the machine.
+about 19 minutes with other jobs on the machine.
 
 Seed 23 finished after 79.7 minutes (placement 7.8 minutes, routing 64.2 minutes). When
 this record was written, 85 minutes in, seeds 1, 11 and 37 were still routing with
