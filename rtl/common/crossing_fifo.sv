@@ -24,26 +24,36 @@ module crossing_fifo #(
   endfunction
 
   // write side
+  // the incremented pointer, its gray code and both full compares are ready a
+  // cycle ahead, so the write enable only selects between registered values
   logic [PTR_BITS-1:0] wr_bin;
   logic [PTR_BITS-1:0] wr_gray;
+  logic [PTR_BITS-1:0] wr_bin_plus;
+  logic [PTR_BITS-1:0] wr_gray_plus;
   logic [PTR_BITS-1:0] wr_bin_next;
-  logic [PTR_BITS-1:0] wr_gray_next;
+  logic [PTR_BITS-1:0] wr_bin_plus_next;
   logic [PTR_BITS-1:0] rd_gray_sync;
+  logic [PTR_BITS-1:0] full_gray;
   logic                write;
 
-  assign write        = wr_en && !wr_full && !wr_reset;
-  assign wr_bin_next  = wr_bin + PTR_BITS'(write);
-  assign wr_gray_next = to_gray(wr_bin_next);
+  assign write            = wr_en && !wr_full && !wr_reset;
+  assign wr_bin_next      = write ? wr_bin_plus : wr_bin;
+  assign wr_bin_plus_next = write ? wr_bin_plus + PTR_BITS'(1) : wr_bin_plus;
+  assign full_gray        = {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
 
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-      wr_full <= 1'b0;
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      wr_bin_plus  <= PTR_BITS'(1);
+      wr_gray_plus <= to_gray(PTR_BITS'(1));
+      wr_full      <= 1'b0;
     end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= wr_gray_next;
-      wr_full <= wr_gray_next == {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
+      wr_bin       <= wr_bin_next;
+      wr_gray      <= write ? wr_gray_plus : wr_gray;
+      wr_bin_plus  <= wr_bin_plus_next;
+      wr_gray_plus <= to_gray(wr_bin_plus_next);
+      wr_full      <= write ? wr_gray_plus == full_gray : wr_gray == full_gray;
     end
   end
 
