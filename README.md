@@ -54,71 +54,82 @@ are not eased.
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 410.8 ns at full load; equal start on both ports in latency_mirror | e88d9db |
 | Signature loop out of context, a third above 93.75 MHz | met | 187.6 to 195.5 MHz against 125 MHz, runs/ooc-lane.md | d639cb9 |
 | Table bank loop out of context, a third above 93.75 MHz | met with router1 | 147.5 to 148.7 MHz against 125 MHz; router2 misses (101.5 to 119.3), runs/ooc-table.md | 34a3a93 |
-| Every clock met at full size, hold too, committed seed and one of three others | FULLRUN_STATE | FULLRUN_FIGURE | 7f7988c |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | acd3675 |
-| Every clock crossing bounded in the routed delays | FULLRUN_CROSS | | 7f7988c |
+| Every clock met at full size, hold too, committed seed and one of three others | open | seed 23: clk_core 55.96 of 93.75 MHz, tap_rxc[2], [4], [5], [7] at 106 to 119 of 125 MHz, clk_tx and the rest met, no hold violation; seeds 1, 11 and 37 did not finish routing (runs/full-7f7988c.md) | 7f7988c |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 7f7988c |
+| Every clock crossing bounded in the routed delays | met on seed 23 | 21 crossing pairs, worst 3.51 ns against an 8 ns destination period | 7f7988c |
+| Utilization at full size | recorded | 44,108 of 83,640 LUT slices, 32,371 flip-flops, 125 of 208 block RAMs, 11 global clocks, no multipliers | 7f7988c |
 | Testbench line coverage at least 90 % | met | 94.5 % of 1,356 rtl/ lines over the short and full sets (`tb/top/run --coverage`) | e88d9db |
-| Smoke test on the synthesized netlist | open | not built at full size (known issue 11) | |
-| Four-state run after reset (Icarus) | open | not built (known issue 11) | |
-| Bitstream packs | FULLRUN_BIT | | 7f7988c |
+| Smoke test on the synthesized netlist | open | not built at full size (known issue 12) | |
+| Four-state run after reset (Icarus) | open | not built (known issue 12) | |
+| Bitstream packs | met on seed 23 | ecppack packed the routed configuration; 40 receive inputs at 39 delay taps read back | 7f7988c |
 | Murphi models (`make model`) | MURPHI_STATE | | |
 
 
 ## Known issues
 
 Each entry gives the reason. A failing test stays in the suite and is listed in
-tests/known_failures.csv, which CI accepts only for the tests named there.
+tests/known_failures.csv, which CI accepts only for the tests named there; the list is
+empty now.
 
-1. A lane reset counts a forwarded frame still owed to one tool port as CNT_RESET_DROP,
+1. Timing is not met at full size (runs/full-7f7988c.md, one attempt so far). The core
+   clock reaches 55.96 of 93.75 MHz: its worst path runs from a lane's probe register
+   through the table scheduler's round-robin choice and sweep preemption, about 25 LUT
+   levels across the die. Four receive clocks reach 106 to 119 of 125 MHz on the
+   crossing FIFO's full-flag logic; that logic was restructured after the run (7c955af)
+   and has not been placed and routed since. No region constraints are applied yet, so
+   the lanes of taps 4 to 7 sit across the die from their pins. One seed of four
+   finished routing, in 80 minutes; the committed seed had not.
+
+2. A lane reset counts a forwarded frame still owed to one tool port as CNT_RESET_DROP,
    so that frame is counted as forwarded and as a reset drop (review row CR-7).
-2. After a tap clock loss the lane skips words until the next START, so an error word
+3. After a tap clock loss the lane skips words until the next START, so an error word
    written before the first good frame after the clock's return is not counted (review
    row CR-8).
-3. Frames that arrive at a disabled or held lane are neither received nor counted.
-4. A lane has one req_bytes bus for both tool ports. When its two readers want
+4. Frames that arrive at a disabled or held lane are neither received nor counted.
+5. A lane has one req_bytes bus for both tool ports. When its two readers want
    different frames they take turns, so an idle port can wait about ten cycles, and with
    both ports busy no bound on the turn-taking has been proven.
-5. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
+6. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
    into one tool port). The loss comes after the duplicate check and is counted
    CNT_BUFFER_FULL, and a mirrored frame lost this way is lost on both ports.
-6. If the table accepts no probe for more than about 10.7 us (16 signatures waiting), a
+7. If the table accepts no probe for more than about 10.7 us (16 signatures waiting), a
    lane counts the next good frame CNT_RX_GOOD and CNT_BUFFER_FULL without probing it. A
    table clear takes 5.5 us, so this needs a stall that the design does not make.
-7. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
+8. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
    than one core cycle after the first, and one between W - 1 and W us can miss.
-8. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
+9. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
    SCLK_CENTERED mode, taken as 25 ps a tap), the data sheet's setup and hold for centered
    DDR inputs and the PHY's RGMII figures. None of them is in the Trellis timing data.
-9. Each table bank takes 1,889 LUTs against the estimate of about 1,250, and router2
+10. Each table bank takes 1,889 LUTs against the estimate of about 1,250, and router2
    misses the bank's out-of-context target on every seed.
-10. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
+11. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
    request window, so a write cannot see ST_IN_RESET from a soft reset. The top-level
    bench tests ST_IN_RESET with a reset forced by PLL lock loss. A request that lands in
    the last one to three cycles of a core reset answers ST_TIMEOUT.
-11. The gate-level smoke test and the four-state run are not built. Icarus does not
+12. The gate-level smoke test and the four-state run are not built. Icarus does not
    parse the RTL's assignment patterns, and it had not finished elaborating the full
    synthesized netlist after 21 minutes.
-12. The tool-port link monitor needs RGMII in-band status from the tool PHY. A PHY that
+13. The tool-port link monitor needs RGMII in-band status from the tool PHY. A PHY that
    does not send it leaves the port down, and every frame is refused as CNT_PORT_DOWN.
-13. The egress trusts each burst to be exactly as long as its request. A lane that sent
+14. The egress trusts each burst to be exactly as long as its request. A lane that sent
    a shorter or longer burst would block the port or corrupt its space count; nothing
    checks for it in the design.
-14. When a tap clock stops within about the last 8 bytes of a frame, the frame can
+15. When a tap clock stops within about the last 8 bytes of a frame, the frame can
    vanish without a count, because those bytes are still in the receive pipeline.
-15. CNT_FIFO_OVERRUN cannot be reached from the pins at any legal load; it is kept as a
+16. CNT_FIFO_OVERRUN cannot be reached from the pins at any legal load; it is kept as a
    check and tested only in the receive MAC testbench.
-16. The model's unit tests and the specification were written from the same text, so a
+17. The model's unit tests and the specification were written from the same text, so a
    misreading common to both would go unseen. The catalogue CRC check value and the
    literal frames limit this.
-17. The table's carry chains rely on the Yosys and Trellis CCU2C model; abc9 once
+18. The table's carry chains rely on the Yosys and Trellis CCU2C model; abc9 once
    mis-mapped a chain that ended in the lower half of a CCU2C, and the full-table
    synthesis prints an abc9 warning about internal fanout on one carry. The bank netlist
    is simulated out of context; the full-table netlist is not.
 
-18. A frame that the transmit MAC itself aborts (an error word or an empty FIFO in
+19. A frame that the transmit MAC itself aborts (an error word or an empty FIFO in
    mid-frame) counts neither CNT_TX_FRAMES nor CNT_TX_CUT. The queue never produces
    such a frame, and the counter map has no cause for it.
-19. The transmit-reset cut count waits four core cycles for the synchronizers to
+20. The transmit-reset cut count waits four core cycles for the synchronizers to
    settle before counting. That margin is reasoned, not shown: simulation has no
    metastability, and the unit bench passes without it. A tx_hold pulse of a single
    core cycle could also be missed by the FIFO reset handshake; register writes cannot
