@@ -82,7 +82,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - The written bucket is held one cycle past its write (H1, H2) and forwarded, so
        distances 1, 2 and 3, including the read on the writing edge, take the newest
        source.
-     - Table bank testbench at every distance from 1 to 6 with a memory model that returns random data on the writing edge, and top-level copies, passing. The Murphi model of the bank pipeline is listed in Protocol models.
+     - Table bank testbench at every distance from 1 to 6 with a memory model that returns random data on the writing edge, and top-level copies, passing. The Murphi bank-pipeline model passes, and its variant without H2 gives a counterexample (Protocol models).
    * - DR-7
      - A way retired at age 2^15 was rewritten rather than cleared, so it was retired
        and counted again on every 8.192 ms pass and an idle table's retirement count

@@ -62,7 +62,7 @@ are not eased.
 | Smoke test on the synthesized netlist | open | not built at full size (known issue 12) | |
 | Four-state run after reset (Icarus) | open | not built (known issue 12) | |
 | Bitstream packs | met on seed 23 | ecppack packed the routed configuration; 40 receive inputs at 39 delay taps read back | 7f7988c |
-| Murphi models (`make model`) | MURPHI_STATE | | |
+| Murphi models (`make model`) | met | 13 of 13 checks in 8 min: both models pass, and each of 8 one-rule variants gives its counterexample (doc/protocol_models.rst) | f3e89a8 |
 
 
 ## Known issues
@@ -134,3 +134,12 @@ empty now.
    metastability, and the unit bench passes without it. A tx_hold pulse of a single
    core cycle could also be missed by the FIFO reset handshake; register writes cannot
    make such a pulse.
+21. The Murphi models are cut down to the smallest colliding size (one bank of two
+   buckets and two ways with saturating ages, and frames without lengths or cycle
+   timing); doc/protocol_models.rst lists what each leaves out. The largest run takes
+   183 s of its 300 s limit, so it may time out on a busy machine.
+22. The message model found that a lane's buffer reset must also wait until the
+   arbiters' registered copy of its requests has fallen. The lane meets this with a
+   drain of at least four cycles, but the specification does not yet state the rule,
+   and the counterexamples of the models are described as test cases but not yet
+   written as testbench cases.
