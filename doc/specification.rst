@@ -715,8 +715,27 @@ on one return path, at most one per cycle. Sweep and clear ops return no result.
 The table counts CNT_PROBES per accepted probe, CNT_LIVE_EVICT or CNT_EXPIRED_EVICT per
 miss by its eviction cause, and CNT_RETIRED per retired way.
 
-The bank pipeline and the lane, scheduler, arbiter and queue messages are model-checked
-before their RTL. What the models cover and leave out is given in Protocol models.
+The bank pipeline and the lane, scheduler, arbiter and queue messages are model-checked.
+What the models cover and leave out is given in Protocol models. The models depend on
+these rules, which the design must keep:
+
+- R, H1 and H2 each hold a valid flag, the bucket index and the whole new bucket for
+  every kind of op, sweep and clear included. A cycle with no op loads R invalid.
+- An op uses one value of the time base for its age tests and for the stamp it writes.
+- A read and a write of one address on one edge leave the whole bucket read undefined,
+  not only the ways written.
+- A clear op enters the pipeline behind any op already issued, never beside it on the
+  write port.
+- A probe held back for a sweep op is accepted in the next cycle.
+- A lane's sequence number is not reset by a soft reset, and the limit of 15
+  outstanding probes includes stale ones. The number of stale results is taken in the
+  cycle that lane_hold rises, and results that return during the drain are dropped.
+- A lane resets its buffer only after every accepted burst has ended and the arbiters'
+  registered copy of its requests has fallen, so that no grant reaches an emptied lane.
+  The arbiter sees requests through two registers, so the lane drains for at least
+  four cycles.
+- A queue whose frame is cut while its burst is still arriving stays busy until the END
+  word, then releases its reservation.
 
 Rates, depths and latency
 -------------------------
