@@ -46,7 +46,7 @@ are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 9 of 9 stages, 10.5 min with four place-and-route runs beside it | acd3675 |
+| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 9 of 9 stages in about 10 min, with place-and-route runs beside it | 8e408fb |
 | Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | acd3675 |
 | Unit testbenches | met | lane 9,335, MAC 214, egress 96, control 3,501, table 13 tests, 0 failed | acd3675 |
 | Top-level short set against the model | met | 20 of 20 pass | 36123b7 |
@@ -56,9 +56,9 @@ are not eased.
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 410.8 ns at full load; equal start on both ports in latency_mirror | e88d9db |
 | Signature loop out of context, a third above 93.75 MHz | met | 187.6 to 195.5 MHz against 125 MHz, runs/ooc-lane.md | d639cb9 |
 | Table bank loop out of context, a third above 93.75 MHz | met with router1 | 147.5 to 148.7 MHz against 125 MHz; router2 misses (101.5 to 119.3), runs/ooc-table.md | 34a3a93 |
-| Every clock met at full size, hold too, committed seed and one of three others | open | seed 23: clk_core 55.96 of 93.75 MHz, tap_rxc[2], [4], [5], [7] at 106 to 119 of 125 MHz, clk_tx and the rest met, no hold violation; seeds 1, 11 and 37 did not finish routing (runs/full-7f7988c.md) | 7f7988c |
+| Every clock met at full size, hold too, committed seed and one of three others | open | seeds 23 and 11: clk_core 55.96 and 56.08 of 93.75 MHz, three or four receive clocks at 98 to 119 of 125 MHz, clk_tx and the rest met, no hold violation; seeds 1 (committed) and 37 did not finish routing (runs/full-7f7988c.md) | 7f7988c |
 | Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 7f7988c |
-| Every clock crossing bounded in the routed delays | met on seed 23 | 21 crossing pairs, worst 3.51 ns against an 8 ns destination period | 7f7988c |
+| Every clock crossing bounded in the routed delays | met on seeds 23 and 11 | 21 crossing pairs, worst 3.51 ns against an 8 ns destination period | 7f7988c |
 | Utilization at full size | recorded | 44,108 of 83,640 LUT slices, 32,371 flip-flops, 125 of 208 block RAMs, 11 global clocks, no multipliers | 7f7988c |
 | Testbench line coverage at least 90 % | met | 94.5 % of 1,356 rtl/ lines over the short and full sets (`tb/top/run --coverage`) | e88d9db |
 | Smoke test on the synthesized netlist | open | not built at full size (known issue 12) | |
@@ -79,8 +79,8 @@ empty now.
    levels across the die. Four receive clocks reach 106 to 119 of 125 MHz on the
    crossing FIFO's full-flag logic; that logic was restructured after the run (7c955af)
    and has not been placed and routed since. No region constraints are applied yet, so
-   the lanes of taps 4 to 7 sit across the die from their pins. One seed of four
-   finished routing, in 80 minutes; the committed seed had not.
+   the lanes of taps 4 to 7 sit across the die from their pins. Two seeds of four
+   finished routing, in 80 and 105 minutes; the committed seed had not after 106.
 
 2. A lane reset counts a forwarded frame still owed to one tool port as CNT_RESET_DROP,
    so that frame is counted as forwarded and as a reset drop (review row CR-7).

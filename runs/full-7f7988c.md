@@ -6,30 +6,31 @@ Commit 7f7988c, `make full` from the committed sources: Yosys 0.69 `synth_ecp5
 and 37 side by side, with no allow-fail or allow-unconstrained option. Synthesis took
 about 19 minutes with other jobs on the machine.
 
-Seed 23 finished after 79.7 minutes (placement 7.8 minutes, routing 64.2 minutes). When
-this record was written, 85 minutes in, seeds 1, 11 and 37 were still routing with
-56,776, 13,147 and 28,824 arcs left; they were stopped unfinished, so this run reports one
-seed, not the four that sign-off needs.
+Seed 23 finished after 79.7 minutes (placement 7.8 minutes, routing 64.2 minutes) and
+seed 11 after 105.0 minutes (placement 8.8, routing 88.7). After 106 minutes seeds 1 and
+37 were still routing with 41,803 and 18,239 arcs left; they were stopped unfinished, so
+this run reports two seeds, not the four that sign-off needs, and not the committed
+seed.
 
 ## Result
 
-Timing is not met. The core clock reaches 56 MHz of 93.75, and four of the eight
-receive clocks miss 125 MHz. No hold violation is reported, and every clock crossing is
-routed well inside one period of its destination clock.
+Timing is not met on either finished seed. The core clock reaches 56 MHz of 93.75, and
+three or four of the eight receive clocks miss 125 MHz. No hold violation is reported,
+and every clock crossing is routed well inside one period of its destination clock.
 
-| Clock | Target (MHz) | Seed 23 (MHz) | State |
+| Clock | Target (MHz) | Seed 23 (MHz) | Seed 11 (MHz) |
 |---|---|---|---|
-| clk_core | 93.75 | 55.96 | missed |
-| clk_tx | 125 | 133.89 | met |
-| qspi_sck | 25 | 100.26 | met |
-| tap_rxc[0] | 125 | 141.80 | met |
-| tap_rxc[1] | 125 | 141.42 | met |
-| tap_rxc[2] | 125 | 111.89 | missed |
-| tap_rxc[3] | 125 | 136.04 | met |
-| tap_rxc[4] | 125 | 105.99 | missed |
-| tap_rxc[5] | 125 | 119.15 | missed |
-| tap_rxc[6] | 125 | 140.15 | met |
-| tap_rxc[7] | 125 | 107.37 | missed |
+| clk_core | 93.75 | 55.96 | 56.08 |
+| clk_tx | 125 | 133.89 | 142.45 |
+| qspi_sck | 25 | 100.26 | 100.14 |
+| tap_rxc[0] | 125 | 141.80 | 149.81 |
+| tap_rxc[1] | 125 | 141.42 | 146.67 |
+| tap_rxc[2] | 125 | 111.89 | 98.22 |
+| tap_rxc[3] | 125 | 136.04 | 130.62 |
+| tap_rxc[4] | 125 | 105.99 | 109.64 |
+| tap_rxc[5] | 125 | 119.15 | 131.29 |
+| tap_rxc[6] | 125 | 140.15 | 144.49 |
+| tap_rxc[7] | 125 | 107.37 | 109.63 |
 
 | Resource | Used | Of |
 |---|---|---|
@@ -42,15 +43,16 @@ routed well inside one period of its destination clock.
 | IOLOGIC (IDDRX1F, ODDRX1F with DELAYG) | 52 | 224 |
 | MULT18X18D | 0 | 156 |
 
-The 21 crossing paths between clocks of different frequency run from 0.92 to 3.51 ns
-(clk_core into tap_rxc[7], against 8 ns); scripts/timing_report.py lists each. The
+The 21 crossing paths between clocks of different frequency run from 0.92 to 3.51 ns on
+seed 23 (clk_core into tap_rxc[7], against 8 ns) and at most 3.38 ns on seed 11; scripts/timing_report.py lists each. The
 packed configuration sets DEL_VALUE 39 (SCLK_CENTERED) on all 40 receive inputs, read back
 by scripts/check_delays.py, and ecppack packed it into a bitstream of 1.3 MB, which is
 not kept.
 
 ## Worst paths and their cause
 
-The core clock's worst path, 17.87 ns with 0.18 ns a LUT and 1.75 ns for the longest
+Both seeds end on the same core path (17.83 ns on seed 11, from tap 1's lane). On seed
+23 the core clock's worst path, 17.87 ns with 0.18 ns a LUT and 1.75 ns for the longest
 net, starts at a lane's probe register, runs through the table scheduler's round-robin
 choice over eight lanes and its sweep-preemption test, and ends at the scheduler's
 last-lane register. It is about 25 LUT levels, and the lane registers sit at the die's
