@@ -76,7 +76,7 @@ empty now.
 1. Timing is not met at full size (runs/full-7f7988c.md, one attempt so far). The core
    clock reaches 55.96 of 93.75 MHz: its worst path runs from a lane's probe register
    through the table scheduler's round-robin choice and sweep preemption, about 25 LUT
-   levels across the die. Four receive clocks reach 106 to 119 of 125 MHz on the
+   levels across the die. Three or four receive clocks reach 98 to 119 of 125 MHz on the
    crossing FIFO's full-flag logic; that logic was restructured after the run (7c955af)
    and has not been placed and routed since. No region constraints are applied yet, so
    the lanes of taps 4 to 7 sit across the die from their pins. Two seeds of four
