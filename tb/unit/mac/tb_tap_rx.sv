@@ -366,7 +366,7 @@ module tb_tap_rx;
   endtask
 
   // latency from the last fcs byte on the pins to the end word at the lane,
-  // which the plan budgets at 30 ns in the mac and 50 ns through the fifo;
+  // which the specification budgets at 30 ns in the mac and 50 ns through the fifo;
   // frames at every phase of rxc against the core clock give the worst case
   task automatic test_latency();
     realtime worst;

@@ -301,7 +301,7 @@ module tb_tool_tx;
           $sformatf("lengths: %0d frames counted sent of %0d, %0d cut", sent_events, want.size(), cut_events));
   endtask
 
-  // latency from the first word accepted to tx_en on the pins, which the plan
+  // latency from the first word accepted to tx_en on the pins, which the specification
   // budgets at 70 ns into and through the fifo and 25 ns to the pins; frames at
   // every phase of clk_tx against the core clock give the worst case
   task automatic test_latency();
