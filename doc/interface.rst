@@ -549,15 +549,17 @@ Requests that meet
        forwarded and one dropped frame. Two different packets in one bucket are both inserted, and the second
        never overwrites the first.
    * - Two lanes probe in the same cycle
-     - One is accepted, by round robin, and the other waits up to seven cycles. When
-       they are copies of one packet, which copy is forwarded is free.
+     - One is granted, by round robin, and the other waits up to seven cycles, or up to
+       three more while a sweep op of its bank is overdue. When they are copies of one
+       packet, which copy is forwarded is free.
    * - A probe and a sweep op on one bucket
      - Issue order. A sweep op ahead of the probe may retire ways the probe would have
        evicted as expired, so the probe writes an invalid way (EV_NONE) and CNT_RETIRED
        counts instead of CNT_EXPIRED_EVICT. Hits are the same either way, because a
        retirable way is never live.
    * - A probe waiting while a sweep op is overdue
-     - The sweep op takes the bank's slot and that probe waits one more cycle.
+     - The sweep op is issued first, at most three cycles after it became overdue, and
+       lanes whose next probe is for that bank wait until it has gone.
    * - A single and a mirrored request at one port
      - Each port's arbiter serves lanes round robin on its own, so the order between
        lanes on a port is free. Each lane's frames reach each port in arrival order. On

@@ -481,7 +481,7 @@ What it leaves out
   the core reset and the table clear.
 - Overflow of the lane's list of frames. A lane holding two closed frames takes no START.
   In the design the decision FIFO must hold every frame that ends while
-  ``probe_ready`` is low. A table clear holds it low for about 516 cycles, in which a
+  the table takes no probe. A table clear stops it for about 516 cycles, in which a
   minimum-size frame ends every 63 cycles at line rate, so up to 9 frames per lane must
   wait to probe.
 

@@ -261,10 +261,15 @@ Probe and result
      - EV_NONE (0) no valid way overwritten, EV_EXPIRED (1) a valid way that was not
        live, EV_LIVE (2) a live way. Always EV_NONE on a hit.
 
-A probe transfers when ``probe_valid`` and ``probe_ready`` are both high. The lane keeps
-the probe stable while it waits and withdraws it only when its own reset begins. The
-lane is given by the port index. ``result_valid`` is a broadcast to all lanes, at most
-one result per cycle.
+The probe path crosses the die, so it is a credit link registered at both ends.
+``probe_valid`` is a one-cycle pulse from a lane flop that pushes ``probe`` into the
+lane's two-entry edge queue at the table, and it is never refused. The lane starts with
+two credits after the core reset, spends one per probe and gets one back for each
+one-cycle ``probe_credit`` pulse, which the table sends when it takes that lane's probe
+from the queue. A lane soft reset leaves the credits and the queued probes alone, and
+their results return as stale. The lane is given by the port index. ``result_valid`` is
+a broadcast to all lanes, at most one result per cycle, and each lane registers it once
+more on arrival.
 
 Egress request, grant and accept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,8 +640,9 @@ After a core reset, and when RESET[16] is written with 1, every way of every ban
 written invalid, all banks in parallel, one bucket per cycle, in 512 cycles. The clear
 writes go through the bank pipelines behind any op already issued, so the table is empty
 when ``clear_busy`` falls. ``clear_busy`` is high from the request until the last write
-has landed. During the clear ``probe_ready`` is low for every lane and the sweeper is
-paused. A clear request while a clear runs has no effect. The clear after the first
+has landed. During the clear no probe is taken from the edge queues and the sweeper is
+paused. A probe granted in the cycle of the request goes ahead of the clear, so the first
+clear op waits one cycle after the request. A clear request while a clear runs has no effect. The clear after the first
 reset also covers the EBR contents left by configuration.
 
 Bank pipeline
@@ -701,12 +707,16 @@ behaves as if its ops ran one after another in issue order.
 Scheduling
 ~~~~~~~~~~
 
-The scheduler accepts at most one probe per cycle, round-robin over the eight lanes, so a
-waiting lane is served within seven cycles. A bank takes a waiting sweep op in any cycle
-in which no probe is issued to it. A sweep op that has waited 64 cycles takes its bank's
-slot in the next cycle that a probe for that bank would take, and that probe waits one
-cycle with ``probe_ready`` low. 64 cycles (0.68 µs) is well under one tick, and at most
-eight probes per 1,500 cycles are delayed this way.
+The scheduler grants at most one edge queue head per cycle, round-robin over the eight
+lanes, from registered queue heads. The grant is registered, the granted head leaves its
+queue in the next cycle and passes the accept register, and a lane granted in one cycle
+is no candidate in the next. A waiting lane is therefore granted within seven cycles. A
+bank takes a waiting sweep op in any cycle in which no probe is issued to it. A sweep op
+that has waited 64 cycles is overdue. The overdue flag is registered and blocks, for one
+grant cycle, every lane whose head is for that bank. The empty slot reaches the accept
+register two cycles later, so the op is issued at most three cycles after it became
+overdue. A clear takes every slot, so an op still overdue after a clear blocks again. 64 cycles (0.68 µs) is well under one tick, and at most
+eight banks' ops per 1,500 cycles delay probes this way.
 
 Every bank path, out and back, carries the farthest bank's number of register stages, so
 every probe returns at the same fixed latency. Results therefore return in issue order
@@ -726,14 +736,16 @@ these rules, which the design must keep:
   not only the ways written.
 - A clear op enters the pipeline behind any op already issued, never beside it on the
   write port.
-- A probe held back for a sweep op is accepted in the next cycle.
+- A probe passed over for an overdue sweep op is granted once that op is issued, at
+  most three cycles after it became overdue.
 - A lane's sequence number is not reset by a soft reset, and the limit of 15
   outstanding probes includes stale ones. The number of stale results is taken in the
   cycle that lane_hold rises, and results that return during the drain are dropped.
 - A lane resets its buffer only after every accepted burst has ended and the arbiters'
   registered copy of its requests has fallen, so that no grant reaches an emptied lane.
-  The arbiter sees requests through two registers, so the lane drains for at least
-  four cycles.
+  The arbiter sees requests through one register and the lane sees grants through
+  another, so a grant can follow a fallen request by two cycles and the lane drains for
+  at least four cycles.
 - A queue whose frame is cut while its burst is still arriving stays busy until the END
   word, then releases its reservation.
 
@@ -867,14 +879,16 @@ frame.
      - last word, padding and closing word
      - 45 ns
    * - Probe arbitration and distance registers
-     - up to 7 cycles of round robin, 1 for a sweep op, distance stages
-     - 110 ns
+     - lane output register, edge queue, up to 7 cycles of round robin, 3 for a sweep
+       op, grant and accept registers, distance stages
+     - 150 ns
    * - Bank and return
-     - edges 0 to 3 and the return stages
-     - 85 ns
+     - edges 0 to 3, the return stages and the lane's arrival register
+     - 95 ns
    * - Admission
-     - result match, request, grant with accept, first burst word
-     - 45 ns
+     - result match, request, grant with accept and its arrival register, first burst
+       word
+     - 75 ns
    * - Queue and transmit FIFO
      - queue write and read, gray pointer into ``clk_tx``
      - 70 ns
@@ -883,9 +897,9 @@ frame.
      - 25 ns
    * - Total
      -
-     - 460 ns
+     - 540 ns
 
-The bound is 1 µs, which leaves 540 ns for the routed register stages and for the
+The bound is 1 µs, which leaves 460 ns for the routed register stages and for the
 lane's alternation between port requests when its two readers wait on different frames.
 
 Clocks
@@ -1134,7 +1148,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - lane probe and requests
      - ``probe_valid`` and ``req`` low during the lane reset
    * - table probe input
-     - ``probe_ready`` low during the core reset and the clear
+     - no grant from the edge queues during the core reset and the clear
    * - queue write
      - no grant during the core reset
    * - queue to transmit FIFO

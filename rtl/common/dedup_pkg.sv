@@ -60,6 +60,7 @@ package dedup_pkg;
   localparam int BUCKET_BITS = 9;
   localparam int WAYS        = 4;
   localparam int TAG_BITS    = 52;
+  localparam int EDGE_DEPTH  = 2;
   localparam int TS_BITS     = 16;
 
   typedef struct packed {

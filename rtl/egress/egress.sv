@@ -54,11 +54,12 @@ module egress
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
 
     // round-robin arbiter
-    // a lane granted in either of the last two cycles is skipped, because its
+    // a lane granted in any of the last three cycles is skipped, because its
     // registered request has not yet shown the lane's answer to the grant
     logic [NUM_TAPS-1:0]  requesting;
     logic [NUM_TAPS-1:0]  recent_first;
     logic [NUM_TAPS-1:0]  recent_second;
+    logic [NUM_TAPS-1:0]  recent_third;
     logic [NUM_TAPS-1:0]  priority_mask;
     logic [NUM_TAPS-1:0]  upper;
     logic [NUM_TAPS-1:0]  chosen_mask;
@@ -76,7 +77,8 @@ module egress
     logic [NUM_TAPS-1:0]  accept_lane;
 
     for (genvar lane = 0; lane < NUM_TAPS; lane++) begin : lanes
-      assign requesting[lane]   = req_in[lane][port] && !recent_first[lane] && !recent_second[lane];
+      assign requesting[lane]   = req_in[lane][port] && !recent_first[lane] && !recent_second[lane]
+                                  && !recent_third[lane];
       assign fits[lane]         = (QUEUE_BITS+1)'(need_in[lane]) <= free_words;
       assign grant[lane][port]  = grant_lane[lane];
       assign accept[lane][port] = accept_lane[lane];
@@ -135,6 +137,7 @@ module egress
       if (rst) begin
         recent_first  <= '0;
         recent_second <= '0;
+        recent_third  <= '0;
         priority_mask <= '1;
         busy          <= 1'b0;
         owner         <= '0;
@@ -144,6 +147,7 @@ module egress
       end else begin
         recent_first  <= decide ? chosen_mask : '0;
         recent_second <= recent_first;
+        recent_third  <= recent_second;
         write_valid   <= select_valid;
 
         if (decide) priority_mask <= ~(chosen_mask | (chosen_mask - 1'b1));

@@ -16,14 +16,11 @@ module lane_probe
 
   output logic        probe_valid,
   output probe_t      probe,
-  input  logic        probe_ready,
+  input  logic        probe_credit,
   output logic        accepted,
 
   input  logic        result_valid,
-  // the eviction field is the table's business
-  /* verilator lint_off UNUSEDSIGNAL */
   input  result_t     result,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        matched,
   output logic        matched_hit,
   output logic        matched_stored
@@ -57,10 +54,39 @@ module lane_probe
   assign waiting_empty = waiting_write == waiting_read;
   assign push          = sig_valid && take_enable;
 
-  assign probe_valid = held && issue_enable && outstanding < 4'(MAX_OUTSTANDING);
-  assign probe       = '{sig: held_sig, seq: seq};
-  assign accepted    = probe_valid && probe_ready;
-  assign load        = !held || accepted;
+  // Credits count the free places in this lane's edge queue at the table.
+  // Probe and credit are registered at both ends of the route.
+  logic [1:0] credits;
+  logic       credit_in;
+
+  assign accepted = held && issue_enable && outstanding < 4'(MAX_OUTSTANDING) && credits != 2'd0;
+  assign load     = !held || accepted;
+
+  always_ff @(posedge clk) begin
+    probe <= '{sig: held_sig, seq: seq};
+    if (rst) begin
+      probe_valid <= 1'b0;
+      credit_in   <= 1'b0;
+      credits     <= 2'(EDGE_DEPTH);
+    end else begin
+      probe_valid <= accepted;
+      credit_in   <= probe_credit;
+      credits     <= credits - 2'(accepted) + 2'(credit_in);
+    end
+  end
+
+  // result register on arrival
+  logic    result_in_valid;
+  // the eviction field is the table's business
+  /* verilator lint_off UNUSEDSIGNAL */
+  result_t result_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    result_in <= result;
+    if (rst) result_in_valid <= 1'b0;
+    else     result_in_valid <= result_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (push && !(load && waiting_empty)) begin
@@ -99,11 +125,11 @@ module lane_probe
   logic [SEQ_BITS-1:0] oldest_seq;
 
   assign oldest_seq = seq - outstanding;
-  assign taken = result_valid && result.lane == LANE_BITS'(LANE) && outstanding != 4'd0
-              && result.seq == oldest_seq;
+  assign taken = result_in_valid && result_in.lane == LANE_BITS'(LANE) && outstanding != 4'd0
+              && result_in.seq == oldest_seq;
 
   assign matched        = taken && stale == 4'd0;
-  assign matched_hit    = result.hit;
+  assign matched_hit    = result_in.hit;
   assign matched_stored = outstanding_stored[stored_read];
 
   always_ff @(posedge clk) begin

@@ -20,7 +20,7 @@ module tap_lane
 
   output logic                   probe_valid,
   output probe_t                 probe,
-  input  logic                   probe_ready,
+  input  logic                   probe_credit,
   input  logic                   result_valid,
   input  result_t                result,
 
@@ -81,8 +81,8 @@ module tap_lane
   logic walk_done;
   logic unlisted_left;
 
-  // A grant can follow a fallen request by a cycle, so the drain lasts a
-  // few cycles even with no burst running.
+  // A grant can follow a fallen request by two cycles, so the drain lasts
+  // a few cycles even with no burst running.
   logic [2:0] drain_count;
 
   assign hold_request = soft_reset || !enable;
@@ -344,7 +344,7 @@ module tap_lane
   lane_probe #(.LANE(LANE)) prober (
     .clk            (clk),
     .rst            (rst),
-    .issue_enable   (control == RUN),
+    .issue_enable   (control == RUN && !hold_request),
     .take_enable    ((control == RUN || control == DRAIN) && !enter_clear),
     .flush          (enter_clear),
     .sig_valid      (sig_valid),
@@ -352,7 +352,7 @@ module tap_lane
     .sig_stored     (sig_stored),
     .probe_valid    (probe_valid),
     .probe          (probe),
-    .probe_ready    (probe_ready),
+    .probe_credit   (probe_credit),
     .accepted       (probe_accepted),
     .result_valid   (result_valid),
     .result         (result),
@@ -426,8 +426,21 @@ module tap_lane
   logic [9:0]           reader_read_line [NUM_PORTS];
   logic [LEN_BITS-1:0]  reader_bytes [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_taken;
+  logic [NUM_PORTS-1:0] grant_in;
+  logic [NUM_PORTS-1:0] accept_in;
 
   assign readers_busy = |reader_busy;
+
+  // grant and accept registered on arrival from the egress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_in  <= '0;
+      accept_in <= '0;
+    end else begin
+      grant_in  <= grant;
+      accept_in <= accept;
+    end
+  end
 
   // the two readers share the read port on alternate cycles
   always_ff @(posedge clk) begin
@@ -459,7 +472,7 @@ module tap_lane
       .busy        (reader_busy[p]),
       .bytes       (reader_bytes[p]),
       .grant       (grant_taken[p]),
-      .accept      (accept[p]),
+      .accept      (accept_in[p]),
       .burst_valid (burst_valid[p]),
       .burst_word  (burst_word[p])
     );
@@ -480,7 +493,7 @@ module tap_lane
   assign req[0]      = control == RUN && wanting[0] && (!contest || !owner);
   assign req[1]      = control == RUN && wanting[1] && (!contest || owner);
   assign req_bytes   = req[0] ? reader_bytes[0] : reader_bytes[1];
-  assign grant_taken = (control == RUN || control == DRAIN) ? grant : '0;
+  assign grant_taken = (control == RUN || control == DRAIN) ? grant_in : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

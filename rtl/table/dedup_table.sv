@@ -11,7 +11,7 @@ module dedup_table
 
   input  logic [NUM_TAPS-1:0]     probe_valid,
   input  probe_t [NUM_TAPS-1:0]   probe,
-  output logic [NUM_TAPS-1:0]     probe_ready,
+  output logic [NUM_TAPS-1:0]     probe_credit,
   output logic                    result_valid,
   output result_t                 result,
 
@@ -78,7 +78,7 @@ module dedup_table
     .rst           (rst),
     .probe_valid   (probe_valid),
     .probe         (probe),
-    .probe_ready   (probe_ready),
+    .probe_credit  (probe_credit),
     .probe_taken   (probe_taken),
     .clear_req     (clear_req),
     .clear_busy    (clear_busy),

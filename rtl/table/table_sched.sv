@@ -8,7 +8,7 @@ module table_sched
 
   input  logic [NUM_TAPS-1:0]                   probe_valid,
   input  probe_t [NUM_TAPS-1:0]                 probe,
-  output logic [NUM_TAPS-1:0]                   probe_ready,
+  output logic [NUM_TAPS-1:0]                   probe_credit,
   output logic                                  probe_taken,
 
   input  logic                                  clear_req,
@@ -29,20 +29,81 @@ module table_sched
 
   localparam int DRAIN_BITS = $clog2(CLEAR_DRAIN + 1);
 
+  logic                   clear_waiting;
   logic                   clear_issuing;
   logic [BUCKET_BITS-1:0] clear_index;
   logic [DRAIN_BITS-1:0]  drain;
+  logic                   open;
 
-  // ready is registered, so it never depends on this cycle's probe_valid
-  logic [NUM_TAPS-1:0]  ready;
-  logic [LANE_BITS-1:0] last_lane;
-  logic [NUM_BANKS-1:0] held_back;
-  logic                 open;
+  assign open = !rst && !clear_req && !clear_busy;
 
-  assign open        = !rst && !clear_req && !clear_busy;
-  assign probe_ready = open ? ready : '0;
+  // edge queues, one per lane
+  logic [NUM_TAPS-1:0]                 head_valid;
+  probe_t [NUM_TAPS-1:0]               head;
+  logic [NUM_TAPS-1:0][NUM_BANKS-1:0]  head_bank;
+  logic [NUM_TAPS-1:0]                 granted;
 
-  // accept register
+  for (genvar lane = 0; lane < NUM_TAPS; lane++) begin : edges
+    table_edge u_edge (
+      .clk        (clk),
+      .rst        (rst),
+      .push       (probe_valid[lane]),
+      .data       (probe[lane]),
+      .pop        (granted[lane]),
+      .head_valid (head_valid[lane]),
+      .head       (head[lane]),
+      .head_bank  (head_bank[lane]),
+      .credit     (probe_credit[lane])
+    );
+  end
+
+  // An overdue sweep op blocks its bank's lanes for one grant cycle. The
+  // empty slot reaches the accept register two cycles later and the op is
+  // issued, so it waits at most three cycles once overdue. A clear takes
+  // every slot, so an op still overdue after it blocks again.
+  logic [NUM_BANKS-1:0] overdue;
+  logic [NUM_BANKS-1:0] slot_coming;
+  logic [NUM_TAPS-1:0]  blocked;
+  logic [NUM_TAPS-1:0]  candidates;
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      blocked[lane] = |(head_bank[lane] & overdue);
+    end
+  end
+
+  // a granted head leaves its queue a cycle later, so it is no candidate
+  assign candidates = open ? head_valid & ~granted & ~blocked : '0;
+
+  // round robin, lowest candidate above the last grant, else the lowest
+  logic [NUM_TAPS-1:0] priority_mask;
+  logic [NUM_TAPS-1:0] upper;
+  logic [NUM_TAPS-1:0] chosen;
+
+  assign upper = candidates & priority_mask;
+
+  always_comb begin
+    logic [NUM_TAPS-1:0] below_upper;
+    logic [NUM_TAPS-1:0] below_any;
+    below_upper = '0;
+    below_any   = '0;
+    for (int lane = 1; lane < NUM_TAPS; lane++) begin
+      below_upper[lane] = below_upper[lane-1] | upper[lane-1];
+      below_any[lane]   = below_any[lane-1] | candidates[lane-1];
+    end
+    chosen = upper != '0 ? upper & ~below_upper : candidates & ~below_any;
+  end
+
+  always_ff @(posedge clk) begin
+    granted <= chosen;
+    if (chosen != '0) priority_mask <= ~(chosen | (chosen - 1'b1));
+    if (rst) begin
+      granted       <= '0;
+      priority_mask <= '1;
+    end
+  end
+
+  // accept register, the granted head taken from its queue
   logic                 accepted_valid;
   logic [LANE_BITS-1:0] accepted_lane;
   probe_t               accepted_probe;
@@ -53,13 +114,13 @@ module table_sched
     offered      = '0;
     offered_lane = '0;
     for (int lane = 0; lane < NUM_TAPS; lane++) begin
-      offered      |= ready[lane] ? probe[lane] : '0;
-      offered_lane |= ready[lane] ? LANE_BITS'(lane) : '0;
+      offered      |= granted[lane] ? head[lane] : '0;
+      offered_lane |= granted[lane] ? LANE_BITS'(lane) : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    accepted_valid <= |(probe_valid & probe_ready);
+    accepted_valid <= granted != '0;
     accepted_lane  <= offered_lane;
     accepted_probe <= offered;
     if (rst) accepted_valid <= 1'b0;
@@ -77,60 +138,28 @@ module table_sched
 
   assign sweep_taken = clear_busy ? '0 : sweep_pending & ~probe_bank;
 
-  // Round robin, starting after the last lane served. A lane that holds
-  // ready in this cycle is no candidate for the next, so the decision uses
-  // a probe that stays offered; a lane on its own gets every other cycle.
-  logic [NUM_TAPS-1:0]  candidates;
-  logic                 found;
-  logic [LANE_BITS-1:0] chosen;
-  logic [2:0]           chosen_bank;
-  logic                 hold;
-
-  assign candidates = probe_valid & ~ready;
-
-  always_comb begin
-    found  = 1'b0;
-    chosen = last_lane;
-    for (int step = 1; step <= NUM_TAPS; step++) begin
-      if (!found && candidates[last_lane + LANE_BITS'(step)]) begin
-        found  = 1'b1;
-        chosen = last_lane + LANE_BITS'(step);
-      end
-    end
-  end
-
-  // An overdue sweep op holds back the probe for its bank once. Nothing is
-  // then accepted for that bank in the next cycle, so the sweep op is
-  // issued one cycle later at the latest and the probe goes after it.
-  assign chosen_bank = sig_bank(probe[chosen].sig);
-  assign hold        = sweep_overdue[chosen_bank] && !sweep_taken[chosen_bank] && !held_back[chosen_bank];
-
   always_ff @(posedge clk) begin
+    slot_coming <= (slot_coming | overdue) & ~sweep_taken & ~{NUM_BANKS{clear_busy}};
+    overdue     <= sweep_overdue & ~sweep_taken & ~(slot_coming | overdue);
     if (rst) begin
-      ready     <= '0;
-      last_lane <= LANE_BITS'(NUM_TAPS - 1);
-      held_back <= '0;
-    end else begin
-      ready     <= '0;
-      held_back <= '0;
-      if (found && !clear_req && !clear_busy) begin
-        if (hold) begin
-          held_back[chosen_bank] <= 1'b1;
-        end else begin
-          ready[chosen] <= 1'b1;
-          last_lane     <= chosen;
-        end
-      end
+      slot_coming <= '0;
+      overdue     <= '0;
     end
   end
 
-  // clear, one bucket of every bank per cycle
+  // Clear, one bucket of every bank per cycle. The request stops grants at
+  // once, and the first clear op waits a cycle for the last granted probe
+  // to pass the accept register.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_busy    <= 1'b1;
+      clear_waiting <= 1'b0;
       clear_issuing <= 1'b1;
       clear_index   <= '0;
       drain         <= '0;
+    end else if (clear_waiting) begin
+      clear_waiting <= 1'b0;
+      clear_issuing <= 1'b1;
     end else if (clear_issuing) begin
       clear_index <= clear_index + 1'b1;
       if (&clear_index) begin
@@ -142,7 +171,7 @@ module table_sched
       if (drain == DRAIN_BITS'(1)) clear_busy <= 1'b0;
     end else if (clear_req) begin
       clear_busy    <= 1'b1;
-      clear_issuing <= 1'b1;
+      clear_waiting <= 1'b1;
       clear_index   <= '0;
     end
   end
@@ -162,12 +191,22 @@ module table_sched
   end
 
 `ifndef SYNTHESIS
+  int overdue_cycles [NUM_BANKS];
+
   always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      overdue_cycles[bank] <= (rst || !sweep_overdue[bank] || clear_busy) ? 0 : overdue_cycles[bank] + 1;
+    end
+
     if (!rst) begin
       assert (!(clear_issuing && accepted_valid))
         else $error("probe accepted while the clear was issuing");
-      assert ($onehot0(ready))
-        else $error("probe_ready given to more than one lane");
+      assert ($onehot0(granted))
+        else $error("more than one lane granted");
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        assert (overdue_cycles[bank] <= 4)
+          else $error("overdue sweep op of bank %0d waited %0d cycles", bank, overdue_cycles[bank]);
+      end
     end
   end
 `endif

@@ -70,7 +70,7 @@ module jolof_top
   // lane to table
   logic [NUM_TAPS-1:0]                   probe_valid;
   probe_t [NUM_TAPS-1:0]                 probe;
-  logic [NUM_TAPS-1:0]                   probe_ready;
+  logic [NUM_TAPS-1:0]                   probe_credit;
   logic                                  result_valid;
   result_t                               result;
 
@@ -122,7 +122,7 @@ module jolof_top
       .lane_hold    (lane_hold),
       .probe_valid  (probe_valid[tap]),
       .probe        (probe[tap]),
-      .probe_ready  (probe_ready[tap]),
+      .probe_credit  (probe_credit[tap]),
       .result_valid (result_valid),
       .result       (result),
       .req          (egress_req[tap]),
@@ -141,7 +141,7 @@ module jolof_top
     .rst          (rst_core),
     .probe_valid  (probe_valid),
     .probe        (probe),
-    .probe_ready  (probe_ready),
+    .probe_credit  (probe_credit),
     .result_valid (result_valid),
     .result       (result),
     .window       (window),

@@ -419,8 +419,9 @@ module tb_top;
     if (!dut.rst_core) begin
       if (dut.clear_busy && !clear_seen) tb_table_clear();
       for (int lane = 0; lane < 8; lane++) begin
-        if (dut.probe_valid[lane] && dut.probe_ready[lane])
-          tb_probe(lane, longint'(dut.probe[lane].sig), int'(dut.probe[lane].seq),
+        if (dut.table_unit.u_sched.granted[lane])
+          tb_probe(lane, longint'(dut.table_unit.u_sched.head[lane].sig),
+                   int'(dut.table_unit.u_sched.head[lane].seq),
                    int'(dut.now_us), int'(dut.window), core_cycle, now_ps());
       end
       if (dut.result_valid)
@@ -492,7 +493,7 @@ module tb_top;
       fail($sformatf("two results met on the table return path: %b", dut.table_unit.back_probe));
     if (dut.rst_core && dut.result_valid)
       fail("result while the core is in reset");
-    if (dut.clear_busy && !dut.rst_core && (dut.probe_valid & dut.probe_ready) != 0)
+    if (dut.clear_busy && !dut.rst_core && dut.table_unit.u_sched.granted != 0)
       fail("probe accepted during the table clear");
     for (int lane = 0; lane < 8; lane++) begin
       if (!dut.rst_core && dut.lane_in_reset[lane] && (dut.probe_valid[lane] || dut.egress_req[lane] != 0))

@@ -24,7 +24,7 @@ module tb_lane;
   logic                   lane_hold;
   logic                   probe_valid;
   probe_t                 probe;
-  logic                   probe_ready;
+  logic                   probe_credit;
   logic                   result_valid;
   result_t                result;
   logic [NUM_PORTS-1:0]   req;
@@ -50,7 +50,7 @@ module tb_lane;
     .lane_hold    (lane_hold),
     .probe_valid  (probe_valid),
     .probe        (probe),
-    .probe_ready  (probe_ready),
+    .probe_credit (probe_credit),
     .result_valid (result_valid),
     .result       (result),
     .req          (req),
@@ -289,27 +289,38 @@ module tb_lane;
     end
   endfunction
 
+  // the table's edge queue: a probe is a push, and each take returns a credit
+  probe_t edge_queue [$];
+
   always @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
-      probe_ready  <= 1'b0;
+      probe_credit <= 1'b0;
+      edge_queue.delete();
     end else begin
-      if (probe_valid && probe_ready) begin
+      probe_credit <= 1'b0;
+      if (probe_valid) begin
+        check(edge_queue.size() < EDGE_DEPTH, "probe sent with no credit left");
+        edge_queue.push_back(probe);
+      end
+      if (edge_queue.size() != 0 && $urandom_range(99) < ready_percent) begin
+        automatic probe_t taken = edge_queue.pop_front();
+        probe_credit <= 1'b1;
         accepted_probes++;
-        check(probe.seq == next_seq, $sformatf("probe seq %0d, expected %0d", probe.seq, next_seq));
+        check(taken.seq == next_seq, $sformatf("probe seq %0d, expected %0d", taken.seq, next_seq));
         next_seq = next_seq + 1;
         if (expected_probes.size() == 0) begin
-          check(0, $sformatf("unexpected probe %h", probe.sig));
+          check(0, $sformatf("unexpected probe %h", taken.sig));
         end else begin
           automatic expected_probe_t expected = expected_probes.pop_front();
           bit hit;
-          check(probe.sig == expected.sig,
-                $sformatf("frame %0d signature %h, expected %h", expected.id, probe.sig, expected.sig));
-          probe_sig[expected.id] = probe.sig;
+          check(taken.sig == expected.sig,
+                $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
+          probe_sig[expected.id] = taken.sig;
           if (force_hit.exists(expected.id)) hit = force_hit[expected.id] != 0;
-          else hit = seen_sig.exists(probe.sig);
-          seen_sig[probe.sig] = 1;
-          table_queue.push_back('{seq: probe.seq, id: expected.id, hit: hit, stored: expected.stored,
+          else hit = seen_sig.exists(taken.sig);
+          seen_sig[taken.sig] = 1;
+          table_queue.push_back('{seq: taken.seq, id: expected.id, hit: hit, stored: expected.stored,
                                   stale: 1'b0, due: cycle + longint'(table_latency)});
         end
         if (table_queue.size() > most_outstanding) most_outstanding = table_queue.size();
@@ -327,7 +338,6 @@ module tb_lane;
                          hit: 1'($urandom), evict: EV_NONE};
       end
 
-      probe_ready <= $urandom_range(99) < ready_percent;
     end
   end
 
@@ -410,7 +420,7 @@ module tb_lane;
           port_busy[p] = 0;
         end
 
-        grant_open[p] <= port_enable[p] && !port_busy[p] && !(grant[p] && accept[p])
+        grant_open[p] <= port_enable[p] && !port_busy[p] && !grant[p]
                       && cycle + 1 >= port_hold_until[p]
                       && $urandom_range(99) < port_grant_percent[p];
         refuse_now[p] <= port_refuse[p] > 0;
@@ -425,7 +435,7 @@ module tb_lane;
         end else if (req[p] && port_enable[p] && !port_busy[p] && cycle + 1 >= port_hold_until[p]
                      && $urandom_range(99) < port_grant_percent[p]) begin
           grant_registered[p] <= 1'b1;
-          port_cooldown[p]    = 2;
+          port_cooldown[p]    = 3;
         end
       end
 
@@ -1030,7 +1040,8 @@ module tb_lane;
         $display("latency: end word to probe_valid %0d cycles, result to first burst word %0d cycles",
                  probe_at - end_at, port_first_word[0][k] - result_at[id]);
       end
-      check(port_first_word[0][k] - result_at[id] <= 6 && port_first_word[1][k] == port_first_word[0][k],
+      // result and grant each pass an arrival register in the lane
+      check(port_first_word[0][k] - result_at[id] <= 7 && port_first_word[1][k] == port_first_word[0][k],
             $sformatf("first burst word %0d cycles after the result", port_first_word[0][k] - result_at[id]));
     end
     check_events();

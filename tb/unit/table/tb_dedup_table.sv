@@ -3,7 +3,7 @@ module tb_dedup_table;
   import table_reference::*;
 
   localparam int BUCKETS = 1 << BUCKET_BITS;
-  // handshake cycle to result cycle
+  // grant cycle to result cycle
   localparam int LATENCY = 12;
   localparam int WRAP_CYCLES = 65536 * 375 / 4;
 
@@ -11,7 +11,7 @@ module tb_dedup_table;
   logic                    rst = 1'b1;
   logic [NUM_TAPS-1:0]     probe_valid = '0;
   probe_t [NUM_TAPS-1:0]   probe = '0;
-  logic [NUM_TAPS-1:0]     probe_ready;
+  logic [NUM_TAPS-1:0]     probe_credit;
   logic                    result_valid;
   result_t                 result;
   logic [15:0]             window = WINDOW_DEF;
@@ -27,7 +27,7 @@ module tb_dedup_table;
     .rst          (rst),
     .probe_valid  (probe_valid),
     .probe        (probe),
-    .probe_ready  (probe_ready),
+    .probe_credit (probe_credit),
     .result_valid (result_valid),
     .result       (result),
     .window       (window),
@@ -53,6 +53,7 @@ module tb_dedup_table;
   logic [63:0] lane_queue [NUM_TAPS][$];
   bit   [3:0]  lane_seq [NUM_TAPS];
   int          lane_outstanding [NUM_TAPS];
+  int          lane_credits [NUM_TAPS];
   int          offer_percent = 100;
 
   int cycle = 0;
@@ -83,6 +84,7 @@ module tb_dedup_table;
   int idle_cycles [$];
 
   logic [15:0] previous_now = '0;
+  bit          clear_before = 1'b1;
 
   task automatic fail(string what);
     failures++;
@@ -93,13 +95,20 @@ module tb_dedup_table;
     return {tag, 9'(bucket), 3'(bank)};
   endfunction
 
-  // Everything is sampled on the rising edge and driven after it, so a
-  // probe accepted in cycle c sees now_us of cycle c, and a sweep op taken
-  // in cycle c enters the bank path with the probes accepted in c - 1.
+  // Everything is sampled on the rising edge and driven after it. A probe
+  // is accepted in the cycle its lane's edge queue shows it granted, and it
+  // sees now_us of that cycle. A sweep op taken in cycle c enters the bank
+  // path with the probes accepted in c - 1.
+  logic [NUM_TAPS-1:0] granted;
+  probe_t [NUM_TAPS-1:0] head;
+
+  assign granted = dut.u_sched.granted;
+  assign head    = dut.u_sched.head;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst) begin
-      ready_in_reset += $countones(probe_ready & probe_valid);
+      ready_in_reset += $countones(granted);
       live_cycles <= 0;
     end else begin
       live_cycles <= live_cycles + 1;
@@ -114,25 +123,31 @@ module tb_dedup_table;
         end
       end
 
+      // A probe granted in the cycle of the clear request still goes ahead
+      // of the clear, so the reference is cleared when clear_busy rises.
+      if (clear_busy && !clear_before)
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          for (int bucket = 0; bucket < BUCKETS; bucket++) table_reference::clear(model[bank][bucket]);
+      clear_before = clear_busy;
+
       // probes accepted this cycle
-      if (!(|(probe_valid & probe_ready))) idle_cycles.push_back(cycle);
-      if ($countones(probe_valid & probe_ready) > 1) fail("two probes accepted in one cycle");
+      if (granted == '0) idle_cycles.push_back(cycle);
+      if ($countones(granted) > 1) fail("two probes accepted in one cycle");
       for (int lane = 0; lane < NUM_TAPS; lane++) begin
-        if (probe_valid[lane] && probe_ready[lane]) begin
+        if (granted[lane]) begin
           expect_t     want;
           logic [63:0] signature;
-          signature = probe[lane].sig;
-          if (clear_busy || clear_req) accepted_in_clear++;
+          signature = head[lane].sig;
+          if (clear_busy) accepted_in_clear++;
           want.due     = cycle + LATENCY;
           want.lane    = lane;
-          want.seq     = probe[lane].seq;
+          want.seq     = head[lane].seq;
           want.outcome = table_reference::probe(model[sig_bank(signature)][sig_bucket(signature)],
                                                 sig_tag(signature), now_us, window);
           if (want.outcome.evict == EV_LIVE) want_live++;
           if (want.outcome.evict == EV_EXPIRED) want_expired++;
           expected.push_back(want);
           accepted++;
-          lane_outstanding[lane]++;
         end
       end
 
@@ -168,21 +183,22 @@ module tb_dedup_table;
     end
     previous_now <= now_us;
 
-    // lanes: a probe stays offered until taken, and a lane never has more
-    // than 14 results outstanding
+    // Lanes send a probe when they hold a credit, and never have more than
+    // 14 results outstanding.
     for (int lane = 0; lane < NUM_TAPS; lane++) begin
-      logic taken;
-      taken = probe_valid[lane] && probe_ready[lane] && !rst;
-      if (taken) begin
-        lane_seq[lane]++;
-        void'(lane_queue[lane].pop_front());
-      end
-      if (lane_queue[lane].size() == 0) begin
+      if (rst) begin
+        lane_credits[lane] = EDGE_DEPTH;
         probe_valid[lane] <= 1'b0;
-      end else if (!probe_valid[lane] || taken) begin
-        if (lane_outstanding[lane] < 14 && $urandom_range(0, 99) < offer_percent) begin
+      end else begin
+        if (probe_credit[lane]) lane_credits[lane]++;
+        if (lane_queue[lane].size() != 0 && lane_credits[lane] != 0 && lane_outstanding[lane] < 14
+            && $urandom_range(0, 99) < offer_percent) begin
           probe_valid[lane] <= 1'b1;
           probe[lane]       <= '{sig: lane_queue[lane][0], seq: lane_seq[lane]};
+          void'(lane_queue[lane].pop_front());
+          lane_seq[lane]++;
+          lane_credits[lane]--;
+          lane_outstanding[lane]++;
         end else begin
           probe_valid[lane] <= 1'b0;
         end
@@ -220,7 +236,8 @@ module tb_dedup_table;
 
   task automatic drain();
     int guard = 0;
-    while ((expected.size() != 0 || lanes_busy() || |probe_valid) && guard < 1000000) begin
+    while ((expected.size() != 0 || lanes_busy() || |probe_valid || |dut.u_sched.head_valid)
+           && guard < 1000000) begin
       @(posedge clk);
       guard++;
     end
@@ -308,7 +325,7 @@ module tb_dedup_table;
     check_equal("cycles where now_us is not floor(4k / 375)", bad, 0);
   endtask
 
-  // probe_ready stays low in reset and through the clear, and the clear
+  // no probe is granted in reset or through the clear, and the clear
   // ends only when every way of every bank is invalid
   task automatic test_clear();
     int busy_cycles;
@@ -341,7 +358,7 @@ module tb_dedup_table;
     end
     checks++;
     if (!last_bucket_valid) fail("clear_busy stayed high after the last write");
-    check_equal("ready and valid during reset", ready_in_reset, 0);
+    check_equal("grants during reset", ready_in_reset, 0);
     check_equal("edges with clear_busy still high after them", busy_cycles, 512 + 2 + 4);
     check_equal("valid ways when clear_busy falls", valid_ways(), 0);
     check_equal("probes accepted in clear", accepted_in_clear, 0);
@@ -355,8 +372,6 @@ module tb_dedup_table;
     clear_req <= 1'b1;
     @(posedge clk);
     clear_req <= 1'b0;
-    for (int bank = 0; bank < NUM_BANKS; bank++)
-      for (int bucket = 0; bucket < BUCKETS; bucket++) table_reference::clear(model[bank][bucket]);
     @(posedge clk);
     checks++;
     if (!clear_busy) fail("clear_busy not high after the request");
@@ -391,12 +406,12 @@ module tb_dedup_table;
       fail($sformatf("traffic made %0d live and %0d expired evictions", want_live, want_expired));
   endtask
 
-  // A sweep op that has waited 64 cycles takes the slot of the probe for
-  // its bank, and that probe waits one cycle. Every lane offers probes for
-  // bank 0 only, so bank 0 never has a free cycle. Pending from cycle P,
-  // the op has waited 64 cycles at P + 64, the probe for P + 65 is held
-  // back, and the op is taken at P + 66 when that empty slot reaches the
-  // issue register.
+  // A sweep op that has waited 64 cycles passes over the lanes whose head
+  // is for its bank for one grant. Every lane offers probes for bank 0
+  // only, so bank 0 never has a free cycle. Pending from cycle P, the op is
+  // overdue at P + 64, the registered overdue flag stops the grant of
+  // P + 65, and the op is taken at P + 67 when that empty slot reaches the
+  // accept register.
   task automatic test_preempt();
     int start;
     int issued;
@@ -413,7 +428,7 @@ module tb_dedup_table;
     check_equal("bank 0 sweep ops", sweep_taken_at[0].size(), 1);
     if (sweep_taken_at[0].size() == 1) begin
       issued = sweep_taken_at[0][0];
-      check_equal("cycles from pending to taken", issued - start, 66);
+      check_equal("cycles from pending to taken", issued - start, 67);
       gaps = 0;
       foreach (idle_cycles[index]) if (idle_cycles[index] >= start && idle_cycles[index] <= issued) gaps++;
       check_equal("cycles without a probe while the sweep op waited", gaps, 1);
