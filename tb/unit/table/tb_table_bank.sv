@@ -211,6 +211,104 @@ module tb_table_bank;
                      last.outcome.hit, evict_name(last.outcome.evict), hit, evict_name(evict)));
   endtask
 
+  // Counterexamples of the bank pipeline model, one op per cycle as in the
+  // checker's trace. Buckets 480 to 511 are used by no other test.
+
+  // without H2, an op three cycles behind one to its bucket takes the read
+  // made on the writing edge (bank_no_h2): A, B and C of another bucket, D
+  // as A, then two more as the trace fires them
+  task automatic test_model_distance_3();
+    bit [15:0] time_now = 16'd2000;
+    for (int run = 0; run < 2; run++) begin
+      int bucket = 480 + 2 * run;
+      int other = bucket + 1;
+      bit [TAG_BITS-1:0] tag = TAG_BITS'(64'h3_0000_0000 + run);
+      issue(0, 0, bucket, tag, time_now, 16'd250);
+      expect_outcome("A", 0, EV_NONE);
+      if (run == 0) begin
+        issue(0, 0, other, tag, time_now, 16'd250);
+        expect_outcome("B", 0, EV_NONE);
+        issue(0, 0, other, tag, time_now, 16'd250);
+        expect_outcome("C", 1, EV_NONE);
+      end else begin
+        idle(2);
+      end
+      issue(0, 0, bucket, tag, time_now, 16'd250);
+      expect_outcome("D, three cycles behind A", 1, EV_NONE);
+      issue(0, 0, bucket, tag, time_now, 16'd250);
+      issue(0, 0, bucket, tag, time_now, 16'd250);
+      expect_outcome("F", 1, EV_NONE);
+      idle(6);
+
+      // the bucket holds the tag once, so three new tags find free ways
+      for (int step = 1; step <= 3; step++) begin
+        issue(0, 0, bucket, tag + TAG_BITS'(16 * step), time_now, 16'd250);
+        expect_outcome($sformatf("new tag %0d", step), 0, EV_NONE);
+      end
+      idle(6);
+    end
+    drain();
+    check_contents();
+  endtask
+
+  // with the oldest matching source first, C takes A's bucket over B's and
+  // loses B's insert (bank_oldest_first). A hit writes nothing back, so a
+  // probe of B's tag at distance 1 to 4 behind C shows the bucket C left.
+  task automatic test_model_newest_source();
+    bit [15:0] time_now = 16'd3000;
+    for (int run = 0; run < 5; run++) begin
+      int bucket = 484 + run;
+      bit [TAG_BITS-1:0] first = TAG_BITS'(64'h4_0000_0000 + 16 * run);
+      bit [TAG_BITS-1:0] second = first + 1;
+      issue(0, 0, bucket, first, time_now, 16'd250);
+      expect_outcome("A", 0, EV_NONE);
+      issue(0, 0, bucket, second, time_now, 16'd250);
+      expect_outcome("B", 0, EV_NONE);
+      issue(0, 0, bucket, first, time_now, 16'd250);
+      expect_outcome("C", 1, EV_NONE);
+      if (run == 4) begin
+        // the trace as fired: three more of A's tag, then B's
+        repeat (3) issue(0, 0, bucket, first, time_now, 16'd250);
+      end else begin
+        for (int gap = 0; gap < run; gap++) issue(0, 0, 500 + gap, first, time_now, 16'd250);
+      end
+      issue(0, 0, bucket, second, time_now, 16'd250);
+      expect_outcome($sformatf("B's tag again, run %0d", run), 1, EV_NONE);
+      idle(6);
+    end
+    drain();
+    check_contents();
+  endtask
+
+  // a clear written beside the pipeline meets R's write of a probe issued
+  // before it (bank_clear_direct). Four probes to bucket 0, then a clear
+  // pass from bucket 0, starting 1 to 4 cycles after the last probe; once
+  // with one tag as in the trace, once with four tags, so that every probe
+  // writes.
+  task automatic test_model_clear_behind_probes();
+    bit [15:0] time_now = 16'd4000;
+    for (int run = 0; run < 8; run++) begin
+      int delay = 1 + run / 2;
+      bit [TAG_BITS-1:0] tag = TAG_BITS'(64'h5_0000_0000 + 16 * run);
+      for (int step = 0; step < 4; step++) begin
+        issue(0, 0, 0, run % 2 == 0 ? tag : tag + TAG_BITS'(step), time_now, 16'd250);
+        if (run % 2 == 0 && step > 0) expect_outcome("repeat before the clear", 1, EV_NONE);
+        else expect_outcome("probe before the clear", 0, EV_NONE);
+      end
+      idle(delay - 1);
+      for (int bucket = 0; bucket < BUCKETS; bucket++) issue(0, 1, bucket, '0, time_now, 16'd250);
+      idle(LATENCY + 1);
+      for (int step = 0; step < 4; step++) begin
+        issue(0, 0, 0, run % 2 == 0 ? tag : tag + TAG_BITS'(step), time_now, 16'd250);
+        expect_outcome($sformatf("after a clear %0d cycles behind", delay), 0, EV_NONE);
+        if (run % 2 == 0) break;
+      end
+      drain();
+      check_contents();
+      clear_all(time_now);
+    end
+  endtask
+
   // every same-bucket distance from 1 to 6 cycles, ops on other buckets
   // in between; at distance 3 the read lands on the writing edge and the
   // ram model returns garbage
@@ -356,7 +454,10 @@ module tb_table_bank;
     check_contents();
   endtask
 
+  string only;
+
   initial begin
+    if (!$value$plusargs("test=%s", only)) only = "";
 `ifndef NETLIST
     // start from garbage, as after configuration with no clear
     for (int bucket = 0; bucket < BUCKETS; bucket++)
@@ -374,30 +475,43 @@ module tb_table_bank;
     check_contents();
     finish_test("bank_clear");
 
-    test_distance();
-    for (int distance = 1; distance <= 6; distance++) begin
-      checks++;
-      if (distance_seen[distance] == 0) fail($sformatf("no op at distance %0d", distance));
+    if (only == "" || only == "model") begin
+      test_model_distance_3();
+      finish_test("bank_model_distance_3");
+
+      test_model_newest_source();
+      finish_test("bank_model_newest_source");
+
+      test_model_clear_behind_probes();
+      finish_test("bank_model_clear_behind_probes");
     end
-    finish_test("bank_distance");
 
-    test_wrap();
-    finish_test("bank_wrap");
+    if (only == "") begin
+      test_distance();
+      for (int distance = 1; distance <= 6; distance++) begin
+        checks++;
+        if (distance_seen[distance] == 0) fail($sformatf("no op at distance %0d", distance));
+      end
+      finish_test("bank_distance");
 
-    test_victim();
-    finish_test("bank_victim");
+      test_wrap();
+      finish_test("bank_wrap");
 
-    distance_seen = '{default: 0};
-    test_random(40000);
-    for (int distance = 1; distance <= 6; distance++) begin
-      checks++;
-      if (distance_seen[distance] < 100) fail($sformatf("only %0d ops at distance %0d", distance_seen[distance], distance));
+      test_victim();
+      finish_test("bank_victim");
+
+      distance_seen = '{default: 0};
+      test_random(40000);
+      for (int distance = 1; distance <= 6; distance++) begin
+        checks++;
+        if (distance_seen[distance] < 100) fail($sformatf("only %0d ops at distance %0d", distance_seen[distance], distance));
+      end
+      finish_test("bank_random");
+
+      clear_all(16'd5);
+      check_contents();
+      finish_test("bank_clear_again");
     end
-    finish_test("bank_random");
-
-    clear_all(16'd5);
-    check_contents();
-    finish_test("bank_clear_again");
 
     $display("table_bank: %0d passed, %0d failed", passed, failed);
     $finish;
