@@ -264,13 +264,31 @@ module tb_lane;
   bit     port_started [NUM_PORTS];
   int     burst_words_seen;
   bit     registered_arbiter;
+  int     arbiter_delay;
   int     port_cooldown [NUM_PORTS];
   logic [LEN_BITS-1:0] bytes_seen [NUM_PORTS];
+  longint port_last_word [NUM_PORTS];
+  longint copy_high_last [NUM_PORTS];
 
   logic [NUM_PORTS-1:0] grant_open;
   logic [NUM_PORTS-1:0] refuse_now;
   logic [NUM_PORTS-1:0] grant_registered;
   logic [NUM_PORTS-1:0] accept_registered;
+
+  // The registered arbiter sees the requests arbiter_delay - 1 cycles late,
+  // so its grant comes arbiter_delay cycles after the request it answers.
+  logic [NUM_PORTS-1:0] req_line [3];
+  logic [LEN_BITS-1:0]  bytes_line [3];
+  logic [NUM_PORTS-1:0] req_copy;
+  logic [LEN_BITS-1:0]  bytes_copy;
+
+  assign req_copy   = arbiter_delay <= 1 ? req : req_line[arbiter_delay - 2];
+  assign bytes_copy = arbiter_delay <= 1 ? req_bytes : bytes_line[arbiter_delay - 2];
+
+  always @(posedge clk) begin
+    req_line   <= '{req, req_line[0], req_line[1]};
+    bytes_line <= '{req_bytes, bytes_line[0], bytes_line[1]};
+  end
 
   assign grant  = registered_arbiter ? grant_registered : grant_open & req;
   assign accept = registered_arbiter ? accept_registered : ~refuse_now;
@@ -400,6 +418,7 @@ module tb_lane;
             port_word[p]++;
             if (port_word[p] == words) begin
               passed++;
+              port_last_word[p] = cycle;
               port_delivered[p].push_back(port_id[p]);
               port_busy[p] = 0;
             end
@@ -419,13 +438,14 @@ module tb_lane;
         // request can reflect that grant
         grant_registered[p]  <= 1'b0;
         accept_registered[p] <= port_refuse[p] == 0 || (grant[p] && port_refuse[p] == 1);
-        bytes_seen[p]        <= req_bytes;
+        bytes_seen[p]        <= bytes_copy;
+        if (req_copy[p]) copy_high_last[p] = cycle;
         if (port_cooldown[p] > 0) begin
           port_cooldown[p]--;
-        end else if (req[p] && port_enable[p] && !port_busy[p] && cycle + 1 >= port_hold_until[p]
+        end else if (req_copy[p] && port_enable[p] && !port_busy[p] && cycle + 1 >= port_hold_until[p]
                      && $urandom_range(99) < port_grant_percent[p]) begin
           grant_registered[p] <= 1'b1;
-          port_cooldown[p]    = 2;
+          port_cooldown[p]    = arbiter_delay < 2 ? 2 : arbiter_delay + 1;
         end
       end
 
@@ -585,6 +605,7 @@ module tb_lane;
       port_cooldown[p]      = 0;
     end
     registered_arbiter = 1;
+    arbiter_delay      = 1;
 
     rst <= 1'b0;
     tick(2);
@@ -1312,6 +1333,172 @@ module tb_lane;
     check(port_delivered[0].size() == 5 && port_delivered[0][4] == ids[6], "late granted burst delivered");
   endtask
 
+  // Counterexamples of the frame message model, each run as the checker's
+  // trace orders its events.
+
+  task automatic wait_cycle(longint at);
+    while (cycle < at) tick(1);
+  endtask
+
+  // frames_no_stale_drop: a frame probes, the lane is reset, its buffer
+  // cleared, and then the result comes back. The result returns after the
+  // reset, in the hold, or in the drain; a hit, and once a miss in the drain.
+  task automatic test_stale_result();
+    string moments [4] = '{"after the reset", "in the hold", "in the drain", "in the drain, a miss"};
+    start_test("stale result");
+    egress_map <= 2'b11;
+    for (int run = 0; run < 4; run++) begin
+      int first;
+      int second;
+      int returned_in;
+      int duplicates = seen_event[CNT_DUPLICATE];
+      int forwarded = seen_event[CNT_FORWARDED];
+      int drops = seen_event[CNT_RESET_DROP];
+      force_hit[next_id] = run < 3;
+      force_hit[next_id + 1] = 0;
+      table_hold = 1;
+      send_good(make_frame(0, 4, 200, 150), first);
+      for (int k = 0; k < 200 && table_queue.size() == 0; k++) tick(1);
+      check(table_queue.size() == 1, "probe accepted before the reset");
+      tick(table_latency + 2);
+
+      soft_reset <= 1'b1;
+      tick(run == 1 ? 40 : 1);
+      foreach (table_queue[i]) table_queue[i].stale = 1;
+      expect_event[CNT_RESET_DROP]++;
+      if (run >= 2) begin
+        wait (dut.control == 2'd1);
+        table_hold = 0;
+        @(posedge result_valid);
+        returned_in = int'(dut.control);
+        check(returned_in == 1, $sformatf("result of run %0d returned in control state %0d, not in the drain",
+                                          run, returned_in));
+      end else if (run == 1) begin
+        wait (dut.control == 2'd3);
+        table_hold = 0;
+        @(posedge result_valid);
+        check(dut.control == 2'd3, "result returned in the hold");
+      end
+      soft_reset <= 1'b0;
+      wait (!in_reset);
+      tick(2);
+      table_hold = 0;
+
+      send_good(make_frame(0, 4, 120, 100), second);
+      settle();
+      check(seen_event[CNT_DUPLICATE] == duplicates && seen_event[CNT_RESET_DROP] == drops + 1
+            && seen_event[CNT_FORWARDED] == forwarded + 1,
+            $sformatf("stale result %s: duplicate %0d, reset drop %0d, forwarded %0d, expected 0, 1 and 1 (the next frame)",
+                      moments[run], seen_event[CNT_DUPLICATE] - duplicates, seen_event[CNT_RESET_DROP] - drops,
+                      seen_event[CNT_FORWARDED] - forwarded));
+      check(port_delivered[0].size() == run + 1 && port_delivered[0][run] == second
+            && port_delivered[1].size() == run + 1 && port_delivered[1][run] == second,
+            $sformatf("frame after a stale result %s forwarded on both ports", moments[run]));
+    end
+    finish_test();
+  endtask
+
+  // frames_reset_cuts_burst and frames_reset_before_unseen: a lane with a
+  // frame for port 0 has its request seen by the arbiter, and lane_hold rises
+  // from one cycle after the grant to two cycles before it, when the copy
+  // drops the request first. Each run once accepted, once refused as in the
+  // second trace.
+  task automatic test_grant_in_reset();
+    longint grant_at;
+    longint hold_at;
+    longint clear_at;
+    int     grants;
+    int     id;
+    start_test("grant during lane reset");
+    egress_map <= 2'b01;
+    arbiter_delay = 2;
+    for (int run = 0; run < 2 * (arbiter_delay + 2); run++) begin
+      int  offset = 1 - run / 2;
+      bit  refuse = run % 2;
+      bit  granted = offset > -arbiter_delay;
+      port_hold_until[0] = 1 << 30;
+      force_hit[next_id] = 0;
+      send_good(make_frame(0, 4, 400, 300), id);
+      for (int k = 0; k < 400 && !req[0]; k++) tick(1);
+      check(req[0] == 1'b1, "request up before the reset");
+      tick(arbiter_delay + 2);
+
+      grants = port_grant_log[0].size();
+      grant_at = cycle + 4;
+      port_hold_until[0] = grant_at;
+      if (refuse) port_refuse[0] = 1;
+      hold_at = grant_at + offset;
+      wait_cycle(hold_at - 1);
+      soft_reset <= 1'b1;
+      tick(1);
+      check(lane_hold == 1'b1 && cycle == hold_at, $sformatf("lane_hold rose in cycle %0d, wanted %0d", cycle, hold_at));
+      clear_at = 0;
+      for (int k = 0; k < 600 && clear_at == 0; k++) begin
+        if (dut.control == 2'd2) clear_at = cycle;
+        tick(1);
+      end
+      tick(10);
+      port_hold_until[0] = 0;
+      soft_reset <= 1'b0;
+      wait (!in_reset);
+      tick(2);
+
+      if (granted) begin
+        check(port_grant_log[0].size() == grants + 1 && port_grant_log[0][grants] == grant_at,
+              $sformatf("run %0d: grant in cycle %0d, wanted %0d", run,
+                        port_grant_log[0].size() > grants ? port_grant_log[0][grants] : -1, grant_at));
+        if (!refuse) begin
+          check(port_delivered[0].size() != 0 && port_delivered[0][$] == id,
+                $sformatf("run %0d: frame granted with lane_hold at %0d cycles from the grant delivered", run,
+                          hold_at - grant_at));
+          check(clear_at > port_last_word[0], $sformatf("run %0d: buffer cleared before the END word", run));
+        end
+      end else begin
+        check(port_grant_log[0].size() == grants, $sformatf("run %0d: no grant after the copy fell", run));
+        if (refuse) port_refuse[0] = 0;
+        void'(port_expect[0].pop_back());
+        expect_event[CNT_RESET_DROP]++;
+      end
+      check(clear_at > copy_high_last[0], $sformatf("run %0d: buffer cleared while the arbiter's copy showed the request", run));
+      check(!port_busy[0], $sformatf("run %0d: port 0 free after the reset", run));
+    end
+
+    // the port still serves the lane
+    send_good(make_frame(0, 6, 300, 200), id);
+    finish_test();
+    check(port_delivered[0].size() != 0 && port_delivered[0][$] == id, "frame after the resets delivered");
+  endtask
+
+  // frames_shared_order: a frame for port 1 alone, then a mirrored frame,
+  // while port 1 is held by another lane's burst. The mirrored frame must
+  // leave on port 0 without waiting for port 1.
+  task automatic test_shared_order();
+    int first;
+    int second;
+    start_test("shared order");
+    port_hold_until[1] = 1 << 30;
+    force_hit[next_id] = 0;
+    force_hit[next_id + 1] = 0;
+    egress_map <= 2'b10;
+    send_good(make_frame(0, 4, 300, 200), first);
+    wait (result_at.exists(first));
+    tick(3);
+    egress_map <= 2'b11;
+    send_good(make_frame(0, 6, 200, 150), second);
+    wait (result_at.exists(second));
+    for (int k = 0; k < 400 && port_delivered[0].size() == 0; k++) tick(1);
+    check(port_delivered[0].size() == 1 && port_delivered[0][0] == second && port_grant_log[1].size() == 0,
+          "mirrored frame left on port 0 while port 1 was held");
+    if (port_first_word[0].size() != 0)
+      check(port_first_word[0][0] - result_at[second] < 40,
+            $sformatf("mirrored frame reached port 0 %0d cycles after its result",
+                      port_first_word[0][0] - result_at[second]));
+    port_hold_until[1] = 0;
+    finish_test();
+    check(port_delivered[1].size() == 2 && port_delivered[1][0] == first && port_delivered[1][1] == second,
+          "port 1 took both frames in arrival order");
+  endtask
+
   // mixed traffic against every model
   task automatic test_random();
     start_test("random");
@@ -1379,6 +1566,9 @@ module tb_lane;
     if (only == "" || only == "ports") test_port_independence();
     if (only == "" || only == "full") test_buffer_full();
     if (only == "" || only == "reset") test_lane_reset();
+    if (only == "" || only == "stale") test_stale_result();
+    if (only == "" || only == "grant") test_grant_in_reset();
+    if (only == "" || only == "order") test_shared_order();
     if (only == "" || only == "random") test_random();
     report_test();
     test_name = "all";
