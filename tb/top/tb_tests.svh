@@ -606,6 +606,64 @@
     finish_checks();
   endtask
 
+  // frames_cut_as_written: a 1,518-byte frame on the wire and a 64-byte frame
+  // whole in the transmit FIFO behind it when the transmit reset rises. Both
+  // count CNT_TX_CUT, neither CNT_TX_FRAMES, and the port sends again after.
+  task automatic port_counter(int port, int cause, output longint value);
+    logic [31:0] low;
+    reg_read(REG_COUNTER_BASE + 16'(2 * (PORT_COUNTER_BASE + 16 * port + cause)), low);
+    value = longint'(low);
+  endtask
+
+  task automatic test_tx_cut_queued();
+    int     send_long;
+    int     send_short;
+    int     send_after;
+    longint cut_before;
+    longint sent_before;
+    longint cut_after;
+    longint sent_after;
+    bring_up();
+    for (int lane = 0; lane < 8; lane++) lane_config(lane, 32'h1F, lane == 1 ? 1 : 2);
+    port_counter(0, CNT_TX_CUT, cut_before);
+    port_counter(0, CNT_TX_FRAMES, sent_before);
+
+    send_wait(1, make_frame(IPV4, 0, 1518), send_long);
+    send_wait(1, make_frame(IPV6, 0, 64), send_short);
+    while (!(dut.tools[0].tx.outstanding == 9'd2
+             && dut.egress_unit.ports[0].write_pointer == dut.egress_unit.ports[0].read_pointer
+             && dut.egress_unit.ports[0].out_count == 3'd0)) begin
+      #(20 * NS);
+      if (!monitor_frame[0] && out_start(0, send_long) >= 0) break;
+    end
+    if (!monitor_frame[0] || dut.tools[0].tx.outstanding != 9'd2)
+      fail($sformatf("the short frame was not whole in the transmit FIFO behind the long one (%0d frames in it, long frame on the wire %0d)",
+                     dut.tools[0].tx.outstanding, monitor_frame[0]));
+    note($sformatf("transmit reset with %0d bytes of the long frame sent", monitor_bytes[0]));
+
+    tb_port_disturb(0, 1, now_ps());
+    reg_write(REG_RESET, 32'(1 << 8));
+    #(2 * US);
+    reg_write(REG_RESET, 32'h0);
+    #(2 * US);
+    tb_port_disturb(0, 0, now_ps());
+    port_counter(0, CNT_TX_CUT, cut_after);
+    port_counter(0, CNT_TX_FRAMES, sent_after);
+    note($sformatf("port 0: CNT_TX_CUT +%0d, CNT_TX_FRAMES +%0d", cut_after - cut_before,
+                   sent_after - sent_before));
+    if (cut_after - cut_before != 2)
+      fail($sformatf("CNT_TX_CUT counted %0d frames, expected 2", cut_after - cut_before));
+    if (sent_after != sent_before)
+      fail($sformatf("CNT_TX_FRAMES counted %0d frames, expected none", sent_after - sent_before));
+    if (out_start(0, send_long) >= 0 || out_start(0, send_short) >= 0)
+      fail("a frame lost to the transmit reset left the port whole");
+
+    send_wait(1, make_frame(IPV4, 2, 300), send_after);
+    settle();
+    if (out_start(0, send_after) < 0) fail("port 0 sends nothing after its transmit reset");
+    finish_checks();
+  endtask
+
   // board reset in mid-traffic: the first access after it is served
   task automatic test_board_reset();
     logic [7:0]  status;
@@ -1016,6 +1074,7 @@
       "short_ip":       test_short_ip();
       "lane_reset":     test_lane_reset();
       "tx_reset":       test_tx_reset();
+      "tx_cut_queued":  test_tx_cut_queued();
       "board_reset":    test_board_reset();
       "core_reset":     test_core_reset();
       "counters":       test_counters();
