@@ -44,7 +44,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - Clock loss and lane holds reset only the MAC and packer and keep the pointers,
        and the lane skips words until the next START. A FIFO is reset only with both
        pointers and both synchronizers together, released after both clocks have run.
-     - Top-level clock_stop and tx_reset, passing. A transmit reset counts every frame written into the transmit FIFO and not yet sent as CNT_TX_CUT.
+     - Top-level clock_stop and tx_reset, passing. A transmit reset counts every frame written into the transmit FIFO and not yet sent as CNT_TX_CUT, which top-level tx_cut_queued checks with a whole frame waiting in the FIFO, passing.
    * - DR-3
      - After an odd number of register accesses, a core reset cleared the core's copy
        of the request toggle while the slave's stayed at 1. The core then replayed the
@@ -62,7 +62,10 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - high
      - A lane reset waits for every granted burst to end. A transmit reset ends the
        frame on the wire with TX_ER, discards the rest and counts CNT_TX_CUT.
-     - Top-level lane_reset and tx_reset, passing.
+     - Top-level lane_reset and tx_reset, passing. Lane testbench grant during lane reset
+       (the model counterexamples frames_reset_cuts_burst and frames_reset_before_unseen)
+       and top-level tx_cut_queued (frames_cut_as_written), passing, each failing on a copy
+       without its rule (Protocol models, Counterexample tests).
    * - DR-5
      - A tap PHY that downshifted to 100 Mb/s brought RXC back at 25 MHz. The monitor
        saw toggles and released the lane, but the DDR capture turned the SFD into
@@ -82,7 +85,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - The written bucket is held one cycle past its write (H1, H2) and forwarded, so
        distances 1, 2 and 3, including the read on the writing edge, take the newest
        source.
-     - Table bank testbench at every distance from 1 to 6 with a memory model that returns random data on the writing edge, and top-level copies, passing. The Murphi bank-pipeline model passes, and its variant without H2 gives a counterexample (Protocol models).
+     - Table bank testbench at every distance from 1 to 6 with a memory model that returns random data on the writing edge, and top-level copies, passing. The Murphi bank-pipeline model passes, and its variant without H2 gives a counterexample (Protocol models). The table bank test bank_model_distance_3 replays it, passing, and fails on a copy without H2.
    * - DR-7
      - A way retired at age 2^15 was rewritten rather than cleared, so it was retired
        and counted again on every 8.192 ms pass and an idle table's retirement count
@@ -138,7 +141,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - Each port has its own round-robin arbiter, and each lane two readers that take
        turns on 64-bit buffer lines, one word per cycle each. A copy for an idle port
        goes at once, whatever the other port does.
-     - Top-level latency_busy, passing.
+     - Top-level latency_busy, passing. Lane testbench shared order (the model counterexample frames_shared_order), passing, and failing on a copy whose readers keep one order.
    * - SR-2
      - The packer reset was asserted asynchronously in ``rx_clk``. It could catch the
        FIFO write enable mid-edge and leave the gray write pointer, which that reset
@@ -168,7 +171,7 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - A lane raised a request, then a lane disable started its reset before any burst. The arbiter, which sees requests through registers, granted and reserved in the same cycle, and the queue's write side waited for a burst that never came, so the port stopped taking frames from every lane until a core reset.
      - high
      - A raised request stays up until its grant, the lane sends every accepted burst, and a lane reset waits until every raised request is granted and every accepted burst has ended.
-     - Lane testbench late-grant case and top-level lane_disable, passing. The lane serves a grant that comes after its request fell, and drains for at least four cycles before its reset.
+     - Lane testbench late-grant case and grant during lane reset, and top-level lane_disable, passing. The lane serves a grant that comes after its request fell, and drains for at least four cycles before its reset.
    * - CR-2
      - The core reset written through RESET[31] also reset the core's acknowledge toggle, so the acknowledge pulse lasted one or two core cycles and the slave missed it and answered ST_IN_RESET for a reset that was done. After a lock-loss reset with the acknowledge high, the next request matched it at once and read stale data with ST_OK.
      - medium

@@ -301,10 +301,13 @@ With these rules no run found an error. Each variant fails.
 Counterexamples and test cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test cases are for the ``dedup_table`` unit testbench. Probes of one bank on
-consecutive cycles come from different lanes. The testbench's EBR model must return
-random data for a read sampled on the edge that writes the same address, because
-inferred RAM in simulation returns old or new data and can hide the fault.
+Each counterexample is replayed on ``table_bank`` in the table bank testbench
+(``tb/unit/table/tb_table_bank.sv``), one op per cycle as the trace loads them. The
+model's buckets 0 and 1 and tags 0 and 1 become buckets and tags that no other test of
+the testbench uses. Every result is compared with a sequential reference and, at the end
+of each test, so is every bucket of the EBR. In simulation ``table_bank`` returns random
+data for a read sampled on the edge that writes the same address, because inferred RAM
+returns old or new data and could hide the fault.
 
 **bank_no_h2.** The checker's trace, with bucket and tag as the model names them:
 
@@ -328,37 +331,42 @@ inferred RAM in simulation returns old or new data and can hide the fault.
      - D, bucket 0, tag 0
      - A in R, a miss into way 0
    * - 4
-     -
+     - E, bucket 0, tag 0
      - A's write lands on bucket 0 as D's read address is sampled, so D's read is
        undefined
    * - 5
-     -
+     - F, bucket 0, tag 0
      - D in the output register, with R = C and H1 = B (bucket 1) and H2 = A (bucket 0)
    * - 6
      -
      - D's compare has only H2 to match, and without H2 it takes the undefined read
 
-Test case *bank distance 3*. With the table cleared, four probes reach one bank on
-consecutive cycles: A with signature S, B and C with a signature S2 of another bucket
-of the bank, D with S again. A and B miss with EV_NONE, C and D hit. Three further probes
-of new tags into S's bucket then miss with EV_NONE, which shows that the bucket holds S
-once. The same is run with idle cycles in place of B and C.
+Test bank_model_distance_3. A, B, C, D, E and F reach the bank on consecutive cycles
+with one tag, A and D to F in one bucket and B and C in another. A and B miss with
+EV_NONE, and C to F hit. Three further probes of new tags into A's bucket then miss with
+EV_NONE, which shows that the bucket holds A's tag once. A second run has idle cycles in
+place of B and C.
 
 **bank_oldest_first.** A (bucket 0, tag 0), B (bucket 0, tag 1) and C (bucket 0, tag 0)
-are loaded at edges 0, 1 and 2. C compares with R = B and H1 = A, takes A's bucket, hits,
-and writes back a bucket without tag 1.
+are loaded at edges 0, 1 and 2, and three more probes of bucket 0, tag 0 follow. C
+compares with R = B and H1 = A, takes A's bucket, hits, and writes back a bucket without
+tag 1.
 
-Test case *bank newest source*. Probes with tags T0, T1, T0 of one bucket reach the bank
-on three consecutive cycles, and a probe of T1 follows four or more cycles later. The
-first two miss into ways 0 and 1 with EV_NONE, the third and fourth hit.
+Test bank_model_newest_source. Probes with tags T0, T1 and T0 of one bucket reach the
+bank on three consecutive cycles, and a probe of T1 follows 1, 2, 3 or 4 cycles after the
+third, in four runs. A fifth run follows the trace, with three more probes of T0 between
+the third probe and T1. The first two miss into ways 0 and 1 with EV_NONE, and every
+later probe hits. A hit in ``table_bank`` writes nothing back, so a wrong source for the
+third probe shows only in the bucket that it forwards, which the later T1 probe reads.
 
-**bank_clear_direct.** Probes to bucket 0 are loaded at edges 0 to 3, the clear is
-requested, and the first clear write finds R holding the probe of edge 0.
+**bank_clear_direct.** Four probes of bucket 0, tag 0 are loaded at edges 0 to 3, the
+clear is requested, and the first clear write finds R holding the probe of edge 0.
 
-Test case *clear behind probes*. Probes are accepted in each of the four cycles before
-``clear_req``, in separate runs with the request 1, 2, 3 and 4 cycles after the last
-probe. No probe is accepted while ``clear_busy`` is high. After it falls, probes with
-the same signatures miss with EV_NONE.
+Test bank_model_clear_behind_probes. Four probes of bucket 0 are followed by a clear pass,
+one clear op per cycle from bucket 0 to bucket 511, which starts 1, 2, 3 or 4 cycles after
+the last probe. For each distance one run gives the four probes one tag, as the trace
+does (a miss and three hits), and another gives them four tags, so that every probe
+writes. After the pass the same tags miss with EV_NONE and the EBR holds no valid way.
 
 Frame messages
 --------------
@@ -543,43 +551,200 @@ Counterexamples and test cases
 **frames_no_stale_drop.** Lane 0 receives a frame, its probe is accepted, the soft reset
 is set, the buffer is reset, and the result arrives.
 
-Test case *stale result* (``tap_lane`` testbench). A frame F1 probes. ``soft_reset`` is
-high for one cycle before F1's result returns. F1's result, a hit, is returned after the
-lane has left the reset, followed by a second frame F2 that probes and misses. F1 counts
-CNT_RESET_DROP once and never CNT_DUPLICATE. F2 counts CNT_FORWARDED and is offered to
-its ports. The same is run with F1's result returned during the reset.
+The lane tests are in the lane testbench (``tb/unit/lane/tb_lane.sv``), which stands in
+for the table and for the egress. Its egress model grants from a registered copy of the
+requests, set for these tests to the two cycles from a request to its grant that
+``egress`` takes.
+
+Test stale result. A frame F1 probes, and ``soft_reset`` is set while its result is out.
+F1's result, a hit, is returned after the lane has left the reset, in a second run while
+the lane is held, and in a third while it drains. A fourth run returns a miss in the
+drain. Each run is followed by a frame F2 that probes and misses. F1 counts
+CNT_RESET_DROP once and neither CNT_DUPLICATE nor CNT_FORWARDED. F2 counts CNT_FORWARDED
+and leaves on both ports.
 
 **frames_reset_cuts_burst.** Lane 0 has a frame forwarded to port 0 and its request is
 registered. The soft reset is set, the grant with accept arrives in the drain, and the
 buffer is reset while the queue waits for the burst.
 
 **frames_reset_before_unseen.** As above, but the buffer is reset before the grant, which
-then finds no frame.
+is refused and finds no frame.
 
-Test case *grant during lane reset* (``tap_lane`` with ``egress``). A lane with one frame
-for port 0 raises its request. In separate runs ``soft_reset`` rises in the cycle of the
-grant and in each earlier cycle in which the arbiter's copy still shows the request. In
-every run the lane takes the grant, the burst runs from START to END with no gap, the
-buffer is reset only after the END word and after the copy shows the request low, the
-frame leaves port 0, and port 0 then grants another lane.
+Test grant during lane reset. A lane with a 400-byte frame for port 0 raises its request,
+and the arbiter's copy shows it. In separate runs ``lane_hold`` rises one cycle after the
+grant, in the cycle of the grant, and one cycle before it, while the copy still shows the
+request. In each the lane takes the grant, and its buffer is reset only after the copy
+shows the request low. With the grant accepted, the burst must also run from START to END
+with no gap, reach port 0 whole and end before the buffer is reset. Each run is made once
+more with the grant refused, as in the second trace. In a last pair of runs
+``lane_hold`` rises two cycles before the grant would come, the copy falls first, no
+grant comes, and the frame counts CNT_RESET_DROP. Port 0 then takes the lane's next
+frame. The testbench also checks in every cycle that no grant reaches a lane that is
+clearing.
 
 **frames_shared_order.** Lane 0 holds a mirrored frame and a frame for port 1, lane 1 a
 frame for port 1 and a mirrored frame. Port 1 grants lane 0 and that burst never ends.
 Lane 1's mirrored frame can then never reach port 0.
 
-Test case *port independence* (top level). Lane 1 sends a 2,000-byte frame to port 1
-only, which holds port 1's write side for about 500 cycles. During it lane 0 receives a
-frame mapped to both ports and then a frame mapped to port 0 only. Both of lane 0's
-frames start on port 0 within the arbitration latency, without waiting for port 1. The
-mirrored frame reaches port 1 after lane 1's burst, and each port sends lane 0's frames
-in arrival order.
+Test shared order. As lane 1 of the trace, the lane holds a frame for port 1 only and
+then a mirrored frame, while port 1 grants nothing, as if another lane's burst held it.
+The mirrored frame must start its burst to port 0 within 40 cycles of its result, before
+port 1 grants. Port 1 is then released and sends both frames in arrival order.
 
 **frames_cut_as_written.** Lane 1 forwards a frame to port 0. The burst ends, the queue
 hands the START and the END into the transmit FIFO, and the transmit reset rises while
 the whole frame is still in the FIFO.
 
-Test case *transmit reset with a whole frame queued* (top level). Port 0 sends a 1,518-byte
-frame, and a 64-byte frame is handed whole into the transmit FIFO behind it. The transmit
-reset of port 0 rises while the first frame is on the wire. Both frames count CNT_TX_CUT,
-neither counts CNT_TX_FRAMES, and the frames of the queue behind them are sent after the
-reset ends.
+Test tx_cut_queued (top-level testbench). Tap 1 sends a 1,518-byte frame and then a
+64-byte frame, both to port 0 alone. The transmit reset of port 0 rises while the first
+frame is on the wire and the second is whole in the transmit FIFO, with the queue empty.
+Both frames count CNT_TX_CUT, neither counts CNT_TX_FRAMES or leaves the port, and a
+frame sent after the reset ends leaves port 0.
+
+Counterexample tests
+--------------------
+
+Each counterexample is a directed test, which must pass on the design and fail on a
+copy of the RTL that breaks the variant's rule in the same way. The tests were run at
+the commits that added them (7168dc7 for the table bank, c368925 for the lane, 0b5b741
+for the top level). The table bank and lane tests ran alone and in full runs of their
+testbenches. The top-level test ran alone and in the short set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 10 12 16
+
+   * - Variant
+     - Counterexample
+     - Test
+     - Testbench
+     - Design
+     - Copy without the rule
+   * - bank_no_h2
+     - D, three cycles behind A in its bucket, takes the read made on the edge that
+       writes A's insert
+     - bank_model_distance_3
+     - table bank
+     - pass
+     - fails, D misses
+   * - bank_oldest_first
+     - C takes A's bucket over B's and writes back a bucket without B's insert
+     - bank_model_newest_source
+     - table bank
+     - pass
+     - fails, T1 misses after C
+   * - bank_clear_direct
+     - the first clear write meets R's write of a probe issued before the clear
+     - bank_model_clear_behind_probes
+     - table bank
+     - pass
+     - fails, a probe hits after the clear
+   * - frames_no_stale_drop
+     - a result of a probe issued before the reset reaches a lane with no frame
+       waiting
+     - stale result
+     - lane
+     - **fails** for a result in the drain
+     - fails in every run
+   * - frames_reset_cuts_burst
+     - the buffer is reset under a burst granted in the drain
+     - grant during lane reset
+     - lane
+     - pass
+     - fails, burst broken off
+   * - frames_reset_before_unseen
+     - the buffer is reset before the arbiter's copy falls, and the grant finds no
+       frame
+     - grant during lane reset
+     - lane
+     - pass
+     - fails, grant while the lane clears
+   * - frames_shared_order
+     - a mirrored frame waits for a port held by another lane's burst
+     - shared order
+     - lane
+     - pass
+     - fails, nothing on port 0
+   * - frames_cut_as_written
+     - a transmit reset discards a whole frame in the transmit FIFO without a count
+     - tx_cut_queued
+     - top level
+     - pass
+     - fails, one CNT_TX_CUT
+
+The copies change these lines. The table bank copies are built and run by
+``tb/unit/table/check_mutants model_no_h2 model_oldest_first model_clear_direct``. The
+others were made by hand in a scratch copy of the RTL under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Variant
+     - File
+     - Change
+   * - bank_no_h2
+     - ``table_bank.sv``
+     - ``input_near_three`` is 0, and ``input_forward`` leaves out ``port_near_three``
+   * - bank_oldest_first
+     - ``table_bank.sv``
+     - ``input_near_one`` is cleared by ``port_near_two`` or ``port_near_three``,
+       ``input_near_two`` by ``port_near_three``, and ``input_near_three`` is
+       ``port_near_three`` alone
+   * - bank_clear_direct
+     - ``table_bank.sv``
+     - a clear op at the bank input writes its bucket to 0 at once, ahead of R's write
+       on the same edge, and does not enter the pipeline
+   * - frames_no_stale_drop
+     - ``lane_probe.sv``
+     - ``stale`` loads 0 on ``flush``
+   * - frames_reset_cuts_burst
+     - ``tap_lane.sv``
+     - ``enter_clear`` no longer waits for ``readers_busy`` to fall
+   * - frames_reset_before_unseen
+     - ``tap_lane.sv``
+     - ``DRAIN_CYCLES`` is 1
+   * - frames_shared_order
+     - ``tap_lane.sv``
+     - a reader's ``entry_present`` also needs the other reader to have passed the
+       frame (``reader_distance``)
+   * - frames_cut_as_written
+     - ``tool_tx_port.sv``
+     - ``cut_pending`` takes at most one frame per transmit reset
+
+Two of the rules are kept by construction and have no line to remove. The bank has one
+EBR write port, driven from R, and each lane reader keeps its own ``reader_entry``. For
+these the copy adds the path that the variant models, and the test shows that the path
+would be caught.
+
+The first lines of each failure on the copies:
+
+.. code-block:: none
+
+   model_no_h2         error at edge 539: user 3 hit 0 evict none, expected hit 1 evict none
+   model_oldest_first  error at edge 595: user 19 hit 0 evict none, expected hit 1 evict none
+   model_clear_direct  error at edge 1186: user 49 hit 1 evict none, expected hit 0 evict none
+   no_stale_drop       stale result after the reset: duplicate 1, reset drop 1, forwarded 0,
+                       expected 0, 1 and 1 (the next frame)
+   reset_cuts_burst    port 0 burst of frame 0 broke off at word 6
+   reset_before_unseen port 0 burst of frame 2 broke off at word 2
+                       grant while the lane clears
+   shared_order        mirrored frame left on port 0 while port 1 was held
+   cut_as_written      ERROR 51.920 us: CNT_TX_CUT counted 1 frames, expected 2
+
+On the design, stale result fails in its drain runs, which is a fault of the lane. The
+lane takes its count of stale results at the end of the drain (``flush``), so a result
+that returns while the lane drains is taken as live. A hit then counts CNT_DUPLICATE
+instead of CNT_RESET_DROP, and a miss counts CNT_FORWARDED and then CNT_RESET_DROP for
+one frame:
+
+.. code-block:: none
+
+   FAIL [stale result] stale result in the drain: duplicate 1, reset drop 0, forwarded 1,
+        expected 0, 1 and 1 (the next frame)
+   FAIL [stale result] stale result in the drain, a miss: duplicate 0, reset drop 1,
+        forwarded 2, expected 0, 1 and 1 (the next frame)
+
+The drain lasts four cycles with no burst running and as long as the longest running
+burst otherwise, so the fault needs a result that returns within a burst's length of the
+reset.

@@ -717,25 +717,93 @@ miss by its eviction cause, and CNT_RETIRED per retired way.
 
 The bank pipeline and the lane, scheduler, arbiter and queue messages are model-checked.
 What the models cover and leave out is given in Protocol models. The models depend on
-these rules, which the design must keep:
+the rules below. Each is kept by the RTL named beside it, and each model counterexample
+is replayed by the test named. The tests are in the table bank testbench
+(``tb_table_bank``), the dedup table testbench (``tb_dedup_table``), the lane testbench
+(``tb_lane``) and the top-level testbench. One rule is not kept: the lane takes its count
+of stale results at the end of the drain, not when ``lane_hold`` rises.
 
-- R, H1 and H2 each hold a valid flag, the bucket index and the whole new bucket for
-  every kind of op, sweep and clear included. A cycle with no op loads R invalid.
-- An op uses one value of the time base for its age tests and for the stamp it writes.
-- A read and a write of one address on one edge leave the whole bucket read undefined,
-  not only the ways written.
-- A clear op enters the pipeline behind any op already issued, never beside it on the
-  write port.
-- A probe held back for a sweep op is accepted in the next cycle.
-- A lane's sequence number is not reset by a soft reset, and the limit of 15
-  outstanding probes includes stale ones. The number of stale results is taken in the
-  cycle that lane_hold rises, and results that return during the drain are dropped.
-- A lane resets its buffer only after every accepted burst has ended and the arbiters'
-  registered copy of its requests has fallen, so that no grant reaches an emptied lane.
-  The arbiter sees requests through two registers, so the lane drains for at least
-  four cycles.
-- A queue whose frame is cut while its burst is still arriving stays busy until the END
-  word, then releases its reservation.
+.. list-table:: Model rules in the RTL
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Rule
+     - Kept by
+     - Test
+   * - R, H1 and H2 each hold a valid flag, the bucket index and the whole new bucket
+       for every kind of op, sweep and clear included. A cycle with no op loads R invalid.
+     - ``table_bank``: R is ``result_write``, ``result_bucket`` and ``result_state``,
+       loaded from ``compare_op`` for every op. H1 and H2 are ``hold_one`` and
+       ``hold_two``, taken at the later op's read edge from ``next_state`` and
+       ``result_state``. Their valid flags are ``input_near_two`` and
+       ``input_near_three``, which compare bucket indices only, whatever the kind of op.
+     - bank_model_distance_3, bank_distance
+   * - The compare takes the newest matching source: R, then H1, then H2, then the EBR.
+     - ``table_bank``: ``read_near_one`` selects ``next_state`` over ``held``, and
+       ``input_near_three`` is cleared when ``port_near_two`` is set.
+     - bank_model_newest_source
+   * - Every op leaves the EBR equal to its new bucket from edge 4.
+     - ``table_bank``: ``write_lane`` writes every lane that the op changes (the
+       inserted way of a miss, lane 0 of every way for a sweep or clear op). A hit
+       changes nothing and writes nothing, which the model allows because the EBR
+       already holds that bucket.
+     - ``check_contents`` in every table bank test
+   * - A read and a write of one address on one edge leave the whole bucket read
+       undefined, not only the ways written.
+     - ``table_bank``: the compare never uses ``ram_data`` after such a read, because
+       ``input_forward`` zeroes it whenever H2 or a nearer source matches. In simulation
+       the read returns random data (``scramble``).
+     - bank_model_distance_3
+   * - Clear ops enter the bank input register behind every op already issued, never
+       beside it on the write port. ``clear_busy`` falls after the last clear write.
+     - ``table_sched``: ``issue_clear`` and ``clear_index`` go through the issue
+       registers like a probe, and ``table_bank`` has one write port, driven from R.
+       ``clear_busy`` falls after ``CLEAR_DRAIN`` (``dedup_table``) more cycles.
+     - bank_model_clear_behind_probes, table_clear
+   * - An op uses one value of the time base for its age tests and the stamp it writes.
+     - ``table_bank``: ``input_op.now`` feeds ``read_lower``, ``read_wrap`` and
+       ``next_state.now``.
+     - bank_wrap
+   * - A probe held back for a sweep op is accepted in the next cycle.
+     - ``table_sched``: ``held_back`` holds a bank's probe back once, so ``hold`` is
+       low for that bank in the next cycle.
+     - table_preempt
+   * - A lane's sequence number is not reset by a soft reset, and the limit of 15
+       outstanding probes includes stale ones.
+     - ``lane_probe``: ``seq`` and ``outstanding`` are reset only by ``rst``, and
+       ``probe_valid`` needs ``outstanding`` below 15.
+     - outstanding probes, stale result
+   * - The number of stale results is taken in the cycle that ``lane_hold`` rises, and
+       results that return during the drain are dropped.
+     - Not kept. ``lane_probe`` loads ``stale`` on ``flush``, which ``tap_lane`` drives
+       with ``enter_clear`` at the end of the drain, and ``matched`` takes a result in
+       the drain as a live one.
+     - stale result, fails for a result in the drain
+   * - A lane resets its buffer only after every accepted burst has ended and the
+       arbiters' registered copy of its requests has fallen.
+     - ``tap_lane``: ``enter_clear`` needs ``drain_count`` at ``DRAIN_CYCLES`` - 1
+       and ``readers_busy`` low, and ``grant_taken`` passes grants in the drain. The
+       egress sees requests through ``req_in`` and answers through the registered
+       ``grant_lane``, two cycles, within the four-cycle drain.
+     - grant during lane reset, and the check ``grant while the lane clears``
+   * - An arbiter grants only on its registered copy, and skips a lane granted in the
+       last two cycles.
+     - ``egress``: ``requesting`` uses ``req_in``, ``recent_first`` and
+       ``recent_second``.
+     - lane testbench with the registered arbiter model, top-level tests
+   * - Each port reader takes the lane's oldest frame still pending for its own port.
+     - ``tap_lane``: each ``lane_reader`` keeps its own ``reader_entry`` and passes a
+       frame not owed to its port.
+     - shared order, port independence
+   * - A queue whose frame is cut while its burst is still arriving stays busy until
+       the END word, then releases its reservation.
+     - ``egress``: ``busy`` falls only at an END or WT_ERR word of the owner's burst,
+       and ``discard`` drops the rest of a frame cut in the hand-over.
+     - tx_reset
+   * - Every frame that a transmit reset discards counts CNT_TX_CUT once.
+     - ``tool_tx_port``: ``outstanding`` counts START words written and not ended, and
+       ``cut_pending`` takes all of them at ``tally``.
+     - tx_cut_queued, tx_reset
 
 Rates, depths and latency
 -------------------------
