@@ -8,6 +8,7 @@ module lane_probe
 
   input  logic        issue_enable,
   input  logic        take_enable,
+  input  logic        retire,
   input  logic        flush,
 
   input  logic        sig_valid,
@@ -146,7 +147,7 @@ module lane_probe
       end
       outstanding <= outstanding + 4'(accepted) - 4'(taken);
 
-      if (flush) begin
+      if (retire) begin
         // every probe still out belongs to frames the reset discards
         stale       <= outstanding - 4'(taken);
         stored_read <= stored_write;

@@ -346,6 +346,7 @@ module tap_lane
     .rst            (rst),
     .issue_enable   (control == RUN && !hold_request),
     .take_enable    ((control == RUN || control == DRAIN) && !enter_clear),
+    .retire         (control == RUN && hold_request),
     .flush          (enter_clear),
     .sig_valid      (sig_valid),
     .sig            (sig),
