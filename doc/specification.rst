@@ -93,9 +93,10 @@ Receive
 The receive MAC runs in the tap's own ``rx_clk`` at one byte per cycle. It strips any
 number of 0x55 bytes and the 0xD5 SFD and nothing else, so the stored frame keeps its
 four FCS bytes. It checks the FCS and packs four bytes into a word, which goes into the
-crossing FIFO with its type code. The packer holds each word until it knows whether the
-word is the last, so a good frame is always START, MID..., ENDn, and a good frame of 5
-to 8 bytes is START, ENDn. After its reset ends, the MAC waits for RX_CTL low before it
+crossing FIFO with its type code. Every frame begins with a WT_MARK written in the cycle
+that RX_DV rises. The packer holds each word until it knows whether the word is the
+last, so a good frame is always MARK, START, MID..., ENDn, and a good frame of 5 to 8
+bytes is MARK, START, ENDn. A bad frame ends with one WT_ERR. After its reset ends, the MAC waits for RX_CTL low before it
 accepts a start of frame.
 
 The lane reads one word per core cycle whenever the FIFO presents one and never stalls
@@ -111,10 +112,12 @@ frame is parsed and hashed with the mask value taken at its START.
 A good frame (ENDn) is checked for length. Below 64 bytes including the FCS it counts
 CNT_RUNT and never probes. Above ``max_frame`` (taken at its START) it has been
 truncated in the buffer, counts CNT_OVERSIZE and never probes. A good frame in range
-counts CNT_RX_GOOD and probes exactly once, in arrival order. A WT_ERR always ends a
-frame and counts by its cause, whether or not a frame was open. A WT_START while a frame
-is open ends the open frame as CNT_PARTIAL. WT_MID and WT_ENDn words with no open frame
-are the tail of a frame already counted and are skipped without a count.
+counts CNT_RX_GOOD and probes exactly once, in arrival order. A WT_ERR ends a frame and
+counts by its cause, whether or not a frame was open, unless the lane is skipping the
+rest of a frame that it has already counted. A WT_MARK while a frame is open ends the
+open frame as CNT_PARTIAL. WT_START, WT_MID and WT_ENDn words with no open frame are the
+tail of a frame already counted and are skipped without a count. How the lane counts
+frames cut by a clock loss or its own reset is given under Counters.
 
 The probe carries the signature and a 4-bit sequence number that increments per
 accepted probe. A lane has at most 15 probes outstanding. Results return in issue order,
@@ -190,8 +193,10 @@ crossing FIFOs, the lane bursts, the tool queues and the transmit FIFOs.
      - the frame ended badly and is discarded, ``data[2:0]`` gives the cause. In a queue
        or transmit FIFO it aborts the frame with TX_ER.
    * - 3
-     - WT_RSVD
-     - never written
+     - WT_MARK
+     - a frame starts on the tap, written ahead of its other words. ``data[0]`` = 1
+       when the MAC is held and writes nothing else for the frame. Never stored or
+       forwarded.
    * - 4 to 7
      - WT_END1 to WT_END4
      - last word with 1 to 4 valid bytes (low bytes first), frame good (FCS good, no
@@ -220,12 +225,15 @@ crossing FIFOs, the lane bursts, the tool queues and the transmit FIFOs.
      - CNT_FIFO_OVERRUN
    * - 3
      - ERR_SHORT
-     - the frame had 4 bytes or fewer, so no START was written and the ERR word stands
-       alone
+     - the frame had 4 bytes or fewer, so no START was written
      - CNT_RUNT
+   * - 4
+     - ERR_CUT
+     - a hold reached the MAC in mid-frame (lane reset, lane disabled or ``clk_ok`` low)
+     - CNT_RESET_DROP while the lane is in reset, else CNT_PARTIAL
 
 A frame that ends badly for more than one reason carries one cause, chosen in the order
-ERR_OVERFLOW, ERR_RX, ERR_SHORT, ERR_FCS. A frame of 4 bytes or fewer with RX_ER, or a
+ERR_CUT, ERR_OVERFLOW, ERR_RX, ERR_SHORT, ERR_FCS. A frame of 4 bytes or fewer with RX_ER, or a
 preamble without its SFD, is therefore counted as a receive error, not a runt.
 
 ERR_OVERFLOW cannot occur at any legal load, because the lane drains three times faster
@@ -1311,7 +1319,8 @@ jolof-dedup interface. Unused indices read 0.
      - a good frame longer than ``max_frame``
    * - 5
      - CNT_PARTIAL
-     - an open frame ended by a new WT_START or by clock loss
+     - a frame cut by a clock loss: open when ``clk_ok`` falls, or ended by a WT_ERR with
+       ERR_CUT while the lane runs
    * - 6
      - CNT_CLOCK_LOSS
      - ``clk_ok`` falls (stopped clock or rate out of range), once per loss
@@ -1320,7 +1329,8 @@ jolof-dedup interface. Unused indices read 0.
      - a WT_ERR with ERR_OVERFLOW
    * - 8
      - CNT_BUFFER_FULL
-     - a frame that found no room in the buffer misses
+     - a frame that found no room in the buffer misses, or a good frame finds 16 probes
+       waiting
    * - 9
      - CNT_DUPLICATE
      - a probe hits
@@ -1329,7 +1339,12 @@ jolof-dedup interface. Unused indices read 0.
      - a probe of a stored frame misses
    * - 11
      - CNT_RESET_DROP
-     - a frame is held when a lane reset takes effect
+     - a lane reset discards a frame that has no forwarding decision yet (open, waiting
+       for its result, or ended by ERR_CUT while the lane is in reset)
+   * - 12
+     - CNT_HELD_DROP
+     - a frame starts on the tap while the receive MAC is held, because the lane is
+       disabled or in its soft reset or because ``clk_ok`` is low
 
 .. list-table:: Port counters, index 128 + 16 p + c for tool port p
    :header-rows: 1
@@ -1351,6 +1366,16 @@ jolof-dedup interface. Unused indices read 0.
      - CNT_TX_CUT
      - a frame written into the transmit FIFO is lost to a transmit reset, whether cut on
        the wire, waiting whole or partly handed over (see Reset of one domain)
+   * - 4
+     - CNT_TX_ABORT
+     - the transmit MAC itself ends a frame with TX_ER, for a WT_ERR word or an empty
+       FIFO in mid-frame
+   * - 5
+     - CNT_LANE_RESET
+     - a lane reset discards a forwarded frame before this port took or refused it
+   * - 6
+     - CNT_OFFERED
+     - a lane forwards a frame with this port in its egress map
 
 .. list-table:: Table counters, index 160 + c
    :header-rows: 1
@@ -1372,5 +1397,89 @@ jolof-dedup interface. Unused indices read 0.
      - CNT_PROBES
      - a probe is accepted
 
-A frame that a lane forwards and that is still waiting for a port when the lane is reset
-counts both CNT_FORWARDED and CNT_RESET_DROP.
+CNT_RX_GOOD and CNT_CLOCK_LOSS record events, not fates. Every other lane counter and
+every port counter from CNT_TX_FRAMES to CNT_LANE_RESET gives a frame its fate, and each
+frame has exactly one fate per lane and one per port that it is offered to. A forwarded
+frame has the lane fate CNT_FORWARDED whatever happens to it later, and its fate on a
+port is counted on that port.
+
+Accounting identities
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts on a tap when RX_DV is sampled high at a rising RXC edge after being
+low at the edge before, at whatever rate RXC runs. A preamble without its SFD, a lone
+byte with RX_DV and a frame cut by a stopped clock are each one frame. A frame whose
+RX_DV is still high when its clock stops and stays high when the clock returns is one
+frame, counted once.
+
+For lane l, let F(l) be the number of frames started on tap l since the last core reset
+ended. Once the design is quiet, as defined below,
+
+.. code-block:: text
+
+   F(l) = CNT_FCS_ERROR + CNT_RX_ERROR + CNT_RUNT + CNT_OVERSIZE + CNT_PARTIAL
+        + CNT_FIFO_OVERRUN + CNT_BUFFER_FULL + CNT_DUPLICATE + CNT_FORWARDED
+        + CNT_RESET_DROP + CNT_HELD_DROP
+
+with every counter that of lane l. Frames that start while a tap clock is stopped do not
+exist, because the PHY sends nothing without RXC. A frame that starts in the 0.1 µs
+after a core reset ends may be counted or not, so a test that checks the identity
+exactly starts no frame in that time. CNT_RX_GOOD also satisfies
+
+.. code-block:: text
+
+   CNT_RX_GOOD = CNT_DUPLICATE + CNT_FORWARDED + CNT_BUFFER_FULL + G
+
+where G is the number of good frames in range that a lane reset discarded before their
+result returned. G is between 0 and CNT_RESET_DROP, and it is 0 in a test without lane
+resets.
+
+For tool port p, once the design is quiet,
+
+.. code-block:: text
+
+   CNT_OFFERED = CNT_TX_FRAMES + CNT_QUEUE_FULL + CNT_PORT_DOWN + CNT_TX_CUT
+               + CNT_TX_ABORT + CNT_LANE_RESET
+
+with every counter that of port p. Summed over both ports, CNT_OFFERED equals the sum
+over the lanes of CNT_FORWARDED, each weighted by the number of ports in the lane's
+egress map at the frame's forwarding decision. With a constant map of both ports for
+every lane, the sum is twice the sum of CNT_FORWARDED.
+
+The design is quiet when, for at least 20 µs, no tap has sent a frame, no register has
+been written, every tool queue and transmit FIFO has drained and no lane or transmit
+reset has started or ended. A lane may be left disabled or in reset, and a tap clock may
+be left stopped. The 20 µs cover a lane reset's counts, which reach the counters at one
+per core cycle per port, the 0.5 µs of CNT_TX_CUT after a transmit reset, and the
+counters' own fold (see jolof-dedup interface). A core reset clears every counter, so
+the identities hold from the last core reset. The frames that it discards are not
+counted.
+
+How each loss is counted
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive MAC writes a WT_MARK word when a frame starts on the tap, ahead of any other
+word of the frame, so the lane sees every frame whatever became of its bytes. While the
+MAC is held, it writes a WT_MARK with ``data[0]`` = 1 for each frame that starts, and
+nothing else, and the lane counts it CNT_HELD_DROP in any state of its own. When a hold
+reaches the MAC in the middle of a frame, the MAC ends that frame with a WT_ERR of cause
+ERR_CUT.
+
+The lane keeps one open frame, from its WT_MARK to its WT_ENDn or WT_ERR. When
+``clk_ok`` falls with a frame open, the lane counts it CNT_PARTIAL at once, because a
+stopped clock may never return, and then skips every word up to the next WT_MARK. Those
+are the rest of the cut frame, written when the clock came back and ended by ERR_CUT.
+When a lane reset empties the lane with a frame open, the frame counts CNT_RESET_DROP and
+the lane skips to the next WT_MARK in the same way. A WT_MARK that reaches a lane in
+reset starts a frame that the lane cannot take, which counts CNT_RESET_DROP, and the
+rest of that frame is skipped. An ERR_CUT that ends an open frame counts CNT_RESET_DROP
+while the lane is in reset and CNT_PARTIAL while it runs. A frame that is cut by a lane
+reset and a clock loss together counts one of the two.
+
+At a lane reset the lane walks its frame list. A frame without its result counts
+CNT_RESET_DROP. A forwarded frame counts CNT_LANE_RESET on each port in its egress map
+whose reader had not reached it, and nothing on the lane, since it already counted
+CNT_FORWARDED. A frame whose every port had taken or refused it, or that hit, counts
+nothing more. The eight lanes' CNT_LANE_RESET counts of one port are summed in the
+egress and reach the counter at one per core cycle, so eight lanes reset together with
+full lists take about 11 µs to be counted.
