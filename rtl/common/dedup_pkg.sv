@@ -18,7 +18,7 @@ package dedup_pkg;
     WT_START = 3'd0,
     WT_MID   = 3'd1,
     WT_ERR   = 3'd2,
-    WT_RSVD  = 3'd3,
+    WT_MARK  = 3'd3,
     WT_END1  = 3'd4,
     WT_END2  = 3'd5,
     WT_END3  = 3'd6,
@@ -35,6 +35,10 @@ package dedup_pkg;
   localparam logic [2:0] ERR_RX       = 3'd1;
   localparam logic [2:0] ERR_OVERFLOW = 3'd2;
   localparam logic [2:0] ERR_SHORT    = 3'd3;
+  localparam logic [2:0] ERR_CUT      = 3'd4;
+
+  // data[0] of a WT_MARK: the frame started while the mac was held
+  localparam int MARK_HELD = 0;
 
   function automatic logic is_end(word_type_t kind);
     return kind[2];
@@ -125,13 +129,17 @@ package dedup_pkg;
   localparam int CNT_DUPLICATE    = 9;
   localparam int CNT_FORWARDED    = 10;
   localparam int CNT_RESET_DROP   = 11;
-  localparam int LANE_EVENTS      = 12;
+  localparam int CNT_HELD_DROP    = 12;
+  localparam int LANE_EVENTS      = 13;
 
   localparam int CNT_TX_FRAMES    = 0;
   localparam int CNT_QUEUE_FULL   = 1;
   localparam int CNT_PORT_DOWN    = 2;
   localparam int CNT_TX_CUT       = 3;
-  localparam int PORT_EVENTS      = 4;
+  localparam int CNT_TX_ABORT     = 4;
+  localparam int CNT_LANE_RESET   = 5;
+  localparam int CNT_OFFERED      = 6;
+  localparam int PORT_EVENTS      = 7;
 
   localparam int CNT_LIVE_EVICT    = 0;
   localparam int CNT_EXPIRED_EVICT = 1;

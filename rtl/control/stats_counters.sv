@@ -15,16 +15,14 @@ module stats_counters
 );
 
   localparam int LAST_INDEX   = TABLE_COUNTER_BASE + TABLE_EVENTS - 1;
-  localparam int PENDING_BITS = 7;
-  localparam int PENDING_MAX  = 126;
+  localparam int PENDING_BITS = 8;
+  localparam int PENDING_MAX  = 254;
 
-  // xnor lfsr with taps 7 and 6: 127 states from zero, all ones never reached
-  function automatic logic lfsr_feedback(logic [PENDING_BITS-1:0] state);
-    return ~(state[PENDING_BITS-1] ^ state[PENDING_BITS-2]);
-  endfunction
-
+  // xnor lfsr with taps 8, 6, 5 and 4: 255 states from zero, all ones never
+  // reached. Seven bits no longer cover a fold of 122 counters between host
+  // reads.
   function automatic logic [PENDING_BITS-1:0] lfsr_step(logic [PENDING_BITS-1:0] state);
-    return {state[PENDING_BITS-2:0], lfsr_feedback(state)};
+    return {state[6:0], ~(state[7] ^ state[5] ^ state[4] ^ state[3])};
   endfunction
 
   function automatic logic counter_used(int index);

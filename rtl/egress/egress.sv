@@ -18,6 +18,9 @@ module egress
   input  logic [NUM_PORTS-1:0]                   tx_ready,
   input  logic [NUM_PORTS-1:0]                   tx_sent,
   input  logic [NUM_PORTS-1:0]                   tx_cut,
+  input  logic [NUM_PORTS-1:0]                   tx_abort,
+  input  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     lane_offered,
+  input  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     lane_reset_drop,
 
   output logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]  events
 );
@@ -236,15 +239,37 @@ module egress
       end
     end
 
+    // lane totals, which eight lanes may raise in one cycle, leave one a cycle
+    logic [3:0]  offered_sum;
+    logic [3:0]  dropped_sum;
+    logic [10:0] offered_backlog;
+    logic [10:0] dropped_backlog;
+
+    always_comb begin
+      offered_sum = '0;
+      dropped_sum = '0;
+      for (int lane = 0; lane < NUM_TAPS; lane++) begin
+        offered_sum = offered_sum + 4'(lane_offered[lane][port]);
+        dropped_sum = dropped_sum + 4'(lane_reset_drop[lane][port]);
+      end
+    end
+
     // counter events, with sent and cut frames as the transmit port reports them
     always_ff @(posedge clk) begin
       if (rst) begin
-        events[port] <= '0;
+        events[port]    <= '0;
+        offered_backlog <= '0;
+        dropped_backlog <= '0;
       end else begin
         events[port][CNT_TX_FRAMES]  <= tx_sent[port];
         events[port][CNT_QUEUE_FULL] <= decide && !refuse_down && refuse_full;
         events[port][CNT_PORT_DOWN]  <= decide && refuse_down;
         events[port][CNT_TX_CUT]     <= tx_cut[port];
+        events[port][CNT_TX_ABORT]   <= tx_abort[port];
+        events[port][CNT_OFFERED]    <= offered_backlog != 0;
+        events[port][CNT_LANE_RESET] <= dropped_backlog != 0;
+        offered_backlog <= offered_backlog + 11'(offered_sum) - 11'(offered_backlog != 0);
+        dropped_backlog <= dropped_backlog + 11'(dropped_sum) - 11'(dropped_backlog != 0);
       end
     end
 

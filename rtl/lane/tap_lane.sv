@@ -31,7 +31,9 @@ module tap_lane
   output logic [NUM_PORTS-1:0]   burst_valid,
   output fifo_word_t [NUM_PORTS-1:0] burst_word,
 
-  output logic [LANE_EVENTS-1:0] events
+  output logic [LANE_EVENTS-1:0] events,
+  output logic [NUM_PORTS-1:0]   port_offered,
+  output logic [NUM_PORTS-1:0]   port_reset_drop
 );
 
   localparam int BUFFER_LINES  = 1024;
@@ -193,6 +195,20 @@ module tap_lane
   logic       take_mid;
   logic       take_end;
   logic       take_error;
+  logic       take_mark;
+  logic       marked;
+  logic       frame_live;
+  logic       lose_frame;
+  logic       skip;
+  logic       skip_now;
+  logic       skip_start;
+  logic       skip_start_now;
+  logic       skip_ends;
+  logic       mark_word;
+  logic       held_mark;
+  logic       blocked_mark;
+  logic       count_error;
+  logic       cut_error;
   logic [2:0] end_count;
   logic       word_fits;
   logic [LEN_BITS-1:0] end_bytes_total;
@@ -206,12 +222,46 @@ module tap_lane
   logic [4:0] unlisted;
   logic       probe_accepted;
 
+  // A frame is open from its mark, or from its start when no mark came. After
+  // a clock loss or a lane clear has counted the open frame, its remaining
+  // words are skipped up to its end word, an error word or the next mark, or
+  // the next start when the cut frame had already started.
+  assign frame_live     = frame_open || marked;
+  assign lose_frame     = frame_live && (clock_lost || enter_clear);
+  assign skip_now       = skip || lose_frame;
+  assign skip_start_now = skip ? skip_start : frame_open;
+  assign skip_ends      = in_valid && skip_now
+                       && (in_word.kind == WT_MARK || in_word.kind == WT_ERR || is_end(in_word.kind)
+                           || (in_word.kind == WT_START && skip_start_now));
+
   assign intake     = (control == RUN || control == DRAIN) && !enter_clear && in_valid;
   assign open_now   = frame_open && !clock_lost;
-  assign take_start = intake && in_word.kind == WT_START;
-  assign take_mid   = intake && in_word.kind == WT_MID && open_now;
-  assign take_end   = intake && is_end(in_word.kind) && open_now;
-  assign take_error = intake && in_word.kind == WT_ERR;
+  assign mark_word  = in_valid && in_word.kind == WT_MARK;
+  assign held_mark  = mark_word && in_word.data[MARK_HELD];
+  assign take_mark  = intake && mark_word && !held_mark;
+  assign take_start = intake && in_word.kind == WT_START && !(skip_now && !skip_start_now);
+  assign take_mid   = intake && in_word.kind == WT_MID && open_now && !skip_now;
+  assign take_end   = intake && is_end(in_word.kind) && open_now && !skip_now;
+  assign take_error = intake && in_word.kind == WT_ERR && !skip_now;
+
+  // marks and error words count in every lane state
+  assign blocked_mark = mark_word && !held_mark && !intake;
+  assign count_error  = in_valid && in_word.kind == WT_ERR && !skip_now;
+  assign cut_error    = count_error && in_word.data[2:0] == ERR_CUT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marked     <= 1'b0;
+      skip       <= 1'b0;
+      skip_start <= 1'b0;
+    end else begin
+      if (take_mark) marked <= 1'b1;
+      else if (take_start || take_error || held_mark || clock_lost || enter_clear) marked <= 1'b0;
+
+      skip       <= (skip_now && !skip_ends) || blocked_mark;
+      skip_start <= blocked_mark ? 1'b0 : skip_start_now;
+    end
+  end
 
   // Length checks run on counters kept one word ahead, so the verdict at
   // the end word needs no adder. spare_words is max_frame / 4 less the
@@ -234,7 +284,7 @@ module tap_lane
       frame_open <= 1'b0;
     end else if (take_start) begin
       frame_open <= 1'b1;
-    end else if (enter_clear || clock_lost || take_error || take_end) begin
+    end else if (enter_clear || clock_lost || take_error || take_end || mark_word) begin
       frame_open <= 1'b0;
     end
 
@@ -363,19 +413,23 @@ module tap_lane
 
   // unlisted counts the frames held outside the list: those not stored
   // that wait for a result, and the open frame once the lane clears.
-  logic       walker_drop;
-  logic [7:0] walker_distance;
+  logic                 walker_drop;
+  logic [NUM_PORTS-1:0] walker_owed;
+  logic [7:0]           walker_distance;
 
   assign walk_done     = walker == list_write;
   assign unlisted_left = unlisted != 5'd0;
 
-  // A listed frame counts a drop when it has no result yet or a port in its
-  // map has neither taken nor refused it.
+  // A listed frame with no result yet counts a lane drop. A forwarded one
+  // counts a port drop on each port in its map that has neither taken nor
+  // refused it.
   assign walker_distance = list_write - walker;
-  assign walker_drop = !walk_done
-                    && (walker_distance <= list_write - list_result
-                        || (list_owed[0] && walker_distance <= reader_distance[0])
-                        || (list_owed[1] && walker_distance <= reader_distance[1]));
+  assign walker_drop     = !walk_done && walker_distance <= list_write - list_result;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_owed
+    assign walker_owed[p] = control == CLEAR && !walk_done && !walker_drop
+                         && list_owed[p] && walker_distance <= reader_distance[p];
+  end
 
   always_ff @(posedge clk) begin
     if (commit) frame_bytes[list_write[6:0]] <= end_bytes_total;
@@ -412,7 +466,7 @@ module tap_lane
           unlisted <= unlisted - 5'd1;
         end
       end else begin
-        unlisted <= unlisted + 5'(will_probe && !frame_stored) + 5'(enter_clear && open_now)
+        unlisted <= unlisted + 5'(will_probe && !frame_stored) + 5'(enter_clear && frame_live && !clock_lost)
                   - 5'(matched && !matched_stored);
         walker   <= (reader_distance[1] > reader_distance[0]) ? reader_entry[1] : reader_entry[0];
       end
@@ -502,35 +556,52 @@ module tap_lane
   logic [2:0] full_backlog;
   logic       full_source;
   logic       full_extra;
+  logic [2:0] drop_backlog;
+  logic       drop_walk;
+  logic       drop_stream;
 
   assign full_source = matched && !matched_stored && !matched_hit;
   assign full_extra  = take_end && good && !probe_room;
 
+  // a frame that reaches the lane in reset, or is cut while it is in reset
+  assign drop_walk   = control == CLEAR && (walker_drop || (walk_done && unlisted_left));
+  assign drop_stream = blocked_mark || (cut_error && control != RUN);
+
   always_comb begin
     event_pulse = '0;
     event_pulse[CNT_RX_GOOD]      = take_end && good;
-    event_pulse[CNT_FCS_ERROR]    = take_error && in_word.data[2:0] == ERR_FCS;
-    event_pulse[CNT_RX_ERROR]     = take_error && in_word.data[2:0] == ERR_RX;
-    event_pulse[CNT_FIFO_OVERRUN] = take_error && in_word.data[2:0] == ERR_OVERFLOW;
-    event_pulse[CNT_RUNT]         = (take_error && in_word.data[2:0] == ERR_SHORT)
+    event_pulse[CNT_FCS_ERROR]    = count_error && in_word.data[2:0] == ERR_FCS;
+    event_pulse[CNT_RX_ERROR]     = count_error && in_word.data[2:0] == ERR_RX;
+    event_pulse[CNT_FIFO_OVERRUN] = count_error && in_word.data[2:0] == ERR_OVERFLOW;
+    event_pulse[CNT_RUNT]         = (count_error && in_word.data[2:0] == ERR_SHORT)
                                  || (take_end && runt);
     event_pulse[CNT_OVERSIZE]     = take_end && !runt && oversize;
-    event_pulse[CNT_PARTIAL]      = frame_open && (clock_lost || take_start);
+    event_pulse[CNT_PARTIAL]      = (frame_live && clock_lost)
+                                 || (take_start && open_now)
+                                 || (mark_word && frame_live && !skip_now && intake)
+                                 || (cut_error && control == RUN);
     event_pulse[CNT_CLOCK_LOSS]   = clock_lost;
     event_pulse[CNT_BUFFER_FULL]  = full_source || full_extra || full_backlog != 3'd0;
     event_pulse[CNT_DUPLICATE]    = matched && matched_hit;
     event_pulse[CNT_FORWARDED]    = matched && matched_stored && !matched_hit;
-    event_pulse[CNT_RESET_DROP]   = control == CLEAR && (walker_drop || (walk_done && unlisted_left));
+    event_pulse[CNT_RESET_DROP]   = drop_walk || drop_stream || drop_backlog != 3'd0;
+    event_pulse[CNT_HELD_DROP]    = held_mark;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      events       <= '0;
-      full_backlog <= 3'd0;
+      events          <= '0;
+      port_offered    <= '0;
+      port_reset_drop <= '0;
+      full_backlog    <= 3'd0;
+      drop_backlog    <= 3'd0;
     end else begin
-      events       <= event_pulse;
-      full_backlog <= full_backlog + 3'(full_source) + 3'(full_extra)
-                    - 3'(event_pulse[CNT_BUFFER_FULL]);
+      events          <= event_pulse;
+      port_offered    <= (matched && matched_stored && !matched_hit) ? egress_map : '0;
+      port_reset_drop <= walker_owed;
+      full_backlog    <= full_backlog + 3'(full_source) + 3'(full_extra)
+                       - 3'(event_pulse[CNT_BUFFER_FULL]);
+      drop_backlog    <= drop_backlog + 3'(drop_stream) - 3'(event_pulse[CNT_RESET_DROP] && !drop_walk);
     end
   end
 

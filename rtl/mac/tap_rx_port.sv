@@ -33,6 +33,14 @@ module tap_rx_port
     return result;
   endfunction
 
+  function automatic fifo_word_t mark_word(logic held);
+    fifo_word_t result;
+    result.kind            = WT_MARK;
+    result.data            = '0;
+    result.data[MARK_HELD] = held;
+    return result;
+  endfunction
+
   function automatic logic ends_frame(word_type_t kind);
     return is_end(kind) || kind == WT_ERR;
   endfunction
@@ -112,6 +120,8 @@ module tap_rx_port
   } rx_state_t;
 
   rx_state_t   state;
+  logic        dv_before;
+  logic        error_owed;
   logic [31:0] crc;
   logic [23:0] partial;
   logic [1:0]  fill;
@@ -122,12 +132,24 @@ module tap_rx_port
   logic        put;
   fifo_word_t  put_word;
 
+  // Every frame starts with a mark word, also while the mac is held, so the
+  // lane can count a frame that leaves no other word. A hold in mid-frame
+  // ends the frame with ERR_CUT on its first edge.
   always_ff @(posedge rxc) begin
-    put <= 1'b0;
+    put       <= 1'b0;
+    dv_before <= rx_dv;
 
     if (mac_reset) begin
       state      <= RX_WAIT_IDLE;
       held_valid <= 1'b0;
+      error_owed <= 1'b0;
+      if (state == RX_PREAMBLE || state == RX_DATA || error_owed) begin
+        put      <= 1'b1;
+        put_word <= error_word(ERR_CUT);
+      end else if (rx_dv && !dv_before && !rx_fifo_reset) begin
+        put      <= 1'b1;
+        put_word <= mark_word(1'b1);
+      end
     end else begin
       case (state)
         RX_WAIT_IDLE: begin
@@ -135,6 +157,11 @@ module tap_rx_port
         end
 
         RX_IDLE, RX_PREAMBLE: begin
+          if (state == RX_IDLE && rx_dv) begin
+            put      <= 1'b1;
+            put_word <= mark_word(1'b0);
+          end
+
           if (rx_dv && !rx_er && rx_byte == SFD_BYTE) begin
             state      <= RX_DATA;
             crc        <= '1;
@@ -145,6 +172,10 @@ module tap_rx_port
             rx_error   <= 1'b0;
           end else if (rx_dv && !rx_er && rx_byte == PREAMBLE_BYTE) begin
             state <= RX_PREAMBLE;
+          end else if (rx_dv && state == RX_IDLE) begin
+            // the mark takes this cycle's write, so the error word follows
+            state      <= RX_DISCARD;
+            error_owed <= 1'b1;
           end else if (rx_dv) begin
             state    <= RX_DISCARD;
             put      <= 1'b1;
@@ -199,6 +230,11 @@ module tap_rx_port
 
         default: begin
           if (!rx_dv) state <= RX_IDLE;
+          if (error_owed) begin
+            put        <= 1'b1;
+            put_word   <= error_word(ERR_RX);
+            error_owed <= 1'b0;
+          end
         end
       endcase
     end
@@ -277,15 +313,14 @@ module tap_rx_port
     .rd_data  (core_data)
   );
 
-  // the word comes straight from the block ram's read register
-  // words read while clk_ok is low are dropped, because a clock that returns
-  // runs the mac for two edges before the hold reaches it and can write a
-  // stale word
+  // The word comes straight from the block ram's read register. Words are
+  // passed on while clk_ok is low as well: the lane skips the stale tail that
+  // a returning clock writes, and needs every mark and error word.
   always_ff @(posedge clk_core) begin
     read_valid <= !core_empty && !core_fifo_reset;
   end
 
-  assign word_valid = read_valid && clk_ok;
+  assign word_valid = read_valid;
   assign word       = fifo_word_t'(core_data);
 
   // clock-rate monitor, a toggle every 4 rxc cycles counted over 24 core cycles

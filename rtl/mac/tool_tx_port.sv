@@ -12,6 +12,7 @@ module tool_tx_port
   output logic       word_ready,
   output logic       frame_sent,
   output logic       frame_cut,
+  output logic       frame_abort,
   output logic       link_up,
 
   output logic       txc,
@@ -211,13 +212,16 @@ module tool_tx_port
   // frame ends are at least 25 clk_tx cycles apart, so the core sees every flip
   logic sent_toggle;
   logic ended_toggle;
+  logic abort_toggle;
 
   always_ff @(posedge clk_tx) begin
     if (rst_tx) begin
       sent_toggle  <= 1'b0;
       ended_toggle <= 1'b0;
+      abort_toggle <= 1'b0;
     end else if (state == TX_ABORT) begin
       ended_toggle <= !ended_toggle;
+      abort_toggle <= !abort_toggle;
     end else if (state == TX_DATA && !tx_fifo_reset && byte_index == last_index && last_word) begin
       sent_toggle  <= !sent_toggle;
       ended_toggle <= !ended_toggle;
@@ -229,10 +233,11 @@ module tool_tx_port
   // ended. They are counted once the transmit side has shown its reset for four
   // cycles, when its last flip has surely arrived, or else in the first cycle
   // after the fifo reset.
-  logic [2:0] tx_flags;
+  logic [3:0] tx_flags;
   logic [2:0] reset_history;
   logic       sent_seen;
   logic       ended_seen;
+  logic       abort_seen;
   logic       fifo_reset_last;
   logic       restart;
   logic       tally_armed;
@@ -243,10 +248,10 @@ module tool_tx_port
   logic       quiet;
   logic       tally;
 
-  cdc_synchronizer #(.WIDTH(3)) frame_sync (
+  cdc_synchronizer #(.WIDTH(4)) frame_sync (
     .clk   (clk_core),
     .reset (1'b0),
-    .in    ({tx_fifo_reset, sent_toggle, ended_toggle}),
+    .in    ({abort_toggle, tx_fifo_reset, sent_toggle, ended_toggle}),
     .out   (tx_flags)
   );
 
@@ -261,6 +266,7 @@ module tool_tx_port
   always_ff @(posedge clk_core) begin
     sent_seen       <= tx_flags[1];
     ended_seen      <= tx_flags[0];
+    abort_seen      <= tx_flags[3];
     reset_history   <= {reset_history[1:0], tx_flags[2]};
     fifo_reset_last <= core_fifo_reset;
     restart         <= rst_core || (restart && core_fifo_reset);
@@ -274,9 +280,11 @@ module tool_tx_port
       cut_pending <= '0;
       frame_sent  <= 1'b0;
       frame_cut   <= 1'b0;
+      frame_abort <= 1'b0;
     end else begin
-      frame_sent <= tx_flags[1] != sent_seen;
-      frame_cut  <= cut_pending != 0;
+      frame_sent  <= tx_flags[1] != sent_seen;
+      frame_cut   <= cut_pending != 0;
+      frame_abort <= tx_flags[3] != abort_seen;
       if (tally) begin
         outstanding <= 9'(start_written);
         cut_pending <= cut_pending + remaining - 9'(cut_pending != 0);

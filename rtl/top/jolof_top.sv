@@ -81,6 +81,8 @@ module jolof_top
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_accept;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    burst_valid;
   fifo_word_t [NUM_TAPS-1:0][NUM_PORTS-1:0] burst_word;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    lane_offered;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    lane_reset_drop;
 
   // egress to transmit
   logic [NUM_PORTS-1:0]                  tx_valid;
@@ -88,6 +90,7 @@ module jolof_top
   logic [NUM_PORTS-1:0]                  tx_ready;
   logic [NUM_PORTS-1:0]                  tx_sent;
   logic [NUM_PORTS-1:0]                  tx_cut;
+  logic [NUM_PORTS-1:0]                  tx_abort;
 
   // taps
   for (genvar tap = 0; tap < NUM_TAPS; tap++) begin : taps
@@ -131,7 +134,9 @@ module jolof_top
       .accept       (egress_accept[tap]),
       .burst_valid  (burst_valid[tap]),
       .burst_word   (burst_word[tap]),
-      .events       (lane_events[tap])
+      .events       (lane_events[tap]),
+      .port_offered    (lane_offered[tap]),
+      .port_reset_drop (lane_reset_drop[tap])
     );
   end
 
@@ -168,6 +173,9 @@ module jolof_top
     .tx_ready    (tx_ready),
     .tx_sent     (tx_sent),
     .tx_cut      (tx_cut),
+    .tx_abort    (tx_abort),
+    .lane_offered    (lane_offered),
+    .lane_reset_drop (lane_reset_drop),
     .events      (port_events)
   );
 
@@ -184,6 +192,7 @@ module jolof_top
       .word_ready (tx_ready[port]),
       .frame_sent (tx_sent[port]),
       .frame_cut  (tx_cut[port]),
+      .frame_abort (tx_abort[port]),
       .link_up    (link_up[port]),
       .txc        (tool_txc[port]),
       .tx_ctl     (tool_tx_ctl[port]),

@@ -46,6 +46,9 @@ module tb_egress;
   logic [NUM_PORTS-1:0]                     tx_ready;
   logic [NUM_PORTS-1:0]                     tx_sent = '0;
   logic [NUM_PORTS-1:0]                     tx_cut  = '0;
+  logic [NUM_PORTS-1:0]                     tx_abort = '0;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       lane_offered = '0;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       lane_reset_drop = '0;
   logic [NUM_PORTS-1:0][PORT_EVENTS-1:0]    events;
 
   egress dut (
@@ -64,6 +67,9 @@ module tb_egress;
     .tx_ready    (tx_ready),
     .tx_sent     (tx_sent),
     .tx_cut      (tx_cut),
+    .tx_abort    (tx_abort),
+    .lane_offered    (lane_offered),
+    .lane_reset_drop (lane_reset_drop),
     .events      (events)
   );
 

@@ -34,6 +34,8 @@ module tb_lane;
   logic [NUM_PORTS-1:0]   burst_valid;
   fifo_word_t [NUM_PORTS-1:0] burst_word;
   logic [LANE_EVENTS-1:0] events;
+  logic [NUM_PORTS-1:0]   port_offered;
+  logic [NUM_PORTS-1:0]   port_reset_drop;
 
   tap_lane #(.LANE(LANE)) dut (
     .clk          (clk),
@@ -59,7 +61,9 @@ module tb_lane;
     .accept       (accept),
     .burst_valid  (burst_valid),
     .burst_word   (burst_word),
-    .events       (events)
+    .events       (events),
+    .port_offered    (port_offered),
+    .port_reset_drop (port_reset_drop)
   );
 
   // results
@@ -245,6 +249,7 @@ module tb_lane;
 
   int expect_event [LANE_EVENTS];
   int seen_event [LANE_EVENTS];
+  int port_drops [NUM_PORTS];
 
   // egress model: by default an arbiter that grants from a registered copy
   // of the requests, so a grant can follow a request that has fallen; the
@@ -335,6 +340,7 @@ module tb_lane;
   always @(posedge clk) begin
     if (!rst) begin
       for (int i = 0; i < LANE_EVENTS; i++) seen_event[i] += int'(events[i]);
+      for (int p = 0; p < NUM_PORTS; p++) port_drops[p] += int'(port_reset_drop[p]);
     end
   end
 
@@ -613,7 +619,7 @@ module tb_lane;
   task automatic check_events();
     string names [LANE_EVENTS] = '{"rx_good", "fcs_error", "rx_error", "runt", "oversize", "partial",
                                    "clock_loss", "fifo_overrun", "buffer_full", "duplicate",
-                                   "forwarded", "reset_drop"};
+                                   "forwarded", "reset_drop", "held_drop"};
     for (int i = 0; i < LANE_EVENTS; i++) begin
       check(seen_event[i] == expect_event[i],
             $sformatf("event %s counted %0d, expected %0d", names[i], seen_event[i], expect_event[i]));
@@ -909,7 +915,7 @@ module tb_lane;
     // stray words with no open frame are skipped
     drive(WT_MID, 32'h1234_5678);
     drive(WT_END2, 32'h0000_ABCD);
-    drive(WT_RSVD, 32'h0);
+    drive(WT_MARK, 32'h0);
     send_good_quiet(make_frame(0, 0, 70, 0));
     finish_test();
   endtask
@@ -1246,8 +1252,9 @@ module tb_lane;
     soft_reset <= 1'b1;
     tick(1);
     check(lane_hold == 1'b1, "lane hold rises at once");
-    // frames 1 and 2 wait for port 0, frame 3 for its result
-    drops = 3;
+    // frames 1 and 2 wait for port 0 and count there, frame 3 waits for its result
+    drops = 1;
+    port_drops[0] = 0;
     wait (in_reset);
     tick(1);
     for (int k = 0; k < 300; k++) begin
@@ -1262,6 +1269,7 @@ module tb_lane;
     expected_probes.delete();
     foreach (table_queue[i]) table_queue[i].stale = 1;
     expect_event[CNT_RESET_DROP] += drops;
+    check(port_drops[0] == 2, $sformatf("%0d forwarded frames dropped for port 0, expected 2", port_drops[0]));
 
     // the stale result comes back after the reset, saying hit
     soft_reset <= 1'b0;

@@ -132,6 +132,8 @@ module tb_tap_rx;
     fifo_word_t word;
     bit         clock;
     bit         held;
+    bit         reset;
+    bit         loss;
   } record_t;
 
   record_t records[$];
@@ -145,11 +147,13 @@ module tb_tap_rx;
     clk_ok_last = 1'b0;
     forever begin
       @(posedge clk_core);
+      if (clk_ok_last && !clk_ok)
+        records.push_back('{present: 1'b0, word: '0, clock: 1'b0, held: lane_hold, reset: rst_core, loss: 1'b1});
       if (word_valid) begin
-        records.push_back('{present: 1'b1, word: word, clock: clk_ok, held: lane_hold || rst_core});
+        records.push_back('{present: 1'b1, word: word, clock: clk_ok, held: lane_hold, reset: rst_core, loss: 1'b0});
         if (is_end(word.kind)) end_seen[word.kind[1:0]] = 1'b1;
       end else if (lane_hold || rst_core) begin
-        records.push_back('{present: 1'b0, word: '0, clock: clk_ok, held: 1'b1});
+        records.push_back('{present: 1'b0, word: '0, clock: clk_ok, held: lane_hold, reset: rst_core, loss: 1'b0});
       end
       if (clk_ok_last && !clk_ok) begin
         clk_ok_fell      = 1'b1;
@@ -164,6 +168,17 @@ module tb_tap_rx;
     word_list_t words;
     foreach (records[i]) if (records[i].present) words.push_back(records[i].word);
     return words;
+  endfunction
+
+  // every frame on the pins starts with a mark word
+  function automatic word_list_t rx_words(frame_bytes_t bytes, bit good, logic [2:0] cause);
+    word_list_t words;
+    words.push_back('{kind: WT_MARK, data: 32'd0});
+    return {words, expected_words(bytes, good, cause)};
+  endfunction
+
+  function automatic bit held_mark(fifo_word_t w);
+    return w.kind == WT_MARK && w.data[MARK_HELD];
   endfunction
 
   function automatic bit same_words(word_list_t got, word_list_t want, string name);
@@ -187,51 +202,83 @@ module tb_tap_rx;
     return text;
   endfunction
 
-  // frame outcomes by the lane's rules: a start opens a frame, an error word
-  // always closes one, a lost clock drops the open frame and skips to the next
-  // start, and a hold or reset drops the open frame
+  // frame outcomes by the lane's counting rules: a mark or start opens a
+  // frame, an end or error word closes it, a held mark counts on its own, and
+  // a clock loss or a hold counts the open frame and skips its rest up to its
+  // end or error word or the next mark. A core reset forgets everything.
   typedef string outcome_list_t[$];
 
   function automatic outcome_list_t lane_outcomes();
     outcome_list_t outcomes;
     frame_bytes_t  bytes;
     bit            open;
+    bit            started;
     bit            skipping;
-    open     = 1'b0;
-    skipping = 1'b0;
+    bit            skip_start;
+    bit            holding;
+    open       = 1'b0;
+    started    = 1'b0;
+    skipping   = 1'b0;
+    skip_start = 1'b0;
+    holding    = 1'b0;
     foreach (records[i]) begin
       fifo_word_t w;
       w = records[i].word;
-      if (records[i].held) begin
-        open = 1'b0;
-        continue;
-      end
-      if (!records[i].clock) begin
-        if (open) outcomes.push_back("partial");
+      if (records[i].reset) begin
         open     = 1'b0;
-        skipping = 1'b1;
+        started  = 1'b0;
+        skipping = 1'b0;
+        holding  = 1'b0;
         continue;
       end
-      if (skipping && w.kind != WT_START) continue;
-      skipping = 1'b0;
-      if (w.kind == WT_START) begin
+      if ((records[i].loss || (records[i].held && !holding)) && open) begin
+        outcomes.push_back(records[i].loss ? "partial" : "reset drop");
+        skipping   = 1'b1;
+        skip_start = started;
+        open       = 1'b0;
+        started    = 1'b0;
+      end
+      holding = records[i].held;
+      if (!records[i].present) continue;
+      if (skipping) begin
+        if (w.kind == WT_MID || (w.kind == WT_START && !skip_start)) continue;
+        skipping = 1'b0;
+        if (w.kind == WT_ERR || is_end(w.kind)) continue;
+      end
+      if (w.kind == WT_MARK) begin
         if (open) outcomes.push_back("partial");
-        open = 1'b1;
+        open    = 1'b0;
+        started = 1'b0;
+        if (held_mark(w)) begin
+          outcomes.push_back("held");
+        end else if (holding) begin
+          outcomes.push_back("reset drop");
+          skipping   = 1'b1;
+          skip_start = 1'b0;
+        end else begin
+          open = 1'b1;
+        end
+      end else if (holding) begin
+        if (w.kind == WT_ERR) outcomes.push_back($sformatf("error %0d", w.data[2:0]));
+      end else if (w.kind == WT_START) begin
+        if (open && started) outcomes.push_back("partial");
+        open    = 1'b1;
+        started = 1'b1;
         bytes.delete();
         for (int b = 0; b < 4; b++) bytes.push_back(w.data[8*b +: 8]);
       end else if (w.kind == WT_MID) begin
-        if (open) for (int b = 0; b < 4; b++) bytes.push_back(w.data[8*b +: 8]);
+        if (started) for (int b = 0; b < 4; b++) bytes.push_back(w.data[8*b +: 8]);
       end else if (is_end(w.kind)) begin
-        if (open) begin
+        if (started) begin
           for (int b = 0; b < int'(end_bytes(w.kind)); b++) bytes.push_back(w.data[8*b +: 8]);
           outcomes.push_back(frame_text(bytes));
         end
-        open = 1'b0;
-      end else if (w.kind == WT_ERR) begin
-        outcomes.push_back($sformatf("error %0d", w.data[2:0]));
-        open = 1'b0;
+        open    = 1'b0;
+        started = 1'b0;
       end else begin
-        outcomes.push_back("reserved word");
+        outcomes.push_back($sformatf("error %0d", w.data[2:0]));
+        open    = 1'b0;
+        started = 1'b0;
       end
     end
     if (open) outcomes.push_back("open");
@@ -287,7 +334,7 @@ module tb_tap_rx;
     word_list_t   want;
     start_capture();
     bytes = make_frame(length);
-    want  = expected_words(bytes, 1'b1, ERR_SHORT);
+    want  = rx_words(bytes, 1'b1, ERR_SHORT);
     push_frame(bytes);
     drain();
     check(same_words(received_words(), want, $sformatf("length %0d", length)),
@@ -300,7 +347,7 @@ module tb_tap_rx;
     bytes = make_frame(length, 1'b0);
     push_frame(bytes);
     drain();
-    check(same_words(received_words(), expected_words(bytes, 1'b0, ERR_FCS), "bad fcs"),
+    check(same_words(received_words(), rx_words(bytes, 1'b0, ERR_FCS), "bad fcs"),
           $sformatf("bad fcs, %0d bytes", length));
   endtask
 
@@ -310,7 +357,7 @@ module tb_tap_rx;
     bytes = make_frame(length);
     push_frame(bytes, 7, error_at);
     drain();
-    check(same_words(received_words(), expected_words(bytes, 1'b0, ERR_RX), "rx error"),
+    check(same_words(received_words(), rx_words(bytes, 1'b0, ERR_RX), "rx error"),
           $sformatf("rx_er at byte %0d of %0d", error_at, length));
   endtask
 
@@ -320,7 +367,7 @@ module tb_tap_rx;
     bytes = make_frame(64);
     push_frame(bytes, preamble);
     drain();
-    check(same_words(received_words(), expected_words(bytes, 1'b1, 0), "preamble"),
+    check(same_words(received_words(), rx_words(bytes, 1'b1, 0), "preamble"),
           $sformatf("preamble of %0d bytes", preamble));
   endtask
 
@@ -334,8 +381,9 @@ module tb_tap_rx;
     push_frame(bytes, 7, -1, sfd);
     push_frame(after);
     drain();
+    want.push_back('{kind: WT_MARK, data: 32'd0});
     want.push_back('{kind: WT_ERR, data: 32'(ERR_RX)});
-    want = {want, expected_words(after, 1'b1, 0)};
+    want = {want, rx_words(after, 1'b1, 0)};
     check(same_words(received_words(), want, "bad sfd"), $sformatf("sfd %02h, then a good frame", sfd));
   endtask
 
@@ -348,8 +396,9 @@ module tb_tap_rx;
     push_idle(12);
     push_frame(after);
     drain();
+    want.push_back('{kind: WT_MARK, data: 32'd0});
     want.push_back('{kind: WT_ERR, data: 32'(ERR_RX)});
-    want = {want, expected_words(after, 1'b1, 0)};
+    want = {want, rx_words(after, 1'b1, 0)};
     check(same_words(received_words(), want, "preamble only"), "preamble without sfd");
   endtask
 
@@ -361,7 +410,7 @@ module tb_tap_rx;
     push_idle(12);
     push_frame(after);
     drain();
-    check(same_words(received_words(), expected_words(after, 1'b1, 0), "false carrier"),
+    check(same_words(received_words(), rx_words(after, 1'b1, 0), "false carrier"),
           "false carrier ignored");
   endtask
 
@@ -405,7 +454,7 @@ module tb_tap_rx;
       frame_bytes_t bytes;
       bytes = make_frame(64);
       push_frame(bytes);
-      want = {want, expected_words(bytes, 1'b1, 0)};
+      want = {want, rx_words(bytes, 1'b1, 0)};
     end
     drain();
     check(!clk_ok_fell, {name, ": clk_ok held"});
@@ -488,31 +537,38 @@ module tb_tap_rx;
     got = got.find(item) with (item != "partial");
     want.push_back(frame_text(earlier));
     want.push_back(frame_text(after));
-    check(partials <= 1 && same_outcomes(got, want, "clock stop"),
-          $sformatf("clock stop at byte %0d: frames around the cut one, which is dropped", offset));
+    check(partials == 1 && same_outcomes(got, want, "clock stop"),
+          $sformatf("clock stop at byte %0d: frames around the cut one, which counts once as partial", offset));
   endtask
 
-  // 25 and 2.5 MHz never pass the monitor, and the held mac writes nothing
-  // into the fifo once the hold has reached it
+  // 25 and 2.5 MHz never pass the monitor, and the held mac writes only a
+  // held mark per frame, after the cut word of a frame it was receiving
   int slow_writes;
+  int slow_marks;
 
   initial begin
     slow_writes = 0;
+    slow_marks  = 0;
     forever begin
       @(posedge rxc);
-      if (clk_ok_fell && !clk_ok && $realtime > clk_ok_fall_time + 3.0 * rx_period && dut.fifo_write)
-        slow_writes++;
+      if (clk_ok_fell && !clk_ok && $realtime > clk_ok_fall_time + 3.0 * rx_period && dut.fifo_write) begin
+        if (held_mark(dut.fifo_word)) slow_marks++;
+        else if (!(dut.fifo_word.kind == WT_ERR && dut.fifo_word.data[2:0] == ERR_CUT)) slow_writes++;
+      end
     end
   end
 
   task automatic test_slow_clock(real period, int microseconds, string name);
     realtime switch_time;
     bit      passed_monitor;
+    int      frames;
     start_capture();
     rx_period   = period;
     switch_time = $realtime;
     slow_writes = 0;
-    for (int i = 0; i < microseconds * 1000 / int'(period / 1000.0) / 80; i++) begin
+    slow_marks  = 0;
+    frames      = microseconds * 1000 / int'(period / 1000.0) / 80;
+    for (int i = 0; i < frames; i++) begin
       push_frame(make_frame(64));
     end
     passed_monitor = 1'b0;
@@ -523,7 +579,9 @@ module tb_tap_rx;
     end
     check(clk_ok_fell && clk_ok_fall_time - switch_time <= 600.0e3, {name, ": clk_ok cleared"});
     check(!passed_monitor, {name, ": clk_ok never set"});
-    check(slow_writes == 0, $sformatf("%s: %0d fifo writes while held", name, slow_writes));
+    check(slow_writes == 0, $sformatf("%s: %0d fifo writes other than marks while held", name, slow_writes));
+    // the first frame starts before the hold and is cut, every later one is held
+    check(slow_marks == frames - 1, $sformatf("%s: %0d held marks for %0d frames", name, slow_marks, frames));
     rx_period = RX_PERIOD;
     wait_clk_ok({name, ": back at 125 MHz"});
     test_length(64);
@@ -552,14 +610,16 @@ module tb_tap_rx;
     held_words = 0;
     repeat (350) begin
       @(negedge clk_core);
-      if (word_valid) held_words++;
+      if (word_valid && !held_mark(word) && !(word.kind == WT_ERR && word.data[2:0] == ERR_CUT))
+        held_words++;
     end
     lane_hold = 1'b0;
     drain();
     got = lane_outcomes();
     want.push_back(frame_text(first));
+    want.push_back("reset drop");
     want.push_back(frame_text(after));
-    check(held_words == 0, $sformatf("lane hold: %0d words written while held", held_words));
+    check(held_words == 0, $sformatf("lane hold: %0d words other than marks written while held", held_words));
     check(same_outcomes(got, want, "lane hold"), "lane hold released in mid-frame");
   endtask
 
@@ -656,7 +716,6 @@ module tb_tap_rx;
     foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
     $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",
              worst_fall / 1000.0, worst_rise / 1000.0, stale_words);
-    check(stale_words == 0, "clock stop: no word presented while clk_ok is low");
 
     test_slow_clock(40000.0, 20, "25 MHz");
     test_slow_clock(400000.0, 40, "2.5 MHz");

@@ -53,6 +53,7 @@ module tb_tool_tx;
   logic       word_ready;
   logic       frame_sent;
   logic       frame_cut;
+  logic       frame_abort;
   logic       link_up;
   logic       txc;
   logic       tx_ctl;
@@ -72,6 +73,7 @@ module tb_tool_tx;
     .word_ready (word_ready),
     .frame_sent (frame_sent),
     .frame_cut  (frame_cut),
+    .frame_abort (frame_abort),
     .link_up    (link_up),
     .txc        (txc),
     .tx_ctl     (tx_ctl),
@@ -93,6 +95,7 @@ module tb_tool_tx;
   int      starts_written;
   int      sent_events;
   int      cut_events;
+  int      abort_events;
 
   // handshake sampled at the falling edge, where it is stable for the next rising edge
   initial begin
@@ -124,12 +127,14 @@ module tb_tool_tx;
 
   // frame events, on their own because the source skips cycles in its pauses
   initial begin
-    sent_events = 0;
-    cut_events  = 0;
+    sent_events  = 0;
+    cut_events   = 0;
+    abort_events = 0;
     forever begin
       @(negedge clk_core);
       if (frame_sent) sent_events++;
       if (frame_cut) cut_events++;
+      if (frame_abort) abort_events++;
     end
   end
 
@@ -266,6 +271,7 @@ module tb_tool_tx;
     starts_written    = 0;
     sent_events       = 0;
     cut_events        = 0;
+    abort_events      = 0;
   endtask
 
   // good frames on the line, and frames ended with tx_er
@@ -370,7 +376,8 @@ module tb_tool_tx;
     want.push_back(frame_text(after));
     check(same_outcomes(wire_outcomes(), want, "error word"), "error word ends the frame with tx_er");
     check(error_symbols == 1, $sformatf("error word: %0d tx_er cycles", error_symbols));
-    check(sent_events == 1 && cut_events == 0, "error word: the aborted frame is not counted sent or cut");
+    check(sent_events == 1 && cut_events == 0 && abort_events == 1,
+          "error word: the aborted frame counts as aborted, not sent or cut");
   endtask
 
   task automatic test_underrun();
@@ -394,7 +401,8 @@ module tb_tool_tx;
     want.push_back(frame_text(after));
     check(same_outcomes(wire_outcomes(), want, "underrun"), "empty fifo mid-frame ends it with tx_er");
     check(error_symbols == 1, $sformatf("underrun: %0d tx_er cycles", error_symbols));
-    check(sent_events == 1 && cut_events == 0, "underrun: the aborted frame is not counted sent or cut");
+    check(sent_events == 1 && cut_events == 0 && abort_events == 1,
+          "underrun: the aborted frame counts as aborted, not sent or cut");
   endtask
 
   // transmit resets in mid-frame: tx_hold, the core reset alone, the transmit
