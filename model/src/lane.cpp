@@ -10,17 +10,14 @@ LaneDecision lane_intake(const RxFrame &frame, const LaneConfig &config) {
 
   if (!config.enable) {
     decision.intake = Intake::kNotReceived;
+    decision.events.push_back(kHeldDrop);
     return decision;
   }
 
-  // how the frame ended
+  // how the frame ended; a cut frame counts even with no byte after the sfd,
+  // because its mark word reaches the lane
   int cause = -1;
   if (frame.partial) {
-    // the packer writes START only once a fifth byte has arrived
-    if (length <= 4) {
-      decision.intake = Intake::kNotSeen;
-      return decision;
-    }
     cause = kPartial;
   } else if (frame.overflow) {
     cause = kFifoOverrun;

@@ -294,7 +294,8 @@ void lane_checks() {
   check(model.receive(1, tiny, 300).events == std::vector<int>{lane_counter_index(1, kRunt)},
         "four bytes end as short");
   tiny.partial = true;
-  check(model.receive(1, tiny, 300).intake == Intake::kNotSeen, "cut before a start word is not seen");
+  check(model.receive(1, tiny, 300).events == std::vector<int>{lane_counter_index(1, kPartial)},
+        "cut before a start word counts partial");
 
   // buffer full, map of zero, disabled lane
   auto other = body;
@@ -309,8 +310,9 @@ void lane_checks() {
   check(decision.outcome == Outcome::kForwarded && decision.ports == 0, "map of zero still forwarded");
   model.config(7).enable = false;
   check(model.receive(7, with_fcs(other), 303).intake == Intake::kNotReceived &&
-            model.counter(lane_counter_index(7, kRxGood)) == 0,
-        "disabled lane receives nothing");
+            model.counter(lane_counter_index(7, kRxGood)) == 0 &&
+            model.counter(lane_counter_index(7, kHeldDrop)) == 1,
+        "disabled lane receives nothing and counts a held drop");
 
   Counters counters = model.counters();
   check(counters[lane_counter_index(0, kRxGood)] == 1 && counters[lane_counter_index(0, kRunt)] == 1 &&

@@ -272,7 +272,7 @@ struct Send {
 std::vector<Send> sends;
 
 // why a frame may not arrive whole, which decides how it may count
-enum Reason { kCertain, kClockCut, kLaneReset, kCoreReset };
+enum Reason { kCertain, kClockCut, kLaneCut, kCoreReset };
 
 struct ExpectedProbe {
   int send;
@@ -352,8 +352,11 @@ void unprobed(int lane, const ExpectedProbe &probe) {
     bounds.optional(lane_counter_index(lane, kRxGood));
   if (probe.reason == kClockCut)
     bounds.optional(lane_counter_index(lane, kPartial));
-  else if (probe.reason == kLaneReset)
+  else if (probe.reason == kLaneCut)
     bounds.optional(lane_counter_index(lane, kResetDrop));
+  // a frame that starts while the mac is held counts a held drop instead
+  if (probe.reason != kCertain)
+    bounds.optional(lane_counter_index(lane, kHeldDrop));
 }
 
 void reset_state() {
@@ -483,7 +486,7 @@ void tb_lane_disturb(int lane, int on, long long time_ps) {
     // a frame whose end had not reached the lane may now never count
     for (auto &probe : expected[lane]) {
       probe.uncertain = true;
-      probe.reason = kLaneReset;
+      probe.reason = kLaneCut;
       if (probe.counted) {
         --bounds.low[lane_counter_index(lane, kRxGood)];
         --bounds.high[lane_counter_index(lane, kRxGood)];
@@ -496,7 +499,7 @@ void tb_lane_disturb(int lane, int on, long long time_ps) {
       for (auto &entry : port_queue[port][lane]) {
         if (!entry.optional) {
           entry.optional = true;
-          bounds.optional(lane_counter_index(lane, kResetDrop));
+          bounds.optional(port_counter_index(port, kLaneReset));
         }
       }
     }
@@ -559,15 +562,18 @@ int tb_tap_frame(int tap, int frame_id, int flags, int cut_bytes, long long star
   if (flags & kFlagUncertain)
     reason = kClockCut;
   else if (lane_held[tap] || overlaps(lane_disturbed[tap], start_ps, end_ps))
-    reason = kLaneReset;
+    reason = kLaneCut;
   else if (overlaps(core_disturbed, start_ps, end_ps))
     reason = kCoreReset;
   bool uncertain = reason != kCertain;
   send.affected = uncertain;
   sends.push_back(send);
 
-  if (flags & kFlagUnseen)
+  // not received, but its start is seen by the held mac
+  if (flags & kFlagUnseen) {
+    bounds.optional(lane_counter_index(tap, kHeldDrop));
     return id;
+  }
 
   RxFrame rx;
   rx.bytes = frame.bytes;
@@ -716,6 +722,21 @@ void tb_result(int lane, int seq, int hit, int evict, long long cycle, long long
     bounds.one_of({index_forwarded, index_full}, true);
   } else {
     bounds.certain(index_forwarded);
+  }
+
+  // a forwarded frame is offered to each port in the map, and a lane reset may
+  // then drop it for a port before that port takes it
+  if (!item.result.hit && item.send >= 0) {
+    for (int port = 0; port < kPorts; ++port) {
+      if (!(config[lane].egress_map & (1 << port)))
+        continue;
+      if (affected || buffer_full_allowed)
+        bounds.optional(port_counter_index(port, kOffered));
+      else
+        bounds.certain(port_counter_index(port, kOffered));
+      if (affected)
+        bounds.optional(port_counter_index(port, kLaneReset));
+    }
   }
 
   if (!item.result.hit && item.send >= 0) {
@@ -879,8 +900,9 @@ int tb_counter_verdict(long long time_ps) {
   int before = errors;
   static const char *lane_names[] = {"RX_GOOD", "FCS_ERROR", "RX_ERROR", "RUNT", "OVERSIZE",
                                      "PARTIAL", "CLOCK_LOSS", "FIFO_OVERRUN", "BUFFER_FULL",
-                                     "DUPLICATE", "FORWARDED", "RESET_DROP"};
-  static const char *port_names[] = {"TX_FRAMES", "QUEUE_FULL", "PORT_DOWN", "TX_CUT"};
+                                     "DUPLICATE", "FORWARDED", "RESET_DROP", "HELD_DROP"};
+  static const char *port_names[] = {"TX_FRAMES", "QUEUE_FULL", "PORT_DOWN", "TX_CUT",
+                                     "TX_ABORT", "LANE_RESET", "OFFERED"};
   static const char *table_names[] = {"LIVE_EVICT", "EXPIRED_EVICT", "RETIRED", "PROBES"};
 
   auto name = [&](int index) {
@@ -901,8 +923,8 @@ int tb_counter_verdict(long long time_ps) {
     bounds.low[base + kTxFrames] = complete_seen[port];
     bounds.high[base + kTxFrames] =
         complete_seen[port] + (quiet ? 0 : aborted_seen[port] + lost_mandatory[port]);
-    int64_t losses = 0;
-    for (int cause : {int(kQueueFull), int(kPortDown), int(kTxCut)}) {
+    int64_t losses = counter_value[base + kLaneReset];
+    for (int cause : {int(kQueueFull), int(kPortDown), int(kTxCut), int(kTxAbort)}) {
       bounds.low[base + cause] = 0;
       bounds.high[base + cause] = (port_lossy[port] || !quiet) ? kForever : 0;
       losses += counter_value[base + cause];
@@ -924,7 +946,7 @@ int tb_counter_verdict(long long time_ps) {
     if (losses + buffer_full < lost_mandatory[port] ||
         losses > lost_mandatory[port] + lost_optional[port])
       error(time_ps, "port %d: %" PRId64 " forwarded frames not sent (%" PRId64
-            " more may be), QUEUE_FULL + PORT_DOWN + TX_CUT = %" PRId64,
+            " more may be), QUEUE_FULL + PORT_DOWN + TX_CUT + TX_ABORT + LANE_RESET = %" PRId64,
             port, lost_mandatory[port], lost_optional[port] + aborted_seen[port], losses);
   }
   bounds.low[table_counter_index(kRetired)] = retired_expected;

@@ -31,9 +31,11 @@ struct RxFrame {
   bool partial = false;        // no end word: cut by clock loss or by the next start
 };
 
+// Every frame that starts on the tap reaches the lane at least as its mark
+// word, so each has exactly one lane fate.
+
 enum class Intake : uint8_t {
-  kNotReceived,  // lane disabled, the mac is held
-  kNotSeen,      // partial frame of four bytes or fewer, no word reached the lane
+  kNotReceived,  // lane disabled, the mac is held: counted held drop
   kBadEnd,       // ended by an error word or cut, counted by its cause
   kRunt,         // good end, under 64 bytes
   kOversize,     // good end, over max_frame
@@ -106,7 +108,7 @@ class FrameModel {
 
   // clk_ok fell, counted once (an open frame goes to intake() as partial)
   void clock_loss(int lane);
-  // frames still buffered or waiting for a result at a lane soft reset
+  // frames without a result at a lane soft reset
   void reset_drop(int lane, int frames = 1);
   void count(int index, uint64_t events = 1) { lane_counters_.count(index, events); }
 

@@ -124,6 +124,7 @@ enum LaneCounter : int {
   kDuplicate,
   kForwarded,
   kResetDrop,
+  kHeldDrop,
   kLaneCounters,
 };
 
@@ -132,6 +133,9 @@ enum PortCounter : int {
   kQueueFull,
   kPortDown,
   kTxCut,
+  kTxAbort,
+  kLaneReset,
+  kOffered,
   kPortCounters,
 };
 
