@@ -197,10 +197,10 @@ it now stands and the test or run that covers it. A fix or test not yet built is
    * - CR-7
      - A mirrored frame sent on one port and still owed to the other was counted as forwarded and, at a lane reset, again as a reset drop.
      - low
-     - Not built yet: a lane reset is to count frames without a result as reset drops and forwarded frames still owed to a port as reset-unsent, each frame once.
-     - Open. The lane counts every frame in its buffer at a reset as CNT_RESET_DROP, including a forwarded frame still owed to one port, so that frame is counted twice. Listed as a known issue.
+     - A lane reset counts a frame without its result as CNT_RESET_DROP on the lane, and a forwarded frame as CNT_LANE_RESET on each port in its map that had not taken or refused it, so each frame has one lane fate and one fate per port it was offered to. The per-lane and per-port accounting identities of the specification's Counters section state this.
+     - Lane testbench lane reset (two forwarded frames owed to port 0 count on that port, the frame without a result counts CNT_RESET_DROP), passing. Top-level lane_reset passes with CNT_LANE_RESET bounded. A top-level check of both identities at the end of every test is to be written.
    * - CR-8
      - After a clock loss, the lane skipped words until the next START, so an error word written by the MAC after the clock returned was never counted, while stale words of the interrupted frame could still arrive.
      - low
-     - Partly built: the receive port presents no word while clk_ok is low. Not built yet: once clk_ok is high again, an error word is to be counted even before the next START.
-     - Receive MAC gates word_valid while clk_ok is low, and top-level clock_stop passes. The lane still skips to the next START after a loss, so an error word before it is not counted. Listed as a known issue.
+     - The receive MAC writes a WT_MARK ahead of every frame and ends a frame cut by a hold with ERR_CUT. After a loss the lane skips only the rest of the cut frame, up to its end or error word or the next mark, so every later frame, an error frame included, counts by its cause. The receive port no longer drops words while clk_ok is low.
+     - Receive MAC testbench clock stop at eight offsets from 0 to 1,000 bytes (the cut frame counts exactly one CNT_PARTIAL and the frames around it are received), and top-level clock_stop, both passing. A directed test of an error frame as the first frame after the clock's return is to be written.

@@ -460,7 +460,10 @@ Counters
 Counter i is a 48-bit count that wraps and is cleared only by a core or board reset. The
 lane, port and table causes and their indices are listed in the specification's
 Counters section (lane l cause c at 16 l + c, port p cause c at 128 + 16 p + c, table
-cause c at 160 + c). At 11.9 M events per second a counter wraps after 274 days.
+cause c at 160 + c). Lane causes 0 to 12, port causes 0 to 6 and table causes 0 to 3 are
+used, and every other index in range is unused. At 11.9 M events per second a counter
+wraps after 274 days. The accounting identities that the counters satisfy are given in
+the same section.
 
 A COUNTER_LOW read returns bits [31:0] and latches bits [47:32] into a single snapshot
 register shared by all counters. A COUNTER_HIGH read at any counter address returns the
@@ -601,9 +604,11 @@ Requests that meet
    * - LANE_EGRESS written while frames wait
      - A frame uses the map read when its result returned.
    * - Lane soft reset while the lane receives, probes or bursts
-     - The open frame and every held frame count CNT_RESET_DROP. Bursts already
-       granted finish, so no queue sees a cut frame. Results of earlier probes are
-       discarded. Frames on the tap during the hold are not received or counted.
+     - The open frame and every frame without its result count CNT_RESET_DROP, and a
+       forwarded frame counts CNT_LANE_RESET on each port that had not taken or refused
+       it. Bursts already granted finish, so no queue sees a cut frame. Results of
+       earlier probes are discarded. Frames that start on the tap during the hold are
+       not received and count CNT_HELD_DROP.
    * - Transmit reset while a frame is sent
      - The frame ends with TX_ER and its remaining words are discarded. Frames waiting
        whole in the transmit FIFO are discarded with it, and each lost frame counts
@@ -614,5 +619,6 @@ Requests that meet
      - Probes accepted before the request complete and are counted, and their entries
        are then erased. No probe is accepted until the clear ends.
    * - A tap clock lost mid-frame
-     - The partial frame counts CNT_PARTIAL and the loss CNT_CLOCK_LOSS. EVENTS[i] is
-       set. No other lane or the table is affected.
+     - The partial frame counts CNT_PARTIAL, however few of its bytes had arrived, and
+       the loss CNT_CLOCK_LOSS. Frames that start before the clock is good again count
+       CNT_HELD_DROP. EVENTS[i] is set. No other lane or the table is affected.

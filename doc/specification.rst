@@ -105,19 +105,20 @@ it. A tap fills the FIFO at 31.25 M words/s and the lane drains it at 93.75 M wo
 Lane
 ~~~~
 
-A WT_START begins a frame. A frame is written into the 8 KB buffer only if, at its
-START, the buffer has room for ``max_frame`` bytes. Whether or not it was stored, the
+A WT_MARK opens a frame, and its data begins with its WT_START. A frame is written into
+the 8 KB buffer only if, at its START, the buffer has room for ``max_frame`` bytes. Whether or not it was stored, the
 frame is parsed and hashed with the mask value taken at its START.
 
 A good frame (ENDn) is checked for length. Below 64 bytes including the FCS it counts
 CNT_RUNT and never probes. Above ``max_frame`` (taken at its START) it has been
 truncated in the buffer, counts CNT_OVERSIZE and never probes. A good frame in range
 counts CNT_RX_GOOD and probes exactly once, in arrival order. A WT_ERR ends a frame and
-counts by its cause, whether or not a frame was open, unless the lane is skipping the
-rest of a frame that it has already counted. A WT_MARK while a frame is open ends the
-open frame as CNT_PARTIAL. WT_START, WT_MID and WT_ENDn words with no open frame are the
-tail of a frame already counted and are skipped without a count. How the lane counts
-frames cut by a clock loss or its own reset is given under Counters.
+counts by its cause, whether or not a frame was open. A WT_MARK while a frame is open
+ends the open frame as CNT_PARTIAL, and so does a second WT_START in one frame. A
+WT_START with no open frame opens one. WT_MID and WT_ENDn words with no open frame are
+the tail of a frame already counted and are skipped without a count. How the lane counts
+frames cut by a clock loss or by its own reset, and skips their tails, is given under
+Counters.
 
 The probe carries the signature and a 4-bit sequence number that increments per
 accepted probe. A lane has at most 15 probes outstanding. Results return in issue order,
@@ -331,9 +332,10 @@ The queue reader hands ``fifo_word_t`` words to ``tool_tx_port`` with valid and 
 ``word_ready`` is low while the transmit side is in reset or held. The transmit MAC reads
 TXD bytes from ``data[7:0]`` upwards and takes the valid byte count from WT_ENDn.
 ``tool_tx_port`` reports the fate of each frame to the queue by a one-cycle pulse in the
-core, ``frame_sent`` when the frame's last byte has left the transmit MAC without TX_ER
-and ``frame_cut`` when a transmit reset has lost it. The queue counts them as
-CNT_TX_FRAMES and CNT_TX_CUT.
+core, ``frame_sent`` when the frame's last byte has left the transmit MAC without TX_ER,
+``frame_cut`` when a transmit reset has lost it and ``frame_abort`` when the transmit
+MAC has ended it with TX_ER for a WT_ERR word or an empty FIFO. The queue counts them as
+CNT_TX_FRAMES, CNT_TX_CUT and CNT_TX_ABORT.
 
 Signature
 ---------
@@ -963,8 +965,8 @@ pointer bits and between bundled data bits under one period.
    * - core to ``clk_tx``, transmit reset
      - ``rst_core | tx_hold`` through a reset synchronizer, both FIFO pointers and both
        synchronizers reset together
-   * - ``clk_tx`` to core, frames sent and ended
-     - two toggles and the FIFO's transmit-side reset through a two-flop synchronizer,
+   * - ``clk_tx`` to core, frames sent, ended and aborted
+     - three toggles and the FIFO's transmit-side reset through a two-flop synchronizer,
        flips at least 25 ``clk_tx`` cycles apart
    * - ``qspi_sck`` to core, register request
      - toggle through a two-flop synchronizer, with command, address and data bundled
@@ -1012,13 +1014,15 @@ Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
 **Tap receive domain.** The MAC and packer reset is synchronized into ``rx_clk`` on
-both assertion and release and applied synchronously, and the FIFO write enable is gated
-the same way. An asynchronous assertion could catch the write enable mid-edge and leave
-the gray write pointer half-incremented, so it is not used. A stopped clock writes
-nothing, so nothing needs it. The FIFO pointers keep their values. The lane discards its
-open frame, counted CNT_PARTIAL on clock loss or CNT_RESET_DROP under its own reset, and
-skips words until the next WT_START, so no stale word is read. On release the MAC waits for RX_CTL low before it accepts a start of frame. Other
-lanes and the table see nothing.
+both assertion and release and applied synchronously. An asynchronous assertion could
+catch the write enable mid-edge and leave the gray write pointer half-incremented, so it
+is not used. A stopped clock writes nothing, so nothing needs it. The FIFO pointers keep
+their values. On its first edge in reset the MAC ends a frame that it was receiving with
+a WT_ERR of cause ERR_CUT. While held it writes one WT_MARK with ``data[0]`` = 1 for each
+frame that starts on the tap and nothing else. The lane counts the open frame once, as
+CNT_PARTIAL on clock loss or CNT_RESET_DROP under its own reset, and skips the rest of
+that frame (see Counters). On release the MAC waits for RX_CTL low before it accepts a
+start of frame. Other lanes and the table see nothing.
 
 **Core domain.** Every register returns to its default, the counters to 0 and the time
 base to 0. Lanes, queues and the decision FIFOs empty, and frames they held are not
@@ -1046,17 +1050,17 @@ preamble, waited whole in the FIFO or was partly handed over. A frame whose last
 left first counts CNT_TX_FRAMES, even when the reset had already risen in the core.
 
 The core side of ``tool_tx_port`` counts the START words it writes into the FIFO. The
-transmit MAC flips one toggle for each frame that leaves it whole and another for each
-frame that ends, whole or aborted, and both cross into the core through two-flop
-synchronizers. Frames end at least 25 ``clk_tx`` cycles apart (a 5-byte frame with its
+transmit MAC flips one toggle for each frame that leaves it whole, one for each frame
+that ends, whole or aborted, and one for each frame that it aborts itself, and all three
+cross into the core through two-flop synchronizers. Frames end at least 25 ``clk_tx`` cycles apart (a 5-byte frame with its
 preamble and IFG), so every flip is seen. Once the core has seen the transmit side in
 reset for four cycles, the last flip from before the reset has arrived, and the frames
 written and not yet ended are counted as cut, one CNT_TX_CUT pulse per core cycle. The
 512-word FIFO, the MAC and a partly handed-over frame hold at most 34 frames of 64 bytes
 or more, so the count is complete about 0.5 µs after ``tx_hold`` rises. A frame that the transmit MAC aborts
-for a WT_ERR word or an empty FIFO counts neither CNT_TX_FRAMES nor CNT_TX_CUT. The queue
-never hands over such a frame. A core reset clears the counters, so the frames it loses
-are not counted.
+for a WT_ERR word or an empty FIFO counts CNT_TX_ABORT, and neither CNT_TX_FRAMES nor
+CNT_TX_CUT. The queue never hands over such a frame. A core reset clears the counters,
+so the frames it loses are not counted.
 
 **QSPI domain.** Only the board reset resets it. CS_N high clears the slave's
 transaction state asynchronously but not its toggles.
@@ -1067,12 +1071,15 @@ Soft resets
 **Lane soft reset** (RESET[l] set, or LANE_ENABLE[l] = 0). ``lane_hold`` rises at once,
 so the MAC is held and no new frame starts. The lane withdraws its probe and its
 requests, and any burst granted before or during this drain runs to its end. The buffer,
-decision FIFO and parser are then reset. Every frame the lane still holds, open,
-waiting for a result or waiting for a port, is counted CNT_RESET_DROP once. Results of
-probes issued before the reset are discarded, because the lane counts its outstanding
-probes and drops that many results. While in reset the lane drives ``probe_valid`` = 0,
-``req`` = 0 and ``in_reset`` = 1. Frames that arrive on the tap while the lane is held
-are not received and not counted.
+decision FIFO and parser are then reset. Every frame the lane still holds without a
+forwarding decision, open or waiting for its result, is counted CNT_RESET_DROP once. A
+forwarded frame that a port in its map has not yet taken or refused counts
+CNT_LANE_RESET on that port. Results of probes issued before the reset are discarded,
+because the lane counts its outstanding probes and drops that many results. While in
+reset the lane drives ``probe_valid`` = 0, ``req`` = 0 and ``in_reset`` = 1. Frames
+that start on the tap while the MAC is held are not received, and each counts
+CNT_HELD_DROP. The lane counts marks and error words in every state of its reset, so a
+frame is counted once whichever state it reaches the lane in.
 
 **Table clear** (RESET[16]). As described under Clear. Probes accepted before the
 request complete normally, and their entries are then erased.
@@ -1114,7 +1121,14 @@ flip, clears ``clk_ok`` at once. ``clk_ok`` is set again after one complete good
      - never good
 
 When ``clk_ok`` falls, the MAC is held in reset, the lane counts CNT_CLOCK_LOSS once and
-discards its open frame as CNT_PARTIAL, and EVENTS[i] is set. When the clock returns at
+discards its open frame as CNT_PARTIAL, and EVENTS[i] is set. A frame is open from its
+WT_MARK, so a frame cut in its preamble or in its first bytes, before the packer has
+written its START, is counted as well. The crossing FIFO passes words on while
+``clk_ok`` is low. A clock that returns runs the MAC for two edges before the hold
+reaches it, and the words that it writes then (the rest of the cut frame and its
+ERR_CUT) are skipped by the lane. Frames that start while the clock runs off rate, or
+before the MAC is released after the clock returns, count CNT_HELD_DROP, and an error
+frame after the return counts by its cause even before the first good frame. When the clock returns at
 125 MHz, the first complete good window ends at most 512 ns later, and the MAC reset is
 released through its synchronizer within about 0.6 µs. That is inside the 672 ns of one
 minimum frame, and the MAC then waits for RX_CTL low, so the first frame whose preamble
@@ -1136,7 +1150,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - tap RGMII input
      - MAC reset, ignores RX_CTL and then waits for it to go low
    * - crossing FIFO write
-     - write enable gated synchronously by the MAC reset
+     - only the ERR_CUT word and held marks are written while the MAC is in reset
    * - crossing FIFO read
      - ``word_valid`` low during the core reset
    * - lane probe and requests
@@ -1450,8 +1464,7 @@ The design is quiet when, for at least 20 µs, no tap has sent a frame, no regis
 been written, every tool queue and transmit FIFO has drained and no lane or transmit
 reset has started or ended. A lane may be left disabled or in reset, and a tap clock may
 be left stopped. The 20 µs cover a lane reset's counts, which reach the counters at one
-per core cycle per port, the 0.5 µs of CNT_TX_CUT after a transmit reset, and the
-counters' own fold (see jolof-dedup interface). A core reset clears every counter, so
+per core cycle per port, and the 0.5 µs of CNT_TX_CUT after a transmit reset. A core reset clears every counter, so
 the identities hold from the last core reset. The frames that it discards are not
 counted.
 
@@ -1467,12 +1480,15 @@ ERR_CUT.
 
 The lane keeps one open frame, from its WT_MARK to its WT_ENDn or WT_ERR. When
 ``clk_ok`` falls with a frame open, the lane counts it CNT_PARTIAL at once, because a
-stopped clock may never return, and then skips every word up to the next WT_MARK. Those
-are the rest of the cut frame, written when the clock came back and ended by ERR_CUT.
-When a lane reset empties the lane with a frame open, the frame counts CNT_RESET_DROP and
-the lane skips to the next WT_MARK in the same way. A WT_MARK that reaches a lane in
-reset starts a frame that the lane cannot take, which counts CNT_RESET_DROP, and the
-rest of that frame is skipped. An ERR_CUT that ends an open frame counts CNT_RESET_DROP
+stopped clock may never return, and then skips the rest of that frame. Those words were
+written when the clock came back and end with an ERR_CUT or the frame's own end word.
+The skip takes every word up to and including the next WT_ENDn or WT_ERR, and ends
+without taking the word at the next WT_MARK, or at the next WT_START when the cut frame
+had already had its START. When a lane reset empties the lane with a frame open, the
+frame counts CNT_RESET_DROP and the lane skips its rest in the same way. A WT_MARK that
+reaches a lane in reset starts a frame that the lane cannot take, which counts
+CNT_RESET_DROP, and the rest of that frame is skipped. Other words that reach a lane in
+reset are not taken, and a WT_ERR among them counts by its cause. An ERR_CUT that ends an open frame counts CNT_RESET_DROP
 while the lane is in reset and CNT_PARTIAL while it runs. A frame that is cut by a lane
 reset and a clock loss together counts one of the two.
 
