@@ -16,7 +16,7 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
 
-.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full ooc model mutate clean
 
 all: ci
 
@@ -38,6 +38,9 @@ selftest:
 	python3 scripts/check_delays.py tests/cases/config/centered.config
 	python3 scripts/check_fails.py delays -- python3 scripts/check_delays.py tests/cases/config/no_delay.config
 	python3 scripts/check_fails.py known-failures -- python3 scripts/known_failures.py -- printf 'FAIL smoke\n'
+	python3 flow/ooc/summary.py tests/cases/ooc/met --seeds 3 --units rx_port > /dev/null
+	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/missed --seeds 1 --units rx_port
+	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/truncated --seeds 3 --units rx_port
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
@@ -80,6 +83,10 @@ bitstream:
 full: synth seeds
 	$(MAKE) bitstream
 	$(MAKE) timing
+
+# every unit out of context, outside ci
+ooc:
+	flow/ooc/run
 
 # protocol models, outside ci
 model:

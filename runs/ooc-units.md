@@ -1,0 +1,182 @@
+# Units out of context
+
+Each unit of the image was placed and routed alone, against a clock about a third above its
+own, so that the full-size run can take back some of the margin. The core-clock units are
+timed at 125 MHz (clk_core is 93.75 MHz), the receive clock and clk_tx at 167 MHz (both
+125 MHz) and qspi_sck at 33.3 MHz. RTL of commit 3936b53, which this branch leaves
+unchanged. Command: `make ooc`, which runs `flow/ooc/run` with seeds 1, 2 and 3 side by side.
+Tools: Yosys 0.69+post (git sha1 v0.69) with read_slang, nextpnr-ecp5 0.11.1, Python 3.11.7.
+
+Synthesis is `read_slang -v cells_bb.v <rtl> ring.sv --top ooc_ring` followed by
+`synth_ecp5 -nowidelut -top ooc_ring`, and place and route is `nextpnr-ecp5 --85k --package
+CABGA381 --speed 8 --out-of-context --placer static --router router1 --seed N`, with the
+clocks set by each unit's pre-pack script (`flow/ooc/<unit>.py`). The lane gets `LANE = 0`,
+the other units the defaults that jolof_top also uses. The machine was shared and heavily
+loaded (load average near 30), so run times are not comparable between units. The table
+took 40 to 45 minutes a seed, almost all of it in router1, and the other units 1 to 2.5
+minutes.
+
+## Wrapper
+
+nextpnr leaves every path from or to a port of an out-of-context design untimed. A test
+block (tests/cases/ooc/port_hole.sv) with a 32-bit multiply fed straight from its ports
+reports 355.49 MHz bare, because only its registered adder is timed. With a register on
+every port it reports 104.41 MHz, and the multiply is the worst path. The flow therefore
+wraps each unit in a generated ring (`flow/ooc/ring.py`) that puts a flip-flop on every port
+except the clocks, each on its port's own clock, so every figure below includes the logic
+behind the unit's ports. The ring flip-flops are counted apart and left out of the FF column.
+
+The two MAC ports hold IDDRX1F, ODDRX1F and DELAYG cells, which nextpnr accepts only on a
+placed pad. Their pin ports go through IB and OB cells named after the real ports
+(`tap_rxc[4]`, `tool_txd[0]` and so on), and `flow/ooc/pins.py` places each on its site and
+I/O type from the pin plan, constraints/jolof.lpf. The receive port uses tap 4's pins, and
+the transmit port uses tool port 0's. The receive clock is promoted from its pin J20 to the
+global network and timed with its skew. clk_core and clk_tx come from undriven ports and are
+ideal clocks.
+
+`--timing-allow-fail` is given so that a failing seed still writes its report. The summary
+(`flow/ooc/summary.py`) reads each seed's `--report` JSON, applies the targets and makes the
+run exit 1 on a missed target, a missing or unreadable report, a clock that was not timed,
+or a MAC port whose IOLOGIC cells are not timed on any clock. `make selftest` runs the summary
+on three cases in tests/cases/ooc, cut from this run's receive-port reports: seed 3, which
+passes, seed 1, which it rejects for rxc at 163.96 MHz, and seed 3 with its report cut in
+half, which it rejects as unreadable.
+
+## Results
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | LUTs (COMB) | FFs | EBRs |
+|---|---|---|---|---|---|---|---|---|
+| dedup_table | clk | 125 | 74.52 | 71.54 | 78.17 | 15,766 | 17,102 | 64 |
+| tap_lane | clk | 125 | 122.34 | 114.81 | 113.34 | 2,705 | 1,218 | 4 |
+| tap_rx_port | clk_core | 125 | 184.47 | 181.19 | 180.05 | 397 | 271 | 1 |
+| tap_rx_port | rxc | 167 | 163.96 | 167.00 | 171.59 | | | |
+| tool_tx_port | clk_core | 125 | 139.14 | 144.53 | 140.71 | 345 | 266 | 1 |
+| tool_tx_port | clk_tx | 167 | 172.80 | 161.94 | 167.95 | | | |
+| egress | clk | 125 | 119.80 | 123.29 | 126.63 | 1,790 | 1,394 | 16 |
+| control | clk | 125 | 131.54 | 131.10 | 129.55 | 1,807 | 1,670 | 3 |
+| control | qspi_sck | 33.3 | 112.82 | 106.66 | 106.00 | | | |
+
+Every IOLOGIC cell of the receive port (five) is timed on rxc in all three seeds. Five of
+the transmit port's six are timed on clk_tx, and the sixth drives txc from constant inputs.
+
+Only the control unit meets its targets on all three seeds. The run exits 1.
+
+## Worst paths
+
+The slowest seed of each clock, as the summary prints it (logic levels exclude carry ripple).
+
+**dedup_table**, seed 2, 13.98 ns, 16 LUT levels, 75 % routing. The scheduler's round robin
+runs in series with the sweep hold. `ready` and `probe_valid` feed the rotate-and-find-first
+arbiter, its encoded winner `chosen` selects that lane's signature bank bits out of eight
+probes, the bank indexes `sweep_overdue`, `sweep_taken` and `held_back` to form `hold`, and
+`hold` decodes back into `ready[chosen]`.
+
+    from unit.u_sched.ready_TRELLIS_FF_Q_7
+    to   unit.u_sched.ready_TRELLIS_FF_Q_1
+    13.98 ns: 3.56 ns cells, 10.42 ns routing (75 %), 0.00 ns skew, 16 logic levels, 0 carry steps
+
+No seed comes near (71.5 to 78.2 MHz). The fix is to compute the hold flag for each lane in
+parallel from its own probe (a bank lookup of three or four levels, off the arbiter's path),
+let the arbiter produce a one-hot grant and register `ready <= grant & ~lane_hold`. That leaves the arbiter and one level, about
+seven in all. The table also misses the 93.75 MHz core clock itself, so it needs this change
+before the full-size run can close. Its 15,766 LUTs are more than twice the resource
+estimate of 7,000 for the eight banks, the scheduler, the hazard unit and the sweeper.
+
+**tap_lane**, seed 3, 8.82 ns, 8 LUT levels, 74 % routing. A reader's frame-list entry
+pointer passes the `list_read` address mux (two levels), reads `frame_bytes` in distributed
+RAM (128 entries, so a read mux of two levels after the DPR16X4 cells) and then feeds the
+reader's `lines` and `last_word` arithmetic, a carry chain and a mux.
+
+    from unit.g_reader[1].reader.entry_TRELLIS_FF_Q_3
+    to   unit.g_reader[1].reader.lines_TRELLIS_FF_Q
+    8.82 ns: 2.30 ns cells, 6.52 ns routing (74 %), 0.00 ns skew, 8 logic levels, 1 carry steps
+
+The fix is to store the reader's word and line counts with the byte count when a frame is
+committed (17 more bits of distributed RAM per entry), so the path ends at the RAM's read
+mux. Registering the RAM output instead costs the reader a cycle. The earlier lane run
+against 93.75 MHz, without port registers, gave 118.5 and 119.1 MHz on the same path.
+
+**tap_rx_port rxc**, seed 1, 6.10 ns with 0.92 ns of clock skew, 6 LUT levels, 72 % routing.
+At the end of a frame the running CRC is compared with the residue and the result picks the
+error or end word that is written to `put_word`.
+
+    from unit.crc_TRELLIS_FF_Q_17
+    to   unit.put_word_TRELLIS_FF_Q_7
+    6.10 ns: 1.48 ns cells, 3.70 ns routing (72 %), 0.92 ns skew, 6 logic levels, 0 carry steps
+
+The fix is to register the residue compare (`crc == CRC_RESIDUE`) every cycle and write the
+closing word one cycle after RX_DV falls, which the inter-frame gap allows. The placer set the
+MAC's logic 45 to 55 columns from its pins, so seed 2's worst path starts at an IDDRX1F with a
+2.22 ns route and a clock skew of -1.96 ns. A skew of that size is a hold risk for the
+full-size run, where the MAC should sit near its pins.
+
+**tool_tx_port clk_tx**, seed 2, 6.18 ns, 6 LUT levels and 7 carry steps, 66 % routing. The
+crossing FIFO's read side compares the synchronized write pointer for `rd_empty` (three
+levels), forms `fetch` and `read`, adds `read` to `rd_bin` in a carry chain and converts the
+sum to gray code.
+
+    from unit.fifo.rd_gray_TRELLIS_FF_Q_5
+    to   unit.fifo.rd_gray_TRELLIS_FF_Q_7
+    6.18 ns: 2.11 ns cells, 4.06 ns routing (66 %), 0.00 ns skew, 6 logic levels, 7 carry steps
+
+The fix is the one the FIFO's write side already uses: keep the incremented binary and gray
+pointers ready a cycle ahead, so that `read` only selects between registered values. That
+removes the carry chain and the gray conversion from the path.
+
+**egress**, seed 1, 8.35 ns, 8 LUT levels and 6 carry steps, 67 % routing. The registered
+recent-grant mask (merged with `grant_lane`) feeds `requesting`, the round-robin one-hot
+`chosen_mask`, the AND with the carry-chain `fits` compares into `refuse_full`, then
+`reserve`, which gates all of `reserved_words`.
+
+    from unit.ports[1].grant_lane_TRELLIS_FF_Q_1
+    to   unit.ports[1].reserved_words_TRELLIS_FF_Q_1
+    8.35 ns: 2.76 ns cells, 5.59 ns routing (67 %), 0.00 ns skew, 8 logic levels, 6 carry steps
+
+The fix is to register `chosen_need` unconditionally with a one-bit `reserve` flag, and apply
+the flag where `free_words` subtracts the reservation, so `reserve` drives one flip-flop
+instead of the whole reservation. That saves one level and a wide fanout, which is about the
+4 % that seeds 1 and 2 lack. The three-cycle grant skip of the new egress link changes this
+arbiter, so it should be timed again first.
+
+**control**, both clocks met. The core clock's worst path is the statistics update, 7.72 ns
+from the count ROM's EBR output (4.1 ns clock to output) through a 42-step carry chain. The
+qspi_sck worst path runs 4.72 ns from rising to falling edge, in a half period of 15 ns.
+
+**tool_tx_port clk_core** (7.19 ns, the frame accounting's `remaining` and `cut_pending`
+arithmetic) and **tap_rx_port clk_core** (5.55 ns, the FIFO read pointer) meet their target
+on every seed.
+
+## Ports
+
+The summary also counts the LUT levels between each port register and the unit's own
+registers (`flow/ooc/ports.py`). These paths are timed here against a ring register placed
+next to the unit. In the design they start or end in another unit, across the die.
+
+| Unit | Port | Levels | Source or sink in the design |
+|---|---|---|---|
+| dedup_table | input probe_valid | 16 | a lane flop; this is the scheduler path above |
+| dedup_table | input probe | 7 | lane flops |
+| tap_lane | input result, result_valid | 7 | the table's result register |
+| tap_lane | input grant, accept | 5 | egress flops |
+| tap_lane | output req_bytes, req | 6, 5 | egress input, 1 and 0 more levels |
+| egress | input tx_ready | 5 | tool_tx_port word_ready, 1 level (2 from rst_core and tx_hold) |
+| egress | output tx_valid | 2 | tool_tx_port word_valid, 4 more levels |
+| tool_tx_port | input rst_core, tx_hold | 6 | reset bridge and register file flops |
+| control | input rst | 6 | reset bridge flop |
+| control | input lane_events, port_events, table_events | 5 | flops in the lanes, egress and table |
+
+Three links are combinational across two units and are timed only in the full-size run.
+These are lane `req_bytes` into the egress (7 levels in all), egress `tx_valid` into the
+transmit port (6) and transmit port `word_ready` into the egress (6 to 7). The tool ports sit
+at the die's left edge, so the last two also carry a long route. The table's `probe_valid`
+and the lane's `result` inputs become registered links under the probe credit link.
+
+## Not run
+
+Hold was not checked, and neither were the crossing paths between clocks, which nextpnr
+reports without a constraint. Router2, the eight lanes together and the routes from the
+units to their neighbours were not run. The probe credit link and the new lane-to-egress
+link change table_sched, dedup_table, lane_probe, tap_lane and egress, so the table, lane and
+egress figures are a baseline to repeat with `make ooc` on that RTL. flow/ooc_lane and
+flow/ooc_table were run again on this branch and give exactly the figures of their own
+records.
