@@ -1428,7 +1428,9 @@ module tb_lane;
     longint clear_at;
     int     grants;
     int     id;
+    int     owed_drops = 0;
     start_test("grant during lane reset");
+    port_drops[0] = 0;
     egress_map <= 2'b01;
     arbiter_delay = 2;
     for (int run = 0; run < 2 * (arbiter_delay + 2); run++) begin
@@ -1475,12 +1477,16 @@ module tb_lane;
       end else begin
         check(port_grant_log[0].size() == grants, $sformatf("run %0d: no grant after the copy fell", run));
         if (refuse) port_refuse[0] = 0;
+        // forwarded and still owed to port 0, so a port drop
         void'(port_expect[0].pop_back());
-        expect_event[CNT_RESET_DROP]++;
+        owed_drops++;
       end
       check(clear_at > copy_high_last[0], $sformatf("run %0d: buffer cleared while the arbiter's copy showed the request", run));
       check(!port_busy[0], $sformatf("run %0d: port 0 free after the reset", run));
     end
+
+    check(port_drops[0] == owed_drops, $sformatf("%0d frames dropped for port 0, expected %0d", port_drops[0],
+                                                 owed_drops));
 
     // the port still serves the lane
     send_good(make_frame(0, 6, 300, 200), id);
