@@ -155,6 +155,8 @@ package dedup_pkg;
   localparam logic [15:0] REG_PHY_RESET   = 16'h000A;
   localparam logic [15:0] REG_EVENTS      = 16'h000B;
   localparam logic [15:0] REG_IRQ_ENABLE  = 16'h000C;
+  localparam logic [15:0] REG_LINK_SOURCE = 16'h000D;
+  localparam logic [15:0] REG_TOOL_PHY    = 16'h000E;
   localparam logic [15:0] REG_SCRATCH     = 16'h000F;
   localparam logic [15:0] REG_LANE_BASE   = 16'h0100;
   localparam logic [15:0] REG_COUNTER_BASE = 16'h1000;
@@ -163,6 +165,14 @@ package dedup_pkg;
   localparam int LANE_REG_EGRESS = 1;
 
   localparam logic [31:0] ID_VALUE = 32'h4A44_0100;
+
+  // tool-port link source, two bits a port
+  localparam logic [1:0] LINK_INBAND = 2'd0;
+  localparam logic [1:0] LINK_FORCED = 2'd1;
+  localparam logic [1:0] LINK_POLLED = 2'd2;
+
+  localparam logic [3:0]  LINK_SOURCE_DEF = {LINK_POLLED, LINK_POLLED};
+  localparam logic [12:0] TOOL_PHY_DEF    = 13'h0908;
 
   // qspi commands and status
   localparam logic [7:0] QSPI_CMD_WRITE = 8'h02;

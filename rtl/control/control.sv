@@ -27,6 +27,8 @@ module control
   output logic [15:0]                            window,
   output logic                                   clear_req,
   output logic [NUM_PORTS-1:0]                   tx_hold,
+  output logic [NUM_PORTS-1:0][1:0]              link_source,
+  output logic [NUM_PORTS-1:0]                   polled_link,
 
   input  logic                                   pll_lock,
   input  logic [NUM_TAPS-1:0]                    tap_clk_ok,
@@ -80,6 +82,9 @@ module control
   logic        mdio_busy;
   logic [15:0] mdio_read_data;
 
+  logic [NUM_PORTS-1:0][4:0] tool_phy;
+  logic                      link_write;
+
   reg_file registers (
     .clk             (clk),
     .rst             (rst),
@@ -114,6 +119,9 @@ module control
     .window          (window),
     .clear_req       (clear_req),
     .tx_hold         (tx_hold),
+    .link_source     (link_source),
+    .tool_phy        (tool_phy),
+    .link_write      (link_write),
     .pll_lock        (pll_lock),
     .tap_clk_ok      (tap_clk_ok),
     .lane_in_reset   (lane_in_reset),
@@ -135,17 +143,48 @@ module control
     .read_value   (counter_value)
   );
 
-  // mdio
+  // mdio, shared by host commands and the link poll
+  logic        bus_start;
+  logic        bus_read;
+  logic [4:0]  bus_phy;
+  logic [4:0]  bus_register;
+  logic [15:0] bus_data;
+  logic        bus_busy;
+  logic [15:0] bus_read_data;
+
+  link_poller poller (
+    .clk            (clk),
+    .rst            (rst),
+    .link_source    (link_source),
+    .tool_phy       (tool_phy),
+    .config_written (link_write),
+    .polled_link    (polled_link),
+    .host_start     (mdio_start),
+    .host_read      (mdio_read),
+    .host_phy       (mdio_phy),
+    .host_register  (mdio_register),
+    .host_data      (mdio_data),
+    .host_busy      (mdio_busy),
+    .host_read_data (mdio_read_data),
+    .mdio_start     (bus_start),
+    .mdio_read      (bus_read),
+    .mdio_phy       (bus_phy),
+    .mdio_register  (bus_register),
+    .mdio_data      (bus_data),
+    .mdio_busy      (bus_busy),
+    .mdio_read_data (bus_read_data)
+  );
+
   mdio_master management (
     .clk        (clk),
     .rst        (rst),
-    .start      (mdio_start),
-    .read       (mdio_read),
-    .phy        (mdio_phy),
-    .register   (mdio_register),
-    .write_data (mdio_data),
-    .busy       (mdio_busy),
-    .read_data  (mdio_read_data),
+    .start      (bus_start),
+    .read       (bus_read),
+    .phy        (bus_phy),
+    .register   (bus_register),
+    .write_data (bus_data),
+    .busy       (bus_busy),
+    .read_data  (bus_read_data),
     .mdc        (mdc),
     .mdio_in    (mdio_in),
     .mdio_out   (mdio_out),

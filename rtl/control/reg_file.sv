@@ -38,6 +38,9 @@ module reg_file
   output logic [15:0]                            window,
   output logic                                   clear_req,
   output logic [NUM_PORTS-1:0]                   tx_hold,
+  output logic [NUM_PORTS-1:0][1:0]              link_source,
+  output logic [NUM_PORTS-1:0][4:0]              tool_phy,
+  output logic                                   link_write,
 
   input  logic                                   pll_lock,
   input  logic [NUM_TAPS-1:0]                    tap_clk_ok,
@@ -158,6 +161,7 @@ module reg_file
   logic [EVENT_BITS-1:0] event_set;
   logic                  window_ok;
   logic                  max_frame_ok;
+  logic                  link_source_ok;
   bus_status_t           write_status;
 
   assign window_ok    = data[31:16] == 16'd0 && data[15:0] >= WINDOW_MIN && data[15:0] <= WINDOW_MAX;
@@ -165,13 +169,21 @@ module reg_file
                         && data[10:0] <= 11'(MAX_FRAME_MAX);
 
   always_comb begin
+    link_source_ok = 1'b1;
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (data[2*port +: 2] == 2'd3) link_source_ok = 1'b0;
+  end
+
+  always_comb begin
     write_status = BUS_OK;
     if (!is_lane) begin
       case (address)
-        REG_RESET, REG_LANE_ENABLE, REG_PHY_RESET, REG_EVENTS, REG_IRQ_ENABLE, REG_SCRATCH: ;
+        REG_RESET, REG_LANE_ENABLE, REG_PHY_RESET, REG_EVENTS, REG_IRQ_ENABLE, REG_SCRATCH,
+        REG_TOOL_PHY: ;
         REG_WINDOW:    if (!window_ok) write_status = BUS_RANGE;
         REG_MAX_FRAME: if (!max_frame_ok) write_status = BUS_RANGE;
         REG_MDIO_CMD:  if (mdio_busy) write_status = BUS_RANGE;
+        REG_LINK_SOURCE: if (!link_source_ok) write_status = BUS_RANGE;
         default:       write_status = BUS_ADDRESS;
       endcase
     end
@@ -199,6 +211,7 @@ module reg_file
       events         <= '0;
       irq_enable     <= '0;
       scratch        <= '0;
+      link_source    <= LINK_SOURCE_DEF;
       clk_ok_last    <= tap_clk_ok;
       link_last      <= link_up;
       irq            <= 1'b0;
@@ -206,6 +219,7 @@ module reg_file
         lane_mask[index]   <= '1;
         lane_egress[index] <= '1;
       end
+      for (int port = 0; port < NUM_PORTS; port++) tool_phy[port] <= TOOL_PHY_DEF[8*port +: 5];
     end else begin
       clear_req   <= 1'b0;
       clk_ok_last <= tap_clk_ok;
@@ -233,6 +247,9 @@ module reg_file
             REG_EVENTS:      events       <= (events & ~data[EVENT_BITS-1:0]) | event_set;
             REG_IRQ_ENABLE:  irq_enable   <= data[EVENT_BITS-1:0];
             REG_SCRATCH:     scratch      <= data;
+            REG_LINK_SOURCE: link_source  <= data[2*NUM_PORTS-1:0];
+            REG_TOOL_PHY:
+              for (int port = 0; port < NUM_PORTS; port++) tool_phy[port] <= data[8*port +: 5];
             default: ;
           endcase
         end
@@ -245,6 +262,9 @@ module reg_file
   assign mdio_phy      = data[9:5];
   assign mdio_read     = data[10];
   assign mdio_data     = data[31:16];
+
+  assign link_write = write_ok && !is_lane
+                      && (address == REG_LINK_SOURCE || address == REG_TOOL_PHY);
 
   // read data
   logic [31:0] read_data;
@@ -274,6 +294,9 @@ module reg_file
         REG_EVENTS:      read_data[EVENT_BITS-1:0] = events;
         REG_IRQ_ENABLE:  read_data[EVENT_BITS-1:0] = irq_enable;
         REG_SCRATCH:     read_data = scratch;
+        REG_LINK_SOURCE: read_data[2*NUM_PORTS-1:0] = link_source;
+        REG_TOOL_PHY:
+          for (int port = 0; port < NUM_PORTS; port++) read_data[8*port +: 5] = tool_phy[port];
         default:         read_mapped = 1'b0;
       endcase
     end

@@ -61,6 +61,9 @@ module jolof_top
   logic [NUM_TAPS-1:0]                   tap_clk_ok;
   logic [NUM_TAPS-1:0]                   lane_in_reset;
   logic [NUM_PORTS-1:0]                  link_up;
+  logic [NUM_PORTS-1:0]                  inband_link;
+  logic [NUM_PORTS-1:0]                  polled_link;
+  logic [NUM_PORTS-1:0][1:0]             link_source;
   logic                                  clear_busy;
   logic [15:0]                           now_us;
   logic [NUM_TAPS-1:0][LANE_EVENTS-1:0]  lane_events;
@@ -184,7 +187,7 @@ module jolof_top
       .word_ready (tx_ready[port]),
       .frame_sent (tx_sent[port]),
       .frame_cut  (tx_cut[port]),
-      .link_up    (link_up[port]),
+      .link_up    (inband_link[port]),
       .txc        (tool_txc[port]),
       .tx_ctl     (tool_tx_ctl[port]),
       .txd        (tool_txd[port]),
@@ -192,6 +195,15 @@ module jolof_top
       .rx_ctl     (tool_rx_ctl[port]),
       .rxd        (tool_rxd[port])
     );
+
+    // link source
+    always_comb begin
+      case (link_source[port])
+        LINK_INBAND: link_up[port] = inband_link[port];
+        LINK_FORCED: link_up[port] = 1'b1;
+        default:     link_up[port] = polled_link[port];
+      endcase
+    end
   end
 
   // control
@@ -226,6 +238,8 @@ module jolof_top
     .window         (window),
     .clear_req      (clear_req),
     .tx_hold        (tx_hold),
+    .link_source    (link_source),
+    .polled_link    (polled_link),
     .pll_lock       (pll_lock),
     .tap_clk_ok     (tap_clk_ok),
     .lane_in_reset  (lane_in_reset),
