@@ -619,6 +619,8 @@
         for (int tap = 0; tap < 8; tap++)
           if (tap != 1 && tap != 6) send_frame(tap, make_frame(IPV4, tap % 3, 700));
         #(3 * US);
+        tb_port_disturb(0, 1, now_ps());
+        tb_port_disturb(1, 1, now_ps());
         rst_board_n = 1'b0;
         #(1 * US);
         rst_board_n = 1'b1;
@@ -627,7 +629,11 @@
           fail($sformatf("first access after board reset: status %02h, ID %08h", status, value));
       end
     join
+
+    // the tool links stay down until the link poll's first reads
     wait_status(32'h0003_FF01, 32'hFF03_FF03);
+    tb_port_disturb(0, 0, now_ps());
+    tb_port_disturb(1, 0, now_ps());
     reg_check(REG_SCRATCH, 32'h0);
     for (int tap = 0; tap < 8; tap++) send_frame(tap, make_frame(IPV6, 0, 128));
     settle();

@@ -617,7 +617,9 @@ module tb_top;
   endtask
 
   // mdio phy: answers a read with a pattern of its phy and register address,
-  // and keeps the last write
+  // and keeps the last write. At the tool phys' default addresses, BMSR bit 2
+  // gives the tool link, latched low until read. Those reads are the link poll's
+  // and are counted apart.
   logic        mdio_drive    = 1'b0;
   logic        mdio_value    = 1'b1;
   int          mdio_ones     = 0;
@@ -627,6 +629,9 @@ module tb_top;
   bit          mdio_reading  = 1'b0;
   int          mdio_reads    = 0;
   int          mdio_writes   = 0;
+  int          mdio_link_reads = 0;
+  bit          mdio_link_read  = 1'b0;
+  bit          tool_link_held [2] = '{1'b1, 1'b1};
   logic [31:0] mdio_last_write = '0;
 
   assign mdio = mdio_drive ? mdio_value : 1'bz;
@@ -641,6 +646,7 @@ module tb_top;
   always @(posedge mdc) begin
     logic sample;
     sample = mdio;
+    for (int port = 0; port < 2; port++) if (!tool_link[port]) tool_link_held[port] = 1'b0;
     if (mdio_position < 0) begin
       if (!sample && mdio_ones >= 32) begin
         mdio_position = 0;
@@ -656,6 +662,14 @@ module tb_top;
       if (mdio_position == 13) begin
         mdio_answer  = {3'b101, mdio_frame[9:5], 3'b010, mdio_frame[4:0]};
         mdio_reading = mdio_frame[11:10] == 2'b10;
+        mdio_link_read = 1'b0;
+        for (int port = 0; port < 2; port++) begin
+          if (mdio_reading && mdio_frame[4:0] == 5'd1 && mdio_frame[9:5] == TOOL_PHY_DEF[8*port +: 5]) begin
+            mdio_answer[2] = tool_link_held[port];
+            tool_link_held[port] = tool_link[port];
+            mdio_link_read = 1'b1;
+          end
+        end
       end
       if (mdio_position >= 13 && mdio_position < 31 && mdio_reading) begin
         fork
@@ -664,7 +678,9 @@ module tb_top;
         join_none
       end
       if (mdio_position == 31) begin
-        if (mdio_frame[29:28] == 2'b10) begin
+        if (mdio_frame[29:28] == 2'b10 && mdio_link_read) begin
+          mdio_link_reads++;
+        end else if (mdio_frame[29:28] == 2'b10) begin
           mdio_reads++;
         end else begin
           mdio_writes++;
@@ -705,13 +721,15 @@ module tb_top;
     fail($sformatf("STATUS = %08h, waited for %08h under mask %08h", value, expected_value, mask));
   endtask
 
-  // board reset, then wait for pll lock, tap clocks, tool links and the clear
+  // board reset, in-band tool links, then wait for pll lock, tap clocks, links and
+  // the clear
   task automatic bring_up();
     rst_board_n = 1'b0;
     wait_us(1);
     rst_board_n = 1'b1;
     while (!led[0]) wait_us(0.2);
     wait_us(0.5);
+    reg_write(REG_LINK_SOURCE, {28'd0, LINK_INBAND, LINK_INBAND});
     wait_status(32'h0003_FF01, 32'hFF03_FF03);
   endtask
 

@@ -322,6 +322,10 @@ module tb_control;
   logic [LEN_BITS-1:0]                max_frame;
   logic [15:0]                        window;
   logic [NUM_PORTS-1:0]               tx_hold;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0][1:0]          link_source;
+  logic [NUM_PORTS-1:0]               polled_link;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                               mdio_bus;
 
@@ -349,6 +353,8 @@ module tb_control;
     .window         (window),
     .clear_req      (clear_req),
     .tx_hold        (tx_hold),
+    .link_source    (link_source),
+    .polled_link    (polled_link),
     .pll_lock       (pll_lock),
     .tap_clk_ok     (tap_clk_ok),
     .lane_in_reset  (lane_in_reset),

@@ -33,6 +33,8 @@ module tb_control_unknown;
   wire [15:0] window;
   wire clear_req;
   wire [NUM_PORTS-1:0] tx_hold;
+  wire [NUM_PORTS-1:0][1:0] link_source;
+  wire [NUM_PORTS-1:0] polled_link;
 
   reg [NUM_TAPS-1:0][LANE_EVENTS-1:0] lane_events = '0;
   reg [NUM_PORTS-1:0][PORT_EVENTS-1:0] port_events = '0;
@@ -76,6 +78,8 @@ module tb_control_unknown;
     .window         (window),
     .clear_req      (clear_req),
     .tx_hold        (tx_hold),
+    .link_source    (link_source),
+    .polled_link    (polled_link),
     .pll_lock       (1'b1),
     .tap_clk_ok     (8'hFF),
     .lane_in_reset  (8'h00),
@@ -101,7 +105,7 @@ module tb_control_unknown;
     begin
       check(^{qspi_io_oe, mdc, mdio_oe, phy_reset, irq, core_reset_req, lane_enable,
               lane_reset, lane_mask, lane_egress, max_frame, window, clear_req,
-              tx_hold} !== 1'bx, when);
+              tx_hold, link_source, polled_link} !== 1'bx, when);
     end
   endtask
 

@@ -100,7 +100,7 @@ endtask
 task automatic test_read_only_and_unmapped();
   logic [15:0] read_only [8] = '{REG_ID, REG_STATUS, REG_TIME, REG_MDIO_STATUS,
                                  16'h1000, 16'h1001, 16'h1146, 16'h115F};
-  logic [15:0] unmapped [12] = '{16'h0007, 16'h000D, 16'h000E, 16'h0010, 16'h00FF, 16'h0102,
+  logic [15:0] unmapped [12] = '{16'h0007, 16'h0011, 16'h001F, 16'h0010, 16'h00FF, 16'h0102,
                                  16'h010F, 16'h0180, 16'h0FFF, 16'h1160, 16'h2000, 16'hFFFF};
   int earlier;
   for (int index = 0; index < 8; index++)
@@ -241,6 +241,9 @@ task automatic test_mdio();
         $sformatf("mdc period %0.2f ns is 48 core cycles", second_rise - first_rise));
   check(fall - first_rise > 24.0 * 2 * CLK_HALF - 0.1 && fall - first_rise < 24.0 * 2 * CLK_HALF + 0.1,
         "mdc high for half the period");
+
+  // link poll off, so that the bus carries only these commands
+  write_expect(REG_LINK_SOURCE, 32'h0, ST_OK, "LINK_SOURCE in-band on both ports");
 
   // write phy 5 register 3
   writes = phy_a.writes;
