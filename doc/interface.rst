@@ -149,9 +149,8 @@ received, FCS included. At least 12 bytes of IFG separate frames. A frame cut by
 transmit reset ends with one cycle of TX_ER (TX_CTL high on the rising edge and low on
 the falling edge) and then TX_CTL low. TX_CTL is low while the transmit side is in reset.
 
-A tool port's link is up when its receive pins show RXC running and RGMII in-band status
-of link up at 1000 Mb/s, for 16 consecutive windows of 256 ns, and down after two
-consecutive failing windows.
+The tool ports' receive pins carry only RGMII in-band status, which is one of the link
+sources described under Tool-port link.
 
 QSPI
 ----
@@ -370,7 +369,7 @@ range-checked. Every register returns to its reset value on a core or board rese
      - MDIO_STATUS
      - RO
      - 0
-     - [31] busy, [15:0] data of the last read
+     - [31] busy, [15:0] data of the last read that MDIO_CMD started
    * - 0x000A
      - PHY_RESET
      - RW
@@ -386,6 +385,16 @@ range-checked. Every register returns to its reset value on a core or board rese
      - RW
      - 0
      - [9:0] events that drive ``irq_n``
+   * - 0x000D
+     - LINK_SOURCE
+     - RW
+     - 0xA
+     - [1:0] link source of tool port 0, [3:2] of port 1, see Tool-port link
+   * - 0x000E
+     - TOOL_PHY
+     - RW
+     - 0x0908
+     - [4:0] MDIO address of tool port 0's PHY, [12:8] of port 1's
    * - 0x000F
      - SCRATCH
      - RW
@@ -412,10 +421,11 @@ range-checked. Every register returns to its reset value on a core or board rese
      - 0
      - [15:0] snapshot, bits [47:32] of the counter last read low
 
-Every other address is unmapped and answers ST_ADDRESS. That includes 0x0007, 0x000D,
-0x000E, the other offsets of each lane block and counter addresses beyond index 175.
-A write to a read-only register answers ST_ADDRESS. A write to WINDOW or MAX_FRAME whose
-value is outside the range answers ST_RANGE and keeps the old value.
+Every other address is unmapped and answers ST_ADDRESS. That includes 0x0007, the other
+offsets of each lane block and counter addresses beyond index 175. A write to a
+read-only register answers ST_ADDRESS. A write to WINDOW or MAX_FRAME whose value is
+outside the range, or to LINK_SOURCE with either field at 3, answers ST_RANGE and keeps
+the old value.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -430,7 +440,7 @@ value is outside the range answers ST_RANGE and keeps the old value.
    * - [15:8]
      - tap i clock good (``clk_ok``)
    * - [17:16]
-     - tool port p link up
+     - tool port p link up, from the source chosen in LINK_SOURCE
    * - [31:24]
      - lane l in reset
 
@@ -474,7 +484,8 @@ MDIO
 
 ``mdc`` is the core clock divided by 48, 1.953 MHz (512 ns), high for the first half of
 each period. It runs whenever the core is out of reset. A write to MDIO_CMD that is
-accepted starts one clause 22 operation and sets MDIO_STATUS[31].
+accepted sets MDIO_STATUS[31] and starts one clause 22 operation as soon as the bus is
+free. The bus is shared with the link poll (see Tool-port link).
 
 .. list-table:: MDIO_CMD fields
    :header-rows: 1
@@ -500,7 +511,73 @@ after the PHY launched it on the previous rising edge, against the 300 ns that c
 allows the PHY. When the operation ends, MDIO_STATUS[31] falls and a read's data is in
 MDIO_STATUS[15:0]. ``mdio`` is released between operations and during a core reset,
 which abandons a running operation. The ten PHYs sit at distinct addresses set by the
-board.
+board, and ``mdio`` has the pull-up that clause 22 requires, so a read that no PHY answers
+returns 0xFFFF.
+
+Tool-port link
+--------------
+
+Each tool port has a link state (``link_up``). A frame granted to a port whose link is
+down is refused and counts CNT_PORT_DOWN, and frames already queued are still sent. The
+link state drives STATUS[17:16], EVENTS[9:8] and ``led[3:2]``. LINK_SOURCE chooses, for
+each port, where the state comes from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Code
+     - Source
+     - Link up while
+   * - 0
+     - in-band status
+     - the port's receive pins show RXC running and RGMII in-band status of link up at
+       1000 Mb/s. The link rises after 16 consecutive passing windows of 256 ns and
+       falls after two consecutive failing ones.
+   * - 1
+     - forced
+     - always
+   * - 2
+     - polled
+     - the last completed read of the port's PHY register 1 (BMSR), at the address in
+       TOOL_PHY, had bit 2 set and was not 0xFFFF
+   * - 3
+     - reserved
+     - a write answers ST_RANGE
+
+Both ports reset to source 2, with port 0's PHY at address 8 and port 1's at 9. Those
+addresses are the board's strapping assumed by this image, and a board with other
+addresses writes TOOL_PHY. Polling is the default because link status in BMSR is
+mandatory in every clause 22 PHY, whereas RGMII in-band status is optional and many
+PHYs leave it off until configured. With in-band status as the default, a port cabled
+to an analyzer through such a PHY would refuse every frame until the board controller
+changed a PHY or image register. A forced link never refuses, so frames sent towards an
+unplugged analyzer would count CNT_TX_FRAMES although they are lost, and users of a
+visibility box expect every lost frame to be counted by cause. With polling, a port
+comes up by itself after a reset, STATUS and the LEDs follow the cable, and frames for
+an unplugged analyzer count CNT_PORT_DOWN. The cost is a slower reaction than in-band
+status, given below.
+
+The poll reads BMSR of each port on source 2, port 0 first, in rounds. A round starts
+when a core reset ends, every 2^15 core cycles (349.5 µs) after that, and after every
+accepted write to LINK_SOURCE or TOOL_PHY. Each read is one MDIO operation of 64 MDC
+periods, which with its alignment to ``mdc`` takes at most 33.3 µs. At most one host
+command runs ahead of each read (see Requests that meet), so a change of a PHY's link
+reaches ``link_up`` within 349.5 + 4 x 33.3 = 483 µs. After a core reset the links of
+polled ports are down until their first reads, which end within 33.3 µs for port 0 and
+100 µs for port 1.
+
+BMSR bit 2 latches low in the PHY until it is read. A link that dropped since the
+previous read therefore reads 0 once, and the port is down until the next round even
+if its link has returned. A read of register 1 that MDIO_CMD starts at a polled port's
+PHY address also clears that latch, so its value sets the port's link in the same way.
+A read that no PHY answers, at an absent address or of a PHY held by PHY_RESET, returns
+0xFFFF and counts as down. The polled link of a port on source 0 or 1 is held down, so a
+port switched to source 2 is down until its first read after the write.
+
+Only the in-band source checks the speed. A port on source 1 or 2 whose PHY has linked at
+10 or 100 Mb/s is up, and the frames it sends are lost, so the board controller must
+advertise 1000BASE-T only on the tool PHYs, as on the taps.
 
 Resets at the ports
 -------------------
@@ -521,7 +598,8 @@ Resets at the ports
      - the write ends with ST_OK. The core is then in reset for at least 32 core cycles
        (0.34 µs), when accesses answer ST_IN_RESET, and the table is then cleared for
        about 5.5 µs, when STATUS[1] reads 1 and no frame is forwarded. A frame on a tool
-       port's wire ends with TX_ER. Registers read their reset values afterwards.
+       port's wire ends with TX_ER. Registers read their reset values afterwards, so the
+       tool links are polled and down until their first reads (see Tool-port link).
    * - lane soft reset
      - the lane's tap is not received while the reset is held. STATUS[24 + l] is 1 from
        the write until the lane is back in service.
@@ -589,8 +667,21 @@ Requests that meet
    * - CS_N raised at or after the request edge
      - The request is carried out. Its status and data are lost. The next transaction
        starts clean.
-   * - MDIO_CMD written while an operation runs
-     - ST_RANGE, and the running operation goes on.
+   * - MDIO_CMD written while MDIO_STATUS[31] is set
+     - ST_RANGE, and the waiting or running command goes on.
+   * - MDIO_CMD written while a link poll runs
+     - ST_OK. MDIO_STATUS[31] is set at once and the command starts when the poll's
+       operation ends, so it waits at most 33.3 µs. MDIO_STATUS[15:0] keeps the last host
+       read's data, never a poll's.
+   * - A host command and a due poll waiting for the bus together
+     - The host command goes first. A poll waits for at most one host command, because
+       a due poll starts in the cycle the host's operation ends, before MDIO_STATUS[31]
+       falls and a further command can be accepted.
+   * - A host read of register 1 at a polled port's PHY address
+     - The value read sets that port's link as a poll's read would.
+   * - LINK_SOURCE or TOOL_PHY written while an MDIO operation runs
+     - The operation completes on the wire. If it is a read of register 1, its value sets
+       no link, and a new round of polls starts after it.
    * - RESET[16] written while a clear runs
      - No effect, the running clear completes.
    * - WINDOW written while frames are probed

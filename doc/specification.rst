@@ -55,12 +55,13 @@ for a counted cause that cannot occur at the rated load.
      - 2
      - ``clk_core``, ``clk_tx``
      - 1 each
-     - 512 x 36 crossing FIFO, transmit MAC, ODDRX1F on TXD, TX_CTL and TXC, link monitor
+     - 512 x 36 crossing FIFO, transmit MAC, ODDRX1F on TXD, TX_CTL and TXC, in-band
+       link monitor
    * - ``control``
      - 1
      - ``clk_core``, ``qspi_sck``
      - 4
-     - QSPI slave, register file, statistics counters, MDIO master, interrupt
+     - QSPI slave, register file, statistics counters, MDIO master, link poll, interrupt
    * - ``clock_reset``
      - 1
      - all
@@ -153,13 +154,41 @@ is present. It sends seven 0x55 bytes, 0xD5, the frame bytes as stored (the FCS 
 recomputed) and at least 12 bytes of IFG. A WT_ERR word, or an empty FIFO in mid-frame,
 ends the frame with TX_ER for one cycle.
 
-The link monitor samples the tool port's RXC, RX_CTL and RXD as data through two-flop
+Tool-port link
+~~~~~~~~~~~~~~
+
+Each tool port's ``link_up``, which the egress and the registers see, is chosen by the
+port's LINK_SOURCE field from three signals: the in-band monitor's output in
+``tool_tx_port``, a constant 1, or the polled link from ``link_poller`` in the control
+unit. The choice is a multiplexer in ``jolof_top``. The in-band monitor runs whatever the
+source, and the rules each source follows, with the default and its reason, are given in
+jolof-dedup interface, Tool-port link.
+
+The in-band monitor samples the tool port's RXC, RX_CTL and RXD as data through two-flop
 synchronizers in the core, in windows of 24 core cycles. A window fails when RXC did not
 toggle in it, or when most of its samples taken with RX_CTL low fail to show the RGMII
 in-band status RXD[0] = 1 (link) and RXD[2:1] = 10 (1000 Mb/s). It passes when most of
 those samples show it. A window with no sample at RX_CTL low, inside a long frame,
-neither passes nor fails. ``link_up`` rises after 16 consecutive passing windows
+neither passes nor fails. Its output rises after 16 consecutive passing windows
 (4.1 µs) and falls after two consecutive failing windows (512 ns).
+
+``link_poller`` sits between the register file and the MDIO master. A host command from
+MDIO_CMD is held in its own register until the master is idle, and whenever the master
+is idle a held host command is started ahead of any due poll. A round timer of 15 bits
+marks every port due when it wraps, when a core reset ends and after a write to
+LINK_SOURCE or TOOL_PHY. The lowest due port on source 2 is read next, and a port that
+leaves source 2 is no longer due. An operation takes the wait for the next falling
+``mdc`` edge (at most 48 core cycles) and 64 MDC periods of 48 cycles, at most 3,120
+core cycles or 33.3 µs. A round, with one host command ahead of each of its two reads,
+takes at most four operations (133 µs), so it ends before the next round starts 32,768
+cycles (349.5 µs) later.
+
+Every completed read of register 1 at the address in TOOL_PHY of a port on source 2,
+whether the poll or the host started it, loads that port's polled link with bit 2 of the
+value, or 0 when the value is 0xFFFF. The host's read data is kept apart, so
+MDIO_STATUS never shows a poll's value. A write to LINK_SOURCE or TOOL_PHY marks the
+running operation stale, so a read that was addressed under the old settings sets no
+link. The polled link of a port on another source is held at 0.
 
 Internal formats
 ----------------
@@ -967,7 +996,7 @@ pointer bits and between bundled data bits under one period.
    * - core to ``qspi_sck``, core in reset
      - level through a two-flop synchronizer
    * - tool-port receive pins to core
-     - two-flop synchronizers, sampled as data by the link monitor
+     - two-flop synchronizers, sampled as data by the in-band link monitor
    * - ``mdio`` to core
      - two-flop synchronizer
    * - board reset and PLL lock to core and ``clk_tx``
@@ -1018,11 +1047,13 @@ counted. Each tap MAC is held, and each receive crossing FIFO has both pointers 
 synchronizers reset together. Each transmit FIFO is reset on both sides and a frame on
 the wire ends with TX_ER. After release the table is cleared in 512 cycles, during which
 no probe is accepted. PHY_RESET returns to 0, which releases the PHYs. A running MDIO
-operation is abandoned. The QSPI slave is not reset and answers ST_IN_RESET while it
-sees the core in reset. The acknowledge toggle and its response registers are reset only
-by the board reset, so a core reset never makes an acknowledge edge. On every reset
-cycle the core loads its seen flop from its synchronized copy of the request toggle, so
-the end of a reset never looks like a new request.
+operation and a held host command are abandoned. LINK_SOURCE returns to polling on both
+ports, and the polled links stay down until the first round's reads. The QSPI slave is
+not reset and answers ST_IN_RESET while it sees the core in reset. The acknowledge
+toggle and its response registers are reset only by the board reset, so a core reset
+never makes an acknowledge edge. On every reset cycle the core loads its seen flop from
+its synchronized copy of the request toggle, so the end of a reset never looks like a
+new request.
 
 **Transmit domain.** ``clk_tx`` is reset only with the core, by the board reset or a
 lost PLL lock. The transmit reset of one port (RESET[9:8]) resets that port's FIFO
@@ -1156,8 +1187,8 @@ carry at most eight full ports against the ten needed. Each side bank also has e
 two PCLKT pins, and each tap's RXC must sit on one, so the four side banks take two taps
 each. The taps therefore bring out only their receive half (RXC, RX_CTL, RXD[3:0], six
 pins), and the board holds each tap PHY's TX_CTL low. The tool ports bring out all 12
-pins, and their receive pins serve only the link monitor, so their RXC needs no clock
-pin.
+pins, and their receive pins serve only the in-band link monitor, so their RXC needs no
+clock pin.
 
 .. list-table::
    :header-rows: 1
