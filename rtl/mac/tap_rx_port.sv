@@ -152,8 +152,14 @@ module tap_rx_port
       end
     end else begin
       case (state)
+        // a frame that starts on the release edge is still a held one
         RX_WAIT_IDLE: begin
-          if (!rx_dv) state <= RX_IDLE;
+          if (!rx_dv) begin
+            state <= RX_IDLE;
+          end else if (!dv_before && !rx_fifo_reset) begin
+            put      <= 1'b1;
+            put_word <= mark_word(1'b1);
+          end
         end
 
         RX_IDLE, RX_PREAMBLE: begin
