@@ -1022,4 +1022,17 @@ void tb_model_sweep_all(int now) {
       table.sweep(bank, bucket, uint16_t(now));
 }
 
+// pins only: the design's probes are not seen, so each probing frame of a
+// lane is applied to the model table once its last byte has left the tap, and
+// the model's answer is taken as the table's
+void tb_pins_probe(int lane, int now, int window, long long cycle, long long time_ps) {
+  while (!expected[lane].empty() && !expected[lane].front().uncertain) {
+    int seq = next_seq[lane];
+    tb_probe(lane, (long long)expected[lane].front().sig, seq, now, window, cycle, time_ps);
+    ProbeResult result = outstanding[lane].back().result;
+    int evict = result.evict == Evict::kLive ? 2 : result.evict == Evict::kExpired ? 1 : 0;
+    tb_result(lane, seq, int(result.hit), evict, cycle, time_ps);
+  }
+}
+
 }  // extern "C"

@@ -680,9 +680,15 @@
     if (on) begin
       tb_port_disturb(0, 1, now_ps());
       tb_port_disturb(1, 1, now_ps());
+`ifdef PINS_ONLY
+      fail("a lock loss needs the PLL model's lock, which pins-only runs do not reach");
+`else
       force dut.clocks.lock = 1'b0;
+`endif
     end else begin
+`ifndef PINS_ONLY
       release dut.clocks.lock;
+`endif
     end
   endtask
 

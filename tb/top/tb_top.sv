@@ -43,6 +43,10 @@ module tb_top;
   import "DPI-C" function longint tb_bucket_distance(int same, int distance);
   import "DPI-C" function longint tb_model_valid_ways();
   import "DPI-C" function void tb_model_sweep_all(int now);
+`ifdef PINS_ONLY
+  import "DPI-C" function void tb_pins_probe(int lane, int now, int window, longint cycle,
+                                             longint time_ps);
+`endif
 
   // flags of tb_tap_frame
   localparam int RX_ERROR     = 1;
@@ -174,6 +178,9 @@ module tb_top;
     item = tap_current[tap];
     send = tb_tap_frame(tap, item.frame, item.flags, item.cut, longint'(tap_first[tap]), now_ps());
     tap_sends[tap].push_back(send);
+`ifdef PINS_ONLY
+    pins_probe(tap);
+`endif
   endtask
 
   task automatic push_symbol(int tap, bit dv, bit er, logic [7:0] data, bit stop = 0,
@@ -404,6 +411,7 @@ module tb_top;
   bit     request_visible    = 1'b0;
   int     register_accepts   = 0;
 
+`ifndef PINS_ONLY
   always @(negedge dut.clk_core) begin
     core_cycle++;
     if (dut.rst_core != core_reset_seen) begin
@@ -429,6 +437,7 @@ module tb_top;
     end
     clear_seen = dut.clear_busy;
   end
+`endif
 
   // first transfer into a transmit port after its reset ends
   bit     tx_armed   [2] = '{1'b0, 1'b0};
@@ -438,6 +447,7 @@ module tb_top;
   bit     tx_hold_last [2] = '{1'b0, 1'b0};
   bit     tx_ready_last [2] = '{1'b0, 1'b0};
 
+`ifndef PINS_ONLY
   always @(negedge dut.clk_core) begin
     for (int port = 0; port < 2; port++) begin
       if (tx_hold_last[port] && !dut.tx_hold[port]) begin
@@ -455,18 +465,21 @@ module tb_top;
       tx_ready_last[port] = dut.tx_ready[port];
     end
   end
+`endif
 
   // a lane reset that landed during a burst, and results dropped by a
   // flushed lane, for the lane reset test
   bit burst_seen_in_reset = 1'b0;
   bit stale_seen          = 1'b0;
 
+`ifndef PINS_ONLY
   for (genvar lane = 0; lane < 8; lane++) begin : lane_watch
     always @(negedge dut.clk_core) begin
       if (dut.lane_in_reset[lane] && dut.burst_valid[lane] != 0) burst_seen_in_reset = 1'b1;
       if (dut.taps[lane].lane.prober.stale != 0) stale_seen = 1'b1;
     end
   end
+`endif
 
   // optional trace of the egress side, for debugging
   real trace_from = -1.0;
@@ -478,6 +491,7 @@ module tb_top;
     if ($value$plusargs("trace_to_us=%f", value)) trace_to = value * US;
   end
 
+`ifndef PINS_ONLY
   always @(negedge dut.clk_core) begin
     if ($realtime >= trace_from && $realtime <= trace_to && trace_from >= 0)
       $display("trace %.4f us: burst %h grant %h accept %h tx_valid %b tx_ready %b tx0 %0d:%h tx1 %0d:%h hold %b",
@@ -503,6 +517,38 @@ module tb_top;
         fail($sformatf("port %0d takes a word while its transmit reset is held", port));
     end
   end
+`endif
+
+`ifdef PINS_ONLY
+  // pins-only observer
+  // Without the table's inputs, the core reset is taken from the board reset
+  // and the lock LED, and each probing frame goes to the model table when its
+  // last byte leaves the tap, with the time since the reset as now_us. The
+  // model's answer then stands in for the design's, so frames out, counters
+  // and pins are checked but signatures and table order are not.
+  real         pins_core_up = 0.0;
+  logic [15:0] pins_window  = 16'd250;
+
+  initial begin
+    forever begin
+      core_reset_seen = 1'b1;
+      tb_core_reset(1, now_ps());
+      wait (rst_board_n && led[0]);
+      core_reset_seen = 1'b0;
+      pins_core_up    = $realtime;
+      pins_window     = 16'd250;
+      tb_core_reset(0, now_ps());
+      wait (!rst_board_n || !led[0]);
+    end
+  end
+
+  function automatic void pins_probe(int tap);
+    int since_us;
+    since_us = int'($floor(($realtime - pins_core_up) / US));
+    tb_pins_probe(tap, since_us % 65536, int'(pins_window), longint'($realtime * 93.75e-6),
+                  now_ps());
+  endfunction
+`endif
 
   // qspi master, mode 0, quad in every phase
   localparam real SCK_HALF = 20000.0;
@@ -513,9 +559,11 @@ module tb_top;
 
   assign qspi_io = master_oe ? master_out : 4'bz;
 
+`ifndef PINS_ONLY
   always @(posedge qspi_sck) begin
     if (master_oe && dut.qspi_io_oe != 4'd0) fail("qspi bus driven by both sides");
   end
+`endif
 
   // one server process does every transaction, so the transaction code is
   // built once and not into every register access of every test
@@ -593,6 +641,9 @@ module tb_top;
     logic [31:0] unused;
     qspi_access(1'b1, address, data, status, unused);
     if (status == ST_OK) tb_reg_written(int'(address), int'(data));
+`ifdef PINS_ONLY
+    if (status == ST_OK && address == REG_WINDOW) pins_window = data[15:0];
+`endif
     if (status != expected)
       fail($sformatf("write %04h = %08h: status %02h, expected %02h", address, data, status,
                      expected));
