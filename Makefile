@@ -16,12 +16,12 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
 
-.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim pnr seeds timing bitstream full release model mutate clean
 
 all: ci
 
 # checks run by continuous integration
-ci: pins selftest lint model-test unit top-sim synth pack mutate
+ci: pins selftest lint model-test unit top-sim fourstate synth pack mutate
 
 pins:
 	python3 scripts/pinplan.py --check
@@ -52,6 +52,10 @@ unit:
 top-sim:
 	python3 scripts/known_failures.py -- tb/top/run --short
 
+# no unknown control output after the board reset, in icarus
+fourstate:
+	tb/fourstate/run
+
 # synthesis and packing
 $(BUILD)/synth/jolof.json: $(RTL) flow/synth.sh
 	flow/synth.sh $(BUILD)/synth $(RTL)
@@ -61,6 +65,10 @@ synth: $(BUILD)/synth/jolof.json
 pack: $(BUILD)/synth/jolof.json $(LPF)
 	$(NEXTPNR) $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
 	python3 scripts/check_pack.py $(BUILD)/synth/pack.log $(BUILD)/synth/synth.log
+
+# the smoke test on the synthesized netlist, outside ci
+netlist-sim: $(BUILD)/synth/jolof.json
+	tb/netlist/run --json $< smoke
 
 # full-size place and route, outside ci
 pnr: $(BUILD)/synth/jolof.json $(LPF)
@@ -77,9 +85,12 @@ bitstream:
 	$(ECPPACK) --compress $(BUILD)/pnr/seed$(SEED)/jolof.config $(BUILD)/pnr/seed$(SEED)/jolof.bit
 
 # the bitstream is packed whatever the timing, and the timing verdict comes last
-full: synth seeds
+full: synth seeds netlist-sim
 	$(MAKE) bitstream
 	$(MAKE) timing
+
+# from a clean checkout before a release
+release: ci full
 
 # protocol models, outside ci
 model:
