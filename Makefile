@@ -66,9 +66,9 @@ pack: $(BUILD)/synth/jolof.json $(LPF)
 	$(NEXTPNR) $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
 	python3 scripts/check_pack.py $(BUILD)/synth/pack.log $(BUILD)/synth/synth.log
 
-# the smoke test on the synthesized netlist, outside ci
+# top-level tests on the synthesized netlist, outside ci
 netlist-sim: $(BUILD)/synth/jolof.json
-	tb/netlist/run --json $< smoke
+	tb/netlist/run --json $< smoke errors registers mdio latency_mirror
 
 # full-size place and route, outside ci
 pnr: $(BUILD)/synth/jolof.json $(LPF)
