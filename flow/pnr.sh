@@ -6,6 +6,7 @@ seed=$2
 json=$3
 lpf=$4
 mkdir -p "$out"
+rm -f "$out/status" "$out/report.json" "$out/routed.json" "$out/jolof.config" "$out/pnr.log"
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
