@@ -15,8 +15,10 @@ PACKAGE  := rtl/common/dedup_pkg.sv
 RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
+FLOORPLAN := constraints/floorplan.csv
+PREPLACE ?= $(BUILD)/pnr/floorplan.py
 
-.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim synth pack floorplan pnr seeds regions timing bitstream full model mutate clean
 
 all: ci
 
@@ -28,7 +30,7 @@ pins:
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/rxc_off_clock_pin.csv
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
 
-selftest:
+selftest: $(BUILD)/floorplan/mini.json
 	python3 scripts/timing_report.py tests/cases/timing/met tests/cases/timing/met_other --committed 2
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met_other --committed 1
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
@@ -38,6 +40,12 @@ selftest:
 	python3 scripts/check_delays.py tests/cases/config/centered.config
 	python3 scripts/check_fails.py delays -- python3 scripts/check_delays.py tests/cases/config/no_delay.config
 	python3 scripts/check_fails.py known-failures -- python3 scripts/known_failures.py -- printf 'FAIL smoke\n'
+	python3 scripts/floorplan.py check tests/cases/floorplan/good.csv $(BUILD)/floorplan/mini.json
+	for table in unmatched two_rows overfull chain_split overlap; do python3 scripts/check_fails.py floorplan -- python3 scripts/floorplan.py check tests/cases/floorplan/$$table.csv $(BUILD)/floorplan/mini.json; done
+
+$(BUILD)/floorplan/mini.json: tests/cases/floorplan/mini_top.sv
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/mini.log -p "read_slang $< --top mini_top; synth_ecp5 -top mini_top -nowidelut -json $@"
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
@@ -63,11 +71,20 @@ pack: $(BUILD)/synth/jolof.json $(LPF)
 	python3 scripts/check_pack.py $(BUILD)/synth/pack.log $(BUILD)/synth/synth.log
 
 # full-size place and route, outside ci
-pnr: $(BUILD)/synth/jolof.json $(LPF)
-	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $< $(LPF)
+$(BUILD)/pnr/floorplan.py: $(FLOORPLAN) scripts/floorplan.py
+	python3 scripts/floorplan.py generate $(FLOORPLAN) $@
 
-seeds: $(BUILD)/synth/jolof.json $(LPF)
-	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $< $(LPF) & done; wait
+floorplan: $(BUILD)/synth/jolof.json $(BUILD)/pnr/floorplan.py
+	python3 scripts/floorplan.py check $(FLOORPLAN) $< --lpf $(LPF)
+
+pnr: $(BUILD)/synth/jolof.json $(LPF) $(PREPLACE)
+	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $< $(LPF) $(PREPLACE)
+
+seeds: $(BUILD)/synth/jolof.json $(LPF) $(PREPLACE)
+	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $< $(LPF) $(PREPLACE) & done; wait
+
+regions:
+	status=0; for seed in $(SEEDS); do python3 scripts/floorplan.py placed $(FLOORPLAN) $(BUILD)/pnr/seed$$seed/routed.json || status=1; done; exit $$status
 
 timing:
 	python3 scripts/timing_report.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) --committed $(SEED) --out $(BUILD)/pnr/timing.txt
@@ -77,9 +94,9 @@ bitstream:
 	$(ECPPACK) --compress $(BUILD)/pnr/seed$(SEED)/jolof.config $(BUILD)/pnr/seed$(SEED)/jolof.bit
 
 # the bitstream is packed whatever the timing, and the timing verdict comes last
-full: synth seeds
+full: synth floorplan seeds
 	$(MAKE) bitstream
-	$(MAKE) timing
+	$(MAKE) -k regions timing
 
 # protocol models, outside ci
 model:

@@ -47,12 +47,207 @@ Register stages on the lane-to-table and table-to-lane paths are added where pla
 shows them to be needed. Every bank path carries the same number of stages, so results
 keep a fixed latency.
 
+Device grid
+-----------
+
+The grid below was listed from nextpnr-ecp5 0.11.1 itself (``ctx.getBels()`` with
+each bel's location and type, for ``--85k``), and the pin positions from the Trellis
+database's I/O table for CABGA381. Locations are nextpnr's (x, y), with y growing
+downwards, and are the coordinates of the region table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Locations
+     - Count
+   * - Grid
+     - x 0 to 126, y 0 to 95
+     - 127 by 96
+   * - Logic tiles (4 slices: 8 LUTs, 8 FFs, 1 RAM write slice)
+     - x 2 to 124, y 2 to 93 except rows 10, 22, 34, 46, 58, 70 and 82
+     - 123 columns by 85 rows, 10,455 tiles, 83,640 LUTs
+   * - Block RAM (DP16KD)
+     - rows 22, 46, 70 and 82, at x 4, 6, 8, 10, 13, ... in groups of four, none
+       between x 65 and 68
+     - 52 a row, 208
+   * - Multipliers
+     - rows 10, 34 and 58
+     - 156, none used
+   * - I/O
+     - left x 0 (bank 7 rows 11 to 44, bank 6 rows 47 to 92), right x 126 (bank 2
+       rows 11 to 44, bank 3 rows 47 to 92), top y 0 (bank 0 x 4 to 65, bank 1 x 69
+       to 121)
+     - 365 sites
+
+The pin plan puts every tap's pins near the middle of its side: taps 1 and 0 (and 5
+and 4) on rows 38 to 44, taps 2 and 3 (and 6 and 7) on rows 47 to 53. The transmit
+pins of tool port 0 are on rows 20 and 35 on the left, those of tool port 1 on rows
+17 to 20 on the right, and QSPI on the top edge at x 54 to 65.
+
+Regions
+-------
+
+The die is cut into five column bands, every one of which reaches from row 2 to row
+93, and every band into rows so that each region holds at least the block RAMs its
+cells need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Columns
+     - Regions
+   * - West
+     - 2 to 29
+     - taps 1 (with tool port 0), 0, 2 and 3 from top to bottom
+   * - Left banks
+     - 30 to 52
+     - table banks 0, 2, 4 and 6 on block RAM rows 22, 46, 70 and 82
+   * - Centre
+     - 53 to 73
+     - control (rows 2 to 33), scheduler, sweeper and time base (34 to 57), egress
+       and both tool queues (58 to 93)
+   * - Right banks
+     - 74 to 96
+     - table banks 1, 3, 5 and 7
+   * - East
+     - 97 to 124
+     - taps 5 (with tool port 1), 4, 6 and 7
+
+The tap regions are rows 2 to 24, 25 to 47, 48 to 70 and 71 to 93, so each takes one
+block RAM row. The bank regions are rows 2 to 33, 34 to 57, 58 to 75 and 76 to 93,
+which makes the two lower ones the smallest (368 and 391 tiles). The table is
+constraints/floorplan.csv, one row per hierarchy scope with its region and reason.
+The clock and reset unit and the few top-level gates are left free.
+
+A region may not hold more than 70 % of its LUTs, FFs or RAM write slices, nor more
+block RAMs than it has. The packed netlist of commit 3936b53 gives these figures
+(used of available):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - LUTs
+     - FFs
+     - Block RAMs
+   * - Tap regions (west and east)
+     - 2,988 to 3,261 of 4,704 (64 to 69 %); 3,006 and 3,022 of 4,928 at the bottom
+     - 1,461 to 1,675 of 4,704
+     - 5 or 6 of 11 or 12
+   * - Banks 0 and 1
+     - 1,822 and 1,845 of 5,520
+     - 2,082 and 2,106 of 5,520
+     - 8 of 10
+   * - Banks 2 and 3
+     - 1,846 and 1,871 of 4,048
+     - 2,087 and 2,037 of 4,048
+     - 8 of 10
+   * - Banks 4 and 5
+     - 1,835 and 1,832 of 2,944
+     - 2,034 and 2,040 of 2,944 (69 %)
+     - 8 of 10
+   * - Banks 6 and 7
+     - 1,843 and 1,884 of 3,128
+     - 2,030 and 2,181 of 3,128 (70 %)
+     - 8 of 10
+   * - Scheduler (centre)
+     - 1,029 of 3,696
+     - 514 of 3,696
+     - 0 of 9
+   * - Egress (centre low)
+     - 1,904 of 5,544
+     - 1,370 of 5,544
+     - 16 of 18
+   * - Control (centre top)
+     - 1,602 of 5,040
+     - 1,760 of 5,040
+     - 3 of 9
+
+The margin is thin where it matters. East upper (tap 4) is at 69 % of its LUTs and
+bank 7 at 70 % of its FFs, so the edge registers of the probe link and the later
+growth of the lanes by a tenth will not fit these rectangles. The tap bands then
+need a further column or the lower banks a further row, taken from the centre band,
+which is at most 35 % full.
+
+Applying the table
+------------------
+
+``scripts/floorplan.py generate`` turns the table into a nextpnr ``--pre-place``
+script, which the Makefile rebuilds from the table into build/pnr/floorplan.py and
+flow/pnr.sh passes to every seed. At pre-place the script works on the packed
+netlist. A cell belongs to the row whose scope matches the most leading levels of
+its hierarchical name, so ``table_unit.g_bank[3]`` takes precedence over
+``table_unit``, and any register the integrator adds inside a unit follows that unit.
+Packing inserts carry cells of its own (``$nextpnr_CCU2C_*``, 2,988 of them here)
+that no scope names. The script follows the carry nets (FCI) and puts every such
+cell in the region of its chain, so every chain is constrained whole. It then
+creates one ``ctx.createRectangularRegion`` per region, calls
+``ctx.constrainCellToRegion`` for every cell and marks the cell with a
+``FLOORPLAN_REGION`` attribute, which the written design keeps.
+
+Before constraining anything the script stops nextpnr with an error when a scope
+matches no cell, a cell matches two rows at the same depth, a carry chain has named
+cells in two regions, or a region is over its limit. The generator itself rejects a
+table with overlapping regions or two rectangles for one region. ``make floorplan``
+runs the same check on the synthesized netlist (pack only, about 30 s) and prints the
+figures above, and ``make regions`` reads the routed design of every seed back and
+fails if a marked cell lies outside its region. ``make selftest`` runs the check on a
+small design (tests/cases/floorplan/mini_top.sv) with one good table and five bad
+ones (a scope without cells, a cell in two rows, an overfull region, a carry chain
+split between regions, two overlapping regions), each of which must be rejected.
+
 State
 -----
 
-The first full-size run (runs/full-7f7988c.md) had no region constraints. The placer
-put the table on the right and bottom of the die and the lanes on the left and top, so
-the lanes of taps 4 to 7 sit across the die from their pins, and the core clock's worst
-path ran from a lane's probe register through the table scheduler. The plan above is
-not yet applied as constraints. nextpnr-ecp5 takes region constraints from a Python
-script given with --pre-place, which is the intended way to apply it.
+The table and its check are in place, and flow/pnr.sh passes the generated script to
+every seed through ``--pre-place`` (``make full PREPLACE=`` places without it). The
+check passes on the packed netlist of commit 3936b53 with the figures above.
+
+Placement with the regions does not finish with nextpnr-ecp5 0.11.1. The trial ran
+place only (``--placer static --no-route --timing-allow-fail``, the rest as in
+flow/pnr.sh) on the netlist of commit 3936b53, seeds 1 and 23, with and without the
+floorplan, four jobs side by side on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1, free
+     - Seed 23, free
+     - Seeds 1 and 23, regions
+   * - Wall time to placed design
+     - 26.9 min (annealing 10.8 min)
+     - 24.9 min (annealing 13.5 min)
+     - stopped after 56 min in the final legalisation, no placed design
+   * - clk_core estimate
+     - 56.72 MHz
+     - 52.26 MHz
+     - none
+   * - clk_tx estimate
+     - 120.89 MHz
+     - 105.13 MHz
+     - none
+   * - Receive clocks under 125 MHz
+     - taps 2, 4, 5, 7 (105.6 to 123.8 MHz)
+     - taps 2, 4, 5, 7 (108.2 to 118.9 MHz)
+     - none
+
+With regions, the static placer's global solution converged (overlap 13.8 % of LUTs),
+and its strict legaliser, which applies the regions only when it looks for a free
+bel near each cell's unconstrained position, then ran for more than 40 minutes on
+47,401 cells without output until it was stopped. The small design of the self-test
+behaves the same way (60 cells, more than 30 minutes), so the cause is not the
+capacity of the regions. The heap placer fails at once on the small design with
+``Unable to find legal placement for cell '$nextpnr_CCU2C_2$CCU2_COMB0'``, a carry
+cell, even when every region is four times larger and even when no carry cell is
+constrained; with the region attribute set but no cell constrained it places
+normally. Constraining cells of carry chains therefore cannot be shown to work in
+this nextpnr, and no placement figures with regions exist. The read-back
+(``floorplan.py placed``) was run only on a design placed without constraints, where
+it rejects every marked cell as outside its region.
+
+Left to do: find why the legalisers of nextpnr 0.11.1 cannot place this netlist once
+any cell is constrained (first on the small design), and until then run ``make full``
+with ``PREPLACE=`` empty.

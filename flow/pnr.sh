@@ -5,11 +5,15 @@ out=$1
 seed=$2
 json=$3
 lpf=$4
+# an empty fifth argument places without the floorplan
+preplace=()
+[[ -n ${5:-} ]] && preplace=(--pre-place "$5")
 mkdir -p "$out"
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" --lpf "$lpf" --seed "$seed" \
+  "${preplace[@]}" \
   --placer static --router router1 \
   --textcfg "$out/jolof.config" \
   --report "$out/report.json" --detailed-timing-report \
