@@ -203,7 +203,8 @@ State
 
 The table and its check are in place, and flow/pnr.sh passes the generated script to
 every seed through ``--pre-place`` (``make full PREPLACE=`` places without it). The
-check passes on the packed netlist of commit 3936b53 with the figures above.
+check passes on the packed netlist of commit 3936b53 with the figures above, and the
+table, generator and trial are those of commit 747025c.
 
 Placement with the regions does not finish with nextpnr-ecp5 0.11.1. The trial ran
 place only (``--placer static --no-route --timing-allow-fail``, the rest as in
