@@ -15,8 +15,12 @@ PACKAGE  := rtl/common/dedup_pkg.sv
 RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
+FLOORPLAN := constraints/floorplan.csv
+# nextpnr-ecp5 0.11.1 does not finish placing with region constraints, so
+# the floorplan is applied only when PREPLACE names its script
+PREPLACE ?=
 
-.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim pnr seeds timing bitstream full release ooc model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full release ooc model mutate clean
 
 all: ci
 
@@ -28,7 +32,7 @@ pins:
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/rxc_off_clock_pin.csv
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
 
-selftest:
+selftest: $(BUILD)/floorplan/mini.json
 	python3 scripts/timing_report.py tests/cases/timing/met tests/cases/timing/met_other --committed 2
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met_other --committed 1
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
@@ -41,6 +45,12 @@ selftest:
 	python3 flow/ooc/summary.py tests/cases/ooc/met --seeds 3 --units rx_port > /dev/null
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/missed --seeds 1 --units rx_port
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/truncated --seeds 3 --units rx_port
+	python3 scripts/floorplan.py check tests/cases/floorplan/good.csv $(BUILD)/floorplan/mini.json
+	for table in unmatched two_rows overfull chain_split overlap; do python3 scripts/check_fails.py floorplan -- python3 scripts/floorplan.py check tests/cases/floorplan/$$table.csv $(BUILD)/floorplan/mini.json; done
+
+$(BUILD)/floorplan/mini.json: tests/cases/floorplan/mini_top.sv
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/mini.log -p "read_slang $< --top mini_top; synth_ecp5 -top mini_top -nowidelut -json $@"
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps -Isim/models flow/lint.vlt $(RTL) $(MODELS) --top-module jolof_top
@@ -74,11 +84,20 @@ netlist-sim: $(BUILD)/synth/jolof.json
 	tb/netlist/run --json $< smoke errors registers mdio latency_mirror
 
 # full-size place and route, outside ci
-pnr: $(BUILD)/synth/jolof.json $(LPF)
-	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $< $(LPF)
+$(BUILD)/pnr/floorplan.py: $(FLOORPLAN) scripts/floorplan.py
+	python3 scripts/floorplan.py generate $(FLOORPLAN) $@
 
-seeds: $(BUILD)/synth/jolof.json $(LPF)
-	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $< $(LPF) & done; wait
+floorplan: $(BUILD)/synth/jolof.json $(BUILD)/pnr/floorplan.py
+	python3 scripts/floorplan.py check $(FLOORPLAN) $< --lpf $(LPF)
+
+pnr: $(BUILD)/synth/jolof.json $(LPF) $(PREPLACE)
+	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $< $(LPF) $(PREPLACE)
+
+seeds: $(BUILD)/synth/jolof.json $(LPF) $(PREPLACE)
+	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $< $(LPF) $(PREPLACE) & done; wait
+
+regions:
+	status=0; for seed in $(SEEDS); do python3 scripts/floorplan.py placed $(FLOORPLAN) $(BUILD)/pnr/seed$$seed/routed.json || status=1; done; exit $$status
 
 timing:
 	python3 scripts/timing_report.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) --committed $(SEED) --out $(BUILD)/pnr/timing.txt
