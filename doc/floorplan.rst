@@ -201,8 +201,10 @@ split between regions, two overlapping regions), each of which must be rejected.
 State
 -----
 
-The table and its check are in place, and flow/pnr.sh passes the generated script to
-every seed through ``--pre-place`` (``make full PREPLACE=`` places without it). The
+The table and its check are in place. flow/pnr.sh passes the generated script to every
+seed through ``--pre-place`` when ``PREPLACE`` names it (``make full
+PREPLACE=build/pnr/floorplan.py``), and ``make full`` places without it by default for
+the reason below. The
 check passes on the packed netlist of commit 3936b53 with the figures above, and the
 table, generator and trial are those of commit 747025c.
 
@@ -249,6 +251,9 @@ this nextpnr, and no placement figures with regions exist. The read-back
 (``floorplan.py placed``) was run only on a design placed without constraints, where
 it rejects every marked cell as outside its region.
 
-Left to do: find why the legalisers of nextpnr 0.11.1 cannot place this netlist once
-any cell is constrained (first on the small design), and until then run ``make full``
-with ``PREPLACE=`` empty.
+The strict legaliser's search for a bel starts from the cell's unconstrained position
+and does not move it back into its region, which matches an open report against
+nextpnr's common region code (YosysHQ/nextpnr issue 1784, "Region constraints are hard
+to use on a large design"). Until a nextpnr that fixes it is installed, the die-crossing
+buses carry a register at each end instead (the lane-to-table probe link, the result
+bus and the egress grants), so the placement of the units does not set the core clock.
