@@ -24,70 +24,72 @@ module crossing_fifo #(
   endfunction
 
   // write side
-  // the incremented pointer, its gray code and both full compares are ready a
-  // cycle ahead, so the write enable only selects between registered values
-  logic [PTR_BITS-1:0] wr_bin;
+  // the incremented pointer and its gray code are ready a cycle ahead, so the
+  // write enable only loads registered values, and both full compares are
+  // ready for either outcome
+  logic [ADDR_BITS-1:0] wr_address;
   logic [PTR_BITS-1:0] wr_gray;
   logic [PTR_BITS-1:0] wr_bin_plus;
   logic [PTR_BITS-1:0] wr_gray_plus;
-  logic [PTR_BITS-1:0] wr_bin_next;
-  logic [PTR_BITS-1:0] wr_bin_plus_next;
   logic [PTR_BITS-1:0] rd_gray_sync;
   logic [PTR_BITS-1:0] full_gray;
   logic                write;
 
-  assign write            = wr_en && !wr_full && !wr_reset;
-  assign wr_bin_next      = write ? wr_bin_plus : wr_bin;
-  assign wr_bin_plus_next = write ? wr_bin_plus + PTR_BITS'(1) : wr_bin_plus;
-  assign full_gray        = {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
+  assign write     = wr_en && !wr_full && !wr_reset;
+  assign full_gray = {~rd_gray_sync[PTR_BITS-1 -: 2], rd_gray_sync[PTR_BITS-3:0]};
 
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin
-      wr_bin       <= '0;
+      wr_address   <= '0;
       wr_gray      <= '0;
       wr_bin_plus  <= PTR_BITS'(1);
       wr_gray_plus <= to_gray(PTR_BITS'(1));
-      wr_full      <= 1'b0;
-    end else begin
-      wr_bin       <= wr_bin_next;
-      wr_gray      <= write ? wr_gray_plus : wr_gray;
-      wr_bin_plus  <= wr_bin_plus_next;
-      wr_gray_plus <= to_gray(wr_bin_plus_next);
-      wr_full      <= write ? wr_gray_plus == full_gray : wr_gray == full_gray;
+    end else if (write) begin
+      wr_address   <= wr_bin_plus[ADDR_BITS-1:0];
+      wr_gray      <= wr_gray_plus;
+      wr_bin_plus  <= wr_bin_plus + PTR_BITS'(1);
+      wr_gray_plus <= to_gray(wr_bin_plus + PTR_BITS'(1));
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (write) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    if (wr_reset) wr_full <= 1'b0;
+    else          wr_full <= write ? wr_gray_plus == full_gray : wr_gray == full_gray;
   end
 
-  // read side
-  logic [PTR_BITS-1:0] rd_bin;
+  always_ff @(posedge wr_clk) begin
+    if (write) mem[wr_address] <= wr_data;
+  end
+
+  // read side, pointers ready a cycle ahead as on the write side
+  logic [ADDR_BITS-1:0] rd_address;
   logic [PTR_BITS-1:0] rd_gray;
-  logic [PTR_BITS-1:0] rd_bin_next;
-  logic [PTR_BITS-1:0] rd_gray_next;
+  logic [PTR_BITS-1:0] rd_bin_plus;
+  logic [PTR_BITS-1:0] rd_gray_plus;
   logic [PTR_BITS-1:0] wr_gray_sync;
   logic                read;
 
   // empty compares the synchronized pointer as it arrives, one cycle sooner
   // than a registered flag
-  assign rd_empty     = rd_gray == wr_gray_sync;
-  assign read         = rd_en && !rd_empty && !rd_reset;
-  assign rd_bin_next  = rd_bin + PTR_BITS'(read);
-  assign rd_gray_next = to_gray(rd_bin_next);
+  assign rd_empty = rd_gray == wr_gray_sync;
+  assign read     = rd_en && !rd_empty && !rd_reset;
 
   always_ff @(posedge rd_clk) begin
     if (rd_reset) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else begin
-      rd_bin  <= rd_bin_next;
-      rd_gray <= rd_gray_next;
+      rd_address   <= '0;
+      rd_gray      <= '0;
+      rd_bin_plus  <= PTR_BITS'(1);
+      rd_gray_plus <= to_gray(PTR_BITS'(1));
+    end else if (read) begin
+      rd_address   <= rd_bin_plus[ADDR_BITS-1:0];
+      rd_gray      <= rd_gray_plus;
+      rd_bin_plus  <= rd_bin_plus + PTR_BITS'(1);
+      rd_gray_plus <= to_gray(rd_bin_plus + PTR_BITS'(1));
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (read) rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+    if (read) rd_data <= mem[rd_address];
   end
 
   // pointer crossings, held in reset with their own side

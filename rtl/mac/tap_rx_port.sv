@@ -101,14 +101,23 @@ module tap_rx_port
     .out   (mac_reset)
   );
 
-  // rgmii byte, straight from the ddr registers
+  // rgmii byte
+  // the ddr outputs are registered once before any logic, so the long route
+  // and clock skew from the pins end at a flip-flop
+  logic [4:0] captured_rise;
+  logic [4:0] captured_fall;
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
 
-  assign rx_byte = {fall[3:0], rise[3:0]};
-  assign rx_dv   = rise[4];
-  assign rx_er   = rise[4] ^ fall[4];
+  always_ff @(posedge rxc) begin
+    captured_rise <= rise;
+    captured_fall <= fall;
+  end
+
+  assign rx_byte = {captured_fall[3:0], captured_rise[3:0]};
+  assign rx_dv   = captured_rise[4];
+  assign rx_er   = captured_rise[4] ^ captured_fall[4];
 
   // receive mac and packer
   typedef enum logic [2:0] {
@@ -129,14 +138,24 @@ module tap_rx_port
   logic        held_valid;
   logic        started;
   logic        rx_error;
+  logic        crc_match;
+  logic        fcs_check;
   logic        put;
   fifo_word_t  put_word;
+  fifo_word_t  mac_word;
+
+  // The residue compare is registered every cycle and applied as the closing
+  // word leaves the put register, so an FCS error replaces the end word there.
+  always_ff @(posedge rxc) crc_match <= crc == CRC_RESIDUE;
+
+  assign mac_word = fcs_check && !crc_match ? error_word(ERR_FCS) : put_word;
 
   // Every frame starts with a mark word, also while the mac is held, so the
   // lane can count a frame that leaves no other word. A hold in mid-frame
   // ends the frame with ERR_CUT on its first edge.
   always_ff @(posedge rxc) begin
     put       <= 1'b0;
+    fcs_check <= 1'b0;
     dv_before <= rx_dv;
 
     if (mac_reset) begin
@@ -216,14 +235,15 @@ module tap_rx_port
               put_word <= error_word(ERR_RX);
             end else if (!started) begin
               put_word <= error_word(ERR_SHORT);
-            end else if (crc != CRC_RESIDUE) begin
-              put_word <= error_word(ERR_FCS);
-            end else if (fill == 2'd0) begin
-              put_word.kind <= WT_END4;
-              put_word.data <= held;
             end else begin
-              put_word.kind <= word_type_t'({1'b1, fill - 2'd1});
-              put_word.data <= {8'd0, partial};
+              fcs_check <= 1'b1;
+              if (fill == 2'd0) begin
+                put_word.kind <= WT_END4;
+                put_word.data <= held;
+              end else begin
+                put_word.kind <= word_type_t'({1'b1, fill - 2'd1});
+                put_word.data <= {8'd0, partial};
+              end
             end
           end
         end
@@ -254,7 +274,7 @@ module tap_rx_port
 
   always_comb begin
     fifo_write = 1'b0;
-    fifo_word  = put_word;
+    fifo_word  = mac_word;
     if (put) begin
       fifo_write = !dropping && !pending && !rx_full;
     end else if (pending && !rx_full) begin
@@ -270,6 +290,7 @@ module tap_rx_port
       pending_extra <= '0;
     end else if (put) begin
       if (dropping || pending || rx_full) begin
+        // the fcs choice swaps one closing word for another, so put_word decides
         if (!ends_frame(put_word.kind)) begin
           dropping <= 1'b1;
         end else begin
@@ -278,7 +299,7 @@ module tap_rx_port
             if (pending_extra != '1) pending_extra <= pending_extra + 8'd1;
           end else begin
             pending       <= 1'b1;
-            pending_cause <= (dropping || put_word.kind != WT_ERR) ? ERR_OVERFLOW : put_word.data[2:0];
+            pending_cause <= (dropping || mac_word.kind != WT_ERR) ? ERR_OVERFLOW : mac_word.data[2:0];
           end
         end
       end

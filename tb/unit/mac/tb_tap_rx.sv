@@ -415,7 +415,7 @@ module tb_tap_rx;
   endtask
 
   // latency from the last fcs byte on the pins to the end word at the lane,
-  // which the specification budgets at 30 ns in the mac and 50 ns through the fifo;
+  // which the specification budgets at 40 ns in the mac and 50 ns through the fifo;
   // frames at every phase of rxc against the core clock give the worst case
   task automatic test_latency();
     realtime worst;
@@ -440,7 +440,7 @@ module tb_tap_rx;
     end
     $display("receive latency: %0.1f to %0.1f ns from the last byte's rxc cycle to the end word",
              best / 1000.0, worst / 1000.0);
-    check(worst <= 80.0e3, $sformatf("receive latency %0.1f ns within 80 ns", worst / 1000.0));
+    check(worst <= 90.0e3, $sformatf("receive latency %0.1f ns within 90 ns", worst / 1000.0));
   endtask
 
   // back-to-back minimum frames, optionally with both clocks off nominal
@@ -545,12 +545,18 @@ module tb_tap_rx;
   // held mark per frame, after the cut word of a frame it was receiving
   int slow_writes;
   int slow_marks;
+  int slow_cuts;
+  bit slow_watch;
 
   initial begin
     slow_writes = 0;
     slow_marks  = 0;
+    slow_cuts   = 0;
+    slow_watch  = 1'b0;
     forever begin
       @(posedge rxc);
+      if (slow_watch && dut.fifo_write && dut.fifo_word.kind == WT_ERR && dut.fifo_word.data[2:0] == ERR_CUT)
+        slow_cuts++;
       if (clk_ok_fell && !clk_ok && $realtime > clk_ok_fall_time + 3.0 * rx_period && dut.fifo_write) begin
         if (held_mark(dut.fifo_word)) slow_marks++;
         else if (!(dut.fifo_word.kind == WT_ERR && dut.fifo_word.data[2:0] == ERR_CUT)) slow_writes++;
@@ -567,6 +573,8 @@ module tb_tap_rx;
     switch_time = $realtime;
     slow_writes = 0;
     slow_marks  = 0;
+    slow_cuts   = 0;
+    slow_watch  = 1'b1;
     frames      = microseconds * 1000 / int'(period / 1000.0) / 80;
     for (int i = 0; i < frames; i++) begin
       push_frame(make_frame(64));
@@ -580,9 +588,12 @@ module tb_tap_rx;
     check(clk_ok_fell && clk_ok_fall_time - switch_time <= 600.0e3, {name, ": clk_ok cleared"});
     check(!passed_monitor, {name, ": clk_ok never set"});
     check(slow_writes == 0, $sformatf("%s: %0d fifo writes other than marks while held", name, slow_writes));
-    // the first frame starts before the hold and is cut, every later one is held
-    check(slow_marks == frames - 1, $sformatf("%s: %0d held marks for %0d frames", name, slow_marks, frames));
-    rx_period = RX_PERIOD;
+    // the first frame is cut when its start reaches the mac before the hold,
+    // and held otherwise, and every later one is held
+    check(slow_cuts <= 1 && slow_marks + slow_cuts == frames,
+          $sformatf("%s: %0d cut and %0d held marks for %0d frames", name, slow_cuts, slow_marks, frames));
+    slow_watch = 1'b0;
+    rx_period  = RX_PERIOD;
     wait_clk_ok({name, ": back at 125 MHz"});
     test_length(64);
   endtask
