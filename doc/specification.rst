@@ -90,11 +90,11 @@ Frame path
 Receive
 ~~~~~~~
 
-The receive MAC runs in the tap's own ``rx_clk`` at one byte per cycle. It strips any
-number of 0x55 bytes and the 0xD5 SFD and nothing else, so the stored frame keeps its
-four FCS bytes. It checks the FCS and packs four bytes into a word, which goes into the
-crossing FIFO with its type code. Every frame begins with a WT_MARK written in the cycle
-that RX_DV rises. The packer holds each word until it knows whether the word is the
+The receive MAC runs in the tap's own ``rx_clk`` at one byte per cycle, on the IDDRX1F
+outputs registered once in the fabric. It strips any number of 0x55 bytes and the 0xD5
+SFD and nothing else, so the stored frame keeps its four FCS bytes. It checks the FCS
+and packs four bytes into a word, which goes into the crossing FIFO with its type code.
+Every frame begins with a WT_MARK written in the cycle that the MAC sees RX_DV rise. The packer holds each word until it knows whether the word is the
 last, so a good frame is always MARK, START, MID..., ENDn, and a good frame of 5 to 8
 bytes is MARK, START, ENDn. A bad frame ends with one WT_ERR. After its reset ends, the MAC waits for RX_CTL low before it
 accepts a start of frame.
@@ -948,8 +948,8 @@ frame.
      - Basis
      - Time
    * - Receive MAC
-     - FCS check, packer hold, FIFO write, about 4 rx cycles
-     - 30 ns
+     - capture register, FCS check, packer hold, FIFO write, about 5 rx cycles
+     - 40 ns
    * - Crossing FIFO
      - gray pointer through two flops, EBR read
      - 50 ns
@@ -975,9 +975,9 @@ frame.
      - 25 ns
    * - Total
      -
-     - 540 ns
+     - 550 ns
 
-The bound is 1 µs, which leaves 460 ns for the routed register stages and for the
+The bound is 1 µs, which leaves 450 ns for the routed register stages and for the
 lane's alternation between port requests when its two readers wait on different frames.
 
 Clocks
