@@ -180,3 +180,80 @@ link change table_sched, dedup_table, lane_probe, tap_lane and egress, so the ta
 egress figures are a baseline to repeat with `make ooc` on that RTL. flow/ooc_lane and
 flow/ooc_table were run again on this branch and give exactly the figures of their own
 records.
+
+## Receive and transmit ports after the fix
+
+Commit fb0c14f changes three things. The receive port registers the five IDDRX1F output
+pairs once in the fabric, so the route and clock skew from the pins end at a flip-flop
+instead of running on into the MAC's decode. The residue compare (`crc == CRC_RESIDUE`)
+is registered every cycle, and the closing word is registered as an end word with a flag
+`fcs_check`. As the word leaves the put register the flag and the registered compare
+swap it for an ERR_FCS word, so the frame's closing word is still written in the same
+cycle as before. The crossing FIFO keeps the incremented binary and gray pointers of both
+sides a cycle ahead, and `read` or `write` is only the clock enable that loads them, so
+the carry chain and the gray conversion leave the read side's path. The empty compare
+stays combinational. The receive latency grows by the capture register, one rx cycle
+(8 ns), and the unit testbench measures 74.7 to 82.7 ns from the last byte to the end
+word. The specification's latency budget now lists 40 ns for the receive MAC and 550 ns
+in all.
+
+Command: `flow/ooc/run rx_port tx_port` with seeds 1, 2 and 3 and the settings above. The
+branch start, commit 5990d45, was run again first, because its receive MAC already writes
+marks and cut words and its transmit MAC reports its own aborts. That change alone moved
+clk_tx above its target on every seed.
+
+| Unit | Clock | Target (MHz) | Seed | 3936b53 (above) | 5990d45 | fb0c14f |
+|---|---|---|---|---|---|---|
+| tap_rx_port | rxc | 167 | 1 | 163.96 | 165.73 | 211.82 |
+| tap_rx_port | rxc | 167 | 2 | 167.00 | 167.20 | 203.17 |
+| tap_rx_port | rxc | 167 | 3 | 171.59 | 168.83 | 205.80 |
+| tap_rx_port | clk_core | 125 | 1 | 184.47 | 181.39 | 192.68 |
+| tap_rx_port | clk_core | 125 | 2 | 181.19 | 182.18 | 194.93 |
+| tap_rx_port | clk_core | 125 | 3 | 180.05 | 175.56 | 194.93 |
+| tool_tx_port | clk_tx | 167 | 1 | 172.80 | 180.47 | 195.12 |
+| tool_tx_port | clk_tx | 167 | 2 | 161.94 | 179.37 | 195.12 |
+| tool_tx_port | clk_tx | 167 | 3 | 167.95 | 181.52 | 195.12 |
+| tool_tx_port | clk_core | 125 | 1 | 139.14 | 148.10 | 142.76 |
+| tool_tx_port | clk_core | 125 | 2 | 144.53 | 142.07 | 146.86 |
+| tool_tx_port | clk_core | 125 | 3 | 140.71 | 152.16 | 148.19 |
+
+The receive port goes from 440 to 434 LUTs and from 274 to 305 FFs, and the transmit
+port from 347 to 340 LUTs and from 271 to 290 FFs. The summary passes on all four clocks.
+
+At 5990d45 the rxc worst path was still the residue compare into `put_word` on seeds 1
+and 3 (6.03 and 5.92 ns, 6 levels), and on seed 2 it began at an IDDRX1F (5.98 ns, a
+1.19 ns and a 1.89 ns route, -1.61 ns of skew). Both clk_tx and the receive port's
+clk_core ran through the read pointer's carry chain (5.51 to 5.70 ns). After the fix the
+rxc worst path on seeds 1 and 2 runs from a captured RX_CTL bit through the SFD and state
+decode to the `crc` preset, 4 levels, and on seed 3 from `fill` through the `fill - 1`
+carry into the end word's kind.
+
+    seed 2: from unit.captured_rise_TRELLIS_FF_Q_3 to unit.crc_TRELLIS_FF_Q_7
+    4.92 ns: 1.40 ns cells, 2.90 ns routing, 0.62 ns skew, 4 logic levels
+    seed 3: from unit.fill_TRELLIS_FF_Q to unit.put_word_TRELLIS_FF_Q_26
+    4.86 ns: 1.64 ns cells, 3.22 ns routing, 0.19 ns skew, 4 logic levels, 2 carry steps
+
+Every clk_tx seed and the receive port's clk_core now stop at the FIFO's EBR output, whose
+4.26 ns clock to output leaves 5.12 to 5.19 ns with no logic. A higher figure would need
+the EBR's output register and one more read cycle. The transmit port's clk_core path is
+the frame accounting, as before.
+
+## Hold on the receive clock
+
+nextpnr's hold report lists two rxc violations on seeds 1 and 2 at 5990d45 (worst
+-0.26 ns) and three on seed 2 at fb0c14f (worst -0.06 ns), none on the other seeds.
+Every one is a direct flip-flop to flip-flop path in the fabric (`put_word` to
+`pending_cause`, the FIFO's pointer synchronizer, `partial` to `held`) with 0.5 to
+1.1 ns of clock skew between neighbouring slices. router1 does not fix hold. The paths
+from the IDDRX1F cells to the capture registers have no violation, because the placer
+sets the capture registers beside the MAC, 2.96 to 3.53 ns of route from the pins, which
+is more than the -1.6 to -2.0 ns of skew that nextpnr gives between the I/O cells and the
+fabric. A trial that confined the capture registers to columns 116 to 125, beside the
+pins (seeds 1 and 2, not committed), cut that route to 1.5 to 2.3 ns with no hold
+violation on it. It pulled the MAC apart, though, and rxc fell to 137.29 and 140.98 MHz,
+so the capture registers are left to the placer.
+
+## Left open after the fix
+
+The hold violations above are unresolved, and the full-size run, where the MAC should sit
+near its pins, was not repeated. The crossing paths between clocks were not checked.
