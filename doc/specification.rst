@@ -141,6 +141,30 @@ When both arbiters grant one lane in the same cycle, the two bursts run in lock 
 a mirrored frame starts on two idle ports together. When one port is busy, the other
 port's reader proceeds alone.
 
+The two readers of a lane share its ``req_bytes``. While both want different frames, the
+lane raises one request bit at a time and passes the bus to the other reader every
+SHARE_CYCLES = 8 core cycles, whatever the ports do. When the reader holding the bus
+leaves REQUEST, the bus passes in the same cycle. A reader whose head frame the other
+reader is still fetching holds its request back for that fetch, at most 4 cycles, so
+that both ports can grant the frame together. A reader in REQUEST whose lane runs
+therefore sees its request bit low for at most 8 consecutive cycles (85.3 ns).
+
+The bound does not depend on the register stages between lane and egress. Let A be the
+number of registers that grant and accept pass through on arrival in the lane, and S the
+number of cycles for which an arbiter skips a lane that it has granted. A reader leaves
+REQUEST only on its own grant, two plus A cycles after the arbiter's decision, and its
+request reaches the arbiter a cycle after that, so S must be at least A + 2 and the
+arbiter never grants a request twice. Neither count enters the turn. They do enter the
+first grant on an idle port that no other lane requests, which reaches a reader at most
+8 + 2 + A cycles after it enters REQUEST: the turn, the egress input register, the grant
+register and the A arrival registers. With A = 0 and S = 2 this is 10 cycles (107 ns),
+and with A = 1 and S = 3 it is 11 cycles (117 ns).
+
+On a busy port the wait for a grant also depends on the other lanes. An arbiter sees a
+lane's request only in that reader's turn. When the port's write side frees during the
+other reader's turn, the arbiter grants another lane and its round-robin pointer passes
+the lane, so the design gives no bound on this wait.
+
 Each queue's reader starts a frame into the transmit FIFO as soon as its first word is
 stored, because the burst fills the queue three times faster than the port sends.
 Frames already queued when the link goes down are still sent.
@@ -292,8 +316,8 @@ Egress request, grant and accept
 
 One ``req_bytes`` serves both ports of a lane. When both request bits are high they name
 the same frame. When the two readers wait on different frames, the lane raises one
-request bit at a time and switches between the ports every few cycles, so neither port
-waits on the other.
+request bit at a time and passes the bus between them as given in Egress, so neither
+port waits on the other for longer than that bound.
 
 A reader's head frame changes only when that port grants it, so a grant always refers to
 the head frame of the lane's reader for that port. The arbiter works from a registered

@@ -504,6 +504,76 @@ module tb_top;
     end
   end
 
+`ifndef PINS_ONLY
+  // shared request bus of each lane
+  // A reader counts as waiting for the bus while it is in REQUEST, its lane
+  // runs and its request bit is low, either because the other reader holds
+  // req_bytes for another frame or because the other reader is still fetching
+  // the same frame. The specification bounds the wait in core cycles.
+  localparam int BUS_WAIT_BOUND = 8;
+
+  int     bus_wait [8][2];
+  int     bus_wait_max [2] = '{0, 0};
+  int     bus_wait_turn_max = 0;
+  int     bus_wait_fetch_max = 0;
+  longint bus_contest_cycles = 0;
+  longint grant_wait [8][2];
+  longint grant_wait_max [2] = '{0, 0};
+  int     passed_over [8][2];
+  int     passed_over_max [2] = '{0, 0};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : bus_watch
+    always @(negedge dut.clk_core) begin
+      int bound;
+      bit other_fetching;
+      bound = inject == "bus_wait" ? BUS_WAIT_BOUND - 1 : BUS_WAIT_BOUND;
+      if (dut.taps[lane].lane.contest && !dut.lane_in_reset[lane] && !dut.rst_core)
+        bus_contest_cycles++;
+      for (int port = 0; port < 2; port++) begin
+        other_fetching = dut.taps[lane].lane.reader_fetching[1 - port]
+                         && dut.taps[lane].lane.same_entry;
+        if (!dut.rst_core && !dut.lane_in_reset[lane]
+            && dut.taps[lane].lane.reader_requesting[port] && !dut.egress_req[lane][port]) begin
+          bus_wait[lane][port]++;
+          if (other_fetching) bus_wait_fetch_max = max_int(bus_wait_fetch_max, bus_wait[lane][port]);
+          else bus_wait_turn_max = max_int(bus_wait_turn_max, bus_wait[lane][port]);
+          bus_wait_max[port] = max_int(bus_wait_max[port], bus_wait[lane][port]);
+          if (bus_wait[lane][port] == bound + 1)
+            fail($sformatf("lane %0d: reader of port %0d waited over %0d cycles for the request bus",
+                           lane, port, bound));
+        end else begin
+          bus_wait[lane][port] = 0;
+        end
+
+        // wait for a grant and grants to other lanes meanwhile, reported only
+        if (!dut.rst_core && !dut.lane_in_reset[lane]
+            && dut.taps[lane].lane.reader_requesting[port]) begin
+          grant_wait[lane][port]++;
+          if (grant_wait[lane][port] > grant_wait_max[port]) grant_wait_max[port] = grant_wait[lane][port];
+          for (int other = 0; other < 8; other++)
+            if (other != lane && dut.egress_grant[other][port]) passed_over[lane][port]++;
+          passed_over_max[port] = max_int(passed_over_max[port], passed_over[lane][port]);
+        end else begin
+          grant_wait[lane][port]  = 0;
+          passed_over[lane][port] = 0;
+        end
+      end
+    end
+  end
+
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic void bus_report();
+    $display("bus: longest wait for the request bus %0d/%0d cycles (turn %0d, same frame %0d, bound %0d), %0d cycles with both readers on different frames",
+             bus_wait_max[0], bus_wait_max[1], bus_wait_turn_max, bus_wait_fetch_max,
+             BUS_WAIT_BOUND, bus_contest_cycles);
+    $display("bus: longest wait for a grant %0d/%0d cycles, most grants to other lanes meanwhile %0d/%0d",
+             grant_wait_max[0], grant_wait_max[1], passed_over_max[0], passed_over_max[1]);
+  endfunction
+`endif
+
   // qspi master, mode 0, quad in every phase
   localparam real SCK_HALF = 20000.0;
 
@@ -713,6 +783,17 @@ module tb_top;
     while (!led[0]) wait_us(0.2);
     wait_us(0.5);
     wait_status(32'h0003_FF01, 32'hFF03_FF03);
+    set_egress_maps();
+  endtask
+
+  // +egress_maps=HEX, two bits per lane from lane 0 up
+  // Lanes with unequal maps load the two ports unequally, so the two readers
+  // of a mirrored lane fall out of step and take turns on the request bus.
+  task automatic set_egress_maps();
+    logic [15:0] maps;
+    if (!$value$plusargs("egress_maps=%h", maps)) return;
+    for (int lane = 0; lane < 8; lane++)
+      reg_write(REG_LANE_BASE + 16'(16 * lane + LANE_REG_EGRESS), 32'(maps[2 * lane +: 2]));
   endtask
 
   // waits until every frame sent has come out and the ports are idle
@@ -781,6 +862,9 @@ module tb_top;
 
   function automatic void report();
     int total;
+`ifndef PINS_ONLY
+    bus_report();
+`endif
     total = failures + tb_errors();
     $display("stats: probes %0d, hits %0d, frames in %0d, out %0d/%0d, max latency %.1f/%.1f ns, result latency %0d cycles",
              tb_stat(0), tb_stat(1), tb_stat(4), tb_stat(2), tb_stat(3),
