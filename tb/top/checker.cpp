@@ -7,6 +7,7 @@
 #include <deque>
 #include <limits>
 #include <map>
+#include <numeric>
 #include <string>
 #include <vector>
 
@@ -265,6 +266,7 @@ std::array<LaneConfig, kTaps> config;
 struct Send {
   int tap = 0;
   int frame = 0;
+  int64_t start_ps = 0;
   int64_t end_ps = 0;
   bool affected = false;
 };
@@ -323,6 +325,21 @@ bool port_quiet(int port, int64_t start, int64_t end) {
   return !overlaps(port_disturbed[port], start, end) && !overlaps(core_disturbed, start, end);
 }
 
+// accounting identities: indices of the counters that the identities add to
+// the model's map, the time after a core reset in which a frame may count or
+// not, the ports in each lane's map since the core reset, and the lanes that
+// were reset or disabled since then
+constexpr int kHeldDropCounter = 12;
+constexpr int kTxAbortCounter = 4;
+constexpr int kLaneResetCounter = 5;
+constexpr int kOfferedCounter = 6;
+constexpr int64_t kStartUnsure = 100000;  // ps
+
+std::array<int, kTaps> map_ports_low{};
+std::array<int, kTaps> map_ports_high{};
+std::array<bool, kTaps> lane_was_reset{};
+int64_t last_activity = 0;
+
 Table table;
 int64_t result_latency = -1;
 bool buffer_full_allowed = false;
@@ -365,6 +382,9 @@ void reset_state() {
   }
   table = Table();
   bounds.setup();
+  map_ports_low.fill(2);
+  map_ports_high.fill(2);
+  lane_was_reset.fill(false);
   result_latency = -1;
   complete_seen.fill(0);
   aborted_seen.fill(0);
@@ -453,10 +473,14 @@ void tb_set_max_frame(int bytes) {
 // a register write that returned ST_OK
 void tb_reg_written(int address, int data) {
   if (address >= 0x100 && address < 0x180 && (address & 0xE) == 0) {
-    LaneConfig &lane = config[(address >> 4) & 7];
-    if (address & 1)
+    int index = (address >> 4) & 7;
+    LaneConfig &lane = config[index];
+    if (address & 1) {
       lane.egress_map = uint8_t(data & 3);
-    else
+      int ports = (data & 1) + ((data >> 1) & 1);
+      map_ports_low[index] = std::min(map_ports_low[index], ports);
+      map_ports_high[index] = std::max(map_ports_high[index], ports);
+    } else
       lane.mask = uint8_t(data & 0x1F);
   } else if (address == 0x0005) {
     for (int lane = 0; lane < kTaps; ++lane)
@@ -476,7 +500,9 @@ void tb_expect_retired(long long count) { retired_expected = count; }
 
 void tb_lane_disturb(int lane, int on, long long time_ps) {
   auto &list = lane_disturbed.at(lane);
+  last_activity = std::max<int64_t>(last_activity, time_ps);
   if (on) {
+    lane_was_reset[lane] = true;
     list.push_back({time_ps, kForever});
     lane_held[lane] = true;
     // everything in flight may be dropped by the reset
@@ -511,6 +537,7 @@ void tb_lane_disturb(int lane, int on, long long time_ps) {
 
 void tb_port_disturb(int port, int on, long long time_ps) {
   auto &list = port_disturbed.at(port);
+  last_activity = std::max<int64_t>(last_activity, time_ps);
   if (on) {
     list.push_back({time_ps, kForever});
     for (int lane = 0; lane < kTaps; ++lane)
@@ -524,6 +551,7 @@ void tb_port_disturb(int port, int on, long long time_ps) {
 // the core domain entered reset: registers to defaults, table cleared,
 // counters zero, nothing in flight survives except a frame on the wire
 void tb_core_reset(int on, long long time_ps) {
+  last_activity = std::max<int64_t>(last_activity, time_ps);
   if (on) {
     core_disturbed.push_back({time_ps, kForever});
     reset_state();
@@ -551,7 +579,9 @@ int tb_tap_frame(int tap, int frame_id, int flags, int cut_bytes, long long star
   Send send;
   send.tap = tap;
   send.frame = frame_id;
+  send.start_ps = start_ps;
   send.end_ps = end_ps;
+  last_activity = std::max<int64_t>(last_activity, end_ps);
   int id = int(sends.size());
   ++frames_in_total;
 
@@ -961,6 +991,111 @@ int tb_counter_verdict(long long time_ps) {
   }
   return errors - before;
 }
+
+// the accounting identities of the specification's Counters section, read
+// once the design is quiet: which = 1 lane identities, 2 port identities
+int tb_accounting_verdict(int which, long long time_ps) {
+  int before = errors;
+  int64_t reset_end = core_disturbed.empty() ? 0 : core_disturbed.back().end;
+  auto value = [&](int index) {
+    if (!counter_read.at(index))
+      error(time_ps, "accounting: counter %d was not read", index);
+    return counter_value.at(index);
+  };
+
+  // frames started on each tap since the last core reset ended
+  std::array<int64_t, kTaps> started{};
+  std::array<int64_t, kTaps> unsure{};
+  for (const Send &send : sends) {
+    if (send.start_ps <= reset_end)
+      continue;
+    if (send.start_ps <= reset_end + kStartUnsure)
+      ++unsure[send.tap];
+    else
+      ++started[send.tap];
+  }
+  if (inject == "accounting")
+    ++started[3];
+
+  if (which & 1) {
+    static const int fates[] = {kFcsError, kRxError, kRunt, kOversize, kPartial, kFifoOverrun,
+                                kBufferFull, kDuplicate, kForwarded, kResetDrop,
+                                kHeldDropCounter};
+    for (int lane = 0; lane < kTaps; ++lane) {
+      int64_t sum = 0;
+      for (int fate : fates)
+        sum += value(lane_counter_index(lane, fate));
+      if (sum < started[lane] || sum > started[lane] + unsure[lane])
+        error(time_ps, "lane %d: %" PRId64 " frames started on the tap (%" PRId64 " more may "
+              "count), fates sum to %" PRId64 " (FCS_ERROR %" PRId64 " RX_ERROR %" PRId64
+              " RUNT %" PRId64 " OVERSIZE %" PRId64 " PARTIAL %" PRId64 " FIFO_OVERRUN %" PRId64
+              " BUFFER_FULL %" PRId64 " DUPLICATE %" PRId64 " FORWARDED %" PRId64
+              " RESET_DROP %" PRId64 " HELD_DROP %" PRId64 ")",
+              lane, started[lane], unsure[lane], sum,
+              value(lane_counter_index(lane, kFcsError)), value(lane_counter_index(lane, kRxError)),
+              value(lane_counter_index(lane, kRunt)), value(lane_counter_index(lane, kOversize)),
+              value(lane_counter_index(lane, kPartial)),
+              value(lane_counter_index(lane, kFifoOverrun)),
+              value(lane_counter_index(lane, kBufferFull)),
+              value(lane_counter_index(lane, kDuplicate)),
+              value(lane_counter_index(lane, kForwarded)),
+              value(lane_counter_index(lane, kResetDrop)),
+              value(lane_counter_index(lane, kHeldDropCounter)));
+
+      // good frames: a lane reset may discard one before its result
+      int64_t decided = value(lane_counter_index(lane, kDuplicate)) +
+                        value(lane_counter_index(lane, kForwarded)) +
+                        value(lane_counter_index(lane, kBufferFull));
+      int64_t discarded = lane_was_reset[lane] ? value(lane_counter_index(lane, kResetDrop)) : 0;
+      int64_t good = value(lane_counter_index(lane, kRxGood));
+      if (good < decided || good > decided + discarded)
+        error(time_ps, "lane %d: RX_GOOD %" PRId64 ", DUPLICATE + FORWARDED + BUFFER_FULL = %" PRId64
+              " with %" PRId64 " more allowed for a lane reset", lane, good, decided, discarded);
+    }
+    std::printf("note: accounting: lane identities checked, %" PRId64 " frames started on the taps\n",
+                std::accumulate(started.begin(), started.end(), int64_t(0)));
+  }
+
+  if (which & 2) {
+    static const int fates[] = {kTxFrames, kQueueFull, kPortDown, kTxCut, kTxAbortCounter,
+                                kLaneResetCounter};
+    int64_t offered_total = 0;
+    for (int port = 0; port < kPorts; ++port) {
+      int64_t offered = value(port_counter_index(port, kOfferedCounter));
+      int64_t sum = 0;
+      for (int fate : fates)
+        sum += value(port_counter_index(port, fate));
+      if (offered != sum)
+        error(time_ps, "port %d: OFFERED %" PRId64 ", fates sum to %" PRId64 " (TX_FRAMES %" PRId64
+              " QUEUE_FULL %" PRId64 " PORT_DOWN %" PRId64 " TX_CUT %" PRId64 " TX_ABORT %" PRId64
+              " LANE_RESET %" PRId64 ")",
+              port, offered, sum, value(port_counter_index(port, kTxFrames)),
+              value(port_counter_index(port, kQueueFull)),
+              value(port_counter_index(port, kPortDown)), value(port_counter_index(port, kTxCut)),
+              value(port_counter_index(port, kTxAbortCounter)),
+              value(port_counter_index(port, kLaneResetCounter)));
+      offered_total += offered;
+    }
+
+    // each forwarded frame is offered to the ports of its lane's map
+    int64_t low = 0;
+    int64_t high = 0;
+    for (int lane = 0; lane < kTaps; ++lane) {
+      int64_t forwarded = value(lane_counter_index(lane, kForwarded));
+      low += forwarded * map_ports_low[lane];
+      high += forwarded * map_ports_high[lane];
+    }
+    if (offered_total < low || offered_total > high)
+      error(time_ps, "OFFERED over both ports %" PRId64 ", forwarded frames times the ports of "
+            "their maps %" PRId64 " to %" PRId64, offered_total, low, high);
+    std::printf("note: accounting: port identities checked, %" PRId64 " frames offered\n",
+                offered_total);
+  }
+  return errors - before;
+}
+
+// latest frame end, reset edge or disturbance seen by the checker
+long long tb_last_activity() { return last_activity; }
 
 int tb_errors() {
   for (const auto &kind : error_kinds)

@@ -37,6 +37,8 @@ module tb_top;
   import "DPI-C" function int tb_finish(longint time_ps);
   import "DPI-C" function void tb_counter(int index, longint value);
   import "DPI-C" function int tb_counter_verdict(longint time_ps);
+  import "DPI-C" function int tb_accounting_verdict(int which, longint time_ps);
+  import "DPI-C" function longint tb_last_activity();
   import "DPI-C" function int tb_errors();
   import "DPI-C" function int tb_pending();
   import "DPI-C" function longint tb_stat(int which);
@@ -640,6 +642,8 @@ module tb_top;
     end
   end
 
+  real last_write = 0.0;
+
   task automatic qspi_access(input bit write, input logic [15:0] address,
                              input logic [31:0] data, output logic [7:0] status,
                              output logic [31:0] read_data, input logic [7:0] command = 8'h00);
@@ -652,6 +656,7 @@ module tb_top;
     qspi_pending = 1'b1;
     -> qspi_go;
     @(qspi_finished);
+    if (write) last_write = $realtime;
     status    = qspi_status;
     read_data = qspi_result;
     qspi_busy = 1'b0;
@@ -815,14 +820,58 @@ module tb_top;
     end
   endtask
 
+  // accounting identities
+  // They need CNT_HELD_DROP and the port counters up to CNT_OFFERED, so each
+  // is on by default once the package's counter map has them. +accounting=N
+  // overrides the default: 1 checks the lane identities, 2 the port
+  // identities, 3 both and 0 none.
+  localparam int ACCOUNTING_LANE_COUNTERS = 13;
+  localparam int ACCOUNTING_PORT_COUNTERS = 7;
+  localparam int ACCOUNTING_DEFAULT = (LANE_EVENTS >= ACCOUNTING_LANE_COUNTERS ? 1 : 0)
+                                    | (PORT_EVENTS >= ACCOUNTING_PORT_COUNTERS ? 2 : 0);
+  localparam real QUIET_US = 20.0;
+
+  int accounting = ACCOUNTING_DEFAULT;
+
+  initial begin
+    if ($value$plusargs("accounting=%d", accounting)) ;
+  end
+
+  // the specification's quiet design: 20 us without a tap frame, a register
+  // write, a reset edge or a frame on a tool port
+  task automatic wait_quiet(real limit_us = 500.0);
+    real start;
+    real since;
+    start = $realtime;
+    forever begin
+      since = real'(tb_last_activity());
+      if (last_write > since) since = last_write;
+      if (monitor_activity > since) since = monitor_activity;
+      if ($realtime - since >= QUIET_US * US && !monitor_frame[0] && !monitor_frame[1]) break;
+      if ($realtime - start > limit_us * US) begin
+        fail("accounting: the design did not become quiet");
+        break;
+      end
+      wait_us(1);
+    end
+  endtask
+
   // every used counter; the high words only where a test asks, to save time
   task automatic read_counters(bit with_high = 1'b0);
     logic [31:0] low;
     logic [31:0] high;
+    int          lane_counters;
+    int          port_counters;
+    lane_counters = LANE_EVENTS;
+    port_counters = PORT_EVENTS;
+    if ((accounting & 1) != 0 && lane_counters < ACCOUNTING_LANE_COUNTERS)
+      lane_counters = ACCOUNTING_LANE_COUNTERS;
+    if ((accounting & 2) != 0 && port_counters < ACCOUNTING_PORT_COUNTERS)
+      port_counters = ACCOUNTING_PORT_COUNTERS;
     for (int index = 0; index < NUM_COUNTERS; index++) begin
       bit used;
-      if (index < PORT_COUNTER_BASE) used = index % 16 < LANE_EVENTS;
-      else if (index < TABLE_COUNTER_BASE) used = index % 16 < PORT_EVENTS && index < 160;
+      if (index < PORT_COUNTER_BASE) used = index % 16 < lane_counters;
+      else if (index < TABLE_COUNTER_BASE) used = index % 16 < port_counters && index < 160;
       else used = index < TABLE_COUNTER_BASE + TABLE_EVENTS;
       if (!used) continue;
       reg_read(REG_COUNTER_BASE + 16'(2 * index), low);
@@ -834,11 +883,16 @@ module tb_top;
   endtask
 
   task automatic finish_checks(bit with_high = 1'b0);
+    if (inject == "accounting") accounting = accounting | 1;
     drain();
+    if (accounting != 0) wait_quiet();
     note("drained, reading counters");
     void'(tb_finish(now_ps()));
     read_counters(with_high);
     void'(tb_counter_verdict(now_ps()));
+    if (accounting != 0) void'(tb_accounting_verdict(accounting, now_ps()));
+    if ((accounting & 1) == 0) note("lane accounting identities not checked (no CNT_HELD_DROP in the counter map)");
+    if ((accounting & 2) == 0) note("port accounting identities not checked (no CNT_OFFERED in the counter map)");
   endtask
 
   `include "tb_tests.svh"
