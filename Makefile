@@ -16,7 +16,7 @@ RTL      := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*/*.sv)))
 MODELS   := $(wildcard sim/models/*.v)
 LPF      := constraints/jolof.lpf
 
-.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim synth pack pnr seeds timing bitstream full model formal mutate clean
 
 all: ci
 
@@ -84,6 +84,9 @@ full: synth seeds
 # protocol models, outside ci
 model:
 	$(MAKE) -C formal/murphi model
+
+formal:
+	formal/share/run
 
 mutate:
 	python3 scripts/mutate.py run
