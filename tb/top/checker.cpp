@@ -483,8 +483,15 @@ void tb_reg_written(int address, int data) {
     } else
       lane.mask = uint8_t(data & 0x1F);
   } else if (address == 0x0005) {
-    for (int lane = 0; lane < kTaps; ++lane)
+    for (int lane = 0; lane < kTaps; ++lane) {
       config[lane].enable = (data >> lane) & 1;
+      if (!config[lane].enable)
+        lane_was_reset[lane] = true;
+    }
+  } else if (address == 0x0002) {
+    for (int lane = 0; lane < kTaps; ++lane)
+      if ((data >> lane) & 1)
+        lane_was_reset[lane] = true;
   } else if (address == 0x0004) {
     tb_set_max_frame(data & 0x7FF);
   }
