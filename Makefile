@@ -20,7 +20,7 @@ FLOORPLAN := constraints/floorplan.csv
 # the floorplan is applied only when PREPLACE names its script
 PREPLACE ?=
 
-.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full release ooc model mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full release ooc model formal mutate clean
 
 all: ci
 
@@ -121,6 +121,9 @@ release: ci full
 # protocol models, outside ci
 model:
 	$(MAKE) -C formal/murphi model
+
+formal:
+	formal/share/run
 
 mutate:
 	python3 scripts/mutate.py run

@@ -37,6 +37,8 @@ module tb_top;
   import "DPI-C" function int tb_finish(longint time_ps);
   import "DPI-C" function void tb_counter(int index, longint value);
   import "DPI-C" function int tb_counter_verdict(longint time_ps);
+  import "DPI-C" function int tb_accounting_verdict(int which, longint time_ps);
+  import "DPI-C" function longint tb_last_activity();
   import "DPI-C" function int tb_errors();
   import "DPI-C" function int tb_pending();
   import "DPI-C" function longint tb_stat(int which);
@@ -551,6 +553,76 @@ module tb_top;
   endfunction
 `endif
 
+`ifndef PINS_ONLY
+  // shared request bus of each lane
+  // A reader counts as waiting for the bus while it is in REQUEST, its lane
+  // runs and its request bit is low, either because the other reader holds
+  // req_bytes for another frame or because the other reader is still fetching
+  // the same frame. The specification bounds the wait in core cycles.
+  localparam int BUS_WAIT_BOUND = 8;
+
+  int     bus_wait [8][2];
+  int     bus_wait_max [2] = '{0, 0};
+  int     bus_wait_turn_max = 0;
+  int     bus_wait_fetch_max = 0;
+  longint bus_contest_cycles = 0;
+  longint grant_wait [8][2];
+  longint grant_wait_max [2] = '{0, 0};
+  int     passed_over [8][2];
+  int     passed_over_max [2] = '{0, 0};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : bus_watch
+    always @(negedge dut.clk_core) begin
+      int bound;
+      bit other_fetching;
+      bound = inject == "bus_wait" ? BUS_WAIT_BOUND - 1 : BUS_WAIT_BOUND;
+      if (dut.taps[lane].lane.contest && !dut.lane_in_reset[lane] && !dut.rst_core)
+        bus_contest_cycles++;
+      for (int port = 0; port < 2; port++) begin
+        other_fetching = dut.taps[lane].lane.reader_fetching[1 - port]
+                         && dut.taps[lane].lane.same_entry;
+        if (!dut.rst_core && !dut.lane_in_reset[lane]
+            && dut.taps[lane].lane.reader_requesting[port] && !dut.egress_req[lane][port]) begin
+          bus_wait[lane][port]++;
+          if (other_fetching) bus_wait_fetch_max = max_int(bus_wait_fetch_max, bus_wait[lane][port]);
+          else bus_wait_turn_max = max_int(bus_wait_turn_max, bus_wait[lane][port]);
+          bus_wait_max[port] = max_int(bus_wait_max[port], bus_wait[lane][port]);
+          if (bus_wait[lane][port] == bound + 1)
+            fail($sformatf("lane %0d: reader of port %0d waited over %0d cycles for the request bus",
+                           lane, port, bound));
+        end else begin
+          bus_wait[lane][port] = 0;
+        end
+
+        // wait for a grant and grants to other lanes meanwhile, reported only
+        if (!dut.rst_core && !dut.lane_in_reset[lane]
+            && dut.taps[lane].lane.reader_requesting[port]) begin
+          grant_wait[lane][port]++;
+          if (grant_wait[lane][port] > grant_wait_max[port]) grant_wait_max[port] = grant_wait[lane][port];
+          for (int other = 0; other < 8; other++)
+            if (other != lane && dut.egress_grant[other][port]) passed_over[lane][port]++;
+          passed_over_max[port] = max_int(passed_over_max[port], passed_over[lane][port]);
+        end else begin
+          grant_wait[lane][port]  = 0;
+          passed_over[lane][port] = 0;
+        end
+      end
+    end
+  end
+
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic void bus_report();
+    $display("bus: longest wait for the request bus %0d/%0d cycles (turn %0d, same frame %0d, bound %0d), %0d cycles with both readers on different frames",
+             bus_wait_max[0], bus_wait_max[1], bus_wait_turn_max, bus_wait_fetch_max,
+             BUS_WAIT_BOUND, bus_contest_cycles);
+    $display("bus: longest wait for a grant %0d/%0d cycles, most grants to other lanes meanwhile %0d/%0d",
+             grant_wait_max[0], grant_wait_max[1], passed_over_max[0], passed_over_max[1]);
+  endfunction
+`endif
+
   // qspi master, mode 0, quad in every phase
   localparam real SCK_HALF = 20000.0;
 
@@ -619,6 +691,8 @@ module tb_top;
     end
   end
 
+  real last_write = 0.0;
+
   task automatic qspi_access(input bit write, input logic [15:0] address,
                              input logic [31:0] data, output logic [7:0] status,
                              output logic [31:0] read_data, input logic [7:0] command = 8'h00);
@@ -631,6 +705,7 @@ module tb_top;
     qspi_pending = 1'b1;
     -> qspi_go;
     @(qspi_finished);
+    if (write) last_write = $realtime;
     status    = qspi_status;
     read_data = qspi_result;
     qspi_busy = 1'b0;
@@ -783,6 +858,17 @@ module tb_top;
     wait_us(0.5);
     reg_write(REG_LINK_SOURCE, {28'd0, LINK_INBAND, LINK_INBAND});
     wait_status(32'h0003_FF01, 32'hFF03_FF03);
+    set_egress_maps();
+  endtask
+
+  // +egress_maps=HEX, two bits per lane from lane 0 up
+  // Lanes with unequal maps load the two ports unequally, so the two readers
+  // of a mirrored lane fall out of step and take turns on the request bus.
+  task automatic set_egress_maps();
+    logic [15:0] maps;
+    if (!$value$plusargs("egress_maps=%h", maps)) return;
+    for (int lane = 0; lane < 8; lane++)
+      reg_write(REG_LANE_BASE + 16'(16 * lane + LANE_REG_EGRESS), 32'(maps[2 * lane +: 2]));
   endtask
 
   // waits until every frame sent has come out and the ports are idle
@@ -804,14 +890,58 @@ module tb_top;
     end
   endtask
 
+  // accounting identities
+  // They need CNT_HELD_DROP and the port counters up to CNT_OFFERED, so each
+  // is on by default once the package's counter map has them. +accounting=N
+  // overrides the default: 1 checks the lane identities, 2 the port
+  // identities, 3 both and 0 none.
+  localparam int ACCOUNTING_LANE_COUNTERS = 13;
+  localparam int ACCOUNTING_PORT_COUNTERS = 7;
+  localparam int ACCOUNTING_DEFAULT = (LANE_EVENTS >= ACCOUNTING_LANE_COUNTERS ? 1 : 0)
+                                    | (PORT_EVENTS >= ACCOUNTING_PORT_COUNTERS ? 2 : 0);
+  localparam real QUIET_US = 20.0;
+
+  int accounting = ACCOUNTING_DEFAULT;
+
+  initial begin
+    if ($value$plusargs("accounting=%d", accounting)) ;
+  end
+
+  // the specification's quiet design: 20 us without a tap frame, a register
+  // write, a reset edge or a frame on a tool port
+  task automatic wait_quiet(real limit_us = 500.0);
+    real start;
+    real since;
+    start = $realtime;
+    forever begin
+      since = real'(tb_last_activity());
+      if (last_write > since) since = last_write;
+      if (monitor_activity > since) since = monitor_activity;
+      if ($realtime - since >= QUIET_US * US && !monitor_frame[0] && !monitor_frame[1]) break;
+      if ($realtime - start > limit_us * US) begin
+        fail("accounting: the design did not become quiet");
+        break;
+      end
+      wait_us(1);
+    end
+  endtask
+
   // every used counter; the high words only where a test asks, to save time
   task automatic read_counters(bit with_high = 1'b0);
     logic [31:0] low;
     logic [31:0] high;
+    int          lane_counters;
+    int          port_counters;
+    lane_counters = LANE_EVENTS;
+    port_counters = PORT_EVENTS;
+    if ((accounting & 1) != 0 && lane_counters < ACCOUNTING_LANE_COUNTERS)
+      lane_counters = ACCOUNTING_LANE_COUNTERS;
+    if ((accounting & 2) != 0 && port_counters < ACCOUNTING_PORT_COUNTERS)
+      port_counters = ACCOUNTING_PORT_COUNTERS;
     for (int index = 0; index < NUM_COUNTERS; index++) begin
       bit used;
-      if (index < PORT_COUNTER_BASE) used = index % 16 < LANE_EVENTS;
-      else if (index < TABLE_COUNTER_BASE) used = index % 16 < PORT_EVENTS && index < 160;
+      if (index < PORT_COUNTER_BASE) used = index % 16 < lane_counters;
+      else if (index < TABLE_COUNTER_BASE) used = index % 16 < port_counters && index < 160;
       else used = index < TABLE_COUNTER_BASE + TABLE_EVENTS;
       if (!used) continue;
       reg_read(REG_COUNTER_BASE + 16'(2 * index), low);
@@ -823,11 +953,16 @@ module tb_top;
   endtask
 
   task automatic finish_checks(bit with_high = 1'b0);
+    if (inject == "accounting") accounting = accounting | 1;
     drain();
+    if (accounting != 0) wait_quiet();
     note("drained, reading counters");
     void'(tb_finish(now_ps()));
     read_counters(with_high);
     void'(tb_counter_verdict(now_ps()));
+    if (accounting != 0) void'(tb_accounting_verdict(accounting, now_ps()));
+    if ((accounting & 1) == 0) note("lane accounting identities not checked (no CNT_HELD_DROP in the counter map)");
+    if ((accounting & 2) == 0) note("port accounting identities not checked (no CNT_OFFERED in the counter map)");
   endtask
 
   `include "tb_tests.svh"
@@ -851,6 +986,9 @@ module tb_top;
 
   function automatic void report();
     int total;
+`ifndef PINS_ONLY
+    bus_report();
+`endif
     total = failures + tb_errors();
     $display("stats: probes %0d, hits %0d, frames in %0d, out %0d/%0d, max latency %.1f/%.1f ns, result latency %0d cycles",
              tb_stat(0), tb_stat(1), tb_stat(4), tb_stat(2), tb_stat(3),
