@@ -1022,6 +1022,12 @@
       "registers":      test_registers();
       "mdio":           test_mdio();
       "retire":         test_retire();
+      "held_drop":      test_held_drop();
+      "partial_tail":   test_partial_tail();
+      "error_after_return": test_error_after_return();
+      "lane_reset_owed": test_lane_reset_owed();
+      "offered":        test_offered();
+      "link_source":    test_link_source();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1034,5 +1040,805 @@
       send_frame(tap, make_frame(IPV6, (tap + 1) % 3, 100 + 7 * tap));
       send_frame(tap, make_frame(OTHER, (tap + 2) % 3, 65 + tap));
     end
+    finish_checks();
+  endtask
+
+  // counter indices and registers of the held, abort, lane-reset and offered
+  // counts and of the tool-port link source
+  localparam int          COUNT_HELD_DROP     = 12;
+  localparam int          COUNT_TX_ABORT      = 4;
+  localparam int          COUNT_LANE_RESET    = 5;
+  localparam int          COUNT_OFFERED       = 6;
+  localparam int          COUNT_LANE_CAUSES   = 13;
+  localparam int          COUNT_PORT_CAUSES   = 7;
+  localparam logic [15:0] ADDRESS_LINK_SOURCE = 16'h000D;
+  localparam logic [15:0] ADDRESS_TOOL_PHY    = 16'h000E;
+
+  localparam int SOURCE_INBAND = 0;
+  localparam int SOURCE_FORCED = 1;
+  localparam int SOURCE_MDIO   = 2;
+
+  longint count_mark [NUM_COUNTERS];
+  longint count_now  [NUM_COUNTERS];
+
+  function automatic int lane_count(int lane, int cause);
+    return 16 * lane + cause;
+  endfunction
+
+  function automatic int port_count(int port, int cause);
+    return PORT_COUNTER_BASE + 16 * port + cause;
+  endfunction
+
+  function automatic string count_name(int index);
+    string lane_names [COUNT_LANE_CAUSES] = '{"RX_GOOD", "FCS_ERROR", "RX_ERROR", "RUNT",
+        "OVERSIZE", "PARTIAL", "CLOCK_LOSS", "FIFO_OVERRUN", "BUFFER_FULL", "DUPLICATE",
+        "FORWARDED", "RESET_DROP", "HELD_DROP"};
+    string port_names [COUNT_PORT_CAUSES] = '{"TX_FRAMES", "QUEUE_FULL", "PORT_DOWN", "TX_CUT",
+        "TX_ABORT", "LANE_RESET", "OFFERED"};
+    if (index < PORT_COUNTER_BASE && index % 16 < COUNT_LANE_CAUSES)
+      return $sformatf("lane %0d CNT_%s", index / 16, lane_names[index % 16]);
+    if (index < TABLE_COUNTER_BASE && index % 16 < COUNT_PORT_CAUSES)
+      return $sformatf("port %0d CNT_%s", (index - PORT_COUNTER_BASE) / 16, port_names[index % 16]);
+    return $sformatf("counter %0d", index);
+  endfunction
+
+  // low words only: no count here comes near 2^32
+  task automatic fetch_counts(int first, int number);
+    logic [31:0] value;
+    for (int index = first; index < first + number; index++) begin
+      reg_read(REG_COUNTER_BASE + 16'(2 * index), value);
+      count_now[index] = longint'(value);
+    end
+  endtask
+
+  task automatic fetch_lane(int lane);
+    fetch_counts(lane_count(lane, 0), COUNT_LANE_CAUSES);
+  endtask
+
+  task automatic fetch_port(int port);
+    fetch_counts(port_count(port, 0), COUNT_PORT_CAUSES);
+  endtask
+
+  // counts reach the counters up to 20 us after the traffic that makes them
+  task automatic quiet();
+    settle();
+    #(20 * US);
+  endtask
+
+  function automatic void mark_counts();
+    count_mark = count_now;
+  endfunction
+
+  function automatic longint since(int index);
+    return count_now[index] - count_mark[index];
+  endfunction
+
+  function automatic void expect_since(int index, longint expected, string what);
+    if (since(index) != expected)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", what, count_name(index), since(index),
+                     expected));
+  endfunction
+
+  // every frame started on the tap since the mark ends in exactly one cause
+  function automatic void check_lane_outcomes(int lane, int started, string what);
+    int     causes [11] = '{CNT_FCS_ERROR, CNT_RX_ERROR, CNT_RUNT, CNT_OVERSIZE, CNT_PARTIAL,
+                            CNT_FIFO_OVERRUN, CNT_BUFFER_FULL, CNT_DUPLICATE, CNT_FORWARDED,
+                            CNT_RESET_DROP, COUNT_HELD_DROP};
+    longint total;
+    string  terms;
+    total = 0;
+    terms = "";
+    foreach (causes[i]) begin
+      total += since(lane_count(lane, causes[i]));
+      if (since(lane_count(lane, causes[i])) != 0)
+        terms = {terms, $sformatf(" %s %0d", count_name(lane_count(lane, causes[i])),
+                                  since(lane_count(lane, causes[i])))};
+    end
+    if (total != longint'(started))
+      fail($sformatf("%s: %0d frames started on tap %0d, causes add to %0d:%s", what, started,
+                     lane, total, terms));
+  endfunction
+
+  // every frame offered to the port since the mark has exactly one fate
+  function automatic void check_port_outcomes(int port, string what);
+    longint fates;
+    fates = 0;
+    for (int cause = 0; cause < COUNT_OFFERED; cause++) fates += since(port_count(port, cause));
+    if (fates != since(port_count(port, COUNT_OFFERED)))
+      fail($sformatf("%s: port %0d offered %0d frames, its fates add to %0d (sent %0d, queue full %0d, down %0d, cut %0d, abort %0d, lane reset %0d)",
+                     what, port, since(port_count(port, COUNT_OFFERED)), fates,
+                     since(port_count(port, CNT_TX_FRAMES)), since(port_count(port, CNT_QUEUE_FULL)),
+                     since(port_count(port, CNT_PORT_DOWN)), since(port_count(port, CNT_TX_CUT)),
+                     since(port_count(port, COUNT_TX_ABORT)), since(port_count(port, COUNT_LANE_RESET))));
+  endfunction
+
+  // frames of a tap, from its send number first on, that left a port whole
+  function automatic int sent_on(int port, int tap, int first);
+    int count;
+    count = 0;
+    for (int i = first; i < tap_sends[tap].size(); i++)
+      if (out_start(port, tap_sends[tap][i]) >= 0) count++;
+    return count;
+  endfunction
+
+  // end of each lane's hold as seen in the core, and the forwarded frames a
+  // port has not yet granted, recorded as each hold begins
+  real hold_end [8];
+  real clock_good_at [8];
+  int  owed [8][2];
+  int  owed_at_hold [8][2];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : hold_watch
+    bit hold_last;
+    bit good_last;
+    initial forever begin
+      @(negedge dut.clk_core);
+      if (hold_last && !dut.taps[lane].lane_hold) hold_end[lane] = $realtime;
+      if (!hold_last && dut.taps[lane].lane_hold) owed_at_hold[lane] = owed[lane];
+      if (!good_last && dut.tap_clk_ok[lane]) clock_good_at[lane] = $realtime;
+      hold_last = dut.taps[lane].lane_hold;
+      good_last = dut.tap_clk_ok[lane];
+      for (int port = 0; port < 2; port++) begin
+        if (dut.rst_core || dut.lane_in_reset[lane]) owed[lane][port] = 0;
+        else begin
+          if (dut.result_valid && int'(dut.result.lane) == lane && !dut.result.hit
+              && dut.lane_egress[lane][port])
+            owed[lane][port]++;
+          if (dut.egress_grant[lane][port]) owed[lane][port]--;
+        end
+      end
+    end
+  end
+
+  // hold a lane by a lane soft reset or by LANE_ENABLE, and release it
+  task automatic lane_hold_write(int tap, bit by_enable, bit hold);
+    if (by_enable) reg_write(REG_LANE_ENABLE, hold ? 32'hFF & ~(32'd1 << tap) : 32'hFF);
+    else reg_write(REG_RESET, hold ? 32'd1 << tap : 32'h0);
+  endtask
+
+  task automatic lane_hold_wait(int tap, bit hold);
+    wait_status(hold ? 32'd1 << (24 + tap) : 32'h0, 32'd1 << (24 + tap));
+  endtask
+
+  // time from the start of the releasing write to the end of the hold
+  task automatic release_delay(int tap, bit by_enable, output real delay);
+    real start;
+    lane_hold_write(tap, by_enable, 1'b1);
+    lane_hold_wait(tap, 1'b1);
+    start = $realtime;
+    lane_hold_write(tap, by_enable, 1'b0);
+    delay = hold_end[tap] - start;
+    lane_hold_wait(tap, 1'b0);
+  endtask
+
+  // releases a held lane with a frame queued to start delay after the
+  // releasing write begins; returns the frame's send and the time from the
+  // end of the hold to its first preamble byte
+  task automatic release_with_frame(int tap, bit by_enable, int frame, real delay,
+                                    output int send, output real distance);
+    int sent_before;
+    sent_before = tap_sends[tap].size();
+    fork
+      lane_hold_write(tap, by_enable, 1'b0);
+      begin
+        #(delay);
+        send_frame(tap, frame);
+      end
+    join
+    while (tap_sends[tap].size() == sent_before) #(20 * NS);
+    send     = tap_sends[tap][$];
+    distance = tap_first[tap] - hold_end[tap];
+  endtask
+
+  // frames that start on a disabled or held tap count CNT_HELD_DROP and no
+  // other cause; a frame already open when the hold begins counts
+  // CNT_RESET_DROP, and one still on the wire when it ends stays held
+  task automatic test_held_drop();
+    int  tap;
+    int  started;
+    real delay;
+    real latest_held;
+    real earliest_received;
+    int  held_trials;
+    int  received_trials;
+    bring_up();
+    fork
+      background(0, 40);
+      background(7, 40);
+      begin
+        // disabled lane
+        tap = 2;
+        fetch_lane(tap);
+        mark_counts();
+        started = tap_sends[tap].size();
+        lane_hold_write(tap, 1'b1, 1'b1);
+        lane_hold_wait(tap, 1'b1);
+        send_frame(tap, make_frame(IPV4, 0, 200), UNSEEN);
+        send_frame(tap, tb_frame_bad_fcs(make_frame(IPV6, 1, 90)), UNSEEN);
+        send_frame(tap, make_frame(OTHER, 0, 40), UNSEEN);
+        send_frame(tap, make_frame(IPV4, 2, 1500), UNSEEN);
+        while (tap_sends[tap].size() < started + 3) #(100 * NS);
+        #(3 * US);
+        lane_hold_write(tap, 1'b1, 1'b0);
+        lane_hold_wait(tap, 1'b0);
+        while (!tap_idle(tap)) #(100 * NS);
+        send_frame(tap, make_frame(IPV4, 1, 100));
+        send_frame(tap, make_frame(IPV6, 0, 300));
+        while (!tap_idle(tap)) #(100 * NS);
+      end
+    join
+    quiet();
+    fetch_lane(tap);
+    expect_since(lane_count(tap, COUNT_HELD_DROP), 4, "disabled lane");
+    expect_since(lane_count(tap, CNT_RX_GOOD), 2, "disabled lane");
+    expect_since(lane_count(tap, CNT_FORWARDED), 2, "disabled lane");
+    expect_since(lane_count(tap, CNT_RESET_DROP), 0, "disabled lane");
+    check_lane_outcomes(tap, tap_sends[tap].size() - started, "disabled lane");
+
+    // lane soft reset held, a frame open as it begins
+    fork
+      background(1, 40);
+      background(6, 40);
+      begin
+        tap = 5;
+        fetch_lane(tap);
+        mark_counts();
+        started = tap_sends[tap].size();
+        send_frame(tap, make_frame(IPV4, 1, 1000));
+        while (tap_queued[tap].size() != 0) #(20 * NS);
+        #(2 * US);
+        tb_lane_disturb(tap, 1, now_ps());
+        lane_hold_write(tap, 1'b0, 1'b1);
+        lane_hold_wait(tap, 1'b1);
+        while (!tap_idle(tap)) #(100 * NS);
+        send_frame(tap, make_frame(IPV6, 2, 120), UNSEEN);
+        send_frame(tap, make_frame(IPV4, 0, 1518), UNSEEN);
+        send_frame(tap, make_frame(OTHER, 1, 50), UNSEEN);
+        while (!tap_idle(tap)) #(100 * NS);
+        lane_hold_write(tap, 1'b0, 1'b0);
+        lane_hold_wait(tap, 1'b0);
+        tb_lane_disturb(tap, 0, now_ps());
+        #(1 * US);
+        send_frame(tap, make_frame(IPV4, 2, 64));
+        send_frame(tap, make_frame(OTHER, 0, 700));
+        while (!tap_idle(tap)) #(100 * NS);
+      end
+    join
+    quiet();
+    fetch_lane(tap);
+    expect_since(lane_count(tap, COUNT_HELD_DROP), 3, "held lane");
+    expect_since(lane_count(tap, CNT_RESET_DROP), 1, "held lane");
+    expect_since(lane_count(tap, CNT_RX_GOOD), 2, "held lane");
+    expect_since(lane_count(tap, CNT_FORWARDED), 2, "held lane");
+    check_lane_outcomes(tap, tap_sends[tap].size() - started, "held lane");
+
+    // frame starts stepped across the end of the hold, in 4 ns steps against
+    // the 8 ns byte time, so one starts in the first receive cycle after it;
+    // each frame is either held or received, never both or neither
+    tap = 4;
+    latest_held       = -1.0e9;
+    earliest_received = 1.0e9;
+    held_trials       = 0;
+    received_trials   = 0;
+    release_delay(tap, 1'b0, delay);
+    note($sformatf("tap %0d: hold ends %.1f ns after the releasing write begins", tap, delay / NS));
+    for (int trial = 0; trial < 32; trial++) begin
+      int  send;
+      real distance;
+      bit  by_enable;
+      bit  received;
+      by_enable = trial % 2 == 1;
+      fork
+        background((trial % 3) + 1, 2);
+        begin
+          tb_lane_disturb(tap, 1, now_ps());
+          lane_hold_write(tap, by_enable, 1'b1);
+          lane_hold_wait(tap, 1'b1);
+          fetch_counts(lane_count(tap, COUNT_HELD_DROP), 1);
+          mark_counts();
+          release_with_frame(tap, by_enable, make_frame(IPV4, trial % 3, 64 + trial),
+                             delay - 40.0 * NS + 4.0 * NS * trial, send, distance);
+          lane_hold_wait(tap, 1'b0);
+        end
+      join
+      quiet();
+      tb_lane_disturb(tap, 0, now_ps());
+      fetch_counts(lane_count(tap, COUNT_HELD_DROP), 1);
+      received = out_start(0, send) >= 0;
+      if (since(lane_count(tap, COUNT_HELD_DROP)) + longint'(received) != 1)
+        fail($sformatf("frame starting %.1f ns after the hold: %0d held counts, %s", distance / NS,
+                       since(lane_count(tap, COUNT_HELD_DROP)), received ? "received" : "not received"));
+      if (received) begin
+        received_trials++;
+        if (distance < earliest_received) earliest_received = distance;
+      end else begin
+        held_trials++;
+        if (distance > latest_held) latest_held = distance;
+      end
+      if (distance < 0 && received)
+        fail($sformatf("frame starting %.1f ns before the end of the hold was received", -distance / NS));
+      if (distance > 200.0 * NS && !received)
+        fail($sformatf("frame starting %.1f ns after the end of the hold was not received", distance / NS));
+    end
+    note($sformatf("hold sweep: %0d held, latest start %.1f ns; %0d received, earliest start %.1f ns",
+                   held_trials, latest_held / NS, received_trials, earliest_received / NS));
+    if (held_trials == 0 || received_trials == 0)
+      fail("hold sweep did not cross the end of the hold");
+    finish_checks();
+  endtask
+
+  // a tap clock stopped with 1 to 8 bytes of the frame still to come, the rest
+  // dropped or sent when the clock returns: the frame counts CNT_PARTIAL once
+  // and no other cause
+  task automatic test_partial_tail();
+    bring_up();
+    for (int left = 1; left <= 8; left++) begin
+      for (int resume = 0; resume < 2; resume++) begin
+        int    tap;
+        int    size;
+        int    frame;
+        int    started;
+        string what;
+        tap   = (3 * left + resume) % 8;
+        size  = 90 + 37 * left + resume;
+        frame = make_frame(left % 3, (left + resume) % 3, size);
+        what  = $sformatf("clock stopped %0d bytes before the end, rest %s", left,
+                          resume == 1 ? "sent" : "dropped");
+        fetch_lane(tap);
+        mark_counts();
+        started = tap_sends[tap].size();
+        fork
+          background((tap + 3) % 8, 6);
+          background((tap + 6) % 8, 6);
+          begin
+            send_frame(tap, make_frame(IPV6, 0, 80));
+            if (resume == 1) send_frame(tap, frame, CUT, 12, -1, size - left, size - left);
+            else send_frame(tap, frame, 0, 12, -1, size - left);
+            while (!tap_stopped[tap]) #(20 * NS);
+            if (resume == 0) flush_frame(tap, size - left);
+            #(2 * US);
+            set_tap_clock(tap, MODE_RUN);
+            while (tap_sends[tap].size() < started + 2) #(20 * NS);
+            #(700 * NS);
+            send_frame(tap, make_frame(IPV4, 0, 64));
+          end
+        join
+        quiet();
+        fetch_lane(tap);
+        expect_since(lane_count(tap, CNT_PARTIAL), 1, what);
+        expect_since(lane_count(tap, CNT_CLOCK_LOSS), 1, what);
+        expect_since(lane_count(tap, CNT_FCS_ERROR), 0, what);
+        expect_since(lane_count(tap, CNT_RX_ERROR), 0, what);
+        expect_since(lane_count(tap, CNT_RUNT), 0, what);
+        expect_since(lane_count(tap, CNT_RX_GOOD), 2, what);
+        expect_since(lane_count(tap, CNT_FORWARDED), 2, what);
+        check_lane_outcomes(tap, tap_sends[tap].size() - started, what);
+      end
+    end
+    finish_checks();
+  endtask
+
+  // the first frame after a tap clock returns ends in an error word; its cause
+  // counts, whether the clock stopped between frames or inside one
+  localparam int ERROR_KINDS = 6;
+
+  task automatic send_error_frame(int tap, int kind, int flags = 0);
+    case (kind)
+      0: send_frame(tap, tb_frame_bad_fcs(make_frame(IPV4, 0, 64)), flags);
+      1: send_frame(tap, tb_frame_bad_fcs(make_frame(IPV6, 2, 400)), flags);
+      2: send_frame(tap, make_frame(IPV4, 1, 100), flags, 12, 2);
+      3: send_frame(tap, make_frame(OTHER, 0, 3), flags);
+      4: send_frame(tap, make_frame(IPV4, 0, 90), flags, 12, -1, -1, 0, 7, 1'b1);
+      default: send_frame(tap, make_frame(IPV4, 2, 300), flags, 12, 100);
+    endcase
+  endtask
+
+  function automatic int error_cause(int kind);
+    case (kind)
+      0, 1:    return CNT_FCS_ERROR;
+      3:       return CNT_RUNT;
+      default: return CNT_RX_ERROR;
+    endcase
+  endfunction
+
+  function automatic string error_text(int kind);
+    case (kind)
+      0:       return "bad FCS, 64 bytes";
+      1:       return "bad FCS, 400 bytes";
+      2:       return "RX_ER at byte 2";
+      3:       return "3-byte runt";
+      4:       return "bad SFD";
+      default: return "RX_ER at byte 100";
+    endcase
+  endfunction
+
+  // stops a tap clock for 2 us, inside a 300-byte frame or between frames
+  task automatic clock_gap(int tap, bit mid_frame);
+    if (mid_frame) begin
+      send_frame(tap, make_frame(IPV4, 1, 300), 0, 12, -1, 150);
+      while (!tap_stopped[tap]) #(20 * NS);
+      flush_frame(tap, 150);
+    end else begin
+      while (!tap_idle(tap)) #(20 * NS);
+      set_tap_clock(tap, MODE_STOP);
+    end
+    #(2 * US);
+    set_tap_clock(tap, MODE_RUN);
+  endtask
+
+  task automatic test_error_after_return();
+    int  trials;
+    int  held_trials;
+    int  counted_trials;
+    real latest_held;
+    real earliest_counted;
+    bring_up();
+    for (int kind = 0; kind < ERROR_KINDS; kind++) begin
+      for (int mid_frame = 0; mid_frame < 2; mid_frame++) begin
+        int    tap;
+        int    started;
+        string what;
+        tap  = (kind + 4 * mid_frame) % 8;
+        what = $sformatf("%s after a clock stop %s", error_text(kind),
+                         mid_frame == 1 ? "inside a frame" : "between frames");
+        fetch_lane(tap);
+        mark_counts();
+        started = tap_sends[tap].size();
+        fork
+          background((tap + 2) % 8, 6);
+          background((tap + 5) % 8, 6);
+          begin
+            clock_gap(tap, mid_frame == 1);
+            #(700 * NS);
+            send_error_frame(tap, kind);
+            send_frame(tap, make_frame(IPV6, 1, 100));
+          end
+        join
+        quiet();
+        fetch_lane(tap);
+        expect_since(lane_count(tap, error_cause(kind)), 1, what);
+        expect_since(lane_count(tap, CNT_PARTIAL), longint'(mid_frame), what);
+        expect_since(lane_count(tap, CNT_CLOCK_LOSS), 1, what);
+        expect_since(lane_count(tap, COUNT_HELD_DROP), 0, what);
+        expect_since(lane_count(tap, CNT_RX_GOOD), 1, what);
+        expect_since(lane_count(tap, CNT_FORWARDED), 1, what);
+        check_lane_outcomes(tap, tap_sends[tap].size() - started, what);
+      end
+    end
+
+    // the error frame's start stepped in 4 ns from clk_ok rising in the core
+    // across the end of the MAC's hold, two receive cycles later: a frame that
+    // starts while the MAC is held counts CNT_HELD_DROP, any later one its own
+    // cause
+    trials           = 24;
+    held_trials      = 0;
+    counted_trials   = 0;
+    latest_held      = -1.0e9;
+    earliest_counted = 1.0e9;
+    for (int trial = 0; trial < trials; trial++) begin
+      int  tap;
+      int  kind;
+      int  sent_before;
+      real distance;
+      longint held;
+      longint counted;
+      tap  = 6;
+      kind = trial % ERROR_KINDS;
+      fetch_lane(tap);
+      mark_counts();
+      clock_gap(tap, trial % 4 == 1);
+      sent_before = tap_sends[tap].size();
+      while (!dut.tap_clk_ok[tap]) #(1 * NS);
+      #(real'(trial) * 4.0 * NS);
+      send_error_frame(tap, kind, UNCERTAIN);
+      while (tap_sends[tap].size() == sent_before) #(20 * NS);
+      distance = tap_first[tap] - clock_good_at[tap];
+      quiet();
+      fetch_lane(tap);
+      held    = since(lane_count(tap, COUNT_HELD_DROP));
+      counted = since(lane_count(tap, error_cause(kind)));
+      if (held + counted != 1)
+        fail($sformatf("%s starting %.1f ns after clk_ok rose: %0d held, %0d counted by its cause",
+                       error_text(kind), distance / NS, held, counted));
+      if (held != 0) begin
+        held_trials++;
+        if (distance > latest_held) latest_held = distance;
+      end else begin
+        counted_trials++;
+        if (distance < earliest_counted) earliest_counted = distance;
+      end
+      if (distance < 0 && held == 0)
+        fail($sformatf("%s starting %.1f ns before clk_ok rose was received", error_text(kind),
+                       -distance / NS));
+      if (distance > 200.0 * NS && counted == 0)
+        fail($sformatf("%s starting %.1f ns after clk_ok rose was not received", error_text(kind),
+                       distance / NS));
+    end
+    note($sformatf("clock return sweep: %0d held, latest start %.1f ns; %0d counted, earliest start %.1f ns",
+                   held_trials, latest_held / NS, counted_trials, earliest_counted / NS));
+    if (held_trials == 0 || counted_trials == 0)
+      fail("clock return sweep did not cross the end of the hold");
+    finish_checks();
+  endtask
+
+  // a lane reset while a forwarded frame still waits for a busy tool port:
+  // the frame counts CNT_LANE_RESET on that port and CNT_FORWARDED once on
+  // the lane, never CNT_RESET_DROP; a frame starts on the tap as the reset
+  // ends
+  task automatic test_lane_reset_owed();
+    int  tap;
+    real delay;
+    tap = 3;
+    tb_port_lossy(0, 1);
+    bring_up();
+    release_delay(tap, 1'b0, delay);
+    for (int trial = 0; trial < 4; trial++) begin
+      int    started;
+      int    first_send;
+      int    map;
+      int    waited;
+      int    send;
+      real   distance;
+      string what;
+      map  = trial % 2 == 0 ? 1 : 3;
+      what = $sformatf("lane reset %0d, egress map %0d", trial, map);
+      for (int lane = 0; lane < 8; lane++) if (lane != tap) lane_config(lane, 32'h1F, 1);
+      lane_config(tap, 32'h1F, map);
+      fetch_lane(tap);
+      fetch_port(0);
+      fetch_port(1);
+      mark_counts();
+      started    = tap_sends[tap].size();
+      first_send = started;
+
+      // seven lanes keep port 0's queue writes busy with 1,518-byte bursts
+      for (int lane = 0; lane < 8; lane++)
+        if (lane != tap) send_frame(lane, make_frame(IPV4, lane % 3, 1518 - 8 * trial));
+      wait_us(12.5 + 0.7 * trial);
+      for (int i = 0; i < 5; i++) send_frame(tap, make_frame(i % 3, 1, 120 + 40 * i));
+      waited = 0;
+      while (owed[tap][0] < 2 && waited < 400) begin
+        #(100 * NS);
+        waited++;
+      end
+      if (owed[tap][0] < 2) fail($sformatf("%s: no two frames owed to port 0", what));
+      tb_lane_disturb(tap, 1, now_ps());
+      lane_hold_write(tap, 1'b0, 1'b1);
+      lane_hold_wait(tap, 1'b1);
+      note($sformatf("%s: %0d frames owed to port 0 and %0d to port 1 as the hold began", what,
+                     owed_at_hold[tap][0], owed_at_hold[tap][1]));
+      if (owed_at_hold[tap][0] == 0) fail($sformatf("%s: no frame owed to port 0 at the reset", what));
+      while (!tap_idle(tap)) #(100 * NS);
+      #(2 * US);
+
+      // a frame starting in the first receive cycles after the reset ends
+      release_with_frame(tap, 1'b0, make_frame(IPV6, 0, 90 + trial), delay + 24.0 * NS, send,
+                         distance);
+      lane_hold_wait(tap, 1'b0);
+      tb_lane_disturb(tap, 0, now_ps());
+      note($sformatf("%s: frame started %.1f ns after the hold ended, %s", what, distance / NS,
+                     out_start(0, send) >= 0 ? "received" : "held"));
+      #(1 * US);
+      send_frame(tap, make_frame(IPV4, 0, 64));
+      quiet();
+      fetch_lane(tap);
+      fetch_port(0);
+      fetch_port(1);
+
+      // no frame refused or cut, so every forwarded frame was sent or discarded
+      for (int port = 0; port < 2; port++) begin
+        expect_since(port_count(port, CNT_QUEUE_FULL), 0, what);
+        expect_since(port_count(port, CNT_PORT_DOWN), 0, what);
+        expect_since(port_count(port, CNT_TX_CUT), 0, what);
+        expect_since(port_count(port, COUNT_TX_ABORT), 0, what);
+        if ((map & (1 << port)) != 0)
+          expect_since(port_count(port, COUNT_LANE_RESET),
+                       since(lane_count(tap, CNT_FORWARDED)) - longint'(sent_on(port, tap, first_send)),
+                       what);
+        else expect_since(port_count(port, COUNT_LANE_RESET), 0, what);
+        check_port_outcomes(port, what);
+      end
+      if (since(port_count(0, COUNT_LANE_RESET)) == 0)
+        fail($sformatf("%s: no forwarded frame counted CNT_LANE_RESET on port 0", what));
+      expect_since(port_count(0, COUNT_OFFERED),
+                   7 + ((map & 1) != 0 ? since(lane_count(tap, CNT_FORWARDED)) : 0), what);
+      expect_since(port_count(1, COUNT_OFFERED),
+                   (map & 2) != 0 ? since(lane_count(tap, CNT_FORWARDED)) : 0, what);
+      if (since(lane_count(tap, CNT_RX_GOOD)) < since(lane_count(tap, CNT_FORWARDED))
+          || since(lane_count(tap, CNT_RX_GOOD))
+             > since(lane_count(tap, CNT_FORWARDED)) + since(lane_count(tap, CNT_RESET_DROP)))
+        fail($sformatf("%s: CNT_RX_GOOD rose by %0d with %0d forwarded and %0d reset drops", what,
+                       since(lane_count(tap, CNT_RX_GOOD)), since(lane_count(tap, CNT_FORWARDED)),
+                       since(lane_count(tap, CNT_RESET_DROP))));
+      check_lane_outcomes(tap, tap_sends[tap].size() - started, what);
+      for (int lane = 0; lane < 8; lane++) lane_config(lane, 32'h1F, 3);
+    end
+    finish_checks();
+  endtask
+
+  // CNT_OFFERED per port for egress maps of one port, both and none, with
+  // duplicates that are never offered and a queue that refuses
+  task automatic test_offered();
+    int maps [8] = '{1, 2, 3, 0, 3, 1, 2, 3};
+    int serials [6];
+    int offered [2];
+    tb_port_lossy(0, 1);
+    bring_up();
+    for (int lane = 0; lane < 8; lane++) lane_config(lane, 32'h1F, maps[lane]);
+    fetch_port(0);
+    fetch_port(1);
+    for (int lane = 0; lane < 8; lane++) fetch_lane(lane);
+    mark_counts();
+
+    // twelve new frames per lane
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        workers++;
+        fork
+          automatic int index = lane;
+          begin
+            for (int i = 0; i < 6; i++) begin
+              int serial;
+              unique_next++;
+              serial = unique_next * 7919;
+              if (index == 2) serials[i] = serial;
+              send_frame(index, tb_frame_build((i + index) % 3, i % 3, 64 + 50 * i + index, serial,
+                                               0, -1));
+            end
+            workers--;
+          end
+        join_none
+      end
+      while (workers != 0) #(100 * NS);
+      settle();
+    end
+
+    // copies of lane 2's last frames on lane 4 hit and are never offered
+    for (int i = 0; i < 6; i++)
+      send_frame(4, tb_frame_build((i + 2) % 3, i % 3, 64 + 50 * i + 2, serials[i], VAR_TTL, -1));
+    settle();
+
+    // port 0 refuses: long frames from seven lanes, lane 3 with an empty map
+    for (int lane = 0; lane < 8; lane++) lane_config(lane, 32'h1F, lane == 3 ? 0 : 1);
+    for (int lane = 0; lane < 8; lane++)
+      for (int i = 0; i < 4; i++) send_frame(lane, make_frame(IPV4, 1, 1518 - 40 * i));
+    quiet();
+
+    fetch_port(0);
+    fetch_port(1);
+    for (int lane = 0; lane < 8; lane++) fetch_lane(lane);
+    offered = '{0, 0};
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_since(lane_count(lane, CNT_FORWARDED), 16, "offered");
+      for (int port = 0; port < 2; port++)
+        if (((maps[lane] >> port) & 1) != 0) offered[port] += 12;
+      if (lane != 3) offered[0] += 4;
+    end
+    expect_since(lane_count(4, CNT_DUPLICATE), 6, "offered");
+    for (int port = 0; port < 2; port++) begin
+      expect_since(port_count(port, COUNT_OFFERED), longint'(offered[port]), "offered");
+      check_port_outcomes(port, "offered");
+    end
+    if (since(port_count(0, CNT_QUEUE_FULL)) == 0) fail("offered: port 0 refused no frame");
+    finish_checks();
+  endtask
+
+  // frames for port 0 alone from tap 1 and for port 1 alone from tap 6: port
+  // 0 sends them or refuses them all as down, port 1 sends its own
+  task automatic link_traffic(bit port0_up, string what);
+    int first [2];
+    fetch_port(0);
+    fetch_port(1);
+    mark_counts();
+    first = '{tap_sends[1].size(), tap_sends[6].size()};
+    for (int i = 0; i < 4; i++) send_frame(1, make_frame(i % 3, 0, 100 + 30 * i));
+    for (int i = 0; i < 3; i++) send_frame(6, make_frame(i % 3, 1, 80 + 50 * i));
+    quiet();
+    fetch_port(0);
+    fetch_port(1);
+    expect_since(port_count(0, CNT_TX_FRAMES), port0_up ? 4 : 0, what);
+    expect_since(port_count(0, CNT_PORT_DOWN), port0_up ? 0 : 4, what);
+    if (sent_on(0, 1, first[0]) != (port0_up ? 4 : 0))
+      fail($sformatf("%s: %0d frames on port 0, expected %0d", what, sent_on(0, 1, first[0]),
+                     port0_up ? 4 : 0));
+    expect_since(port_count(1, CNT_TX_FRAMES), 3, what);
+    if (sent_on(1, 6, first[1]) != 3)
+      fail($sformatf("%s: %0d frames on port 1, expected 3", what, sent_on(1, 6, first[1])));
+    for (int port = 0; port < 2; port++) check_port_outcomes(port, what);
+  endtask
+
+  // waits for STATUS[16 + port] and returns the time it took
+  task automatic wait_link(int port, bit up, real limit_us, output real taken);
+    logic [31:0] value;
+    real         start;
+    start = $realtime;
+    forever begin
+      reg_read(REG_STATUS, value);
+      if (value[16 + port] == up) break;
+      if ($realtime - start > limit_us * US) begin
+        fail($sformatf("port %0d link not %s within %.0f us", port, up ? "up" : "down", limit_us));
+        break;
+      end
+      #(1 * US);
+    end
+    taken = $realtime - start;
+  endtask
+
+  // tool-port link from in-band status, forced up, or BMSR polled over MDIO,
+  // with a phy on port 0 that sends no in-band status
+  task automatic test_link_source();
+    logic [31:0] value;
+    real         taken;
+    int          polls;
+    tb_port_lossy(0, 1);
+    bring_up();
+    lane_config(1, 32'h1F, 1);
+    lane_config(6, 32'h1F, 2);
+    reg_write(ADDRESS_TOOL_PHY, 32'h0000_1505);
+    reg_check(ADDRESS_TOOL_PHY, 32'h0000_1505);
+    tool_phy_address = '{5'd5, 5'd21};
+    reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_INBAND));
+
+    // in-band: no status from the phy, so port 0 is down and refuses
+    tool_inband[0] = 1'b0;
+    wait_link(0, 1'b0, 20.0, taken);
+    link_traffic(1'b0, "in-band source, no in-band status");
+
+    // forced up, even with the phy's link down
+    reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_FORCED));
+    reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_FORCED));
+    wait_link(0, 1'b1, 20.0, taken);
+    tool_link[0] = 1'b0;
+    link_traffic(1'b1, "forced up");
+    tool_link[0] = 1'b1;
+
+    // polled BMSR: up, then down, then up again
+    polls = tool_bmsr_reads[0];
+    reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
+    reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
+    wait_link(0, 1'b1, 400.0, taken);
+    if (tool_bmsr_reads[0] == polls) fail("port 0 up on the MDIO source without a BMSR read");
+    link_traffic(1'b1, "MDIO source, BMSR link up");
+    tool_link[0] = 1'b0;
+    wait_link(0, 1'b0, 400.0, taken);
+    note($sformatf("port 0 down %.1f us after its BMSR link bit fell", taken / US));
+    link_traffic(1'b0, "MDIO source, BMSR link down");
+    tool_link[0] = 1'b1;
+    wait_link(0, 1'b1, 400.0, taken);
+    note($sformatf("port 0 up %.1f us after its BMSR link bit rose", taken / US));
+    link_traffic(1'b1, "MDIO source, BMSR link up again");
+    if (tool_bmsr_reads[1] != 0) fail("port 1 polled while its source is in-band");
+
+    // a host read while polling runs
+    polls = tool_bmsr_reads[0];
+    reg_write(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd17, 5'd22});
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_MDIO_STATUS, value);
+      if (!value[31]) break;
+      #(5 * US);
+    end
+    if (value[31]) fail("host MDIO read still busy");
+    if (value[15:0] != {3'b101, 5'd17, 3'b010, 5'd22})
+      fail($sformatf("host MDIO read during polling returned %04h", value[15:0]));
+    #(200 * US);
+    if (tool_bmsr_reads[0] == polls) fail("polling stopped after a host MDIO read");
+
+    // reserved source value
+    reg_write(ADDRESS_LINK_SOURCE, 32'h3, ST_RANGE);
+    reg_write(ADDRESS_LINK_SOURCE, 32'hE, ST_RANGE);
+    reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
+
+    // both ports polled
+    tool_inband[1] = 1'b0;
+    reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO | SOURCE_MDIO << 2));
+    polls = tool_bmsr_reads[1];
+    tool_link[1] = 1'b0;
+    wait_link(1, 1'b0, 400.0, taken);
+    if (tool_bmsr_reads[1] == polls) fail("port 1 down on the MDIO source without a BMSR read");
+    tool_link[1] = 1'b1;
+    wait_link(1, 1'b1, 400.0, taken);
+    link_traffic(1'b1, "both ports on the MDIO source");
+    tool_inband[0] = 1'b1;
+    tool_inband[1] = 1'b1;
     finish_checks();
   endtask
