@@ -1543,7 +1543,8 @@
       if (held != 0) begin
         held_trials++;
         if (distance > latest_held) latest_held = distance;
-      end else begin
+      end
+      if (counted != 0) begin
         counted_trials++;
         if (distance < earliest_counted) earliest_counted = distance;
       end
@@ -1723,10 +1724,64 @@
     finish_checks();
   endtask
 
+  // mdio frames on the pins: BMSR reads per phy address, the header of the
+  // frame on the wire and of the last one completed
+  localparam int NO_FRAME = -1;
+
+  int          bmsr_reads [32];
+  int          mdio_operations;
+  int          mdio_watch_position;
+  int          mdio_watch_ones;
+  logic [13:0] mdio_watch_header;
+  logic [13:0] mdio_wire_header;
+  logic [13:0] mdio_done_header;
+  real         mdio_wire_start;
+
+  initial begin
+    logic sample;
+    mdio_operations     = 0;
+    mdio_watch_position = NO_FRAME;
+    mdio_watch_ones     = 0;
+    mdio_wire_header    = '0;
+    mdio_done_header    = '0;
+    foreach (bmsr_reads[i]) bmsr_reads[i] = 0;
+    forever begin
+      @(posedge mdc);
+      sample = mdio;
+      if (mdio_watch_position == NO_FRAME) begin
+        if (!sample && mdio_watch_ones >= 32) begin
+          mdio_watch_position = 0;
+          mdio_wire_start     = $realtime;
+        end
+        mdio_watch_ones = sample ? mdio_watch_ones + 1 : 0;
+      end else begin
+        mdio_watch_position++;
+      end
+      if (mdio_watch_position != NO_FRAME) begin
+        if (mdio_watch_position < 14) mdio_watch_header = {mdio_watch_header[12:0], sample};
+        if (mdio_watch_position == 13) mdio_wire_header = mdio_watch_header;
+        if (mdio_watch_position == 31) begin
+          if (mdio_watch_header[11:10] == 2'b10 && mdio_watch_header[4:0] == 5'd1)
+            bmsr_reads[mdio_watch_header[9:5]]++;
+          mdio_done_header    = mdio_watch_header;
+          mdio_wire_header    = '0;
+          mdio_watch_position = NO_FRAME;
+          mdio_operations++;
+        end
+      end
+    end
+  end
+
+  function automatic logic [13:0] mdio_read_header(int phy, int register);
+    return {2'b01, 2'b10, 5'(phy), 5'(register)};
+  endfunction
+
   // frames for port 0 alone from tap 1 and for port 1 alone from tap 6: port
   // 0 sends them or refuses them all as down, port 1 sends its own
   task automatic link_traffic(bit port0_up, string what);
     int first [2];
+    lane_config(1, 32'h1F, 1);
+    lane_config(6, 32'h1F, 2);
     fetch_port(0);
     fetch_port(1);
     mark_counts();
@@ -1764,80 +1819,158 @@
     taken = $realtime - start;
   endtask
 
+  task automatic mdio_wait_idle(output logic [31:0] value);
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_MDIO_STATUS, value);
+      if (!value[31]) return;
+      #(2 * US);
+    end
+    fail("MDIO command still busy after 200 us");
+  endtask
+
   // tool-port link from in-band status, forced up, or BMSR polled over MDIO,
-  // with a phy on port 0 that sends no in-band status
+  // with a phy on port 0 whose in-band status is off
   task automatic test_link_source();
+    logic [7:0]  status;
     logic [31:0] value;
     real         taken;
-    int          polls;
+    real         start;
+    real         release_after;
+    real         cycle_time;
+    int          reads;
+    int          operations;
+    longint      distance;
     tb_port_lossy(0, 1);
     bring_up();
-    lane_config(1, 32'h1F, 1);
-    lane_config(6, 32'h1F, 2);
-    reg_write(ADDRESS_TOOL_PHY, 32'h0000_1505);
-    reg_check(ADDRESS_TOOL_PHY, 32'h0000_1505);
-    tool_phy_address = '{5'd5, 5'd21};
+    reg_check(ADDRESS_TOOL_PHY, 32'h0000_0908);
     reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_INBAND));
 
-    // in-band: no status from the phy, so port 0 is down and refuses
+    // in-band: no status from port 0's phy, so it is down and refuses
     tool_inband[0] = 1'b0;
     wait_link(0, 1'b0, 20.0, taken);
-    link_traffic(1'b0, "in-band source, no in-band status");
+    link_traffic(1'b0, "in-band source, in-band status off");
 
     // forced up, even with the phy's link down
     reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_FORCED));
     reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_FORCED));
     wait_link(0, 1'b1, 20.0, taken);
     tool_link[0] = 1'b0;
-    link_traffic(1'b1, "forced up");
+    link_traffic(1'b1, "forced up, phy link down");
     tool_link[0] = 1'b1;
 
-    // polled BMSR: up, then down, then up again
-    polls = tool_bmsr_reads[0];
+    // polled: up, down and up again, and port 1 on in-band never read
+    reads = bmsr_reads[9];
     reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
     reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
-    wait_link(0, 1'b1, 400.0, taken);
-    if (tool_bmsr_reads[0] == polls) fail("port 0 up on the MDIO source without a BMSR read");
-    link_traffic(1'b1, "MDIO source, BMSR link up");
+    wait_link(0, 1'b1, 100.0, taken);
+    link_traffic(1'b1, "polled, BMSR link up");
     tool_link[0] = 1'b0;
-    wait_link(0, 1'b0, 400.0, taken);
-    note($sformatf("port 0 down %.1f us after its BMSR link bit fell", taken / US));
-    link_traffic(1'b0, "MDIO source, BMSR link down");
+    wait_link(0, 1'b0, 500.0, taken);
+    note($sformatf("polled port 0 down %.1f us after its phy's link fell", taken / US));
+    if (taken > 483.0 * US) fail("polled link fell later than 483 us");
+    link_traffic(1'b0, "polled, BMSR link down");
     tool_link[0] = 1'b1;
-    wait_link(0, 1'b1, 400.0, taken);
-    note($sformatf("port 0 up %.1f us after its BMSR link bit rose", taken / US));
-    link_traffic(1'b1, "MDIO source, BMSR link up again");
-    if (tool_bmsr_reads[1] != 0) fail("port 1 polled while its source is in-band");
+    wait_link(0, 1'b1, 900.0, taken);
+    note($sformatf("polled port 0 up %.1f us after its phy's link rose", taken / US));
+    link_traffic(1'b1, "polled, BMSR link up again");
+    if (bmsr_reads[9] != reads) fail("port 1 BMSR read while port 1 is on in-band status");
 
-    // a host read while polling runs
-    polls = tool_bmsr_reads[0];
+    // a host read of port 0's BMSR sets its link at once
+    tool_link[0] = 1'b0;
+    #(2 * US);
+    reg_write(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd8, 5'd1});
+    mdio_wait_idle(value);
+    reg_read(REG_STATUS, value);
+    if (value[16]) fail("port 0 still up after a host read of its BMSR with the link down");
+    tool_link[0] = 1'b1;
+    wait_link(0, 1'b1, 900.0, taken);
+
+    // a host command while a poll's read is on the wire: accepted, busy at
+    // once, run after the poll, a second command refused
+    reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
+    while (mdio_wire_header != mdio_read_header(8, 1)) #(100 * NS);
+    operations = mdio_operations;
+    start = $realtime;
     reg_write(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd17, 5'd22});
-    for (int i = 0; i < 100; i++) begin
-      reg_read(REG_MDIO_STATUS, value);
-      if (!value[31]) break;
-      #(5 * US);
-    end
-    if (value[31]) fail("host MDIO read still busy");
+    reg_check(REG_MDIO_STATUS, 32'h8000_0000, 32'h8000_0000);
+    reg_write(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd18, 5'd23}, ST_RANGE);
+    if (mdio_operations != operations) fail("the poll's read ended before the host command was written");
+    while (mdio_operations == operations) #(100 * NS);
+    while (mdio_wire_header == '0 && mdio_operations == operations + 1) #(100 * NS);
+    note($sformatf("host command on the wire %.1f us after its write", (mdio_wire_start - start) / US));
+    if (mdio_wire_header != mdio_read_header(17, 22) && mdio_done_header != mdio_read_header(17, 22))
+      fail($sformatf("operation after the poll has header %04h, not the host read",
+                     mdio_wire_header == '0 ? mdio_done_header : mdio_wire_header));
+    // the start bit follows the 32-bit preamble
+    if (mdio_wire_start - start > (33.3 + 32 * 0.512) * US) fail("host command waited more than 33.3 us");
+    mdio_wait_idle(value);
     if (value[15:0] != {3'b101, 5'd17, 3'b010, 5'd22})
-      fail($sformatf("host MDIO read during polling returned %04h", value[15:0]));
-    #(200 * US);
-    if (tool_bmsr_reads[0] == polls) fail("polling stopped after a host MDIO read");
+      fail($sformatf("host read during polling returned %04h", value[15:0]));
 
-    // reserved source value
+    // TOOL_PHY steers the poll to another address
+    reads = bmsr_reads[21];
+    reg_write(ADDRESS_TOOL_PHY, 32'h0000_0915);
+    wait_link(0, 1'b0, 100.0, taken);
+    if (bmsr_reads[21] == reads) fail("no BMSR read at the address written to TOOL_PHY");
+    reg_write(ADDRESS_TOOL_PHY, 32'h0000_0908);
+    wait_link(0, 1'b1, 100.0, taken);
+
+    // reserved source
     reg_write(ADDRESS_LINK_SOURCE, 32'h3, ST_RANGE);
     reg_write(ADDRESS_LINK_SOURCE, 32'hE, ST_RANGE);
     reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
 
-    // both ports polled
+    // both ports polled, port 1's in-band status off as well
     tool_inband[1] = 1'b0;
     reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO | SOURCE_MDIO << 2));
-    polls = tool_bmsr_reads[1];
     tool_link[1] = 1'b0;
-    wait_link(1, 1'b0, 400.0, taken);
-    if (tool_bmsr_reads[1] == polls) fail("port 1 down on the MDIO source without a BMSR read");
+    wait_link(1, 1'b0, 500.0, taken);
     tool_link[1] = 1'b1;
-    wait_link(1, 1'b1, 400.0, taken);
-    link_traffic(1'b1, "both ports on the MDIO source");
+    wait_link(1, 1'b1, 900.0, taken);
+    link_traffic(1'b1, "both ports polled");
+
+    // core resets held by the lock and released so that a STATUS read reaches
+    // the core in the cycles around the end: both sources are back at
+    // polling and both links down until the first round's reads
+    reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_FORCED | SOURCE_FORCED << 2));
+    cycle_time    = 1.0e6 / 93.75;
+    release_after = 300.0 * NS;
+    for (int trial = 0; trial < 8; trial++) begin
+      real step;
+      match_parity(trial % 2);
+      lock_loss(1'b1);
+      #(1 * US);
+      step = trial == 0 ? release_after : release_after + (trial - 4) * 0.5 * cycle_time;
+      fork
+        qspi_access(1'b0, REG_STATUS, '0, status, value);
+        begin
+          #(step);
+          lock_loss(1'b0);
+        end
+      join
+      distance = request_cycle - reset_end_cycle;
+      if (trial == 0) release_after = release_after + real'(distance) * cycle_time;
+      else distances_seen[int'(distance)] = 1;
+      note($sformatf("STATUS read %0d cycles after the core reset ended: status %02h, %08h",
+                     distance, status, value));
+      if (distance >= 0 && status != ST_OK)
+        fail($sformatf("read in cycle %0d after the core reset: status %02h", distance, status));
+      if (status == ST_OK && value[17:16] != 2'b00)
+        fail($sformatf("tool links %b in the first read after a core reset", value[17:16]));
+      reg_check(ADDRESS_LINK_SOURCE, 32'hA);
+      reg_check(ADDRESS_TOOL_PHY, 32'h0000_0908);
+      wait_link(0, 1'b1, 40.0, taken);
+      wait_link(1, 1'b1, 110.0, taken);
+      tb_port_disturb(0, 0, now_ps());
+      tb_port_disturb(1, 0, now_ps());
+      reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_FORCED | SOURCE_FORCED << 2));
+    end
+    if (!distances_seen.exists(0))
+      fail("no STATUS read reached the core in the first cycle after the core reset");
+    reg_write(ADDRESS_LINK_SOURCE, 32'hA);
+    wait_link(0, 1'b1, 100.0, taken);
+    wait_link(1, 1'b1, 100.0, taken);
+    link_traffic(1'b1, "polled after core resets");
     tool_inband[0] = 1'b1;
     tool_inband[1] = 1'b1;
     finish_checks();

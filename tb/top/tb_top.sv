@@ -321,9 +321,8 @@ module tb_top;
   endtask
 
   // tool-port phy: in-band status while RX_CTL is low, link up at 1000 Mb/s full duplex
-  // A phy without in-band status leaves RXD at 0000 between frames, and its
-  // link then shows only in BMSR over MDIO.
-  bit tool_link   [2] = '{1'b1, 1'b1};
+  // a phy with in-band status off leaves RXD at 0000 between frames
+  bit tool_link [2] = '{1'b1, 1'b1};
   bit tool_inband [2] = '{1'b1, 1'b1};
 
   for (genvar port = 0; port < 2; port++) begin : tool_phy
@@ -620,8 +619,7 @@ module tb_top;
   endtask
 
   // mdio phy: answers a read with a pattern of its phy and register address,
-  // and keeps the last write; the tool-port phys answer BMSR (register 1)
-  // with their link in bit 2
+  // and keeps the last write
   logic        mdio_drive    = 1'b0;
   logic        mdio_value    = 1'b1;
   int          mdio_ones     = 0;
@@ -632,8 +630,6 @@ module tb_top;
   int          mdio_reads    = 0;
   int          mdio_writes   = 0;
   logic [31:0] mdio_last_write = '0;
-  logic [4:0]  tool_phy_address [2] = '{5'd0, 5'd1};
-  int          tool_bmsr_reads  [2] = '{0, 0};
 
   assign mdio = mdio_drive ? mdio_value : 1'bz;
   pullup (mdio);
@@ -662,12 +658,6 @@ module tb_top;
       if (mdio_position == 13) begin
         mdio_answer  = {3'b101, mdio_frame[9:5], 3'b010, mdio_frame[4:0]};
         mdio_reading = mdio_frame[11:10] == 2'b10;
-        for (int port = 0; port < 2; port++) begin
-          if (mdio_reading && mdio_frame[9:5] == tool_phy_address[port] && mdio_frame[4:0] == 5'd1) begin
-            mdio_answer = tool_link[port] ? 16'h796D : 16'h7949;
-            tool_bmsr_reads[port]++;
-          end
-        end
       end
       if (mdio_position >= 13 && mdio_position < 31 && mdio_reading) begin
         fork

@@ -53,6 +53,7 @@ module tb_tool_tx;
   logic       word_ready;
   logic       frame_sent;
   logic       frame_cut;
+  logic       frame_abort;
   logic       link_up;
   logic       txc;
   logic       tx_ctl;
@@ -72,6 +73,7 @@ module tb_tool_tx;
     .word_ready (word_ready),
     .frame_sent (frame_sent),
     .frame_cut  (frame_cut),
+    .frame_abort(frame_abort),
     .link_up    (link_up),
     .txc        (txc),
     .tx_ctl     (tx_ctl),
@@ -93,6 +95,7 @@ module tb_tool_tx;
   int      starts_written;
   int      sent_events;
   int      cut_events;
+  int      abort_events;
 
   // handshake sampled at the falling edge, where it is stable for the next rising edge
   initial begin
@@ -124,12 +127,14 @@ module tb_tool_tx;
 
   // frame events, on their own because the source skips cycles in its pauses
   initial begin
-    sent_events = 0;
-    cut_events  = 0;
+    sent_events  = 0;
+    cut_events   = 0;
+    abort_events = 0;
     forever begin
       @(negedge clk_core);
       if (frame_sent) sent_events++;
       if (frame_cut) cut_events++;
+      if (frame_abort) abort_events++;
     end
   end
 
@@ -266,6 +271,7 @@ module tb_tool_tx;
     starts_written    = 0;
     sent_events       = 0;
     cut_events        = 0;
+    abort_events      = 0;
   endtask
 
   // good frames on the line, and frames ended with tx_er
@@ -297,8 +303,9 @@ module tb_tool_tx;
     check(same_outcomes(wire_outcomes(), want, "lengths"), "frames of 5 to 70 bytes and long frames");
     check(shortest_gap >= 12, $sformatf("interframe gap at least 12 bytes, shortest %0d", shortest_gap));
     check(stray_errors == 0, "no tx_er outside a frame");
-    check(sent_events == want.size() && cut_events == 0,
-          $sformatf("lengths: %0d frames counted sent of %0d, %0d cut", sent_events, want.size(), cut_events));
+    check(sent_events == want.size() && cut_events == 0 && abort_events == 0,
+          $sformatf("lengths: %0d frames counted sent of %0d, %0d cut, %0d aborted", sent_events,
+                    want.size(), cut_events, abort_events));
   endtask
 
   // latency from the first word accepted to tx_en on the pins, which the specification
@@ -371,6 +378,7 @@ module tb_tool_tx;
     check(same_outcomes(wire_outcomes(), want, "error word"), "error word ends the frame with tx_er");
     check(error_symbols == 1, $sformatf("error word: %0d tx_er cycles", error_symbols));
     check(sent_events == 1 && cut_events == 0, "error word: the aborted frame is not counted sent or cut");
+    check(abort_events == 1, $sformatf("error word: %0d abort reports", abort_events));
   endtask
 
   task automatic test_underrun();
@@ -395,6 +403,48 @@ module tb_tool_tx;
     check(same_outcomes(wire_outcomes(), want, "underrun"), "empty fifo mid-frame ends it with tx_er");
     check(error_symbols == 1, $sformatf("underrun: %0d tx_er cycles", error_symbols));
     check(sent_events == 1 && cut_events == 0, "underrun: the aborted frame is not counted sent or cut");
+    check(abort_events == 1, $sformatf("underrun: %0d abort reports", abort_events));
+  endtask
+
+  // aborts among good frames, back to back and after long gaps: one report
+  // for each aborted frame and none for the others
+  task automatic test_abort_runs();
+    outcome_list_t want;
+    int            aborted;
+    start_capture();
+    aborted = 0;
+    for (int i = 0; i < 12; i++) begin
+      frame_bytes_t bytes;
+      word_list_t   words;
+      bytes = make_frame(64 + 37 * i);
+      words = expected_words(bytes, 1'b1, 0);
+      case (i % 4)
+        1: begin
+          words = words[0:2 + i];
+          words.push_back('{kind: WT_ERR, data: 32'(ERR_FCS)});
+          push_words(words);
+          want.push_back($sformatf("aborted after %0d bytes", 4 * (3 + i)));
+          aborted++;
+        end
+        2: begin
+          push_words(words[0:1]);
+          push_pause(300);
+          push_words(words[2:$]);
+          want.push_back("aborted after 8 bytes");
+          aborted++;
+        end
+        default: begin
+          push_words(words);
+          want.push_back(frame_text(bytes));
+        end
+      endcase
+      if (i % 3 == 0) push_pause(400);
+    end
+    drain();
+    check(same_outcomes(wire_outcomes(), want, "abort runs"), "abort runs: frames and aborts on the line");
+    check(abort_events == aborted && sent_events == 12 - aborted && cut_events == 0,
+          $sformatf("abort runs: %0d abort reports for %0d aborted frames, %0d sent of %0d, %0d cut",
+                    abort_events, aborted, sent_events, 12 - aborted, cut_events));
   endtask
 
   // transmit resets in mid-frame: tx_hold, the core reset alone, the transmit
@@ -447,6 +497,8 @@ module tb_tool_tx;
     if (which != "rst_tx")
       check(sent_events == 1 && cut_events == (which == "tx_hold" ? 1 : 0),
             $sformatf("%s: %0d frames counted sent, %0d cut", which, sent_events, cut_events));
+    if (which == "tx_hold")
+      check(abort_events == 0, $sformatf("tx_hold: %0d abort reports for a cut frame", abort_events));
   endtask
 
   // transmit reset with short frames whole in the fifo behind a long one: each
@@ -475,8 +527,9 @@ module tb_tool_tx;
     want.push_back(got.size() != 0 && got[0].substr(0, 6) == "aborted" ? got[0] : "aborted");
     want.push_back(frame_text(after));
     check(same_outcomes(got, want, "queued frames"), "queued frames: the long one cut, the queued ones gone");
-    check(cut_events == 6 && sent_events == 1,
-          $sformatf("queued frames: %0d counted cut, %0d sent", cut_events, sent_events));
+    check(cut_events == 6 && sent_events == 1 && abort_events == 0,
+          $sformatf("queued frames: %0d counted cut, %0d sent, %0d aborted", cut_events, sent_events,
+                    abort_events));
   endtask
 
   // transmit resets at each core cycle of a short frame's time on the line: each
@@ -504,7 +557,7 @@ module tb_tool_tx;
       good    = count_outcomes(got, "good");
       aborted = count_outcomes(got, "aborted");
       lost_total += cut_events;
-      if (good != sent_events || starts_written != sent_events + cut_events || aborted > cut_events
+      if (abort_events != 0 || good != sent_events || starts_written != sent_events + cut_events || aborted > cut_events
           || good + cut_events != 12) begin
         mismatches++;
         if (mismatches < 4)
@@ -662,6 +715,7 @@ module tb_tool_tx;
     test_back_to_back(-100.0, 100.0, "tx -100 ppm, core +100 ppm");
     test_error_word();
     test_underrun();
+    test_abort_runs();
     test_reset("tx_hold");
     test_reset("rst_core");
     test_reset("rst_tx");
