@@ -73,7 +73,7 @@ module tb_tool_tx;
     .word_ready (word_ready),
     .frame_sent (frame_sent),
     .frame_cut  (frame_cut),
-    .frame_abort(frame_abort),
+    .frame_abort (frame_abort),
     .link_up    (link_up),
     .txc        (txc),
     .tx_ctl     (tx_ctl),
@@ -377,8 +377,8 @@ module tb_tool_tx;
     want.push_back(frame_text(after));
     check(same_outcomes(wire_outcomes(), want, "error word"), "error word ends the frame with tx_er");
     check(error_symbols == 1, $sformatf("error word: %0d tx_er cycles", error_symbols));
-    check(sent_events == 1 && cut_events == 0, "error word: the aborted frame is not counted sent or cut");
-    check(abort_events == 1, $sformatf("error word: %0d abort reports", abort_events));
+    check(sent_events == 1 && cut_events == 0 && abort_events == 1,
+          "error word: the aborted frame counts as aborted, not sent or cut");
   endtask
 
   task automatic test_underrun();
@@ -402,49 +402,8 @@ module tb_tool_tx;
     want.push_back(frame_text(after));
     check(same_outcomes(wire_outcomes(), want, "underrun"), "empty fifo mid-frame ends it with tx_er");
     check(error_symbols == 1, $sformatf("underrun: %0d tx_er cycles", error_symbols));
-    check(sent_events == 1 && cut_events == 0, "underrun: the aborted frame is not counted sent or cut");
-    check(abort_events == 1, $sformatf("underrun: %0d abort reports", abort_events));
-  endtask
-
-  // aborts among good frames, back to back and after long gaps: one report
-  // for each aborted frame and none for the others
-  task automatic test_abort_runs();
-    outcome_list_t want;
-    int            aborted;
-    start_capture();
-    aborted = 0;
-    for (int i = 0; i < 12; i++) begin
-      frame_bytes_t bytes;
-      word_list_t   words;
-      bytes = make_frame(64 + 37 * i);
-      words = expected_words(bytes, 1'b1, 0);
-      case (i % 4)
-        1: begin
-          words = words[0:2 + i];
-          words.push_back('{kind: WT_ERR, data: 32'(ERR_FCS)});
-          push_words(words);
-          want.push_back($sformatf("aborted after %0d bytes", 4 * (3 + i)));
-          aborted++;
-        end
-        2: begin
-          push_words(words[0:1]);
-          push_pause(300);
-          push_words(words[2:$]);
-          want.push_back("aborted after 8 bytes");
-          aborted++;
-        end
-        default: begin
-          push_words(words);
-          want.push_back(frame_text(bytes));
-        end
-      endcase
-      if (i % 3 == 0) push_pause(400);
-    end
-    drain();
-    check(same_outcomes(wire_outcomes(), want, "abort runs"), "abort runs: frames and aborts on the line");
-    check(abort_events == aborted && sent_events == 12 - aborted && cut_events == 0,
-          $sformatf("abort runs: %0d abort reports for %0d aborted frames, %0d sent of %0d, %0d cut",
-                    abort_events, aborted, sent_events, 12 - aborted, cut_events));
+    check(sent_events == 1 && cut_events == 0 && abort_events == 1,
+          "underrun: the aborted frame counts as aborted, not sent or cut");
   endtask
 
   // transmit resets in mid-frame: tx_hold, the core reset alone, the transmit
@@ -567,6 +526,47 @@ module tb_tool_tx;
     end
     check(mismatches == 0, $sformatf("reset sweep: %0d of 64 resets miscounted", mismatches));
     check(lost_total > 64, $sformatf("reset sweep: %0d frames lost in all, more than one per reset", lost_total));
+  endtask
+
+  // aborts among good frames, back to back and after long gaps: one report
+  // for each aborted frame and none for the others
+  task automatic test_abort_runs();
+    outcome_list_t want;
+    int            aborted;
+    start_capture();
+    aborted = 0;
+    for (int i = 0; i < 12; i++) begin
+      frame_bytes_t bytes;
+      word_list_t   words;
+      bytes = make_frame(64 + 37 * i);
+      words = expected_words(bytes, 1'b1, 0);
+      case (i % 4)
+        1: begin
+          words = words[0:2 + i];
+          words.push_back('{kind: WT_ERR, data: 32'(ERR_FCS)});
+          push_words(words);
+          want.push_back($sformatf("aborted after %0d bytes", 4 * (3 + i)));
+          aborted++;
+        end
+        2: begin
+          push_words(words[0:1]);
+          push_pause(300);
+          push_words(words[2:$]);
+          want.push_back("aborted after 8 bytes");
+          aborted++;
+        end
+        default: begin
+          push_words(words);
+          want.push_back(frame_text(bytes));
+        end
+      endcase
+      if (i % 3 == 0) push_pause(400);
+    end
+    drain();
+    check(same_outcomes(wire_outcomes(), want, "abort runs"), "abort runs: frames and aborts on the line");
+    check(abort_events == aborted && sent_events == 12 - aborted && cut_events == 0,
+          $sformatf("abort runs: %0d abort reports for %0d aborted frames, %0d sent of %0d, %0d cut",
+                    abort_events, aborted, sent_events, 12 - aborted, cut_events));
   endtask
 
   // link monitor input: tool port receive pins with in-band status while idle
@@ -715,13 +715,13 @@ module tb_tool_tx;
     test_back_to_back(-100.0, 100.0, "tx -100 ppm, core +100 ppm");
     test_error_word();
     test_underrun();
-    test_abort_runs();
     test_reset("tx_hold");
     test_reset("rst_core");
     test_reset("rst_tx");
     test_reset("board reset");
     test_reset_queued();
     test_reset_sweep();
+    test_abort_runs();
 
     $display("tool_tx_port: %0d passed, %0d failed", passed, failed);
     $finish;
