@@ -1334,7 +1334,7 @@
           tb_lane_disturb(tap, 1, now_ps());
           lane_hold_write(tap, by_enable, 1'b1);
           lane_hold_wait(tap, 1'b1);
-          fetch_counts(lane_count(tap, COUNT_HELD_DROP), 1);
+          fetch_lane(tap);
           mark_counts();
           release_with_frame(tap, by_enable, make_frame(IPV4, trial % 3, 64 + trial),
                              delay - 40.0 * NS + 4.0 * NS * trial, send, distance);
@@ -1343,15 +1343,17 @@
       join
       quiet();
       tb_lane_disturb(tap, 0, now_ps());
-      fetch_counts(lane_count(tap, COUNT_HELD_DROP), 1);
+      fetch_lane(tap);
       received = out_start(0, send) >= 0;
       if (since(lane_count(tap, COUNT_HELD_DROP)) + longint'(received) != 1)
         fail($sformatf("frame starting %.1f ns after the hold: %0d held counts, %s", distance / NS,
                        since(lane_count(tap, COUNT_HELD_DROP)), received ? "received" : "not received"));
+      check_lane_outcomes(tap, 1, $sformatf("frame starting %.1f ns after the hold", distance / NS));
       if (received) begin
         received_trials++;
         if (distance < earliest_received) earliest_received = distance;
-      end else begin
+      end
+      if (since(lane_count(tap, COUNT_HELD_DROP)) != 0) begin
         held_trials++;
         if (distance > latest_held) latest_held = distance;
       end
@@ -1519,6 +1521,7 @@
       int  tap;
       int  kind;
       int  sent_before;
+      int  started;
       real distance;
       longint held;
       longint counted;
@@ -1526,6 +1529,7 @@
       kind = trial % ERROR_KINDS;
       fetch_lane(tap);
       mark_counts();
+      started = tap_sends[tap].size();
       clock_gap(tap, trial % 4 == 1);
       sent_before = tap_sends[tap].size();
       while (!dut.tap_clk_ok[tap]) #(1 * NS);
@@ -1540,6 +1544,8 @@
       if (held + counted != 1)
         fail($sformatf("%s starting %.1f ns after clk_ok rose: %0d held, %0d counted by its cause",
                        error_text(kind), distance / NS, held, counted));
+      check_lane_outcomes(tap, tap_sends[tap].size() - started,
+                          $sformatf("%s starting %.1f ns after clk_ok rose", error_text(kind), distance / NS));
       if (held != 0) begin
         held_trials++;
         if (distance > latest_held) latest_held = distance;
@@ -1860,9 +1866,11 @@
 
     // polled: up, down and up again, and port 1 on in-band never read
     reads = bmsr_reads[9];
+    // the phy's link fell in the forced phase, so its BMSR link bit reads 0
+    // once and the port comes up in the next round
     reg_write(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
     reg_check(ADDRESS_LINK_SOURCE, 32'(SOURCE_MDIO));
-    wait_link(0, 1'b1, 100.0, taken);
+    wait_link(0, 1'b1, 600.0, taken);
     link_traffic(1'b1, "polled, BMSR link up");
     tool_link[0] = 1'b0;
     wait_link(0, 1'b0, 500.0, taken);
