@@ -330,14 +330,16 @@ module tb_top;
   endtask
 
   // tool-port phy: in-band status while RX_CTL is low, link up at 1000 Mb/s full duplex
+  // a phy with in-band status off leaves RXD at 0000 between frames
   bit tool_link [2] = '{1'b1, 1'b1};
+  bit tool_inband [2] = '{1'b1, 1'b1};
 
   for (genvar port = 0; port < 2; port++) begin : tool_phy
     initial begin
       #(1300 * port);
       forever #4000 tool_rxc[port] = ~tool_rxc[port];
     end
-    assign tool_rxd[port] = tool_link[port] ? 4'b1101 : 4'b1100;
+    assign tool_rxd[port] = !tool_inband[port] ? 4'b0000 : tool_link[port] ? 4'b1101 : 4'b1100;
   end
 
   // tool-port monitors
