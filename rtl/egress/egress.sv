@@ -64,7 +64,8 @@ module egress
     logic [NUM_TAPS-1:0]  recent_second;
     logic [NUM_TAPS-1:0]  recent_third;
     logic [NUM_TAPS-1:0]  priority_mask;
-    logic [NUM_TAPS-1:0]  upper;
+    logic [2*NUM_TAPS-1:0] candidates;
+    logic [2*NUM_TAPS-1:0] lowest;
     logic [NUM_TAPS-1:0]  chosen_mask;
     logic [NUM_TAPS-1:0]  fits;
     logic [NEED_BITS-1:0] chosen_need;
@@ -72,6 +73,7 @@ module egress
     logic                 refuse_down;
     logic                 refuse_full;
     logic                 reserve;
+    logic                 reserving;
     logic                 busy;
     logic [NUM_TAPS-1:0]  owner;
     logic [QUEUE_BITS:0]  free_words;
@@ -87,20 +89,12 @@ module egress
       assign accept[lane][port] = accept_lane[lane];
     end
 
-    // lowest requesting lane at or above the pointer, else the lowest at all
-    assign upper = requesting & priority_mask;
-
-    always_comb begin
-      logic [NUM_TAPS-1:0] lower_upper;
-      logic [NUM_TAPS-1:0] lower_any;
-      lower_upper = '0;
-      lower_any   = '0;
-      for (int lane = 1; lane < NUM_TAPS; lane++) begin
-        lower_upper[lane] = lower_upper[lane-1] | upper[lane-1];
-        lower_any[lane]   = lower_any[lane-1] | requesting[lane-1];
-      end
-      chosen_mask = upper != 0 ? upper & ~lower_upper : requesting & ~lower_any;
-    end
+    // Lowest requesting lane at or above the pointer, else the lowest at all.
+    // The lowest set bit of both copies is isolated with one borrow chain,
+    // which keeps the choice to a carry chain and two LUT levels.
+    assign candidates  = {requesting, requesting & priority_mask};
+    assign lowest      = candidates & ~(candidates - 1'b1);
+    assign chosen_mask = lowest[NUM_TAPS-1:0] | lowest[2*NUM_TAPS-1:NUM_TAPS];
 
     always_comb begin
       chosen_need = '0;
@@ -109,10 +103,11 @@ module egress
       end
     end
 
+    // with no request chosen_mask is zero, so reserve needs no decide
     assign decide      = requesting != 0 && !busy;
     assign refuse_down = !link_up[port];
     assign refuse_full = (chosen_mask & fits) == 0;
-    assign reserve     = decide && !refuse_down && !refuse_full;
+    assign reserve     = !busy && !refuse_down && !refuse_full;
 
     // burst of the owning lane
     logic       select_valid;
@@ -133,9 +128,12 @@ module egress
     end
 
     always_ff @(posedge clk) begin
-      grant_lane  <= decide ? chosen_mask : '0;
-      accept_lane <= reserve ? chosen_mask : '0;
+      grant_lane  <= busy ? '0 : chosen_mask;
+      accept_lane <= busy || refuse_down ? '0 : chosen_mask & fits;
       write_word  <= select_word;
+
+      // the owner only counts while busy, so it follows every choice
+      if (!busy) owner <= chosen_mask;
 
       if (rst) begin
         recent_first  <= '0;
@@ -148,7 +146,7 @@ module egress
         grant_lane    <= '0;
         accept_lane   <= '0;
       end else begin
-        recent_first  <= decide ? chosen_mask : '0;
+        recent_first  <= busy ? '0 : chosen_mask;
         recent_second <= recent_first;
         recent_third  <= recent_second;
         write_valid   <= select_valid;
@@ -156,8 +154,7 @@ module egress
         if (decide) priority_mask <= ~(chosen_mask | (chosen_mask - 1'b1));
 
         if (reserve) begin
-          busy  <= 1'b1;
-          owner <= chosen_mask;
+          busy <= 1'b1;
         end else if (select_valid && ends_frame(select_word.kind)) begin
           busy <= 1'b0;
         end
@@ -180,21 +177,26 @@ module egress
       if (read_issue) read_data <= queue[read_pointer[QUEUE_BITS-1:0]];
     end
 
-    // a reservation leaves free_words a cycle after its grant, which is safe
-    // because the port then stays busy for at least two more cycles
+    // A reservation leaves free_words a cycle after its grant, which is safe
+    // because the port then stays busy for at least two more cycles. The
+    // chosen length is taken every cycle and reserving alone says whether it
+    // counts, so the reserve decision drives one flop.
     always_ff @(posedge clk) begin
+      reserved_words <= chosen_need;
+
       if (rst) begin
-        write_pointer  <= '0;
-        read_pointer   <= '0;
-        in_flight      <= 1'b0;
-        reserved_words <= '0;
-        free_words     <= (QUEUE_BITS+1)'(2**QUEUE_BITS);
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        in_flight     <= 1'b0;
+        reserving     <= 1'b0;
+        free_words    <= (QUEUE_BITS+1)'(2**QUEUE_BITS);
       end else begin
-        write_pointer  <= write_pointer + (QUEUE_BITS+1)'(write_valid);
-        read_pointer   <= read_pointer + (QUEUE_BITS+1)'(read_issue);
-        in_flight      <= read_issue;
-        reserved_words <= reserve ? chosen_need : '0;
-        free_words     <= free_words - (QUEUE_BITS+1)'(reserved_words) + (QUEUE_BITS+1)'(read_issue);
+        write_pointer <= write_pointer + (QUEUE_BITS+1)'(write_valid);
+        read_pointer  <= read_pointer + (QUEUE_BITS+1)'(read_issue);
+        in_flight     <= read_issue;
+        reserving     <= reserve;
+        free_words    <= free_words - (reserving ? (QUEUE_BITS+1)'(reserved_words) : '0)
+                         + (QUEUE_BITS+1)'(read_issue);
       end
     end
 
