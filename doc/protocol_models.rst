@@ -700,7 +700,7 @@ others were made by hand in a scratch copy of the RTL under ``build/`` and are n
      - ``stale`` loads 0 on ``flush``
    * - frames_reset_cuts_burst
      - ``tap_lane.sv``
-     - ``enter_clear`` no longer waits for ``readers_busy`` to fall
+     - ``enter_clear`` no longer waits for the readers' bursts to end
    * - frames_reset_before_unseen
      - ``tap_lane.sv``
      - ``DRAIN_CYCLES`` is 1

@@ -803,7 +803,8 @@ is replayed by the test named. The tests are in the table bank testbench
    * - A lane resets its buffer only after every accepted burst has ended and the
        arbiters' registered copy of its requests has fallen.
      - ``tap_lane``: ``enter_clear`` needs ``drain_count`` at ``DRAIN_CYCLES`` - 1
-       and ``readers_busy`` low, and ``grant_taken`` passes grants in the drain. The
+       and no reader in BURST. It is a flop, set a cycle ahead from each reader's
+       ``busy_next``. ``grant_taken`` passes grants in the drain. The
        egress sees requests through ``req_in`` and answers through the registered
        ``grant_lane``, which the lane registers again in ``grant_in``, so a grant comes
        at most two cycles after the request fell, within the four-cycle drain.

@@ -7,7 +7,8 @@ module lane_parser
   input  logic                 frame_start,
   input  logic                 release_valid,
   input  logic [10:0]          index,
-  input  logic [31:0]          data,
+  input  logic                 load,
+  input  logic [31:0]          load_data,
   input  logic [2:0]           bytes,
   input  logic                 last,
   input  logic                 probe,
@@ -47,28 +48,47 @@ module lane_parser
     return value == 16'h8100 || value == 16'h88A8 || value == 16'h9100;
   endfunction
 
+  // Held word and its ethertype compares. The compares are made as the
+  // word is loaded, and the low word indices are kept one-hot, so the field
+  // mask starts from flops.
+  logic [31:0] data;
+  logic        tpid_here;
+  logic        type_ipv4;
+  logic        type_ipv6;
+  logic [5:0]  at_index;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      data      <= load_data;
+      tpid_here <= is_tpid({load_data[7:0], load_data[15:8]});
+      type_ipv4 <= {load_data[7:0], load_data[15:8]} == 16'h0800;
+      type_ipv6 <= {load_data[7:0], load_data[15:8]} == 16'h86DD;
+    end
+
+    if (frame_start) at_index <= 6'd1;
+    else if (release_valid) at_index <= {at_index[4:0], 1'b0};
+  end
+
   // word role
   logic        word0;
   logic        low_words;
-  logic        tpid_here;
   logic        tag_word;
   logic        type_word;
-  logic [15:0] ethertype;
+  logic        ip_word;
   logic        now_ipv4;
   logic        now_ipv6;
   logic [2:0]  now_position;
   logic [1:0]  tags;
 
-  assign word0     = index == 11'd0;
-  assign low_words = index <= 11'd2;
-  assign ethertype = {data[7:0], data[15:8]};
-  assign tpid_here = is_tpid(ethertype);
-  assign tag_word  = (index == 11'd3 && tpid_here) || (index == 11'd4 && tag1 && tpid_here);
-  assign type_word = (index == 11'd3 && !tpid_here) || (index == 11'd4 && tag1 && !tpid_here)
-                  || (index == 11'd5 && tag2);
-  assign now_ipv4  = type_word ? ethertype == 16'h0800 : ipv4;
-  assign now_ipv6  = type_word ? ethertype == 16'h86DD : ipv6;
-  assign now_position = (type_word || word0) ? 3'd0 : position;
+  assign word0     = at_index[0];
+  assign low_words = |at_index[2:0];
+  assign tag_word  = (at_index[3] && tpid_here) || (at_index[4] && tag1 && tpid_here);
+  assign type_word = (at_index[3] && !tpid_here) || (at_index[4] && tag1 && !tpid_here)
+                  || (at_index[5] && tag2);
+  assign ip_word   = !type_word && !word0;
+  assign now_ipv4  = type_word ? type_ipv4 : ipv4;
+  assign now_ipv6  = type_word ? type_ipv6 : ipv6;
+  assign now_position = ip_word ? position : 3'd0;
   assign tags      = {1'b0, tag1} + {1'b0, tag2};
 
   // field mask
@@ -78,14 +98,14 @@ module lane_parser
   always_comb begin
     clear_bits = 32'd0;
     if (mask[MASK_MAC] && low_words) clear_bits = '1;
-    if (mask[MASK_TOS] && type_word && now_ipv4) clear_bits[31:24] = 8'hFF;
-    if (mask[MASK_TOS] && type_word && now_ipv6) begin
+    if (mask[MASK_TOS] && type_word && type_ipv4) clear_bits[31:24] = 8'hFF;
+    if (mask[MASK_TOS] && type_word && type_ipv6) begin
       clear_bits[19:16] = 4'hF;
       clear_bits[31:28] = 4'hF;
     end
-    if (mask[MASK_TTL] && now_position == 3'd2 && now_ipv4) clear_bits[23:16] = 8'hFF;
-    if (mask[MASK_TTL] && now_position == 3'd2 && now_ipv6) clear_bits[15:8] = 8'hFF;
-    if (mask[MASK_CSUM] && now_position == 3'd3 && now_ipv4) clear_bits[15:0] = 16'hFFFF;
+    if (mask[MASK_TTL] && ip_word && position == 3'd2 && ipv4) clear_bits[23:16] = 8'hFF;
+    if (mask[MASK_TTL] && ip_word && position == 3'd2 && ipv6) clear_bits[15:8] = 8'hFF;
+    if (mask[MASK_CSUM] && ip_word && position == 3'd3 && ipv4) clear_bits[15:0] = 16'hFFFF;
 
     // fcs bytes of the last word
     for (int i = 0; i < 4; i++) begin
@@ -110,7 +130,8 @@ module lane_parser
                                      || length_field[5:0] >= {header_words, 2'b00}));
 
   // padding skip and hashed length
-  logic [6:0]  short_bytes;
+  logic        end_below;
+  logic        end_here;
   logic        short_frame;
   logic        skip_padding;
   logic [8:0]  length_words;
@@ -118,9 +139,13 @@ module lane_parser
   logic [10:0] hashed_bytes;
   logic [31:0] alt_kept;
 
-  assign short_bytes  = {index[4:0], 2'b00} + 7'(bytes);
+  // ip_end_low < 4 x index + bytes, split so that the late bytes only meet
+  // the low two bits
+  assign end_below    = ip_end_low[6:2] < index[4:0];
+  assign end_here     = ip_end_low[6:2] == index[4:0];
   assign short_frame  = index[10:5] == 6'd0 && index[4:0] <= 5'd14 + {3'd0, tags};
-  assign skip_padding = ip_valid && ip_small && short_frame && ip_end_low < short_bytes;
+  assign skip_padding = ip_valid && ip_small && short_frame
+                     && (end_below || (end_here && (bytes[2] || ip_end_low[1:0] < bytes[1:0])));
   assign length_words = index[8:0] + 9'(bytes == 3'd4) - (mask[MASK_VLAN] ? {7'd0, tags} : 9'd0);
   assign short_hashed = ip_end_low - (mask[MASK_VLAN] ? {3'd0, tags, 2'b00} : 7'd0);
   assign hashed_bytes = skip_padding ? {4'd0, short_hashed} : {length_words, bytes[1:0]};
@@ -142,8 +167,8 @@ module lane_parser
         ipv6     <= 1'b0;
         ip_valid <= 1'b0;
       end
-      if (index == 11'd3) tag1 <= tpid_here;
-      if (index == 11'd4) tag2 <= tag1 && tpid_here;
+      if (at_index[3]) tag1 <= tpid_here;
+      if (at_index[4]) tag2 <= tag1 && tpid_here;
 
       if (type_word) begin
         ipv4         <= now_ipv4;

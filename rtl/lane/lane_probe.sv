@@ -122,10 +122,9 @@ module lane_probe
     end
   end
 
-  // results return in issue order
+  // results return in issue order, and oldest_seq is seq - outstanding
   logic [SEQ_BITS-1:0] oldest_seq;
 
-  assign oldest_seq = seq - outstanding;
   assign taken = result_in_valid && result_in.lane == LANE_BITS'(LANE) && outstanding != 4'd0
               && result_in.seq == oldest_seq;
 
@@ -136,6 +135,7 @@ module lane_probe
   always_ff @(posedge clk) begin
     if (rst) begin
       seq          <= '0;
+      oldest_seq   <= '0;
       outstanding  <= 4'd0;
       stale        <= 4'd0;
       stored_write <= 4'd0;
@@ -146,6 +146,7 @@ module lane_probe
         stored_write <= stored_write + 4'd1;
       end
       outstanding <= outstanding + 4'(accepted) - 4'(taken);
+      if (taken) oldest_seq <= oldest_seq + 1'b1;
 
       if (retire) begin
         // every probe still out belongs to frames the reset discards

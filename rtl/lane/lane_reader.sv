@@ -12,6 +12,7 @@ module lane_reader
   input  logic                entry_ready,
   input  logic                entry_owed,
   input  logic [LEN_BITS-1:0] entry_bytes,
+  input  logic [8:0]          entry_last,
   input  logic                result_here,
   input  logic                result_owed,
 
@@ -21,7 +22,7 @@ module lane_reader
 
   output logic                fetching,
   output logic                requesting,
-  output logic                busy,
+  output logic                busy_next,
   output logic [LEN_BITS-1:0] bytes,
   input  logic                grant,
   input  logic                accept,
@@ -44,6 +45,7 @@ module lane_reader
   logic        known;
   logic        owed;
   logic [7:0]  lines;
+  logic [7:0]  last_line;
   logic [8:0]  last_word;
   logic [7:0]  next_line;
   logic [8:0]  word_count;
@@ -59,7 +61,7 @@ module lane_reader
 
   assign fetching   = state == FETCH;
   assign requesting = state == REQUEST;
-  assign busy       = state == BURST;
+  assign busy_next  = (state == REQUEST && grant && accept) || (state == BURST && word_count != last_word);
 
   // Lines 0 and 1 are fetched before the request, so the first word can
   // leave in the cycle after the grant. Each later line is read in this
@@ -110,7 +112,7 @@ module lane_reader
       // frames lie back to back, so the next start follows from this length
       if (advance) begin
         entry      <= entry + 8'd1;
-        entry_line <= entry_line + {3'd0, lines};
+        entry_line <= entry_line + {3'd0, last_line} + 11'd1;
         state      <= SCAN;
       end
 
@@ -156,12 +158,15 @@ module lane_reader
       owed <= entry_owed;
     end
 
+    // The line count is needed first in FETCH, at least two cycles after
+    // the load, so it is taken from last_line a cycle later.
     if (state == SCAN) begin
       if (slot) begin
         bytes     <= entry_bytes;
-        lines     <= 8'((entry_bytes + 11'd7) >> 3);
-        last_word <= 9'((entry_bytes - 11'd1) >> 2);
+        last_word <= entry_last;
+        last_line <= entry_last[8:1];
       end
+      lines      <= last_line + 8'd1;
       next_line  <= 8'd0;
       captured   <= 2'd0;
       word_count <= 9'd0;

@@ -79,7 +79,7 @@ module tap_lane
   logic hold_request;
   logic enter_clear;
   logic leave_clear;
-  logic readers_busy;
+  logic [NUM_PORTS-1:0] reader_busy_next;
   logic walk_done;
   logic unlisted_left;
 
@@ -88,8 +88,15 @@ module tap_lane
   logic [2:0] drain_count;
 
   assign hold_request = soft_reset || !enable;
-  assign enter_clear  = control == DRAIN && drain_count == 3'(DRAIN_CYCLES - 1) && !readers_busy;
   assign leave_clear  = control == CLEAR && walk_done && !unlisted_left;
+
+  // enter_clear is a flop set a cycle ahead from the readers' next state,
+  // because it gates the intake and every frame count
+  always_ff @(posedge clk) begin
+    if (rst) enter_clear <= 1'b0;
+    else     enter_clear <= control == DRAIN && !enter_clear && drain_count >= 3'(DRAIN_CYCLES - 2)
+                            && reader_busy_next == '0;
+  end
 
   control_t control_next;
 
@@ -130,15 +137,21 @@ module tap_lane
   logic                slot;
   logic [6:0]          list_read;
   logic [LEN_BITS-1:0] list_bytes;
+  logic [8:0]          list_last;
   logic [1:0]          list_owed;
 
+  // the last word index is stored beside the length, so a reader loads both
+  // straight from the list
   (* ram_style = "distributed" *)
   logic [LEN_BITS-1:0] frame_bytes [FRAME_ENTRIES];
+  (* ram_style = "distributed" *)
+  logic [8:0]          frame_last [FRAME_ENTRIES];
   (* ram_style = "distributed" *)
   logic [1:0]          frame_owed [FRAME_ENTRIES];
 
   assign list_read  = control == CLEAR ? walker[6:0] : (slot ? reader_entry[1][6:0] : reader_entry[0][6:0]);
   assign list_bytes = frame_bytes[list_read];
+  assign list_last  = frame_last[list_read];
   assign list_owed  = frame_owed[list_read];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_distance
@@ -184,7 +197,6 @@ module tap_lane
   logic [MASK_BITS-1:0] frame_mask;
   logic [10:0]          word_index;
   logic [10:0]          word_count;
-  logic [31:0]          held_data;
   logic [4:0]           short_words;
   logic [10:0]          spare_words;
   logic [1:0]           spare_bytes;
@@ -298,10 +310,8 @@ module tap_lane
       short_words  <= 5'd1;
       spare_words  <= 11'(max_frame >> 2) - 11'd1;
       spare_bytes  <= max_frame[1:0];
-      held_data    <= in_word.data;
     end else if (take_mid) begin
       word_index <= word_count;
-      held_data  <= in_word.data;
       if (word_count != 11'h7FF) word_count <= word_count + 11'd1;
       if (short_words != 5'd16) short_words <= short_words + 5'd1;
       if (!spare_words[10]) spare_words <= spare_words - 11'd1;
@@ -348,8 +358,9 @@ module tap_lane
     .frame_start   (take_start),
     .release_valid (take_mid || take_end),
     .index         (word_index),
-    .data          (held_data),
-    .bytes         (take_end ? end_bytes(in_word.kind) : 3'd4),
+    .load          (take_start || take_mid),
+    .load_data     (in_word.data),
+    .bytes         (is_end(in_word.kind) ? end_bytes(in_word.kind) : 3'd4),
     .last          (take_end),
     .probe         (will_probe),
     .stored        (frame_stored),
@@ -433,7 +444,10 @@ module tap_lane
   end
 
   always_ff @(posedge clk) begin
-    if (commit) frame_bytes[list_write[6:0]] <= end_bytes_total;
+    if (commit) begin
+      frame_bytes[list_write[6:0]] <= end_bytes_total;
+      frame_last[list_write[6:0]]  <= word_count[8:0];
+    end
     if (matched && matched_stored) begin
       frame_owed[list_result[6:0]] <= matched_hit ? 2'b00 : egress_map;
     end
@@ -477,14 +491,11 @@ module tap_lane
   // readers
   logic [NUM_PORTS-1:0] reader_fetching;
   logic [NUM_PORTS-1:0] reader_requesting;
-  logic [NUM_PORTS-1:0] reader_busy;
   logic [9:0]           reader_read_line [NUM_PORTS];
   logic [LEN_BITS-1:0]  reader_bytes [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_taken;
   logic [NUM_PORTS-1:0] grant_in;
   logic [NUM_PORTS-1:0] accept_in;
-
-  assign readers_busy = |reader_busy;
 
   // grant and accept registered on arrival from the egress
   always_ff @(posedge clk) begin
@@ -517,6 +528,7 @@ module tap_lane
       .entry_ready (reader_entry[p] != list_result),
       .entry_owed  (list_owed[p]),
       .entry_bytes (list_bytes),
+      .entry_last  (list_last),
       .result_here (matched && matched_stored && reader_entry[p] == list_result),
       .result_owed (!matched_hit && egress_map[p]),
       .slot        (slot == 1'(p)),
@@ -524,7 +536,7 @@ module tap_lane
       .read_data   (buffer_read_data),
       .fetching    (reader_fetching[p]),
       .requesting  (reader_requesting[p]),
-      .busy        (reader_busy[p]),
+      .busy_next   (reader_busy_next[p]),
       .bytes       (reader_bytes[p]),
       .grant       (grant_taken[p]),
       .accept      (accept_in[p]),
