@@ -146,6 +146,60 @@ qspi_sck worst path runs 4.72 ns from rising to falling edge, in a half period o
 arithmetic) and **tap_rx_port clk_core** (5.55 ns, the FIFO read pointer) meet their target
 on every seed.
 
+## After the fix: lane and egress
+
+The lane and egress were run again with `flow/ooc/run lane egress` and seeds 1, 2 and 3,
+first on commit 5990d45, which has the registered grant and accept, the three-cycle grant
+skip and the loss counters, and then on the fixes of commits 556a0b9 (egress) and a6d0028
+(lane). The 3936b53 column is the table above.
+
+| Unit | Seed | 3936b53 (MHz) | 5990d45 (MHz) | After the fix (MHz) |
+|---|---|---|---|---|
+| tap_lane | 1 | 122.34 | 115.04 | 135.45 |
+| tap_lane | 2 | 114.81 | 111.78 | 130.17 |
+| tap_lane | 3 | 113.34 | 107.84 | 133.33 |
+| egress | 1 | 119.80 | 114.85 | 130.04 |
+| egress | 2 | 123.29 | 121.68 | 128.09 |
+| egress | 3 | 126.63 | 115.34 | 128.32 |
+
+On 5990d45 the lane's worst path (seeds 1 and 3) ran from a reader's `busy` through
+`enter_clear`, the intake's skip and take terms and the parser's padding compare into
+`close_length`, 9.27 ns, 8 LUT levels and 4 carry steps. Seed 2 ran 11 levels from the held
+word through the TPID and ethertype compares and the field mask into `masked`. The
+egress still failed in its arbiter, 8.71 ns and 9 levels from `grant_lane` to
+`reserved_words` and `accept_lane`.
+
+    from unit.g_reader[0].reader.busy_TRELLIS_FF_Q
+    to   unit.parser.close_length_TRELLIS_FF_Q_1
+    9.27 ns: 3.15 ns cells, 6.12 ns routing (66 %), 0.00 ns skew, 8 logic levels, 4 carry steps
+
+The lane fixes are these. A committed frame stores its last word index (9 bits) beside
+its length, so a reader loads `last_word` and `last_line` from the list without arithmetic
+and forms the line count a cycle later, before FETCH needs it. `enter_clear` is a flop, set a
+cycle ahead from each reader's `busy_next`, and so is asserted in the same cycle as before.
+The parser holds the word itself and makes its ethertype compares as the word is loaded.
+It keeps the word indices 0 to 5 one-hot and splits the padding compare so that the end byte
+count meets only two bits. `lane_probe` counts `oldest_seq` instead of subtracting. In the
+egress the round robin isolates the lowest requesting lane of both pointer copies with one
+borrow chain. The chosen length is registered every cycle with a one-bit `reserving` flag,
+and accept is formed per lane. No cycle count changes, so `DRAIN_CYCLES`, the bank pipeline
+rules and the latency budget stand as written.
+
+After the fix the lane's worst paths are the frame list reads, from a reader's entry
+through the `list_read` mux and the distributed RAM into `owed` (seed 1, 7.38 ns) or
+`port_reset_drop` (seed 3, 7.50 ns), and on seed 2 the `req_bytes` output, 7.68 ns and 7
+levels to its port register. Each egress seed's worst path now starts at a queue EBR, whose
+output alone takes about 4 ns, and passes the two-row read mux into the output buffer.
+
+    from unit.ports[0].queue.0.2
+    to   unit.ports[0].out_word[1]_TRELLIS_FF_Q_23
+    7.81 ns: 4.80 ns cells, 3.00 ns routing (38 %), 0.00 ns skew, 3 logic levels, 0 carry steps
+
+The egress keeps 2.5 % margin on seed 2. More would take the EBR output register, a cycle
+more in the queue read, which was not done. The lane uses 2,909 LUTs and 1,328 FFs (2,734
+and 1,314 on 5990d45) and the egress 1,983 and 1,462 (1,984 and 1,460). The other units
+were not run again on these commits.
+
 ## Ports
 
 The summary also counts the LUT levels between each port register and the unit's own
