@@ -9,7 +9,11 @@ DR-12). A second review, of the design as fixed after the first, found four more
 (SR-1 to SR-4). The changes that the second review brought about (per-port egress, the
 padding rule, the synchronous receive reset and the write status byte) were reviewed
 once more by one reviewer who had no part in them and read only the requirements and
-the changed architecture, which gave CR-1 to CR-8. Each row gives the failing case, its severity, the fix in the design as
+the changed architecture, which gave CR-1 to CR-8. Two later changes, the credit link
+between the lanes and the table with its registered scheduler, and the counting of every
+loss by cause, were reviewed by one reviewer who had no part in them, working from the
+requirements, the specification and the RTL, which gave RV-1. The directed tests written
+from the protocol models' counterexamples found one more fault, MC-1. Each row gives the failing case, its severity, the fix in the design as
 it now stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
@@ -201,9 +205,19 @@ it now stands and the test or run that covers it. A fix or test not yet built is
      - A mirrored frame sent on one port and still owed to the other was counted as forwarded and, at a lane reset, again as a reset drop.
      - low
      - A lane reset counts a frame without its result as CNT_RESET_DROP on the lane, and a forwarded frame as CNT_LANE_RESET on each port in its map that had not taken or refused it, so each frame has one lane fate and one fate per port it was offered to. The per-lane and per-port accounting identities of the specification's Counters section state this.
-     - Lane testbench lane reset (two forwarded frames owed to port 0 count on that port, the frame without a result counts CNT_RESET_DROP), passing. Top-level lane_reset passes with CNT_LANE_RESET bounded. A top-level check of both identities at the end of every test is to be written.
+     - Lane testbench lane reset (two forwarded frames owed to port 0 count on that port, the frame without a result counts CNT_RESET_DROP), passing. Top-level lane_reset_owed (CNT_LANE_RESET equals the forwarded frames not sent, per port) and the accounting check at the end of every top-level test, both passing.
    * - CR-8
      - After a clock loss, the lane skipped words until the next START, so an error word written by the MAC after the clock returned was never counted, while stale words of the interrupted frame could still arrive.
      - low
      - The receive MAC writes a WT_MARK ahead of every frame and ends a frame cut by a hold with ERR_CUT. After a loss the lane skips only the rest of the cut frame, up to its end or error word or the next mark, so every later frame, an error frame included, counts by its cause. The receive port no longer drops words while clk_ok is low.
-     - Receive MAC testbench clock stop at eight offsets from 0 to 1,000 bytes (the cut frame counts exactly one CNT_PARTIAL and the frames around it are received), and top-level clock_stop, both passing. A directed test of an error frame as the first frame after the clock's return is to be written.
+     - Receive MAC testbench clock stop at eight offsets from 0 to 1,000 bytes (the cut frame counts exactly one CNT_PARTIAL and the frames around it are received), and top-level clock_stop, both passing. Top-level error_after_return (six kinds of error frame as the first frame after the clock's return, and error frames stepped by 4 ns from clk_ok rising), passing.
+   * - RV-1
+     - A frame whose RX_DV rose on exactly the rxc edge where the MAC hold ended was written neither as a held mark nor as a frame, because the MAC then waited for RX_CTL low. It was counted nowhere, so the lane identity came out one short, in about one release in 84 under minimum-size frames (lane enable, end of a lane reset, clock return, end of a core reset).
+     - high
+     - In RX_WAIT_IDLE the MAC writes a held mark for a frame that starts on the release edge, so it counts CNT_HELD_DROP.
+     - Top-level held_drop and error_after_return (32 and 24 frame starts stepped by 4 ns across the end of the hold, each counted exactly once), both passing.
+   * - MC-1
+     - The lane loaded its count of stale results at the end of the drain, not when lane_hold rose, so a result that returned during the drain was taken as live: a hit counted CNT_DUPLICATE instead of CNT_RESET_DROP, and a miss counted CNT_FORWARDED and a drop for one frame.
+     - medium
+     - lane_probe loads the stale count on retire, in the cycle the lane leaves RUN.
+     - Lane testbench stale result, the counterexample of the frame-message model without the stale-drop rule, passing.

@@ -191,6 +191,14 @@ The model checks the following.
 - A sweep op waits no longer than the preemption limit, because its wait counter cannot
   hold more, and a probe refused for a sweep op is never refused again in the next
   cycle.
+
+The scheduler in the design differs from the model's here. An overdue sweep op blocks
+its bank's lanes for one grant cycle, and up to two probes for that bank that were
+granted before still reach the bank first, so the op is issued at most three cycles
+after it became overdue. The bank sees one op per cycle in either case, and the model
+allows any order of probes, sweep ops and idle cycles at the bank, so its checks of
+the bank still apply. The three-cycle bound is kept by an assertion in table_sched and
+tested by table_preempt, not by the model.
 - Every state has a next edge (Rumur's deadlock check).
 
 Values that no later compare can select are undefined in the model (EBR data under a
