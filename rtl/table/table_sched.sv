@@ -75,12 +75,22 @@ module table_sched
   // a granted head leaves its queue a cycle later, so it is no candidate
   assign candidates = open ? head_valid & ~granted & ~blocked : '0;
 
-  // round robin, lowest candidate above the last grant, else the lowest
+  // Round robin, lowest candidate above the last grant, else the lowest.
+  // The mask comes from the registered grant, so the choice never feeds it
+  // in the same cycle.
+  logic [NUM_TAPS-1:0] above_granted;
+  logic [NUM_TAPS-1:0] above_last;
   logic [NUM_TAPS-1:0] priority_mask;
   logic [NUM_TAPS-1:0] upper;
   logic [NUM_TAPS-1:0] chosen;
 
-  assign upper = candidates & priority_mask;
+  always_comb begin
+    above_granted = '0;
+    for (int lane = 1; lane < NUM_TAPS; lane++) above_granted[lane] = above_granted[lane-1] | granted[lane-1];
+  end
+
+  assign priority_mask = granted != '0 ? above_granted : above_last;
+  assign upper         = candidates & priority_mask;
 
   always_comb begin
     logic [NUM_TAPS-1:0] below_upper;
@@ -96,10 +106,10 @@ module table_sched
 
   always_ff @(posedge clk) begin
     granted <= chosen;
-    if (chosen != '0) priority_mask <= ~(chosen | (chosen - 1'b1));
+    if (granted != '0) above_last <= above_granted;
     if (rst) begin
-      granted       <= '0;
-      priority_mask <= '1;
+      granted    <= '0;
+      above_last <= '1;
     end
   end
 
@@ -192,6 +202,17 @@ module table_sched
 
 `ifndef SYNTHESIS
   int overdue_cycles [NUM_BANKS];
+  int passed_over [NUM_TAPS];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      if (rst || chosen[lane]) passed_over[lane] <= 0;
+      else if (candidates[lane]) passed_over[lane] <= passed_over[lane] + 1;
+      if (!rst)
+        assert (passed_over[lane] <= NUM_TAPS - 1)
+          else $error("lane %0d passed over %0d times", lane, passed_over[lane]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
