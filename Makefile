@@ -32,7 +32,9 @@ pins:
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/rxc_off_clock_pin.csv
 	python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --check --plan tests/cases/pinplan/tap_split_banks.csv
 
-selftest: $(BUILD)/floorplan/mini.json
+selftest: $(BUILD)/floorplan/mini.json $(BUILD)/globals/clocks0.json $(BUILD)/globals/clocks1.json
+	$(NEXTPNR) $(DEVICE) --json $(BUILD)/globals/clocks0.json --placer heap --no-route --pre-place flow/globals.py --log $(BUILD)/globals/fit.log > /dev/null
+	python3 scripts/check_fails.py globals -- $(NEXTPNR) $(DEVICE) --json $(BUILD)/globals/clocks1.json --placer heap --no-route --pre-place flow/globals.py --log $(BUILD)/globals/over.log
 	python3 scripts/timing_report.py tests/cases/timing/met tests/cases/timing/met_other --committed 2
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met_other --committed 1
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
@@ -47,6 +49,10 @@ selftest: $(BUILD)/floorplan/mini.json
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/truncated --seeds 3 --units rx_port
 	python3 scripts/floorplan.py check tests/cases/floorplan/good.csv $(BUILD)/floorplan/mini.json
 	for table in unmatched two_rows overfull chain_split overlap; do python3 scripts/check_fails.py floorplan -- python3 scripts/floorplan.py check tests/cases/floorplan/$$table.csv $(BUILD)/floorplan/mini.json; done
+
+$(BUILD)/globals/clocks%.json: tests/cases/globals/clocks.sv
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "read_slang $< --top clocks -G TAP_BLOCK_RAM=$*; synth_ecp5 -top clocks -nowidelut -json $@"
 
 $(BUILD)/floorplan/mini.json: tests/cases/floorplan/mini_top.sv
 	mkdir -p $(@D)

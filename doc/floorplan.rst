@@ -3,9 +3,9 @@ Floorplan
 
 The LFE5U-85F has its block RAMs in rows across the die, and the I/O banks that carry
 the taps sit on the left (banks 7 and 6) and right (banks 2 and 3) edges. The design
-needs 125 of the 208 block RAMs: 64 for the table, 32 for the lane buffers, 16 for the
-tool queues, 8 and 2 for the receive and transmit crossing FIFOs, and 3 for the
-statistics.
+needs 117 of the 208 block RAMs: 64 for the table, 32 for the lane buffers, 16 for the
+tool queues, 2 for the transmit crossing FIFOs and 3 for the statistics. The receive
+crossing FIFOs are in distributed RAM (jolof-dedup specification, Clocks).
 
 Plan
 ----

@@ -31,9 +31,9 @@ for a counted cause that cannot occur at the rated load.
    * - ``tap_rx_port``
      - 8
      - ``rx_clk[i]``, ``clk_core``
-     - 1 each
-     - DELAYG and IDDRX1F on RXD and RX_CTL, receive MAC, packer, 512 x 36 crossing FIFO,
-       clock-rate monitor, reset synchronizers
+     - 0
+     - DELAYG and IDDRX1F on RXD and RX_CTL, receive MAC, packer, 16 x 35 crossing FIFO
+       in distributed RAM, clock-rate monitor, reset synchronizers
    * - ``tap_lane``
      - 8
      - ``clk_core``
@@ -73,7 +73,7 @@ for a counted cause that cannot occur at the rated load.
      - 0
      - pins, I/O buffers for QSPI and MDIO, instances
 
-The image uses 126 of the 208 EBRs. The requirements estimate 50,500 LUTs with 5,200 for
+The image uses 117 of the 208 EBRs. The requirements estimate 50,500 LUTs with 5,200 for
 the table, but the eight banks need about 10,000 (1,250 each for the forwarding muxes,
 way replacement, tag compares, age tests and oldest-way choice), so the image is about
 55,000 of 83,640 LUTs (66 %). The byte-range blanking to be added later grows the lanes'
@@ -81,9 +81,9 @@ way replacement, tag compares, age tests and oldest-way choice), so the image is
 
 The EBRs of the 85F lie in rows R22, R46, R70 and R82. Two table banks take the middle of
 each row, with each bank's compare loop in the slices beside its eight EBRs. Lane buffers
-and receive FIFOs take the row ends nearest their pins, and the queues and statistics take
-what remains near the middle. Register stages sit on the lane-to-scheduler and
-scheduler-to-bank paths where placement needs them.
+take the row ends nearest their pins, and the queues and statistics take what remains
+near the middle. The buses that cross the die (probe, result, grant) are registered at
+both ends.
 
 Frame path
 ----------
@@ -225,7 +225,8 @@ Crossing FIFO word
 ~~~~~~~~~~~~~~~~~~
 
 The word (``fifo_word_t``) is ``{kind[2:0], data[31:0]}``, 35 bits, so a 512-deep FIFO
-fits one DP16KD in 512 x 36 mode. Frame byte 0, the first byte after the SFD, is
+fits one DP16KD in 512 x 36 mode, as the transmit FIFO does. The receive FIFO is 16 words
+of distributed RAM. Frame byte 0, the first byte after the SFD, is
 ``data[7:0]``, byte 1 is ``data[15:8]``, and so on. The same word is used in the
 crossing FIFOs, the lane bursts, the tool queues and the transmit FIFOs.
 
@@ -1072,6 +1073,16 @@ CLKOS_DIV 8 gives 750 / 8 = 93.75 MHz. The eight receive clocks, ``clk_tx``,
 ``clk_core`` and ``qspi_sck`` use 11 of the 16 primary clocks. The tool ports' RXC are
 sampled as data and use none.
 
+In nextpnr-ecp5 a clock that drives any load other than a slice or I/O clock pin (a
+DP16KD clock counts as such) can only take primary clocks 0 to 7, and the global router
+gives each DCCA in turn the lowest free network. ``clk_core`` and ``clk_tx`` drive block
+RAMs and have the most loads, so they came last and were routed in the fabric. Two rules
+keep every clock on a primary clock. The receive crossing FIFOs sit in distributed RAM,
+so each ``rx_clk`` drives only slices and IOLOGIC, and flow/globals.py, run before
+placement, hands the DCCAs that come first in the router's order to the clocks with
+other loads. It replays the router's assignment and stops the run if any clock would go
+without a network.
+
 nextpnr does not constrain a path between two clocks of different frequency, even two
 from one PLL, so every crossing is asynchronous by construction. The routed delay of
 every crossing path is read from the nextpnr report and must stay under one period of
@@ -1086,7 +1097,8 @@ pointer bits and between bundled data bits under one period.
    * - Crossing
      - Method
    * - ``rx_clk[i]`` to core, frame words
-     - gray-pointer FIFO in one DP16KD, each pointer through a two-flop synchronizer
+     - gray-pointer FIFO of 16 words in distributed RAM, each pointer through a two-flop
+       synchronizer
    * - ``rx_clk[i]`` to core, clock rate
      - toggle flipping every 4 ``rx_clk`` cycles, two-flop synchronizer, flips counted
        in fixed windows

@@ -324,9 +324,13 @@ module tap_rx_port
   logic [WORD_BITS-1:0] core_data;
   logic                 read_valid;
 
+  // Sixteen words in distributed ram, not a block ram. The lane reads every
+  // cycle, so the fifo only bridges the clocks, and rxc then clocks slices
+  // and I/O cells alone, which the global clock router needs to fit eleven
+  // clocks (flow/globals.py).
   crossing_fifo #(
     .WIDTH     (WORD_BITS),
-    .ADDR_BITS (9)
+    .ADDR_BITS (4)
   ) fifo (
     .wr_clk   (rxc),
     .wr_reset (rx_fifo_reset),
@@ -340,7 +344,7 @@ module tap_rx_port
     .rd_data  (core_data)
   );
 
-  // The word comes straight from the block ram's read register. Words are
+  // The word comes straight from the fifo's read register. Words are
   // passed on while clk_ok is low as well: the lane skips the stale tail that
   // a returning clock writes, and needs every mark and error word.
   always_ff @(posedge clk_core) begin
