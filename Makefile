@@ -25,7 +25,7 @@ PREPLACE ?=
 all: ci
 
 # checks run by continuous integration
-ci: pins selftest lint model-test unit top-sim fourstate synth pack mutate
+ci: pins selftest lint model-test unit top-sim fourstate formal synth pack mutate
 
 pins:
 	python3 scripts/pinplan.py --check
