@@ -145,10 +145,19 @@ module table_bank
   assign port_near_three = op_valid && compare_op.valid && op_bucket == compare_op.bucket;
 
   // input register, edge 0
+  // the op's fields load with its valid flag only, so no two banks hold
+  // registers that synthesis could merge
   always_ff @(posedge clk) begin
-    input_op         <= '{valid: op_valid, sweep: op_sweep, clear: op_clear, bucket: op_bucket,
-                          tag: op_tag, user: op_user, now: now};
-    input_window     <= window;
+    input_op.valid <= op_valid;
+    if (op_valid) begin
+      input_op.sweep  <= op_sweep;
+      input_op.clear  <= op_clear;
+      input_op.bucket <= op_bucket;
+      input_op.tag    <= op_tag;
+      input_op.user   <= op_user;
+      input_op.now    <= now;
+      input_window    <= window;
+    end
     input_near_one   <= port_near_one;
     input_near_two   <= port_near_two;
     input_near_three <= port_near_three && !port_near_two;

@@ -18,12 +18,15 @@ module table_pipe #(
     logic             valid [STAGES];
     logic [WIDTH-1:0] data  [STAGES];
 
+    // Data moves only with its valid flag. The eight banks' pipes then load
+    // on different enables, which keeps synthesis from merging their
+    // identical copies of the tag into one register that feeds every bank.
     always_ff @(posedge clk) begin
       valid[0] <= in_valid;
-      data[0]  <= in_data;
+      if (in_valid) data[0] <= in_data;
       for (int stage = 1; stage < STAGES; stage++) begin
         valid[stage] <= valid[stage-1];
-        data[stage]  <= data[stage-1];
+        if (valid[stage-1]) data[stage] <= data[stage-1];
       end
       if (rst) valid <= '{default: 1'b0};
     end
