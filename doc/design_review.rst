@@ -13,7 +13,12 @@ the changed architecture, which gave CR-1 to CR-8. Two later changes, the credit
 between the lanes and the table with its registered scheduler, and the counting of every
 loss by cause, were reviewed by one reviewer who had no part in them, working from the
 requirements, the specification and the RTL, which gave RV-1. The directed tests written
-from the protocol models' counterexamples found one more fault, MC-1. Each row gives the failing case, its severity, the fix in the design as
+from the protocol models' counterexamples found one more fault, MC-1. A later change to
+the bank pipeline, which loads an op's fields into the out stages and the bank input
+register only with its valid flag (562a16a), was reviewed by one reviewer who had no part
+in it, by cases worked through the RTL and a differential simulation against the RTL
+before it (300,000 bank ops and 7,000,000 table cycles with idle fields randomized, no
+mismatch, and a planted read of an idle field caught). It found no fault. Each row gives the failing case, its severity, the fix in the design as
 it now stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
