@@ -13,19 +13,19 @@ timing fixes.
 
 ## Result
 
-The committed seed meets every clock with no hold violation: clk_core reaches 95.04 MHz
-against 93.75 MHz, every receive clock 142 to 176 MHz and clk_tx 161.94 MHz. Seed 23 had
+The committed seed and seed 11 meet every clock with no hold violation: clk_core reaches
+95.04 and 94.63 MHz against 93.75 MHz. Seed 37 misses clk_core at 92.76 MHz. Seed 23 had
 not finished routing after 124 minutes (141,973 arcs left, each batch of 1,000 taking 25
-to 115 s) and was stopped. SEED11 and SEED37 are given below as they ended.
+to 115 s) and was stopped, so this run reports three seeds of four.
 
 | Clock | Target (MHz) | First run, seed 23 (7f7988c) | Seed 1 | Seed 11 | Seed 37 |
 |---|---|---|---|---|---|
-| clk_core | 93.75 | 55.96 | 95.04 | CORE11 | 92.76 |
-| clk_tx | 125 | 133.89 | 161.94 | TX11 | 153.66 |
-| qspi_sck | 25 | 100.26 | 109.60 | QSPI11 | 109.94 |
-| tap_rxc[0] to [7], lowest | 125 | 105.99 | 142.41 (tap 4) | RX11 | 143.78 (tap 4) |
-| Hold violations | | 0 | 0 | HOLD11 | 0 |
-| Placement, routing (min) | | 7.8, 64.2 | 10.4, 89.4 | TIME11 | 11.8, 106.5 |
+| clk_core | 93.75 | 55.96 | 95.04 | 94.63 | 92.76 |
+| clk_tx | 125 | 133.89 | 161.94 | 164.53 | 153.66 |
+| qspi_sck | 25 | 100.26 | 109.60 | 116.71 | 109.94 |
+| tap_rxc[0] to [7], lowest | 125 | 105.99 | 142.41 (tap 4) | 133.73 (tap 4) | 143.78 (tap 4) |
+| Hold violations | | 0 | 0 | 0 | 0 |
+| Placement, routing (min) | | 7.8, 64.2 | 10.4, 89.4 | 11.7, 125.4 | 11.8, 106.5 |
 
 The 21 crossings run from 0.95 to 3.16 ns on seed 1 (clk_core into tap_rxc[1]), each
 inside one period of its destination clock. Utilization: 45,313 TRELLIS_COMB, 34,500
@@ -44,6 +44,11 @@ off this path.
     logic      0.18   7.89 table_unit.u_sched.chosen_LUT4_Z_2.F
     logic      0.29   9.45 table_unit.u_sched.priority_mask_..._CCU2C_S1$CCU2_COMB1.F
     setup      0.00  10.52 table_unit.u_sched.priority_mask_TRELLIS_FF_Q_4.CE
+
+Seed 37's worst path, 10.78 ns, stays inside tap 2's lane: the clock-loss flag, the
+intake's open-frame logic and the parser's IP-length carry chains into the reset of
+`close_length`, with one 3.04 ns route inside the lane. The lane's parser and intake were
+restructured after this run (a6d0028).
 
 ## Global clocks and router time
 
