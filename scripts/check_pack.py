@@ -13,8 +13,8 @@ EXACT = {
     "IOLOGIC": 52,
     "DCCA": 11,
 }
-# block RAMs: 8 receive and 2 transmit FIFOs, 32 lane, 64 table, 16 queue, control
-MINIMUM = {"DP16KD": 120}
+# block RAMs: 2 transmit FIFOs, 32 lane, 64 table and 16 queue, control beside them
+MINIMUM = {"DP16KD": 114}
 ZERO = ["MULT18X18D", "ALU54B"]
 
 

@@ -630,6 +630,7 @@
 
     send_wait(1, make_frame(IPV4, 0, 1518), send_long);
     send_wait(1, make_frame(IPV6, 0, 64), send_short);
+`ifndef PINS_ONLY
     while (!(dut.tools[0].tx.outstanding == 9'd2
              && dut.egress_unit.ports[0].write_pointer == dut.egress_unit.ports[0].read_pointer
              && dut.egress_unit.ports[0].out_count == 3'd0)) begin
@@ -639,6 +640,7 @@
     if (!monitor_frame[0] || dut.tools[0].tx.outstanding != 9'd2)
       fail($sformatf("the short frame was not whole in the transmit FIFO behind the long one (%0d frames in it, long frame on the wire %0d)",
                      dut.tools[0].tx.outstanding, monitor_frame[0]));
+`endif
     note($sformatf("transmit reset with %0d bytes of the long frame sent", monitor_bytes[0]));
 
     tb_port_disturb(0, 1, now_ps());
@@ -1239,6 +1241,7 @@
   int  owed [8][2];
   int  owed_at_hold [8][2];
 
+`ifndef PINS_ONLY
   for (genvar lane = 0; lane < 8; lane++) begin : hold_watch
     bit hold_last;
     bit good_last;
@@ -1260,6 +1263,7 @@
       end
     end
   end
+`endif
 
   // hold a lane by a lane soft reset or by LANE_ENABLE, and release it
   task automatic lane_hold_write(int tap, bit by_enable, bit hold);
@@ -1603,7 +1607,9 @@
       started = tap_sends[tap].size();
       clock_gap(tap, trial % 4 == 1);
       sent_before = tap_sends[tap].size();
+`ifndef PINS_ONLY
       while (!dut.tap_clk_ok[tap]) #(1 * NS);
+`endif
       #(real'(trial) * 4.0 * NS);
       send_error_frame(tap, kind, UNCERTAIN);
       while (tap_sends[tap].size() == sent_before) #(20 * NS);
