@@ -311,3 +311,27 @@ so the capture registers are left to the placer.
 
 The hold violations above are unresolved, and the full-size run, where the MAC should sit
 near its pins, was not repeated. The crossing paths between clocks were not checked.
+
+## The table after the scheduler and bank changes
+
+`flow/ooc/run table` with seeds 1 and 2 on three later commits, the same flow as above.
+The scheduler's credit link and registered grant (6d68489, run at 5990d45) moved the
+table from 71.5 to 78.2 MHz to 113.24 and 118.32 MHz. Its worst path then ran from an
+edge queue's head flag through the round-robin choice into the enable of the priority
+mask, 8.83 ns in 10 levels.
+
+| Commit | Change | Seed 1 (MHz) | Seed 2 (MHz) | Worst path, slowest seed |
+|---|---|---|---|---|
+| 5990d45 | credit link, registered grant | 113.24 | 118.32 | edge queue head to the priority mask's enable, 10 levels |
+| ec9c938 | mask from the registered grant | 129.50 | 122.20 | bank 7's input register into bank 0's hold compare, 8.18 ns |
+| 562a16a | op fields load with their valid flag | 123.30 | 101.70 | bank 0's take and insert carry chains, 9.83 ns, 68 % routing |
+
+At ec9c938 synthesis had merged the eight banks' identical copies of the tag, user and
+time registers into one chain, so one bank's register fed every bank's compare (a
+2.15 ns route). 562a16a keeps a copy per bank (20,855 flip-flops against 18,356). The
+scheduler no longer appears among the worst paths, but the table still misses 125 MHz.
+On 562a16a's slower seed the worst path is bank 0's own compare loop, from `from_result`
+through the take and insert carry chains into `resolve_result`, with 2.88 and 2.69 ns
+routes: the bank's slices spread out. A third run with region constraints per bank
+would bound that spread, but nextpnr-ecp5 0.11.1 does not finish placing with regions
+(doc/floorplan.rst). Both seeds meet the 93.75 MHz core clock itself.
