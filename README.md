@@ -26,14 +26,20 @@ The test command is
     bash .ci/run
 
 which installs the Debian packages it uses, checks that the FPGA tools of the machine
-image are present and runs `make ci`. That target checks the pin plan, lints the RTL,
-runs the reference model's unit tests, the unit testbenches and the short top-level
-testbench, synthesizes the whole design, packs it for the device and runs the planted
-faults. Other targets:
+image are present and runs `make ci`. That target checks the pin plan and the checkers'
+own rejection of bad inputs, lints the RTL, runs the reference model's unit tests, the
+unit testbenches, the short top-level testbench, the four-state run and the proof of the
+request-bus bound, synthesizes the whole design, packs it for the device and runs the
+planted faults. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make full` | full-size synthesis, place and route on the committed seed and three others, timing summary, bitstream |
+| `make full` | full-size synthesis, place and route on the committed seed and three others, the netlist tests, bitstream, timing summary |
+| `make release` | `make ci` and `make full`, from a clean checkout |
+| `make ooc` | every unit placed and routed out of context a third above its clock |
+| `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
+| `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
+| `make formal` | sby proof of the lane's request-bus wait bound |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make -C model missrate` | the miss-rate runs of the reference model |
 
@@ -46,26 +52,28 @@ are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 9 of 9 stages in about 10 min, with place-and-route runs beside it | 8e408fb |
-| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | acd3675 |
-| Unit testbenches | met | lane 9,335, MAC 214, egress 96, control 3,501, table 13 tests, 0 failed | acd3675 |
-| Top-level short set against the model | met | 20 of 20 pass | 36123b7 |
-| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | acd3675 |
+| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 12 min, with place-and-route runs beside it | 8a56d68 |
+| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 8a56d68 |
+| Unit testbenches | met | lane 11,785, MAC 230, egress 99, control 3,505 checks, table 16 tests, 0 failed | 8a56d68 |
+| Top-level short set against the model | met | 27 of 27 pass | 562a16a |
+| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests and in line_rate_long, full_load and retire | 562a16a, afea1d9 |
+| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 8a56d68 |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
-| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | 3 ms full-load run: 35,712 frames in, all probed, 0 lost, runs/full-load-sim.md | e88d9db |
-| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 410.8 ns at full load; equal start on both ports in latency_mirror | e88d9db |
-| Signature loop out of context, a third above 93.75 MHz | met | 187.6 to 195.5 MHz against 125 MHz, runs/ooc-lane.md | d639cb9 |
-| Table bank loop out of context, a third above 93.75 MHz | met with router1 | 147.5 to 148.7 MHz against 125 MHz; router2 misses (101.5 to 119.3), runs/ooc-table.md | 34a3a93 |
-| Every clock met at full size, hold too, committed seed and one of three others | open | seeds 23 and 11: clk_core 55.96 and 56.08 of 93.75 MHz, three or four receive clocks at 98 to 119 of 125 MHz, clk_tx and the rest met, no hold violation; seeds 1 (committed) and 37 did not finish routing (runs/full-7f7988c.md) | 7f7988c |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 7f7988c |
-| Every clock crossing bounded in the routed delays | met on seeds 23 and 11 | 21 crossing pairs, worst 3.51 ns against an 8 ns destination period | 7f7988c |
-| Utilization at full size | recorded | 44,108 of 83,640 LUT slices, 32,371 flip-flops, 125 of 208 block RAMs, 11 global clocks, no multipliers | 7f7988c |
-| Testbench line coverage at least 90 % | met | 94.5 % of 1,356 rtl/ lines over the short and full sets (`tb/top/run --coverage`) | e88d9db |
-| Smoke test on the synthesized netlist | open | not built at full size (known issue 12) | |
-| Four-state run after reset (Icarus) | open | not built (known issue 12) | |
-| Bitstream packs | met on seed 23 | ecppack packed the routed configuration; 40 receive inputs at 39 delay taps read back | 7f7988c |
-| Murphi models (`make model`) | met | 13 of 13 checks in 8 min: both models pass, and each of 8 one-rule variants gives its counterexample (doc/protocol_models.rst) | f3e89a8 |
-
+| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | afea1d9 |
+| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 467.5 ns at full load, 463 to 471 ns in latency_mirror with equal start on both ports | afea1d9 |
+| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 562a16a |
+| Every unit out of context, a third above its clock | open for the table | receive and transmit ports 195 to 212 MHz against 167 MHz (fb0c14f), lane 130.2 to 135.5 and egress 128.1 to 130.0 against 125 MHz (a6d0028, 556a0b9), control met (3936b53); the table reaches 123.30 and 101.70 MHz against 125 MHz, limited by the spread of a bank's compare loop (runs/ooc-units.md) | 562a16a |
+| Every clock met at full size, hold too, committed seed and one of three others | open | seeds 1, 23 and 37: clk_core 88.90, 88.64 and 88.44 of 93.75 MHz, tap 7's receive clock 123.52 MHz on seed 1, every other clock met, no hold violation, routed in 37 to 59 min; SEED11STATUS (runs/full-562a16a.md). The commit before the loss counting and unit fixes (6d68489) met every clock on seeds 1 and 11 (clk_core 95.04 and 94.63 MHz), missed on seed 37 (92.76 MHz), and seed 23 did not finish (runs/full-6d68489.md) | 562a16a |
+| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 562a16a |
+| Every clock crossing bounded in the routed delays | met | 21 crossing pairs, worst 3.2 ns against the destination period, on every finished seed | 562a16a |
+| Utilization at full size | recorded | 48,167 of 83,640 LUT slices, 37,670 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 562a16a |
+| Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
+| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 562a16a netlist, 8a56d68 bench |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 8a56d68 |
+| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 562a16a |
+| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |
+| Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
 ## Known issues
 
@@ -73,74 +81,134 @@ Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there; the list is
 empty now.
 
-1. Timing is not met at full size (runs/full-7f7988c.md, one attempt so far). The core
-   clock reaches 55.96 of 93.75 MHz: its worst path runs from a lane's probe register
-   through the table scheduler's round-robin choice and sweep preemption, about 25 LUT
-   levels across the die. Three or four receive clocks reach 98 to 119 of 125 MHz on the
-   crossing FIFO's full-flag logic; that logic was restructured after the run (7c955af)
-   and has not been placed and routed since. No region constraints are applied yet, so
-   the lanes of taps 4 to 7 sit across the die from their pins. Two seeds of four
-   finished routing, in 80 and 105 minutes; the committed seed had not after 106.
-
-2. A lane reset counts a forwarded frame still owed to one tool port as CNT_RESET_DROP,
-   so that frame is counted as forwarded and as a reset drop (review row CR-7).
-3. After a tap clock loss the lane skips words until the next START, so an error word
-   written before the first good frame after the clock's return is not counted (review
-   row CR-8).
-4. Frames that arrive at a disabled or held lane are neither received nor counted.
-5. A lane has one req_bytes bus for both tool ports. When its two readers want
-   different frames they take turns, so an idle port can wait about ten cycles, and with
-   both ports busy no bound on the turn-taking has been proven.
-6. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
+1. Timing is not met at full size on the landed commit (runs/full-562a16a.md). The core
+   clock reaches 88.44 to 88.90 MHz of 93.75 on three seeds: its worst path starts at a
+   lane's result arrival register, which synthesis merged across the eight lanes and the
+   placer set beside the table, and crosses back to the lane's counters. Tap 7's receive
+   clock misses by 1.5 ns on the committed seed, through the MAC placed 34 columns from
+   its pins. The commit before the later additions (6d68489) met every clock on seeds 1
+   and 11. Attempts so far: the credit link and registered grant (6d68489, core clock
+   from 56 to 95 MHz), every clock on a primary clock with valid-gated bank loads
+   (562a16a, routing time halved), and a second, lane-own result register (9f64e85,
+   SECONDRUN). Region constraints, the usual cure for the MAC and lane spread, cannot be
+   applied with this nextpnr (issue 2).
+2. Floorplan regions cannot be applied. nextpnr-ecp5 0.11.1 did not finish placement once
+   any cell was constrained to a region: the static placer's strict legaliser ran for more
+   than 40 minutes without output, and the heap placer failed on a carry cell, also on a
+   60-cell design (doc/floorplan.rst, State). The region table, its generator and checks
+   are committed and tested, but `make full` places without them. The buses that cross
+   the die are registered at both ends instead.
+3. Router run time. A seed routes for 90 to 135 minutes with router1 on the shared
+   machine, and one seed of each of the last runs did not converge within two hours
+   (runs/full-6d68489.md). The router spends most of its time ripping up arcs on the
+   core clock's critical nets. Putting every clock on a primary clock (afea1d9) did not
+   shorten it. router2 diverged on congestion in the first trial.
+4. The global clock order rests on an observed property of nextpnr-ecp5 0.11.1: the
+   global router takes the DCCAs in the order in which Python's `ctx.cells` lists them.
+   flow/globals.py replays the assignment and stops the run if it would fail, and the
+   router's own log is read back, but another nextpnr version may order them differently.
+5. After a tap clock loss the lane skips only the rest of the cut frame, up to its end or
+   error word or the next frame's mark. A frame cut by a lane reset and a clock loss
+   together counts one of CNT_PARTIAL or CNT_RESET_DROP. A frame whose RX_DV rises during
+   the two edges that a returning clock runs before the hold reaches the MAC counts
+   CNT_PARTIAL rather than CNT_HELD_DROP.
+6. Frames that start while the receive MAC is held (lane disabled or in soft reset, or
+   clk_ok low) are not received and count CNT_HELD_DROP. A frame that starts in the
+   0.1 us after a core reset ends may not be counted.
+7. Every frame begins with a mark word, so a clock that stops before the packer's first
+   data word counts CNT_PARTIAL. This relies on the mark reaching the lane before clk_ok
+   falls: about 53 ns against at least 84 ns, reasoned and not proven. A clock that stops
+   for good inside that margin leaves the frame uncounted.
+8. The two readers of a lane share one req_bytes bus. While they want different frames
+   they take turns of 8 core cycles, so a reader waits at most 8 cycles (85.3 ns) for
+   the bus, whatever the register stages on grant and accept; this is proved on
+   tap_lane with every input free (`make formal`) and reached in line_rate_long and
+   full_load. The first grant on an idle port, 8 + 2 + 1 cycles after the reader starts
+   to request, is derived and not checked. The wait for a grant on a busy port has no
+   bound: an arbiter sees a lane's request only in that reader's turn, so when the port's
+   write side frees during the other reader's turn it grants another lane. In full_load
+   one reader waited 178 cycles while 8 grants went to other lanes. The short set never
+   puts the two readers of a lane on different frames, so CI does not exercise the turns.
+9. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
    into one tool port). The loss comes after the duplicate check and is counted
    CNT_BUFFER_FULL, and a mirrored frame lost this way is lost on both ports.
-7. If the table accepts no probe for more than about 10.7 us (16 signatures waiting), a
-   lane counts the next good frame CNT_RX_GOOD and CNT_BUFFER_FULL without probing it. A
-   table clear takes 5.5 us, so this needs a stall that the design does not make.
-8. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
-   than one core cycle after the first, and one between W - 1 and W us can miss.
-9. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
-   SCLK_CENTERED mode, taken as 25 ps a tap), the data sheet's setup and hold for centered
-   DDR inputs and the PHY's RGMII figures. None of them is in the Trellis timing data.
-10. Each table bank takes 1,889 LUTs against the estimate of about 1,250, and router2
-   misses the bank's out-of-context target on every seed.
-11. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
-   request window, so a write cannot see ST_IN_RESET from a soft reset. The top-level
-   bench tests ST_IN_RESET with a reset forced by PLL lock loss. A request that lands in
-   the last one to three cycles of a core reset answers ST_TIMEOUT.
-12. The gate-level smoke test and the four-state run are not built. Icarus does not
-   parse the RTL's assignment patterns, and it had not finished elaborating the full
-   synthesized netlist after 21 minutes.
-13. The tool-port link monitor needs RGMII in-band status from the tool PHY. A PHY that
-   does not send it leaves the port down, and every frame is refused as CNT_PORT_DOWN.
-14. The egress trusts each burst to be exactly as long as its request. A lane that sent
-   a shorter or longer burst would block the port or corrupt its space count; nothing
-   checks for it in the design.
-15. When a tap clock stops within about the last 8 bytes of a frame, the frame can
-   vanish without a count, because those bytes are still in the receive pipeline.
-16. CNT_FIFO_OVERRUN cannot be reached from the pins at any legal load; it is kept as a
-   check and tested only in the receive MAC testbench.
-17. The model's unit tests and the specification were written from the same text, so a
-   misreading common to both would go unseen. The catalogue CRC check value and the
-   literal frames limit this.
-18. The table's carry chains rely on the Yosys and Trellis CCU2C model; abc9 once
-   mis-mapped a chain that ended in the lower half of a CCU2C, and the full-table
-   synthesis prints an abc9 warning about internal fanout on one carry. The bank netlist
-   is simulated out of context; the full-table netlist is not.
-
-19. A frame that the transmit MAC itself aborts (an error word or an empty FIFO in
-   mid-frame) counts neither CNT_TX_FRAMES nor CNT_TX_CUT. The queue never produces
-   such a frame, and the counter map has no cause for it.
-20. The transmit-reset cut count waits four core cycles for the synchronizers to
-   settle before counting. That margin is reasoned, not shown: simulation has no
-   metastability, and the unit bench passes without it. A tx_hold pulse of a single
-   core cycle could also be missed by the FIFO reset handshake; register writes cannot
-   make such a pulse.
-21. The Murphi models are cut down to the smallest colliding size (one bank of two
-   buckets and two ways with saturating ages, and frames without lengths or cycle
-   timing); doc/protocol_models.rst lists what each leaves out. The largest run takes
-   183 s of its 300 s limit, so it may time out on a busy machine.
-22. The counterexamples of the Murphi variants are described as test cases in
-   doc/protocol_models.rst but are not yet written into the table, lane and top-level
-   testbenches. The rules the models depend on are in the specification's bank pipeline
-   section; whether the RTL keeps each of them was not checked rule by rule.
+10. If the table accepts no probe for more than about 10.7 us (16 signatures waiting), a
+    lane counts the next good frame CNT_RX_GOOD and CNT_BUFFER_FULL without probing it. A
+    table clear takes 5.5 us, so this needs a stall that the design does not make.
+11. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
+    than one core cycle after the first, and one between W - 1 and W us can miss.
+12. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
+    SCLK_CENTERED mode, taken as 25 ps a tap), the data sheet's setup and hold for
+    centered DDR inputs and the PHY's RGMII figures. None of them is in the Trellis
+    timing data.
+13. The table takes 16,823 LUT slices out of context (562a16a) against the 7,000 LUTs
+    that the requirements estimate for the banks, scheduler and sweeper, and router2
+    misses the bank's out-of-context target on every seed.
+14. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
+    request window, so a write cannot see ST_IN_RESET from a soft reset. The top-level
+    bench tests ST_IN_RESET with a reset forced by PLL lock loss. A request that lands in
+    the last one to three cycles of a core reset answers ST_TIMEOUT.
+15. The gate-level tests run only outside CI. `make netlist-sim` builds the top-level
+    testbench in its pins-only mode on the synth_ecp5 netlist, and runs smoke, errors,
+    registers, mdio and latency_mirror. The build takes about 15 minutes, over the CI
+    budget, so it runs in `make full` and `make release`. The pins-only mode checks frames
+    out, counters and pin rules, but not signatures, table order, bus contention or the
+    internal assertions, and tests with copies on two taps, lane or core resets, or a
+    forced PLL lock are not run on the netlist. The four-state run (`make fourstate`, in
+    CI) simulates in Icarus the Verilog that Yosys writes after `proc` with the hierarchy
+    kept, because Icarus can neither parse the sources nor elaborate the netlist in
+    reasonable time. It drives only idle inputs and the board reset.
+16. Each tool port takes its link from LINK_SOURCE, by default the PHY's BMSR link bit
+    polled over MDIO every 349.5 us. A link drop therefore reaches the egress up to
+    483 us late, and frames sent meanwhile count CNT_TX_FRAMES although they are lost.
+    After a core or board reset the polled links are down until the first reads, up to
+    33 us for port 0 and 100 us for port 1, so frames forwarded in that time count
+    CNT_PORT_DOWN. The polled and forced sources do not check the speed, so the board
+    controller must advertise 1000BASE-T only on the tool PHYs. The default PHY addresses
+    (8 and 9) assume the board's strapping. A port set to in-band status stays down if its
+    PHY sends none. A host MDIO command can wait up to about 67 us behind a poll.
+17. The egress trusts each burst to be exactly as long as its request. A lane that sent
+    a shorter or longer burst would block the port or corrupt its space count; nothing
+    checks for it in the design.
+18. CNT_FIFO_OVERRUN cannot be reached from the pins at any legal load; it is kept as a
+    check and tested only in the receive MAC testbench. An overrun could also lose a cut
+    word or held mark, or hide an overflow error word inside a skip.
+19. CNT_TX_ABORT counts frames that the transmit MAC ends with TX_ER itself. The queue
+    never produces such a frame, so it is tested only in the transmit MAC testbench.
+20. The model's unit tests and the specification were written from the same text, so a
+    misreading common to both would go unseen. The catalogue CRC check value and the
+    literal frames limit this.
+21. The table's carry chains rely on the Yosys and Trellis CCU2C model. abc9 once
+    mis-mapped a chain that ended in the lower half of a CCU2C, and the full synthesis
+    prints the abc9 warning "AIG with boxes has internal fanout in 0 complex flops and 1
+    carries". The whole-chip netlist passes five top-level tests in simulation, but their
+    probes are few and mostly one per bucket, so the chains' compare, age and victim
+    cases are exercised only by the out-of-context bank netlist check, for one bank.
+22. The transmit-reset cut count waits four core cycles for the synchronizers to
+    settle before counting. That margin is reasoned, not shown: simulation has no
+    metastability, and the unit bench passes without it. A tx_hold pulse of a single
+    core cycle could also be missed by the FIFO reset handshake; register writes cannot
+    make such a pulse.
+23. The Murphi models are cut down to the smallest colliding size (one bank of two
+    buckets and two ways with saturating ages, and frames without lengths or cycle
+    timing); doc/protocol_models.rst lists what each leaves out. The largest run,
+    bank_sweep, took 183 s and 253 s of its 300 s limit in two runs on a loaded machine,
+    so it may time out on a busier one.
+24. Each Murphi counterexample is a directed test: three in the table bank testbench,
+    three in the lane testbench and tx_cut_queued at the top level, each failing on a
+    copy of the RTL without its rule. Only the table bank copies are kept as code
+    (tb/unit/table/check_mutants); the lane and top-level copies were made by hand. Two
+    rules (the bank's single write port, one entry pointer per lane reader) are kept by
+    construction, so their copies add the faulty path instead. The specification's bank
+    pipeline section traces each rule to the RTL signal that keeps it, by reading the
+    RTL, not by a formal check.
+25. Lane-reset port counts can take up to about 11 us to reach the counters when all
+    eight lanes reset together; the bench's quiet time of 20 us covers it.
+26. The receive clock showed small hold violations between neighbouring slices out of
+    context (worst -0.06 ns on one seed of three) that router1 does not repair; the
+    full-size runs report none. The egress meets its out-of-context target by 2.5 % on
+    its slowest seed, limited by the queue block RAM's output delay.
+27. The test partial_tail passes on the design before the mark word as well, so it guards
+    against a regression but does not show the loss that the mark word fixed; a clock
+    that stops with RX_DV still high after the last byte is not covered, because the bench
+    can stop a tap clock only before a frame byte.
