@@ -331,8 +331,10 @@ two credits after the core reset, spends one per probe and gets one back for eac
 one-cycle ``probe_credit`` pulse, which the table sends when it takes that lane's probe
 from the queue. A lane soft reset leaves the credits and the queued probes alone, and
 their results return as stale. The lane is given by the port index. ``result_valid`` is
-a broadcast to all lanes, at most one result per cycle, and each lane registers it once
-more on arrival.
+a broadcast to all lanes, at most one result per cycle. Each lane passes the result and
+``probe_credit`` through two registers on arrival, the second keeping only results with
+its own lane number, so the route across the die runs from register to register with
+no logic on it wherever the placer sets them.
 
 Egress request, grant and accept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1016,8 +1018,8 @@ frame.
        op, grant and accept registers, distance stages
      - 150 ns
    * - Bank and return
-     - edges 0 to 3, the return stages and the lane's arrival register
-     - 95 ns
+     - edges 0 to 3, the return stages and the lane's two arrival registers
+     - 105 ns
    * - Admission
      - result match, request, grant with accept and its arrival register, first burst
        word
@@ -1030,9 +1032,9 @@ frame.
      - 25 ns
    * - Total
      -
-     - 550 ns
+     - 560 ns
 
-The bound is 1 µs, which leaves 450 ns for the routed register stages and for the
+The bound is 1 µs, which leaves 440 ns for the routed register stages and for the
 lane's alternation between port requests when its two readers wait on different frames.
 
 Clocks

@@ -56,8 +56,11 @@ module lane_probe
   assign push          = sig_valid && take_enable;
 
   // Credits count the free places in this lane's edge queue at the table.
-  // Probe and credit are registered at both ends of the route.
+  // The credit and the result come back through two registers each, so the
+  // placer can set one beside the table and one beside the lane and the
+  // route across the die carries no logic.
   logic [1:0] credits;
+  logic       credit_route;
   logic       credit_in;
 
   assign accepted = held && issue_enable && outstanding < 4'(MAX_OUTSTANDING) && credits != 2'd0;
@@ -66,27 +69,37 @@ module lane_probe
   always_ff @(posedge clk) begin
     probe <= '{sig: held_sig, seq: seq};
     if (rst) begin
-      probe_valid <= 1'b0;
-      credit_in   <= 1'b0;
-      credits     <= 2'(EDGE_DEPTH);
+      probe_valid  <= 1'b0;
+      credit_route <= 1'b0;
+      credit_in    <= 1'b0;
+      credits      <= 2'(EDGE_DEPTH);
     end else begin
-      probe_valid <= accepted;
-      credit_in   <= probe_credit;
+      probe_valid  <= accepted;
+      credit_route <= probe_credit;
+      credit_in    <= credit_route;
       credits     <= credits - 2'(accepted) + 2'(credit_in);
     end
   end
 
-  // result register on arrival
+  // result registers on the way in, the second holding this lane's only
+  logic    result_route_valid;
   logic    result_in_valid;
   // the eviction field is the table's business
   /* verilator lint_off UNUSEDSIGNAL */
+  result_t result_route;
   result_t result_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    result_in <= result;
-    if (rst) result_in_valid <= 1'b0;
-    else     result_in_valid <= result_valid;
+    result_route <= result;
+    result_in    <= result_route;
+    if (rst) begin
+      result_route_valid <= 1'b0;
+      result_in_valid    <= 1'b0;
+    end else begin
+      result_route_valid <= result_valid;
+      result_in_valid    <= result_route_valid && result_route.lane == LANE_BITS'(LANE);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -125,7 +138,7 @@ module lane_probe
   // results return in issue order, and oldest_seq is seq - outstanding
   logic [SEQ_BITS-1:0] oldest_seq;
 
-  assign taken = result_in_valid && result_in.lane == LANE_BITS'(LANE) && outstanding != 4'd0
+  assign taken = result_in_valid && outstanding != 4'd0
               && result_in.seq == oldest_seq;
 
   assign matched        = taken && stale == 4'd0;

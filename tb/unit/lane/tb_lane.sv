@@ -1067,8 +1067,8 @@ module tb_lane;
         $display("latency: end word to probe_valid %0d cycles, result to first burst word %0d cycles",
                  probe_at - end_at, port_first_word[0][k] - result_at[id]);
       end
-      // result and grant each pass an arrival register in the lane
-      check(port_first_word[0][k] - result_at[id] <= 7 && port_first_word[1][k] == port_first_word[0][k],
+      // the result passes two arrival registers in the lane, the grant one
+      check(port_first_word[0][k] - result_at[id] <= 8 && port_first_word[1][k] == port_first_word[0][k],
             $sformatf("first burst word %0d cycles after the result", port_first_word[0][k] - result_at[id]));
     end
     check_events();
@@ -1507,7 +1507,8 @@ module tb_lane;
     egress_map <= 2'b10;
     send_good(make_frame(0, 4, 300, 200), first);
     wait (result_at.exists(first));
-    tick(3);
+    // the lane latches the map two arrival registers after the result
+    tick(5);
     egress_map <= 2'b11;
     send_good(make_frame(0, 6, 200, 150), second);
     wait (result_at.exists(second));
