@@ -81,7 +81,7 @@ module lane_probe
     end
   end
 
-  // result registers on the way in, the second holding this lane's only
+  // result registers on the way in
   logic    result_route_valid;
   logic    result_in_valid;
   // the eviction field is the table's business
@@ -90,9 +90,12 @@ module lane_probe
   result_t result_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The second register loads only this lane's results. The eight lanes'
+  // copies then have different enables, so synthesis keeps one per lane
+  // instead of merging them into one register that feeds every lane.
   always_ff @(posedge clk) begin
     result_route <= result;
-    result_in    <= result_route;
+    if (result_route_valid && result_route.lane == LANE_BITS'(LANE)) result_in <= result_route;
     if (rst) begin
       result_route_valid <= 1'b0;
       result_in_valid    <= 1'b0;
