@@ -53,26 +53,26 @@ are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 12 min, with place-and-route runs beside it | 8a56d68 |
-| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 8a56d68 |
-| Unit testbenches | met | lane 11,785, MAC 230, egress 99, control 3,505 checks, table 16 tests, 0 failed | 8a56d68 |
-| Top-level short set against the model | met | 27 of 27 pass | 562a16a |
+| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 11 min, with place-and-route runs beside it | 0c7c01e |
+| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 0c7c01e |
+| Unit testbenches | met | lane 11,661, MAC 230, egress 99, control 3,505 checks, table 16 tests, 0 failed | 0c7c01e |
+| Top-level short set against the model | met | 27 of 27 pass | 0c7c01e |
 | Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests and in line_rate_long, full_load and retire | 562a16a, afea1d9 |
-| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 8a56d68 |
+| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 0c7c01e |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
 | Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | afea1d9 |
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 467.5 ns at full load, 463 to 471 ns in latency_mirror with equal start on both ports | afea1d9 |
 | A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 562a16a |
 | Every unit out of context, a third above its clock | open for the table | receive and transmit ports 195 to 212 MHz against 167 MHz (fb0c14f), lane 130.2 to 135.5 and egress 128.1 to 130.0 against 125 MHz (a6d0028, 556a0b9), control met (3936b53); the table reaches 123.30 and 101.70 MHz against 125 MHz, limited by the spread of a bank's compare loop (runs/ooc-units.md) | 562a16a |
-| Every clock met at full size, hold too, committed seed and one of three others | open | seeds 1, 23 and 37: clk_core 88.90, 88.64 and 88.44 of 93.75 MHz, tap 7's receive clock 123.52 MHz on seed 1, every other clock met, no hold violation, routed in 37 to 59 min; SEED11STATUS (runs/full-562a16a.md). The commit before the loss counting and unit fixes (6d68489) met every clock on seeds 1 and 11 (clk_core 95.04 and 94.63 MHz), missed on seed 37 (92.76 MHz), and seed 23 did not finish (runs/full-6d68489.md) | 562a16a |
+| Every clock met at full size, hold too, committed seed and one of three others | met | committed seed 1 and seeds 23 and 37 meet every clock with no hold violation: clk_core 108.38, 101.99 and 108.21 of 93.75 MHz, every receive clock 135.35 MHz or more, clk_tx 158.15 MHz or more, routed in 27 to 42 min; seed 11 was still routing after 51 minutes with about 22,500 arcs left, converging slowly, when the run was stopped (runs/full-9f64e85.md) | 9f64e85 |
 | All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 562a16a |
-| Every clock crossing bounded in the routed delays | met | 21 crossing pairs, worst 3.2 ns against the destination period, on every finished seed | 562a16a |
-| Utilization at full size | recorded | 48,167 of 83,640 LUT slices, 37,670 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 562a16a |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 9f64e85 |
+| Every clock crossing bounded in the routed delays | met | 21 crossing pairs, worst 3.84 ns against the destination period, on every finished seed | 9f64e85 |
+| Utilization at full size | recorded | 48,070 of 83,640 LUT slices, 37,726 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 9f64e85 |
 | Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
-| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 562a16a netlist, 8a56d68 bench |
-| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 8a56d68 |
-| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 562a16a |
+| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 9f64e85 |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 0c7c01e |
+| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 9f64e85 |
 | Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
@@ -82,28 +82,24 @@ Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there; the list is
 empty now.
 
-1. Timing is not met at full size on the landed commit (runs/full-562a16a.md). The core
-   clock reaches 88.44 to 88.90 MHz of 93.75 on three seeds: its worst path starts at a
-   lane's result arrival register, which synthesis merged across the eight lanes and the
-   placer set beside the table, and crosses back to the lane's counters. Tap 7's receive
-   clock misses by 1.5 ns on the committed seed, through the MAC placed 34 columns from
-   its pins. The commit before the later additions (6d68489) met every clock on seeds 1
-   and 11. Attempts so far: the credit link and registered grant (6d68489, core clock
-   from 56 to 95 MHz), every clock on a primary clock with valid-gated bank loads
-   (562a16a, routing time halved), and a second, lane-own result register (9f64e85,
-   SECONDRUN). Region constraints, the usual cure for the MAC and lane spread, cannot be
-   applied with this nextpnr (issue 2).
+1. The full-size timing rests on 9f64e85 and on three of four seeds: seed 11 had not
+   finished routing after 51 minutes, with 22,500 arcs left, when the run was stopped.
+   The core clock keeps about 8 % margin on the committed seed. Its worst paths are
+   the register file's write decode into the lane configuration registers, and the
+   lane-to-egress request path (a reader's entry pointer through the frame list into
+   `req_bytes` and the egress's byte-to-word carry chain), the one unit-to-unit path
+   that still carries logic at both ends. The earlier runs and their causes are in
+   runs/full-6d68489.md and runs/full-562a16a.md.
 2. Floorplan regions cannot be applied. nextpnr-ecp5 0.11.1 did not finish placement once
    any cell was constrained to a region: the static placer's strict legaliser ran for more
    than 40 minutes without output, and the heap placer failed on a carry cell, also on a
    60-cell design (doc/floorplan.rst, State). The region table, its generator and checks
    are committed and tested, but `make full` places without them. The buses that cross
    the die are registered at both ends instead.
-3. Router run time. A seed routes for 90 to 135 minutes with router1 on the shared
-   machine, and one seed of each of the last runs did not converge within two hours
-   (runs/full-6d68489.md). The router spends most of its time ripping up arcs on the
-   core clock's critical nets. Putting every clock on a primary clock (afea1d9) did not
-   shorten it. router2 diverged on congestion in the first trial.
+3. Router run time. With every clock on a primary clock a seed routes in 27 to 42
+   minutes on the shared machine, where the second run needed 89 to 125 and one seed did
+   not converge in two hours. router2 diverged on congestion in the first trial and was
+   not tried again.
 4. The global clock order rests on an observed property of nextpnr-ecp5 0.11.1: the
    global router takes the DCCAs in the order in which Python's `ctx.cells` lists them.
    flow/globals.py replays the assignment and stops the run if it would fail, and the

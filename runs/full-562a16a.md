@@ -15,10 +15,11 @@ routing with 68,000 to 131,000 arcs left on every seed, to give this one the mac
 ## Result
 
 All 11 clocks are routed on primary clocks on every seed (clk_tx on 0, clk_core on 1,
-qspi_sck and the eight receive clocks on 2 to 10). Routing took 37 to 59 minutes where
-the second run needed 89 to 125. No seed meets the core clock: it reaches 88.44 to
-88.90 MHz against 93.75 MHz. Tap 7's receive clock misses by 1.5 ns on seed 1. No seed
-has a hold violation. SEED11LINE
+qspi_sck and the eight receive clocks on 2 to 10). Routing took 37 to 59 minutes on
+three seeds where the second run needed 89 to 125. No seed meets the core clock: it
+reaches 79.44 to 88.90 MHz against 93.75 MHz. Tap 7's receive clock misses by 1.5 ns on seed 1. No seed
+has a hold violation. Seed 11 finished after 137 minutes (7.8 placing, 118.9 routing)
+with clk_core at 79.44 MHz and every other clock met.
 
 | Clock | Target (MHz) | Second run, seed 1 (6d68489) | Seed 1 | Seed 23 | Seed 37 |
 |---|---|---|---|---|---|
