@@ -64,7 +64,7 @@ are not eased.
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 467.5 ns at full load, 463 to 471 ns in latency_mirror with equal start on both ports | afea1d9 |
 | A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 562a16a |
 | Every unit out of context, a third above its clock | open for the table | receive and transmit ports 195 to 212 MHz against 167 MHz (fb0c14f), lane 130.2 to 135.5 and egress 128.1 to 130.0 against 125 MHz (a6d0028, 556a0b9), control met (3936b53); the table reaches 123.30 and 101.70 MHz against 125 MHz, limited by the spread of a bank's compare loop (runs/ooc-units.md) | 562a16a |
-| Every clock met at full size, hold too, committed seed and one of three others | met | committed seed 1 and seeds 23 and 37 meet every clock with no hold violation: clk_core 108.38, 101.99 and 108.21 of 93.75 MHz, every receive clock 135.35 MHz or more, clk_tx 158.15 MHz or more, routed in 27 to 42 min; seed 11 was still routing after 51 minutes with about 22,500 arcs left, converging slowly, when the run was stopped (runs/full-9f64e85.md) | 9f64e85 |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met on three seeds, the fourth not finished | committed seed 1 and seeds 23 and 37 meet every clock with no hold violation: clk_core 108.38, 101.99 and 108.21 of 93.75 MHz, every receive clock 135.35 MHz or more, clk_tx 158.15 MHz or more, routed in 27 to 42 min; seed 11 was still routing after 51 minutes with about 22,500 arcs left, converging slowly, when the run was stopped (runs/full-9f64e85.md) | 9f64e85 |
 | All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
 | Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 9f64e85 |
 | Every clock crossing bounded in the routed delays | met | 21 crossing pairs, worst 3.84 ns against the destination period, on every finished seed | 9f64e85 |
