@@ -241,21 +241,20 @@ module table_bank
     end
   end
 
-  // The stamp compares do not depend on the loop, so they run a cycle
-  // ahead on the ram word or the bucket forwarded from distance 1 to 3.
-  // Forwarded buckets may lack one insert; the rank and take chains
+  // The tag and stamp compares do not depend on the loop, so they run a
+  // cycle ahead on the ram word or the bucket forwarded from distance 1 to
+  // 3. Forwarded buckets may lack one insert; the rank and take chains
   // override that way.
-  state_t                       held;
-  logic [WAYS-1:0][TS_BITS-1:0] other_stamp;
-  logic [WAYS-1:0]              read_not_after;
-  logic [WAYS-1:0]              read_not_above_lower;
-  logic [WAYS-1:0]              read_earlier;
+  state_t                        held;
+  entries_t                      forward_entries;
+  logic [WAYS-1:0]               read_not_after;
+  logic [WAYS-1:0]               read_not_above_lower;
+  logic [WAYS-1:0]               read_earlier;
 
-  assign held = hold_one | hold_two;
+  assign held            = hold_one | hold_two;
+  assign forward_entries = read_near_one ? next_state.ways.entries : held.ways.entries;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_stamp
-    assign other_stamp[way] = read_near_one ? next_state.ways.entries.stamp[way] : held.ways.entries.stamp[way];
-
     table_chain #(
       .STAGES   (TS_BITS),
       .INIT     ({TS_BITS{F_LESS}}),
@@ -263,7 +262,7 @@ module table_bank
     ) u_not_after (
       .a     (read_op.now),
       .b     (ram_ways.entries.stamp[way]),
-      .c     (other_stamp[way]),
+      .c     (forward_entries.stamp[way]),
       .d     ('1),
       .carry (read_not_after[way])
     );
@@ -275,7 +274,7 @@ module table_bank
     ) u_not_above_lower (
       .a     (read_lower),
       .b     (ram_ways.entries.stamp[way]),
-      .c     (other_stamp[way]),
+      .c     (forward_entries.stamp[way]),
       .d     ('1),
       .carry (read_not_above_lower[way])
     );
@@ -287,10 +286,65 @@ module table_bank
     ) u_earlier (
       .a     (read_op.now),
       .b     (ram_ways.entries.stamp[way]),
-      .c     (other_stamp[way]),
+      .c     (forward_entries.stamp[way]),
       .d     ('1),
       .carry (read_earlier[way])
     );
+  end
+
+  // The tag compare is cut in four chains to keep the path from the slow
+  // EBR output short.
+  localparam int PARTS     = 4;
+  localparam int PART_BITS = TAG_BITS / PARTS;
+
+  logic [WAYS-1:0][TAG_BITS-1:0] way_tag;
+  logic [WAYS-1:0][PARTS-1:0]    read_tag_equal;
+
+  // a copy of the tag for each way
+  for (genvar way = 0; way < WAYS; way++) begin : g_tag_copy
+    (* keep *)
+    always_ff @(posedge clk) way_tag[way] <= input_op.tag;
+  end
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_tag
+    for (genvar part = 0; part < PARTS; part++) begin : g_part
+      table_chain #(
+        .STAGES   (PART_BITS),
+        .INIT     ({PART_BITS{F_EQUAL}}),
+        .CARRY_IN (1'b1)
+      ) u_tag_equal (
+        .a     (way_tag[way][PART_BITS*part +: PART_BITS]),
+        .b     (ram_ways.entries.tag[way][PART_BITS*part +: PART_BITS]),
+        .c     (forward_entries.tag[way][PART_BITS*part +: PART_BITS]),
+        .d     ('1),
+        .carry (read_tag_equal[way][part])
+      );
+    end
+  end
+
+  // stamp order of way pairs, high when the higher way is not older
+  localparam int PAIRS = WAYS * (WAYS - 1) / 2;
+
+  function automatic int pair(int high, int low);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  logic [PAIRS-1:0] read_order;
+
+  for (genvar high = 1; high < WAYS; high++) begin : g_order_high
+    for (genvar low = 0; low < high; low++) begin : g_order_low
+      table_chain #(
+        .STAGES   (TS_BITS),
+        .INIT     ({TS_BITS{F_ORDER}}),
+        .CARRY_IN (1'b1)
+      ) u_order (
+        .a     (ram_ways.entries.stamp[low]),
+        .b     (forward_entries.stamp[low]),
+        .c     (ram_ways.entries.stamp[high]),
+        .d     (forward_entries.stamp[high]),
+        .carry (read_order[pair(high, low)])
+      );
+    end
   end
 
   // the inserted entry of the source, against this op's time and window
@@ -305,10 +359,12 @@ module table_bank
   assign pending_age_ok_next          = read_wrap ? pending_not_after_now_next || !pending_not_after_lower_next
                                                   : pending_not_after_now_next && !pending_not_after_lower_next;
 
-  // Every source register is zero unless it is the one chosen, so the
-  // compare takes their OR and never sees a select.
+  // The ram word is zero when a forward applies and the forwarded bucket
+  // is zero when none does, so the data path takes their OR.
   entries_t                      base;
-  entries_t                      from_result;
+  entries_t                      forwarded;
+  logic [WAYS-1:0][PARTS-1:0]    tag_equal;
+  logic [PAIRS-1:0]              order;
   logic [WAYS-1:0]               stored;
   logic [WAYS-1:0]               not_after;
   logic [WAYS-1:0]               not_above_lower;
@@ -336,8 +392,10 @@ module table_bank
     not_above_lower       <= read_not_above_lower;
     earlier               <= read_earlier;
     stored                <= read_near_one ? next_state.ways.valid : ram_ways.valid | held.ways.valid;
-    base                  <= read_near_one ? '0 : ram_ways.entries | held.ways.entries;
-    from_result           <= read_near_one ? next_state.ways.entries : '0;
+    base                  <= ram_ways.entries;
+    forwarded             <= forward_entries;
+    tag_equal             <= read_tag_equal;
+    order                 <= read_order;
     pending_result        <= read_near_one ? next_state.insert : '0;
     pending_hold          <= read_near_one ? '0 : held.insert;
     pending_tag           <= read_near_one ? compare_op.tag : held.tag;
@@ -352,20 +410,14 @@ module table_bank
   end
 
   // a second copy of the pending flags for the data path, which fans out
-  // to every bit of a way, and one of the tag for each way's chain
-  logic [WAYS-1:0]               resolve_result;
-  logic [WAYS-1:0]               resolve_hold;
-  logic [WAYS-1:0][TAG_BITS-1:0] way_tag;
+  // to every bit of a way
+  logic [WAYS-1:0] resolve_result;
+  logic [WAYS-1:0] resolve_hold;
 
   (* keep *)
   always_ff @(posedge clk) begin
     resolve_result <= read_near_one ? next_state.insert : '0;
     resolve_hold   <= read_near_one ? '0 : held.insert;
-  end
-
-  for (genvar way = 0; way < WAYS; way++) begin : g_tag_copy
-    (* keep *)
-    always_ff @(posedge clk) way_tag[way] <= read_op.tag;
   end
 
   // compare and select loop, edge 2 to edge 3
@@ -378,13 +430,13 @@ module table_bank
   // tag, valid flag and window test of each way in one chain
   for (genvar way = 0; way < WAYS; way++) begin : g_take
     table_chain #(
-      .STAGES   (TAG_BITS + 4),
-      .INIT     ({F_OVERRIDE, F_OVERRIDE, F_AGE, F_SET, {TAG_BITS{F_EQUAL}}}),
+      .STAGES   (PARTS + 4),
+      .INIT     ({F_OVERRIDE, F_OVERRIDE, F_AGE, F_SET, {PARTS{F_SET}}}),
       .CARRY_IN (1'b1)
     ) u_take (
-      .a     ({pending_result[way], pending_hold[way], compare_wrap, stored[way], way_tag[way]}),
-      .b     ({pending_hit, pending_hit, not_after[way], 1'b0, base.tag[way]}),
-      .c     ({1'b0, 1'b0, not_above_lower[way], 1'b0, from_result.tag[way]}),
+      .a     ({pending_result[way], pending_hold[way], compare_wrap, stored[way], tag_equal[way]}),
+      .b     ({pending_hit, pending_hit, not_after[way], {1 + PARTS{1'b0}}}),
+      .c     ({1'b0, 1'b0, not_above_lower[way], {1 + PARTS{1'b0}}}),
       .d     ('1),
       .carry (take[way])
     );
@@ -398,28 +450,28 @@ module table_bank
   for (genvar high = 1; high < WAYS; high++) begin : g_high
     for (genvar low = 0; low < high; low++) begin : g_low
       table_chain #(
-        .STAGES   (TS_BITS + 14),
+        .STAGES   (15),
         .INIT     ({F_OLD_VALID, F_OLD_VALID, F_NEW_FIRST, F_NEW_FIRST, F_OVERRIDE, F_OVERRIDE,
                     F_NEW_VALID, F_NEW_VALID, F_NEW_FIRST, F_NEW_FIRST, F_OVERRIDE, F_OVERRIDE,
-                    F_BOTH_VALID, F_NEWER, {TS_BITS{F_ORDER}}}),
+                    F_BOTH_VALID, F_NEWER, F_SET}),
         .CARRY_IN (1'b1)
       ) u_rank (
         .a     ({pending_result[low], pending_hold[low], not_after[high], not_after[high],
                  pending_result[low], pending_hold[low],
                  pending_result[high], pending_hold[high], pending_not_after_now, pending_not_after_now,
                  pending_result[high], pending_hold[high],
-                 stored[high], not_after[high], base.stamp[low]}),
+                 stored[high], not_after[high], order[pair(high, low)]}),
         .b     ({stored[high], stored[high], pending_result[low], pending_hold[low],
                  !pending_earlier[high], !pending_earlier[high],
                  stored[low], stored[low], pending_result[high], pending_hold[high],
                  pending_not_after[low], pending_not_after[low],
-                 stored[low], not_after[low], from_result.stamp[low]}),
+                 stored[low], not_after[low], 1'b0}),
         .c     ({1'b0, 1'b0, pending_not_after_now, pending_not_after_now,
                  1'b0, 1'b0,
                  1'b0, 1'b0, not_after[low], not_after[low],
                  1'b0, 1'b0,
-                 1'b0, 1'b0, base.stamp[high]}),
-        .d     ({14'h3FFF, from_result.stamp[high]}),
+                 1'b0, 1'b0, 1'b0}),
+        .d     ('1),
         .carry (at_least[high][low])
       );
     end
@@ -498,8 +550,8 @@ module table_bank
     for (int way = 0; way < WAYS; way++) begin
       next_state.ways.valid[way] = compare_op.clear ? 1'b0 :
                                    compare_op.sweep ? live[way] : valid_now[way];
-      next_state.ways.entries.tag[way]   = resolve[way] ? pending_tag : base.tag[way] | from_result.tag[way];
-      next_state.ways.entries.stamp[way] = resolve[way] ? pending_now : base.stamp[way] | from_result.stamp[way];
+      next_state.ways.entries.tag[way]   = resolve[way] ? pending_tag : base.tag[way] | forwarded.tag[way];
+      next_state.ways.entries.stamp[way] = resolve[way] ? pending_now : base.stamp[way] | forwarded.stamp[way];
       next_state.not_after[way]  = resolve[way] ? pending_not_after_now : not_after[way];
       next_state.earlier[way]    = resolve[way] ? pending_earlier_now : earlier[way];
     end
