@@ -727,11 +727,14 @@ every op writes its bucket back, unchanged on a hit.
      - A enters the bank input register
    * - 1
      - the EBR samples A's read address
+   * - 1 to 2
+     - compares on the EBR output or the forwarded bucket: four tag compares, each stamp
+       against A's time and window, and the stamp order of the six way pairs
    * - 2
-     - the EBR output register holds A's bucket
+     - the compare registers hold A's bucket and the compare results as flags
    * - 2 to 3
-     - compare and select, the loop: four tag compares, four age tests, oldest-way
-       choice
+     - compare and select, the loop: hit and age flags per way, oldest-way choice from
+       the pair order, and the forwarded insert of the op ahead
    * - 3
      - result register R loads A's new bucket and decision
    * - 4
