@@ -335,3 +335,76 @@ through the take and insert carry chains into `resolve_result`, with 2.88 and 2.
 routes: the bank's slices spread out. A third run with region constraints per bank
 would bound that spread, but nextpnr-ecp5 0.11.1 does not finish placing with regions
 (doc/floorplan.rst). Both seeds meet the 93.75 MHz core clock itself.
+
+## The table after the bank compares moved to the read stage
+
+`SEEDS="1 2" JOBS=2 OOC_BUILD=build/ooc flow/ooc/run table` at d36793b, the same flow and
+tools as above. Both seeds meet 125 MHz, and the run exits 0.
+
+At 562a16a the bank's compare loop started at a compare-stage register (`from_result`,
+`base`), ran through the 56-stage `u_take` chain (52 tag-equality stages, then the valid,
+window and forwarded-insert stages) and the `u_insert` chain, and ended in
+`resolve_result` and `pending_result`. The rank chains added 16 stamp-order stages in
+front of their 14 flag stages. Every input of those compares is known a cycle earlier,
+so d36793b takes them in the read stage and registers the results at edge 2. Each way's
+tag is compared in four 13-bit chains (`u_tag_equal`), because the chains follow the
+DP16KD output with its 4.1 ns clock to output, and the stamp order of each of the six way
+pairs in one 16-stage chain (`u_order`). Their operands are the ram word and
+`read_near_one ? next_state : held`, the form the stamp compares against the op's time
+already used. The take chain keeps 8 stages and the rank chain 15. The compare stage's
+two bucket registers are now the ram word (`base`) and the forwarded bucket
+(`forwarded`). One of the two is always zero, so the data path keeps its OR. Ports,
+latency, forwarding distances and outputs are unchanged.
+
+| Commit | Change | Seed 1 (MHz) | Seed 2 (MHz) | COMB | FF | Worst path, slowest seed |
+|---|---|---|---|---|---|---|
+| 562a16a | op fields load with their valid flag | 123.30 | 101.70 | 16,823 | 20,855 | bank 0's take and insert carry chains, 9.83 ns, 68 % routing |
+| d36793b | tag compares and pair order in the read stage | 134.16 | 136.89 | 17,699 | 21,031 | bank 6's EBR read into a tag chain, 7.45 ns, 30 % routing |
+
+The worst path of each seed now starts at a DP16KD output and ends after a read-stage
+chain. Seed 1 ends in a tag part, seed 2 in a stamp compare that this change leaves alone.
+
+    seed 1, 7.45 ns: 5.25 ns logic, 2.21 ns routing
+      clk-to-q  4.26  unit.g_bank[6].u_bank.ram.0.2.DOB14
+      routing   2.09  ram_data[104] -> g_tag[1].g_part[1].u_tag_equal.g_slot[1] B
+      logic     0.99  seven carry cells to the chain output
+      routing   0.12  read_tag_equal[5] -> tag_equal_TRELLIS_FF_Q_7.DI
+
+    seed 2, 7.30 ns: 5.20 ns logic, 2.11 ns routing
+      clk-to-q  4.10  unit.g_bank[3].u_bank.ram.0.2.DOA9
+      routing   1.99  ram_data[81] -> g_stamp[1].u_not_after.g_slot[0] B
+      logic     1.10  nine carry cells to the chain output
+      routing   0.12  read_not_after[1] -> not_after_TRELLIS_FF_Q_1.DI
+
+The change costs 876 COMB (5.2 %) and 176 flip-flops (22 a bank: 16 tag flags and 6
+order flags). Place and route took 711 and 714 seconds a seed. The 562a16a runs took 40
+to 45 minutes on a more heavily loaded machine, so the times are not comparable. A single bank with `flow/ooc_table/run` (seeds 1 and 2, router1) gives 1,992
+COMB, 2,234 FF, 146.33 and 144.74 MHz at d36793b, against 1,883 COMB, 2,212 FF, 146.24
+and 142.82 MHz for the bank of d5b9513 synthesized and placed with the same commands
+outside the flow script. Its synthesized netlist passes the bank testbench. A first form
+that compared the distance-1 bucket in separate chains of its own gave 2,768 COMB for
+one bank and was dropped.
+
+A differential simulation was run and not committed. The bank of d5b9513, renamed, and
+the bank of d36793b were driven in Verilator 5.046 (`--x-initial 0`) with the same random
+op streams: probes, sweeps, clears and resets in mid-traffic, buckets drawn from pools of
+one to eight, tags from small pools with one-bit neighbours, windows from 0 to 65,535 and
+a time base that stands, creeps or jumps. Every output was compared in every cycle. The
+read of an EBR word on its writing edge returns the same stand-in data in both copies,
+because its simulation-only random value would differ between two instances. Seeds 11,
+12 and 13 ran 6,000,008 ops in 9,153,997 cycles with no mismatch. They contained
+1,715,318 same-bucket pairs at distance 1, 826,849 at distance 2, 543,728 at distance 3
+and 2,912,577 at 4 or more, 360,297 sweeps, 241,120 clears, 490 resets, 24,014 time base
+wraps and 2,219,619 hits. Three faults planted in the new bank, each run for 1,000,008 ops
+on seed 1, gave mismatches: tags compared against H1 or H2 instead of the distance-1
+bucket (124,548), the pair-order chain with a carry in of 0 (19,678) and one tag flag
+inverted (193,196).
+
+`make lint`, `tb/unit/table/run` (16 passed), `make model` (13 passed),
+`tb/top/run --short` (27 passed) and the four-state run `tb/fourstate/run` pass at
+d36793b. `tb/unit/table/check_mutants` catches
+seven of its eight bank faults. It misses `window_inclusive` (`read_wrap` taken with
+`<=`), and misses it at d5b9513 as well, so the bank testbench has no case that tells
+the two apart. Not run: seed 3 of the table, the
+other units, `make synth` and the full-size image. The loop's own delay after the change
+is not known, because nextpnr reports only the worst path of each clock.
