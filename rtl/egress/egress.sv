@@ -1,11 +1,13 @@
 module egress
   import dedup_pkg::*;
-(
+#(
+  parameter int LAST_BITS = 9
+) (
   input  logic                                   clk,
   input  logic                                   rst,
 
   input  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     req,
-  input  logic [NUM_TAPS-1:0][LEN_BITS-1:0]      req_bytes,
+  input  logic [NUM_TAPS-1:0][LAST_BITS-1:0]     req_last,
   output logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     grant,
   output logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     accept,
   input  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     burst_valid,
@@ -26,7 +28,6 @@ module egress
 );
 
   localparam int QUEUE_BITS = 12;
-  localparam int NEED_BITS  = LEN_BITS - 1;
   localparam int OUT_DEPTH  = 4;
 
   function automatic logic ends_frame(word_type_t kind);
@@ -35,14 +36,12 @@ module egress
 
   // lane buses, registered on arrival because the lanes sit at the die's sides
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req_in;
-  logic [NUM_TAPS-1:0][NEED_BITS-1:0]       need_in;
+  logic [NUM_TAPS-1:0][LAST_BITS-1:0]       last_in;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       burst_valid_in;
   fifo_word_t [NUM_TAPS-1:0][NUM_PORTS-1:0] burst_word_in;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < NUM_TAPS; lane++) begin
-      need_in[lane] <= NEED_BITS'(({1'b0, req_bytes[lane]} + (LEN_BITS+1)'(3)) >> 2);
-    end
+    last_in       <= req_last;
     burst_word_in <= burst_word;
 
     if (rst) begin
@@ -68,7 +67,7 @@ module egress
     logic [2*NUM_TAPS-1:0] lowest;
     logic [NUM_TAPS-1:0]  chosen_mask;
     logic [NUM_TAPS-1:0]  fits;
-    logic [NEED_BITS-1:0] chosen_need;
+    logic [LAST_BITS-1:0] chosen_last;
     logic                 decide;
     logic                 refuse_down;
     logic                 refuse_full;
@@ -77,14 +76,14 @@ module egress
     logic                 busy;
     logic [NUM_TAPS-1:0]  owner;
     logic [QUEUE_BITS:0]  free_words;
-    logic [NEED_BITS-1:0] reserved_words;
+    logic [LAST_BITS-1:0] reserved_last;
     logic [NUM_TAPS-1:0]  grant_lane;
     logic [NUM_TAPS-1:0]  accept_lane;
 
     for (genvar lane = 0; lane < NUM_TAPS; lane++) begin : lanes
       assign requesting[lane]   = req_in[lane][port] && !recent_first[lane] && !recent_second[lane]
                                   && !recent_third[lane];
-      assign fits[lane]         = (QUEUE_BITS+1)'(need_in[lane]) <= free_words;
+      assign fits[lane]         = (QUEUE_BITS+1)'(last_in[lane]) < free_words;
       assign grant[lane][port]  = grant_lane[lane];
       assign accept[lane][port] = accept_lane[lane];
     end
@@ -97,9 +96,9 @@ module egress
     assign chosen_mask = lowest[NUM_TAPS-1:0] | lowest[2*NUM_TAPS-1:NUM_TAPS];
 
     always_comb begin
-      chosen_need = '0;
+      chosen_last = '0;
       for (int lane = 0; lane < NUM_TAPS; lane++) begin
-        if (chosen_mask[lane]) chosen_need = chosen_need | need_in[lane];
+        if (chosen_mask[lane]) chosen_last = chosen_last | last_in[lane];
       end
     end
 
@@ -181,8 +180,14 @@ module egress
     // because the port then stays busy for at least two more cycles. The
     // chosen length is taken every cycle and reserving alone says whether it
     // counts, so the reserve decision drives one flop.
+    // A frame needs last + 1 words, and ~last is -(last + 1), so the
+    // reservation and the read come off in one add with read_issue as carry.
+    logic [QUEUE_BITS:0] taken_words;
+
+    assign taken_words = reserving ? ~(QUEUE_BITS+1)'(reserved_last) : '0;
+
     always_ff @(posedge clk) begin
-      reserved_words <= chosen_need;
+      reserved_last <= chosen_last;
 
       if (rst) begin
         write_pointer <= '0;
@@ -195,8 +200,7 @@ module egress
         read_pointer  <= read_pointer + (QUEUE_BITS+1)'(read_issue);
         in_flight     <= read_issue;
         reserving     <= reserve;
-        free_words    <= free_words - (reserving ? (QUEUE_BITS+1)'(reserved_words) : '0)
-                         + (QUEUE_BITS+1)'(read_issue);
+        free_words    <= free_words + taken_words + (QUEUE_BITS+1)'(read_issue);
       end
     end
 

@@ -11,7 +11,7 @@ module lane_reader
   input  logic                entry_present,
   input  logic                entry_ready,
   input  logic                entry_owed,
-  input  logic [LEN_BITS-1:0] entry_bytes,
+  input  logic [1:0]          entry_end,
   input  logic [8:0]          entry_last,
   input  logic                result_here,
   input  logic                result_owed,
@@ -23,7 +23,7 @@ module lane_reader
   output logic                fetching,
   output logic                requesting,
   output logic                busy_next,
-  output logic [LEN_BITS-1:0] bytes,
+  output logic [8:0]          last,
   input  logic                grant,
   input  logic                accept,
 
@@ -47,6 +47,7 @@ module lane_reader
   logic [7:0]  lines;
   logic [7:0]  last_line;
   logic [8:0]  last_word;
+  logic [1:0]  end_kind;
   logic [7:0]  next_line;
   logic [8:0]  word_count;
   logic [1:0]  captured;
@@ -59,6 +60,7 @@ module lane_reader
   (* ram_style = "logic" *)
   logic [63:0] line_buffer [2];
 
+  assign last       = last_word;
   assign fetching   = state == FETCH;
   assign requesting = state == REQUEST;
   assign busy_next  = (state == REQUEST && grant && accept) || (state == BURST && word_count != last_word);
@@ -90,7 +92,7 @@ module lane_reader
     if (word_count == 9'd0) begin
       out_kind = WT_START;
     end else if (word_count == last_word) begin
-      out_kind = word_type_t'({1'b1, bytes[1:0] - 2'd1});
+      out_kind = word_type_t'({1'b1, end_kind});
     end else begin
       out_kind = WT_MID;
     end
@@ -162,7 +164,7 @@ module lane_reader
     // the load, so it is taken from last_line a cycle later.
     if (state == SCAN) begin
       if (slot) begin
-        bytes     <= entry_bytes;
+        end_kind  <= entry_end;
         last_word <= entry_last;
         last_line <= entry_last[8:1];
       end

@@ -25,7 +25,7 @@ module tap_lane
   input  result_t                result,
 
   output logic [NUM_PORTS-1:0]   req,
-  output logic [LEN_BITS-1:0]    req_bytes,
+  output logic [8:0]             req_last,
   input  logic [NUM_PORTS-1:0]   grant,
   input  logic [NUM_PORTS-1:0]   accept,
   output logic [NUM_PORTS-1:0]   burst_valid,
@@ -136,21 +136,21 @@ module tap_lane
   logic [7:0]          walker;
   logic                slot;
   logic [6:0]          list_read;
-  logic [LEN_BITS-1:0] list_bytes;
+  logic [1:0]          list_end;
   logic [8:0]          list_last;
   logic [1:0]          list_owed;
 
-  // the last word index is stored beside the length, so a reader loads both
-  // straight from the list
+  // the last word index and the end word's kind are stored, so a reader
+  // loads both straight from the list
   (* ram_style = "distributed" *)
-  logic [LEN_BITS-1:0] frame_bytes [FRAME_ENTRIES];
+  logic [1:0]          frame_end [FRAME_ENTRIES];
   (* ram_style = "distributed" *)
   logic [8:0]          frame_last [FRAME_ENTRIES];
   (* ram_style = "distributed" *)
   logic [1:0]          frame_owed [FRAME_ENTRIES];
 
   assign list_read  = control == CLEAR ? walker[6:0] : (slot ? reader_entry[1][6:0] : reader_entry[0][6:0]);
-  assign list_bytes = frame_bytes[list_read];
+  assign list_end   = frame_end[list_read];
   assign list_last  = frame_last[list_read];
   assign list_owed  = frame_owed[list_read];
 
@@ -445,7 +445,7 @@ module tap_lane
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      frame_bytes[list_write[6:0]] <= end_bytes_total;
+      frame_end[list_write[6:0]]   <= in_word.kind[1:0];
       frame_last[list_write[6:0]]  <= word_count[8:0];
     end
     if (matched && matched_stored) begin
@@ -492,7 +492,7 @@ module tap_lane
   logic [NUM_PORTS-1:0] reader_fetching;
   logic [NUM_PORTS-1:0] reader_requesting;
   logic [9:0]           reader_read_line [NUM_PORTS];
-  logic [LEN_BITS-1:0]  reader_bytes [NUM_PORTS];
+  logic [8:0]           reader_last [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_taken;
   logic [NUM_PORTS-1:0] grant_in;
   logic [NUM_PORTS-1:0] accept_in;
@@ -527,7 +527,7 @@ module tap_lane
       .entry_present (reader_entry[p] != list_write),
       .entry_ready (reader_entry[p] != list_result),
       .entry_owed  (list_owed[p]),
-      .entry_bytes (list_bytes),
+      .entry_end   (list_end),
       .entry_last  (list_last),
       .result_here (matched && matched_stored && reader_entry[p] == list_result),
       .result_owed (!matched_hit && egress_map[p]),
@@ -537,7 +537,7 @@ module tap_lane
       .fetching    (reader_fetching[p]),
       .requesting  (reader_requesting[p]),
       .busy_next   (reader_busy_next[p]),
-      .bytes       (reader_bytes[p]),
+      .last        (reader_last[p]),
       .grant       (grant_taken[p]),
       .accept      (accept_in[p]),
       .burst_valid (burst_valid[p]),
@@ -547,6 +547,7 @@ module tap_lane
 
   // shared request length
   logic       same_entry;
+  logic       first_sends;
   logic [1:0] wanting;
   logic       contest;
   logic       owner;
@@ -559,8 +560,14 @@ module tap_lane
 
   assign req[0]      = control == RUN && wanting[0] && (!contest || !owner);
   assign req[1]      = control == RUN && wanting[1] && (!contest || owner);
-  assign req_bytes   = req[0] ? reader_bytes[0] : reader_bytes[1];
   assign grant_taken = (control == RUN || control == DRAIN) ? grant_in : '0;
+
+  // The sent length follows the reader states and the owner, not req, which
+  // keeps the entry compare off the path to the egress. It equals the length
+  // of each reader whose request bit is high, because two readers that
+  // request together on one entry hold the same length.
+  assign first_sends = reader_requesting[0] && !(reader_requesting[1] && owner);
+  assign req_last    = first_sends ? reader_last[0] : reader_last[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin

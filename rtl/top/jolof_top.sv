@@ -79,7 +79,7 @@ module jolof_top
 
   // lane to egress
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_req;
-  logic [NUM_TAPS-1:0][LEN_BITS-1:0]     egress_bytes;
+  logic [NUM_TAPS-1:0][8:0]              egress_last;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_grant;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_accept;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    burst_valid;
@@ -132,7 +132,7 @@ module jolof_top
       .result_valid (result_valid),
       .result       (result),
       .req          (egress_req[tap]),
-      .req_bytes    (egress_bytes[tap]),
+      .req_last     (egress_last[tap]),
       .grant        (egress_grant[tap]),
       .accept       (egress_accept[tap]),
       .burst_valid  (burst_valid[tap]),
@@ -164,7 +164,7 @@ module jolof_top
     .clk         (clk_core),
     .rst         (rst_core),
     .req         (egress_req),
-    .req_bytes   (egress_bytes),
+    .req_last    (egress_last),
     .grant       (egress_grant),
     .accept      (egress_accept),
     .burst_valid (burst_valid),

@@ -34,7 +34,7 @@ module tb_egress;
   // device under test
   logic                                     rst = 1'b1;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req;
-  logic [NUM_TAPS-1:0][LEN_BITS-1:0]        req_bytes;
+  logic [NUM_TAPS-1:0][8:0]                 req_last;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       grant;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       accept;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       burst_valid;
@@ -55,7 +55,7 @@ module tb_egress;
     .clk         (clk),
     .rst         (rst),
     .req         (req),
-    .req_bytes   (req_bytes),
+    .req_last    (req_last),
     .grant       (grant),
     .accept      (accept),
     .burst_valid (burst_valid),
@@ -96,7 +96,7 @@ module tb_egress;
   endfunction
 
   // lane models: one reader per port, each offering its oldest frame not yet
-  // taken; req_bytes is shared, so a port whose oldest frame differs from the
+  // taken; req_last is shared, so a port whose oldest frame differs from the
   // older of the two waits
   frame_t     lane_frames[NUM_TAPS][$];
   int         next_frame[NUM_TAPS][NUM_PORTS];
@@ -139,7 +139,7 @@ module tb_egress;
     logic [NUM_TAPS-1:0][NUM_PORTS-1:0] seen_grant;
     logic [NUM_TAPS-1:0][NUM_PORTS-1:0] seen_accept;
     req         = '0;
-    req_bytes   = '0;
+    req_last    = '0;
     burst_valid = '0;
     burst_word  = '0;
     clear_lanes();
@@ -211,7 +211,7 @@ module tb_egress;
           req[lane][port] = pick >= 0 && pending_frame(lane, port) == pick;
           if (req[lane][port] && first_req_cycle[port] < 0) first_req_cycle[port] = cycle;
         end
-        if (pick >= 0) req_bytes[lane] = LEN_BITS'(lane_frames[lane][pick].bytes);
+        if (pick >= 0) req_last[lane] = 9'(frame_words(lane_frames[lane][pick].bytes) - 1);
       end
     end
   end
@@ -520,6 +520,10 @@ module tb_egress;
     add_frame(3, 4 * (4096 - want_accepted * frame_words(1518) + 4), 2'b01);
     settle(5000);
     check(accepted[0].size() == want_accepted + 1, "queue full: a frame of exactly the free words is taken");
+    add_frame(4, 64, 2'b01);
+    settle(5000);
+    check(accepted[0].size() == want_accepted + 1 && refused[0] == 16 - want_accepted,
+          "queue full: a 64 byte frame is refused with no word free");
     ready_mode = '{0, 0};
     settle(20000);
     common_checks("queue full");

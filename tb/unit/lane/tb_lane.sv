@@ -28,7 +28,7 @@ module tb_lane;
   logic                   result_valid;
   result_t                result;
   logic [NUM_PORTS-1:0]   req;
-  logic [LEN_BITS-1:0]    req_bytes;
+  logic [8:0]             req_last;
   logic [NUM_PORTS-1:0]   grant;
   logic [NUM_PORTS-1:0]   accept;
   logic [NUM_PORTS-1:0]   burst_valid;
@@ -56,7 +56,7 @@ module tb_lane;
     .result_valid (result_valid),
     .result       (result),
     .req          (req),
-    .req_bytes    (req_bytes),
+    .req_last     (req_last),
     .grant        (grant),
     .accept       (accept),
     .burst_valid  (burst_valid),
@@ -271,7 +271,8 @@ module tb_lane;
   bit     registered_arbiter;
   int     arbiter_delay;
   int     port_cooldown [NUM_PORTS];
-  logic [LEN_BITS-1:0] bytes_seen [NUM_PORTS];
+  logic [8:0]          last_seen [NUM_PORTS];
+  bit                  asked_lengths [int];
   longint port_last_word [NUM_PORTS];
   longint copy_high_last [NUM_PORTS];
 
@@ -283,16 +284,16 @@ module tb_lane;
   // The registered arbiter sees the requests arbiter_delay - 1 cycles late,
   // so its grant comes arbiter_delay cycles after the request it answers.
   logic [NUM_PORTS-1:0] req_line [3];
-  logic [LEN_BITS-1:0]  bytes_line [3];
+  logic [8:0]           last_line [3];
   logic [NUM_PORTS-1:0] req_copy;
-  logic [LEN_BITS-1:0]  bytes_copy;
+  logic [8:0]           last_copy;
 
   assign req_copy   = arbiter_delay <= 1 ? req : req_line[arbiter_delay - 2];
-  assign bytes_copy = arbiter_delay <= 1 ? req_bytes : bytes_line[arbiter_delay - 2];
+  assign last_copy = arbiter_delay <= 1 ? req_last : last_line[arbiter_delay - 2];
 
   always @(posedge clk) begin
     req_line   <= '{req, req_line[0], req_line[1]};
-    bytes_line <= '{req_bytes, bytes_line[0], bytes_line[1]};
+    last_line  <= '{req_last, last_line[0], last_line[1]};
   end
 
   assign grant  = registered_arbiter ? grant_registered : grant_open & req;
@@ -382,15 +383,16 @@ module tb_lane;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (grant[p]) begin
-          automatic logic [LEN_BITS-1:0] asked = registered_arbiter ? bytes_seen[p] : req_bytes;
+          automatic logic [8:0] asked = registered_arbiter ? last_seen[p] : req_last;
           port_grant_log[p].push_back(cycle);
           if (port_expect[p].size() == 0) begin
             check(0, $sformatf("port %0d granted a frame that was not expected", p));
           end else begin
             automatic int id = port_expect[p].pop_front();
-            check(int'(asked) == frames[id].size(),
-                  $sformatf("port %0d req_bytes %0d for frame %0d of %0d bytes", p, asked, id,
+            check(int'(asked) + 1 == (frames[id].size() + 3) / 4,
+                  $sformatf("port %0d req_last %0d for frame %0d of %0d bytes", p, asked, id,
                             frames[id].size()));
+            asked_lengths[frames[id].size()] = 1;
             if (accept[p]) begin
               port_busy[p]     = 1;
               port_id[p]       = id;
@@ -454,7 +456,7 @@ module tb_lane;
         // request can reflect that grant
         grant_registered[p]  <= 1'b0;
         accept_registered[p] <= port_refuse[p] == 0 || (grant[p] && port_refuse[p] == 1);
-        bytes_seen[p]        <= bytes_copy;
+        last_seen[p]         <= last_copy;
         if (req_copy[p]) copy_high_last[p] = cycle;
         if (port_cooldown[p] > 0) begin
           port_cooldown[p]--;
@@ -510,6 +512,13 @@ module tb_lane;
       if (dut.prober.accepted && dut.prober.outstanding == 4'd15) begin
         invariant_errors++;
         check(0, "a sixteenth probe accepted");
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (req[p] && req_last != dut.reader_last[p]) begin
+          invariant_errors++;
+          check(0, $sformatf("req_last %0d while reader %0d requests with %0d", req_last, p,
+                             dut.reader_last[p]));
+        end
       end
     end
   end
@@ -1599,6 +1608,12 @@ module tb_lane;
     report_test();
     test_name = "all";
     check(invariant_errors == 0, "design invariants held in every cycle");
+    if (only == "") begin
+      automatic int remainders = 0;
+      foreach (asked_lengths[size]) remainders |= 1 << (size % 4);
+      check(asked_lengths.exists(64) && asked_lengths.exists(MAX_FRAME_MAX) && remainders == 'hF,
+            "req_last checked for 64 and 2000 byte frames and every length modulo 4");
+    end
     $display("lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish(0);
