@@ -193,6 +193,59 @@ module reg_file
 
   assign write_ok = executing && write && write_status == BUS_OK;
 
+  // write strobes
+  // A write lands in the cycle after it executes, from one strobe flop per
+  // register, to keep the address and range decode out of the register enables.
+  // data holds until the next request is accepted, which is in that same cycle
+  // at the earliest, so the registers still load the written value.
+  logic [NUM_TAPS-1:0] write_mask;
+  logic [NUM_TAPS-1:0] write_egress;
+  logic                write_reset;
+  logic                write_window;
+  logic                write_max_frame;
+  logic                write_lane_enable;
+  logic                write_mdio;
+  logic                write_phy_reset;
+  logic                write_events;
+  logic                write_irq_enable;
+  logic                write_scratch;
+  logic                write_link_source;
+  logic                write_tool_phy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_mask        <= '0;
+      write_egress      <= '0;
+      write_reset       <= 1'b0;
+      write_window      <= 1'b0;
+      write_max_frame   <= 1'b0;
+      write_lane_enable <= 1'b0;
+      write_mdio        <= 1'b0;
+      write_phy_reset   <= 1'b0;
+      write_events      <= 1'b0;
+      write_irq_enable  <= 1'b0;
+      write_scratch     <= 1'b0;
+      write_link_source <= 1'b0;
+      write_tool_phy    <= 1'b0;
+    end else begin
+      for (int index = 0; index < NUM_TAPS; index++) begin
+        write_mask[index]   <= write_ok && is_lane && lane == 3'(index) && !address[0];
+        write_egress[index] <= write_ok && is_lane && lane == 3'(index) && address[0];
+      end
+      write_reset       <= write_ok && address == REG_RESET;
+      write_window      <= write_ok && address == REG_WINDOW;
+      write_max_frame   <= write_ok && address == REG_MAX_FRAME;
+      write_lane_enable <= write_ok && address == REG_LANE_ENABLE;
+      write_mdio        <= write_ok && address == REG_MDIO_CMD;
+      write_phy_reset   <= write_ok && address == REG_PHY_RESET;
+      write_events      <= write_ok && address == REG_EVENTS;
+      write_irq_enable  <= write_ok && address == REG_IRQ_ENABLE;
+      write_scratch     <= write_ok && address == REG_SCRATCH;
+      write_link_source <= write_ok && address == REG_LINK_SOURCE;
+      write_tool_phy    <= write_ok && address == REG_TOOL_PHY;
+    end
+  end
+
   // tap clock lost and tool link changed
   // The last values follow the inputs during reset, so a reset raises no event.
   assign event_set = {link_up ^ link_last, clk_ok_last & ~tap_clk_ok};
@@ -227,44 +280,38 @@ module reg_file
       events      <= events | event_set;
       irq         <= |(events & irq_enable);
 
-      if (write_ok) begin
-        if (is_lane) begin
-          if (address[0]) lane_egress[lane] <= data[NUM_PORTS-1:0];
-          else            lane_mask[lane]   <= data[MASK_BITS-1:0];
-        end else begin
-          case (address)
-            REG_RESET: begin
-              lane_reset     <= data[7:0];
-              tx_hold        <= data[9:8];
-              clear_req      <= data[16];
-              core_reset_req <= data[31];
-            end
-            REG_WINDOW:      window       <= data[15:0];
-            REG_MAX_FRAME:   max_frame    <= data[LEN_BITS-1:0];
-            REG_LANE_ENABLE: lane_enable  <= data[NUM_TAPS-1:0];
-            REG_MDIO_CMD:    mdio_command <= {data[31:16], 5'd0, data[10:0]};
-            REG_PHY_RESET:   phy_reset    <= data[1:0];
-            REG_EVENTS:      events       <= (events & ~data[EVENT_BITS-1:0]) | event_set;
-            REG_IRQ_ENABLE:  irq_enable   <= data[EVENT_BITS-1:0];
-            REG_SCRATCH:     scratch      <= data;
-            REG_LINK_SOURCE: link_source  <= data[2*NUM_PORTS-1:0];
-            REG_TOOL_PHY:
-              for (int port = 0; port < NUM_PORTS; port++) tool_phy[port] <= data[8*port +: 5];
-            default: ;
-          endcase
-        end
+      for (int index = 0; index < NUM_TAPS; index++) begin
+        if (write_mask[index])   lane_mask[index]   <= data[MASK_BITS-1:0];
+        if (write_egress[index]) lane_egress[index] <= data[NUM_PORTS-1:0];
       end
+
+      if (write_reset) begin
+        lane_reset     <= data[7:0];
+        tx_hold        <= data[9:8];
+        clear_req      <= data[16];
+        core_reset_req <= data[31];
+      end
+      if (write_window)      window       <= data[15:0];
+      if (write_max_frame)   max_frame    <= data[LEN_BITS-1:0];
+      if (write_lane_enable) lane_enable  <= data[NUM_TAPS-1:0];
+      if (write_mdio)        mdio_command <= {data[31:16], 5'd0, data[10:0]};
+      if (write_phy_reset)   phy_reset    <= data[1:0];
+      if (write_events)      events       <= (events & ~data[EVENT_BITS-1:0]) | event_set;
+      if (write_irq_enable)  irq_enable   <= data[EVENT_BITS-1:0];
+      if (write_scratch)     scratch      <= data;
+      if (write_link_source) link_source  <= data[2*NUM_PORTS-1:0];
+      if (write_tool_phy)
+        for (int port = 0; port < NUM_PORTS; port++) tool_phy[port] <= data[8*port +: 5];
     end
   end
 
-  assign mdio_start    = write_ok && !is_lane && address == REG_MDIO_CMD;
+  assign mdio_start    = write_mdio;
   assign mdio_register = data[4:0];
   assign mdio_phy      = data[9:5];
   assign mdio_read     = data[10];
   assign mdio_data     = data[31:16];
 
-  assign link_write = write_ok && !is_lane
-                      && (address == REG_LINK_SOURCE || address == REG_TOOL_PHY);
+  assign link_write = write_link_source || write_tool_phy;
 
   // read data
   logic [31:0] read_data;

@@ -174,6 +174,20 @@ module tb_control;
     if (dut.registers.scratch == watch_value) watch_seen = 1'b1;
   end
 
+  // A write lands in the cycle after it executes, so the next request must
+  // execute two cycles or more after it to see the written value.
+  longint write_executed = -1;
+  longint write_gap_min = 0;
+
+  always @(posedge clk) begin
+    if (dut.registers.executing) begin
+      if (write_executed >= 0 && (write_gap_min == 0 || cycle - write_executed < write_gap_min))
+        write_gap_min = cycle - write_executed;
+      write_executed = dut.registers.write ? cycle : -1;
+    end
+    if (rst) write_executed = -1;
+  end
+
   // core round trip, from the request toggle to the acknowledge toggle
   realtime request_time = 0;
   realtime round_trip_max = 0;

@@ -621,6 +621,16 @@ task automatic test_board_reset();
   test_reset_values("after a second board reset");
 endtask
 
+// a write cut at its request edge and a read at once, the closest two requests
+task automatic test_write_then_read();
+  for (int lane = 0; lane < NUM_TAPS; lane++) begin
+    qspi_frame(QSPI_CMD_WRITE, lane_address(lane, LANE_REG_MASK), 32'(lane ^ 'h15), 14, 14);
+    read_expect(lane_address(lane, LANE_REG_MASK), ST_OK, 32'(lane ^ 'h15),
+                $sformatf("LANE_MASK %0d read right after a cut write", lane));
+    check(lane_mask[lane] == 5'(lane ^ 'h15), $sformatf("lane %0d mask output after a cut write", lane));
+  end
+endtask
+
 task automatic run_basic(input string name);
   logic [47:0] value;
   bit          ok;
@@ -695,6 +705,10 @@ initial begin
   sck_half = 20.0;
   cs_high  = 10.0;
   run_basic("25 MHz with 10 ns CS_N high");
+  test_write_then_read();
+  $display("closest request after a write: %0d core cycles", write_gap_min);
+  check(write_gap_min >= 2, $sformatf("every request after a write executes at least two cycles later (%0d)",
+                                      write_gap_min));
 
   // the acknowledge must reach the first synchronizer flop seven sck periods after
   // the request, 280 ns at 25 MHz
