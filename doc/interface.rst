@@ -282,6 +282,13 @@ request through its own two-flop synchronizer, executes it and raises the acknow
 about ten core cycles (107 ns), which leaves about 170 ns. A slower SCK only adds
 margin.
 
+A write takes effect in the core cycle after the one that executes it and raises the
+acknowledge. The next request can reach the core no sooner than the rest of the SCK
+period after the request edge, the CS_N high time and clocks 2 to 6 of a read, at least
+220 ns (more than 20 core cycles) at 25 MHz, so every access after a write sees the
+written value. The control testbench measures 25 core cycles between a write cut at its
+request edge and the read that follows it with 10 ns of CS_N high.
+
 Pin timing
 ~~~~~~~~~~
 

@@ -486,7 +486,7 @@ What it leaves out
   ran past five minutes even without lane resets, so frames_reset reduces the transmit
   side to one event per frame, frames_transmit takes frames from one lane only (the
   other lane can still be reset), and frames_frozen_port has no lane resets.
-- Frame lengths, WT_MID words, ``req_bytes`` and the reservation in words. The model
+- Frame lengths, WT_MID words, ``req_last`` and the reservation in words. The model
   checks that a grant finds a frame waiting for that port. That is the frame its request
   named, because a reader's head frame changes only at a grant to its port or at the
   buffer reset.

@@ -146,7 +146,7 @@ When both arbiters grant one lane in the same cycle, the two bursts run in lock 
 a mirrored frame starts on two idle ports together. When one port is busy, the other
 port's reader proceeds alone.
 
-The two readers of a lane share its ``req_bytes``. While both want different frames, the
+The two readers of a lane share its ``req_last``. While both want different frames, the
 lane raises one request bit at a time and passes the bus to the other reader every
 SHARE_CYCLES = 8 core cycles, whatever the ports do. When the reader holding the bus
 leaves REQUEST, the bus passes in the same cycle. A reader whose head frame the other
@@ -349,18 +349,26 @@ Egress request, grant and accept
    * - ``req[l][p]``
      - lane
      - lane l asks port p for the head frame of its port-p reader
-   * - ``req_bytes[l]``
+   * - ``req_last[l]``
      - lane
-     - length of the requested frame in bytes, FCS included, 64 to 2,000
+     - index of the requested frame's last word, 15 to 499 (64 to 2,000 bytes, FCS
+       included)
    * - ``grant[l][p]``
      - egress
      - one-cycle pulse, port p serves lane l
    * - ``accept[l][p]``
      - egress
-     - in the grant cycle, 1 when the queue reserved ceil(bytes / 4) words, 0 when it
+     - in the grant cycle, 1 when the queue reserved ``req_last`` + 1 words, 0 when it
        refused
 
-One ``req_bytes`` serves both ports of a lane. When both request bits are high they name
+A frame of n bytes has ceil(n / 4) words, numbered from 0, so it needs exactly
+``req_last`` + 1 words. The egress registers ``req_last`` on arrival with no logic in
+front and admits the frame when ``req_last`` is less than the free words. The value is
+defined only while a request bit of the lane is high. The lane chooses it from the
+reader states and the bus owner rather than from the request bits, so it may change
+while no bit is high.
+
+One ``req_last`` serves both ports of a lane. When both request bits are high they name
 the same frame. When the two readers wait on different frames, the lane raises one
 request bit at a time and passes the bus between them as given in Egress, so neither
 port waits on the other for longer than that bound.

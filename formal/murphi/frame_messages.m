@@ -124,7 +124,7 @@ begin
        & offered(l, p) < FRAMES;
 end;
 
--- One req_bytes serves both ports, so a lane whose two readers wait on
+-- One req_last serves both ports, so a lane whose two readers wait on
 -- different frames raises one request at a time, the one for port turn.
 function request(l : lane_t; p : port_t; turn : port_t) : boolean;
 begin

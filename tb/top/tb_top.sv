@@ -559,7 +559,7 @@ module tb_top;
   // shared request bus of each lane
   // A reader counts as waiting for the bus while it is in REQUEST, its lane
   // runs and its request bit is low, either because the other reader holds
-  // req_bytes for another frame or because the other reader is still fetching
+  // req_last for another frame or because the other reader is still fetching
   // the same frame. The specification bounds the wait in core cycles.
   localparam int BUS_WAIT_BOUND = 8;
 
