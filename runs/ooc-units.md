@@ -335,3 +335,107 @@ through the take and insert carry chains into `resolve_result`, with 2.88 and 2.
 routes: the bank's slices spread out. A third run with region constraints per bank
 would bound that spread, but nextpnr-ecp5 0.11.1 does not finish placing with regions
 (doc/floorplan.rst). Both seeds meet the 93.75 MHz core clock itself.
+
+## Lane-to-egress request and register writes
+
+The full-size run of 9f64e85 (runs/full-9f64e85.md) had two core paths at 9.2 ns. One
+ran from a lane reader's entry pointer through `req` and the `req_bytes` mux, 1.94 ns
+across the die, and into the egress carry chain that turned bytes into words
+(`(req_bytes + 3) >> 2`). The other ran from the register file's write data through the
+range checks and the address compare into the enable of a lane mask register.
+
+Commit e06742b replaces `req_bytes` with `req_last`, the requested frame's last word
+index, which each reader already loads from the frame list. A frame of n bytes has
+ceil(n / 4) words, so it needs exactly `req_last` + 1 words. The egress registers
+`req_last` as it arrives, admits a frame when `req_last` is less than the free words, and
+reserves with `free_words + ~last + read`, one add. The lane chooses the value from the
+reader states and the bus owner instead of `req`, so the entry compare is no longer in
+front of it. The frame list stores the end word's kind (2 bits) in place of the length.
+Commit f00926a decodes every register write into its own strobe flop in the execute
+cycle, and the register loads from the request's data register one cycle later. No
+request, grant or burst cycle changes.
+
+Command: `SEEDS="1 2 3" JOBS=3 OOC_BUILD=build/ooc flow/ooc/run lane egress control`, first
+on d5b9513 and then on f00926a, with the tools and settings above.
+
+| Unit | Clock | Target (MHz) | Seed | d5b9513 (MHz) | f00926a (MHz) |
+|---|---|---|---|---|---|
+| tap_lane | clk | 125 | 1 | 121.20 | 130.74 |
+| tap_lane | clk | 125 | 2 | 122.23 | 134.92 |
+| tap_lane | clk | 125 | 3 | 126.28 | 130.62 |
+| egress | clk | 125 | 1 | 130.04 | 132.87 |
+| egress | clk | 125 | 2 | 128.09 | 123.26 |
+| egress | clk | 125 | 3 | 128.32 | 124.12 |
+| control | clk | 125 | 1 | 136.13 | 131.60 |
+| control | clk | 125 | 2 | 132.26 | 128.82 |
+| control | clk | 125 | 3 | 133.46 | 132.59 |
+| control | qspi_sck | 33.3 | 1 | 105.35 | 101.90 |
+| control | qspi_sck | 33.3 | 2 | 110.01 | 111.98 |
+| control | qspi_sck | 33.3 | 3 | 112.97 | 119.79 |
+
+The lane goes from 2,905 to 2,734 LUTs and from 1,335 to 1,317 FFs, the egress from
+1,983 to 1,682 and from 1,462 to 1,452, and the control unit from 2,094 to 2,117 and from
+1,969 to 1,996 (the 27 strobe flops).
+
+On d5b9513 the lane's worst path on seeds 1 and 2 was the request itself, from
+`list_write` through the entry compares, `req` and the `req_bytes` mux into the output
+register. On seed 3 it ran from `spare_words` into the frame list's write side.
+
+    seed 1: from unit.list_write_TRELLIS_FF_Q to req_bytes_TRELLIS_FF_Q_8
+    8.25 ns: 1.84 ns cells, 6.42 ns routing (78 %), 8 logic levels
+    seed 3: from unit.spare_words_TRELLIS_FF_Q_2 to unit.frame_last.0.12$DPRAM_COMB3
+    7.92 ns: 1.92 ns cells, 6.00 ns routing (76 %), 7 logic levels
+
+On f00926a the request no longer appears. Seeds 1 and 3 end in a reader's `owed`, through
+the `list_read` mux and the distributed RAM of `frame_owed`, and seed 2 is the
+`spare_words` path into the frame list's write side.
+
+    seed 3: from unit.g_reader[0].reader.entry_TRELLIS_FF_Q_2 to unit.g_reader[1].reader.owed_TRELLIS_FF_Q
+    7.66 ns: 1.66 ns cells, 6.00 ns routing (78 %), 7 logic levels
+    seed 2: from unit.spare_words_TRELLIS_FF_Q_5 to unit.frame_end.0.2$DPRAM_COMB3
+    7.41 ns: 1.92 ns cells, 5.49 ns routing (74 %), 7 logic levels
+
+Every egress seed of d5b9513 stopped at a queue EBR's output into `out_word` (7.69 to
+7.81 ns, 3 levels). On f00926a seeds 1 and 3 stop there too (7.53 and 8.06 ns, the latter
+with 3.25 ns of routing against 2.99 before), and seed 2 in the arbiter, from the
+registered grant through the round-robin borrow chain, `fits` and `reserve` into `busy`.
+
+    seed 2: from unit.ports[0].grant_lane_TRELLIS_FF_Q_2 to unit.ports[0].busy_TRELLIS_FF_Q
+    8.11 ns: 2.44 ns cells, 5.67 ns routing (70 %), 7 logic levels, 12 carry steps
+
+The egress logic into `busy`, `accept_lane` and `free_words` became shallower (7, 5 and 4
+levels against 8, 6 and 6, counted on the synthesized netlists), and the EBR path has
+no logic of this change, so the two seeds below 125 MHz are a worse placement rather
+than a longer path. They still leave 31 % over the 93.75 MHz core clock. Every control
+seed's clk path is the statistics counter's 47-step add after its EBR, as before. The
+register file is small out of context, so the lane mask enable path did not show there.
+Counted on the synthesized netlist, the enable of each lane mask register sat 8 LUT
+levels behind the `data` register (7 for the other registers) and is now driven by a
+strobe flop with no logic. The strobes' own inputs take the 6 to 7 levels.
+
+Port levels (`flow/ooc/ports.py`) that changed:
+
+| Unit | Port | d5b9513 | f00926a |
+|---|---|---|---|
+| tap_lane | output req_bytes, req_last | 8 | 2 |
+| tap_lane | output req | 7 | 7 |
+| egress | input req_bytes, req_last | 1 | 0 |
+| control | input table_events | 6 | 4 |
+
+The lane-to-egress link thus drops from 9 levels to 2. The request bits still leave the
+lane through 7 levels into the egress input register, and that is now the lane's longest
+path across the die. The table_events change is synthesis noise; that logic was not
+touched.
+
+Checks: the lane testbench asserts in every cycle that `req_last` equals the value of
+each reader whose request bit is high, and that `req_last` + 1 is the word count of
+every granted frame, with 64 and 2,000-byte frames and lengths of every remainder modulo
+4 among them. The same property was tried as an assertion in the request bus proof, and
+its prove task ran past its 1,200 s limit, so it is not kept. The egress testbench
+refuses a 64-byte frame once the queue is exactly full. The control testbench measures
+25 core cycles between a write and the next request, against the 2 that the late write
+needs.
+
+Not run: the full-size place and route of these commits, so the 9.2 ns paths are shown
+gone only by these levels and figures. Hold and the crossings were not checked. More
+egress seeds were not run.
