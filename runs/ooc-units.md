@@ -405,8 +405,21 @@ registered grant through the round-robin borrow chain, `fits` and `reserve` into
 
 The egress logic into `busy`, `accept_lane` and `free_words` became shallower (7, 5 and 4
 levels against 8, 6 and 6, counted on the synthesized netlists), and the EBR path has
-no logic of this change, so the two seeds below 125 MHz are a worse placement rather
-than a longer path. They still leave 31 % over the 93.75 MHz core clock. Every control
+no logic of this change. Seeds 4, 5 and 6 were run on both commits to see whether the
+two misses are placement alone.
+
+| Unit | Seed | d5b9513 (MHz) | f00926a (MHz) |
+|---|---|---|---|
+| egress | 4 | 126.61 | 129.05 |
+| egress | 5 | 136.28 | 129.67 |
+| egress | 6 | 132.29 | 128.14 |
+
+Over six seeds the egress averages 127.85 MHz against 130.27 before. The arbiter path
+from the registered grant into `busy` (7.71 to 8.11 ns, 7 levels) is the worst path on
+three of the six, where before the arbiter was the worst on two seeds only, into
+`events` and `priority_mask` (7.34 and 7.56 ns). The cause is not settled. The egress
+therefore misses its out-of-context target on seeds 2 and 3, with 31 % still over the
+93.75 MHz core clock. Every control
 seed's clk path is the statistics counter's 47-step add after its EBR, as before. The
 register file is small out of context, so the lane mask enable path did not show there.
 Counted on the synthesized netlist, the enable of each lane mask register sat 8 LUT
@@ -437,5 +450,5 @@ refuses a 64-byte frame once the queue is exactly full. The control testbench me
 needs.
 
 Not run: the full-size place and route of these commits, so the 9.2 ns paths are shown
-gone only by these levels and figures. Hold and the crossings were not checked. More
-egress seeds were not run.
+gone only by these levels and figures. Hold and the crossings were not checked. Seeds 4
+to 6 were run for the egress alone.
