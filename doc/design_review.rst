@@ -18,8 +18,26 @@ the bank pipeline, which loads an op's fields into the out stages and the bank i
 register only with its valid flag (562a16a), was reviewed by one reviewer who had no part
 in it, by cases worked through the RTL and a differential simulation against the RTL
 before it (300,000 bank ops and 7,000,000 table cycles with idle fields randomized, no
-mismatch, and a planted read of an idle field caught). It found no fault. Each row gives the failing case, its severity, the fix in the design as
-it now stands and the test or run that covers it. A fix or test not yet built is marked open.
+mismatch, and a planted read of an idle field caught). It found no fault. Three later
+changes made for timing, the tag compares and pair stamp order taken a stage early in
+the table bank (d36793b), the frame's last word index in place of its byte count on the
+lane's request to the egress (e06742b) and register writes loaded one core cycle late
+from strobe flops (f00926a), were reviewed apart from their writing by cases worked
+through the RTL and, at b1a0b8d, by a k-induction proof at depth 2 that the bank before
+the change (d5b9513) and after it drive the same outputs and RAM writes in every cycle
+for any EBR read word, by a differential simulation of the two banks with their RAMs
+(7,000,000 cycles, 5,596,219 ops mostly on four buckets, 1,394 resets, stamps across the
+wrap, the same word for both on a read at the writing edge, no mismatch) and by a
+bounded check of the first 63 cycles of tap_lane, with every input and the buffer's read
+data free, that ``req_last`` is the value of each reader whose request bit is high. A
+bank that also forwards the held bucket at distance 1 fails the same comparison, run as
+a bounded check, at step 6 and the simulation 6,196 times in 200,000 cycles, and a lane
+that selects from the first reader's state alone fails the lane check at step 41. The
+review found no fault. The bank proof and simulation use the carry chains' simulation
+model rather than their CCU2C mapping, an unbounded proof (PDR) of the lane check had
+not finished after 24 minutes, and none of the three checks is among the repository's
+tests. Each row gives the failing case, its severity, the fix in the design as it now
+stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
    :header-rows: 1
