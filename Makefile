@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 export TMPDIR ?= /tmp
+export YOSYS_MAX_THREADS ?= 1
 
 BUILD    := build
 YOSYS    ?= yosys
