@@ -297,6 +297,10 @@ module table_bank
   localparam int PARTS     = 4;
   localparam int PART_BITS = TAG_BITS / PARTS;
 
+  if (PARTS * PART_BITS != TAG_BITS) begin : g_part_check
+    $error("tag of %0d bits does not split into %0d equal parts", TAG_BITS, PARTS);
+  end
+
   logic [WAYS-1:0][TAG_BITS-1:0] way_tag;
   logic [WAYS-1:0][PARTS-1:0]    read_tag_equal;
 
