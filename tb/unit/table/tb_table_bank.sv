@@ -428,6 +428,111 @@ module tb_table_bank;
     check_contents();
   endtask
 
+  // Copies placed one tick inside, at and one tick past the window edge, and
+  // ways one tick either side of the retire age. The nows include the limit
+  // itself and its neighbours, where the live range starts at stamp 0, and
+  // nows below the age, where the stamp wraps past 2^16. Bucket 511 takes
+  // the ops that set the same-bucket distance.
+  int edge_bucket = 0;
+
+  task automatic next_edge_bucket(output int bucket, input bit [15:0] op_now);
+    if (edge_bucket == BUCKETS - 1) begin
+      drain();
+      check_contents();
+      clear_all(op_now);
+      edge_bucket = 0;
+    end
+    bucket = edge_bucket;
+    edge_bucket++;
+  endtask
+
+  task automatic space_out(int distance, bit [15:0] op_now);
+    if (distance > 3) idle(distance - 1);
+    else for (int gap = 1; gap < distance; gap++) issue(0, 0, BUCKETS - 1, TAG_BITS'(gap), op_now, 16'd250);
+  endtask
+
+  task automatic expect_retired(string what, int count);
+    expect_t last;
+    last = expected[$];
+    checks++;
+    if (!last.sweep || last.retired != count)
+      fail($sformatf("%s: reference retires %0d, the rule %0d", what, last.retired, count));
+  endtask
+
+  task automatic test_window_edge();
+    bit [15:0] windows [4] = '{16'd10, 16'd250, 16'd29999, 16'd30000};
+    int        distances [4] = '{1, 2, 3, 6};
+    edge_bucket = 0;
+    clear_all(16'd0);
+
+    // probes: hit below the window, miss at and past it
+    foreach (windows[w]) begin
+      bit [15:0] width = windows[w];
+      bit [15:0] nows [7] = '{width - 16'd1, width, width + 16'd1, 16'h0000, 16'h0001, 16'hFFFF, 16'h9000};
+      foreach (nows[n]) begin
+        for (int offset = -1; offset <= 1; offset++) begin
+          bit [15:0] age = width + 16'(offset);
+          bit [15:0] stamp = nows[n] - age;
+          bit [TAG_BITS-1:0] tag = TAG_BITS'(64'h7_0000_0000) | TAG_BITS'({w[3:0], n[3:0], offset[3:0]});
+          string     where = $sformatf("window %0d now %h age %0d", width, nows[n], age);
+          foreach (distances[d]) begin
+            int bucket;
+            next_edge_bucket(bucket, nows[n]);
+            issue(0, 0, bucket, tag, stamp, width);
+            expect_outcome({where, " first copy"}, 0, EV_NONE);
+            space_out(distances[d], stamp);
+            issue(0, 0, bucket, tag, nows[n], width);
+            expect_outcome($sformatf("%s copy at distance %0d", where, distances[d]), offset < 0, EV_NONE);
+          end
+
+          // full bucket, the oldest way at the edge: live or expired eviction
+          for (int spaced = 0; spaced < 2; spaced++) begin
+            int bucket;
+            next_edge_bucket(bucket, nows[n]);
+            issue(0, 0, bucket, tag, stamp, width);
+            for (int way = 1; way < WAYS; way++) issue(0, 0, bucket, tag + TAG_BITS'(way), nows[n], width);
+            if (spaced != 0) idle(6);
+            issue(0, 0, bucket, tag + TAG_BITS'(WAYS), nows[n], width);
+            expect_outcome({where, " eviction of the oldest way"}, 0, offset < 0 ? EV_LIVE : EV_EXPIRED);
+          end
+        end
+      end
+    end
+
+    // sweep ops: retire from age 2^15
+    begin
+      bit [15:0] nows [7] = '{16'h7FFF, 16'h8000, 16'h8001, 16'h0000, 16'h0001, 16'hFFFF, 16'h1234};
+      foreach (nows[n]) begin
+        for (int offset = -1; offset <= 1; offset++) begin
+          bit [15:0] age = 16'h8000 + 16'(offset);
+          bit [TAG_BITS-1:0] tag = TAG_BITS'(64'h8_0000_0000) | TAG_BITS'({n[3:0], offset[3:0]});
+          string     where = $sformatf("sweep at %h, age %h", nows[n], age);
+          foreach (distances[d]) begin
+            int bucket;
+            next_edge_bucket(bucket, nows[n]);
+            issue(0, 0, bucket, tag, nows[n] - age, 16'd250);
+            space_out(distances[d], nows[n]);
+            issue(1, 0, bucket, '0, nows[n], 16'd250);
+            expect_retired($sformatf("%s, distance %0d", where, distances[d]), offset >= 0 ? 1 : 0);
+          end
+        end
+
+        // four ways aged 2^15 - 2 to 2^15 + 1: the two older retire
+        for (int spaced = 0; spaced < 2; spaced++) begin
+          int bucket;
+          next_edge_bucket(bucket, nows[n]);
+          for (int way = 0; way < WAYS; way++)
+            issue(0, 0, bucket, TAG_BITS'(64'h9_0000_0000) | TAG_BITS'(way), nows[n] - 16'h7FFE - 16'(way), 16'd250);
+          if (spaced != 0) idle(6);
+          issue(1, 0, bucket, '0, nows[n], 16'd250);
+          expect_retired($sformatf("sweep at %h over four ways", nows[n]), 2);
+        end
+      end
+    end
+    drain();
+    check_contents();
+  endtask
+
   // random traffic on a few buckets, so every distance and every source
   // of the bucket is exercised
   task automatic test_random(int ops);
@@ -484,6 +589,11 @@ module tb_table_bank;
 
       test_model_clear_behind_probes();
       finish_test("bank_model_clear_behind_probes");
+    end
+
+    if (only == "" || only == "window") begin
+      test_window_edge();
+      finish_test("bank_window_edge");
     end
 
     if (only == "") begin
