@@ -880,7 +880,8 @@ is replayed by the test named. The tests are in the table bank testbench
        last three cycles.
      - ``egress``: ``requesting`` uses ``req_in``, ``recent_first``, ``recent_second``
        and ``recent_third``.
-     - lane testbench with the registered arbiter model, top-level tests
+     - lane testbench with the registered arbiter model, egress testbench (grant skip),
+       top-level tests
    * - Each port reader takes the lane's oldest frame still pending for its own port.
      - ``tap_lane``: each ``lane_reader`` keeps its own ``reader_entry`` and passes a
        frame not owed to its port.

@@ -109,6 +109,8 @@ module tb_egress;
   int         accepted[NUM_PORTS][$];
   int         refused[NUM_PORTS];
   int         grant_log[NUM_PORTS][$];
+  longint     grant_time[NUM_PORTS][$];
+  int         lane_granted_last[NUM_PORTS] = '{-1, -1};
   int         protocol_errors = 0;
   longint     cycle = 0;
   longint     first_req_cycle[NUM_PORTS];
@@ -166,6 +168,8 @@ module tb_egress;
               $display("  grant to lane %0d port %0d without a request", lane, port);
             end else begin
               grant_log[port].push_back(lane);
+              grant_time[port].push_back(cycle);
+              lane_granted_last[port] = lane;
               next_frame[lane][port] = index + 1;
               if (seen_accept[lane][port]) begin
                 accepted[port].push_back(lane_frames[lane][index].id);
@@ -216,9 +220,11 @@ module tb_egress;
     end
   end
 
-  // transmit side: ready always, one cycle in three (1 Gb/s), or never
+  // transmit side: ready always, one cycle in three (1 Gb/s), never, or for
+  // release_words more words
   int ready_mode[NUM_PORTS];
   int ready_phase;
+  int release_words[NUM_PORTS] = '{0, 0};
 
   initial begin
     ready_phase = 0;
@@ -230,7 +236,20 @@ module tb_egress;
   end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ready_drive
-    assign tx_ready[port] = ready_mode[port] == 0 || (ready_mode[port] == 1 && ready_phase == port);
+    assign tx_ready[port] = ready_mode[port] == 0 || (ready_mode[port] == 1 && ready_phase == port)
+                            || (ready_mode[port] == 3 && release_words[port] > 0);
+  end
+
+  initial begin
+    logic [NUM_PORTS-1:0] taken;
+    forever begin
+      @(negedge clk);
+      taken = tx_valid & tx_ready;
+      @(posedge clk);
+      #1;
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (taken[port] && ready_mode[port] == 3) release_words[port]--;
+    end
   end
 
   // transmit port model: a frame leaves send_delay cycles after its end word,
@@ -347,6 +366,7 @@ module tb_egress;
       delivered[port].delete();
       cut_frames[port].delete();
       grant_log[port].delete();
+      grant_time[port].delete();
       refused[port]          = 0;
       first_req_cycle[port]  = -1;
       first_word_cycle[port] = -1;
@@ -529,6 +549,168 @@ module tb_egress;
     common_checks("queue full");
   endtask
 
+  // Free words at the ports: the queue's 4,096 words and the words already
+  // moved on into the egress output buffer, which the queue no longer counts.
+  localparam int OUTPUT_WORDS = 4;
+
+  // one frame for port 0 from one lane: 1 accepted, 0 refused, -1 no grant
+  task automatic offer(int lane, int bytes, output int outcome);
+    int accepted_before;
+    int refused_before;
+    accepted_before = accepted[0].size();
+    refused_before  = refused[0];
+    add_frame(lane, bytes, 2'b01);
+    for (int cycles = 0; cycles < 2000 && accepted[0].size() == accepted_before && refused[0] == refused_before;
+         cycles++)
+      @(posedge clk);
+    #2;
+    outcome = accepted[0].size() > accepted_before ? 1 : refused[0] > refused_before ? 0 : -1;
+  endtask
+
+  task automatic offer_expect(int lane, int bytes, int outcome, string name);
+    int    got;
+    string result;
+    offer(lane, bytes, got);
+    result = "no grant";
+    if (got == 1) result = "accepted";
+    if (got == 0) result = "refused";
+    check(got == outcome, $sformatf("admission: %s, %s", name, result));
+  endtask
+
+  // port 0 takes exactly this many more words
+  task automatic take_words(int words);
+    release_words[0] = words;
+    for (int cycles = 0; cycles < 4000 && release_words[0] != 0; cycles++) @(posedge clk);
+    check(release_words[0] == 0, $sformatf("admission: port 0 took %0d of %0d words", words - release_words[0], words));
+    release_words[0] = 0;
+    repeat (4) @(posedge clk);
+    #2;
+  endtask
+
+  // Frames of 16 words (64 bytes) and 500 words (2,000 bytes) at exactly the
+  // free words and at one word more than them, on a stalled port that then
+  // takes words one at a time.
+  task automatic test_admission_edge();
+    int checks_before;
+    checks_before = passed + failed;
+    start_test();
+    ready_mode = '{3, 0};
+
+    // seven frames of 500 words and one of 101 leave 499 free
+    for (int i = 0; i < 7; i++) offer_expect(i, 2000, 1, $sformatf("filling frame %0d", i));
+    offer_expect(7, 4 * (4096 + OUTPUT_WORDS - 7 * 500 - 499), 1, "101 words to leave 499 free");
+    offer_expect(0, 2000, 0, "500 words with 499 free");
+    take_words(1);
+    offer_expect(1, 2000, 1, "500 words with 500 free");
+    offer_expect(2, 64, 0, "16 words with none free");
+
+    // 16 words
+    take_words(15);
+    offer_expect(3, 64, 0, "16 words with 15 free");
+    take_words(1);
+    offer_expect(4, 64, 1, "16 words with 16 free");
+    offer_expect(5, 64, 0, "16 words with none free after the last");
+
+    // 500 words, then released in uneven steps
+    take_words(499);
+    offer_expect(6, 2000, 0, "500 words with 499 released");
+    take_words(1);
+    offer_expect(7, 2000, 1, "500 words with 500 released");
+    take_words(9);
+    take_words(7);
+    offer_expect(0, 64, 1, "16 words after 9 and 7 released");
+    take_words(31);
+    offer_expect(1, 64, 1, "16 words of 31 free");
+    offer_expect(2, 64, 0, "16 words with 15 free after a frame");
+    take_words(1);
+    offer_expect(3, 64, 1, "16 words with 16 free after a frame");
+
+    check(event_count[0][CNT_QUEUE_FULL] == refused[0] && refused[0] == 6,
+          $sformatf("admission: %0d refusals, %0d counted as queue full", refused[0], event_count[0][CNT_QUEUE_FULL]));
+    ready_mode = '{0, 0};
+    settle(20000);
+    common_checks("admission");
+    $display("admission: %0d checks", passed + failed - checks_before);
+  endtask
+
+  // Lanes that request in one cycle, refused because the port is down, so
+  // the write side stays free and the arbiter may grant in every cycle.
+  // Each cycle must grant the first lane after the last one granted that
+  // still has frames and was not granted in the last three cycles.
+  task automatic test_grant_skip(int lanes[$], int frames);
+    int     remaining[NUM_TAPS];
+    int     last_lane;
+    int     entry;
+    int     wrong;
+    longint first;
+    string  name;
+    int     checks_before;
+    int     pointer;
+    int     want_first;
+    checks_before = passed + failed;
+    name = "grant skip, lanes";
+    foreach (lanes[i]) name = $sformatf("%s %0d", name, lanes[i]);
+    start_test();
+    pointer = lane_granted_last[0];
+    link_up = 2'b10;
+    foreach (remaining[lane]) remaining[lane] = 0;
+    foreach (lanes[i]) begin
+      remaining[lanes[i]] = frames;
+      for (int frame = 0; frame < frames; frame++) add_frame(lanes[i], 64, 2'b01);
+    end
+    settle(5000);
+    link_up = 2'b11;
+
+    wrong = 0;
+    check(grant_time[0].size() == lanes.size() * frames,
+          $sformatf("%s: %0d grants for %0d frames", name, grant_time[0].size(), lanes.size() * frames));
+    if (grant_time[0].size() != 0) begin
+      // the first grant goes to the first lane after the one granted last
+      want_first = -1;
+      for (int step = 1; step <= NUM_TAPS && want_first < 0; step++)
+        if (remaining[(pointer + step) % NUM_TAPS] > 0) want_first = (pointer + step) % NUM_TAPS;
+      check(grant_log[0][0] == want_first, $sformatf("%s: first grant to lane %0d after lane %0d, expected %0d",
+                                                     name, grant_log[0][0], pointer, want_first));
+      first     = grant_time[0][0];
+      last_lane = grant_log[0][0];
+      remaining[last_lane]--;
+      entry = 1;
+      for (longint now = first + 1; entry < grant_time[0].size(); now++) begin
+        int want;
+        want = -1;
+        for (int step = 1; step <= NUM_TAPS && want < 0; step++) begin
+          int  lane;
+          bit  recent;
+          lane   = (last_lane + step) % NUM_TAPS;
+          recent = 1'b0;
+          for (int back = entry - 1; back >= 0 && grant_time[0][back] >= now - 3; back--)
+            if (grant_log[0][back] == lane) recent = 1'b1;
+          if (remaining[lane] > 0 && !recent) want = lane;
+        end
+        if (grant_time[0][entry] == now) begin
+          if (grant_log[0][entry] != want) begin
+            wrong++;
+            if (wrong < 4) $display("  %s: cycle %0d granted lane %0d, expected %0d", name, now - first,
+                                    grant_log[0][entry], want);
+          end
+          last_lane = grant_log[0][entry];
+          remaining[last_lane]--;
+          entry++;
+        end else if (want >= 0) begin
+          wrong++;
+          if (wrong < 4) $display("  %s: cycle %0d granted none, lane %0d was due", name, now - first, want);
+        end
+        if (now - first > 10000) break;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: round robin with the three-cycle skip, %0d cycles differ", name, wrong));
+    check(refused[0] == lanes.size() * frames && event_count[0][CNT_PORT_DOWN] == refused[0],
+          $sformatf("%s: %0d refused, %0d counted as port down", name, refused[0], event_count[0][CNT_PORT_DOWN]));
+    common_checks(name);
+    $display("%s: %0d grants over %0d cycles, %0d checks", name, grant_time[0].size(),
+             grant_time[0].size() == 0 ? 0 : grant_time[0][$] - grant_time[0][0] + 1, passed + failed - checks_before);
+  endtask
+
   // port down refuses and counts, and wins over queue full
   task automatic test_port_down();
     start_test();
@@ -655,6 +837,12 @@ module tb_egress;
     test_round_robin();
     test_mixed();
     test_queue_full();
+    test_admission_edge();
+    test_grant_skip('{5}, 6);
+    test_grant_skip('{1, 2}, 5);
+    test_grant_skip('{0, 3, 6}, 4);
+    test_grant_skip('{7, 0, 2, 4}, 4);
+    test_grant_skip('{0, 1, 2, 3, 4, 5, 6, 7}, 3);
     test_port_down();
     test_tx_hold();
     test_tx_hold_queued();
