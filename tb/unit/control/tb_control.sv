@@ -188,6 +188,46 @@ module tb_control;
     if (rst) write_executed = -1;
   end
 
+  // Edges from a write's execute cycle to its acknowledge and to a chosen
+  // output, each sampled before the edge. The acknowledge toggle is loaded
+  // at the edge that closes the execute cycle, so it is first seen one edge
+  // later, and a write taking effect a cycle after that is seen at two.
+  int          effect_kind = 0;
+  int          effect_index = 0;
+  logic [31:0] effect_before = '0;
+  longint      effect_clock = 0;
+  longint      executed_edge = -1;
+  longint      acknowledge_edge = -1;
+  longint      effect_edge = -1;
+  logic        acknowledge_last = 1'b0;
+
+  function automatic logic [31:0] effect_value();
+    case (effect_kind)
+      1:       return 32'(lane_mask[effect_index]);
+      2:       return 32'(lane_egress[effect_index]);
+      3:       return 32'(window);
+      4:       return 32'(max_frame);
+      5:       return 32'(lane_enable);
+      6:       return 32'({tx_hold, lane_reset});
+      7:       return 32'(clear_req);
+      8:       return 32'(core_reset_req);
+      9:       return 32'(dut.mdio_start);
+      10:      return 32'(dut.mdio_busy);
+      11:      return 32'(phy_reset);
+      12:      return 32'(link_source);
+      default: return '0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    effect_clock++;
+    if (dut.registers.executing && dut.registers.write && executed_edge < 0) executed_edge = effect_clock;
+    if (executed_edge >= 0 && acknowledge_edge < 0 && dut.response_toggle != acknowledge_last)
+      acknowledge_edge = effect_clock;
+    if (effect_kind != 0 && effect_edge < 0 && effect_value() != effect_before) effect_edge = effect_clock;
+    acknowledge_last = dut.response_toggle;
+  end
+
   // core round trip, from the request toggle to the acknowledge toggle
   realtime request_time = 0;
   realtime round_trip_max = 0;

@@ -631,6 +631,135 @@ task automatic test_write_then_read();
   end
 endtask
 
+// a write at the fastest legal SCK and shortest CS_N high, whole or cut at
+// its request edge, and a read of the register at once
+task automatic write_read_now(input logic [15:0] address, input logic [31:0] data,
+                              input logic [31:0] read_value, input bit cut, input string name);
+  if (cut) begin
+    qspi_frame(QSPI_CMD_WRITE, address, data, 14, 14);
+    read_expect(address, ST_OK, read_value, {name, " read at once after a cut write"});
+  end else begin
+    write_expect(address, data, ST_OK, {name, " write"});
+    read_expect(address, ST_OK, read_value, {name, " read at once after a whole write"});
+  end
+endtask
+
+task automatic test_read_after_write();
+  logic [31:0] status_word;
+  int          checks_before;
+  checks_before = passed + failed;
+  sck_half = 20.0;
+  cs_high  = 2 * sck_half;
+  write_expect(REG_LINK_SOURCE, 32'h0, ST_OK, "LINK_SOURCE in-band, no polls");
+  mdio_wait_idle(status_word);
+  for (int pass = 0; pass < 2; pass++) begin
+    bit cut;
+    cut = pass != 0;
+    write_read_now(REG_SCRATCH, 32'h5A5A_0001 + 32'(cut), 32'h5A5A_0001 + 32'(cut), cut, "SCRATCH");
+    write_read_now(REG_WINDOW, 32'd1234 + 32'(cut), 32'd1234 + 32'(cut), cut, "WINDOW");
+    write_read_now(REG_MAX_FRAME, 32'd1000 + 32'(cut), 32'd1000 + 32'(cut), cut, "MAX_FRAME");
+    write_read_now(REG_LANE_ENABLE, 32'h3C ^ 32'(cut), 32'h3C ^ 32'(cut), cut, "LANE_ENABLE");
+    write_read_now(REG_PHY_RESET, 32'h2 >> cut, 32'h2 >> cut, cut, "PHY_RESET");
+    write_read_now(REG_IRQ_ENABLE, 32'h2AA >> cut, 32'h2AA >> cut, cut, "IRQ_ENABLE");
+    write_read_now(REG_LINK_SOURCE, 32'h5 - 32'(cut), 32'h5 - 32'(cut), cut, "LINK_SOURCE");
+    write_read_now(REG_TOOL_PHY, 32'h0C07 + 32'(cut), 32'h0C07 + 32'(cut), cut, "TOOL_PHY");
+    write_read_now(REG_RESET, 32'h0000_0155 << cut, 32'h0000_0155 << cut, cut, "RESET");
+    write_read_now(REG_RESET, 32'h0, 32'h0, cut, "RESET released");
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      write_read_now(lane_address(lane, LANE_REG_MASK), 32'((lane + 7 + cut) % 32), 32'((lane + 7 + cut) % 32),
+                     cut, $sformatf("LANE_MASK %0d", lane));
+      write_read_now(lane_address(lane, LANE_REG_EGRESS), 32'(lane % 3 + cut), 32'(lane % 3 + cut),
+                     cut, $sformatf("LANE_EGRESS %0d", lane));
+    end
+
+    // events to clear: taps 2 and 5 lost, link 0 changed
+    write_expect(REG_EVENTS, 32'h3FF, ST_OK, "EVENTS cleared");
+    tap_clk_ok[2] = 1'b0;
+    tap_clk_ok[5] = 1'b0;
+    link_up[0]    = 1'b0;
+    wait_cycles(3);
+    tap_clk_ok = '1;
+    link_up    = '1;
+    wait_cycles(3);
+    read_expect(REG_EVENTS, ST_OK, 32'h124, "EVENTS set for the write");
+    write_read_now(REG_EVENTS, cut ? 32'h100 : 32'h004, cut ? 32'h024 : 32'h120, cut, "EVENTS");
+
+    // a write command to phy 5, then wait for it
+    write_read_now(REG_MDIO_CMD, {16'h4C00 + 16'(cut), 5'd0, 1'b0, 5'd5, 5'd6},
+                   {16'h4C00 + 16'(cut), 5'd0, 1'b0, 5'd5, 5'd6}, cut, "MDIO_CMD");
+    mdio_wait_idle(status_word);
+    // no read since the board reset, so the data field is still 0
+    check(status_word == 32'h0 && phy_a.registers[6] == 16'h4C00 + 16'(cut),
+          $sformatf("MDIO_CMD after a write, cut %0d, reached phy 5", cut));
+  end
+  write_expect(REG_IRQ_ENABLE, 32'h0, ST_OK, "IRQ_ENABLE off after the read tests");
+  write_expect(REG_LANE_ENABLE, 32'hFF, ST_OK, "LANE_ENABLE back");
+  $display("read at once after a write: %0d checks", passed + failed - checks_before);
+endtask
+
+// one write and the edges to its acknowledge and its output
+task automatic measure_effect(input logic [15:0] address, input logic [31:0] data, input int kind,
+                              input int index, input string name);
+  logic [7:0] status;
+  effect_kind      = kind;
+  effect_index     = index;
+  effect_before    = effect_value();
+  executed_edge    = -1;
+  acknowledge_edge = -1;
+  effect_edge      = -1;
+  qspi_write(address, data, status);
+  effect_kind = 0;
+  check(status == ST_OK, $sformatf("%s: write status %h", name, status));
+  $display("%s: acknowledge %0d and output %0d edges after the execute cycle", name,
+           acknowledge_edge - executed_edge, effect_edge - executed_edge);
+  check(executed_edge >= 0 && acknowledge_edge > executed_edge && effect_edge > executed_edge
+        && effect_edge - acknowledge_edge <= 1,
+        $sformatf("%s: output %0d edges after the acknowledge, within one cycle", name,
+                  effect_edge - acknowledge_edge));
+endtask
+
+task automatic test_write_effect_timing();
+  logic [31:0] status_word;
+  int          checks_before;
+  int          resets;
+  checks_before = passed + failed;
+  sck_half = 20.0;
+  cs_high  = 2 * sck_half;
+  mdio_wait_idle(status_word);
+  for (int lane = 0; lane < NUM_TAPS; lane++) begin
+    measure_effect(lane_address(lane, LANE_REG_MASK), 32'(lane_mask[lane] ^ 5'h0B), 1, lane,
+                   $sformatf("LANE_MASK %0d", lane));
+    measure_effect(lane_address(lane, LANE_REG_EGRESS), 32'(lane_egress[lane] ^ 2'h1), 2, lane,
+                   $sformatf("LANE_EGRESS %0d", lane));
+  end
+  measure_effect(REG_WINDOW, 32'(window) == 32'd10 ? 32'd30000 : 32'd10, 3, 0, "WINDOW");
+  measure_effect(REG_WINDOW, 32'd29999, 3, 0, "WINDOW again");
+  measure_effect(REG_MAX_FRAME, 32'd1777, 4, 0, "MAX_FRAME");
+  measure_effect(REG_LANE_ENABLE, 32'h96, 5, 0, "LANE_ENABLE");
+  measure_effect(REG_PHY_RESET, 32'(phy_reset ^ 2'b11), 11, 0, "PHY_RESET");
+  measure_effect(REG_LINK_SOURCE, 32'(link_source) == 32'h1 ? 32'h4 : 32'h1, 12, 0, "LINK_SOURCE");
+  measure_effect(REG_RESET, 32'h0000_01C3, 6, 0, "RESET lane and port holds");
+  wait (!clear_busy);
+  measure_effect(REG_RESET, 32'h0001_01C3, 7, 0, "RESET table clear request");
+  check(lane_reset == 8'hC3 && tx_hold == 2'b01, "clear request left the holds");
+  measure_effect(REG_RESET, 32'h0, 6, 0, "RESET holds released");
+  measure_effect(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd17, 5'd2}, 9, 0, "MDIO_CMD start");
+  mdio_wait_idle(status_word);
+  check(status_word == {16'h0, phy_b.registers[2]}, "MDIO read started by the timing test");
+  measure_effect(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd17, 5'd3}, 10, 0, "MDIO_CMD busy");
+  mdio_wait_idle(status_word);
+  check(status_word == {16'h0, phy_b.registers[3]}, "second MDIO read of the timing test");
+  write_expect(REG_LANE_ENABLE, 32'hFF, ST_OK, "LANE_ENABLE back after the timing test");
+
+  // last, as it resets every register
+  resets = core_resets;
+  measure_effect(REG_RESET, 32'h8000_0000, 8, 0, "RESET core reset request");
+  check(core_resets == resets + 1, "one core reset from the timing test");
+  wait (!rst);
+  wait_cycles(20);
+  $display("write effect timing: %0d checks", passed + failed - checks_before);
+endtask
+
 task automatic run_basic(input string name);
   logic [47:0] value;
   bit          ok;
@@ -706,6 +835,8 @@ initial begin
   cs_high  = 10.0;
   run_basic("25 MHz with 10 ns CS_N high");
   test_write_then_read();
+  test_read_after_write();
+  test_write_effect_timing();
   $display("closest request after a write: %0d core cycles", write_gap_min);
   check(write_gap_min >= 2, $sformatf("every request after a write executes at least two cycles later (%0d)",
                                       write_gap_min));
