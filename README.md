@@ -116,7 +116,7 @@ empty now.
    data word counts CNT_PARTIAL. This relies on the mark reaching the lane before clk_ok
    falls: about 53 ns against at least 84 ns, reasoned and not proven. A clock that stops
    for good inside that margin leaves the frame uncounted.
-8. The two readers of a lane share one req_bytes bus. While they want different frames
+8. The two readers of a lane share one request bus (`req_last`). While they want different frames
    they take turns of 8 core cycles, so a reader waits at most 8 cycles (85.3 ns) for
    the bus, whatever the register stages on grant and accept; this is proved on
    tap_lane with every input free (`make formal`) and reached in line_rate_long and
@@ -138,13 +138,22 @@ empty now.
     SCLK_CENTERED mode, taken as 25 ps a tap), the data sheet's setup and hold for
     centered DDR inputs and the PHY's RGMII figures. None of them is in the Trellis
     timing data.
-13. The table takes 16,823 LUT slices out of context (562a16a) against the 7,000 LUTs
+13. The table takes 17,699 LUT slices out of context (d36793b) against the 7,000 LUTs
     that the requirements estimate for the banks, scheduler and sweeper, and router2
-    misses the bank's out-of-context target on every seed.
+    misses the bank's out-of-context target on every seed. Its worst out-of-context path
+    is now a bank's block RAM output into a read-stage compare chain, with about 0.55 ns
+    of slack at 125 MHz, and each stamp bit of the RAM word feeds seven loads. The
+    compare loop's own delay is not reported, because nextpnr gives only the worst path
+    of each clock.
 14. A RESET[31] core reset lasts about 35 core cycles, shorter than a QSPI write's
     request window, so a write cannot see ST_IN_RESET from a soft reset. The top-level
     bench tests ST_IN_RESET with a reset forced by PLL lock loss. A request that lands in
-    the last one to three cycles of a core reset answers ST_TIMEOUT.
+    the last one to three cycles of a core reset answers ST_TIMEOUT. A register write
+    takes effect one core cycle after it executes, so in that cycle a RESET[31] write
+    does not yet block new requests, and an event raised in the cycle that an EVENTS
+    clear executes is cleared with the rest. The next request needs at least about 20
+    core cycles over QSPI, which the control bench measures (25 cycles at 25 MHz with
+    40 ns of CS_N high); nothing in the design enforces it.
 15. The gate-level tests run only outside CI. `make netlist-sim` builds the top-level
     testbench in its pins-only mode on the synth_ecp5 netlist, and runs smoke, errors,
     registers, mdio and latency_mirror. The build takes about 15 minutes, over the CI
@@ -203,9 +212,32 @@ empty now.
     eight lanes reset together; the bench's quiet time of 20 us covers it.
 26. The receive clock showed small hold violations between neighbouring slices out of
     context (worst -0.06 ns on one seed of three) that router1 does not repair; the
-    full-size runs report none. The egress meets its out-of-context target by 2.5 % on
-    its slowest seed, limited by the queue block RAM's output delay.
+    full-size runs report none. The egress misses its out-of-context target on two
+    seeds of three at f00926a (132.87, 123.26 and 124.12 MHz against 125), where it met
+    it at d5b9513 (128.09 to 130.04). Over six seeds it averages 127.85 MHz against
+    130.27 before. Its worst path on three of six seeds is now the registered grant into
+    `busy`, 7.71 to 8.11 ns in 7 levels, whose logic the change did not lengthen; the
+    cause is not settled.
 27. The test partial_tail passes on the design before the mark word as well, so it guards
     against a regression but does not show the loss that the mark word fixed; a clock
     that stops with RX_DV still high after the last byte is not covered, because the bench
     can stop a tap clock only before a frame byte.
+28. Yosys 0.69 crashed once in a worker thread of opt_clean (a stack overflow, by the
+    kernel log) and, in the CI run of b1a0b8d, once wrote a netlist in which two table
+    banks had lost their input pipe and been removed. The pack check stopped that run
+    (101 block RAMs against at least 114). Seven later runs of the same source gave
+    identical netlists with and without threads, so the fault depends on load and was
+    not reproduced. Every synthesis now runs with YOSYS_MAX_THREADS=1, which costs about
+    a minute, and the pack check stays the guard.
+29. The bank change that moved the tag and stamp compares to the read stage was shown
+    equal to the bank before it by two differential simulations (6,000,008 and 5,596,219
+    ops, no mismatch) and a k-induction proof with the RAM word left free, none of
+    which is in the repository. Equal outputs hold only when both banks see the same
+    garbage on a read at the writing edge, which reaches `retired` and `result_evict`
+    while their valid flags are low. The lane's choice of the request value
+    (`req_last`) is checked every cycle in the lane bench and was proved by a bounded
+    check for 63 cycles only; the unbounded proof did not finish in 24 minutes.
+30. The specification does not say when a queue word counts as left. The egress frees
+    a word when it moves into its 4-word output buffer, not at the transmit handshake,
+    and the admission tests assume that constant. The three-cycle grant skip is tested
+    with refusals from a down link, not from a full queue.
