@@ -53,26 +53,26 @@ are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 11 min, with place-and-route runs beside it | 0c7c01e |
-| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 0c7c01e |
-| Unit testbenches | met | lane 11,661, MAC 230, egress 99, control 3,505 checks, table 16 tests, 0 failed | 0c7c01e |
-| Top-level short set against the model | met | 27 of 27 pass | 0c7c01e |
+| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 11.9 min, with place-and-route runs beside it | 34a2109 |
+| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 34a2109 |
+| Unit testbenches | met | lane 11,662, MAC 230, egress 186, control 3,896 checks, table 17 tests, 0 failed | 3a7372d |
+| Top-level short set against the model | met | 27 of 27 pass | 34a2109 |
 | Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests and in line_rate_long, full_load and retire | 562a16a, afea1d9 |
-| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 0c7c01e |
+| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 34a2109 |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
 | Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | afea1d9 |
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 467.5 ns at full load, 463 to 471 ns in latency_mirror with equal start on both ports | afea1d9 |
 | A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 562a16a |
-| Every unit out of context, a third above its clock | open for the table | receive and transmit ports 195 to 212 MHz against 167 MHz (fb0c14f), lane 130.2 to 135.5 and egress 128.1 to 130.0 against 125 MHz (a6d0028, 556a0b9), control met (3936b53); the table reaches 123.30 and 101.70 MHz against 125 MHz, limited by the spread of a bank's compare loop (runs/ooc-units.md) | 562a16a |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met on three seeds, the fourth not finished | committed seed 1 and seeds 23 and 37 meet every clock with no hold violation: clk_core 108.38, 101.99 and 108.21 of 93.75 MHz, every receive clock 135.35 MHz or more, clk_tx 158.15 MHz or more, routed in 27 to 42 min; seed 11 was still routing after 51 minutes with about 22,500 arcs left, converging slowly, when the run was stopped (runs/full-9f64e85.md) | 9f64e85 |
+| Every unit out of context, a third above its clock | open for the egress | table 134.16 and 136.89 MHz against 125 (d36793b), lane 130.62 to 134.92 (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f), control met (f00926a); the egress reaches 132.87, 123.26 and 124.12 MHz against 125 (f00926a), limited by its round robin into `busy` (runs/ooc-units.md) | d36793b, f00926a |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 96.14 (committed seed), 109.65, 110.56 and 105.98 of 93.75 MHz, every receive clock 130.34 MHz or more, clk_tx 155.21 MHz or more; each seed placed and routed in 21 to 22 min (runs/full-34a2109.md) | 34a2109 |
 | All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 9f64e85 |
-| Every clock crossing bounded in the routed delays | met | 21 crossing pairs, worst 3.84 ns against the destination period, on every finished seed | 9f64e85 |
-| Utilization at full size | recorded | 48,070 of 83,640 LUT slices, 37,726 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 9f64e85 |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 34a2109 |
+| Every clock crossing bounded in the routed delays | met | 21 crossing pairs a seed, worst 3.43 ns against the destination period, on every seed | 34a2109 |
+| Utilization at full size | recorded | 47,495 of 83,640 LUT slices, 37,775 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 34a2109 |
 | Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
-| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 9f64e85 |
+| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 34a2109 |
 | Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 0c7c01e |
-| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 9f64e85 |
+| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 34a2109 |
 | Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
@@ -82,24 +82,24 @@ Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there; the list is
 empty now.
 
-1. The full-size timing rests on 9f64e85 and on three of four seeds: seed 11 had not
-   finished routing after 51 minutes, with 22,500 arcs left, when the run was stopped.
-   The core clock keeps about 8 % margin on the committed seed. Its worst paths are
-   the register file's write decode into the lane configuration registers, and the
-   lane-to-egress request path (a reader's entry pointer through the frame list into
-   `req_bytes` and the egress's byte-to-word carry chain), the one unit-to-unit path
-   that still carries logic at both ends. The earlier runs and their causes are in
-   runs/full-6d68489.md and runs/full-562a16a.md.
+1. The core clock keeps 0.27 ns of slack (2.5 %) on the committed seed of 34a2109, and
+   10 to 15 % on the other three. The worst paths of three seeds start at the core reset
+   or the table clear request, which pass a LUT near their source (`rst_core =
+   rst_core_base | rst_soft`) and then cross the die into the egress and the table
+   scheduler; the fourth is the egress round robin. The earlier runs and their causes
+   are in runs/full-6d68489.md, runs/full-562a16a.md and runs/full-9f64e85.md.
 2. Floorplan regions cannot be applied. nextpnr-ecp5 0.11.1 did not finish placement once
    any cell was constrained to a region: the static placer's strict legaliser ran for more
    than 40 minutes without output, and the heap placer failed on a carry cell, also on a
    60-cell design (doc/floorplan.rst, State). The region table, its generator and checks
    are committed and tested, but `make full` places without them. The buses that cross
    the die are registered at both ends instead.
-3. Router run time. With every clock on a primary clock a seed routes in 27 to 42
-   minutes on the shared machine, where the second run needed 89 to 125 and one seed did
-   not converge in two hours. router2 diverged on congestion in the first trial and was
-   not tried again.
+3. Router run time. A seed of 34a2109 routes in 9.5 to 11 minutes, after the bank's
+   shorter compare chains cut the placed wire length by about 30 %. On 9f64e85 seed 11
+   needed 120.5 minutes of routing, most of it on the last 23,000 arcs in the table, on
+   a loaded machine. router2 diverged on congestion in the first trial and again on
+   9f64e85's seed 11 (overused wires down to 11,181 by iteration 10, up to 19,132 by
+   iteration 18).
 4. The global clock order rests on an observed property of nextpnr-ecp5 0.11.1: the
    global router takes the DCCAs in the order in which Python's `ctx.cells` lists them.
    flow/globals.py replays the assignment and stops the run if it would fail, and the
