@@ -57,11 +57,11 @@ are not eased.
 | Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 34a2109 |
 | Unit testbenches | met | lane 11,662, MAC 230, egress 186, control 3,896 checks, table 17 tests, 0 failed | 3a7372d |
 | Top-level short set against the model | met | 27 of 27 pass | 34a2109 |
-| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests and in line_rate_long, full_load and retire | 562a16a, afea1d9 |
+| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests (34a2109) and in line_rate_long, full_load and retire (e867ff2) | 34a2109, e867ff2 |
 | Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 34a2109 |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
-| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | afea1d9 |
-| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 467.5 ns at full load, 463 to 471 ns in latency_mirror with equal start on both ports | afea1d9 |
+| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | e867ff2 |
+| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 475.5 ns at full load (e867ff2), 469.4 to 484.7 ns in latency_mirror with equal start on both ports (34a2109) | 34a2109, e867ff2 |
 | A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 562a16a |
 | Every unit out of context, a third above its clock | open for the egress | table 134.16 and 136.89 MHz against 125 (d36793b), lane 130.62 to 134.92 (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f), control met (f00926a); the egress reaches 132.87, 123.26 and 124.12 MHz against 125 (f00926a), limited by its round robin into `busy` (runs/ooc-units.md) | d36793b, f00926a |
 | Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 96.14 (committed seed), 109.65, 110.56 and 105.98 of 93.75 MHz, every receive clock 130.34 MHz or more, clk_tx 155.21 MHz or more; each seed placed and routed in 21 to 22 min (runs/full-34a2109.md) | 34a2109 |
