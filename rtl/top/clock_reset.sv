@@ -79,18 +79,30 @@ module clock_reset (
   assign rst_board = ~rst_board_n;
 
   // board and pll resets
+  logic rst_pll;
+  logic rst_core_early;
   logic rst_core_base;
   logic rst_tx_base;
 
-  reset_bridge core_bridge (
+  assign rst_pll = rst_board | ~lock;
+
+  reset_bridge #(
+    .STAGES (2)
+  ) core_bridge (
     .clk     (clk_core),
-    .rst_in  (rst_board | ~lock),
-    .rst_out (rst_core_base)
+    .rst_in  (rst_pll),
+    .rst_out (rst_core_early)
   );
+
+  // last stage of the core bridge
+  always_ff @(posedge clk_core or posedge rst_pll) begin
+    if (rst_pll) rst_core_base <= 1'b1;
+    else         rst_core_base <= rst_core_early;
+  end
 
   reset_bridge tx_bridge (
     .clk     (clk_tx),
-    .rst_in  (rst_board | ~lock),
+    .rst_in  (rst_pll),
     .rst_out (rst_tx_base)
   );
 
@@ -105,14 +117,13 @@ module clock_reset (
     else if (stretch != 0)   stretch <= stretch - 5'd1;
   end
 
-  // board and pll resets assert without a clock, so a stopped pll still shows reset
-  logic rst_soft;
-
-  always_ff @(posedge clk_core) begin
-    rst_soft <= core_reset_req | (stretch != 0);
+  // A copy of the last bridge stage takes the soft reset at its input, so rst_core
+  // leaves a flop with no gate behind it on its way across the die. Board and pll
+  // resets set it without a clock, so a stopped pll still shows reset.
+  always_ff @(posedge clk_core or posedge rst_pll) begin
+    if (rst_pll) rst_core <= 1'b1;
+    else         rst_core <= rst_core_early | core_reset_req | (stretch != 0);
   end
-
-  assign rst_core = rst_core_base | rst_soft;
 
   assign rst_tx = rst_tx_base;
 
