@@ -716,7 +716,12 @@ writes go through the bank pipelines behind any op already issued, so the table 
 when ``clear_busy`` falls. ``clear_busy`` is high from the request until the last write
 has landed. During the clear no probe is taken from the edge queues and the sweeper is
 paused. A probe granted in the cycle of the request goes ahead of the clear, so the first
-clear op waits one cycle after the request. A clear request while a clear runs has no effect. The clear after the first
+clear op waits one cycle after the request. RESET[16] reaches ``table_sched`` through one
+register at the edge of ``dedup_table``, so the request reaches the scheduler one core
+cycle after the write lands and ``clear_busy`` rises a cycle after that. RESET[16] reads
+``clear_req | clear_busy``, which is therefore 0 in the one cycle between. No access can
+reach the core that soon after a write (jolof-dedup interface, Dummy clocks), so a read
+never sees it. A clear request while a clear runs has no effect. The clear after the first
 reset also covers the EBR contents left by configuration.
 
 Bank pipeline

@@ -71,6 +71,13 @@ module dedup_table
   logic [TAG_BITS-1:0]                   issue_tag;
   logic [USER_BITS-1:0]                  issue_user;
 
+  // The clear request comes from the register file across the die, so it is
+  // registered here and the clear starts one cycle later, to keep that route
+  // out of the grant logic.
+  logic clear_request;
+
+  always_ff @(posedge clk) clear_request <= clear_req;
+
   table_sched #(
     .CLEAR_DRAIN (CLEAR_DRAIN)
   ) u_sched (
@@ -80,7 +87,7 @@ module dedup_table
     .probe         (probe),
     .probe_credit  (probe_credit),
     .probe_taken   (probe_taken),
-    .clear_req     (clear_req),
+    .clear_req     (clear_request),
     .clear_busy    (clear_busy),
     .sweep_pending (sweep_pending),
     .sweep_overdue (sweep_overdue),
