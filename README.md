@@ -40,7 +40,7 @@ planted faults. Other targets:
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
-| `make formal` | sby proof of the lane's request-bus wait bound |
+| `make formal` | sby proofs of the lane's request-bus wait bound and of the core reset's equality with its earlier two-flop form |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make -C model missrate` | the miss-rate runs of the reference model |
 
@@ -153,7 +153,10 @@ empty now.
     does not yet block new requests, and an event raised in the cycle that an EVENTS
     clear executes is cleared with the rest. The next request needs at least about 20
     core cycles over QSPI, which the control bench measures (25 cycles at 25 MHz with
-    40 ns of CS_N high); nothing in the design enforces it.
+    40 ns of CS_N high); nothing in the design enforces it. The table registers the clear
+    request once on arrival, so RESET[16] reads 0 for one core cycle between a clear
+    write and the table's busy flag, which the same spacing hides; the table bench does
+    not pin the cycle in which a clear starts.
 15. The gate-level tests run only outside CI. `make netlist-sim` builds the top-level
     testbench in its pins-only mode on the synth_ecp5 netlist, and runs smoke, errors,
     registers, mdio and latency_mirror. The build takes about 15 minutes, over the CI
