@@ -61,12 +61,20 @@ module egress
     logic [NUM_TAPS-1:0]  requesting;
     logic [NUM_TAPS-1:0]  recent_first;
     logic [NUM_TAPS-1:0]  recent_second;
-    logic [NUM_TAPS-1:0]  recent_third;
+    logic [NUM_TAPS-1:0]  recent_any;
     logic [NUM_TAPS-1:0]  priority_mask;
     logic [2*NUM_TAPS-1:0] candidates;
+    logic [2*NUM_TAPS-1:0] difference;
     logic [2*NUM_TAPS-1:0] lowest;
+    logic [2*NUM_TAPS-1:0] through;
     logic [NUM_TAPS-1:0]  chosen_mask;
+    logic [NUM_TAPS-1:0]  next_priority;
+    logic                 upper_only;
     logic [NUM_TAPS-1:0]  fits;
+    logic [2*NUM_TAPS-1:0] scan_open;
+    logic [2*NUM_TAPS-1:0] scan_fit;
+    logic [2*NUM_TAPS:0]  scan;
+    logic                 chosen_fits;
     logic [LAST_BITS-1:0] chosen_last;
     logic                 decide;
     logic                 refuse_down;
@@ -81,8 +89,7 @@ module egress
     logic [NUM_TAPS-1:0]  accept_lane;
 
     for (genvar lane = 0; lane < NUM_TAPS; lane++) begin : lanes
-      assign requesting[lane]   = req_in[lane][port] && !recent_first[lane] && !recent_second[lane]
-                                  && !recent_third[lane];
+      assign requesting[lane]   = req_in[lane][port] && !recent_any[lane];
       assign fits[lane]         = (QUEUE_BITS+1)'(last_in[lane]) < free_words;
       assign grant[lane][port]  = grant_lane[lane];
       assign accept[lane][port] = accept_lane[lane];
@@ -92,8 +99,27 @@ module egress
     // The lowest set bit of both copies is isolated with one borrow chain,
     // which keeps the choice to a carry chain and two LUT levels.
     assign candidates  = {requesting, requesting & priority_mask};
-    assign lowest      = candidates & ~(candidates - 1'b1);
+    assign difference  = candidates - 1'b1;
+    assign lowest      = candidates & ~difference;
     assign chosen_mask = lowest[NUM_TAPS-1:0] | lowest[2*NUM_TAPS-1:NUM_TAPS];
+
+    // The pointer moves past the chosen lane. through marks the bits at and
+    // below the lowest candidate, so it needs no second borrow chain.
+    assign through       = candidates ^ difference;
+    assign upper_only    = (requesting & priority_mask) == 0;
+    assign next_priority = upper_only ? ~through[2*NUM_TAPS-1:NUM_TAPS] : ~through[NUM_TAPS-1:0];
+
+    // Whether the chosen lane fits comes out of its own carry chain, run over
+    // the candidates from the top down. A free bit propagates and a candidate
+    // generates its fit or kills, so the carry out is the fit of the lowest.
+    for (genvar index = 0; index < 2*NUM_TAPS; index++) begin : scan_bits
+      localparam int SOURCE = 2*NUM_TAPS - 1 - index;
+      assign scan_open[index] = !candidates[SOURCE] || fits[SOURCE % NUM_TAPS];
+      assign scan_fit[index]  = candidates[SOURCE] && fits[SOURCE % NUM_TAPS];
+    end
+
+    assign scan        = {1'b0, scan_open} + {1'b0, scan_fit};
+    assign chosen_fits = scan[2*NUM_TAPS];
 
     always_comb begin
       chosen_last = '0;
@@ -105,7 +131,7 @@ module egress
     // with no request chosen_mask is zero, so reserve needs no decide
     assign decide      = requesting != 0 && !busy;
     assign refuse_down = !link_up[port];
-    assign refuse_full = (chosen_mask & fits) == 0;
+    assign refuse_full = !chosen_fits;
     assign reserve     = !busy && !refuse_down && !refuse_full;
 
     // burst of the owning lane
@@ -137,7 +163,7 @@ module egress
       if (rst) begin
         recent_first  <= '0;
         recent_second <= '0;
-        recent_third  <= '0;
+        recent_any    <= '0;
         priority_mask <= '1;
         busy          <= 1'b0;
         owner         <= '0;
@@ -147,10 +173,10 @@ module egress
       end else begin
         recent_first  <= busy ? '0 : chosen_mask;
         recent_second <= recent_first;
-        recent_third  <= recent_second;
+        recent_any    <= (busy ? '0 : chosen_mask) | recent_first | recent_second;
         write_valid   <= select_valid;
 
-        if (decide) priority_mask <= ~(chosen_mask | (chosen_mask - 1'b1));
+        if (decide) priority_mask <= next_priority;
 
         if (reserve) begin
           busy <= 1'b1;
@@ -161,6 +187,10 @@ module egress
     end
 
     // queue, 4,096 words
+    // A write never lands on an unread word, because every burst fills only
+    // the words reserved for it. The read and write ports therefore never
+    // collide, and synthesis is told so to drop its bypass after the RAM.
+    (* no_rw_check *)
     logic [WORD_BITS-1:0]  queue [2**QUEUE_BITS];
     logic [QUEUE_BITS:0]   write_pointer;
     logic [QUEUE_BITS:0]   read_pointer;
