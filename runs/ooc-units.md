@@ -525,3 +525,48 @@ needs.
 Not run: the full-size place and route of these commits, so the 9.2 ns paths are shown
 gone only by these levels and figures. Hold and the crossings were not checked. Seeds 4
 to 6 were run for the egress alone.
+
+## Egress arbiter and queue read after the request change
+
+Two paths set the egress clock at f00926a (the egress file is the same at e867ff2). On
+seed 2 the arbiter ran from the registered grant through the skip test, the round-robin
+borrow chain, `chosen_mask`, `& fits`, the refusal reduction and `reserve` into `busy`.
+The skip test alone took two LUT levels ahead of the chain, because the request bit, three
+recent masks and the pointer bit are five inputs. Four more levels followed the chain.
+On seeds 1 and 3 the path left a queue EBR (4.26 ns clock to output) through two LUTs into
+`out_word`. Only one of those LUTs is the 2,048-word depth mux. The other is the
+read-during-write bypass that synthesis adds because it cannot tell that the read and
+write ports never meet on one address.
+
+    seed 2: from unit.ports[0].grant_lane_TRELLIS_FF_Q_2 to unit.ports[0].busy_TRELLIS_FF_Q
+    8.11 ns: 2.44 ns cells, 5.67 ns routing (70 %), 7 logic levels, 12 carry steps
+    seed 3: from unit.ports[1].queue.0.7 to unit.ports[1].out_word[0]_TRELLIS_FF_Q_30
+    8.06 ns: 4.80 ns cells, 3.25 ns routing (40 %), 3 logic levels, 0 carry steps
+
+The three recent masks are now held as one (`recent_any`, the new grant or the first or
+second mask), so a candidate bit is one LUT of three inputs. Whether the chosen lane fits
+comes from a second carry chain over the candidates in reverse order, in which a free bit
+propagates and a candidate generates its fit or kills, so `reserve` is one LUT behind the
+carry out. The next pointer is taken from the same borrow chain (`candidates ^ difference`)
+instead of a decrement of `chosen_mask`. The queue carries `no_rw_check`, because a burst
+writes only the words reserved for it and never an unread word. Every grant, accept, skip,
+admission, reservation and counter event is unchanged.
+
+| Seed | e867ff2 (MHz) | egressfix (MHz) | Worst path after the change |
+|---|---|---|---|
+| 1 | 132.87 | 146.22 | `last_in` through `fits` and the fit chain into `busy`, 6.84 ns, 5 levels |
+| 2 | 123.26 | 146.84 | `recent_any` through the borrow chain into `reserved_last`, 6.81 ns, 6 levels |
+| 3 | 124.12 | 145.16 | `free_words` through `fits` and the fit chain into `busy`, 6.89 ns, 5 levels |
+
+On seed 4 the egress reaches 140.83 MHz (129.05 before), its worst path again from
+`free_words` through `fits` and the fit chain into `busy`. Seeds 5 and 6 did not place.
+The static placer held the RAM overlap at 25.0 % for more than 47,000 iterations on
+both and was stopped, so they have no figure. The cause is not known, and it must be
+settled before these seeds count.
+
+The change was checked with a Yosys equivalence run (`equiv_make`, `equiv_simple -seq 5`,
+`equiv_induct -seq 5`, `equiv_status -assert`) between the old and new files, with the
+queue cut to 16 words in both copies. It proved all 2,842 matched signals, every output
+among them. Two planted faults (the fit ignored in the chain, the pointer halves
+swapped) were each caught. The egress testbench passes 186 checks. The full-size place
+and route, hold and `make mutate` were not run on this change.
