@@ -53,17 +53,17 @@ are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 11.9 min, with place-and-route runs beside it | 34a2109 |
-| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 34a2109 |
-| Unit testbenches | met | lane 11,662, MAC 230, egress 186, control 3,896 checks, table 17 tests, 0 failed | 3a7372d |
-| Top-level short set against the model | met | 27 of 27 pass | 34a2109 |
+| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 12.2 min, with place-and-route runs beside it | 31eccbe |
+| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 31eccbe |
+| Unit testbenches | met | lane 11,662, MAC 230, egress 186, control 3,896 checks, table 17 tests, 0 failed | 31eccbe |
+| Top-level short set against the model | met | 27 of 27 pass | 31eccbe |
 | Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests (34a2109) and in line_rate_long, full_load and retire (e867ff2) | 34a2109, e867ff2 |
-| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 34a2109 |
+| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 31eccbe |
 | Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
 | Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | e867ff2 |
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 475.5 ns at full load (e867ff2), 469.4 to 484.7 ns in latency_mirror with equal start on both ports (34a2109) | 34a2109, e867ff2 |
-| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 562a16a |
-| Every unit out of context, a third above its clock | open for the egress | table 134.16 and 136.89 MHz against 125 (d36793b), lane 130.62 to 134.92 (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f), control met (f00926a); the egress reaches 132.87, 123.26 and 124.12 MHz against 125 (f00926a), limited by its round robin into `busy` (runs/ooc-units.md) | d36793b, f00926a |
+| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`, 31eccbe), 8 reached in full_load (e867ff2) | 31eccbe, e867ff2 |
+| Every unit out of context, a third above its clock | met | table 134.16 and 136.89 MHz against 125 (d36793b), egress 145.16 to 146.84 on seeds 1 to 3 and 140.83 on seed 4 (7977889), lane 130.62 to 134.92 and control met (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f); runs/ooc-units.md | d36793b, 7977889, f00926a, fb0c14f |
 | Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 96.14 (committed seed), 109.65, 110.56 and 105.98 of 93.75 MHz, every receive clock 130.34 MHz or more, clk_tx 155.21 MHz or more; each seed placed and routed in 21 to 22 min (runs/full-34a2109.md) | 34a2109 |
 | All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
 | Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 34a2109 |
@@ -71,7 +71,7 @@ are not eased.
 | Utilization at full size | recorded | 47,495 of 83,640 LUT slices, 37,775 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 34a2109 |
 | Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
 | Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 34a2109 |
-| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 0c7c01e |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 31eccbe |
 | Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 34a2109 |
 | Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
@@ -124,7 +124,7 @@ empty now.
    to request, is derived and not checked. The wait for a grant on a busy port has no
    bound: an arbiter sees a lane's request only in that reader's turn, so when the port's
    write side frees during the other reader's turn it grants another lane. In full_load
-   one reader waited 178 cycles while 8 grants went to other lanes. The short set never
+   one reader waited 179 cycles while 8 grants went to other lanes (e867ff2). The short set never
    puts the two readers of a lane on different frames, so CI does not exercise the turns.
 9. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
    into one tool port). The loss comes after the duplicate check and is counted
@@ -215,12 +215,14 @@ empty now.
     eight lanes reset together; the bench's quiet time of 20 us covers it.
 26. The receive clock showed small hold violations between neighbouring slices out of
     context (worst -0.06 ns on one seed of three) that router1 does not repair; the
-    full-size runs report none. The egress misses its out-of-context target on two
-    seeds of three at f00926a (132.87, 123.26 and 124.12 MHz against 125), where it met
-    it at d5b9513 (128.09 to 130.04). Over six seeds it averages 127.85 MHz against
-    130.27 before. Its worst path on three of six seeds is now the registered grant into
-    `busy`, 7.71 to 8.11 ns in 7 levels, whose logic the change did not lengthen; the
-    cause is not settled.
+    full-size runs report none. Out of context the egress now meets 125 MHz on seeds 1
+    to 4 (7977889), but the static placer did not finish seeds 5 and 6: it held block
+    RAM overlap at 25 % for more than 47,000 iterations, and both were stopped after
+    47 minutes. The out-of-context flow has no time limit on placement. The egress queue
+    is marked `no_rw_check`, so its contents rest on each burst filling exactly the
+    words reserved for it (item 17); the egress change was shown equal to the one before
+    by a Yosys equivalence run on copies with a 16-word queue, which is not in the
+    repository.
 27. The test partial_tail passes on the design before the mark word as well, so it guards
     against a regression but does not show the loss that the mark word fixed; a clock
     that stops with RX_DV still high after the last byte is not covered, because the bench
