@@ -64,15 +64,15 @@ are not eased.
 | Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 475.5 ns at full load (e867ff2), 469.4 to 484.7 ns in latency_mirror with equal start on both ports (34a2109) | 34a2109, e867ff2 |
 | A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`, 31eccbe), 8 reached in full_load (e867ff2) | 31eccbe, e867ff2 |
 | Every unit out of context, a third above its clock | met | table 134.16 and 136.89 MHz against 125 (d36793b), egress 145.16 to 146.84 on seeds 1 to 3 and 140.83 on seed 4 (7977889), lane 130.62 to 134.92 and control met (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f); runs/ooc-units.md | d36793b, 7977889, f00926a, fb0c14f |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 96.14 (committed seed), 109.65, 110.56 and 105.98 of 93.75 MHz, every receive clock 130.34 MHz or more, clk_tx 155.21 MHz or more; each seed placed and routed in 21 to 22 min (runs/full-34a2109.md) | 34a2109 |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | 31eccbe: the committed seed and seeds 11 and 37 meet every clock with no hold violation (clk_core 110.73, 109.64 and 114.29 of 93.75 MHz, every receive clock 130.33 MHz or more, clk_tx 130.45 MHz or more); seed 23 meets clk_core (114.34 MHz) but tap 3's receive clock reaches 121.07 of 125 MHz (runs/full-31eccbe.md). 9ac2cbe, without the egress change, meets every clock on all four seeds (clk_core 107.70 to 116.92 MHz). Each seed places and routes in 17 to 21 min | 31eccbe, 9ac2cbe |
 | All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 34a2109 |
-| Every clock crossing bounded in the routed delays | met | 21 crossing pairs a seed, worst 3.43 ns against the destination period, on every seed | 34a2109 |
-| Utilization at full size | recorded | 47,495 of 83,640 LUT slices, 37,775 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 34a2109 |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 31eccbe |
+| Every clock crossing bounded in the routed delays | met | 21 crossing pairs a seed, worst 3.44 ns against the destination period, on every seed | 31eccbe |
+| Utilization at full size | recorded | 47,359 of 83,640 LUT slices, 37,608 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 31eccbe |
 | Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
 | Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 34a2109 |
 | Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 31eccbe |
-| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 34a2109 |
+| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 31eccbe |
 | Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
@@ -82,20 +82,26 @@ Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there; the list is
 empty now.
 
-1. The core clock keeps 0.27 ns of slack (2.5 %) on the committed seed of 34a2109, and
-   10 to 15 % on the other three. The worst paths of three seeds start at the core reset
-   or the table clear request, which pass a LUT near their source (`rst_core =
-   rst_core_base | rst_soft`) and then cross the die into the egress and the table
-   scheduler; the fourth is the egress round robin. The earlier runs and their causes
-   are in runs/full-6d68489.md, runs/full-562a16a.md and runs/full-9f64e85.md.
+1. On 31eccbe seed 23 misses tap 3's receive clock (121.07 of 125 MHz). The placer set
+   that receive port 40 to 54 columns from its pins, so the captured RX_CTL bit runs
+   2.16 ns before six levels of the MAC's decode; every other seed of the last three
+   runs keeps every receive clock at 130 MHz or more, and 9ac2cbe met on all four seeds.
+   Region constraints would hold the port beside its pins but cannot be applied (item
+   2); a second capture register would let the placer split the route at 8 ns of
+   latency and was not made. The core clock keeps 9 to 22 % margin on every seed of
+   9ac2cbe and 31eccbe. Its worst paths are now spread over the statistics ROM, the
+   egress round robin, the lane readers and the register file. The earlier runs and
+   their causes are in runs/full-6d68489.md, runs/full-562a16a.md, runs/full-9f64e85.md
+   and runs/full-34a2109.md.
 2. Floorplan regions cannot be applied. nextpnr-ecp5 0.11.1 did not finish placement once
    any cell was constrained to a region: the static placer's strict legaliser ran for more
    than 40 minutes without output, and the heap placer failed on a carry cell, also on a
    60-cell design (doc/floorplan.rst, State). The region table, its generator and checks
    are committed and tested, but `make full` places without them. The buses that cross
    the die are registered at both ends instead.
-3. Router run time. A seed of 34a2109 routes in 9.5 to 11 minutes, after the bank's
-   shorter compare chains cut the placed wire length by about 30 %. On 9f64e85 seed 11
+3. Router run time. A seed of 34a2109 routes in 9.5 to 11 minutes, and one of 9ac2cbe
+   or 31eccbe in 10.6 to 14.2, after the bank's shorter compare chains cut the placed
+   wire length by about 30 %. On 9f64e85 seed 11
    needed 120.5 minutes of routing, most of it on the last 23,000 arcs in the table, on
    a loaded machine. router2 diverged on congestion in the first trial and again on
    9f64e85's seed 11 (overused wires down to 11,181 by iteration 10, up to 19,132 by
