@@ -101,11 +101,10 @@ empty now.
    the die are registered at both ends instead.
 3. Router run time. A seed of 34a2109 routes in 9.5 to 11 minutes, and one of 9ac2cbe
    or 31eccbe in 10.6 to 14.2, after the bank's shorter compare chains cut the placed
-   wire length by about 30 %. On 9f64e85 seed 11
-   needed 120.5 minutes of routing, most of it on the last 23,000 arcs in the table, on
-   a loaded machine. router2 diverged on congestion in the first trial and again on
-   9f64e85's seed 11 (overused wires down to 11,181 by iteration 10, up to 19,132 by
-   iteration 18).
+   wire length by about 30 %. On 9f64e85 seed 11 needed 120.5 minutes of routing, most
+   of it on the last 23,000 arcs in the table, on a loaded machine. router2 diverged on
+   congestion in the first trial and again on 9f64e85's seed 11 (overused wires down to
+   11,181 by iteration 10, up to 19,132 by iteration 18).
 4. The global clock order rests on an observed property of nextpnr-ecp5 0.11.1: the
    global router takes the DCCAs in the order in which Python's `ctx.cells` lists them.
    flow/globals.py replays the assignment and stops the run if it would fail, and the
@@ -122,16 +121,17 @@ empty now.
    data word counts CNT_PARTIAL. This relies on the mark reaching the lane before clk_ok
    falls: about 53 ns against at least 84 ns, reasoned and not proven. A clock that stops
    for good inside that margin leaves the frame uncounted.
-8. The two readers of a lane share one request bus (`req_last`). While they want different frames
-   they take turns of 8 core cycles, so a reader waits at most 8 cycles (85.3 ns) for
-   the bus, whatever the register stages on grant and accept; this is proved on
-   tap_lane with every input free (`make formal`) and reached in line_rate_long and
-   full_load. The first grant on an idle port, 8 + 2 + 1 cycles after the reader starts
-   to request, is derived and not checked. The wait for a grant on a busy port has no
-   bound: an arbiter sees a lane's request only in that reader's turn, so when the port's
-   write side frees during the other reader's turn it grants another lane. In full_load
-   one reader waited 179 cycles while 8 grants went to other lanes (e867ff2). The short set never
-   puts the two readers of a lane on different frames, so CI does not exercise the turns.
+8. The two readers of a lane share one request bus (`req_last`). While they want
+   different frames they take turns of 8 core cycles, so a reader waits at most 8 cycles
+   (85.3 ns) for the bus, whatever the register stages on grant and accept; this is
+   proved on tap_lane with every input free (`make formal`) and reached in
+   line_rate_long and full_load. The first grant on an idle port, 8 + 2 + 1 cycles after
+   the reader starts to request, is derived and not checked. The wait for a grant on a
+   busy port has no bound: an arbiter sees a lane's request only in that reader's turn,
+   so when the port's write side frees during the other reader's turn it grants another
+   lane. In full_load one reader waited 179 cycles while 8 grants went to other lanes
+   (e867ff2). The short set never puts the two readers of a lane on different frames, so
+   CI does not exercise the turns.
 9. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
    into one tool port). The loss comes after the duplicate check and is counted
    CNT_BUFFER_FULL, and a mirrored frame lost this way is lost on both ports.
