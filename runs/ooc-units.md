@@ -3,8 +3,7 @@
 Each unit of the image was placed and routed alone, against a clock about a third above its
 own, so that the full-size run can take back some of the margin. The core-clock units are
 timed at 125 MHz (clk_core is 93.75 MHz), the receive clock and clk_tx at 167 MHz (both
-125 MHz) and qspi_sck at 33.3 MHz. RTL of commit 3936b53, which this branch leaves
-unchanged. Command: `make ooc`, which runs `flow/ooc/run` with seeds 1, 2 and 3 side by side.
+125 MHz) and qspi_sck at 33.3 MHz. RTL of commit 3936b53. Command: `make ooc`, which runs `flow/ooc/run` with seeds 1, 2 and 3 side by side.
 Tools: Yosys 0.69+post (git sha1 v0.69) with read_slang, nextpnr-ecp5 0.11.1, Python 3.11.7.
 
 Synthesis is `read_slang -v cells_bb.v <rtl> ring.sv --top ooc_ring` followed by
@@ -232,7 +231,7 @@ reports without a constraint. Router2, the eight lanes together and the routes f
 units to their neighbours were not run. The probe credit link and the new lane-to-egress
 link change table_sched, dedup_table, lane_probe, tap_lane and egress, so the table, lane and
 egress figures are a baseline to repeat with `make ooc` on that RTL. flow/ooc_lane and
-flow/ooc_table were run again on this branch and give exactly the figures of their own
+flow/ooc_table were run again on the same RTL and give exactly the figures of their own
 records.
 
 ## Receive and transmit ports after the fix
@@ -252,7 +251,7 @@ word. The specification's latency budget now lists 40 ns for the receive MAC and
 in all.
 
 Command: `flow/ooc/run rx_port tx_port` with seeds 1, 2 and 3 and the settings above. The
-branch start, commit 5990d45, was run again first, because its receive MAC already writes
+starting point, commit 5990d45, was run again first, because its receive MAC already writes
 marks and cut words and its transmit MAC reports its own aborts. That change alone moved
 clk_tx above its target on every seed.
 
@@ -552,7 +551,7 @@ instead of a decrement of `chosen_mask`. The queue carries `no_rw_check`, becaus
 writes only the words reserved for it and never an unread word. Every grant, accept, skip,
 admission, reservation and counter event is unchanged.
 
-| Seed | e867ff2 (MHz) | egressfix (MHz) | Worst path after the change |
+| Seed | e867ff2 (MHz) | 7977889 (MHz) | Worst path after the change |
 |---|---|---|---|
 | 1 | 132.87 | 146.22 | `last_in` through `fits` and the fit chain into `busy`, 6.84 ns, 5 levels |
 | 2 | 123.26 | 146.84 | `recent_any` through the borrow chain into `reserved_last`, 6.81 ns, 6 levels |
@@ -568,5 +567,6 @@ The change was checked with a Yosys equivalence run (`equiv_make`, `equiv_simple
 `equiv_induct -seq 5`, `equiv_status -assert`) between the old and new files, with the
 queue cut to 16 words in both copies. It proved all 2,842 matched signals, every output
 among them. Two planted faults (the fit ignored in the chain, the pointer halves
-swapped) were each caught. The egress testbench passes 186 checks. The full-size place
-and route, hold and `make mutate` were not run on this change.
+swapped) were each caught. The egress testbench passes 186 checks. The full-size run of
+31eccbe, which contains this change, and its CI run (`make mutate` included) are in
+runs/full-31eccbe.md and the README.
