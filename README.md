@@ -70,7 +70,7 @@ are not eased.
 | Every clock crossing bounded in the routed delays | met | 21 crossing pairs a seed, worst 3.44 ns against the destination period, on every seed | 31eccbe |
 | Utilization at full size | recorded | 47,359 of 83,640 LUT slices, 37,608 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 31eccbe |
 | Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
-| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 34a2109 |
+| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 31eccbe |
 | Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 31eccbe |
 | Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 31eccbe |
 | Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |

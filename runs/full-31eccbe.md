@@ -76,9 +76,11 @@ band left of centre, a little below the middle of the die.
 ## Other results
 
 Both runs packed the committed seed's routed configuration with ecppack after
-scripts/check_delays.py read DEL_VALUE 39 back on all 40 receive inputs. The netlist of
-9ac2cbe passed the five netlist tests (smoke, errors, registers, mdio, latency_mirror).
-31eccbe's `make full` exits 1 on the timing verdict for seed 23.
+scripts/check_delays.py read DEL_VALUE 39 back on all 40 receive inputs. The netlists of
+both passed the five netlist tests (smoke, errors, registers, mdio, latency_mirror).
+Both `make full` runs exit 0. The timing verdict (scripts/timing_report.py) asks for
+every clock on the committed seed and on at least one other, and prints seed 23's miss
+of 31eccbe with nextpnr's error line.
 
 Not checked: the routed designs in simulation, and hold at any corner but the one that
 nextpnr reports.
