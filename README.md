@@ -18,6 +18,8 @@ board controller reaches the registers over QSPI.
 | doc/floorplan.rst | device grid, placement plan, region table and why regions are not applied |
 | tb/top/README.rst | the top-level testbench, its tests, the pins-only netlist mode and what it observes inside the design |
 | tb/fourstate/README.rst | the four-state run after the board reset |
+| formal/share/README.rst | the proof of the lane's request-bus wait bound |
+| formal/reset/README.rst | the proof that the core reset equals its earlier two-flop form |
 | runs/ | records of the runs that decided something |
 
 ## Building and testing
