@@ -1148,7 +1148,8 @@ pointer bits and between bundled data bits under one period.
    * - ``mdio`` to core
      - two-flop synchronizer
    * - board reset and PLL lock to core and ``clk_tx``
-     - asynchronous assertion, release through a two-flop synchronizer
+     - asynchronous assertion, release through three flops (for the core, a two-flop
+       bridge and the ``rst_core`` flop that also takes the soft reset)
 
 Resets
 ------
