@@ -67,7 +67,7 @@ are not eased.
 | A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`, 31eccbe), 8 reached in full_load (e867ff2) | 31eccbe, e867ff2 |
 | Every unit out of context, a third above its clock | met | table 134.16 and 136.89 MHz against 125 (d36793b), egress 145.16 to 146.84 on seeds 1 to 3 and 140.83 on seed 4 (7977889), lane 130.62 to 134.92 and control met (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f); runs/ooc-units.md | d36793b, 7977889, f00926a, fb0c14f |
 | Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | 31eccbe: the committed seed and seeds 11 and 37 meet every clock with no hold violation (clk_core 110.73, 109.64 and 114.29 of 93.75 MHz, every receive clock 130.33 MHz or more, clk_tx 130.45 MHz or more); seed 23 meets clk_core (114.34 MHz) but tap 3's receive clock reaches 121.07 of 125 MHz (runs/full-31eccbe.md). 9ac2cbe, without the egress change, meets every clock on all four seeds (clk_core 107.70 to 116.92 MHz). Each seed places and routes in 17 to 21 min | 31eccbe, 9ac2cbe |
-| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py), where the first two runs left clk_core, clk_tx and one receive clock in the fabric | afea1d9 |
+| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed, where the first two runs left clk_core, clk_tx and one receive clock in the fabric | 31eccbe |
 | Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 31eccbe |
 | Every clock crossing bounded in the routed delays | met | 21 crossing pairs a seed, worst 3.44 ns against the destination period, on every seed | 31eccbe |
 | Utilization at full size | recorded | 47,359 of 83,640 LUT slices, 37,608 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 31eccbe |
@@ -75,7 +75,7 @@ are not eased.
 | Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 31eccbe |
 | Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 31eccbe |
 | Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 31eccbe |
-| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 562a16a |
+| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | d36793b |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
 ## Known issues
