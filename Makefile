@@ -21,7 +21,7 @@ FLOORPLAN := constraints/floorplan.csv
 # the floorplan is applied only when PREPLACE names its script
 PREPLACE ?=
 
-.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full release ooc model formal mutate clean
+.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-lane release release-runs ooc model formal mutate clean
 
 all: ci
 
@@ -45,6 +45,7 @@ selftest: $(BUILD)/floorplan/mini.json $(BUILD)/globals/clocks0.json $(BUILD)/gl
 	python3 scripts/check_delays.py tests/cases/config/centered.config
 	python3 scripts/check_fails.py delays -- python3 scripts/check_delays.py tests/cases/config/no_delay.config
 	python3 scripts/check_fails.py known-failures -- python3 scripts/known_failures.py -- printf 'FAIL smoke\n'
+	python3 scripts/check_fails.py release-summary -- python3 scripts/release_summary.py tests/cases/release/partial
 	python3 flow/ooc/summary.py tests/cases/ooc/met --seeds 3 --units rx_port > /dev/null
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/missed --seeds 1 --units rx_port
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/truncated --seeds 3 --units rx_port
@@ -122,8 +123,39 @@ full: synth seeds netlist-sim
 ooc:
 	flow/ooc/run
 
-# from a clean checkout before a release
-release: ci full
+# release-only simulations: the full set, the full-load run with its rates, and
+# line coverage over the short and full sets
+long:
+	tb/top/run --full-length
+	tb/top/run line_rate_long retire
+
+coverage:
+	tb/top/run --coverage
+
+# the lane's size and speed alone, the base for the next change's growth limit
+ooc-lane:
+	OOC_BUILD=$(BUILD)/ooc-release flow/ooc/run lane
+
+# From a clean checkout. Every stage runs and logs to build/release/ even when
+# one before it failed, and the target fails at the end if any stage did. The
+# protocol models run last, on a quiet machine, because the largest is near its
+# time limit.
+release:
+	mkdir -p $(BUILD)/release
+	status=0; \
+	run() { local name=$$1; shift; local begin=$$(date +%s); \
+	  if "$$@" > $(BUILD)/release/$$name.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "release: $$name $$result in $$(( $$(date +%s) - begin )) s" | tee -a $(BUILD)/release/stages.txt; }; \
+	: > $(BUILD)/release/stages.txt; \
+	run ci $(MAKE) -j4 --output-sync=target ci; \
+	run runs $(MAKE) -j6 --output-sync=target release-runs; \
+	run bitstream $(MAKE) bitstream; \
+	run timing $(MAKE) timing; \
+	run model $(MAKE) model; \
+	python3 scripts/release_summary.py $(BUILD) | tee $(BUILD)/release/summary.txt; \
+	exit $$status
+
+release-runs: seeds netlist-sim long coverage ooc-lane
 
 # protocol models, outside ci
 model:

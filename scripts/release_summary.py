@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+
+import argparse
+import pathlib
+import re
+import sys
+
+RESULT = re.compile(r"^[A-Za-z][\w /.-]*: \d+ passed, \d+ failed")
+VERDICT = re.compile(r"^(PASS|FAIL) ")
+
+
+def read(path, missing):
+    if not path.is_file():
+        missing.append(str(path))
+        return []
+    return path.read_text(errors="replace").splitlines()
+
+
+def grab(lines, pattern, label, missing, first=False):
+    found = [line for line in lines if re.search(pattern, line)]
+    if not found:
+        missing.append(label)
+    return found[:1] if first else found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("build", type=pathlib.Path)
+    args = parser.parse_args()
+    build = args.build
+    release = build / "release"
+    missing = []
+    out = []
+
+    # stages
+    stages = read(release / "stages.txt", missing)
+    out.append("== stages")
+    out += stages
+    for name in ("ci", "runs", "bitstream", "timing", "model"):
+        if not any(line.startswith(f"release: {name} ") for line in stages):
+            missing.append(f"stage {name}")
+
+    # checks of continuous integration and the release runs
+    for name in ("ci", "runs", "model"):
+        lines = read(release / f"{name}.log", missing)
+        out.append(f"== {name}")
+        out += grab(lines, RESULT, f"{name}: result lines", missing)
+        out += [line for line in lines if VERDICT.match(line)]
+
+    # full load
+    full_load = build / "tb_top" / "logs_obj_release" / "full_load.log"
+    lines = read(full_load, missing)
+    out.append("== full_load")
+    out += grab(lines, r"^(rate|stats|bus|latency):", "full_load figures", missing)
+    out += grab(lines, r"^test full_load: ", "full_load verdict", missing)
+
+    # full set
+    for name in ("line_rate_long", "retire"):
+        lines = read(build / "tb_top" / "logs" / f"{name}.log", missing)
+        out.append(f"== {name}")
+        out += grab(lines, r"^(stats|bus):", f"{name} figures", missing)
+        # line_rate_long runs the line_rate scenario, which names itself
+        out += grab(lines, r"^test [a-z_]+: ", f"{name} verdict", missing)
+
+    # coverage
+    lines = read(release / "runs.log", missing)
+    out.append("== coverage")
+    out += grab(lines, r"^coverage: [\d.]+ % of \d+ lines over rtl/", "coverage total", missing)
+
+    # timing, utilization and times
+    lines = read(build / "pnr" / "timing.txt", missing)
+    out.append("== timing")
+    out += grab(lines, r"^seed ", "timing verdicts", missing)
+    out += grab(lines, r"MISSED|exceeds", "timing misses", [])
+    worst = {}
+    for line in lines:
+        match = re.match(r"\s+crossing (\S+ -> \S+): ([\d.]+) ns, within ([\d.]+) ns", line)
+        if match:
+            key = match.group(1)
+            value = float(match.group(2))
+            worst[key] = max(worst.get(key, 0.0), value)
+    if worst:
+        pair, value = max(worst.items(), key=lambda item: item[1])
+        out.append(f"worst crossing over all seeds: {value:.2f} ns ({pair}), {len(worst)} clock pairs")
+    else:
+        missing.append("crossing lines")
+    for status in sorted((build / "pnr").glob("seed*/status")):
+        out.append(f"{status.parent.name}: {status.read_text().strip()}")
+    committed = (pathlib.Path("flow/seed").read_text().strip()
+                 if pathlib.Path("flow/seed").is_file() else "1")
+    log = read(build / "pnr" / f"seed{committed}" / "pnr.log", missing)
+    out.append(f"== utilization, seed {committed}")
+    out += [line.replace("Info: ", "").strip() for line in log
+            if re.search(r"(TRELLIS_COMB|TRELLIS_FF|DP16KD|DCCA|TRELLIS_IO|MULT18X18D):\s+\d+/", line)]
+
+    # lane out of context
+    lines = read(build / "ooc-release" / "summary.txt", missing)
+    out.append("== tap_lane out of context")
+    table = []
+    for line in lines:
+        if line.startswith("worst paths"):
+            break
+        table.append(line)
+    out += [line for line in table if line.strip()]
+    out += [line for line in lines if re.match(r"^(PASS|FAIL|ooc:)", line)]
+    if not table:
+        missing.append("tap_lane summary table")
+
+    # a section that is not found fails the summary, so a stage that did not
+    # run never reads as a pass
+    print("\n".join(out))
+    if missing:
+        print("release summary: missing " + ", ".join(missing))
+        return 1
+    print("release summary: every section found")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

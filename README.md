@@ -38,7 +38,10 @@ planted faults. Other targets:
 | Target | What it does |
 |---|---|
 | `make full` | full-size synthesis, place and route on the committed seed and three others, the netlist tests, bitstream, timing summary |
-| `make release` | `make ci` and `make full`, from a clean checkout |
+| `make release` | from a clean checkout: `make ci`, then side by side the four seeds, the netlist tests, `make long`, `make coverage` and `make ooc-lane`, then the bitstream, the timing summary and `make model`; every stage logs to build/release/, and build/release/summary.txt collects the figures (scripts/release_summary.py) |
+| `make long` | the full-load run with its rates (`tb/top/run --full-length`) and the full set (line_rate_long, retire) |
+| `make coverage` | the short and full sets with line coverage over rtl/ |
+| `make ooc-lane` | tap_lane placed and routed out of context on seeds 1 to 3, into build/ooc-release |
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
