@@ -60,8 +60,9 @@ for a counted cause that cannot occur at the rated load.
    * - ``control``
      - 1
      - ``clk_core``, ``qspi_sck``
-     - 4
-     - QSPI slave, register file, statistics counters, MDIO master, link poll, interrupt
+     - 3
+     - QSPI slave, register file, statistics counters (two EBRs for the counts, one for
+       the pending-count table), MDIO master, link poll, interrupt
    * - ``clock_reset``
      - 1
      - all
@@ -1088,9 +1089,12 @@ Clocks
 
 The PLL runs CLKI_DIV 1, CLKFB_DIV 5 and CLKOP_DIV 6 with CLKOP feedback. The phase
 detector runs at 25 MHz, CLKOP at 5 x 25 = 125 MHz and the VCO at 6 x 125 = 750 MHz.
-CLKOS_DIV 8 gives 750 / 8 = 93.75 MHz. The eight receive clocks, ``clk_tx``,
-``clk_core`` and ``qspi_sck`` use 11 of the 16 primary clocks. The tool ports' RXC are
-sampled as data and use none.
+CLKOS_DIV 8 gives 750 / 8 = 93.75 MHz. CLKOP_CPHASE 5 and CLKOS_CPHASE 7, one less
+than their dividers, with FPHASE 0 on both, leave the outputs without a phase shift. The
+PLL's reset, standby and phase-step inputs are tied off, so it runs through a board
+reset. nextpnr places it at the upper-left site (EHXPLL_UL), which A6 feeds directly.
+The eight receive clocks, ``clk_tx``, ``clk_core`` and ``qspi_sck`` use 11 of the 16
+primary clocks. The tool ports' RXC are sampled as data and use none.
 
 In nextpnr-ecp5 a clock that drives any load other than a slice or I/O clock pin (a
 DP16KD clock counts as such) can only take primary clocks 0 to 7, and the global router
@@ -1107,49 +1111,131 @@ from one PLL, so every crossing is asynchronous by construction. The routed dela
 every crossing path is read from the nextpnr report and must stay under one period of
 the destination clock (10.67 ns into ``clk_core``, 8 ns into ``clk_tx`` or an
 ``rx_clk``, 40 ns into ``qspi_sck``). That bound also keeps the skew between gray
-pointer bits and between bundled data bits under one period.
+pointer bits and between bundled data bits under one period. The receive clocks are
+``tap_rxc[i]`` in the reports.
 
 .. list-table:: Crossings
    :header-rows: 1
-   :widths: 38 62
+   :widths: 28 50 22
 
    * - Crossing
      - Method
+     - Clock pair
    * - ``rx_clk[i]`` to core, frame words
      - gray-pointer FIFO of 16 words in distributed RAM, each pointer through a two-flop
-       synchronizer
+       synchronizer. A word is read only after its write pointer has crossed, so the
+       RAM output needs no bound of its own.
+     - ``tap_rxc[i]`` to ``clk_core``, ``clk_core`` to ``tap_rxc[i]``
    * - ``rx_clk[i]`` to core, clock rate
      - toggle flipping every 4 ``rx_clk`` cycles, two-flop synchronizer, flips counted
        in fixed windows
+     - ``tap_rxc[i]`` to ``clk_core``
    * - core to ``rx_clk[i]``, MAC reset
-     - ``rst_core | lane_hold | !clk_ok`` through a two-flop synchronizer on assertion and
-       release, applied synchronously
+     - ``rst_core | lane_hold | !clk_ok`` from a core flop through a two-flop
+       synchronizer on assertion and release, applied synchronously
+     - ``clk_core`` to ``tap_rxc[i]``
    * - core and ``rx_clk[i]``, FIFO reset
-     - both pointers and both synchronizers held together by the core reset and released
-       only after both clocks have run
+     - the core reset from a core flop through a two-flop synchronizer into ``rx_clk[i]``,
+       and back through another into the core. Both pointers and both synchronizers are
+       held together, and the core side is released only after it has seen the
+       ``rx_clk[i]`` side leave reset, so a stopped clock keeps both sides in reset.
+     - both directions
    * - core to ``clk_tx``, frame words
      - gray-pointer FIFO in one DP16KD
-   * - core to ``clk_tx``, transmit reset
-     - ``rst_core | tx_hold`` through a reset synchronizer, both FIFO pointers and both
-       synchronizers reset together
+     - ``clk_core`` to ``clk_tx``, ``clk_tx`` to ``clk_core``
+   * - core and ``clk_tx``, transmit reset
+     - ``rst_core | tx_hold`` through the same request and return synchronizers as the
+       receive FIFO reset, both FIFO pointers and both synchronizers reset together
+     - both directions
    * - ``clk_tx`` to core, frames sent, ended and aborted
      - three toggles and the FIFO's transmit-side reset through a two-flop synchronizer,
        flips at least 25 ``clk_tx`` cycles apart
+     - ``clk_tx`` to ``clk_core``
    * - ``qspi_sck`` to core, register request
      - toggle through a two-flop synchronizer, with command, address and data bundled
        and held stable until the next request
+     - ``qspi_sck`` to ``clk_core``
    * - core to ``qspi_sck``, response
      - toggle through a two-flop synchronizer, with status and read data held stable
-       until the next request
+       until the next request and loaded on a falling SCK edge
+     - ``clk_core`` to ``qspi_sck``, rising and falling edge
    * - core to ``qspi_sck``, core in reset
-     - level through a two-flop synchronizer
-   * - tool-port receive pins to core
-     - two-flop synchronizers, sampled as data by the in-band link monitor
-   * - ``mdio`` to core
-     - two-flop synchronizer
+     - level from a core flop through a two-flop synchronizer
+     - ``clk_core`` to ``qspi_sck``, rising edge
    * - board reset and PLL lock to core and ``clk_tx``
      - asynchronous assertion, release through three flops (for the core, a two-flop
        bridge and the ``rst_core`` flop that also takes the soft reset)
+     - none, from a pin and the PLL
+   * - board reset to core, the register file's acknowledge side
+     - asynchronous assertion, release through a two-flop synchronizer
+     - none, from a pin
+   * - board reset to ``qspi_sck``
+     - asynchronous assertion, release on the second rising SCK edge. The transaction
+       state is also cleared asynchronously while CS_N is high.
+     - none, from a pin
+   * - PLL lock to core, STATUS[0]
+     - two-flop synchronizer
+     - none, from the PLL
+   * - tool-port receive pins to core
+     - two-flop synchronizers, sampled as data by the in-band link monitor, each bit
+       judged on its own
+     - none, from pins
+   * - ``mdio`` to core
+     - two-flop synchronizer
+     - none, from a pin
+
+nextpnr reports the worst routed path of each ordered pair of clocks, and
+scripts/timing_report.py prints it as one crossing line per pair and seed against the
+destination period. A seed has 21 such lines, with ``clk_core`` to ``qspi_sck`` twice
+(rising SCK edge first, then falling). The worst path of a pair bounds every crossing
+that the pair carries. A crossing from a pin or from the PLL lock has no clock pair and
+no line. Each of them carries single bits into synchronizers, so its routed delay needs
+no bound.
+
+The table below holds the worst line of each pair over the four seeds of the last
+full-size run, on 31eccbe (seeds 1, 11, 23 and 37). The release figures take their
+place from the timing summary of the release run.
+
+.. list-table:: Routed crossing delay
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Clock pair
+     - Lines
+     - Destination period
+     - Worst routed path, 31eccbe
+   * - ``clk_core`` to ``tap_rxc[i]``
+     - 8
+     - 8.00 ns
+     - 2.82 ns (seed 23, tap 1)
+   * - ``tap_rxc[i]`` to ``clk_core``
+     - 8
+     - 10.67 ns
+     - 1.59 ns (seed 23, tap 1)
+   * - ``clk_core`` to ``clk_tx``
+     - 1
+     - 8.00 ns
+     - 1.12 ns (seed 11)
+   * - ``clk_tx`` to ``clk_core``
+     - 1
+     - 10.67 ns
+     - 1.22 ns (seed 11)
+   * - ``qspi_sck`` to ``clk_core``
+     - 1
+     - 10.67 ns
+     - 1.76 ns (seed 1)
+   * - ``clk_core`` to ``qspi_sck``, rising edge
+     - 1
+     - 40.00 ns
+     - 1.43 ns (seed 1)
+   * - ``clk_core`` to ``qspi_sck``, falling edge
+     - 1
+     - 40.00 ns
+     - 3.44 ns (seeds 1 and 11)
+
+Synthesis merges the eight receive FIFO reset request flops into one, which drives all
+eight receive domains. On every seed of 31eccbe the worst ``clk_core`` to
+``tap_rxc[i]`` path starts at that flop.
 
 Resets
 ------
@@ -1195,16 +1281,17 @@ start of frame. Other lanes and the table see nothing.
 **Core domain.** Every register returns to its default, the counters to 0 and the time
 base to 0. Lanes, queues and the decision FIFOs empty, and frames they held are not
 counted. Each tap MAC is held, and each receive crossing FIFO has both pointers and both
-synchronizers reset together. Each transmit FIFO is reset on both sides and a frame on
-the wire ends with TX_ER. After release the table is cleared in 512 cycles, during which
-no probe is accepted. PHY_RESET returns to 0, which releases the PHYs. A running MDIO
-operation and a held host command are abandoned. LINK_SOURCE returns to polling on both
-ports, and the polled links stay down until the first round's reads. The QSPI slave is
-not reset and answers ST_IN_RESET while it sees the core in reset. The acknowledge
-toggle and its response registers are reset only by the board reset, so a core reset
-never makes an acknowledge edge. On every reset cycle the core loads its seen flop from
-its synchronized copy of the request toggle, so the end of a reset never looks like a
-new request.
+synchronizers reset together. The clock monitors restart with ``clk_ok`` low, so each
+MAC stays held until its tap's first good window after the release, at least 256 ns.
+Each transmit FIFO is reset on both sides and a frame on the wire ends with TX_ER. After
+release the table is cleared in 512 cycles, during which no probe is accepted. PHY_RESET
+returns to 0, which releases the PHYs. A running MDIO operation and a held host command
+are abandoned. LINK_SOURCE returns to polling on both ports, and the polled links stay
+down until the first round's reads. The QSPI slave is not reset and answers ST_IN_RESET
+while it sees the core in reset. The acknowledge toggle and its response registers are
+reset only by the board reset, so a core reset never makes an acknowledge edge. On every
+reset cycle the core loads its seen flop from its synchronized copy of the request
+toggle, so the end of a reset never looks like a new request.
 
 **Transmit domain.** ``clk_tx`` is reset only with the core, by the board reset or a
 lost PLL lock. The transmit reset of one port (RESET[9:8]) resets that port's FIFO
@@ -1251,10 +1338,17 @@ that start on the tap while the MAC is held are not received, and each counts
 CNT_HELD_DROP. The lane counts marks and error words in every state of its reset, so a
 frame is counted once whichever state it reaches the lane in.
 
+**Transmit reset** (RESET[9:8]). As described under Transmit domain.
+
 **Table clear** (RESET[16]). As described under Clear. Probes accepted before the
-request complete normally, and their entries are then erased.
+request complete normally, and their entries are then erased. The sweeper pauses for
+the clear, and sweep ops issued before it complete first.
 
 **Core reset** (RESET[31]). As described under Core domain.
+
+**PHY reset** (PHY_RESET[1:0]). ``phy_rst_n`` of that side is held low, and no logic of
+the image is reset. An MDIO read of a held PHY returns 0xFFFF, so a tool port polled
+from it goes down.
 
 Clock loss and return
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1420,28 +1514,37 @@ and RX_DV xor RX_ER).
 
 .. list-table:: Receive budget per edge, half period 4 ns
    :header-rows: 1
-   :widths: 50 15 15 20
+   :widths: 30 10 10 15 35
 
    * - Figure
      - Setup
      - Hold
      - Status
-   * - PHY data valid around RXC at the pin (RGMII with internal delay, receiver side)
+     - Source
+   * - PHY data valid around RXC at the FPGA pins, PHY with internal delay (TsetupR,
+       TholdR)
      - 1.0 ns
      - 1.0 ns
      - assumed
-   * - ECP5 GDDRX1 centered input from a PCLK pin, DELAYG in SCLK_CENTERED
+     - Reduced Gigabit Media Independent Interface (RGMII), version 2.0, Timing
+       Specifics
+   * - ECP5 generic DDRX1 input, clock and data centered at the pins, clock from a PCLK
+       pin, DELAYG in SCLK_CENTERED
      - 0.52 ns
      - 0.52 ns
      - assumed
+     - ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics
    * - Margin
      - 0.48 ns
      - 0.48 ns
      -
+     -
 
-Both data sheet figures are marked as assumed and must be checked against the PHY chosen
-for the board and the current ECP5 data sheet. If the tools cannot set SCLK_CENTERED, a
-fixed DEL_VALUE is derived from the same figures.
+Both figures must be checked against the PHY chosen for the board and the current ECP5
+data sheet. Before every bitstream, scripts/check_delays.py reads the input delays back
+from the routed configuration and fails unless all 40 receive inputs carry the
+SCLK_CENTERED value of 39 taps. If the tools cannot set SCLK_CENTERED, a fixed DEL_VALUE
+is derived from the same figures.
 
 Transmit
 ~~~~~~~~
@@ -1453,22 +1556,29 @@ D0 = 1 and D1 = 0. The three leave edge-aligned and the PHY adds the clock delay
 
 .. list-table:: Transmit budget
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 12 13 35
 
    * - Figure
      - Value
      - Status
-   * - Data-to-clock skew allowed at the PHY input (RGMII TskewT)
+     - Source
+   * - Data-to-clock skew allowed (TskewT, defined at the transmitter and taken here at
+       the PHY input)
      - +-0.5 ns
      - assumed
-   * - ECP5 GDDRX1 aligned output skew, data to clock
+     - Reduced Gigabit Media Independent Interface (RGMII), version 2.0, Timing
+       Specifics
+   * - ECP5 generic DDRX1 output, clock and data aligned, data to clock skew
      - +-0.3 ns
      - assumed
+     - ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics
    * - Board trace mismatch within a port
      - +-0.1 ns
      - assumed
+     - a rule for the board layout, which does not exist yet
    * - Margin
      - 0.1 ns
+     -
      -
 
 The QSPI and MDIO budgets are given in the interface document, jolof-dedup interface.
