@@ -287,7 +287,7 @@ acknowledge. The next request can reach the core no sooner than the rest of the 
 period after the request edge, the CS_N high time and clocks 2 to 6 of a read, at least
 220 ns (more than 20 core cycles) at 25 MHz, so every access after a write sees the
 written value. The control testbench measures 25 core cycles between a write cut at its
-request edge and the read that follows it with 10 ns of CS_N high.
+request edge and the read that follows it with 40 ns (one SCK period) of CS_N high.
 
 Pin timing
 ~~~~~~~~~~
@@ -309,9 +309,13 @@ Pin timing
      - 9 ns
      -
 
-The master's data changes on the falling edge and is sampled by the slave half a period
-later, on a clock delayed by the clock-tree insertion, which leaves setup and hold of
-several nanoseconds on the slave's inputs.
+The routed part runs from the output flop to the pad, 1.4 to 2.3 ns for the data and
+2.4 to 3.0 ns for the output enable on the four seeds of 31eccbe. The clock-tree
+insertion and the buffer delays are not in the Trellis timing data. The master's data
+changes on the falling edge and is sampled by the slave half a period later, on a clock
+delayed by the clock-tree insertion, which leaves setup and hold of several nanoseconds
+on the slave's inputs. Their figures depend on the board controller and are not
+budgeted here.
 
 Registers
 ---------
@@ -486,8 +490,9 @@ A COUNTER_LOW read returns bits [31:0] and latches bits [47:32] into a single sn
 register shared by all counters. A COUNTER_HIGH read at any counter address returns the
 snapshot, so the master reads the low word and then the high word of one counter with
 no other counter read between. A COUNTER_LOW read of an unused index returns 0 with
-ST_OK and latches 0. The value read includes every event before the core cycle in which
-the read executes. An event in that same cycle is counted and appears in the next read.
+ST_OK and latches 0. The value read includes every event that reaches the counter up to
+the third core cycle after the one in which the read executes, and a later event
+appears in the next read. No event is lost or counted twice, whenever the read comes.
 
 MDIO
 ----
@@ -516,13 +521,59 @@ The frame is 32 preamble ones, start 01, opcode 01 (write) or 10 (read), PHY add
 register address, turnaround and 16 data bits, 64 MDC periods (32.8 µs) in all. The
 master changes ``mdio`` on the falling edge of ``mdc``, 256 ns before the rising edge on
 which the PHY samples it. For a read it releases ``mdio`` from the turnaround on, and it
-samples the PHY's data through a two-flop synchronizer at each rising edge, about 490 ns
-after the PHY launched it on the previous rising edge, against the 300 ns that clause 22
-allows the PHY. When the operation ends, MDIO_STATUS[31] falls and a read's data is in
-MDIO_STATUS[15:0]. ``mdio`` is released between operations and during a core reset,
-which abandons a running operation. The ten PHYs sit at distinct addresses set by the
-board, and ``mdio`` has the pull-up that clause 22 requires, so a read that no PHY answers
-returns 0xFFFF.
+samples the PHY's data through a two-flop synchronizer. The sample is taken two core
+cycles (21 ns) before the rising edge that ends the bit, 46 core cycles (491 ns) after
+the rising edge on which the PHY launched it. When the operation ends, MDIO_STATUS[31]
+falls and a read's data is in MDIO_STATUS[15:0]. ``mdio`` is released between operations
+and during a core reset, which abandons a running operation. The ten PHYs sit at
+distinct addresses set by the board, and ``mdio`` has the pull-up that clause 22
+requires, so a read that no PHY answers returns 0xFFFF.
+
+.. list-table:: MDIO budget, MDC period 512 ns
+   :header-rows: 1
+   :widths: 44 18 12 26
+
+   * - Figure
+     - Value
+     - Status
+     - Source
+   * - MDC period, high and low time made by the image
+     - 512, 256 and 256 ns
+     -
+     -
+   * - MDC period, high and low time required
+     - at least 400, 160 and 160 ns
+     - assumed
+     - IEEE Std 802.3, clause 22, MDC (management data clock)
+   * - Skew between the ``mdc`` and ``mdio`` pins, flops to pads
+     - at most 5 ns
+     - assumed
+     - routes of 1.1 to 3.3 ns, enable 2.0 to 4.1 ns, on 31eccbe
+   * - Write, setup and hold required by the PHY
+     - 10 and 10 ns
+     - assumed
+     - IEEE Std 802.3, 22.3.4, MDIO timing relationship to MDC
+   * - Write, setup and hold given (256 ns less the skew)
+     - 251 and 251 ns
+     -
+     -
+   * - Read, PHY output delay after the rising edge of MDC
+     - 0 to 300 ns
+     - assumed
+     - IEEE Std 802.3, 22.3.4, MDIO timing relationship to MDC
+   * - Read, margin to the sample (491 ns less the delay and the skew)
+     - 186 ns
+     -
+     -
+   * - Read, margin after the sample until the PHY launches the next bit (21 ns less the
+       skew)
+     - 16 ns
+     -
+     -
+
+The routes come from the four seeds of the last full-size run. The output buffer delays
+and the clock-tree insertion are not in the Trellis timing data, and the 5 ns covers
+them.
 
 Tool-port link
 --------------
@@ -634,8 +685,11 @@ Requests that meet
    * - Two probes to one bucket, issued 1, 2, 3 or more cycles apart
      - The same as if the second ran after the first had finished. Two copies of one
        packet on any taps, probed within the window however close together, give one
-       forwarded and one dropped frame. Two different packets in one bucket are both inserted, and the second
-       never overwrites the first.
+       forwarded and one dropped frame, unless other inserts evicted the first copy's
+       entry in between. Two different packets in one bucket are both inserted. The
+       second overwrites the first only when the victim rule picks the first's way,
+       which needs every way of the bucket written in the same microsecond (the lowest
+       way wins a tie of ages).
    * - Two lanes probe in the same cycle
      - One is granted, by round robin, and the other waits up to seven cycles, or up to
        three more while a sweep op of its bank is overdue. When they are copies of one
@@ -648,15 +702,47 @@ Requests that meet
    * - A probe waiting while a sweep op is overdue
      - The sweep op is issued first, at most three cycles after it became overdue, and
        lanes whose next probe is for that bank wait until it has gone.
+   * - Sweep ops due while a table clear runs
+     - The sweeper pauses until the clear ends. Sweep ops issued before the clear
+       complete first and count their retirements, and the clear then erases every way.
+   * - A frame starting while the lane's readers free buffer space
+     - The room test at the frame's START uses the readers' positions of two core cycles
+       earlier, so space freed in those cycles serves only later frames. A frame without
+       room is hashed and probed all the same, and counts CNT_BUFFER_FULL on a miss.
    * - A single and a mirrored request at one port
      - Each port's arbiter serves lanes round robin on its own, so the order between
        lanes on a port is free. Each lane's frames reach each port in arrival order. On
        two idle ports a mirrored frame starts on both in the same cycle, and when one
        port is busy the other sends its copy without waiting.
+   * - The two readers of one lane waiting for different frames
+     - They share the lane's request bus and take turns of 8 core cycles, so while the
+       lane runs neither waiting reader's request stays down for more than 8 consecutive
+       cycles. Which port takes its frame first is free. Once both are granted, the two
+       bursts run at the same time, each reader reading the buffer in its own alternate
+       cycles.
+   * - A grant while the port's queue drains
+     - The fit test uses the free words of that cycle. A word counts as free from the
+       cycle after it moves from the queue into the port's 4-word output buffer, not
+       when it is sent.
+   * - A grant at a port whose link is down and whose queue lacks room
+     - The frame is refused and counts CNT_PORT_DOWN, not CNT_QUEUE_FULL. The link state
+       is that of the cycle in which the port decides.
    * - A counter read and its increment in one cycle
-     - The read excludes that event, and the next read includes it.
+     - The read includes that event, and every event that reaches the counter in the
+       next three core cycles. A later event appears in the next read.
+   * - Several events for one counter in one cycle
+     - Each is counted. CNT_OFFERED and CNT_LANE_RESET of a port, CNT_BUFFER_FULL and
+       CNT_RESET_DROP of a lane, and CNT_RETIRED take the extra events one per core
+       cycle from a backlog, so a read can precede events still waiting there. After all
+       eight lanes reset together, the CNT_LANE_RESET counts can take about 11 µs to
+       arrive.
+   * - COUNTER_LOW reads of two counters before a COUNTER_HIGH read
+     - The snapshot holds the high bits of the second counter read, so the high word
+       belongs to it.
    * - EVENTS written 1 to clear in the cycle a new event sets the bit
-     - The bit stays set.
+     - The clear takes effect in the core cycle after the write executes. An event in
+       that cycle leaves its bit set. An event one cycle earlier, in the cycle the write
+       executes, is cleared with the rest.
    * - An access during a core reset
      - ST_IN_RESET, or ST_TIMEOUT when the reset ended before the status point, and in
        both cases nothing is done, because the core drops every request it sees while in
@@ -696,13 +782,25 @@ Requests that meet
        no link, and a new round of polls starts after it.
    * - RESET[16] written while a clear runs
      - No effect, the running clear completes.
+   * - RESET written while some of its fields are held
+     - Every field takes the written value in the same cycle, so a write that clears the
+       table or sets another reset releases any lane or port reset whose bit it writes
+       as 0. With bit 31 set, the core reset follows and returns every field to 0.
    * - WINDOW written while frames are probed
-     - Each probe uses either the old or the new window, and probes compared after the
-       write took effect use the new one. The order against a probe in flight is free.
+     - Each probe uses the window of the core cycle in which the table takes it from
+       its lane, old or new, even when it is compared later. From the pins the order
+       against a probe in flight is free.
    * - LANE_MASK or MAX_FRAME written while a frame arrives
      - The frame uses the values read at its START.
    * - LANE_EGRESS written while frames wait
      - A frame uses the map read when its result returned.
+   * - RESET[l] and LANE_ENABLE[l] on one lane
+     - The lane is held while either holds it (RESET[l] = 1 or LANE_ENABLE[l] = 0) and
+       returns to service only when neither does.
+   * - A lane soft reset released before the lane has emptied
+     - The reset runs to its end: the lane drains, clears its buffer and frame list, and
+       then returns to service, so writing 1 and then 0 gives a full lane reset.
+       STATUS[24 + l] reads 1 until the lane is back.
    * - Lane soft reset while the lane receives, probes or bursts
      - The open frame and every frame without its result count CNT_RESET_DROP, and a
        forwarded frame counts CNT_LANE_RESET on each port that had not taken or refused
@@ -722,3 +820,7 @@ Requests that meet
      - The partial frame counts CNT_PARTIAL, however few of its bytes had arrived, and
        the loss CNT_CLOCK_LOSS. Frames that start before the clock is good again count
        CNT_HELD_DROP. EVENTS[i] is set. No other lane or the table is affected.
+   * - A lane soft reset and a tap clock loss cutting one frame
+     - The frame counts once, as CNT_PARTIAL when the clock loss reaches the lane first
+       or in the same cycle, and as CNT_RESET_DROP when the lane reset does. Which comes
+       first is free from the pins. CNT_CLOCK_LOSS counts the loss either way.
