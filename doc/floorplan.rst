@@ -18,7 +18,7 @@ Plan
      - Reason
    * - Receive ports and lanes of taps 0 to 3
      - left side, rows beside banks 7 and 6, using the row ends of the block RAM rows
-       for the crossing FIFO and the lane buffer
+       for the lane buffer
      - the receive clock domain and the lane's intake stay short, and only the probe,
        result and burst buses cross the die
    * - Receive ports and lanes of taps 4 to 7
@@ -26,7 +26,7 @@ Plan
      - as above
    * - Table banks
      - two banks in the middle of each block RAM row, each bank's compare loop, about
-       1,900 LUTs, in the slices beside its eight block RAMs
+       2,000 LUTs, in the slices beside its eight block RAMs
      - the forwarding loop is the closure risk, and its RAM outputs must be close
    * - Table scheduler and sweeper
      - centre of the die, between the bank rows
@@ -77,8 +77,8 @@ downwards, and are the coordinates of the region table.
    * - I/O
      - left x 0 (bank 7 rows 11 to 44, bank 6 rows 47 to 92), right x 126 (bank 2
        rows 11 to 44, bank 3 rows 47 to 92), top y 0 (bank 0 x 4 to 65, bank 1 x 69
-       to 121)
-     - 365 sites
+       to 121), bottom y 95 (bank 8 x 4 to 18, bank 4 x 96 to 121)
+     - 365 sites, 205 of them bonded in CABGA381
 
 The pin plan puts every tap's pins near the middle of its side: taps 1 and 0 (and 5
 and 4) on rows 38 to 44, taps 2 and 3 (and 6 and 7) on rows 47 to 53. The transmit
@@ -115,15 +115,18 @@ cells need.
      - 97 to 124
      - taps 5 (with tool port 1), 4, 6 and 7
 
-The tap regions are rows 2 to 24, 25 to 47, 48 to 70 and 71 to 93, so each takes one
-block RAM row. The bank regions are rows 2 to 33, 34 to 57, 58 to 75 and 76 to 93,
-which makes the two lower ones the smallest (368 and 391 tiles). The table is
-constraints/floorplan.csv, one row per hierarchy scope with its region and reason.
-The clock and reset unit and the few top-level gates are left free.
+The tap regions are rows 2 to 26, 27 to 49, 50 to 72 and 73 to 93 on the west side and 2
+to 27, 28 to 50, 51 to 72 and 73 to 93 on the east side, so each takes one block RAM
+row. The top ones are the tallest because each also holds a transmit port, and east top
+needs one row more than west top. The bank regions are rows 2 to 28, 29 to 50, 51 to 72
+and 73 to 93. The three lower ones have 20 logic rows each, which keeps them at 65 % of
+their FFs, and the top one gives up rows to them. The table is
+constraints/floorplan.csv, one row per hierarchy scope with its region and reason. The
+clock and reset unit and the few top-level gates are left free.
 
 A region may not hold more than 70 % of its LUTs, FFs or RAM write slices, nor more
-block RAMs than it has. The packed netlist of commit 3936b53 gives these figures
-(used of available):
+block RAMs than it has. The packed netlist of the current RTL (unchanged since 31eccbe)
+gives these figures (used of available):
 
 .. list-table::
    :header-rows: 1
@@ -132,44 +135,43 @@ block RAMs than it has. The packed netlist of commit 3936b53 gives these figures
      - LUTs
      - FFs
      - Block RAMs
-   * - Tap regions (west and east)
-     - 2,988 to 3,261 of 4,704 (64 to 69 %); 3,006 and 3,022 of 4,928 at the bottom
-     - 1,461 to 1,675 of 4,704
-     - 5 or 6 of 11 or 12
+   * - West top (tap 1, tool port 0) and east top (tap 5, tool port 1)
+     - 3,496 of 5,152 (68 %) and 3,629 of 5,376 (68 %)
+     - 1,866 of 5,152 and 5,376
+     - 5 of 12 and 11
+   * - Other tap regions
+     - 2,946 to 3,260 of 4,480 or 4,704, east upper (tap 4) the fullest at 3,260 of
+       4,704 (69 %)
+     - 1,575 to 1,586
+     - 4 of 11 or 12
    * - Banks 0 and 1
-     - 1,822 and 1,845 of 5,520
-     - 2,082 and 2,106 of 5,520
+     - 1,999 and 1,983 of 4,600
+     - 2,409 of 4,600
      - 8 of 10
-   * - Banks 2 and 3
-     - 1,846 and 1,871 of 4,048
-     - 2,087 and 2,037 of 4,048
-     - 8 of 10
-   * - Banks 4 and 5
-     - 1,835 and 1,832 of 2,944
-     - 2,034 and 2,040 of 2,944 (69 %)
-     - 8 of 10
-   * - Banks 6 and 7
-     - 1,843 and 1,884 of 3,128
-     - 2,030 and 2,181 of 3,128 (70 %)
+   * - Banks 2 to 7
+     - 1,981 to 2,066 of 3,680
+     - 2,409 of 3,680 (65 %)
      - 8 of 10
    * - Scheduler (centre)
-     - 1,029 of 3,696
-     - 514 of 3,696
+     - 1,673 of 3,696
+     - 1,770 of 3,696
      - 0 of 9
    * - Egress (centre low)
-     - 1,904 of 5,544
-     - 1,370 of 5,544
+     - 2,054 of 5,544
+     - 1,261 of 5,544
      - 16 of 18
    * - Control (centre top)
-     - 1,602 of 5,040
-     - 1,760 of 5,040
+     - 1,977 of 5,040
+     - 2,100 of 5,040
      - 3 of 9
 
-The margin is thin where it matters. East upper (tap 4) is at 69 % of its LUTs and
-bank 7 at 70 % of its FFs, so the edge registers of the probe link and the later
-growth of the lanes by a tenth will not fit these rectangles. The tap bands then
-need a further column or the lower banks a further row, taken from the centre band,
-which is at most 35 % full.
+The rectangles were reshaped for this netlist. The earlier table, sized on the netlist
+of 3936b53, failed its check here in seven places: west top at 74 % and east top at 77 %
+of their LUTs, bank 5 at 70.2 % of its LUTs, and banks 4 to 7 at 77 to 82 % of their
+FFs. The margin stays thin. Every tap region is at 66 to 69 % of its LUTs and every
+lower bank at 65 % of its FFs, so the growth of the lanes by a tenth will not fit these
+rectangles, and the bands will have to be cut again for it. The centre band is at most
+48 % full.
 
 Applying the table
 ------------------
@@ -180,7 +182,7 @@ flow/pnr.sh passes to every seed. At pre-place the script works on the packed
 netlist. A cell belongs to the row whose scope matches the most leading levels of
 its hierarchical name, so ``table_unit.g_bank[3]`` takes precedence over
 ``table_unit``, and any register the integrator adds inside a unit follows that unit.
-Packing inserts carry cells of its own (``$nextpnr_CCU2C_*``, 2,988 of them here)
+Packing inserts carry cells of its own (``$nextpnr_CCU2C_*``, 3,624 of them here)
 that no scope names. The script follows the carry nets (FCI) and puts every such
 cell in the region of its chain, so every chain is constrained whole. It then
 creates one ``ctx.createRectangularRegion`` per region, calls
@@ -205,8 +207,9 @@ The table and its check are in place. flow/pnr.sh passes the generated script to
 seed through ``--pre-place`` when ``PREPLACE`` names it (``make full
 PREPLACE=build/pnr/floorplan.py``), and ``make full`` places without it by default for
 the reason below. The
-check passes on the packed netlist of commit 3936b53 with the figures above, and the
-table, generator and trial are those of commit 747025c.
+check passes on the packed netlist of the current RTL with the figures above. The
+generator and the placement trial below are those of commit 747025c, with the table of
+that time.
 
 Placement with the regions does not finish with nextpnr-ecp5 0.11.1. The trial ran
 place only (``--placer static --no-route --timing-allow-fail``, the rest as in

@@ -74,11 +74,11 @@ for a counted cause that cannot occur at the rated load.
      - 0
      - pins, I/O buffers for QSPI and MDIO, instances
 
-The image uses 117 of the 208 EBRs. The requirements estimate 50,500 LUTs with 5,200 for
-the table, but the eight banks need about 10,000 (1,250 each for the forwarding muxes,
-way replacement, tag compares, age tests and oldest-way choice), so the image is about
-55,000 of 83,640 LUTs (66 %). The byte-range blanking to be added later grows the lanes'
-20,000 LUTs by at most 2,000, to about 57,000 (68 %).
+The image uses 117 of the 208 EBRs and, at full size on 31eccbe, 47,359 of the 83,640
+LUTs (57 %). The requirements estimate 50,500 LUTs with 5,200 for the table, but each of
+the eight banks takes about 2,000 LUTs (forwarding muxes, way replacement, tag compares,
+age tests and oldest-way choice) and the table about 17,700 in all. The byte-range
+blanking to be added later grows the lanes by at most a tenth.
 
 The EBRs of the 85F lie in rows R22, R46, R70 and R82. Two table banks take the middle of
 each row, with each bank's compare loop in the slices beside its eight EBRs. Lane buffers
