@@ -782,6 +782,12 @@ Requests that meet
        no link, and a new round of polls starts after it.
    * - RESET[16] written while a clear runs
      - No effect, the running clear completes.
+   * - A STATUS or RESET read just after a RESET write
+     - The next request reaches the core at least 20 core cycles after the write, when
+       STATUS[24 + l] and RESET[16] already show the reset. Inside the core,
+       STATUS[24 + l] reads 1 from the third cycle after the write executes, and
+       RESET[16] reads 0 in that one cycle, between the request pulse and the table's
+       busy flag.
    * - RESET written while some of its fields are held
      - Every field takes the written value in the same cycle, so a write that clears the
        table or sets another reset releases any lane or port reset whose bit it writes
@@ -796,7 +802,8 @@ Requests that meet
      - A frame uses the map read when its result returned.
    * - RESET[l] and LANE_ENABLE[l] on one lane
      - The lane is held while either holds it (RESET[l] = 1 or LANE_ENABLE[l] = 0) and
-       returns to service only when neither does.
+       returns to service only when neither does. The tap's MAC stays held while the
+       lane is held or the tap clock is not good, whichever ends last.
    * - A lane soft reset released before the lane has emptied
      - The reset runs to its end: the lane drains, clears its buffer and frame list, and
        then returns to service, so writing 1 and then 0 gives a full lane reset.
