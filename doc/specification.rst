@@ -1177,8 +1177,9 @@ pointer bits and between bundled data bits under one period. The receive clocks 
      - two-flop synchronizer
      - none, from the PLL
    * - tool-port receive pins to core
-     - two-flop synchronizers, sampled as data by the in-band link monitor, each bit
-       judged on its own
+     - two-flop synchronizers, sampled as data by the in-band link monitor, which
+       decides by the majority of a window's samples, so a sample torn by skew between
+       the bits only moves a count
      - none, from pins
    * - ``mdio`` to core
      - two-flop synchronizer
@@ -1189,8 +1190,8 @@ scripts/timing_report.py prints it as one crossing line per pair and seed agains
 destination period. A seed has 21 such lines, with ``clk_core`` to ``qspi_sck`` twice
 (rising SCK edge first, then falling). The worst path of a pair bounds every crossing
 that the pair carries. A crossing from a pin or from the PLL lock has no clock pair and
-no line. Each of them carries single bits into synchronizers, so its routed delay needs
-no bound.
+no line. Each of them carries single bits into synchronizers, or bits that the link
+monitor judges by majority, so its routed delay needs no bound.
 
 The table below holds the worst line of each pair over the four seeds of the last
 full-size run, on 31eccbe (seeds 1, 11, 23 and 37). The release figures take their
