@@ -313,9 +313,41 @@ The routed part runs from the output flop to the pad, 1.4 to 2.3 ns for the data
 2.4 to 3.0 ns for the output enable on the four seeds of 31eccbe. The clock-tree
 insertion and the buffer delays are not in the Trellis timing data. The master's data
 changes on the falling edge and is sampled by the slave half a period later, on a clock
-delayed by the clock-tree insertion, which leaves setup and hold of several nanoseconds
-on the slave's inputs. Their figures depend on the board controller and are not
-budgeted here.
+delayed by the clock-tree insertion. The input budget below takes the master's figures
+as assumed, and a board controller with a longer output delay must keep SCK slower.
+
+.. list-table:: QSPI input budget at 25 MHz, master to slave
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Value
+     - Status
+   * - Master output delay after SCK falling, at its pins, maximum and minimum
+     - 8 ns, 0 ns
+     - assumed
+   * - Board flight time and skew between SCK and IO
+     - 1 ns
+     - assumed
+   * - Input buffer and route from the IO pin to the sampling flop, maximum
+     - 4 ns
+     - assumed
+   * - Clock-tree insertion from the SCK pin to the sampling flop, minimum and maximum
+     - 1 ns, 5 ns
+     - assumed
+   * - Flop setup and hold
+     - 0.3 ns, 0.2 ns
+     - assumed
+   * - Setup slack: 20 - 8 - 1 - 4 + 1 - 0.3
+     - 7.7 ns
+     -
+   * - Hold slack: 20 + 0 - 1 - 5 - 0.2, data changing half a period after the sample
+     - 13.8 ns
+     -
+
+No figure in this table comes from the Trellis timing data, which has neither the
+clock-tree insertion nor the I/O buffer delays, and nextpnr does not time paths from
+input pins.
 
 Registers
 ---------
