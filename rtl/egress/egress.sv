@@ -7,6 +7,7 @@ module egress
   input  logic                                   rst,
 
   input  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     req,
+  input  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     req_wait,
   input  logic [NUM_TAPS-1:0][LAST_BITS-1:0]     req_last,
   output logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     grant,
   output logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     accept,
@@ -36,6 +37,7 @@ module egress
 
   // lane buses, registered on arrival because the lanes sit at the die's sides
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req_in;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       wait_in;
   logic [NUM_TAPS-1:0][LAST_BITS-1:0]       last_in;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       burst_valid_in;
   fifo_word_t [NUM_TAPS-1:0][NUM_PORTS-1:0] burst_word_in;
@@ -46,9 +48,11 @@ module egress
 
     if (rst) begin
       req_in         <= '0;
+      wait_in        <= '0;
       burst_valid_in <= '0;
     end else begin
       req_in         <= req;
+      wait_in        <= req_wait;
       burst_valid_in <= burst_valid;
     end
   end
@@ -58,7 +62,8 @@ module egress
     // round-robin arbiter
     // a lane granted in any of the last three cycles is skipped, because its
     // registered request has not yet shown the lane's answer to the grant
-    logic [NUM_TAPS-1:0]  requesting;
+    logic [NUM_TAPS-1:0]  waiting;
+    logic [NUM_TAPS-1:0]  shown;
     logic [NUM_TAPS-1:0]  recent_first;
     logic [NUM_TAPS-1:0]  recent_second;
     logic [NUM_TAPS-1:0]  recent_any;
@@ -74,7 +79,11 @@ module egress
     logic [2*NUM_TAPS-1:0] scan_open;
     logic [2*NUM_TAPS-1:0] scan_fit;
     logic [2*NUM_TAPS:0]  scan;
+    logic [2*NUM_TAPS-1:0] show_open;
+    logic [2*NUM_TAPS-1:0] show_set;
+    logic [2*NUM_TAPS:0]  show_scan;
     logic                 chosen_fits;
+    logic                 chosen_shown;
     logic [LAST_BITS-1:0] chosen_last;
     logic                 decide;
     logic                 refuse_down;
@@ -89,16 +98,20 @@ module egress
     logic [NUM_TAPS-1:0]  accept_lane;
 
     for (genvar lane = 0; lane < NUM_TAPS; lane++) begin : lanes
-      assign requesting[lane]   = req_in[lane][port] && !recent_any[lane];
+      assign waiting[lane]      = wait_in[lane][port] && !recent_any[lane];
+      assign shown[lane]        = req_in[lane][port];
       assign fits[lane]         = (QUEUE_BITS+1)'(last_in[lane]) < free_words;
       assign grant[lane][port]  = grant_lane[lane];
       assign accept[lane][port] = accept_lane[lane];
     end
 
-    // Lowest requesting lane at or above the pointer, else the lowest at all.
+    // Lowest waiting lane at or above the pointer, else the lowest at all.
     // The lowest set bit of both copies is isolated with one borrow chain,
     // which keeps the choice to a carry chain and two LUT levels.
-    assign candidates  = {requesting, requesting & priority_mask};
+    // A lane waits while its reader for this port is in REQUEST, even in the
+    // other reader's turn. The port holds on the chosen lane until its request
+    // bit shows, so the pointer never passes a waiting lane.
+    assign candidates  = {waiting, waiting & priority_mask};
     assign difference  = candidates - 1'b1;
     assign lowest      = candidates & ~difference;
     assign chosen_mask = lowest[NUM_TAPS-1:0] | lowest[2*NUM_TAPS-1:NUM_TAPS];
@@ -106,7 +119,7 @@ module egress
     // The pointer moves past the chosen lane. through marks the bits at and
     // below the lowest candidate, so it needs no second borrow chain.
     assign through       = candidates ^ difference;
-    assign upper_only    = (requesting & priority_mask) == 0;
+    assign upper_only    = (waiting & priority_mask) == 0;
     assign next_priority = upper_only ? ~through[2*NUM_TAPS-1:NUM_TAPS] : ~through[NUM_TAPS-1:0];
 
     // Whether the chosen lane fits comes out of its own carry chain, run over
@@ -121,6 +134,16 @@ module egress
     assign scan        = {1'b0, scan_open} + {1'b0, scan_fit};
     assign chosen_fits = scan[2*NUM_TAPS];
 
+    // whether the chosen lane's request shows, from a chain of the same form
+    for (genvar index = 0; index < 2*NUM_TAPS; index++) begin : shown_bits
+      localparam int SOURCE = 2*NUM_TAPS - 1 - index;
+      assign show_open[index] = !candidates[SOURCE] || shown[SOURCE % NUM_TAPS];
+      assign show_set[index]  = candidates[SOURCE] && shown[SOURCE % NUM_TAPS];
+    end
+
+    assign show_scan    = {1'b0, show_open} + {1'b0, show_set};
+    assign chosen_shown = show_scan[2*NUM_TAPS];
+
     always_comb begin
       chosen_last = '0;
       for (int lane = 0; lane < NUM_TAPS; lane++) begin
@@ -128,11 +151,11 @@ module egress
       end
     end
 
-    // with no request chosen_mask is zero, so reserve needs no decide
-    assign decide      = requesting != 0 && !busy;
+    // with no waiting lane both chains carry out zero
+    assign decide      = chosen_shown && !busy;
     assign refuse_down = !link_up[port];
     assign refuse_full = !chosen_fits;
-    assign reserve     = !busy && !refuse_down && !refuse_full;
+    assign reserve     = decide && !refuse_down && !refuse_full;
 
     // burst of the owning lane
     logic       select_valid;
@@ -153,8 +176,8 @@ module egress
     end
 
     always_ff @(posedge clk) begin
-      grant_lane  <= busy ? '0 : chosen_mask;
-      accept_lane <= busy || refuse_down ? '0 : chosen_mask & fits;
+      grant_lane  <= busy ? '0 : chosen_mask & shown;
+      accept_lane <= busy || refuse_down ? '0 : chosen_mask & shown & fits;
       write_word  <= select_word;
 
       // the owner only counts while busy, so it follows every choice
@@ -171,9 +194,9 @@ module egress
         grant_lane    <= '0;
         accept_lane   <= '0;
       end else begin
-        recent_first  <= busy ? '0 : chosen_mask;
+        recent_first  <= busy ? '0 : chosen_mask & shown;
         recent_second <= recent_first;
-        recent_any    <= (busy ? '0 : chosen_mask) | recent_first | recent_second;
+        recent_any    <= (busy ? '0 : chosen_mask & shown) | recent_first | recent_second;
         write_valid   <= select_valid;
 
         if (decide) priority_mask <= next_priority;

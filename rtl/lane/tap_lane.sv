@@ -25,6 +25,7 @@ module tap_lane
   input  result_t                result,
 
   output logic [NUM_PORTS-1:0]   req,
+  output logic [NUM_PORTS-1:0]   req_wait,
   output logic [8:0]             req_last,
   input  logic [NUM_PORTS-1:0]   grant,
   input  logic [NUM_PORTS-1:0]   accept,
@@ -560,6 +561,7 @@ module tap_lane
 
   assign req[0]      = control == RUN && wanting[0] && (!contest || !owner);
   assign req[1]      = control == RUN && wanting[1] && (!contest || owner);
+  assign req_wait    = control == RUN ? reader_requesting : '0;
   assign grant_taken = (control == RUN || control == DRAIN) ? grant_in : '0;
 
   // The sent length follows the reader states and the owner, not req, which

@@ -79,6 +79,7 @@ module jolof_top
 
   // lane to egress
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_req;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_wait;
   logic [NUM_TAPS-1:0][8:0]              egress_last;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_grant;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    egress_accept;
@@ -132,6 +133,7 @@ module jolof_top
       .result_valid (result_valid),
       .result       (result),
       .req          (egress_req[tap]),
+      .req_wait     (egress_wait[tap]),
       .req_last     (egress_last[tap]),
       .grant        (egress_grant[tap]),
       .accept       (egress_accept[tap]),
@@ -164,6 +166,7 @@ module jolof_top
     .clk         (clk_core),
     .rst         (rst_core),
     .req         (egress_req),
+    .req_wait    (egress_wait),
     .req_last    (egress_last),
     .grant       (egress_grant),
     .accept      (egress_accept),

@@ -55,6 +55,7 @@ module tb_egress;
     .clk         (clk),
     .rst         (rst),
     .req         (req),
+    .req_wait    (req),
     .req_last    (req_last),
     .grant       (grant),
     .accept      (accept),
