@@ -653,6 +653,12 @@ Requests that meet
        lanes on a port is free. Each lane's frames reach each port in arrival order. On
        two idle ports a mirrored frame starts on both in the same cycle, and when one
        port is busy the other sends its copy without waiting.
+   * - Several lanes waiting for one port, some with the request bit down in the other
+       reader's turn
+     - The order between lanes is free, but the port's round robin never passes a
+       waiting lane. From the second core cycle after ``req_wait[l][p]`` rises until
+       ``grant[l][p]``, port p grants other lanes at most seven times, with or without
+       accept (jolof-dedup specification, Egress).
    * - A counter read and its increment in one cycle
      - The read excludes that event, and the next read includes it.
    * - EVENTS written 1 to clear in the cycle a new event sets the bit

@@ -165,10 +165,45 @@ first grant on an idle port that no other lane requests, which reaches a reader 
 register and the A arrival registers. With A = 0 and S = 2 this is 10 cycles (107 ns),
 and with A = 1 and S = 3 it is 11 cycles (117 ns).
 
-On a busy port the wait for a grant also depends on the other lanes. An arbiter sees a
-lane's request only in that reader's turn. When the port's write side frees during the
-other reader's turn, the arbiter grants another lane and its round-robin pointer passes
-the lane, so the design gives no bound on this wait.
+On a busy port the wait for a grant also depends on the other lanes. Each lane therefore
+also raises ``req_wait[p]`` while its port-p reader is in REQUEST and the lane runs, in
+either reader's turn. The arbiter registers it on arrival like the request and chooses
+the lowest lane at or above its pointer whose ``req_wait`` is high and that it does not
+skip. When that lane's request bit is up, the arbiter grants it as above and the pointer
+moves past it. When the bit is down, the port holds. It grants nothing, counts no
+refusal and keeps its pointer until the bit comes up or the lane leaves RUN. Both bits
+pass one register, so a hold on one lane lasts at most 8 cycles, the request bus bound.
+
+The arbiter sees a reader's ``req_wait`` one cycle after the reader enters REQUEST, and
+from then on the lane is a candidate in every cycle until its own grant. The skip never
+hides it, because a granted reader passes SCAN and FETCH before it is in REQUEST again.
+Every lane granted meanwhile lies between the pointer and the waiting lane, and the
+pointer moves to the lane after it, so each such grant brings the pointer closer. The
+distance is at most NUM_TAPS - 1 = 7, and at most 6 after a grant to any other lane.
+Port p therefore grants other lanes at most 7 times, with or without accept, from the
+second cycle after ``req_wait[l][p]`` rises until ``grant[l][p]``. Counted over every
+cycle that the reader spends in REQUEST, two more can fall in the wait. Grants decided
+before the arbiter saw it arrive in the first two cycles, and two of them need a refusal
+followed by another decision, which leaves at most 6 after them. A grant decided in the
+cycle after a refusal of the lane itself arrives before the reader leaves REQUEST. That
+count is therefore at most 2 + 6 + 1 = 9.
+
+The cycle bound follows for a wait in which no lane leaves RUN. From the cycle in which
+the arbiter sees the wait to its decision for the lane, every cycle is a hold, a
+decision or a cycle in which the write side is busy. A grant with accept of an n-word
+frame keeps the write side busy for n + 3 cycles, because the first word reaches the
+egress four registers after the decision (the grant register, the lane's arrival
+register, the lane's burst register and the egress input register). The next decision
+can therefore come n + 4 cycles after it, 504 cycles for a 2,000-byte frame. A refusal
+takes only its decision cycle. A hold ends with a decision, or earlier when a lane
+nearer the pointer starts to wait and is chosen instead. Each of the at most 7 lanes
+granted meanwhile starts to wait only once before its grant, so there are at most 15
+holds, one before each of the 8 decisions and one cut short by each of the 7 lanes. The
+arbiter therefore decides for the lane within 15 x 8 + 8 + 7 x 503 = 3,649 cycles, and
+with the grant register and the lane's arrival register the grant reaches the reader at
+most 3,651 cycles (38.9 µs) after it entered REQUEST. A lane reset can withdraw a chosen
+lane and so add holds, but not grants. The first grant on an idle port is one hold and
+one decision, 11 cycles as above.
 
 Each queue's reader starts a frame into the transmit FIFO as soon as its first word is
 stored, because the burst fills the queue three times faster than the port sends.
@@ -349,6 +384,10 @@ Egress request, grant and accept
    * - ``req[l][p]``
      - lane
      - lane l asks port p for the head frame of its port-p reader
+   * - ``req_wait[l][p]``
+     - lane
+     - lane l's port-p reader is in REQUEST and the lane runs, whether or not
+       ``req[l][p]`` is up. ``req[l][p]`` implies ``req_wait[l][p]``.
    * - ``req_last[l]``
      - lane
      - index of the requested frame's last word, 15 to 499 (64 to 2,000 bytes, FCS
@@ -883,8 +922,8 @@ is replayed by the test named. The tests are in the table bank testbench
      - grant during lane reset, and the check ``grant while the lane clears``
    * - An arbiter grants only on its registered copy, and skips a lane granted in the
        last three cycles.
-     - ``egress``: ``requesting`` uses ``req_in``, ``recent_first``, ``recent_second``
-       and ``recent_third``.
+     - ``egress``: ``waiting`` uses ``wait_in`` and ``recent_any``, and a grant needs
+       the chosen lane's ``req_in``.
      - lane testbench with the registered arbiter model, egress testbench (grant skip),
        top-level tests
    * - Each port reader takes the lane's oldest frame still pending for its own port.
