@@ -759,6 +759,12 @@ Requests that meet
    * - A grant at a port whose link is down and whose queue lacks room
      - The frame is refused and counts CNT_PORT_DOWN, not CNT_QUEUE_FULL. The link state
        is that of the cycle in which the port decides.
+   * - Several lanes waiting for one port, some with the request bit down in the other
+       reader's turn
+     - The order between lanes is free, but the port's round robin never passes a
+       waiting lane. From the second core cycle after ``req_wait[l][p]`` rises until
+       ``grant[l][p]``, port p grants other lanes at most seven times, with or without
+       accept (jolof-dedup specification, Egress).
    * - A counter read and its increment in one cycle
      - The read includes that event, and every event that reaches the counter in the
        next three core cycles. A later event appears in the next read.
