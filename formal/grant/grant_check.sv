@@ -20,10 +20,7 @@ module grant_check
   input logic [NUM_TAPS-1:0][NUM_PORTS-1:0]      lane_reset_drop
 );
 
-`ifndef GRANT_BOUND
-  `define GRANT_BOUND 7
-`endif
-  localparam int BOUND = `GRANT_BOUND;
+  localparam int BOUND = NUM_TAPS - 1;
 
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]  grant;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]  accept;
@@ -100,9 +97,11 @@ module grant_check
       end
 
       always_comb begin
-        assume (!req[lane][port] || req_wait[lane][port]);
-        assume (!req_wait[lane][port] || req[lane][port] || low < 4'd8);
-        assume (!grant_taken[lane][port] || !req_wait[lane][port]);
+        if (!rst) begin
+          assume (!req[lane][port] || req_wait[lane][port]);
+          assume (!req_wait[lane][port] || req[lane][port] || low < 4'd8);
+          assume (!grant_taken[lane][port] || !req_wait[lane][port]);
+        end
       end
 
       // grants to other lanes while the registered wait stays set
@@ -121,10 +120,19 @@ module grant_check
         else if (others && passed != 4'd15) passed <= passed + 4'd1;
       end
 
+      // a grant answers a wait, so the wait must fall before the next one
+      logic answered;
+
+      always_ff @(posedge clk) begin
+        if (rst) answered <= 1'b0;
+        else     answered <= grant[lane][port] || (answered && wait_seen[lane][port]);
+      end
+
       always_comb begin
         if (started) begin
           bound: assert (passed <= 4'(BOUND));
           requested: assert (!grant[lane][port] || req_decided[lane][port]);
+          once: assert (!grant[lane][port] || !answered);
         end
       end
 
