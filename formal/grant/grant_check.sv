@@ -120,6 +120,16 @@ module grant_check
         else if (others && passed != 4'd15) passed <= passed + 4'd1;
       end
 
+      // Counted over the cycles that the lane's own req_wait is set, two grants
+      // decided before the egress saw the wait and one after the lane's own
+      // refusal also fall in it.
+      logic [3:0] spanned;
+
+      always_ff @(posedge clk) begin
+        if (rst || !req_wait[lane][port]) spanned <= '0;
+        else if (others && spanned != 4'd15) spanned <= spanned + 4'd1;
+      end
+
       // a grant answers a wait, so the wait must fall before the next one
       logic answered;
 
@@ -131,17 +141,22 @@ module grant_check
       always_comb begin
         if (started) begin
           bound: assert (passed <= 4'(BOUND));
+          span: assert (spanned <= 4'd9);
           requested: assert (!grant[lane][port] || req_decided[lane][port]);
           once: assert (!grant[lane][port] || !answered);
         end
       end
 
-      // a hold on this lane lasts no longer than its request stays low
+      // a port that chose this lane while free and granted nothing holds on it
+      logic       chosen_free;
       logic       holding;
       logic [3:0] held;
 
-      assign holding = !dut.ports[port].busy && dut.ports[port].chosen_mask[lane]
-                       && !req_seen[lane][port];
+      always_ff @(posedge clk) begin
+        chosen_free <= !rst && !dut.ports[port].busy && dut.ports[port].chosen_mask[lane];
+      end
+
+      assign holding = chosen_free && !others && !grant[lane][port];
 
       always_ff @(posedge clk) begin
         if (rst || !holding) held <= '0;
@@ -155,6 +170,7 @@ module grant_check
       always_comb begin
         if (started) begin
           bound_reached: cover (passed == 4'(BOUND));
+          span_reached: cover (spanned == 4'd9);
           hold_reached: cover (held == 4'd8);
         end
       end
