@@ -308,6 +308,51 @@
     finish_checks();
   endtask
 
+  // the two readers of every lane on different frames
+  // Port 1 starts down, so each lane's port 1 reader runs ahead of the one
+  // waiting behind the long frames on port 0. Once port 1 is up both readers
+  // wait on busy ports for different frames and take turns on the request bus.
+  task automatic test_reader_turns();
+    tb_port_lossy(0, 1);
+    tb_port_lossy(1, 1);
+    bring_up();
+    tool_link[1] = 1'b0;
+    wait_status(32'h0001_0000, 32'h0003_0000);
+    fork
+      begin
+        wait_us(15);
+        tool_link[1] = 1'b1;
+      end
+    join_none
+    for (int tap = 0; tap < 8; tap++) begin
+      workers++;
+      fork
+        automatic int index = tap;
+        begin
+          for (int i = 0; i < 15; i++)
+            send_frame(index, make_frame(IPV4, 1, i % 5 == 0 ? 1518 : 64));
+          workers--;
+        end
+      join_none
+    end
+    while (workers != 0) #(100 * NS);
+    settle(400);
+    wait_status(32'h0003_0000, 32'h0003_0000, 20);
+`ifndef PINS_ONLY
+    begin
+      string cycles;
+      cycles = "";
+      for (int lane = 0; lane < 8; lane++) cycles = $sformatf("%s %0d", cycles, lane_contest_cycles[lane]);
+      note({"cycles with the readers on different frames, lanes 0 to 7:", cycles});
+    end
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_contest_cycles[lane] < 2000)
+        fail($sformatf("lane %0d: readers on different frames for only %0d cycles", lane,
+                       lane_contest_cycles[lane]));
+`endif
+    finish_checks();
+  endtask
+
   // mirrored maximum-length frames on idle ports: both start within 1 us of
   // the last byte in, on the same TXC edge
   task automatic check_mirror_start(int send, string what);
@@ -1080,6 +1125,7 @@
       "errors":         test_errors();
       "error_precedence": test_error_precedence();
       "queue_full":     test_queue_full();
+      "reader_turns":   test_reader_turns();
       "latency_mirror": test_latency_mirror();
       "latency_busy":   test_latency_busy();
       "clock_stop":     test_clock_stop();

@@ -568,18 +568,38 @@ module tb_top;
   int     bus_wait_turn_max = 0;
   int     bus_wait_fetch_max = 0;
   longint bus_contest_cycles = 0;
+  longint lane_contest_cycles [8];
   longint grant_wait [8][2];
   longint grant_wait_max [2] = '{0, 0};
   int     passed_over [8][2];
   int     passed_over_max [2] = '{0, 0};
+  bit     grant_seen [8][2];
+
+  // A wait for a grant runs from the reader's first cycle in REQUEST, whatever
+  // the turn, to its own grant. The grant output is registered, so a grant
+  // counts against the wait from the wait's second cycle on, when the arbiter
+  // decided it with the reader already waiting.
+  localparam int GRANT_BOUND = NUM_TAPS - 1;
+
+  function automatic void grant_wait_end(int lane, int port);
+    int bound;
+    bound = inject == "grant_bound" ? 0 : GRANT_BOUND;
+    if (passed_over[lane][port] > bound)
+      fail($sformatf("grant bound: lane %0d port %0d passed over %0d times", lane, port,
+                     passed_over[lane][port]));
+    grant_wait[lane][port]  = 0;
+    passed_over[lane][port] = 0;
+  endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : bus_watch
     always @(negedge dut.clk_core) begin
       int bound;
       bit other_fetching;
       bound = inject == "bus_wait" ? BUS_WAIT_BOUND - 1 : BUS_WAIT_BOUND;
-      if (dut.taps[lane].lane.contest && !dut.lane_in_reset[lane] && !dut.rst_core)
+      if (dut.taps[lane].lane.contest && !dut.lane_in_reset[lane] && !dut.rst_core) begin
         bus_contest_cycles++;
+        lane_contest_cycles[lane]++;
+      end
       for (int port = 0; port < 2; port++) begin
         other_fetching = dut.taps[lane].lane.reader_fetching[1 - port]
                          && dut.taps[lane].lane.same_entry;
@@ -596,17 +616,22 @@ module tb_top;
           bus_wait[lane][port] = 0;
         end
 
-        // wait for a grant and grants to other lanes meanwhile, reported only
-        if (!dut.rst_core && !dut.lane_in_reset[lane]
-            && dut.taps[lane].lane.reader_requesting[port]) begin
+        // wait for a grant and grants to other lanes meanwhile
+        if (dut.rst_core || dut.lane_in_reset[lane]
+            || !dut.taps[lane].lane.reader_requesting[port]) begin
+          if (!grant_seen[lane][port] && grant_wait[lane][port] != 0) grant_wait_end(lane, port);
+          grant_seen[lane][port] = 1'b0;
+        end else if (!grant_seen[lane][port]) begin
+          if (grant_wait[lane][port] != 0)
+            for (int other = 0; other < 8; other++)
+              if (other != lane && dut.egress_grant[other][port]) passed_over[lane][port]++;
           grant_wait[lane][port]++;
           if (grant_wait[lane][port] > grant_wait_max[port]) grant_wait_max[port] = grant_wait[lane][port];
-          for (int other = 0; other < 8; other++)
-            if (other != lane && dut.egress_grant[other][port]) passed_over[lane][port]++;
           passed_over_max[port] = max_int(passed_over_max[port], passed_over[lane][port]);
-        end else begin
-          grant_wait[lane][port]  = 0;
-          passed_over[lane][port] = 0;
+          if (dut.egress_grant[lane][port]) begin
+            grant_seen[lane][port] = 1'b1;
+            grant_wait_end(lane, port);
+          end
         end
       end
     end
@@ -617,6 +642,9 @@ module tb_top;
   endfunction
 
   function automatic void bus_report();
+    for (int lane = 0; lane < 8; lane++)
+      for (int port = 0; port < 2; port++)
+        if (grant_wait[lane][port] != 0) grant_wait_end(lane, port);
     $display("bus: longest wait for the request bus %0d/%0d cycles (turn %0d, same frame %0d, bound %0d), %0d cycles with both readers on different frames",
              bus_wait_max[0], bus_wait_max[1], bus_wait_turn_max, bus_wait_fetch_max,
              BUS_WAIT_BOUND, bus_contest_cycles);
