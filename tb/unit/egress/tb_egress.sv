@@ -34,6 +34,7 @@ module tb_egress;
   // device under test
   logic                                     rst = 1'b1;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req;
+  logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       req_wait;
   logic [NUM_TAPS-1:0][8:0]                 req_last;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       grant;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]       accept;
@@ -55,7 +56,7 @@ module tb_egress;
     .clk         (clk),
     .rst         (rst),
     .req         (req),
-    .req_wait    (req),
+    .req_wait    (req_wait),
     .req_last    (req_last),
     .grant       (grant),
     .accept      (accept),
@@ -116,6 +117,25 @@ module tb_egress;
   longint     cycle = 0;
   longint     first_req_cycle[NUM_PORTS];
 
+  // Shaped lanes wait as a lane reader does: from a few cycles after their
+  // last grant until the next one, with the request bit held low while the
+  // test hides it or, with turns on, in every other run of SHARE_CYCLES
+  // cycles as the shared request bus does. Other lanes wait only while they
+  // request. Shaped lanes carry frames for one port.
+  localparam int SHARE_CYCLES = 8;
+
+  bit         shaped[NUM_TAPS];
+  bit         wait_enable[NUM_TAPS][NUM_PORTS];
+  bit         show_enable[NUM_TAPS][NUM_PORTS];
+  bit         turns[NUM_TAPS][NUM_PORTS];
+  int         turn_offset[NUM_TAPS];
+  int         refetch = 4;
+  int         refetch_left[NUM_TAPS][NUM_PORTS];
+
+  function automatic bit turn_shows(int lane);
+    return ((cycle + longint'(turn_offset[lane])) / longint'(SHARE_CYCLES)) % 2 == 0;
+  endfunction
+
   function automatic void add_frame(int lane, int bytes, logic [1:0] map);
     lane_frames[lane].push_back('{id: next_id, bytes: bytes, map: map});
     next_id++;
@@ -131,20 +151,34 @@ module tb_egress;
   function automatic void clear_lanes();
     for (int lane = 0; lane < NUM_TAPS; lane++) begin
       lane_frames[lane].delete();
+      shaped[lane]      = 1'b0;
+      turn_offset[lane] = 0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        next_frame[lane][port] = 0;
-        bursting[lane][port]   = 1'b0;
+        next_frame[lane][port]   = 0;
+        bursting[lane][port]     = 1'b0;
+        wait_enable[lane][port]  = 1'b1;
+        show_enable[lane][port]  = 1'b1;
+        turns[lane][port]        = 1'b0;
+        refetch_left[lane][port] = 0;
       end
     end
   endfunction
 
+  // A grant answers the request of three cycles before it is taken here:
+  // one register on arrival and one on the grant.
   initial begin
     logic [NUM_TAPS-1:0][NUM_PORTS-1:0] seen_grant;
     logic [NUM_TAPS-1:0][NUM_PORTS-1:0] seen_accept;
-    req         = '0;
-    req_last    = '0;
-    burst_valid = '0;
-    burst_word  = '0;
+    logic [NUM_TAPS-1:0][NUM_PORTS-1:0] req_now;
+    logic [NUM_TAPS-1:0][NUM_PORTS-1:0] req_back_one;
+    logic [NUM_TAPS-1:0][NUM_PORTS-1:0] req_back_two;
+    req          = '0;
+    req_wait     = '0;
+    req_last     = '0;
+    burst_valid  = '0;
+    burst_word   = '0;
+    req_back_one = '0;
+    req_back_two = '0;
     clear_lanes();
     forever begin
       @(negedge clk);
@@ -154,17 +188,22 @@ module tb_egress;
       cycle++;
       #1;
       if (rst) begin
-        req         = '0;
-        burst_valid = '0;
+        req          = '0;
+        req_wait     = '0;
+        burst_valid  = '0;
+        req_back_one = '0;
+        req_back_two = '0;
         continue;
       end
+      req_now = req;
       for (int lane = 0; lane < NUM_TAPS; lane++) begin
         int pick;
         for (int port = 0; port < NUM_PORTS; port++) begin
           if (seen_grant[lane][port]) begin
             int index;
             index = pending_frame(lane, port);
-            if (!req[lane][port] || index < 0) begin
+            if (shaped[lane]) refetch_left[lane][port] = refetch;
+            if (!req_back_two[lane][port] || index < 0) begin
               protocol_errors++;
               $display("  grant to lane %0d port %0d without a request", lane, port);
             end else begin
@@ -205,6 +244,22 @@ module tb_egress;
           end
         end
 
+        // shaped lanes
+        if (shaped[lane]) begin
+          for (int port = NUM_PORTS - 1; port >= 0; port--) begin
+            int index;
+            index = pending_frame(lane, port);
+            if (refetch_left[lane][port] > 0) refetch_left[lane][port]--;
+            req_wait[lane][port] = wait_enable[lane][port] && index >= 0 && !bursting[lane][port]
+                                   && refetch_left[lane][port] == 0;
+            req[lane][port] = req_wait[lane][port] && show_enable[lane][port]
+                              && (!turns[lane][port] || turn_shows(lane));
+            if (req_wait[lane][port])
+              req_last[lane] = 9'(frame_words(lane_frames[lane][index].bytes) - 1);
+          end
+          continue;
+        end
+
         // requests for the older of the two ports' pending frames
         pick = -1;
         for (int port = 0; port < NUM_PORTS; port++) begin
@@ -214,9 +269,57 @@ module tb_egress;
         end
         for (int port = 0; port < NUM_PORTS; port++) begin
           req[lane][port] = pick >= 0 && pending_frame(lane, port) == pick;
+          req_wait[lane][port] = req[lane][port];
           if (req[lane][port] && first_req_cycle[port] < 0) first_req_cycle[port] = cycle;
         end
         if (pick >= 0) req_last[lane] = 9'(frame_words(lane_frames[lane][pick].bytes) - 1);
+      end
+      req_back_two = req_back_one;
+      req_back_one = req_now;
+    end
+  end
+
+  // waits of shaped lanes
+  // A wait runs from the first cycle its wait bit shows to the lane's own
+  // grant. The grant output is registered, so grants to other lanes count
+  // from the wait's second cycle, once the arbiter decided them with the wait
+  // already driven.
+  bit         wait_open[NUM_TAPS][NUM_PORTS];
+  bit         wait_granted[NUM_TAPS][NUM_PORTS];
+  int         wait_passes[NUM_TAPS][NUM_PORTS];
+  int         passes_max[NUM_TAPS][NUM_PORTS];
+  int         waits_done[NUM_TAPS][NUM_PORTS];
+  int         waits_hidden[NUM_TAPS][NUM_PORTS];
+  bit         wait_hidden[NUM_TAPS][NUM_PORTS];
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      for (int lane = 0; lane < NUM_TAPS; lane++) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (rst || !shaped[lane] || !req_wait[lane][port]) begin
+            wait_open[lane][port]    = 1'b0;
+            wait_granted[lane][port] = 1'b0;
+          end else if (!wait_granted[lane][port]) begin
+            if (!wait_open[lane][port]) begin
+              wait_open[lane][port]   = 1'b1;
+              wait_passes[lane][port] = 0;
+              wait_hidden[lane][port] = 1'b0;
+            end else begin
+              for (int other = 0; other < NUM_TAPS; other++)
+                if (other != lane && grant[other][port]) wait_passes[lane][port]++;
+            end
+            if (!req[lane][port]) wait_hidden[lane][port] = 1'b1;
+            if (grant[lane][port]) begin
+              wait_granted[lane][port] = 1'b1;
+              wait_open[lane][port]    = 1'b0;
+              waits_done[lane][port]++;
+              if (wait_hidden[lane][port]) waits_hidden[lane][port]++;
+              if (wait_passes[lane][port] > passes_max[lane][port])
+                passes_max[lane][port] = wait_passes[lane][port];
+            end
+          end
+        end
       end
     end
   end
@@ -374,6 +477,11 @@ module tb_egress;
       for (int cause = 0; cause < PORT_EVENTS; cause++) event_count[port][cause] = 0;
       model_sent[port] = 0;
       model_cut[port]  = 0;
+      for (int lane = 0; lane < NUM_TAPS; lane++) begin
+        passes_max[lane][port]   = 0;
+        waits_done[lane][port]   = 0;
+        waits_hidden[lane][port] = 0;
+      end
     end
     word_errors     = 0;
     protocol_errors = 0;
@@ -712,6 +820,168 @@ module tb_egress;
              grant_time[0].size() == 0 ? 0 : grant_time[0][$] - grant_time[0][0] + 1, passed + failed - checks_before);
   endtask
 
+  // port 0 takes its grants (mode 0), refuses them as down (1) or as full (2)
+  task automatic refuse_setup(int mode, output int bytes);
+    bytes = 64;
+    if (mode == 1) link_up = 2'b10;
+    if (mode == 2) begin
+      // ten frames of 380 words leave 300 free, so each 1,518-byte frame is refused
+      ready_mode = '{2, 0};
+      for (int i = 0; i < 11; i++) add_frame(0, 1518, 2'b01);
+      settle(20000);
+      bytes = 1518;
+    end
+  endtask
+
+  task automatic refuse_restore();
+    link_up    = 2'b11;
+    ready_mode = '{0, 0};
+    settle(40000);
+  endtask
+
+  function automatic string mode_name(int mode);
+    return mode == 0 ? "accepted" : mode == 1 ? "port down" : "queue full";
+  endfunction
+
+  // accepted frames, or refusals counted by the mode's cause
+  function automatic int decisions(int mode);
+    if (mode == 0) return accepted[0].size();
+    if (mode == 1) return event_count[0][CNT_PORT_DOWN];
+    return event_count[0][CNT_QUEUE_FULL];
+  endfunction
+
+  task automatic wait_grants(int count, int limit_cycles);
+    for (int cycles = 0; cycles < limit_cycles && grant_log[0].size() < count; cycles++) @(posedge clk);
+    #2;
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count) @(posedge clk);
+    #2;
+  endtask
+
+  function automatic string lane_list(int from);
+    string text;
+    text = "";
+    for (int i = from; i < grant_log[0].size(); i++) text = $sformatf("%s %0d", text, grant_log[0][i]);
+    return text;
+  endfunction
+
+  // A lane that waits with its request low at the pointer holds the port:
+  // lanes 1 and 6 request meanwhile and get nothing, nothing is counted, and
+  // once lane 3's request shows it is decided first, then 6 and 1. Its wait
+  // dropping releases the hold to 6 and 1.
+  task automatic test_hold(int mode);
+    string  name;
+    int     bytes;
+    int     base;
+    int     counted;
+    longint changed;
+    name = {"hold, ", mode_name(mode)};
+    start_test();
+    refuse_setup(mode, bytes);
+    shaped[1] = 1'b1;
+    shaped[3] = 1'b1;
+    shaped[6] = 1'b1;
+
+    // pointer just past lane 1
+    base = grant_log[0].size();
+    add_frame(1, bytes, 2'b01);
+    wait_grants(base + 1, 2000);
+    check(grant_log[0].size() == base + 1 && grant_log[0][base] == 1, {name, ": lane 1 granted alone"});
+    idle_cycles(40);
+
+    // lane 3 waits with its request low
+    show_enable[3][0] = 1'b0;
+    base   = grant_log[0].size();
+    counted = decisions(mode);
+    add_frame(3, bytes, 2'b01);
+    add_frame(1, bytes, 2'b01);
+    add_frame(6, bytes, 2'b01);
+    idle_cycles(60);
+    check(req_wait[3][0] && !req[3][0] && req[1][0] && req[6][0], {name, ": lane 3 waits unseen, lanes 1 and 6 request"});
+    check(grant_log[0].size() == base, $sformatf("%s: no grant while lane 3 holds the port, granted%s", name, lane_list(base)));
+    check(decisions(mode) == counted && event_count[0][CNT_PORT_DOWN] + event_count[0][CNT_QUEUE_FULL] == refused[0],
+          {name, ": nothing taken or counted while held"});
+
+    show_enable[3][0] = 1'b1;
+    changed = cycle;
+    wait_grants(base + 3, 4000);
+    check(grant_log[0].size() == base + 3 && grant_log[0][base] == 3 && grant_log[0][base+1] == 6
+          && grant_log[0][base+2] == 1, $sformatf("%s: granted%s once lane 3 shows, expected 3 6 1", name, lane_list(base)));
+    check(grant_log[0].size() > base && grant_time[0][base] > changed && grant_time[0][base] - changed <= 4,
+          $sformatf("%s: lane 3 granted %0d cycles after its request rose", name,
+                    grant_log[0].size() > base ? grant_time[0][base] - changed : -1));
+    check(decisions(mode) == counted + 3, $sformatf("%s: %0d of 3 decisions counted", name, decisions(mode) - counted));
+    idle_cycles(60);
+
+    // lane 3 waits unseen again, then its wait drops
+    show_enable[3][0] = 1'b0;
+    base = grant_log[0].size();
+    add_frame(3, bytes, 2'b01);
+    add_frame(1, bytes, 2'b01);
+    add_frame(6, bytes, 2'b01);
+    idle_cycles(60);
+    check(grant_log[0].size() == base, $sformatf("%s: no grant while held again, granted%s", name, lane_list(base)));
+    wait_enable[3][0] = 1'b0;
+    changed = cycle;
+    wait_grants(base + 2, 4000);
+    idle_cycles(60);
+    check(grant_log[0].size() == base + 2 && grant_log[0][base] == 6 && grant_log[0][base+1] == 1,
+          $sformatf("%s: granted%s once lane 3's wait drops, expected 6 1", name, lane_list(base)));
+    check(grant_log[0].size() > base && grant_time[0][base] > changed && grant_time[0][base] - changed <= 4,
+          $sformatf("%s: lane 6 granted %0d cycles after the wait dropped", name,
+                    grant_log[0].size() > base ? grant_time[0][base] - changed : -1));
+
+    wait_enable[3][0] = 1'b1;
+    show_enable[3][0] = 1'b1;
+    wait_grants(base + 3, 4000);
+    check(grant_log[0].size() == base + 3 && grant_log[0][base+2] == 3, {name, ": lane 3 granted once it waits and shows"});
+    refuse_restore();
+    common_checks(name);
+  endtask
+
+  // All eight lanes wait for port 0 and ask again a few cycles after each
+  // grant. One lane's request shows only in every other run of SHARE_CYCLES
+  // cycles. No wait may see more than NUM_TAPS - 1 grants to other lanes,
+  // whether the grants are accepted or refused.
+  task automatic test_turns_bound(int mode, int toggling, int frames);
+    string name;
+    int    bytes;
+    int    base;
+    int    most_others;
+    int    counted;
+    name = $sformatf("bound, %s, lane %0d in turns", mode_name(mode), toggling);
+    start_test();
+    refuse_setup(mode, bytes);
+    base   = grant_log[0].size();
+    counted = decisions(mode);
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      shaped[lane]      = 1'b1;
+      turn_offset[lane] = 5 * lane;
+      for (int i = 0; i < frames; i++) add_frame(lane, bytes, 2'b01);
+    end
+    turns[toggling][0] = 1'b1;
+    wait_grants(base + NUM_TAPS * frames, 400000);
+    check(grant_log[0].size() == base + NUM_TAPS * frames,
+          $sformatf("%s: %0d of %0d frames granted", name, grant_log[0].size() - base, NUM_TAPS * frames));
+    most_others = 0;
+    for (int lane = 0; lane < NUM_TAPS; lane++) begin
+      if (lane != toggling && passes_max[lane][0] > most_others) most_others = passes_max[lane][0];
+      check(passes_max[lane][0] <= NUM_TAPS - 1,
+            $sformatf("%s: lane %0d passed over %0d times in one wait", name, lane, passes_max[lane][0]));
+    end
+    check(waits_done[toggling][0] == frames && waits_hidden[toggling][0] >= frames / 4,
+          $sformatf("%s: %0d waits, %0d with the request hidden", name, waits_done[toggling][0],
+                    waits_hidden[toggling][0]));
+    check(decisions(mode) - counted == NUM_TAPS * frames,
+          $sformatf("%s: %0d decisions counted", name, decisions(mode) - counted));
+    $display("%s: most grants to other lanes in one wait %0d (lane %0d), %0d (others), %0d of %0d waits hidden",
+             name, passes_max[toggling][0], toggling, most_others, waits_hidden[toggling][0], waits_done[toggling][0]);
+    refuse_restore();
+    common_checks(name);
+  endtask
+
   // port down refuses and counts, and wins over queue full
   task automatic test_port_down();
     start_test();
@@ -844,6 +1114,11 @@ module tb_egress;
     test_grant_skip('{0, 3, 6}, 4);
     test_grant_skip('{7, 0, 2, 4}, 4);
     test_grant_skip('{0, 1, 2, 3, 4, 5, 6, 7}, 3);
+    for (int mode = 0; mode < 3; mode++) test_hold(mode);
+    test_turns_bound(1, 5, 30);
+    test_turns_bound(1, 0, 30);
+    test_turns_bound(2, 3, 30);
+    test_turns_bound(0, 6, 12);
     test_port_down();
     test_tx_hold();
     test_tx_hold_queued();
