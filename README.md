@@ -125,15 +125,24 @@ empty now.
    for good inside that margin leaves the frame uncounted.
 8. The two readers of a lane share one request bus (`req_last`). While they want
    different frames they take turns of 8 core cycles, so a reader waits at most 8 cycles
-   (85.3 ns) for the bus, whatever the register stages on grant and accept; this is
-   proved on tap_lane with every input free (`make formal`) and reached in
-   line_rate_long and full_load. The first grant on an idle port, 8 + 2 + 1 cycles after
-   the reader starts to request, is derived and not checked. The wait for a grant on a
-   busy port has no bound: an arbiter sees a lane's request only in that reader's turn,
-   so when the port's write side frees during the other reader's turn it grants another
-   lane. In full_load one reader waited 179 cycles while 8 grants went to other lanes
-   (e867ff2). The short set never puts the two readers of a lane on different frames, so
-   CI does not exercise the turns.
+   (85.3 ns) for the bus, whatever the register stages on grant and accept. This is
+   proved on tap_lane with every input free (`make formal`) and reached in reader_turns,
+   line_rate_long and full_load. The lane also raises `req_wait` for a reader in REQUEST
+   in either turn, and a port's round robin holds on the waiting lane it chose until the
+   request bit shows, so its pointer never passes a waiting lane. A wait then sees at
+   most 7 grants to other lanes, accepted or refused, and its grant arrives at most
+   3,651 core cycles (38.9 us) after the reader entered REQUEST (jolof-dedup
+   specification, Egress). The 7-grant bound is derived and not proved. It is an error
+   in every top-level test, and the egress testbench checks the hold and the bound at
+   the egress alone. The cycle bound and the first grant on an idle port (11 cycles)
+   are derived and only printed. On ca3772f the most grants to other lanes in one wait
+   were 7 on each port in reader_turns, 6 in queue_full and 3 in line_rate_long and
+   full_load, and the longest waits 2,712, 2,684 and 65 cycles. With the egress of
+   e40a967, which passed waiting lanes, the same bench fails reader_turns with up to 17
+   grants in one wait, and line_rate_long and full_load with 8. reader_turns keeps the
+   two readers of every lane on different frames for 4,403 to 4,813 core cycles, so CI
+   exercises the turns. In line_rate_long and full_load they differ only in the first
+   130 us of the test (4,640 cycles over all lanes).
 9. The 8 KB lane buffer can overflow under a legal load (eight taps of 2,000-byte frames
    into one tool port). The loss comes after the duplicate check and is counted
    CNT_BUFFER_FULL, and a mirrored frame lost this way is lost on both ports.
