@@ -20,6 +20,7 @@ board controller reaches the registers over QSPI.
 | tb/fourstate/README.rst | the four-state run after the board reset |
 | formal/share/README.rst | the proof of the lane's request-bus wait bound |
 | formal/reset/README.rst | the proof that the core reset equals its earlier two-flop form |
+| formal/grant/README.rst | the proof of the egress's seven-grant bound and of the lane rules it assumes |
 | runs/ | records of the runs that decided something |
 
 ## Building and testing
@@ -45,7 +46,7 @@ planted faults. Other targets:
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
-| `make formal` | sby proofs of the lane's request-bus wait bound and of the core reset's equality with its earlier two-flop form |
+| `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound and the core reset's equality with its earlier two-flop form |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make -C model missrate` | the miss-rate runs of the reference model |
 
@@ -135,10 +136,14 @@ empty now.
    request bit shows, so its pointer never passes a waiting lane. A wait then sees at
    most 7 grants to other lanes, accepted or refused, and its grant arrives at most
    3,651 core cycles (38.9 us) after the reader entered REQUEST (jolof-dedup
-   specification, Egress). The 7-grant bound is derived and not proved. It is an error
-   in every top-level test, and the egress testbench checks the hold and the bound at
-   the egress alone. The cycle bound and the first grant on an idle port (11 cycles)
-   are derived and only printed. On ca3772f the most grants to other lanes in one wait
+   specification, Egress). sby proves the 7-grant bound on the egress with unbounded
+   depth (formal/grant, in `make formal`), under three lane rules that are proved on
+   tap_lane in the same run, and 9 grants counted over the whole stay in REQUEST. The
+   egress and the lane are not proved together in one model. The bound is an error in
+   every top-level test, and the egress testbench checks the hold and the bound at the
+   egress alone. The cycle bound depends on burst lengths and the queue drain and is
+   derived only, like the first grant on an idle port (11 cycles); both are printed,
+   not checked. On ca3772f the most grants to other lanes in one wait
    were 7 on each port in reader_turns, 6 in queue_full and 3 in line_rate_long and
    full_load, and the longest waits 2,712, 2,684 and 65 cycles. With the egress of
    e40a967, which passed waiting lanes, the same bench fails reader_turns with up to 17
