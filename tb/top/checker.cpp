@@ -102,6 +102,7 @@ enum Variant {
   kVarChecksum = 16,
   kVarPayload = 32,
   kVarShortIhl = 64,
+  kVarKeepChecksum = 128,
 };
 
 std::vector<uint8_t> build_bytes(const FrameSpec &spec) {
@@ -147,9 +148,15 @@ std::vector<uint8_t> build_bytes(const FrameSpec &spec) {
     uint8_t addresses[8] = {0xc0, 0xa8, 0x01, uint8_t(unique >> 24), 0x0a, 0x00,
                             uint8_t(unique >> 8), uint8_t(unique)};
     header.insert(header.end(), addresses, addresses + 8);
+    // the checksum of the unchanged header, so a copy differs in its TTL or TOS alone
+    std::vector<uint8_t> summed = header;
+    if (variant & kVarKeepChecksum) {
+      summed[1] = 0xB8;
+      summed[8] = 64;
+    }
     uint32_t sum = 0;
-    for (size_t i = 0; i < header.size(); i += 2)
-      sum += unsigned(header[i]) << 8 | header[i + 1];
+    for (size_t i = 0; i < summed.size(); i += 2)
+      sum += unsigned(summed[i]) << 8 | summed[i + 1];
     while (sum >> 16)
       sum = (sum & 0xFFFF) + (sum >> 16);
     unsigned checksum = ~sum & 0xFFFF;

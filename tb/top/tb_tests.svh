@@ -1077,6 +1077,9 @@
       "full_load":      test_full_load();
       "copies":         test_copies();
       "masks":          test_masks();
+      "dup_masks":      test_dup_masks();
+      "dup_window":     test_dup_window();
+      "dup_evict":      test_dup_evict();
       "errors":         test_errors();
       "error_precedence": test_error_precedence();
       "queue_full":     test_queue_full();
@@ -2058,5 +2061,261 @@
     link_traffic(1'b1, "polled after core resets");
     tool_inband[0] = 1'b1;
     tool_inband[1] = 1'b1;
+    finish_checks();
+  endtask
+
+  // duplicate removal seen at the pins
+  // Frames of one signature or one bucket leave the taps at least 6 us apart,
+  // so the table sees them in pin order and at the ages measured on the pins,
+  // and the pins-only build can stand the model in for the table. Each frame
+  // is also checked against the outcome the test intends, so a decision on
+  // which the design and the model agree must still be the right one.
+  localparam int  VAR_KEEP_CHECKSUM = 128;
+  localparam real DUP_SPACING_US    = 6.0;
+  localparam real DUP_MARGIN_US     = 3.0;
+  localparam real DUP_AIM_NS        = 100.0;
+
+  bit  dup_forwarded [int];
+  int  dup_out_mark [2];
+  real dup_last_end = 0.0;
+
+  function automatic longint dup_bucket(int frame);
+    return tb_frame_signature(frame, 32'h1F) & 64'hFFF;
+  endfunction
+
+  // sends a frame the spacing after the last one of the test has ended
+  task automatic dup_send(int tap, int frame, bit forwarded, output int send);
+    real ready;
+    ready = dup_last_end + DUP_SPACING_US * US;
+    if ($realtime < ready) #(ready - $realtime);
+    send_wait(tap, frame, send);
+    dup_last_end = real'(tb_send_end(send));
+    dup_forwarded[send] = forwarded;
+  endtask
+
+  // sends a frame whose last byte leaves the tap at end_time
+  task automatic dup_send_at(int tap, int frame, real end_time, bit forwarded, output int send);
+    real duration;
+    real error;
+    duration = real'(8 + tb_frame_size(frame)) * 8.0 * NS;
+    if ($realtime < end_time - duration) #(end_time - duration - $realtime);
+    send_wait(tap, frame, send);
+    dup_forwarded[send] = forwarded;
+    error = real'(tb_send_end(send)) - end_time;
+    if (error > DUP_AIM_NS * NS || error < -DUP_AIM_NS * NS)
+      fail($sformatf("frame %0d on tap %0d ended %.1f ns off its time", send, tap, error / NS));
+  endtask
+
+  // duplicate and forwarded counts of every lane and the table counts
+  task automatic dup_fetch();
+    for (int lane = 0; lane < 8; lane++) fetch_counts(lane_count(lane, CNT_DUPLICATE), 2);
+    fetch_counts(TABLE_COUNTER_BASE, 4);
+  endtask
+
+  task automatic dup_begin();
+    dup_forwarded.delete();
+    dup_fetch();
+    mark_counts();
+    dup_out_mark = out_count;
+  endtask
+
+  function automatic longint dup_lanes_since(int cause);
+    longint total;
+    total = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      int index;
+      index = lane_count(lane, cause);
+      total = total + since(index);
+    end
+    return total;
+  endfunction
+
+  // outcome of every frame on both ports, the counts and the frames out
+  task automatic dup_end(string what, int live, int expired);
+    int     duplicates;
+    int     forwarded;
+    longint counts [4];
+    quiet();
+    dup_fetch();
+    duplicates = 0;
+    forwarded  = 0;
+    foreach (dup_forwarded[send]) begin
+      if (dup_forwarded[send]) forwarded++;
+      else duplicates++;
+      for (int port = 0; port < 2; port++)
+        if ((out_start(port, send) >= 0) != dup_forwarded[send])
+          fail($sformatf("%s: frame %0d of tap %0d %s port %0d, expected %s", what, send,
+                         tb_send_tap(send), out_start(port, send) >= 0 ? "left on" : "never left on",
+                         port, dup_forwarded[send] ? "forwarded" : "dropped"));
+    end
+    counts[0] = dup_lanes_since(CNT_DUPLICATE);
+    counts[1] = dup_lanes_since(CNT_FORWARDED);
+    counts[2] = since(TABLE_COUNTER_BASE + CNT_LIVE_EVICT);
+    counts[3] = since(TABLE_COUNTER_BASE + CNT_EXPIRED_EVICT);
+    note($sformatf("%s: %0d duplicates, %0d forwarded, %0d live and %0d expired evictions, %0d probes",
+                   what, counts[0], counts[1], counts[2], counts[3],
+                   since(TABLE_COUNTER_BASE + CNT_PROBES)));
+    if (counts[0] != longint'(duplicates) || counts[1] != longint'(forwarded))
+      fail($sformatf("%s: CNT_DUPLICATE rose by %0d and CNT_FORWARDED by %0d over the lanes, expected %0d and %0d",
+                     what, counts[0], counts[1], duplicates, forwarded));
+    if (counts[2] != longint'(live) || counts[3] != longint'(expired))
+      fail($sformatf("%s: CNT_LIVE_EVICT rose by %0d and CNT_EXPIRED_EVICT by %0d, expected %0d and %0d",
+                     what, counts[2], counts[3], live, expired));
+    if (since(TABLE_COUNTER_BASE + CNT_PROBES) != longint'(duplicates) + longint'(forwarded))
+      fail($sformatf("%s: CNT_PROBES rose by %0d, expected %0d", what,
+                     since(TABLE_COUNTER_BASE + CNT_PROBES), duplicates + forwarded));
+    for (int port = 0; port < 2; port++)
+      if (out_count[port] - dup_out_mark[port] != forwarded)
+        fail($sformatf("%s: %0d frames left port %0d, expected %0d", what,
+                       out_count[port] - dup_out_mark[port], port, forwarded));
+  endtask
+
+  // each mask bit alone, on two taps: a copy with that field changed is
+  // dropped, and copies that also differ in one payload byte or in a field
+  // outside the mask are forwarded
+  task automatic test_dup_masks();
+    // mask bit, layer 3, tags, field changed, field outside the mask, tag inserted
+    int cases [10][6] = '{
+      '{MASK_MAC,  IPV4,  0, VAR_MAC,                          VAR_TTL | VAR_KEEP_CHECKSUM, 0},
+      '{MASK_MAC,  OTHER, 1, VAR_MAC,                          VAR_VLAN,                    0},
+      '{MASK_VLAN, IPV4,  1, VAR_VLAN,                         VAR_MAC,                     0},
+      '{MASK_VLAN, IPV6,  2, VAR_VLAN,                         VAR_TOS,                     0},
+      '{MASK_VLAN, IPV4,  0, 0,                                VAR_CHECKSUM,                1},
+      '{MASK_TTL,  IPV4,  0, VAR_TTL | VAR_KEEP_CHECKSUM,      VAR_TOS | VAR_KEEP_CHECKSUM, 0},
+      '{MASK_TTL,  IPV6,  1, VAR_TTL,                          VAR_TOS,                     0},
+      '{MASK_TOS,  IPV4,  1, VAR_TOS | VAR_KEEP_CHECKSUM,      VAR_TTL | VAR_KEEP_CHECKSUM, 0},
+      '{MASK_TOS,  IPV6,  0, VAR_TOS,                          VAR_TTL,                     0},
+      '{MASK_CSUM, IPV4,  2, VAR_CHECKSUM,                     VAR_TTL | VAR_KEEP_CHECKSUM, 0}};
+    bring_up();
+    dup_begin();
+    foreach (cases[index]) begin
+      int mask;
+      int first;
+      int second;
+      int length;
+      int serial;
+      int copy_tags;
+      int original;
+      int copy;
+      int payload;
+      int other;
+      mask      = 1 << cases[index][0];
+      first     = index % 8;
+      second    = (index + 3) % 8;
+      length    = 80 + 17 * index;
+      copy_tags = cases[index][2] + cases[index][5];
+      unique_next++;
+      serial   = unique_next * 7919;
+      original = tb_frame_build(cases[index][1], cases[index][2], length, serial, 0, -1);
+      copy     = tb_frame_build(cases[index][1], copy_tags, length + 4 * cases[index][5], serial,
+                                cases[index][3], -1);
+      payload  = tb_frame_build(cases[index][1], copy_tags, length + 4 * cases[index][5], serial,
+                                cases[index][3] | VAR_PAYLOAD, -1);
+      other    = tb_frame_build(cases[index][1], cases[index][2], length, serial,
+                                cases[index][4], -1);
+
+      // the inputs themselves, by the model's signature
+      if (tb_frame_signature(copy, mask) != tb_frame_signature(original, mask)
+          || tb_frame_signature(copy, 0) == tb_frame_signature(original, 0)
+          || tb_frame_signature(payload, mask) == tb_frame_signature(original, mask)
+          || tb_frame_signature(other, mask) == tb_frame_signature(original, mask))
+        fail($sformatf("dup_masks case %0d: copies do not differ as intended under mask %02h",
+                       index, mask));
+
+      reg_write(REG_LANE_BASE + 16'(16 * first + LANE_REG_MASK), 32'(mask));
+      reg_write(REG_LANE_BASE + 16'(16 * second + LANE_REG_MASK), 32'(mask));
+      dup_send(first, original, 1'b1, last_send);
+      dup_send(second, copy, 1'b0, last_send);
+      dup_send(second, payload, 1'b1, last_send);
+      dup_send(first, other, 1'b1, last_send);
+    end
+    dup_end("dup_masks", 0, 0);
+    finish_checks();
+  endtask
+
+  // one packet copied 3 us inside the window and 3 us outside it, measured
+  // from its first copy, and another copied 3 us outside it
+  task automatic dup_window_round(int window, int tap);
+    int  held;
+    int  other;
+    int  send_held;
+    int  send_other;
+    int  send_inside;
+    int  send_after;
+    int  send_outside;
+    real held_end;
+    real other_end;
+    held  = make_frame(IPV4, tap % 3, 90 + tap);
+    other = make_frame(IPV6, (tap + 1) % 3, 120 + tap);
+    while (dup_bucket(other) == dup_bucket(held)) other = make_frame(IPV6, (tap + 1) % 3, 120 + tap);
+
+    dup_send(tap, held, 1'b1, send_held);
+    send_wait((tap + 1) % 8, other, send_other);
+    dup_forwarded[send_other] = 1'b1;
+    held_end  = real'(tb_send_end(send_held));
+    other_end = real'(tb_send_end(send_other));
+    dup_send_at((tap + 2) % 8, held, held_end + (real'(window) - DUP_MARGIN_US) * US, 1'b0,
+                send_inside);
+    fork
+      dup_send_at((tap + 3) % 8, held, held_end + (real'(window) + DUP_MARGIN_US) * US, 1'b1,
+                  send_after);
+      dup_send_at((tap + 4) % 8, other, other_end + (real'(window) + DUP_MARGIN_US) * US, 1'b1,
+                  send_outside);
+    join
+    dup_last_end = real'(tb_send_end(send_outside));
+    note($sformatf("window %0d us: copies %.3f and %.3f us after the first, another %.3f us after its first",
+                   window, (real'(tb_send_end(send_inside)) - held_end) / US,
+                   (real'(tb_send_end(send_after)) - held_end) / US,
+                   (real'(tb_send_end(send_outside)) - other_end) / US));
+  endtask
+
+  // copies just inside and just outside the default window, then the same
+  // after a WINDOW write
+  task automatic test_dup_window();
+    bring_up();
+    dup_begin();
+    dup_window_round(250, 0);
+    #(DUP_SPACING_US * US);
+    reg_write(REG_WINDOW, 32'd37);
+    reg_check(REG_WINDOW, 32'd37);
+    dup_last_end = $realtime;
+    dup_window_round(37, 4);
+    dup_end("dup_window", 0, 0);
+    finish_checks();
+  endtask
+
+  // six signatures in one bucket evict the oldest ways while they are live;
+  // copies of evicted frames are forwarded and copies of kept ones dropped.
+  // Then, with a 20 us window, the oldest way is taken once it has expired.
+  task automatic test_dup_evict();
+    // frame (0 the first, 1 to 5 its bucket mates) and outcome of each step
+    int  order [14]     = '{0, 1, 2, 3, 4, 5, 0, 3, 4, 5, 1, 0, 2, 3};
+    bit  forwarded [14] = '{1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 1, 0, 1, 1};
+    int  frames [6];
+    int  expired [5];
+    int  send;
+    real start;
+    bring_up();
+    dup_begin();
+
+    frames[0] = make_frame(IPV4, 1, 96);
+    for (int i = 1; i < 6; i++) frames[i] = tb_frame_bucket_mate(frames[0], 32'h1F, 400 + i);
+    for (int i = 1; i < 6; i++)
+      if (dup_bucket(frames[i]) != dup_bucket(frames[0])) fail("dup_evict: a mate in another bucket");
+    foreach (order[step]) dup_send(step % 8, frames[order[step]], forwarded[step], send);
+
+    // ways 0 and 1 expired, 2 and 3 live when the fifth signature arrives
+    #(DUP_SPACING_US * US);
+    reg_write(REG_WINDOW, 32'd20);
+    dup_last_end = $realtime;
+    expired[0] = make_frame(IPV6, 0, 110);
+    while (dup_bucket(expired[0]) == dup_bucket(frames[0])) expired[0] = make_frame(IPV6, 0, 110);
+    for (int i = 1; i < 5; i++) expired[i] = tb_frame_bucket_mate(expired[0], 32'h1F, 500 + i);
+    dup_send(0, expired[0], 1'b1, send);
+    start = real'(tb_send_end(send));
+    for (int i = 1; i < 5; i++) dup_send_at(i, expired[i], start + 8.0 * i * US, 1'b1, send);
+    dup_send_at(5, expired[3], start + 38.0 * US, 1'b0, send);
+    dup_send_at(6, expired[1], start + 44.0 * US, 1'b1, send);
+    dup_end("dup_evict", 6, 2);
     finish_checks();
   endtask
