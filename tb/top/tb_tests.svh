@@ -2284,38 +2284,83 @@
     finish_checks();
   endtask
 
-  // six signatures in one bucket evict the oldest ways while they are live;
-  // copies of evicted frames are forwarded and copies of kept ones dropped.
-  // Then, with a 20 us window, the oldest way is taken once it has expired.
+  // a frame of the bank whose bucket no earlier frame of the test took
+  function automatic int dup_bank_frame(int bank, int l3, int tags, int length,
+                                        ref longint taken [$]);
+    int frame;
+    forever begin
+      bit free;
+      frame = make_frame(l3, tags, length);
+      free  = (tb_frame_signature(frame, 32'h1F) & 64'h7) == longint'(bank);
+      foreach (taken[i]) if (taken[i] == dup_bucket(frame)) free = 1'b0;
+      if (free) break;
+    end
+    taken.push_back(dup_bucket(frame));
+    return frame;
+  endfunction
+
+  // one frame for each bank, each on its own tap, all ending at end_time
+  task automatic dup_send_banks(int frames [8], int shift, real end_time, bit forwarded);
+    for (int bank = 0; bank < 8; bank++) begin
+      workers++;
+      fork
+        automatic int  tap      = (shift + bank) % 8;
+        automatic int  frame    = frames[bank];
+        automatic real end_at   = end_time;
+        automatic bit  expected = forwarded;
+        begin
+          dup_send_at(tap, frame, end_at, expected, last_send);
+          workers--;
+        end
+      join_none
+    end
+    while (workers != 0) #(100 * NS);
+  endtask
+
+  // In one bucket of every bank, six signatures evict the oldest ways while
+  // they are live, copies of evicted frames are forwarded and copies of kept
+  // ones dropped. Then, with a 20 us window, the oldest way of another bucket
+  // is taken once it has expired. The eight banks run side by side.
   task automatic test_dup_evict();
     // frame (0 the first, 1 to 5 its bucket mates) and outcome of each step
-    int  order [14]     = '{0, 1, 2, 3, 4, 5, 0, 3, 4, 5, 1, 0, 2, 3};
-    bit  forwarded [14] = '{1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 1, 0, 1, 1};
-    int  frames [6];
-    int  expired [5];
-    int  send;
-    real start;
+    int     order [14]     = '{0, 1, 2, 3, 4, 5, 0, 3, 4, 5, 1, 0, 2, 3};
+    bit     forwarded [14] = '{1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 1, 0, 1, 1};
+    int     live [6][8];
+    int     expired [5][8];
+    longint taken [$];
+    real    start;
     bring_up();
     dup_begin();
 
-    frames[0] = make_frame(IPV4, 1, 96);
-    for (int i = 1; i < 6; i++) frames[i] = tb_frame_bucket_mate(frames[0], 32'h1F, 400 + i);
-    for (int i = 1; i < 6; i++)
-      if (dup_bucket(frames[i]) != dup_bucket(frames[0])) fail("dup_evict: a mate in another bucket");
-    foreach (order[step]) dup_send(step % 8, frames[order[step]], forwarded[step], send);
+    for (int bank = 0; bank < 8; bank++) begin
+      live[0][bank]    = dup_bank_frame(bank, IPV4, bank % 3, 80 + 8 * bank, taken);
+      expired[0][bank] = dup_bank_frame(bank, IPV6, (bank + 1) % 3, 100 + 8 * bank, taken);
+      for (int i = 1; i < 6; i++)
+        live[i][bank] = tb_frame_bucket_mate(live[0][bank], 32'h1F, 400 + 8 * bank + i);
+      for (int i = 1; i < 5; i++)
+        expired[i][bank] = tb_frame_bucket_mate(expired[0][bank], 32'h1F, 500 + 8 * bank + i);
+      for (int i = 1; i < 6; i++)
+        if (dup_bucket(live[i][bank]) != dup_bucket(live[0][bank])
+            || tb_frame_signature(live[i][bank], 32'h1F) == tb_frame_signature(live[0][bank], 32'h1F))
+          fail($sformatf("dup_evict: no bucket mate %0d in bank %0d", i, bank));
+      for (int i = 1; i < 5; i++)
+        if (dup_bucket(expired[i][bank]) != dup_bucket(expired[0][bank])
+            || tb_frame_signature(expired[i][bank], 32'h1F) == tb_frame_signature(expired[0][bank], 32'h1F))
+          fail($sformatf("dup_evict: no bucket mate %0d in bank %0d", i, bank));
+    end
+
+    // all ways live, steps 10 us apart
+    start = $realtime + DUP_SPACING_US * US;
+    foreach (order[step])
+      dup_send_banks(live[order[step]], step, start + 10.0 * step * US, forwarded[step]);
 
     // ways 0 and 1 expired, 2 and 3 live when the fifth signature arrives
     #(DUP_SPACING_US * US);
     reg_write(REG_WINDOW, 32'd20);
-    dup_last_end = $realtime;
-    expired[0] = make_frame(IPV6, 0, 110);
-    while (dup_bucket(expired[0]) == dup_bucket(frames[0])) expired[0] = make_frame(IPV6, 0, 110);
-    for (int i = 1; i < 5; i++) expired[i] = tb_frame_bucket_mate(expired[0], 32'h1F, 500 + i);
-    dup_send(0, expired[0], 1'b1, send);
-    start = real'(tb_send_end(send));
-    for (int i = 1; i < 5; i++) dup_send_at(i, expired[i], start + 8.0 * i * US, 1'b1, send);
-    dup_send_at(5, expired[3], start + 38.0 * US, 1'b0, send);
-    dup_send_at(6, expired[1], start + 44.0 * US, 1'b1, send);
-    dup_end("dup_evict", 6, 2);
+    start = $realtime + DUP_SPACING_US * US;
+    for (int i = 0; i < 5; i++) dup_send_banks(expired[i], i, start + 8.0 * i * US, 1'b1);
+    dup_send_banks(expired[3], 5, start + 38.0 * US, 1'b0);
+    dup_send_banks(expired[1], 6, start + 44.0 * US, 1'b1);
+    dup_end("dup_evict", 48, 16);
     finish_checks();
   endtask
