@@ -198,9 +198,20 @@ empty now.
 21. The table's carry chains rely on the Yosys and Trellis CCU2C model. abc9 once
     mis-mapped a chain that ended in the lower half of a CCU2C, and the full synthesis
     prints the abc9 warning "AIG with boxes has internal fanout in 0 complex flops and 1
-    carries". The whole-chip netlist passes five top-level tests in simulation, but their
-    probes are few and mostly one per bucket, so the chains' compare, age and victim
-    cases are exercised only by the out-of-context bank netlist check, for one bank.
+    carries". `make netlist-sim` runs dup_masks, dup_window and dup_evict on the
+    whole-chip netlist beside the five tests without copies, and all eight pass
+    (3dd4891, runs/netlist-sim.md). Through the synthesized chains they exercise the tag
+    compare (a hit and misses under each mask bit alone, with 0, 1 and 2 tags, and a hit
+    in each of the four ways in every bank), the age test at least 3 us inside and
+    outside windows of 250, 37 and 20 us, and the oldest-way choice over six signatures
+    in one bucket of every bank, with live and expired victims. A fault planted in the
+    banks' stamp order fails dup_evict on the netlist. The run still leaves out
+    same-bucket probes a few cycles apart, and with them the forwarding from R, H1 and H2
+    and the pending-insert stages of the rank chains, because the pins-only mode needs
+    frames of one bucket microseconds apart. On a netlist those run only in the
+    out-of-context bank check, for one bank. It also leaves out ties between equal
+    stamps, the sweeper's retirement (sweep ops run, but no way reaches 2^15 us) and the
+    stamp wrap at 2^16 us.
 22. The transmit-reset cut count waits four core cycles for the synchronizers to
     settle before counting. That margin is reasoned, not shown: simulation has no
     metastability, and the unit bench passes without it. A tx_hold pulse of a single
