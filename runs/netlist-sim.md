@@ -142,7 +142,13 @@ ERROR 414.640 us: counter lane 0 DUPLICATE = 4, model 5
 ```
 
 The live and expired evictions (72 and 0 against 48 and 16) follow from way 3 being
-taken at every miss, since way 3 always held a live entry.
+taken at every miss, since way 3 always held a live entry. On the faulty sources in the
+normal build (`tb/top/run --rtl`), dup_masks and dup_window passed and dup_evict failed
+at the table's first wrong answer, the copy of the first frame at step 7 in each bank:
+
+```
+ERROR 94.260 us: lane 1 seq 6: table gave hit 1 evict 0, model hit 0 evict 2 (frame 52)
+```
 
 Not run: `make netlist-sim` itself (the script was called with the same test list and
-three compile jobs), the faulty copy on the sources, and a fault in the tag compare.
+three compile jobs), and a fault in the tag compare.
