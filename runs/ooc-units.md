@@ -570,3 +570,82 @@ among them. Two planted faults (the fit ignored in the chain, the pointer halves
 swapped) were each caught. The egress testbench passes 186 checks. The full-size run of
 31eccbe, which contains this change, and its CI run (`make mutate` included) are in
 runs/full-31eccbe.md and the README.
+
+## Egress with the bounded grant wait
+
+Commit 2175401 adds `req_wait` to the egress. Each port's round robin chooses among the
+lanes whose registered `req_wait` is set, and it decides only once the chosen lane's
+registered request bit is up. Whether that bit is up comes out of a second carry chain
+of the same form as the fit chain and beside it, so `decide` and `reserve` stay one LUT
+behind the chain outputs. Grant, accept and the recent-grant mask take each lane's own
+`req_in` bit, so none of them waits for a chain. With `req_wait` tied to `req` the new
+egress was proved equal to the old one by a Yosys equivalence run (`equiv_make`,
+`equiv_simple -seq 5`, `equiv_induct -seq 5`, `equiv_status -assert`, queue cut to 16
+words), all 2,960 matched signals, and a planted fault in the new chain (each bit taking
+the next lane's request) left two of them unproven.
+
+Command: `SEEDS="1 2 3 4" JOBS=4 OOC_BUILD=build/ooc-2175401 flow/ooc/run egress`, the
+tools and settings above, with nextpnr-ecp5 behind `timeout 45m` for each seed. The
+egress of 7977889 is the file on main. Its seeds 1 and 2 were placed again and gave
+146.22 and 146.84 MHz, the figures above, and its COMB and FF counts below are from that
+run.
+
+| Seed | 7977889 (MHz) | 2175401 (MHz) |
+|---|---|---|
+| 1 | 146.22 | 145.37 |
+| 2 | 146.84 | did not place |
+| 3 | 145.16 | did not place |
+| 4 | 140.83 | did not place |
+
+The egress goes from 1,714 to 1,816 COMB (+102, 6 %) and from 1,284 to 1,300 FF (the 16
+`wait_in` registers), with 16 EBRs as before. Seed 1's worst path is the queue read into
+the output buffer, not the arbiter.
+
+    seed 1: from unit.ports[0].queue.0.5 to unit.ports[0].out_word[0]_TRELLIS_FF_Q_51
+    6.88 ns: 4.62 ns cells, 2.26 ns routing (33 %), 2 logic levels, 0 carry steps
+
+Seeds 2, 3 and 4 never left the static placer. Their block RAM overlap reached 50, 25
+and 50 % by iteration 330 to 440 and stayed there until the time limit stopped them
+(exit 124 after 2,700 s, near iteration 44,000). Seed 1 finished placing at iteration
+679. Seeds 5 to 8 were run next with a 15-minute limit and stalled in the same way.
+
+    seed 2: Info: iter=44080 steplen=1.995412 a=22042.990234 penalty=[43670.61, ...]
+            Info: overlap: COMB=0.1%, FF=0.0%, RAM=50.0%, MUL=0.0%
+
+The placer legalises the block RAMs only once their overlap is under 15 %, which allows
+at most two of the 16 to overlap. A density dump of seed 3 (`--static-dump-density`,
+iterations 1,000 and 1,700) shows four bins of the RAM group that each hold exactly two
+EBRs on one spot. Two cells on one spot get the same density force and move together,
+so they never part. Out of context nothing holds the egress's two identical ports apart,
+so their queues can pair up like this. Seeds 5 and 6 of 7977889 stalled the same way.
+Why the new netlist pairs up on seven seeds of eight is not known.
+
+A second attempt, not committed, pinned the 16 queue EBRs with an extra pre-pack script
+to the EBR sites of the egress region in Floorplan, Regions: port 0's queue on row 70
+and port 1's on row 82, at x 53 to 71. Both commits were placed this way.
+
+| Seed | 7977889, queues pinned (MHz) | 2175401, queues pinned (MHz) |
+|---|---|---|
+| 1 | 140.90 | 147.84 |
+| 2 | 148.79 | 145.79 |
+| 3 | 142.90 | 138.20 |
+| 4 | 143.76 | 137.74 |
+
+Every seed places in about 440 iterations, and every worst path is the arbiter into
+`busy`, from `free_words` through `fits` and the fit chain (seed 2 of 2175401 from
+`recent_any` through the borrow chain).
+
+    2175401 seed 4: from unit.ports[0].free_words_TRELLIS_FF_Q_3 to unit.ports[0].busy_TRELLIS_FF_Q
+    7.26 ns: 2.53 ns cells, 4.73 ns routing (65 %), 5 logic levels, 11 carry steps
+    7977889 seed 1: from unit.ports[1].free_words_TRELLIS_FF_Q_1 to unit.ports[1].busy_TRELLIS_FF_Q
+    7.10 ns: 2.69 ns cells, 4.40 ns routing (62 %), 5 logic levels, 16 carry steps
+
+Counted on the synthesized netlists, the logic in front of `busy` (5 levels, 9 carry
+steps), `recent_any` and `reserved_last` (6 levels, 2 carry steps) is unchanged. The
+enable of `priority_mask` goes from 3 levels to 4 levels and 8 carry steps, because
+`decide` now comes from the request chain.
+
+With the flow as committed the egress therefore has one seed of four at 145.37 MHz and
+three that did not place, and `flow/ooc/run egress` exits 1. The pinned runs meet
+125 MHz on all four seeds with 10 % to spare, but they are not the committed flow. Not
+run: the full-size image of this commit, hold, and the pinned placement on other seeds.
