@@ -171,8 +171,9 @@ either reader's turn. The arbiter registers it on arrival like the request and c
 the lowest lane at or above its pointer whose ``req_wait`` is high and that it does not
 skip. When that lane's request bit is up, the arbiter grants it as above and the pointer
 moves past it. When the bit is down, the port holds. It grants nothing, counts no
-refusal and keeps its pointer until the bit comes up or the lane leaves RUN. Both bits
-pass one register, so a hold on one lane lasts at most 8 cycles, the request bus bound.
+refusal and keeps its pointer until the bit comes up, the lane leaves RUN or a lane
+nearer the pointer starts to wait. Both bits pass one register, so a hold on one lane
+lasts at most 8 cycles, the request bus bound.
 
 The arbiter sees a reader's ``req_wait`` one cycle after the reader enters REQUEST, and
 from then on the lane is a candidate in every cycle until its own grant. The skip never
@@ -183,10 +184,10 @@ distance is at most NUM_TAPS - 1 = 7, and at most 6 after a grant to any other l
 Port p therefore grants other lanes at most 7 times, with or without accept, from the
 second cycle after ``req_wait[l][p]`` rises until ``grant[l][p]``. Counted over every
 cycle that the reader spends in REQUEST, two more can fall in the wait. Grants decided
-before the arbiter saw it arrive in the first two cycles, and two of them need a refusal
-followed by another decision, which leaves at most 6 after them. A grant decided in the
-cycle after a refusal of the lane itself arrives before the reader leaves REQUEST. That
-count is therefore at most 2 + 6 + 1 = 9.
+before the arbiter saw the wait arrive in its first two cycles, and two of them need a
+refusal followed by another decision, which leaves at most 6 after them. A grant decided
+in the cycle after a refusal of the lane itself arrives before the reader leaves
+REQUEST. That count is therefore at most 2 + 6 + 1 = 9.
 
 The cycle bound follows for a wait in which no lane leaves RUN. From the cycle in which
 the arbiter sees the wait to its decision for the lane, every cycle is a hold, a
