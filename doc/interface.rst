@@ -656,7 +656,7 @@ Requests that meet
    * - Several lanes waiting for one port, some with the request bit down in the other
        reader's turn
      - The order between lanes is free, but the port's round robin never passes a
-       waiting lane. From the second core cycle after ``req_wait[l][p]`` rises until
+       waiting lane. From the core cycle after ``req_wait[l][p]`` rises until
        ``grant[l][p]``, port p grants other lanes at most seven times, with or without
        accept (jolof-dedup specification, Egress).
    * - A counter read and its increment in one cycle

@@ -180,14 +180,14 @@ from then on the lane is a candidate in every cycle until its own grant. The ski
 hides it, because a granted reader passes SCAN and FETCH before it is in REQUEST again.
 Every lane granted meanwhile lies between the pointer and the waiting lane, and the
 pointer moves to the lane after it, so each such grant brings the pointer closer. The
-distance is at most NUM_TAPS - 1 = 7, and at most 6 after a grant to any other lane.
+distance is at most NUM_TAPS - 1 = 7, and at most 6 after a grant to any other lane,
+even one decided in the cycle the reader enters REQUEST, before the arbiter sees it.
 Port p therefore grants other lanes at most 7 times, with or without accept, from the
-second cycle after ``req_wait[l][p]`` rises until ``grant[l][p]``. Counted over every
-cycle that the reader spends in REQUEST, two more can fall in the wait. Grants decided
-before the arbiter saw the wait arrive in its first two cycles, and two of them need a
-refusal followed by another decision, which leaves at most 6 after them. A grant decided
-in the cycle after a refusal of the lane itself arrives before the reader leaves
-REQUEST. That count is therefore at most 2 + 6 + 1 = 9.
+cycle after ``req_wait[l][p]`` rises until ``grant[l][p]``. Counted over every cycle
+that the reader spends in REQUEST, two more can fall in the wait. A grant decided in the
+cycle before the reader entered REQUEST arrives in its first cycle, and one decided in
+the cycle after a refusal of the lane itself arrives before the reader leaves REQUEST.
+That count is therefore at most 9.
 
 The cycle bound follows for a wait in which no lane leaves RUN. From the cycle in which
 the arbiter sees the wait to its decision for the lane, every cycle is a hold, a
