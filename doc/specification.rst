@@ -172,22 +172,23 @@ either reader's turn. The arbiter registers it on arrival like the request and c
 the lowest lane at or above its pointer whose ``req_wait`` is high and that it does not
 skip. When that lane's request bit is up, the arbiter grants it as above and the pointer
 moves past it. When the bit is down, the port holds. It grants nothing, counts no
-refusal and keeps its pointer until the bit comes up or the lane leaves RUN. Both bits
-pass one register, so a hold on one lane lasts at most 8 cycles, the request bus bound.
+refusal and keeps its pointer until the bit comes up, the lane leaves RUN or a lane
+nearer the pointer starts to wait. Both bits pass one register, so a hold on one lane
+lasts at most 8 cycles, the request bus bound.
 
 The arbiter sees a reader's ``req_wait`` one cycle after the reader enters REQUEST, and
 from then on the lane is a candidate in every cycle until its own grant. The skip never
 hides it, because a granted reader passes SCAN and FETCH before it is in REQUEST again.
 Every lane granted meanwhile lies between the pointer and the waiting lane, and the
 pointer moves to the lane after it, so each such grant brings the pointer closer. The
-distance is at most NUM_TAPS - 1 = 7, and at most 6 after a grant to any other lane.
+distance is at most NUM_TAPS - 1 = 7, and at most 6 after a grant to any other lane,
+even one decided in the cycle the reader enters REQUEST, before the arbiter sees it.
 Port p therefore grants other lanes at most 7 times, with or without accept, from the
-second cycle after ``req_wait[l][p]`` rises until ``grant[l][p]``. Counted over every
-cycle that the reader spends in REQUEST, two more can fall in the wait. Grants decided
-before the arbiter saw it arrive in the first two cycles, and two of them need a refusal
-followed by another decision, which leaves at most 6 after them. A grant decided in the
-cycle after a refusal of the lane itself arrives before the reader leaves REQUEST. That
-count is therefore at most 2 + 6 + 1 = 9.
+cycle after ``req_wait[l][p]`` rises until ``grant[l][p]``. Counted over every cycle
+that the reader spends in REQUEST, two more can fall in the wait. A grant decided in the
+cycle before the reader entered REQUEST arrives in its first cycle, and one decided in
+the cycle after a refusal of the lane itself arrives before the reader leaves REQUEST.
+That count is therefore at most 9.
 
 The cycle bound follows for a wait in which no lane leaves RUN. From the cycle in which
 the arbiter sees the wait to its decision for the lane, every cycle is a hold, a
