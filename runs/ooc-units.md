@@ -649,3 +649,20 @@ With the flow as committed the egress therefore has one seed of four at 145.37 M
 three that did not place, and `flow/ooc/run egress` exits 1. The pinned runs meet
 125 MHz on all four seeds with 10 % to spare, but they are not the committed flow. Not
 run: the full-size image of this commit, hold, and the pinned placement on other seeds.
+
+### The queues pinned in the committed flow
+
+flow/ooc/egress.py now fixes the 16 queue EBRs at pre-pack as the second attempt above
+did, each port's queue on its own block RAM row of the egress region (row 70 for port 0,
+row 82 for port 1, x 53 to 71), and stops the run if it finds other than two queues of
+eight EBRs or fewer than eight sites on either row. Command:
+`SEEDS="1 2 3 4 5 6" JOBS=6 OOC_BUILD=/var/cache/jolof-dedup/ooc-egress-pin flow/ooc/run egress`
+on the egress of 2175401, each seed placed and routed in under a minute.
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|
+| clk (MHz, target 125) | 147.84 | 145.79 | 138.20 | 137.74 | 143.53 | 137.68 |
+
+Every seed meets 125 MHz, so `flow/ooc/run egress` passes again. The figures of seeds 1
+to 4 equal the second attempt's, since the placement is the same. The full-size image
+does not pin the queues.
