@@ -91,6 +91,7 @@ module tap_rx_port
   // on a write edge and leave the gray write pointer half updated
   logic hold_request;
   logic mac_reset;
+  logic reset_last;
 
   always_ff @(posedge clk_core) hold_request <= rst_core | lane_hold | ~clk_ok;
 
@@ -101,11 +102,16 @@ module tap_rx_port
     .out   (mac_reset)
   );
 
+  always_ff @(posedge rxc) reset_last <= mac_reset;
+
   // rgmii byte
-  // the ddr outputs are registered once before any logic, so the long route
-  // and clock skew from the pins end at a flip-flop
+  // The ddr outputs pass two fabric registers before any logic. The placer
+  // can then set one beside the pins and one beside the mac, so a mac placed
+  // far from its pins is reached by two paths of route alone.
   logic [4:0] captured_rise;
   logic [4:0] captured_fall;
+  logic [4:0] staged_rise;
+  logic [4:0] staged_fall;
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
@@ -113,11 +119,13 @@ module tap_rx_port
   always_ff @(posedge rxc) begin
     captured_rise <= rise;
     captured_fall <= fall;
+    staged_rise   <= captured_rise;
+    staged_fall   <= captured_fall;
   end
 
-  assign rx_byte = {captured_fall[3:0], captured_rise[3:0]};
-  assign rx_dv   = captured_rise[4];
-  assign rx_er   = captured_rise[4] ^ captured_fall[4];
+  assign rx_byte = {staged_fall[3:0], staged_rise[3:0]};
+  assign rx_dv   = staged_rise[4];
+  assign rx_er   = staged_rise[4] ^ staged_fall[4];
 
   // receive mac and packer
   typedef enum logic [2:0] {
@@ -171,10 +179,13 @@ module tap_rx_port
       end
     end else begin
       case (state)
-        // a frame that starts on the release edge is still a held one
+        // A frame that starts on the release edge or the edge after it is
+        // still a held one. The second edge makes up for the second capture
+        // register, so a frame that starts on the pins before clk_ok rises
+        // stays held.
         RX_WAIT_IDLE: begin
           if (!rx_dv) begin
-            state <= RX_IDLE;
+            if (!reset_last) state <= RX_IDLE;
           end else if (!dv_before && !rx_fifo_reset) begin
             put      <= 1'b1;
             put_word <= mark_word(1'b1);
