@@ -105,27 +105,30 @@ module tap_rx_port
   always_ff @(posedge rxc) reset_last <= mac_reset;
 
   // rgmii byte
-  // The ddr outputs pass two fabric registers before any logic. The placer
-  // can then set one beside the pins and one beside the mac, so a mac placed
-  // far from its pins is reached by two paths of route alone.
+  // Two fabric registers before the mac let the placer set one beside the
+  // pins and one beside the mac, so a mac placed far away has no decode
+  // behind the long route. The second also holds the sfd and preamble
+  // compares, which keeps the decode into the mac's synchronous resets short.
   logic [4:0] captured_rise;
   logic [4:0] captured_fall;
-  logic [4:0] staged_rise;
-  logic [4:0] staged_fall;
+  logic [7:0] captured_byte;
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
+  logic       rx_sfd;
+  logic       rx_preamble;
+
+  assign captured_byte = {captured_fall[3:0], captured_rise[3:0]};
 
   always_ff @(posedge rxc) begin
     captured_rise <= rise;
     captured_fall <= fall;
-    staged_rise   <= captured_rise;
-    staged_fall   <= captured_fall;
+    rx_byte       <= captured_byte;
+    rx_dv         <= captured_rise[4];
+    rx_er         <= captured_rise[4] ^ captured_fall[4];
+    rx_sfd        <= captured_rise[4] && captured_fall[4] && captured_byte == SFD_BYTE;
+    rx_preamble   <= captured_rise[4] && captured_fall[4] && captured_byte == PREAMBLE_BYTE;
   end
-
-  assign rx_byte = {staged_fall[3:0], staged_rise[3:0]};
-  assign rx_dv   = staged_rise[4];
-  assign rx_er   = staged_rise[4] ^ staged_fall[4];
 
   // receive mac and packer
   typedef enum logic [2:0] {
@@ -180,7 +183,7 @@ module tap_rx_port
     end else begin
       case (state)
         // A frame that starts on the release edge or the edge after it is
-        // still a held one. The second edge makes up for the second capture
+        // still a held one. The second edge makes up for the second byte
         // register, so a frame that starts on the pins before clk_ok rises
         // stays held.
         RX_WAIT_IDLE: begin
@@ -198,7 +201,7 @@ module tap_rx_port
             put_word <= mark_word(1'b0);
           end
 
-          if (rx_dv && !rx_er && rx_byte == SFD_BYTE) begin
+          if (rx_sfd) begin
             state      <= RX_DATA;
             crc        <= '1;
             partial    <= '0;
@@ -206,7 +209,7 @@ module tap_rx_port
             held_valid <= 1'b0;
             started    <= 1'b0;
             rx_error   <= 1'b0;
-          end else if (rx_dv && !rx_er && rx_byte == PREAMBLE_BYTE) begin
+          end else if (rx_preamble) begin
             state <= RX_PREAMBLE;
           end else if (rx_dv && state == RX_IDLE) begin
             // the mark takes this cycle's write, so the error word follows
