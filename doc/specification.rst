@@ -91,14 +91,17 @@ Frame path
 Receive
 ~~~~~~~
 
-The receive MAC runs in the tap's own ``rx_clk`` at one byte per cycle, on the IDDRX1F
-outputs registered once in the fabric. It strips any number of 0x55 bytes and the 0xD5
-SFD and nothing else, so the stored frame keeps its four FCS bytes. It checks the FCS
+The receive MAC runs in the tap's own ``rx_clk`` at one byte per cycle. The IDDRX1F
+outputs pass two fabric registers before the MAC, so that the placer can set the first
+beside the pins and the second beside the MAC. A port placed far from its pins then has
+none of the MAC's decode behind the long route. The second register holds the byte,
+RX_DV, RX_ER and the SFD and preamble compares. The MAC strips any number of 0x55 bytes
+and the 0xD5 SFD and nothing else, so the stored frame keeps its four FCS bytes. It checks the FCS
 and packs four bytes into a word, which goes into the crossing FIFO with its type code.
 Every frame begins with a WT_MARK written in the cycle that the MAC sees RX_DV rise. The packer holds each word until it knows whether the word is the
 last, so a good frame is always MARK, START, MID..., ENDn, and a good frame of 5 to 8
-bytes is MARK, START, ENDn. A bad frame ends with one WT_ERR. After its reset ends, the MAC waits for RX_CTL low before it
-accepts a start of frame.
+bytes is MARK, START, ENDn. A bad frame ends with one WT_ERR. After its reset ends, the MAC waits one edge and then
+for RX_CTL low before it accepts a start of frame.
 
 The lane reads one word per core cycle whenever the FIFO presents one and never stalls
 it. A tap fills the FIFO at 31.25 M words/s and the lane drains it at 93.75 M words/s.
@@ -1022,8 +1025,8 @@ frame.
      - Basis
      - Time
    * - Receive MAC
-     - capture register, FCS check, packer hold, FIFO write, about 5 rx cycles
-     - 40 ns
+     - two capture registers, FCS check, packer hold, FIFO write, about 6 rx cycles
+     - 48 ns
    * - Crossing FIFO
      - gray pointer through two flops, EBR read
      - 50 ns
@@ -1049,9 +1052,9 @@ frame.
      - 25 ns
    * - Total
      -
-     - 560 ns
+     - 568 ns
 
-The bound is 1 µs, which leaves 440 ns for the routed register stages and for the
+The bound is 1 µs, which leaves 432 ns for the routed register stages and for the
 lane's alternation between port requests when its two readers wait on different frames.
 
 Clocks
@@ -1190,7 +1193,13 @@ a WT_ERR of cause ERR_CUT. While held it writes one WT_MARK with ``data[0]`` = 1
 frame that starts on the tap and nothing else. The lane counts the open frame once, as
 CNT_PARTIAL on clock loss or CNT_RESET_DROP under its own reset, and skips the rest of
 that frame (see Counters). On release the MAC waits for RX_CTL low before it accepts a
-start of frame. Other lanes and the table see nothing.
+start of frame, and it treats the release edge and the edge after it as held. The
+second edge makes up for the second byte register. The release reaches the MAC 26.7 to
+34.7 ns after ``clk_ok`` rises (one core cycle, then the first ``rx_clk`` edge and two
+more), and a byte sampled at the pins on edge k is decided at edge k + 4. A frame whose
+RX_DV is first sampled no later than 2.7 ns after ``clk_ok`` rises is therefore always
+held, and one sampled more than 10.7 ns after it is always received. Other lanes and
+the table see nothing.
 
 **Core domain.** Every register returns to its default, the counters to 0 and the time
 base to 0. Lanes, queues and the decision FIFOs empty, and frames they held are not
