@@ -28,6 +28,7 @@ module tb_lane;
   logic                   result_valid;
   result_t                result;
   logic [NUM_PORTS-1:0]   req;
+  logic [NUM_PORTS-1:0]   req_wait;
   logic [8:0]             req_last;
   logic [NUM_PORTS-1:0]   grant;
   logic [NUM_PORTS-1:0]   accept;
@@ -56,6 +57,7 @@ module tb_lane;
     .result_valid (result_valid),
     .result       (result),
     .req          (req),
+    .req_wait     (req_wait),
     .req_last     (req_last),
     .grant        (grant),
     .accept       (accept),
@@ -518,6 +520,10 @@ module tb_lane;
           invariant_errors++;
           check(0, $sformatf("req_last %0d while reader %0d requests with %0d", req_last, p,
                              dut.reader_last[p]));
+        end
+        if (req[p] && !req_wait[p]) begin
+          invariant_errors++;
+          check(0, $sformatf("request of reader %0d without its wait", p));
         end
       end
     end
