@@ -1015,13 +1015,13 @@ line rate, all to one tool port whose queue starts empty.
 
 - A 2,000-byte frame is 500 words and arrives every (2,000 + 20) x 8 ns = 16.16 µs, so
   each tap brings 30.9 words/µs.
-- The port's write side takes one burst of 500 words plus about two cycles of grant, so
-  93.4 words/µs. The port sends 30.9 words/µs.
+- The port's write side takes one burst of 500 words per 504 cycles, so 93.0 words/µs.
+  The port sends 30.9 words/µs.
 - The queue and the transmit FIFO hold about 4,096 + 512 words. The queue accepts a
   frame while 500 words are free, so it takes bursts without refusal for
-  (4,608 - 500) / (93.4 - 30.9) = 66 µs after the first frames end at 16.2 µs.
+  (4,608 - 500) / (93.0 - 30.9) = 66 µs after the first frames end at 16.2 µs.
 - In those 66 µs the write side carries 12.3 bursts, so each lane gets one or two. The
-  last lane of the first round is granted at 16.2 + 7 x 5.36 = 53.7 µs and not again
+  last lane of the first round is granted at 16.2 + 7 x 5.38 = 53.9 µs and not again
   before refusals begin at about 82 µs.
 - That lane's sixth frame starts at 5 x 16.16 = 80.8 µs, when frames 2 to 5 still hold
   1,000 lines. Only 24 lines are free, so the sixth frame is not stored.
@@ -1035,12 +1035,17 @@ space is freed only when both readers are done with it. The case recurs whenever
 port's queue has drained empty and the overload resumes.
 
 At the rated load of back-to-back 64-byte frames on every tap, all to one port, a lane's
-backlog stays well inside the buffer. The write side takes a 16-word burst per 18
-cycles, 83.3 words/µs, against 23.8 words/µs sent, so the queue fills in
-4,608 / (83.3 - 23.8) = 77 µs. Each lane gets 93.75 / 18 / 8 = 0.65 grants/µs against
-1.49 frames/µs arriving, so its backlog peaks near 0.84 x 77 = 65 frames (520 lines)
-plus the few in flight. A limit on the number of frames that a lane buffer holds must
-therefore leave room for about 80, or this load counts CNT_BUFFER_FULL.
+backlog stays inside the buffer. After an accepted grant of n words the port decides
+again n + 4 cycles later (Egress), so the write side takes a 16-word burst per 20
+cycles, 75.0 words/µs, against 23.8 words/µs sent, and the queue fills in
+4,608 / (75.0 - 23.8) = 90 µs. Each lane gets 93.75 / 20 / 8 = 0.59 grants/µs against
+1.49 frames/µs arriving, so its backlog peaks near 0.90 x 90 = 81 frames (648 lines)
+plus the few in flight, which leaves the 250 lines that admission needs. A limit on the
+number of frames that a lane buffer holds must therefore leave room for about 100, or
+this load counts CNT_BUFFER_FULL, and the frame list's 128 entries do. Holds on lanes
+whose two readers want different frames slow the write side further, down to 16 words
+per 28 cycles, so a load that mixes mirrored and single-port lanes fills the queue
+later and lengthens each lane's backlog.
 
 Tool queue depth
 ~~~~~~~~~~~~~~~~
