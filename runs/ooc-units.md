@@ -570,3 +570,110 @@ among them. Two planted faults (the fit ignored in the chain, the pointer halves
 swapped) were each caught. The egress testbench passes 186 checks. The full-size run of
 31eccbe, which contains this change, and its CI run (`make mutate` included) are in
 runs/full-31eccbe.md and the README.
+
+## Receive port far from its pins
+
+On seed 23 of the full-size run of 31eccbe the placer set tap 3's receive port 40 to 54
+columns from its pins, and that tap's receive clock reached 121.07 of 125 MHz. The worst
+path started at `captured_fall`, then the only fabric register after the IDDRX1F, which
+the placer had set beside the pins. A 2.16 ns route crossed to the MAC and six LUT levels
+of its decode followed, into the LSR of `fill` (1.94 ns cells, 6.32 ns routing).
+
+Commit 776f9dd adds a second register after `captured_rise` and `captured_fall`, with
+no logic between the two, so that the distance can be crossed by paths of route alone.
+The bytes then reach the MAC one `rx_clk` cycle later than the hold's release does, and
+with that alone error_after_return failed (`clock return sweep did not cross the end of
+the hold`: no frame held, and one counted from 2.1 ns after `clk_ok` rose). The MAC
+therefore treats the edge after its release as held too (`reset_last`). The sweep then
+prints what earlier runs of the bench printed for the unchanged port, 2 frames held up
+to 3.7 ns after `clk_ok` rose and 22 counted from 6.7 ns, and the lane hold sweep of
+held_drop prints 8 held up to -4.5 ns and 24 received from 6.5 ns, as in the CI run of
+31eccbe. The receive latency grows by 8 ns, to 48 ns for the MAC and 568 ns in the
+specification's budget.
+
+On 776f9dd the worst rxc path of five of the six runs below left the new register for
+the decode into the LSR of `crc` or `fill`, five LUT levels, such as 5.39 ns on seed 2
+with the port free (1.58 ns cells, 3.25 ns routing, 0.56 ns skew). That is the class of
+path that missed on seed 23. Commit f5535ef therefore registers RX_DV, RX_ER and the SFD
+and preamble compares in the second register (`rx_byte`, `rx_dv`, `rx_er`, `rx_sfd`,
+`rx_preamble`). Counted on the synthesized netlists, the deepest logic behind the second
+register goes from 5 LUT levels (58 LSR inputs and 26 data inputs) to 4, and 90 of the
+91 LSR inputs behind it are 3 or 4 levels deep. The compares put four levels in front of two of
+its flip-flops, `rx_sfd` and `rx_preamble`, on the path that crosses the distance. The
+byte and RX_DV stay route-only and RX_ER has one LUT. Cycle for cycle the MAC is
+unchanged, and the two sweeps print the same figures.
+
+The far placement is the unit `rx_port_far` (`flow/ooc/rx_port_far.py`). It fixes the ten
+flip-flops fed by the IDDRX1F cells beside the pins, at columns 123 and 124, and the 39
+core-side ring registers, which stand in for the lane, at columns 64 to 67, 62 columns
+from the pins at column 126, each by a BEL attribute. The run stops if it does not find
+exactly those cells. The command was `SEEDS="1 2 3" JOBS=3 timeout 1800 flow/ooc/run
+rx_port rx_port_far` on each commit, with the same `rx_port_far.py` copied into e40a967,
+whose receive port is that of 31eccbe. Tools and settings are those above.
+
+| Unit | Clock | Target (MHz) | Seed | e40a967 (MHz) | 776f9dd (MHz) | f5535ef (MHz) |
+|---|---|---|---|---|---|---|
+| rx_port | rxc | 167 | 1 | 197.98 | 189.93 | 218.01 |
+| rx_port | rxc | 167 | 2 | 175.50 | 185.53 | 216.12 |
+| rx_port | rxc | 167 | 3 | 205.51 | 214.04 | 207.60 |
+| rx_port_far | rxc | 167 | 1 | 197.75 | 194.86 | 204.67 |
+| rx_port_far | rxc | 167 | 2 | 188.01 | 199.20 | 184.30 |
+| rx_port_far | rxc | 167 | 3 | 209.64 | 195.81 | 214.87 |
+| rx_port | clk_core | 125 | 1 to 3 | 236.41 to 256.48 | 224.01 to 250.63 | 236.91 to 264.83 |
+| rx_port_far | clk_core | 125 | 1 to 3 | 259.94 to 278.24 | 240.50 to 252.97 | 231.00 to 264.90 |
+
+The port has 455, 453 and 453 LUTs and 280, 292 and 294 FFs. Every summary passes.
+
+The far runs do not reproduce the full-size miss, because the port before the change
+meets 167 MHz there as well. In every far run whose placement was read (seed 1 before the
+change, seeds 1 to 3 of 776f9dd, seeds 1 and 2 of f5535ef) the MAC (`state`, `crc`,
+`put_word`) sits at columns 70 to 80, 46 to 56 columns from the pins as on seed 23, and
+the FIFO's RAM at 65 to 68. The second register sits between, at columns 80 to 114.
+Before the change the worst rxc path of every far seed stays inside the MAC, such as the
+hold into the LSR of `put_word` (seed 2, 5.32 ns, 4 levels), so the long route from
+`captured` is not the limit on an empty die. A trial with the ring registers at column
+6, 120 columns from the pins, still gave 182.48 to 205.59 MHz before the change. The
+seed 23 path owed 4.16 ns to the routes between its decode levels in a full die, which
+an out-of-context run does not show. On f5535ef no worst rxc path starts at either byte
+register. The slowest, far seed 2, runs from `state` into the LSR of `crc`.
+
+    far, seed 2: from unit.state_TRELLIS_FF_Q_2 to unit.crc_TRELLIS_FF_Q_7
+    5.43 ns: 1.40 ns cells, 3.31 ns routing, 0.72 ns skew, 4 logic levels
+
+A copy with RX_ER's xor moved in front of `captured_fall[4]` leaves nine flip-flops fed
+by the IDDRX1F cells, and `rx_port_far` stops the run (`nextpnr exit 125`, `ooc:
+failed`).
+
+nextpnr lists hold violations on rxc in most runs, before the change (free 0, 3 and 24,
+far 4, 0 and 0, worst -0.41 ns) and after it (f5535ef free 0, 5 and 1, far 0, 1 and 0,
+worst -0.28 ns). The path from `captured` to the second register is among them on three
+runs of 776f9dd (-0.05 to -0.24 ns) and on far seed 2 of f5535ef (-0.09 ns). In the far
+runs it leads from column 123 to column 98, with 1.60 ns of clock skew against 1.3 to
+1.4 ns of route. router1 does not fix hold, so only the full-size runs can clear it.
+
+At full size f5535ef was synthesized and placed and routed on seeds 1, 23 and 37 side
+by side (`make synth`, `make seeds SEEDS="1 23 37"`, `make timing`), with the tools and
+options of runs/full-31eccbe.md. Its RTL differs from 31eccbe only in the receive port.
+Every clock is met on all three seeds with no hold violation, and the timing verdict
+passes.
+
+| Clock | Target (MHz) | 31eccbe seed 1 | 23 | 37 | f5535ef seed 1 | 23 | 37 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 93.75 | 110.73 | 114.34 | 114.29 | 108.50 | 111.99 | 114.47 |
+| clk_tx | 125 | 130.45 | 139.80 | 160.95 | 140.90 | 130.38 | 157.13 |
+| tap_rxc, lowest | 125 | 140.85 (3) | 121.07 (3) | 130.33 (2) | 171.91 (3) | 175.13 (5) | 172.62 (1) |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 | 0 |
+
+On seed 1 the placer again set tap 3's receive port away from its pins at column 0. The
+capture registers sit at columns 10 to 32, the second register at 34 to 42, the MAC at
+35 to 49 and the FIFO's RAM at 50 to 53. That clock's worst path stays inside the MAC,
+from `state` into the LSR of `put_word` (5.82 ns, 7 levels, longest route 0.70 ns). Place
+and route took 20.6, 23.6 and 20.5 minutes a seed. The synthesized netlist passes the
+five netlist tests (`make netlist-sim`: smoke, errors, registers, mdio, latency_mirror).
+
+The MAC testbench passes 229 of 230 checks on both commits. It measures 82.7 to 90.7 ns
+from the last byte to the end word and fails its own bound of 90 ns, which follows the
+earlier 40 ns for the MAC and 50 ns for the FIFO. The bound was not changed.
+`tb/top/run --short` passes 27 of 27 and `make lint` passes on both commits.
+
+Not run: seed 11 at full size, the bitstream, hold at other corners and router2.
