@@ -1074,7 +1074,7 @@ frame.
      - two capture registers, FCS check, packer hold, FIFO write, about 6 rx cycles
      - 48 ns
    * - Crossing FIFO
-     - gray pointer through two flops, EBR read
+     - gray pointer through two flops, distributed RAM read
      - 50 ns
    * - Close the signature
      - last word, padding and closing word

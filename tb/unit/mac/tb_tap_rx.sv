@@ -415,7 +415,7 @@ module tb_tap_rx;
   endtask
 
   // latency from the last fcs byte on the pins to the end word at the lane,
-  // which the specification budgets at 40 ns in the mac and 50 ns through the fifo;
+  // which the specification budgets at 48 ns in the mac and 50 ns through the fifo;
   // frames at every phase of rxc against the core clock give the worst case
   task automatic test_latency();
     realtime worst;
@@ -440,7 +440,7 @@ module tb_tap_rx;
     end
     $display("receive latency: %0.1f to %0.1f ns from the last byte's rxc cycle to the end word",
              best / 1000.0, worst / 1000.0);
-    check(worst <= 90.0e3, $sformatf("receive latency %0.1f ns within 90 ns", worst / 1000.0));
+    check(worst <= 98.0e3, $sformatf("receive latency %0.1f ns within 98 ns", worst / 1000.0));
   endtask
 
   // back-to-back minimum frames, optionally with both clocks off nominal
