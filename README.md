@@ -88,23 +88,32 @@ Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there; the list is
 empty now.
 
-1. On 31eccbe seed 23 misses tap 3's receive clock (121.07 of 125 MHz). The placer set
-   that receive port 40 to 54 columns from its pins, so the captured RX_CTL bit runs
-   2.16 ns before six levels of the MAC's decode; every other seed of the last three
-   runs keeps every receive clock at 130 MHz or more, and 9ac2cbe met on all four seeds.
-   Region constraints would hold the port beside its pins but cannot be applied (item
-   2); a second capture register would let the placer split the route at 8 ns of
-   latency and was not made. The core clock keeps 9 to 22 % margin on every seed of
-   9ac2cbe and 31eccbe. Its worst paths are now spread over the statistics ROM, the
-   egress round robin, the lane readers and the register file. The earlier runs and
-   their causes are in runs/full-6d68489.md, runs/full-562a16a.md, runs/full-9f64e85.md
-   and runs/full-34a2109.md.
+1. Receive ports placed far from their pins. On 31eccbe seed 23 missed tap 3's receive
+   clock (121.07 of 125 MHz): the placer set that port 40 to 54 columns from its pins,
+   and the captured RX_CTL bit ran 2.16 ns before six levels of the MAC's decode. Since
+   f5535ef the IDDRX1F outputs pass two fabric registers, the second of which also holds
+   RX_DV, RX_ER and the preamble and SFD compares, so at most four LUT levels follow a
+   long route, at one receive cycle (8 ns) more latency. On seeds 1, 23 and 37 of
+   f5535ef the lowest receive clock was 171.91, 175.13 and 172.62 MHz, where 31eccbe gave
+   140.85, 121.07 and 130.33, and seed 1 again set tap 3's port 35 to 50 columns from its
+   pins. Out of context (`flow/ooc/run rx_port_far`) the port meets 167 MHz with its
+   lane-side registers fixed 62 columns from its pins (184.30 to 214.87 MHz), but the
+   port before the change met there as well, so that check does not reproduce the
+   full-size miss; it fails only on a planted fault. The route between the two capture
+   registers carries no logic and showed hold violations of -0.09 to -0.24 ns out of
+   context where it crosses 1.6 ns of clock skew; no full-size seed has had one, and
+   router1 does not repair hold. The earlier runs and their causes are in
+   runs/full-6d68489.md, runs/full-562a16a.md, runs/full-9f64e85.md, runs/full-34a2109.md
+   and runs/full-31eccbe.md.
 2. Floorplan regions cannot be applied. nextpnr-ecp5 0.11.1 did not finish placement once
    any cell was constrained to a region: the static placer's strict legaliser ran for more
    than 40 minutes without output, and the heap placer failed on a carry cell, also on a
    60-cell design (doc/floorplan.rst, State). The region table, its generator and checks
    are committed and tested, but `make full` places without them. The buses that cross
-   the die are registered at both ends instead.
+   the die are registered at both ends instead. The table was cut again for the netlist
+   of 31eccbe and passes `make floorplan`, with thin margins (tap regions at 66 to 69 %
+   of their LUTs, the lower banks at 65 % of their flip-flops), so a lane that grows by a
+   tenth needs a new cut.
 3. Router run time. A seed of 34a2109 routes in 9.5 to 11 minutes, and one of 9ac2cbe
    or 31eccbe in 10.6 to 14.2, after the bank's shorter compare chains cut the placed
    wire length by about 30 %. On 9f64e85 seed 11 needed 120.5 minutes of routing, most
@@ -159,10 +168,11 @@ empty now.
     table clear takes 5.5 us, so this needs a stall that the design does not make.
 11. The window is kept in whole microsecond ticks, so a copy can hit up to W us plus less
     than one core cycle after the first, and one between W - 1 and W us can miss.
-12. The receive timing budget rests on assumed figures: the DELAYG step (39 taps in
-    SCLK_CENTERED mode, taken as 25 ps a tap), the data sheet's setup and hold for
-    centered DDR inputs and the PHY's RGMII figures. None of them is in the Trellis
-    timing data.
+12. The receive timing budget rests on assumed figures: the data sheet's setup and hold
+    for centered DDR inputs and the PHY's RGMII figures. The DELAYG setting (39 taps in
+    SCLK_CENTERED mode) is read back from every packed configuration, but its delay is
+    not in the Trellis timing data. The QSPI input budget rests on an assumed master
+    output delay of at most 8 ns after SCK falls, which the board controller must meet.
 13. The table takes 17,699 LUT slices out of context (d36793b) against the 7,000 LUTs
     that the requirements estimate for the banks, scheduler and sweeper, and router2
     misses the bank's out-of-context target on every seed. Its worst out-of-context path
@@ -184,11 +194,14 @@ empty now.
     not pin the cycle in which a clear starts.
 15. The gate-level tests run only outside CI. `make netlist-sim` builds the top-level
     testbench in its pins-only mode on the synth_ecp5 netlist, and runs smoke, errors,
-    registers, mdio and latency_mirror. The build takes about 15 minutes, over the CI
-    budget, so it runs in `make full` and `make release`. The pins-only mode checks frames
-    out, counters and pin rules, but not signatures, table order, bus contention or the
-    internal assertions, and tests with copies on two taps, lane or core resets, or a
-    forced PLL lock are not run on the netlist. The four-state run (`make fourstate`, in
+    registers, mdio, latency_mirror, dup_masks, dup_window and dup_evict. The build takes
+    17 to 31 minutes, over the CI budget, so it runs in `make full` and `make release`.
+    The pins-only mode checks frames out, counters and pin rules, but not signatures,
+    table order, bus contention or the internal assertions. Copies on two taps run on the
+    netlist only several microseconds apart (item 21), and tests with lane or core
+    resets or a forced PLL lock are not run on the netlist. The duplicate tests rest on a
+    spread of under 0.2 us in the delay from the pins to the table, which is reasoned and
+    not measured, and dup_masks and dup_window never fill a bucket. The four-state run (`make fourstate`, in
     CI) simulates in Icarus the Verilog that Yosys writes after `proc` with the hierarchy
     kept, because Icarus can neither parse the sources nor elaborate the netlist in
     reasonable time. It drives only idle inputs and the board reset.
@@ -251,10 +264,12 @@ empty now.
     eight lanes reset together; the bench's quiet time of 20 us covers it.
 26. The receive clock showed small hold violations between neighbouring slices out of
     context (worst -0.06 ns on one seed of three) that router1 does not repair; the
-    full-size runs report none. Out of context the egress now meets 125 MHz on seeds 1
-    to 4 (7977889), but the static placer did not finish seeds 5 and 6: it held block
-    RAM overlap at 25 % for more than 47,000 iterations, and both were stopped after
-    47 minutes. The out-of-context flow has no time limit on placement. The egress queue
+    full-size runs report none. Out of context the static placer set pairs of the
+    egress's queue RAMs on one spot and never separated them, on seeds 5 and 6 of
+    7977889 and on seven seeds of eight of 2175401. flow/ooc/egress.py now fixes each
+    queue to its own block RAM row of the egress region, and seeds 1 to 6 meet 125 MHz
+    (137.68 to 147.84 MHz, runs/ooc-units.md); the full-size image does not pin them.
+    The out-of-context flow has no time limit on placement. The egress queue
     is marked `no_rw_check`, so its contents rest on each burst filling exactly the
     words reserved for it (item 17); the egress change was shown equal to the one before
     by a Yosys equivalence run on copies with a 16-word queue, which is not in the
@@ -278,7 +293,26 @@ empty now.
     while their valid flags are low. The lane's choice of the request value
     (`req_last`) is checked every cycle in the lane bench and was proved by a bounded
     check for 63 cycles only; the unbounded proof did not finish in 24 minutes.
-30. The specification does not say when a queue word counts as left. The egress frees
-    a word when it moves into its 4-word output buffer, not at the transmit handshake,
-    and the admission tests assume that constant. The three-cycle grant skip is tested
+30. A queue word counts as free from the cycle after it moves into the port's 4-word
+    output buffer, not at the transmit handshake. The interface manual now states this
+    among the requests that meet, and the admission tests assume it. The three-cycle grant skip is tested
     with refusals from a down link, not from a full queue.
+31. A port holds on a waiting lane whose request bit is down in the other reader's turn
+    (item 8), and its write side then idles for up to 8 cycles although other lanes'
+    requests are up. A wait can see up to 15 holds, so under such contest a port takes
+    64-byte bursts at as little as 16 words per 28 cycles. The cycle bound of a wait
+    assumes that no lane of the port leaves RUN meanwhile; lane resets can add holds
+    without limit, though not grants. The Murphi model of the frame messages has no
+    `req_wait` and no hold, so it checks the arbiter before the change; the new rule is
+    covered by the sby proof and the tests of item 8.
+32. reader_turns depends on its timing (port 1's link comes up 15 us in, 15 frames per
+    tap). Neighbouring settings overflowed the lane buffers on the design before the
+    hold, and the margin of the chosen setting to CNT_BUFFER_FULL was not measured.
+33. Synthesis merges the eight receive FIFO reset-request flops of the core domain into
+    one that drives all eight receive domains. That flop's paths set the worst
+    core-to-receive crossing on every seed of 31eccbe (up to 2.82 ns of 8 ns); they are
+    bounded and synchronized, but the eight crossings share one source.
+34. With the second capture register the receive MAC's hold begins one byte earlier at
+    the pins than before, and only the release is compensated (`reset_last`). The
+    specification's hold rules allow this, and the clock-return sweeps of
+    error_after_return print the same figures as on the port before the change.
