@@ -181,7 +181,7 @@ script, which the Makefile rebuilds from the table into build/pnr/floorplan.py a
 flow/pnr.sh passes to every seed. At pre-place the script works on the packed
 netlist. A cell belongs to the row whose scope matches the most leading levels of
 its hierarchical name, so ``table_unit.g_bank[3]`` takes precedence over
-``table_unit``, and any register the integrator adds inside a unit follows that unit.
+``table_unit``, and any register added inside a unit follows that unit.
 Packing inserts carry cells of its own (``$nextpnr_CCU2C_*``, 3,624 of them here)
 that no scope names. The script follows the carry nets (FCI) and puts every such
 cell in the region of its chain, so every chain is constrained whole. It then
