@@ -152,6 +152,7 @@ release:
 	run bitstream $(MAKE) bitstream; \
 	run timing $(MAKE) timing; \
 	run model $(MAKE) model; \
+	run missrate $(MAKE) -C model missrate; \
 	python3 scripts/release_summary.py $(BUILD) | tee $(BUILD)/release/summary.txt; \
 	exit $$status
 

@@ -1241,9 +1241,8 @@ that the pair carries. A crossing from a pin or from the PLL lock has no clock p
 no line. Each of them carries single bits into synchronizers, or bits that the link
 monitor judges by majority, so its routed delay needs no bound.
 
-The table below holds the worst line of each pair over the four seeds of the last
-full-size run, on 31eccbe (seeds 1, 11, 23 and 37). The release figures take their
-place from the timing summary of the release run.
+The table below holds the worst line of each pair over the four seeds of release 1.0
+(3d3278c, seeds 1, 11, 23 and 37).
 
 .. list-table:: Routed crossing delay
    :header-rows: 1
@@ -1252,15 +1251,15 @@ place from the timing summary of the release run.
    * - Clock pair
      - Lines
      - Destination period
-     - Worst routed path, 31eccbe
+     - Worst routed path, 3d3278c
    * - ``clk_core`` to ``tap_rxc[i]``
      - 8
      - 8.00 ns
-     - 2.82 ns (seed 23, tap 1)
+     - 3.57 ns (seed 1, tap 3)
    * - ``tap_rxc[i]`` to ``clk_core``
      - 8
      - 10.67 ns
-     - 1.59 ns (seed 23, tap 1)
+     - 1.85 ns (seed 23, tap 5)
    * - ``clk_core`` to ``clk_tx``
      - 1
      - 8.00 ns
@@ -1268,23 +1267,23 @@ place from the timing summary of the release run.
    * - ``clk_tx`` to ``clk_core``
      - 1
      - 10.67 ns
-     - 1.22 ns (seed 11)
+     - 1.38 ns (seed 37)
    * - ``qspi_sck`` to ``clk_core``
      - 1
      - 10.67 ns
-     - 1.76 ns (seed 1)
+     - 1.63 ns (seed 37)
    * - ``clk_core`` to ``qspi_sck``, rising edge
      - 1
      - 40.00 ns
-     - 1.43 ns (seed 1)
+     - 1.37 ns (seed 1)
    * - ``clk_core`` to ``qspi_sck``, falling edge
      - 1
      - 40.00 ns
-     - 3.44 ns (seeds 1 and 11)
+     - 3.52 ns (seed 23)
 
 Synthesis merges the eight receive FIFO reset request flops into one, which drives all
 eight receive domains. On every seed of 31eccbe the worst ``clk_core`` to
-``tap_rxc[i]`` path starts at that flop.
+``tap_rxc[i]`` path started at that flop.
 
 Resets
 ------

@@ -36,7 +36,7 @@ def main():
     stages = read(release / "stages.txt", missing)
     out.append("== stages")
     out += stages
-    for name in ("ci", "runs", "bitstream", "timing", "model"):
+    for name in ("ci", "runs", "bitstream", "timing", "model", "missrate"):
         if not any(line.startswith(f"release: {name} ") for line in stages):
             missing.append(f"stage {name}")
 
@@ -46,6 +46,11 @@ def main():
         out.append(f"== {name}")
         out += grab(lines, RESULT, f"{name}: result lines", missing)
         out += [line for line in lines if VERDICT.match(line)]
+
+    # miss rate of the reference model
+    lines = read(release / "missrate.log", missing)
+    out.append("== missrate")
+    out += grab(lines, r"^(miss rate|bar) ", "miss-rate figures", missing)
 
     # full load
     full_load = build / "tb_top" / "logs_obj_release" / "full_load.log"
