@@ -52,34 +52,45 @@ planted faults. Other targets:
 
 `build/` holds every output and may be a link to a cache folder.
 
+## Release
+
+Release 1.0 is commit 3d3278c (tag `release-1.0`). `make release` ran once on a clean
+clone of it with build/ empty and passed every stage in 47.9 minutes; runs/release-1.0.md
+holds its sign-off table, place-and-route figures, placement and what was not run.
+Commits after it change documents and flow scripts only, apart from the miss-rate
+stage that the release target gained.
+
 ## Status
 
-Figures below name the commit they come from. Targets are those of the requirements and
-are not eased.
+Every figure below comes from release 1.0 (3d3278c) unless the row names another commit.
+Targets are those of the requirements and are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI (`bash .ci/run`) on a clean clone with an empty HOME | met | 11 of 11 stages in 12.2 min, with place-and-route runs beside it | 31eccbe |
-| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 31eccbe |
-| Unit testbenches | met | lane 11,662, MAC 230, egress 186, control 3,896 checks, table 17 tests, 0 failed | 31eccbe |
-| Top-level short set against the model | met | 27 of 27 pass | 31eccbe |
-| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 27 short tests (34a2109) and in line_rate_long, full_load and retire (e867ff2) | 34a2109, e867ff2 |
-| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 31eccbe |
-| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.63 % (upper 95 % bound 0.71 %), runs/missrate.md | d5ceafc |
-| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | e867ff2 |
-| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 475.5 ns at full load (e867ff2), 469.4 to 484.7 ns in latency_mirror with equal start on both ports (34a2109) | 34a2109, e867ff2 |
-| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`, 31eccbe), 8 reached in full_load (e867ff2) | 31eccbe, e867ff2 |
-| Every unit out of context, a third above its clock | met | table 134.16 and 136.89 MHz against 125 (d36793b), egress 145.16 to 146.84 on seeds 1 to 3 and 140.83 on seed 4 (7977889), lane 130.62 to 134.92 and control met (f00926a), receive and transmit ports 195 to 212 MHz against 167 (fb0c14f); runs/ooc-units.md | d36793b, 7977889, f00926a, fb0c14f |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | 31eccbe: the committed seed and seeds 11 and 37 meet every clock with no hold violation (clk_core 110.73, 109.64 and 114.29 of 93.75 MHz, every receive clock 130.33 MHz or more, clk_tx 130.45 MHz or more); seed 23 meets clk_core (114.34 MHz) but tap 3's receive clock reaches 121.07 of 125 MHz (runs/full-31eccbe.md). 9ac2cbe, without the egress change, meets every clock on all four seeds (clk_core 107.70 to 116.92 MHz). Each seed places and routes in 17 to 21 min | 31eccbe, 9ac2cbe |
-| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed, where the first two runs left clk_core, clk_tx and one receive clock in the fabric | 31eccbe |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 31eccbe |
-| Every clock crossing bounded in the routed delays | met | 21 crossing pairs a seed, worst 3.44 ns against the destination period, on every seed | 31eccbe |
-| Utilization at full size | recorded | 47,359 of 83,640 LUT slices, 37,608 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 31eccbe |
-| Testbench line coverage at least 90 % | met | 95.3 % of 1,630 rtl/ lines over the short and full sets, 29 tests (`tb/top/run --coverage`) | 562a16a |
-| Smoke test on the synthesized netlist | met | smoke, errors, registers, mdio and latency_mirror pass in pins-only mode on the synth_ecp5 netlist (`make netlist-sim`) | 31eccbe |
-| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output from 3 to 12 us; a planted missing reset is caught | 31eccbe |
-| Bitstream packs, receive delays read back | met | ecppack packed the committed seed's routed configuration; 40 receive inputs at 39 delay taps read back | 31eccbe |
-| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | d36793b |
+| CI stages on a clean clone with an empty HOME | met | 11 of 11 stages in 13.2 min inside `make release` | 3d3278c |
+| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 3d3278c |
+| Unit testbenches | met | lane 11,662, MAC 230, egress 305, control 3,896 checks, table 17 tests, 0 failed | 3d3278c |
+| Top-level short set against the model | met | 31 of 31 pass | 3d3278c |
+| Full and release sets | met | line_rate_long, retire and full_load pass | 3d3278c |
+| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 31 short tests and in line_rate_long, full_load and retire | 3d3278c |
+| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 3d3278c |
+| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | 3d3278c |
+| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | 3d3278c |
+| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | 3d3278c |
+| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 3d3278c |
+| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | 3d3278c |
+| Every unit out of context, a third above its clock | met | seeds 1 to 3 (`make ooc`, runs/release-1.0.md): table 134.61 to 136.89 MHz and egress 138.20 to 147.84 against 125, lane 128.77 to 133.89, control 128.82 to 132.59; receive ports 207.60 to 218.01 MHz against 167, and 184.30 to 214.87 with the lane side 62 columns from the pins; transmit ports 195.12 | 3d3278c |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 108.59, 114.81, 112.08 and 110.71 MHz against 93.75, lowest receive clock 175.53 MHz, clk_tx 147.89 MHz or more; 25.9 to 26.8 min of nextpnr a seed | 3d3278c |
+| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | 3d3278c |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 3d3278c |
+| Every clock crossing bounded in the routed delays | met | 21 crossing lines a seed, worst 3.57 ns against 8.00 ns (specification, Clocks) | 3d3278c |
+| Utilization at full size | recorded | 47,724 of 83,640 LUT slices, 37,736 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 3d3278c |
+| Lane out of context, the base for the byte-range change | recorded | tap_lane 2,737 COMB, 1,317 FF, 4 EBR; 130.92, 128.77 and 133.89 MHz on seeds 1 to 3 against 125 | 3d3278c |
+| Testbench line coverage at least 90 % | met | 95.5 % of 1,680 rtl/ lines over the short and full sets, 33 tests (`make coverage`) | 3d3278c |
+| Smoke test on the synthesized netlist | met | 8 of 8 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window and dup_evict (`make netlist-sim`) | 3d3278c |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset; a planted missing reset is caught | 3d3278c |
+| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | 3d3278c |
+| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 3d3278c |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
 ## Known issues

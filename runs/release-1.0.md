@@ -93,6 +93,25 @@ clock) gives the base for the next change's growth limit.
 
 The counts are nextpnr's, without the ring registers of the wrapper (245 FF).
 
+## Every unit out of context
+
+After the release run, `flow/ooc/run` ran every unit on seeds 1 to 3 on the same clone
+(`OOC_BUILD=build/ooc-all`), each against a third above its clock. Every unit meets.
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | COMB | FF | EBR |
+|---|---|---|---|---|---|---|---|---|
+| table | clk | 125 | 136.89 | 134.61 | 135.81 | 17,709 | 21,032 | 64 |
+| lane | clk | 125 | 130.92 | 128.77 | 133.89 | 2,737 | 1,317 | 4 |
+| rx_port | rxc | 167 | 218.01 | 216.12 | 207.60 | 453 | 294 | 0 |
+| rx_port, far | rxc | 167 | 204.67 | 184.30 | 214.87 | 453 | 294 | 0 |
+| tx_port | clk_tx | 167 | 195.12 | 195.12 | 195.12 | 340 | 290 | 1 |
+| egress | clk | 125 | 147.84 | 145.79 | 138.20 | 1,816 | 1,300 | 16 |
+| control | clk | 125 | 131.60 | 128.82 | 132.59 | 2,117 | 1,996 | 3 |
+| control | qspi_sck | 33.3 | 101.90 | 111.98 | 119.79 | 2,117 | 1,996 | 3 |
+
+The ports' core-side clocks meet 125 MHz with 142.76 MHz or more. The egress runs with
+its queue RAMs fixed on the egress region's two block RAM rows (flow/ooc/egress.py).
+
 ## Miss rate
 
 `make -C model missrate` on the clone of 3d3278c, four cases at full 64-byte load with a
