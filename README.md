@@ -57,8 +57,8 @@ planted faults. Other targets:
 Release 1.0 is commit 3d3278c (tag `release-1.0`). `make release` ran once on a clean
 clone of it with build/ empty and passed every stage in 47.9 minutes; runs/release-1.0.md
 holds its sign-off table, place-and-route figures, placement and what was not run.
-Commits after it change documents and flow scripts only, apart from the miss-rate
-stage that the release target gained.
+Commits after it change documents, comments and the release target, which gained the
+model's miss-rate cases.
 
 ## Status
 
