@@ -59,6 +59,16 @@ package dedup_pkg;
   localparam int MASK_CSUM = 4;
   localparam int MASK_BITS = 5;
 
+  // byte-range blank, as applied; not the register layout
+  localparam int NUM_BLANKS   = 2;
+  localparam int BLANK_BITS   = 11;
+
+  typedef struct packed {
+    logic                  anchor;
+    logic [BLANK_BITS-1:0] length;
+    logic [BLANK_BITS-1:0] offset;
+  } blank_t;
+
   // table geometry
   localparam int NUM_BANKS   = 8;
   localparam int BUCKET_BITS = 9;
@@ -159,6 +169,7 @@ package dedup_pkg;
   localparam logic [15:0] REG_MAX_FRAME   = 16'h0004;
   localparam logic [15:0] REG_LANE_ENABLE = 16'h0005;
   localparam logic [15:0] REG_TIME        = 16'h0006;
+  localparam logic [15:0] REG_BLANK_APPLY = 16'h0007;
   localparam logic [15:0] REG_MDIO_CMD    = 16'h0008;
   localparam logic [15:0] REG_MDIO_STATUS = 16'h0009;
   localparam logic [15:0] REG_PHY_RESET   = 16'h000A;
@@ -172,8 +183,12 @@ package dedup_pkg;
 
   localparam int LANE_REG_MASK   = 0;
   localparam int LANE_REG_EGRESS = 1;
+  localparam int LANE_REG_BLANK_A   = 2;
+  localparam int LANE_REG_BLANK_B   = 3;
+  localparam int LANE_REG_APPLIED_A = 4;
+  localparam int LANE_REG_APPLIED_B = 5;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A44_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4A44_0101;
 
   // tool-port link source, two bits a port
   localparam logic [1:0] LINK_INBAND = 2'd0;
