@@ -33,6 +33,7 @@ module reg_file
   output logic [NUM_TAPS-1:0]                    lane_enable,
   output logic [NUM_TAPS-1:0]                    lane_reset,
   output logic [NUM_TAPS-1:0][MASK_BITS-1:0]     lane_mask,
+  output blank_t [NUM_TAPS-1:0][NUM_BLANKS-1:0]  lane_blank,
   output logic [NUM_TAPS-1:0][NUM_PORTS-1:0]     lane_egress,
   output logic [LEN_BITS-1:0]                    max_frame,
   output logic [15:0]                            window,
@@ -129,12 +130,15 @@ module reg_file
   // address decode
   logic       is_lane;
   logic [2:0] lane;
+  logic [3:0] lane_offset;
   logic       is_counter;
   logic       counter_used;
   logic       executing;
 
   assign lane          = address[6:4];
-  assign is_lane       = address[15:7] == 9'(REG_LANE_BASE >> 7) && address[3:1] == 3'd0;
+  assign lane_offset   = address[3:0];
+  assign is_lane       = address[15:7] == 9'(REG_LANE_BASE >> 7)
+                         && lane_offset <= 4'(LANE_REG_APPLIED_B);
   assign counter_index = address[8:1];
   assign is_counter    = address[15:9] == 7'(REG_COUNTER_BASE >> 9) && counter_index < 8'(NUM_COUNTERS);
   assign executing     = state == EXECUTE && !rst;
@@ -162,6 +166,8 @@ module reg_file
   logic                  window_ok;
   logic                  max_frame_ok;
   logic                  link_source_ok;
+  blank_t                blank_staged [NUM_TAPS][NUM_BLANKS];
+  blank_t                blank_applied [NUM_TAPS][NUM_BLANKS];
   bus_status_t           write_status;
 
   assign window_ok    = data[31:16] == 16'd0 && data[15:0] >= WINDOW_MIN && data[15:0] <= WINDOW_MAX;
@@ -176,10 +182,12 @@ module reg_file
 
   always_comb begin
     write_status = BUS_OK;
-    if (!is_lane) begin
+    if (is_lane) begin
+      if (lane_offset >= 4'(LANE_REG_APPLIED_A)) write_status = BUS_ADDRESS;
+    end else begin
       case (address)
         REG_RESET, REG_LANE_ENABLE, REG_PHY_RESET, REG_EVENTS, REG_IRQ_ENABLE, REG_SCRATCH,
-        REG_TOOL_PHY: ;
+        REG_TOOL_PHY, REG_BLANK_APPLY: ;
         REG_WINDOW:    if (!window_ok) write_status = BUS_RANGE;
         REG_MAX_FRAME: if (!max_frame_ok) write_status = BUS_RANGE;
         REG_MDIO_CMD:  if (mdio_busy) write_status = BUS_RANGE;
@@ -200,6 +208,8 @@ module reg_file
   // at the earliest, so the registers still load the written value.
   logic [NUM_TAPS-1:0] write_mask;
   logic [NUM_TAPS-1:0] write_egress;
+  logic [NUM_BLANKS-1:0] write_blank [NUM_TAPS];
+  logic                write_apply;
   logic                write_reset;
   logic                write_window;
   logic                write_max_frame;
@@ -216,6 +226,8 @@ module reg_file
     if (rst) begin
       write_mask        <= '0;
       write_egress      <= '0;
+      write_apply       <= 1'b0;
+      for (int index = 0; index < NUM_TAPS; index++) write_blank[index] <= '0;
       write_reset       <= 1'b0;
       write_window      <= 1'b0;
       write_max_frame   <= 1'b0;
@@ -229,9 +241,15 @@ module reg_file
       write_tool_phy    <= 1'b0;
     end else begin
       for (int index = 0; index < NUM_TAPS; index++) begin
-        write_mask[index]   <= write_ok && is_lane && lane == 3'(index) && !address[0];
-        write_egress[index] <= write_ok && is_lane && lane == 3'(index) && address[0];
+        write_mask[index]   <= write_ok && is_lane && lane == 3'(index)
+                               && lane_offset == 4'(LANE_REG_MASK);
+        write_egress[index] <= write_ok && is_lane && lane == 3'(index)
+                               && lane_offset == 4'(LANE_REG_EGRESS);
+        for (int range = 0; range < NUM_BLANKS; range++)
+          write_blank[index][range] <= write_ok && is_lane && lane == 3'(index)
+                                       && lane_offset == 4'(LANE_REG_BLANK_A + range);
       end
+      write_apply       <= write_ok && address == REG_BLANK_APPLY;
       write_reset       <= write_ok && address == REG_RESET;
       write_window      <= write_ok && address == REG_WINDOW;
       write_max_frame   <= write_ok && address == REG_MAX_FRAME;
@@ -271,6 +289,10 @@ module reg_file
       for (int index = 0; index < NUM_TAPS; index++) begin
         lane_mask[index]   <= '1;
         lane_egress[index] <= '1;
+        for (int range = 0; range < NUM_BLANKS; range++) begin
+          blank_staged[index][range]  <= '0;
+          blank_applied[index][range] <= '0;
+        end
       end
       for (int port = 0; port < NUM_PORTS; port++) tool_phy[port] <= TOOL_PHY_DEF[8*port +: 5];
     end else begin
@@ -283,6 +305,11 @@ module reg_file
       for (int index = 0; index < NUM_TAPS; index++) begin
         if (write_mask[index])   lane_mask[index]   <= data[MASK_BITS-1:0];
         if (write_egress[index]) lane_egress[index] <= data[NUM_PORTS-1:0];
+        for (int range = 0; range < NUM_BLANKS; range++)
+          if (write_blank[index][range])
+            blank_staged[index][range] <= {data[31], data[26:16], data[10:0]};
+        for (int range = 0; range < NUM_BLANKS; range++)
+          if (write_apply && data[index]) blank_applied[index][range] <= blank_staged[index][range];
       end
 
       if (write_reset) begin
@@ -305,6 +332,12 @@ module reg_file
     end
   end
 
+  for (genvar index = 0; index < NUM_TAPS; index++) begin : g_blank
+    for (genvar range = 0; range < NUM_BLANKS; range++) begin : g_range
+      assign lane_blank[index][range] = blank_applied[index][range];
+    end
+  end
+
   assign mdio_start    = write_mdio;
   assign mdio_register = data[4:0];
   assign mdio_phy      = data[9:5];
@@ -316,13 +349,23 @@ module reg_file
   // read data
   logic [31:0] read_data;
   logic        read_mapped;
+  blank_t      read_blank;
+
+  function automatic logic [31:0] blank_register(blank_t value);
+    return {value.anchor, 4'd0, value.length, 5'd0, value.offset};
+  endfunction
 
   always_comb begin
     read_data   = '0;
     read_mapped = 1'b1;
+    read_blank  = lane_offset[2] ? blank_applied[lane][lane_offset[0]]
+                                 : blank_staged[lane][lane_offset[0]];
     if (is_lane) begin
-      if (address[0]) read_data[NUM_PORTS-1:0] = lane_egress[lane];
-      else            read_data[MASK_BITS-1:0] = lane_mask[lane];
+      case (lane_offset)
+        4'(LANE_REG_MASK):   read_data[MASK_BITS-1:0] = lane_mask[lane];
+        4'(LANE_REG_EGRESS): read_data[NUM_PORTS-1:0] = lane_egress[lane];
+        default:             read_data = blank_register(read_blank);
+      endcase
     end else if (is_counter) begin
       if (address[0]) read_data[15:0] = snapshot_high;
     end else begin
@@ -335,6 +378,7 @@ module reg_file
         REG_MAX_FRAME:   read_data[LEN_BITS-1:0] = max_frame;
         REG_LANE_ENABLE: read_data[NUM_TAPS-1:0] = lane_enable;
         REG_TIME:        read_data[15:0] = now_us;
+        REG_BLANK_APPLY: ;
         REG_MDIO_CMD:    read_data = mdio_command;
         REG_MDIO_STATUS: read_data = {mdio_busy, 15'd0, mdio_read_data};
         REG_PHY_RESET:   read_data[1:0] = phy_reset;

@@ -14,6 +14,7 @@ module lane_parser
   input  logic                 probe,
   input  logic                 stored,
   input  logic [MASK_BITS-1:0] mask,
+  input  logic [3:0]           blank,
 
   output logic                 restart,
   output logic                 feed,
@@ -107,9 +108,9 @@ module lane_parser
     if (mask[MASK_TTL] && ip_word && position == 3'd2 && ipv6) clear_bits[15:8] = 8'hFF;
     if (mask[MASK_CSUM] && ip_word && position == 3'd3 && ipv4) clear_bits[15:0] = 16'hFFFF;
 
-    // fcs bytes of the last word
+    // blanked bytes, and the fcs bytes of the last word
     for (int i = 0; i < 4; i++) begin
-      if (i >= int'(bytes)) clear_bits[8*i +: 8] = 8'hFF;
+      if (blank[i] || i >= int'(bytes)) clear_bits[8*i +: 8] = 8'hFF;
     end
   end
 

@@ -9,6 +9,7 @@ module tap_lane
   input  logic                   enable,
   input  logic                   soft_reset,
   input  logic [MASK_BITS-1:0]   mask,
+  input  blank_t [NUM_BLANKS-1:0] blank,
   input  logic [NUM_PORTS-1:0]   egress_map,
   input  logic [LEN_BITS-1:0]    max_frame,
   output logic                   in_reset,
@@ -338,6 +339,7 @@ module tap_lane
   );
 
   // parser and signature
+  logic [3:0]  blank_bytes;
   logic        restart;
   logic        feed;
   logic [31:0] masked;
@@ -353,6 +355,16 @@ module tap_lane
   logic [63:0] sig;
   logic        sig_stored;
 
+  lane_blank blanker (
+    .clk         (clk),
+    .blank       (blank),
+    .frame_start (take_start),
+    .advance     (take_mid),
+    .index       (word_count),
+    .load_data   (in_word.data[15:0]),
+    .bytes       (blank_bytes)
+  );
+
   lane_parser parser (
     .clk           (clk),
     .rst           (rst),
@@ -366,6 +378,7 @@ module tap_lane
     .probe         (will_probe),
     .stored        (frame_stored),
     .mask          (frame_mask),
+    .blank         (blank_bytes),
     .restart       (restart),
     .feed          (feed),
     .masked        (masked),

@@ -51,6 +51,7 @@ module jolof_top
   logic [NUM_TAPS-1:0]                   lane_enable;
   logic [NUM_TAPS-1:0]                   lane_reset;
   logic [NUM_TAPS-1:0][MASK_BITS-1:0]    lane_mask;
+  blank_t [NUM_TAPS-1:0][NUM_BLANKS-1:0] lane_blank;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0]    lane_egress;
   logic [LEN_BITS-1:0]                   max_frame;
   logic [15:0]                           window;
@@ -120,6 +121,7 @@ module jolof_top
       .enable       (lane_enable[tap]),
       .soft_reset   (lane_reset[tap]),
       .mask         (lane_mask[tap]),
+      .blank        (lane_blank[tap]),
       .egress_map   (lane_egress[tap]),
       .max_frame    (max_frame),
       .in_reset     (lane_in_reset[tap]),
@@ -245,6 +247,7 @@ module jolof_top
     .lane_enable    (lane_enable),
     .lane_reset     (lane_reset),
     .lane_mask      (lane_mask),
+    .lane_blank     (lane_blank),
     .lane_egress    (lane_egress),
     .max_frame      (max_frame),
     .window         (window),

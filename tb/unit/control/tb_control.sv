@@ -215,6 +215,7 @@ module tb_control;
       10:      return 32'(dut.mdio_busy);
       11:      return 32'(phy_reset);
       12:      return 32'(link_source);
+      13:      return 32'(lane_blank[effect_index]);
       default: return '0;
     endcase
   endfunction
@@ -372,6 +373,7 @@ module tb_control;
   logic [NUM_TAPS-1:0]                lane_enable;
   logic [NUM_TAPS-1:0]                lane_reset;
   logic [NUM_TAPS-1:0][MASK_BITS-1:0] lane_mask;
+  blank_t [NUM_TAPS-1:0][NUM_BLANKS-1:0] lane_blank;
   logic [NUM_TAPS-1:0][NUM_PORTS-1:0] lane_egress;
   logic [LEN_BITS-1:0]                max_frame;
   logic [15:0]                        window;
@@ -402,6 +404,7 @@ module tb_control;
     .lane_enable    (lane_enable),
     .lane_reset     (lane_reset),
     .lane_mask      (lane_mask),
+    .lane_blank     (lane_blank),
     .lane_egress    (lane_egress),
     .max_frame      (max_frame),
     .window         (window),

@@ -98,12 +98,12 @@ task automatic test_ranges();
 endtask
 
 task automatic test_read_only_and_unmapped();
-  logic [15:0] read_only [8] = '{REG_ID, REG_STATUS, REG_TIME, REG_MDIO_STATUS,
-                                 16'h1000, 16'h1001, 16'h1146, 16'h115F};
-  logic [15:0] unmapped [12] = '{16'h0007, 16'h0011, 16'h001F, 16'h0010, 16'h00FF, 16'h0102,
+  logic [15:0] read_only [10] = '{REG_ID, REG_STATUS, REG_TIME, REG_MDIO_STATUS,
+                                  16'h1000, 16'h1001, 16'h1146, 16'h115F, 16'h0104, 16'h0175};
+  logic [15:0] unmapped [12] = '{16'h0106, 16'h0011, 16'h001F, 16'h0010, 16'h00FF, 16'h0176,
                                  16'h010F, 16'h0180, 16'h0FFF, 16'h1160, 16'h2000, 16'hFFFF};
   int earlier;
-  for (int index = 0; index < 8; index++)
+  for (int index = 0; index < 10; index++)
     write_expect(read_only[index], 32'hFFFF_FFFF, ST_ADDRESS,
                  $sformatf("read-only %h refuses a write", read_only[index]));
   read_expect(REG_ID, ST_OK, ID_VALUE, "ID unchanged after a write");
@@ -118,6 +118,29 @@ task automatic test_read_only_and_unmapped();
   read_expect(16'h1000 + 16'd2 * 16'd12 + 16'd1, ST_OK, 32'h0, "unused counter high word");
   read_expect(16'h1000 + 16'd2 * 16'd175, ST_OK, 32'h0, "unused counter index 175");
   check(accepts == earlier + 3, "each access carried out once");
+endtask
+
+task automatic test_blank_registers();
+  logic [15:0] lane3 = REG_LANE_BASE + 16'd48;
+  blank_t      value;
+  read_expect(lane3 + 16'(LANE_REG_BLANK_A), ST_OK, 32'h0, "BLANK_A resets to 0");
+  write_expect(lane3 + 16'(LANE_REG_BLANK_A), 32'hFFFF_FFFF, ST_OK, "BLANK_A all ones");
+  write_expect(lane3 + 16'(LANE_REG_BLANK_B), 32'h0005_0800, ST_OK, "BLANK_B written");
+  read_expect(lane3 + 16'(LANE_REG_BLANK_A), ST_OK, 32'h87FF_07FF, "BLANK_A keeps only its fields");
+  read_expect(lane3 + 16'(LANE_REG_BLANK_B), ST_OK, 32'h0005_0000, "BLANK_B keeps only its fields");
+  read_expect(lane3 + 16'(LANE_REG_APPLIED_A), ST_OK, 32'h0, "staged value not applied yet");
+  check(lane_blank[3] == '0, "lane output unchanged before the apply");
+  write_expect(REG_BLANK_APPLY, 32'h0000_0004, ST_OK, "apply lane 2 only");
+  read_expect(lane3 + 16'(LANE_REG_APPLIED_A), ST_OK, 32'h0, "other lane's apply leaves lane 3");
+  write_expect(REG_BLANK_APPLY, 32'hFFFF_FF08, ST_OK, "apply lane 3");
+  read_expect(REG_BLANK_APPLY, ST_OK, 32'h0, "BLANK_APPLY reads 0");
+  read_expect(lane3 + 16'(LANE_REG_APPLIED_A), ST_OK, 32'h87FF_07FF, "applied A read back");
+  read_expect(lane3 + 16'(LANE_REG_APPLIED_B), ST_OK, 32'h0005_0000, "applied B read back");
+  value = {1'b1, 11'h7FF, 11'h7FF};
+  check(lane_blank[3][0] == value, "lane 3 range A output");
+  value = {1'b0, 11'd5, 11'd0};
+  check(lane_blank[3][1] == value, "lane 3 range B output");
+  check(lane_blank[2] == '0, "lane 2 applied its zero pair");
 endtask
 
 task automatic test_unknown_command();
@@ -789,6 +812,7 @@ initial begin
   test_read_write();
   test_ranges();
   test_read_only_and_unmapped();
+  test_blank_registers();
   test_unknown_command();
   test_status_inputs();
   test_reset_register();
