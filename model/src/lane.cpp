@@ -48,7 +48,7 @@ LaneDecision lane_intake(const RxFrame &frame, const LaneConfig &config) {
 
   std::vector<uint8_t> body(frame.bytes.begin(), frame.bytes.end() - 4);
   decision.intake = Intake::kProbe;
-  decision.signature = signature(body, config.mask);
+  decision.signature = signature(body, config.mask, config.blanks);
   decision.probed = true;
   decision.complete = false;
   decision.events.push_back(kRxGood);
@@ -59,6 +59,11 @@ void FrameModel::reset() {
   config_.fill(LaneConfig{});
   table_ = Table();
   lane_counters_.clear();
+}
+
+void FrameModel::apply_blanks(int lane) {
+  LaneConfig &config = config_.at(lane);
+  config.blanks = config.staged;
 }
 
 bool FrameModel::set_max_frame(int bytes) {

@@ -61,7 +61,24 @@ ParsedFrame parse(const std::vector<uint8_t> &frame) {
   return parsed;
 }
 
+uint32_t blank_register(const Blank &blank) {
+  return uint32_t(blank.offset & 0x7FF) | uint32_t(blank.length & 0x7FF) << 16 |
+         uint32_t(blank.layer3) << 31;
+}
+
+Blank blank_from_register(uint32_t value) {
+  Blank blank;
+  blank.offset = int(value & 0x7FF);
+  blank.length = int(value >> 16 & 0x7FF);
+  blank.layer3 = (value >> 31) != 0;
+  return blank;
+}
+
 std::vector<uint8_t> hashed_bytes(const std::vector<uint8_t> &frame, uint8_t mask) {
+  return hashed_bytes(frame, mask, Blanks{});
+}
+
+std::vector<uint8_t> hashed_bytes(const std::vector<uint8_t> &frame, uint8_t mask, const Blanks &blanks) {
   ParsedFrame parsed = parse(frame);
   int end = parsed.hashed_end;
   int l3 = parsed.l3_offset;
@@ -93,6 +110,14 @@ std::vector<uint8_t> hashed_bytes(const std::vector<uint8_t> &frame, uint8_t mas
     }
   }
 
+  // byte ranges, at received positions whatever the tag mask says
+  for (const Blank &blank : blanks) {
+    int start = blank.offset + (blank.layer3 ? l3 : 0);
+    int stop = std::min(end, start + blank.length);
+    for (int position = std::max(start, 0); position < stop; ++position)
+      bytes[position] = 0;
+  }
+
   // removed tags
   if ((mask & kMaskVlan) && parsed.tags > 0 && end > 12) {
     int tag_end = std::min(end, 12 + 4 * parsed.tags);
@@ -102,7 +127,11 @@ std::vector<uint8_t> hashed_bytes(const std::vector<uint8_t> &frame, uint8_t mas
 }
 
 uint64_t signature(const std::vector<uint8_t> &frame, uint8_t mask) {
-  std::vector<uint8_t> bytes = hashed_bytes(frame, mask);
+  return signature(frame, mask, Blanks{});
+}
+
+uint64_t signature(const std::vector<uint8_t> &frame, uint8_t mask, const Blanks &blanks) {
+  std::vector<uint8_t> bytes = hashed_bytes(frame, mask, blanks);
   uint32_t length = uint32_t(bytes.size());
 
   // zero padding to a whole word, then the length word

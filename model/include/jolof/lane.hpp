@@ -18,6 +18,8 @@ struct LaneConfig {
   uint8_t egress_map = 0x3;
   int max_frame = kMaxFrameDefault;  // bytes including the fcs
   bool enable = true;
+  Blanks blanks{};  // applied pair, used from the next frame
+  Blanks staged{};  // BLANK_A and BLANK_B as written
 };
 
 // One frame as the receive MAC hands it over. When several flags are set,
@@ -93,6 +95,8 @@ class FrameModel {
   // false, and every lane keeps its value, outside 64 to 2,000
   bool set_max_frame(int bytes);
   bool set_window(uint16_t window_us) { return table_.set_window(window_us); }
+  // staged pair to applied, both ranges in one step
+  void apply_blanks(int lane);
 
   Table &table() { return table_; }
   const Table &table() const { return table_; }

@@ -43,10 +43,23 @@ struct ParsedFrame {
 // frame: destination address to the last byte before the fcs
 ParsedFrame parse(const std::vector<uint8_t> &frame);
 
+struct Blank {
+  int offset = 0;       // 0 to 2,047
+  int length = 0;       // 0 to 2,047, 0 is off
+  bool layer3 = false;  // offset counts from L = 14 + 4 x tags
+};
+using Blanks = std::array<Blank, 2>;  // [0] is range A, [1] range B
+
+// BLANK_x: [10:0] offset, [26:16] length, [31] anchor
+uint32_t blank_register(const Blank &blank);
+Blank blank_from_register(uint32_t value);
+
 // bytes fed to the crc, before zero padding and the length word
 std::vector<uint8_t> hashed_bytes(const std::vector<uint8_t> &frame, uint8_t mask);
+std::vector<uint8_t> hashed_bytes(const std::vector<uint8_t> &frame, uint8_t mask, const Blanks &blanks);
 
 uint64_t signature(const std::vector<uint8_t> &frame, uint8_t mask);
+uint64_t signature(const std::vector<uint8_t> &frame, uint8_t mask, const Blanks &blanks);
 
 inline int sig_bank(uint64_t sig) { return int(sig & 7); }
 inline int sig_bucket(uint64_t sig) { return int((sig >> 3) & 511); }
