@@ -654,6 +654,72 @@ With the default mask, A, B and C give one signature, which selects bank 2, buck
 tag 0xC8B0DC4B5AF23. In frame D the mask turns bytes L+0 and L+1 from 6B 80 into 60 00
 and the hop limit at L+7 into 00. Frame F is hashed to its end because N > 60.
 
+The byte ranges are shown on frames A, B and C with BLANK_B at 0. Positions count
+received bytes, tags included. With the anchor set, BLANK_A = 0x80080014 (offset 20,
+length 8) covers the UDP header at L+20 to L+27. It falls on different received
+positions in each frame but on the same packet bytes, so A, B and C still give one
+signature. With the anchor clear, BLANK_A = 0x0004000E (offset 14, length 4) covers
+bytes 14 to 17 of every frame. These hold the first four bytes of the IPv4 header in A,
+the tag control field and the ethertype in B, and the outer tag control field and the
+inner TPID in C. Under mask 0x1F the tags are left out of the stream, so the range
+zeroes four header bytes in A, only the ethertype in B and nothing that is hashed in C,
+and the three frames give three signatures. The TTL and checksum of B are still masked
+because the parser reads the received ethertype. With MASK_VLAN off (mask 0x1D) the
+blanked tag bytes of C are hashed as zeros. No range changes the hashed length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 18 12 40
+
+   * - Frame
+     - BLANK_A
+     - Mask
+     - Blanked positions
+     - Hashed bytes
+     - S
+   * - A
+     - 0x80080014
+     - 0x1F
+     - 34 to 41
+     - 42
+     - 0x0EAD6160AA83DAFF
+   * - B
+     - 0x80080014
+     - 0x1F
+     - 38 to 45
+     - 42
+     - 0x0EAD6160AA83DAFF
+   * - C
+     - 0x80080014
+     - 0x1F
+     - 42 to 49
+     - 42
+     - 0x0EAD6160AA83DAFF
+   * - A
+     - 0x0004000E
+     - 0x1F
+     - 14 to 17
+     - 42
+     - 0x83C7B39DBDD01677
+   * - B
+     - 0x0004000E
+     - 0x1F
+     - 14 to 17
+     - 42
+     - 0x5A85CBDA596BEF7B
+   * - C
+     - 0x0004000E
+     - 0x1F
+     - 14 to 17
+     - 42
+     - 0xC8B0DC4B5AF2330A
+   * - C
+     - 0x0004000E
+     - 0x1D
+     - 14 to 17
+     - 50
+     - 0xF46A1371423734DE
+
 Duplicate table
 ---------------
 
