@@ -289,6 +289,12 @@ struct ExpectedProbe {
   bool uncertain;
   bool counted;  // its RX_GOOD is already among the certain events
   Reason reason;
+  bool either = false;     // started near an apply: sig with the old pair or alternate with the new
+  uint64_t alternate = 0;
+  bool has_mixed = false;  // signatures with new A and old B, and with old A and new B
+  std::array<uint64_t, 2> mixed{};
+
+  bool matches(uint64_t value) const { return value == sig || (either && value == alternate); }
 };
 
 struct Outstanding {
@@ -330,6 +336,62 @@ bool overlaps(const std::vector<Interval> &list, int64_t start, int64_t end) {
 
 bool port_quiet(int port, int64_t start, int64_t end) {
   return !overlaps(port_disturbed[port], start, end) && !overlaps(core_disturbed, start, end);
+}
+
+// byte-range blanks
+// A BLANK_APPLY write is reported at its request edge on the QSPI pins. A
+// frame whose first preamble byte leaves the tap inside the window around that
+// edge may hash with the old pair or the new one, never a mix, and every other
+// frame with exactly the pair applied at its start.
+// The write executes in the third core cycle after the edge (two synchronizer
+// flops, then the accept), so the switch falls 6 to 7 cycles after it, 64 to
+// 75 ns. A frame's start word reaches the lane 168 to 179 ns after its first
+// preamble byte. One cycle of margin each side makes the window 128 to 80 ns
+// before the edge.
+constexpr int64_t kApplyWindowFrom = -128000;  // ps from the request edge
+constexpr int64_t kApplyWindowTo = -80000;
+constexpr int64_t kApplyMixedSpan = 20000000;  // ps either side where mixes are named
+constexpr int64_t kApplyKept = 200000000;      // ps of apply history kept
+
+struct Apply {
+  int64_t from_ps;
+  int64_t to_ps;
+  Blanks before;
+  Blanks after;
+};
+
+std::array<std::deque<Apply>, kTaps> applies;
+int64_t apply_window_frames = 0;
+int64_t apply_window_new = 0;
+
+bool same_blank(const Blank &a, const Blank &b) { return blank_register(a) == blank_register(b); }
+
+struct PairChoice {
+  Blanks pair{};
+  Blanks other{};
+  bool either = false;
+  const Apply *near = nullptr;
+};
+
+// the pair a frame starting at start_ps uses, or the two it may use
+PairChoice pair_at(int lane, int64_t start_ps) {
+  const auto &list = applies[lane];
+  PairChoice choice;
+  choice.pair = list.empty() ? config[lane].blanks : list.front().before;
+  for (const Apply &apply : list) {
+    if (start_ps >= apply.from_ps - kApplyMixedSpan && start_ps <= apply.to_ps + kApplyMixedSpan)
+      choice.near = &apply;
+    if (start_ps < apply.from_ps)
+      break;
+    if (start_ps < apply.to_ps) {
+      choice.pair = apply.before;
+      choice.other = apply.after;
+      choice.either = true;
+      break;
+    }
+    choice.pair = apply.after;
+  }
+  return choice;
 }
 
 // accounting identities: indices of the counters that the identities add to
@@ -389,6 +451,7 @@ void reset_state() {
     outstanding[lane].clear();
     next_seq[lane] = 0;
     config[lane] = LaneConfig{};
+    applies[lane].clear();
   }
   table = Table();
   bounds.setup();
@@ -459,12 +522,32 @@ int tb_frame_bucket_mate(int id, int mask, int seed) {
   return id;
 }
 
+// a copy of frame id with byte index xored by value and the fcs made good
+int tb_frame_poke(int id, int index, int value) {
+  Frame frame = frames.at(id);
+  frame.bytes.at(size_t(index)) ^= uint8_t(value);
+  frame.bytes.resize(frame.bytes.size() - 4);
+  uint32_t fcs = crc32(frame.bytes.data(), frame.bytes.size());
+  for (int i = 0; i < 4; ++i)
+    frame.bytes.push_back(uint8_t(fcs >> (8 * i)));
+  frames.push_back(frame);
+  return int(frames.size()) - 1;
+}
+
 int tb_frame_size(int id) { return int(frames.at(id).bytes.size()); }
 
 int tb_frame_byte(int id, int index) { return frames.at(id).bytes.at(index); }
 
 long long tb_frame_signature(int id, int mask) {
   return (long long)body_signature(frames.at(id).bytes, mask);
+}
+
+// the same with both blank ranges given as register values
+long long tb_frame_blank_signature(int id, int mask, int blank_a, int blank_b) {
+  const std::vector<uint8_t> &bytes = frames.at(id).bytes;
+  std::vector<uint8_t> body(bytes.begin(), bytes.end() - 4);
+  Blanks blanks = {blank_from_register(uint32_t(blank_a)), blank_from_register(uint32_t(blank_b))};
+  return (long long)signature(body, uint8_t(mask), blanks);
 }
 
 // configuration as written over qspi
@@ -482,7 +565,10 @@ void tb_set_max_frame(int bytes) {
 
 // a register write that returned ST_OK
 void tb_reg_written(int address, int data) {
-  if (address >= 0x100 && address < 0x180 && (address & 0xE) == 0) {
+  if (address >= 0x100 && address < 0x180 && ((address & 0xF) == 2 || (address & 0xF) == 3)) {
+    LaneConfig &lane = config[(address >> 4) & 7];
+    lane.staged[address & 1] = blank_from_register(uint32_t(data));
+  } else if (address >= 0x100 && address < 0x180 && (address & 0xE) == 0) {
     int index = (address >> 4) & 7;
     LaneConfig &lane = config[index];
     if (address & 1) {
@@ -504,6 +590,20 @@ void tb_reg_written(int address, int data) {
         lane_was_reset[lane] = true;
   } else if (address == 0x0004) {
     tb_set_max_frame(data & 0x7FF);
+  }
+}
+
+// a BLANK_APPLY write at its request edge on the pins
+void tb_blank_apply(int lanes, long long request_ps) {
+  for (int lane = 0; lane < kTaps; ++lane) {
+    if (!((lanes >> lane) & 1))
+      continue;
+    auto &list = applies[lane];
+    list.push_back({request_ps + kApplyWindowFrom, request_ps + kApplyWindowTo, config[lane].blanks,
+                    config[lane].staged});
+    config[lane].blanks = config[lane].staged;
+    while (list.size() > 1 && list.front().to_ps < request_ps - kApplyKept)
+      list.pop_front();
   }
 }
 
@@ -627,11 +727,37 @@ int tb_tap_frame(int tap, int frame_id, int flags, int cut_bytes, long long star
   }
   rx.rx_error = (flags & (kFlagRxError | kFlagBadPreamble)) != 0;
   rx.fcs_error = !(flags & kFlagCut) && !fcs_good(rx.bytes);
-  LaneDecision decision = lane_intake(rx, config[tap]);
+  PairChoice choice = pair_at(tap, start_ps);
+  LaneConfig lane_config = config[tap];
+  lane_config.blanks = choice.pair;
+  if (inject == "blank")
+    lane_config.blanks = config[tap].staged;
+  LaneDecision decision = lane_intake(rx, lane_config);
+
+  // the other pair inside an apply window, and the two mixes near an apply
+  auto with_pair = [&](const Blanks &pair) {
+    LaneConfig other = lane_config;
+    other.blanks = pair;
+    return lane_intake(rx, other).signature;
+  };
+  auto add_choices = [&](ExpectedProbe &probe) {
+    if (choice.either) {
+      probe.either = true;
+      probe.alternate = with_pair(choice.other);
+    }
+    const Apply *apply = choice.near;
+    if (apply && !same_blank(apply->before[0], apply->after[0]) &&
+        !same_blank(apply->before[1], apply->after[1])) {
+      probe.has_mixed = true;
+      probe.mixed[0] = with_pair({apply->after[0], apply->before[1]});
+      probe.mixed[1] = with_pair({apply->before[0], apply->after[1]});
+    }
+  };
 
   if (uncertain) {
     if (decision.intake == Intake::kProbe) {
       expected[tap].push_back({id, decision.signature, true, false, reason});
+      add_choices(expected[tap].back());
     } else {
       // received whole it counts by its own cause, cut as above
       for (int event : decision.events)
@@ -648,6 +774,7 @@ int tb_tap_frame(int tap, int frame_id, int flags, int cut_bytes, long long star
     if (inject == "signature" && id == 5)
       sig ^= 1ull << 40;
     expected[tap].push_back({id, sig, false, true, kCertain});
+    add_choices(expected[tap].back());
   }
   if (inject == "counter" && id == 5)
     bounds.certain(lane_counter_index(tap, kRunt));
@@ -669,9 +796,14 @@ void tb_probe(int lane, long long sig_value, int seq, int now, int window, long 
   bool counted = true;
   while (!queue.empty()) {
     ExpectedProbe head = queue.front();
-    if (head.sig == sig) {
+    if (head.matches(sig)) {
       send = head.send;
       counted = head.counted;
+      if (head.either) {
+        ++apply_window_frames;
+        if (sig != head.sig)
+          ++apply_window_new;
+      }
       queue.pop_front();
       break;
     }
@@ -683,7 +815,7 @@ void tb_probe(int lane, long long sig_value, int seq, int now, int window, long 
     // a certain frame with another signature: look a little further for a
     // reordering before calling it a wrong signature
     size_t ahead = 1;
-    while (ahead < queue.size() && ahead < 16 && queue[ahead].sig != sig)
+    while (ahead < queue.size() && ahead < 16 && !queue[ahead].matches(sig))
       ++ahead;
     if (ahead < queue.size() && ahead < 16) {
       error(time_ps, "lane %d: probe for frame %d came before frame %d (per-tap order)", lane,
@@ -691,11 +823,18 @@ void tb_probe(int lane, long long sig_value, int seq, int now, int window, long 
       send = queue[ahead].send;
       counted = queue[ahead].counted;
       queue.erase(queue.begin() + long(ahead));
+    } else if (head.has_mixed && (sig == head.mixed[0] || sig == head.mixed[1])) {
+      error(time_ps, "lane %d: frame %d hashed with %s blank range, a mix of the pairs before "
+            "and after an apply", lane, head.send,
+            sig == head.mixed[0] ? "the new A and the old B" : "the old A and the new B");
+      send = head.send;
+      queue.pop_front();
     } else {
       error(time_ps, "lane %d: probe signature %016" PRIx64 ", model gives %016" PRIx64
-            " for frame %d (tap frame %d, %zu bytes, mask %02x)",
+            " for frame %d (tap frame %d, %zu bytes, mask %02x, blanks %08x %08x)",
             lane, sig, head.sig, head.send, sends[head.send].frame,
-            frames[sends[head.send].frame].bytes.size(), config[lane].mask);
+            frames[sends[head.send].frame].bytes.size(), config[lane].mask,
+            blank_register(config[lane].blanks[0]), blank_register(config[lane].blanks[1]));
       send = head.send;
       queue.pop_front();
     }
@@ -897,6 +1036,8 @@ int tb_port_frame(int port, int aborted, long long start_ps, long long end_ps) {
 }
 
 int tb_send_tap(int send) { return sends.at(send).tap; }
+long long tb_send_start(int send) { return sends.at(send).start_ps; }
+long long tb_apply_window(int upper) { return upper ? kApplyWindowTo : kApplyWindowFrom; }
 long long tb_send_end(int send) { return sends.at(send).end_ps; }
 int tb_send_frame(int send) { return sends.at(send).frame; }
 
@@ -1169,6 +1310,8 @@ long long tb_stat(int which) {
     case 7: return result_latency;
     case 8: return lost_mandatory[0] + lost_mandatory[1];
     case 9: return aborted_seen[0] + aborted_seen[1];
+    case 10: return apply_window_frames;
+    case 11: return apply_window_new;
     default: return 0;
   }
 }
@@ -1199,6 +1342,9 @@ void tb_model_sweep_all(int now) {
 void tb_pins_probe(int lane, int now, int window, long long cycle, long long time_ps) {
   while (!expected[lane].empty() && !expected[lane].front().uncertain) {
     int seq = next_seq[lane];
+    if (expected[lane].front().either)
+      error(time_ps, "lane %d: frame %d started inside a BLANK_APPLY window, so the pins cannot "
+            "tell which pair it used", lane, expected[lane].front().send);
     tb_probe(lane, (long long)expected[lane].front().sig, seq, now, window, cycle, time_ps);
     ProbeResult result = outstanding[lane].back().result;
     int evict = result.evict == Evict::kLive ? 2 : result.evict == Evict::kExpired ? 1 : 0;

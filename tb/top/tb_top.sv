@@ -12,6 +12,10 @@ module tb_top;
   import "DPI-C" function int tb_frame_size(int id);
   import "DPI-C" function int tb_frame_byte(int id, int index);
   import "DPI-C" function longint tb_frame_signature(int id, int mask);
+  import "DPI-C" function longint tb_frame_blank_signature(int id, int mask, int blank_a,
+                                                           int blank_b);
+  import "DPI-C" function int tb_frame_poke(int id, int index, int value);
+  import "DPI-C" function void tb_blank_apply(int lanes, longint request_ps);
   import "DPI-C" function void tb_reg_written(int address, int data);
   import "DPI-C" function void tb_inject(string kind);
   import "DPI-C" function void tb_allow_buffer_full(int on);
@@ -33,6 +37,8 @@ module tb_top;
                                             longint end_ps);
   import "DPI-C" function int tb_send_tap(int send);
   import "DPI-C" function longint tb_send_end(int send);
+  import "DPI-C" function longint tb_send_start(int send);
+  import "DPI-C" function longint tb_apply_window(int upper);
   import "DPI-C" function int tb_send_frame(int send);
   import "DPI-C" function int tb_finish(longint time_ps);
   import "DPI-C" function void tb_counter(int index, longint value);
@@ -412,6 +418,7 @@ module tb_top;
   // register requests at the core, for the reset tests
   longint reset_end_cycle    = 0;
   longint request_cycle      = 0;
+  real    request_time       = 0.0;
   bit     request_visible    = 1'b0;
   int     register_accepts   = 0;
 
@@ -424,8 +431,10 @@ module tb_top;
       if (!dut.rst_core) reset_end_cycle = core_cycle;
     end
     if ((dut.control_unit.registers.request_sync != dut.control_unit.registers.request_seen)
-        && !request_visible)
+        && !request_visible) begin
       request_cycle = core_cycle;
+      request_time  = $realtime;
+    end
     request_visible = dut.control_unit.registers.request_sync != dut.control_unit.registers.request_seen;
     if (dut.control_unit.registers.accept && !dut.rst_core) register_accepts++;
     if (!dut.rst_core) begin
@@ -441,6 +450,26 @@ module tb_top;
                   int'(dut.result.evict), core_cycle, now_ps());
     end
     clear_seen = dut.clear_busy;
+  end
+`endif
+
+  // delay from a frame's first preamble byte to the start of the cycle in
+  // which its lane takes the start word, on which the checker's apply window
+  // rests; recorded in the tests that set start_delay_watch
+  bit  start_delay_watch = 1'b0;
+  real start_delay_min   = 1.0e12;
+  real start_delay_max   = 0.0;
+
+`ifndef PINS_ONLY
+  for (genvar lane = 0; lane < 8; lane++) begin : start_watch
+    always @(negedge dut.clk_core) begin
+      real delay;
+      if (start_delay_watch && dut.taps[lane].lane.take_start && !dut.rst_core) begin
+        delay = $realtime - 0.5e6 / 93.75 - tap_first[lane];
+        if (delay < start_delay_min) start_delay_min = delay;
+        if (delay > start_delay_max) start_delay_max = delay;
+      end
+    end
   end
 `endif
 
@@ -657,6 +686,7 @@ module tb_top;
   localparam real SCK_HALF = 20000.0;
 
   logic [3:0] master_out = 4'd0;
+  real        apply_edge = 0.0;
   logic       master_oe  = 1'b0;
   int         qspi_accesses = 0;
 
@@ -705,6 +735,12 @@ module tb_top;
       for (int clock = 0; clock < 24; clock++) begin
         if (clock >= sample_from) received = {received[35:0], qspi_io};
         qspi_sck = 1'b1;
+        // the checker switches the lanes' blank pairs at the request edge,
+        // because frames that start before the write ends already use them
+        if (clock == 13 && qspi_write && qspi_command == 8'h00 && qspi_address == REG_BLANK_APPLY) begin
+          tb_blank_apply(int'(qspi_data[7:0]), now_ps());
+          apply_edge = $realtime;
+        end
         #(SCK_HALF);
         qspi_sck = 1'b0;
         if (clock + 1 < driven) master_out = nibbles[clock + 1];
@@ -753,6 +789,8 @@ module tb_top;
     if (status != expected)
       fail($sformatf("write %04h = %08h: status %02h, expected %02h", address, data, status,
                      expected));
+    if (address == REG_BLANK_APPLY && status != ST_OK)
+      fail("BLANK_APPLY refused, but the checker applied it at its request edge");
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data,
