@@ -98,6 +98,7 @@
     tb_port_lossy(1, 1);
     tb_allow_buffer_full(1);
     bring_up();
+    if ($test$plusargs("blanks")) full_load_blanks();
     start = $realtime;
     load_pairs(count, 64);
     wait_taps_empty();
@@ -113,6 +114,8 @@
              real'(out_count[0] - 1) / ((monitor_first_last[1] - monitor_first_last[0]) / US),
              real'(out_count[1] - 1) / ((monitor_first_last[3] - monitor_first_last[2]) / US));
     if (tb_stat(0) != tb_stat(4)) fail("frames lost before the duplicate check");
+    if ($test$plusargs("blanks") && 2 * tb_stat(1) != tb_stat(0))
+      fail($sformatf("%0d duplicates found of %0d copies sent", tb_stat(1), tb_stat(0) / 2));
   endtask
 
   // copies on two taps at once, and probes 1 to 6 cycles apart in one bucket
@@ -1005,9 +1008,9 @@
     reg_check(REG_LANE_BASE + 16'h0070, 32'h15);
 
     // unmapped, read only, unknown command
-    reg_read(16'h0007, value, ST_ADDRESS);
+    reg_check(REG_BLANK_APPLY, 32'h0);
     reg_read(16'h0010, value, ST_ADDRESS);
-    reg_read(16'h0102, value, ST_ADDRESS);
+    reg_read(16'h0106, value, ST_ADDRESS);
     reg_read(16'h0180, value, ST_ADDRESS);
     reg_write(REG_ID, 32'h1, ST_ADDRESS);
     reg_write(REG_STATUS, 32'h1, ST_ADDRESS);
@@ -1150,6 +1153,11 @@
       "lane_reset_owed": test_lane_reset_owed();
       "offered":        test_offered();
       "link_source":    test_link_source();
+      "blank_match":    test_blank_match();
+      "blank_tags":     test_blank_tags();
+      "blank_apply":    test_blank_apply();
+      "blank_regs":     test_blank_regs();
+      "dup_blanks":     test_dup_blanks();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2409,4 +2417,729 @@
     dup_send_banks(expired[1], 6, start + 44.0 * US, 1'b1);
     dup_end("dup_evict", 48, 16);
     finish_checks();
+  endtask
+
+  // byte-range blanks
+  // A register holds the offset in [10:0], the length in [26:16] and the
+  // layer-3 anchor in bit 31. Each test records the outcome it intends for
+  // every frame, as the duplicate tests do, and checks the model agrees.
+  function automatic logic [31:0] blank_value(int offset, int length, bit layer3);
+    return {layer3, 4'd0, 11'(length), 5'd0, 11'(offset)};
+  endfunction
+
+  function automatic logic [15:0] lane_register(int lane, int offset);
+    return REG_LANE_BASE + 16'(16 * lane + offset);
+  endfunction
+
+  function automatic int blank_start(logic [31:0] range, int tags);
+    return int'(range[10:0]) + (range[31] ? 14 + 4 * tags : 0);
+  endfunction
+
+  function automatic int blank_end(logic [31:0] range, int tags);
+    return blank_start(range, tags) + int'(range[26:16]);
+  endfunction
+
+  // a change at this byte leaves the hashed stream alone
+  function automatic bit blank_hides(logic [31:0] range_a, logic [31:0] range_b, int mask,
+                                     int tags, int hashed_end, int position);
+    if (position >= hashed_end) return 1'b1;
+    if (mask[MASK_VLAN] && position >= 12 && position < 12 + 4 * tags) return 1'b1;
+    if (position >= blank_start(range_a, tags) && position < blank_end(range_a, tags)) return 1'b1;
+    return position >= blank_start(range_b, tags) && position < blank_end(range_b, tags);
+  endfunction
+
+  // bytes that steer the parser: tags, ethertype, IP header length and length fields
+  function automatic bit blank_parsed(int l3, int tags, int position);
+    int start;
+    start = 14 + 4 * tags;
+    if (position >= 12 && position < start) return 1'b1;
+    if (l3 == IPV4) return position == start || position == start + 2 || position == start + 3;
+    if (l3 == IPV6) return position == start + 4 || position == start + 5;
+    return 1'b0;
+  endfunction
+
+  int blank_lane_mask [8];
+
+  task automatic blank_masks(logic [7:0] lanes, int mask);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane] || blank_lane_mask[lane] == mask) continue;
+      reg_write(lane_register(lane, LANE_REG_MASK), 32'(mask));
+      blank_lane_mask[lane] = mask;
+    end
+  endtask
+
+  // stages both ranges of every lane in the map and applies them in one write
+  task automatic blank_set(logic [7:0] lanes, logic [31:0] range_a, logic [31:0] range_b);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane]) continue;
+      reg_write(lane_register(lane, LANE_REG_BLANK_A), range_a);
+      reg_write(lane_register(lane, LANE_REG_BLANK_B), range_b);
+    end
+    reg_write(REG_BLANK_APPLY, 32'(lanes));
+  endtask
+
+  // a frame and its intended outcome, spaced as the duplicate tests space
+  // theirs or sent as soon as the tap is free
+  task automatic blank_send(int tap, int frame, bit forwarded, bit spaced);
+    int send;
+    if (spaced) begin
+      dup_send(tap, frame, forwarded, send);
+    end else begin
+      send_wait(tap, frame, send);
+      dup_forwarded[send] = forwarded;
+    end
+  endtask
+
+  // the model must agree with the outcome the test intends for a copy
+  function automatic void blank_intent(string what, int original, int copy, bit forwarded,
+                                       int mask, logic [31:0] range_a, logic [31:0] range_b);
+    bit same;
+    same = tb_frame_blank_signature(copy, mask, range_a, range_b)
+           == tb_frame_blank_signature(original, mask, range_a, range_b);
+    if (same == forwarded)
+      fail($sformatf("%s: the model %s the copy, the test means it to be %s", what,
+                     same ? "matches" : "does not match", forwarded ? "forwarded" : "dropped"));
+  endfunction
+
+  // one packet on the first tap, then copies on the other two: changed at the
+  // first and last byte of each range, and one byte before and after it
+  task automatic blank_case(int index, int l3, int tags, int length, int mask,
+                            logic [31:0] range_a, logic [31:0] range_b, bit spaced);
+    logic [7:0]  lanes;
+    logic [31:0] ranges [2];
+    int          taps [3];
+    int          original;
+    int          hashed_end;
+    int          sent;
+    taps = '{index % 8, (index + 3) % 8, (index + 6) % 8};
+    lanes = 8'(1 << taps[0] | 1 << taps[1] | 1 << taps[2]);
+    ranges = '{range_a, range_b};
+    hashed_end = length - 4;
+    blank_masks(lanes, mask);
+    blank_set(lanes, range_a, range_b);
+    original = make_frame(l3, tags, length);
+    blank_send(taps[0], original, 1'b1, spaced);
+    sent = 0;
+    for (int r = 0; r < 2; r++) begin
+      int start;
+      int stop;
+      int positions [3];
+      start = blank_start(ranges[r], tags);
+      stop  = blank_end(ranges[r], tags);
+      positions = '{start, start - 1, stop};
+      for (int k = 0; k < 3; k++) begin
+        int  copy;
+        int  position;
+        bit  forwarded;
+        string what;
+        position = positions[k];
+        if (ranges[r][26:16] == 0 && k > 0) continue;
+        what = $sformatf("blank case %0d range %s byte %0d", index, r == 0 ? "A" : "B", position);
+        if (position < 0 || position >= hashed_end) continue;
+        if (k == 0 && ranges[r][26:16] != 0) begin
+          // inside: the first and the last hashed byte of the range
+          stop = stop < hashed_end ? stop : hashed_end;
+          copy = tb_frame_poke(tb_frame_poke(original, start, 'h5A), stop - 1, 'hA5);
+          forwarded = 1'b0;
+          if (blank_parsed(l3, tags, start) || blank_parsed(l3, tags, stop - 1))
+            fail($sformatf("%s: the copy changes a byte the parser reads", what));
+        end else begin
+          copy = tb_frame_poke(original, position, 'h3C);
+          forwarded = !blank_hides(range_a, range_b, mask, tags, hashed_end, position);
+          if (blank_parsed(l3, tags, position))
+            fail($sformatf("%s: the copy changes a byte the parser reads", what));
+        end
+        blank_intent(what, original, copy, forwarded, mask, range_a, range_b);
+        blank_send(taps[1 + sent % 2], copy, forwarded, spaced);
+        sent++;
+      end
+    end
+  endtask
+
+  // the cases of blank_match; the first twelve cover 0, 1 and 2 tags, tag
+  // removal off and on, and each anchor for each range
+  task automatic blank_match_case(int index, bit spaced);
+    int          tags;
+    int          mask;
+    int          l3;
+    int          length;
+    logic [31:0] range_a;
+    logic [31:0] range_b;
+    tags   = index / 4;
+    mask   = (index / 2) % 2 == 1 ? 1 << MASK_VLAN : 0;
+    l3     = index % 3;
+    length = 110 + 4 * tags + 3 * index;
+    if (index % 2 == 0) begin
+      range_a = blank_value(30 + index % 3, 2 + index % 5, 1'b0);
+      range_b = blank_value(30 + index % 5, 1 + index % 6, 1'b1);
+    end else begin
+      range_a = blank_value(8 + index % 5, 2 + index % 7, 1'b1);
+      range_b = blank_value(60 + index % 3, 5 + index % 4, 1'b0);
+    end
+    case (index)
+      // overlapping ranges
+      12: begin
+        tags = 1; mask = 0; l3 = IPV4; length = 120;
+        range_a = blank_value(40, 8, 1'b0);
+        range_b = blank_value(44, 8, 1'b0);
+      end
+      // a range running past hashed_end, and a disabled one
+      13: begin
+        tags = 1; mask = 0; l3 = OTHER; length = 120;
+        range_a = blank_value(100, 2047, 1'b0);
+        range_b = blank_value(30, 0, 1'b1);
+      end
+      // a range that starts past the frame, and a single byte
+      14: begin
+        tags = 2; mask = 1 << MASK_VLAN; l3 = IPV6; length = 130;
+        range_a = blank_value(2047, 2047, 1'b1);
+        range_b = blank_value(64, 1, 1'b0);
+      end
+      // far into a long frame
+      15: begin
+        tags = 1; mask = 1 << MASK_VLAN; l3 = OTHER; length = 600;
+        range_a = blank_value(580, 2047, 1'b0);
+        range_b = blank_value(480, 30, 1'b1);
+      end
+      default: ;
+    endcase
+    blank_case(index, l3, tags, length, mask, range_a, range_b, spaced);
+  endtask
+
+  task automatic test_blank_match();
+    bring_up();
+    foreach (blank_lane_mask[lane]) blank_lane_mask[lane] = 32'h1F;
+    dup_begin();
+    for (int index = 0; index < 16; index++) blank_match_case(index, 1'b0);
+    dup_end("blank_match", 0, 0);
+    finish_checks();
+  endtask
+
+  // frames with their intended outcomes, one after another with the duplicate
+  // tests' spacing, or each tap's frames back to back and the taps side by side
+  task automatic blank_burst(int taps [$], int frames [$], bit forwarded [$], bit spaced);
+    int first [8];
+    int queued [8];
+    int index [8];
+    if (spaced) begin
+      foreach (frames[i]) blank_send(taps[i], frames[i], forwarded[i], 1'b1);
+      return;
+    end
+    for (int tap = 0; tap < 8; tap++) begin
+      first[tap]  = tap_sends[tap].size();
+      queued[tap] = 0;
+      index[tap]  = 0;
+    end
+    foreach (frames[i]) begin
+      if (queued[taps[i]] == 0 && !tap_idle(taps[i]))
+        fail($sformatf("blank burst: tap %0d still busy", taps[i]));
+      send_frame(taps[i], frames[i]);
+      queued[taps[i]]++;
+    end
+    for (int tap = 0; tap < 8; tap++)
+      while (tap_sends[tap].size() < first[tap] + queued[tap]) #(50 * NS);
+    foreach (frames[i]) begin
+      dup_forwarded[tap_sends[taps[i]][first[taps[i]] + index[taps[i]]]] = forwarded[i];
+      index[taps[i]]++;
+    end
+  endtask
+
+  // a copy of the packet with tags tags, changed at the count-th byte of the
+  // layer-3 range that the parser leaves alone, or at its last such byte
+  function automatic int blank_tag_copy(int l3, int tags, int original_tags, int length,
+                                        int serial, int variant, logic [31:0] range, int count);
+    int copy;
+    int start;
+    int seen;
+    int last;
+    copy  = tb_frame_build(l3, tags, length + 4 * (tags - original_tags), serial, variant, -1);
+    start = blank_start(range, tags);
+    seen  = 0;
+    last  = -1;
+    for (int position = start; position < blank_end(range, tags); position++) begin
+      if (blank_parsed(l3, tags, position)) continue;
+      if (seen == count) return tb_frame_poke(copy, position, 'h69);
+      seen++;
+      last = position;
+    end
+    return tb_frame_poke(copy, last, 'h96);
+  endfunction
+
+  // a tap clock stopped inside an untagged frame for 2 us, the frame reported cut
+  task automatic blank_cut(int tap, int frame, int cut_bytes);
+    send_frame(tap, frame, 0, 12, -1, cut_bytes);
+    while (!tap_stopped[tap]) #(20 * NS);
+    flush_frame(tap, cut_bytes);
+    #(2 * US);
+    set_tap_clock(tap, MODE_RUN);
+    #(1 * US);
+  endtask
+
+  // BR-1: a layer-3 range at offset 0 to 7 on tagged copies that follow an
+  // untagged frame, a tagged frame or a frame cut by clock loss on their own
+  // taps, and a copy with another VLAN ID. With tag removal the copies carry
+  // other tag counts and the VLAN ID copy is a duplicate too.
+  task automatic blank_tags_round(int round, int offset, bit removal, bit spaced);
+    logic [7:0]  lanes;
+    logic [31:0] range_a;
+    logic [31:0] range_b;
+    int          taps [5];
+    int          mask;
+    int          l3;
+    int          tags;
+    int          other;
+    int          length;
+    int          serial;
+    int          original;
+    int          copies [4];
+    int          copy_tags [3];
+    bit          copy_forwarded [4];
+    int          cut_frame;
+    int          send_taps [$];
+    int          send_frames [$];
+    bit          send_forwarded [$];
+    for (int i = 0; i < 5; i++) taps[i] = (round + 2 * i) % 8;
+    lanes = 8'(1 << taps[0] | 1 << taps[1] | 1 << taps[2] | 1 << taps[3] | 1 << taps[4]);
+    mask    = removal ? 1 << MASK_VLAN : 0;
+    tags    = 1 + round % 2;
+    other   = 3 - tags;
+    l3      = (round / 2) % 2 == 0 ? IPV4 : OTHER;
+    length  = 96 + 4 * tags + round;
+    range_a = blank_value(offset, 8, 1'b1);
+    range_b = blank_value(40 + round % 4, 3, 1'b1);
+    copy_tags = removal ? '{other, tags, 0} : '{tags, tags, tags};
+    blank_masks(lanes, mask);
+    blank_set(lanes, range_a, range_b);
+
+    unique_next++;
+    serial   = unique_next * 7919;
+    original = tb_frame_build(l3, tags, length, serial, 0, -1);
+    for (int k = 0; k < 3; k++)
+      copies[k] = blank_tag_copy(l3, copy_tags[k], tags, length, serial, 0, range_a, k);
+    copies[3] = tb_frame_build(l3, tags, length, serial, VAR_VLAN, -1);
+    copy_forwarded = '{1'b0, 1'b0, 1'b0, !removal};
+    for (int k = 0; k < 4; k++)
+      blank_intent($sformatf("blank_tags round %0d copy %0d", round, k), original, copies[k],
+                   copy_forwarded[k], mask, range_a, range_b);
+
+    // the packet, after a tagged frame or an untagged one on its tap
+    send_taps      = '{taps[0], taps[0]};
+    send_frames    = '{make_frame(IPV6, (round + 1) % 4 < 2 ? other : 0, 70), original};
+    send_forwarded = '{1'b1, 1'b1};
+    blank_burst(send_taps, send_frames, send_forwarded, spaced);
+    #(1 * US);
+
+    // copies after an untagged frame, a tagged one with the other count, an
+    // untagged one, and a cut one
+    cut_frame      = make_frame(IPV4, 0, 200);
+    send_taps      = '{taps[1], taps[1], taps[2], taps[2], taps[3], taps[3]};
+    send_frames    = '{make_frame(IPV6, 0, 72), copies[0], make_frame(IPV4, other, 78), copies[1],
+                       make_frame(OTHER, 0, 66), copies[3]};
+    send_forwarded = '{1'b1, copy_forwarded[0], 1'b1, copy_forwarded[1], 1'b1, copy_forwarded[3]};
+    if (spaced) begin
+      blank_burst(send_taps, send_frames, send_forwarded, spaced);
+      blank_cut(taps[4], cut_frame, 16 + 6 * (round % 4));
+      blank_send(taps[4], copies[2], copy_forwarded[2], spaced);
+    end else begin
+      fork
+        blank_burst(send_taps, send_frames, send_forwarded, spaced);
+        begin
+          blank_cut(taps[4], cut_frame, 16 + 6 * (round % 4));
+          blank_send(taps[4], copies[2], copy_forwarded[2], spaced);
+        end
+      join
+    end
+  endtask
+
+  task automatic test_blank_tags();
+    int removal_offsets [4] = '{0, 3, 5, 7};
+    bring_up();
+    foreach (blank_lane_mask[lane]) blank_lane_mask[lane] = 32'h1F;
+    dup_begin();
+    for (int offset = 0; offset < 8; offset++) blank_tags_round(offset, offset, 1'b0, 1'b0);
+    foreach (removal_offsets[i]) blank_tags_round(8 + i, removal_offsets[i], 1'b1, 1'b0);
+    dup_end("blank_tags", 0, 0);
+    finish_checks();
+  endtask
+
+  // BR-2: both ranges of two lanes rewritten and applied while the lanes
+  // receive at line rate. Every group on a tap is a packet and four copies,
+  // each changed at one byte that one range of one pair covers, so the old
+  // pair, the new pair and the two mixes each drop a different two copies.
+  // The apply write's request edge steps across the checker's window, measured
+  // from a frame start on tap 2, so that frames start on both sides of the
+  // switch and in the cycle between, and tap 5 runs at its own phase.
+  localparam int  APPLY_TRIALS    = 25;
+  localparam real APPLY_PERIOD_NS = 672.0;
+
+  int  apply_group [int];
+  int  apply_role [int];
+  int  apply_groups  = 0;
+  bit  apply_running = 1'b0;
+  real apply_edges [$];
+  int  apply_pairs [$];
+
+  task automatic blank_apply_source(int tap, int positions [4]);
+    while (apply_running) begin
+      int group;
+      int packet;
+      group = apply_groups;
+      apply_groups++;
+      unique_next++;
+      packet = tb_frame_build(OTHER, 0, 64, unique_next * 7919, 0, -1);
+      apply_group[packet] = group;
+      apply_role[packet]  = 0;
+      send_frame(tap, packet);
+      for (int k = 0; k < 4; k++) begin
+        int copy;
+        copy = tb_frame_poke(packet, positions[k], 'h5A);
+        apply_group[copy] = group;
+        apply_role[copy]  = k + 1;
+        send_frame(tap, copy);
+      end
+    end
+  endtask
+
+  // the pair in use for a frame starting at start, or -1 inside a window
+  function automatic int apply_pair_at(real start);
+    int pair;
+    pair = 0;
+    foreach (apply_edges[k]) begin
+      if (start < apply_edges[k] + real'(tb_apply_window(0))) break;
+      if (start < apply_edges[k] + real'(tb_apply_window(1))) return -1;
+      pair = apply_pairs[k];
+    end
+    return pair;
+  endfunction
+
+  task automatic blank_apply_readback(logic [31:0] pairs [2][2], int staged, int applied);
+    for (int r = 0; r < 2; r++) begin
+      reg_check(lane_register(2, LANE_REG_BLANK_A + r), pairs[staged][r]);
+      reg_check(lane_register(5, LANE_REG_BLANK_A + r), pairs[staged][r]);
+      reg_check(lane_register(2, LANE_REG_APPLIED_A + r), pairs[applied][r]);
+      reg_check(lane_register(5, LANE_REG_APPLIED_A + r), pairs[applied][r]);
+    end
+  endtask
+
+  task automatic test_blank_apply();
+    logic [31:0] pairs [2][2];
+    int          positions [4] = '{21, 32, 41, 52};
+    bit          drops [4][4];
+    int          pair_of_group [int];
+    int          checked [2];
+    int          first_send [8];
+    int          current;
+    int          sample;
+    real         aim;
+    real         start;
+    real         edge_time;
+    real         reach;
+    bring_up();
+
+    // old pair, new pair, new A with old B, old A with new B
+    pairs[0][0] = blank_value(20, 4, 1'b0);
+    pairs[0][1] = blank_value(16, 4, 1'b1);
+    pairs[1][0] = blank_value(40, 4, 1'b0);
+    pairs[1][1] = blank_value(36, 4, 1'b1);
+    drops = '{'{1, 1, 0, 0}, '{0, 0, 1, 1}, '{0, 1, 1, 0}, '{1, 0, 0, 1}};
+    sample = tb_frame_build(OTHER, 0, 64, 12345, 0, -1);
+    for (int choice = 0; choice < 4; choice++) begin
+      logic [31:0] range_a;
+      logic [31:0] range_b;
+      range_a = pairs[choice == 1 || choice == 2 ? 1 : 0][0];
+      range_b = pairs[choice == 1 || choice == 3 ? 1 : 0][1];
+      for (int k = 0; k < 4; k++)
+        blank_intent($sformatf("blank_apply pair %0d copy %0d", choice, k + 1), sample,
+                     tb_frame_poke(sample, positions[k], 'h5A), !drops[choice][k], 32'h1F,
+                     range_a, range_b);
+    end
+
+    blank_set(8'h24, pairs[0][0], pairs[0][1]);
+    current = 0;
+    for (int tap = 0; tap < 8; tap++) first_send[tap] = tap_sends[tap].size();
+    start_delay_watch = 1'b1;
+    apply_running = 1'b1;
+    fork
+      blank_apply_source(2, positions);
+      blank_apply_source(5, positions);
+    join_none
+    #(3 * US);
+
+    for (int trial = 0; trial < APPLY_TRIALS; trial++) begin
+      int next;
+      next = 1 - current;
+      for (int r = 0; r < 2; r++) begin
+        reg_write(lane_register(2, LANE_REG_BLANK_A + r), pairs[next][r]);
+        reg_write(lane_register(5, LANE_REG_BLANK_A + r), pairs[next][r]);
+      end
+      if (trial % 12 == 0) blank_apply_readback(pairs, next, current);
+
+      // the request edge aimed at a frame start on tap 2 plus the step
+      aim = real'(tb_apply_window(0)) - 12.0 * NS
+            + real'(trial) * (real'(tb_apply_window(1) - tb_apply_window(0)) + 24.0 * NS)
+              / real'(APPLY_TRIALS - 1);
+      start = tap_first[2];
+      while (tap_first[2] == start) #(4 * NS);
+      start = tap_first[2];
+      edge_time = start - aim;
+      while (edge_time - 540.0 * NS < $realtime + 10.0 * NS) edge_time += APPLY_PERIOD_NS * NS;
+      #(edge_time - 540.0 * NS - $realtime);
+      reg_write(REG_BLANK_APPLY, 32'h24);
+      apply_edges.push_back(apply_edge);
+      apply_pairs.push_back(next);
+      current = next;
+      reach = request_time - apply_edge;
+      if (reach < 15.0 * NS || reach > 27.0 * NS)
+        fail($sformatf("apply request reached the core %.1f ns after its edge, the window assumes 16 to 27 ns",
+                       reach / NS));
+      if (trial % 12 == 0) begin
+        blank_apply_readback(pairs, current, current);
+        reg_check(REG_BLANK_APPLY, 32'h0);
+      end
+      #(1 * US);
+    end
+    apply_running = 1'b0;
+    settle();
+    start_delay_watch = 1'b0;
+    note($sformatf("blank_apply: %0d applies, %0d frames started inside a window, %0d of them with the new pair, start word taken %.1f to %.1f ns after the first preamble byte",
+                   APPLY_TRIALS, tb_stat(10), tb_stat(11), start_delay_min / NS,
+                   start_delay_max / NS));
+    if (start_delay_min < 157.0 * NS || start_delay_max > 190.0 * NS)
+      fail("start words reached the lanes outside the 157 to 190 ns that the apply window assumes");
+    if (tb_stat(11) == 0 || tb_stat(11) == tb_stat(10))
+      fail("no frame inside an apply window took one of the two pairs; the steps missed the switch");
+
+    // groups whose five frames all used one pair drop exactly its two copies
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (first_send[tap]) begin
+        if (tap != 2 && tap != 5) continue;
+        for (int i = first_send[tap]; i < tap_sends[tap].size(); i++) begin
+          int send;
+          int frame;
+          int group;
+          int pair;
+          bit forwarded;
+          send  = tap_sends[tap][i];
+          frame = tb_send_frame(send);
+          if (!apply_group.exists(frame)) continue;
+          group = apply_group[frame] + 100000 * tap;
+          pair  = apply_pair_at(real'(tb_send_start(send)));
+          if (pass == 0) begin
+            if (!pair_of_group.exists(group)) pair_of_group[group] = pair;
+            else if (pair_of_group[group] != pair) pair_of_group[group] = -1;
+            continue;
+          end
+          if (pair_of_group[group] < 0) continue;
+          if (apply_role[frame] == 0) checked[pair]++;
+          forwarded = apply_role[frame] == 0 || !drops[pair][apply_role[frame] - 1];
+          for (int port = 0; port < 2; port++)
+            if ((out_start(port, send) >= 0) != forwarded)
+              fail($sformatf("blank_apply: copy %0d of group %0d on tap %0d with pair %0d %s port %0d",
+                             apply_role[frame], apply_group[frame], tap, pair,
+                             forwarded ? "never left" : "left", port));
+        end
+      end
+    end
+    note($sformatf("blank_apply: %0d groups checked with the first pair, %0d with the second",
+                   checked[0], checked[1]));
+    if (checked[0] < 20 || checked[1] < 20) fail("blank_apply: too few groups with one pair");
+    finish_checks();
+  endtask
+
+  // staged and applied range registers of every lane
+  task automatic blank_regs_check(logic [31:0] staged [8][2], logic [31:0] applied [8][2],
+                                  string what);
+    logic [31:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int r = 0; r < 2; r++) begin
+        reg_read(lane_register(lane, LANE_REG_BLANK_A + r), value);
+        if (value != staged[lane][r])
+          fail($sformatf("%s: lane %0d BLANK_%s reads %08h, expected %08h", what, lane,
+                         r == 0 ? "A" : "B", value, staged[lane][r]));
+        reg_read(lane_register(lane, LANE_REG_APPLIED_A + r), value);
+        if (value != applied[lane][r])
+          fail($sformatf("%s: lane %0d BLANK_%s_APPLIED reads %08h, expected %08h", what, lane,
+                         r == 0 ? "A" : "B", value, applied[lane][r]));
+      end
+    end
+  endtask
+
+  // frames on every lane, whose signatures the checker takes with the pair it
+  // expects the lane to have applied
+  task automatic blank_regs_traffic();
+    for (int tap = 0; tap < 8; tap++) begin
+      send_frame(tap, make_frame(tap % 3, tap % 3, 120 + 40 * tap));
+      send_frame(tap, make_frame((tap + 1) % 3, 1, 700));
+    end
+    settle();
+  endtask
+
+  task automatic test_blank_regs();
+    logic [31:0] zero [8][2];
+    logic [31:0] staged [8][2];
+    logic [31:0] applied [8][2];
+    logic [31:0] unused;
+    bring_up();
+    reg_check(REG_ID, 32'h4A44_0101);
+    foreach (zero[lane, r]) zero[lane][r] = '0;
+    blank_regs_check(zero, zero, "after the board reset");
+    reg_check(REG_BLANK_APPLY, 32'h0);
+
+    // fields only, and nothing reaches the lane before an apply
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_write(lane_register(lane, LANE_REG_BLANK_A), 32'hFFFF_FFFF);
+      reg_write(lane_register(lane, LANE_REG_BLANK_B), 32'h7800_F800);
+    end
+    foreach (staged[lane, r]) staged[lane][r] = r == 0 ? 32'h87FF_07FF : 32'h0;
+    blank_regs_check(staged, zero, "all bits written");
+    for (int lane = 0; lane < 8; lane++) begin
+      staged[lane][0] = blank_value(3 * lane + 1, 40 + 13 * lane, lane[0]);
+      staged[lane][1] = blank_value(200 + 90 * lane, 2047 - 100 * lane, !lane[0]);
+      reg_write(lane_register(lane, LANE_REG_BLANK_A), staged[lane][0]);
+      reg_write(lane_register(lane, LANE_REG_BLANK_B), staged[lane][1]);
+    end
+    blank_regs_check(staged, zero, "staged");
+    blank_regs_traffic();
+
+    // bits above 7 apply nothing; one write applies the lanes of its set bits
+    reg_write(REG_BLANK_APPLY, 32'hFFFF_FF00);
+    blank_regs_check(staged, zero, "BLANK_APPLY with bits 31 to 8");
+    reg_write(REG_BLANK_APPLY, 32'h0000_00A5);
+    applied = zero;
+    foreach (applied[lane]) if (lane inside {0, 2, 5, 7}) applied[lane] = staged[lane];
+    blank_regs_check(staged, applied, "lanes 0, 2, 5 and 7 applied");
+    reg_check(REG_BLANK_APPLY, 32'h0);
+    blank_regs_traffic();
+    reg_write(REG_BLANK_APPLY, 32'h0000_005A);
+    applied = staged;
+    blank_regs_check(staged, applied, "the other lanes applied");
+    blank_regs_traffic();
+
+    // applied values are read only; offsets 6 to 15 are unmapped
+    for (int lane = 0; lane < 8; lane += 3) begin
+      reg_write(lane_register(lane, LANE_REG_APPLIED_A), 32'h0001_0001, ST_ADDRESS);
+      reg_write(lane_register(lane, LANE_REG_APPLIED_B), 32'h0001_0001, ST_ADDRESS);
+    end
+    for (int offset = 6; offset < 16; offset++) begin
+      reg_read(lane_register(offset % 8, offset), unused, ST_ADDRESS);
+      reg_write(lane_register(7 - offset % 8, offset), 32'hFFFF_FFFF, ST_ADDRESS);
+    end
+    blank_regs_check(staged, applied, "after refused writes");
+
+    // kept over a lane soft reset and a lane disable
+    for (int tap = 0; tap < 8; tap += 5) tb_lane_disturb(tap, 1, now_ps());
+    reg_write(REG_RESET, 32'h0000_0021);
+    wait_status(32'h2100_0000, 32'hFF00_0000);
+    reg_write(REG_RESET, 32'h0);
+    wait_status(32'h0, 32'hFF00_0000);
+    for (int tap = 0; tap < 8; tap += 5) tb_lane_disturb(tap, 0, now_ps());
+    tb_lane_disturb(3, 1, now_ps());
+    reg_write(REG_LANE_ENABLE, 32'hF7);
+    wait_status(32'h0800_0000, 32'hFF00_0000);
+    reg_write(REG_LANE_ENABLE, 32'hFF);
+    wait_status(32'h0, 32'hFF00_0000);
+    tb_lane_disturb(3, 0, now_ps());
+    blank_regs_check(staged, applied, "after lane resets");
+    #(2 * US);
+    blank_regs_traffic();
+
+    // cleared by a core reset
+    reg_write(REG_RESET, 32'h8000_0000);
+    wait_status(32'h0003_FF01, 32'hFF03_FF03);
+    blank_regs_check(zero, zero, "after a core reset");
+    blank_regs_traffic();
+    finish_checks();
+  endtask
+
+  // both ranges staged one write at a time between frames and then applied:
+  // frames between the writes use the old pair, frames after the apply the new
+  task automatic blank_apply_spaced();
+    logic [31:0] first_pair [2];
+    logic [31:0] second_pair [2];
+    int          original;
+    int          copies [4];
+    bit          forwarded [4];
+    int          positions [4][2] = '{'{25, 33}, '{51, 63}, '{51, 51}, '{63, 63}};
+    first_pair[0]  = blank_value(24, 6, 1'b0);
+    first_pair[1]  = blank_value(12, 6, 1'b1);
+    second_pair[0] = blank_value(50, 4, 1'b0);
+    second_pair[1] = blank_value(44, 4, 1'b1);
+    blank_masks(8'h12, 0);
+    blank_set(8'h12, first_pair[0], first_pair[1]);
+
+    original = make_frame(IPV4, 1, 120);
+    foreach (copies[k])
+      copies[k] = positions[k][0] == positions[k][1]
+                  ? tb_frame_poke(original, positions[k][0], 'h5A)
+                  : tb_frame_poke(tb_frame_poke(original, positions[k][0], 'h5A), positions[k][1], 'hC3);
+    forwarded = '{1'b0, 1'b1, 1'b1, 1'b1};
+    foreach (copies[k])
+      blank_intent($sformatf("blank apply copy %0d", k), original, copies[k], forwarded[k], 0,
+                   first_pair[0], first_pair[1]);
+    blank_send(1, original, 1'b1, 1'b1);
+    blank_send(4, copies[0], forwarded[0], 1'b1);
+    blank_send(4, copies[1], forwarded[1], 1'b1);
+    reg_write(lane_register(1, LANE_REG_BLANK_A), second_pair[0]);
+    reg_write(lane_register(4, LANE_REG_BLANK_A), second_pair[0]);
+    blank_send(4, copies[2], forwarded[2], 1'b1);
+    reg_write(lane_register(1, LANE_REG_BLANK_B), second_pair[1]);
+    reg_write(lane_register(4, LANE_REG_BLANK_B), second_pair[1]);
+    blank_send(1, copies[3], forwarded[3], 1'b1);
+    reg_check(lane_register(4, LANE_REG_BLANK_B), second_pair[1]);
+    reg_check(lane_register(4, LANE_REG_APPLIED_A), first_pair[0]);
+    reg_check(lane_register(4, LANE_REG_APPLIED_B), first_pair[1]);
+    reg_write(REG_BLANK_APPLY, 32'h12);
+    reg_check(lane_register(1, LANE_REG_APPLIED_A), second_pair[0]);
+    reg_check(lane_register(1, LANE_REG_APPLIED_B), second_pair[1]);
+
+    original = make_frame(IPV4, 1, 120);
+    positions = '{'{51, 63}, '{25, 25}, '{33, 33}, '{50, 65}};
+    foreach (copies[k])
+      copies[k] = positions[k][0] == positions[k][1]
+                  ? tb_frame_poke(original, positions[k][0], 'h5A)
+                  : tb_frame_poke(tb_frame_poke(original, positions[k][0], 'h5A), positions[k][1], 'hC3);
+    forwarded = '{1'b0, 1'b1, 1'b1, 1'b0};
+    foreach (copies[k])
+      blank_intent($sformatf("blank apply copy %0d after the apply", k), original, copies[k],
+                   forwarded[k], 0, second_pair[0], second_pair[1]);
+    blank_send(4, original, 1'b1, 1'b1);
+    foreach (copies[k]) blank_send(k % 2 == 0 ? 1 : 4, copies[k], forwarded[k], 1'b1);
+  endtask
+
+  // the blanks at the pins alone, for the pins-only build: frames of one
+  // signature at least 6 us apart, and applies only between frames
+  task automatic test_dup_blanks();
+    int cases [4] = '{2, 5, 11, 12};
+    bring_up();
+    foreach (blank_lane_mask[lane]) blank_lane_mask[lane] = 32'h1F;
+    dup_begin();
+    foreach (cases[i]) blank_match_case(cases[i], 1'b1);
+    blank_tags_round(1, 1, 1'b0, 1'b1);
+    blank_tags_round(10, 5, 1'b1, 1'b1);
+    blank_apply_spaced();
+    dup_end("dup_blanks", 0, 0);
+    finish_checks();
+  endtask
+
+  // full load with both ranges on in every lane and no LANE_MASK field, so
+  // only the ranges make the copies of load_pairs duplicates: range A covers
+  // the MAC addresses and range B the TTL or hop limit and the IPv4 checksum
+  task automatic full_load_blanks();
+    logic [31:0] range_a;
+    logic [31:0] range_b;
+    range_a = blank_value(0, 12, 1'b0);
+    range_b = blank_value(7, 5, 1'b1);
+    for (int l3 = 0; l3 < 3; l3++) begin
+      int original;
+      int copy;
+      original = tb_frame_build(l3, l3, 64, 99991 + l3, 0, -1);
+      copy     = tb_frame_build(l3, l3, 64, 99991 + l3, VAR_MAC | VAR_TTL | VAR_CHECKSUM, -1);
+      blank_intent($sformatf("full load copy, layer 3 kind %0d", l3), original, copy, 1'b0, 0,
+                   range_a, range_b);
+      if (tb_frame_signature(copy, 0) == tb_frame_signature(original, 0))
+        fail("full load copies match without the ranges");
+    end
+    foreach (blank_lane_mask[lane]) blank_lane_mask[lane] = 32'h1F;
+    blank_masks(8'hFF, 0);
+    blank_set(8'hFF, range_a, range_b);
   endtask
