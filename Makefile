@@ -89,7 +89,7 @@ pack: $(BUILD)/synth/jolof.json $(LPF)
 
 # top-level tests on the synthesized netlist, outside ci
 netlist-sim: $(BUILD)/synth/jolof.json
-	tb/netlist/run --json $< smoke errors registers mdio latency_mirror dup_masks dup_window dup_evict
+	tb/netlist/run --json $< smoke errors registers mdio latency_mirror dup_masks dup_window dup_evict dup_blanks
 
 # full-size place and route, outside ci
 $(BUILD)/pnr/floorplan.py: $(FLOORPLAN) scripts/floorplan.py
