@@ -371,8 +371,8 @@ range-checked. Every register returns to its reset value on a core or board rese
    * - 0x0000
      - ID
      - RO
-     - 0x4A440100
-     -
+     - 0x4A440101
+     - [31:16] 0x4A44, [15:8] major version 1, [7:0] minor version 1
    * - 0x0001
      - STATUS
      - RO
@@ -403,6 +403,11 @@ range-checked. Every register returns to its reset value on a core or board rese
      - RO
      -
      - [15:0] microsecond time base
+   * - 0x0007
+     - BLANK_APPLY
+     - WO
+     - 0
+     - [7:0] write 1 to apply lane l's staged byte ranges. Reads 0.
    * - 0x0008
      - MDIO_CMD
      - RW
@@ -453,6 +458,26 @@ range-checked. Every register returns to its reset value on a core or board rese
      - RW
      - 0x3
      - [1:0] tool ports of lane l
+   * - 0x0100 + 16 l + 2
+     - BLANK_A
+     - RW
+     - 0
+     - staged range A of lane l, see BLANK fields
+   * - 0x0100 + 16 l + 3
+     - BLANK_B
+     - RW
+     - 0
+     - staged range B of lane l
+   * - 0x0100 + 16 l + 4
+     - BLANK_A_APPLIED
+     - RO
+     - 0
+     - range A that lane l uses
+   * - 0x0100 + 16 l + 5
+     - BLANK_B_APPLIED
+     - RO
+     - 0
+     - range B that lane l uses
    * - 0x1000 + 2 i
      - COUNTER_LOW
      - RO
@@ -464,8 +489,8 @@ range-checked. Every register returns to its reset value on a core or board rese
      - 0
      - [15:0] snapshot, bits [47:32] of the counter last read low
 
-Every other address is unmapped and answers ST_ADDRESS. That includes 0x0007, the other
-offsets of each lane block and counter addresses beyond index 175. A write to a
+Every other address is unmapped and answers ST_ADDRESS. That includes offsets 6 to 15 of
+each lane block and counter addresses beyond index 175. A write to a
 read-only register answers ST_ADDRESS. A write to WINDOW or MAX_FRAME whose value is
 outside the range, or to LINK_SOURCE with either field at 3, answers ST_RANGE and keeps
 the old value.
@@ -506,6 +531,27 @@ the old value.
 Lane l's registers start at 0x0100 + 16 l, for l = 0 to 7. The mask bits are MASK_MAC (0),
 MASK_VLAN (1), MASK_TTL (2), MASK_TOS (3) and MASK_CSUM (4), as defined in the
 specification's Masks section.
+
+.. list-table:: BLANK fields
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Contents
+   * - [10:0]
+     - offset in bytes, 0 to 2,047
+   * - [26:16]
+     - length in bytes, 0 to 2,047. 0 turns the range off.
+   * - [31]
+     - anchor. 0 counts the offset from byte 0 of the frame (the first byte of the
+       destination address), 1 from the start of layer 3, L = 14 + 4 x tags.
+
+BLANK_A and BLANK_B hold staged values, and BLANK_A_APPLIED and BLANK_B_APPLIED the pair
+that the lane uses. Writing 1 to bit l of BLANK_APPLY copies both staged ranges of lane l
+into its applied pair in one core cycle. Several bits apply several lanes together, and
+a 0 bit changes nothing. Every field value is legal, so these writes never answer
+ST_RANGE. A lane soft reset and LANE_ENABLE leave the ranges as they are. Which bytes a
+range blanks is defined in the specification's Byte ranges section.
 
 Counters
 ~~~~~~~~
@@ -765,6 +811,12 @@ Requests that meet
        waiting lane. From the core cycle after ``req_wait[l][p]`` rises until
        ``grant[l][p]``, port p grants other lanes at most seven times, with or without
        accept (jolof-dedup specification, Egress).
+   * - A BLANK_A or BLANK_B write, or a BLANK_APPLY, while a lane receives
+     - A staged write changes nothing that the lane uses. Every frame is hashed with one
+       applied pair, the one in place at its start word, and never with a new range
+       beside an old one. A frame whose start word the lane takes four or more core
+       cycles after the apply executes uses the new pair, and an earlier one the old
+       pair, including the frame that is arriving during the apply.
    * - A counter read and its increment in one cycle
      - The read includes that event, and every event that reaches the counter in the
        next three core cycles. A later event appears in the next read.

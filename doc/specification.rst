@@ -111,8 +111,9 @@ Lane
 ~~~~
 
 A WT_MARK opens a frame, and its data begins with its WT_START. A frame is written into
-the 8 KB buffer only if, at its START, the buffer has room for ``max_frame`` bytes. Whether or not it was stored, the
-frame is parsed and hashed with the mask value taken at its START.
+the 8 KB buffer only if, at its START, the buffer has room for ``max_frame`` bytes.
+Whether or not it was stored, the frame is parsed and hashed with the mask value and the
+applied byte ranges taken at its START.
 
 A good frame (ENDn) is checked for length. Below 64 bytes including the FCS it counts
 CNT_RUNT and never probes. Above ``max_frame`` (taken at its START) it has been
@@ -486,7 +487,7 @@ Hashed stream
 ~~~~~~~~~~~~~
 
 The hashed stream is the frame from byte 0 to ``hashed_end - 1``, never the FCS, in
-order, with masked fields set to zero and removed VLAN tags left out. It is followed by
+order, with masked fields and blanked bytes set to zero and removed VLAN tags left out. It is followed by
 zero bytes up to a multiple of four bytes and then by the closing word, which is the
 number of hashed bytes before the zero padding as a 32-bit value fed most significant
 byte first. Tags sit at whole words 3 and 4 of the frame, so removing them keeps the rest
@@ -546,6 +547,48 @@ The parser locates fields from the received tag count whether or not tags are ma
 mask applies only to bytes before hashed_end. IPv4 masks apply to every frame with
 ethertype 0x0800, whatever its version nibble says.
 
+Byte ranges
+~~~~~~~~~~~
+
+Each lane can blank two byte ranges of its own, A and B, for headers that a customer's
+encapsulation puts in the frame. A range has an offset O (0 to 2,047), a length N (0 to
+2,047) and an anchor bit. It covers the received positions S to S + N - 1, where S = O
+with the anchor clear and S = L + O with it set, L = 14 + 4 x tags being the layer-3
+start that the parser finds. A length of 0 turns the range off. Both ranges are off
+after reset, and the hashed stream is then the same as without them.
+
+A byte in either range is set to zero in the hashed stream, as a masked field is. The
+ranges and the LANE_MASK fields combine by OR, and the two ranges may overlap. Like a
+mask, a range applies only before hashed_end, and a byte in a tag that MASK_VLAN removes
+is left out whether it is blanked or not. The parser always reads the received bytes,
+so the tag count, the ethertype, the IP length fields, hashed_end and the closing word
+never depend on the ranges, and a range never changes the hashed length. Positions count
+received bytes with the tags, so a frame-anchored range falls on other header bytes when
+a switch adds or removes a tag, and a layer-3 range does not. The largest end,
+22 + 2,047 + 2,047 = 4,116, lies past the longest frame, and a range that starts past
+hashed_end changes nothing.
+
+The controller writes BLANK_A and BLANK_B, which are staged, and then sets the lane's
+bit in BLANK_APPLY, which copies both into the applied pair in one core cycle. A frame
+takes the applied pair at its start word and keeps it to its end, so no frame is hashed
+with one new and one old range, whether a write lands in the middle of a frame or
+between the two range writes. The pair reaches the lane's frame logic four core cycles
+after the apply executes: the write strobe, the applied register, the lane's arrival
+register and the derived ends. A frame whose start word the lane takes in that fourth
+cycle or later uses the new pair, and an earlier one the old pair.
+
+The lane keeps each range as its first and last word and the byte within each, derived
+from the applied pair in the cycle after it arrives and copied at every start word.
+Both ranges restart there, so nothing is left from an earlier frame, including one cut
+by clock loss or a lane reset. A layer-3 range is kept in word positions of the frame
+with its tags taken out, because each tag moves L by one whole word. Its position does
+not advance on a tag word, and a tag word is never blanked by it, since it lies before L.
+Word 3 is a tag word when it holds a TPID, and word 4 when word 3 did and word 4 holds one
+too, which is the parser's own rule applied to the word being loaded, never to a value
+from another frame. The byte mask of a word is computed as the word is loaded and is
+registered with it, so the parser's field mask gains one term from a flop, and the CRC
+loop and the latency are unchanged.
+
 Worked examples
 ~~~~~~~~~~~~~~~
 
@@ -568,12 +611,12 @@ the CRC is 42 hashed bytes, two zero bytes and the closing word 0x0000002A:
    00 00 00 11 00 00 0A 00 00 01 0A 00 00 02 04 D2 16 2E 00 08
    00 00 00 00 00 00 00 2A
 
-Frame B is the same packet after a router and a switch: other MAC addresses, TTL 63 with
-its new checksum, and one tag (8100 0064) inserted, so N = 64. Frame C carries two tags
-(88A8 00C8, 8100 0064), TTL 62, TOS 0x04 and its checksum, with N = 68. Frame D is an
-IPv6 packet with traffic class 0xB8, hop limit 64, next header 59 and payload length 0,
-padded to 60 bytes. Frame E is an ARP request padded to 60 bytes. Frame F is frame A's
-packet in a 100-byte frame.
+Frame B is the same packet after a router and a switch: destination 02 00 00 00 00 12,
+source 02 00 00 00 00 11, TTL 63 with its new checksum, and one tag (8100 0064)
+inserted, so N = 64. Frame C carries A's addresses, two tags (88A8 00C8, 8100 0064), TTL
+62, TOS 0x04 and its checksum, with N = 68. Frame D is an IPv6 packet with traffic class
+0xB8, hop limit 64, next header 59 and payload length 0, padded to 60 bytes. Frame E is
+an ARP request padded to 60 bytes. Frame F is frame A's packet in a 100-byte frame.
 
 .. list-table::
    :header-rows: 1
