@@ -13,19 +13,23 @@ module lane_blank
   output logic [3:0]                   bytes
 );
 
-  // The applied pair is registered on arrival and its ends derived in the
-  // next cycle. Both stages carry the two ranges together, so a frame never
-  // takes one range from before an apply and the other from after it.
+  // The applied pair is registered on arrival, and a start word copies both
+  // ranges from this one register, so a frame never takes one range from
+  // before an apply and the other from after it.
   blank_t [NUM_BLANKS-1:0] arrived;
-  logic   [NUM_BLANKS-1:0] anchor;
-  logic   [9:0]            start_word [NUM_BLANKS];
-  logic   [1:0]            start_byte [NUM_BLANKS];
-  logic   [10:0]           end_word [NUM_BLANKS];
-  logic   [1:0]            end_byte [NUM_BLANKS];
 
-  always_ff @(posedge clk) begin
-    arrived <= blank;
+  always_ff @(posedge clk) arrived <= blank;
 
+  // first and last word and byte of each range
+  logic [9:0]  start_word [NUM_BLANKS];
+  logic [1:0]  start_byte [NUM_BLANKS];
+  logic [10:0] end_word [NUM_BLANKS];
+  logic [1:0]  end_byte [NUM_BLANKS];
+  logic [2:0]  low_end [NUM_BLANKS];
+  logic [NUM_BLANKS-1:0] in_word0;
+  logic [NUM_BLANKS-1:0] past_word0;
+
+  always_comb begin
     for (int r = 0; r < NUM_BLANKS; r++) begin
       logic [11:0] first;
       logic [12:0] after;
@@ -33,11 +37,15 @@ module lane_blank
       first = {1'b0, arrived[r].offset} + (arrived[r].anchor ? 12'd14 : 12'd0);
       after = {1'b0, first} + {2'b00, arrived[r].length};
 
-      anchor[r]     <= arrived[r].anchor;
-      start_word[r] <= first[11:2];
-      start_byte[r] <= first[1:0];
-      end_word[r]   <= after[12:2];
-      end_byte[r]   <= after[1:0];
+      start_word[r] = first[11:2];
+      start_byte[r] = first[1:0];
+      end_word[r]   = after[12:2];
+      end_byte[r]   = after[1:0];
+
+      // word 0 straight from the fields, to keep the adders off its path
+      low_end[r]    = {1'b0, arrived[r].offset[1:0]} + {1'b0, arrived[r].length[1:0]};
+      in_word0[r]   = !arrived[r].anchor && arrived[r].offset[10:2] == 9'd0;
+      past_word0[r] = arrived[r].length[10:2] != 9'd0 || low_end[r][2];
     end
   end
 
@@ -91,20 +99,19 @@ module lane_blank
                      & ({4{started[r]}} | ({4{at_start[r]}} & from_byte(frame_start_byte[r])))
                      & (~{4{at_end[r]}} | ~from_byte(frame_end_byte[r]));
 
-    // word 0 is decided from the derived values themselves
-    assign first_covered[r] = {4{start_word[r] == 10'd0}} & from_byte(start_byte[r])
-                           & ({4{end_word[r] != 11'd0}} | ~from_byte(end_byte[r]));
+    assign first_covered[r] = {4{in_word0[r]}} & from_byte(arrived[r].offset[1:0])
+                           & ({4{past_word0[r]}} | ~from_byte(low_end[r][1:0]));
 
     always_ff @(posedge clk) begin
       if (frame_start) begin
-        frame_anchor[r]     <= anchor[r];
+        frame_anchor[r]     <= arrived[r].anchor;
         frame_start_word[r] <= start_word[r];
         frame_start_byte[r] <= start_byte[r];
         frame_end_word[r]   <= end_word[r];
         frame_end_byte[r]   <= end_byte[r];
         position[r]         <= 11'd1;
-        started[r]          <= start_word[r] == 10'd0;
-        ended[r]            <= end_word[r] == 11'd0;
+        started[r]          <= in_word0[r];
+        ended[r]            <= in_word0[r] && !past_word0[r];
       end else if (advance && counts[r]) begin
         position[r] <= position[r] + 11'd1;
         if (at_start[r]) started[r] <= 1'b1;

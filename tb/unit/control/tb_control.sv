@@ -215,7 +215,7 @@ module tb_control;
       10:      return 32'(dut.mdio_busy);
       11:      return 32'(phy_reset);
       12:      return 32'(link_source);
-      13:      return 32'(lane_blank[effect_index]);
+      13:      return 32'(lane_blank[effect_index][1].offset);
       default: return '0;
     endcase
   endfunction

@@ -17,6 +17,10 @@ task automatic test_reset_values(input string when);
                 $sformatf("%s LANE_MASK %0d", when, lane));
     read_expect(lane_address(lane, LANE_REG_EGRESS), ST_OK, 32'h3,
                 $sformatf("%s LANE_EGRESS %0d", when, lane));
+    for (int offset = LANE_REG_BLANK_A; offset <= LANE_REG_APPLIED_B; offset++)
+      read_expect(lane_address(lane, offset), ST_OK, 32'h0,
+                  $sformatf("%s lane %0d blank register %0d", when, lane, offset));
+    check(lane_blank[lane] == '0, $sformatf("%s lane %0d blank outputs", when, lane));
   end
   check(lane_enable == '1 && lane_reset == '0 && tx_hold == '0 && phy_reset == '0 && !irq,
         {when, " control outputs at their defaults"});
@@ -141,6 +145,16 @@ task automatic test_blank_registers();
   value = {1'b0, 11'd5, 11'd0};
   check(lane_blank[3][1] == value, "lane 3 range B output");
   check(lane_blank[2] == '0, "lane 2 applied its zero pair");
+
+  for (int lane = 0; lane < NUM_TAPS; lane++)
+    for (int offset = 6; offset < 16; offset++) begin
+      read_expect(lane_address(lane, offset), ST_ADDRESS, 32'h0,
+                  $sformatf("lane %0d offset %0d read", lane, offset));
+      write_expect(lane_address(lane, offset), 32'hFFFF_FFFF, ST_ADDRESS,
+                   $sformatf("lane %0d offset %0d write", lane, offset));
+    end
+  write_expect(lane3 + 16'(LANE_REG_APPLIED_B), 32'h0, ST_ADDRESS, "applied B refuses a write");
+  read_expect(lane3 + 16'(LANE_REG_APPLIED_B), ST_OK, 32'h0005_0000, "applied B kept");
 endtask
 
 task automatic test_unknown_command();
@@ -457,7 +471,12 @@ task automatic preload_all_registers();
   for (int lane = 0; lane < NUM_TAPS; lane++) begin
     write_expect(lane_address(lane, LANE_REG_MASK), 32'h0, ST_OK, "preload LANE_MASK");
     write_expect(lane_address(lane, LANE_REG_EGRESS), 32'h1, ST_OK, "preload LANE_EGRESS");
+    write_expect(lane_address(lane, LANE_REG_BLANK_A), 32'h8123_0456 + 32'(lane), ST_OK,
+                 "preload BLANK_A");
+    write_expect(lane_address(lane, LANE_REG_BLANK_B), 32'h0042_0017 + 32'(lane), ST_OK,
+                 "preload BLANK_B");
   end
+  write_expect(REG_BLANK_APPLY, 32'hFF, ST_OK, "preload BLANK_APPLY");
 endtask
 
 // soft core reset after an odd or even number of accesses, then an access timed
@@ -761,6 +780,9 @@ task automatic test_write_effect_timing();
   measure_effect(REG_LANE_ENABLE, 32'h96, 5, 0, "LANE_ENABLE");
   measure_effect(REG_PHY_RESET, 32'(phy_reset ^ 2'b11), 11, 0, "PHY_RESET");
   measure_effect(REG_LINK_SOURCE, 32'(link_source) == 32'h1 ? 32'h4 : 32'h1, 12, 0, "LINK_SOURCE");
+  write_expect(lane_address(5, LANE_REG_BLANK_B), 32'(lane_blank[5][1].offset) ^ 32'h0000_0401,
+               ST_OK, "BLANK_B 5 staged for the timing test");
+  measure_effect(REG_BLANK_APPLY, 32'h20, 13, 5, "BLANK_APPLY 5");
   measure_effect(REG_RESET, 32'h0000_01C3, 6, 0, "RESET lane and port holds");
   wait (!clear_busy);
   measure_effect(REG_RESET, 32'h0001_01C3, 7, 0, "RESET table clear request");
