@@ -814,7 +814,7 @@ Requests that meet
    * - A BLANK_A or BLANK_B write, or a BLANK_APPLY, while a lane receives
      - A staged write changes nothing that the lane uses. Every frame is hashed with one
        applied pair, the one in place at its start word, and never with a new range
-       beside an old one. A frame whose start word the lane takes four or more core
+       beside an old one. A frame whose start word the lane takes three or more core
        cycles after the apply executes uses the new pair, and an earlier one the old
        pair, including the frame that is arriving during the apply.
    * - A counter read and its increment in one cycle

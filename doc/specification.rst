@@ -572,13 +572,13 @@ The controller writes BLANK_A and BLANK_B, which are staged, and then sets the l
 bit in BLANK_APPLY, which copies both into the applied pair in one core cycle. A frame
 takes the applied pair at its start word and keeps it to its end, so no frame is hashed
 with one new and one old range, whether a write lands in the middle of a frame or
-between the two range writes. The pair reaches the lane's frame logic four core cycles
-after the apply executes: the write strobe, the applied register, the lane's arrival
-register and the derived ends. A frame whose start word the lane takes in that fourth
-cycle or later uses the new pair, and an earlier one the old pair.
+between the two range writes. The pair reaches the lane's frame logic three core cycles
+after the apply executes, through the write strobe, the applied register and the lane's
+arrival register. A frame whose start word the lane takes in that third cycle or later
+uses the new pair, and an earlier one the old pair.
 
-The lane keeps each range as its first and last word and the byte within each, derived
-from the applied pair in the cycle after it arrives and copied at every start word.
+The lane keeps each range as its first and last word and the byte within each, which a
+start word takes from the arrival register through two adders.
 Both ranges restart there, so nothing is left from an earlier frame, including one cut
 by clock loss or a lane reset. A layer-3 range is kept in word positions of the frame
 with its tags taken out, because each tag moves L by one whole word. Its position does
