@@ -343,13 +343,15 @@ bool port_quiet(int port, int64_t start, int64_t end) {
 // frame whose first preamble byte leaves the tap inside the window around that
 // edge may hash with the old pair or the new one, never a mix, and every other
 // frame with exactly the pair applied at its start.
-// The write executes in the third core cycle after the edge (two synchronizer
-// flops, then the accept), so the switch falls 6 to 7 cycles after it, 64 to
-// 75 ns. A frame's start word reaches the lane 168 to 179 ns after its first
-// preamble byte. One cycle of margin each side makes the window 128 to 80 ns
-// before the edge.
-constexpr int64_t kApplyWindowFrom = -128000;  // ps from the request edge
-constexpr int64_t kApplyWindowTo = -80000;
+// The synchronized request is seen in the core cycle whose middle is 15 to
+// 27 ns after the edge. Accept, execute, write strobe, applied register and
+// the lane's arrival register follow, so a start word uses the new pair from
+// 3.5 cycles after that middle, 52 to 64 ns after the edge. A start word
+// reaches its lane 157 to 190 ns after the frame's first preamble byte (the
+// measured 168 to 179 ns and a core cycle each side), so a switch can fall
+// on frames that start from 138 to 92 ns before the edge.
+constexpr int64_t kApplyWindowFrom = -138000;  // ps from the request edge
+constexpr int64_t kApplyWindowTo = -92000;
 constexpr int64_t kApplyMixedSpan = 20000000;  // ps either side where mixes are named
 constexpr int64_t kApplyKept = 200000000;      // ps of apply history kept
 

@@ -2890,7 +2890,7 @@
       current = next;
       reach = request_time - apply_edge;
       if (reach < 15.0 * NS || reach > 27.0 * NS)
-        fail($sformatf("apply request reached the core %.1f ns after its edge, the window assumes 16 to 27 ns",
+        fail($sformatf("apply request reached the core %.1f ns after its edge, the window assumes 15 to 27 ns",
                        reach / NS));
       if (trial % 12 == 0) begin
         blank_apply_readback(pairs, current, current);
