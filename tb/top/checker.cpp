@@ -365,6 +365,7 @@ struct Apply {
 std::array<std::deque<Apply>, kTaps> applies;
 int64_t apply_window_frames = 0;
 int64_t apply_window_new = 0;
+std::map<int, int> window_pair;  // by send: 0 old pair, 1 new pair
 
 bool same_blank(const Blank &a, const Blank &b) { return blank_register(a) == blank_register(b); }
 
@@ -805,6 +806,7 @@ void tb_probe(int lane, long long sig_value, int seq, int now, int window, long 
         ++apply_window_frames;
         if (sig != head.sig)
           ++apply_window_new;
+        window_pair[head.send] = sig != head.sig;
       }
       queue.pop_front();
       break;
@@ -1042,6 +1044,12 @@ long long tb_send_start(int send) { return sends.at(send).start_ps; }
 long long tb_apply_window(int upper) { return upper ? kApplyWindowTo : kApplyWindowFrom; }
 long long tb_send_end(int send) { return sends.at(send).end_ps; }
 int tb_send_frame(int send) { return sends.at(send).frame; }
+
+// the pair a frame inside an apply window was hashed with, or -1
+int tb_send_window_pair(int send) {
+  auto found = window_pair.find(send);
+  return found == window_pair.end() ? -1 : found->second;
+}
 
 // end of test: everything sent must have come out or been counted
 

@@ -2812,6 +2812,67 @@
     return pair;
   endfunction
 
+  // the pair that the checker saw a frame use, inside a window or outside
+  function automatic int apply_pair_used(int send);
+    real start;
+    start = real'(tb_send_start(send));
+    foreach (apply_edges[k]) begin
+      if (start >= apply_edges[k] + real'(tb_apply_window(0))
+          && start < apply_edges[k] + real'(tb_apply_window(1))) begin
+        case (tb_send_window_pair(send))
+          0:       return k == 0 ? 0 : apply_pairs[k - 1];
+          1:       return apply_pairs[k];
+          default: return -1;
+        endcase
+      end
+    end
+    return apply_pair_at(start);
+  endfunction
+
+  // Each start word is matched to its frame by order on the tap, and the pair
+  // that the frame used must be the one applied three or more core cycles
+  // before the start word, counting from the cycle in which the apply executed.
+  task automatic blank_apply_cycles(int first_send [8]);
+    localparam real CORE_PERIOD = 1.0e6 / 93.75;
+    int at_cycle [7];
+    if (apply_executed.size() != APPLY_TRIALS)
+      fail($sformatf("blank_apply: %0d applies seen executing, expected %0d",
+                     apply_executed.size(), APPLY_TRIALS));
+    foreach (first_send[tap]) begin
+      if (tap != 2 && tap != 5) continue;
+      if (start_times[tap].size() != tap_sends[tap].size() - first_send[tap]) begin
+        fail($sformatf("blank_apply: lane %0d took %0d start words for %0d frames", tap,
+                       start_times[tap].size(), tap_sends[tap].size() - first_send[tap]));
+        continue;
+      end
+      foreach (start_times[tap][k]) begin
+        int send;
+        int rule;
+        int used;
+        int nearest;
+        send    = tap_sends[tap][first_send[tap] + k];
+        rule    = 0;
+        nearest = -1;
+        foreach (apply_executed[a]) begin
+          int cycles;
+          cycles = int'((start_times[tap][k] - apply_executed[a]) / CORE_PERIOD);
+          if (cycles >= 3 && a < apply_pairs.size()) rule = apply_pairs[a];
+          if (cycles >= 0 && cycles < 7) nearest = cycles;
+        end
+        if (nearest >= 0) at_cycle[nearest]++;
+        used = apply_pair_used(send);
+        if (used != rule)
+          fail($sformatf("blank_apply: frame %0d on tap %0d, start word %0d core cycles after an apply executed, used pair %0d, expected pair %0d",
+                         tb_send_frame(send), tap, nearest, used, rule));
+      end
+    end
+    note($sformatf("blank_apply: start words 0 to 6 core cycles after an apply executed: %0d %0d %0d %0d %0d %0d %0d",
+                   at_cycle[0], at_cycle[1], at_cycle[2], at_cycle[3], at_cycle[4], at_cycle[5],
+                   at_cycle[6]));
+    if (at_cycle[2] == 0 || at_cycle[3] == 0)
+      fail("blank_apply: no start word in the second or third core cycle after an apply");
+  endtask
+
   task automatic blank_apply_readback(logic [31:0] pairs [2][2], int staged, int applied);
     for (int r = 0; r < 2; r++) begin
       reg_check(lane_register(2, LANE_REG_BLANK_A + r), pairs[staged][r]);
@@ -2908,6 +2969,7 @@
       fail("start words reached the lanes outside the 157 to 190 ns that the apply window assumes");
     if (tb_stat(11) == 0 || tb_stat(11) == tb_stat(10))
       fail("no frame inside an apply window took one of the two pairs; the steps missed the switch");
+    blank_apply_cycles(first_send);
 
     // groups whose five frames all used one pair drop exactly its two copies
     for (int pass = 0; pass < 2; pass++) begin

@@ -39,6 +39,7 @@ module tb_top;
   import "DPI-C" function longint tb_send_end(int send);
   import "DPI-C" function longint tb_send_start(int send);
   import "DPI-C" function longint tb_apply_window(int upper);
+  import "DPI-C" function int tb_send_window_pair(int send);
   import "DPI-C" function int tb_send_frame(int send);
   import "DPI-C" function int tb_finish(longint time_ps);
   import "DPI-C" function void tb_counter(int index, longint value);
@@ -459,6 +460,8 @@ module tb_top;
   bit  start_delay_watch = 1'b0;
   real start_delay_min   = 1.0e12;
   real start_delay_max   = 0.0;
+  real start_times [8][$];
+  real apply_executed [$];
 
 `ifndef PINS_ONLY
   for (genvar lane = 0; lane < 8; lane++) begin : start_watch
@@ -468,9 +471,17 @@ module tb_top;
         delay = $realtime - 0.5e6 / 93.75 - tap_first[lane];
         if (delay < start_delay_min) start_delay_min = delay;
         if (delay > start_delay_max) start_delay_max = delay;
+        start_times[lane].push_back($realtime - 0.5e6 / 93.75);
       end
     end
   end
+
+  // start of the core cycle in which each BLANK_APPLY executes
+  always @(negedge dut.clk_core)
+    if (start_delay_watch && dut.control_unit.registers.executing
+        && dut.control_unit.registers.write
+        && dut.control_unit.registers.address == REG_BLANK_APPLY)
+      apply_executed.push_back($realtime - 0.5e6 / 93.75);
 `endif
 
   // first transfer into a transmit port after its reset ends
