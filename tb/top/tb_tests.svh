@@ -3082,9 +3082,11 @@
       reg_write(lane_register(lane, LANE_REG_APPLIED_A), 32'h0001_0001, ST_ADDRESS);
       reg_write(lane_register(lane, LANE_REG_APPLIED_B), 32'h0001_0001, ST_ADDRESS);
     end
-    for (int offset = 6; offset < 16; offset++) begin
-      reg_read(lane_register(offset % 8, offset), unused, ST_ADDRESS);
-      reg_write(lane_register(7 - offset % 8, offset), 32'hFFFF_FFFF, ST_ADDRESS);
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int offset = 6; offset < 16; offset++) begin
+        reg_read(lane_register(lane, offset), unused, ST_ADDRESS);
+        reg_write(lane_register(lane, offset), 32'hFFFF_FFFF, ST_ADDRESS);
+      end
     end
     blank_regs_check(staged, applied, "after refused writes");
 
