@@ -33,7 +33,7 @@ Plan
      - equal distance to every bank, so the equal-latency rule costs the fewest
        registers
    * - Egress and tool queues
-     - centre, beside the scheduler, queue RAMs in the middle of the rows left by the
+     - centre, below the scheduler, queue RAMs on block RAM rows 70 and 82 between the
        banks
      - bursts come from both sides
    * - Transmit ports
@@ -88,90 +88,148 @@ pins of tool port 0 are on rows 20 and 35 on the left, those of tool port 1 on r
 Regions
 -------
 
-The die is cut into five column bands, every one of which reaches from row 2 to row
-93, and every band into rows so that each region holds at least the block RAMs its
-cells need.
+The die is cut into an upper and a lower tier, and each tier into five column bands:
+the taps on the outer columns, the table banks inside them and the centre units in the
+middle. Every tap and bank region holds one block RAM row, and every region at least the
+block RAMs its cells need. The upper tier ends at row 46 or 47, below block RAM row 46,
+and in the centre at row 50, where the scheduler begins.
 
 .. list-table::
    :header-rows: 1
 
    * - Band
-     - Columns
-     - Regions
+     - Upper tier: columns, regions (rows)
+     - Lower tier: columns, regions (rows)
    * - West
-     - 2 to 29
-     - taps 1 (with tool port 0), 0, 2 and 3 from top to bottom
+     - 2 to 34: tap 1 with tool port 0 (2 to 25), tap 0 (26 to 47)
+     - 2 to 32: tap 2 (48 to 71), tap 3 (72 to 93)
    * - Left banks
-     - 30 to 52
-     - table banks 0, 2, 4 and 6 on block RAM rows 22, 46, 70 and 82
+     - 35 to 56: bank 0 (2 to 24), bank 2 (25 to 47)
+     - 33 to 54: bank 4 (48 to 70), bank 6 (71 to 93)
    * - Centre
-     - 53 to 73
-     - control (rows 2 to 33), scheduler, sweeper and time base (34 to 57), egress
-       and both tool queues (58 to 93)
+     - 57 to 68: control (2 to 50)
+     - 55 to 73: scheduler, sweeper and time base (51 to 69), egress and both tool
+       queues (70 to 93)
    * - Right banks
-     - 74 to 96
-     - table banks 1, 3, 5 and 7
+     - 69 to 90: bank 1 (2 to 24), bank 3 (25 to 47)
+     - 74 to 95: bank 5 (48 to 70), bank 7 (71 to 93)
    * - East
-     - 97 to 124
-     - taps 5 (with tool port 1), 4, 6 and 7
+     - 91 to 124: tap 5 with tool port 1 (2 to 25), tap 4 (26 to 46)
+     - 96 to 124: tap 6 (47 to 70), tap 7 (71 to 93)
 
-The tap regions are rows 2 to 26, 27 to 49, 50 to 72 and 73 to 93 on the west side and 2
-to 27, 28 to 50, 51 to 72 and 73 to 93 on the east side, so each takes one block RAM
-row. The top ones are the tallest because each also holds a transmit port, and east top
-needs one row more than west top. The bank regions are rows 2 to 28, 29 to 50, 51 to 72
-and 73 to 93. The three lower ones have 20 logic rows each, which keeps them at 65 % of
-their FFs, and the top one gives up rows to them. The table is
-constraints/floorplan.csv, one row per hierarchy scope with its region and reason. The
-clock and reset unit and the few top-level gates are left free.
+The table is constraints/floorplan.csv, one row per hierarchy scope with its region and
+reason. The clock and reset unit and the few top-level gates are left free. The regions
+cover 10,429 of the 10,455 logic tiles.
+
+Sizes
+-----
 
 A region may not hold more than 70 % of its LUTs, FFs or RAM write slices, nor more
-block RAMs than it has. The packed netlist of the current RTL (unchanged since 31eccbe)
-gives these figures (used of available):
+block RAMs than it has. A logic tile holds 8 LUTs and 8 FFs, so a unit with N LUTs or
+FFs, whichever is larger, needs N / 5.6 tiles. The figures below come from the netlist
+synthesized from the RTL at commit 80f633f, packed by ``make floorplan``.
+
+The lanes are bound by their LUTs. A lane with its receive port has 3,360 to 3,579 and
+needs 600 to 640 tiles, and taps 1 and 5 with their transmit ports have 3,864 and 3,878
+and need 690 and 693. Each side's taps thus need about 2,500 tiles, 30 columns over the
+85 logic rows. The banks are bound by their FFs. Each has 2,409 and needs 431 tiles,
+which 22 columns by 21 rows hold at 65.2 %. Control needs 510 tiles for its 2,856 FFs
+and the scheduler 317 for 1,770. The egress needs only 296 tiles but 16 block RAMs,
+eight in each of rows 70 and 82, which takes 19 columns (55 to 73) in the middle of the
+die, where columns 65 to 68 have no block RAM.
+
+The earlier cut used five bands of full height, and at these sizes they do not fit. A
+tap band of 30 columns needs 86 (west) or 87 (east) logic rows of the 85 for its four
+taps, and a bank band of 20 columns needs 88. Tap bands of 31 columns and bank bands of
+21 leave columns 54 to 72 to the centre, with seven block RAMs a row, too few for the
+egress on two rows. On three rows the egress would reach up to row 46, and control and
+the scheduler would need 44 logic rows above it, where there are 41. The upper centre,
+however, holds only control, which fits in 12 columns. The tiers give those columns to
+the upper taps and banks, and the lower taps are cut to the fewest columns that their
+rows allow.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
+     - Columns by rows
      - LUTs
      - FFs
      - Block RAMs
-   * - West top (tap 1, tool port 0) and east top (tap 5, tool port 1)
-     - 3,496 of 5,152 (68 %) and 3,629 of 5,376 (68 %)
-     - 1,866 of 5,152 and 5,376
-     - 5 of 12 and 11
-   * - Other tap regions
-     - 2,946 to 3,260 of 4,480 or 4,704, east upper (tap 4) the fullest at 3,260 of
-       4,704 (69 %)
-     - 1,575 to 1,586
-     - 4 of 11 or 12
-   * - Banks 0 and 1
-     - 1,999 and 1,983 of 4,600
-     - 2,409 of 4,600
-     - 8 of 10
-   * - Banks 2 to 7
-     - 1,981 to 2,066 of 3,680
-     - 2,409 of 3,680 (65 %)
-     - 8 of 10
+   * - West top (tap 1, tool port 0)
+     - 33 by 22
+     - 3,864 of 5,808 (66.5 %)
+     - 2,009 of 5,808
+     - 5 of 14
+   * - West upper (tap 0)
+     - 33 by 20
+     - 3,375 of 5,280 (63.9 %)
+     - 1,718 of 5,280
+     - 4 of 14
+   * - West lower (tap 2)
+     - 31 by 22
+     - 3,579 of 5,456 (65.6 %)
+     - 1,718 of 5,456
+     - 4 of 13
+   * - West bottom (tap 3)
+     - 31 by 21
+     - 3,360 of 5,208 (64.5 %)
+     - 1,718 of 5,208
+     - 4 of 13
+   * - East top (tap 5, tool port 1)
+     - 34 by 22
+     - 3,878 of 5,984 (64.8 %)
+     - 2,009 of 5,984
+     - 5 of 14
+   * - East upper (tap 4)
+     - 34 by 19
+     - 3,407 of 5,168 (65.9 %)
+     - 1,718 of 5,168
+     - 4 of 14
+   * - East lower (tap 6)
+     - 29 by 22
+     - 3,370 of 5,104 (66.0 %)
+     - 1,718 of 5,104
+     - 4 of 12
+   * - East bottom (tap 7)
+     - 29 by 22
+     - 3,369 of 5,104 (66.0 %)
+     - 1,728 of 5,104
+     - 4 of 12
+   * - Banks 0 to 5
+     - 22 by 21
+     - 1,990 to 2,086 of 3,696
+     - 2,409 of 3,696 (65.2 %)
+     - 8 of 10 (bank 5: 8 of 9)
+   * - Banks 6 and 7
+     - 22 by 22
+     - 1,995 and 2,006 of 3,872
+     - 2,409 of 3,872 (62.2 %)
+     - 8 of 10 and 9
    * - Scheduler (centre)
-     - 1,673 of 3,696
-     - 1,770 of 3,696
-     - 0 of 9
+     - 19 by 18
+     - 1,675 of 2,736
+     - 1,770 of 2,736 (64.7 %)
+     - 0 of 0
    * - Egress (centre low)
-     - 2,054 of 5,544
-     - 1,261 of 5,544
-     - 16 of 18
+     - 19 by 22
+     - 1,653 of 3,344 (49.4 %)
+     - 1,278 of 3,344
+     - 16 of 16
    * - Control (centre top)
-     - 1,977 of 5,040
-     - 2,100 of 5,040
-     - 3 of 9
+     - 12 by 45
+     - 2,702 of 4,320
+     - 2,856 of 4,320 (66.1 %)
+     - 3 of 8
 
-The rectangles were reshaped for this netlist. The earlier table, sized on the netlist
-of 3936b53, failed its check here in seven places: west top at 74 % and east top at 77 %
-of their LUTs, bank 5 at 70.2 % of its LUTs, and banks 4 to 7 at 77 to 82 % of their
-FFs. The margin stays thin. Every tap region is at 66 to 69 % of its LUTs and every
-lower bank at 65 % of its FFs, so the growth of the lanes by a tenth will not fit these
-rectangles, and the bands will have to be cut again for it. The centre band is at most
-48 % full.
+The fullest region is west top, which can take 201 more LUTs (5.2 %) before the check
+fails. The other tap regions can take 202 to 320 more LUTs (6.0 to 9.5 %), banks 0 to 5
+and control 178 and 168 more FFs (7.4 and 5.9 %), and the scheduler 145 (8.2 %). The
+egress has no spare block RAM in its region. At the limit the units need 9,610 of the
+10,455 logic tiles (92 %), which leaves a later cut little room for larger lanes.
+
+The previous cut, sized on the netlist of 31eccbe, fails its check on this netlist in
+every tap region, at 71.7 to 76.1 % of the LUTs.
 
 Applying the table
 ------------------
@@ -182,10 +240,10 @@ flow/pnr.sh passes to every seed. At pre-place the script works on the packed
 netlist. A cell belongs to the row whose scope matches the most leading levels of
 its hierarchical name, so ``table_unit.g_bank[3]`` takes precedence over
 ``table_unit``, and any register added inside a unit follows that unit.
-Packing inserts carry cells of its own (``$nextpnr_CCU2C_*``, 3,624 of them here)
-that no scope names. The script follows the carry nets (FCI) and puts every such
-cell in the region of its chain, so every chain is constrained whole. It then
-creates one ``ctx.createRectangularRegion`` per region, calls
+Packing inserts carry cells of its own (``$nextpnr_CCU2C_*``, 3,824 of them in the
+netlist of 80f633f) that no scope names. The script follows the carry nets (FCI) and
+puts every such cell in the region of its chain, so every chain is constrained whole. It
+then creates one ``ctx.createRectangularRegion`` per region, calls
 ``ctx.constrainCellToRegion`` for every cell and marks the cell with a
 ``FLOORPLAN_REGION`` attribute, which the written design keeps.
 
@@ -193,7 +251,7 @@ Before constraining anything the script stops nextpnr with an error when a scope
 matches no cell, a cell matches two rows at the same depth, a carry chain has named
 cells in two regions, or a region is over its limit. The generator itself rejects a
 table with overlapping regions or two rectangles for one region. ``make floorplan``
-runs the same check on the synthesized netlist (pack only, about 30 s) and prints the
+runs the same check on the synthesized netlist (pack only, about 15 s) and prints the
 figures above, and ``make regions`` reads the routed design of every seed back and
 fails if a marked cell lies outside its region. ``make selftest`` runs the check on a
 small design (tests/cases/floorplan/mini_top.sv) with one good table and five bad
@@ -206,10 +264,9 @@ State
 The table and its check are in place. flow/pnr.sh passes the generated script to every
 seed through ``--pre-place`` when ``PREPLACE`` names it (``make full
 PREPLACE=build/pnr/floorplan.py``), and ``make full`` places without it by default for
-the reason below. The
-check passes on the packed netlist of the current RTL with the figures above. The
-generator and the placement trial below are those of commit 747025c, with the table of
-that time.
+the reason below. The check passes on the packed netlist of 80f633f with the figures
+above. The generator and the placement trial below are those of commit 747025c, with the
+table of that time.
 
 Placement with the regions does not finish with nextpnr-ecp5 0.11.1. The trial ran
 place only (``--placer static --no-route --timing-allow-fail``, the rest as in
