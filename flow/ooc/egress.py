@@ -4,10 +4,10 @@ clocks = {"clk": 125}
 # The two ports' queues are identical, and out of context nothing holds them
 # apart, so the static placer set pairs of queue RAMs on one spot and never
 # separated them on most seeds. Each queue RAM is therefore fixed to a block
-# RAM site of the floorplan's egress region (x 53 to 73, y 58 to 93), one
+# RAM site of the floorplan's egress region (x 53 to 71, y 70 to 93), one
 # block RAM row for each port, with single-cell BEL attributes, since nextpnr-ecp5 0.11.1 does not
 # finish placing with regions.
-region = (53, 58, 73, 93)
+region = (53, 70, 71, 93)
 
 
 def queue_rams():
