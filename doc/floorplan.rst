@@ -88,11 +88,11 @@ pins of tool port 0 are on rows 20 and 35 on the left, those of tool port 1 on r
 Regions
 -------
 
-The die is cut into an upper and a lower tier, and each tier into five column bands:
-the taps on the outer columns, the table banks inside them and the centre units in the
+The die is cut into an upper and a lower tier, and each tier into five column bands: the
+taps on the outer columns, the table banks inside them and the centre units in the
 middle. Every tap and bank region holds one block RAM row, and every region at least the
-block RAMs its cells need. The upper tier ends at row 46 or 47, below block RAM row 46,
-and in the centre at row 50, where the scheduler begins.
+block RAMs its cells need. The upper tier ends at row 46 on the left, 48 on the right
+and 50 in the centre, where the scheduler begins.
 
 .. list-table::
    :header-rows: 1
@@ -101,21 +101,21 @@ and in the centre at row 50, where the scheduler begins.
      - Upper tier: columns, regions (rows)
      - Lower tier: columns, regions (rows)
    * - West
-     - 2 to 34: tap 1 with tool port 0 (2 to 25), tap 0 (26 to 47)
-     - 2 to 32: tap 2 (48 to 71), tap 3 (72 to 93)
+     - 2 to 35: tap 1 with tool port 0 (2 to 25), tap 0 (26 to 46)
+     - 2 to 31: tap 2 (47 to 71), tap 3 (72 to 93)
    * - Left banks
-     - 35 to 56: bank 0 (2 to 24), bank 2 (25 to 47)
-     - 33 to 54: bank 4 (48 to 70), bank 6 (71 to 93)
+     - 36 to 58: bank 0 (2 to 24), bank 2 (25 to 46)
+     - 32 to 52: bank 4 (47 to 70), bank 6 (71 to 93)
    * - Centre
-     - 57 to 68: control (2 to 50)
-     - 55 to 73: scheduler, sweeper and time base (51 to 69), egress and both tool
+     - 59 to 70: control (2 to 50)
+     - 53 to 71: scheduler, sweeper and time base (51 to 69), egress and both tool
        queues (70 to 93)
    * - Right banks
-     - 69 to 90: bank 1 (2 to 24), bank 3 (25 to 47)
-     - 74 to 95: bank 5 (48 to 70), bank 7 (71 to 93)
+     - 71 to 92: bank 1 (2 to 25), bank 3 (26 to 48)
+     - 72 to 93: bank 5 (49 to 71), bank 7 (72 to 93)
    * - East
-     - 91 to 124: tap 5 with tool port 1 (2 to 25), tap 4 (26 to 46)
-     - 96 to 124: tap 6 (47 to 70), tap 7 (71 to 93)
+     - 93 to 124: tap 5 with tool port 1 (2 to 26), tap 4 (27 to 48)
+     - 94 to 124: tap 6 (49 to 71), tap 7 (72 to 93)
 
 The table is constraints/floorplan.csv, one row per hierarchy scope with its region and
 reason. The clock and reset unit and the few top-level gates are left free. The regions
@@ -135,8 +135,9 @@ and need 690 and 693. Each side's taps thus need about 2,500 tiles, 30 columns o
 85 logic rows. The banks are bound by their FFs. Each has 2,409 and needs 431 tiles,
 which 22 columns by 21 rows hold at 65.2 %. Control needs 510 tiles for its 2,856 FFs
 and the scheduler 317 for 1,770. The egress needs only 296 tiles but 16 block RAMs,
-eight in each of rows 70 and 82, which takes 19 columns (55 to 73) in the middle of the
-die, where columns 65 to 68 have no block RAM.
+eight in each of rows 70 and 82, which takes 19 columns (53 to 71) in the middle of the
+die, where columns 65 to 68 have no block RAM. These are the sites to which the
+out-of-context egress run (flow/ooc/egress.py) pins the two queues.
 
 The earlier cut used five bands of full height, and at these sizes they do not fit. A
 tap band of 30 columns needs 86 (west) or 87 (east) logic rows of the 85 for its four
@@ -145,8 +146,7 @@ taps, and a bank band of 20 columns needs 88. Tap bands of 31 columns and bank b
 egress on two rows. On three rows the egress would reach up to row 46, and control and
 the scheduler would need 44 logic rows above it, where there are 41. The upper centre,
 however, holds only control, which fits in 12 columns. The tiers give those columns to
-the upper taps and banks, and the lower taps are cut to the fewest columns that their
-rows allow.
+the upper taps and banks.
 
 .. list-table::
    :header-rows: 1
@@ -157,55 +157,70 @@ rows allow.
      - FFs
      - Block RAMs
    * - West top (tap 1, tool port 0)
-     - 33 by 22
-     - 3,864 of 5,808 (66.5 %)
-     - 2,009 of 5,808
-     - 5 of 14
+     - 34 by 22
+     - 3,864 of 5,984 (64.6 %)
+     - 2,009 of 5,984
+     - 5 of 15
    * - West upper (tap 0)
-     - 33 by 20
-     - 3,375 of 5,280 (63.9 %)
-     - 1,718 of 5,280
-     - 4 of 14
+     - 34 by 19
+     - 3,375 of 5,168 (65.3 %)
+     - 1,718 of 5,168
+     - 4 of 15
    * - West lower (tap 2)
-     - 31 by 22
-     - 3,579 of 5,456 (65.6 %)
-     - 1,718 of 5,456
+     - 30 by 23
+     - 3,579 of 5,520 (64.8 %)
+     - 1,718 of 5,520
      - 4 of 13
    * - West bottom (tap 3)
-     - 31 by 21
-     - 3,360 of 5,208 (64.5 %)
-     - 1,718 of 5,208
+     - 30 by 21
+     - 3,360 of 5,040 (66.7 %)
+     - 1,718 of 5,040
      - 4 of 13
    * - East top (tap 5, tool port 1)
-     - 34 by 22
-     - 3,878 of 5,984 (64.8 %)
-     - 2,009 of 5,984
-     - 5 of 14
+     - 32 by 23
+     - 3,878 of 5,888 (65.9 %)
+     - 2,009 of 5,888
+     - 5 of 13
    * - East upper (tap 4)
-     - 34 by 19
-     - 3,407 of 5,168 (65.9 %)
-     - 1,718 of 5,168
-     - 4 of 14
+     - 32 by 20
+     - 3,407 of 5,120 (66.5 %)
+     - 1,718 of 5,120
+     - 4 of 13
    * - East lower (tap 6)
-     - 29 by 22
-     - 3,370 of 5,104 (66.0 %)
-     - 1,718 of 5,104
+     - 31 by 21
+     - 3,370 of 5,208 (64.7 %)
+     - 1,718 of 5,208
      - 4 of 12
    * - East bottom (tap 7)
-     - 29 by 22
-     - 3,369 of 5,104 (66.0 %)
-     - 1,728 of 5,104
+     - 31 by 21
+     - 3,369 of 5,208 (64.7 %)
+     - 1,728 of 5,208
      - 4 of 12
-   * - Banks 0 to 5
-     - 22 by 21
-     - 1,990 to 2,086 of 3,696
-     - 2,409 of 3,696 (65.2 %)
-     - 8 of 10 (bank 5: 8 of 9)
-   * - Banks 6 and 7
+   * - Bank 0
+     - 23 by 21
+     - 2,005 of 3,864
+     - 2,409 of 3,864 (62.3 %)
+     - 8 of 10
+   * - Bank 1
      - 22 by 22
-     - 1,995 and 2,006 of 3,872
+     - 1,995 of 3,872
      - 2,409 of 3,872 (62.2 %)
-     - 8 of 10 and 9
+     - 8 of 10
+   * - Bank 2
+     - 23 by 20
+     - 1,990 of 3,680
+     - 2,409 of 3,680 (65.5 %)
+     - 8 of 10
+   * - Banks 3, 5 and 7
+     - 22 by 21
+     - 1,994 to 2,006 of 3,696
+     - 2,409 of 3,696 (65.2 %)
+     - 8 of 10
+   * - Banks 4 and 6
+     - 21 by 22
+     - 2,086 and 1,995 of 3,696
+     - 2,409 of 3,696 (65.2 %)
+     - 8 of 9
    * - Scheduler (centre)
      - 19 by 18
      - 1,675 of 2,736
@@ -222,11 +237,12 @@ rows allow.
      - 2,856 of 4,320 (66.1 %)
      - 3 of 8
 
-The fullest region is west top, which can take 201 more LUTs (5.2 %) before the check
-fails. The other tap regions can take 202 to 320 more LUTs (6.0 to 9.5 %), banks 0 to 5
-and control 178 and 168 more FFs (7.4 and 5.9 %), and the scheduler 145 (8.2 %). The
-egress has no spare block RAM in its region. At the limit the units need 9,610 of the
-10,455 logic tiles (92 %), which leaves a later cut little room for larger lanes.
+The fullest region is west bottom (tap 3), which can take 168 more LUTs (5.0 %) before
+the check fails. The other tap regions can take 177 to 324 more LUTs (5.2 to 8.4 %), the
+banks 167 to 301 more FFs (6.9 to 12.5 %), control 168 (5.9 %) and the scheduler 145
+(8.2 %). The egress has no spare block RAM in its region. At the limit the units need
+9,610 of the 10,455 logic tiles (92 %), which leaves a later cut little room for larger
+lanes.
 
 The previous cut, sized on the netlist of 31eccbe, fails its check on this netlist in
 every tap region, at 71.7 to 76.1 % of the LUTs.
