@@ -121,10 +121,10 @@ empty now.
    than 40 minutes without output, and the heap placer failed on a carry cell, also on a
    60-cell design (doc/floorplan.rst, State). The region table, its generator and checks
    are committed and tested, but `make full` places without them. The buses that cross
-   the die are registered at both ends instead. The table was cut again for the netlist
-   of 31eccbe and passes `make floorplan`, with thin margins (tap regions at 66 to 69 %
-   of their LUTs, the lower banks at 65 % of their flip-flops), so a lane that grows by a
-   tenth needs a new cut.
+   the die are registered at both ends instead. The table was cut again in two tiers
+   for the netlist of 80f633f, whose lanes carry the byte-range blanks, and passes
+   `make floorplan` with every region at 66.7 % or less. The fullest tap region can take
+   168 more LUTs (5 %), and the egress uses all 16 block RAMs of its region.
 3. Router run time. A seed of 34a2109 routes in 9.5 to 11 minutes, and one of 9ac2cbe
    or 31eccbe in 10.6 to 14.2, after the bank's shorter compare chains cut the placed
    wire length by about 30 %. On 9f64e85 seed 11 needed 120.5 minutes of routing, most
