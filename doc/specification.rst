@@ -577,8 +577,10 @@ after the apply executes, through the write strobe, the applied register and the
 arrival register. A frame whose start word the lane takes in that third cycle or later
 uses the new pair, and an earlier one the old pair.
 
-The lane keeps each range as its first and last word and the byte within each, which a
-start word takes from the arrival register through two adders.
+The lane keeps each range as its first word and the word one past its end, with the byte
+within each, which a start word takes from the arrival register through two adders. A
+frame-anchored range that starts in word 0 is decided there from the offset and length
+fields alone, without the adders.
 Both ranges restart there, so nothing is left from an earlier frame, including one cut
 by clock loss or a lane reset. A layer-3 range is kept in word positions of the frame
 with its tags taken out, because each tag moves L by one whole word. Its position does
