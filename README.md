@@ -205,8 +205,11 @@ empty now.
     not pin the cycle in which a clear starts.
 15. The gate-level tests run only outside CI. `make netlist-sim` builds the top-level
     testbench in its pins-only mode on the synth_ecp5 netlist, and runs smoke, errors,
-    registers, mdio, latency_mirror, dup_masks, dup_window and dup_evict. The build takes
-    17 to 31 minutes, over the CI budget, so it runs in `make full` and `make release`.
+    registers, mdio, latency_mirror, dup_masks, dup_window, dup_evict and dup_blanks. The
+    pins cannot show which pair a frame started near a BLANK_APPLY used, so the netlist
+    run applies byte ranges only between frames and leaves the apply timing to
+    blank_apply in the normal build. The build takes 17 to 31 minutes, over the CI
+    budget, so it runs in `make full` and `make release`.
     The pins-only mode checks frames out, counters and pin rules, but not signatures,
     table order, bus contention or the internal assertions. Copies on two taps run on the
     netlist only several microseconds apart (item 21), and tests with lane or core
