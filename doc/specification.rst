@@ -575,7 +575,11 @@ with one new and one old range, whether a write lands in the middle of a frame o
 between the two range writes. The pair reaches the lane's frame logic three core cycles
 after the apply executes, through the write strobe, the applied register and the lane's
 arrival register. A frame whose start word the lane takes in that third cycle or later
-uses the new pair, and an earlier one the old pair.
+uses the new pair, and an earlier one the old pair. At the lane's own ports this means
+that a pair which reaches the lane's range input in the same core cycle as a frame's
+start word reaches its word input is used by that frame, and a pair that reaches it one
+cycle later is not, because both inputs are registered once before the start word is
+taken.
 
 The lane keeps each range as its first word and the word one past its end, with the byte
 within each, which a start word takes from the arrival register through two adders. A
