@@ -37,6 +37,7 @@ module tb_lane;
   logic [LANE_EVENTS-1:0] events;
   logic [NUM_PORTS-1:0]   port_offered;
   logic [NUM_PORTS-1:0]   port_reset_drop;
+  blank_t [NUM_BLANKS-1:0] blank;
 
   tap_lane #(.LANE(LANE)) dut (
     .clk          (clk),
@@ -44,6 +45,7 @@ module tb_lane;
     .enable       (enable),
     .soft_reset   (soft_reset),
     .mask         (mask),
+    .blank        (blank),
     .egress_map   (egress_map),
     .max_frame    (max_frame),
     .in_reset     (in_reset),
@@ -86,8 +88,11 @@ module tb_lane;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // reference signature, written from the signature rules alone
+  // reference signature, written from the signature rules alone. The heavier
+  // functions are kept out of line, because inlined into every call site they
+  // made the generated model twice as large.
   function automatic logic [63:0] crc64(bytes_t data);
+    /*verilator no_inline_task*/
     logic [63:0] crc = 64'd0;
     foreach (data[i]) begin
       for (int b = 7; b >= 0; b--) begin
@@ -103,7 +108,16 @@ module tb_lane;
     return value == 'h8100 || value == 'h88A8 || value == 'h9100;
   endfunction
 
-  function automatic bytes_t hashed_stream(bytes_t frame, logic [4:0] bits);
+  function automatic bit blanked(blank_t [NUM_BLANKS-1:0] ranges, int position, int l3);
+    for (int r = 0; r < NUM_BLANKS; r++) begin
+      int start = int'(ranges[r].offset) + (ranges[r].anchor ? l3 : 0);
+      if (position >= start && position < start + int'(ranges[r].length)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bytes_t hashed_stream(bytes_t frame, logic [4:0] bits, blank_t [NUM_BLANKS-1:0] ranges);
+    /*verilator no_inline_task*/
     bytes_t out;
     int n = frame.size() - 4;
     int tags = 0;
@@ -150,6 +164,7 @@ module tb_lane;
         if (bits[MASK_TOS] && i == l3 + 1) value = value & 8'h0F;
         if (bits[MASK_TTL] && i == l3 + 7) value = 0;
       end
+      if (blanked(ranges, i, l3)) value = 0;
       out.push_back(value);
     end
 
@@ -159,8 +174,40 @@ module tb_lane;
     return out;
   endfunction
 
-  function automatic logic [63:0] reference_signature(bytes_t frame, logic [4:0] bits);
-    return crc64(hashed_stream(frame, bits));
+  function automatic logic [63:0] reference_signature(bytes_t frame, logic [4:0] bits,
+                                                      blank_t [NUM_BLANKS-1:0] ranges = '0);
+    return crc64(hashed_stream(frame, bits, ranges));
+  endfunction
+
+  // the bit-exact model, given the frame without its fcs
+  import "DPI-C" function void model_frame_clear();
+  import "DPI-C" function void model_frame_push(int value);
+  import "DPI-C" function longint model_signature(int bits, int a_anchor, int a_offset, int a_length,
+                                                  int b_anchor, int b_offset, int b_length);
+  import "DPI-C" function longint model_release_signature(int bits);
+
+  function automatic void model_load(bytes_t frame);
+    model_frame_clear();
+    for (int i = 0; i < frame.size() - 4; i++) model_frame_push(int'(frame[i]));
+  endfunction
+
+  function automatic logic [63:0] model_blank_signature(bytes_t frame, logic [4:0] bits,
+                                                        blank_t [NUM_BLANKS-1:0] ranges);
+    /*verilator no_inline_task*/
+    model_load(frame);
+    return model_signature(int'(bits), int'(ranges[0].anchor), int'(ranges[0].offset),
+                           int'(ranges[0].length), int'(ranges[1].anchor), int'(ranges[1].offset),
+                           int'(ranges[1].length));
+  endfunction
+
+  function automatic blank_t make_blank(bit anchor, int offset, int length);
+    return '{anchor: anchor, length: BLANK_BITS'(length), offset: BLANK_BITS'(offset)};
+  endfunction
+
+  function automatic string blank_text(blank_t [NUM_BLANKS-1:0] ranges);
+    string anchors[2] = '{"frame", "layer 3"};
+    return $sformatf("A %0d+%0d from %s, B %0d+%0d from %s", ranges[0].offset, ranges[0].length,
+                     anchors[ranges[0].anchor], ranges[1].offset, ranges[1].length, anchors[ranges[1].anchor]);
   endfunction
 
   // frame building
@@ -171,6 +218,7 @@ module tb_lane;
   // kind: 0 other, 4 IPv4, 6 IPv6; ip_bytes is the ip packet length written
   // in the header; frame_bytes includes the fcs
   function automatic bytes_t make_frame(int tags, int kind, int frame_bytes, int ip_bytes);
+    /*verilator no_inline_task*/
     bytes_t frame;
     int tpids[3] = '{'h8100, 'h88A8, 'h9100};
 
@@ -221,6 +269,8 @@ module tb_lane;
   typedef struct {
     int          id;
     logic [63:0] sig;
+    logic [63:0] other;
+    bit          either;
     bit          stored;
   } expected_probe_t;
 
@@ -239,6 +289,7 @@ module tb_lane;
   logic [63:0]     probe_sig [int];
   longint          result_at [int];
   bit              seen_sig [logic [63:0]];
+  bit              took_other [int];
   int              force_hit [int];
   int              table_latency;
   int              ready_percent;
@@ -340,8 +391,15 @@ module tb_lane;
         end else begin
           automatic expected_probe_t expected = expected_probes.pop_front();
           bit hit;
-          check(taken.sig == expected.sig,
-                $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
+          if (expected.either) begin
+            check(taken.sig == expected.sig || taken.sig == expected.other,
+                  $sformatf("frame %0d signature %h, expected %h or %h", expected.id, taken.sig,
+                            expected.sig, expected.other));
+            took_other[expected.id] = taken.sig == expected.other;
+          end else begin
+            check(taken.sig == expected.sig,
+                  $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
+          end
           probe_sig[expected.id] = taken.sig;
           if (force_hit.exists(expected.id)) hit = force_hit[expected.id] != 0;
           else hit = seen_sig.exists(taken.sig);
@@ -557,11 +615,34 @@ module tb_lane;
     drive(WT_ERR, {29'd0, cause});
   endtask
 
+  // reference and model must agree before the rtl is asked
+  function automatic logic [63:0] expected_signature(bytes_t frame, logic [4:0] bits,
+                                                     blank_t [NUM_BLANKS-1:0] ranges);
+    logic [63:0] sig = reference_signature(frame, bits, ranges);
+    logic [63:0] model = model_blank_signature(frame, bits, ranges);
+    if (model == sig) passed++;
+    else check(0, $sformatf("model signature %h, reference %h, mask %b, %s, %0d bytes", model, sig, bits,
+                            blank_text(ranges), frame.size()));
+    return sig;
+  endfunction
+
   // a good frame in range that probes
   function automatic int expect_frame(bytes_t frame, bit stored = 1);
     int id = next_id++;
+    logic [63:0] sig = expected_signature(frame, mask, blank);
     frames[id] = frame;
-    expected_probes.push_back('{id: id, sig: reference_signature(frame, mask), stored: stored});
+    expected_probes.push_back('{id: id, sig: sig, other: sig, either: 0, stored: stored});
+    expect_event[CNT_RX_GOOD]++;
+    return id;
+  endfunction
+
+  // a frame that may hash with either of two range pairs, never with a mix
+  function automatic int expect_either(bytes_t frame, blank_t [NUM_BLANKS-1:0] first,
+                                       blank_t [NUM_BLANKS-1:0] second);
+    int id = next_id++;
+    frames[id] = frame;
+    expected_probes.push_back('{id: id, sig: expected_signature(frame, mask, first),
+                                other: expected_signature(frame, mask, second), either: 1, stored: 1});
     expect_event[CNT_RX_GOOD]++;
     return id;
   endfunction
@@ -597,6 +678,7 @@ module tb_lane;
     enable     <= 1'b1;
     soft_reset <= 1'b0;
     mask       <= 5'h1F;
+    blank      <= '0;
     egress_map <= 2'b11;
     max_frame  <= 11'(MAX_FRAME_DEF);
     clk_ok     <= 1'b1;
@@ -608,6 +690,7 @@ module tb_lane;
     probe_sig.delete();
     result_at.delete();
     seen_sig.delete();
+    took_other.delete();
     force_hit.delete();
     table_latency    = 12;
     ready_percent    = 100;
