@@ -1666,6 +1666,558 @@ module tb_lane;
     finish_test();
   endtask
 
+  // byte-range blanks
+
+  task automatic set_blanks(blank_t first, blank_t second);
+    blank <= {second, first};
+    tick(4);
+  endtask
+
+  function automatic blank_t blank_off();
+    return make_blank(1'($urandom), $urandom_range(2047), 0);
+  endfunction
+
+  function automatic blank_t random_blank();
+    bit anchor = 1'($urandom);
+    case ($urandom_range(9))
+      0: return blank_off();
+      1, 2, 3, 4: return make_blank(anchor, $urandom_range(40), $urandom_range(12, 1));
+      5, 6: return make_blank(anchor, $urandom_range(300), $urandom_range(300, 1));
+      7: return make_blank(anchor, $urandom_range(2047), $urandom_range(2047));
+      8: return make_blank(anchor, $urandom_range(2047, 1900), $urandom_range(2047, 1));
+      default: return make_blank(anchor, $urandom_range(7), $urandom_range(8, 1));
+    endcase
+  endfunction
+
+  function automatic int random_kind();
+    int kinds[3] = '{0, 4, 6};
+    return kinds[$urandom_range(2)];
+  endfunction
+
+  // the ip length covers the frame, so no byte is padding
+  function automatic bytes_t full_frame(int tags, int size);
+    return make_frame(tags, random_kind(), size, size - 18 - 4 * tags);
+  endfunction
+
+  task automatic send_changing(bytes_t frame, int at, blank_t [NUM_BLANKS-1:0] ranges);
+    automatic int words = (frame.size() + 3) / 4;
+    for (int w = 0; w < words; w++) begin
+      word_type_t kind;
+      if (w == 0) kind = WT_START;
+      else if (w == words - 1) kind = word_type_t'(4 + (frame.size() - 4 * w) - 1);
+      else kind = WT_MID;
+      if (w == at) blank <= ranges;
+      drive(kind, word_data(frame, w));
+    end
+  endtask
+
+  // two frames under two settings, whose signatures must match or differ
+  task automatic blank_pair(string what, bytes_t first, logic [4:0] first_bits,
+                            blank_t [NUM_BLANKS-1:0] first_ranges, bytes_t second,
+                            logic [4:0] second_bits, blank_t [NUM_BLANKS-1:0] second_ranges, bit same);
+    int a;
+    int b;
+    mask  <= first_bits;
+    blank <= first_ranges;
+    tick(4);
+    send_good(first, a);
+    mask  <= second_bits;
+    blank <= second_ranges;
+    tick(4);
+    send_good(second, b);
+    settle();
+    if (probe_sig.exists(a) && probe_sig.exists(b)) begin
+      string outcome = same ? "match" : "differ";
+      check((probe_sig[a] == probe_sig[b]) == same,
+            $sformatf("%s: signatures %h %h should %s", what, probe_sig[a], probe_sig[b], outcome));
+    end else begin
+      check(0, $sformatf("%s: no probes", what));
+    end
+  endtask
+
+  // a range over a masked field hashes exactly as the mask does
+  task automatic test_blank_equivalence();
+    start_test("blank equivalence");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      bytes_t frame = make_frame(tags, 4, 120 + $urandom_range(3), 98 - 4 * tags);
+      bytes_t frame6 = make_frame(tags, 6, 120 + $urandom_range(3), 98 - 4 * tags);
+      string label = $sformatf(", %0d tags", tags);
+
+      blank_pair({"mac addresses as range A", label}, frame, 5'h01, '0, frame, 5'h00,
+                 {blank_off(), make_blank(0, 0, 12)}, 1);
+      blank_pair({"mac addresses as range B", label}, frame, 5'h01, '0, frame, 5'h00,
+                 {make_blank(0, 0, 12), blank_off()}, 1);
+      blank_pair({"ipv4 ttl", label}, frame, 5'h04, '0, frame, 5'h00,
+                 {blank_off(), make_blank(1, 8, 1)}, 1);
+      blank_pair({"ipv4 tos", label}, frame, 5'h08, '0, frame, 5'h00,
+                 {make_blank(1, 1, 1), blank_off()}, 1);
+      blank_pair({"ipv4 checksum", label}, frame, 5'h10, '0, frame, 5'h00,
+                 {blank_off(), make_blank(1, 10, 2)}, 1);
+      blank_pair({"ipv6 hop limit", label}, frame6, 5'h04, '0, frame6, 5'h00,
+                 {make_blank(1, 7, 1), make_blank(1, 7, 1)}, 1);
+      blank_pair({"mac and ttl under tag removal", label}, frame, 5'h07, '0, frame, 5'h02,
+                 {make_blank(1, 8, 1), make_blank(0, 0, 12)}, 1);
+      blank_pair({"ipv4 checksum one byte short", label}, frame, 5'h10, '0, frame, 5'h00,
+                 {blank_off(), make_blank(1, 10, 1)}, 0);
+      blank_pair({"ttl range on the frame anchor", label}, frame, 5'h04, '0, frame, 5'h00,
+                 {blank_off(), make_blank(0, 22, 1)}, tags == 0);
+    end
+    check_events();
+  endtask
+
+  // every start alignment with lengths 1 to 8 and a long one, both anchors
+  task automatic test_blank_alignment();
+    start_test("blank alignment");
+    for (int tags = 0; tags <= 2; tags++) begin
+      int l3 = 14 + 4 * tags;
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        for (int anchor = 0; anchor < 2; anchor++) begin
+          for (int align = 0; align < 4; align++) begin
+            gap_min = 0;
+            gap_max = (align + vlan) % 2 == 0 ? 0 : 3;
+            for (int k = 0; k < 9; k++) begin
+              int length = k < 8 ? k + 1 : $urandom_range(430, 30);
+              int start;
+              int offset;
+              blank_t range;
+              if (anchor == 0) start = align + 4 * $urandom_range(20);
+              else start = l3 + ((align - l3) % 4 + 4) % 4 + 4 * $urandom_range(16);
+              offset = anchor != 0 ? start - l3 : start;
+              range = make_blank(1'(anchor), offset, length);
+              mask <= (5'($urandom) & 5'h1D) | 5'(vlan << MASK_VLAN);
+              if (k % 2 == 0) set_blanks(range, blank_off());
+              else set_blanks(blank_off(), range);
+              send_good_quiet(full_frame(tags, 64 + 4 * tags + $urandom_range(150)));
+            end
+          end
+        end
+      end
+    end
+    finish_test();
+  endtask
+
+  // bytes inside a range do not count, the bytes beside it do
+  task automatic test_blank_pairs();
+    bytes_t base;
+    bytes_t other;
+    blank_t [NUM_BLANKS-1:0] ranges;
+    start_test("blank pairs");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      int l3 = 14 + 4 * tags;
+      for (int k = 0; k < 6; k++) begin
+        bit anchor = k % 2 == 1;
+        int start = $urandom_range(80, 20);
+        int length = k < 4 ? $urandom_range(8, 1) : $urandom_range(120, 20);
+        string what = $sformatf("%0d tags, bytes %0d to %0d%s", tags, start, start + length - 1,
+                                anchor ? " from layer 3" : "");
+        base = full_frame(tags, 240);
+        if (k < 3) ranges = {blank_off(), make_blank(anchor, anchor ? start - l3 : start, length)};
+        else ranges = {make_blank(anchor, anchor ? start - l3 : start, length), blank_off()};
+
+        other = base;
+        other[start] = ~other[start];
+        blank_pair({"first byte in, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 1);
+        other = base;
+        other[start + length - 1] = ~other[start + length - 1];
+        blank_pair({"last byte in, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 1);
+        other = base;
+        for (int i = start; i < start + length; i++) other[i] = random_byte();
+        blank_pair({"whole range, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 1);
+        other = base;
+        other[start - 1] = ~other[start - 1];
+        blank_pair({"byte before, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 0);
+        other = base;
+        other[start + length] = ~other[start + length];
+        blank_pair({"byte after, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 0);
+      end
+
+      // tag bytes blanked while the tags are kept
+      if (tags != 0) begin
+        base = full_frame(tags, 100);
+        other = base;
+        other[14] = ~other[14];
+        other[15] = ~other[15];
+        blank_pair($sformatf("tag control bytes blanked, %0d tags", tags), base, 5'h00,
+                   {blank_off(), make_blank(0, 14, 2)}, other, 5'h00, {blank_off(), make_blank(0, 14, 2)}, 1);
+        blank_pair($sformatf("tag control byte 15 outside the range, %0d tags", tags), base, 5'h00,
+                   {make_blank(0, 14, 1), blank_off()}, other, 5'h00, {make_blank(0, 14, 1), blank_off()}, 0);
+      end
+    end
+
+    // the layer-3 anchor follows the tags, the frame anchor does not
+    base = make_frame(2, 4, 200, 174);
+    for (int drop = 1; drop <= 2; drop++) begin
+      other = base;
+      for (int i = 0; i < 4 * drop; i++) other.delete(12);
+      other[22 - 4 * drop + 8] = ~other[22 - 4 * drop + 8];
+      other[22 - 4 * drop + 19] = ~other[22 - 4 * drop + 19];
+      blank_pair($sformatf("%0d of 2 tags removed on the way, layer-3 range", drop), base, 5'h02,
+                 {blank_off(), make_blank(1, 0, 20)}, other, 5'h02, {blank_off(), make_blank(1, 0, 20)}, 1);
+      blank_pair($sformatf("%0d of 2 tags removed on the way, frame range", drop), base, 5'h02,
+                 {make_blank(0, 22, 20), blank_off()}, other, 5'h02, {make_blank(0, 22, 20), blank_off()}, 0);
+    end
+    check_events();
+  endtask
+
+  // the two ranges overlap, nest, touch or repeat
+  task automatic test_blank_overlap();
+    start_test("blank overlap");
+    for (int k = 0; k < 90; k++) begin
+      int tags = k % 3;
+      int l3 = 14 + 4 * tags;
+      int start = $urandom_range(40);
+      int length = $urandom_range(30, 1);
+      blank_t first = make_blank(0, start, length);
+      blank_t second;
+      case ((k / 3) % 6)
+        0: second = first;
+        1: second = make_blank(0, start + $urandom_range(length - 1), $urandom_range(30, 1));
+        2: second = make_blank(0, start + $urandom_range(length - 1), 1);
+        3: second = make_blank(0, start + length, $urandom_range(8, 1));
+        4: begin
+          first  = make_blank(0, l3 + $urandom_range(10), $urandom_range(12, 1));
+          second = make_blank(1, $urandom_range(10), $urandom_range(12, 1));
+        end
+        default: second = make_blank(0, start > 0 ? start - 1 : 0, length + 2);
+      endcase
+      mask <= 5'($urandom);
+      gap_max = k % 2 == 0 ? 0 : 3;
+      if (k % 2 == 0) set_blanks(first, second);
+      else set_blanks(second, first);
+      send_good_quiet(full_frame(tags, 64 + 4 * tags + $urandom_range(100)));
+    end
+    finish_test();
+  endtask
+
+  // ranges at and past hashed_end, in the padding, over the length fields and past the frame
+  task automatic test_blank_hashed_end();
+    bytes_t frame;
+    bytes_t other;
+    start_test("blank hashed end");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      int n = 60 + 4 * tags;
+      int l3 = 14 + 4 * tags;
+      for (int kind = 4; kind <= 6; kind += 2) begin
+        for (int ip_bytes = kind == 4 ? 20 : 40; ip_bytes < n - l3; ip_bytes++) begin
+          int hashed_end = l3 + ip_bytes;
+          blank_t choices [7];
+          choices[0] = make_blank(0, hashed_end - 2, 5);
+          choices[1] = make_blank(0, hashed_end, $urandom_range(12, 1));
+          choices[2] = make_blank(1, ip_bytes + 1, 2);
+          choices[3] = make_blank(0, n + $urandom_range(4), $urandom_range(8, 1));
+          choices[4] = make_blank(1, kind == 4 ? 2 : 4, 2);
+          choices[5] = make_blank(0, 12, 2 + 4 * tags);
+          choices[6] = make_blank(1, 0, 2047);
+          frame = make_frame(tags, kind, n + 4, ip_bytes);
+          for (int c = 0; c < 7; c++) begin
+            mask <= c % 2 == 0 ? 5'h02 : 5'($urandom);
+            gap_max = c % 3 == 0 ? 0 : 2;
+            if (c % 3 == 0) set_blanks(choices[c], blank_off());
+            else set_blanks(choices[(c + 3) % 7], choices[c]);
+            send_good_quiet(frame);
+          end
+        end
+
+        // the length field blanked still sets hashed_end, so the padding stays out
+        frame = make_frame(tags, kind, n + 4, kind == 4 ? 28 : 40);
+        other = frame;
+        for (int i = l3 + (kind == 4 ? 28 : 40); i < n; i++) other[i] = ~other[i];
+        blank_pair($sformatf("ipv%0d padding with its length field blanked, %0d tags", kind, tags),
+                   frame, 5'h00, {make_blank(1, kind == 4 ? 2 : 4, 2), make_blank(0, 12, 2)}, other,
+                   5'h00, {make_blank(1, kind == 4 ? 2 : 4, 2), make_blank(0, 12, 2)}, 1);
+      end
+    end
+
+    // ranges over the last word and past the frame end
+    for (int size = 64; size <= 71; size++) begin
+      for (int shift = -3; shift <= 5; shift++) begin
+        int tags = $urandom_range(2);
+        int n = size + 4 * tags - 4;
+        mask <= 5'($urandom);
+        gap_max = shift % 2 == 0 ? 0 : 2;
+        set_blanks(make_blank(0, n + shift, $urandom_range(6, 1)),
+                   make_blank(1, n + shift - 14 - 4 * tags + 1, $urandom_range(6, 1)));
+        send_good_quiet(full_frame(tags, size + 4 * tags));
+      end
+    end
+    finish_test();
+  endtask
+
+  // largest offsets and lengths on 2,000-byte frames
+  task automatic test_blank_limits();
+    blank_t cases [11];
+    start_test("blank limits");
+    max_frame <= 11'(MAX_FRAME_MAX);
+    cases[0]  = make_blank(0, 0, 2047);
+    cases[1]  = make_blank(1, 0, 2047);
+    cases[2]  = make_blank(0, 1, 2047);
+    cases[3]  = make_blank(1, 2047, 2047);
+    cases[4]  = make_blank(0, 2047, 2047);
+    cases[5]  = make_blank(1, 1970, 2047);
+    cases[6]  = make_blank(0, 1990, 2047);
+    cases[7]  = make_blank(1, 2040, 100);
+    cases[8]  = make_blank(0, 1995, 1);
+    cases[9]  = make_blank(1, 2030, 2047);
+    cases[10] = make_blank(0, 2047, 1);
+    for (int tags = 0; tags <= 2; tags++) begin
+      for (int c = 0; c < 11; c++) begin
+        mask <= c % 2 == 0 ? 5'h02 : 5'h00;
+        gap_max = c % 2;
+        set_blanks(cases[c], c % 3 == 0 ? blank_off() : cases[(c + 5) % 11]);
+        send_good_quiet(full_frame(tags, 2000));
+      end
+    end
+    finish_test();
+  endtask
+
+  // with both lengths at 0 every frame hashes as in the release
+  task automatic test_blank_off();
+    start_test("blank off");
+    for (int k = 0; k < 90; k++) begin
+      int tags = $urandom_range(2);
+      int size = k % 3 == 0 ? 64 + 4 * tags : 64 + $urandom_range(300);
+      bytes_t frame = make_frame(tags, random_kind(), size, size - 18 - 4 * tags - $urandom_range(20));
+      logic [63:0] release_sig;
+      mask <= 5'($urandom);
+      gap_max = k % 2 == 0 ? 0 : 3;
+      set_blanks(blank_off(), blank_off());
+      release_sig = reference_signature(frame, mask);
+      model_load(frame);
+      check(model_release_signature(int'(mask)) == release_sig, "model's release form against the reference");
+      check(expected_signature(frame, mask, blank) == release_sig,
+            $sformatf("ranges of length 0 (%s) hash as the release", blank_text(blank)));
+      send_good_quiet(frame);
+    end
+    finish_test();
+  endtask
+
+  // a layer-3 range over untagged, one-tag and two-tag frames in every order
+  task automatic test_blank_sequences();
+    start_test("blank tag sequences");
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        for (int spacing = 0; spacing < 2; spacing++) begin
+          gap_min = 0;
+          gap_max = 3 * spacing;
+          mask <= (5'($urandom) & 5'h1D) | 5'(vlan << MASK_VLAN);
+          if (offset % 2 == 0) set_blanks(make_blank(1, offset, 8), blank_off());
+          else set_blanks(blank_off(), make_blank(1, offset, 8));
+          for (int first = 0; first <= 2; first++) begin
+            for (int second = 0; second <= 2; second++) begin
+              send_good_quiet(full_frame(first, 64 + 4 * first + $urandom_range(24)));
+              send_good_quiet(full_frame(second, 64 + 4 * second + $urandom_range(24)));
+            end
+          end
+        end
+      end
+    end
+
+    // longer random orders, padded short frames among them
+    for (int run = 0; run < 24; run++) begin
+      gap_min = 0;
+      gap_max = run % 3 == 0 ? 0 : 4;
+      mask <= 5'($urandom);
+      set_blanks(make_blank(1, run % 8, $urandom_range(8, 1)),
+                 run % 2 == 1 ? make_blank(1, $urandom_range(7), $urandom_range(8, 1)) : blank_off());
+      for (int k = 0; k < 30; k++) begin
+        int tags = $urandom_range(2);
+        int size = $urandom_range(3) == 0 ? 64 + 4 * tags : 64 + 4 * tags + $urandom_range(40);
+        send_good_quiet(make_frame(tags, random_kind(), size, size - 18 - 4 * tags - $urandom_range(6)));
+      end
+    end
+    finish_test();
+  endtask
+
+  // a frame cut by clock loss, lane reset or a new start leaves no range behind
+  task automatic test_blank_cut();
+    int cut_words[7] = '{1, 2, 3, 4, 5, 6, 9};
+    start_test("blank cut frames");
+    for (int method = 0; method < 3; method++) begin
+      for (int cut_tags = 0; cut_tags <= 2; cut_tags++) begin
+        foreach (cut_words[c]) begin
+          for (int next_tags = 1; next_tags <= 2; next_tags++) begin
+            bytes_t cut = full_frame(cut_tags, 120);
+            settle();
+            mask <= 5'($urandom);
+            gap_max = c % 2 == 0 ? 0 : 2;
+            set_blanks(make_blank(1, $urandom_range(7), 8),
+                       make_blank(1, $urandom_range(7), $urandom_range(8, 1)));
+            send_words(cut, cut_words[c]);
+            case (method)
+              0: begin
+                clk_ok <= 1'b0;
+                expect_event[CNT_CLOCK_LOSS]++;
+                expect_event[CNT_PARTIAL]++;
+                tick(3);
+                // half the time the tail arrives and is skipped
+                if (c % 2 == 1) begin
+                  for (int w = cut_words[c]; w < 29; w++) drive(WT_MID, word_data(cut, w));
+                  drive(WT_END4, word_data(cut, 29));
+                end
+                tick(20);
+                clk_ok <= 1'b1;
+                tick(10);
+              end
+              1: begin
+                soft_reset <= 1'b1;
+                expect_event[CNT_RESET_DROP]++;
+                wait (in_reset);
+                tick(1);
+                soft_reset <= 1'b0;
+                wait (!in_reset);
+                tick(2);
+              end
+              default: expect_event[CNT_PARTIAL]++;
+            endcase
+            send_good_quiet(full_frame(next_tags, 64 + 4 * next_tags + $urandom_range(30)));
+            send_good_quiet(full_frame($urandom_range(2), 64 + $urandom_range(30)));
+          end
+        end
+      end
+    end
+    finish_test();
+  endtask
+
+  // the pair is read at the start word and held for the whole frame
+  task automatic test_blank_change();
+    blank_t [NUM_BLANKS-1:0] old_pair;
+    blank_t [NUM_BLANKS-1:0] new_pair;
+    bytes_t frame;
+    int sweep_ids [4][7];
+    int switch_at [4];
+    start_test("blank change");
+    mask <= 5'h00;
+
+    // changed inside a frame, the new pair counts from the next frame
+    for (int k = 0; k < 30; k++) begin
+      int words;
+      int at;
+      old_pair = {make_blank(1, $urandom_range(20), $urandom_range(8, 1)), make_blank(0, $urandom_range(60), $urandom_range(16, 1))};
+      new_pair  = {make_blank(0, $urandom_range(60), $urandom_range(16, 1)), make_blank(1, $urandom_range(20), $urandom_range(8, 1))};
+      gap_min = 0;
+      gap_max = k % 2 == 0 ? 0 : 2;
+      blank <= old_pair;
+      tick(6);
+      frame = full_frame(k % 3, 80 + $urandom_range(60));
+      words = (frame.size() + 3) / 4;
+      at = k < 10 ? k + 1 : $urandom_range(words - 1, 1);
+      void'(expect_frame(frame));
+      send_changing(frame, at, new_pair);
+      tick(4);
+      send_good_quiet(full_frame($urandom_range(2), 64 + $urandom_range(40)));
+    end
+    settle();
+
+    // the change d cycles before the start word, or -d cycles after it
+    gap_min = 0;
+    gap_max = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int d = -3; d <= 6; d++) begin
+        logic [63:0] signatures [4];
+        int id;
+        do begin
+          old_pair = {random_blank(), make_blank(0, $urandom_range(60), $urandom_range(12, 1))};
+          new_pair  = {make_blank(1, $urandom_range(40), $urandom_range(12, 1)), random_blank()};
+          frame  = full_frame($urandom_range(2), 80 + $urandom_range(40));
+          signatures[0] = reference_signature(frame, mask, old_pair);
+          signatures[1] = reference_signature(frame, mask, new_pair);
+          signatures[2] = reference_signature(frame, mask, {old_pair[1], new_pair[0]});
+          signatures[3] = reference_signature(frame, mask, {new_pair[1], old_pair[0]});
+        end while (signatures[0] == signatures[1] || signatures[2] == signatures[0]
+                   || signatures[2] == signatures[1] || signatures[3] == signatures[0]
+                   || signatures[3] == signatures[1]);
+        blank <= old_pair;
+        tick(8);
+        if (d < 0) begin
+          id = expect_frame(frame);
+          send_changing(frame, -d, new_pair);
+        end else begin
+          blank <= new_pair;
+          tick(d);
+          if (d >= 4) id = expect_frame(frame);
+          else id = expect_either(frame, old_pair, new_pair);
+          send_words(frame, frame.size());
+          sweep_ids[round][d] = id;
+        end
+        tick(8);
+      end
+    end
+    settle();
+
+    // the switch happens at one distance and stays
+    for (int round = 0; round < 4; round++) begin
+      switch_at[round] = 4;
+      for (int d = 3; d >= 0; d--) begin
+        if (took_other.exists(sweep_ids[round][d]) && took_other[sweep_ids[round][d]]) switch_at[round] = d;
+      end
+      for (int d = switch_at[round]; d < 4; d++) begin
+        check(took_other.exists(sweep_ids[round][d]) && took_other[sweep_ids[round][d]],
+              $sformatf("round %0d: new pair at %0d cycles before the start but not at %0d", round,
+                        switch_at[round], d));
+      end
+      check(switch_at[round] == switch_at[0], $sformatf("round %0d switched at %0d cycles, round 0 at %0d",
+                                                        round, switch_at[round], switch_at[0]));
+    end
+    $display("blank change: a pair changed %0d or more cycles before the start word is used", switch_at[0]);
+    finish_test();
+  endtask
+
+  // mixed traffic with random ranges
+  task automatic test_blank_random();
+    start_test("blank random");
+    foreign_percent       = 10;
+    ready_percent         = 70;
+    port_grant_percent[0] = 30;
+    port_grant_percent[1] = 60;
+    gap_min               = 0;
+    gap_max               = 3;
+    for (int k = 0; k < 500; k++) begin
+      int choice = $urandom_range(99);
+      int tags = $urandom_range(2);
+      int size = $urandom_range(3) == 0 ? 64 + 4 * tags : 64 + $urandom_range(300);
+      bytes_t frame = make_frame(tags, random_kind(), size, size - 18 - 4 * tags - $urandom_range(20));
+      if (k % 50 == 0) begin
+        settle();
+        egress_map <= 2'($urandom);
+      end
+      if (k % 10 == 0) begin
+        mask <= 5'($urandom);
+        gap_max = $urandom_range(3);
+        set_blanks(random_blank(), random_blank());
+      end
+      if (choice < 4) begin
+        int cause = $urandom_range(3);
+        send_words(frame, 3 + $urandom_range(10));
+        send_error(3'(cause));
+        case (cause)
+          0: expect_event[CNT_FCS_ERROR]++;
+          1: expect_event[CNT_RX_ERROR]++;
+          2: expect_event[CNT_FIFO_OVERRUN]++;
+          default: expect_event[CNT_RUNT]++;
+        endcase
+      end else if (choice < 7) begin
+        send_words(frame, 1 + $urandom_range(8));
+        expect_event[CNT_PARTIAL]++;
+        send_good_quiet(full_frame($urandom_range(2, 1), 64 + $urandom_range(100)));
+      end else if (choice < 9) begin
+        send_words(frame, 1 + $urandom_range(8));
+        clk_ok <= 1'b0;
+        expect_event[CNT_CLOCK_LOSS]++;
+        expect_event[CNT_PARTIAL]++;
+        tick(20);
+        clk_ok <= 1'b1;
+        tick(10);
+      end else begin
+        send_good_quiet(frame);
+        if (choice > 80) send_good_quiet(frame);
+      end
+    end
+    finish_test();
+  endtask
+
   string only;
 
 
@@ -1694,6 +2246,17 @@ module tb_lane;
     if (only == "" || only == "grant") test_grant_in_reset();
     if (only == "" || only == "order") test_shared_order();
     if (only == "" || only == "random") test_random();
+    if (only == "" || only == "equivalence") test_blank_equivalence();
+    if (only == "" || only == "alignment") test_blank_alignment();
+    if (only == "" || only == "blank_pairs") test_blank_pairs();
+    if (only == "" || only == "overlap") test_blank_overlap();
+    if (only == "" || only == "hashed_end") test_blank_hashed_end();
+    if (only == "" || only == "limits") test_blank_limits();
+    if (only == "" || only == "blank_off") test_blank_off();
+    if (only == "" || only == "sequences") test_blank_sequences();
+    if (only == "" || only == "cut") test_blank_cut();
+    if (only == "" || only == "change") test_blank_change();
+    if (only == "" || only == "blank_random") test_blank_random();
     report_test();
     test_name = "all";
     check(invariant_errors == 0, "design invariants held in every cycle");
