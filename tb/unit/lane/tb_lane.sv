@@ -1781,7 +1781,7 @@ module tb_lane;
               int start;
               int offset;
               blank_t range;
-              if (anchor == 0) start = align + 4 * $urandom_range(20);
+              if (anchor == 0) start = align + (k % 3 == 0 ? 0 : 4 * $urandom_range(20, 1));
               else start = l3 + ((align - l3) % 4 + 4) % 4 + 4 * $urandom_range(16);
               offset = anchor != 0 ? start - l3 : start;
               range = make_blank(1'(anchor), offset, length);
@@ -1966,7 +1966,11 @@ module tb_lane;
       for (int c = 0; c < 11; c++) begin
         mask <= c % 2 == 0 ? 5'h02 : 5'h00;
         gap_max = c % 2;
-        set_blanks(cases[c], c % 3 == 0 ? blank_off() : cases[(c + 5) % 11]);
+        set_blanks(cases[c], blank_off());
+        send_good_quiet(full_frame(tags, 2000));
+        set_blanks(blank_off(), cases[c]);
+        send_good_quiet(full_frame(tags, 2000));
+        set_blanks(cases[c], cases[(c + 5) % 11]);
         send_good_quiet(full_frame(tags, 2000));
       end
     end
