@@ -2115,7 +2115,10 @@ module tb_lane;
     end
     settle();
 
-    // the change d cycles before the start word, or -d cycles after it
+    // The change d cycles before the start word reaches the lane, or -d cycles
+    // after it. The pair passes one register, the arrival register, before the
+    // frame logic takes it, so from d = 1 on the new pair is the only answer. At
+    // d = 0 the outcome depends on when the lane takes a word it is given.
     gap_min = 0;
     gap_max = 0;
     for (int round = 0; round < 4; round++) begin
@@ -2141,7 +2144,7 @@ module tb_lane;
         end else begin
           blank <= new_pair;
           tick(d);
-          if (d >= 4) id = expect_frame(frame);
+          if (d >= 1) id = expect_frame(frame);
           else id = expect_either(frame, old_pair, new_pair);
           send_words(frame, frame.size());
           sweep_ids[round][d] = id;
@@ -2151,17 +2154,9 @@ module tb_lane;
     end
     settle();
 
-    // the switch happens at one distance and stays
+    // the switch happens at one distance in every round
     for (int round = 0; round < 4; round++) begin
-      switch_at[round] = 4;
-      for (int d = 3; d >= 0; d--) begin
-        if (took_other.exists(sweep_ids[round][d]) && took_other[sweep_ids[round][d]]) switch_at[round] = d;
-      end
-      for (int d = switch_at[round]; d < 4; d++) begin
-        check(took_other.exists(sweep_ids[round][d]) && took_other[sweep_ids[round][d]],
-              $sformatf("round %0d: new pair at %0d cycles before the start but not at %0d", round,
-                        switch_at[round], d));
-      end
+      switch_at[round] = took_other.exists(sweep_ids[round][0]) && took_other[sweep_ids[round][0]] ? 0 : 1;
       check(switch_at[round] == switch_at[0], $sformatf("round %0d switched at %0d cycles, round 0 at %0d",
                                                         round, switch_at[round], switch_at[0]));
     end
