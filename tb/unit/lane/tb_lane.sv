@@ -1735,6 +1735,81 @@ module tb_lane;
     end
   endtask
 
+  // the signatures printed in the specification's worked examples
+  function automatic bytes_t example_frame(int tags);
+    bytes_t frame;
+    byte unsigned a [42] = '{
+      8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,
+      8'h08, 8'h00, 8'h45, 8'h00, 8'h00, 8'h1C, 8'h12, 8'h34, 8'h00, 8'h00, 8'h40, 8'h11,
+      8'h54, 8'h9B, 8'h0A, 8'h00, 8'h00, 8'h01, 8'h0A, 8'h00, 8'h00, 8'h02, 8'h04, 8'hD2,
+      8'h16, 8'h2E, 8'h00, 8'h08, 8'h00, 8'h00};
+    int l3 = 14 + 4 * tags;
+
+    for (int i = 0; i < 12; i++) frame.push_back(a[i]);
+    if (tags == 1) frame = {frame, 8'h81, 8'h00, 8'h00, 8'h64};
+    if (tags == 2) frame = {frame, 8'h88, 8'hA8, 8'h00, 8'hC8, 8'h81, 8'h00, 8'h00, 8'h64};
+    for (int i = 12; i < 42; i++) frame.push_back(a[i]);
+    while (frame.size() < 60 + 4 * tags) frame.push_back(8'h00);
+
+    // b: new addresses, ttl 63; c: tos 0x04, ttl 62
+    if (tags == 1) begin
+      frame[5]       = 8'h12;
+      frame[11]      = 8'h11;
+      frame[l3 + 8]  = 8'd63;
+      frame[l3 + 10] = 8'h55;
+      frame[l3 + 11] = 8'h9B;
+    end
+    if (tags == 2) begin
+      frame[l3 + 1]  = 8'h04;
+      frame[l3 + 8]  = 8'd62;
+      frame[l3 + 10] = 8'h56;
+      frame[l3 + 11] = 8'h97;
+    end
+
+    // any fcs, the lane does not check it
+    return {frame, 8'h00, 8'h00, 8'h00, 8'h00};
+  endfunction
+
+  typedef struct {
+    int          tags;
+    logic [31:0] blank_a;
+    logic [4:0]  bits;
+    logic [63:0] signature;
+  } example_t;
+
+  task automatic test_blank_examples();
+    example_t rows [13] = '{
+      '{0, 32'h0, 5'h1F, 64'hC8B0DC4B5AF2330A}, '{0, 32'h0, 5'h00, 64'h431DD7D334F78CED},
+      '{1, 32'h0, 5'h1F, 64'hC8B0DC4B5AF2330A}, '{1, 32'h0, 5'h00, 64'hFE22E54E6F013E83},
+      '{2, 32'h0, 5'h1F, 64'hC8B0DC4B5AF2330A}, '{2, 32'h0, 5'h00, 64'hF4D674CE76F6321C},
+      '{0, 32'h80080014, 5'h1F, 64'h0EAD6160AA83DAFF},
+      '{1, 32'h80080014, 5'h1F, 64'h0EAD6160AA83DAFF},
+      '{2, 32'h80080014, 5'h1F, 64'h0EAD6160AA83DAFF},
+      '{0, 32'h0004000E, 5'h1F, 64'h83C7B39DBDD01677},
+      '{1, 32'h0004000E, 5'h1F, 64'h5A85CBDA596BEF7B},
+      '{2, 32'h0004000E, 5'h1F, 64'hC8B0DC4B5AF2330A},
+      '{2, 32'h0004000E, 5'h1D, 64'hF46A1371423734DE}};
+    int ids [13];
+    string names = "ABC";
+    start_test("blank worked examples");
+    foreach (rows[r]) begin
+      blank_t range = make_blank(rows[r].blank_a[31], int'(rows[r].blank_a[10:0]), int'(rows[r].blank_a[26:16]));
+      force_hit[r] = 0;
+      mask  <= rows[r].bits;
+      gap_max = r % 2;
+      set_blanks(range, make_blank(0, 0, 0));
+      send_good(example_frame(rows[r].tags), ids[r]);
+    end
+    settle();
+    foreach (rows[r]) begin
+      check(probe_sig.exists(ids[r]) && probe_sig[ids[r]] == rows[r].signature,
+            $sformatf("frame %s, BLANK_A %h, mask %h: signature %h, printed %h", names.substr(rows[r].tags, rows[r].tags),
+                      rows[r].blank_a, rows[r].bits, probe_sig.exists(ids[r]) ? probe_sig[ids[r]] : 64'd0,
+                      rows[r].signature));
+    end
+    check_events();
+  endtask
+
   // a range over a masked field hashes exactly as the mask does
   task automatic test_blank_equivalence();
     start_test("blank equivalence");
@@ -1998,9 +2073,26 @@ module tb_lane;
     finish_test();
   endtask
 
+  // untagged with a tpid in word 4, or two tags and a third tpid as ethertype
+  function automatic bytes_t tag_lookalike(bit third, int size);
+    bytes_t frame = make_frame(third ? 2 : 0, 0, size, 0);
+    int at = third ? 20 : 16;
+    int tpids[3] = '{'h8100, 'h88A8, 'h9100};
+    int value = tpids[$urandom_range(2)];
+    frame[at]     = 8'(value >> 8);
+    frame[at + 1] = 8'(value);
+    return frame;
+  endfunction
+
   // a layer-3 range over untagged, one-tag and two-tag frames in every order
   task automatic test_blank_sequences();
+    // every order of three tag counts once, so every ordered pair too
+    int order[29] = '{0, 0, 0, 1, 0, 0, 2, 0, 1, 1, 0, 1, 2, 0, 2, 1, 0, 2, 2, 1, 1, 1, 2, 1, 2, 2, 2, 0, 0};
+    bit seen[27];
     start_test("blank tag sequences");
+    for (int i = 0; i + 2 < 29; i++) seen[9 * order[i] + 3 * order[i + 1] + order[i + 2]] = 1;
+    check(seen.sum() with (int'(item)) == 27, "tag order holds all 27 sequences of three");
+
     for (int offset = 0; offset < 8; offset++) begin
       for (int vlan = 0; vlan < 2; vlan++) begin
         for (int spacing = 0; spacing < 2; spacing++) begin
@@ -2009,11 +2101,12 @@ module tb_lane;
           mask <= (5'($urandom) & 5'h1D) | 5'(vlan << MASK_VLAN);
           if (offset % 2 == 0) set_blanks(make_blank(1, offset, 8), blank_off());
           else set_blanks(blank_off(), make_blank(1, offset, 8));
-          for (int first = 0; first <= 2; first++) begin
-            for (int second = 0; second <= 2; second++) begin
-              send_good_quiet(full_frame(first, 64 + 4 * first + $urandom_range(24)));
-              send_good_quiet(full_frame(second, 64 + 4 * second + $urandom_range(24)));
-            end
+          foreach (order[i]) send_good_quiet(full_frame(order[i], 64 + 4 * order[i] + $urandom_range(24)));
+
+          // a tpid outside the tag rule is no tag
+          for (int tags = 0; tags <= 2; tags++) begin
+            send_good_quiet(full_frame(tags, 64 + 4 * tags + $urandom_range(24)));
+            send_good_quiet(tag_lookalike(tags == 2, 64 + $urandom_range(24)));
           end
         end
       end
@@ -2245,6 +2338,7 @@ module tb_lane;
     if (only == "" || only == "grant") test_grant_in_reset();
     if (only == "" || only == "order") test_shared_order();
     if (only == "" || only == "random") test_random();
+    if (only == "" || only == "examples") test_blank_examples();
     if (only == "" || only == "equivalence") test_blank_equivalence();
     if (only == "" || only == "alignment") test_blank_alignment();
     if (only == "" || only == "blank_pairs") test_blank_pairs();
