@@ -1883,7 +1883,7 @@ module tb_lane;
       int l3 = 14 + 4 * tags;
       for (int k = 0; k < 6; k++) begin
         bit anchor = k % 2 == 1;
-        int start = $urandom_range(80, 20);
+        int start = $urandom_range(80, anchor ? l3 : 20);
         int length = k < 4 ? $urandom_range(8, 1) : $urandom_range(120, 20);
         string what = $sformatf("%0d tags, bytes %0d to %0d%s", tags, start, start + length - 1,
                                 anchor ? " from layer 3" : "");
