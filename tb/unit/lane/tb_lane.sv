@@ -201,6 +201,8 @@ module tb_lane;
   endfunction
 
   function automatic blank_t make_blank(bit anchor, int offset, int length);
+    if (offset < 0 || offset > 2047 || length < 0 || length > 2047)
+      check(0, $sformatf("range field out of its register, offset %0d length %0d", offset, length));
     return '{anchor: anchor, length: BLANK_BITS'(length), offset: BLANK_BITS'(offset)};
   endfunction
 
