@@ -37,6 +37,7 @@ module tb_lane;
   logic [LANE_EVENTS-1:0] events;
   logic [NUM_PORTS-1:0]   port_offered;
   logic [NUM_PORTS-1:0]   port_reset_drop;
+  blank_t [NUM_BLANKS-1:0] blank;
 
   tap_lane #(.LANE(LANE)) dut (
     .clk          (clk),
@@ -44,6 +45,7 @@ module tb_lane;
     .enable       (enable),
     .soft_reset   (soft_reset),
     .mask         (mask),
+    .blank        (blank),
     .egress_map   (egress_map),
     .max_frame    (max_frame),
     .in_reset     (in_reset),
@@ -86,8 +88,11 @@ module tb_lane;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // reference signature, written from the signature rules alone
+  // reference signature, written from the signature rules alone. The heavier
+  // functions are kept out of line, because inlined into every call site they
+  // made the generated model twice as large.
   function automatic logic [63:0] crc64(bytes_t data);
+    /*verilator no_inline_task*/
     logic [63:0] crc = 64'd0;
     foreach (data[i]) begin
       for (int b = 7; b >= 0; b--) begin
@@ -103,7 +108,16 @@ module tb_lane;
     return value == 'h8100 || value == 'h88A8 || value == 'h9100;
   endfunction
 
-  function automatic bytes_t hashed_stream(bytes_t frame, logic [4:0] bits);
+  function automatic bit blanked(blank_t [NUM_BLANKS-1:0] ranges, int position, int l3);
+    for (int r = 0; r < NUM_BLANKS; r++) begin
+      int start = int'(ranges[r].offset) + (ranges[r].anchor ? l3 : 0);
+      if (position >= start && position < start + int'(ranges[r].length)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bytes_t hashed_stream(bytes_t frame, logic [4:0] bits, blank_t [NUM_BLANKS-1:0] ranges);
+    /*verilator no_inline_task*/
     bytes_t out;
     int n = frame.size() - 4;
     int tags = 0;
@@ -150,6 +164,7 @@ module tb_lane;
         if (bits[MASK_TOS] && i == l3 + 1) value = value & 8'h0F;
         if (bits[MASK_TTL] && i == l3 + 7) value = 0;
       end
+      if (blanked(ranges, i, l3)) value = 0;
       out.push_back(value);
     end
 
@@ -159,8 +174,42 @@ module tb_lane;
     return out;
   endfunction
 
-  function automatic logic [63:0] reference_signature(bytes_t frame, logic [4:0] bits);
-    return crc64(hashed_stream(frame, bits));
+  function automatic logic [63:0] reference_signature(bytes_t frame, logic [4:0] bits,
+                                                      blank_t [NUM_BLANKS-1:0] ranges = '0);
+    return crc64(hashed_stream(frame, bits, ranges));
+  endfunction
+
+  // the bit-exact model, given the frame without its fcs
+  import "DPI-C" function void model_frame_clear();
+  import "DPI-C" function void model_frame_push(int value);
+  import "DPI-C" function longint model_signature(int bits, int a_anchor, int a_offset, int a_length,
+                                                  int b_anchor, int b_offset, int b_length);
+  import "DPI-C" function longint model_release_signature(int bits);
+
+  function automatic void model_load(bytes_t frame);
+    model_frame_clear();
+    for (int i = 0; i < frame.size() - 4; i++) model_frame_push(int'(frame[i]));
+  endfunction
+
+  function automatic logic [63:0] model_blank_signature(bytes_t frame, logic [4:0] bits,
+                                                        blank_t [NUM_BLANKS-1:0] ranges);
+    /*verilator no_inline_task*/
+    model_load(frame);
+    return model_signature(int'(bits), int'(ranges[0].anchor), int'(ranges[0].offset),
+                           int'(ranges[0].length), int'(ranges[1].anchor), int'(ranges[1].offset),
+                           int'(ranges[1].length));
+  endfunction
+
+  function automatic blank_t make_blank(bit anchor, int offset, int length);
+    if (offset < 0 || offset > 2047 || length < 0 || length > 2047)
+      check(0, $sformatf("range field out of its register, offset %0d length %0d", offset, length));
+    return '{anchor: anchor, length: BLANK_BITS'(length), offset: BLANK_BITS'(offset)};
+  endfunction
+
+  function automatic string blank_text(blank_t [NUM_BLANKS-1:0] ranges);
+    string anchors[2] = '{"frame", "layer 3"};
+    return $sformatf("A %0d+%0d from %s, B %0d+%0d from %s", ranges[0].offset, ranges[0].length,
+                     anchors[ranges[0].anchor], ranges[1].offset, ranges[1].length, anchors[ranges[1].anchor]);
   endfunction
 
   // frame building
@@ -171,6 +220,7 @@ module tb_lane;
   // kind: 0 other, 4 IPv4, 6 IPv6; ip_bytes is the ip packet length written
   // in the header; frame_bytes includes the fcs
   function automatic bytes_t make_frame(int tags, int kind, int frame_bytes, int ip_bytes);
+    /*verilator no_inline_task*/
     bytes_t frame;
     int tpids[3] = '{'h8100, 'h88A8, 'h9100};
 
@@ -221,6 +271,8 @@ module tb_lane;
   typedef struct {
     int          id;
     logic [63:0] sig;
+    logic [63:0] other;
+    bit          either;
     bit          stored;
   } expected_probe_t;
 
@@ -239,6 +291,7 @@ module tb_lane;
   logic [63:0]     probe_sig [int];
   longint          result_at [int];
   bit              seen_sig [logic [63:0]];
+  bit              took_other [int];
   int              force_hit [int];
   int              table_latency;
   int              ready_percent;
@@ -340,8 +393,15 @@ module tb_lane;
         end else begin
           automatic expected_probe_t expected = expected_probes.pop_front();
           bit hit;
-          check(taken.sig == expected.sig,
-                $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
+          if (expected.either) begin
+            check(taken.sig == expected.sig || taken.sig == expected.other,
+                  $sformatf("frame %0d signature %h, expected %h or %h", expected.id, taken.sig,
+                            expected.sig, expected.other));
+            took_other[expected.id] = taken.sig == expected.other;
+          end else begin
+            check(taken.sig == expected.sig,
+                  $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
+          end
           probe_sig[expected.id] = taken.sig;
           if (force_hit.exists(expected.id)) hit = force_hit[expected.id] != 0;
           else hit = seen_sig.exists(taken.sig);
@@ -557,11 +617,34 @@ module tb_lane;
     drive(WT_ERR, {29'd0, cause});
   endtask
 
+  // reference and model must agree before the rtl is asked
+  function automatic logic [63:0] expected_signature(bytes_t frame, logic [4:0] bits,
+                                                     blank_t [NUM_BLANKS-1:0] ranges);
+    logic [63:0] sig = reference_signature(frame, bits, ranges);
+    logic [63:0] model = model_blank_signature(frame, bits, ranges);
+    if (model == sig) passed++;
+    else check(0, $sformatf("model signature %h, reference %h, mask %b, %s, %0d bytes", model, sig, bits,
+                            blank_text(ranges), frame.size()));
+    return sig;
+  endfunction
+
   // a good frame in range that probes
   function automatic int expect_frame(bytes_t frame, bit stored = 1);
     int id = next_id++;
+    logic [63:0] sig = expected_signature(frame, mask, blank);
     frames[id] = frame;
-    expected_probes.push_back('{id: id, sig: reference_signature(frame, mask), stored: stored});
+    expected_probes.push_back('{id: id, sig: sig, other: sig, either: 0, stored: stored});
+    expect_event[CNT_RX_GOOD]++;
+    return id;
+  endfunction
+
+  // a frame that may hash with either of two range pairs, never with a mix
+  function automatic int expect_either(bytes_t frame, blank_t [NUM_BLANKS-1:0] first,
+                                       blank_t [NUM_BLANKS-1:0] second);
+    int id = next_id++;
+    frames[id] = frame;
+    expected_probes.push_back('{id: id, sig: expected_signature(frame, mask, first),
+                                other: expected_signature(frame, mask, second), either: 1, stored: 1});
     expect_event[CNT_RX_GOOD]++;
     return id;
   endfunction
@@ -597,6 +680,7 @@ module tb_lane;
     enable     <= 1'b1;
     soft_reset <= 1'b0;
     mask       <= 5'h1F;
+    blank      <= '0;
     egress_map <= 2'b11;
     max_frame  <= 11'(MAX_FRAME_DEF);
     clk_ok     <= 1'b1;
@@ -608,6 +692,7 @@ module tb_lane;
     probe_sig.delete();
     result_at.delete();
     seen_sig.delete();
+    took_other.delete();
     force_hit.delete();
     table_latency    = 12;
     ready_percent    = 100;
@@ -1583,6 +1668,650 @@ module tb_lane;
     finish_test();
   endtask
 
+  // byte-range blanks
+
+  task automatic set_blanks(blank_t first, blank_t second);
+    blank <= {second, first};
+    tick(4);
+  endtask
+
+  function automatic blank_t blank_off();
+    return make_blank(1'($urandom), $urandom_range(2047), 0);
+  endfunction
+
+  function automatic blank_t random_blank();
+    bit anchor = 1'($urandom);
+    case ($urandom_range(9))
+      0: return blank_off();
+      1, 2, 3, 4: return make_blank(anchor, $urandom_range(40), $urandom_range(12, 1));
+      5, 6: return make_blank(anchor, $urandom_range(300), $urandom_range(300, 1));
+      7: return make_blank(anchor, $urandom_range(2047), $urandom_range(2047));
+      8: return make_blank(anchor, $urandom_range(2047, 1900), $urandom_range(2047, 1));
+      default: return make_blank(anchor, $urandom_range(7), $urandom_range(8, 1));
+    endcase
+  endfunction
+
+  function automatic int random_kind();
+    int kinds[3] = '{0, 4, 6};
+    return kinds[$urandom_range(2)];
+  endfunction
+
+  // the ip length covers the frame, so no byte is padding
+  function automatic bytes_t full_frame(int tags, int size);
+    return make_frame(tags, random_kind(), size, size - 18 - 4 * tags);
+  endfunction
+
+  task automatic send_changing(bytes_t frame, int at, blank_t [NUM_BLANKS-1:0] ranges);
+    automatic int words = (frame.size() + 3) / 4;
+    for (int w = 0; w < words; w++) begin
+      word_type_t kind;
+      if (w == 0) kind = WT_START;
+      else if (w == words - 1) kind = word_type_t'(4 + (frame.size() - 4 * w) - 1);
+      else kind = WT_MID;
+      if (w == at) blank <= ranges;
+      drive(kind, word_data(frame, w));
+    end
+  endtask
+
+  // two frames under two settings, whose signatures must match or differ
+  task automatic blank_pair(string what, bytes_t first, logic [4:0] first_bits,
+                            blank_t [NUM_BLANKS-1:0] first_ranges, bytes_t second,
+                            logic [4:0] second_bits, blank_t [NUM_BLANKS-1:0] second_ranges, bit same);
+    int a;
+    int b;
+    mask  <= first_bits;
+    blank <= first_ranges;
+    tick(4);
+    send_good(first, a);
+    mask  <= second_bits;
+    blank <= second_ranges;
+    tick(4);
+    send_good(second, b);
+    settle();
+    if (probe_sig.exists(a) && probe_sig.exists(b)) begin
+      string outcome = same ? "match" : "differ";
+      check((probe_sig[a] == probe_sig[b]) == same,
+            $sformatf("%s: signatures %h %h should %s", what, probe_sig[a], probe_sig[b], outcome));
+    end else begin
+      check(0, $sformatf("%s: no probes", what));
+    end
+  endtask
+
+  // the signatures printed in the specification's worked examples
+  function automatic bytes_t example_frame(int tags);
+    bytes_t frame;
+    byte unsigned a [42] = '{
+      8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,
+      8'h08, 8'h00, 8'h45, 8'h00, 8'h00, 8'h1C, 8'h12, 8'h34, 8'h00, 8'h00, 8'h40, 8'h11,
+      8'h54, 8'h9B, 8'h0A, 8'h00, 8'h00, 8'h01, 8'h0A, 8'h00, 8'h00, 8'h02, 8'h04, 8'hD2,
+      8'h16, 8'h2E, 8'h00, 8'h08, 8'h00, 8'h00};
+    int l3 = 14 + 4 * tags;
+
+    for (int i = 0; i < 12; i++) frame.push_back(a[i]);
+    if (tags == 1) frame = {frame, 8'h81, 8'h00, 8'h00, 8'h64};
+    if (tags == 2) frame = {frame, 8'h88, 8'hA8, 8'h00, 8'hC8, 8'h81, 8'h00, 8'h00, 8'h64};
+    for (int i = 12; i < 42; i++) frame.push_back(a[i]);
+    while (frame.size() < 60 + 4 * tags) frame.push_back(8'h00);
+
+    // b: new addresses, ttl 63; c: tos 0x04, ttl 62
+    if (tags == 1) begin
+      frame[5]       = 8'h12;
+      frame[11]      = 8'h11;
+      frame[l3 + 8]  = 8'd63;
+      frame[l3 + 10] = 8'h55;
+      frame[l3 + 11] = 8'h9B;
+    end
+    if (tags == 2) begin
+      frame[l3 + 1]  = 8'h04;
+      frame[l3 + 8]  = 8'd62;
+      frame[l3 + 10] = 8'h56;
+      frame[l3 + 11] = 8'h97;
+    end
+
+    // any fcs, the lane does not check it
+    return {frame, 8'h00, 8'h00, 8'h00, 8'h00};
+  endfunction
+
+  typedef struct {
+    int          tags;
+    logic [31:0] blank_a;
+    logic [4:0]  bits;
+    logic [63:0] signature;
+  } example_t;
+
+  task automatic test_blank_examples();
+    example_t rows [13] = '{
+      '{0, 32'h0, 5'h1F, 64'hC8B0DC4B5AF2330A}, '{0, 32'h0, 5'h00, 64'h431DD7D334F78CED},
+      '{1, 32'h0, 5'h1F, 64'hC8B0DC4B5AF2330A}, '{1, 32'h0, 5'h00, 64'hFE22E54E6F013E83},
+      '{2, 32'h0, 5'h1F, 64'hC8B0DC4B5AF2330A}, '{2, 32'h0, 5'h00, 64'hF4D674CE76F6321C},
+      '{0, 32'h80080014, 5'h1F, 64'h0EAD6160AA83DAFF},
+      '{1, 32'h80080014, 5'h1F, 64'h0EAD6160AA83DAFF},
+      '{2, 32'h80080014, 5'h1F, 64'h0EAD6160AA83DAFF},
+      '{0, 32'h0004000E, 5'h1F, 64'h83C7B39DBDD01677},
+      '{1, 32'h0004000E, 5'h1F, 64'h5A85CBDA596BEF7B},
+      '{2, 32'h0004000E, 5'h1F, 64'hC8B0DC4B5AF2330A},
+      '{2, 32'h0004000E, 5'h1D, 64'hF46A1371423734DE}};
+    int ids [13];
+    string names = "ABC";
+    start_test("blank worked examples");
+    foreach (rows[r]) begin
+      blank_t range = make_blank(rows[r].blank_a[31], int'(rows[r].blank_a[10:0]), int'(rows[r].blank_a[26:16]));
+      force_hit[r] = 0;
+      mask  <= rows[r].bits;
+      gap_max = r % 2;
+      set_blanks(range, make_blank(0, 0, 0));
+      send_good(example_frame(rows[r].tags), ids[r]);
+    end
+    settle();
+    foreach (rows[r]) begin
+      check(probe_sig.exists(ids[r]) && probe_sig[ids[r]] == rows[r].signature,
+            $sformatf("frame %s, BLANK_A %h, mask %h: signature %h, printed %h", names.substr(rows[r].tags, rows[r].tags),
+                      rows[r].blank_a, rows[r].bits, probe_sig.exists(ids[r]) ? probe_sig[ids[r]] : 64'd0,
+                      rows[r].signature));
+    end
+    check_events();
+  endtask
+
+  // a range over a masked field hashes exactly as the mask does
+  task automatic test_blank_equivalence();
+    start_test("blank equivalence");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      bytes_t frame = make_frame(tags, 4, 120 + $urandom_range(3), 98 - 4 * tags);
+      bytes_t frame6 = make_frame(tags, 6, 120 + $urandom_range(3), 98 - 4 * tags);
+      string label = $sformatf(", %0d tags", tags);
+
+      blank_pair({"mac addresses as range A", label}, frame, 5'h01, '0, frame, 5'h00,
+                 {blank_off(), make_blank(0, 0, 12)}, 1);
+      blank_pair({"mac addresses as range B", label}, frame, 5'h01, '0, frame, 5'h00,
+                 {make_blank(0, 0, 12), blank_off()}, 1);
+      blank_pair({"ipv4 ttl", label}, frame, 5'h04, '0, frame, 5'h00,
+                 {blank_off(), make_blank(1, 8, 1)}, 1);
+      blank_pair({"ipv4 tos", label}, frame, 5'h08, '0, frame, 5'h00,
+                 {make_blank(1, 1, 1), blank_off()}, 1);
+      blank_pair({"ipv4 checksum", label}, frame, 5'h10, '0, frame, 5'h00,
+                 {blank_off(), make_blank(1, 10, 2)}, 1);
+      blank_pair({"ipv6 hop limit", label}, frame6, 5'h04, '0, frame6, 5'h00,
+                 {make_blank(1, 7, 1), make_blank(1, 7, 1)}, 1);
+      blank_pair({"mac and ttl under tag removal", label}, frame, 5'h07, '0, frame, 5'h02,
+                 {make_blank(1, 8, 1), make_blank(0, 0, 12)}, 1);
+      blank_pair({"ipv4 checksum one byte short", label}, frame, 5'h10, '0, frame, 5'h00,
+                 {blank_off(), make_blank(1, 10, 1)}, 0);
+      blank_pair({"ttl range on the frame anchor", label}, frame, 5'h04, '0, frame, 5'h00,
+                 {blank_off(), make_blank(0, 22, 1)}, tags == 0);
+    end
+    check_events();
+  endtask
+
+  // every start alignment with lengths 1 to 8 and a long one, both anchors
+  task automatic test_blank_alignment();
+    start_test("blank alignment");
+    for (int tags = 0; tags <= 2; tags++) begin
+      int l3 = 14 + 4 * tags;
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        for (int anchor = 0; anchor < 2; anchor++) begin
+          for (int align = 0; align < 4; align++) begin
+            gap_min = 0;
+            gap_max = (align + vlan) % 2 == 0 ? 0 : 3;
+            for (int k = 0; k < 9; k++) begin
+              int length = k < 8 ? k + 1 : $urandom_range(430, 30);
+              int start;
+              int offset;
+              blank_t range;
+              if (anchor == 0) start = align + (k % 3 == 0 ? 0 : 4 * $urandom_range(20, 1));
+              else start = l3 + ((align - l3) % 4 + 4) % 4 + 4 * $urandom_range(16);
+              offset = anchor != 0 ? start - l3 : start;
+              range = make_blank(1'(anchor), offset, length);
+              mask <= (5'($urandom) & 5'h1D) | 5'(vlan << MASK_VLAN);
+              if (k % 2 == 0) set_blanks(range, blank_off());
+              else set_blanks(blank_off(), range);
+              send_good_quiet(full_frame(tags, 64 + 4 * tags + $urandom_range(150)));
+            end
+          end
+        end
+      end
+    end
+    finish_test();
+  endtask
+
+  // bytes inside a range do not count, the bytes beside it do
+  task automatic test_blank_pairs();
+    bytes_t base;
+    bytes_t other;
+    blank_t [NUM_BLANKS-1:0] ranges;
+    start_test("blank pairs");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      int l3 = 14 + 4 * tags;
+      for (int k = 0; k < 6; k++) begin
+        bit anchor = k % 2 == 1;
+        int start = $urandom_range(80, anchor ? l3 : 20);
+        int length = k < 4 ? $urandom_range(8, 1) : $urandom_range(120, 20);
+        string what = $sformatf("%0d tags, bytes %0d to %0d%s", tags, start, start + length - 1,
+                                anchor ? " from layer 3" : "");
+        base = full_frame(tags, 240);
+        if (k < 3) ranges = {blank_off(), make_blank(anchor, anchor ? start - l3 : start, length)};
+        else ranges = {make_blank(anchor, anchor ? start - l3 : start, length), blank_off()};
+
+        other = base;
+        other[start] = ~other[start];
+        blank_pair({"first byte in, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 1);
+        other = base;
+        other[start + length - 1] = ~other[start + length - 1];
+        blank_pair({"last byte in, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 1);
+        other = base;
+        for (int i = start; i < start + length; i++) other[i] = random_byte();
+        blank_pair({"whole range, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 1);
+        other = base;
+        other[start - 1] = ~other[start - 1];
+        blank_pair({"byte before, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 0);
+        other = base;
+        other[start + length] = ~other[start + length];
+        blank_pair({"byte after, ", what}, base, 5'h00, ranges, other, 5'h00, ranges, 0);
+      end
+
+      // tag bytes blanked while the tags are kept
+      if (tags != 0) begin
+        base = full_frame(tags, 100);
+        other = base;
+        other[14] = ~other[14];
+        other[15] = ~other[15];
+        blank_pair($sformatf("tag control bytes blanked, %0d tags", tags), base, 5'h00,
+                   {blank_off(), make_blank(0, 14, 2)}, other, 5'h00, {blank_off(), make_blank(0, 14, 2)}, 1);
+        blank_pair($sformatf("tag control byte 15 outside the range, %0d tags", tags), base, 5'h00,
+                   {make_blank(0, 14, 1), blank_off()}, other, 5'h00, {make_blank(0, 14, 1), blank_off()}, 0);
+      end
+    end
+
+    // the layer-3 anchor follows the tags, the frame anchor does not
+    base = make_frame(2, 4, 200, 174);
+    for (int drop = 1; drop <= 2; drop++) begin
+      other = base;
+      for (int i = 0; i < 4 * drop; i++) other.delete(12);
+      other[22 - 4 * drop + 8] = ~other[22 - 4 * drop + 8];
+      other[22 - 4 * drop + 19] = ~other[22 - 4 * drop + 19];
+      blank_pair($sformatf("%0d of 2 tags removed on the way, layer-3 range", drop), base, 5'h02,
+                 {blank_off(), make_blank(1, 0, 20)}, other, 5'h02, {blank_off(), make_blank(1, 0, 20)}, 1);
+      blank_pair($sformatf("%0d of 2 tags removed on the way, frame range", drop), base, 5'h02,
+                 {make_blank(0, 22, 20), blank_off()}, other, 5'h02, {make_blank(0, 22, 20), blank_off()}, 0);
+    end
+    check_events();
+  endtask
+
+  // the two ranges overlap, nest, touch or repeat
+  task automatic test_blank_overlap();
+    start_test("blank overlap");
+    for (int k = 0; k < 90; k++) begin
+      int tags = k % 3;
+      int l3 = 14 + 4 * tags;
+      int start = $urandom_range(40);
+      int length = $urandom_range(30, 1);
+      blank_t first = make_blank(0, start, length);
+      blank_t second;
+      case ((k / 3) % 6)
+        0: second = first;
+        1: second = make_blank(0, start + $urandom_range(length - 1), $urandom_range(30, 1));
+        2: second = make_blank(0, start + $urandom_range(length - 1), 1);
+        3: second = make_blank(0, start + length, $urandom_range(8, 1));
+        4: begin
+          first  = make_blank(0, l3 + $urandom_range(10), $urandom_range(12, 1));
+          second = make_blank(1, $urandom_range(10), $urandom_range(12, 1));
+        end
+        default: second = make_blank(0, start > 0 ? start - 1 : 0, length + 2);
+      endcase
+      mask <= 5'($urandom);
+      gap_max = k % 2 == 0 ? 0 : 3;
+      if (k % 2 == 0) set_blanks(first, second);
+      else set_blanks(second, first);
+      send_good_quiet(full_frame(tags, 64 + 4 * tags + $urandom_range(100)));
+    end
+    finish_test();
+  endtask
+
+  // ranges at and past hashed_end, in the padding, over the length fields and past the frame
+  task automatic test_blank_hashed_end();
+    bytes_t frame;
+    bytes_t other;
+    start_test("blank hashed end");
+    force_hit[0] = 0;
+    for (int tags = 0; tags <= 2; tags++) begin
+      int n = 60 + 4 * tags;
+      int l3 = 14 + 4 * tags;
+      for (int kind = 4; kind <= 6; kind += 2) begin
+        for (int ip_bytes = kind == 4 ? 20 : 40; ip_bytes < n - l3; ip_bytes++) begin
+          int hashed_end = l3 + ip_bytes;
+          blank_t choices [7];
+          choices[0] = make_blank(0, hashed_end - 2, 5);
+          choices[1] = make_blank(0, hashed_end, $urandom_range(12, 1));
+          choices[2] = make_blank(1, ip_bytes + 1, 2);
+          choices[3] = make_blank(0, n + $urandom_range(4), $urandom_range(8, 1));
+          choices[4] = make_blank(1, kind == 4 ? 2 : 4, 2);
+          choices[5] = make_blank(0, 12, 2 + 4 * tags);
+          choices[6] = make_blank(1, 0, 2047);
+          frame = make_frame(tags, kind, n + 4, ip_bytes);
+          for (int c = 0; c < 7; c++) begin
+            mask <= c % 2 == 0 ? 5'h02 : 5'($urandom);
+            gap_max = c % 3 == 0 ? 0 : 2;
+            if (c % 3 == 0) set_blanks(choices[c], blank_off());
+            else set_blanks(choices[(c + 3) % 7], choices[c]);
+            send_good_quiet(frame);
+          end
+        end
+
+        // the length field blanked still sets hashed_end, so the padding stays out
+        frame = make_frame(tags, kind, n + 4, kind == 4 ? 28 : 40);
+        other = frame;
+        for (int i = l3 + (kind == 4 ? 28 : 40); i < n; i++) other[i] = ~other[i];
+        blank_pair($sformatf("ipv%0d padding with its length field blanked, %0d tags", kind, tags),
+                   frame, 5'h00, {make_blank(1, kind == 4 ? 2 : 4, 2), make_blank(0, 12, 2)}, other,
+                   5'h00, {make_blank(1, kind == 4 ? 2 : 4, 2), make_blank(0, 12, 2)}, 1);
+      end
+    end
+
+    // ranges over the last word and past the frame end
+    for (int size = 64; size <= 71; size++) begin
+      for (int shift = -3; shift <= 5; shift++) begin
+        int tags = $urandom_range(2);
+        int n = size + 4 * tags - 4;
+        mask <= 5'($urandom);
+        gap_max = shift % 2 == 0 ? 0 : 2;
+        set_blanks(make_blank(0, n + shift, $urandom_range(6, 1)),
+                   make_blank(1, n + shift - 14 - 4 * tags + 1, $urandom_range(6, 1)));
+        send_good_quiet(full_frame(tags, size + 4 * tags));
+      end
+    end
+    finish_test();
+  endtask
+
+  // largest offsets and lengths on 2,000-byte frames
+  task automatic test_blank_limits();
+    blank_t cases [11];
+    start_test("blank limits");
+    max_frame <= 11'(MAX_FRAME_MAX);
+    cases[0]  = make_blank(0, 0, 2047);
+    cases[1]  = make_blank(1, 0, 2047);
+    cases[2]  = make_blank(0, 1, 2047);
+    cases[3]  = make_blank(1, 2047, 2047);
+    cases[4]  = make_blank(0, 2047, 2047);
+    cases[5]  = make_blank(1, 1970, 2047);
+    cases[6]  = make_blank(0, 1990, 2047);
+    cases[7]  = make_blank(1, 2040, 100);
+    cases[8]  = make_blank(0, 1995, 1);
+    cases[9]  = make_blank(1, 2030, 2047);
+    cases[10] = make_blank(0, 2047, 1);
+    for (int tags = 0; tags <= 2; tags++) begin
+      for (int c = 0; c < 11; c++) begin
+        mask <= c % 2 == 0 ? 5'h02 : 5'h00;
+        gap_max = c % 2;
+        set_blanks(cases[c], blank_off());
+        send_good_quiet(full_frame(tags, 2000));
+        set_blanks(blank_off(), cases[c]);
+        send_good_quiet(full_frame(tags, 2000));
+        set_blanks(cases[c], cases[(c + 5) % 11]);
+        send_good_quiet(full_frame(tags, 2000));
+      end
+    end
+    finish_test();
+  endtask
+
+  // with both lengths at 0 every frame hashes as in the release
+  task automatic test_blank_off();
+    start_test("blank off");
+    for (int k = 0; k < 90; k++) begin
+      int tags = $urandom_range(2);
+      int size = k % 3 == 0 ? 64 + 4 * tags : 64 + $urandom_range(300);
+      bytes_t frame = make_frame(tags, random_kind(), size, size - 18 - 4 * tags - $urandom_range(20));
+      logic [63:0] release_sig;
+      mask <= 5'($urandom);
+      gap_max = k % 2 == 0 ? 0 : 3;
+      set_blanks(blank_off(), blank_off());
+      release_sig = reference_signature(frame, mask);
+      model_load(frame);
+      check(model_release_signature(int'(mask)) == release_sig, "model's release form against the reference");
+      check(expected_signature(frame, mask, blank) == release_sig,
+            $sformatf("ranges of length 0 (%s) hash as the release", blank_text(blank)));
+      send_good_quiet(frame);
+    end
+    finish_test();
+  endtask
+
+  // untagged with a tpid in word 4, or two tags and a third tpid as ethertype
+  function automatic bytes_t tag_lookalike(bit third, int size);
+    bytes_t frame = make_frame(third ? 2 : 0, 0, size, 0);
+    int at = third ? 20 : 16;
+    int tpids[3] = '{'h8100, 'h88A8, 'h9100};
+    int value = tpids[$urandom_range(2)];
+    frame[at]     = 8'(value >> 8);
+    frame[at + 1] = 8'(value);
+    return frame;
+  endfunction
+
+  // a layer-3 range over untagged, one-tag and two-tag frames in every order
+  task automatic test_blank_sequences();
+    // every order of three tag counts once, so every ordered pair too
+    int order[29] = '{0, 0, 0, 1, 0, 0, 2, 0, 1, 1, 0, 1, 2, 0, 2, 1, 0, 2, 2, 1, 1, 1, 2, 1, 2, 2, 2, 0, 0};
+    bit seen[27];
+    start_test("blank tag sequences");
+    for (int i = 0; i + 2 < 29; i++) seen[9 * order[i] + 3 * order[i + 1] + order[i + 2]] = 1;
+    check(seen.sum() with (int'(item)) == 27, "tag order holds all 27 sequences of three");
+
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        for (int spacing = 0; spacing < 2; spacing++) begin
+          gap_min = 0;
+          gap_max = 3 * spacing;
+          mask <= (5'($urandom) & 5'h1D) | 5'(vlan << MASK_VLAN);
+          if (offset % 2 == 0) set_blanks(make_blank(1, offset, 8), blank_off());
+          else set_blanks(blank_off(), make_blank(1, offset, 8));
+          foreach (order[i]) send_good_quiet(full_frame(order[i], 64 + 4 * order[i] + $urandom_range(24)));
+
+          // a tpid outside the tag rule is no tag
+          for (int tags = 0; tags <= 2; tags++) begin
+            send_good_quiet(full_frame(tags, 64 + 4 * tags + $urandom_range(24)));
+            send_good_quiet(tag_lookalike(tags == 2, 64 + $urandom_range(24)));
+          end
+        end
+      end
+    end
+
+    // longer random orders, padded short frames among them
+    for (int run = 0; run < 24; run++) begin
+      gap_min = 0;
+      gap_max = run % 3 == 0 ? 0 : 4;
+      mask <= 5'($urandom);
+      set_blanks(make_blank(1, run % 8, $urandom_range(8, 1)),
+                 run % 2 == 1 ? make_blank(1, $urandom_range(7), $urandom_range(8, 1)) : blank_off());
+      for (int k = 0; k < 30; k++) begin
+        int tags = $urandom_range(2);
+        int size = $urandom_range(3) == 0 ? 64 + 4 * tags : 64 + 4 * tags + $urandom_range(40);
+        send_good_quiet(make_frame(tags, random_kind(), size, size - 18 - 4 * tags - $urandom_range(6)));
+      end
+    end
+    finish_test();
+  endtask
+
+  // a frame cut by clock loss, lane reset or a new start leaves no range behind
+  task automatic test_blank_cut();
+    int cut_words[7] = '{1, 2, 3, 4, 5, 6, 9};
+    start_test("blank cut frames");
+    for (int method = 0; method < 3; method++) begin
+      for (int cut_tags = 0; cut_tags <= 2; cut_tags++) begin
+        foreach (cut_words[c]) begin
+          for (int next_tags = 1; next_tags <= 2; next_tags++) begin
+            bytes_t cut = full_frame(cut_tags, 120);
+            settle();
+            mask <= 5'($urandom);
+            gap_max = c % 2 == 0 ? 0 : 2;
+            set_blanks(make_blank(1, $urandom_range(7), 8),
+                       make_blank(1, $urandom_range(7), $urandom_range(8, 1)));
+            send_words(cut, cut_words[c]);
+            case (method)
+              0: begin
+                clk_ok <= 1'b0;
+                expect_event[CNT_CLOCK_LOSS]++;
+                expect_event[CNT_PARTIAL]++;
+                tick(3);
+                // half the time the tail arrives and is skipped
+                if (c % 2 == 1) begin
+                  for (int w = cut_words[c]; w < 29; w++) drive(WT_MID, word_data(cut, w));
+                  drive(WT_END4, word_data(cut, 29));
+                end
+                tick(20);
+                clk_ok <= 1'b1;
+                tick(10);
+              end
+              1: begin
+                soft_reset <= 1'b1;
+                expect_event[CNT_RESET_DROP]++;
+                wait (in_reset);
+                tick(1);
+                soft_reset <= 1'b0;
+                wait (!in_reset);
+                tick(2);
+              end
+              default: expect_event[CNT_PARTIAL]++;
+            endcase
+            send_good_quiet(full_frame(next_tags, 64 + 4 * next_tags + $urandom_range(30)));
+            send_good_quiet(full_frame($urandom_range(2), 64 + $urandom_range(30)));
+          end
+        end
+      end
+    end
+    finish_test();
+  endtask
+
+  // the pair is read at the start word and held for the whole frame
+  task automatic test_blank_change();
+    blank_t [NUM_BLANKS-1:0] old_pair;
+    blank_t [NUM_BLANKS-1:0] new_pair;
+    bytes_t frame;
+    int sweep_ids [4][7];
+    int switch_at [4];
+    start_test("blank change");
+    mask <= 5'h00;
+
+    // changed inside a frame, the new pair counts from the next frame
+    for (int k = 0; k < 30; k++) begin
+      int words;
+      int at;
+      old_pair = {make_blank(1, $urandom_range(20), $urandom_range(8, 1)), make_blank(0, $urandom_range(60), $urandom_range(16, 1))};
+      new_pair  = {make_blank(0, $urandom_range(60), $urandom_range(16, 1)), make_blank(1, $urandom_range(20), $urandom_range(8, 1))};
+      gap_min = 0;
+      gap_max = k % 2 == 0 ? 0 : 2;
+      blank <= old_pair;
+      tick(6);
+      frame = full_frame(k % 3, 80 + $urandom_range(60));
+      words = (frame.size() + 3) / 4;
+      at = k < 10 ? k + 1 : $urandom_range(words - 1, 1);
+      void'(expect_frame(frame));
+      send_changing(frame, at, new_pair);
+      tick(4);
+      send_good_quiet(full_frame($urandom_range(2), 64 + $urandom_range(40)));
+    end
+    settle();
+
+    // The change d cycles before the start word reaches the lane, or -d cycles
+    // after it. The pair passes one register, the arrival register, before the
+    // frame logic takes it, so from d = 1 on the new pair is the only answer. At
+    // d = 0 the outcome depends on when the lane takes a word it is given.
+    gap_min = 0;
+    gap_max = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int d = -3; d <= 6; d++) begin
+        logic [63:0] signatures [4];
+        int id;
+        do begin
+          old_pair = {random_blank(), make_blank(0, $urandom_range(60), $urandom_range(12, 1))};
+          new_pair  = {make_blank(1, $urandom_range(40), $urandom_range(12, 1)), random_blank()};
+          frame  = full_frame($urandom_range(2), 80 + $urandom_range(40));
+          signatures[0] = reference_signature(frame, mask, old_pair);
+          signatures[1] = reference_signature(frame, mask, new_pair);
+          signatures[2] = reference_signature(frame, mask, {old_pair[1], new_pair[0]});
+          signatures[3] = reference_signature(frame, mask, {new_pair[1], old_pair[0]});
+        end while (signatures[0] == signatures[1] || signatures[2] == signatures[0]
+                   || signatures[2] == signatures[1] || signatures[3] == signatures[0]
+                   || signatures[3] == signatures[1]);
+        blank <= old_pair;
+        tick(8);
+        if (d < 0) begin
+          id = expect_frame(frame);
+          send_changing(frame, -d, new_pair);
+        end else begin
+          blank <= new_pair;
+          tick(d);
+          if (d >= 1) id = expect_frame(frame);
+          else id = expect_either(frame, old_pair, new_pair);
+          send_words(frame, frame.size());
+          sweep_ids[round][d] = id;
+        end
+        tick(8);
+      end
+    end
+    settle();
+
+    // the switch happens at one distance in every round
+    for (int round = 0; round < 4; round++) begin
+      switch_at[round] = took_other.exists(sweep_ids[round][0]) && took_other[sweep_ids[round][0]] ? 0 : 1;
+      check(switch_at[round] == switch_at[0], $sformatf("round %0d switched at %0d cycles, round 0 at %0d",
+                                                        round, switch_at[round], switch_at[0]));
+    end
+    $display("blank change: a pair changed %0d or more cycles before the start word is used", switch_at[0]);
+    finish_test();
+  endtask
+
+  // mixed traffic with random ranges
+  task automatic test_blank_random();
+    start_test("blank random");
+    foreign_percent       = 10;
+    ready_percent         = 70;
+    port_grant_percent[0] = 30;
+    port_grant_percent[1] = 60;
+    gap_min               = 0;
+    gap_max               = 3;
+    for (int k = 0; k < 500; k++) begin
+      int choice = $urandom_range(99);
+      int tags = $urandom_range(2);
+      int size = $urandom_range(3) == 0 ? 64 + 4 * tags : 64 + $urandom_range(300);
+      bytes_t frame = make_frame(tags, random_kind(), size, size - 18 - 4 * tags - $urandom_range(20));
+      if (k % 50 == 0) begin
+        settle();
+        egress_map <= 2'($urandom);
+      end
+      if (k % 10 == 0) begin
+        mask <= 5'($urandom);
+        gap_max = $urandom_range(3);
+        set_blanks(random_blank(), random_blank());
+      end
+      if (choice < 4) begin
+        int cause = $urandom_range(3);
+        send_words(frame, 3 + $urandom_range(10));
+        send_error(3'(cause));
+        case (cause)
+          0: expect_event[CNT_FCS_ERROR]++;
+          1: expect_event[CNT_RX_ERROR]++;
+          2: expect_event[CNT_FIFO_OVERRUN]++;
+          default: expect_event[CNT_RUNT]++;
+        endcase
+      end else if (choice < 7) begin
+        send_words(frame, 1 + $urandom_range(8));
+        expect_event[CNT_PARTIAL]++;
+        send_good_quiet(full_frame($urandom_range(2, 1), 64 + $urandom_range(100)));
+      end else if (choice < 9) begin
+        send_words(frame, 1 + $urandom_range(8));
+        clk_ok <= 1'b0;
+        expect_event[CNT_CLOCK_LOSS]++;
+        expect_event[CNT_PARTIAL]++;
+        tick(20);
+        clk_ok <= 1'b1;
+        tick(10);
+      end else begin
+        send_good_quiet(frame);
+        if (choice > 80) send_good_quiet(frame);
+      end
+    end
+    finish_test();
+  endtask
+
   string only;
 
 
@@ -1611,6 +2340,18 @@ module tb_lane;
     if (only == "" || only == "grant") test_grant_in_reset();
     if (only == "" || only == "order") test_shared_order();
     if (only == "" || only == "random") test_random();
+    if (only == "" || only == "examples") test_blank_examples();
+    if (only == "" || only == "equivalence") test_blank_equivalence();
+    if (only == "" || only == "alignment") test_blank_alignment();
+    if (only == "" || only == "blank_pairs") test_blank_pairs();
+    if (only == "" || only == "overlap") test_blank_overlap();
+    if (only == "" || only == "hashed_end") test_blank_hashed_end();
+    if (only == "" || only == "limits") test_blank_limits();
+    if (only == "" || only == "blank_off") test_blank_off();
+    if (only == "" || only == "sequences") test_blank_sequences();
+    if (only == "" || only == "cut") test_blank_cut();
+    if (only == "" || only == "change") test_blank_change();
+    if (only == "" || only == "blank_random") test_blank_random();
     report_test();
     test_name = "all";
     check(invariant_errors == 0, "design invariants held in every cycle");
