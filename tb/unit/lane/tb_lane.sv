@@ -271,8 +271,6 @@ module tb_lane;
   typedef struct {
     int          id;
     logic [63:0] sig;
-    logic [63:0] other;
-    bit          either;
     bit          stored;
   } expected_probe_t;
 
@@ -291,7 +289,6 @@ module tb_lane;
   logic [63:0]     probe_sig [int];
   longint          result_at [int];
   bit              seen_sig [logic [63:0]];
-  bit              took_other [int];
   int              force_hit [int];
   int              table_latency;
   int              ready_percent;
@@ -393,15 +390,8 @@ module tb_lane;
         end else begin
           automatic expected_probe_t expected = expected_probes.pop_front();
           bit hit;
-          if (expected.either) begin
-            check(taken.sig == expected.sig || taken.sig == expected.other,
-                  $sformatf("frame %0d signature %h, expected %h or %h", expected.id, taken.sig,
-                            expected.sig, expected.other));
-            took_other[expected.id] = taken.sig == expected.other;
-          end else begin
-            check(taken.sig == expected.sig,
-                  $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
-          end
+          check(taken.sig == expected.sig,
+                $sformatf("frame %0d signature %h, expected %h", expected.id, taken.sig, expected.sig));
           probe_sig[expected.id] = taken.sig;
           if (force_hit.exists(expected.id)) hit = force_hit[expected.id] != 0;
           else hit = seen_sig.exists(taken.sig);
@@ -629,24 +619,17 @@ module tb_lane;
   endfunction
 
   // a good frame in range that probes
-  function automatic int expect_frame(bytes_t frame, bit stored = 1);
+  function automatic int expect_ranges(bytes_t frame, blank_t [NUM_BLANKS-1:0] ranges, bit stored = 1);
     int id = next_id++;
-    logic [63:0] sig = expected_signature(frame, mask, blank);
+    logic [63:0] sig = expected_signature(frame, mask, ranges);
     frames[id] = frame;
-    expected_probes.push_back('{id: id, sig: sig, other: sig, either: 0, stored: stored});
+    expected_probes.push_back('{id: id, sig: sig, stored: stored});
     expect_event[CNT_RX_GOOD]++;
     return id;
   endfunction
 
-  // a frame that may hash with either of two range pairs, never with a mix
-  function automatic int expect_either(bytes_t frame, blank_t [NUM_BLANKS-1:0] first,
-                                       blank_t [NUM_BLANKS-1:0] second);
-    int id = next_id++;
-    frames[id] = frame;
-    expected_probes.push_back('{id: id, sig: expected_signature(frame, mask, first),
-                                other: expected_signature(frame, mask, second), either: 1, stored: 1});
-    expect_event[CNT_RX_GOOD]++;
-    return id;
+  function automatic int expect_frame(bytes_t frame, bit stored = 1);
+    return expect_ranges(frame, blank, stored);
   endfunction
 
   task automatic send_good(bytes_t frame, output int id, input bit stored = 1);
@@ -692,7 +675,6 @@ module tb_lane;
     probe_sig.delete();
     result_at.delete();
     seen_sig.delete();
-    took_other.delete();
     force_hit.delete();
     table_latency    = 12;
     ready_percent    = 100;
@@ -2185,8 +2167,6 @@ module tb_lane;
     blank_t [NUM_BLANKS-1:0] old_pair;
     blank_t [NUM_BLANKS-1:0] new_pair;
     bytes_t frame;
-    int sweep_ids [4][7];
-    int switch_at [4];
     start_test("blank change");
     mask <= 5'h00;
 
@@ -2210,16 +2190,15 @@ module tb_lane;
     end
     settle();
 
-    // The change d cycles before the start word reaches the lane, or -d cycles
-    // after it. The pair passes one register, the arrival register, before the
-    // frame logic takes it, so from d = 1 on the new pair is the only answer. At
-    // d = 0 the outcome depends on when the lane takes a word it is given.
+    // The pair changes d cycles before the start word reaches the lane, or -d
+    // cycles after it. Both change on the same falling edge at d = 0, so the lane
+    // samples them on one rising edge and the frame must take the new pair. The
+    // words go back to back, so at d = -1 the pair arrives one cycle late.
     gap_min = 0;
     gap_max = 0;
     for (int round = 0; round < 4; round++) begin
       for (int d = -3; d <= 6; d++) begin
         logic [63:0] signatures [4];
-        int id;
         do begin
           old_pair = {random_blank(), make_blank(0, $urandom_range(60), $urandom_range(12, 1))};
           new_pair  = {make_blank(1, $urandom_range(40), $urandom_range(12, 1)), random_blank()};
@@ -2234,28 +2213,18 @@ module tb_lane;
         blank <= old_pair;
         tick(8);
         if (d < 0) begin
-          id = expect_frame(frame);
+          void'(expect_ranges(frame, old_pair));
           send_changing(frame, -d, new_pair);
         end else begin
           blank <= new_pair;
           tick(d);
-          if (d >= 1) id = expect_frame(frame);
-          else id = expect_either(frame, old_pair, new_pair);
+          void'(expect_ranges(frame, new_pair));
           send_words(frame, frame.size());
-          sweep_ids[round][d] = id;
         end
         tick(8);
       end
     end
     settle();
-
-    // the switch happens at one distance in every round
-    for (int round = 0; round < 4; round++) begin
-      switch_at[round] = took_other.exists(sweep_ids[round][0]) && took_other[sweep_ids[round][0]] ? 0 : 1;
-      check(switch_at[round] == switch_at[0], $sformatf("round %0d switched at %0d cycles, round 0 at %0d",
-                                                        round, switch_at[round], switch_at[0]));
-    end
-    $display("blank change: a pair changed %0d or more cycles before the start word is used", switch_at[0]);
     finish_test();
   endtask
 
