@@ -36,7 +36,22 @@ that selects from the first reader's state alone fails the lane check at step 41
 review found no fault. The bank proof and simulation use the carry chains' simulation
 model rather than their CCU2C mapping, an unbounded proof (PDR) of the lane check had
 not finished after 24 minutes, and none of the three checks is among the repository's
-tests. Each row gives the failing case, its severity, the fix in the design as it now
+tests. The byte-range blanks were reviewed in the plan before any RTL was written, which
+gave BR-1 and BR-2. Their RTL (32611b5) was reviewed apart from its writing, from the
+requirements, the specification and the RTL, by cases worked through the RTL and a
+simulation of the lane's range logic against a reference of its own. It found no fault,
+and it noted that no test yet ran with a range on, that the control testbench did not
+read the BLANK registers after reset and that the lane's flip-flops had grown by 13.7 %.
+The range tests of the lane and top-level testbenches, the control bench's BLANK checks
+and one stage fewer in the lane (058f422, flip-flops 9.8 % above release 1.0) came after
+it. That change was reviewed again in the same way, by reading it in full and by a
+Verilator simulation of tap_lane against the bit-exact model (100,000 random frames with
+80,048 signatures, and 5,184 frames over offsets 0 to 23, lengths 0 to 17, both anchors,
+0 to 2 tags and MASK_VLAN on and off, with no failure and each of five planted faults
+caught), a differential simulation of the range logic before and after it (3,000,000
+cycles, no mismatch) and a bounded check to depth 14 that the two agree. It found no
+fault, and its one note on the specification's wording was taken into the text. Neither
+simulation nor the bounded check is among the repository's tests. Each row gives the failing case, its severity, the fix in the design as it now
 stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
@@ -244,3 +259,34 @@ stands and the test or run that covers it. A fix or test not yet built is marked
      - medium
      - lane_probe loads the stale count on retire, in the cycle the lane leaves RUN.
      - Lane testbench stale result, the counterexample of the frame-message model without the stale-drop rule, passing.
+   * - BR-1
+     - A layer-3 range (offset 0, length 8) on a lane whose previous frame was untagged
+       still covered bytes 14 to 21 when word 3 of a one-tag frame was hashed, because
+       the plan recomputed the range only once the tag count was known from word 4.
+       The tag's TCI bytes were zeroed, so a tagged frame's signature depended on the
+       frame before it: copies of one tagged packet missed, and frames that differed
+       only in VLAN ID were dropped. A frame cut by clock loss or lane reset left its
+       range behind in the same way.
+     - high
+     - Both ranges' working state is rewritten at every start word. A layer-3 range
+       counts its position in words of the frame with the tags taken out, and each
+       word's tag state comes from that frame's own words 3 and 4 by the parser's rule.
+     - Lane testbench sequences (an order of 29 frames holding every sequence of three
+       tag counts, layer-3 offsets 0 to 7, MASK_VLAN on and off) and cut (a frame with
+       0, 1 or 2 tags cut by clock loss, lane reset or a new start before a tagged
+       frame), against the model, passing. Top-level blank_tags (tagged copies on two
+       taps after an untagged and after a tagged frame, and after a frame cut by a
+       2 us clock stop), passing.
+   * - BR-2
+     - Changing both ranges takes two QSPI writes of over 0.5 us each, and a tap at line
+       rate starts a frame every 672 ns, so on each busy lane about one frame was hashed
+       with the new A and the old B, which matches neither setting.
+     - low
+     - BLANK_A and BLANK_B are staged and take effect together on the lane's bit in
+       BLANK_APPLY. A frame takes the applied pair at its start word and keeps it.
+     - Lane testbench change (a pair changed inside a frame and around the start word),
+       passing. Top-level blank_apply (both ranges written and applied 25 times on two
+       lanes at line rate, the apply stepped across a frame start, every frame on the
+       new pair from the third core cycle after the apply and on the old pair before
+       it, and no mix) and blank_regs (reset values, staged and applied read-back),
+       passing. The top-level checker reports any frame hashed with a mixed pair.

@@ -330,3 +330,24 @@ empty now.
     the pins than before, and only the release is compensated (`reset_last`). The
     specification's hold rules allow this, and the clock-return sweeps of
     error_after_return print the same figures as on the port before the change.
+35. The byte ranges grow the lane by about a tenth in flip-flops as well as in LUTs,
+    and the control unit more. Out of context at 058f422 tap_lane took 2,972 COMB
+    (1.086 times release 1.0) and 1,446 flip-flops (1.098 times). The staged and applied
+    pairs of all eight lanes sit in the register file, so the control unit grew from
+    2,117 to 2,881 COMB and from 1,996 to 2,752 flip-flops out of context (b609309), and
+    still meets 125 MHz (130.74 MHz or more on seeds 1 to 3).
+36. The core cycle in which a BLANK_APPLY takes effect is checked exactly only in the
+    normal build. blank_apply records the cycle in which each apply executes and each
+    start word of lanes 2 and 5, and needs the new pair from the third cycle, on frames
+    without tags. The lane bench checks the cycle at the lane's own ports (a pair given
+    with a start word is used, one cycle later it is not), and those cases need frames
+    without gaps. In the other tests the checker accepts either pair, never a mix, for
+    frames that start 138 to 92 ns before an apply's request edge, a window of about four
+    core cycles that would also pass a lane one cycle early or late.
+37. The bit-exact model takes a lane's pair per frame and has no apply timing, so the
+    one-pair rule is checked only by the top-level checker and the lane bench, not by the
+    model. The lane's range logic keeps its own copy of the parser's tag rule (TPIDs in
+    words 3 and 4). The lane bench catches the two drifting apart, but a change to the
+    rule must be made in both. The specification's worked examples of byte ranges are
+    checked by the model tests and the lane bench's examples test against values typed
+    into them, not read from the specification.
