@@ -142,6 +142,7 @@ ooc-lane:
 # time limit.
 release:
 	mkdir -p $(BUILD)/release
+	flow/packages make g++ python3 git rumur
 	status=0; \
 	run() { local name=$$1; shift; local begin=$$(date +%s); \
 	  if "$$@" > $(BUILD)/release/$$name.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \

@@ -29,7 +29,7 @@ The test command is
 
     bash .ci/run
 
-which installs the Debian packages it uses, checks that the FPGA tools of the machine
+which installs the Debian packages it uses (flow/packages), checks that the FPGA tools of the machine
 image are present and runs `make ci`. That target checks the pin plan and the checkers'
 own rejection of bad inputs, lints the RTL, runs the reference model's unit tests, the
 unit testbenches, the short top-level testbench, the four-state run and the proof of the
@@ -47,7 +47,7 @@ planted faults. Other targets:
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
 | `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound and the core reset's equality with its earlier two-flop form |
-| `make model` | the Murphi protocol models (needs the Debian package rumur) |
+| `make model` | the Murphi protocol models (needs the Debian package rumur, which `make release` installs) |
 | `make -C model missrate` | the miss-rate runs of the reference model |
 
 `build/` holds every output and may be a link to a cache folder.
