@@ -1356,8 +1356,8 @@ that the pair carries. A crossing from a pin or from the PLL lock has no clock p
 no line. Each of them carries single bits into synchronizers, or bits that the link
 monitor judges by majority, so its routed delay needs no bound.
 
-The table below holds the worst line of each pair over the four seeds of release 1.0
-(3d3278c, seeds 1, 11, 23 and 37).
+The table below holds the worst line of each pair over the four seeds of release 1.1
+(64c445a, seeds 1, 11, 23 and 37).
 
 .. list-table:: Routed crossing delay
    :header-rows: 1
@@ -1366,35 +1366,35 @@ The table below holds the worst line of each pair over the four seeds of release
    * - Clock pair
      - Lines
      - Destination period
-     - Worst routed path, 3d3278c
+     - Worst routed path, 64c445a
    * - ``clk_core`` to ``tap_rxc[i]``
      - 8
      - 8.00 ns
-     - 3.57 ns (seed 1, tap 3)
+     - 3.41 ns (seed 37, tap 0)
    * - ``tap_rxc[i]`` to ``clk_core``
      - 8
      - 10.67 ns
-     - 1.85 ns (seed 23, tap 5)
+     - 2.15 ns (seed 11, tap 3)
    * - ``clk_core`` to ``clk_tx``
      - 1
      - 8.00 ns
-     - 1.12 ns (seed 11)
+     - 1.15 ns (seed 1)
    * - ``clk_tx`` to ``clk_core``
      - 1
      - 10.67 ns
-     - 1.38 ns (seed 37)
+     - 1.34 ns (seed 23)
    * - ``qspi_sck`` to ``clk_core``
      - 1
      - 10.67 ns
-     - 1.63 ns (seed 37)
+     - 1.70 ns (seed 37)
    * - ``clk_core`` to ``qspi_sck``, rising edge
      - 1
      - 40.00 ns
-     - 1.37 ns (seed 1)
+     - 1.42 ns (seeds 11 and 23)
    * - ``clk_core`` to ``qspi_sck``, falling edge
      - 1
      - 40.00 ns
-     - 3.52 ns (seed 23)
+     - 3.79 ns (seed 1)
 
 Synthesis merges the eight receive FIFO reset request flops into one, which drives all
 eight receive domains. On every seed of 31eccbe the worst ``clk_core`` to

@@ -52,12 +52,12 @@ def main():
     out.append("== missrate")
     out += grab(lines, r"^(miss rate|bar) ", "miss-rate figures", missing)
 
-    # full load
-    full_load = build / "tb_top" / "logs_obj_release" / "full_load.log"
-    lines = read(full_load, missing)
-    out.append("== full_load")
-    out += grab(lines, r"^(rate|stats|bus|latency):", "full_load figures", missing)
-    out += grab(lines, r"^test full_load: ", "full_load verdict", missing)
+    # full load, without and with byte ranges; both run the full_load scenario
+    for name in ("full_load", "full_load_blanks"):
+        lines = read(build / "tb_top" / "logs_obj_release" / f"{name}.log", missing)
+        out.append(f"== {name}")
+        out += grab(lines, r"^(rate|stats|bus|latency):", f"{name} figures", missing)
+        out += grab(lines, r"^test full_load: ", f"{name} verdict", missing)
 
     # full set
     for name in ("line_rate_long", "retire"):

@@ -17,6 +17,7 @@ board controller reaches the registers over QSPI.
 | doc/protocol_models.rst | the two Murphi models, what they check and leave out |
 | doc/floorplan.rst | device grid, placement plan, region table and why regions are not applied |
 | tb/top/README.rst | the top-level testbench, its tests, the pins-only netlist mode and what it observes inside the design |
+| tb/unit/lane/README.rst | the lane testbench, its tests and the faults planted in its byte-range logic |
 | tb/fourstate/README.rst | the four-state run after the board reset |
 | formal/share/README.rst | the proof of the lane's request-bus wait bound |
 | formal/reset/README.rst | the proof that the core reset equals its earlier two-flop form |
@@ -54,43 +55,49 @@ planted faults. Other targets:
 
 ## Release
 
-Release 1.0 is commit 3d3278c (tag `release-1.0`). `make release` ran once on a clean
-clone of it with build/ empty and passed every stage in 47.9 minutes; runs/release-1.0.md
-holds its sign-off table, place-and-route figures, placement and what was not run.
-Commits after it change documents, comments and the release target, which gained the
-model's miss-rate cases.
+Release 1.1 is commit 64c445a (tag `release-1.1`). It adds the two byte-range blanks per
+lane on the pinout of release 1.0. `make release` ran once on a clean clone of it with
+build/ empty and passed every stage in 54.9 minutes; runs/release-1.1.md holds its
+sign-off table, the before-and-after figures of the lane and the whole image, the
+place-and-route figures, the placement and what was not run. Commits after it change
+documents and the release summary, which gained the full_load_blanks figures.
+
+Release 1.0 is commit 3d3278c (tag `release-1.0`), recorded in runs/release-1.0.md.
 
 ## Status
 
-Every figure below comes from release 1.0 (3d3278c) unless the row names another commit.
+Every figure below comes from release 1.1 (64c445a) unless the row names another commit.
 Targets are those of the requirements and are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI stages on a clean clone with an empty HOME | met | 11 of 11 stages in 13.2 min inside `make release` | 3d3278c |
-| Reference model unit tests | met | 5 files, 126,139 checks, 0 failed | 3d3278c |
-| Unit testbenches | met | lane 11,662, MAC 230, egress 305, control 3,896 checks, table 17 tests, 0 failed | 3d3278c |
-| Top-level short set against the model | met | 31 of 31 pass | 3d3278c |
-| Full and release sets | met | line_rate_long, retire and full_load pass | 3d3278c |
-| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 31 short tests and in line_rate_long, full_load and retire | 3d3278c |
-| Planted faults caught | met | 4 of 4 (three RTL lines, one constraint line) | 3d3278c |
-| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | 3d3278c |
-| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | 3d3278c |
-| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | 3d3278c |
-| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 3d3278c |
-| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | 3d3278c |
-| Every unit out of context, a third above its clock | met | seeds 1 to 3 (`make ooc`, runs/release-1.0.md): table 134.61 to 136.89 MHz and egress 138.20 to 147.84 against 125, lane 128.77 to 133.89, control 128.82 to 132.59; receive ports 207.60 to 218.01 MHz against 167, and 184.30 to 214.87 with the lane side 62 columns from the pins; transmit ports 195.12 | 3d3278c |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 108.59, 114.81, 112.08 and 110.71 MHz against 93.75, lowest receive clock 175.53 MHz, clk_tx 147.89 MHz or more; 25.9 to 26.8 min of nextpnr a seed | 3d3278c |
-| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | 3d3278c |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 3d3278c |
-| Every clock crossing bounded in the routed delays | met | 21 crossing lines a seed, worst 3.57 ns against 8.00 ns (specification, Clocks) | 3d3278c |
-| Utilization at full size | recorded | 47,724 of 83,640 LUT slices, 37,736 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 3d3278c |
-| Lane out of context, the base for the byte-range change | recorded | tap_lane 2,737 COMB, 1,317 FF, 4 EBR; 130.92, 128.77 and 133.89 MHz on seeds 1 to 3 against 125 | 3d3278c |
-| Testbench line coverage at least 90 % | met | 95.5 % of 1,680 rtl/ lines over the short and full sets, 33 tests (`make coverage`) | 3d3278c |
-| Smoke test on the synthesized netlist | met | 8 of 8 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window and dup_evict (`make netlist-sim`) | 3d3278c |
-| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset; a planted missing reset is caught | 3d3278c |
-| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | 3d3278c |
-| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 3d3278c |
+| CI stages on a clean clone with an empty HOME | met | 11 of 11 stages in 13.6 min inside `make release` | 64c445a |
+| Reference model unit tests | met | 6 files, 171,313 checks, 0 failed | 64c445a |
+| Unit testbenches | met | lane 55,832, MAC 230, egress 305, control 4,527 checks, table 17 tests, 0 failed | 64c445a |
+| Top-level short set against the model | met | 36 of 36 pass | 64c445a |
+| Full and release sets | met | line_rate_long, retire, full_load and full_load_blanks pass | 64c445a |
+| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 36 short tests and in line_rate_long, full_load, full_load_blanks and retire | 64c445a |
+| Planted faults caught | met | 5 of 5 (four RTL lines, one of them in the byte-range logic, and one constraint line) | 64c445a |
+| Two byte-range blanks per lane, staged and applied together | met in simulation | lane bench range tests (tag orders, cut frames, limits, the apply cycle at the lane's ports) against the bit-exact model; top-level blank_match, blank_tags, blank_apply, blank_regs, dup_blanks | 64c445a |
+| Lane grows by at most a tenth | met | tap_lane 2,972 COMB, 1.086 times release 1.0 (2,737); 1,446 flip-flops, 1.098 times | 64c445a |
+| Same pinout as release 1.0 | met | no change to constraints/pinplan.csv, constraints/jolof.lpf or doc/pins.rst since 3d3278c | 64c445a |
+| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | 64c445a |
+| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load and full_load_blanks (both ranges on in every lane): 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | 64c445a |
+| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load, 485.7 ns with both ranges on, and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | 64c445a |
+| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 64c445a |
+| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | 64c445a |
+| Every unit out of context, a third above its clock | met | seeds 1 to 3: lane 129.27 to 142.31 MHz against 125 (64c445a), control 130.74 to 134.05 (b609309, the release's RTL); table 134.61 to 136.89, egress 138.20 to 147.84, receive ports 207.60 to 218.01 MHz against 167 and 184.30 to 214.87 far from their pins, transmit ports 195.12, all at 3d3278c, whose RTL of these units is unchanged | 64c445a, b609309, 3d3278c |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 111.62, 103.54, 113.16 and 109.67 MHz against 93.75, lowest receive clock 171.38 MHz, clk_tx 137.63 MHz or more; 20.3 to 24.1 min of nextpnr a seed | 64c445a |
+| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | 64c445a |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained | 64c445a |
+| Every clock crossing bounded in the routed delays | met | 21 crossing lines a seed, worst 3.41 ns against 8.00 ns and 3.79 ns against 40.00 ns (specification, Clocks) | 64c445a |
+| Utilization at full size | recorded | 50,317 of 83,640 LUT slices, 39,524 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 64c445a |
+| Testbench line coverage at least 90 % | met | 95.6 % of 1,742 rtl/ lines over the short and full sets, 38 tests (`make coverage`) | 64c445a |
+| Tests on the synthesized netlist | met | 9 of 9 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window, dup_evict and dup_blanks (`make netlist-sim`) | 64c445a |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset; a planted missing reset is caught | 64c445a |
+| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | 64c445a |
+| Floorplan regions within 70 % of their resources | met, not applied | every region at 66.7 % or less on the release's netlist (`make floorplan` on the release clone; the cut is in runs/floorplan-80f633f.md) | 64c445a |
+| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 64c445a |
 | Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule | 562a16a |
 
 ## Known issues
@@ -331,8 +338,9 @@ empty now.
     specification's hold rules allow this, and the clock-return sweeps of
     error_after_return print the same figures as on the port before the change.
 35. The byte ranges grow the lane by about a tenth in flip-flops as well as in LUTs,
-    and the control unit more. Out of context at 058f422 tap_lane took 2,972 COMB
-    (1.086 times release 1.0) and 1,446 flip-flops (1.098 times). The staged and applied
+    and the control unit more. Out of context in release 1.1 tap_lane took 2,972 COMB
+    (1.086 times release 1.0) and 1,446 flip-flops (1.098 times), so a further lane
+    change has little room before the floorplan's tap regions fill (item 2). The staged and applied
     pairs of all eight lanes sit in the register file, so the control unit grew from
     2,117 to 2,881 COMB and from 1,996 to 2,752 flip-flops out of context (b609309), and
     still meets 125 MHz (130.74 MHz or more on seeds 1 to 3).
