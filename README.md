@@ -340,10 +340,10 @@ empty now.
 35. The byte ranges grow the lane by about a tenth in flip-flops as well as in LUTs,
     and the control unit more. Out of context in release 1.1 tap_lane took 2,972 COMB
     (1.086 times release 1.0) and 1,446 flip-flops (1.098 times), so a further lane
-    change has little room before the floorplan's tap regions fill (item 2). The staged and applied
-    pairs of all eight lanes sit in the register file, so the control unit grew from
-    2,117 to 2,881 COMB and from 1,996 to 2,752 flip-flops out of context (b609309), and
-    still meets 125 MHz (130.74 MHz or more on seeds 1 to 3).
+    change has little room before the floorplan's tap regions fill (item 2). The staged
+    and applied pairs of all eight lanes sit in the register file, so the control unit
+    grew from 2,117 to 2,881 COMB and from 1,996 to 2,752 flip-flops out of context
+    (b609309), and still meets 125 MHz (130.74 MHz or more on seeds 1 to 3).
 36. The core cycle in which a BLANK_APPLY takes effect is checked exactly only in the
     normal build. blank_apply records the cycle in which each apply executes and each
     start word of lanes 2 and 5, and needs the new pair from the third cycle, on frames
@@ -359,3 +359,8 @@ empty now.
     rule must be made in both. The specification's worked examples of byte ranges are
     checked by the model tests and the lane bench's examples test against values typed
     into them, not read from the specification.
+38. The lane's range logic has no reset, so its byte mask is unknown until the lane's
+    first start word, which loads it. Until then it reaches only the hashed data
+    registers, which no frame uses, and the four-state run passes. On seed 23 of release 1.1 the worst
+    core path ends in it, at the clock enable of lane 5's range flags, which the start
+    word decode drives across the lane (8.84 ns against 10.67 ns, 7.18 ns of it routing).
