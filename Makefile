@@ -21,12 +21,12 @@ FLOORPLAN := constraints/floorplan.csv
 # the floorplan is applied only when PREPLACE names its script
 PREPLACE ?=
 
-.PHONY: all ci selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-lane release release-runs ooc model formal equiv mutate clean
+.PHONY: all ci regmap firmware selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-lane release release-runs ooc model formal equiv mutate clean
 
 all: ci
 
 # checks run by continuous integration
-ci: pins selftest lint model-test unit top-sim fourstate formal synth pack mutate
+ci: pins regmap firmware selftest lint model-test unit top-sim fourstate formal synth pack mutate
 
 # the bad plans write to scratch files, so that only the plan checks, not a
 # stale LPF or table, can reject them
@@ -34,6 +34,25 @@ pins:
 	python3 scripts/pinplan.py --check
 	mkdir -p $(BUILD)/pinplan
 	for plan in rxc_off_clock_pin tap_split_banks port_on_flash_pin; do python3 scripts/check_fails.py pinplan -- python3 scripts/pinplan.py --plan tests/cases/pinplan/$$plan.csv --lpf $(BUILD)/pinplan/$$plan.lpf --table $(BUILD)/pinplan/$$plan.rst; done
+
+# Each planted fault is one sed line applied to the current file, so the
+# copy differs from a file that passes in that line alone.
+REGMAP_PACKAGE_FAULTS := address counter_index missing_status unparsed_events extra_register
+
+regmap:
+	python3 scripts/regmap.py --check
+	mkdir -p $(BUILD)/regmap
+	for fault in $(REGMAP_PACKAGE_FAULTS); do \
+	  sed -f tests/cases/regmap/$$fault.sed $(PACKAGE) > $(BUILD)/regmap/$$fault.sv; \
+	  if cmp -s $(PACKAGE) $(BUILD)/regmap/$$fault.sv; then echo "regmap: $$fault.sed changed nothing"; exit 1; fi; \
+	  python3 scripts/check_fails.py regmap -- python3 scripts/regmap.py --check --package $(BUILD)/regmap/$$fault.sv; \
+	done
+	sed -f tests/cases/regmap/stale_header.sed sw/include/jolof_regs.h > $(BUILD)/regmap/stale_header.h
+	if cmp -s sw/include/jolof_regs.h $(BUILD)/regmap/stale_header.h; then echo "regmap: stale_header.sed changed nothing"; exit 1; fi
+	python3 scripts/check_fails.py regmap -- python3 scripts/regmap.py --check --header $(BUILD)/regmap/stale_header.h
+	sed -f tests/cases/regmap/overlap_fields.sed regs/registers.toml > $(BUILD)/regmap/overlap_fields.toml
+	if cmp -s regs/registers.toml $(BUILD)/regmap/overlap_fields.toml; then echo "regmap: overlap_fields.sed changed nothing"; exit 1; fi
+	python3 scripts/check_fails.py regmap -- python3 scripts/regmap.py --check --table $(BUILD)/regmap/overlap_fields.toml
 
 selftest: $(BUILD)/floorplan/mini.json $(BUILD)/globals/clocks0.json $(BUILD)/globals/clocks1.json
 	$(NEXTPNR) $(DEVICE) --json $(BUILD)/globals/clocks0.json --placer heap --no-route --pre-place flow/globals.py --log $(BUILD)/globals/fit.log > /dev/null

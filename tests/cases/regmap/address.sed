@@ -1,0 +1,1 @@
+s/REG_WINDOW      = 16'h0003;/REG_WINDOW      = 16'h0013;/

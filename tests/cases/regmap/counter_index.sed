@@ -1,0 +1,1 @@
+s/CNT_DUPLICATE    = 9;/CNT_DUPLICATE    = 8;/

@@ -1,0 +1,1 @@
+/ST_COMMAND  = 8'hE4;/d

@@ -1,0 +1,1 @@
+s/LANE_EVENTS      = 13;/LANE_EVENTS      = CNT_HELD_DROP + 1;/
