@@ -54,6 +54,24 @@ regmap:
 	if cmp -s regs/registers.toml $(BUILD)/regmap/overlap_fields.toml; then echo "regmap: overlap_fields.sed changed nothing"; exit 1; fi
 	python3 scripts/check_fails.py regmap -- python3 scripts/regmap.py --check --table $(BUILD)/regmap/overlap_fields.toml
 
+# board controller library, its host tests and the faults planted in copies of it
+FIRMWARE_CC     ?= gcc
+FIRMWARE_CFLAGS := -std=c99 -Wall -Wextra -Werror -pedantic -O2 -Isw/include
+FIRMWARE_TESTS  := sw/tests/test_jolof.c sw/tests/fake_device.c
+FIRMWARE_FAULTS := no_reset_retry side_effect_retry counter_high reset_writeback dummy_bytes window_limit mdio_wait
+
+firmware:
+	mkdir -p $(BUILD)/firmware
+	$(FIRMWARE_CC) $(FIRMWARE_CFLAGS) -c sw/lib/jolof.c -o $(BUILD)/firmware/jolof.o
+	$(FIRMWARE_CC) $(FIRMWARE_CFLAGS) $(FIRMWARE_TESTS) $(BUILD)/firmware/jolof.o -o $(BUILD)/firmware/test_jolof
+	$(BUILD)/firmware/test_jolof
+	for fault in $(FIRMWARE_FAULTS); do \
+	  sed -f tests/cases/firmware/$$fault.sed sw/lib/jolof.c > $(BUILD)/firmware/$$fault.c; \
+	  if cmp -s sw/lib/jolof.c $(BUILD)/firmware/$$fault.c; then echo "firmware: $$fault.sed changed nothing"; exit 1; fi; \
+	  $(FIRMWARE_CC) $(FIRMWARE_CFLAGS) $(FIRMWARE_TESTS) $(BUILD)/firmware/$$fault.c -o $(BUILD)/firmware/$$fault; \
+	  python3 scripts/check_fails.py firmware-$$fault -- $(BUILD)/firmware/$$fault; \
+	done
+
 selftest: $(BUILD)/floorplan/mini.json $(BUILD)/globals/clocks0.json $(BUILD)/globals/clocks1.json
 	$(NEXTPNR) $(DEVICE) --json $(BUILD)/globals/clocks0.json --placer heap --no-route --pre-place flow/globals.py --log $(BUILD)/globals/fit.log > /dev/null
 	python3 scripts/check_fails.py globals -- $(NEXTPNR) $(DEVICE) --json $(BUILD)/globals/clocks1.json --placer heap --no-route --pre-place flow/globals.py --log $(BUILD)/globals/over.log

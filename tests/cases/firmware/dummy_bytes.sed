@@ -1,0 +1,1 @@
+s/^#define DUMMY_BYTES  (JD_QSPI_DUMMY \/ 2u)$/#define DUMMY_BYTES  (JD_QSPI_DUMMY)/

@@ -1,0 +1,1 @@
+s/\*held = value \& HELD_FIELDS;/*held = value;/
