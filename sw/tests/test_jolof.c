@@ -32,8 +32,11 @@ static void check_equal(unsigned long long actual, unsigned long long expected, 
 static fake_device fake;
 static jd_device device;
 
+/* every transaction of the test before was framed as a read or a write */
 static void start(const char *name)
 {
+    if (test_name != NULL)
+        CHECK_EQUAL(fake.framing_errors, 0);
     test_name = name;
     fake_reset(&fake);
     jd_init(&device, fake_transaction_fn, fake_sleep_fn, &fake);
@@ -810,6 +813,7 @@ int main(void)
     test_mdio();
     test_bring_up();
     test_result_names();
+    start("end");
 
     printf("firmware: %u checks, %u passed, %u failed\n", checks, checks - failures, failures);
     return failures == 0 ? 0 : 1;
