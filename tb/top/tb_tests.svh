@@ -1160,6 +1160,9 @@
       "blank_apply":    test_blank_apply();
       "blank_regs":     test_blank_regs();
       "dup_blanks":     test_dup_blanks();
+`ifndef PINS_ONLY
+      "firmware":       test_firmware();
+`endif
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -875,6 +875,15 @@ module tb_top;
   event        qspi_go;
   event        qspi_finished;
 
+  // a raw transaction takes its bytes and phase lengths from the board
+  // controller library; qspi_write and qspi_address then describe it for the
+  // blank apply edge
+  bit          qspi_raw = 1'b0;
+  logic [7:0]  qspi_raw_out [$];
+  int          qspi_raw_dummy;
+  int          qspi_raw_in;
+  logic [3:0]  qspi_raw_sampled [$];
+
   initial begin
     forever begin
       logic [3:0]  nibbles [$];
@@ -882,22 +891,37 @@ module tb_top;
       logic [39:0] received;
       int          driven;
       int          sample_from;
+      int          clocks;
       if (!qspi_pending) @(qspi_go);
       code = qspi_command != 8'h00 ? qspi_command : qspi_write ? QSPI_CMD_WRITE : QSPI_CMD_READ;
       nibbles = {code[7:4], code[3:0], qspi_address[15:12], qspi_address[11:8],
                  qspi_address[7:4], qspi_address[3:0]};
       if (qspi_write)
         for (int i = 7; i >= 0; i--) nibbles.push_back(qspi_data[4*i +: 4]);
-      driven      = nibbles.size();
       sample_from = qspi_write ? 22 : 14;
-      received    = '0;
+      clocks      = 24;
+      if (qspi_raw) begin
+        nibbles.delete();
+        foreach (qspi_raw_out[i]) begin
+          nibbles.push_back(qspi_raw_out[i][7:4]);
+          nibbles.push_back(qspi_raw_out[i][3:0]);
+        end
+        sample_from = 2 * (qspi_raw_out.size() + qspi_raw_dummy);
+        clocks      = sample_from + 2 * qspi_raw_in;
+      end
+      driven   = nibbles.size();
+      received = '0;
+      qspi_raw_sampled.delete();
 
       qspi_cs_n  = 1'b0;
-      master_oe  = 1'b1;
-      master_out = nibbles[0];
+      master_oe  = driven != 0;
+      master_out = driven != 0 ? nibbles[0] : 4'd0;
       #(SCK_HALF);
-      for (int clock = 0; clock < 24; clock++) begin
-        if (clock >= sample_from) received = {received[35:0], qspi_io};
+      for (int clock = 0; clock < clocks; clock++) begin
+        if (clock >= sample_from) begin
+          received = {received[35:0], qspi_io};
+          qspi_raw_sampled.push_back(qspi_io);
+        end
         qspi_sck = 1'b1;
         // the checker switches the lanes' blank pairs at the request edge,
         // because frames that start before the write ends already use them
@@ -1158,6 +1182,9 @@ module tb_top;
     end
   endtask
 
+  // added to a counter behind the design's back by a test that preloads it
+  longint counter_offset [NUM_COUNTERS];
+
   // every used counter; the high words only where a test asks, to save time
   task automatic read_counters(bit with_high = 1'b0);
     logic [31:0] low;
@@ -1180,7 +1207,7 @@ module tb_top;
       high = '0;
       if (with_high) reg_read(REG_COUNTER_BASE + 16'(2 * index + 1), high);
       if (high[31:16] != 16'd0) fail($sformatf("counter %0d high word %08h", index, high));
-      tb_counter(index, longint'({high[15:0], low}));
+      tb_counter(index, longint'({high[15:0], low}) - counter_offset[index]);
     end
   endtask
 
@@ -1199,6 +1226,9 @@ module tb_top;
 
   `include "tb_tests.svh"
   `include "tb_frame_sizes.svh"
+`ifndef PINS_ONLY
+  `include "tb_firmware.svh"
+`endif
 
   // test selection
   initial begin

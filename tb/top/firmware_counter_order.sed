@@ -1,0 +1,3 @@
+s/JD_COUNTER_LOW_OFFSET), &low);/JD_COUNTER_HIGH_OFFSET), \&high);/
+t
+s/JD_COUNTER_HIGH_OFFSET), &high);/JD_COUNTER_LOW_OFFSET), \&low);/
