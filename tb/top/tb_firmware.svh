@@ -447,7 +447,7 @@
           later.push_back(index);
           continue;
         end
-        offset = {32'(256 + index), 32'd0};
+        offset = {32'(256 + 4 * index), 32'd0};
         if (index == lane_count(FIRMWARE_LANES[0], CNT_RX_GOOD)
             || index == lane_count(FIRMWARE_LANES[1], CNT_DUPLICATE)
             || index == port_count(0, CNT_TX_FRAMES) || index == port_count(1, COUNT_OFFERED)
