@@ -681,6 +681,271 @@ module tb_tap_rx;
     check(same_outcomes(got, want, "core reset"), "core reset in mid-traffic, then frames");
   endtask
 
+  // bursts of RX_DV of any form, with RX_ER in gap bytes
+  typedef struct {
+    logic [7:0] data;
+    bit         er;
+  } rx_byte_t;
+
+  typedef rx_byte_t burst_t[$];
+
+  // largest fill of the crossing FIFO, every word written and not yet read,
+  // sampled after each write and each read
+  localparam int FIFO_BOUND = 16;
+
+  bit fill_watch;
+  int fill_max;
+
+  function automatic int fifo_fill();
+    return int'(5'(dut.fifo.wr_bin_plus - dut.fifo.rd_bin_plus));
+  endfunction
+
+  initial begin
+    fill_watch = 1'b0;
+    fill_max   = 0;
+    forever begin
+      @(negedge rxc or negedge clk_core);
+      if (fill_watch && fifo_fill() > fill_max) fill_max = fifo_fill();
+    end
+  end
+
+  function automatic burst_t bytes_burst(frame_bytes_t bytes, int error_at = -1);
+    burst_t burst;
+    foreach (bytes[i]) burst.push_back('{data: bytes[i], er: i == error_at});
+    return burst;
+  endfunction
+
+  function automatic burst_t frame_burst(frame_bytes_t frame, int preamble, int error_at = -1);
+    frame_bytes_t bytes;
+    for (int i = 0; i < preamble; i++) bytes.push_back(8'h55);
+    bytes.push_back(8'hD5);
+    foreach (frame[i]) bytes.push_back(frame[i]);
+    return bytes_burst(bytes, error_at);
+  endfunction
+
+  // the words the specification gives for one burst: a mark, then ERR_RX when
+  // a byte other than 0x55 comes before the first 0xD5 or none comes, and
+  // otherwise the packer's words for the bytes after it
+  function automatic word_list_t burst_words(burst_t burst);
+    word_list_t   words;
+    frame_bytes_t frame;
+    int           position;
+    bit           error;
+    bit           good;
+    logic [31:0]  fcs;
+    words.push_back('{kind: WT_MARK, data: 32'd0});
+    position = 0;
+    while (position < burst.size() && burst[position].data == 8'h55 && !burst[position].er)
+      position++;
+    if (position == burst.size() || burst[position].data != 8'hD5 || burst[position].er) begin
+      words.push_back('{kind: WT_ERR, data: 32'(ERR_RX)});
+      return words;
+    end
+    error = 1'b0;
+    for (int i = position + 1; i < burst.size(); i++) begin
+      frame.push_back(burst[i].data);
+      if (burst[i].er) error = 1'b1;
+    end
+    good = !error;
+    if (frame.size() > 4) begin
+      frame_bytes_t body;
+      body = frame[0:frame.size() - 5];
+      fcs  = crc32(body);
+      good = good && fcs == {frame[frame.size() - 1], frame[frame.size() - 2],
+                             frame[frame.size() - 3], frame[frame.size() - 4]};
+    end
+    return {words, expected_words(frame, good, error ? ERR_RX : frame.size() <= 4 ? ERR_SHORT : ERR_FCS)};
+  endfunction
+
+  // RX_ER with RX_DV low on count gap bytes from error_at, with the data code
+  function automatic void push_burst(burst_t burst, int gap, int error_at = -1, int count = 1,
+                                     logic [7:0] code = 8'h0E);
+    foreach (burst[i])
+      symbols.push_back('{dv: 1'b1, er: burst[i].er, data: burst[i].data, stop_ns: 0, sfd: 1'b0});
+    for (int i = 0; i < gap; i++) begin
+      if (error_at >= 0 && i >= error_at && i < error_at + count)
+        symbols.push_back('{dv: 1'b0, er: 1'b1, data: code, stop_ns: 0, sfd: 1'b0});
+      else
+        symbols.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00, stop_ns: 0, sfd: 1'b0});
+    end
+  endfunction
+
+  word_list_t stream_want;
+  int         stream_bursts;
+  int         fill_worst = 0;
+
+  task automatic stream_begin();
+    start_capture();
+    stream_want.delete();
+    stream_bursts = 0;
+    fill_max      = 0;
+    fill_watch    = 1'b1;
+  endtask
+
+  function automatic void stream_burst(burst_t burst, int gap, int error_at = -1, int count = 1,
+                                       logic [7:0] code = 8'h0E);
+    push_burst(burst, gap, error_at, count, code);
+    stream_want = {stream_want, burst_words(burst)};
+    stream_bursts++;
+  endfunction
+
+  // every word as the specification gives it, no overflow word, one lane
+  // count a burst, and the fill
+  task automatic stream_check(string name);
+    word_list_t    got;
+    outcome_list_t outcomes;
+    int            overflows;
+    int            seen;
+    // overflow words wait in the mac after the input ends, so wait for the
+    // words to stop
+    drain();
+    do begin
+      seen = records.size();
+      #(1000 * 1000);
+    end while (records.size() != seen);
+    fill_watch = 1'b0;
+    got      = received_words();
+    outcomes = lane_outcomes();
+    overflows = 0;
+    foreach (got[i]) if (got[i].kind == WT_ERR && got[i].data[2:0] == ERR_OVERFLOW) overflows++;
+    if (fill_max > fill_worst) fill_worst = fill_max;
+    $display("%s: %0d bursts, %0d words, %0d lane counts, crossing FIFO at most %0d of 16 words, %0d overflow words",
+             name, stream_bursts, got.size(), outcomes.size(), fill_max, overflows);
+    check(overflows == 0, $sformatf("%s: no ERR_OVERFLOW (%0d)", name, overflows));
+    check(outcomes.size() == stream_bursts,
+          $sformatf("%s: %0d lane counts for %0d bursts", name, outcomes.size(), stream_bursts));
+    check(fill_max <= FIFO_BOUND, $sformatf("%s: crossing FIFO held %0d words, bound %0d", name,
+                                            fill_max, FIFO_BOUND));
+    check(same_words(got, stream_want, name), {name, ": every word as specified"});
+  endtask
+
+  // single RX_DV bytes one idle byte apart, one word a receive cycle before
+  // the guard
+  task automatic test_single_bytes(logic [7:0] values [$], int count, string name);
+    stream_begin();
+    for (int i = 0; i < count; i++) begin
+      burst_t burst;
+      burst.push_back('{data: values[i % values.size()], er: 1'b0});
+      stream_burst(burst, 1);
+    end
+    stream_check(name);
+  endtask
+
+  task automatic test_short_bursts();
+    frame_bytes_t patterns [$];
+    patterns = '{'{8'h55, 8'hD5}, '{8'hD5, 8'hD5}, '{8'hD5, 8'h3C}, '{8'h55, 8'h55},
+                 '{8'h3C, 8'hD5}, '{8'h0E, 8'h0F}, '{8'h55, 8'h55, 8'hD5}, '{8'hD5, 8'h01, 8'h02},
+                 '{8'h55, 8'hD5, 8'h01}, '{8'h01, 8'h02, 8'h03}, '{8'h55, 8'h55, 8'h55, 8'hD5},
+                 '{8'hD5, 8'h01, 8'h02, 8'h03}, '{8'h55, 8'hD5, 8'h01, 8'h02},
+                 '{8'h01, 8'h55, 8'hD5, 8'h02}, '{8'hD5}, '{8'h55}, '{8'hC3}};
+    stream_begin();
+    for (int round = 0; round < 16; round++)
+      foreach (patterns[i])
+        stream_burst(bytes_burst(patterns[i], round % 4 == 3 ? (round + i) % patterns[i].size() : -1), 1);
+    stream_check("short bursts");
+  endtask
+
+  // frames and a lone sfd at every gap from 1 to 12 bytes, with the full
+  // preamble and with the sfd alone
+  task automatic test_gaps();
+    stream_begin();
+    for (int preamble = 7; preamble >= 0; preamble -= 7)
+      for (int gap = 1; gap <= 12; gap++) begin
+        for (int i = 0; i < 6; i++) stream_burst(frame_burst(make_frame(i == 5 ? 65 + gap : 64), preamble), gap);
+        stream_burst(bytes_burst('{8'hD5}), gap);
+      end
+    stream_check("gaps 1 to 12");
+  endtask
+
+  // false carrier and carrier extension in gap bytes, RX_ER on single bytes
+  // of frames, each bad frame one idle byte ahead of a good one
+  task automatic test_errors_in_gaps();
+    int spots [9] = '{0, 6, 7, 8, 9, 40, 70, 71, 72};
+    stream_begin();
+    for (int gap = 1; gap <= 12; gap++) begin
+      stream_burst(frame_burst(make_frame(64), 0), gap, 0, 1, 8'h0E);
+      stream_burst(frame_burst(make_frame(64), 7), gap, gap - 1, 1, 8'h0E);
+      stream_burst(frame_burst(make_frame(64), 0), gap, 0, gap, 8'h0E);
+      stream_burst(frame_burst(make_frame(64), 7), gap, 0, gap, 8'h0F);
+      stream_burst(bytes_burst('{8'hD5}), gap, 0, gap, 8'h0F);
+    end
+    stream_burst(frame_burst(make_frame(64), 0), 40, 0, 40, 8'h0E);
+    foreach (spots[i]) begin
+      stream_burst(frame_burst(make_frame(65), 7, spots[i]), 1);
+      stream_burst(frame_burst(make_frame(64), 0), 1);
+      stream_burst(frame_burst(make_frame(64), 0, spots[i] - 7), 1);
+      stream_burst(frame_burst(make_frame(64), 0), 1);
+    end
+    stream_check("rx_er in gaps and frames");
+  endtask
+
+  // constrained-random RX_DV, RX_ER and data, seeded
+  int random_state;
+
+  function automatic int random_below(int range);
+    random_state = random_state * 1103515245 + 12345;
+    return int'((random_state >>> 8) & 32'h7F_FFFF) % range;
+  endfunction
+
+  task automatic test_random_stream(int seed, int count);
+    random_state = seed;
+    stream_begin();
+    for (int item = 0; item < count; item++) begin
+      burst_t burst;
+      int     kind;
+      int     size;
+      int     gap;
+      int     error_at;
+      int     error_count;
+      logic [7:0] code;
+      kind = random_below(100);
+      if (kind < 30) begin
+        burst.push_back('{data: random_below(3) == 0 ? 8'hD5 : random_below(2) == 0 ? 8'h55
+                                : 8'(random_below(256)), er: 1'b0});
+      end else if (kind < 50) begin
+        size = 2 + random_below(3);
+        for (int i = 0; i < size; i++) begin
+          int pick;
+          pick = random_below(10);
+          burst.push_back('{data: pick < 3 ? 8'h55 : pick < 5 ? 8'hD5 : 8'(random_below(256)),
+                            er: 1'b0});
+        end
+      end else if (kind < 60) begin
+        frame_bytes_t bytes;
+        size = 1 + random_below(63);
+        for (int i = 0; i < size; i++) bytes.push_back(8'(random_below(256)));
+        burst = frame_burst(bytes, random_below(8));
+      end else if (kind < 68) begin
+        size = 1 + random_below(10);
+        for (int i = 0; i < size; i++) burst.push_back('{data: 8'h55, er: 1'b0});
+      end else begin
+        size  = random_below(8);
+        burst = frame_burst(make_frame(kind < 90 ? 64 + random_below(64) : 5 + random_below(59),
+                                       !(kind >= 85 && kind < 90)), size);
+      end
+      if (random_below(20) == 0) burst[random_below(burst.size())].er = 1'b1;
+
+      gap = random_below(100);
+      gap = gap < 45 ? 1 : gap < 70 ? 2 + random_below(3)
+          : gap < 90 ? 5 + random_below(8) : 13 + random_below(28);
+      error_at    = -1;
+      error_count = 1;
+      code        = 8'h0E;
+      if (random_below(100) < 15) begin
+        if (random_below(2) == 0) begin
+          error_at    = random_below(gap);
+          error_count = 1 + random_below(gap - error_at);
+        end else begin
+          error_at    = 0;
+          error_count = 1 + random_below(gap);
+          code        = 8'h0F;
+        end
+      end
+      stream_burst(burst, gap, error_at, error_count, code);
+    end
+    stream_check($sformatf("random stream, seed %0d", seed));
+  endtask
+
   int long_lengths[]    = '{71, 100, 255, 256, 257, 1000, 1514, 1518, 1522, 2000};
   int bad_fcs_lengths[] = '{5, 6, 7, 8, 9, 64, 1518};
   int preambles[]       = '{0, 1, 2, 7, 15};
@@ -723,6 +988,17 @@ module tb_tap_rx;
     test_line_rate(300, -100.0, 100.0, "rx -100 ppm, core +100 ppm");
 
     test_overflow();
+
+    test_single_bytes('{8'hD5}, 256, "lone sfd, one idle byte apart");
+    test_single_bytes('{8'h55}, 256, "lone 0x55, one idle byte apart");
+    test_single_bytes('{8'h00, 8'h0E, 8'h0F, 8'hAA, 8'hD4, 8'h5D, 8'hFF}, 256,
+                      "lone other bytes, one idle byte apart");
+    test_single_bytes('{8'hD5, 8'h55, 8'h3C}, 512, "lone bytes mixed, one idle byte apart");
+    test_short_bursts();
+    test_gaps();
+    test_errors_in_gaps();
+    test_random_stream(1, 3000);
+    $display("bursts: crossing FIFO at most %0d of 16 words over every burst test", fill_worst);
 
     foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
     $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",
