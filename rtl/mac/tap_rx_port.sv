@@ -224,6 +224,15 @@ module tap_rx_port
             put      <= 1'b1;
             put_word <= error_word(ERR_RX);
           end
+
+          // A burst of one byte writes its error word in place of the mark,
+          // so bursts one idle byte apart write no faster than the lane reads.
+          // captured_rise[4] is the next byte's RX_DV.
+          if (state == RX_IDLE && rx_dv && !captured_rise[4]) begin
+            state      <= RX_IDLE;
+            error_owed <= 1'b0;
+            put_word   <= error_word(rx_sfd ? ERR_SHORT : ERR_RX);
+          end
         end
 
         RX_DATA: begin
