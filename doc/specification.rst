@@ -99,7 +99,8 @@ none of the MAC's decode behind the long route. The second register holds the by
 RX_DV, RX_ER and the SFD and preamble compares. The MAC strips any number of 0x55 bytes
 and the 0xD5 SFD and nothing else, so the stored frame keeps its four FCS bytes. It checks the FCS
 and packs four bytes into a word, which goes into the crossing FIFO with its type code.
-Every frame begins with a WT_MARK written in the cycle that the MAC sees RX_DV rise. The packer holds each word until it knows whether the word is the
+Every frame begins with a WT_MARK written in the cycle that the MAC sees RX_DV rise, except
+a burst of RX_DV one byte long, which writes its WT_ERR in that cycle instead. The packer holds each word until it knows whether the word is the
 last, so a good frame is always MARK, START, MID..., ENDn, and a good frame of 5 to 8
 bytes is MARK, START, ENDn. A bad frame ends with one WT_ERR. After its reset ends, the MAC waits one edge and then
 for RX_CTL low before it accepts a start of frame.
@@ -144,11 +145,61 @@ Input below these limits loses frames, and each is counted:
      - CNT_RX_ERROR
 
 Frames of 64 bytes or more write at most 17 words per 66 RXC cycles, about a third of
-what the lane reads. Bursts of RX_DV shorter than a frame cost more. A single byte with
-RX_DV (a lone SFD, 0x55 or other byte) writes a WT_MARK and a WT_ERR, so single bytes
-one idle byte apart write one word per RXC cycle against the 0.75 that the lane reads,
-and after about 32 of them the FIFO overruns (CNT_FIFO_OVERRUN). Such input is not a
-frame stream of any rate, and it has not been simulated.
+what the lane reads. Shorter bursts of RX_DV write more words per byte. In the table
+below, t is the edge at which the MAC takes a burst's first byte, and RX_DV is high for
+L edges, so the idle byte after the burst is taken at t + L.
+
+.. list-table:: Words written by one burst
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - First byte
+     - L = 1
+     - L of 2 or more
+   * - 0xD5
+     - ERR_SHORT at t
+     - WT_MARK at t, then the frame's words (Receive). A burst of four bytes or fewer
+       after the SFD ends with ERR_SHORT at t + L, or ERR_RX if it had RX_ER.
+   * - 0x55
+     - ERR_RX at t
+     - WT_MARK at t, then ERR_RX at the first byte other than 0x55 or 0xD5, or at t + L
+       if RX_DV falls first. An SFD continues the burst as in the row above.
+   * - any other byte, or RX_ER
+     - ERR_RX at t
+     - WT_MARK at t, ERR_RX at t + 1
+
+A burst of one byte can be decided in its first cycle because the first capture register
+already holds the next byte's RX_DV. Its WT_ERR has the cause that the same byte would
+give in a longer burst. A hold that reaches the MAC on the edge after such a burst finds
+nothing open, so the burst counts by its cause and not as CNT_PARTIAL or CNT_RESET_DROP.
+
+Inside a frame the START and every MID come at least four edges after the word before
+them, and the closing word (ENDn, or a WT_ERR of ERR_FCS, ERR_RX or ERR_SHORT) comes at
+t + L, which can be the edge after the last full word. A burst from its SFD therefore
+writes 2 words when L is 5 or less and 1 + ceil((L - 1) / 4) words when it is longer.
+Bursts are separated by at least one idle edge, so a burst and its gap take at least
+L + 1 edges. A burst of one byte then writes one word in two edges, a burst of two bytes
+two words in three, and every longer burst less. The densest input at the pins is
+therefore two-byte bursts one idle byte apart, which write 2 words per 3 RXC cycles
+(83.3 M words/s), and any n consecutive RXC edges hold at most
+
+.. code-block:: text
+
+   W(n) = min(n, floor((2n + 4) / 3)) words.
+
+The 4/3 word above the long-run rate is reached by a window that starts on a frame's
+last full word and its closing word and ends on the WT_MARK and ERR_RX of a two-byte
+burst. A frame of five bytes after its SFD, a one-byte gap and a two-byte burst of other
+bytes, for example, write START, ERR_FCS, WT_MARK and ERR_RX on four consecutive edges.
+
+The hold adds no word to these figures. While the MAC is held it writes a held WT_MARK
+on the first edge of each burst and nothing else, one word in at least two edges. The
+first held edge writes ERR_CUT only while a burst that wrote a WT_MARK is still open
+(states RX_PREAMBLE and RX_DATA, or an ERR_RX still owed), and it takes the place of that
+burst's closing word. After the release, RX_WAIT_IDLE writes held marks only, and the
+MAC returns to RX_IDLE on an idle edge. The FCS check swaps one closing word for another
+and writes none of its own. ERR_OVERFLOW words follow only a word that found the FIFO
+full, which the fill bound below rules out.
 
 Lane
 ~~~~
@@ -346,8 +397,8 @@ crossing FIFOs, the lane bursts, the tool queues and the transmit FIFOs.
    * - 3
      - WT_MARK
      - a frame starts on the tap, written ahead of its other words. ``data[0]`` = 1
-       when the MAC is held and writes nothing else for the frame. Never stored or
-       forwarded.
+       when the MAC is held and writes nothing else for the frame. A burst of one byte
+       writes no mark unless the MAC is held. Never stored or forwarded.
    * - 4 to 7
      - WT_END1 to WT_END4
      - last word with 1 to 4 valid bytes (low bytes first), frame good (FCS good, no
@@ -387,8 +438,9 @@ A frame that ends badly for more than one reason carries one cause, chosen in th
 ERR_CUT, ERR_OVERFLOW, ERR_RX, ERR_SHORT, ERR_FCS. A frame of 4 bytes or fewer with RX_ER, or a
 preamble without its SFD, is therefore counted as a receive error, not a runt.
 
-ERR_OVERFLOW cannot occur at any legal load, because the lane drains three times faster
-than the tap fills and never stalls. It is kept as a check.
+ERR_OVERFLOW cannot occur for any input at a tap's pins while its RXC stays within
+125 MHz +-100 ppm, because the crossing FIFO never fills (Crossing FIFO and probe
+backlog). It is kept as a check.
 
 Probe and result
 ~~~~~~~~~~~~~~~~
@@ -1210,16 +1262,30 @@ fills and refuses frames (CNT_QUEUE_FULL).
 Crossing FIFO and probe backlog
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A word written into a receive crossing FIFO is read three core cycles (32 ns) after
+A word written into a receive crossing FIFO is read three core cycles (32.0 ns) after
 its write at the latest, or one core cycle after the word before it if that is later.
 The next core edge takes the write pointer into the first synchronizer flop, the one
-after into the second, and the lane reads on the third. The MAC writes at most three
-words in four consecutive RXC cycles, where a frame's last full word, its ENDn and the
-next frame's WT_MARK follow one another across a one-byte gap. Such a burst is read
-within 53 ns of its first word, before the next frame's START, which comes at least
-56 ns after that word (the SFD and four bytes after the mark), and the word before the
-burst was written at least 32 ns before it. The FIFO therefore holds at most four words
-of its 16 at any gap and preamble that the MAC accepts.
+after into the second, and the lane reads on the third. In hardware a pointer bit that
+changes inside the first flop's aperture can be taken one edge later, which makes
+42.7 ns.
+
+Take a core edge s at which the lane finds no word to read. Every word written 32.0 ns
+or more before s has been read by then, and from s on the lane reads one word per core
+cycle for as long as words arrive. A time d after s the FIFO therefore holds at most the
+words written in the d + 32.0 ns before, which W(n) of Gap and preamble bounds, less
+floor(d / 10.67 ns) words read. The largest value is 5 words, with d just under one core
+cycle, when six RXC edges have written five words and none has been read. The lane then
+reads one word per core cycle against at most 0.89 written, so the count falls. With
+42.7 ns the same sum gives 6 words.
+
+The write side sees a read through the read pointer's two synchronizer flops and the
+registered full flag, up to four RXC cycles (32 ns) later, or five in hardware, and the
+lane reads at most four words in that time. The write side therefore counts at most 9 words as used, 10 in
+hardware, and the FIFO of 16 words never refuses a write. The bound holds for any input
+at the tap's pins, frames or not, with RXC at 125 MHz +-100 ppm and the core clock at
+93.75 MHz from the PLL, and it leaves 6 words of margin. Written words average at most
+2 per 3 RXC cycles, so the read rate would be reached only with RXC at 1.5 times the
+core clock (140.6 MHz), 12.5 % above its nominal rate.
 
 A lane's signature waits from the lane's take of the frame's end word until the lane
 accepts its probe, which needs only one of its two credits. At the MAC's limits two
@@ -1705,10 +1771,11 @@ until the clock returns. The mark's path after the last ``rx_clk`` edge must the
 end at least one core cycle before the monitor's fastest detection.
 
 The MAC decides a byte that the pins sampled on edge k at edge k + 4 and writes the
-mark into the FIFO at edge k + 5. The first flop of the write pointer's synchronizer
-takes the new pointer 0 to 1 core cycle after the write, the second one cycle later, and
-the read register loads the mark at the next edge, so the mark is at the lane's inputs 2
-to 3 core cycles after its write.
+mark into the FIFO at edge k + 5 (a burst of one byte writes its WT_ERR there instead).
+The first flop of the write pointer's synchronizer takes the new pointer 0 to 1 core
+cycle after the write, the second one cycle later, and the read register loads the mark
+at the next edge, so the mark is at the lane's inputs 2 to 3 core cycles after its
+write.
 
 The monitor counts a toggle that the first flop of its synchronizer takes at the edge
 that starts window cycle j in cycle j + 1. Cycles 0 to 23 of a window count, and
@@ -2127,7 +2194,8 @@ How each loss is counted
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The receive MAC writes a WT_MARK word when a frame starts on the tap, ahead of any other
-word of the frame, so the lane sees every frame whatever became of its bytes. While the
+word of the frame, so the lane sees every frame whatever became of its bytes. A burst of
+one byte is written as its WT_ERR alone, in the same cycle. While the
 MAC is held, it writes a WT_MARK with ``data[0]`` = 1 for each frame that starts, and
 nothing else, and the lane counts it CNT_HELD_DROP in any state of its own. When a hold
 reaches the MAC in the middle of a frame, the MAC ends that frame with a WT_ERR of cause
