@@ -18,9 +18,11 @@ MacBurst mac_receive(const std::vector<RxByte> &burst) {
   while (position < burst.size() && burst[position].data == kPreamble && !burst[position].error)
     ++position;
   result.sfd = position < burst.size() && burst[position].data == kSfd && !burst[position].error;
+
+  // a burst of one byte writes its error word alone, any other a mark first
   if (!result.sfd) {
     result.frame.rx_error = true;
-    result.words = 2;
+    result.words = burst.size() == 1 ? 1 : 2;
     return result;
   }
 
@@ -45,7 +47,7 @@ MacBurst mac_receive(const std::vector<RxByte> &burst) {
   }
 
   // the mark, the words the packer wrote before the end, and the end or error word
-  result.words = bytes.size() > 4 ? 1 + int((bytes.size() + 3) / 4) : 2;
+  result.words = bytes.size() > 4 ? 1 + int((bytes.size() + 3) / 4) : burst.size() == 1 ? 1 : 2;
   return result;
 }
 

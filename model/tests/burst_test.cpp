@@ -56,12 +56,12 @@ void expect_fate(const std::vector<RxByte> &burst, int cause, int words, const s
 }
 
 void single_bytes() {
-  expect_fate(burst_of({0xD5}), jolof::kRunt, 2, "lone sfd");
-  expect_fate(burst_of({0x55}), jolof::kRxError, 2, "lone 0x55");
+  expect_fate(burst_of({0xD5}), jolof::kRunt, 1, "lone sfd");
+  expect_fate(burst_of({0x55}), jolof::kRxError, 1, "lone 0x55");
   for (int value : {0x00, 0x0E, 0x0F, 0x5D, 0xAA, 0xD4, 0xFF})
-    expect_fate(burst_of({uint8_t(value)}), jolof::kRxError, 2, "lone byte " + check::hex(uint64_t(value)));
-  expect_fate(burst_of({0xD5}, 0), jolof::kRxError, 2, "lone sfd with rx_er");
-  expect_fate(burst_of({0x55}, 0), jolof::kRxError, 2, "lone 0x55 with rx_er");
+    expect_fate(burst_of({uint8_t(value)}), jolof::kRxError, 1, "lone byte " + check::hex(uint64_t(value)));
+  expect_fate(burst_of({0xD5}, 0), jolof::kRxError, 1, "lone sfd with rx_er");
+  expect_fate(burst_of({0x55}, 0), jolof::kRxError, 1, "lone 0x55 with rx_er");
 }
 
 void short_bursts() {
@@ -105,11 +105,35 @@ void frames_in_bursts() {
   expect_fate(burst_of(with_preamble(0, good_frame(2001))), jolof::kOversize, 1 + 501, "oversize");
 }
 
+// a burst of L bytes and its idle byte take L + 1 edges, in which a burst of
+// one byte writes one word and every longer burst at most two words in three
+void word_rates() {
+  for (int length = 1; length <= 80; ++length) {
+    std::vector<std::vector<uint8_t>> forms(4);
+    for (int i = 0; i < length; ++i) {
+      forms[0].push_back(i == 0 ? 0xD5 : uint8_t(i));
+      forms[1].push_back(i + 1 < length ? 0x55 : 0xD5);
+      forms[2].push_back(0x55);
+      forms[3].push_back(uint8_t(0x3C + i));
+    }
+    for (const auto &bytes : forms) {
+      int words = jolof::mac_receive(burst_of(bytes)).words;
+      std::string name = "burst of " + std::to_string(length) + " bytes from " + check::hex(bytes[0]);
+      if (length == 1)
+        expect_equal(uint64_t(words), 1, name + ": words");
+      else
+        expect(3 * words <= 2 * (length + 1), name + ": " + std::to_string(words) + " words in " +
+                                                  std::to_string(length + 1) + " edges");
+    }
+  }
+}
+
 }  // namespace
 
 int main() {
   single_bytes();
   short_bursts();
   frames_in_bursts();
+  word_rates();
   return check::finish("burst_test");
 }

@@ -19,7 +19,7 @@ struct RxByte {
 struct MacBurst {
   RxFrame frame;    // as the lane counts it
   bool sfd = false; // a 0xD5 followed only 0x55 bytes
-  int words = 0;    // crossing FIFO words written for the burst
+  int words = 0;    // crossing FIFO words written for the burst, the mark included
 };
 
 MacBurst mac_receive(const std::vector<RxByte> &burst);

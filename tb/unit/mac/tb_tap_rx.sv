@@ -689,23 +689,36 @@ module tb_tap_rx;
 
   typedef rx_byte_t burst_t[$];
 
-  // largest fill of the crossing FIFO, every word written and not yet read,
-  // sampled after each write and each read
-  localparam int FIFO_BOUND = 16;
+  // the specification's largest fill for any input: words written and not
+  // yet read, and words that the write side counts as used through the
+  // synchronized read pointer
+  localparam int FIFO_BOUND      = 5;
+  localparam int FIFO_USED_BOUND = 9;
 
   bit fill_watch;
   int fill_max;
+  int used_max;
 
   function automatic int fifo_fill();
     return int'(5'(dut.fifo.wr_bin_plus - dut.fifo.rd_bin_plus));
   endfunction
 
+  function automatic int fifo_used();
+    logic [4:0] read;
+    read[4] = dut.fifo.rd_gray_sync[4];
+    for (int i = 3; i >= 0; i--) read[i] = read[i + 1] ^ dut.fifo.rd_gray_sync[i];
+    return int'(5'(dut.fifo.wr_bin_plus - 5'd1 - read));
+  endfunction
+
+  // both sampled after each write and each read
   initial begin
     fill_watch = 1'b0;
     fill_max   = 0;
+    used_max   = 0;
     forever begin
       @(negedge rxc or negedge clk_core);
       if (fill_watch && fifo_fill() > fill_max) fill_max = fifo_fill();
+      if (fill_watch && fifo_used() > used_max) used_max = fifo_used();
     end
   end
 
@@ -723,9 +736,11 @@ module tb_tap_rx;
     return bytes_burst(bytes, error_at);
   endfunction
 
-  // the words the specification gives for one burst: a mark, then ERR_RX when
-  // a byte other than 0x55 comes before the first 0xD5 or none comes, and
-  // otherwise the packer's words for the bytes after it
+  // the words the specification gives for one burst: a burst of one byte
+  // writes ERR_SHORT for an sfd and ERR_RX for any other byte or RX_ER; a
+  // longer one writes a mark, then ERR_RX when a byte other than 0x55 comes
+  // before the first 0xD5 or none comes, and otherwise the packer's words for
+  // the bytes after it
   function automatic word_list_t burst_words(burst_t burst);
     word_list_t   words;
     frame_bytes_t frame;
@@ -733,6 +748,10 @@ module tb_tap_rx;
     bit           error;
     bit           good;
     logic [31:0]  fcs;
+    if (burst.size() == 1) begin
+      words.push_back('{kind: WT_ERR, data: 32'(burst[0].data == 8'hD5 && !burst[0].er ? ERR_SHORT : ERR_RX)});
+      return words;
+    end
     words.push_back('{kind: WT_MARK, data: 32'd0});
     position = 0;
     while (position < burst.size() && burst[position].data == 8'h55 && !burst[position].er)
@@ -773,12 +792,14 @@ module tb_tap_rx;
   word_list_t stream_want;
   int         stream_bursts;
   int         fill_worst = 0;
+  int         used_worst = 0;
 
   task automatic stream_begin();
     start_capture();
     stream_want.delete();
     stream_bursts = 0;
     fill_max      = 0;
+    used_max      = 0;
     fill_watch    = 1'b1;
   endtask
 
@@ -809,18 +830,21 @@ module tb_tap_rx;
     overflows = 0;
     foreach (got[i]) if (got[i].kind == WT_ERR && got[i].data[2:0] == ERR_OVERFLOW) overflows++;
     if (fill_max > fill_worst) fill_worst = fill_max;
-    $display("%s: %0d bursts, %0d words, %0d lane counts, crossing FIFO at most %0d of 16 words, %0d overflow words",
-             name, stream_bursts, got.size(), outcomes.size(), fill_max, overflows);
+    if (used_max > used_worst) used_worst = used_max;
+    $display("%s: %0d bursts, %0d words, %0d lane counts, crossing FIFO at most %0d of 16 words, %0d counted by the write side, %0d overflow words",
+             name, stream_bursts, got.size(), outcomes.size(), fill_max, used_max, overflows);
     check(overflows == 0, $sformatf("%s: no ERR_OVERFLOW (%0d)", name, overflows));
     check(outcomes.size() == stream_bursts,
           $sformatf("%s: %0d lane counts for %0d bursts", name, outcomes.size(), stream_bursts));
     check(fill_max <= FIFO_BOUND, $sformatf("%s: crossing FIFO held %0d words, bound %0d", name,
                                             fill_max, FIFO_BOUND));
+    check(used_max <= FIFO_USED_BOUND, $sformatf("%s: write side counted %0d words, bound %0d",
+                                                 name, used_max, FIFO_USED_BOUND));
     check(same_words(got, stream_want, name), {name, ": every word as specified"});
   endtask
 
-  // single RX_DV bytes one idle byte apart, one word a receive cycle before
-  // the guard
+  // single RX_DV bytes one idle byte apart, which wrote a mark and an error
+  // word each, one word a receive cycle, before the guard
   task automatic test_single_bytes(logic [7:0] values [$], int count, string name);
     stream_begin();
     for (int i = 0; i < count; i++) begin
@@ -843,6 +867,23 @@ module tb_tap_rx;
       foreach (patterns[i])
         stream_burst(bytes_burst(patterns[i], round % 4 == 3 ? (round + i) % patterns[i].size() : -1), 1);
     stream_check("short bursts");
+  endtask
+
+  // the densest input, two-byte bursts one idle byte apart, and the window of
+  // the most words: a five-byte frame after its sfd with a bad fcs, one idle
+  // byte and a two-byte burst of other bytes write four words on four edges
+  task automatic test_densest();
+    frame_bytes_t five;
+    stream_begin();
+    for (int i = 0; i < 256; i++) stream_burst(bytes_burst('{8'h3C, 8'(i)}), 1);
+    stream_check("two-byte bursts, one idle byte apart");
+    stream_begin();
+    for (int i = 0; i < 64; i++) begin
+      five = '{8'(i), 8'h01, 8'h02, 8'h03, 8'h04};
+      stream_burst(frame_burst(five, 0), 1);
+      for (int j = 0; j < 1 + i % 4; j++) stream_burst(bytes_burst('{8'h3C, 8'hC3}), 1);
+    end
+    stream_check("five bytes after the sfd ahead of two-byte bursts");
   endtask
 
   // frames and a lone sfd at every gap from 1 to 12 bytes, with the full
@@ -995,10 +1036,12 @@ module tb_tap_rx;
                       "lone other bytes, one idle byte apart");
     test_single_bytes('{8'hD5, 8'h55, 8'h3C}, 512, "lone bytes mixed, one idle byte apart");
     test_short_bursts();
+    test_densest();
     test_gaps();
     test_errors_in_gaps();
     test_random_stream(1, 3000);
-    $display("bursts: crossing FIFO at most %0d of 16 words over every burst test", fill_worst);
+    $display("bursts: crossing FIFO at most %0d of 16 words held and %0d counted by the write side over every burst test",
+             fill_worst, used_worst);
 
     foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
     $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",
