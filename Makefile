@@ -192,7 +192,13 @@ ooc:
 # line coverage over the short and full sets
 long:
 	tb/top/run --full-length
-	tb/top/run line_rate_long retire frame_sizes frame_sizes_min_gap
+	tb/top/run line_rate_long retire frame_sizes frame_sizes_min_gap burst_single_long burst_gaps_long burst_errors_long burst_random_long burst_contest
+
+# the burst tests on a copy of the receive MAC without its single-edge guard,
+# which must fail them, outside ci
+.PHONY: guard-fault
+guard-fault:
+	tb/unit/mac/check_guard
 
 coverage:
 	tb/top/run --coverage
@@ -222,7 +228,7 @@ release:
 	python3 scripts/release_summary.py $(BUILD) | tee $(BUILD)/release/summary.txt; \
 	exit $$status
 
-release-runs: seeds netlist-sim long coverage ooc-lane equiv table-netlist table-netlist-fault
+release-runs: seeds netlist-sim long coverage ooc-lane equiv table-netlist table-netlist-fault guard-fault
 
 # protocol models, outside ci
 model:

@@ -12,6 +12,7 @@
 #include <vector>
 
 #include "jolof/lane.hpp"
+#include "jolof/mac.hpp"
 #include "jolof/model.hpp"
 
 using namespace jolof;
@@ -63,6 +64,8 @@ struct FrameSpec {
 struct Frame {
   FrameSpec spec;
   std::vector<uint8_t> bytes;  // destination address to the last fcs byte
+  bool raw = false;            // sent as the bytes of burst, preamble and sfd included
+  std::vector<RxByte> burst;
 };
 
 std::vector<Frame> frames;
@@ -427,6 +430,8 @@ std::array<int64_t, kPorts> previous_end{};
 std::array<int64_t, kPorts> max_latency{};
 std::array<int64_t, kPorts> frames_out_total{};
 int64_t probes_seen = 0;
+std::array<int64_t, kTaps> lane_probes{};
+std::array<int64_t, kTaps> tap_frames{};
 int64_t hits_seen = 0;
 int64_t frames_in_total = 0;
 std::array<std::array<int64_t, 8>, 2> bucket_distance{};
@@ -498,6 +503,45 @@ int tb_frame_empty() {
   frames.push_back(Frame{});
   return int(frames.size()) - 1;
 }
+
+// a burst of RX_DV given byte by byte, which the model's receive MAC decodes
+int tb_burst_new() {
+  Frame frame;
+  frame.raw = true;
+  frames.push_back(frame);
+  return int(frames.size()) - 1;
+}
+
+void tb_burst_add(int id, int data, int rx_error) {
+  Frame &frame = frames.at(id);
+  frame.burst.push_back({uint8_t(data), rx_error != 0});
+  frame.bytes = mac_receive(frame.burst).frame.bytes;
+}
+
+// frame id behind preamble bytes of 0x55 and the sfd, with RX_ER on one byte
+// of the burst or none
+int tb_burst_from_frame(int id, int preamble, int error_at) {
+  int burst = tb_burst_new();
+  const std::vector<uint8_t> bytes = frames.at(id).bytes;
+  int position = 0;
+  for (int i = 0; i < preamble; ++i)
+    tb_burst_add(burst, 0x55, position++ == error_at);
+  tb_burst_add(burst, 0xD5, position++ == error_at);
+  for (uint8_t byte : bytes)
+    frames.at(burst).burst.push_back({byte, position++ == error_at});
+  frames.at(burst).bytes = mac_receive(frames.at(burst).burst).frame.bytes;
+  return burst;
+}
+
+int tb_burst_size(int id) { return int(frames.at(id).burst.size()); }
+
+int tb_burst_symbol(int id, int index) {
+  const RxByte &byte = frames.at(id).burst.at(size_t(index));
+  return int(byte.data) | (byte.error ? 0x100 : 0);
+}
+
+// crossing FIFO words that the receive MAC writes for the burst
+int tb_burst_words(int id) { return mac_receive(frames.at(id).burst).words; }
 
 int tb_frame_bad_fcs(int id) {
   Frame frame = frames.at(id);
@@ -704,6 +748,7 @@ int tb_tap_frame(int tap, int frame_id, int flags, int cut_bytes, long long star
   last_activity = std::max<int64_t>(last_activity, end_ps);
   int id = int(sends.size());
   ++frames_in_total;
+  ++tap_frames.at(tap);
 
   Reason reason = kCertain;
   if (flags & kFlagUncertain)
@@ -723,13 +768,17 @@ int tb_tap_frame(int tap, int frame_id, int flags, int cut_bytes, long long star
   }
 
   RxFrame rx;
-  rx.bytes = frame.bytes;
-  if (flags & kFlagCut) {
-    rx.bytes.resize(size_t(std::min<int>(cut_bytes, int(rx.bytes.size()))));
-    rx.partial = true;
+  if (frame.raw) {
+    rx = mac_receive(frame.burst).frame;
+  } else {
+    rx.bytes = frame.bytes;
+    if (flags & kFlagCut) {
+      rx.bytes.resize(size_t(std::min<int>(cut_bytes, int(rx.bytes.size()))));
+      rx.partial = true;
+    }
+    rx.rx_error = (flags & (kFlagRxError | kFlagBadPreamble)) != 0;
+    rx.fcs_error = !(flags & kFlagCut) && !fcs_good(rx.bytes);
   }
-  rx.rx_error = (flags & (kFlagRxError | kFlagBadPreamble)) != 0;
-  rx.fcs_error = !(flags & kFlagCut) && !fcs_good(rx.bytes);
   PairChoice choice = pair_at(tap, start_ps);
   LaneConfig lane_config = config[tap];
   lane_config.blanks = choice.pair;
@@ -789,6 +838,7 @@ void tb_probe(int lane, long long sig_value, int seq, int now, int window, long 
               long long time_ps) {
   uint64_t sig = uint64_t(sig_value);
   ++probes_seen;
+  ++lane_probes.at(lane);
 
   if (seq != next_seq[lane])
     error(time_ps, "lane %d: probe sequence %d, expected %d", lane, seq, next_seq[lane]);
@@ -1091,6 +1141,11 @@ void tb_counter(int index, long long value) {
   counter_read.at(index) = true;
 }
 
+// the value read at the end of the test, or -1
+long long tb_counter_value(int index) {
+  return counter_read.at(size_t(index)) ? counter_value.at(size_t(index)) : -1;
+}
+
 int tb_counter_verdict(long long time_ps) {
   int before = errors;
   static const char *lane_names[] = {"RX_GOOD", "FCS_ERROR", "RX_ERROR", "RUNT", "OVERSIZE",
@@ -1324,6 +1379,11 @@ long long tb_stat(int which) {
     case 11: return apply_window_new;
     default: return 0;
   }
+}
+
+// frames that left a tap, and probes of its lane that the table accepted
+long long tb_tap_stat(int tap, int probes) {
+  return probes ? lane_probes.at(tap) : tap_frames.at(tap);
 }
 
 long long tb_bucket_distance(int same, int distance) {

@@ -1160,6 +1160,11 @@
       "blank_apply":    test_blank_apply();
       "blank_regs":     test_blank_regs();
       "dup_blanks":     test_dup_blanks();
+      "burst_single":   test_burst_single();
+      "burst_gaps":     test_burst_gaps();
+      "burst_errors":   test_burst_errors();
+      "burst_random":   test_burst_random();
+      "burst_contest":  test_burst_contest();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask

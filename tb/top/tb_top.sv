@@ -8,6 +8,14 @@ module tb_top;
                                              int variant, int ip_length);
   import "DPI-C" function int tb_frame_bad_fcs(int id);
   import "DPI-C" function int tb_frame_empty();
+  import "DPI-C" function int tb_burst_new();
+  import "DPI-C" function void tb_burst_add(int id, int data, int rx_error);
+  import "DPI-C" function int tb_burst_from_frame(int id, int preamble, int error_at);
+  import "DPI-C" function int tb_burst_size(int id);
+  import "DPI-C" function int tb_burst_symbol(int id, int index);
+  import "DPI-C" function int tb_burst_words(int id);
+  import "DPI-C" function longint tb_counter_value(int index);
+  import "DPI-C" function longint tb_tap_stat(int tap, int probes);
   import "DPI-C" function int tb_frame_bucket_mate(int id, int mask, int seed);
   import "DPI-C" function int tb_frame_size(int id);
   import "DPI-C" function int tb_frame_byte(int id, int index);
@@ -145,6 +153,9 @@ module tb_top;
     int stop_byte;
     int preamble;
     bit bad_sfd;
+    int gap_code;
+    int gap_error_at;
+    int gap_error_count;
   } queued_t;
 
   localparam int MODE_RUN  = 0;
@@ -207,19 +218,38 @@ module tb_top;
   endtask
 
   // the next queued frame as symbols: preamble, sfd, bytes, gap
+  // A burst goes out byte by byte as the checker holds it. Gap bytes from
+  // gap_error_at on carry RX_ER with RX_DV low and the data gap_code, as a
+  // false carrier (0x0E) or a carrier extension (0x0F) does.
   task automatic expand_frame(int tap);
     queued_t item;
     int      size;
+    int      raw;
     item = tap_queued[tap].pop_front();
     tap_current[tap] = item;
-    size = tb_frame_size(item.frame);
-    for (int i = 0; i < item.preamble; i++)
-      push_symbol(tap, 1, 0, 8'h55, 0, i == 0, size == 0 && i == item.preamble - 1);
-    if (size != 0) push_symbol(tap, 1, 0, item.bad_sfd ? 8'h5D : 8'hD5, 0, item.preamble == 0);
-    for (int i = 0; i < size; i++)
-      push_symbol(tap, 1, i == item.error_byte, 8'(tb_frame_byte(item.frame, i)),
-                  i == item.stop_byte, 0, i == size - 1);
-    for (int i = 0; i < item.gap; i++) push_symbol(tap, 0, 0, 8'h00);
+    raw = tb_burst_size(item.frame);
+    if (raw != 0) begin
+      for (int i = 0; i < raw; i++) begin
+        int symbol;
+        symbol = tb_burst_symbol(item.frame, i);
+        push_symbol(tap, 1, symbol[8], symbol[7:0], 0, i == 0, i == raw - 1);
+      end
+    end else begin
+      size = tb_frame_size(item.frame);
+      for (int i = 0; i < item.preamble; i++)
+        push_symbol(tap, 1, 0, 8'h55, 0, i == 0, size == 0 && i == item.preamble - 1);
+      if (size != 0) push_symbol(tap, 1, 0, item.bad_sfd ? 8'h5D : 8'hD5, 0, item.preamble == 0);
+      for (int i = 0; i < size; i++)
+        push_symbol(tap, 1, i == item.error_byte, 8'(tb_frame_byte(item.frame, i)),
+                    i == item.stop_byte, 0, i == size - 1);
+    end
+    for (int i = 0; i < item.gap; i++) begin
+      if (item.gap_error_at >= 0 && i >= item.gap_error_at
+          && i < item.gap_error_at + item.gap_error_count)
+        push_symbol(tap, 0, 1, 8'(item.gap_code));
+      else
+        push_symbol(tap, 0, 0, 8'h00);
+    end
   endtask
 
   task automatic tap_source(int tap);
@@ -313,6 +343,26 @@ module tb_top;
     item.stop_byte  = stop_byte;
     item.preamble   = preamble;
     item.bad_sfd    = bad_sfd;
+    item.gap_code   = 0;
+    item.gap_error_at    = -1;
+    item.gap_error_count = 0;
+    tap_queued[tap].push_back(item);
+  endtask
+
+  // queues a burst built by the checker, with RX_ER on gap_error_count gap
+  // bytes from gap_error_at
+  task automatic send_burst(int tap, int burst, int gap = 1, int gap_error_at = -1,
+                            int gap_error_count = 1, int gap_code = 'h0E);
+    queued_t item;
+    while (tap_queued[tap].size() > 40) #(100 * NS);
+    item = '0;
+    item.frame           = burst;
+    item.gap             = gap;
+    item.error_byte      = -1;
+    item.stop_byte       = -1;
+    item.gap_code        = gap_code;
+    item.gap_error_at    = gap_error_at;
+    item.gap_error_count = gap_error_count;
     tap_queued[tap].push_back(item);
   endtask
 
@@ -1199,6 +1249,7 @@ module tb_top;
 
   `include "tb_tests.svh"
   `include "tb_frame_sizes.svh"
+  `include "tb_bursts.svh"
 
   // test selection
   initial begin
