@@ -1000,10 +1000,28 @@ module tb_tap_rx;
     $finish;
   end
 
+  // +densest_period=PS runs only the densest input with RXC at that period,
+  // which the clock monitor still passes above the 140.6 MHz at which the
+  // input outruns the lane; the bounds hold only near 125 MHz
+  task automatic test_densest_at(real period);
+    rx_period = period;
+    core_cycles(200);
+    stream_begin();
+    for (int i = 0; i < 3000; i++) stream_burst(bytes_burst('{8'h3C, 8'(i)}), 1);
+    stream_check($sformatf("two-byte bursts with RXC at %.2f MHz", 1.0e6 / period));
+    check(!clk_ok_fell, "clk_ok held");
+  endtask
+
   initial begin
+    real period;
     core_cycles(20);
     #1 rst_core = 1'b0;
     wait_clk_ok("start");
+    if ($value$plusargs("densest_period=%f", period)) begin
+      test_densest_at(period);
+      $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     for (int length = 1; length <= 70; length++) test_length(length);
     foreach (long_lengths[i]) test_length(long_lengths[i]);
