@@ -170,7 +170,7 @@ module tb_tap_rx;
     return words;
   endfunction
 
-  // every frame on the pins starts with a mark word
+  // every burst of two bytes or more on the pins starts with a mark word
   function automatic word_list_t rx_words(frame_bytes_t bytes, bit good, logic [2:0] cause);
     word_list_t words;
     words.push_back('{kind: WT_MARK, data: 32'd0});
@@ -681,6 +681,173 @@ module tb_tap_rx;
     check(same_outcomes(got, want, "core reset"), "core reset in mid-traffic, then frames");
   endtask
 
+  // bursts shorter than a frame
+  typedef enum {BYTE_SFD, BYTE_PREAMBLE, BYTE_OTHER, BYTE_ERROR} burst_byte_t;
+  typedef burst_byte_t burst_t[$];
+
+  int write_used_most;
+
+  function automatic int gray_value(logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int i = 3; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return int'(value);
+  endfunction
+
+  // fill of the crossing fifo as its write side counts it
+  initial begin
+    write_used_most = 0;
+    forever begin
+      int used;
+      @(negedge rxc);
+      used = (gray_value(dut.fifo.wr_gray) - gray_value(dut.fifo.rd_gray_sync)) & 31;
+      if (used > write_used_most) write_used_most = used;
+    end
+  end
+
+  function automatic void push_burst(burst_t bytes, int gap);
+    foreach (bytes[i]) begin
+      logic [7:0] data;
+      case (bytes[i])
+        BYTE_SFD:      data = 8'hD5;
+        BYTE_PREAMBLE: data = 8'h55;
+        default:       data = 8'h3C;
+      endcase
+      symbols.push_back('{dv: 1'b1, er: bytes[i] == BYTE_ERROR, data: data, stop_ns: 0, sfd: 1'b0});
+    end
+    push_idle(gap);
+  endfunction
+
+  // words of a burst of one or two bytes, by the specification's table
+  function automatic word_list_t burst_words(burst_t bytes);
+    word_list_t words;
+    logic [2:0] cause;
+    if (bytes.size() == 1) begin
+      cause = bytes[0] == BYTE_SFD ? ERR_SHORT : ERR_RX;
+    end else begin
+      words.push_back('{kind: WT_MARK, data: 32'd0});
+      if (bytes[0] == BYTE_SFD && bytes[1] != BYTE_ERROR) cause = ERR_SHORT;
+      else if (bytes[0] == BYTE_PREAMBLE && bytes[1] == BYTE_SFD) cause = ERR_SHORT;
+      else cause = ERR_RX;
+    end
+    words.push_back('{kind: WT_ERR, data: 32'(cause)});
+    return words;
+  endfunction
+
+  function automatic burst_t random_burst(int length);
+    burst_t bytes;
+    for (int i = 0; i < length; i++) bytes.push_back(burst_byte_t'($urandom_range(3, 0)));
+    return bytes;
+  endfunction
+
+  // every kind of one- and two-byte burst one idle byte apart, then the densest
+  // inputs at the pins with rxc 100 ppm fast and the core clock 100 ppm slow
+  task automatic test_short_bursts();
+    word_list_t   want;
+    frame_bytes_t five_bytes;
+    start_capture();
+    for (int first = 0; first < 4; first++) begin
+      burst_t one;
+      one.push_back(burst_byte_t'(first));
+      push_burst(one, 1);
+      want = {want, burst_words(one)};
+      for (int second = 0; second < 4; second++) begin
+        burst_t two;
+        two = '{burst_byte_t'(first), burst_byte_t'(second)};
+        push_burst(two, 1);
+        want = {want, burst_words(two)};
+      end
+    end
+    drain();
+    check(same_words(received_words(), want, "short bursts"), "one- and two-byte bursts of every kind");
+
+    rx_period   = RX_PERIOD * (1.0 - 100.0e-6);
+    core_period = CORE_PERIOD * (1.0 + 100.0e-6);
+    core_cycles(200);
+
+    // one-byte bursts write one word in two edges
+    start_capture();
+    want.delete();
+    write_used_most = 0;
+    for (int i = 0; i < 400; i++) begin
+      burst_t one;
+      one = random_burst(1);
+      push_burst(one, 1);
+      want = {want, burst_words(one)};
+    end
+    drain();
+    $display("one-byte bursts: the write side counted at most %0d words", write_used_most);
+    check(same_words(received_words(), want, "one-byte bursts"), "one-byte bursts one idle byte apart");
+    check(write_used_most <= 9, $sformatf("one-byte bursts: write side counted %0d words of 16", write_used_most));
+
+    // two-byte bursts write two words in three, after a frame's last full word
+    // and its closing word on the edges before the first
+    start_capture();
+    want.delete();
+    write_used_most = 0;
+    five_bytes = make_frame(5);
+    for (int i = 0; i < 200; i++) begin
+      burst_t two;
+      if (i % 20 == 0) begin
+        push_frame(five_bytes, 0, -1, 8'hD5, 1);
+        want = {want, rx_words(five_bytes, 1'b1, 0)};
+      end
+      two = random_burst(2);
+      push_burst(two, 1);
+      want = {want, burst_words(two)};
+    end
+    drain();
+    $display("two-byte bursts: the write side counted at most %0d words", write_used_most);
+    check(same_words(received_words(), want, "two-byte bursts"), "two-byte bursts one idle byte apart");
+    check(write_used_most <= 9, $sformatf("two-byte bursts: write side counted %0d words of 16", write_used_most));
+
+    rx_period   = RX_PERIOD;
+    core_period = CORE_PERIOD;
+    core_cycles(200);
+  endtask
+
+  // short bursts while the lane hold comes and goes: each burst is one outcome
+  task automatic test_short_bursts_held();
+    outcome_list_t got;
+    int            bursts;
+    int            held;
+    int            errors;
+    start_capture();
+    bursts = 0;
+    for (int i = 0; i < 600; i++) begin
+      push_burst(random_burst($urandom_range(2, 1)), $urandom_range(2, 1));
+      bursts++;
+    end
+    while (symbols.size() != 0) begin
+      #($urandom_range(400, 100) * 1000);
+      lane_hold = !lane_hold;
+    end
+    lane_hold = 1'b0;
+    drain();
+    got    = lane_outcomes();
+    held   = 0;
+    errors = 0;
+    foreach (got[i]) begin
+      if (got[i] == "held") held++;
+      if (got[i] == "error 2") errors++;
+    end
+    $display("short bursts with holds: %0d bursts, %0d outcomes, %0d held", bursts, got.size(), held);
+    check(got.size() == bursts, $sformatf("short bursts with holds: %0d outcomes for %0d bursts", got.size(), bursts));
+    check(held != 0 && errors == 0, "short bursts with holds: some held, none lost to an overflow");
+  endtask
+
+  // These run in a process of their own. Inlined into the main one, they made
+  // the simulator's code split it and drop a trigger of test_latency's wait.
+  bit short_start = 1'b0;
+  bit short_done  = 1'b0;
+
+  initial begin
+    wait (short_start);
+    test_short_bursts();
+    test_short_bursts_held();
+    short_done = 1'b1;
+  end
+
   int long_lengths[]    = '{71, 100, 255, 256, 257, 1000, 1514, 1518, 1522, 2000};
   int bad_fcs_lengths[] = '{5, 6, 7, 8, 9, 64, 1518};
   int preambles[]       = '{0, 1, 2, 7, 15};
@@ -698,6 +865,13 @@ module tb_tap_rx;
     core_cycles(20);
     #1 rst_core = 1'b0;
     wait_clk_ok("start");
+
+    short_start = 1'b1;
+    wait (short_done);
+    if ($test$plusargs("short_bursts")) begin
+      $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     for (int length = 1; length <= 70; length++) test_length(length);
     foreach (long_lengths[i]) test_length(long_lengths[i]);
