@@ -60,7 +60,18 @@ writing, from the RTL and the specification's reset sections, by cases worked th
 the reset release order, the transmit FIFO reset handshake, a stopped PLL and the
 four-state run, and by the short top-level set (37 tests) and the four-state run on
 that commit. It found no fault and two sentences of the specification that the change
-made wrong, which were corrected. Each row gives the failing case, its severity, the fix in the design as it now
+made wrong, which were corrected. The receive MAC's write-side guard, in which a burst of
+RX_DV one byte long writes its WT_ERR alone (d226814), and the specification's word rate
+and crossing FIFO bound for any input at the pins (898d6f1) were reviewed apart from their
+writing, from the requirements, the specification and the RTL of the receive port and the
+lane. Cases were worked through the RTL for every burst kind and gap, the hold and reset
+paths, clock stops at each edge of a short burst, the FCS swap, ``error_owed`` and the
+lane's counts of an error word with and without an open frame. The word rate was
+recomputed by an exhaustive search over the MAC's states, and short bursts, holds and clock
+stops after a one-byte burst were simulated. The review found no fault in the RTL and
+confirmed the specification's bound, and it gave RX-1 for the change and RX-2 and RX-3
+for text that the change made wrong. The search and those simulations are not kept, and
+the tests written for RX-1 are. Each row gives the failing case, its severity, the fix in the design as it now
 stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
@@ -313,3 +324,45 @@ stands and the test or run that covers it. A fix or test not yet built is marked
      - Release 1.2 place and route, all four seeds meeting clk_tx at 146.07 to 165.89
        MHz. Top-level tx_reset, tx_cut_queued, board_reset and core_reset and the
        four-state run, passing.
+   * - RX-1
+     - Before d226814 a burst of RX_DV one byte long wrote a WT_MARK and a WT_ERR on two
+       consecutive RXC edges. Single bytes one idle byte apart therefore wrote one word
+       per RXC cycle (125 M words/s) against the lane's 93.75 M words/s, and the crossing
+       FIFO overran. On a copy of the port in that form, 400 such bytes at RXC +100 ppm
+       and the core clock -100 ppm filled the FIFO to 15 of 16 words as its write side
+       counts them, and 227 words reached the lane for the 400 bursts, which write 800
+       words in that form.
+     - low
+     - A burst of one byte writes its WT_ERR alone in its first cycle, which knows the
+       next byte's RX_DV from the first capture register (d226814). The densest input is
+       then two-byte bursts one idle byte apart, at 2 words per 3 RXC cycles. Any n
+       consecutive edges hold at most W(n) = min(n, floor((2n + 4) / 3)) words, the FIFO
+       holds at most 5 and its write side counts at most 9 (898d6f1). The exhaustive
+       search gave exactly W(n) for windows of 1 to 30 edges, with every byte class and a
+       hold on any edge, and one word per edge for the form before the change.
+     - MAC testbench short bursts (1753193): every one- and two-byte burst against the
+       specification's table, 400 one-byte and 200 two-byte bursts one idle byte apart
+       at RXC +100 ppm and core -100 ppm (the write side counted at most 3 and 5 words),
+       and 600 short bursts under a toggling lane hold, each counted once, passing. The
+       copy one_byte_mark, which writes the mark again, fails three of their checks. At
+       799dd59 no test of tb/unit/mac or tb/top sends a burst of one byte that reaches the
+       MAC unheld, so the change itself had no covering test there. The MAC testbench
+       (230 checks) and the short top-level set (37 of 37) pass at 799dd59.
+   * - RX-2
+     - The specification's Gap and preamble section said that a burst from its SFD
+       writes 2 words when L is 5 or less. Since d226814 a lone SFD (L = 1) writes one
+       word, ERR_SHORT.
+     - low
+     - The text gives 1 word at L = 1 and 2 words at L = 2 to 5. W(n) does not change,
+       because the corrected case writes fewer words.
+     - MAC testbench short bursts (1753193), lone SFD written as ERR_SHORT alone,
+       passing.
+   * - RX-3
+     - Two statements still say that every frame begins with a mark word: README known
+       issue 7 and the comment above the receive MAC's state machine ("Every frame starts
+       with a mark word, also while the mac is held"). Since d226814 a burst of one byte
+       that reaches the MAC unheld writes no mark.
+     - low
+     - README corrected. The RTL comment is open. It should read that every burst of two
+       bytes or more starts with a mark word, as does every burst while the MAC is held.
+     - Text only, no test.

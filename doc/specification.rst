@@ -176,7 +176,8 @@ nothing open, so the burst counts by its cause and not as CNT_PARTIAL or CNT_RES
 Inside a frame the START and every MID come at least four edges after the word before
 them, and the closing word (ENDn, or a WT_ERR of ERR_FCS, ERR_RX or ERR_SHORT) comes at
 t + L, which can be the edge after the last full word. A burst from its SFD therefore
-writes 2 words when L is 5 or less and 1 + ceil((L - 1) / 4) words when it is longer.
+writes 1 word when L is 1, 2 words when L is 2 to 5 and 1 + ceil((L - 1) / 4) words when
+it is longer.
 Bursts are separated by at least one idle edge, so a burst and its gap take at least
 L + 1 edges. A burst of one byte then writes one word in two edges, a burst of two bytes
 two words in three, and every longer burst less. The densest input at the pins is

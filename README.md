@@ -178,9 +178,10 @@ empty now.
 6. Frames that start while the receive MAC is held (lane disabled or in soft reset, or
    clk_ok low) are not received and count CNT_HELD_DROP. A frame that starts in the
    0.1 us after a core reset ends may not be counted.
-7. Every frame begins with a mark word, so a clock that stops after the MAC has written
-   a frame's mark counts the frame CNT_PARTIAL at the clock loss, even if it never
-   returns. The mark must reach the lane's inputs at least one core cycle before `clk_ok`
+7. Every frame of two bytes or more begins with a mark word, so a clock that stops after
+   the MAC has written a frame's mark counts the frame CNT_PARTIAL at the clock loss, even
+   if it never returns. A burst of one byte writes its error word alone, which counts by
+   its cause whenever it reaches the lane. The mark must reach the lane's inputs at least one core cycle before `clk_ok`
    falls there. It arrives 2 to 3 core cycles after its write, and `clk_ok` falls 93.3 to
    373.3 ns after the last RXC edge, so the margin is at least 6 core cycles (64.0 ns)
    (specification, Mark margin at a clock stop). mark_margin stops a clock after each of
