@@ -67,8 +67,9 @@ writing, from the requirements, the specification and the RTL of the receive por
 lane. Cases were worked through the RTL for every burst kind and gap, the hold and reset
 paths, clock stops at each edge of a short burst, the FCS swap, ``error_owed`` and the
 lane's counts of an error word with and without an open frame. The word rate was
-recomputed by an exhaustive search over the MAC's states, and short bursts, holds and clock
-stops after a one-byte burst were simulated. The review found no fault in the RTL and
+recomputed by an exhaustive search over the MAC's states. Short bursts under holds, and
+clock stops after a one-byte burst and inside bursts of 1 to 7 bytes (300 cases, each
+burst counted once), were simulated. The review found no fault in the RTL and
 confirmed the specification's bound, and it gave RX-1 for the change and RX-2 and RX-3
 for text that the change made wrong. The search and those simulations are not kept, and
 the tests written for RX-1 are. Each row gives the failing case, its severity, the fix in the design as it now
@@ -346,8 +347,10 @@ stands and the test or run that covers it. A fix or test not yet built is marked
        and 600 short bursts under a toggling lane hold, each counted once, passing. The
        copy one_byte_mark, which writes the mark again, fails three of their checks. At
        799dd59 no test of tb/unit/mac or tb/top sends a burst of one byte that reaches the
-       MAC unheld, so the change itself had no covering test there. The MAC testbench
-       (230 checks) and the short top-level set (37 of 37) pass at 799dd59.
+       MAC unheld, so the change itself had no covering test there. The lane's side is
+       covered by the lane testbench's boundaries test, which sends each error cause
+       with and without an open frame. The MAC testbench (230 checks), the lane
+       testbench (55,832 checks) and the short top-level set (37 of 37) pass at 799dd59.
    * - RX-2
      - The specification's Gap and preamble section said that a burst from its SFD
        writes 2 words when L is 5 or less. Since d226814 a lone SFD (L = 1) writes one
