@@ -161,9 +161,9 @@ module tap_rx_port
 
   assign mac_word = fcs_check && !crc_match ? error_word(ERR_FCS) : put_word;
 
-  // Every frame starts with a mark word, also while the mac is held, so the
-  // lane can count a frame that leaves no other word. A hold in mid-frame
-  // ends the frame with ERR_CUT on its first edge.
+  // Every burst of two bytes or more starts with a mark word, and every burst
+  // while the mac is held, so the lane can count a frame that leaves no other
+  // word. A hold in mid-frame ends the frame with ERR_CUT on its first edge.
   always_ff @(posedge rxc) begin
     put       <= 1'b0;
     fcs_check <= 1'b0;
