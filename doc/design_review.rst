@@ -72,8 +72,8 @@ clock stops after a one-byte burst and inside bursts of 1 to 7 bytes (300 cases,
 burst counted once), were simulated. The review found no fault in the RTL and
 confirmed the specification's bound, and it gave RX-1 for the change and RX-2 and RX-3
 for text that the change made wrong. The search and those simulations are not kept, and
-the tests written for RX-1 are. Each row gives the failing case, its severity, the fix in the design as it now
-stands and the test or run that covers it. A fix or test not yet built is marked open.
+the tests written for RX-1 are. Each row gives the failing case, its severity, the fix
+in the design as it now stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +366,6 @@ stands and the test or run that covers it. A fix or test not yet built is marked
        with a mark word, also while the mac is held"). Since d226814 a burst of one byte
        that reaches the MAC unheld writes no mark.
      - low
-     - README corrected. The RTL comment is open. It should read that every burst of two
-       bytes or more starts with a mark word, as does every burst while the MAC is held.
+     - README corrected. The RTL comment now says that every burst of two bytes or more
+       starts with a mark word, as does every burst while the MAC is held (dd0454c).
      - Text only, no test.
