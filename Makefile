@@ -192,7 +192,7 @@ model:
 	$(MAKE) -C formal/murphi model
 
 formal:
-	status=0; formal/share/run || status=1; formal/reset/run || status=1; formal/grant/run || status=1; formal/burst/run || status=1; exit $$status
+	status=0; formal/share/run || status=1; formal/reset/run || status=1; formal/grant/run || status=1; formal/burst/run || status=1; formal/egress/run || status=1; exit $$status
 
 # four changes proved equal to the commits before them, outside ci
 equiv:

@@ -263,8 +263,12 @@ rules that the egress is proved to keep, a grant with accept that reaches the la
 cycle g is answered by exactly L + 1 burst words in cycles g + 2 to g + 2 + L, where L
 is the lane's ``req_last`` in cycle g - 2. The first word is WT_START, the last an end
 word and the others WT_MID, and no burst word leaves in any other cycle. The egress's
-own side, the reservation and the end of the write, is read from the RTL and not
-proved.
+own side is proved by k-induction on the egress, with these lane guarantees as
+assumptions (the egress queue proof, in ``make formal``). Every queue write lands in
+the latest reservation and never on the word read in that cycle, which the queue
+memory's ``no_rw_check`` relies on. The write ends on exactly the word reserved last,
+every reserved word returns to the free count when it is read, and the two bursts of a
+mirrored frame are written in the same cycles.
 
 Each queue's reader starts a frame into the transmit FIFO as soon as its first word is
 stored, because the burst fills the queue three times faster than the port sends.

@@ -75,14 +75,16 @@ def main():
         out += grab(lines, r"^test [a-z_]+: ", f"{name} verdict", missing)
 
     # runs outside ci that the release adds: the table on its own netlist with its
-    # planted faults, the equivalence proofs and the burst contract proof in ci
+    # planted faults, the equivalence proofs, and the burst contract and egress queue
+    # proofs in ci
     runs = read(release / "runs.log", missing)
     ci = read(release / "ci.log", missing)
     for label, lines, pattern in (
             ("table netlist", runs, r"^table-netlist: \d+ passed, \d+ failed"),
             ("table netlist faults", runs, r"^table_mutants: \d+ caught, \d+ missed"),
             ("equivalence", runs, r"^equiv: \d+ passed, \d+ failed"),
-            ("burst contract", ci, r"^burst: \d+ passed, \d+ failed")):
+            ("burst contract", ci, r"^burst: \d+ passed, \d+ failed"),
+            ("egress queue", ci, r"^egress: \d+ passed, \d+ failed")):
         out.append(f"== {label}")
         out += grab(lines, pattern, f"{label} verdict", missing)
 

@@ -24,6 +24,7 @@ board controller reaches the registers over QSPI.
 | formal/reset/README.rst | the proof that the core reset equals its earlier two-flop form |
 | formal/grant/README.rst | the proof of the egress's seven-grant bound and of the lane rules it assumes |
 | formal/burst/README.rst | the proof that every lane burst has exactly the length and end word its request announced |
+| formal/egress/README.rst | the proof that the egress writes each burst inside its queue reservation, ends it on the word reserved last and returns the words to its free count |
 | formal/equiv/README.rst | the proofs that four changes made for timing equal the RTL before them |
 | runs/ | records of the runs that decided something |
 
@@ -50,7 +51,7 @@ planted faults. Other targets:
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
-| `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound, the lane's burst contract and the core reset's equality with its earlier two-flop form |
+| `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound, the lane's burst contract, the egress's queue reservations and the core reset's equality with its earlier two-flop form |
 | `make equiv` | Yosys proofs that the two egress changes, the bank's compare move and the receive port's second capture register equal the commits before them, each with a planted fault that must fail |
 | `make table-netlist` | the table synthesized alone, every table test on its netlist; `make table-netlist-fault` plants two bank faults that must fail it |
 | `make placed` | the as-placed tables of doc/floorplan_placed.rst from a routed design |
