@@ -84,7 +84,7 @@ def main():
             ("table netlist faults", runs, r"^table_mutants: \d+ caught, \d+ missed"),
             ("equivalence", runs, r"^equiv: \d+ passed, \d+ failed"),
             ("burst contract", ci, r"^burst: \d+ passed, \d+ failed"),
-            ("egress queue", ci, r"^egress: \d+ passed, \d+ failed")):
+            ("egress queue", ci, r"^queue: \d+ passed, \d+ failed")):
         out.append(f"== {label}")
         out += grab(lines, pattern, f"{label} verdict", missing)
 
