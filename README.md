@@ -279,20 +279,27 @@ empty now.
     controller must advertise 1000BASE-T only on the tool PHYs. The default PHY addresses
     (8 and 9) assume the board's strapping. A port set to in-band status stays down if its
     PHY sends none. A host MDIO command can wait up to about 67 us behind a poll.
-17. The egress takes each burst on trust. It reserves `req_last` + 1 queue words on an
-    accepted grant and ends the port's write on the end word, and nothing in the design
-    checks the burst. The lane side of this contract is proved unbounded by sby on
-    tap_lane (formal/burst, in `make formal`). Under the two grant rules that the egress
-    is proved to keep, every accepted grant is answered, two cycles after it reaches the
-    lane, by exactly `req_last` + 1 words from the start word to an end word, and no
-    burst word leaves at any other time. The proof cuts the buffer data, the frame list's
-    lengths and the table results. The list rule that it assumes (readers on one entry
-    hold one nonzero length) is proved beside it by k-induction on one freely chosen
-    entry, and pdr did not decide that rule in 20 minutes. The egress side, the
-    reservation from the registered `req_last` and the end of the write, is read from the
-    RTL and not proved, and the lane and the egress are joined only through the grant
-    rules, not in one model. The proof's auxiliary invariants name the readers' state codes,
-    so reordering them would break the proof but not the design.
+17. The egress takes each burst on trust, and nothing in the design checks a burst
+    against its reservation. Both sides of the burst contract are proved unbounded by
+    sby in `make formal`. On tap_lane (formal/burst), under the two grant rules that the
+    egress is proved to keep, every accepted grant is answered two cycles after it
+    reaches the lane by exactly `req_last` + 1 words from a start word to an end word,
+    and no burst word leaves at any other time. That proof cuts the buffer data, the
+    frame list's lengths and the table results, and its list rule is proved beside it by
+    k-induction on one freely chosen entry. On the egress (formal/egress, b3c8ad8), with
+    that contract and the lane rules as assumptions, every queue write lands in its
+    reservation and never on the word read in the same cycle, which the queue memory's
+    `no_rw_check` relies on. The write ends on exactly the word reserved last, each
+    reserved word returns to the free count when it is read, and the two bursts of a
+    mirrored frame are written in the same cycles. The lane and the egress are joined
+    only through those rules, not in one model. Neither proof checks the burst data or
+    the end word's byte count, and whether synthesis maps the queue as `no_rw_check`
+    allows is not checked. The egress proof rests on k-induction alone, because pdr
+    decided neither it nor the list rule in 20 to 25 minutes. Both proofs' auxiliary
+    invariants name internal state (the readers' state codes, the egress's `busy`,
+    `owner` and pointers), so changing those would break a proof but not the design. A
+    grant with `req_last` = 0 would reserve one word, and only the lane's proved
+    guarantee keeps it from happening.
 18. CNT_FIFO_OVERRUN cannot be reached from the pins with frames, at any gap that the
     receive MAC accepts. It is kept as a check and tested only in the receive MAC
     testbench. Bursts of RX_DV of a single byte, one idle byte apart, write one word per
