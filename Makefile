@@ -21,7 +21,7 @@ FLOORPLAN := constraints/floorplan.csv
 # the floorplan is applied only when PREPLACE names its script
 PREPLACE ?=
 
-.PHONY: all ci regmap firmware selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-lane release release-runs ooc model formal equiv mutate clean
+.PHONY: all ci regmap firmware selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-release release release-runs ooc model formal equiv mutate clean
 
 all: ci
 
@@ -197,9 +197,10 @@ long:
 coverage:
 	tb/top/run --coverage
 
-# the lane's size and speed alone, the base for the next change's growth limit
-ooc-lane:
-	OOC_BUILD=$(BUILD)/ooc-release flow/ooc/run lane
+# the lane's size and speed alone, the base for the next change's growth limit,
+# and the receive port beside its pins and far from them
+ooc-release:
+	OOC_BUILD=$(BUILD)/ooc-release JOBS=3 flow/ooc/run lane rx_port rx_port_far
 
 # From a clean checkout. Every stage runs and logs to build/release/ even when
 # one before it failed, and the target fails at the end if any stage did. The
@@ -222,7 +223,7 @@ release:
 	python3 scripts/release_summary.py $(BUILD) | tee $(BUILD)/release/summary.txt; \
 	exit $$status
 
-release-runs: seeds netlist-sim long coverage ooc-lane equiv table-netlist table-netlist-fault
+release-runs: seeds netlist-sim long coverage ooc-release equiv table-netlist table-netlist-fault
 
 # protocol models, outside ci
 model:

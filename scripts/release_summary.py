@@ -119,9 +119,9 @@ def main():
     out += [line.replace("Info: ", "").strip() for line in log
             if re.search(r"(TRELLIS_COMB|TRELLIS_FF|DP16KD|DCCA|TRELLIS_IO|MULT18X18D):\s+\d+/", line)]
 
-    # lane out of context
+    # lane and receive port out of context
     lines = read(build / "ooc-release" / "summary.txt", missing)
-    out.append("== tap_lane out of context")
+    out.append("== tap_lane and receive port out of context")
     table = []
     for line in lines:
         if line.startswith("worst paths"):
@@ -130,7 +130,7 @@ def main():
     out += [line for line in table if line.strip()]
     out += [line for line in lines if re.match(r"^(PASS|FAIL|ooc:)", line)]
     if not table:
-        missing.append("tap_lane summary table")
+        missing.append("out-of-context summary table")
 
     # a section that is not found fails the summary, so a stage that did not
     # run never reads as a pass

@@ -49,10 +49,10 @@ planted faults. Other targets:
 | `make regmap` | `scripts/regmap.py --check`: sw/include/jolof_regs.h and the generated tables of doc/interface.rst and doc/specification.rst equal what regs/registers.toml gives, and every register, counter, status, QSPI, reset-value, range and mask constant of rtl/common/dedup_pkg.sv equals the table; then seven planted faults (tests/cases/regmap) that must fail it. `python3 scripts/regmap.py` rewrites the outputs |
 | `make firmware` | the library built with `-std=c99 -Wall -Wextra -Werror -pedantic` and its host tests (sw/tests) against a model of the register file, then seven faults planted in copies of the library (tests/cases/firmware) that must fail them |
 | `make full` | full-size synthesis, place and route on the committed seed and three others, the netlist tests, the bitstream and the flash image (jolof_flash.bit), timing summary |
-| `make release` | from a clean checkout: `make ci`, then side by side the four seeds, the netlist tests, `make long`, `make coverage`, `make ooc-lane`, `make equiv`, `make table-netlist` and `make table-netlist-fault`, then the bitstream, the timing summary and `make model`; every stage logs to build/release/, and build/release/summary.txt collects the figures (scripts/release_summary.py) |
+| `make release` | from a clean checkout: `make ci`, then side by side the four seeds, the netlist tests, `make long`, `make coverage`, `make ooc-release`, `make equiv`, `make table-netlist` and `make table-netlist-fault`, then the bitstream, the timing summary and `make model`; every stage logs to build/release/, and build/release/summary.txt collects the figures (scripts/release_summary.py) |
 | `make long` | the full-load run with its rates (`tb/top/run --full-length`) and the full set (line_rate_long, retire, frame_sizes, frame_sizes_min_gap) |
 | `make coverage` | the short and full sets with line coverage over rtl/ |
-| `make ooc-lane` | tap_lane placed and routed out of context on seeds 1 to 3, into build/ooc-release |
+| `make ooc-release` | tap_lane and the receive port (beside its pins and far from them) placed and routed out of context on seeds 1 to 3, into build/ooc-release |
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
