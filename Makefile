@@ -21,7 +21,7 @@ FLOORPLAN := constraints/floorplan.csv
 # the floorplan is applied only when PREPLACE names its script
 PREPLACE ?=
 
-.PHONY: all ci regmap firmware selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-lane release release-runs ooc model formal equiv mutate clean
+.PHONY: all ci regmap firmware selftest lint pins model-test unit top-sim fourstate synth pack netlist-sim floorplan pnr seeds regions timing bitstream full long coverage ooc-release release release-runs ooc model formal equiv mutate clean
 
 all: ci
 
@@ -194,8 +194,8 @@ long:
 	tb/top/run --full-length
 	tb/top/run line_rate_long retire frame_sizes frame_sizes_min_gap burst_single_long burst_gaps_long burst_errors_long burst_random_long burst_contest
 
-# the burst tests on a copy of the receive MAC without its single-edge guard,
-# which must fail them, outside ci
+# burst_single on a copy of the receive MAC that writes a one-byte burst's mark
+# again, which must fail it, outside ci
 .PHONY: guard-fault
 guard-fault:
 	tb/unit/mac/check_guard
@@ -203,9 +203,10 @@ guard-fault:
 coverage:
 	tb/top/run --coverage
 
-# the lane's size and speed alone, the base for the next change's growth limit
-ooc-lane:
-	OOC_BUILD=$(BUILD)/ooc-release flow/ooc/run lane
+# the lane's size and speed alone, the base for the next change's growth limit,
+# and the receive port beside its pins and far from them
+ooc-release:
+	OOC_BUILD=$(BUILD)/ooc-release JOBS=3 flow/ooc/run lane rx_port rx_port_far
 
 # From a clean checkout. Every stage runs and logs to build/release/ even when
 # one before it failed, and the target fails at the end if any stage did. The
@@ -228,14 +229,14 @@ release:
 	python3 scripts/release_summary.py $(BUILD) | tee $(BUILD)/release/summary.txt; \
 	exit $$status
 
-release-runs: seeds netlist-sim long coverage ooc-lane equiv table-netlist table-netlist-fault guard-fault
+release-runs: seeds netlist-sim long coverage ooc-release equiv table-netlist table-netlist-fault guard-fault
 
 # protocol models, outside ci
 model:
 	$(MAKE) -C formal/murphi model
 
 formal:
-	status=0; formal/share/run || status=1; formal/reset/run || status=1; formal/grant/run || status=1; formal/burst/run || status=1; exit $$status
+	status=0; formal/share/run || status=1; formal/reset/run || status=1; formal/grant/run || status=1; formal/burst/run || status=1; formal/egress/run || status=1; exit $$status
 
 # four changes proved equal to the commits before them, outside ci
 equiv:

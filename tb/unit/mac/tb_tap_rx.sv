@@ -170,7 +170,7 @@ module tb_tap_rx;
     return words;
   endfunction
 
-  // every frame on the pins starts with a mark word
+  // every burst of two bytes or more on the pins starts with a mark word
   function automatic word_list_t rx_words(frame_bytes_t bytes, bit good, logic [2:0] cause);
     word_list_t words;
     words.push_back('{kind: WT_MARK, data: 32'd0});
@@ -681,13 +681,180 @@ module tb_tap_rx;
     check(same_outcomes(got, want, "core reset"), "core reset in mid-traffic, then frames");
   endtask
 
+  // bursts shorter than a frame
+  typedef enum {BYTE_SFD, BYTE_PREAMBLE, BYTE_OTHER, BYTE_ERROR} burst_byte_t;
+  typedef burst_byte_t burst_t[$];
+
+  int write_used_most;
+
+  function automatic int gray_value(logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int i = 3; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return int'(value);
+  endfunction
+
+  // fill of the crossing fifo as its write side counts it
+  initial begin
+    write_used_most = 0;
+    forever begin
+      int used;
+      @(negedge rxc);
+      used = (gray_value(dut.fifo.wr_gray) - gray_value(dut.fifo.rd_gray_sync)) & 31;
+      if (used > write_used_most) write_used_most = used;
+    end
+  end
+
+  function automatic void push_burst(burst_t bytes, int gap);
+    foreach (bytes[i]) begin
+      logic [7:0] data;
+      case (bytes[i])
+        BYTE_SFD:      data = 8'hD5;
+        BYTE_PREAMBLE: data = 8'h55;
+        default:       data = 8'h3C;
+      endcase
+      symbols.push_back('{dv: 1'b1, er: bytes[i] == BYTE_ERROR, data: data, stop_ns: 0, sfd: 1'b0});
+    end
+    push_idle(gap);
+  endfunction
+
+  // words of a burst of one or two bytes, by the specification's table
+  function automatic word_list_t burst_words(burst_t bytes);
+    word_list_t words;
+    logic [2:0] cause;
+    if (bytes.size() == 1) begin
+      cause = bytes[0] == BYTE_SFD ? ERR_SHORT : ERR_RX;
+    end else begin
+      words.push_back('{kind: WT_MARK, data: 32'd0});
+      if (bytes[0] == BYTE_SFD && bytes[1] != BYTE_ERROR) cause = ERR_SHORT;
+      else if (bytes[0] == BYTE_PREAMBLE && bytes[1] == BYTE_SFD) cause = ERR_SHORT;
+      else cause = ERR_RX;
+    end
+    words.push_back('{kind: WT_ERR, data: 32'(cause)});
+    return words;
+  endfunction
+
+  function automatic burst_t random_burst(int length);
+    burst_t bytes;
+    for (int i = 0; i < length; i++) bytes.push_back(burst_byte_t'($urandom_range(3, 0)));
+    return bytes;
+  endfunction
+
+  // every kind of one- and two-byte burst one idle byte apart, then the densest
+  // inputs at the pins with rxc 100 ppm fast and the core clock 100 ppm slow
+  task automatic test_short_bursts();
+    word_list_t   want;
+    frame_bytes_t five_bytes;
+    start_capture();
+    for (int first = 0; first < 4; first++) begin
+      burst_t one;
+      one.push_back(burst_byte_t'(first));
+      push_burst(one, 1);
+      want = {want, burst_words(one)};
+      for (int second = 0; second < 4; second++) begin
+        burst_t two;
+        two = '{burst_byte_t'(first), burst_byte_t'(second)};
+        push_burst(two, 1);
+        want = {want, burst_words(two)};
+      end
+    end
+    drain();
+    check(same_words(received_words(), want, "short bursts"), "one- and two-byte bursts of every kind");
+
+    rx_period   = RX_PERIOD * (1.0 - 100.0e-6);
+    core_period = CORE_PERIOD * (1.0 + 100.0e-6);
+    core_cycles(200);
+
+    // one-byte bursts write one word in two edges
+    start_capture();
+    want.delete();
+    write_used_most = 0;
+    for (int i = 0; i < 400; i++) begin
+      burst_t one;
+      one = random_burst(1);
+      push_burst(one, 1);
+      want = {want, burst_words(one)};
+    end
+    drain();
+    $display("one-byte bursts: the write side counted at most %0d words", write_used_most);
+    check(same_words(received_words(), want, "one-byte bursts"), "one-byte bursts one idle byte apart");
+    check(write_used_most <= 9, $sformatf("one-byte bursts: write side counted %0d words of 16", write_used_most));
+
+    // two-byte bursts write two words in three, after a frame's last full word
+    // and its closing word on the edges before the first
+    start_capture();
+    want.delete();
+    write_used_most = 0;
+    five_bytes = make_frame(5);
+    for (int i = 0; i < 200; i++) begin
+      burst_t two;
+      if (i % 20 == 0) begin
+        push_frame(five_bytes, 0, -1, 8'hD5, 1);
+        want = {want, rx_words(five_bytes, 1'b1, 0)};
+      end
+      two = random_burst(2);
+      push_burst(two, 1);
+      want = {want, burst_words(two)};
+    end
+    drain();
+    $display("two-byte bursts: the write side counted at most %0d words", write_used_most);
+    check(same_words(received_words(), want, "two-byte bursts"), "two-byte bursts one idle byte apart");
+    check(write_used_most <= 9, $sformatf("two-byte bursts: write side counted %0d words of 16", write_used_most));
+
+    rx_period   = RX_PERIOD;
+    core_period = CORE_PERIOD;
+    core_cycles(200);
+  endtask
+
+  // short bursts while the lane hold comes and goes: each burst is one outcome
+  task automatic test_short_bursts_held();
+    outcome_list_t got;
+    int            bursts;
+    int            held;
+    int            errors;
+    start_capture();
+    bursts = 0;
+    for (int i = 0; i < 600; i++) begin
+      push_burst(random_burst($urandom_range(2, 1)), $urandom_range(2, 1));
+      bursts++;
+    end
+    while (symbols.size() != 0) begin
+      #($urandom_range(400, 100) * 1000);
+      lane_hold = !lane_hold;
+    end
+    lane_hold = 1'b0;
+    drain();
+    got    = lane_outcomes();
+    held   = 0;
+    errors = 0;
+    foreach (got[i]) begin
+      if (got[i] == "held") held++;
+      if (got[i] == "error 2") errors++;
+    end
+    $display("short bursts with holds: %0d bursts, %0d outcomes, %0d held", bursts, got.size(), held);
+    check(got.size() == bursts, $sformatf("short bursts with holds: %0d outcomes for %0d bursts", got.size(), bursts));
+    check(held != 0 && errors == 0, "short bursts with holds: some held, none lost to an overflow");
+  endtask
+
+  // These run in a process of their own. Inlined into the main one, they made
+  // the simulator's code split it and drop a trigger of test_latency's wait.
+  bit short_start = 1'b0;
+  bit short_done  = 1'b0;
+
+  initial begin
+    wait (short_start);
+    test_short_bursts();
+    test_short_bursts_held();
+    short_done = 1'b1;
+  end
+
   // bursts of RX_DV of any form, with RX_ER in gap bytes
   typedef struct {
     logic [7:0] data;
     bit         er;
   } rx_byte_t;
 
-  typedef rx_byte_t burst_t[$];
+  typedef rx_byte_t rx_burst_t[$];
 
   // the specification's largest fill for any input: words written and not
   // yet read, and words that the write side counts as used through the
@@ -722,13 +889,13 @@ module tb_tap_rx;
     end
   end
 
-  function automatic burst_t bytes_burst(frame_bytes_t bytes, int error_at = -1);
-    burst_t burst;
+  function automatic rx_burst_t bytes_burst(frame_bytes_t bytes, int error_at = -1);
+    rx_burst_t burst;
     foreach (bytes[i]) burst.push_back('{data: bytes[i], er: i == error_at});
     return burst;
   endfunction
 
-  function automatic burst_t frame_burst(frame_bytes_t frame, int preamble, int error_at = -1);
+  function automatic rx_burst_t frame_burst(frame_bytes_t frame, int preamble, int error_at = -1);
     frame_bytes_t bytes;
     for (int i = 0; i < preamble; i++) bytes.push_back(8'h55);
     bytes.push_back(8'hD5);
@@ -741,7 +908,7 @@ module tb_tap_rx;
   // longer one writes a mark, then ERR_RX when a byte other than 0x55 comes
   // before the first 0xD5 or none comes, and otherwise the packer's words for
   // the bytes after it
-  function automatic word_list_t burst_words(burst_t burst);
+  function automatic word_list_t rx_burst_words(rx_burst_t burst);
     word_list_t   words;
     frame_bytes_t frame;
     int           position;
@@ -777,7 +944,7 @@ module tb_tap_rx;
   endfunction
 
   // RX_ER with RX_DV low on count gap bytes from error_at, with the data code
-  function automatic void push_burst(burst_t burst, int gap, int error_at = -1, int count = 1,
+  function automatic void push_rx_burst(rx_burst_t burst, int gap, int error_at = -1, int count = 1,
                                      logic [7:0] code = 8'h0E);
     foreach (burst[i])
       symbols.push_back('{dv: 1'b1, er: burst[i].er, data: burst[i].data, stop_ns: 0, sfd: 1'b0});
@@ -803,10 +970,10 @@ module tb_tap_rx;
     fill_watch    = 1'b1;
   endtask
 
-  function automatic void stream_burst(burst_t burst, int gap, int error_at = -1, int count = 1,
+  function automatic void stream_burst(rx_burst_t burst, int gap, int error_at = -1, int count = 1,
                                        logic [7:0] code = 8'h0E);
-    push_burst(burst, gap, error_at, count, code);
-    stream_want = {stream_want, burst_words(burst)};
+    push_rx_burst(burst, gap, error_at, count, code);
+    stream_want = {stream_want, rx_burst_words(burst)};
     stream_bursts++;
   endfunction
 
@@ -848,14 +1015,15 @@ module tb_tap_rx;
   task automatic test_single_bytes(logic [7:0] values [$], int count, string name);
     stream_begin();
     for (int i = 0; i < count; i++) begin
-      burst_t burst;
+      rx_burst_t burst;
       burst.push_back('{data: values[i % values.size()], er: 1'b0});
       stream_burst(burst, 1);
     end
     stream_check(name);
   endtask
 
-  task automatic test_short_bursts();
+  // bursts of one to four bytes from a list, some with RX_ER
+  task automatic test_mixed_bursts();
     frame_bytes_t patterns [$];
     patterns = '{'{8'h55, 8'hD5}, '{8'hD5, 8'hD5}, '{8'hD5, 8'h3C}, '{8'h55, 8'h55},
                  '{8'h3C, 8'hD5}, '{8'h0E, 8'h0F}, '{8'h55, 8'h55, 8'hD5}, '{8'hD5, 8'h01, 8'h02},
@@ -932,7 +1100,7 @@ module tb_tap_rx;
     random_state = seed;
     stream_begin();
     for (int item = 0; item < count; item++) begin
-      burst_t burst;
+      rx_burst_t burst;
       int     kind;
       int     size;
       int     gap;
@@ -987,6 +1155,40 @@ module tb_tap_rx;
     stream_check($sformatf("random stream, seed %0d", seed));
   endtask
 
+  // +densest_period=PS runs only the densest input with RXC at that period,
+  // which the clock monitor still passes above the 140.6 MHz at which the
+  // input outruns the lane; the bounds hold only near 125 MHz
+  task automatic test_densest_at(real period);
+    rx_period = period;
+    core_cycles(200);
+    stream_begin();
+    for (int i = 0; i < 3000; i++) stream_burst(bytes_burst('{8'h3C, 8'(i)}), 1);
+    stream_check($sformatf("two-byte bursts with RXC at %.2f MHz", 1.0e6 / period));
+    check(!clk_ok_fell, "clk_ok held");
+  endtask
+
+  // Like the short-burst tests these run in a process of their own, which
+  // keeps the main process small enough for the simulator.
+  bit stream_start = 1'b0;
+  bit stream_done  = 1'b0;
+
+  initial begin
+    wait (stream_start);
+    test_single_bytes('{8'hD5}, 256, "lone sfd, one idle byte apart");
+    test_single_bytes('{8'h55}, 256, "lone 0x55, one idle byte apart");
+    test_single_bytes('{8'h00, 8'h0E, 8'h0F, 8'hAA, 8'hD4, 8'h5D, 8'hFF}, 256,
+                      "lone other bytes, one idle byte apart");
+    test_single_bytes('{8'hD5, 8'h55, 8'h3C}, 512, "lone bytes mixed, one idle byte apart");
+    test_mixed_bursts();
+    test_densest();
+    test_gaps();
+    test_errors_in_gaps();
+    test_random_stream(1, 3000);
+    $display("bursts: crossing FIFO at most %0d of 16 words held and %0d counted by the write side over every burst test",
+             fill_worst, used_worst);
+    stream_done = 1'b1;
+  end
+
   int long_lengths[]    = '{71, 100, 255, 256, 257, 1000, 1514, 1518, 1522, 2000};
   int bad_fcs_lengths[] = '{5, 6, 7, 8, 9, 64, 1518};
   int preambles[]       = '{0, 1, 2, 7, 15};
@@ -1000,18 +1202,6 @@ module tb_tap_rx;
     $finish;
   end
 
-  // +densest_period=PS runs only the densest input with RXC at that period,
-  // which the clock monitor still passes above the 140.6 MHz at which the
-  // input outruns the lane; the bounds hold only near 125 MHz
-  task automatic test_densest_at(real period);
-    rx_period = period;
-    core_cycles(200);
-    stream_begin();
-    for (int i = 0; i < 3000; i++) stream_burst(bytes_burst('{8'h3C, 8'(i)}), 1);
-    stream_check($sformatf("two-byte bursts with RXC at %.2f MHz", 1.0e6 / period));
-    check(!clk_ok_fell, "clk_ok held");
-  endtask
-
   initial begin
     real period;
     core_cycles(20);
@@ -1019,6 +1209,13 @@ module tb_tap_rx;
     wait_clk_ok("start");
     if ($value$plusargs("densest_period=%f", period)) begin
       test_densest_at(period);
+      $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
+    short_start = 1'b1;
+    wait (short_done);
+    if ($test$plusargs("short_bursts")) begin
       $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
       $finish;
     end
@@ -1048,18 +1245,8 @@ module tb_tap_rx;
 
     test_overflow();
 
-    test_single_bytes('{8'hD5}, 256, "lone sfd, one idle byte apart");
-    test_single_bytes('{8'h55}, 256, "lone 0x55, one idle byte apart");
-    test_single_bytes('{8'h00, 8'h0E, 8'h0F, 8'hAA, 8'hD4, 8'h5D, 8'hFF}, 256,
-                      "lone other bytes, one idle byte apart");
-    test_single_bytes('{8'hD5, 8'h55, 8'h3C}, 512, "lone bytes mixed, one idle byte apart");
-    test_short_bursts();
-    test_densest();
-    test_gaps();
-    test_errors_in_gaps();
-    test_random_stream(1, 3000);
-    $display("bursts: crossing FIFO at most %0d of 16 words held and %0d counted by the write side over every burst test",
-             fill_worst, used_worst);
+    stream_start = 1'b1;
+    wait (stream_done);
 
     foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
     $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",
