@@ -62,9 +62,10 @@ and burst_errors_long, where port 1 is offered slightly more than its line rate.
     load: tap 0 340 frames in, 340 probed
     test burst_single: passed at 583.1 us
 
-The receive MAC bench (07cf95c, `tb/unit/mac/run`, 210 checks) compares every word with
-the specification's table of the words a burst writes and counts one lane outcome a
-burst:
+The receive MAC bench (07cf95c, `tb/unit/mac/run`, 210 checks, and 217 on 3997257 with
+the short-burst tests that came with the guard) compares every word with the
+specification's table of the words a burst writes and counts one lane outcome a
+burst. The figures were the same on both commits:
 
 | Stream | Bursts | Held | Write side |
 |---|---|---|---|
@@ -83,12 +84,19 @@ specification gives for a pointer bit taken an edge late exist only in hardware.
 
 ## Before the guard
 
-`make guard-fault` (tb/unit/mac/check_guard) copies rtl/, takes out the guard's lines
-and runs the MAC bench and burst_single on the copy. On 07cf95c both failed:
+On 07cf95c `make guard-fault` (tb/unit/mac/check_guard) copied rtl/, took out the
+guard's lines and ran the MAC bench and burst_single on the copy, and both failed:
 
     CAUGHT receive MAC bench: FAIL lone sfd, one idle byte apart: no ERR_OVERFLOW (233)
     CAUGHT top-level burst_single: ERROR 337.080 us: counter lane 1 FIFO_OVERRUN = 998, model 0
     guard: 2 caught, 0 missed
+
+Since 3997257 the MAC bench plants that fault itself in every run
+(tests/cases/mac/one_byte_mark.sed, which writes the one-byte mark again), and
+`make guard-fault` applies the same file and runs burst_single alone. On 3997257:
+
+    CAUGHT burst_single: ERROR 337.080 us: counter lane 1 FIFO_OVERRUN = 998, model 0
+    guard: 1 caught, 0 missed
 
 | Check | Without the guard | With it |
 |---|---|---|
@@ -158,7 +166,10 @@ Every frame probed, and 5,947 forwarded frames were sent (883) or refused (5,064
 | the four short burst tests | | 5, 4, 5 and 4 s |
 | full burst tests | | 6.8, 10.1, 10.9, 17.6 and 12.3 s of simulation |
 
-The new tests add 18 s of simulation to the short set, about 5 s of wall time at four
+On 3997257, whose design differs from 08fdfbb's only in a comment of the receive MAC,
+the short set passed again, 41 of 41, in 93 s of wall time and 365 s summed after a
+643 s build. The full tests were not repeated there. The new tests add 18 s of
+simulation to the short set, about 5 s of wall time at four
 side by side. The other tests took longer in the second run on the loaded machine
 (link_source 37 and 42 s), which accounts for the rest of the difference.
 frame_sizes, frame_sizes_min_gap, line_rate_long and retire passed on the new bench.
