@@ -192,7 +192,13 @@ ooc:
 # line coverage over the short and full sets
 long:
 	tb/top/run --full-length
-	tb/top/run line_rate_long retire frame_sizes frame_sizes_min_gap
+	tb/top/run line_rate_long retire frame_sizes frame_sizes_min_gap burst_single_long burst_gaps_long burst_errors_long burst_random_long burst_contest
+
+# burst_single on a copy of the receive MAC that writes a one-byte burst's mark
+# again, which must fail it, outside ci
+.PHONY: guard-fault
+guard-fault:
+	tb/unit/mac/check_guard
 
 coverage:
 	tb/top/run --coverage
@@ -223,7 +229,7 @@ release:
 	python3 scripts/release_summary.py $(BUILD) | tee $(BUILD)/release/summary.txt; \
 	exit $$status
 
-release-runs: seeds netlist-sim long coverage ooc-release equiv table-netlist table-netlist-fault
+release-runs: seeds netlist-sim long coverage ooc-release equiv table-netlist table-netlist-fault guard-fault
 
 # protocol models, outside ci
 model:
