@@ -1287,6 +1287,14 @@ cycle, when six RXC edges have written five words and none has been read. The la
 reads one word per core cycle against at most 0.89 written, so the count falls. With
 42.7 ns the same sum gives 6 words.
 
+Frames alone, at any gap and preamble that the MAC accepts, come to less. They write at
+most three words in four consecutive RXC edges, where a frame's last full word, its ENDn
+and the next frame's WT_MARK follow one another across a one-byte gap. That burst is
+read within 53 ns of its first word, before the next frame's START, which comes at least
+56 ns after it (the SFD and four bytes after the mark), and the word before the burst
+was written at least 32 ns before it. A FIFO that carries frames alone therefore holds
+at most 4 words, which the frame-size tests check.
+
 The write side sees a read through the read pointer's two synchronizer flops and the
 registered full flag, up to four RXC cycles (32 ns) later, or five in hardware, and the
 lane reads at most four words in that time. The write side therefore counts at most 9 words as used, 10 in
