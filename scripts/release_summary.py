@@ -75,14 +75,16 @@ def main():
         out += grab(lines, r"^test [a-z_]+: ", f"{name} verdict", missing)
 
     # runs outside ci that the release adds: the table on its own netlist with its
-    # planted faults, the equivalence proofs and the burst contract proof in ci
+    # planted faults, the equivalence proofs, and the burst contract and egress queue
+    # proofs in ci
     runs = read(release / "runs.log", missing)
     ci = read(release / "ci.log", missing)
     for label, lines, pattern in (
             ("table netlist", runs, r"^table-netlist: \d+ passed, \d+ failed"),
             ("table netlist faults", runs, r"^table_mutants: \d+ caught, \d+ missed"),
             ("equivalence", runs, r"^equiv: \d+ passed, \d+ failed"),
-            ("burst contract", ci, r"^burst: \d+ passed, \d+ failed")):
+            ("burst contract", ci, r"^burst: \d+ passed, \d+ failed"),
+            ("egress queue", ci, r"^queue: \d+ passed, \d+ failed")):
         out.append(f"== {label}")
         out += grab(lines, pattern, f"{label} verdict", missing)
 
@@ -117,9 +119,9 @@ def main():
     out += [line.replace("Info: ", "").strip() for line in log
             if re.search(r"(TRELLIS_COMB|TRELLIS_FF|DP16KD|DCCA|TRELLIS_IO|MULT18X18D):\s+\d+/", line)]
 
-    # lane out of context
+    # lane and receive port out of context
     lines = read(build / "ooc-release" / "summary.txt", missing)
-    out.append("== tap_lane out of context")
+    out.append("== tap_lane and receive port out of context")
     table = []
     for line in lines:
         if line.startswith("worst paths"):
@@ -128,7 +130,7 @@ def main():
     out += [line for line in table if line.strip()]
     out += [line for line in lines if re.match(r"^(PASS|FAIL|ooc:)", line)]
     if not table:
-        missing.append("tap_lane summary table")
+        missing.append("out-of-context summary table")
 
     # a section that is not found fails the summary, so a stage that did not
     # run never reads as a pass

@@ -161,9 +161,9 @@ module tap_rx_port
 
   assign mac_word = fcs_check && !crc_match ? error_word(ERR_FCS) : put_word;
 
-  // Every frame starts with a mark word, also while the mac is held, so the
-  // lane can count a frame that leaves no other word. A hold in mid-frame
-  // ends the frame with ERR_CUT on its first edge.
+  // Every burst of two bytes or more starts with a mark word, and every burst
+  // while the mac is held, so the lane can count a frame that leaves no other
+  // word. A hold in mid-frame ends the frame with ERR_CUT on its first edge.
   always_ff @(posedge rxc) begin
     put       <= 1'b0;
     fcs_check <= 1'b0;
@@ -223,6 +223,15 @@ module tap_rx_port
             state    <= RX_IDLE;
             put      <= 1'b1;
             put_word <= error_word(ERR_RX);
+          end
+
+          // A burst of one byte writes its error word in place of the mark,
+          // so bursts one idle byte apart write no faster than the lane reads.
+          // captured_rise[4] is the next byte's RX_DV.
+          if (state == RX_IDLE && rx_dv && !captured_rise[4]) begin
+            state      <= RX_IDLE;
+            error_owed <= 1'b0;
+            put_word   <= error_word(rx_sfd ? ERR_SHORT : ERR_RX);
           end
         end
 

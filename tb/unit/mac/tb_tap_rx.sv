@@ -170,7 +170,7 @@ module tb_tap_rx;
     return words;
   endfunction
 
-  // every frame on the pins starts with a mark word
+  // every burst of two bytes or more on the pins starts with a mark word
   function automatic word_list_t rx_words(frame_bytes_t bytes, bit good, logic [2:0] cause);
     word_list_t words;
     words.push_back('{kind: WT_MARK, data: 32'd0});
@@ -681,6 +681,514 @@ module tb_tap_rx;
     check(same_outcomes(got, want, "core reset"), "core reset in mid-traffic, then frames");
   endtask
 
+  // bursts shorter than a frame
+  typedef enum {BYTE_SFD, BYTE_PREAMBLE, BYTE_OTHER, BYTE_ERROR} burst_byte_t;
+  typedef burst_byte_t burst_t[$];
+
+  int write_used_most;
+
+  function automatic int gray_value(logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int i = 3; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return int'(value);
+  endfunction
+
+  // fill of the crossing fifo as its write side counts it
+  initial begin
+    write_used_most = 0;
+    forever begin
+      int used;
+      @(negedge rxc);
+      used = (gray_value(dut.fifo.wr_gray) - gray_value(dut.fifo.rd_gray_sync)) & 31;
+      if (used > write_used_most) write_used_most = used;
+    end
+  end
+
+  function automatic void push_burst(burst_t bytes, int gap);
+    foreach (bytes[i]) begin
+      logic [7:0] data;
+      case (bytes[i])
+        BYTE_SFD:      data = 8'hD5;
+        BYTE_PREAMBLE: data = 8'h55;
+        default:       data = 8'h3C;
+      endcase
+      symbols.push_back('{dv: 1'b1, er: bytes[i] == BYTE_ERROR, data: data, stop_ns: 0, sfd: 1'b0});
+    end
+    push_idle(gap);
+  endfunction
+
+  // words of a burst of one or two bytes, by the specification's table
+  function automatic word_list_t burst_words(burst_t bytes);
+    word_list_t words;
+    logic [2:0] cause;
+    if (bytes.size() == 1) begin
+      cause = bytes[0] == BYTE_SFD ? ERR_SHORT : ERR_RX;
+    end else begin
+      words.push_back('{kind: WT_MARK, data: 32'd0});
+      if (bytes[0] == BYTE_SFD && bytes[1] != BYTE_ERROR) cause = ERR_SHORT;
+      else if (bytes[0] == BYTE_PREAMBLE && bytes[1] == BYTE_SFD) cause = ERR_SHORT;
+      else cause = ERR_RX;
+    end
+    words.push_back('{kind: WT_ERR, data: 32'(cause)});
+    return words;
+  endfunction
+
+  function automatic burst_t random_burst(int length);
+    burst_t bytes;
+    for (int i = 0; i < length; i++) bytes.push_back(burst_byte_t'($urandom_range(3, 0)));
+    return bytes;
+  endfunction
+
+  // every kind of one- and two-byte burst one idle byte apart, then the densest
+  // inputs at the pins with rxc 100 ppm fast and the core clock 100 ppm slow
+  task automatic test_short_bursts();
+    word_list_t   want;
+    frame_bytes_t five_bytes;
+    start_capture();
+    for (int first = 0; first < 4; first++) begin
+      burst_t one;
+      one.push_back(burst_byte_t'(first));
+      push_burst(one, 1);
+      want = {want, burst_words(one)};
+      for (int second = 0; second < 4; second++) begin
+        burst_t two;
+        two = '{burst_byte_t'(first), burst_byte_t'(second)};
+        push_burst(two, 1);
+        want = {want, burst_words(two)};
+      end
+    end
+    drain();
+    check(same_words(received_words(), want, "short bursts"), "one- and two-byte bursts of every kind");
+
+    rx_period   = RX_PERIOD * (1.0 - 100.0e-6);
+    core_period = CORE_PERIOD * (1.0 + 100.0e-6);
+    core_cycles(200);
+
+    // one-byte bursts write one word in two edges
+    start_capture();
+    want.delete();
+    write_used_most = 0;
+    for (int i = 0; i < 400; i++) begin
+      burst_t one;
+      one = random_burst(1);
+      push_burst(one, 1);
+      want = {want, burst_words(one)};
+    end
+    drain();
+    $display("one-byte bursts: the write side counted at most %0d words", write_used_most);
+    check(same_words(received_words(), want, "one-byte bursts"), "one-byte bursts one idle byte apart");
+    check(write_used_most <= 9, $sformatf("one-byte bursts: write side counted %0d words of 16", write_used_most));
+
+    // two-byte bursts write two words in three, after a frame's last full word
+    // and its closing word on the edges before the first
+    start_capture();
+    want.delete();
+    write_used_most = 0;
+    five_bytes = make_frame(5);
+    for (int i = 0; i < 200; i++) begin
+      burst_t two;
+      if (i % 20 == 0) begin
+        push_frame(five_bytes, 0, -1, 8'hD5, 1);
+        want = {want, rx_words(five_bytes, 1'b1, 0)};
+      end
+      two = random_burst(2);
+      push_burst(two, 1);
+      want = {want, burst_words(two)};
+    end
+    drain();
+    $display("two-byte bursts: the write side counted at most %0d words", write_used_most);
+    check(same_words(received_words(), want, "two-byte bursts"), "two-byte bursts one idle byte apart");
+    check(write_used_most <= 9, $sformatf("two-byte bursts: write side counted %0d words of 16", write_used_most));
+
+    rx_period   = RX_PERIOD;
+    core_period = CORE_PERIOD;
+    core_cycles(200);
+  endtask
+
+  // short bursts while the lane hold comes and goes: each burst is one outcome
+  task automatic test_short_bursts_held();
+    outcome_list_t got;
+    int            bursts;
+    int            held;
+    int            errors;
+    start_capture();
+    bursts = 0;
+    for (int i = 0; i < 600; i++) begin
+      push_burst(random_burst($urandom_range(2, 1)), $urandom_range(2, 1));
+      bursts++;
+    end
+    while (symbols.size() != 0) begin
+      #($urandom_range(400, 100) * 1000);
+      lane_hold = !lane_hold;
+    end
+    lane_hold = 1'b0;
+    drain();
+    got    = lane_outcomes();
+    held   = 0;
+    errors = 0;
+    foreach (got[i]) begin
+      if (got[i] == "held") held++;
+      if (got[i] == "error 2") errors++;
+    end
+    $display("short bursts with holds: %0d bursts, %0d outcomes, %0d held", bursts, got.size(), held);
+    check(got.size() == bursts, $sformatf("short bursts with holds: %0d outcomes for %0d bursts", got.size(), bursts));
+    check(held != 0 && errors == 0, "short bursts with holds: some held, none lost to an overflow");
+  endtask
+
+  // These run in a process of their own. Inlined into the main one, they made
+  // the simulator's code split it and drop a trigger of test_latency's wait.
+  bit short_start = 1'b0;
+  bit short_done  = 1'b0;
+
+  initial begin
+    wait (short_start);
+    test_short_bursts();
+    test_short_bursts_held();
+    short_done = 1'b1;
+  end
+
+  // bursts of RX_DV of any form, with RX_ER in gap bytes
+  typedef struct {
+    logic [7:0] data;
+    bit         er;
+  } rx_byte_t;
+
+  typedef rx_byte_t rx_burst_t[$];
+
+  // the specification's largest fill for any input: words written and not
+  // yet read, and words that the write side counts as used through the
+  // synchronized read pointer
+  localparam int FIFO_BOUND      = 5;
+  localparam int FIFO_USED_BOUND = 9;
+
+  bit fill_watch;
+  int fill_max;
+  int used_max;
+
+  function automatic int fifo_fill();
+    return int'(5'(dut.fifo.wr_bin_plus - dut.fifo.rd_bin_plus));
+  endfunction
+
+  function automatic int fifo_used();
+    logic [4:0] read;
+    read[4] = dut.fifo.rd_gray_sync[4];
+    for (int i = 3; i >= 0; i--) read[i] = read[i + 1] ^ dut.fifo.rd_gray_sync[i];
+    return int'(5'(dut.fifo.wr_bin_plus - 5'd1 - read));
+  endfunction
+
+  // both sampled after each write and each read
+  initial begin
+    fill_watch = 1'b0;
+    fill_max   = 0;
+    used_max   = 0;
+    forever begin
+      @(negedge rxc or negedge clk_core);
+      if (fill_watch && fifo_fill() > fill_max) fill_max = fifo_fill();
+      if (fill_watch && fifo_used() > used_max) used_max = fifo_used();
+    end
+  end
+
+  function automatic rx_burst_t bytes_burst(frame_bytes_t bytes, int error_at = -1);
+    rx_burst_t burst;
+    foreach (bytes[i]) burst.push_back('{data: bytes[i], er: i == error_at});
+    return burst;
+  endfunction
+
+  function automatic rx_burst_t frame_burst(frame_bytes_t frame, int preamble, int error_at = -1);
+    frame_bytes_t bytes;
+    for (int i = 0; i < preamble; i++) bytes.push_back(8'h55);
+    bytes.push_back(8'hD5);
+    foreach (frame[i]) bytes.push_back(frame[i]);
+    return bytes_burst(bytes, error_at);
+  endfunction
+
+  // the words the specification gives for one burst: a burst of one byte
+  // writes ERR_SHORT for an sfd and ERR_RX for any other byte or RX_ER; a
+  // longer one writes a mark, then ERR_RX when a byte other than 0x55 comes
+  // before the first 0xD5 or none comes, and otherwise the packer's words for
+  // the bytes after it
+  function automatic word_list_t rx_burst_words(rx_burst_t burst);
+    word_list_t   words;
+    frame_bytes_t frame;
+    int           position;
+    bit           error;
+    bit           good;
+    logic [31:0]  fcs;
+    if (burst.size() == 1) begin
+      words.push_back('{kind: WT_ERR, data: 32'(burst[0].data == 8'hD5 && !burst[0].er ? ERR_SHORT : ERR_RX)});
+      return words;
+    end
+    words.push_back('{kind: WT_MARK, data: 32'd0});
+    position = 0;
+    while (position < burst.size() && burst[position].data == 8'h55 && !burst[position].er)
+      position++;
+    if (position == burst.size() || burst[position].data != 8'hD5 || burst[position].er) begin
+      words.push_back('{kind: WT_ERR, data: 32'(ERR_RX)});
+      return words;
+    end
+    error = 1'b0;
+    for (int i = position + 1; i < burst.size(); i++) begin
+      frame.push_back(burst[i].data);
+      if (burst[i].er) error = 1'b1;
+    end
+    good = !error;
+    if (frame.size() > 4) begin
+      frame_bytes_t body;
+      body = frame[0:frame.size() - 5];
+      fcs  = crc32(body);
+      good = good && fcs == {frame[frame.size() - 1], frame[frame.size() - 2],
+                             frame[frame.size() - 3], frame[frame.size() - 4]};
+    end
+    return {words, expected_words(frame, good, error ? ERR_RX : frame.size() <= 4 ? ERR_SHORT : ERR_FCS)};
+  endfunction
+
+  // RX_ER with RX_DV low on count gap bytes from error_at, with the data code
+  function automatic void push_rx_burst(rx_burst_t burst, int gap, int error_at = -1, int count = 1,
+                                     logic [7:0] code = 8'h0E);
+    foreach (burst[i])
+      symbols.push_back('{dv: 1'b1, er: burst[i].er, data: burst[i].data, stop_ns: 0, sfd: 1'b0});
+    for (int i = 0; i < gap; i++) begin
+      if (error_at >= 0 && i >= error_at && i < error_at + count)
+        symbols.push_back('{dv: 1'b0, er: 1'b1, data: code, stop_ns: 0, sfd: 1'b0});
+      else
+        symbols.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00, stop_ns: 0, sfd: 1'b0});
+    end
+  endfunction
+
+  word_list_t stream_want;
+  int         stream_bursts;
+  int         fill_worst = 0;
+  int         used_worst = 0;
+
+  task automatic stream_begin();
+    start_capture();
+    stream_want.delete();
+    stream_bursts = 0;
+    fill_max      = 0;
+    used_max      = 0;
+    fill_watch    = 1'b1;
+  endtask
+
+  function automatic void stream_burst(rx_burst_t burst, int gap, int error_at = -1, int count = 1,
+                                       logic [7:0] code = 8'h0E);
+    push_rx_burst(burst, gap, error_at, count, code);
+    stream_want = {stream_want, rx_burst_words(burst)};
+    stream_bursts++;
+  endfunction
+
+  // every word as the specification gives it, no overflow word, one lane
+  // count a burst, and the fill
+  task automatic stream_check(string name);
+    word_list_t    got;
+    outcome_list_t outcomes;
+    int            overflows;
+    int            seen;
+    // overflow words wait in the mac after the input ends, so wait for the
+    // words to stop
+    drain();
+    do begin
+      seen = records.size();
+      #(1000 * 1000);
+    end while (records.size() != seen);
+    fill_watch = 1'b0;
+    got      = received_words();
+    outcomes = lane_outcomes();
+    overflows = 0;
+    foreach (got[i]) if (got[i].kind == WT_ERR && got[i].data[2:0] == ERR_OVERFLOW) overflows++;
+    if (fill_max > fill_worst) fill_worst = fill_max;
+    if (used_max > used_worst) used_worst = used_max;
+    $display("%s: %0d bursts, %0d words, %0d lane counts, crossing FIFO at most %0d of 16 words, %0d counted by the write side, %0d overflow words",
+             name, stream_bursts, got.size(), outcomes.size(), fill_max, used_max, overflows);
+    check(overflows == 0, $sformatf("%s: no ERR_OVERFLOW (%0d)", name, overflows));
+    check(outcomes.size() == stream_bursts,
+          $sformatf("%s: %0d lane counts for %0d bursts", name, outcomes.size(), stream_bursts));
+    check(fill_max <= FIFO_BOUND, $sformatf("%s: crossing FIFO held %0d words, bound %0d", name,
+                                            fill_max, FIFO_BOUND));
+    check(used_max <= FIFO_USED_BOUND, $sformatf("%s: write side counted %0d words, bound %0d",
+                                                 name, used_max, FIFO_USED_BOUND));
+    check(same_words(got, stream_want, name), {name, ": every word as specified"});
+  endtask
+
+  // single RX_DV bytes one idle byte apart, which wrote a mark and an error
+  // word each, one word a receive cycle, before the guard
+  task automatic test_single_bytes(logic [7:0] values [$], int count, string name);
+    stream_begin();
+    for (int i = 0; i < count; i++) begin
+      rx_burst_t burst;
+      burst.push_back('{data: values[i % values.size()], er: 1'b0});
+      stream_burst(burst, 1);
+    end
+    stream_check(name);
+  endtask
+
+  // bursts of one to four bytes from a list, some with RX_ER
+  task automatic test_mixed_bursts();
+    frame_bytes_t patterns [$];
+    patterns = '{'{8'h55, 8'hD5}, '{8'hD5, 8'hD5}, '{8'hD5, 8'h3C}, '{8'h55, 8'h55},
+                 '{8'h3C, 8'hD5}, '{8'h0E, 8'h0F}, '{8'h55, 8'h55, 8'hD5}, '{8'hD5, 8'h01, 8'h02},
+                 '{8'h55, 8'hD5, 8'h01}, '{8'h01, 8'h02, 8'h03}, '{8'h55, 8'h55, 8'h55, 8'hD5},
+                 '{8'hD5, 8'h01, 8'h02, 8'h03}, '{8'h55, 8'hD5, 8'h01, 8'h02},
+                 '{8'h01, 8'h55, 8'hD5, 8'h02}, '{8'hD5}, '{8'h55}, '{8'hC3}};
+    stream_begin();
+    for (int round = 0; round < 16; round++)
+      foreach (patterns[i])
+        stream_burst(bytes_burst(patterns[i], round % 4 == 3 ? (round + i) % patterns[i].size() : -1), 1);
+    stream_check("short bursts");
+  endtask
+
+  // the densest input, two-byte bursts one idle byte apart, and the window of
+  // the most words: a five-byte frame after its sfd with a bad fcs, one idle
+  // byte and a two-byte burst of other bytes write four words on four edges
+  task automatic test_densest();
+    frame_bytes_t five;
+    stream_begin();
+    for (int i = 0; i < 256; i++) stream_burst(bytes_burst('{8'h3C, 8'(i)}), 1);
+    stream_check("two-byte bursts, one idle byte apart");
+    stream_begin();
+    for (int i = 0; i < 64; i++) begin
+      five = '{8'(i), 8'h01, 8'h02, 8'h03, 8'h04};
+      stream_burst(frame_burst(five, 0), 1);
+      for (int j = 0; j < 1 + i % 4; j++) stream_burst(bytes_burst('{8'h3C, 8'hC3}), 1);
+    end
+    stream_check("five bytes after the sfd ahead of two-byte bursts");
+  endtask
+
+  // frames and a lone sfd at every gap from 1 to 12 bytes, with the full
+  // preamble and with the sfd alone
+  task automatic test_gaps();
+    stream_begin();
+    for (int preamble = 7; preamble >= 0; preamble -= 7)
+      for (int gap = 1; gap <= 12; gap++) begin
+        for (int i = 0; i < 6; i++) stream_burst(frame_burst(make_frame(i == 5 ? 65 + gap : 64), preamble), gap);
+        stream_burst(bytes_burst('{8'hD5}), gap);
+      end
+    stream_check("gaps 1 to 12");
+  endtask
+
+  // false carrier and carrier extension in gap bytes, RX_ER on single bytes
+  // of frames, each bad frame one idle byte ahead of a good one
+  task automatic test_errors_in_gaps();
+    int spots [9] = '{0, 6, 7, 8, 9, 40, 70, 71, 72};
+    stream_begin();
+    for (int gap = 1; gap <= 12; gap++) begin
+      stream_burst(frame_burst(make_frame(64), 0), gap, 0, 1, 8'h0E);
+      stream_burst(frame_burst(make_frame(64), 7), gap, gap - 1, 1, 8'h0E);
+      stream_burst(frame_burst(make_frame(64), 0), gap, 0, gap, 8'h0E);
+      stream_burst(frame_burst(make_frame(64), 7), gap, 0, gap, 8'h0F);
+      stream_burst(bytes_burst('{8'hD5}), gap, 0, gap, 8'h0F);
+    end
+    stream_burst(frame_burst(make_frame(64), 0), 40, 0, 40, 8'h0E);
+    foreach (spots[i]) begin
+      stream_burst(frame_burst(make_frame(65), 7, spots[i]), 1);
+      stream_burst(frame_burst(make_frame(64), 0), 1);
+      stream_burst(frame_burst(make_frame(64), 0, spots[i] - 7), 1);
+      stream_burst(frame_burst(make_frame(64), 0), 1);
+    end
+    stream_check("rx_er in gaps and frames");
+  endtask
+
+  // constrained-random RX_DV, RX_ER and data, seeded
+  int random_state;
+
+  function automatic int random_below(int range);
+    random_state = random_state * 1103515245 + 12345;
+    return int'((random_state >>> 8) & 32'h7F_FFFF) % range;
+  endfunction
+
+  task automatic test_random_stream(int seed, int count);
+    random_state = seed;
+    stream_begin();
+    for (int item = 0; item < count; item++) begin
+      rx_burst_t burst;
+      int     kind;
+      int     size;
+      int     gap;
+      int     error_at;
+      int     error_count;
+      logic [7:0] code;
+      kind = random_below(100);
+      if (kind < 30) begin
+        burst.push_back('{data: random_below(3) == 0 ? 8'hD5 : random_below(2) == 0 ? 8'h55
+                                : 8'(random_below(256)), er: 1'b0});
+      end else if (kind < 50) begin
+        size = 2 + random_below(3);
+        for (int i = 0; i < size; i++) begin
+          int pick;
+          pick = random_below(10);
+          burst.push_back('{data: pick < 3 ? 8'h55 : pick < 5 ? 8'hD5 : 8'(random_below(256)),
+                            er: 1'b0});
+        end
+      end else if (kind < 60) begin
+        frame_bytes_t bytes;
+        size = 1 + random_below(63);
+        for (int i = 0; i < size; i++) bytes.push_back(8'(random_below(256)));
+        burst = frame_burst(bytes, random_below(8));
+      end else if (kind < 68) begin
+        size = 1 + random_below(10);
+        for (int i = 0; i < size; i++) burst.push_back('{data: 8'h55, er: 1'b0});
+      end else begin
+        size  = random_below(8);
+        burst = frame_burst(make_frame(kind < 90 ? 64 + random_below(64) : 5 + random_below(59),
+                                       !(kind >= 85 && kind < 90)), size);
+      end
+      if (random_below(20) == 0) burst[random_below(burst.size())].er = 1'b1;
+
+      gap = random_below(100);
+      gap = gap < 45 ? 1 : gap < 70 ? 2 + random_below(3)
+          : gap < 90 ? 5 + random_below(8) : 13 + random_below(28);
+      error_at    = -1;
+      error_count = 1;
+      code        = 8'h0E;
+      if (random_below(100) < 15) begin
+        if (random_below(2) == 0) begin
+          error_at    = random_below(gap);
+          error_count = 1 + random_below(gap - error_at);
+        end else begin
+          error_at    = 0;
+          error_count = 1 + random_below(gap);
+          code        = 8'h0F;
+        end
+      end
+      stream_burst(burst, gap, error_at, error_count, code);
+    end
+    stream_check($sformatf("random stream, seed %0d", seed));
+  endtask
+
+  // +densest_period=PS runs only the densest input with RXC at that period,
+  // which the clock monitor still passes above the 140.6 MHz at which the
+  // input outruns the lane; the bounds hold only near 125 MHz
+  task automatic test_densest_at(real period);
+    rx_period = period;
+    core_cycles(200);
+    stream_begin();
+    for (int i = 0; i < 3000; i++) stream_burst(bytes_burst('{8'h3C, 8'(i)}), 1);
+    stream_check($sformatf("two-byte bursts with RXC at %.2f MHz", 1.0e6 / period));
+    check(!clk_ok_fell, "clk_ok held");
+  endtask
+
+  // Like the short-burst tests these run in a process of their own, which
+  // keeps the main process small enough for the simulator.
+  bit stream_start = 1'b0;
+  bit stream_done  = 1'b0;
+
+  initial begin
+    wait (stream_start);
+    test_single_bytes('{8'hD5}, 256, "lone sfd, one idle byte apart");
+    test_single_bytes('{8'h55}, 256, "lone 0x55, one idle byte apart");
+    test_single_bytes('{8'h00, 8'h0E, 8'h0F, 8'hAA, 8'hD4, 8'h5D, 8'hFF}, 256,
+                      "lone other bytes, one idle byte apart");
+    test_single_bytes('{8'hD5, 8'h55, 8'h3C}, 512, "lone bytes mixed, one idle byte apart");
+    test_mixed_bursts();
+    test_densest();
+    test_gaps();
+    test_errors_in_gaps();
+    test_random_stream(1, 3000);
+    $display("bursts: crossing FIFO at most %0d of 16 words held and %0d counted by the write side over every burst test",
+             fill_worst, used_worst);
+    stream_done = 1'b1;
+  end
+
   int long_lengths[]    = '{71, 100, 255, 256, 257, 1000, 1514, 1518, 1522, 2000};
   int bad_fcs_lengths[] = '{5, 6, 7, 8, 9, 64, 1518};
   int preambles[]       = '{0, 1, 2, 7, 15};
@@ -695,9 +1203,22 @@ module tb_tap_rx;
   end
 
   initial begin
+    real period;
     core_cycles(20);
     #1 rst_core = 1'b0;
     wait_clk_ok("start");
+    if ($value$plusargs("densest_period=%f", period)) begin
+      test_densest_at(period);
+      $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
+    short_start = 1'b1;
+    wait (short_done);
+    if ($test$plusargs("short_bursts")) begin
+      $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     for (int length = 1; length <= 70; length++) test_length(length);
     foreach (long_lengths[i]) test_length(long_lengths[i]);
@@ -723,6 +1244,9 @@ module tb_tap_rx;
     test_line_rate(300, -100.0, 100.0, "rx -100 ppm, core +100 ppm");
 
     test_overflow();
+
+    stream_start = 1'b1;
+    wait (stream_done);
 
     foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
     $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",

@@ -25,6 +25,7 @@ board controller reaches the registers over QSPI.
 | formal/reset/README.rst | the proof that the core reset equals its earlier two-flop form |
 | formal/grant/README.rst | the proof of the egress's seven-grant bound and of the lane rules it assumes |
 | formal/burst/README.rst | the proof that every lane burst has exactly the length and end word its request announced |
+| formal/egress/README.rst | the proof that the egress writes each burst inside its queue reservation, ends it on the word reserved last and returns the words to its free count |
 | formal/equiv/README.rst | the proofs that four changes made for timing equal the RTL before them |
 | runs/ | records of the runs that decided something |
 
@@ -48,14 +49,15 @@ planted faults. Other targets:
 | `make regmap` | `scripts/regmap.py --check`: sw/include/jolof_regs.h and the generated tables of doc/interface.rst and doc/specification.rst equal what regs/registers.toml gives, and every register, counter, status, QSPI, reset-value, range and mask constant of rtl/common/dedup_pkg.sv equals the table; then seven planted faults (tests/cases/regmap) that must fail it. `python3 scripts/regmap.py` rewrites the outputs |
 | `make firmware` | the library built with `-std=c99 -Wall -Wextra -Werror -pedantic` and its host tests (sw/tests) against a model of the register file, then seven faults planted in copies of the library (tests/cases/firmware) that must fail them |
 | `make full` | full-size synthesis, place and route on the committed seed and three others, the netlist tests, the bitstream and the flash image (jolof_flash.bit), timing summary |
-| `make release` | from a clean checkout: `make ci`, then side by side the four seeds, the netlist tests, `make long`, `make coverage`, `make ooc-lane`, `make equiv`, `make table-netlist` and `make table-netlist-fault`, then the bitstream, the timing summary and `make model`; every stage logs to build/release/, and build/release/summary.txt collects the figures (scripts/release_summary.py) |
-| `make long` | the full-load run with its rates (`tb/top/run --full-length`) and the full set (line_rate_long, retire, frame_sizes, frame_sizes_min_gap) |
+| `make release` | from a clean checkout: `make ci`, then side by side the four seeds, the netlist tests, `make long`, `make coverage`, `make ooc-release`, `make equiv`, `make table-netlist`, `make table-netlist-fault` and `make guard-fault`, then the bitstream, the timing summary and `make model`; every stage logs to build/release/, and build/release/summary.txt collects the figures (scripts/release_summary.py) |
+| `make long` | the full-load run with its rates (`tb/top/run --full-length`) and the full set (line_rate_long, retire, frame_sizes, frame_sizes_min_gap, burst_single_long, burst_gaps_long, burst_errors_long, burst_random_long, burst_contest) |
+| `make guard-fault` | the top-level burst_single on a copy of the sources without the receive MAC's one-byte guard (tests/cases/mac/one_byte_mark.sed, tb/unit/mac/check_guard), which must fail it |
 | `make coverage` | the short and full sets with line coverage over rtl/ |
-| `make ooc-lane` | tap_lane placed and routed out of context on seeds 1 to 3, into build/ooc-release |
+| `make ooc-release` | tap_lane and the receive port (beside its pins and far from them) placed and routed out of context on seeds 1 to 3, into build/ooc-release |
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
 | `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
-| `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound, the lane's burst contract and the core reset's equality with its earlier two-flop form |
+| `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound, the lane's burst contract, the egress's queue reservations and the core reset's equality with its earlier two-flop form |
 | `make equiv` | Yosys proofs that the two egress changes, the bank's compare move and the receive port's second capture register equal the commits before them, each with a planted fault that must fail |
 | `make table-netlist` | the table synthesized alone, every table test on its netlist; `make table-netlist-fault` plants two bank faults that must fail it |
 | `make placed` | the as-placed tables of doc/floorplan_placed.rst from a routed design |
@@ -178,9 +180,10 @@ empty now.
 6. Frames that start while the receive MAC is held (lane disabled or in soft reset, or
    clk_ok low) are not received and count CNT_HELD_DROP. A frame that starts in the
    0.1 us after a core reset ends may not be counted.
-7. Every frame begins with a mark word, so a clock that stops after the MAC has written
-   a frame's mark counts the frame CNT_PARTIAL at the clock loss, even if it never
-   returns. The mark must reach the lane's inputs at least one core cycle before `clk_ok`
+7. Every frame of two bytes or more begins with a mark word, so a clock that stops after
+   the MAC has written a frame's mark counts the frame CNT_PARTIAL at the clock loss, even
+   if it never returns. A burst of one byte writes its error word alone, which counts by
+   its cause whenever it reaches the lane. The mark must reach the lane's inputs at least one core cycle before `clk_ok`
    falls there. It arrives 2 to 3 core cycles after its write, and `clk_ok` falls 93.3 to
    373.3 ns after the last RXC edge, so the margin is at least 6 core cycles (64.0 ns)
    (specification, Mark margin at a clock stop). mark_margin stops a clock after each of
@@ -277,20 +280,27 @@ empty now.
     controller must advertise 1000BASE-T only on the tool PHYs. The default PHY addresses
     (8 and 9) assume the board's strapping. A port set to in-band status stays down if its
     PHY sends none. A host MDIO command can wait up to about 67 us behind a poll.
-17. The egress takes each burst on trust. It reserves `req_last` + 1 queue words on an
-    accepted grant and ends the port's write on the end word, and nothing in the design
-    checks the burst. The lane side of this contract is proved unbounded by sby on
-    tap_lane (formal/burst, in `make formal`). Under the two grant rules that the egress
-    is proved to keep, every accepted grant is answered, two cycles after it reaches the
-    lane, by exactly `req_last` + 1 words from the start word to an end word, and no
-    burst word leaves at any other time. The proof cuts the buffer data, the frame list's
-    lengths and the table results. The list rule that it assumes (readers on one entry
-    hold one nonzero length) is proved beside it by k-induction on one freely chosen
-    entry, and pdr did not decide that rule in 20 minutes. The egress side, the
-    reservation from the registered `req_last` and the end of the write, is read from the
-    RTL and not proved, and the lane and the egress are joined only through the grant
-    rules, not in one model. The proof's auxiliary invariants name the readers' state codes,
-    so reordering them would break the proof but not the design.
+17. The egress takes each burst on trust, and nothing in the design checks a burst
+    against its reservation. Both sides of the burst contract are proved unbounded by
+    sby in `make formal`. On tap_lane (formal/burst), under the two grant rules that the
+    egress is proved to keep, every accepted grant is answered two cycles after it
+    reaches the lane by exactly `req_last` + 1 words from a start word to an end word,
+    and no burst word leaves at any other time. That proof cuts the buffer data, the
+    frame list's lengths and the table results, and its list rule is proved beside it by
+    k-induction on one freely chosen entry. On the egress (formal/egress, b3c8ad8), with
+    that contract and the lane rules as assumptions, every queue write lands in its
+    reservation and never on the word read in the same cycle, which the queue memory's
+    `no_rw_check` relies on. The write ends on exactly the word reserved last, each
+    reserved word returns to the free count when it is read, and the two bursts of a
+    mirrored frame are written in the same cycles. The lane and the egress are joined
+    only through those rules, not in one model. Neither proof checks the burst data or
+    the end word's byte count, and whether synthesis maps the queue as `no_rw_check`
+    allows is not checked. The egress proof rests on k-induction alone, because pdr
+    decided neither it nor the list rule in 20 to 25 minutes. Both proofs' auxiliary
+    invariants name internal state (the readers' state codes, the egress's `busy`,
+    `owner` and pointers), so changing those would break a proof but not the design. A
+    grant with `req_last` = 0 would reserve one word, and only the lane's proved
+    guarantee keeps it from happening.
 18. CNT_FIFO_OVERRUN cannot be reached from the pins with frames, at any gap that the
     receive MAC accepts. It is kept as a check and tested only in the receive MAC
     testbench. Bursts of RX_DV of a single byte, one idle byte apart, write one word per
