@@ -21,7 +21,9 @@ top: 39 passed, 0 failed
 
 The short set took 12.8 minutes in all. The other 37 tests passed as before, so the
 QSPI master's new raw transactions and the counter offsets of `read_counters` changed
-nothing for them. From the log of firmware:
+nothing for them. After main's burst tests were merged (fbc4697), `make top-sim` in the
+same way passed 43 of 43 in 16.6 minutes, with a build of 818 s, and firmware and
+firmware_counter_fault gave the same figures as below. From the log of firmware:
 
 ```
 note 19.660 us: jd_bring_up(0, 0, 0): sleep of 100000 us served as 100 us
