@@ -1165,6 +1165,9 @@
       "burst_errors":   test_burst_errors();
       "burst_random":   test_burst_random();
       "burst_contest":  test_burst_contest();
+`ifndef PINS_ONLY
+      "firmware":       test_firmware();
+`endif
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
