@@ -67,10 +67,13 @@ def main():
         out += grab(lines, r"^test full_load: ", f"{name} verdict", missing)
 
     # full set
-    for name in ("line_rate_long", "retire", "frame_sizes", "frame_sizes_min_gap"):
+    for name in ("line_rate_long", "retire", "frame_sizes", "frame_sizes_min_gap",
+                 "burst_single_long", "burst_gaps_long", "burst_errors_long",
+                 "burst_random_long", "burst_contest"):
         lines = read(build / "tb_top" / "logs" / f"{name}.log", missing)
         out.append(f"== {name}")
-        out += grab(lines, r"^(rate|depth [a-z0-9 ]+|stats|bus):", f"{name} figures", missing)
+        out += grab(lines, r"^(rate|depth [a-z0-9 ]+|depth: lane|stats|bus|bursts|contest):",
+                    f"{name} figures", missing)
         # several tests run a scenario of another name, which names itself
         out += grab(lines, r"^test [a-z_]+: ", f"{name} verdict", missing)
 
@@ -84,7 +87,10 @@ def main():
             ("table netlist faults", runs, r"^table_mutants: \d+ caught, \d+ missed"),
             ("equivalence", runs, r"^equiv: \d+ passed, \d+ failed"),
             ("burst contract", ci, r"^burst: \d+ passed, \d+ failed"),
-            ("egress queue", ci, r"^queue: \d+ passed, \d+ failed")):
+            ("egress queue", ci, r"^queue: \d+ passed, \d+ failed"),
+            ("receive guard fault", runs, r"^guard: \d+ caught, \d+ missed"),
+            ("register table", ci, r"^regmap: \d+ outputs"),
+            ("board controller library", ci, r"^firmware: \d+ checks")):
         out.append(f"== {label}")
         out += grab(lines, pattern, f"{label} verdict", missing)
 
