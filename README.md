@@ -301,12 +301,19 @@ empty now.
     `owner` and pointers), so changing those would break a proof but not the design. A
     grant with `req_last` = 0 would reserve one word, and only the lane's proved
     guarantee keeps it from happening.
-18. CNT_FIFO_OVERRUN cannot be reached from the pins with frames, at any gap that the
-    receive MAC accepts. It is kept as a check and tested only in the receive MAC
-    testbench. Bursts of RX_DV of a single byte, one idle byte apart, write one word per
-    receive cycle and would overrun the crossing FIFO after about 32 of them
-    (specification, Gap and preamble); this is derived and not simulated. An overrun
-    could also lose a cut word or held mark, or hide an overflow error word inside a skip.
+18. CNT_FIFO_OVERRUN cannot be reached from the pins while RXC stays within 125 MHz
+    +-100 ppm. Since d226814 a burst of RX_DV one byte long writes its error word alone,
+    so the densest input, two-byte bursts one idle byte apart, writes 2 words per 3 RXC
+    cycles against the 0.75 that the lane reads. The crossing FIFO then holds at most 5
+    words and its write side counts at most 9 of 16 (specification, Crossing FIFO and
+    probe backlog), derived by hand and by an exhaustive search over the MAC's states for
+    windows of up to 30 edges, which was not kept. The MAC testbench and the burst tests
+    assert both bounds and measured at most 4 and 5 (runs/tap-input.md), so the worst
+    phase was not shown to be reached. The 6 and 10 words for a synchronizer that takes a
+    pointer one edge late are derived only. No burst stream is combined with a clock
+    stop, a lane reset or an off-rate clock in one test. The burst tests check that the
+    good frame after the last bad input leaves its tool port, which took up to 31 us on
+    a port offered slightly more than its line rate, not when the lane decided it.
 19. CNT_TX_ABORT counts frames that the transmit MAC ends with TX_ER itself. The queue
     never produces such a frame, so it is tested only in the transmit MAC testbench.
 20. The model's unit tests and the specification were written from the same text, so a
@@ -465,12 +472,46 @@ empty now.
     derived from its RTL, and the specification's Gap and preamble section cites IEEE
     802.3 Clause 4.4.2 for the 8-byte gap at a receiver and Clause 35 for a shortened
     preamble. The text of the standard was not read here, so those two citations are
-    unchecked. frame_sizes and frame_sizes_min_gap run the standard 12-byte gap and the
-    MAC's limits, not gaps of 2 to 11 bytes, the 8-byte gap with a full preamble or RX_ER
-    in a gap byte, and they cannot run in the pins-only netlist mode. Their watcher samples
-    the crossing FIFO's fill on the core clock's falling edge and can read it one word
-    low, and the bounds of one waiting signature and one outstanding probe a lane assume
-    no table clear. With every tap at the MAC's limits sent to one tool port the lane
-    buffers are expected to overflow (CNT_BUFFER_FULL, after the duplicate check), which
-    is derived, not simulated. In frame_sizes_min_gap each port carries one stream, so the
-    egress sees no contest (bus waits of 0 cycles, grant waits of at most 3).
+    unchecked. frame_sizes and frame_sizes_min_gap run the 12-byte gap and the MAC's
+    limits with every frame length, burst_gaps runs 64-byte frames at every gap from 1 to
+    12 bytes with seven 0x55 and with the SFD alone, and burst_errors runs RX_ER on gap
+    bytes (false carrier, carrier extension) and inside frames, each beside six loaded
+    taps. None of them runs in the pins-only netlist mode. The watcher samples the
+    crossing FIFO's fill on the core clock's falling edge and can read it one word low,
+    and the bounds of one waiting signature and one outstanding probe a lane assume no
+    table clear. With all eight taps at the MAC's limits sent to one tool port
+    (burst_contest) the queue refused frames from 90.7 us and each lane counted 14 or 15
+    frames CNT_BUFFER_FULL between 80.0 and 91.2 us, as the specification's Lane buffer
+    depth section derives, and none after the queue filled (runs/tap-input.md). MAX_FRAME
+    was 1,522 bytes there, and the 2,000-byte case is derived only.
+42. The clock monitor passes a receive clock that gives 6 to 10 toggles in its window,
+    up to about 156 MHz, but the crossing FIFO's bound holds only up to 140.6 MHz. Above
+    that, two-byte bursts one idle byte apart outrun the lane. In the MAC testbench at
+    150 and 156.25 MHz, 363 and 588 of 3,000 such bursts counted CNT_FIFO_OVERRUN with
+    clk_ok high. After an overrun the MAC writes its waiting error word only in a cycle
+    with no other write, and it counts the frames dropped meanwhile in an 8-bit count
+    that stops at 255, so an overrun longer than that loses counts. A PHY must be far
+    outside RGMII's clock tolerance to reach this.
+43. scripts/regmap.py compares the register table with the RTL package's constants only.
+    Field positions that have no package constant (STATUS, RESET, BLANK, MDIO_CMD,
+    TOOL_PHY, EVENTS) and the lane and counter address strides decoded in reg_file.sv are
+    checked by the top-level tests that use them, not against the table.
+44. The board controller library's PHY reset wait (100 ms) and PLL lock wait (1,000
+    polls, about 10 ms) are assumed figures, not taken from a chosen PHY or measured. Its
+    wait limits count only the sleeps between polls, so their real time depends on the
+    transport. After a timed-out MDIO_CMD write the library compares MDIO_CMD with the
+    command it wrote, so it cannot tell a lost command from an identical one that ran
+    before, and after a timed-out table clear RESET[16] may already read 0 again with a
+    slow SCK, so the table can be cleared twice. The counter snapshot is one register and
+    the library takes no lock, so counter reads from two threads or an interrupt handler
+    can pair a high word with another counter.
+45. The firmware test runs the library against the RTL only on the ST_OK, ST_RANGE and
+    ST_ADDRESS paths, not its retry rule on ST_IN_RESET or ST_TIMEOUT or a transport
+    error, and it does not call jd_set_max_frame, jd_lane_reset, the MDIO functions or
+    jd_bring_up_config (the host tests run them against a C model of the register file
+    written from the interface, so a misreading common to both would pass). The bench
+    serves a library sleep longer than 100 us as 100 us, so bring-up's PHY wait is
+    checked as requested, not simulated. It makes 48-bit counts visible by adding offsets
+    to the statistics unit's counter memory, so it depends on that unit's signal names
+    and cannot run in the pins-only netlist mode. A library call that loops without
+    transactions is caught only after 60 s of wall time.
