@@ -351,6 +351,10 @@ in the design as it now stands and the test or run that covers it. A fix or test
        covered by the lane testbench's boundaries test, which sends each error cause
        with and without an open frame. The MAC testbench (230 checks), the lane
        testbench (55,832 checks) and the short top-level set (37 of 37) pass at 799dd59.
+       The top-level burst tests added since (burst_single, burst_gaps, burst_errors and
+       burst_random in the short set, their long forms and burst_contest in `make long`)
+       send unheld one-byte bursts beside six loaded taps and assert the same bounds, and
+       `make guard-fault` requires burst_single to fail on the one_byte_mark copy.
    * - RX-2
      - The specification's Gap and preamble section said that a burst from its SFD
        writes 2 words when L is 5 or less. Since d226814 a lone SFD (L = 1) writes one
