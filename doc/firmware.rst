@@ -5,7 +5,7 @@ The board controller reaches the image through one C99 library, ``sw/lib/jolof.c
 whose interface is ``sw/include/jolof.h``. Register addresses, fields, counter indices
 and status codes come from ``sw/include/jolof_regs.h``, which ``scripts/regmap.py``
 generates from the register table ``regs/registers.toml``. The same table generates the
-register tables of jolof-dedup interface, and ``make regmap`` checks the constants of
+register tables of the interface document, and ``make regmap`` checks the constants of
 the RTL package against it, so the firmware and the image are built from one map.
 
 The library holds no state of its own apart from the ``jd_device`` that the caller
@@ -276,8 +276,14 @@ unless the tests fail on each. They drop the retry on ST_IN_RESET, repeat a time
 RESET write, shift the high counter word by 31, write RESET back with bit 16, send 8
 dummy bytes, accept a window of 30,001 µs and stop an MDIO wait after one poll.
 
-The tests run against the model, not against the RTL, so they show that the library
-follows the interface as the model reads it.
+These tests run against the model, so they show that the library follows the interface
+as the model reads it. The top-level test ``firmware`` (tb/top/README.rst) runs the
+library against the RTL through the QSPI pins. It brings the image up, configures two
+lanes with masks, a window and byte ranges, runs a short duplicate stream and compares
+every counter of those lanes, both tool ports and the table, read through the library,
+with the testbench's own counts. A copy of the library that reads a counter's high word
+first must fail it (``firmware_counter_fault``). On the RTL it reaches the ST_OK,
+ST_RANGE and ST_ADDRESS paths, not the retry rule.
 
 What the library does not do
 ----------------------------
