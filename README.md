@@ -68,61 +68,67 @@ planted faults. Other targets:
 
 ## Release
 
-Release 1.2 is commit 3c39e54. Its design is that of release 1.1 with the ID register at
-minor version 2 and a reset flop of its own for each tool port, on the pinout of release
-1.0. It adds the table's tests on its own netlist, the proof of the lane's burst
-contract, the committed equivalence proofs, the frame-size tests at line rate, the mark
-margin check, the configuration bank with a flash image, and the as-placed floorplan.
-`make release` ran on a clean clone of it with build/ empty and passed every stage in
-67.3 minutes. The run before it, on 56c3e09, missed clk_tx on the committed seed,
-which 3c39e54 fixed. runs/release-1.2.md holds the sign-off table, both runs, the
-place-and-route figures, the placement and what was not run. Commits after it change
-documents, comments and the as-placed report's unit names only.
+Release 1.3 is commit 02cf70e. Its design is that of release 1.2 with the ID register at
+minor version 3 and the receive MAC's write-side guard, in which a burst of RX_DV one
+byte long writes its error word alone, so that no input at a tap's pins can overrun the
+crossing FIFO, on the pinout of release 1.0. It adds the tests of any input at a tap's
+pins, the proof of the egress side of the burst contract, the register table with its
+generated C header and document tables, and the board controller library with its host
+tests, its test against the RTL and doc/firmware.rst. `make release` ran on a clean
+clone of it with build/ empty and passed every stage in 59.0 minutes. runs/release-1.3.md
+holds the sign-off table, the place-and-route figures, the placement and what was not
+run. Commits after it change documents only.
 
-Release 1.1 is commit 64c445a, recorded in runs/release-1.1.md, and release 1.0 is
-commit 3d3278c, recorded in runs/release-1.0.md.
+Release 1.2 is commit 3c39e54 (runs/release-1.2.md), release 1.1 is commit 64c445a
+(runs/release-1.1.md) and release 1.0 is commit 3d3278c (runs/release-1.0.md).
 
 ## Status
 
-Every figure below comes from release 1.2 (3c39e54) unless the row names another commit.
+Every figure below comes from release 1.3 (02cf70e) unless the row names another commit.
 Targets are those of the requirements and are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI stages on a clean clone with an empty HOME | met | 11 of 11 stages in 16.7 min inside `make release` (3c39e54) and in 10.2 min on a clean clone of 23df344, which adds documents only | 3c39e54, 23df344 |
-| Reference model unit tests | met | 6 files, 171,313 checks, 0 failed | 3c39e54 |
-| Unit testbenches | met | lane 55,832, MAC 230, egress 305, control 4,527 checks, table 22 tests, 0 failed | 3c39e54 |
-| Top-level short set against the model | met | 37 of 37 pass | 3c39e54 |
-| Full and release sets | met | line_rate_long, retire, frame_sizes, frame_sizes_min_gap, full_load and full_load_blanks pass | 3c39e54 |
-| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 37 short tests and in the six tests of the full and release sets | 3c39e54 |
-| Planted faults caught | met | 5 of 5 (four RTL lines, one of them in the byte-range logic, and one constraint line) | 3c39e54 |
-| Two byte-range blanks per lane, staged and applied together | met in simulation | lane bench range tests (tag orders, cut frames, limits, the apply cycle at the lane's ports) against the bit-exact model; top-level blank_match, blank_tags, blank_apply, blank_regs, dup_blanks | 3c39e54 |
-| Lane grows by at most a tenth | met | tap_lane 2,972 COMB, 1.086 times release 1.0 (2,737); 1,446 flip-flops, 1.098 times | 3c39e54 |
-| Same pinout as release 1.0 | met | no change to constraints/pinplan.csv or constraints/jolof.lpf since 3d3278c; doc/pins.rst gained bank 8 and the board's configuration | 3c39e54 |
-| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | 3c39e54 |
-| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load and full_load_blanks (both ranges on in every lane): 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | 3c39e54 |
-| Every frame size at line rate, with the standard gap and the receive MAC's shortest gap and preamble | met in simulation | frame_sizes (12-byte gap) and frame_sizes_min_gap (1-byte gap, SFD alone, 64 bytes at 15.144 Mframes/s for 1 ms), lengths 64 to 71, 127 to 129, 255 to 257, 1,518, 1,522, 2,000 and a mix on eight taps, every good frame probed once in order, 0 lost; crossing FIFO at most 3 words, 1 signature waiting and 1 probe outstanding a lane | 3c39e54 |
-| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load, 485.7 ns with both ranges on, and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | 3c39e54 |
-| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 3c39e54 |
-| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | 3c39e54 |
-| Every lane burst has the length and end word its request announced | met on the lane side | proved by k-induction on tap_lane (formal/burst, in `make formal`), five planted faults each fail; the egress side is read, not proved (known issue 17) | 3c39e54 |
-| Changes made for timing equal the RTL before them | met | `make equiv` 8 of 8: the egress changes of 7977889 and 2175401, the bank's compare move (d36793b) and the receive port of f5535ef, each with a planted fault that fails | 3c39e54 |
-| Table tests on the table's own synthesized netlist | met | 10 of 10 (`make table-netlist`), forwarding at distances 1 to 6, ties, retirement and the stamp wrap through the mapped carry chains; two planted bank faults caught | 3c39e54 |
-| A mark reaches the lane before its tap's clk_ok falls | met in simulation | margin at least 6 core cycles (64.0 ns) derived and measured (mark_margin), an error at every clock stop of every test; a stop for good in a frame's first five edges is not counted (known issue 7) | 3c39e54 |
-| Every unit out of context, a third above its clock | met | seeds 1 to 3: lane 129.27 to 142.31 MHz against 125 (3c39e54), control 130.74 to 134.05 (b609309, whose control RTL is the release's); table 134.61 to 136.89, egress 138.20 to 147.84, receive ports 207.60 to 218.01 MHz against 167 and 184.30 to 214.87 far from their pins, transmit ports 195.12, all at 3d3278c, whose RTL of these units is unchanged | 3c39e54, b609309, 3d3278c |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 108.98, 110.16, 109.53 and 101.31 MHz against 93.75, clk_tx 146.07 MHz or more, lowest receive clock 153.37 MHz; 23.1 to 24.2 min of nextpnr a seed | 3c39e54 |
-| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | 3c39e54 |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained; none on the flash pins of bank 8 | 3c39e54 |
-| Every clock crossing bounded in the routed delays | met | 21 crossing lines a seed, worst 2.98 ns against 8.00 ns and 3.66 ns against 40.00 ns (specification, Clocks) | 3c39e54 |
-| Utilization at full size | recorded | 50,210 of 83,640 LUT slices, 39,526 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 3c39e54 |
-| Testbench line coverage at least 90 % | met | 95.6 % of 1,745 rtl/ lines over the short and full sets (`make coverage`) | 3c39e54 |
-| Tests on the synthesized netlist | met | 9 of 9 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window, dup_evict and dup_blanks (`make netlist-sim`) | 3c39e54 |
-| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset; a planted missing reset is caught | 3c39e54 |
-| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | 3c39e54 |
-| Flash image for master SPI boot, identifiable over JTAG | met | jolof_flash.bit with quad reads, a 62.0 MHz master clock and USERCODE 0x4A440102, read back by ecpunpack; the flash's figures are assumed (known issue 40) | 3c39e54 |
-| Floorplan regions within 70 % of their resources | met, not applied | every region at 66.7 % or less on the netlist of 80f633f (runs/floorplan-80f633f.md); doc/floorplan.rst gives the release's placement as placed | 80f633f, 3c39e54 |
-| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 3c39e54 |
-| Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule; the bank's three also run on the table's netlist | 562a16a, 3c39e54 |
+| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in 14.4 min inside `make release` (02cf70e) and in 16.0 min on a clean clone of f5474cd, which adds documents only | 02cf70e, f5474cd |
+| Reference model unit tests | met | 7 files, 171,708 checks, 0 failed | 02cf70e |
+| Unit testbenches | met | lane 55,832, MAC 288, egress 305, control 4,527 checks, table 22 tests, 0 failed | 02cf70e |
+| Top-level short set against the model | met | 43 of 43 pass | 02cf70e |
+| Full and release sets | met | line_rate_long, retire, frame_sizes, frame_sizes_min_gap, burst_single_long, burst_gaps_long, burst_errors_long, burst_random_long, burst_contest, full_load and full_load_blanks pass | 02cf70e |
+| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 43 short tests and in the eleven tests of the full and release sets | 02cf70e |
+| Planted faults caught | met | 5 of 5 (four RTL lines, one of them in the byte-range logic, and one constraint line) | 02cf70e |
+| Any input at a tap's pins: every loss counted by its cause, no other lane loses or stalls, the lane forwards again | met in simulation | single and short RX_DV bursts at the one-byte gap (200 us), gaps of 1 to 12 bytes with the full preamble and the SFD alone, RX_ER in gap bytes and in frames, and a random stream for 1.03 ms, each on two taps beside six loaded taps: identities exact, every frame of the loaded taps probed, FIFO_OVERRUN 0, the first good frame after the last bad input sent; crossing FIFO at most 4 words held and 5 counted by the write side against the derived 5 and 9; burst_single fails with 998 overruns on a copy without the guard (`make guard-fault`) | 02cf70e |
+| Crossing FIFO never overruns from the pins | met within RGMII's clock tolerance | derived for any input with RXC at 125 MHz +-100 ppm (specification, Crossing FIFO and probe backlog); an RXC above 140.6 MHz that the clock monitor still passes does overrun it, counted (known issue 42) | 02cf70e |
+| Egress contested at the MAC's limits | met in simulation | burst_contest: eight taps into one port, queue refusals from 90.7 us and 14 or 15 frames CNT_BUFFER_FULL a lane between 80.0 and 91.2 us, as derived | 02cf70e |
+| Two byte-range blanks per lane, staged and applied together | met in simulation | lane bench range tests (tag orders, cut frames, limits, the apply cycle at the lane's ports) against the bit-exact model; top-level blank_match, blank_tags, blank_apply, blank_regs, dup_blanks | 02cf70e |
+| Lane grows by at most a tenth | met | tap_lane 2,972 COMB, 1.086 times release 1.0 (2,737); 1,446 flip-flops, 1.098 times | 02cf70e |
+| Same pinout as release 1.0 | met | no change to constraints/pinplan.csv or constraints/jolof.lpf since 3d3278c | 02cf70e |
+| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | 02cf70e |
+| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load and full_load_blanks (both ranges on in every lane): 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | 02cf70e |
+| Every frame size at line rate, with the standard gap and the receive MAC's shortest gap and preamble | met in simulation | frame_sizes (12-byte gap) and frame_sizes_min_gap (1-byte gap, SFD alone, 64 bytes at 15.144 Mframes/s for 1 ms), lengths 64 to 71, 127 to 129, 255 to 257, 1,518, 1,522, 2,000 and a mix on eight taps, every good frame probed once in order, 0 lost; crossing FIFO at most 3 words, 1 signature waiting and 1 probe outstanding a lane | 02cf70e |
+| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load, 485.7 ns with both ranges on, and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | 02cf70e |
+| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 02cf70e |
+| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | 02cf70e |
+| Every lane burst has the length and end word its request announced, and the egress writes it inside its reservation | met | proved by k-induction on tap_lane (formal/burst) and on the egress at its 4,096-word depth (formal/egress), both in `make formal`; five and seven planted faults each fail (known issue 17) | 02cf70e |
+| Changes made for timing equal the RTL before them | met | `make equiv` 8 of 8: the egress changes of 7977889 and 2175401, the bank's compare move (d36793b) and the receive port of f5535ef, each with a planted fault that fails | 02cf70e |
+| Table tests on the table's own synthesized netlist | met | 10 of 10 (`make table-netlist`); two planted bank faults caught | 02cf70e |
+| A mark reaches the lane before its tap's clk_ok falls | met in simulation | margin at least 6 core cycles (64.0 ns) derived and measured (mark_margin), an error at every clock stop of every test; a stop for good in a frame's first five edges is not counted (known issue 7) | 02cf70e |
+| Register table, C header and the interface's register tables from one source, checked against the RTL package | met | `make regmap` (CI): 3 generated outputs and 83 package constants agree; seven planted mismatches each fail; field positions without a package constant are not compared (known issue 43) | 02cf70e |
+| Board controller library, C99 with -Wall -Wextra -Werror | met | `make firmware` (CI): 466 host checks against a model of the register file, seven planted library faults each fail; doc/firmware.rst gives the bring-up order | 02cf70e |
+| Library run against the RTL through the QSPI pins | met in simulation | firmware (short set): bring-up, two lanes configured with masks, a window and byte ranges, 44 counters read through the library equal to the bench and the model; a copy that reads the high word first fails (firmware_counter_fault); the retry rule is not reached on the RTL (known issue 45) | 02cf70e |
+| Every unit out of context, a third above its clock | met | seeds 1 to 3: lane 129.27 to 142.31 MHz against 125 and receive port rxc 210.26 to 225.17 MHz beside its pins and 208.20 to 216.54 far from them against 167 (02cf70e); control 130.74 to 134.05 (b609309, whose control RTL is the release's); table 134.61 to 136.89, egress 138.20 to 147.84, transmit ports 195.12, all at 3d3278c, whose RTL of these units is unchanged | 02cf70e, b609309, 3d3278c |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 110.18, 108.21, 108.80 and 108.14 MHz against 93.75, clk_tx 134.14 MHz or more, lowest receive clock 166.81 MHz; 13.6 to 14.8 min of nextpnr a seed | 02cf70e |
+| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | 02cf70e |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained; none on the flash pins of bank 8 | 02cf70e |
+| Every clock crossing bounded in the routed delays | met | worst 3.10 ns against 8.00 ns and 3.67 ns against 40.00 ns (specification, Clocks) | 02cf70e |
+| Utilization at full size | recorded | 50,336 of 83,640 LUT slices, 39,526 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 02cf70e |
+| Testbench line coverage at least 90 % | met | 96.0 % of 1,749 rtl/ lines over the short and full sets (`make coverage`) | 02cf70e |
+| Tests on the synthesized netlist | met | 9 of 9 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window, dup_evict and dup_blanks (`make netlist-sim`) | 02cf70e |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset; a planted missing reset is caught | 02cf70e |
+| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | 02cf70e |
+| Flash image for master SPI boot, identifiable over JTAG | met | jolof_flash.bit with quad reads, a 62.0 MHz master clock and USERCODE 0x4A440103, read back by ecpunpack; the flash's figures are assumed (known issue 40) | 02cf70e |
+| Floorplan regions within 70 % of their resources | met, not applied | every region at 66.7 % or less on the netlist of 80f633f (runs/floorplan-80f633f.md); doc/floorplan.rst gives the release's placement as placed | 80f633f, 02cf70e |
+| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 02cf70e |
+| Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule; the bank's three also run on the table's netlist | 562a16a, 02cf70e |
 
 ## Known issues
 
@@ -447,18 +453,25 @@ empty now.
 38. The lane's range logic has no reset, so its byte mask is unknown until the lane's
     first start word, which loads it. Until then it reaches only the hashed data
     registers, which no frame uses, and the four-state run passes. On every seed of
-    release 1.2 the worst core path ends in it, at the reset or clock enable of a lane's
+    release 1.2 the worst core path ended in it, at the reset or clock enable of a lane's
     range flags, which the lane's intake and clear decode drives across the lane (9.08
-    to 9.87 ns against 10.67 ns, 7.05 to 7.75 ns of it routing).
+    to 9.87 ns against 10.67 ns, 7.05 to 7.75 ns of it routing). In release 1.3 it does
+    on seed 1 (9.08 ns, 7.42 ns routing), and on the other seeds the worst core paths
+    end in a lane's frame list, the egress's reservation and the counter memory at 9.19
+    to 9.25 ns (runs/release-1.3.md).
 39. The worst clk_tx path runs across the die to tool port 1. On seed 1 of 56c3e09 the
     shared transmit reset ran from its bridge at x 24 to port 1 at x 113 (3.88 ns) and
     through six LUT levels, and clk_tx missed at 123.27 MHz (runs/release-1.2.md). Since
     3c39e54 each port takes the reset through a flop of its own, and all four seeds of
-    release 1.2 meet clk_tx at 146.07 MHz or more. The placer still sets port 1's flop at
-    the left beside the bridge on every seed, so the route across the die (3.00 to 3.40
-    ns) remains, now followed by four LUT levels, and nothing holds the flop beside its
-    port. The transmit crossing FIFO's block RAM is not held near its port either, and in
-    the block RAM trial (item 2) it was placed at the far edge of the die on one seed.
+    release 1.2 meet clk_tx at 146.07 MHz or more. The placer still sets port 1's flop
+    at the left beside the bridge on every seed, so the route across the die (3.00 to
+    3.40 ns) remains, now followed by four LUT levels, and nothing holds the flop beside
+    its port. In release 1.3 the same path is the worst clk_tx path on seeds 23 and 37,
+    with 3.16 and 3.22 ns across the die and five LUT levels, and seed 23 met clk_tx at
+    134.14 MHz, with 0.55 ns of slack in its 8 ns period. A second flop at the port, so
+    that the route across the die feeds no logic, was not tried. The transmit crossing
+    FIFO's block RAM is not held near its port either, and in the block RAM trial (item
+    2) it was placed at the far edge of the die on one seed.
 40. The board's configuration rests on assumed figures. The flash's quad read clock
     (104 MHz, against the 62.0 MHz master clock set in the image) and the levels of the
     mode straps are marked assumed in doc/pins.rst, the balls of the dedicated
