@@ -130,8 +130,8 @@ tables (As placed).
 `bash .ci/run` ran on a clean clone of f5474cd, which differs from 02cf70e in documents
 only, with an empty HOME and only PATH kept, on an otherwise idle machine. It passed 13
 of 13 stages in 16.0 minutes, against 10.4 minutes for release 1.2's documents head
-(0d38fff). The top-level bench, which now links the library and runs six more tests,
-takes most of the increase.
+(0d38fff). The top-level bench now links the library and runs six more tests, and
+CI gained two stages and a fifth proof. The stages were not timed one by one.
 
 ## Failed or not run
 
