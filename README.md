@@ -77,7 +77,10 @@ generated C header and document tables, and the board controller library with it
 tests, its test against the RTL and doc/firmware.rst. `make release` ran on a clean
 clone of it with build/ empty and passed every stage in 59.0 minutes. runs/release-1.3.md
 holds the sign-off table, the place-and-route figures, the placement and what was not
-run. Commits after it change documents only.
+run. The receive MAC's change behaves differently by design, so it is covered by new
+tests (the MAC testbench's short-burst and stream tests, the top-level burst tests and
+`make guard-fault`), not by `make equiv`, and `make ooc-release` places the receive port
+out of context. Commits after it change documents only.
 
 Release 1.2 is commit 3c39e54 (runs/release-1.2.md), release 1.1 is commit 64c445a
 (runs/release-1.1.md) and release 1.0 is commit 3d3278c (runs/release-1.0.md).
