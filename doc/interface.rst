@@ -758,10 +758,12 @@ Resets at the ports
      - as a core reset, held until the lock returns. ``led[0]`` goes out.
    * - core reset (RESET[31])
      - the write ends with ST_OK. The core is then in reset for at least 32 core cycles
-       (0.34 µs), when accesses answer ST_IN_RESET, and the table is then cleared for
-       about 5.5 µs, when STATUS[1] reads 1 and no frame is forwarded. A frame on a tool
-       port's wire ends with TX_ER. Registers read their reset values afterwards, so the
-       tool links are polled and down until their first reads (see Tool-port link).
+       (0.34 µs), when a request that reaches the core is dropped and answers ST_TIMEOUT
+       (ST_IN_RESET needs a longer reset, such as a lost PLL lock), and the table is then
+       cleared for about 5.5 µs, when STATUS[1] reads 1 and no frame is forwarded. A
+       frame on a tool port's wire ends with TX_ER. Registers read their reset values
+       afterwards, so the tool links are polled and down until their first reads (see
+       Tool-port link).
    * - lane soft reset
      - the lane's tap is not received while the reset is held. STATUS[24 + l] is 1 from
        the write until the lane is back in service.
@@ -814,7 +816,10 @@ Requests that meet
      - Each port's arbiter serves lanes round robin on its own, so the order between
        lanes on a port is free. Each lane's frames reach each port in arrival order. On
        two idle ports a mirrored frame starts on both in the same cycle, and when one
-       port is busy the other sends its copy without waiting.
+       port is busy the other sends its copy without waiting. While the queue is full,
+       room freed by the transmitter goes to the lane granted next, so how accepted
+       frames divide between lanes is free, and one lane can take all of them for tens
+       of microseconds.
    * - The two readers of one lane waiting for different frames
      - They share the lane's request bus and take turns of 8 core cycles, so while the
        lane runs neither waiting reader's request stays down for more than 8 consecutive
