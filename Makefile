@@ -78,6 +78,7 @@ selftest: $(BUILD)/floorplan/mini.json $(BUILD)/globals/clocks0.json $(BUILD)/gl
 	python3 scripts/timing_report.py tests/cases/timing/met tests/cases/timing/met_other --committed 2
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/hold tests/cases/timing/met_other --committed 1
 	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/slow tests/cases/timing/met_other --committed 1
+	python3 scripts/check_fails.py timing -- python3 scripts/timing_report.py tests/cases/timing/crossing_source tests/cases/timing/met_other --committed 1
 	python3 scripts/check_pack.py tests/cases/pack/good.log tests/cases/pack/synth_ok.log
 	python3 scripts/check_fails.py pack -- python3 scripts/check_pack.py tests/cases/pack/no_block_ram.log tests/cases/pack/synth_ok.log
 	python3 scripts/check_fails.py pack -- python3 scripts/check_pack.py tests/cases/pack/good.log tests/cases/pack/synth_latch.log

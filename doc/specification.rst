@@ -1476,11 +1476,13 @@ without a network.
 
 nextpnr does not constrain a path between two clocks of different frequency, even two
 from one PLL, so every crossing is asynchronous by construction. The routed delay of
-every crossing path is read from the nextpnr report and must stay under one period of
-the destination clock (10.67 ns into ``clk_core``, 8 ns into ``clk_tx`` or an
-``rx_clk``, 40 ns into ``qspi_sck``). That bound also keeps the skew between gray
-pointer bits and between bundled data bits under one period. The receive clocks are
-``tap_rxc[i]`` in the reports.
+every crossing path is read from the nextpnr report and must stay under the shorter of
+its two clocks' periods. A synchronizer samples on every destination edge, and a gray
+pointer can change on every source edge, so its bits must all arrive within one source
+period. The bound is 10.67 ns between ``clk_core`` and ``qspi_sck``, and 8 ns for every
+crossing to or from ``clk_tx`` or an ``rx_clk``. It also keeps the skew between
+bundled data bits under one period. The receive clocks are ``tap_rxc[i]`` in the
+reports.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -1555,8 +1557,8 @@ pointer bits and between bundled data bits under one period. The receive clocks 
      - none, from a pin
 
 nextpnr reports the worst routed path of each ordered pair of clocks, and
-scripts/timing_report.py prints it as one crossing line per pair and seed against the
-destination period. A seed has 21 such lines, with ``clk_core`` to ``qspi_sck`` twice
+scripts/timing_report.py prints it as one crossing line per pair and seed against that
+bound. A seed has 21 such lines, with ``clk_core`` to ``qspi_sck`` twice
 (rising SCK edge first, then falling). The worst path of a pair bounds every crossing
 that the pair carries. A crossing from a pin or from the PLL lock has no clock pair and
 no line. Each of them carries single bits into synchronizers, or bits that the link
@@ -1571,7 +1573,7 @@ The table below holds the worst line of each pair over the four seeds of release
 
    * - Clock pair
      - Lines
-     - Destination period
+     - Bound
      - Worst routed path, 3c39e54
    * - ``clk_core`` to ``tap_rxc[i]``
      - 8
@@ -1579,7 +1581,7 @@ The table below holds the worst line of each pair over the four seeds of release
      - 2.98 ns (seed 11, tap 1)
    * - ``tap_rxc[i]`` to ``clk_core``
      - 8
-     - 10.67 ns
+     - 8.00 ns
      - 1.59 ns (seed 37, tap 5)
    * - ``clk_core`` to ``clk_tx``
      - 1
@@ -1587,7 +1589,7 @@ The table below holds the worst line of each pair over the four seeds of release
      - 1.16 ns (seed 37)
    * - ``clk_tx`` to ``clk_core``
      - 1
-     - 10.67 ns
+     - 8.00 ns
      - 1.34 ns (seed 37)
    * - ``qspi_sck`` to ``clk_core``
      - 1
@@ -1595,11 +1597,11 @@ The table below holds the worst line of each pair over the four seeds of release
      - 1.79 ns (seed 11)
    * - ``clk_core`` to ``qspi_sck``, rising edge
      - 1
-     - 40.00 ns
+     - 10.67 ns
      - 1.18 ns (seed 37)
    * - ``clk_core`` to ``qspi_sck``, falling edge
      - 1
-     - 40.00 ns
+     - 10.67 ns
      - 3.66 ns (seed 37)
 
 Synthesis merges the eight receive FIFO reset request flops into one, which drives all

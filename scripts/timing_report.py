@@ -2,8 +2,8 @@
 """Summarize nextpnr runs: clocks against targets, hold, crossings and utilization.
 
 Passes when the committed seed meets every clock, with no hold violation, and at
-least one other seed does too, and every crossing path is routed in less than one
-period of its destination clock on the passing seeds. Any missing or unparsed
+least one other seed does too, and every crossing path is routed in less than the
+shorter of its two clocks' periods on the passing seeds. Any missing or unparsed
 report fails.
 """
 
@@ -24,6 +24,18 @@ class ReportError(Exception):
 def clock_name(event):
     name = event.split(" ", 1)[-1]
     return re.sub(r"^\$glbnet\$", "", name).replace("$TRELLIS_IO_IN", "")
+
+
+def crossing_bound(clocks, start, end, where):
+    # a gray pointer can change on every source edge, and a synchronizer samples on
+    # every destination edge, so the shorter period bounds both
+    periods = []
+    for event in (start, end):
+        target = clocks.get(clock_name(event))
+        if target is None:
+            raise ReportError(f"{where}: crossing {start} -> {end} names an unknown clock")
+        periods.append(1000.0 / target[1])
+    return min(periods)
 
 
 def read_run(folder):
@@ -62,10 +74,8 @@ def read_run(folder):
         if clock_name(start) == clock_name(end) or "<async>" in (start, end):
             continue
         delay = sum(step["delay"] for step in path["path"])
-        target = run["clocks"].get(clock_name(end))
-        if target is None:
-            raise ReportError(f"{report_file}: crossing into unknown clock {end}")
-        crossings.append((clock_name(start), clock_name(end), delay, 1000.0 / target[1]))
+        crossings.append((clock_name(start), clock_name(end), delay,
+                          crossing_bound(run["clocks"], start, end, report_file)))
     run["crossings"] = crossings
     return run
 
@@ -90,11 +100,9 @@ def read_log(run, log):
         start, end = match.group(1), match.group(2)
         if "<async>" in (start, end):
             continue
-        target = clocks.get(clock_name(end))
-        if target is None:
-            raise ReportError(f"{run['folder']}: crossing into unknown clock {end}")
         delay = float(match.group(3)) + float(match.group(4))
-        crossings[(clock_name(start), clock_name(end))] = (delay, 1000.0 / target[1])
+        crossings[(clock_name(start), clock_name(end))] = (delay,
+                                                           crossing_bound(clocks, start, end, run["folder"]))
     run["crossings"] = [(a, b, d, p) for (a, b), (d, p) in crossings.items()]
     return run
 
