@@ -86,6 +86,9 @@ selftest: $(BUILD)/floorplan/mini.json $(BUILD)/globals/clocks0.json $(BUILD)/gl
 	python3 scripts/check_fails.py delays -- python3 scripts/check_delays.py tests/cases/config/no_delay.config
 	python3 scripts/check_fails.py known-failures -- python3 scripts/known_failures.py -- printf 'FAIL smoke\n'
 	python3 scripts/check_fails.py release-summary -- python3 scripts/release_summary.py tests/cases/release/partial
+	for lines in met below; do mkdir -p $(BUILD)/coverage-check/$$lines; cp tests/cases/coverage/$$lines.info $(BUILD)/coverage-check/$$lines/; done
+	python3 tb/top/coverage_report.py rtl $(BUILD)/coverage-check/met/met.info > /dev/null
+	python3 scripts/check_fails.py coverage -- python3 tb/top/coverage_report.py rtl $(BUILD)/coverage-check/below/below.info
 	python3 flow/ooc/summary.py tests/cases/ooc/met --seeds 3 --units rx_port > /dev/null
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/missed --seeds 1 --units rx_port
 	python3 scripts/check_fails.py ooc -- python3 flow/ooc/summary.py tests/cases/ooc/truncated --seeds 3 --units rx_port

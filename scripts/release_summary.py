@@ -98,6 +98,7 @@ def main():
     lines = read(release / "runs.log", missing)
     out.append("== coverage")
     out += grab(lines, r"^coverage: [\d.]+ % of \d+ lines over rtl/", "coverage total", missing)
+    out += grab(lines, r"^coverage: .* below the release target", "coverage miss", [])
 
     # timing, utilization and times
     lines = read(build / "pnr" / "timing.txt", missing)
