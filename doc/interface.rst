@@ -377,8 +377,8 @@ range-checked. Every register returns to its reset value on a core or board rese
    * - 0x0000
      - ID
      - RO
-     - 0x4A440103
-     - [31:16] 0x4A44, [15:8] major version 1, [7:0] minor version 3
+     - 0x4A440104
+     - [31:16] 0x4A44, [15:8] major version 1, [7:0] minor version 4
    * - 0x0001
      - STATUS
      - RO

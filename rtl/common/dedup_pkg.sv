@@ -188,7 +188,7 @@ package dedup_pkg;
   localparam int LANE_REG_APPLIED_A = 4;
   localparam int LANE_REG_APPLIED_B = 5;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A44_0103;
+  localparam logic [31:0] ID_VALUE = 32'h4A44_0104;
 
   // tool-port link source, two bits a port
   localparam logic [1:0] LINK_INBAND = 2'd0;

@@ -3,7 +3,7 @@
 #define JOLOF_REGS_H
 
 /* identification and sizes */
-#define JD_ID_VALUE                         0x4A440103u
+#define JD_ID_VALUE                         0x4A440104u
 #define JD_NUM_TAPS                         8u
 #define JD_NUM_PORTS                        2u
 

@@ -263,7 +263,7 @@ static void test_id(void)
 
     start("id");
     CHECK_EQUAL(jd_check_id(&device, &id), JD_OK);
-    CHECK_EQUAL(id, 0x4A440103u);
+    CHECK_EQUAL(id, 0x4A440104u);
     CHECK_EQUAL(fake_address(transaction(0)), JD_REG_ID);
 
     fake.registers[JD_REG_ID] = 0x4A440102u;

@@ -3052,7 +3052,7 @@
     logic [31:0] applied [8][2];
     logic [31:0] unused;
     bring_up();
-    reg_check(REG_ID, 32'h4A44_0103);
+    reg_check(REG_ID, 32'h4A44_0104);
     foreach (zero[lane, r]) zero[lane][r] = '0;
     blank_regs_check(zero, zero, "after the board reset");
     reg_check(REG_BLANK_APPLY, 32'h0);
