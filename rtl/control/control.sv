@@ -177,9 +177,20 @@ module control
     .mdio_read_data (bus_read_data)
   );
 
+  // board reset in the core clock, for the mdio master alone
+  logic rst_mdio;
+
+  control_sync #(.RESET_VALUE(1'b1)) mdio_release (
+    .clk (clk),
+    .rst (rst_board),
+    .d   (1'b0),
+    .q   (rst_mdio)
+  );
+
   mdio_master management (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_mdio),
+    .hold       (rst),
     .start      (bus_start),
     .read       (bus_read),
     .phy        (bus_phy),

@@ -69,6 +69,9 @@ module link_poller
   logic        status_read;
   logic        status_link;
 
+  // Out of a core reset the master can still be busy with a cut operation. Its
+  // result is dropped, because running is clear after the reset, and nothing is
+  // issued until it ends.
   assign issue_host = !mdio_busy && host_pending;
   assign issue_poll = !mdio_busy && !host_pending && |poll_select;
   assign finish     = running && !mdio_busy;

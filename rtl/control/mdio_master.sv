@@ -1,6 +1,7 @@
 module mdio_master (
   input  logic        clk,
   input  logic        rst,
+  input  logic        hold,
 
   input  logic        start,
   input  logic        read,
@@ -29,7 +30,7 @@ module mdio_master (
   assign rise = divider == 6'd47;
   assign fall = divider == 6'd23;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       divider <= '0;
       mdc     <= 1'b0;
@@ -50,12 +51,15 @@ module mdio_master (
   // frame: preamble, start, opcode, addresses, turnaround, data
   // Bits leave on the falling mdc edge and are sampled on the rising one. The
   // preamble comes from the bit count, and the rest of the frame is shifted.
+  // Only the board reset, which also holds the phys in reset, clears a frame. A
+  // core reset raises hold, which starts no frame but lets a running one end on
+  // the wire, so no phy is left to take the next preamble as the rest of its frame.
   logic [FRAME_BITS-PREAMBLE_BITS-1:0] frame;
   logic [6:0]            presented;
   logic                  reading;
   logic [15:0]           shift_in;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy      <= 1'b0;
       reading   <= 1'b0;
@@ -66,7 +70,7 @@ module mdio_master (
       mdio_out  <= 1'b1;
       mdio_oe   <= 1'b0;
     end else begin
-      if (start && !busy) begin
+      if (start && !busy && !hold) begin
         busy      <= 1'b1;
         reading   <= read;
         presented <= '0;

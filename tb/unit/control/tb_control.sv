@@ -380,8 +380,8 @@ module tb_control;
   logic [NUM_PORTS-1:0]               tx_hold;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_PORTS-1:0][1:0]          link_source;
-  logic [NUM_PORTS-1:0]               polled_link;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0]               polled_link;
 
   logic                               mdio_bus;
 
@@ -423,34 +423,65 @@ module tb_control;
     .table_events   (table_events)
   );
 
-  // mdio bus with two phys
+  // mdio bus with two phys and the two tool ports' phys at their default addresses,
+  // all held in reset by the board reset
+  logic [3:0] phy_drive;
+  logic [3:0] phy_value;
+  int         mdio_contention = 0;
 
-  logic phy_a_drive;
-  logic phy_a_value;
-  logic phy_b_drive;
-  logic phy_b_value;
-  int   mdio_contention = 0;
+  always_comb begin
+    mdio_bus = 1'b1;
+    for (int phy = 0; phy < 4; phy++) if (phy_drive[phy]) mdio_bus = phy_value[phy];
+    if (mdio_oe) mdio_bus = mdio_out;
+  end
 
-  assign mdio_bus = mdio_oe ? mdio_out : phy_a_drive ? phy_a_value : phy_b_drive ? phy_b_value : 1'b1;
-
-  always @(mdio_oe or phy_a_drive or phy_b_drive)
-    if (int'(mdio_oe) + int'(phy_a_drive) + int'(phy_b_drive) > 1) mdio_contention++;
+  always @(mdio_oe or phy_drive)
+    if (int'(mdio_oe) + $countones(phy_drive) > 1) mdio_contention++;
 
   mdio_phy_model #(.ADDRESS(5'd5)) phy_a (
+    .reset         (rst_board),
     .mdc           (mdc),
     .mdio          (mdio_bus),
     .master_drives (mdio_oe),
-    .drive         (phy_a_drive),
-    .value         (phy_a_value)
+    .drive         (phy_drive[0]),
+    .value         (phy_value[0])
   );
 
   mdio_phy_model #(.ADDRESS(5'd17)) phy_b (
+    .reset         (rst_board),
     .mdc           (mdc),
     .mdio          (mdio_bus),
     .master_drives (mdio_oe),
-    .drive         (phy_b_drive),
-    .value         (phy_b_value)
+    .drive         (phy_drive[1]),
+    .value         (phy_value[1])
   );
+
+  mdio_phy_model #(.ADDRESS(TOOL_PHY_DEF[4:0])) phy_port0 (
+    .reset         (rst_board),
+    .mdc           (mdc),
+    .mdio          (mdio_bus),
+    .master_drives (mdio_oe),
+    .drive         (phy_drive[2]),
+    .value         (phy_value[2])
+  );
+
+  mdio_phy_model #(.ADDRESS(TOOL_PHY_DEF[12:8])) phy_port1 (
+    .reset         (rst_board),
+    .mdc           (mdc),
+    .mdio          (mdio_bus),
+    .master_drives (mdio_oe),
+    .drive         (phy_drive[3]),
+    .value         (phy_value[3])
+  );
+
+  // first rise of each polled link after the last core reset
+  longint link_rise_cycle [NUM_PORTS];
+
+  always @(posedge clk)
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rst)                                                 link_rise_cycle[port] = -1;
+      else if (polled_link[port] && link_rise_cycle[port] < 0) link_rise_cycle[port] = cycle;
+    end
 
   `include "tests.svh"
 

@@ -307,13 +307,298 @@ task automatic test_mdio();
   check(status_word == 32'h0000_BEEF, "MDIO read back of the written value");
 
   // absent phy: the bus floats high
-  write_expect(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd9, 5'd1}, ST_OK, "MDIO read of an absent phy");
+  write_expect(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd12, 5'd1}, ST_OK, "MDIO read of an absent phy");
   mdio_wait_idle(status_word);
   check(status_word == 32'h0000_FFFF, "absent phy reads all ones");
 
-  check(phy_a.errors == 0 && phy_b.errors == 0, "phy models saw well-formed frames");
+  check(phy_errors() == 0, "phy models saw well-formed frames");
   check(mdio_contention == 0, "no mdio contention");
   check(!mdio_oe, "mdio released when idle");
+endtask
+
+// mdio operations cut by a reset
+// An operation takes at most 3,120 core cycles from its start to the fall of the
+// master's busy. After a core reset the rest of a cut operation, one host command
+// and port 0's read come before port 0's link, and a second host command and
+// port 1's read before port 1's.
+localparam int OPERATION_CYCLES  = 3120;
+localparam int PORT0_LINK_CYCLES = 3 * OPERATION_CYCLES;
+localparam int PORT1_LINK_CYCLES = 5 * OPERATION_CYCLES;
+
+localparam int CUT_SHORT   = 0;
+localparam int CUT_SOFT    = 1;
+localparam int CUT_LONG    = 2;
+localparam int CUT_STOPPED = 3;
+
+longint link_rise_max [NUM_PORTS] = '{0, 0};
+
+function automatic string cut_name(input int kind);
+  case (kind)
+    CUT_SHORT:   return "a 35-cycle reset";
+    CUT_SOFT:    return "RESET[31]";
+    CUT_LONG:    return "a 20 us reset";
+    default:     return "a reset with the clock stopped for 5 us";
+  endcase
+endfunction
+
+function automatic int phy_errors();
+  return phy_a.errors + phy_b.errors + phy_port0.errors + phy_port1.errors;
+endfunction
+
+// no poll and no command on the bus
+task automatic mdio_quiet();
+  write_expect(REG_LINK_SOURCE, 32'h0, ST_OK, "LINK_SOURCE in-band, no polls");
+  for (int count = 0; count < 2 * OPERATION_CYCLES && dut.bus_busy; count++) @(posedge clk);
+  #1;
+  check(!dut.bus_busy, "mdio bus idle");
+endtask
+
+task automatic core_reset_now(input int kind);
+  int resets;
+  resets = core_resets;
+  if (kind == CUT_SOFT) begin
+    write_expect(REG_RESET, 32'h8000_0000, ST_OK, "RESET[31] during an mdio operation");
+    wait_cycles(60);
+    check(core_resets == resets + 1, "RESET[31] reset the core once");
+  end else begin
+    @(posedge clk) force_reset = 1'b1;
+    if (kind == CUT_STOPPED) begin
+      wait_cycles(2);
+      clk_enable = 1'b0;
+      #5000;
+      clk_enable = 1'b1;
+    end
+    if (kind == CUT_LONG) #20000;
+    wait_cycles(35);
+    @(posedge clk) force_reset = 1'b0;
+    wait_cycles(2);
+  end
+  check(!rst, "core out of reset");
+endtask
+
+// Both links must come up from the first reads after the reset, within the
+// derived bounds, and from no read that began before it.
+task automatic check_links_after_reset(input string name);
+  longint taken [NUM_PORTS];
+  for (int count = 0; count < PORT1_LINK_CYCLES + 1000 && polled_link != '1; count++) @(posedge clk);
+  #1;
+  for (int port = 0; port < NUM_PORTS; port++) begin
+    taken[port] = link_rise_cycle[port] < 0 ? -1 : link_rise_cycle[port] - reset_end_cycle;
+    if (taken[port] > link_rise_max[port]) link_rise_max[port] = taken[port];
+  end
+  check(taken[0] >= 0 && taken[0] <= longint'(PORT0_LINK_CYCLES),
+        $sformatf("%s: port 0 link up %0d cycles after the reset, bound %0d", name, taken[0],
+                  PORT0_LINK_CYCLES));
+  check(taken[1] >= 0 && taken[1] <= longint'(PORT1_LINK_CYCLES),
+        $sformatf("%s: port 1 link up %0d cycles after the reset, bound %0d", name, taken[1],
+                  PORT1_LINK_CYCLES));
+endtask
+
+// A write cut anywhere must reach the phy whole and as sent, and a read cut in
+// its turnaround or data must never meet the master's drive. Either way the next
+// frame must start with 32 preamble ones after the phy's last bit. A negative
+// position counts preamble ones.
+task automatic test_mdio_cut(input bit read, input int position, input int kind);
+  string       name;
+  logic [31:0] command;
+  int          writes;
+  int          reads;
+  int          errors;
+  int          contended;
+  int          frames;
+  int          landed;
+
+  name = $sformatf("%s cut at %s %0d by %s", read ? "read" : "write",
+                   position < 0 ? "preamble one" : "bit", position < 0 ? -position : position,
+                   cut_name(kind));
+  mdio_quiet();
+  phy_a.registers[4] = 16'h5A5A;
+  writes     = phy_a.writes;
+  reads      = phy_a.reads;
+  errors     = phy_errors();
+  contended  = mdio_contention;
+  frames     = phy_a.frames;
+
+  // host command: read phy 5 register 3, or write 0 to phy 5 register 4
+  command = read ? {16'h0, 5'd0, 1'b1, 5'd5, 5'd3} : 32'h0000_00A4;
+  write_expect(REG_MDIO_CMD, command, ST_OK, {name, ": MDIO_CMD"});
+  for (int count = 0; count < 200; count++) begin
+    if (position < 0 ? phy_a.preamble == -position
+                     : phy_a.frames == frames + 1 && phy_a.position == position) break;
+    @(posedge mdc);
+    #1;
+  end
+  #99;
+  landed = position < 0 ? -phy_a.preamble : phy_a.position;
+  check(landed == position, $sformatf("%s: phy at %0d when the reset starts", name, landed));
+  core_reset_now(kind);
+
+  // the host sees reset values, and no result
+  read_expect(REG_MDIO_STATUS, ST_OK, 32'h0, {name, ": MDIO_STATUS after the reset"});
+  read_expect(REG_MDIO_CMD, ST_OK, 32'h0, {name, ": MDIO_CMD after the reset"});
+
+  // next frame
+  for (int count = 0; count < 2 * OPERATION_CYCLES && phy_a.frames < frames + 2; count++) @(posedge clk);
+  check(phy_a.frames == frames + 2, $sformatf("%s: a frame follows the cut one", name));
+  check(phy_a.last_preamble == 32,
+        $sformatf("%s: %0d preamble ones after the phy's last bit", name, phy_a.last_preamble));
+
+  check_links_after_reset(name);
+  read_expect(REG_MDIO_STATUS, ST_OK, 32'h0, {name, ": MDIO_STATUS once the polls have run"});
+  if (read) begin
+    check(phy_a.reads == reads + 1, $sformatf("%s: phy 5 answered the cut read once (%0d)", name,
+                                              phy_a.reads - reads));
+  end else begin
+    check(phy_a.writes == writes + 1 && phy_a.registers[4] == 16'h0000,
+          $sformatf("%s: phy 5 register 4 written %0d times, holds %h, sent 0000", name,
+                    phy_a.writes - writes, phy_a.registers[4]));
+  end
+  check(phy_errors() == errors, $sformatf("%s: %0d malformed bits at the phys", name, phy_errors() - errors));
+  check(mdio_contention == contended,
+        $sformatf("%s: master and phy drove mdio together %0d times", name, mdio_contention - contended));
+endtask
+
+// A poll's read of port 0's BMSR cut in its data: the value it carries must not
+// set the link after the reset.
+task automatic test_poll_cut(input int position);
+  string name;
+  int    frames;
+  bit    early = 1'b0;
+
+  name = $sformatf("poll cut at bit %0d", position);
+  mdio_quiet();
+  frames = phy_port0.frames;
+  write_expect(REG_LINK_SOURCE, 32'h2, ST_OK, {name, ": LINK_SOURCE port 0 polled"});
+  for (int count = 0; count < 200; count++) begin
+    if (phy_port0.frames == frames + 1 && phy_port0.position == position) break;
+    @(posedge mdc);
+    #1;
+  end
+  #99;
+  check(phy_port0.position == position, $sformatf("%s: phy at %0d when the reset starts", name,
+                                                  phy_port0.position));
+  phy_port0.registers[1] = 16'h7969;
+  core_reset_now(CUT_SHORT);
+
+  // the cut read ends, and the next read is of the link down
+  while (phy_port0.frames < frames + 2) begin
+    @(posedge clk);
+    if (polled_link[0]) early = 1'b1;
+  end
+  while (phy_port0.position != 0) begin
+    @(posedge clk);
+    if (polled_link[0]) early = 1'b1;
+  end
+  wait_cycles(100);
+  check(!early && !polled_link[0], {name, ": the cut read set no link"});
+  phy_port0.registers[1] = 16'h796D;
+endtask
+
+// A host command held behind a poll is dropped by a core reset, also when the
+// reset starts in the cycle that would have started it.
+task automatic test_held_cut(input bit at_issue);
+  string name;
+  int    writes;
+  name = at_issue ? "command held until the reset's first cycle" : "command held behind a cut poll";
+  mdio_quiet();
+  phy_a.registers[7] = 16'h5A5A;
+  writes = phy_a.writes;
+  write_expect(REG_LINK_SOURCE, 32'h2, ST_OK, {name, ": LINK_SOURCE port 0 polled"});
+  for (int count = 0; count < 100 && !dut.poller.running; count++) @(posedge clk);
+  write_expect(REG_MDIO_CMD, {16'h0, 5'd0, 1'b0, 5'd5, 5'd7}, ST_OK, {name, ": MDIO_CMD"});
+  #1;
+  check(dut.poller.host_pending && dut.poller.running && !dut.poller.running_host,
+        {name, ": command held while the poll runs"});
+
+  // the reset rises on the edge at which busy falls
+  if (at_issue) begin
+    for (int count = 0; count < OPERATION_CYCLES; count++) begin
+      if (dut.management.busy && dut.management.presented == 7'd64 && dut.management.divider == 6'd23)
+        break;
+      @(posedge clk);
+      #1;
+    end
+    force_reset = 1'b1;
+    @(posedge clk);
+    #1;
+    check(rst && !dut.management.busy && dut.bus_start,
+          {name, ": the reset's first cycle offers the held command"});
+  end else begin
+    #5000;
+    @(posedge clk) force_reset = 1'b1;
+  end
+  wait_cycles(35);
+  @(posedge clk) force_reset = 1'b0;
+  wait_cycles(2);
+
+  read_expect(REG_MDIO_STATUS, ST_OK, 32'h0, {name, ": MDIO_STATUS after the reset"});
+  check_links_after_reset(name);
+  check(phy_a.writes == writes && phy_a.registers[7] == 16'h5A5A, {name, ": the command never reached the phy"});
+endtask
+
+// a board reset clears the master at once and holds the phys
+task automatic test_mdio_board_cut();
+  int frames;
+  mdio_quiet();
+  frames = phy_a.frames;
+  phy_a.registers[4] = 16'h5A5A;
+  write_expect(REG_MDIO_CMD, 32'h0000_00A4, ST_OK, "write before a board reset: MDIO_CMD");
+  for (int count = 0; count < 200 && !(phy_a.frames == frames + 1 && phy_a.position == 20); count++) begin
+    @(posedge mdc);
+    #1;
+  end
+  #99;
+  rst_board = 1'b1;
+  #1;
+  check(!mdio_oe && !mdc, "board reset: mdio released and mdc low at once");
+  #200;
+  rst_board = 1'b0;
+  wait (!rst);
+  wait_cycles(20);
+  check(phy_a.registers[4] == 16'h5A5A, "board reset: the cut write left the held phy unchanged");
+  check_links_after_reset("after a board reset in a write");
+  check(phy_port0.last_preamble == 32, "board reset: the first poll has 32 preamble ones");
+endtask
+
+// worst case: a write cut in its first preamble bit, a host command that waits
+// for its end, and a second one accepted while port 0 is read
+task automatic test_mdio_cut_worst();
+  logic [31:0] status_word;
+  mdio_quiet();
+  write_expect(REG_MDIO_CMD, 32'h0000_00A4, ST_OK, "worst case: first write");
+  for (int count = 0; count < 200 && !dut.management.busy; count++) @(posedge clk);
+  wait_cycles(2);
+  core_reset_now(CUT_SHORT);
+  write_expect(REG_MDIO_CMD, {16'h1234, 5'd0, 1'b0, 5'd5, 5'd5}, ST_OK, "worst case: command behind the cut write");
+  for (int count = 0; count < 3 * OPERATION_CYCLES && !(dut.poller.running && !dut.poller.running_host); count++)
+    @(posedge clk);
+  #1;
+  check(dut.poller.running && !dut.poller.running_host && dut.poller.running_phy == TOOL_PHY_DEF[4:0],
+        "worst case: port 0 read on the bus");
+  write_expect(REG_MDIO_CMD, {16'h0, 5'd0, 1'b1, 5'd17, 5'd6}, ST_OK, "worst case: command behind port 0's read");
+  check_links_after_reset("worst case");
+  mdio_wait_idle(status_word);
+  check(phy_a.registers[5] == 16'h1234 && status_word == {16'h0, phy_b.registers[6]},
+        "worst case: both host commands done");
+endtask
+
+task automatic test_mdio_cuts();
+  int write_positions [10] = '{-1, -20, 2, 8, 14, 15, 18, 23, 28, 31};
+  int read_positions [7]   = '{14, 15, 16, 17, 20, 26, 31};
+  foreach (write_positions[index]) test_mdio_cut(1'b0, write_positions[index], CUT_SHORT);
+  foreach (read_positions[index]) test_mdio_cut(1'b1, read_positions[index], CUT_SHORT);
+  for (int kind = CUT_SOFT; kind <= CUT_STOPPED; kind++) begin
+    test_mdio_cut(1'b0, 23, kind);
+    test_mdio_cut(1'b1, 26, kind);
+  end
+  test_poll_cut(20);
+  test_poll_cut(30);
+  test_held_cut(1'b0);
+  test_held_cut(1'b1);
+  test_mdio_board_cut();
+  test_mdio_cut_worst();
+  $display("mdio after a core reset: links up at most %0d and %0d cycles after its end, bounds %0d and %0d",
+           link_rise_max[0], link_rise_max[1], PORT0_LINK_CYCLES, PORT1_LINK_CYCLES);
 endtask
 
 task automatic test_counters_basic();
@@ -826,6 +1111,8 @@ endtask
 initial begin
   rst_board = 1'b1;
   #300;
+  phy_port0.registers[1] = 16'h796D;
+  phy_port1.registers[1] = 16'h796D;
   rst_board = 1'b0;
   wait (!rst);
   wait_cycles(20);
@@ -840,6 +1127,7 @@ initial begin
   test_reset_register();
   test_events_irq();
   test_mdio();
+  test_mdio_cuts();
 
   test_counters_basic();
   test_counters_high_rate();
