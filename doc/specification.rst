@@ -363,6 +363,12 @@ core cycles or 33.3 µs. A round, with one host command ahead of each of its two
 takes at most four operations (133 µs), so it ends before the next round starts 32,768
 cycles (349.5 µs) later.
 
+The master is reset by the board reset alone, so a core reset does not cut its
+operation (see Reset of one domain). The first round after a core reset therefore
+waits for the rest of an operation that the reset cut, less than one operation, and
+takes at most five operations (166.4 µs). ``running`` is clear after the reset, so the
+cut operation's result sets no link and never reaches MDIO_STATUS.
+
 Every completed read of register 1 at the address in TOOL_PHY of a port on source 2,
 whether the poll or the host started it, loads that port's polled link with bit 2 of the
 value, or 0 when the value is 0xFFFF. The host's read data is kept apart, so
@@ -1535,8 +1541,8 @@ pointer bits and between bundled data bits under one period. The receive clocks 
        bridge and the ``rst_core`` flop that also takes the soft reset) and four for
        each tool port's MAC (a three-flop bridge and the port's own flop)
      - none, from a pin and the PLL
-   * - board reset to core, the register file's acknowledge side
-     - asynchronous assertion, release through a two-flop synchronizer
+   * - board reset to core, the register file's acknowledge side and the MDIO master
+     - asynchronous assertion, release through a two-flop synchronizer for each
      - none, from a pin
    * - board reset to ``qspi_sck``
      - asynchronous assertion, release on the second rising SCK edge. The transaction
@@ -1630,8 +1636,11 @@ Sources
      - one port's transmit domain, held while set
 
 All core logic uses the synchronous active-high reset ``rst``, asserted asynchronously by
-the reset controller and released synchronously. Each other domain has its own
-synchronized reset.
+the reset controller and released synchronously. The MDIO master is the exception. Its
+frame state (``busy``, the MDC divider, the bit count, the shift register and the
+``mdio`` drive) is reset only by the board reset, asserted asynchronously and released
+through a two-flop synchronizer of its own, and ``rst`` only keeps it from starting an
+operation. Each other domain has its own synchronized reset.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -1660,13 +1669,30 @@ synchronizers reset together. The clock monitors restart with ``clk_ok`` low, so
 MAC stays held until its tap's first good window after the release, at least 256 ns.
 Each transmit FIFO is reset on both sides and a frame on the wire ends with TX_ER. After
 release the table is cleared in 512 cycles, during which no probe is accepted. PHY_RESET
-returns to 0, which releases the PHYs. A running MDIO operation and a held host command
-are abandoned. LINK_SOURCE returns to polling on both ports, and the polled links stay
-down until the first round's reads. The QSPI slave is not reset and answers ST_IN_RESET
-while it sees the core in reset. The acknowledge toggle and its response registers are
-reset only by the board reset, so a core reset never makes an acknowledge edge. On every
-reset cycle the core loads its seen flop from its synchronized copy of the request
-toggle, so the end of a reset never looks like a new request.
+returns to 0, which releases the PHYs. An MDIO operation on the wire runs to its end
+through the reset and after it, a write with every bit as sent and a read with ``mdio``
+released from its turnaround on, and its result is dropped. A held host command is
+dropped and never starts. LINK_SOURCE returns to polling on both ports, and the polled
+links stay down until the first round's reads, which start once that operation has
+ended. The QSPI slave is not reset and answers ST_IN_RESET while it sees the core in
+reset. The acknowledge toggle and its response registers are reset only by the board
+reset, so a core reset never makes an acknowledge edge. On every reset cycle the core
+loads its seen flop from its synchronized copy of the request toggle, so the end of a
+reset never looks like a new request.
+
+A PHY takes a write's data bits on the rising MDC edges after the turnaround, and it
+answers only after 32 contiguous preamble ones (IEEE Std 802.3, 22.2.4.5). A master
+cleared in mid-frame would leave the PHY waiting for the rest of its frame, which it
+would then take from the next operation's preamble. A cut write would load ones into
+the PHY register, and a cut read would leave the PHY driving ``mdio`` against that
+preamble and ignoring the short preamble that remains. The board reset may clear the
+master at once, because it also holds every PHY in reset through ``phy_rst_n``.
+
+When the core reset comes from a lost PLL lock, ``clk_core`` may stop or run off-rate
+until the lock returns, and ``mdc`` follows it. A stop only lengthens the operation,
+because clause 22 sets no maximum MDC high or low time. A ``clk_core`` above 120 MHz
+would take the MDC period below the 400 ns that clause 22 requires, and nothing in the
+image bounds the PLL's output while it is unlocked.
 
 **Transmit domain.** ``clk_tx`` is reset only with the core, by the board reset or a
 lost PLL lock. That reset is asserted at once and released through a bridge of three
@@ -1885,7 +1911,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - QSPI register access
      - status ST_IN_RESET, nothing done, while the core is in reset
    * - MDIO
-     - ``mdio`` released during the core reset
+     - no operation starts during the core reset, and one already on the wire runs to
+       its end
 
 Pins and banks
 --------------
