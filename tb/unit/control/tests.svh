@@ -408,9 +408,9 @@ task automatic test_mdio_cut(input bit read, input int position, input int kind)
   int          frames;
   int          landed;
 
-  name = $sformatf("%s cut at %s %0d by %s", read ? "read" : "write",
-                   position < 0 ? "preamble one" : "bit", position < 0 ? -position : position,
-                   cut_name(kind));
+  if (position < 0) name = $sformatf("cut at preamble one %0d by %s", -position, cut_name(kind));
+  else              name = $sformatf("cut at bit %0d by %s", position, cut_name(kind));
+  name = {read ? "read " : "write ", name};
   mdio_quiet();
   phy_a.registers[4] = 16'h5A5A;
   writes     = phy_a.writes;
