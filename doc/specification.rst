@@ -1542,7 +1542,7 @@ pointer bits and between bundled data bits under one period. The receive clocks 
        each tool port's MAC (a three-flop bridge and the port's own flop)
      - none, from a pin and the PLL
    * - board reset to core, the register file's acknowledge side and the MDIO master
-     - asynchronous assertion, release through a two-flop synchronizer for each
+     - asynchronous assertion, release through a two-flop synchronizer
      - none, from a pin
    * - board reset to ``qspi_sck``
      - asynchronous assertion, release on the second rising SCK edge. The transaction
