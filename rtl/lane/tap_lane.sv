@@ -17,6 +17,7 @@ module tap_lane
   input  logic                   word_valid,
   input  fifo_word_t             word,
   input  logic                   clk_ok,
+  input  logic [1:0]             unwritten_starts,
   output logic                   lane_hold,
 
   output logic                   probe_valid,
@@ -61,21 +62,26 @@ module tap_lane
   logic       in_clk_ok;
   logic       clk_ok_before;
   logic       clock_lost;
+  logic [1:0] in_unwritten;
+  logic [1:0] lost_starts;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid      <= 1'b0;
       in_clk_ok     <= 1'b0;
       clk_ok_before <= 1'b0;
+      in_unwritten  <= '0;
     end else begin
       in_valid      <= word_valid;
       in_clk_ok     <= clk_ok;
       clk_ok_before <= in_clk_ok;
+      in_unwritten  <= unwritten_starts;
     end
     in_word <= word;
   end
 
-  assign clock_lost = clk_ok_before && !in_clk_ok;
+  assign clock_lost  = clk_ok_before && !in_clk_ok;
+  assign lost_starts = clock_lost ? 2'(in_unwritten[0]) + 2'(in_unwritten[1]) : 2'd0;
 
   // lane reset sequence
   logic hold_request;
@@ -235,6 +241,10 @@ module tap_lane
   logic [4:0] pending;
   logic [4:0] unlisted;
   logic       probe_accepted;
+  logic [1:0] owed;
+  logic       first_word;
+  logic       owed_word;
+  logic       owed_tail;
 
   // A frame is open from its mark, or from its start when no mark came. After
   // a clock loss or a lane clear has counted the open frame, its remaining
@@ -252,28 +262,42 @@ module tap_lane
   assign open_now   = frame_open && !clock_lost;
   assign mark_word  = in_valid && in_word.kind == WT_MARK;
   assign held_mark  = mark_word && in_word.data[MARK_HELD];
-  assign take_mark  = intake && mark_word && !held_mark;
+  assign take_mark  = intake && mark_word && !held_mark && !owed_word;
   assign take_start = intake && in_word.kind == WT_START && !(skip_now && !skip_start_now);
   assign take_mid   = intake && in_word.kind == WT_MID && open_now && !skip_now;
   assign take_end   = intake && is_end(in_word.kind) && open_now && !skip_now;
-  assign take_error = intake && in_word.kind == WT_ERR && !skip_now;
+  assign take_error = intake && in_word.kind == WT_ERR && !skip_now && !owed_word;
+
+  // Bursts that a clock loss counted before their first word (a mark, or the
+  // error word of one byte) reached the fifo. Those words arrive only if the
+  // clock returns, and they and the tail of a mark are skipped, in any lane
+  // state. An error word is a first word when nothing is open or skipped.
+  assign first_word = mark_word || (in_valid && in_word.kind == WT_ERR && !frame_live && !skip);
+  assign owed_word  = first_word && owed != 2'd0;
+  assign owed_tail  = owed_word && mark_word && !held_mark;
 
   // marks and error words count in every lane state
-  assign blocked_mark = mark_word && !held_mark && !intake;
-  assign count_error  = in_valid && in_word.kind == WT_ERR && !skip_now;
+  assign blocked_mark = mark_word && !held_mark && !intake && !owed_word;
+  assign count_error  = in_valid && in_word.kind == WT_ERR && !skip_now && !owed_word;
   assign cut_error    = count_error && in_word.data[2:0] == ERR_CUT;
+
+  logic [2:0] owed_next;
+
+  assign owed_next = 3'(owed) - 3'(owed_word) + 3'(lost_starts);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       marked     <= 1'b0;
       skip       <= 1'b0;
       skip_start <= 1'b0;
+      owed       <= 2'd0;
     end else begin
       if (take_mark) marked <= 1'b1;
-      else if (take_start || take_error || held_mark || clock_lost || enter_clear) marked <= 1'b0;
+      else if (take_start || take_error || held_mark || owed_word || clock_lost || enter_clear) marked <= 1'b0;
 
-      skip       <= (skip_now && !skip_ends) || blocked_mark;
-      skip_start <= blocked_mark ? 1'b0 : skip_start_now;
+      skip       <= (skip_now && !skip_ends) || blocked_mark || owed_tail;
+      skip_start <= (blocked_mark || owed_tail) ? 1'b0 : skip_start_now;
+      owed       <= owed_next[2] ? 2'd3 : owed_next[1:0];
     end
   end
 
@@ -607,6 +631,8 @@ module tap_lane
   logic [2:0] drop_backlog;
   logic       drop_walk;
   logic       drop_stream;
+  logic [2:0] partial_sources;
+  logic [2:0] partial_backlog;
 
   assign full_source = matched && !matched_stored && !matched_hit;
   assign full_extra  = take_end && good && !probe_room;
@@ -614,6 +640,11 @@ module tap_lane
   // a frame that reaches the lane in reset, or is cut while it is in reset
   assign drop_walk   = control == CLEAR && (walker_drop || (walk_done && unlisted_left));
   assign drop_stream = blocked_mark || (cut_error && control != RUN);
+
+  // a clock loss can cut the open frame and two unwritten bursts at once
+  assign partial_sources = 3'(frame_live && clock_lost) + 3'(lost_starts)
+                         + 3'((take_start && open_now) || (mark_word && frame_live && !skip_now && intake)
+                              || (cut_error && control == RUN));
 
   always_comb begin
     event_pulse = '0;
@@ -624,16 +655,13 @@ module tap_lane
     event_pulse[CNT_RUNT]         = (count_error && in_word.data[2:0] == ERR_SHORT)
                                  || (take_end && runt);
     event_pulse[CNT_OVERSIZE]     = take_end && !runt && oversize;
-    event_pulse[CNT_PARTIAL]      = (frame_live && clock_lost)
-                                 || (take_start && open_now)
-                                 || (mark_word && frame_live && !skip_now && intake)
-                                 || (cut_error && control == RUN);
+    event_pulse[CNT_PARTIAL]      = partial_sources != 3'd0 || partial_backlog != 3'd0;
     event_pulse[CNT_CLOCK_LOSS]   = clock_lost;
     event_pulse[CNT_BUFFER_FULL]  = full_source || full_extra || full_backlog != 3'd0;
     event_pulse[CNT_DUPLICATE]    = matched && matched_hit;
     event_pulse[CNT_FORWARDED]    = matched && matched_stored && !matched_hit;
     event_pulse[CNT_RESET_DROP]   = drop_walk || drop_stream || drop_backlog != 3'd0;
-    event_pulse[CNT_HELD_DROP]    = held_mark;
+    event_pulse[CNT_HELD_DROP]    = held_mark && !owed_word;
   end
 
   always_ff @(posedge clk) begin
@@ -643,6 +671,7 @@ module tap_lane
       port_reset_drop <= '0;
       full_backlog    <= 3'd0;
       drop_backlog    <= 3'd0;
+      partial_backlog <= 3'd0;
     end else begin
       events          <= event_pulse;
       port_offered    <= (matched && matched_stored && !matched_hit) ? egress_map : '0;
@@ -650,6 +679,7 @@ module tap_lane
       full_backlog    <= full_backlog + 3'(full_source) + 3'(full_extra)
                        - 3'(event_pulse[CNT_BUFFER_FULL]);
       drop_backlog    <= drop_backlog + 3'(drop_stream) - 3'(event_pulse[CNT_RESET_DROP] && !drop_walk);
+      partial_backlog <= partial_backlog + partial_sources - 3'(event_pulse[CNT_PARTIAL]);
     end
   end
 

@@ -10,7 +10,8 @@ module tap_rx_port
   input  logic       lane_hold,
   output logic       word_valid,
   output fifo_word_t word,
-  output logic       clk_ok
+  output logic       clk_ok,
+  output logic [1:0] unwritten_starts
 );
 
   localparam logic [7:0]  PREAMBLE_BYTE = 8'h55;
@@ -128,6 +129,17 @@ module tap_rx_port
     rx_er         <= captured_rise[4] ^ captured_fall[4];
     rx_sfd        <= captured_rise[4] && captured_fall[4] && captured_byte == SFD_BYTE;
     rx_preamble   <= captured_rise[4] && captured_fall[4] && captured_byte == PREAMBLE_BYTE;
+  end
+
+  // RX_DV rises on their way to the fifo, one flag per stage
+  logic start_captured;
+  logic start_mac;
+  logic start_put;
+
+  always_ff @(posedge rxc) begin
+    start_captured <= rise[4] && !captured_rise[4];
+    start_mac      <= start_captured;
+    start_put      <= start_mac;
   end
 
   // receive mac and packer
@@ -341,6 +353,41 @@ module tap_rx_port
       end
     end
   end
+
+  // a first word that the fifo refused waits as the error word in its place
+  logic start_refused;
+
+  always_ff @(posedge rxc) begin
+    if (mac_reset) begin
+      start_refused <= 1'b0;
+    end else if (put && start_put && !fifo_write) begin
+      start_refused <= 1'b1;
+    end else if (!put && pending && !rx_full && pending_extra == 0 && !dropping) begin
+      start_refused <= 1'b0;
+    end
+  end
+
+  // Bursts started and not yet in the fifo, as a thermometer code, read by
+  // the lane only when clk_ok falls. The rise in Q0 has no register of its
+  // own, because the iddrx1f hides the sample that will load it, so this is
+  // combinational. A stopped clock holds it still. With edges running, every
+  // stage move changes one term, and no pair of stages that one burst holds
+  // in turn appears in the second bit, so a read gives a count that held at
+  // the sampling edge or a smaller one.
+  logic       start_pins;
+  logic [1:0] unwritten;
+
+  assign start_pins   = rise[4] && !captured_rise[4];
+  assign unwritten[0] = start_pins || start_captured || start_mac || start_put || start_refused;
+  assign unwritten[1] = (start_put && (start_captured || start_pins)) || (start_mac && start_pins)
+                     || (start_refused && (start_mac || start_captured || start_pins));
+
+  cdc_synchronizer #(.WIDTH(2)) unwritten_sync (
+    .clk   (clk_core),
+    .reset (rst_core),
+    .in    (unwritten),
+    .out   (unwritten_starts)
+  );
 
   // crossing fifo
   logic                 core_empty;

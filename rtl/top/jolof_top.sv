@@ -102,6 +102,7 @@ module jolof_top
     logic       word_valid;
     fifo_word_t word;
     logic       lane_hold;
+    logic [1:0] unwritten_starts;
 
     tap_rx_port rx (
       .rxc        (tap_rxc[tap]),
@@ -112,7 +113,8 @@ module jolof_top
       .lane_hold  (lane_hold),
       .word_valid (word_valid),
       .word       (word),
-      .clk_ok     (tap_clk_ok[tap])
+      .clk_ok     (tap_clk_ok[tap]),
+      .unwritten_starts (unwritten_starts)
     );
 
     tap_lane #(.LANE(tap)) lane (
@@ -128,6 +130,7 @@ module jolof_top
       .word_valid   (word_valid),
       .word         (word),
       .clk_ok       (tap_clk_ok[tap]),
+      .unwritten_starts (unwritten_starts),
       .lane_hold    (lane_hold),
       .probe_valid  (probe_valid[tap]),
       .probe        (probe[tap]),
