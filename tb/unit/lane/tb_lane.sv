@@ -21,6 +21,7 @@ module tb_lane;
   logic                   word_valid;
   fifo_word_t             word;
   logic                   clk_ok;
+  logic [1:0]             unwritten_starts;
   logic                   lane_hold;
   logic                   probe_valid;
   probe_t                 probe;
@@ -52,6 +53,7 @@ module tb_lane;
     .word_valid   (word_valid),
     .word         (word),
     .clk_ok       (clk_ok),
+    .unwritten_starts (unwritten_starts),
     .lane_hold    (lane_hold),
     .probe_valid  (probe_valid),
     .probe        (probe),
@@ -667,6 +669,7 @@ module tb_lane;
     egress_map <= 2'b11;
     max_frame  <= 11'(MAX_FRAME_DEF);
     clk_ok     <= 1'b1;
+    unwritten_starts <= 2'b00;
     tick(4);
 
     frames.delete();
@@ -1105,6 +1108,132 @@ module tb_lane;
     clk_ok <= 1'b1;
     expect_event[CNT_CLOCK_LOSS]++;
     expect_event[CNT_PARTIAL]++;
+    finish_test();
+  endtask
+
+  // A clock loss counts the bursts whose first word was not yet in the fifo
+  // at once, and skips those words when the clock returns. counted_now
+  // checks the events while the clock is still stopped.
+  task automatic counted_now(string what);
+    tick(6);
+    check(seen_event[CNT_PARTIAL] == expect_event[CNT_PARTIAL],
+          $sformatf("%s: partial counted %0d while stopped, expected %0d", what,
+                    seen_event[CNT_PARTIAL], expect_event[CNT_PARTIAL]));
+  endtask
+
+  task automatic lose_clock(logic [1:0] starts);
+    unwritten_starts <= starts;
+    clk_ok           <= 1'b0;
+    tick(1);
+    unwritten_starts <= 2'b00;
+    expect_event[CNT_CLOCK_LOSS]++;
+  endtask
+
+  task automatic regain_clock();
+    tick(5);
+    clk_ok <= 1'b1;
+    tick(5);
+  endtask
+
+  task automatic test_unwritten();
+    bytes_t frame;
+    start_test("unwritten");
+    force_hit[0] = 0;
+
+    // one burst, written on return as a mark, its start and ERR_CUT
+    send_good_quiet(make_frame(0, 4, 100, 80));
+    lose_clock(2'b01);
+    expect_event[CNT_PARTIAL]++;
+    counted_now("mark on return");
+    frame = make_frame(0, 4, 300, 200);
+    drive(WT_MARK, 32'd0);
+    send_words(frame, 3);
+    send_error(ERR_CUT);
+    regain_clock();
+    send_good_quiet(make_frame(1, 4, 120, 100));
+
+    // the burst met the hold, so its only word is a held mark
+    lose_clock(2'b01);
+    expect_event[CNT_PARTIAL]++;
+    counted_now("held mark on return");
+    drive(WT_MARK, 32'(1) << MARK_HELD);
+    regain_clock();
+    send_good_quiet(make_frame(0, 6, 90, 70));
+
+    // a burst of one byte, whose error word stands in for its mark
+    lose_clock(2'b01);
+    expect_event[CNT_PARTIAL]++;
+    counted_now("one byte");
+    send_error(ERR_SHORT);
+    regain_clock();
+    send_good_quiet(make_frame(0, 4, 64, 46));
+
+    // an open frame and two bursts behind it: its end, a one-byte burst,
+    // then a frame cut by the hold
+    frame = make_frame(0, 4, 200, 150);
+    drive(WT_MARK, 32'd0);
+    send_words(frame, 49);
+    lose_clock(2'b11);
+    expect_event[CNT_PARTIAL] += 3;
+    counted_now("open frame and two bursts");
+    drive(WT_END4, word_data(frame, 49));
+    send_error(ERR_RX);
+    drive(WT_MARK, 32'd0);
+    send_words(make_frame(0, 4, 500, 400), 4);
+    send_error(ERR_CUT);
+    regain_clock();
+    send_good_quiet(make_frame(2, 4, 150, 120));
+
+    // a mark in the cycle of the loss opens its frame, which ends good, and
+    // the burst behind it is skipped
+    frame = make_frame(0, 4, 80, 60);
+    expect_event[CNT_PARTIAL]++;
+    expect_event[CNT_CLOCK_LOSS]++;
+    unwritten_starts <= 2'b01;
+    clk_ok           <= 1'b0;
+    drive(WT_MARK, 32'd0);
+    unwritten_starts <= 2'b00;
+    counted_now("mark in the loss cycle");
+    send_good_quiet(frame);
+    drive(WT_MARK, 32'd0);
+    send_error(ERR_CUT);
+    regain_clock();
+
+    // the bit is read only as clk_ok falls
+    unwritten_starts <= 2'b11;
+    tick(10);
+    unwritten_starts <= 2'b00;
+    send_good_quiet(make_frame(0, 4, 70, 50));
+    settle();
+
+    // a loss during a lane soft reset, and the burst's mark reaching the
+    // lane in reset
+    soft_reset <= 1'b1;
+    wait (in_reset);
+    tick(2);
+    lose_clock(2'b01);
+    expect_event[CNT_PARTIAL]++;
+    counted_now("lane in reset");
+    drive(WT_MARK, 32'd0);
+    send_error(ERR_CUT);
+    drive(WT_MARK, 32'(1) << MARK_HELD);
+    expect_event[CNT_HELD_DROP]++;
+    soft_reset <= 1'b0;
+    wait (!in_reset);
+    regain_clock();
+    send_good_quiet(make_frame(0, 4, 64, 46));
+    finish_test();
+
+    // a clock that never returns, then a core reset (the next test's), after
+    // which a mark opens a frame again
+    start_test("unwritten, stopped");
+    lose_clock(2'b01);
+    expect_event[CNT_PARTIAL]++;
+    counted_now("clock stopped for good");
+    finish_test();
+    start_test("unwritten, core reset");
+    drive(WT_MARK, 32'd0);
+    send_good_quiet(make_frame(0, 4, 100, 80));
     finish_test();
   endtask
 
@@ -2297,6 +2426,7 @@ module tb_lane;
     if (only == "" || only == "boundaries") test_boundaries();
     if (only == "" || only == "oversize") test_oversize();
     if (only == "" || only == "clock") test_clock_loss();
+    if (only == "" || only == "unwritten") test_unwritten();
     if (only == "" || only == "back") test_back_to_back();
     if (only == "" || only == "latency") test_latency();
     if (only == "" || only == "outstanding") test_outstanding();

@@ -111,6 +111,7 @@ module tb_tap_rx;
   logic       word_valid;
   fifo_word_t word;
   logic       clk_ok;
+  logic [1:0] unwritten_starts;
 
   tap_rx_port dut (
     .rxc        (rxc),
@@ -121,7 +122,8 @@ module tb_tap_rx;
     .lane_hold  (lane_hold),
     .word_valid (word_valid),
     .word       (word),
-    .clk_ok     (clk_ok)
+    .clk_ok     (clk_ok),
+    .unwritten_starts (unwritten_starts)
   );
 
   // words as the lane sees them
@@ -134,6 +136,7 @@ module tb_tap_rx;
     bit         held;
     bit         reset;
     bit         loss;
+    int         starts;
   } record_t;
 
   record_t records[$];
@@ -148,12 +151,15 @@ module tb_tap_rx;
     forever begin
       @(posedge clk_core);
       if (clk_ok_last && !clk_ok)
-        records.push_back('{present: 1'b0, word: '0, clock: 1'b0, held: lane_hold, reset: rst_core, loss: 1'b1});
+        records.push_back('{present: 1'b0, word: '0, clock: 1'b0, held: lane_hold, reset: rst_core, loss: 1'b1,
+                            starts: int'(unwritten_starts[0]) + int'(unwritten_starts[1])});
       if (word_valid) begin
-        records.push_back('{present: 1'b1, word: word, clock: clk_ok, held: lane_hold, reset: rst_core, loss: 1'b0});
+        records.push_back('{present: 1'b1, word: word, clock: clk_ok, held: lane_hold, reset: rst_core, loss: 1'b0,
+                            starts: 0});
         if (is_end(word.kind)) end_seen[word.kind[1:0]] = 1'b1;
       end else if (lane_hold || rst_core) begin
-        records.push_back('{present: 1'b0, word: '0, clock: clk_ok, held: lane_hold, reset: rst_core, loss: 1'b0});
+        records.push_back('{present: 1'b0, word: '0, clock: clk_ok, held: lane_hold, reset: rst_core, loss: 1'b0,
+                            starts: 0});
       end
       if (clk_ok_last && !clk_ok) begin
         clk_ok_fell      = 1'b1;
@@ -205,7 +211,10 @@ module tb_tap_rx;
   // frame outcomes by the lane's counting rules: a mark or start opens a
   // frame, an end or error word closes it, a held mark counts on its own, and
   // a clock loss or a hold counts the open frame and skips its rest up to its
-  // end or error word or the next mark. A core reset forgets everything.
+  // end or error word or the next mark. A clock loss also counts the bursts
+  // that the port reports as not yet written, and skips their first words
+  // (a mark, or an error word with nothing open) and the tails of their
+  // marks. A core reset forgets everything.
   typedef string outcome_list_t[$];
 
   function automatic outcome_list_t lane_outcomes();
@@ -216,11 +225,13 @@ module tb_tap_rx;
     bit            skipping;
     bit            skip_start;
     bit            holding;
+    int            owed;
     open       = 1'b0;
     started    = 1'b0;
     skipping   = 1'b0;
     skip_start = 1'b0;
     holding    = 1'b0;
+    owed       = 0;
     foreach (records[i]) begin
       fifo_word_t w;
       w = records[i].word;
@@ -229,6 +240,7 @@ module tb_tap_rx;
         started  = 1'b0;
         skipping = 1'b0;
         holding  = 1'b0;
+        owed     = 0;
         continue;
       end
       if ((records[i].loss || (records[i].held && !holding)) && open) begin
@@ -238,12 +250,27 @@ module tb_tap_rx;
         open       = 1'b0;
         started    = 1'b0;
       end
+      if (records[i].loss) begin
+        for (int k = 0; k < records[i].starts; k++) outcomes.push_back("partial");
+        owed += records[i].starts;
+      end
       holding = records[i].held;
       if (!records[i].present) continue;
       if (skipping) begin
         if (w.kind == WT_MID || (w.kind == WT_START && !skip_start)) continue;
         skipping = 1'b0;
         if (w.kind == WT_ERR || is_end(w.kind)) continue;
+      end
+      if (owed != 0 && (w.kind == WT_MARK || (w.kind == WT_ERR && !open))) begin
+        if (open) outcomes.push_back("partial");
+        open    = 1'b0;
+        started = 1'b0;
+        owed--;
+        if (w.kind == WT_MARK && !held_mark(w)) begin
+          skipping   = 1'b1;
+          skip_start = 1'b0;
+        end
+        continue;
       end
       if (w.kind == WT_MARK) begin
         if (open) outcomes.push_back("partial");
@@ -541,6 +568,94 @@ module tb_tap_rx;
           $sformatf("clock stop at byte %0d: frames around the cut one, which counts once as partial", offset));
   endtask
 
+  // Receive clock stopped after edge stop of a burst, its first RX_DV sample
+  // being edge 0. As clk_ok falls the port must report the bursts whose
+  // first word is not yet in the fifo, and after the return the lane's rules
+  // must give every frame on the pins one outcome.
+  typedef enum {
+    LEAD_FRAME,     // 300-byte frame 12 idle bytes after a 64-byte one
+    LEAD_ONE_BYTE,  // a lone SFD and one idle byte ahead of the frame
+    LEAD_TIGHT      // the frame one idle byte after the 64-byte one
+  } lead_t;
+
+  int unwritten_checked = 0;
+
+  task automatic test_unwritten_stop(lead_t lead, int stop, bit hold, int expected);
+    frame_bytes_t  earlier;
+    frame_bytes_t  cut;
+    frame_bytes_t  after;
+    outcome_list_t got;
+    int            first;
+    int            frames;
+    int            starts;
+    bit            after_seen;
+    string         name;
+    case (lead)
+      LEAD_ONE_BYTE: name = $sformatf("stop after edge %0d of a lone SFD and a frame", stop);
+      LEAD_TIGHT:    name = $sformatf("stop after edge %0d of a frame one idle byte behind another", stop);
+      default:       name = $sformatf("stop after edge %0d of a frame", stop);
+    endcase
+    if (hold) name = {name, ", mac held"};
+    start_capture();
+    lane_hold = hold;
+    earlier   = make_frame(64);
+    cut       = make_frame(300);
+    after     = make_frame(64);
+    push_frame(earlier, 7, -1, 8'hD5, lead == LEAD_TIGHT ? 1 : 12);
+    frames = 3;
+    first  = symbols.size();
+    if (lead == LEAD_ONE_BYTE) begin
+      symbols.push_back('{dv: 1'b1, er: 1'b0, data: 8'hD5, stop_ns: 0, sfd: 1'b1});
+      push_idle(1);
+      frames++;
+    end
+    push_frame(cut);
+    symbols.insert(first + stop + 1, '{dv: 1'b0, er: 1'b0, data: 8'h00, stop_ns: 3000, sfd: 1'b0});
+    push_idle(84);
+    push_frame(after);
+    wait (symbols.size() == 0);
+    wait_clk_ok({name, ": clock back"});
+    lane_hold = 1'b0;
+    drain();
+
+    starts = -1;
+    foreach (records[i]) if (records[i].loss) starts = records[i].starts;
+    check(starts == expected, $sformatf("%s: %0d bursts reported unwritten as clk_ok fell, expected %0d",
+                                        name, starts, expected));
+    got        = lane_outcomes();
+    after_seen = 1'b0;
+    foreach (got[i]) if (got[i] == frame_text(after)) after_seen = 1'b1;
+    check(got.size() == frames && (hold || after_seen) && got.find(item) with (item == "open").size() == 0,
+          $sformatf("%s: %0d outcomes for %0d frames", name, got.size(), frames));
+    if (got.size() != frames) foreach (got[i]) $display("  %s: %.40s", name, got[i]);
+    unwritten_checked++;
+  endtask
+
+  task automatic test_unwritten_stops();
+    int frame_starts[]    = '{0, 1, 1, 1, 1, 0, 0, 0, 0};
+    int one_byte_starts[] = '{0, 1, 1, 2, 2, 1, 1, 0, 0};
+    foreach (frame_starts[stop]) begin
+      test_unwritten_stop(LEAD_FRAME, stop, 1'b0, frame_starts[stop]);
+      test_unwritten_stop(LEAD_FRAME, stop, 1'b1, frame_starts[stop]);
+      test_unwritten_stop(LEAD_TIGHT, stop, 1'b0, frame_starts[stop]);
+      test_unwritten_stop(LEAD_ONE_BYTE, stop, 1'b0, one_byte_starts[stop]);
+    end
+    // mid-frame and idle stops
+    test_unwritten_stop(LEAD_FRAME, 40, 1'b0, 0);
+    test_unwritten_stop(LEAD_FRAME, 200, 1'b0, 0);
+    test_unwritten_stop(LEAD_FRAME, 312, 1'b0, 0);
+  endtask
+
+  // in a process of their own, like the short bursts
+  bit unwritten_start = 1'b0;
+  bit unwritten_done  = 1'b0;
+
+  initial begin
+    wait (unwritten_start);
+    test_unwritten_stops();
+    unwritten_done = 1'b1;
+  end
+
   // 25 and 2.5 MHz never pass the monitor, and the held mac writes only a
   // held mark per frame, after the cut word of a frame it was receiving
   int slow_writes;
@@ -565,9 +680,10 @@ module tb_tap_rx;
   end
 
   task automatic test_slow_clock(real period, int microseconds, string name);
-    realtime switch_time;
-    bit      passed_monitor;
-    int      frames;
+    realtime       switch_time;
+    bit            passed_monitor;
+    int            frames;
+    outcome_list_t got;
     start_capture();
     rx_period   = period;
     switch_time = $realtime;
@@ -592,6 +708,10 @@ module tb_tap_rx;
     // and held otherwise, and every later one is held
     check(slow_cuts <= 1 && slow_marks + slow_cuts == frames,
           $sformatf("%s: %0d cut and %0d held marks for %0d frames", name, slow_cuts, slow_marks, frames));
+    // whatever the loss read of the bursts in flight, each frame counts once
+    got = lane_outcomes();
+    check(got.size() == frames && got.find(item) with (item == "open").size() == 0,
+          $sformatf("%s: %0d outcomes for %0d frames", name, got.size(), frames));
     slow_watch = 1'b0;
     rx_period  = RX_PERIOD;
     wait_clk_ok({name, ": back at 125 MHz"});
@@ -1213,6 +1333,13 @@ module tb_tap_rx;
       $finish;
     end
 
+    if ($test$plusargs("unwritten")) begin
+      unwritten_start = 1'b1;
+      wait (unwritten_done);
+      $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
     short_start = 1'b1;
     wait (short_done);
     if ($test$plusargs("short_bursts")) begin
@@ -1251,6 +1378,9 @@ module tb_tap_rx;
     foreach (stop_offsets[i]) test_clock_stop(stop_offsets[i]);
     $display("clock stop: clk_ok cleared within %0.0f ns, set again within %0.0f ns, %0d words arrived while it was low",
              worst_fall / 1000.0, worst_rise / 1000.0, stale_words);
+    unwritten_start = 1'b1;
+    wait (unwritten_done);
+    $display("unwritten bursts: %0d clock stops checked", unwritten_checked);
 
     test_slow_clock(40000.0, 20, "25 MHz");
     test_slow_clock(400000.0, 40, "2.5 MHz");
