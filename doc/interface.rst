@@ -937,9 +937,13 @@ Requests that meet
      - Probes accepted before the request complete and are counted, and their entries
        are then erased. No probe is accepted until the clear ends.
    * - A tap clock lost mid-frame
-     - The partial frame counts CNT_PARTIAL, however few of its bytes had arrived, and
-       the loss CNT_CLOCK_LOSS. Frames that start before the clock is good again count
-       CNT_HELD_DROP. EVENTS[i] is set. No other lane or the table is affected.
+     - The partial frame counts CNT_PARTIAL when ``clk_ok`` falls, however few of its
+       bytes had arrived, and the loss CNT_CLOCK_LOSS. If the clock returns, the frame
+       counts nothing more. The exception is a clock whose last edge took the frame's
+       first RX_DV sample: nothing counts while it is stopped, and the frame counts
+       CNT_HELD_DROP if it returns (jolof-dedup specification, Mark margin at a clock
+       stop). Frames that start before the clock is good again count CNT_HELD_DROP.
+       EVENTS[i] is set. No other lane or the table is affected.
    * - A lane soft reset and a tap clock loss cutting one frame
      - The frame counts once, as CNT_PARTIAL when the clock loss reaches the lane first
        or in the same cycle, and as CNT_RESET_DROP when the lane reset does. Which comes

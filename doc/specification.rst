@@ -1498,6 +1498,13 @@ pointer bits and between bundled data bits under one period. The receive clocks 
      - toggle flipping every 4 ``rx_clk`` cycles, two-flop synchronizer, flips counted
        in fixed windows
      - ``tap_rxc[i]`` to ``clk_core``
+   * - ``rx_clk[i]`` to core, bursts not yet written
+     - two-bit count through a two-flop synchronizer, read by the lane only in the cycle
+       in which it sees ``clk_ok`` fall (Clock loss and return). After a stop the
+       sample that it reads was taken at least 82 ns after the last ``rx_clk`` edge, so
+       the level is stable, and neither the skew between its bits nor the combinational
+       term in front of the synchronizer needs a bound beyond the pair's.
+     - ``tap_rxc[i]`` to ``clk_core``
    * - core to ``rx_clk[i]``, MAC reset
      - ``rst_core | lane_hold | !clk_ok`` from a core flop through a two-flop
        synchronizer on assertion and release, applied synchronously
@@ -1764,10 +1771,36 @@ flip, clears ``clk_ok`` at once. ``clk_ok`` is set again after one complete good
 When ``clk_ok`` falls, the MAC is held in reset, the lane counts CNT_CLOCK_LOSS once and
 discards its open frame as CNT_PARTIAL, and EVENTS[i] is set. A frame is open from its
 WT_MARK, so a frame cut in its preamble or in its first bytes, before the packer has
-written its START, is counted as well. The crossing FIFO passes words on while
-``clk_ok`` is low. A clock that returns runs the MAC for two edges before the hold
-reaches it, and the words that it writes then (the rest of the cut frame and its
-ERR_CUT) are skipped by the lane. Frames that start while the clock runs off rate, or
+written its START, is counted as well.
+
+A frame whose first word (its WT_MARK, or the WT_ERR of a one-byte burst) is not yet in
+the crossing FIFO when the clock stops is counted too. The port follows each RX_DV rise
+from the IDDRX1F output to the FIFO write: high on Q0 while the first capture register
+is low, then through the two capture registers and the MAC to the put register. A first
+word that the FIFO refused also counts until the error word that replaces it is written
+or the hold discards it. The port passes the number of such bursts, 0, 1 or 2, to the
+lane as a thermometer code (``unwritten_starts``, bit 0 for one or more, bit 1 for two).
+There are two when a burst of one or two bytes and the next start are both in these
+stages. The lane reads the count in the cycle in which it sees ``clk_ok`` fall and counts
+each burst CNT_PARTIAL at once, beside its open frame, which ends before them. How the
+lane then skips their words is given under How each loss is counted.
+
+The count is built from registered stage flags, except the Q0 term. No register can
+hold that term, because the IDDRX1F presents the rising-edge sample on Q0 only at the
+edge that would load it, so the count is combinational in front of its synchronizer.
+That is safe only because the lane reads it after a stop, when nothing changes. While a
+clock runs off rate, edges continue at the loss and the read may catch the count as it
+changes. A rise moves between stage flags one edge at a time, and no two stages that
+one burst passes through form a term of bit 1, so a read gives a count that held at the
+sampling edge, or a smaller one. The count reaches the lane one core cycle ahead of the
+FIFO words (three flops against four), so a burst that it reports has not reached the
+lane by the loss. A burst that a smaller read misses is counted by its own words when
+they arrive.
+
+The crossing FIFO passes words on while ``clk_ok`` is low. A clock that returns runs the
+MAC for two edges before the hold reaches it, and the words that it writes then (the
+rest of the cut frame and its ERR_CUT, and the first words of the bursts counted at the
+loss) are skipped by the lane. Frames that start while the clock runs off rate, or
 before the MAC is released after the clock returns, count CNT_HELD_DROP, and an error
 frame after the return counts by its cause even before the first good frame. When the clock returns at
 125 MHz, the first complete good window ends at most 512 ns later, and the MAC reset is
@@ -1780,9 +1813,10 @@ is expected to advertise 1000BASE-T only, with downshift off.
 Mark margin at a clock stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clock that stops for good leaves the lane only what was already in the crossing FIFO,
-so a cut frame is counted only if its WT_MARK reaches the lane's inputs in a cycle before
-``clk_ok`` is low there. The lane registers the word and ``clk_ok`` alike, and a mark
+A clock that stops for good leaves the lane only what was already in the crossing FIFO
+and the port's count of bursts not yet written, so a cut frame whose WT_MARK was written
+is counted only if the mark reaches the lane's inputs in a cycle before ``clk_ok`` is low
+there. The lane registers the word and ``clk_ok`` alike, and a mark
 that arrives in the cycle of the clock loss or later opens a frame that nothing ends
 until the clock returns. The mark's path after the last ``rx_clk`` edge must therefore
 end at least one core cycle before the monitor's fastest detection.
@@ -1851,11 +1885,44 @@ measured ``clk_ok`` low 94.3 ns and 372.3 ns after the last edge (the last toggl
 from the core edge), the mark at the lane's inputs 22.3 to 31.0 ns after its write, and
 a smallest margin of 64.0 ns, as derived.
 
-A clock that stops at one of the edges k to k + 4 leaves the frame's RX_DV samples in
-the input registers or the mark in the MAC's output register, and nothing in the FIFO.
-Such a frame is counted only when the clock returns, as CNT_HELD_DROP after a stop at
-edge k or k + 1 and as CNT_PARTIAL after a stop at edge k + 2 to k + 4 (measured on
-5f79b74). A clock that stays stopped leaves it uncounted, although it started on the tap.
+A clock that stops at one of the edges k + 1 to k + 4 leaves the frame's RX_DV rise on
+Q0 or in a capture register, or its mark in the MAC's put register, and nothing in the
+FIFO. The port counts it there, and the lane counts it with the loss. A clock that stops
+on edge k itself leaves the first sample inside the IDDRX1F, which presents it on Q0
+only at edge k + 1, and no fabric logic can see it. Such a frame is counted only when
+the clock returns, and a clock that stays stopped leaves it uncounted, although it
+started on the tap. The table gives the counts of a frame whose RX_DV stays high across
+a stop after edge k + n and a return at 125 MHz. CNT_CLOCK_LOSS counts once in every
+row.
+
+.. list-table:: Counts of a frame cut by a stop after edge k + n
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - n
+     - Frame at the stop
+     - Counted while stopped
+     - Counted after the return
+   * - 0
+     - first RX_DV sample inside the IDDRX1F
+     - nothing
+     - CNT_HELD_DROP, for its held WT_MARK
+   * - 1
+     - RX_DV rise on Q0
+     - CNT_PARTIAL
+     - nothing, its held WT_MARK is skipped
+   * - 2 or 3
+     - RX_DV rise in a capture register
+     - CNT_PARTIAL
+     - nothing, its WT_MARK and ERR_CUT are skipped
+   * - 4
+     - WT_MARK in the MAC's put register
+     - CNT_PARTIAL
+     - nothing, its WT_MARK and ERR_CUT are skipped
+   * - 5 or more
+     - WT_MARK in the FIFO, frame open in the lane
+     - CNT_PARTIAL
+     - nothing, the rest of the frame and its ERR_CUT are skipped
 
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
@@ -2072,8 +2139,9 @@ jolof-dedup interface. Unused indices read 0.
      - a good frame longer than ``max_frame``
    * - 5
      - CNT_PARTIAL
-     - a frame cut by a clock loss: open when ``clk_ok`` falls, or ended by a WT_ERR with
-       ERR_CUT while the lane runs
+     - a frame cut by a clock loss: open when ``clk_ok`` falls or started with its first
+       word not yet in the crossing FIFO, or ended by a WT_ERR with ERR_CUT while the
+       lane runs
    * - 6
      - CNT_CLOCK_LOSS
      - ``clk_ok`` falls (stopped clock or rate out of range), once per loss
@@ -2097,7 +2165,8 @@ jolof-dedup interface. Unused indices read 0.
    * - 12
      - CNT_HELD_DROP
      - a frame starts on the tap while the receive MAC is held, because the lane is
-       disabled or in its soft reset or because ``clk_ok`` is low
+       disabled or in its soft reset or because ``clk_ok`` is low, unless a clock loss
+       counts it first
 
 .. end lane counters
 
@@ -2212,9 +2281,10 @@ every lane, the sum is twice the sum of CNT_FORWARDED.
 The design is quiet when, for at least 20 µs, no tap has sent a frame, no register has
 been written, every tool queue and transmit FIFO has drained and no lane or transmit
 reset has started or ended. A lane may be left disabled or in reset, and a tap clock may
-be left stopped. A clock whose last edge is a frame's first RX_DV sample or one of the
-four edges after it is the exception, because it leaves that frame uncounted (Mark
-margin at a clock stop). The 20 µs cover a lane reset's counts, which reach the counters
+be left stopped. A clock whose last edge is a frame's first RX_DV sample is the
+exception, because it leaves that frame uncounted (Mark margin at a clock stop). So is a
+clock that runs off rate and then stops with a burst's first word not yet written,
+because the lane reads the port's count only when ``clk_ok`` falls. The 20 µs cover a lane reset's counts, which reach the counters
 at one per core cycle per port, and the 0.5 µs of CNT_TX_CUT after a transmit reset. A
 core reset clears every counter, so the identities hold from the last core reset. The frames that it discards are not
 counted.
@@ -2243,6 +2313,18 @@ CNT_RESET_DROP, and the rest of that frame is skipped. Other words that reach a 
 reset are not taken, and a WT_ERR among them counts by its cause. An ERR_CUT that ends an open frame counts CNT_RESET_DROP
 while the lane is in reset and CNT_PARTIAL while it runs. A frame that is cut by a lane
 reset and a clock loss together counts one of the two.
+
+A clock loss also counts the bursts that the port reports as not yet written (Clock
+loss and return). The open frame and up to two such bursts can count CNT_PARTIAL in one
+cycle, and the lane passes them to the counter one per core cycle. The lane then owes
+each of these bursts its first word. While a burst is owed, the next WT_MARK, with or
+without the held bit, or the next WT_ERR that arrives with no frame open and nothing
+being skipped, is taken as that first word and skipped without a count. After a WT_MARK
+without the held bit the rest of that burst is skipped as a cut frame's tail is. This
+holds in every lane state, so an owed burst never counts CNT_RESET_DROP, CNT_HELD_DROP
+or the cause of its error word. The first words come in the order of the bursts, after
+the rest of the open frame, because the MAC writes them in that order when the clock
+returns. A core reset clears what the lane owes, with the counters.
 
 At a lane reset the lane walks its frame list. A frame without its result counts
 CNT_RESET_DROP. A forwarded frame counts CNT_LANE_RESET on each port in its egress map
