@@ -8,9 +8,14 @@ module crossing_reset (
 );
 
   // request into the other domain
+  // The request is held until the main side has seen the other side in reset,
+  // because a pulse shorter than a stopped or slow other clock would never
+  // reach it and main_reset would then never fall.
   logic request_held;
+  logic other_seen;
+  logic armed;
 
-  always_ff @(posedge clk_main) request_held <= request;
+  always_ff @(posedge clk_main) request_held <= request || (main_reset && !armed);
 
   cdc_synchronizer to_other (
     .clk   (clk_other),
@@ -21,9 +26,6 @@ module crossing_reset (
 
   // the main side leaves reset only after it has seen the other side enter
   // and leave it, so a stopped other clock keeps both sides in reset
-  logic other_seen;
-  logic armed;
-
   cdc_synchronizer to_main (
     .clk   (clk_main),
     .reset (1'b0),

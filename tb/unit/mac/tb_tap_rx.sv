@@ -681,6 +681,35 @@ module tb_tap_rx;
     check(same_outcomes(got, want, "core reset"), "core reset in mid-traffic, then frames");
   endtask
 
+  // A core reset while rxc is stopped. The reset request never meets an rxc
+  // edge, and the lane must still take frames once the clock returns.
+  task automatic test_reset_while_stopped(int reset_cycles);
+    frame_bytes_t bytes;
+    realtime      stopped_at;
+    string        name;
+    name = $sformatf("%0d-cycle core reset while rxc is stopped", reset_cycles);
+    start_capture();
+    stopped_at = stop_time;
+    push_stop(4000);
+    wait (stop_time != stopped_at);
+    #(1000 * 1000);
+    @(posedge clk_core);
+    #1 rst_core = 1'b1;
+    core_cycles(reset_cycles);
+    #1 rst_core = 1'b0;
+    wait (symbols.size() == 0);
+    wait_clk_ok(name);
+    #(1000 * 1000);
+
+    records.delete();
+    bytes = make_frame(64);
+    push_frame(bytes);
+    drain();
+    check(!dut.core_fifo_reset, {name, ": fifo read side out of reset"});
+    check(same_words(received_words(), rx_words(bytes, 1'b1, ERR_SHORT), name),
+          {name, ": the next frame is received"});
+  endtask
+
   // bursts shorter than a frame
   typedef enum {BYTE_SFD, BYTE_PREAMBLE, BYTE_OTHER, BYTE_ERROR} burst_byte_t;
   typedef burst_byte_t burst_t[$];
@@ -1257,6 +1286,8 @@ module tb_tap_rx;
 
     test_lane_hold();
     test_core_reset();
+    test_reset_while_stopped(35);
+    test_reset_while_stopped(1);
 
     $display("tap_rx_port: %0d passed, %0d failed", passed, failed);
     $finish;
