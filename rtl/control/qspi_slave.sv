@@ -56,6 +56,17 @@ module qspi_slave
     .q   (in_reset_sync)
   );
 
+  // transaction cut by the board reset
+  // Set as the board reset ends with CS_N low, so the clocks left of a cut
+  // transaction, or of one that began during the reset, decode as nothing.
+  logic cut_session;
+
+  // its release happens while CS_N is high, which holds the session in reset anyway
+  always_ff @(negedge rst_board or posedge qspi_cs_n) begin
+    if (qspi_cs_n) cut_session <= 1'b0;
+    else           cut_session <= 1'b1;
+  end
+
   // transaction state, cleared while cs_n is high
   // CS_N is an asynchronous clear. Its release is timed by the master's CS_N to
   // SCK setup, while SCK is low.
@@ -65,7 +76,7 @@ module qspi_slave
   logic [15:0] address;
   logic [27:0] data_shift;
 
-  assign session_reset = qspi_cs_n | rst_board;
+  assign session_reset = qspi_cs_n | rst_board | cut_session;
 
   always_ff @(posedge qspi_sck or posedge session_reset) begin
     if (session_reset) begin

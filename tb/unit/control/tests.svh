@@ -663,6 +663,79 @@ task automatic test_board_reset();
   test_reset_values("after a second board reset");
 endtask
 
+// A board reset that ends with CS_N low, after some clocks of a LANE_ENABLE
+// write or with CS_N falling during the reset. The clocks that follow carry a
+// whole SCRATCH write, which must not be decoded.
+task automatic qspi_cut_by_board_reset(input int clocks_before, input logic [31:0] value,
+                                        output bit drove, output int released_accepts);
+  logic [55:0] nibbles;
+  drove = 1'b0;
+  if (clocks_before == 0) begin
+    rst_board = 1'b1;
+    #100;
+  end
+  nibbles    = {QSPI_CMD_WRITE, REG_LANE_ENABLE, 32'h0};
+  qspi_cs_n  = 1'b0;
+  master_oe  = 1'b1;
+  master_out = nibbles[55:52];
+  #(sck_half);
+  for (int clock = 0; clock < clocks_before; clock++) begin
+    qspi_sck = 1'b1;
+    #(sck_half);
+    qspi_sck   = 1'b0;
+    nibbles    = nibbles << 4;
+    master_out = nibbles[55:52];
+    #(sck_half);
+  end
+
+  rst_board = 1'b1;
+  #200;
+  rst_board        = 1'b0;
+  released_accepts = accepts;
+  nibbles          = {QSPI_CMD_WRITE, REG_SCRATCH, value};
+  master_out       = nibbles[55:52];
+  #(sck_half);
+  for (int clock = 0; clock < 24; clock++) begin
+    if (qspi_io_oe != '0) drove = 1'b1;
+    qspi_sck = 1'b1;
+    #(sck_half);
+    qspi_sck = 1'b0;
+    if (clock + 1 < 14) begin
+      nibbles    = nibbles << 4;
+      master_out = nibbles[55:52];
+    end else begin
+      master_oe = 1'b0;
+    end
+    #(sck_half);
+  end
+  if (qspi_io_oe != '0) drove = 1'b1;
+  master_oe = 1'b0;
+  qspi_cs_n = 1'b1;
+  #(cs_high);
+endtask
+
+task automatic test_board_reset_in_transaction();
+  int clocks_before [5] = '{0, 1, 2, 6, 17};
+  int released_accepts;
+  bit drove;
+  foreach (clocks_before[index]) begin
+    string name;
+    name = clocks_before[index] == 0 ? "CS_N fell in the board reset"
+                                     : $sformatf("board reset after %0d clocks", clocks_before[index]);
+    wait (!rst);
+    wait_cycles(20);
+    qspi_cut_by_board_reset(clocks_before[index], 32'hC0DE_0000 + 32'(index), drove, released_accepts);
+    wait (!rst);
+    wait_cycles(20);
+    check(accepts == released_accepts,
+          $sformatf("%s: nothing carried out for the rest of the transaction (%0d requests)",
+                    name, accepts - released_accepts));
+    check(!drove, {name, ": slave never drives in it"});
+    read_expect(REG_SCRATCH, ST_OK, 32'h0, {name, ": next transaction served, SCRATCH at reset"});
+    read_expect(REG_LANE_ENABLE, ST_OK, 32'hFF, {name, ": LANE_ENABLE at reset"});
+  end
+endtask
+
 // a write cut at its request edge and a read at once, the closest two requests
 task automatic test_write_then_read();
   for (int lane = 0; lane < NUM_TAPS; lane++) begin
@@ -870,6 +943,7 @@ initial begin
   test_abort();
   test_timeout();
   test_board_reset();
+  test_board_reset_in_transaction();
 
   // slower qspi clocks
   sck_half = 100.0;
