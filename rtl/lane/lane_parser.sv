@@ -191,6 +191,9 @@ module lane_parser
   end
 
   // hash feed
+  // Word 0 is kept out of the ip_end match, because the ip_ flags are rebuilt
+  // only after it and hold the power-up contents before a lane's first frame.
+  // ip_end lies at least 34 bytes into a frame, so no match is lost.
   always_ff @(posedge clk) begin
     if (rst) begin
       restart       <= 1'b0;
@@ -203,7 +206,8 @@ module lane_parser
       restart       <= frame_start;
       feed          <= release_valid && !(tag_word && mask[MASK_VLAN]);
       last_out      <= release_valid && last;
-      alt_here      <= release_valid && ip_valid && ip_small && index == {6'd0, ip_end_low[6:2]};
+      alt_here      <= release_valid && !word0 && ip_valid && ip_small
+                       && index == {6'd0, ip_end_low[6:2]};
       close         <= close_pending;
       close_pending <= release_valid && last;
     end

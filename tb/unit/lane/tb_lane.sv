@@ -933,6 +933,24 @@ module tb_lane;
     check_events();
   endtask
 
+  // The parser's frame state has no reset. Contents that match the ip_end
+  // word at word 0, as they can at power-up, must leave the next padded
+  // minimum frame's signature alone.
+  task automatic test_word0();
+    start_test("word 0");
+    for (int tags = 0; tags <= 2; tags++) begin
+      for (int low = 0; low < 4; low++) begin
+        bytes_t frame = make_frame(tags, 4 + 2 * (low % 2), 64 + 4 * tags, 20 + 20 * (low % 2));
+        settle();
+        dut.parser.ip_valid   = 1'b1;
+        dut.parser.ip_small   = 1'b1;
+        dut.parser.ip_end_low = 7'(low);
+        send_good_quiet(frame);
+      end
+    end
+    finish_test();
+  endtask
+
   // length fields that do not describe the frame
   task automatic test_malformed();
     bytes_t base;
@@ -2292,6 +2310,7 @@ module tb_lane;
     if (only == "" || only == "masks") test_masks();
     if (only == "" || only == "pairs") test_mask_pairs();
     if (only == "" || only == "padding") test_padding();
+    if (only == "" || only == "word0") test_word0();
     if (only == "" || only == "malformed") test_malformed();
     if (only == "" || only == "fcs") test_fcs();
     if (only == "" || only == "boundaries") test_boundaries();
