@@ -163,6 +163,11 @@ CS_N is low. The slave samples IO[3:0] on the rising edge of SCK and changes its
 on the falling edge. Every phase carries 4 bits per clock, most significant nibble
 first. Clocks are counted by rising edges from 1 after CS_N falls.
 
+A board reset ends any transaction. If it ends while CS_N is low, the slave ignores the
+rest of that transaction, or the whole of one whose CS_N fell during the reset, makes no
+request and drives no IO until CS_N has been high. The master must raise CS_N and start
+the access again.
+
 .. list-table:: Read, command 0x0B
    :header-rows: 1
    :widths: 16 16 20 48
@@ -753,7 +758,10 @@ Resets at the ports
    * - board reset
      - ``phy_rst_n`` low. No frame is received or sent. ``irq_n`` high and ``mdio``
        released. The QSPI slave is reset, and its reset is released on the first two
-       SCK edges of the next transaction, which is served normally.
+       SCK edges after the board reset. A transaction that the board reset cuts, or
+       one whose CS_N falls during it, does nothing (see QSPI), and the first
+       transaction that starts with CS_N falling after the board reset is served
+       normally.
    * - PLL lock lost
      - as a core reset, held until the lock returns. ``led[0]`` goes out.
    * - core reset (RESET[31])

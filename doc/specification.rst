@@ -627,6 +627,12 @@ copies that differ only in padding match. In a frame longer than the minimum, a 
 length field leaves every byte hashed, and so does a length field shorter than the IP
 header, so packets that differ after their stated length are not merged.
 
+The parser's frame state is rebuilt from each frame's own words and has no reset, so at
+word 0 it still holds the previous frame's values, or its power-up contents before a
+lane's first frame. A valid length field puts ip_end at least 34 bytes into the frame
+(L + 20 for IPv4, L + 40 for IPv6), so ip_end never falls in word 0, and word 0 is never
+taken as the ip_end word. hashed_end therefore depends on the frame alone.
+
 Masks
 ~~~~~
 
@@ -1504,16 +1510,19 @@ pointer bits and between bundled data bits under one period. The receive clocks 
      - ``clk_core`` to ``tap_rxc[i]``
    * - core and ``rx_clk[i]``, FIFO reset
      - the core reset from a core flop through a two-flop synchronizer into ``rx_clk[i]``,
-       and back through another into the core. Both pointers and both synchronizers are
-       held together, and the core side is released only after it has seen the
-       ``rx_clk[i]`` side leave reset, so a stopped clock keeps both sides in reset.
+       and back through another into the core. The request into ``rx_clk[i]`` is held
+       until the core has seen the ``rx_clk[i]`` side in reset, however short the core
+       reset, and then falls. Both pointers and both synchronizers are held together,
+       and the core side is released only after it has seen the ``rx_clk[i]`` side leave
+       reset, so a clock that is stopped or slow keeps the core side in reset until it
+       runs again.
      - both directions
    * - core to ``clk_tx``, frame words
      - gray-pointer FIFO in one DP16KD
      - ``clk_core`` to ``clk_tx``, ``clk_tx`` to ``clk_core``
    * - core and ``clk_tx``, transmit reset
-     - ``rst_core | tx_hold`` through the same request and return synchronizers as the
-       receive FIFO reset, both FIFO pointers and both synchronizers reset together
+     - ``rst_core | tx_hold`` through the same held request and return synchronizers as
+       the receive FIFO reset, both FIFO pointers and both synchronizers reset together
      - both directions
    * - ``clk_tx`` to core, frames sent, ended and aborted
      - three toggles and the FIFO's transmit-side reset through a two-flop synchronizer,
@@ -1542,6 +1551,12 @@ pointer bits and between bundled data bits under one period. The receive clocks 
      - asynchronous assertion, release on the second rising SCK edge. The transaction
        state is also cleared asynchronously while CS_N is high.
      - none, from a pin
+   * - board reset to ``qspi_sck``, cut transaction
+     - a flop clocked by the end of the board reset, with D at 1 and cleared
+       asynchronously while CS_N is high, clears the transaction state asynchronously.
+       It falls only while CS_N is high, which clears that state anyway, so its release
+       needs no timing of its own.
+     - ``rst_board_n`` to ``qspi_sck``, rising and falling edge
    * - PLL lock to core, STATUS[0]
      - two-flop synchronizer
      - none, from the PLL
@@ -1556,8 +1571,10 @@ pointer bits and between bundled data bits under one period. The receive clocks 
 
 nextpnr reports the worst routed path of each ordered pair of clocks, and
 scripts/timing_report.py prints it as one crossing line per pair and seed against the
-destination period. A seed has 21 such lines, with ``clk_core`` to ``qspi_sck`` twice
-(rising SCK edge first, then falling). The worst path of a pair bounds every crossing
+destination period. A seed has 23 such lines, with ``clk_core`` to ``qspi_sck`` and
+``rst_board_n`` to ``qspi_sck`` twice each (rising SCK edge first, then falling).
+``rst_board_n`` is the board reset pin, which clocks only the cut-transaction flop and
+has no clock constraint or clock line of its own. The worst path of a pair bounds every crossing
 that the pair carries. A crossing from a pin or from the PLL lock has no clock pair and
 no line. Each of them carries single bits into synchronizers, or bits that the link
 monitor judges by majority, so its routed delay needs no bound.
@@ -1601,10 +1618,17 @@ The table below holds the worst line of each pair over the four seeds of release
      - 1
      - 40.00 ns
      - 3.66 ns (seed 37)
+   * - ``rst_board_n`` to ``qspi_sck``, rising edge
+     - 1
+     - 40.00 ns
+     - not in release 1.2
+   * - ``rst_board_n`` to ``qspi_sck``, falling edge
+     - 1
+     - 40.00 ns
+     - not in release 1.2
 
-Synthesis merges the eight receive FIFO reset request flops into one, which drives all
-eight receive domains. On every seed of 31eccbe the worst ``clk_core`` to
-``tap_rxc[i]`` path started at that flop.
+Each receive port has its own FIFO reset request flop, because the held request
+depends on that port's own handshake.
 
 Resets
 ------
@@ -1656,7 +1680,9 @@ the table see nothing.
 **Core domain.** Every register returns to its default, the counters to 0 and the time
 base to 0. Lanes, queues and the decision FIFOs empty, and frames they held are not
 counted. Each tap MAC is held, and each receive crossing FIFO has both pointers and both
-synchronizers reset together. The clock monitors restart with ``clk_ok`` low, so each
+synchronizers reset together. A tap whose clock is stopped or too slow to see the core
+reset gets the FIFO reset when its clock runs again, and its FIFO's core side stays in
+reset until that tap side has entered and left reset. The clock monitors restart with ``clk_ok`` low, so each
 MAC stays held until its tap's first good window after the release, at least 256 ns.
 Each transmit FIFO is reset on both sides and a frame on the wire ends with TX_ER. After
 release the table is cleared in 512 cycles, during which no probe is accepted. PHY_RESET
@@ -1697,7 +1723,10 @@ CNT_TX_CUT. The queue never hands over such a frame. A core reset clears the cou
 so the frames it loses are not counted.
 
 **QSPI domain.** Only the board reset resets it. CS_N high clears the slave's
-transaction state asynchronously but not its toggles.
+transaction state asynchronously but not its toggles. A board reset that ends with CS_N
+low keeps the transaction state cleared until CS_N has been high, so the rest of a
+transaction that the reset cut, or the whole of one whose CS_N fell during it, makes no
+request and drives no IO.
 
 Soft resets
 ~~~~~~~~~~~
@@ -1774,7 +1803,10 @@ frame after the return counts by its cause even before the first good frame. Whe
 released through its synchronizer within about 0.6 µs. That is inside the 672 ns of one
 minimum frame, and the MAC then waits for RX_CTL low, so the first frame whose preamble
 starts 0.6 µs or more after the clock returns is received. A clock that returns at
-25 MHz or 2.5 MHz keeps the lane held until it returns at 125 MHz. The board controller
+25 MHz or 2.5 MHz keeps the lane held until it returns at 125 MHz. A core reset while
+the clock is stopped reaches the FIFO's ``rx_clk`` side on the clock's first edges
+after its return, and the FIFO's core side is released once that side has left reset
+(see Reset of one domain). The board controller
 is expected to advertise 1000BASE-T only, with downshift off.
 
 Mark margin at a clock stop
