@@ -165,7 +165,7 @@ first. Clocks are counted by rising edges from 1 after CS_N falls.
 
 A board reset ends any transaction. If it ends while CS_N is low, the slave ignores the
 rest of that transaction, or the whole of one whose CS_N fell during the reset, makes no
-request and drives no IO until CS_N has been high. The master must raise CS_N and start
+request and drives no IO until CS_N next falls. The master must raise CS_N and start
 the access again.
 
 .. list-table:: Read, command 0x0B
@@ -760,7 +760,7 @@ Resets at the ports
        released. The QSPI slave is reset, and its reset is released on the first two
        SCK edges after the board reset. A transaction that the board reset cuts, or
        one whose CS_N falls during it, does nothing (see QSPI), and the first
-       transaction that starts with CS_N falling after the board reset is served
+       transaction whose CS_N falls after the board reset has ended is served
        normally.
    * - PLL lock lost
      - as a core reset, held until the lock returns. ``led[0]`` goes out.

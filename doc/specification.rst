@@ -1552,11 +1552,11 @@ pointer bits and between bundled data bits under one period. The receive clocks 
        state is also cleared asynchronously while CS_N is high.
      - none, from a pin
    * - board reset to ``qspi_sck``, cut transaction
-     - a flop clocked by the end of the board reset, with D at 1 and cleared
-       asynchronously while CS_N is high, clears the transaction state asynchronously.
-       It falls only while CS_N is high, which clears that state anyway, so its release
-       needs no timing of its own.
-     - ``rst_board_n`` to ``qspi_sck``, rising and falling edge
+     - a flop set asynchronously by the board reset and cleared by the next falling
+       edge of CS_N clears the transaction state asynchronously. It falls with CS_N,
+       so the master's CS_N to SCK setup times its release, as it does that of CS_N
+       itself.
+     - ``qspi_cs_n`` to ``qspi_sck``, rising and falling edge
    * - PLL lock to core, STATUS[0]
      - two-flop synchronizer
      - none, from the PLL
@@ -1572,9 +1572,10 @@ pointer bits and between bundled data bits under one period. The receive clocks 
 nextpnr reports the worst routed path of each ordered pair of clocks, and
 scripts/timing_report.py prints it as one crossing line per pair and seed against the
 destination period. A seed has 23 such lines, with ``clk_core`` to ``qspi_sck`` and
-``rst_board_n`` to ``qspi_sck`` twice each (rising SCK edge first, then falling).
-``rst_board_n`` is the board reset pin, which clocks only the cut-transaction flop and
-has no clock constraint or clock line of its own. The worst path of a pair bounds every crossing
+``qspi_cs_n`` to ``qspi_sck`` twice each (rising SCK edge first, then falling).
+``qspi_cs_n`` clocks only the cut-transaction flop and has no clock constraint or
+clock line of its own. Its path from the pin to that flop's clock input is not in the
+reported delay. The worst path of a pair bounds every crossing
 that the pair carries. A crossing from a pin or from the PLL lock has no clock pair and
 no line. Each of them carries single bits into synchronizers, or bits that the link
 monitor judges by majority, so its routed delay needs no bound.
@@ -1618,11 +1619,11 @@ The table below holds the worst line of each pair over the four seeds of release
      - 1
      - 40.00 ns
      - 3.66 ns (seed 37)
-   * - ``rst_board_n`` to ``qspi_sck``, rising edge
+   * - ``qspi_cs_n`` to ``qspi_sck``, rising edge
      - 1
      - 40.00 ns
      - not in release 1.2
-   * - ``rst_board_n`` to ``qspi_sck``, falling edge
+   * - ``qspi_cs_n`` to ``qspi_sck``, falling edge
      - 1
      - 40.00 ns
      - not in release 1.2
@@ -1723,10 +1724,12 @@ CNT_TX_CUT. The queue never hands over such a frame. A core reset clears the cou
 so the frames it loses are not counted.
 
 **QSPI domain.** Only the board reset resets it. CS_N high clears the slave's
-transaction state asynchronously but not its toggles. A board reset that ends with CS_N
-low keeps the transaction state cleared until CS_N has been high, so the rest of a
+transaction state asynchronously but not its toggles. The board reset also keeps the
+transaction state cleared until the next falling edge of CS_N after it, so the rest of a
 transaction that the reset cut, or the whole of one whose CS_N fell during it, makes no
-request and drives no IO.
+request and drives no IO. A transaction whose CS_N falls after the reset has ended is
+served, and so is one whose CS_N falls in the same instant in a zero-delay simulation.
+In hardware a fall within the flop's recovery time of the end may go either way.
 
 Soft resets
 ~~~~~~~~~~~

@@ -57,14 +57,15 @@ module qspi_slave
   );
 
   // transaction cut by the board reset
-  // Set as the board reset ends with CS_N low, so the clocks left of a cut
-  // transaction, or of one that began during the reset, decode as nothing.
-  logic cut_session;
+  // Set by the board reset and cleared by the next CS_N fall after it, so the
+  // clocks left of a cut transaction, or of one that began during the reset,
+  // decode as nothing. It is released as CS_N falls, so the master's CS_N to
+  // SCK setup times it, as it does the CS_N clear.
+  logic stale_session;
 
-  // its release happens while CS_N is high, which holds the session in reset anyway
-  always_ff @(negedge rst_board or posedge qspi_cs_n) begin
-    if (qspi_cs_n) cut_session <= 1'b0;
-    else           cut_session <= 1'b1;
+  always_ff @(negedge qspi_cs_n or posedge rst_board) begin
+    if (rst_board) stale_session <= 1'b1;
+    else           stale_session <= 1'b0;
   end
 
   // transaction state, cleared while cs_n is high
@@ -76,7 +77,7 @@ module qspi_slave
   logic [15:0] address;
   logic [27:0] data_shift;
 
-  assign session_reset = qspi_cs_n | rst_board | cut_session;
+  assign session_reset = qspi_cs_n | rst_board | stale_session;
 
   always_ff @(posedge qspi_sck or posedge session_reset) begin
     if (session_reset) begin
