@@ -633,6 +633,12 @@ copies that differ only in padding match. In a frame longer than the minimum, a 
 length field leaves every byte hashed, and so does a length field shorter than the IP
 header, so packets that differ after their stated length are not merged.
 
+The parser's frame state is rebuilt from each frame's own words and has no reset, so at
+word 0 it still holds the previous frame's values, or its power-up contents before a
+lane's first frame. A valid length field puts ip_end at least 34 bytes into the frame
+(L + 20 for IPv4, L + 40 for IPv6), so ip_end never falls in word 0, and word 0 is never
+taken as the ip_end word. hashed_end therefore depends on the frame alone.
+
 Masks
 ~~~~~
 
@@ -1519,16 +1525,19 @@ reports.
      - ``clk_core`` to ``tap_rxc[i]``
    * - core and ``rx_clk[i]``, FIFO reset
      - the core reset from a core flop through a two-flop synchronizer into ``rx_clk[i]``,
-       and back through another into the core. Both pointers and both synchronizers are
-       held together, and the core side is released only after it has seen the
-       ``rx_clk[i]`` side leave reset, so a stopped clock keeps both sides in reset.
+       and back through another into the core. The request into ``rx_clk[i]`` is held
+       until the core has seen the ``rx_clk[i]`` side in reset, however short the core
+       reset, and then falls. Both pointers and both synchronizers are held together,
+       and the core side is released only after it has seen the ``rx_clk[i]`` side leave
+       reset, so a clock that is stopped or slow keeps the core side in reset until it
+       runs again.
      - both directions
    * - core to ``clk_tx``, frame words
      - gray-pointer FIFO in one DP16KD
      - ``clk_core`` to ``clk_tx``, ``clk_tx`` to ``clk_core``
    * - core and ``clk_tx``, transmit reset
-     - ``rst_core | tx_hold`` through the same request and return synchronizers as the
-       receive FIFO reset, both FIFO pointers and both synchronizers reset together
+     - ``rst_core | tx_hold`` through the same held request and return synchronizers as
+       the receive FIFO reset, both FIFO pointers and both synchronizers reset together
      - both directions
    * - ``clk_tx`` to core, frames sent, ended and aborted
      - three toggles and the FIFO's transmit-side reset through a two-flop synchronizer,
@@ -1557,6 +1566,12 @@ reports.
      - asynchronous assertion, release on the second rising SCK edge. The transaction
        state is also cleared asynchronously while CS_N is high.
      - none, from a pin
+   * - board reset to ``qspi_sck``, cut transaction
+     - a flop set asynchronously by the board reset and cleared by the next falling
+       edge of CS_N clears the transaction state asynchronously. It falls with CS_N,
+       so the master's CS_N to SCK setup times its release, as it does that of CS_N
+       itself.
+     - ``qspi_cs_n`` to ``qspi_sck``, rising and falling edge
    * - PLL lock to core, STATUS[0]
      - two-flop synchronizer
      - none, from the PLL
@@ -1571,8 +1586,14 @@ reports.
 
 nextpnr reports the worst routed path of each ordered pair of clocks, and
 scripts/timing_report.py prints it as one crossing line per pair and seed against that
-bound. A seed has 21 such lines, with ``clk_core`` to ``qspi_sck`` twice
-(rising SCK edge first, then falling). The worst path of a pair bounds every crossing
+bound. A seed has 23 such lines, with ``clk_core`` to ``qspi_sck`` and ``qspi_cs_n`` to
+``qspi_sck`` twice each (rising SCK edge first, then falling). ``qspi_cs_n`` clocks only
+the cut-transaction flop and has no period or clock line of its own. That flop is
+released by the fall of CS_N and must release the transaction state before the first
+rising SCK edge, which the master gives at least half an SCK period later (20 ns at
+25 MHz, interface, QSPI). The path from the CS_N pin to the flop's clock input is not in
+the reported delay and is taken as 4 ns at most, like the IO inputs' (assumed), so the
+reported path is bounded by 16 ns. The worst path of a pair bounds every crossing
 that the pair carries. A crossing from a pin or from the PLL lock has no clock pair and
 no line. Each of them carries single bits into synchronizers, or bits that the link
 monitor judges by majority, so its routed delay needs no bound.
@@ -1616,10 +1637,17 @@ The table below holds the worst line of each pair over the four seeds of release
      - 1
      - 10.67 ns
      - 3.66 ns (seed 37)
+   * - ``qspi_cs_n`` to ``qspi_sck``, rising edge
+     - 1
+     - 16.00 ns
+     - not in release 1.2
+   * - ``qspi_cs_n`` to ``qspi_sck``, falling edge
+     - 1
+     - 16.00 ns
+     - not in release 1.2
 
-Synthesis merges the eight receive FIFO reset request flops into one, which drives all
-eight receive domains. On every seed of 31eccbe the worst ``clk_core`` to
-``tap_rxc[i]`` path started at that flop.
+Each receive port has its own FIFO reset request flop, because the held request
+depends on that port's own handshake.
 
 Resets
 ------
@@ -1674,7 +1702,9 @@ the table see nothing.
 **Core domain.** Every register returns to its default, the counters to 0 and the time
 base to 0. Lanes, queues and the decision FIFOs empty, and frames they held are not
 counted. Each tap MAC is held, and each receive crossing FIFO has both pointers and both
-synchronizers reset together. The clock monitors restart with ``clk_ok`` low, so each
+synchronizers reset together. A tap whose clock is stopped or too slow to see the core
+reset gets the FIFO reset when its clock runs again, and its FIFO's core side stays in
+reset until that tap side has entered and left reset. The clock monitors restart with ``clk_ok`` low, so each
 MAC stays held until its tap's first good window after the release, at least 256 ns.
 Each transmit FIFO is reset on both sides and a frame on the wire ends with TX_ER. After
 release the table is cleared in 512 cycles, during which no probe is accepted. PHY_RESET
@@ -1732,7 +1762,12 @@ CNT_TX_CUT. The queue never hands over such a frame. A core reset clears the cou
 so the frames it loses are not counted.
 
 **QSPI domain.** Only the board reset resets it. CS_N high clears the slave's
-transaction state asynchronously but not its toggles.
+transaction state asynchronously but not its toggles. The board reset also keeps the
+transaction state cleared until the next falling edge of CS_N after it, so the rest of a
+transaction that the reset cut, or the whole of one whose CS_N fell during it, makes no
+request and drives no IO. A transaction whose CS_N falls after the reset has ended is
+served, and so is one whose CS_N falls in the same instant in a zero-delay simulation.
+In hardware a fall within the flop's recovery time of the end may go either way.
 
 Soft resets
 ~~~~~~~~~~~
@@ -1835,7 +1870,10 @@ frame after the return counts by its cause even before the first good frame. Whe
 released through its synchronizer within about 0.6 µs. That is inside the 672 ns of one
 minimum frame, and the MAC then waits for RX_CTL low, so the first frame whose preamble
 starts 0.6 µs or more after the clock returns is received. A clock that returns at
-25 MHz or 2.5 MHz keeps the lane held until it returns at 125 MHz. The board controller
+25 MHz or 2.5 MHz keeps the lane held until it returns at 125 MHz. A core reset while
+the clock is stopped reaches the FIFO's ``rx_clk`` side on the clock's first edges
+after its return, and the FIFO's core side is released once that side has left reset
+(see Reset of one domain). The board controller
 is expected to advertise 1000BASE-T only, with downshift off.
 
 Mark margin at a clock stop
