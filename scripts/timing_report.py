@@ -26,16 +26,24 @@ def clock_name(event):
     return re.sub(r"^\$glbnet\$", "", name).replace("$TRELLIS_IO_IN", "")
 
 
+# pins that clock a flop and have no period: the CS_N to SCK setup of half an SCK
+# period less 4 ns from the pin to the flop's clock, both assumed
+PIN_CLOCK_BOUNDS = {"qspi_cs_n": 16.0}
+
+
 def crossing_bound(clocks, start, end, where):
     # a gray pointer can change on every source edge, and a synchronizer samples on
     # every destination edge, so the shorter period bounds both
-    periods = []
+    bounds = []
     for event in (start, end):
         target = clocks.get(clock_name(event))
-        if target is None:
+        if target is not None:
+            bounds.append(1000.0 / target[1])
+        elif event == start and clock_name(event) in PIN_CLOCK_BOUNDS:
+            bounds.append(PIN_CLOCK_BOUNDS[clock_name(event)])
+        else:
             raise ReportError(f"{where}: crossing {start} -> {end} names an unknown clock")
-        periods.append(1000.0 / target[1])
-    return min(periods)
+    return min(bounds)
 
 
 def read_run(folder):
