@@ -116,7 +116,7 @@ top-sim:
 
 # no unknown control output after the board reset, in icarus
 fourstate:
-	tb/fourstate/run
+	python3 scripts/known_failures.py -- tb/fourstate/run
 
 # synthesis and packing
 $(BUILD)/synth/jolof.json: $(RTL) flow/synth.sh

@@ -7,8 +7,8 @@ module tb_fourstate;
   reg         clk_ref     = 1'b0;
   reg         rst_board_n = 1'bx;
   reg  [7:0]  tap_rxc     = 8'h00;
-  wire [7:0]  tap_rx_ctl  = 8'h00;
-  wire [31:0] tap_rxd     = 32'h0;
+  reg  [7:0]  tap_rx_ctl  = 8'h00;
+  reg  [31:0] tap_rxd     = 32'h0;
   wire [1:0]  tool_txc;
   wire [1:0]  tool_tx_ctl;
   wire [7:0]  tool_txd;
@@ -64,6 +64,60 @@ module tb_fourstate;
   initial begin
     #1300;
     forever #4000 tool_rxc = ~tool_rxc;
+  end
+
+  // +frame_us=T: the lane's first frame on tap 0 at T, a 64-byte untagged IPv4
+  // frame with total length 28, so its hashed stream ends at byte 42 before the
+  // padding. Each nibble is driven a quarter period before its edge.
+  localparam FRAME_BYTES = 72;
+
+  reg  [7:0]  frame [0:FRAME_BYTES-1];
+  reg  [31:0] crc;
+  real        frame_time = -1.0;
+  integer     frame_at = -1;
+  integer     byte_index;
+  integer     bit_index;
+
+  initial begin
+    for (byte_index = 0; byte_index < 7; byte_index = byte_index + 1) frame[byte_index] = 8'h55;
+    frame[7] = 8'hD5;
+    for (byte_index = 8; byte_index < 68; byte_index = byte_index + 1)
+      frame[byte_index] = 8'h31 + 8'(7 * byte_index);
+    {frame[8], frame[9], frame[10], frame[11], frame[12], frame[13]} = 48'h001B_213C_4D5E;
+    {frame[14], frame[15], frame[16], frame[17], frame[18], frame[19]} = 48'h0200_5E01_0203;
+    {frame[20], frame[21], frame[22], frame[23], frame[24], frame[25]} = 48'h0800_4500_001C;
+    {frame[26], frame[27], frame[28], frame[29]} = 32'h1234_4000;
+    {frame[30], frame[31], frame[32], frame[33]} = 32'h4011_0000;
+    crc = 32'hFFFF_FFFF;
+    for (byte_index = 8; byte_index < 68; byte_index = byte_index + 1)
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+        crc = (crc >> 1) ^ ((crc[0] ^ frame[byte_index][bit_index]) ? 32'hEDB8_8320 : 32'h0);
+    crc = ~crc;
+    {frame[71], frame[70], frame[69], frame[68]} = crc;
+    if ($value$plusargs("frame_us=%f", frame_time)) begin
+      #(frame_time * 1.0e6);
+      @(posedge tap_rxc[0]);
+      frame_at = 0;
+    end
+  end
+
+  always @(negedge tap_rxc[0]) begin
+    #2000;
+    if (frame_at >= 0 && frame_at < FRAME_BYTES) begin
+      tap_rx_ctl[0] = 1'b1;
+      tap_rxd[3:0]  = frame[frame_at][3:0];
+    end else begin
+      tap_rx_ctl[0] = 1'b0;
+      tap_rxd[3:0]  = 4'h0;
+    end
+  end
+
+  always @(posedge tap_rxc[0]) begin
+    #2000;
+    if (frame_at >= 0 && frame_at < FRAME_BYTES) begin
+      tap_rxd[3:0] = frame[frame_at][7:4];
+      frame_at     = frame_at + 1;
+    end
   end
 
   // watched outputs; the tristate pins and their enables may float only
@@ -125,6 +179,27 @@ module tb_fourstate;
   integer failures = 0;
   integer index;
 
+  // the lane's probe must carry a known signature
+  integer probes = 0;
+  integer unknown_probes = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (frame_time >= 0.0 && $realtime > check_from) begin
+      if (dut.\taps[0].lane .probe_valid === 1'bx) begin
+        unknown_probes = unknown_probes + 1;
+      end else if (dut.\taps[0].lane .probe_valid) begin
+        probes = probes + 1;
+        if (^dut.\taps[0].lane .probe === 1'bx) begin
+          unknown_probes = unknown_probes + 1;
+          $display("ERROR %.3f us: lane 0 probe %h after its first frame", $realtime / 1.0e6,
+                   dut.\taps[0].lane .probe);
+        end else begin
+          $display("lane 0 probe %h at %.3f us", dut.\taps[0].lane .probe, $realtime / 1.0e6);
+        end
+      end
+    end
+  end
+
   initial begin
     check_from = 3000000.0;
     run_until  = 40000000.0;
@@ -173,6 +248,11 @@ module tb_fourstate;
     end
     $display("board reset released at %.3f us, checked from %.3f to %.3f us",
              release_time / 1.0e6, check_from / 1.0e6, run_until / 1.0e6);
+    if (frame_time >= 0.0 && probes == 0) begin
+      failures = failures + 1;
+      $display("ERROR lane 0 sent no probe for the frame at %.3f us", frame_time);
+    end
+    failures = failures + unknown_probes;
     if (failures == 0) $display("fourstate: passed");
     else $display("fourstate: FAILED with %0d unknown samples", failures);
     $finish;
