@@ -1167,6 +1167,12 @@
       "burst_contest":  test_burst_contest();
 `ifndef PINS_ONLY
       "firmware":       test_firmware();
+      "core_reset_stopped": test_core_reset_stopped();
+      "board_reset_stopped": test_board_reset_stopped();
+      "phy_start_late": test_phy_start_late();
+      "core_reset_slow_clock": test_core_reset_slow_clock();
+      "qspi_board_reset": test_qspi_board_reset();
+      "first_padded":   test_first_padded();
 `endif
       default:          fail($sformatf("unknown test %s", name));
     endcase

@@ -302,8 +302,11 @@ module tb_top;
 
   initial begin
     automatic real offsets [8] = '{-90.0, 80.0, -40.0, 15.0, 60.0, -70.0, 90.0, -10.0};
+    // +phy_held=HEX: taps whose PHY holds RXC low from power-up until the test starts it
+    automatic logic [7:0] held = '0;
+    if ($value$plusargs("phy_held=%h", held)) ;
     for (int tap = 0; tap < 8; tap++) begin
-      tap_mode[tap]    = MODE_RUN;
+      tap_mode[tap]    = held[tap] ? MODE_STOP : MODE_RUN;
       tap_ppm[tap]     = offsets[tap];
       rxc_drive[tap]   = 1'b0;
       ctl_drive[tap]   = 1'b0;
@@ -1279,6 +1282,9 @@ module tb_top;
   `include "tb_bursts.svh"
 `ifndef PINS_ONLY
   `include "tb_firmware.svh"
+  `include "tb_rx_reset.svh"
+  `include "tb_qspi_reset.svh"
+  `include "tb_first_frame.svh"
 `endif
 
   // test selection
