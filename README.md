@@ -56,7 +56,7 @@ planted faults. Other targets:
 | `make ooc-release` | tap_lane and the receive port (beside its pins and far from them) placed and routed out of context on seeds 1 to 3, into build/ooc-release |
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
-| `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
+| `make fourstate` | Icarus runs after the board reset: no unknown value on any control output with idle inputs, and a known probe for lane 0's first frame; only the failures in tests/known_failures.csv are accepted |
 | `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound, the lane's burst contract, the egress's queue reservations and the core reset's equality with its earlier two-flop form |
 | `make equiv` | Yosys proofs that the two egress changes, the bank's compare move and the receive port's second capture register equal the commits before them, each with a planted fault that must fail |
 | `make table-netlist` | the table synthesized alone, every table test on its netlist; `make table-netlist-fault` plants two bank faults that must fail it |
@@ -136,8 +136,8 @@ Targets are those of the requirements and are not eased.
 ## Known issues
 
 Each entry gives the reason. A failing test stays in the suite and is listed in
-tests/known_failures.csv, which CI accepts only for the tests named there; the list is
-empty now.
+tests/known_failures.csv, which CI accepts only for the tests named there. It names the
+reset tests of items 46 and 47 and the four-state first-frame run of item 48.
 
 1. Receive ports placed far from their pins. On 31eccbe seed 23 missed tap 3's receive
    clock (121.07 of 125 MHz): the placer set that port 40 to 54 columns from its pins,
@@ -531,3 +531,34 @@ empty now.
     to the statistics unit's counter memory, so it depends on that unit's signal names
     and cannot run in the pins-only netlist mode. A library call that loops without
     transactions is caught only after 60 s of wall time.
+
+46. A tap whose RXC makes no edge during a core or board reset is left dead. The receive
+    FIFO's reset request reaches the receive clock only as the core reset delayed by one
+    core cycle, and the core side is released only after it has seen the receive side
+    in reset. A RESET[31] reset (33 core cycles, 352 ns) with RXC stopped, a board reset
+    through which a PHY holds RXC low, or a 2.5 MHz RXC whose edges fall outside the
+    reset therefore never reaches the receive side, and the core side stays in reset
+    for good. STATUS then shows `clk_ok`, but the lane takes no word and counts nothing,
+    not even CNT_HELD_DROP. core_reset_stopped, board_reset_stopped, phy_start_late and
+    core_reset_slow_clock fail on it (tests/known_failures.csv); at 2.5 MHz the lane is
+    lost whenever the last edge before the reset falls from 8 ns after its start to
+    about 37 ns before it.
+47. A board reset inside a QSPI transaction clears the slave's clock count, but with CS_N
+    still low the slave counts again from the next SCK edge and decodes the rest of the
+    transaction as a new one. It drives a status into the bus in the master's dummy or
+    status clocks, and a write of 0x02000F02 to SCRATCH whose reset ends between clocks
+    6 and 7, or covers clock 6, writes 0x02000000 (the command and address from clocks
+    7 to 12, the data from the released bus). qspi_board_reset fails on it.
+48. The parser's frame state (`ip_valid`, `ip_small`, `ip_end_low`) has no reset and is
+    read at the release of a frame's word 0 before the frame sets it. From some power-up
+    contents the first frame of a lane then freezes the padding skip's state at word 0,
+    and a padded minimum frame gets a wrong signature, so its copy on another lane is
+    forwarded and a later copy is dropped against that copy's entry. The four-state run
+    with lane 0's first frame fails on it with an unknown probe (fourstate_first_frame).
+    The top-level first_padded passes, because Verilator starts every flop at 0. With
+    random power-up contents (`+verilator+rand+reset+2`) seed 58 of seeds 1 to 64 showed
+    the fault (lane 0's signature wrong, lane 1's copy forwarded), but every seed also
+    failed before the board reset: the bench's observers, assertions and tool-port
+    monitors read the design from time zero, the bench holds the board reset low from
+    time zero so that no asynchronous reset sees an edge, and the QSPI slave then drove
+    the bus. A top-level run over power-up seeds needs those fixed first.
