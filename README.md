@@ -56,7 +56,7 @@ planted faults. Other targets:
 | `make ooc-release` | tap_lane and the receive port (beside its pins and far from them) placed and routed out of context on seeds 1 to 3, into build/ooc-release |
 | `make ooc` | every unit placed and routed out of context a third above its clock |
 | `make netlist-sim` | top-level tests in pins-only mode on the synthesized netlist |
-| `make fourstate` | Icarus run after the board reset, no unknown value on any control output |
+| `make fourstate` | Icarus runs after the board reset: no unknown value on any control output with idle inputs, and a known probe for lane 0's first frame; only the failures in tests/known_failures.csv are accepted |
 | `make formal` | sby proofs of the lane's request-bus wait bound, the egress's grant bound, the lane's burst contract, the egress's queue reservations and the core reset's equality with its earlier two-flop form |
 | `make equiv` | Yosys proofs that the two egress changes, the bank's compare move and the receive port's second capture register equal the commits before them, each with a planted fault that must fail |
 | `make table-netlist` | the table synthesized alone, every table test on its netlist; `make table-netlist-fault` plants two bank faults that must fail it |
@@ -531,3 +531,4 @@ empty now.
     to the statistics unit's counter memory, so it depends on that unit's signal names
     and cannot run in the pins-only netlist mode. A library call that loops without
     transactions is caught only after 60 s of wall time.
+
