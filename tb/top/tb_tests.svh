@@ -1165,6 +1165,9 @@
       "burst_errors":   test_burst_errors();
       "burst_random":   test_burst_random();
       "burst_contest":  test_burst_contest();
+      "partial_stop":   test_partial_stop();
+      "partial_return": test_partial_return();
+      "partial_slow":   test_partial_slow();
 `ifndef PINS_ONLY
       "firmware":       test_firmware();
 `endif

@@ -1277,6 +1277,7 @@ module tb_top;
   `include "tb_tests.svh"
   `include "tb_frame_sizes.svh"
   `include "tb_bursts.svh"
+  `include "tb_partial.svh"
 `ifndef PINS_ONLY
   `include "tb_firmware.svh"
 `endif
