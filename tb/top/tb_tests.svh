@@ -429,11 +429,10 @@
     frame = make_frame(IPV4, word_offset % 3, 300);
     send_frame(tap, make_frame(IPV6, 0, 80));
     if (resume)
-      send_frame(tap, frame, CUT | (word_offset == 2 ? UNCERTAIN : 0), 12, -1, 4 * word_offset,
-                 4 * word_offset);
+      send_frame(tap, frame, CUT, 12, -1, 4 * word_offset, 4 * word_offset);
     else send_frame(tap, frame, 0, 12, -1, 4 * word_offset);
     while (!tap_stopped[tap]) #(20 * NS);
-    if (!resume) flush_frame(tap, 4 * word_offset, word_offset == 2 ? UNCERTAIN : 0);
+    if (!resume) flush_frame(tap, 4 * word_offset);
     #(2 * US);
     set_tap_clock(tap, MODE_RUN);
     if (resume) begin
@@ -3228,7 +3227,9 @@
   // fastest (the toggle of a window's fifth flip 1 ns before the core edge
   // that starts window cycle 13, then three more edges) or slowest (that
   // toggle 1 ns after the edge, so the window keeps six flips, and no edge
-  // after it).
+  // after it). Every cut frame counts CNT_PARTIAL while the clock is stopped,
+  // except one stopped on its first sample, which counts CNT_HELD_DROP once the
+  // clock returns.
 `ifndef PINS_ONLY
   localparam int MARGIN_EDGES     = 24;
   localparam int MARGIN_LEAD      = 190;
@@ -3247,7 +3248,7 @@
     int    fates_mark;
     int    partials_mark;
     int    helds_mark;
-    bit    written_last;
+    bit    counted_last;
     kind   = fastest ? "fastest" : "slowest";
     period = 8000.0 * (1.0 + tap_ppm[tap] * 1.0e-6);
     expected_detection = fastest ? 11.0 * CLK_CORE_PERIOD - 23.0 * NS : 35.0 * CLK_CORE_PERIOD - 1.0 * NS;
@@ -3256,7 +3257,7 @@
     sweep_detection_high[tap] = 0.0;
     sweep_path_low[tap]       = 1.0e15;
     sweep_path_high[tap]      = 0.0;
-    written_last  = 1'b0;
+    counted_last  = 1'b0;
     fates_mark    = 0;
     partials_mark = 0;
     helds_mark    = 0;
@@ -3304,14 +3305,14 @@
         partials = lane_partials[tap] - partials_mark;
         helds    = lane_helds[tap] - helds_mark;
         what     = $sformatf("margin sweep tap %0d, %s, stop after edge %0d", tap, kind, point - 1);
-        if (written_last && fates != 0)
+        if (counted_last && fates != 0)
           fail($sformatf("%s: %0d more counts after the clock returned", what, fates));
-        if (!written_last && (fates != 1 || partials + helds != 1))
-          fail($sformatf("%s: %0d counts after the clock returned (PARTIAL %0d, HELD_DROP %0d), expected one",
+        if (!counted_last && (fates != 1 || helds != 1))
+          fail($sformatf("%s: %0d counts after the clock returned (PARTIAL %0d, HELD_DROP %0d), expected CNT_HELD_DROP once",
                          what, fates, partials, helds));
-        if (!written_last)
+        if (!counted_last)
           note($sformatf("%s: counted %s after the clock returned", what,
-                         partials != 0 ? "CNT_PARTIAL" : "CNT_HELD_DROP"));
+                         helds != 0 ? "CNT_HELD_DROP" : partials != 0 ? "CNT_PARTIAL" : "nothing"));
       end
       if (point == MARGIN_EDGES) break;
 
@@ -3347,11 +3348,11 @@
       partials = lane_partials[tap] - partials_mark;
       if (lane_losses[tap] - losses_before != 1)
         fail($sformatf("%s: %0d clock losses counted", what, lane_losses[tap] - losses_before));
-      if (written && (fates != 1 || partials != 1))
+      if (point != 0 && (fates != 1 || partials != 1))
         fail($sformatf("%s: %0d counts while stopped (PARTIAL %0d), expected CNT_PARTIAL once",
                        what, fates, partials));
-      if (!written && fates != 0)
-        fail($sformatf("%s: %0d counts while stopped before the mark was written", what, fates));
+      if (point == 0 && fates != 0)
+        fail($sformatf("%s: %0d counts while stopped on the first sample", what, fates));
       if (span_between(stop_detection[tap], expected_detection) > 0.5 * NS)
         fail($sformatf("%s: clk_ok fell %.2f ns after the last edge, aimed at %.2f ns", what,
                        stop_detection[tap] / NS, expected_detection / NS));
@@ -3375,8 +3376,8 @@
       end
 
       // rest of the frame dropped
-      flush_frame(tap, point >= 8 ? point - 7 : 0, written ? 0 : UNCERTAIN);
-      written_last  = written;
+      flush_frame(tap, point >= 8 ? point - 7 : 0, point == 0 ? UNSEEN : 0);
+      counted_last  = point != 0;
       fates_mark    = lane_fates[tap];
       partials_mark = lane_partials[tap];
       helds_mark    = lane_helds[tap];

@@ -137,7 +137,7 @@ Targets are those of the requirements and are not eased.
 
 Each entry gives the reason. A failing test stays in the suite and is listed in
 tests/known_failures.csv, which CI accepts only for the tests named there; the list
-holds the three tests of item 7 now.
+holds the four tests of item 7 now.
 
 1. Receive ports placed far from their pins. On 31eccbe seed 23 missed tap 3's receive
    clock (121.07 of 125 MHz): the placer set that port 40 to 54 columns from its pins,
@@ -206,12 +206,13 @@ holds the three tests of item 7 now.
    the lane identity misses it. The requirement that a partial frame is counted is not
    met there, and cannot be for a stop inside the capture pipeline, whose contents no
    other clock can read. If the clock returns, the frame counts CNT_HELD_DROP (the first
-   two of those edges) or CNT_PARTIAL, which mark_margin checks. The sweep runs one phase
-   offset on taps 3 and 7, and does not resume the rest of a cut frame. partial_stop,
-   partial_return and partial_slow expect the frame to count CNT_PARTIAL at the loss
-   after a stop on any edge but the first sample, and nothing after the return, so
-   they fail on this design (tests/known_failures.csv). partial_slow fails only where
-   the clock goes to 2.5 MHz right after the first sample, which counts CNT_HELD_DROP.
+   two of those edges) or CNT_PARTIAL. The sweep runs one phase
+   offset on taps 3 and 7, and does not resume the rest of a cut frame. mark_margin,
+   partial_stop, partial_return and partial_slow expect the frame to count CNT_PARTIAL
+   at the loss after a stop on any edge but the first sample, and nothing after the
+   return, so they fail on this design (tests/known_failures.csv). partial_slow fails
+   only where the clock goes to 2.5 MHz right after the first sample, which counts
+   CNT_HELD_DROP.
 8. The two readers of a lane share one request bus (`req_last`). While they want
    different frames they take turns of 8 core cycles, so a reader waits at most 8 cycles
    (85.3 ns) for the bus, whatever the register stages on grant and accept. This is
