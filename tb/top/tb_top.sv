@@ -1280,6 +1280,7 @@ module tb_top;
   `include "tb_tests.svh"
   `include "tb_frame_sizes.svh"
   `include "tb_bursts.svh"
+  `include "tb_partial.svh"
 `ifndef PINS_ONLY
   `include "tb_firmware.svh"
   `include "tb_rx_reset.svh"
