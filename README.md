@@ -136,8 +136,8 @@ Targets are those of the requirements and are not eased.
 ## Known issues
 
 Each entry gives the reason. A failing test stays in the suite and is listed in
-tests/known_failures.csv, which CI accepts only for the tests named there; the list
-holds the four tests of item 7 now.
+tests/known_failures.csv, which CI accepts only for the tests named there; the list is
+empty now.
 
 1. Receive ports placed far from their pins. On 31eccbe seed 23 missed tap 3's receive
    clock (121.07 of 125 MHz): the placer set that port 40 to 54 columns from its pins,
