@@ -60,7 +60,6 @@ module tap_lane
   logic       in_valid;
   fifo_word_t in_word;
   logic       in_clk_ok;
-  logic       clk_ok_before;
   logic       clock_lost;
   logic [1:0] in_unwritten;
   logic [1:0] lost_starts;
@@ -69,18 +68,19 @@ module tap_lane
     if (rst) begin
       in_valid      <= 1'b0;
       in_clk_ok     <= 1'b0;
-      clk_ok_before <= 1'b0;
+      clock_lost    <= 1'b0;
       in_unwritten  <= '0;
     end else begin
       in_valid      <= word_valid;
       in_clk_ok     <= clk_ok;
-      clk_ok_before <= in_clk_ok;
+      clock_lost    <= in_clk_ok && !clk_ok;
       in_unwritten  <= unwritten_starts;
     end
     in_word <= word;
   end
 
-  assign clock_lost  = clk_ok_before && !in_clk_ok;
+  // clock_lost is the fall of in_clk_ok, taken one stage early so that its wide
+  // fanout across the lane starts at a flop
   assign lost_starts = clock_lost ? 2'(in_unwritten[0]) + 2'(in_unwritten[1]) : 2'd0;
 
   // lane reset sequence
