@@ -183,36 +183,42 @@ empty now.
    router's own log is read back, but another nextpnr version may order them differently.
 5. After a tap clock loss the lane skips only the rest of the cut frame, up to its end or
    error word or the next frame's mark. A frame cut by a lane reset and a clock loss
-   together counts one of CNT_PARTIAL or CNT_RESET_DROP. A frame whose RX_DV rises during
-   the two edges that a returning clock runs before the hold reaches the MAC counts
-   CNT_PARTIAL rather than CNT_HELD_DROP.
+   together counts one of CNT_PARTIAL or CNT_RESET_DROP. A frame whose RX_DV rose on the
+   pins before its clock stopped counts CNT_PARTIAL at the loss, and the words it writes
+   after the return, a held mark included, are skipped.
 6. Frames that start while the receive MAC is held (lane disabled or in soft reset, or
-   clk_ok low) are not received and count CNT_HELD_DROP. A frame that starts in the
-   0.1 us after a core reset ends may not be counted.
-7. Every frame of two bytes or more begins with a mark word, so a clock that stops after
-   the MAC has written a frame's mark counts the frame CNT_PARTIAL at the clock loss, even
-   if it never returns. A burst of one byte writes its error word alone, which counts by
-   its cause whenever it reaches the lane. The mark must reach the lane's inputs at least one core cycle before `clk_ok`
-   falls there. It arrives 2 to 3 core cycles after its write, and `clk_ok` falls 93.3 to
-   373.3 ns after the last RXC edge, so the margin is at least 6 core cycles (64.0 ns)
-   (specification, Mark margin at a clock stop). mark_margin stops a clock after each of
-   a frame's first 24 edges at the monitor's fastest and slowest phase and measured
-   64.0 ns (5f79b74, runs/mark-margin.md). The bench checks the margin at every clock
-   stop in every test, and a word path 6 core cycles longer fails it. Simulation has no
-   metastability, so the hardware margin of 5 cycles is derived only. The mark is written
-   on the fifth receive edge after the frame's first RX_DV sample, behind the two capture
-   registers and the decode. A clock that stops for good on that first sample or one of
-   the four edges after it leaves nothing in the FIFO, so that frame is never counted and
-   the lane identity misses it. The requirement that a partial frame is counted is not
-   met there, and cannot be for a stop inside the capture pipeline, whose contents no
-   other clock can read. If the clock returns, the frame counts CNT_HELD_DROP (the first
-   two of those edges) or CNT_PARTIAL. The sweep runs one phase
-   offset on taps 3 and 7, and does not resume the rest of a cut frame. mark_margin,
-   partial_stop, partial_return and partial_slow expect the frame to count CNT_PARTIAL
-   at the loss after a stop on any edge but the first sample, and nothing after the
-   return, so they fail on this design (tests/known_failures.csv). partial_slow fails
-   only where the clock goes to 2.5 MHz right after the first sample, which counts
-   CNT_HELD_DROP.
+   clk_ok low) are not received and count CNT_HELD_DROP, unless their tap clock stops
+   before the held mark reaches the crossing FIFO, when they count CNT_PARTIAL at the
+   loss. A frame that starts in the 0.1 us after a core reset ends may not be counted.
+7. A clock that stops for good on a frame's first RX_DV sample leaves that sample inside
+   the IDDRX1F, where no fabric logic can read it, so the frame is never counted and the
+   lane identity misses it. The requirement that a partial frame is counted is not met
+   there and cannot be; if the clock returns, the frame counts CNT_HELD_DROP. Every later
+   stop is counted (specification, Mark margin at a clock stop): the receive port
+   reports the bursts whose first word (a mark, or a one-byte burst's error word) is not
+   yet in the crossing FIFO, from the RX_DV rise on the IDDRX1F's Q0 to a first word that
+   the full FIFO refused, and the lane counts them CNT_PARTIAL with the clock loss and
+   skips their words if the clock returns. The Q0 term enters the port's synchronizer
+   without a register, because no register can hold it ahead of the edge that loads Q0.
+   The lane reads the count only in the cycle in which it sees `clk_ok` fall, at least
+   82 ns after the last edge of a stopped clock, so the level is still. A clock that runs
+   off rate and then stops for good can leave a burst uncounted, because the count is
+   read only as `clk_ok` falls, and during a FIFO overrun (above 140.6 MHz only, item 42)
+   only one refused frame is counted. A mark already written must reach the lane's
+   inputs at least one core cycle before `clk_ok` falls there; the margin is at least 6
+   core cycles (64.0 ns), derived and measured by mark_margin (5f79b74,
+   runs/mark-margin.md), and simulation has no metastability, so the hardware margin of
+   5 cycles is derived only. partial_stop, partial_return and partial_slow (short set)
+   stop or slow a tap clock right after each of a frame's first seven edges, each at one
+   phase against the clock monitor; mark_margin places stops at the monitor's fastest
+   and slowest detection, with the rest of the frame dropped. The 25 MHz round of
+   partial_slow passes on the port before the change as well, no test stops a clock that
+   already runs off rate, and the bench leaves a frame cut on its first sample out of the
+   accounting check, so a change in how that frame counts while the clock stays stopped
+   would go unseen. The specification's table gives the counts of a frame whose RX_DV
+   stays high across the stop; for a stop on the first sample with the rest of the frame
+   dropped, the tests expect CNT_HELD_DROP after the return by the held-MAC rule, which
+   the specification does not state for that case.
 8. The two readers of a lane share one request bus (`req_last`). While they want
    different frames they take turns of 8 core cycles, so a reader waits at most 8 cycles
    (85.3 ns) for the bus, whatever the register stages on grant and accept. This is
@@ -288,9 +294,20 @@ empty now.
 16. Each tool port takes its link from LINK_SOURCE, by default the PHY's BMSR link bit
     polled over MDIO every 349.5 us. A link drop therefore reaches the egress up to
     483 us late, and frames sent meanwhile count CNT_TX_FRAMES although they are lost.
-    After a core or board reset the polled links are down until the first reads, up to
-    33 us for port 0 and 100 us for port 1, so frames forwarded in that time count
-    CNT_PORT_DOWN. The polled and forced sources do not check the speed, so the board
+    After a core or board reset the polled links are down until the first reads, so
+    frames forwarded in that time count CNT_PORT_DOWN. A core reset lets an MDIO frame
+    already on the wire run to its end and discards its result, so no PHY is left with a
+    cut frame, and the first reads then end within 99.84 us for port 0 and 166.4 us for
+    port 1 (three and five operations of 3,120 core cycles); after a board reset, or a
+    core reset that cut no frame, port 0's read ends within 33.3 us. The control
+    testbench measured 9,271 and 15,511 core cycles against the derived 9,360 and 15,600
+    (runs/mdio-core-reset.md). A host command that a core reset meets is lost whether or
+    not it reached the wire, and MDIO_CMD and MDIO_STATUS read 0 afterwards, so the host
+    cannot tell whether a write was done. While the PLL is unlocked nothing bounds
+    clk_core, and MDC, at clk_core / 48, would fall below clause 22's 400 ns period above
+    120 MHz; a stopped clock only pauses the frame. Neither is tested, and the control
+    testbench's core reset is synchronous, so a lock loss that lands between core edges
+    is reasoned, not simulated. The polled and forced sources do not check the speed, so the board
     controller must advertise 1000BASE-T only on the tool PHYs. The default PHY addresses
     (8 and 9) assume the board's strapping. A port set to in-band status stays down if its
     PHY sends none. A host MDIO command can wait up to about 67 us behind a poll.
@@ -358,9 +375,7 @@ empty now.
     it runs in `make release`, not in CI.
 22. The transmit-reset cut count waits four core cycles for the synchronizers to
     settle before counting. That margin is reasoned, not shown: simulation has no
-    metastability, and the unit bench passes without it. A tx_hold pulse of a single
-    core cycle could also be missed by the FIFO reset handshake; register writes cannot
-    make such a pulse.
+    metastability, and the unit bench passes without it.
 23. The Murphi models are cut down to the smallest colliding size (one bank of two
     buckets and two ways with saturating ages, and frames without lengths or cycle
     timing); doc/protocol_models.rst lists what each leaves out. The largest run,
@@ -428,10 +443,12 @@ empty now.
 32. reader_turns depends on its timing (port 1's link comes up 15 us in, 15 frames per
     tap). Neighbouring settings overflowed the lane buffers on the design before the
     hold, and the margin of the chosen setting to CNT_BUFFER_FULL was not measured.
-33. Synthesis merges the eight receive FIFO reset-request flops of the core domain into
-    one that drives all eight receive domains. That flop's paths set the worst
-    core-to-receive crossing on every seed of 31eccbe (up to 2.82 ns of 8 ns); they are
-    bounded and synchronized, but the eight crossings share one source.
+33. The FIFO reset handshake (crossing_reset) holds its request into the other clock
+    until the main side has seen that side in reset, so a stopped or 2.5 MHz receive
+    clock delays the release of the lane's read side until the clock returns, and each
+    receive port now has its own request flop. A second request that arrives before the
+    first handshake has ended can be released on the first one's acknowledgement. This
+    was possible before the change as well, and no test covers it.
 34. With the second capture register the receive MAC's hold begins one byte earlier at
     the pins than before, and only the release is compensated (`reset_last`). The
     specification's hold rules allow this, and the clock-return sweeps of
@@ -522,7 +539,9 @@ empty now.
     wait limits count only the sleeps between polls, so their real time depends on the
     transport. After a timed-out MDIO_CMD write the library compares MDIO_CMD with the
     command it wrote, so it cannot tell a lost command from an identical one that ran
-    before, and after a timed-out table clear RESET[16] may already read 0 again with a
+    before. A core reset during jd_mdio_write leaves MDIO_CMD reading 0, so the
+    library's read-back sends the write again, which matters for PHY bits that clear
+    themselves, such as a PHY reset bit. After a timed-out table clear RESET[16] may already read 0 again with a
     slow SCK, so the table can be cleared twice. The counter snapshot is one register and
     the library takes no lock, so counter reads from two threads or an interrupt handler
     can pair a high word with another counter.
@@ -536,4 +555,30 @@ empty now.
     to the statistics unit's counter memory, so it depends on that unit's signal names
     and cannot run in the pins-only netlist mode. A library call that loops without
     transactions is caught only after 60 s of wall time.
-
+46. The QSPI slave ignores the rest of a transaction that a board reset cuts, and one
+    whose CS_N falls during the reset, through a flop set by the board reset and cleared
+    by the next fall of CS_N, so CS_N also clocks that flop through the fabric. Its
+    release must reach the transaction state before the first rising SCK edge, which
+    rests on the master's CS_N to SCK setup of half an SCK period and on 4 ns from the
+    CS_N pin to the flop's clock, both assumed; nextpnr reports only the path from the
+    flop (specification, Clocks). A CS_N that falls within the flop's recovery time of
+    the reset's end can go either way. That the slave drives nothing in a cut
+    transaction is the interface's reading of "belongs to no transaction", and
+    qspi_board_reset accepts a write whose CS_N falls inside a reset that ends before
+    clock 1 as done whole or not done; the design does not do it.
+47. The parser's frame state (`ip_valid`, `ip_small`, `ip_end_low`) has no reset, and
+    word 0 of a frame no longer reads it. The fault this removed shows only from
+    non-zero power-up contents. Verilator starts every flop at 0, so the top-level
+    first_padded passes on the parser before the change, and only the four-state run of
+    lane 0's first frame (`make fourstate`) fails on it, with an unknown probe. A
+    top-level run over random power-up contents (`+verilator+rand+reset+2`) showed the
+    fault on seed 58 of seeds 1 to 64 before the change, but every seed also failed
+    before the board reset, because the bench's monitors and the table's assertions read
+    the design from time zero and the bench holds the board reset from time zero, so no
+    such run is in the suite. The lane bench's word 0 test sets the parser's internal
+    signals by name.
+48. The reset tests of a stopped tap clock send their frames after the table clear,
+    because frames held by the clear exceed the 1 us latency check, so recovery within
+    one minimum frame of the clock's return is checked only where the clock returns
+    after the clear (phy_start_late, core_reset_slow_clock). core_reset_slow_clock
+    expects a RESET[31] reset's delay from its write to repeat within 1 ns.
