@@ -72,7 +72,7 @@ clock stops after a one-byte burst and inside bursts of 1 to 7 bytes (300 cases,
 burst counted once), were simulated. The review found no fault in the RTL and
 confirmed the specification's bound, and it gave RX-1 for the change and RX-2 and RX-3
 for text that the change made wrong. The search and those simulations are not kept, and
-the tests written for RX-1 are. Each row gives the failing case, its severity, the fix
+the tests written for RX-1 are. The mends made after release 1.3 to the crossing reset (cbc92aa), the QSPI slave (bfc4d6d, 3176079), the MDIO master (472039d), the count of bursts not yet written into the crossing FIFO (8d7e6b3) and the parser's word 0 (0f6d1ca) were reviewed apart from their writing, from the requirements, the specification and the RTL. Cases were worked through the RTL for other moments and phases of each reset or stop, a second reset inside the handshake, a lock-loss reset, returns at 25 and 2.5 MHz, a clock that stops again, a CS_N that falls during the board reset and an MDIO command just before a core reset. A simulation of the receive port and the lane together, not kept, ran 1,152 stops of 200 to 231 ns ahead of a lone SFD and a frame and 3,000 random runs of short bursts around stops of 60 to 320 ns. RM-1 to RM-5 record the five faults that the mends fixed, and the review found one more, RM-6. Each row gives the failing case, its severity, the fix
 in the design as it now stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
@@ -249,7 +249,10 @@ in the design as it now stands and the test or run that covers it. A fix or test
      - With one tap's clock stopped, a core reset could not reset that tap's FIFO write pointer. Either the whole core waited for the tap's link, or the lane read stale words when the clock came back.
      - medium
      - The core is released on its own. Each FIFO's read side, and its lane's intake, stays held until its write side has been reset, then both are released together.
-     - Receive MAC testbench of the FIFO reset handshake, passing. No top-level test of a core reset with a stopped tap clock yet.
+     - Receive MAC testbench core reset while RXC is stopped, passing. The testbench's
+       earlier handshake case kept RXC running and did not reach this case. Top-level
+       core_reset_stopped, board_reset_stopped, phy_start_late and core_reset_slow_clock
+       (see RM-1), passing.
    * - CR-5
      - Readers that take strict turns on the buffer's read port could not give a frame starting in the upper half of a line its first two words on consecutive cycles within two cycles of the grant.
      - low
@@ -373,3 +376,91 @@ in the design as it now stands and the test or run that covers it. A fix or test
      - README corrected. The RTL comment now says that every burst of two bytes or more
        starts with a mark word, as does every burst while the MAC is held (dd0454c).
      - Text only, no test.
+   * - RM-1
+     - Found after release 1.3. The core reset reached a tap's crossing FIFO as a request
+       only as long as the reset itself (at least 32 core cycles for RESET[31], three for
+       a board or lock-loss reset). A tap whose RXC made no edge during that time never
+       took the request, so the FIFO's core side waited for a handshake that never came
+       and the lane stayed dead after the clock returned, until the next core reset with
+       the clock running.
+     - high
+     - The request is held until the core has seen the ``rx_clk`` side in reset
+       (cbc92aa). A request that ended while the core's synchronizer still showed that
+       side in reset from before, up to two core cycles after it left, would be taken as
+       seen at once. Every source of the request lasts at least three core cycles, so
+       none can end inside that window.
+     - Receive MAC testbench core reset while RXC is stopped. Top-level
+       core_reset_stopped (RESET[31] with RXC stopped), board_reset_stopped (a 200 ns
+       board reset), phy_start_late (no RXC from power-up) and core_reset_slow_clock
+       (RXC at 2.5 MHz with its last edge placed at ten phases against the reset), each
+       receiving frames on the stopped lanes afterwards, passing.
+   * - RM-2
+     - Found after release 1.3. A board reset between two clocks of a transaction, with
+       CS_N held low, cleared the slave's clock count, so the clocks that followed were
+       decoded from count 0 as a new transaction, which could make a request that the
+       controller never sent.
+     - medium
+     - A flop set by the board reset and cleared by the next fall of CS_N keeps the
+       transaction state cleared, so the rest of a cut transaction, or the whole of one
+       whose CS_N fell during the reset, makes no request and drives no IO (bfc4d6d,
+       3176079). The flop is clocked by CS_N, and the crossing table bounds its path by
+       16 ns.
+     - Top-level qspi_board_reset (a board reset between every two clocks of a write and
+       a read, and as CS_N falls), passing.
+   * - RM-3
+     - Found after release 1.3. A core reset cleared the MDIO master in mid-frame. A write
+       cut at bit 18 left the PHY register at 0x3FFF, and a read cut at bits 14 to 31 left
+       the PHY and the master driving ``mdio`` together, so the PHY ignored the next
+       operation's short preamble.
+     - medium
+     - The master's frame state is reset by the board reset alone, and the core reset only
+       keeps it from starting an operation (472039d). An operation on the wire runs to its
+       end and its result is dropped. Working the cases of a host command written just
+       before the reset and a lock-loss reset in the cycle of a start gave no fault,
+       because the poller and the master see the same reset in the same cycle.
+     - Control testbench MDIO cut cases, passing, and failing 82 checks on the RTL before
+       the change. Links come up within 9,271 and 15,511 core cycles of a core reset,
+       against the derived 9,360 and 15,600.
+   * - RM-4
+     - Found after release 1.3. A tap clock that stopped for good after edges 1 to 4 of a
+       frame, counting its first RX_DV sample as edge 0, left the frame uncounted, because
+       its mark was not yet in the crossing FIFO. With taps stopped after edges 0 to 6 of
+       a 300-byte frame, CNT_PARTIAL read 0 on the taps stopped after edges 0 to 4.
+     - medium
+     - The receive port reports the bursts not yet written, the lane counts them
+       CNT_PARTIAL at the loss and skips their first words on the return (8d7e6b3). A stop
+       on edge 0 still leaves the frame uncounted, as the specification states (Mark
+       margin at a clock stop). RM-6 is a fault of this change.
+     - Receive MAC testbench unwritten stops (39 stops, also at 25 and 2.5 MHz) and lane
+       testbench unwritten, passing. Top-level mark_margin still asserts the rule before
+       the change and is a known failure, so no top-level test passes with the new rule.
+   * - RM-5
+     - Found after release 1.3. Word 0 of a frame was compared with the padding end
+       (``ip_end``) before the parser had cleared the previous state. A lane's first frame
+       after power-up therefore met the flops' power-up contents, which the four-state
+       run shows as unknown in lane 0's first probe. After any earlier frame the stored
+       end lies at byte 14 or later, so word 0 cannot match it.
+     - low
+     - Word 0 is kept out of the match (0f6d1ca).
+     - Four-state run, first-frame case. Top-level first_padded (the first padded frame of
+       every lane dropped as a copy), passing, which cannot show the fault because
+       Verilator starts every flop at 0.
+   * - RM-6
+     - A tap clock stopped for 200 ns and came back at 125 MHz before the monitor saw the
+       loss, so ``clk_ok`` fell with RXC running. A lone SFD was sent one idle byte ahead
+       of a 60-byte frame. When the SFD's ERR_SHORT was written into the crossing FIFO
+       in the core cycle before the edge that sampled ``unwritten_starts`` for the loss,
+       the sample held only the frame behind it, and the ERR_SHORT reached the lane one
+       cycle after the lane had set what it owed. The lane took the ERR_SHORT as the
+       frame's first word and skipped it, then counted the frame CNT_PARTIAL a second
+       time from its own mark and ERR_CUT. CNT_RUNT read 0 and CNT_PARTIAL 2, where 1 and
+       1 are due, in 37 of 1,152 stops (the write 0.1 to 9.4 ns before the sampling
+       edge). The RTL before 8d7e6b3 gave 1 and 1 in every case. A clock that stays
+       stopped cannot do this, because its last word reaches the lane several core cycles
+       before the loss (Mark margin at a clock stop).
+     - low
+     - Open. The lane's totals stay right and only the cause of one burst moves. The case
+       needs a burst of a few bytes closely followed by another, and a clock that still
+       runs when ``clk_ok`` falls.
+     - Directed simulation of tap_rx_port and tap_lane at 53ab41e, not kept. No test of the
+       repository sends bursts across a loss with RXC running.
