@@ -442,9 +442,10 @@ in the design as it now stands and the test or run that covers it. A fix or test
        end lies at byte 14 or later, so word 0 cannot match it.
      - low
      - Word 0 is kept out of the match (0f6d1ca).
-     - Four-state run, first-frame case. Top-level first_padded (the first padded frame of
-       every lane dropped as a copy), passing, which cannot show the fault because
-       Verilator starts every flop at 0.
+     - Four-state run, first-frame case, passing, and failing with lane 0's probe
+       unknown when only the parser is taken back to before the change. Top-level
+       first_padded (the first padded frame of every lane dropped as a copy), passing,
+       which cannot show the fault because Verilator starts every flop at 0.
    * - RM-6
      - A tap clock stopped for 200 ns and came back at 125 MHz before the monitor saw the
        loss, so ``clk_ok`` fell with RXC running. A lone SFD was sent one idle byte ahead
