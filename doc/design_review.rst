@@ -72,7 +72,21 @@ clock stops after a one-byte burst and inside bursts of 1 to 7 bytes (300 cases,
 burst counted once), were simulated. The review found no fault in the RTL and
 confirmed the specification's bound, and it gave RX-1 for the change and RX-2 and RX-3
 for text that the change made wrong. The search and those simulations are not kept, and
-the tests written for RX-1 are. The mends made after release 1.3 to the crossing reset (cbc92aa), the QSPI slave (bfc4d6d, 3176079), the MDIO master (472039d), the count of bursts not yet written into the crossing FIFO (8d7e6b3) and the parser's word 0 (0f6d1ca) were reviewed apart from their writing, from the requirements, the specification and the RTL. Cases were worked through the RTL for other moments and phases of each reset or stop, a second reset inside the handshake, a lock-loss reset, returns at 25 and 2.5 MHz, a clock that stops again, a CS_N that falls during the board reset and an MDIO command just before a core reset. A simulation of the receive port and the lane together, not kept, ran 1,152 stops of 200 to 231 ns ahead of a lone SFD and a frame and 3,000 random runs of short bursts around stops of 60 to 320 ns, in which every burst was counted once and nothing was left owed. The unit testbenches of the receive port, the lane and the control unit, the six top-level tests written for the mends, clock_stop and the four-state run passed at 53ab41e. RM-1 to RM-5 record the five faults that the mends fixed, and the review found one more, RM-6. Each row gives the failing case, its severity, the fix
+the tests written for RX-1 are. The mends made after release 1.3 to the crossing reset
+(cbc92aa), the QSPI slave (bfc4d6d, 3176079), the MDIO master (472039d), the count of
+bursts not yet written into the crossing FIFO (8d7e6b3) and the parser's word 0
+(0f6d1ca) were reviewed apart from their writing, from the requirements, the
+specification and the RTL. Cases were worked through the RTL for other moments and
+phases of each reset or stop, a second reset inside the handshake, a lock-loss reset,
+returns at 25 and 2.5 MHz, a clock that stops again, a CS_N that falls during the board
+reset and an MDIO command just before a core reset. A simulation of the receive port and
+the lane together, not kept, ran 1,152 stops of 200 to 231 ns ahead of a lone SFD and a
+frame and 3,000 random runs of short bursts around stops of 60 to 320 ns, in which every
+burst was counted once and nothing was left owed. The unit testbenches of the receive
+port, the lane and the control unit, the six top-level tests written for the mends,
+clock_stop and the four-state run passed at 53ab41e. RM-1 to RM-5 record the five faults
+that the mends fixed, and the review found one more, RM-6. Each row gives the failing
+case, its severity, the fix
 in the design as it now stands and the test or run that covers it. A fix or test not yet built is marked open.
 
 .. list-table::
