@@ -80,14 +80,15 @@ specification and the RTL. Cases were worked through the RTL for other moments a
 phases of each reset or stop, a second reset inside the handshake, a lock-loss reset,
 returns at 25 and 2.5 MHz, a clock that stops again, a CS_N that falls during the board
 reset and an MDIO command just before a core reset. A simulation of the receive port and
-the lane together, not kept, ran 1,152 stops of 200 to 231 ns ahead of a lone SFD and a
-frame and 3,000 random runs of short bursts around stops of 60 to 320 ns, in which every
-burst was counted once and nothing was left owed. The unit testbenches of the receive
+the lane together ran 1,152 stops of 200 to 231 ns ahead of a lone SFD and a
+frame and 3,000 random runs of short bursts around stops of 60 to 320 ns. In the random
+runs every burst was counted once and nothing was left owed. The unit testbenches of the receive
 port, the lane and the control unit, the six top-level tests written for the mends,
 clock_stop and the four-state run passed at 53ab41e. RM-1 to RM-5 record the five faults
-that the mends fixed, and the review found one more, RM-6. Each row gives the failing
-case, its severity, the fix
-in the design as it now stands and the test or run that covers it. A fix or test not yet built is marked open.
+that the mends fixed, and the review found one more, RM-6, which was then fixed and its
+simulation kept as a unit testbench. Each row gives the failing case, its severity, the
+fix in the design as it now stands and the test or run that covers it. A fix or test
+not yet built is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +447,8 @@ in the design as it now stands and the test or run that covers it. A fix or test
        on edge 0 still leaves the frame uncounted, as the specification states (Mark
        margin at a clock stop). RM-6 is a fault of this change.
      - Receive MAC testbench unwritten stops (39 stops, also at 25 and 2.5 MHz) and lane
-       testbench unwritten, passing. Top-level mark_margin still asserts the rule before
-       the change and is a known failure, so no top-level test passes with the new rule.
+       testbench unwritten, passing. Top-level partial_stop, partial_return, partial_slow
+       and mark_margin on the new rule, passing, and failing on the RTL before the change.
    * - RM-5
      - Found after release 1.3. Word 0 of a frame was compared with the padding end
        (``ip_end``) before the parser had cleared the previous state. A lane's first frame
@@ -474,8 +475,11 @@ in the design as it now stands and the test or run that covers it. A fix or test
        stopped cannot do this, because its last word reaches the lane several core cycles
        before the loss (Mark margin at a clock stop).
      - low
-     - Open. The lane's totals stay right and only the cause of one burst moves. The case
-       needs a burst of a few bytes closely followed by another, and a clock that still
-       runs when ``clk_ok`` falls.
-     - Directed simulation of tap_rx_port and tap_lane at 53ab41e, not kept. No test of the
-       repository sends bursts across a loss with RXC running.
+     - What a loss owes takes effect one core cycle after the loss, so a first word that
+       was written before the count was sampled reaches the lane first and counts by its
+       own kind. In hardware a pointer or count bit taken one edge late by its
+       synchronizer can still move one burst's cause in this case; the totals stay
+       right.
+     - Receive port and lane testbench (tb/unit/loss, in ``make unit``): the 1,152 stops
+       and 3,000 random runs, passing, and failing 37 checks on a copy that applies what
+       is owed in the cycle of the loss.

@@ -281,9 +281,13 @@ module tap_lane
   assign count_error  = in_valid && in_word.kind == WT_ERR && !skip_now && !owed_word;
   assign cut_error    = count_error && in_word.data[2:0] == ERR_CUT;
 
+  // A word written just before the count was sampled reaches the lane one cycle
+  // after the loss, so what is owed takes effect a cycle later and that word
+  // counts by its own kind.
+  logic [1:0] owed_add;
   logic [2:0] owed_next;
 
-  assign owed_next = 3'(owed) - 3'(owed_word) + 3'(lost_starts);
+  assign owed_next = 3'(owed) - 3'(owed_word) + 3'(owed_add);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,6 +295,7 @@ module tap_lane
       skip       <= 1'b0;
       skip_start <= 1'b0;
       owed       <= 2'd0;
+      owed_add   <= 2'd0;
     end else begin
       if (take_mark) marked <= 1'b1;
       else if (take_start || take_error || held_mark || owed_word || clock_lost || enter_clear) marked <= 1'b0;
@@ -298,6 +303,7 @@ module tap_lane
       skip       <= (skip_now && !skip_ends) || blocked_mark || owed_tail;
       skip_start <= (blocked_mark || owed_tail) ? 1'b0 : skip_start_now;
       owed       <= owed_next[2] ? 2'd3 : owed_next[1:0];
+      owed_add   <= lost_starts;
     end
   end
 
