@@ -1049,10 +1049,16 @@ module tb_top;
                      expected_value, mask));
   endtask
 
-  // mdio phy: answers a read with a pattern of its phy and register address,
-  // and keeps the last write. At the tool phys' default addresses, BMSR bit 2
-  // gives the tool link, latched low until read. Those reads are the link poll's
-  // and are counted apart.
+  // mdio phys
+  // One frame decoder stands for the ten phys, which all follow every frame on
+  // the bus. It runs on mdc alone, so a core reset that stops mdc leaves it
+  // inside its frame, as it would leave a real phy. A frame starts only after
+  // 32 contiguous ones, and one without them, or with another start or opcode,
+  // is reported and ignored until 32 ones follow. Registers start as a pattern
+  // of their phy and register address and keep what write frames give them.
+  // At the tool phys' default addresses, BMSR bit 2 gives the tool link,
+  // latched low until read. Those reads are the link poll's and are counted
+  // apart.
   logic        mdio_drive    = 1'b0;
   logic        mdio_value    = 1'b1;
   int          mdio_ones     = 0;
@@ -1060,20 +1066,63 @@ module tb_top;
   logic [31:0] mdio_frame    = '0;
   logic [15:0] mdio_answer   = '0;
   bit          mdio_reading  = 1'b0;
+  bit          mdio_ignoring = 1'b0;
   int          mdio_reads    = 0;
   int          mdio_writes   = 0;
   int          mdio_link_reads = 0;
+  int          mdio_ignored  = 0;
+  int          mdio_overlaps = 0;
+  int          mdio_phy_bit  = -1;
   bit          mdio_link_read  = 1'b0;
   bit          tool_link_held [2] = '{1'b1, 1'b1};
   logic [31:0] mdio_last_write = '0;
+  logic [15:0] mdio_registers [32][32];
 
   assign mdio = mdio_drive ? mdio_value : 1'bz;
   pullup (mdio);
 
+  function automatic logic [15:0] mdio_reset_value(int phy, int register);
+    return {3'b101, 5'(phy), 3'b010, 5'(register)};
+  endfunction
+
+  function automatic void mdio_registers_reset();
+    for (int phy = 0; phy < 32; phy++)
+      for (int register = 0; register < 32; register++)
+        mdio_registers[phy][register] = mdio_reset_value(phy, register);
+  endfunction
+
+  initial mdio_registers_reset();
+
+  // the board reset holds every phy in reset through phy_rst_n
+  always @(negedge phy_rst_n[0] or negedge phy_rst_n[1]) begin
+    if (phy_rst_n == 2'b00) begin
+      mdio_position = -1;
+      mdio_ones     = 0;
+      mdio_ignoring = 1'b0;
+      mdio_drive    = 1'b0;
+      mdio_registers_reset();
+    end
+  end
+
+  function automatic void mdio_ignore(string why);
+    mdio_ignored++;
+    mdio_ignoring = 1'b1;
+    note($sformatf("mdio: the phys ignore a frame, %s", why));
+  endfunction
+
+  // The phy drives the second turnaround bit and the data of a read, each from
+  // 100 ns after the rising edge that ends the bit before. +inject=mdio_overlap
+  // has it drive the first turnaround bit too, which the master may still own.
   task automatic mdio_phy_drive(int position);
+    int first;
+    first = inject == "mdio_overlap" ? 14 : 15;
     #(100 * NS);
-    mdio_drive = position >= 15 && position <= 31;
-    mdio_value = position == 15 ? 1'b0 : mdio_answer[31 - position];
+    mdio_drive   = position >= first && position <= 31;
+    mdio_value   = position == 15 ? 1'b0 : position < 15 ? 1'b1 : mdio_answer[31 - position];
+    mdio_phy_bit = mdio_drive ? position : -1;
+`ifndef PINS_ONLY
+    mdio_overlap_check();
+`endif
   endtask
 
   always @(posedge mdc) begin
@@ -1084,16 +1133,29 @@ module tb_top;
       if (!sample && mdio_ones >= 32) begin
         mdio_position = 0;
         mdio_frame    = '0;
+      end else if (!sample && !mdio_ignoring) begin
+        mdio_ignore($sformatf("its start follows %0d preamble ones", mdio_ones));
       end
       mdio_ones = sample ? mdio_ones + 1 : 0;
+      if (mdio_ones >= 32) mdio_ignoring = 1'b0;
     end else begin
       mdio_position++;
     end
 
     if (mdio_position >= 0) begin
       mdio_frame = {mdio_frame[30:0], sample};
+      if (mdio_position == 1 && !sample) begin
+        mdio_ignore("start 00");
+        mdio_position = -1;
+      end else if (mdio_position == 3 && mdio_frame[1:0] != 2'b01 && mdio_frame[1:0] != 2'b10) begin
+        mdio_ignore($sformatf("opcode %b", mdio_frame[1:0]));
+        mdio_position = -1;
+      end
+    end
+
+    if (mdio_position >= 0) begin
       if (mdio_position == 13) begin
-        mdio_answer  = {3'b101, mdio_frame[9:5], 3'b010, mdio_frame[4:0]};
+        mdio_answer  = mdio_registers[mdio_frame[9:5]][mdio_frame[4:0]];
         mdio_reading = mdio_frame[11:10] == 2'b10;
         mdio_link_read = 1'b0;
         for (int port = 0; port < 2; port++) begin
@@ -1118,6 +1180,7 @@ module tb_top;
         end else begin
           mdio_writes++;
           mdio_last_write = mdio_frame;
+          mdio_registers[mdio_frame[27:23]][mdio_frame[22:18]] = mdio_frame[15:0];
         end
         fork
           mdio_phy_drive(32);
@@ -1126,6 +1189,29 @@ module tb_top;
       end
     end
   end
+
+`ifndef PINS_ONLY
+  // the design must leave mdio released in every bit time that a phy drives,
+  // checked as each bit is launched and as mdio_oe rises
+  int mdio_overlap_bit = -1;
+
+  function automatic void mdio_overlap_check();
+    if (dut.mdio_oe && mdio_drive && mdio_phy_bit != mdio_overlap_bit) begin
+      mdio_overlaps++;
+      mdio_overlap_bit = mdio_phy_bit;
+      fail($sformatf("mdio: the design drives mdio in %s of a read, which the phy drives",
+                     mdio_phy_bit < 16 ? $sformatf("turnaround bit %0d", mdio_phy_bit - 13)
+                                       : $sformatf("data bit %0d", 31 - mdio_phy_bit)));
+    end
+  endfunction
+
+  always @(posedge dut.mdio_oe) mdio_overlap_check();
+`endif
+
+  function automatic void mdio_report();
+    $display("mdio: %0d reads, %0d link reads, %0d writes, %0d frames ignored, %0d bit times driven by both sides",
+             mdio_reads, mdio_link_reads, mdio_writes, mdio_ignored, mdio_overlaps);
+  endfunction
 
   // helpers for the tests
   int unique_next = 1;
@@ -1304,6 +1390,7 @@ module tb_top;
     bus_report();
     mark_report();
 `endif
+    mdio_report();
     total = failures + tb_errors();
     $display("stats: probes %0d, hits %0d, frames in %0d, out %0d/%0d, max latency %.1f/%.1f ns, result latency %0d cycles",
              tb_stat(0), tb_stat(1), tb_stat(4), tb_stat(2), tb_stat(3),
