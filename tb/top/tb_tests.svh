@@ -1147,6 +1147,8 @@
       "counters":       test_counters();
       "registers":      test_registers();
       "mdio":           test_mdio();
+      "mdio_reset_write": test_mdio_reset_write();
+      "mdio_reset_poll":  test_mdio_reset_poll();
       "retire":         test_retire();
       "held_drop":      test_held_drop();
       "partial_tail":   test_partial_tail();

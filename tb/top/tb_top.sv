@@ -1363,6 +1363,7 @@ module tb_top;
   `include "tb_tests.svh"
   `include "tb_frame_sizes.svh"
   `include "tb_bursts.svh"
+  `include "tb_mdio_reset.svh"
 `ifndef PINS_ONLY
   `include "tb_firmware.svh"
 `endif
