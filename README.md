@@ -136,8 +136,8 @@ Targets are those of the requirements and are not eased.
 ## Known issues
 
 Each entry gives the reason. A failing test stays in the suite and is listed in
-tests/known_failures.csv, which CI accepts only for the tests named there; the list is
-empty now.
+tests/known_failures.csv, which CI accepts only for the tests named there; the list
+holds mdio_reset_write and mdio_reset_poll (known issue 46).
 
 1. Receive ports placed far from their pins. On 31eccbe seed 23 missed tap 3's receive
    clock (121.07 of 125 MHz): the placer set that port 40 to 54 columns from its pins,
@@ -531,3 +531,13 @@ empty now.
     to the statistics unit's counter memory, so it depends on that unit's signal names
     and cannot run in the pins-only netlist mode. A library call that loops without
     transactions is caught only after 60 s of wall time.
+46. A core reset clears the MDIO master in the middle of a frame, while the PHYs, which
+    see only MDC, wait for the rest of it and take it from the next operation's
+    preamble. A cut write loads ones into the register it addresses, or into another one
+    when the cut falls in its header. PHY 5 register 4 reads 0x1FFF, 0x00FF and 0x0007
+    after cuts behind data bits 13, 8 and 3 of a write of 0x0000. A cut read leaves the
+    PHY driving `mdio` against that preamble, and the PHYs then ignore the next frame,
+    whose preamble is short. When that frame is port 0's first poll after the reset, the
+    port stays down until the next round, 382.7 us after the reset, and frames for it
+    count CNT_PORT_DOWN. mdio_reset_write and mdio_reset_poll fail on this and are listed
+    in tests/known_failures.csv.
