@@ -582,3 +582,12 @@ empty now.
     one minimum frame of the clock's return is checked only where the clock returns
     after the clear (phy_start_late, core_reset_slow_clock). core_reset_slow_clock
     expects a RESET[31] reset's delay from its write to repeat within 1 ns.
+49. mdio_reset_write and mdio_reset_poll (short set, a cut after every fourth bit and at
+    the bits of interest) and their full-set forms (every one of the 64 bits) cut each
+    bit at one point, just after the PHY has sampled it, and only with a RESET[31]
+    reset, not a lost PLL lock. Their checks that the reset landed where it was aimed,
+    that the frame started on time and that the links were down as the reset ended have
+    not been seen to fail. The bench's PHY model answers every PHY address, and answers
+    while its PHY is held by PHY_RESET, where a real PHY's read returns 0xFFFF. The MDIO
+    checks do not run in the pins-only netlist mode. The slowest link-up measured after
+    a cut was 98.60 us for port 0 against the derived 99.84 us (runs/mdio-reset-top.md).
