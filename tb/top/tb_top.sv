@@ -1375,7 +1375,7 @@ module tb_top;
   `include "tb_first_frame.svh"
 `endif
 
-  // test selection
+  // time limit
   initial begin
     real limit_us;
     limit_us = 20000.0;
@@ -1385,10 +1385,149 @@ module tb_top;
     report();
   end
 
+  // test selection
+  // Each group of tests runs in a process of its own. Verilator inlines every
+  // task that a process calls into one coroutine, and one coroutine for every
+  // test took gcc more than 20 minutes to compile.
+  `define TEST(label, body) label: begin test_claimed = 1'b1; body(); test_done = 1'b1; end
+
+  localparam int TEST_GROUPS = 8;
+
+  bit tests_started;
+  bit test_claimed;
+  bit test_done;
+  int groups_checked;
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("smoke",           test_smoke)
+      `TEST("dup_window",      test_dup_window)
+      `TEST("latency_busy",    test_latency_busy)
+      `TEST("tx_cut_queued",   test_tx_cut_queued)
+      `TEST("mdio_reset_poll", test_mdio_reset_poll)
+      `TEST("offered",         test_offered)
+      `TEST("burst_single",    test_burst_single)
+      `TEST("partial_slow",    test_partial_slow)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("line_rate",   test_line_rate)
+      `TEST("dup_evict",   test_dup_evict)
+      `TEST("clock_stop",  test_clock_stop)
+      `TEST("board_reset", test_board_reset)
+      `TEST("retire",      test_retire)
+      `TEST("link_source", test_link_source)
+      `TEST("burst_gaps",  test_burst_gaps)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("full_load",    test_full_load)
+      `TEST("errors",       test_errors)
+      `TEST("clock_rate",   test_clock_rate)
+      `TEST("core_reset",   test_core_reset)
+      `TEST("held_drop",    test_held_drop)
+      `TEST("blank_match",  test_blank_match)
+      `TEST("burst_errors", test_burst_errors)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("frame_sizes",      test_frame_sizes)
+      `TEST("error_precedence", test_error_precedence)
+      `TEST("lane_disable",     test_lane_disable)
+      `TEST("counters",         test_counters)
+      `TEST("partial_tail",     test_partial_tail)
+      `TEST("blank_tags",       test_blank_tags)
+      `TEST("burst_random",     test_burst_random)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("copies",             test_copies)
+      `TEST("queue_full",         test_queue_full)
+      `TEST("short_ip",           test_short_ip)
+      `TEST("registers",          test_registers)
+      `TEST("error_after_return", test_error_after_return)
+      `TEST("blank_apply",        test_blank_apply)
+      `TEST("burst_contest",      test_burst_contest)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("masks",        test_masks)
+      `TEST("reader_turns", test_reader_turns)
+      `TEST("lane_reset",   test_lane_reset)
+      `TEST("mdio",         test_mdio)
+      `TEST("mark_margin",  test_mark_margin)
+      `TEST("blank_regs",   test_blank_regs)
+      `TEST("partial_stop", test_partial_stop)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+    case (test_name)
+      `TEST("dup_masks",        test_dup_masks)
+      `TEST("latency_mirror",   test_latency_mirror)
+      `TEST("tx_reset",         test_tx_reset)
+      `TEST("mdio_reset_write", test_mdio_reset_write)
+      `TEST("lane_reset_owed",  test_lane_reset_owed)
+      `TEST("dup_blanks",       test_dup_blanks)
+      `TEST("partial_return",   test_partial_return)
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (tests_started);
+    groups_checked++;
+`ifndef PINS_ONLY
+    case (test_name)
+      `TEST("firmware",              test_firmware)
+      `TEST("core_reset_stopped",    test_core_reset_stopped)
+      `TEST("board_reset_stopped",   test_board_reset_stopped)
+      `TEST("phy_start_late",        test_phy_start_late)
+      `TEST("core_reset_slow_clock", test_core_reset_slow_clock)
+      `TEST("qspi_board_reset",      test_qspi_board_reset)
+      `TEST("first_padded",          test_first_padded)
+      default: ;
+    endcase
+`endif
+  end
+
   initial begin
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("inject=%s", inject)) tb_inject(inject);
-    run_test(test_name);
+    tests_started = 1'b1;
+    wait (groups_checked == TEST_GROUPS);
+    if (!test_claimed) fail($sformatf("unknown test %s", test_name));
+    else wait (test_done);
     report();
   end
 
