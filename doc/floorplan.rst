@@ -93,31 +93,34 @@ As placed
 
 The image is placed without the regions below, because nextpnr-ecp5 0.11.1 does not
 legalize a placement once any cell is constrained to a region (State, below). The
-placement that release 1.3 (commit 02cf70e) was closed with, on the committed seed 1,
+placement that release 1.4 (commit fbab7f7) was closed with, on the committed seed 1,
 is therefore the one given here, and it is not the plan above.
 
 The placer puts all eight lanes in the upper part of the die, with the buffers of lanes
-0, 1, 4 and 5 on block RAM row 22 and those of lanes 2, 3, 6 and 7 on row 46, and the
-table in the lower part. Banks 2, 3, 5 and 6 are on block RAM row 82, bank 7 on row 70
-and bank 4 on row 46, and banks 0 and 1 are split between rows 70 and 82. The two tool
-queues share row 22 with the lanes, the queue of tool port 0 at the left end beside its
-transmit pins and that of tool port 1 right of centre. Control lies along the top edge,
-and the scheduler and sweeper spread over the middle of the die. The reset flop of tool
-port 1 is again placed at the left, not beside its port, so that port's bounding box
-spans x 28 to 121.
+0, 1, 4 and 5 on block RAM row 22, those of lanes 2, 6 and 7 on row 46 and those of lane
+3 split between the two rows, and the table in the lower part. Banks 0, 1, 3, 4 and 5
+are on block RAM row 82, banks 2 and 7 on row 70, and bank 6 is split between rows 46
+and 70. The two tool queues share row 22 with the lanes, the queue of tool port 0 at
+the left end beside its transmit pins and that of tool port 1 right of centre. Control
+lies along the top edge, and the scheduler and sweeper spread over the middle of the
+die. The reset flop of tool port 1 is again placed at the left, not beside its port, so
+that port's bounding box spans x 22 to 121.
 
-The lanes are not held to their own side. Their bounding boxes are 44 to 94 columns
-wide, and the lane of tap 2 reaches row 80. The capture registers of taps 0, 2, 3 and 7
-are placed 19 to 38 columns in from the pins. These paths belong to the receive clock
-domains and meet timing on every seed of the release (lowest receive clock 166.81 MHz
-against 125 MHz, tap 6 on seed 1).
+The lanes are not held to their own side. Their bounding boxes are 47 to 75 columns
+wide, and the lanes of taps 2, 6 and 7 reach rows 72, 76 and 72. The capture registers
+of taps 1, 2, 3, 6 and 7 are placed 10 to 30 columns in from the pins. These paths
+belong to the receive clock domains and meet timing on every seed of the release (lowest
+receive clock 175.19 MHz against 125 MHz, tap 7 on seed 23). Each lane's worst core
+path, from its clock-loss flop through its intake decode to its range logic, crosses the
+spread lane, and it is the worst clk_core path on every seed of the release (known issue
+38).
 
 ``make placed`` writes the tables below from build/pnr/seed$(SEED)/routed.json and names
 the commit checked out. ``ROUTED``, ``PLACED_COMMIT`` and ``PLACED_RELEASE`` name another
 routed design, its commit and its release. They were written by ``make
-placed PLACED_COMMIT=02cf70e PLACED_RELEASE="release 1.3"`` with ``ROUTED`` set to
-build/pnr/seed1/routed.json of the release 1.3 run. The tables of releases 1.1 (64c445a)
-and 1.2 (3c39e54) are in the history of floorplan_placed.rst. The script stops with an error when
+placed PLACED_COMMIT=fbab7f7 PLACED_RELEASE="release 1.4"`` with ``ROUTED`` set to
+build/pnr/seed1/routed.json of the release 1.4 run. The tables of releases 1.1 (64c445a),
+1.2 (3c39e54) and 1.3 (02cf70e) are in the history of floorplan_placed.rst. The script stops with an error when
 the routed design is missing, when a unit has no cells, when a cell name matches no unit
 or known top-level group, or when a receive port has no capture registers.
 

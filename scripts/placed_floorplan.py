@@ -14,7 +14,8 @@ TAPS = 8
 TOOLS = 2
 BANKS = 8
 
-# units by the leading levels of their cells' names, most specific first
+# units by the leading levels of their cells' names, most specific first; the MDIO
+# clock divider and the QSPI slave's CS_N-clocked flop take their names from a port
 UNITS = (
     [(f"Tap lane {i}", rf"taps\[{i}\]\.lane\.") for i in range(TAPS)]
     + [(f"Receive port {i}", rf"taps\[{i}\]\.rx\.") for i in range(TAPS)]
@@ -23,7 +24,7 @@ UNITS = (
     + [("Table scheduler, sweeper, time base", r"table_unit\.")]
     + [(f"Tool queue {i}", rf"egress_unit\.ports\[{i}\]\.") for i in range(TOOLS)]
     + [("Egress input registers", r"egress_unit\.")]
-    + [("Control", r"control_unit\.")]
+    + [("Control", r"control_unit\.|mdc_|qspi_cs_n_TRELLIS_FF_CLK$")]
 )
 UNIT_PATTERNS = [(label, re.compile(pattern)) for label, pattern in UNITS]
 
