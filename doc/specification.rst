@@ -1598,8 +1598,8 @@ that the pair carries. A crossing from a pin or from the PLL lock has no clock p
 no line. Each of them carries single bits into synchronizers, or bits that the link
 monitor judges by majority, so its routed delay needs no bound.
 
-The table below holds the worst line of each pair over the four seeds of release 1.2
-(3c39e54, seeds 1, 11, 23 and 37).
+The table below holds the worst line of each pair over the four seeds of release 1.4
+(fbab7f7, seeds 1, 11, 23 and 37).
 
 .. list-table:: Routed crossing delay
    :header-rows: 1
@@ -1608,43 +1608,47 @@ The table below holds the worst line of each pair over the four seeds of release
    * - Clock pair
      - Lines
      - Bound
-     - Worst routed path, 3c39e54
+     - Worst routed path, fbab7f7
    * - ``clk_core`` to ``tap_rxc[i]``
      - 8
      - 8.00 ns
-     - 2.98 ns (seed 11, tap 1)
+     - 1.38 ns (seed 37, tap 4)
    * - ``tap_rxc[i]`` to ``clk_core``
      - 8
      - 8.00 ns
-     - 1.59 ns (seed 37, tap 5)
+     - 4.18 ns (seed 23, tap 5)
    * - ``clk_core`` to ``clk_tx``
      - 1
      - 8.00 ns
-     - 1.16 ns (seed 37)
+     - 0.97 ns (seed 1)
    * - ``clk_tx`` to ``clk_core``
      - 1
      - 8.00 ns
-     - 1.34 ns (seed 37)
+     - 1.36 ns (seed 11)
    * - ``qspi_sck`` to ``clk_core``
      - 1
      - 10.67 ns
-     - 1.79 ns (seed 11)
+     - 1.71 ns (seed 23)
    * - ``clk_core`` to ``qspi_sck``, rising edge
      - 1
      - 10.67 ns
-     - 1.18 ns (seed 37)
+     - 1.01 ns (seed 23)
    * - ``clk_core`` to ``qspi_sck``, falling edge
      - 1
      - 10.67 ns
-     - 3.66 ns (seed 37)
+     - 3.72 ns (seed 37)
    * - ``qspi_cs_n`` to ``qspi_sck``, rising edge
      - 1
      - 16.00 ns
-     - not in release 1.2
+     - 2.80 ns (seed 1)
    * - ``qspi_cs_n`` to ``qspi_sck``, falling edge
      - 1
      - 16.00 ns
-     - not in release 1.2
+     - 2.56 ns (seed 37)
+
+The receive clocks' paths into ``clk_core`` are the longest because the count of bursts
+not yet written reaches its synchronizer from the IDDRX1F's Q0 through the OR of the
+port's stage flags.
 
 Each receive port has its own FIFO reset request flop, because the held request
 depends on that port's own handshake.
