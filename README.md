@@ -477,13 +477,15 @@ empty now.
     into them, not read from the specification.
 38. The lane's range logic has no reset, so its byte mask is unknown until the lane's
     first start word, which loads it. Until then it reaches only the hashed data
-    registers, which no frame uses, and the four-state run passes. On every seed of
-    release 1.2 the worst core path ended in it, at the reset or clock enable of a lane's
-    range flags, which the lane's intake and clear decode drives across the lane (9.08
-    to 9.87 ns against 10.67 ns, 7.05 to 7.75 ns of it routing). In release 1.3 it does
-    on seed 1 (9.08 ns, 7.42 ns routing), and on the other seeds the worst core paths
-    end in a lane's frame list, the egress's reservation and the counter memory at 9.19
-    to 9.25 ns (runs/release-1.3.md).
+    registers, which no frame uses, and the four-state run passes. The worst core path
+    of every seed of release 1.4 runs from a lane's clock-loss flop (`clock_lost`)
+    through its intake decode across the lane to the start, advance or byte flags of
+    its range logic: 9.93, 9.81, 10.17 and 9.76 ns against 10.67 ns on seeds 1, 11, 23
+    and 37, 7.92 to 8.52 ns of it routing, so clk_core has 5 % to 9 % to spare, against
+    15 % to 18 % in release 1.3. The count of bursts not yet written gave `clock_lost`
+    more loads, and with it formed from two flops one seed of f08ca3c missed clk_core at
+    92.89 MHz (runs/full-b7b31d3.md). The lanes' cells spread over up to 75 columns and
+    70 rows, because the floorplan's regions are not applied (item 2).
 39. The worst clk_tx path runs across the die to tool port 1. On seed 1 of 56c3e09 the
     shared transmit reset ran from its bridge at x 24 to port 1 at x 113 (3.88 ns) and
     through six LUT levels, and clk_tx missed at 123.27 MHz (runs/release-1.2.md). Since
