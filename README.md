@@ -485,7 +485,7 @@ empty now.
     15 % to 18 % in release 1.3. The count of bursts not yet written gave `clock_lost`
     more loads, and with it formed from two flops one seed of f08ca3c missed clk_core at
     92.89 MHz (runs/full-b7b31d3.md). The lanes' cells spread over up to 75 columns and
-    70 rows, because the floorplan's regions are not applied (item 2).
+    64 rows, because the floorplan's regions are not applied (item 2).
 39. The worst clk_tx path runs across the die to tool port 1. On seed 1 of 56c3e09 the
     shared transmit reset ran from its bridge at x 24 to port 1 at x 113 (3.88 ns) and
     through six LUT levels, and clk_tx missed at 123.27 MHz (runs/release-1.2.md). Since
