@@ -42,7 +42,7 @@ if "ctx" in globals():
             ring.append(name)
 
     # every RXD and RX_CTL bit on both edges, and every ring register
-    if len(capture) != 10 or len(ring) != 39:
-        raise RuntimeError(f"expected 10 capture and 39 ring flip-flops, found {len(capture)} and {len(ring)}")
+    if len(capture) != 10 or len(ring) != 41:
+        raise RuntimeError(f"expected 10 capture and 41 ring flip-flops, found {len(capture)} and {len(ring)}")
     fix(capture, near)
     fix(ring, far)
