@@ -68,70 +68,75 @@ planted faults. Other targets:
 
 ## Release
 
-Release 1.3 is commit 02cf70e. Its design is that of release 1.2 with the ID register at
-minor version 3 and the receive MAC's write-side guard, in which a burst of RX_DV one
-byte long writes its error word alone, so that no input at a tap's pins can overrun the
-crossing FIFO, on the pinout of release 1.0. It adds the tests of any input at a tap's
-pins, the proof of the egress side of the burst contract, the register table with its
-generated C header and document tables, and the board controller library with its host
-tests, its test against the RTL and doc/firmware.rst. `make release` ran on a clean
-clone of it with build/ empty and passed every stage in 59.0 minutes. runs/release-1.3.md
-holds the sign-off table, the place-and-route figures, the placement and what was not
-run. The receive MAC's change behaves differently by design, so it is covered by new
-tests (the MAC testbench's short-burst and stream tests, the top-level burst tests and
-`make guard-fault`), not by `make equiv`, and `make ooc-release` places the receive port
-out of context. Commits after it change documents only.
+Release 1.4 is commit e620899. Its design is that of release 1.3 with the ID register
+at minor version 4 and the mends of faults found after release 1.3, on the pinout of
+release 1.0: a receive FIFO's reset handshake holds its request until the tap's clock
+has taken it, so a lane whose clock made no edge during a reset recovers when the clock
+returns; the QSPI slave ignores the rest of a transaction that a board reset cuts; a
+core reset lets an MDIO frame on the wire end; a frame whose tap clock stops after its
+first RX_DV sample and before its mark reaches the crossing FIFO is counted
+CNT_PARTIAL; and the parser's word 0 no longer reads the previous frame's state. The
+coverage check now fails below 90 %, and the timing report bounds each crossing by the
+shorter of its two clocks' periods. `make release` ran on a clean clone of it with
+build/ empty and passed every stage in MIN minutes. runs/release-1.4.md holds the
+sign-off table, the place-and-route figures, the placement, the run at fbab7f7 that
+failed one stage, and what was not run. Commits after it change documents only.
 
-Release 1.2 is commit 3c39e54 (runs/release-1.2.md), release 1.1 is commit 64c445a
-(runs/release-1.1.md) and release 1.0 is commit 3d3278c (runs/release-1.0.md).
+Release 1.3 is commit 02cf70e (runs/release-1.3.md), release 1.2 is commit 3c39e54
+(runs/release-1.2.md), release 1.1 is commit 64c445a (runs/release-1.1.md) and release
+1.0 is commit 3d3278c (runs/release-1.0.md).
 
 ## Status
 
-Every figure below comes from release 1.3 (02cf70e) unless the row names another commit.
+Every figure below comes from release 1.4 (e620899) unless the row names another commit.
 Targets are those of the requirements and are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in 14.4 min inside `make release` (02cf70e) and in 16.0 min on a clean clone of f5474cd, which adds documents only | 02cf70e, f5474cd |
-| Reference model unit tests | met | 7 files, 171,708 checks, 0 failed | 02cf70e |
-| Unit testbenches | met | lane 55,832, MAC 288, egress 305, control 4,527 checks, table 22 tests, 0 failed | 02cf70e |
-| Top-level short set against the model | met | 43 of 43 pass | 02cf70e |
-| Full and release sets | met | line_rate_long, retire, frame_sizes, frame_sizes_min_gap, burst_single_long, burst_gaps_long, burst_errors_long, burst_random_long, burst_contest, full_load and full_load_blanks pass | 02cf70e |
-| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 43 short tests and in the eleven tests of the full and release sets | 02cf70e |
-| Planted faults caught | met | 5 of 5 (four RTL lines, one of them in the byte-range logic, and one constraint line) | 02cf70e |
-| Any input at a tap's pins: every loss counted by its cause, no other lane loses or stalls, the lane forwards again | met in simulation | single and short RX_DV bursts at the one-byte gap (200 us), gaps of 1 to 12 bytes with the full preamble and the SFD alone, RX_ER in gap bytes and in frames, and a random stream for 1.03 ms, each on two taps beside six loaded taps: identities exact, every frame of the loaded taps probed, FIFO_OVERRUN 0, the first good frame after the last bad input sent; crossing FIFO at most 4 words held and 5 counted by the write side against the derived 5 and 9; burst_single fails with 998 overruns on a copy without the guard (`make guard-fault`) | 02cf70e |
-| Crossing FIFO never overruns from the pins | met within RGMII's clock tolerance | derived for any input with RXC at 125 MHz +-100 ppm (specification, Crossing FIFO and probe backlog); an RXC above 140.6 MHz that the clock monitor still passes does overrun it, counted (known issue 42) | 02cf70e |
-| Egress contested at the MAC's limits | met in simulation | burst_contest: eight taps into one port, queue refusals from 90.7 us and 14 or 15 frames CNT_BUFFER_FULL a lane between 80.0 and 91.2 us, as derived | 02cf70e |
-| Two byte-range blanks per lane, staged and applied together | met in simulation | lane bench range tests (tag orders, cut frames, limits, the apply cycle at the lane's ports) against the bit-exact model; top-level blank_match, blank_tags, blank_apply, blank_regs, dup_blanks | 02cf70e |
-| Lane grows by at most a tenth | met | tap_lane 2,972 COMB, 1.086 times release 1.0 (2,737); 1,446 flip-flops, 1.098 times | 02cf70e |
-| Same pinout as release 1.0 | met | no change to constraints/pinplan.csv or constraints/jolof.lpf since 3d3278c | 02cf70e |
-| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | 02cf70e |
-| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load and full_load_blanks (both ranges on in every lane): 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | 02cf70e |
-| Every frame size at line rate, with the standard gap and the receive MAC's shortest gap and preamble | met in simulation | frame_sizes (12-byte gap) and frame_sizes_min_gap (1-byte gap, SFD alone, 64 bytes at 15.144 Mframes/s for 1 ms), lengths 64 to 71, 127 to 129, 255 to 257, 1,518, 1,522, 2,000 and a mix on eight taps, every good frame probed once in order, 0 lost; crossing FIFO at most 3 words, 1 signature waiting and 1 probe outstanding a lane | 02cf70e |
-| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load, 485.7 ns with both ranges on, and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | 02cf70e |
-| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | 02cf70e |
-| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | 02cf70e |
-| Every lane burst has the length and end word its request announced, and the egress writes it inside its reservation | met | proved by k-induction on tap_lane (formal/burst) and on the egress at its 4,096-word depth (formal/egress), both in `make formal`; five and seven planted faults each fail (known issue 17) | 02cf70e |
-| Changes made for timing equal the RTL before them | met | `make equiv` 8 of 8: the egress changes of 7977889 and 2175401, the bank's compare move (d36793b) and the receive port of f5535ef, each with a planted fault that fails | 02cf70e |
-| Table tests on the table's own synthesized netlist | met | 10 of 10 (`make table-netlist`); two planted bank faults caught | 02cf70e |
-| A mark reaches the lane before its tap's clk_ok falls | met in simulation | margin at least 6 core cycles (64.0 ns) derived and measured (mark_margin), an error at every clock stop of every test; a stop for good in a frame's first five edges is not counted (known issue 7) | 02cf70e |
-| Register table, C header and the interface's register tables from one source, checked against the RTL package | met | `make regmap` (CI): 3 generated outputs and 83 package constants agree; seven planted mismatches each fail; field positions without a package constant are not compared (known issue 43) | 02cf70e |
-| Board controller library, C99 with -Wall -Wextra -Werror | met | `make firmware` (CI): 466 host checks against a model of the register file, seven planted library faults each fail; doc/firmware.rst gives the bring-up order | 02cf70e |
-| Library run against the RTL through the QSPI pins | met in simulation | firmware (short set): bring-up, two lanes configured with masks, a window and byte ranges, 44 counters read through the library equal to the bench and the model; a copy that reads the high word first fails (firmware_counter_fault); the retry rule is not reached on the RTL (known issue 45) | 02cf70e |
-| Every unit out of context, a third above its clock | met | seeds 1 to 3: lane 129.27 to 142.31 MHz against 125 and receive port rxc 210.26 to 225.17 MHz beside its pins and 208.20 to 216.54 far from them against 167 (02cf70e); control 130.74 to 134.05 (b609309, whose control RTL is the release's); table 134.61 to 136.89, egress 138.20 to 147.84, transmit ports 195.12, all at 3d3278c, whose RTL of these units is unchanged | 02cf70e, b609309, 3d3278c |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 110.18, 108.21, 108.80 and 108.14 MHz against 93.75, clk_tx 134.14 MHz or more, lowest receive clock 166.81 MHz; 13.6 to 14.8 min of nextpnr a seed | 02cf70e |
-| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | 02cf70e |
-| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained; none on the flash pins of bank 8 | 02cf70e |
-| Every clock crossing bounded in the routed delays | met | worst 3.10 ns against 8.00 ns and 3.67 ns against 40.00 ns (specification, Clocks) | 02cf70e |
-| Utilization at full size | recorded | 50,336 of 83,640 LUT slices, 39,526 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | 02cf70e |
-| Testbench line coverage at least 90 % | met | 96.0 % of 1,749 rtl/ lines over the short and full sets (`make coverage`) | 02cf70e |
-| Tests on the synthesized netlist | met | 9 of 9 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window, dup_evict and dup_blanks (`make netlist-sim`) | 02cf70e |
-| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset; a planted missing reset is caught | 02cf70e |
-| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | 02cf70e |
-| Flash image for master SPI boot, identifiable over JTAG | met | jolof_flash.bit with quad reads, a 62.0 MHz master clock and USERCODE 0x4A440103, read back by ecpunpack; the flash's figures are assumed (known issue 40) | 02cf70e |
-| Floorplan regions within 70 % of their resources | met, not applied | every region at 66.7 % or less on the netlist of 80f633f (runs/floorplan-80f633f.md); doc/floorplan.rst gives the release's placement as placed | 80f633f, 02cf70e |
-| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | 02cf70e |
-| Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule; the bank's three also run on the table's netlist | 562a16a, 02cf70e |
+| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in CIREL min inside `make release` (e620899) and in CIMIN min on a clean clone of CIHEAD, which adds documents only | e620899, CIHEAD |
+| Reference model unit tests | met | 7 files, 171,708 checks, 0 failed | e620899 |
+| Unit testbenches | met | lane 56,521, MAC 414, receive port and lane together 5,304, egress 305, control 5,092 checks, table 22 tests, 0 failed | e620899 |
+| Top-level short set against the model | met | 54 of 54 pass | e620899 |
+| Full and release sets | met | line_rate_long, retire, frame_sizes, frame_sizes_min_gap, burst_single_long, burst_gaps_long, burst_errors_long, burst_random_long, burst_contest, mdio_reset_write_all, mdio_reset_poll_all, full_load and full_load_blanks pass | e620899 |
+| Accounting identities, per lane and per port, at the end of every top-level test | met in simulation | exact in all 54 short tests and in the thirteen tests of the full and release sets | e620899 |
+| Planted faults caught | met | 5 of 5 (four RTL lines, one of them in the byte-range logic, and one constraint line) | e620899 |
+| A lane whose tap clock made no edge during a core or board reset recovers when the clock returns | met in simulation | core_reset_stopped, board_reset_stopped, phy_start_late (RXC from a PHY held through the board reset) and core_reset_slow_clock (2.5 MHz at ten phases against RESET[31]) each fail on the handshake before the change (design review RM-1, CR-4) | e620899 |
+| A board reset inside a QSPI transaction writes nothing and drives nothing | met in simulation | qspi_board_reset: a reset of 30, 50 or 70 ns between every two clocks of a write and a read and as CS_N falls, then the next whole transaction served; the control bench's five cut-transaction cases; both fail on the slave before the change (RM-2) | e620899 |
+| A core reset leaves no MDIO frame cut at a PHY | met in simulation | mdio_reset_write and mdio_reset_poll (every fourth bit; all 64 bits in the full set): every cut write completes as sent, no bit driven by both sides, port 0 up within 98.60 us against the derived 99.84 us (known issue 16); both fail on the master before the change (RM-3) | e620899 |
+| A frame cut by a tap clock stop is counted | met in simulation, except a stop on the first RX_DV sample | partial_stop, partial_return, partial_slow, mark_margin and the receive port and lane bench (RM-4, RM-6); a stop on the first sample is inside the IDDRX1F and is not counted (known issue 7) | e620899 |
+| Any input at a tap's pins: every loss counted by its cause, no other lane loses or stalls, the lane forwards again | met in simulation | single and short RX_DV bursts at the one-byte gap (200 us), gaps of 1 to 12 bytes with the full preamble and the SFD alone, RX_ER in gap bytes and in frames, and a random stream for 1.03 ms, each on two taps beside six loaded taps: identities exact, every frame of the loaded taps probed, FIFO_OVERRUN 0, the first good frame after the last bad input sent; crossing FIFO at most 4 words held and 5 counted by the write side against the derived 5 and 9; burst_single fails with 998 overruns on a copy without the guard (`make guard-fault`) | e620899 |
+| Crossing FIFO never overruns from the pins | met within RGMII's clock tolerance | derived for any input with RXC at 125 MHz +-100 ppm (specification, Crossing FIFO and probe backlog); an RXC above 140.6 MHz that the clock monitor still passes does overrun it, counted (known issue 42) | e620899 |
+| Egress contested at the MAC's limits | met in simulation | burst_contest: eight taps into one port, queue refusals from 90.7 us and 14 or 15 frames CNT_BUFFER_FULL a lane between 80.0 and 91.2 us, as derived | e620899 |
+| Two byte-range blanks per lane, staged and applied together | met in simulation | lane bench range tests (tag orders, cut frames, limits, the apply cycle at the lane's ports) against the bit-exact model; top-level blank_match, blank_tags, blank_apply, blank_regs, dup_blanks | e620899 |
+| Lane grows by at most a tenth | met in LUTs, not in flip-flops | tap_lane 2,997 COMB, 1.095 times release 1.0 (2,737); 1,455 flip-flops, 1.105 times, of which the byte ranges gave 1.098 times (release 1.1) and the mends after release 1.3 the rest (known issue 35) | e620899 |
+| Same pinout as release 1.0 | met | no change to constraints/pinplan.csv or constraints/jolof.lpf since 3d3278c | e620899 |
+| Miss rate at full 64-byte load, 250 us window, at most 1 % | met | worst 0.589 % (upper 95 % bound 0.604 %), copies 240 to 249 us late with 1 % duplicates | e620899 |
+| Eight taps at 11.9 Mpps lose nothing before the duplicate check | met in simulation | full_load and full_load_blanks (both ranges on in every lane): 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost | e620899 |
+| Every frame size at line rate, with the standard gap and the receive MAC's shortest gap and preamble | met in simulation | frame_sizes (12-byte gap) and frame_sizes_min_gap (1-byte gap, SFD alone, 64 bytes at 15.144 Mframes/s for 1 ms), lengths 64 to 71, 127 to 129, 255 to 257, 1,518, 1,522, 2,000 and a mix on eight taps, every good frame probed once in order, 0 lost; crossing FIFO at most 3 words, 1 signature waiting and 1 probe outstanding a lane | e620899 |
+| Added latency under 1 us on an idle tool port, both ports of a mirrored frame | met in simulation | at most 483.5 ns at full load, 485.7 ns with both ranges on, and 487.6 ns in latency_mirror, with equal start on both ports; the specification's budget is 568 ns | e620899 |
+| A lane reader waits at most 8 cycles for its request bus | met | proved by sby on tap_lane (`make formal`), 8 reached in full_load | e620899 |
+| A waiting reader sees at most 7 grants to other lanes on its port | met | proved by sby on the egress (`make formal`), an error in every top-level test, at most 7 seen (reader_turns) | e620899 |
+| Every lane burst has the length and end word its request announced, and the egress writes it inside its reservation | met | proved by k-induction on tap_lane (formal/burst) and on the egress at its 4,096-word depth (formal/egress), both in `make formal`; five and seven planted faults each fail (known issue 17) | e620899 |
+| Changes made for timing equal the RTL before them | met | `make equiv` 8 of 8: the egress changes of 7977889 and 2175401, the bank's compare move (d36793b) and the receive port of f5535ef, each with a planted fault that fails | e620899 |
+| Table tests on the table's own synthesized netlist | met | 10 of 10 (`make table-netlist`); two planted bank faults caught | e620899 |
+| A mark reaches the lane before its tap's clk_ok falls | met in simulation | margin at least 6 core cycles (64.0 ns) derived and measured (mark_margin, 5f79b74), an error at every clock stop of every test | e620899, 5f79b74 |
+| Register table, C header and the interface's register tables from one source, checked against the RTL package | met | `make regmap` (CI): 3 generated outputs and 83 package constants agree; seven planted mismatches each fail; field positions without a package constant are not compared (known issue 43) | e620899 |
+| Board controller library, C99 with -Wall -Wextra -Werror | met | `make firmware` (CI): 466 host checks against a model of the register file, seven planted library faults each fail; doc/firmware.rst gives the bring-up order | e620899 |
+| Library run against the RTL through the QSPI pins | met in simulation | firmware (short set): bring-up, two lanes configured with masks, a window and byte ranges, 44 counters read through the library equal to the bench and the model; a copy that reads the high word first fails (firmware_counter_fault); the retry rule is not reached on the RTL (known issue 45) | e620899 |
+| Every unit out of context, a third above its clock | met, except the control unit, not rerun | seeds 1 to 3: lane 127.84 to 133.67 MHz against 125 and receive port rxc 198.14 to 204.46 MHz beside its pins and 182.72 to 211.60 far from them against 167 (e620899); table 134.61 to 136.89, egress 138.20 to 147.84, transmit ports 195.12, all at 3d3278c, whose RTL of these units is unchanged; control 130.74 to 134.05 at b609309, before the QSPI and MDIO mends, not rerun | e620899, 3d3278c, b609309 |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 100.81, 101.98, 98.30 and 102.53 MHz against 93.75 (known issue 38), clk_tx 138.50 MHz or more, lowest receive clock 175.19 MHz; 13.3 to 14.3 min of nextpnr a seed | e620899 |
+| All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | e620899 |
+| Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained; none on the flash pins of bank 8 | e620899 |
+| Every clock crossing bounded in the routed delays | met | each against the shorter of its two periods: worst 4.18 ns against 8.00 ns (tap_rxc[5] to clk_core), 3.72 ns against 10.67 ns (clk_core to qspi_sck) and 2.80 ns against 16.00 ns from the CS_N-clocked flop (specification, Clocks) | e620899 |
+| Utilization at full size | recorded | 50,578 of 83,640 LUT slices, 39,670 flip-flops, 117 of 208 block RAMs, 11 global clocks, no multipliers | e620899 |
+| Testbench line coverage at least 90 % | met | 95.9 % of 1,772 rtl/ lines over the short and full sets (`make coverage`, which now fails below 90 %) | e620899 |
+| Tests on the synthesized netlist | met | 9 of 9 in pins-only mode on the synth_ecp5 netlist, with dup_masks, dup_window, dup_evict and dup_blanks (`make netlist-sim`) | e620899 |
+| Four-state run after reset (Icarus, on Verilog written by Yosys after `proc`) | met | no unknown value on any control output after the board reset, and a known probe for lane 0's first frame, which the parser before its word 0 change fails; a planted missing reset is caught | e620899 |
+| Bitstream packs, receive delays read back | met | ecppack packed seed 1's routed configuration; 40 receive inputs at 39 delay taps read back | e620899 |
+| Flash image for master SPI boot, identifiable over JTAG | met | jolof_flash.bit with quad reads, a 62.0 MHz master clock and USERCODE 0x4A440104, read back by ecpunpack; the flash's figures are assumed (known issue 40) | e620899 |
+| Floorplan regions within 70 % of their resources | met, not applied | every region at 66.7 % or less on the netlist of 80f633f (runs/floorplan-80f633f.md); doc/floorplan.rst gives the release's placement as placed | 80f633f, e620899 |
+| Murphi models (`make model`) | met | 13 of 13 checks: both models pass, each of 8 one-rule variants gives its counterexample | e620899 |
+| Each model counterexample as a directed test | met | 8 tests (table bank, lane, top level), each passing and each failing on the RTL without its rule; the bank's three also run on the table's netlist | 562a16a, e620899 |
 
 ## Known issues
 
@@ -455,8 +460,12 @@ empty now.
     error_after_return print the same figures as on the port before the change.
 35. The byte ranges grow the lane by about a tenth in flip-flops as well as in LUTs,
     and the control unit more. Out of context in release 1.1 tap_lane took 2,972 COMB
-    (1.086 times release 1.0) and 1,446 flip-flops (1.098 times), so a further lane
-    change has little room before the floorplan's tap regions fill (item 2). The staged
+    (1.086 times release 1.0) and 1,446 flip-flops (1.098 times). The reset and
+    clock-stop mends after release 1.3 (the count of unwritten bursts, what a loss owes,
+    the registered clock-loss pulse) brought it to 2,997 COMB (1.095 times) and 1,455
+    flip-flops (1.105 times) in release 1.4, so the lane now exceeds a tenth's growth in
+    flip-flops, by 7, though not in LUTs, and a further lane change has no room before
+    the floorplan's tap regions fill (item 2). The staged
     and applied pairs of all eight lanes sit in the register file, so the control unit
     grew from 2,117 to 2,881 COMB and from 1,996 to 2,752 flip-flops out of context
     (b609309), and still meets 125 MHz (130.74 MHz or more on seeds 1 to 3).
