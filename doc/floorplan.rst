@@ -93,7 +93,7 @@ As placed
 
 The image is placed without the regions below, because nextpnr-ecp5 0.11.1 does not
 legalize a placement once any cell is constrained to a region (State, below). The
-placement that release 1.4 (commit fbab7f7) was closed with, on the committed seed 1,
+placement that release 1.4 (commit e620899) was closed with, on the committed seed 1,
 is therefore the one given here, and it is not the plan above.
 
 The placer puts all eight lanes in the upper part of the die, with the buffers of lanes
@@ -118,7 +118,7 @@ spread lane, and it is the worst clk_core path on every seed of the release (kno
 ``make placed`` writes the tables below from build/pnr/seed$(SEED)/routed.json and names
 the commit checked out. ``ROUTED``, ``PLACED_COMMIT`` and ``PLACED_RELEASE`` name another
 routed design, its commit and its release. They were written by ``make
-placed PLACED_COMMIT=fbab7f7 PLACED_RELEASE="release 1.4"`` with ``ROUTED`` set to
+placed PLACED_COMMIT=e620899 PLACED_RELEASE="release 1.4"`` with ``ROUTED`` set to
 build/pnr/seed1/routed.json of the release 1.4 run. The tables of releases 1.1 (64c445a),
 1.2 (3c39e54) and 1.3 (02cf70e) are in the history of floorplan_placed.rst. The script stops with an error when
 the routed design is missing, when a unit has no cells, when a cell name matches no unit

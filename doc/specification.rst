@@ -1599,7 +1599,7 @@ no line. Each of them carries single bits into synchronizers, or bits that the l
 monitor judges by majority, so its routed delay needs no bound.
 
 The table below holds the worst line of each pair over the four seeds of release 1.4
-(fbab7f7, seeds 1, 11, 23 and 37).
+(e620899, seeds 1, 11, 23 and 37).
 
 .. list-table:: Routed crossing delay
    :header-rows: 1
@@ -1608,7 +1608,7 @@ The table below holds the worst line of each pair over the four seeds of release
    * - Clock pair
      - Lines
      - Bound
-     - Worst routed path, fbab7f7
+     - Worst routed path, e620899
    * - ``clk_core`` to ``tap_rxc[i]``
      - 8
      - 8.00 ns

@@ -125,7 +125,7 @@ Targets are those of the requirements and are not eased.
 | Board controller library, C99 with -Wall -Wextra -Werror | met | `make firmware` (CI): 466 host checks against a model of the register file, seven planted library faults each fail; doc/firmware.rst gives the bring-up order | e620899 |
 | Library run against the RTL through the QSPI pins | met in simulation | firmware (short set): bring-up, two lanes configured with masks, a window and byte ranges, 44 counters read through the library equal to the bench and the model; a copy that reads the high word first fails (firmware_counter_fault); the retry rule is not reached on the RTL (known issue 45) | e620899 |
 | Every unit out of context, a third above its clock | met | seeds 1 to 3: lane 127.84 to 133.67 MHz against 125, receive port rxc 198.14 to 204.46 MHz beside its pins and 182.72 to 211.60 far from them against 167, control 128.72 to 131.41 MHz against 125 and qspi_sck 96.26 to 105.98 against 33.3 (2,870 COMB, 2,753 flip-flops; run from a working tree with e620899's RTL, not in `make release`); table 134.61 to 136.89, egress 138.20 to 147.84, transmit ports 195.12, all at 3d3278c, whose RTL of these units is unchanged | e620899, 3d3278c |
-| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 100.81, 101.98, 98.30 and 102.53 MHz against 93.75 (known issue 38), clk_tx 138.50 MHz or more, lowest receive clock 175.19 MHz; 13.3 to 14.3 min of nextpnr a seed | e620899 |
+| Every clock met at full size, hold too, committed seed and one of three others, all four reported | met | all four seeds meet every clock with no hold violation: clk_core 100.81, 101.98, 98.30 and 102.53 MHz against 93.75 (known issue 38), clk_tx 138.50 MHz or more, lowest receive clock 175.19 MHz; 15.0 to 16.5 min of nextpnr a seed on a machine shared with the release's simulations | e620899 |
 | All eight receive clocks and both PLL outputs on the global network | met | 11 of 11 clocks on primary clocks (flow/globals.py) on every seed | e620899 |
 | Every port with its pin and I/O standard | met | 89 ports, checked against the device database and by nextpnr without allow-unconstrained; none on the flash pins of bank 8 | e620899 |
 | Every clock crossing bounded in the routed delays | met | each against the shorter of its two periods: worst 4.18 ns against 8.00 ns (tap_rxc[5] to clk_core), 3.72 ns against 10.67 ns (clk_core to qspi_sck) and 2.80 ns against 16.00 ns from the CS_N-clocked flop (specification, Clocks) | e620899 |

@@ -74,8 +74,8 @@ fixed before this release and whose simulation became tb/unit/loss.
 | lowest tap_rxc (MHz, target 125) | 178.03 (7) | 189.04 (7) | 175.19 (7) | 182.25 (3) |
 | Hold violations | 0 | 0 | 0 | 0 |
 | Placed wire estimate (thousands) | 367.3 | 364.1 | 366.8 | 379.3 |
-| Routing (min) | 6.5 | 6.7 | 7.0 | 6.9 |
-| nextpnr in all (min) | 13.3 | 14.1 | 14.3 | 14.0 |
+| Routing (min) | 7.7 | 7.7 | 8.4 | 8.5 |
+| nextpnr in all (min) | 15.0 | 15.3 | 16.5 | 16.1 |
 
 Utilization on seed 1: 50,578 TRELLIS_COMB of 83,640 (60 %), 39,670 flip-flops, 117 of
 208 DP16KD, 11 DCCA, 89 I/O, no multipliers. The worst core path on every seed runs from
@@ -88,7 +88,7 @@ behind two flops, which missed clk_core on one seed, and decided the registered 
     seed 23: clk-to-q 0.40 0.40 Source taps[2].lane.clock_lost_TRELLIS_FF_Q.Q
              ...      to taps[2].lane.blanker.position[0]_TRELLIS_FF_Q_9.CE, 10.17 ns, 8.52 ns routing
 
-![placement of seed 1 of fbab7f7](release-1.4-seed1.png)
+![placement of seed 1 of e620899](release-1.4-seed1.png)
 
 Lanes red, receive ports light red, table blue, egress green, transmit ports light
 green, control purple, block RAMs outlined. doc/floorplan.rst gives this placement's
@@ -124,7 +124,8 @@ wrapper still expected 39 ring flip-flops where the port's new two-bit output ad
 
 It was stopped during the table's netlist run. e620899 fixes the count, and its run is
 the one recorded here. fbab7f7 and e620899 have the same RTL and flow scripts apart from
-that wrapper, and the seeds' figures of the two runs are equal.
+that wrapper. Their timing reports are equal line for line apart from nextpnr's run
+times, and the placed wire estimates are equal.
 
 ## CI on a clean clone
 
