@@ -79,7 +79,7 @@ first RX_DV sample and before its mark reaches the crossing FIFO is counted
 CNT_PARTIAL; and the parser's word 0 no longer reads the previous frame's state. The
 coverage check now fails below 90 %, and the timing report bounds each crossing by the
 shorter of its two clocks' periods. `make release` ran on a clean clone of it with
-build/ empty and passed every stage in MIN minutes. runs/release-1.4.md holds the
+build/ empty and passed every stage in 55.6 minutes. runs/release-1.4.md holds the
 sign-off table, the place-and-route figures, the placement, the run at fbab7f7 that
 failed one stage, and what was not run. Commits after it change documents only.
 
@@ -94,7 +94,7 @@ Targets are those of the requirements and are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in CIREL min inside `make release` (e620899) and in CIMIN min on a clean clone of CIHEAD, which adds documents only | e620899, CIHEAD |
+| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in 12.3 min inside `make release` (e620899) and in 13.2 min on a clean clone of 33d651d, which adds documents only | e620899, 33d651d |
 | Reference model unit tests | met | 7 files, 171,708 checks, 0 failed | e620899 |
 | Unit testbenches | met | lane 56,521, MAC 414, receive port and lane together 5,304, egress 305, control 5,092 checks, table 22 tests, 0 failed | e620899 |
 | Top-level short set against the model | met | 54 of 54 pass | e620899 |

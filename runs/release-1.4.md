@@ -9,7 +9,11 @@ top-level test for each fault, a testbench of the receive port and lane together
 coverage check that fails below 90 % and a timing report that bounds each crossing by
 the shorter of its two clocks' periods. `make release` ran on a clean clone of it, with
 build/ empty, an empty HOME and only PATH kept from the environment, at nice 10, in
-RELMIN minutes: STAGES. Every stage passed and scripts/release_summary.py found every
+55.6 minutes: CI 737 s, then the four seeds, the netlist tests, the full and release
+sets, coverage, tap_lane and the receive port out of context, the equivalence proofs,
+the table's netlist run with its planted faults and the receive guard's planted fault
+side by side in 2,068 s, the bitstream and flash image 24 s, the timing summary 2 s,
+the Murphi models 298 s and the model's miss-rate cases 205 s. Every stage passed and scripts/release_summary.py found every
 section. Tools as in release 1.3: Yosys 0.69 (`synth_ecp5 -nowidelut`, one thread),
 nextpnr-ecp5 0.11.1 (`--placer static --router router1`, flow/globals.py at pre-place,
 no allow-fail or allow-unconstrained option), ecppack and ecpunpack, Verilator 5.046,
@@ -30,7 +34,7 @@ Icarus Verilog 13, gcc 12.4, SBY with Yices and abc, Rumur.
 | First frame after power-up | no unknown control output after reset | four-state first-frame case passes, and shows lane 0's probe unknown on the parser before 0f6d1ca | met |
 | Rates at full length | eight taps of back-to-back 64-byte frames, 11.9 Mpps, lose nothing before the duplicate check | full_load and full_load_blanks: 35,712 frames in 3,000.5 us (11.902 Mframes/s), all probed, 0 lost, 17,856 duplicates | met |
 | Added latency | under 1 us, last byte in to first byte out on an idle tool port | at most 483.5 ns in full_load, 485.7 ns in full_load_blanks and 487.6 ns in latency_mirror | met |
-| Miss rate | at most 1 % at full 64-byte load, 250 us window | MISSRATE | met |
+| Miss rate | at most 1 % at full 64-byte load, 250 us window | worst case 0.589 % (upper 95 % bound 0.604 %) with copies 240 to 249 us late and 1 % duplicates | met |
 | Timing at full size | every clock, hold too, on the committed seed and one of three others, all four reported | all four seeds meet every clock with no hold violation: clk_core 100.81, 101.98, 98.30, 102.53 MHz against 93.75; clk_tx 138.50, 149.19, 140.33, 142.88 MHz; lowest receive clock 178.03, 189.04, 175.19, 182.25 MHz against 125 | met |
 | Global clocks | eight receive clocks and the PLL outputs on the global network | 11 of 11 clocks on primary clocks, 11 DCCAs | met |
 | Pins | every port with its pin and I/O standard | 89 of 89 ports, checked against the device database and by nextpnr without allow-unconstrained | met |
@@ -46,7 +50,7 @@ Icarus Verilog 13, gcc 12.4, SBY with Yices and abc, Rumur.
 | Flash image | master SPI boot, identifiable over JTAG | jolof_flash.bit: quad SPI, 62.0 MHz master clock, USERCODE 0x4A440104, read back by ecpunpack | met |
 | Receive port out of context | a third above its clock | rxc 198.14 to 204.46 MHz beside its pins and 182.72 to 211.60 MHz far from them against 167; 465 COMB (460 at 02cf70e) | met |
 | Control unit out of context | a third above its clock | clk 128.72 to 131.41 MHz against 125, qspi_sck 96.26 to 105.98 MHz against 33.3; 2,870 COMB, 2,753 flip-flops (2,881 and 2,752 at b609309); run by `flow/ooc/run control` from a working tree with this RTL, outside `make release` | met |
-| Murphi models | the bank pipeline and the frame messages | MURPHI | met |
+| Murphi models | the bank pipeline and the frame messages | 13 of 13 | met |
 | Full and release sets | full-length runs in Verilator | line_rate_long, retire, frame_sizes, frame_sizes_min_gap, the five long burst tests, the two MDIO sweeps, full_load and full_load_blanks pass, with the accounting identities | met |
 
 ## The mends
@@ -109,7 +113,7 @@ tables (As placed).
 | tap_lane COMB, flip-flops out of context | 2,972, 1,446 | 2,997, 1,455 |
 | Coverage | 96.0 % of 1,749 lines | 95.9 % of 1,772 lines |
 | Top-level short set | 43 tests | 54 tests |
-| Top-level bench build | about 2 minutes | 130 s quiet, 367 s in the release's CI stage |
+| Top-level bench build | about 2 minutes | 130 s on a quiet machine |
 
 ## Runs that failed
 
@@ -129,7 +133,12 @@ times, and the placed wire estimates are equal.
 
 ## CI on a clean clone
 
-CICLEAN
+`bash .ci/run` ran on a clean clone of 33d651d, which differs from e620899 in documents
+only, with an empty HOME and only PATH kept. It passed 13 of 13 stages in 794 s
+(13.2 minutes), sharing the machine with the release run's table netlist test and, for
+its last minutes, its Murphi models. Release 1.3's documents head took 16.0 minutes on
+an idle machine; the top-level bench's build, not its tests, had grown, and now takes
+130 s again. The stages were not timed one by one.
 
 ## Failed or not run
 
