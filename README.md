@@ -507,7 +507,10 @@ empty now.
     3.40 ns) remains, now followed by four LUT levels, and nothing holds the flop beside
     its port. In release 1.3 the same path is the worst clk_tx path on seeds 23 and 37,
     with 3.16 and 3.22 ns across the die and five LUT levels, and seed 23 met clk_tx at
-    134.14 MHz, with 0.55 ns of slack in its 8 ns period. A second flop at the port, so
+    134.14 MHz, with 0.55 ns of slack in its 8 ns period. In release 1.4 it is the worst
+    clk_tx path on all four seeds, from port 1's reset flop at x 22 to 37 to the port's
+    reset inputs at x 103 to 115 (3.19 to 3.42 ns across the die, 6.70 to 7.22 ns in
+    all), and clk_tx meets at 138.50 MHz or more. A second flop at the port, so
     that the route across the die feeds no logic, was not tried. The transmit crossing
     FIFO's block RAM is not held near its port either, and in the block RAM trial (item
     2) it was placed at the far edge of the die on one seed.
