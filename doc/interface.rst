@@ -982,7 +982,9 @@ Requests that meet
        counts nothing more. The exception is a clock whose last edge took the frame's
        first RX_DV sample: nothing counts while it is stopped, and the frame counts
        CNT_HELD_DROP if it returns (jolof-dedup specification, Mark margin at a clock
-       stop). Frames that start before the clock is good again count CNT_HELD_DROP.
+       stop). A clock that already runs off rate and then stops before a frame's first
+       word reaches the crossing FIFO leaves that frame uncounted while it stays
+       stopped. Frames that start before the clock is good again count CNT_HELD_DROP.
        EVENTS[i] is set. No other lane or the table is affected.
    * - A lane soft reset and a tap clock loss cutting one frame
      - The frame counts once, as CNT_PARTIAL when the clock loss reaches the lane first
