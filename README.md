@@ -94,7 +94,7 @@ Targets are those of the requirements and are not eased.
 
 | Target | State | Figure | Commit |
 |---|---|---|---|
-| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in 12.3 min inside `make release` (e620899) and in 13.2 min on a clean clone of 33d651d, which adds documents only | e620899, 33d651d |
+| CI stages on a clean clone with an empty HOME | met | 13 of 13 stages in 12.3 min inside `make release` (e620899) and in 11.6 min on a clean clone of 135831f, which adds documents only | e620899, 135831f |
 | Reference model unit tests | met | 7 files, 171,708 checks, 0 failed | e620899 |
 | Unit testbenches | met | lane 56,521, MAC 414, receive port and lane together 5,304, egress 305, control 5,092 checks, table 22 tests, 0 failed | e620899 |
 | Top-level short set against the model | met | 54 of 54 pass | e620899 |
